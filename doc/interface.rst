@@ -1,0 +1,168 @@
+Singida-DC interface
+====================
+
+This note gives what is seen at the ports and in the registers of
+``singida_dc``, for integration and for verification. Timing figures are at
+the slow corner. Cycle numbers and the arithmetic are those of the plan.
+
+Ports
+-----
+
+Branch b is one of 0 to 3, from north to south on the west edge.
+
+=====================  ====  =====  =========  ====================================================
+port                   dir   width  clock      meaning
+=====================  ====  =====  =========  ====================================================
+bclk<b>                in    1                 recovered branch clock, 34.0 MHz +-300 ppm
+rst_b<b>_n             in    1      async      branch reset, low active, at least one bclk period
+b<b>_i, b<b>_q         in    10     bclk<b>    symbol, two's complement
+b<b>_tag               in    3      bclk<b>    modulation profile of the symbol
+b<b>_sof               in    1      bclk<b>    first symbol of a frame
+b<b>_valid             in    1      bclk<b>    a symbol is offered at this edge
+clk_core               in    1                 137.5 MHz core clock; clk_scan in shift mode
+rst_n                  in    1      async      block reset, low active
+out_i, out_q           out   10     clk_core   equalized combined symbol v
+out_decision           out   8      clk_core   {q_index, i_index}
+out_tag                out   3      clk_core   profile of the symbol
+out_sof                out   1      clk_core   first symbol of a frame
+out_valid              out   1      clk_core   one cycle for each symbol
+clk_axi_out            out   1                 clk_axi, 68.75 MHz, the AXI interface clock
+s_axi_*                      see below  clk_axi_out
+scan_en                in    1                 scan shift enable
+test_mode              in    1                 test mode: clock muxes, reset bypass
+scan_in                in    8      clk_scan   chain inputs
+scan_out               out   8      clk_scan   chain outputs
+=====================  ====  =====  =========  ====================================================
+
+Branch inputs
+~~~~~~~~~~~~~
+
+Every input is registered at each rising edge of its bclk. A symbol is
+offered at an edge where ``valid`` is high, so a branch may offer one symbol
+every bclk cycle. The modem offers one every two cycles on average, at most
+17.0051 MBd. ``sof``, ``tag``, ``i`` and ``q`` are read only with ``valid``.
+The input delay is 2.0 ns minimum and 13.1 ns maximum to the branch's own
+clock.
+
+A branch's tag must be the same on every symbol of a frame. A frame is at
+least 400 symbols long, and the skew between any two branches is at most 192
+symbols.
+
+Decision outputs
+~~~~~~~~~~~~~~~~
+
+Every output is driven straight from a register. ``out_valid`` is high for
+one cycle for each combined symbol, and the other outputs change only in that
+cycle and hold their values until the next one. All are zero after reset.
+``out_valid`` follows the issue of the symbol set by exactly 20 cycles, and
+two rises are at least 8 cycles apart. The output delay is 2.9 ns to
+clk_core.
+
+AXI4-Lite
+~~~~~~~~~
+
+============  ====  =====  ==================================================
+port          dir   width  meaning
+============  ====  =====  ==================================================
+s_axi_awaddr  in    12     write address, byte address
+s_axi_awvalid in    1
+s_axi_awready out   1
+s_axi_wdata   in    32
+s_axi_wstrb   in    4      byte enables
+s_axi_wvalid  in    1
+s_axi_wready  out   1
+s_axi_bresp   out   2      always OKAY (0)
+s_axi_bvalid  out   1
+s_axi_bready  in    1
+s_axi_araddr  in    12
+s_axi_arvalid in    1
+s_axi_arready out   1
+s_axi_rdata   out   32
+s_axi_rresp   out   2      always OKAY (0)
+s_axi_rvalid  out   1
+s_axi_rready  in    1
+============  ====  =====  ==================================================
+
+All AXI ports are timed against ``clk_axi_out`` at its pin, with 7.3 ns of
+input and output delay. The address bits [1:0] are ignored.
+
+* Write: the slave takes a write when both ``awvalid`` and ``wvalid`` are
+  high and no response is waiting. ``awready`` and ``wready`` are high
+  together for that one edge, and the register changes at that same edge.
+  ``bvalid`` rises at the next edge and stays high until ``bready``. A
+  second write is taken only after the response has been accepted.
+* Read: ``arready`` is high whenever no read data is waiting. The read data
+  is registered at the edge where ``arvalid`` and ``arready`` are both high,
+  ``rvalid`` rises at that edge and stays high until ``rready``.
+* The read and write channels are independent. A read and a write taken at
+  one edge act on the register file in this order: the read returns the value
+  from before the edge, and the write changes the register at the edge.
+* In reset, and until the core reset ends, ``awready``, ``wready`` and
+  ``arready`` are low, and ``bvalid`` and ``rvalid`` are low. A request
+  offered in the first cycle after reset is taken at the first clk_axi_out
+  edge at which the ready is high, and completes normally.
+* ``clk_axi_out`` is low while the core is in reset.
+
+Registers
+---------
+
+Every register is 32 bits wide. Unlisted addresses read as zero, and writes
+to them, and to read-only registers, are ignored with an OKAY response.
+Writes honour ``wstrb`` byte by byte.
+
+====================  =====  ======  ===========================================
+address               name   access  content
+====================  =====  ======  ===========================================
+0x000                 ID     RO      0x5344_4301
+0x004                 CONTROL RW     [0] ADAPT, reset 1: when 0 every update is
+                                     zero
+0x008                 STATUS RO      see below
+0x010                 MISMATCH RO    marker mismatches at commit
+0x014                 SEQGAP RO      sequence gaps at commit
+0x018                 TIMEOUT RO     markers released after occupancy 200
+0x01C                 SWITCHES RO    profile switches
+0x020 + 4b            OVERFLOW<b> RO symbols dropped by writer b
+0x030 + 4b            BRESET<b> RO   assertions of rst_b<b>_n seen by the core
+0x040                 SETS   RO      sets issued, 32 bits, wrapping
+0x100 + 0x10p         GAIN<p> RW     [11:0] gain g of profile p, reset 0x100
+0x104 + 0x10p         SLICE<p> RW    [8:0] half spacing h, reset 0x020;
+                                     [13:12] modulation (0 QPSK, 1 16-QAM,
+                                     2 64-QAM, 3 256-QAM), reset 0
+0x108 + 0x10p         STEP<p> RW     [7:0] step size mu, reset 0
+0x10C + 0x10p         TAPSHIFT<p> RW [2:0] tap shift, reset 0
+====================  =====  ======  ===========================================
+
+p is the profile, 0 to 7. The counters at 0x010 to 0x03C are 16 bits, count
+up from zero after ``rst_n``, stop at 0xFFFF and are read-only. A counter read
+in the same cycle as it counts returns the value from before that count. The
+bits above each field read as zero.
+
+STATUS:
+
+=====  ==========================================================
+bits   content
+=====  ==========================================================
+0      aligned
+1      banks ready (initialization done)
+6:4    current profile
+15:8   snapshot valid bits, bit 8 + p for profile p
+19:16  branch b in reset, as the core sees it
+23:20  branch b holds a start of frame while not aligned
+=====  ==========================================================
+
+Requests that meet
+------------------
+
+================================================  ========================================
+case                                              outcome
+================================================  ========================================
+AXI read and write in one edge, same register     the read returns the old value
+counter read in the cycle it counts               the old value; the count shows next read
+write of GAIN, SLICE or STEP of a set's profile   the set uses the new value if it enters
+while the set is in the pipeline                  the stage after the write edge
+write of TAPSHIFT at or after a switch commit     used from the next switch on
+any write during reset                            not taken (ready is low)
+symbol offered in the first two bclk edges        ignored; the symbol at the third rising
+after rst_b<b>_n or rst_n rises                   edge is the first one accepted
+symbol offered while the buffer is full           dropped, counted, sequence advances
+================================================  ========================================

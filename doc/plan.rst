@@ -1,0 +1,505 @@
+Singida-DC plan and specification
+=================================
+
+Singida-DC is the diversity combiner of the backhaul modem. It takes four
+branch symbol streams, each on the clock recovered by its own demodulator,
+aligns them on their frame markers, equalizes each branch with an 8-tap
+complex LMS filter, sums the branches, scales the sum by the profile gain and
+slices it for the FEC decoder. One combined symbol leaves every 8 core cycles
+at most (17.19 MBd at 137.5 MHz), which is above the 17.0 MBd line rate.
+
+The block is one flat level, ``singida_dc``, in IHP SG13G2 with eight
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs. This note is the
+specification that the RTL, the reference model and the testbench are written
+from. Ports and registers are in the interface note, and integration details
+are in the integration note.
+
+Data path
+---------
+
+We use these units. Every unit is clocked by ``clk_core`` except where the
+table says otherwise.
+
+==================  ======  ==========  ==============================================
+unit                copies  clock       content
+==================  ======  ==========  ==============================================
+branch_writer       4       bclk b      input registers, sequence count, write pointer
+                                        (binary and Gray), full check, overflow toggle
+EB (sram_2p_256x32) 4       A: bclk b,  elastic buffer, one entry per symbol
+                            B: clk_core
+branch_reader       4       clk_core    read pointer, write-pointer synchronizer, head
+                                        register, occupancy, branch-reset flush
+deskew              1       clk_core    slot counter, alignment, staging register,
+                                        tag vote, sequence check, event counters
+equalizer           4       clk_core    11-sample delay line, filter multipliers,
+                                        update multipliers, bank controller
+bank (sram_2p_...)  4       clk_core    two working copies and eight snapshots
+combiner            1       clk_core    branch sum, profile gain, rounding, pad stages
+slicer              1       clk_core    decision, error, step-scaled error
+profile_ctrl        1       clk_core    switch detection, snapshot state, bank commands
+axi_slave,          1       clk_axi     AXI4-Lite slave and registers
+register_file
+==================  ======  ==========  ==============================================
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement unless named unsigned. ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity), ``satN(v)`` clamps
+``v`` to the range of an N-bit signed number, and ``COEF_W`` is the
+coefficient width (12 to 16).
+
+===========================  ==========  =============================================
+quantity                     width       meaning
+===========================  ==========  =============================================
+sample x (I and Q)           10          as received at the port
+coefficient c (I and Q)      COEF_W      value c / 2^(COEF_W-2), so 1.0 is 2^(COEF_W-2)
+bank word                    32          {c_q, c_i}, each in 16 bits, sign-extended
+branch output y (I and Q)    14          sat14(acc >>> (COEF_W-2))
+branch sum s                 16          y0 + y1 + y2 + y3
+profile gain g               12 unsigned value g / 1024
+output v (I and Q)           10          sat10((s * g + 512) >>> 10)
+half spacing h               9 unsigned  constellation points at odd multiples of h
+error e (I and Q)            12          sat12(v - p)
+step size mu                 8 unsigned  value mu / 256
+scaled error m (I and Q)     12          (e * mu) >>> 8, or 0 when adaptation is off
+===========================  ==========  =============================================
+
+The EB entry is 28 bits in the low end of a 32-bit word:
+``{4'b0, seq[3:0], sof, tag[2:0], q[9:0], i[9:0]}``.
+
+Filter and update
+~~~~~~~~~~~~~~~~~
+
+For branch b and set n the filter forms
+
+    acc = sum over k = 0..7 of c_k * x(n-k)
+
+with the complex product ``(c_i + j c_q)(x_i + j x_q)``. The accumulator is
+``COEF_W + 14`` bits wide and never overflows. ``x(n-k)`` is the sample of the
+set issued k sets before set n, so bubbles do not count.
+
+The update of set n writes, for every tap k,
+
+    c_k' = satCOEF_W(c_k + (g_k >>> (24 - COEF_W)))
+
+with ``g_k = m(n) * conj(x(n-k))``, that is
+``g_i = m_i x_i + m_q x_q`` and ``g_q = m_q x_i - m_i x_q``. ``c_k`` is the
+value read from the bank in the same slot (see the bank schedule).
+
+Combiner and slicer
+~~~~~~~~~~~~~~~~~~~
+
+The combiner sums the four branch outputs and applies the gain of the set's
+profile. The slicer takes the set's profile for its modulation (QPSK, 16-,
+64- or 256-QAM, so L = 2, 4, 8 or 16 levels on each axis) and half spacing h.
+On each axis, with v the output value:
+
+1. ``neg`` is the sign bit of v, and ``a = |v|`` (11 bits unsigned).
+2. ``j`` is the number of ``i`` in 1 .. L/2-1 with ``a >= 2*i*h``.
+3. The axis index is ``L/2 - 1 - j`` when ``neg``, else ``L/2 + j``.
+4. The point is ``p = +-(2j+1)*h``, with the sign of v.
+5. The error is ``e = sat12(v - p)``.
+
+The decision is ``{q_index[3:0], i_index[3:0]}``, with the unused upper index
+bits at zero for the smaller constellations. The scaled error ``m`` is formed
+with the step size of the set's profile and the ``ADAPT`` bit of ``CONTROL``.
+
+Slots and the pipeline
+----------------------
+
+A slot is 8 ``clk_core`` cycles. The slot counter starts when the core reset
+ends, and runs without stopping. Slots 0 and 1 initialize the banks, and every
+later slot carries one aligned symbol set or is a bubble.
+
+We number cycles from the issue of set n. Cycle t is the clock period that
+begins with rising edge t, and a register "at t" is loaded at edge t, so its
+value is seen during cycle t. A bank read "at t" is the SRAM's clock edge t,
+with its address set up during cycle t-1.
+
+=====================================  =========  ==================================
+step                                   cycle      note
+=====================================  =========  ==================================
+set n committed into staging           -8         one slot ahead
+set n issued (deskew output register)  0          slot n starts
+sample x(n) enters the delay line      1          shift only in slots with a set
+bank read of tap k                     k          k = 0..7, port B
+tap k in the read data register        k+1        no logic ahead of the register
+filter multiplier stage 1, stage 2     k+2, k+3
+accumulator after tap k                k+4        last sum at 11
+branch sum s                           12
+gain multiplier stages                 13, 14
+rounded output v                       15
+pad stages (tag and threshold set-up)  16, 17, 18
+slicer stage 1                         19
+decision, v and error e                20         output ports at 20
+scaled error m(n)                      21
+east broadcast register                22
+lane register                          23
+update multiplier for tap k            24+k, 25+k
+update sum c_k'                        26+k
+bank write of tap k                    27+k       port A
+=====================================  =========  ==================================
+
+The latency from the deskew output to the decision ports is therefore 20
+cycles for every symbol and every profile, and the slicer error to the first
+coefficient write is 7 cycles. The read of tap k at cycle 24+k is the read of
+slot n+3, so the update of set n is applied to the taps that slot n+3 reads.
+
+Every stage after the accumulator loads only when the stage holds a set, so
+the output ports change only with ``out_valid`` and hold their values between
+sets. They are zero after reset.
+
+Regressor index
+~~~~~~~~~~~~~~~
+
+The update multiplier of tap k samples its regressor at edge 24+k, from the
+delay line as it stands during cycle 23+k. The line shifts at cycle 1 of each
+slot that carries a set (edge 1, 9, 17, 25 relative to set n). So tap k uses
+line entry ``s + k``, where s counts the sets in slots n+1 and n+2, and for
+taps 2 to 7 also the set in slot n+3. With no bubbles taps 0 and 1 use
+entries 2 and 3, and taps 2 to 7 use entries 5 to 10. The line therefore holds
+11 samples (entries 0 to 10). It is cleared only by ``rst_n``.
+
+A slot whose set n-3 does not exist (a bubble three slots earlier) applies a
+zero update, so it writes back the taps that it reads.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+=================  =========================================
+address            content
+=================  =========================================
+0x00 to 0x07       copy 0, taps 0 to 7
+0x08 to 0x0F       copy 1
+0x10 + 8p + k      snapshot of profile p, tap k
+0x50 to 0xFF       unused, never accessed
+=================  =========================================
+
+Slot t reads copy ``t mod 2`` and writes the other copy. The reads take place
+at slot cycles 0 to 7 (tap k at cycle k). The write of tap k comes 3 cycles
+after its read, so the writes of slot t fall at cycles 3 to 7 of slot t and 0
+to 2 of slot t+1. The traffic is the same in every slot, with a set or not.
+
+The schedule is free of conflicts, because of the following.
+
+* In any cycle the read names copy ``t mod 2`` (or a snapshot, see below) and
+  the write names the other copy or the old profile's snapshot, so the two
+  addresses differ.
+* Tap k of copy C is written in slot t at cycle k+3 for k <= 4, or in slot t+1
+  at cycle k-5 for k >= 5. Slot t+1 reads copy C, tap k at cycle k. The read
+  therefore comes 5 cycles after the write in every case, and each write lands
+  before the next read of the same tap.
+* A snapshot written in slot S-1 is read in slot S with the same 5-cycle
+  distance.
+
+The bench asserts at every bank access that the two ports never name one
+address in one cycle.
+
+Bank initialization
+~~~~~~~~~~~~~~~~~~~
+
+In slot 0 port A writes copy 0 and in slot 1 copy 1, one tap a cycle, with
+tap 0 at 1.0 (``2^(COEF_W-2)``, Q part 0) and taps 1 to 7 at zero. No read
+takes place in slots 0 and 1. From slot 2 on the bank follows the schedule,
+and the deskew may commit its first set at the end of slot 2. The macros are
+never assumed to hold a value before they are written.
+
+Alignment
+---------
+
+Each branch writer registers the port signals at every rising edge of its
+bclk. A symbol with ``valid`` high is offered. Each offered symbol advances the
+4-bit sequence count, which is written with the entry, so the first symbol
+after a reset carries sequence 0. An offered symbol is written unless the
+buffer is full, which the writer decides against the synchronized read
+pointer. A symbol that finds the buffer full is dropped, still advances the
+sequence, and toggles the overflow flag that the core counts.
+
+Each branch reader keeps a head register, fetched from the EB. A fetch starts
+when the head is empty, no fetch is under way and the occupancy is not zero.
+The EB read is at the first edge after the head was popped (or found empty),
+the entry is in the read data register one edge later, and the head is valid
+one edge after that. A reader has at most one fetch under way, so it can
+discard one entry every 3 cycles. Its occupancy is the synchronized write
+pointer minus its read pointer, in entries not yet fetched.
+
+The deskew decides at the last edge of every slot (the edge that starts slot
+cycle 0), in this order.
+
+1. The staged set, if there is one, is issued. A committed set is always
+   issued.
+2. If the banks are ready, no branch is in reset and all four heads are valid:
+
+   * while aligned, the heads are checked. Every set must carry a start of
+     frame on all four branches or on none, and each sequence must be the one
+     after that branch's sequence in the previous set. A set that passes is
+     committed, and its heads are popped. A set that fails drops alignment,
+     is neither committed nor popped, and counts a marker mismatch, a
+     sequence gap or both.
+   * while not aligned, a set is committed when all four heads hold a start
+     of frame. This first set sets alignment.
+
+While not aligned, a reader pops its head at any cycle unless the head is a
+start of frame, which it holds. A held head is released (popped, and the
+search goes on) when the occupancy exceeds 200 entries, and this counts a
+time-out.
+
+Alignment also drops when an overflow of any branch reaches the core, and
+while any branch is in reset. Each cause is counted. A symbol lost upstream of
+a port is found at the next frame marker at the latest, as a marker mismatch.
+
+The frames of the modem are at least 400 symbols long. The buffers are 256
+entries, and the largest branch skew is 192 symbols. A branch that holds a
+marker while another branch is more than 200 symbols behind releases it 8
+symbols before the next marker of a 400-symbol frame could arrive, so a set one
+frame apart never passes as aligned.
+
+Tag vote and profile switch
+---------------------------
+
+At commit the deskew forms the vote: the tag that at least three of the four
+heads carry, or the current profile if no tag has three. A committed set that
+carries a start of frame and whose vote differs from the current profile is a
+switch set, and the vote becomes the current profile. Every committed set
+carries the current profile after this step as its tag, and each later stage
+takes its per-profile parameters by that tag. The current profile is 0 after
+``rst_n``.
+
+Let S be the slot of a switch set, with old profile P and new profile Q.
+
+* At the commit (the start of slot S-1), profile control latches P, Q,
+  whether Q's snapshot is valid, and the shift difference
+  ``d = TAPSHIFT[Q] - TAPSHIFT[P]``. Register writes after the commit do not
+  change this switch.
+* Save: the writes of slot S-1 go to P's snapshot (``0x10 + 8P + k``) in place
+  of the other copy. P's snapshot valid bit is set only if at least one set
+  was issued in profile P since ``rst_n``. The snapshot then holds the taps
+  after the update of set S-4.
+* Restore: if Q's snapshot is valid, slot S reads it in place of the copy.
+* Rescale: otherwise slot S reads P's snapshot, just saved, and shifts each
+  read value by d on the read path, right by d when d >= 0 (``>>>``) and left
+  by -d with saturation to COEF_W bits when d < 0.
+* The filter of set S uses these read values, and slot S writes them to the
+  other copy with a zero update.
+* The updates still due from the three sets before S (applied in slots S,
+  S+1 and S+2) are dropped. Slot S+3 applies the update of set S.
+
+A switch set is at least 400 sets after the previous one, so two switches
+never overlap.
+
+Parameter writes
+~~~~~~~~~~~~~~~~
+
+Gain, half spacing, modulation and step size are read by the set's tag when
+the set enters the stage that uses them: the gain at cycle 13, half spacing
+and modulation at cycle 16, and the step size at cycle 21. A register write
+takes effect from the next set that enters that stage. A tap shift takes
+effect from the next switch commit. ``ADAPT`` is read at cycle 21.
+
+Resets
+------
+
+``rst_n`` resets the whole block. ``rst_b0_n`` to ``rst_b3_n`` each reset one
+branch. All are asynchronous, asserted low, and reach only synchronizers.
+
+=================  ==================================================================
+reset              effect
+=================  ==================================================================
+rst_n              every register of every domain. The core and AXI logic leave
+                   reset at the second rising edge of clk_core after rst_n rises,
+                   and each branch writer at the second edge of its bclk. Bank
+                   initialization then starts and all counters are zero.
+rst_b<b>_n         writer b: its input registers and sequence count clear at
+                   once, and it accepts nothing until released by its own
+                   synchronizer. The first offered symbol that is accepted is the
+                   one registered at the third rising edge of bclk b after rst_b_n
+                   rises. The writer's pointers are kept.
+                   core: the reset passes a two-flop synchronizer into clk_core.
+                   While it is seen there, reader b discards its buffer (the read
+                   pointer moves to the synchronized write pointer and the head is
+                   emptied), the deskew drops alignment, and no set is committed.
+                   Taps, snapshots, the current profile and the other branches
+                   are kept. The stream restarts at the next marker common to all
+                   four branches. rst_b_n must stay low for at least one bclk
+                   period.
+=================  ==================================================================
+
+The assertion of a branch reset reaches the core logic only through its
+synchronizer, so no core register sees it inside its setup window. The writer
+keeps its pointers, so no Gray pointer jumps while the core reads it. The read
+pointer jumps only while the writer is held in reset, and settles in the
+writer's synchronizer before the writer accepts its first symbol.
+
+Each reset synchronizer output passes a test-mode mux that selects the raw
+reset port when ``test_mode`` is 1, so a shifted value never resets a domain.
+``rst_n`` is held high during shift.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+slave holds ``awready``, ``wready`` and ``arready`` low until the core reset
+ends, and ``bvalid`` and ``rvalid`` are low in reset.
+
+Clocks
+------
+
+==========  ================================================  ==========  =================
+clock       source                                            period ns   clocks
+==========  ================================================  ==========  =================
+clk_core    port clk_core, north edge                         7.2727      core units, EB
+                                                                          port B, banks
+clk_axi     clk_core through an ``sg13g2_slgcp_1`` gate       14.5455     AXI slave and
+            opened on every other cycle                                   registers
+clk_axi_out clk_axi forwarded on port clk_axi_out             14.5455     reference for
+                                                                          AXI port delays
+bclk0..3    ports bclk0 to bclk3, west edge                   29.40       writer b, EB b
+                                                                          port A
+clk_scan    port clk_core in shift mode only                  40.0        every flop and
+                                                                          SRAM clock pin
+==========  ================================================  ==========  =================
+
+The bclk period is that of 34.0 MHz plus 300 ppm. The branch clocks are
+asynchronous to each other and to the core. clk_axi rises with every other
+rising edge of clk_core, so its flops are leaves of the clk_core tree and
+paths between the two are timed as ordinary paths. The gate's enable is a
+toggle register in clk_core that is held at zero in reset, so clk_axi and
+clk_axi_out stay low while the core is in reset.
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1. The clk_axi gate's test
+enable opens it, and a clock mux at each bclk root selects clk_core. Each
+reset synchronizer is bypassed as above.
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns for every clock and
+between every pair. Every clock has at most 2.7 ns of insertion delay, and the
+skew within each functional domain, and over all flops in shift, is at most
+0.6 ns.
+
+Crossings
+---------
+
+===========================  ==========  ==========  ===================================
+signal                       from        to          scheme
+===========================  ==========  ==========  ===================================
+write pointer, Gray, 9 bits  bclk b      clk_core    two-flop synchronizer
+read pointer, Gray, 9 bits   clk_core    bclk b      two-flop synchronizer
+overflow toggle              bclk b      clk_core    two-flop synchronizer, edge detect
+rst_b<b>_n                   port        clk_core    two-flop synchronizer
+rst_n, rst_b<b>_n            port        each domain reset synchronizer
+EB entry                     bclk b      clk_core    held in the macro, ordered by the
+                                                     pointers
+===========================  ==========  ==========  ===================================
+
+Every synchronizer sits behind the ``sync_2ff`` wrapper, and every Gray
+pointer leaves a register with no logic after it. The eight Gray buses are
+bounded by ``set_max_delay 7.27 -ignore_clock_latency`` with a hold false
+path, and the bits of each bus must arrive within 1.0 ns of each other at
+both corners. The 7.27 ns bound is one core period, so a pointer is settled at
+its synchronizer one cycle after it changes, and the 1.0 ns spread keeps the
+window in which a captured value can mix two codes short against the 29.4 ns
+between pointer changes.
+
+Floorplan
+---------
+
+The core area is the synthesized area over 0.53, and the die is 1.8 times as
+wide as it is tall. The macros are 702.83 by 136.97 um, 0.770 mm2 for eight.
+With about 0.70 mm2 of cells at first synthesis the core is about 2.77 mm2,
+which gives about 2,233 by 1,241 um.
+
+The data runs west to east in four horizontal lanes, one per branch, in port
+order from north to south. The macros stand in two columns of four.
+
+=====================  ============  ====================================================
+region (west to east)  x (um)        content
+=====================  ============  ====================================================
+west margin            0 to 60       branch input registers, bclk clock muxes
+EB column              60 to 763     EB b in lane b, and the lane's multipliers and
+                                     delay line beside it
+deskew channel         763 to 900    deskew, north-south wiring between lanes
+bank column            900 to 1,603  bank b in lane b, with its pin registers, update
+                                     adders and bank controller along its edge
+east column            1,603 to end  combiner, slicer, profile control, output
+                                     registers; AXI and registers in the north-east
+=====================  ============  ====================================================
+
+From north to south: lane 0 logic, the row of EB 0 and bank 0 (MX, pins up),
+the row of EB 1 and bank 1 (R0, pins down), lane 1 logic, lane 2 logic, EB 2
+and bank 2 (MX), EB 3 and bank 3 (R0), lane 3 logic. Each pair of macro rows
+stands back to back with its pins facing its own lane. The four macro rows
+take 548 um of height, which leaves about 173 um for each logic band.
+
+A lane's equalizer needs about 0.125 mm2 before clock tree, repair and hold
+cells, more than the 703 by 173 um beside its bank, so the multipliers and the
+delay line sit west of the bank, beside the EB. Only the read data registers,
+the update adders and the bank controller run along the bank's edge. Each band
+then ends near 60% after growth, and the floorplan check holds every band to
+at most 75%.
+
+* The macros block Metal1 to Metal4, so north-south signal wires cross the
+  macro rows only in the west margin, the deskew channel and the east column.
+* The SRAM read data is registered next to the pins, because the read access
+  is 5.32 ns at the slow corner.
+* The ``A_DLY`` and ``B_DLY`` pins are tied high, the BIST pins low and the
+  bit masks high, all through tie cells.
+* Power: Metal1 rails, Metal5 stripes east-west, TopMetal1 stripes
+  north-south as the block's VDD and VSS pins. Metal5 stripes cross each
+  macro's Metal4 supply pins. TopMetal2 stays with the chip, and signals use
+  Metal1 to Metal5.
+* clk_core enters at the middle of the north edge, and the clk_axi gate sits
+  in the north-east with the AXI logic. Each bclk tree stays in its lane's
+  west half, rooted at its clock mux.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+* Decision outputs: 7.27 - 2.9 - 0.22 = 4.15 ns from the clock at the output
+  register to the port.
+* AXI: 14.5455 - 7.3 - 0.22 = 7.03 ns inside the block, on each side, against
+  clk_axi_out at its pin.
+* Branch inputs: 29.40 - 13.1 - 0.22 = 16.08 ns to the input registers, and
+  2.0 ns of hold margin for the minimum input delay.
+* Bank write: the update sum is registered at 26+k and written at 27+k, one
+  cycle. The SRAM inputs need about 1.0 ns of hold at the slow corner, so each
+  used macro input gets delay cells, and the macro clock pins are balanced
+  with the flops.
+
+Scan
+----
+
+Every flop is a scan flop. The flow swaps the flops after the floorplan and
+stitches eight chains by location after the first global placement, balanced
+to within 10%. A chain that passes from one clock tree to another gets a
+lockup latch there, and no chain ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable. The scan ports are declared in the RTL, with
+``scan_out`` tied low until stitching.
+
+Verification
+------------
+
+The reference model (``tb/singida_dc_model.sv``) follows this note at set
+level. It takes the symbol sets and the slot pattern (which slots carry a
+set), and gives the output of every set and every tap written to a bank. The
+top-level bench compares every output and every bank write with it, bit for
+bit. The bench sees the macros' ports through its own model of the SRAM,
+which behaves as the kit's and records each access for the bench. The commit
+edge of a set is the edge before the four readers fetch their next entries
+together, so the bench can place each set's issue slot and measure the
+latency and the error-to-write distance.
+
+The bench prints these figures from the workload run.
+
+==========================  ==================================================  =========
+figure                      meaning                                             limit
+==========================  ==================================================  =========
+cycles_per_symbol           mean core cycles between outputs while every        8.0
+                            buffer holds data
+latency_cycles              deskew output to decision ports                     24
+latency_spread_cycles       largest minus smallest latency                      0
+error_to_write_cycles       slicer error register to the first bank write       8
+profile_switches            switches in the run                                 at least
+                                                                                12
+workload_cycles             core cycles of the run                              49,999
+lost_symbols                sent symbols that never reach the output            0
+repeated_symbols            symbols that reach the output twice                 0
+tag_errors                  outputs whose tag is not the tag sent               0
+==========================  ==================================================  =========
