@@ -199,9 +199,10 @@ address in one cycle.
 Bank initialization
 ~~~~~~~~~~~~~~~~~~~
 
-In slot 0 port A writes copy 0 and in slot 1 copy 1, one tap a cycle, with
-tap 0 at 1.0 (``2^(COEF_W-2)``, Q part 0) and taps 1 to 7 at zero. No read
-takes place in slots 0 and 1. From slot 2 on the bank follows the schedule,
+Slot 0 writes copy 0 and slot 1 writes copy 1 on the normal write schedule
+(tap k at cycle k+3, so taps 5 to 7 of copy 1 are written at cycles 0 to 2
+of slot 2), with tap 0 at 1.0 (``2^(COEF_W-2)``, Q part 0) and taps 1 to 7
+at zero. No read takes place in slots 0 and 1. From slot 2 on the bank follows the schedule,
 and the deskew may commit its first set at the end of slot 2. The macros are
 never assumed to hold a value before they are written.
 
@@ -218,9 +219,10 @@ sequence, and toggles the overflow flag that the core counts.
 
 Each branch reader keeps a head register, fetched from the EB. A fetch starts
 when the head is empty, no fetch is under way and the occupancy is not zero.
-The EB read is at the first edge after the head was popped (or found empty),
-the entry is in the read data register one edge later, and the head is valid
-one edge after that. A reader has at most one fetch under way, so it can
+The read enable is raised in the cycle in which the head is popped (or is
+found empty), so the EB read is at the edge that pops the head. The entry is
+in the read data register one edge later, and the head is valid one edge
+after that. A reader has at most one fetch under way, so it can
 discard one entry every 3 cycles. Its occupancy is the synchronized write
 pointer minus its read pointer, in entries not yet fetched.
 
@@ -274,7 +276,8 @@ Let S be the slot of a switch set, with old profile P and new profile Q.
   change this switch.
 * Save: the writes of slot S-1 go to P's snapshot (``0x10 + 8P + k``) in place
   of the other copy. P's snapshot valid bit is set only if at least one set
-  was issued in profile P since ``rst_n``. The snapshot then holds the taps
+  was issued in profile P since ``rst_n``, counting a set issued in slot S-1,
+  and it is set at the end of slot S-1. The snapshot then holds the taps
   after the update of set S-4.
 * Restore: if Q's snapshot is valid, slot S reads it in place of the copy.
 * Rescale: otherwise slot S reads P's snapshot, just saved, and shifts each
@@ -482,8 +485,8 @@ set), and gives the output of every set and every tap written to a bank. The
 top-level bench compares every output and every bank write with it, bit for
 bit. The bench sees the macros' ports through its own model of the SRAM,
 which behaves as the kit's and records each access for the bench. The commit
-edge of a set is the edge before the four readers fetch their next entries
-together, so the bench can place each set's issue slot and measure the
+edge of a set is the edge of the four readers' EB reads of their next entries
+when the buffers hold data, so the bench can place each set's issue slot and measure the
 latency and the error-to-write distance.
 
 The bench prints these figures from the workload run.

@@ -1,0 +1,113 @@
+// Profile switch detection, snapshot state and the per-slot bank commands.
+module profile_ctrl (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              commit,
+  input  logic              commit_sof,
+  input  logic [2:0]        commit_vote,
+  input  logic [2:0]        slot_cycle,
+  input  logic              set_valid,
+  input  logic [2:0]        set_tag,
+  input  logic [7:0][2:0]   tap_shift,
+  output logic [2:0]        current_profile,
+  output logic              switch_taken,
+  output logic              save,
+  output logic [2:0]        save_profile,
+  output logic              next_restore,
+  output logic [2:0]        next_restore_profile,
+  output logic signed [3:0] next_restore_shift,
+  output logic              next_drop_update,
+  output logic [7:0]        snapshot_valid,
+  output logic [15:0]       switch_count
+);
+
+  logic              slot_end;
+  logic [7:0]        issued;            // a set was issued in profile p
+  logic              switch_slot;       // the slot after the save slot
+  logic signed [3:0] shift_difference;
+  logic              restore_valid;
+
+  // SWITCH DETECTION
+  assign switch_taken = commit && commit_sof && (commit_vote != current_profile);
+  assign slot_end = (slot_cycle == 3'd7);
+
+  assign shift_difference = signed'({1'b0, tap_shift[commit_vote]}) - signed'({1'b0, tap_shift[current_profile]});
+  assign restore_valid = snapshot_valid[commit_vote];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_profile <= 3'd0;
+    end else if (switch_taken) begin
+      current_profile <= commit_vote;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_count <= 16'd0;
+    end else if (switch_taken && (switch_count != 16'hFFFF)) begin
+      switch_count <= switch_count + 16'd1;
+    end
+  end
+
+  // SAVE AND RESTORE COMMANDS
+  // Loaded at the commit edge, so they name the slot before the switch slot:
+  // its writes go to the old snapshot, and the switch slot's reads are set up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      save <= 1'b0;
+      save_profile <= 3'd0;
+      next_restore_profile <= 3'd0;
+      next_restore_shift <= 4'sd0;
+    end else if (switch_taken) begin
+      save <= 1'b1;
+      save_profile <= current_profile;
+      next_restore_profile <= restore_valid ? commit_vote : current_profile;
+      next_restore_shift <= restore_valid ? 4'sd0 : shift_difference;
+    end else if (slot_end) begin
+      save <= 1'b0;
+      next_restore_shift <= 4'sd0;
+    end
+  end
+
+  // The switch slot always follows the save slot.
+  assign next_restore = save;
+
+  // DROPPED UPDATES
+  // High from the save slot to the slot after the switch slot, one slot ahead
+  // of the three slots whose updates are forced to zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_drop_update <= 1'b0;
+      switch_slot <= 1'b0;
+    end else if (switch_taken) begin
+      next_drop_update <= 1'b1;
+      switch_slot <= 1'b0;
+    end else if (slot_end) begin
+      switch_slot <= save;
+      if (!save && !switch_slot) begin
+        next_drop_update <= 1'b0;
+      end
+    end
+  end
+
+  // SNAPSHOT VALID BITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 8'd0;
+    end else if (set_valid) begin
+      issued[set_tag] <= 1'b1;
+    end
+  end
+
+  // The old profile's bit is set when its save slot ends, so the set issued
+  // in that slot counts as issued before the save.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_valid <= 8'd0;
+    end else if (save && slot_end && issued[save_profile]) begin
+      snapshot_valid[save_profile] <= 1'b1;
+    end
+  end
+
+endmodule
