@@ -86,11 +86,12 @@ s_axi_rready  in    1
 All AXI ports are timed against ``clk_axi_out`` at its pin, with 7.3 ns of
 input and output delay. The address bits [1:0] are ignored.
 
-* Write: the slave takes a write when both ``awvalid`` and ``wvalid`` are
-  high and no response is waiting. ``awready`` and ``wready`` are high
-  together for that one edge, and the register changes at that same edge.
-  ``bvalid`` rises at the next edge and stays high until ``bready``. A
-  second write is taken only after the response has been accepted.
+* Write: ``awready`` and ``wready`` come from registers only and are high
+  while no write is under way. A beat that arrives alone is held, and its
+  ready falls. The register changes at the edge where the second of the two
+  beats is taken (or both together). ``bvalid`` rises one edge after the
+  register changes and stays high until ``bready``. Both readies stay low from
+  the write until the response has been accepted.
 * Read: ``arready`` is high whenever no read data is waiting. The read data
   is registered at the edge where ``arvalid`` and ``arready`` are both high,
   ``rvalid`` rises at that edge and stays high until ``rready``.
@@ -98,9 +99,10 @@ input and output delay. The address bits [1:0] are ignored.
   one edge act on the register file in this order: the read returns the value
   from before the edge, and the write changes the register at the edge.
 * In reset, and until the core reset ends, ``awready``, ``wready`` and
-  ``arready`` are low, and ``bvalid`` and ``rvalid`` are low. A request
-  offered in the first cycle after reset is taken at the first clk_axi_out
-  edge at which the ready is high, and completes normally.
+  ``arready`` are low, and ``bvalid`` and ``rvalid`` are low. The readies rise
+  at the first clk_axi_out edge after the core reset ends. A request offered
+  in the first cycle after reset is taken at the second edge, and completes
+  normally.
 * ``clk_axi_out`` is low while the core is in reset.
 
 Registers

@@ -1,0 +1,143 @@
+// AXI4-Lite slave with registered readies.
+module axi_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  output logic        reg_write,
+  output logic [11:0] reg_write_addr,
+  output logic [31:0] reg_write_data,
+  output logic [3:0]  reg_write_strobe,
+  output logic        reg_read,
+  output logic [11:0] reg_read_addr,
+  input  logic [31:0] reg_read_data
+);
+
+  // The readies come from registers only. The port budgets leave no time for
+  // a path from a valid input to a ready output.
+
+  // OUT OF RESET
+  logic active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
+    end
+  end
+
+  // WRITE CHANNELS
+  logic        address_held;
+  logic [11:0] address_hold;
+  logic        data_held;
+  logic [31:0] data_hold;
+  logic [3:0]  strobe_hold;
+  logic        response_due;                   // write done, bvalid rises at the next edge
+  logic        address_taken;
+  logic        data_taken;
+  logic        write_busy;
+
+  assign write_busy    = response_due || s_axi_bvalid;
+  assign s_axi_awready = active && !address_held && !write_busy;
+  assign s_axi_wready  = active && !data_held && !write_busy;
+  assign address_taken = s_axi_awvalid && s_axi_awready;
+  assign data_taken    = s_axi_wvalid && s_axi_wready;
+
+  assign reg_write        = (address_held || address_taken) && (data_held || data_taken);
+  assign reg_write_addr   = address_held ? address_hold : s_axi_awaddr;
+  assign reg_write_data   = data_held ? data_hold : s_axi_wdata;
+  assign reg_write_strobe = data_held ? strobe_hold : s_axi_wstrb;
+
+  // An address or data beat that arrives alone is held until its partner comes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else if (reg_write) begin
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+    end else begin
+      address_held <= address_held || address_taken;
+      data_held    <= data_held || data_taken;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_hold <= '0;
+    end else if (address_taken) begin
+      address_hold <= s_axi_awaddr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_hold   <= '0;
+      strobe_hold <= '0;
+    end else if (data_taken) begin
+      data_hold   <= s_axi_wdata;
+      strobe_hold <= s_axi_wstrb;
+    end
+  end
+
+  // WRITE RESPONSE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_due <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+    end else begin
+      response_due <= reg_write;
+      if (response_due) begin
+        s_axi_bvalid <= 1'b1;
+      end else if (s_axi_bready) begin
+        s_axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign s_axi_bresp = 2'b00;
+
+  // READ CHANNEL
+  assign s_axi_arready = active && !s_axi_rvalid;
+  assign reg_read      = s_axi_arvalid && s_axi_arready;
+  assign reg_read_addr = s_axi_araddr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else if (reg_read) begin
+      s_axi_rvalid <= 1'b1;
+    end else if (s_axi_rready) begin
+      s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rdata <= '0;
+    end else if (reg_read) begin
+      s_axi_rdata <= reg_read_data;
+    end
+  end
+
+  assign s_axi_rresp = 2'b00;
+
+endmodule
