@@ -1,0 +1,71 @@
+lassign $argv file_list sdc out_dir
+file mkdir $out_dir
+
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set macro RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# LIBRARIES
+# The slow corner first, since the first library sets the units; the macro last.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/$macro.lef
+flow_source $platform/setRC.tcl
+
+# CELLS
+# Scan flops come from the flow's swap after the floorplan, lockup latches from
+# stitching, delay cells from hold repair. The platform's bar on the clock gate
+# is left out, because the gate is the one that synthesis infers.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+set_flatten_separator /
+set_thread_count $::env(SYNTH_THREADS)
+
+# LAYOUT ESTIMATE
+# Buffer trees count as the flow will treat them: placement removes and
+# rebuilds them when it is timing driven or removes the synthesis buffers.
+if {$::env(GPL_TIMING_DRIVEN) || $::env(REMOVE_ABC_BUFFERS)} {
+    set_layout_estimate
+} else {
+    set_layout_estimate -figures {hand_over 0}
+}
+
+# SOURCES
+set sources {}
+set stream [open $file_list]
+foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend sources $line
+    }
+}
+close $stream
+read_rtl -top singida_dc -ignore_assertions $sources
+
+# REGISTERS
+# Every register of the RTL keeps its cell and name, also constant and equal
+# ones, so that the register-level checks and the scan chains see them all.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# CLOCK GATING
+# Enables of four or more bits become gates. Eight bits at most behind one gate
+# keep its output within the fanout limit, so it needs no tree of its own.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -effort high -stages $out_dir/stages
+write_hints $out_dir/hints
+
+# RESULTS
+write_netlist $out_dir/singida_dc.v
+write_register_record $out_dir/registers.tsv
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/paths.txt
