@@ -336,7 +336,7 @@ writer's synchronizer before the writer accepts its first symbol.
 
 Each reset synchronizer output passes a test-mode mux that selects the raw
 reset port when ``test_mode`` is 1, so a shifted value never resets a domain.
-``rst_n`` is held high during shift.
+``rst_n`` and the four branch resets are held high during shift.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 slave holds ``awready``, ``wready`` and ``arready`` low until the core reset
@@ -471,9 +471,11 @@ Scan
 Every flop is a scan flop. The flow swaps the flops after the floorplan and
 stitches eight chains by location after the first global placement, balanced
 to within 10%. A chain that passes from one clock tree to another gets a
-lockup latch there, and no chain ends on a synchronizer's first stage. Clock
-gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
-``scan_en`` on the test enable. The scan ports are declared in the RTL, with
+lockup latch there, and no chain ends on a synchronizer's first stage. The
+clock gates that synthesis infers are ``sg13g2_slgcp_1`` with ``scan_en`` on
+the test enable. The clk_axi gate is the same cell behind the ``clock_gate``
+wrapper, with ``test_mode`` on its test enable, so clk_axi runs on every
+clk_scan edge in test. The scan ports are declared in the RTL, with
 ``scan_out`` tied low until stitching.
 
 Verification
