@@ -11,7 +11,7 @@ include tools/tools.mk
 RTL_FILES := $(shell cat rtl/files.f)
 LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC)
 
-.PHONY: all synth floorplan place placed-def early picture place-report eqcheck clean-layout FORCE
+.PHONY: coef-sweep all synth floorplan place placed-def early picture place-report eqcheck clean-layout FORCE
 all: place
 
 # INPUT STAMPS
@@ -43,6 +43,16 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.inputs
 	$(call synthesize,rtl/files.f,$(FUNC_SDC),$(BUILD)/synth)
+
+# COEFFICIENT WIDTH STUDY
+# Synthesizes the design at each COEF_W from 12 to 16, each in a folder of its
+# own, and tabulates the instance counts (runs/coef_width.rst is written from it).
+COEF_WIDTHS := 12 13 14 15 16
+coef-sweep: $(foreach w,$(COEF_WIDTHS),build/coef_$(w)/synth/$(DESIGN).v)
+	python3 scripts/coef_table.py $(foreach w,$(COEF_WIDTHS),build/coef_$(w)/synth)
+
+build/coef_%/synth/$(DESIGN).v: $(BUILD)/synth.inputs
+	$(call synthesize,rtl/files.f,$(FUNC_SDC),build/coef_$*/synth,$*)
 
 # FLOORPLAN
 # Macros, pins, scan flops and the power grid; the layout steps start afresh.

@@ -1,6 +1,6 @@
 // Sum of the four branch outputs, profile gain and rounding to 10 bits.
 module combiner #(
-  parameter int COEF_W = 16
+  parameter int COEF_W = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

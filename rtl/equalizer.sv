@@ -1,6 +1,6 @@
 // One branch of the 8-tap complex LMS equalizer with its bank controller.
 module equalizer #(
-  parameter int COEF_W = 16
+  parameter int COEF_W = 12
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

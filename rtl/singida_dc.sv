@@ -1,6 +1,6 @@
 // Singida-DC diversity combiner, one flat level.
 module singida_dc #(
-  parameter int COEF_W = 16
+  parameter int COEF_W = 12
 ) (
   input  logic        bclk0,
   input  logic        rst_b0_n,
