@@ -42,7 +42,12 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
-read_rtl -top singida_dc -ignore_assertions $sources
+# A width given in the environment overrides the RTL's default of COEF_W.
+set parameters {}
+if {[info exists ::env(COEF_W)] && $::env(COEF_W) ne ""} {
+    lappend parameters -parameter COEF_W=$::env(COEF_W)
+}
+read_rtl -top singida_dc -ignore_assertions {*}$parameters $sources
 
 # REGISTERS
 # Every register of the RTL keeps its cell and name, also constant and equal

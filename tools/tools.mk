@@ -11,10 +11,10 @@ SYNTH_THREADS ?= 4
 flow_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' flow/config.mk)
 
 # SYNTHESIS
-# $(call synthesize,FILE_LIST,SDC,OUT_DIR)
+# $(call synthesize,FILE_LIST,SDC,OUT_DIR[,COEF_W]): an empty width keeps the RTL default.
 define synthesize
 mkdir -p $(3)
-TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) COEF_W=$(4) \
 GPL_TIMING_DRIVEN=$(call flow_setting,GPL_TIMING_DRIVEN) REMOVE_ABC_BUFFERS=$(call flow_setting,REMOVE_ABC_BUFFERS) \
 $(GATESYN) --run-record $(3)/run.json tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 \
     || { tail -30 $(3)/synth.log; exit 1; }
