@@ -91,13 +91,21 @@ set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # RESETS
+# rst_n is released into the core synchronizer as an ordinary recovery path
+# of clk_core, so that the registers it clears count as reset to synthesis
+# and their enables can become clock gates.
 set reset_ports [get_ports {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}]
 set_input_delay -clock clk_core 0.0 $reset_ports
 
-# The resets are asynchronous and reach only synchronizers (rst_b<b>_n also
-# the data pin of the core's own two-flop synchronizer), so they are bounded
-# in time and not held to a clock edge.
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+# The branch resets are asynchronous to the core and reach only synchronizers
+# (rst_b<b>_n also the data pin of the core's own two-flop synchronizer), so
+# they are bounded in time and not held to a clock edge.
+set branch_reset_stages [get_cells {u_writer_reset*/stage* u_pointer_reset*/stage* u_reader*/u_branch_reset_sync/stage*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $branch_reset_stages
+
+# The test-mode bypass of each reset synchronizer is timed like rst_n in this
+# mode, where case analysis holds test_mode at 0.
+set_input_delay -clock clk_core 0.0 [get_ports test_mode]
 
 # No hold check on an asynchronous input: the synchronizer absorbs any arrival.
 set_false_path -hold -from $reset_ports
