@@ -59,7 +59,13 @@ set_design_rules -same_polarity
 # CLOCK GATING
 # Enables of four or more bits become gates. Eight bits at most behind one gate
 # keep its output within the fanout limit, so it needs no tree of its own.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+# The Gray pointers stay on plain enables: nine bits would be split over two
+# gates, and the second clock branch would add to the bus spread.
+# An enable read from a register whose clear gatesyn counts as untimed keeps
+# its multiplexer. Every clear passes a reset synchronizer's test-mode bypass,
+# so gates need test_mode and rst_n timed into clk_core by the constraints.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
+    -except {u_writer*/write_pointer_gray* u_reader*/read_pointer_gray*}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
