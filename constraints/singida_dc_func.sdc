@@ -12,6 +12,10 @@ create_generated_clock -name clk_axi -source [get_ports clk_core] -edges {1 2 5}
     [get_pins u_axi_gate/u_cell/GCLK]
 
 # Forwarded copy of clk_axi at the port, the reference of the AXI port delays.
+# A clock that leaves the block to clock the far side is a generated clock on
+# the port that drives it out, and the interface's delays count from it
+# (forum discussion "TimeQuest found 'Unconstrained Paths'", the replies on
+# the clock output pin).
 create_generated_clock -name clk_axi_out -source [get_pins u_axi_gate/u_cell/GCLK] -master_clock clk_axi \
     -divide_by 1 -combinational [get_ports clk_axi_out]
 
@@ -34,6 +38,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # UNCERTAINTY
+# The specification's figures hold within each clock and between every pair,
+# so the pairs are written out as inter-clock uncertainty (OpenSTA SDC test of
+# remove_clock and clock gating checks, Phase 1, inter-clock uncertainty; the
+# OpenSTA write_sdc output of generated clocks and uncertainty, Timing
+# Constraints).
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 foreach from [all_clocks] {
@@ -71,6 +80,9 @@ set_output_delay {*}$core_clock -max 2.9 [get_ports out_*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports out_*]
 
 # AXI4-LITE
+# Both directions count from clk_axi_out at the pin, the clock that the AXI
+# master receives (forum discussion "TimeQuest found 'Unconstrained Paths'",
+# the replies on input and output constraints to the forwarded clock).
 set axi_clock [at_mean_arrival clk_axi_out]
 set_input_delay {*}$axi_clock -max 7.3 [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}$axi_clock -min 0.0 [get_ports -filter "direction == input" s_axi_*]
@@ -86,7 +98,9 @@ set_output_delay -clock clk_core 0.0 [get_ports scan_out*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports scan_out*]
 
-# No hold check on the idle scan ports.
+# No hold check on the idle scan ports. With scan_en held at 0 each scan flop
+# loads D (SCE ? SCD : D in the cell's function), so a scan input reaches no
+# state in this mode, and scan_out only follows the last flop of its chain.
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 

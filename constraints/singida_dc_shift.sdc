@@ -6,7 +6,9 @@ set crossing_bound 7.27
 # clock pin: through the open clk_axi gate and through the bclk muxes.
 create_clock -name clk_scan -period $scan_period [get_ports clk_core]
 
-# The open clk_axi gate forwards clk_scan to the clk_axi_out port.
+# The open clk_axi gate forwards clk_scan to the clk_axi_out port, where it is
+# a generated clock of its own (forum discussion "TimeQuest found
+# 'Unconstrained Paths'", the replies on the clock output pin).
 create_generated_clock -name clk_axi_out -source [get_ports clk_core] -master_clock clk_scan \
     -divide_by 1 -combinational [get_ports clk_axi_out]
 
@@ -27,6 +29,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # UNCERTAINTY
+# Written for the clock and for the pair, as in the OpenSTA SDC test of
+# remove_clock and clock gating checks (Phase 1, inter-clock uncertainty).
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 set_clock_uncertainty -from [get_clocks clk_scan] -to [get_clocks clk_scan] -setup 0.22
