@@ -1,0 +1,2 @@
+-f rtl/files.f
+scripts/four_state_tb.sv
