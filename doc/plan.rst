@@ -60,7 +60,7 @@ branch sum s                 16          y0 + y1 + y2 + y3
 profile gain g               12 unsigned value g / 1024
 output v (I and Q)           10          sat10((s * g + 512) >>> 10)
 half spacing h               9 unsigned  constellation points at odd multiples of h
-error e (I and Q)            12          sat12(v - p)
+error e (I and Q)            12          sat12(p - v)
 step size mu                 8 unsigned  value mu / 256
 scaled error m (I and Q)     12          (e * mu) >>> 8, or 0 when adaptation is off
 ===========================  ==========  =============================================
@@ -81,11 +81,20 @@ set issued k sets before set n, so bubbles do not count.
 
 The update of set n writes, for every tap k,
 
-    c_k' = satCOEF_W(c_k + (g_k >>> (24 - COEF_W)))
+    c_k' = satCOEF_W(c_k + ((g_k + 2^(23 - COEF_W)) >>> (24 - COEF_W)))
 
 with ``g_k = m(n) * conj(x(n-k))``, that is
 ``g_i = m_i x_i + m_q x_q`` and ``g_q = m_q x_i - m_i x_q``. ``c_k`` is the
 value read from the bank in the same slot (see the bank schedule).
+
+The error is the decision minus the output, so the update moves every tap
+down the gradient of the squared error. The step is rounded to the nearest
+tap LSB, because a floor would add a bias of half an LSB on every update
+and the taps would drift at small widths. An update moves a tap only when
+``|g_k|`` reaches ``2^(23 - COEF_W)``. At ``COEF_W = 12`` that is 2048, so
+with full-scale samples (``|x|`` near 256) the loop settles where
+``|m|`` falls below about 8, and the step size of a profile must be large
+enough that the residual error of its constellation lies below that.
 
 Combiner and slicer
 ~~~~~~~~~~~~~~~~~~~
@@ -99,7 +108,7 @@ On each axis, with v the output value:
 2. ``j`` is the number of ``i`` in 1 .. L/2-1 with ``a >= 2*i*h``.
 3. The axis index is ``L/2 - 1 - j`` when ``neg``, else ``L/2 + j``.
 4. The point is ``p = +-(2j+1)*h``, with the sign of v.
-5. The error is ``e = sat12(v - p)``.
+5. The error is ``e = sat12(p - v)``.
 
 The decision is ``{q_index[3:0], i_index[3:0]}``, with the unused upper index
 bits at zero for the smaller constellations. The scaled error ``m`` is formed

@@ -36,6 +36,7 @@ module equalizer #(
   localparam int GRADIENT_W = 23;
   localparam int STEP_W = COEF_W - 1;
   localparam int STEP_LSB = 24 - COEF_W;
+  localparam logic signed [GRADIENT_W-1:0] STEP_HALF = GRADIENT_W'(1) <<< (STEP_LSB - 1);  // rounds the step to nearest
   localparam logic signed [COEF_W-1:0] COEF_ONE = COEF_W'(1) <<< (COEF_W - 2);
 
   // SLOT PHASE
@@ -312,8 +313,8 @@ module equalizer #(
       step_i <= '0;
       step_q <= '0;
     end else begin
-      step_i <= STEP_W'((GRADIENT_W'(update_ii) + GRADIENT_W'(update_qq)) >>> STEP_LSB);
-      step_q <= STEP_W'((GRADIENT_W'(update_qi) - GRADIENT_W'(update_iq)) >>> STEP_LSB);
+      step_i <= STEP_W'((GRADIENT_W'(update_ii) + GRADIENT_W'(update_qq) + STEP_HALF) >>> STEP_LSB);
+      step_q <= STEP_W'((GRADIENT_W'(update_qi) - GRADIENT_W'(update_iq) + STEP_HALF) >>> STEP_LSB);
     end
   end
 

@@ -304,8 +304,8 @@ module slicer (
   assign point_i = slice_v_i[9] ? -$signed({2'b00, slice_point_i}) : $signed({2'b00, slice_point_i});
   assign point_q = slice_v_q[9] ? -$signed({2'b00, slice_point_q}) : $signed({2'b00, slice_point_q});
 
-  assign difference_i = {{5{slice_v_i[9]}}, slice_v_i} - point_i;
-  assign difference_q = {{5{slice_v_q[9]}}, slice_v_q} - point_q;
+  assign difference_i = point_i - {{5{slice_v_i[9]}}, slice_v_i};
+  assign difference_q = point_q - {{5{slice_v_q[9]}}, slice_v_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
