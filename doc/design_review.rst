@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second reading of the plan
-against the requirements added DR-11 to DR-14. Each row gives the failing
+against the requirements added DR-11 to DR-14, and the first full workload
+run of the testbench found DR-15 and DR-16. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. The runs are described in the verification note.
 
@@ -131,6 +132,24 @@ or run that covers it. The runs are described in the verification note.
        the Gray pointer paths become same-edge paths whose hold is false in
        func and unchecked in shift.
      - serious
-     - Hold is also to be checked with clk_scan on every tree and scan_en at
-       0, the crossings included.
-     - not run yet; listed as open in the sign-off pending list
+     - A capture mode with clk_scan on every tree and scan_en at 0, in which
+       hold is repaired after the clock tree and at global route, the
+       crossings included.
+     - capture-mode hold report at the fast corner on the routed layout;
+       Gray pointer report for the spread after the repair
+   * - DR-15
+     - The error was the output minus the decision, so each update moved the
+       taps up the gradient. With an echo on the channel, tap 0 of lane 0
+       left 1.0 within one frame and saturated within three, and most
+       decisions were wrong. The model, written from the same plan, agreed.
+     - serious
+     - The error is the decision minus the output.
+     - workload run, decisions against the sent points after training
+   * - DR-16
+     - The tap step was the gradient shifted right, which rounds toward minus
+       infinity. At COEF_W 12 every small negative gradient moved a tap down
+       by one LSB while small positive ones did nothing, and the taps drifted.
+     - moderate
+     - The step rounds to the nearest LSB. The plan gives the smallest
+       gradient that moves a tap at each width.
+     - workload run at COEF_W 12, decisions against the sent points
