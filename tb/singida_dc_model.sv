@@ -1,0 +1,424 @@
+package singida_dc_model_pkg;
+
+  // SET AND RESULT RECORDS
+
+  typedef struct {
+    int i;
+    int q;
+    int tag;
+    bit sof;
+    int serial;
+  } lane_entry_t;
+
+  // Register values as each stage sees them when the set enters it
+  typedef struct {
+    int gain [8];          // at cycle 13
+    int half [8];          // at cycle 16
+    int modulation [8];    // at cycle 16
+    int step [8];          // at cycle 21
+    bit adapt;             // at cycle 21
+    int tap_shift [8];     // at the set's commit
+  } register_view_t;
+
+  typedef struct {
+    int             slot;
+    lane_entry_t    lane [4];
+    register_view_t view;
+  } set_t;
+
+  typedef struct {
+    longint g_i [4][8];
+    longint g_q [4][8];
+  } update_t;
+
+  typedef struct {
+    int slot;
+    int out_i;
+    int out_q;
+    int decision;
+    int tag;
+    bit sof;
+    bit switch_set;
+    int old_profile;
+    bit restored;
+    int shift;
+    int error_i;
+    int error_q;
+    int scaled_i;
+    int scaled_q;
+  } result_t;
+
+  typedef struct {
+    int        slot;
+    int        lane;
+    int        read_address [8];   // -1 where no read takes place
+    int        write_address [8];
+    bit [31:0] write_data [8];
+    bit        write_updated [8];  // the write carries a nonzero update
+    int        update_slot;        // slot of the set whose update is applied, or -1
+  } bank_slot_t;
+
+  // ARITHMETIC
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    longint low;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    low = -(longint'(1) <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic int field16(bit [15:0] bits);
+    return int'(signed'(bits));
+  endfunction
+
+  function automatic bit [31:0] bank_word(int c_i, int c_q);
+    bit [15:0] low;
+    bit [15:0] high;
+    low = 16'(c_i);
+    high = 16'(c_q);
+    return {high, low};
+  endfunction
+
+  function automatic int levels_of(int modulation);
+    case (modulation & 3)
+      0: return 2;
+      1: return 4;
+      2: return 8;
+      default: return 16;
+    endcase
+  endfunction
+
+  // One axis of the slicer: index and point
+  function automatic void slice_axis(int v, int half, int levels, output int index, output int point);
+    bit neg;
+    int magnitude;
+    int count;
+    neg = v < 0;
+    magnitude = neg ? -v : v;
+    count = 0;
+    for (int level = 1; level <= levels / 2 - 1; level++)
+      if (magnitude >= 2 * level * half) count++;
+    index = neg ? levels / 2 - 1 - count : levels / 2 + count;
+    point = (2 * count + 1) * half;
+    if (neg) point = -point;
+  endfunction
+
+  // SET-LEVEL MODEL
+
+  class singida_dc_model;
+
+    int coef_w;
+
+    // bank images, delay lines and pending updates per lane
+    bit [31:0] bank [4][80];
+    int        line_i [4][11];
+    int        line_q [4][11];
+    update_t   updates [int];          // by slot of the set, before the final shift
+
+    // sets by slot, and how far slot status is known
+    set_t      sets [int];
+    int        set_tag [int];
+    bit        set_switch [int];
+    int        set_old [int];
+    int        known_slot;
+    int        next_slot;
+
+    // profile state
+    int        current_profile;
+    int        issued_in_profile [8];
+    bit        snapshot_valid [8];
+    int        switch_slot;            // slot S of the latest switch, or -1
+    int        switch_old;
+    int        switch_new;
+    bit        switch_restore;
+    int        switch_shift;
+
+    // results waiting for the bench
+    result_t    results [$];
+    bank_slot_t bank_slots [$];
+
+    int        switch_count;
+    int        set_count;
+
+    function new(int coef_width);
+      coef_w = coef_width;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int address = 0; address < 80; address++) bank[lane][address] = '0;
+        for (int entry = 0; entry < 11; entry++) begin
+          line_i[lane][entry] = 0;
+          line_q[lane][entry] = 0;
+        end
+      end
+      known_slot = -1;
+      next_slot = 0;
+      current_profile = 0;
+      for (int p = 0; p < 8; p++) begin
+        issued_in_profile[p] = 0;
+        snapshot_valid[p] = 0;
+      end
+      switch_slot = -1;
+      switch_count = 0;
+      set_count = 0;
+    endfunction
+
+    function int one();
+      return 1 << (coef_w - 2);
+    endfunction
+
+    // rounds the tap step to nearest
+    function longint half_step();
+      return longint'(1) <<< (23 - coef_w);
+    endfunction
+
+    // Vote and switch at commit, in set order
+    function void push_set(set_t set);
+      int count [8];
+      int vote;
+      bit sof;
+      for (int p = 0; p < 8; p++) count[p] = 0;
+      for (int lane = 0; lane < 4; lane++) count[set.lane[lane].tag & 7]++;
+      vote = current_profile;
+      for (int p = 0; p < 8; p++)
+        if (count[p] >= 3) vote = p;
+      sof = set.lane[0].sof & set.lane[1].sof & set.lane[2].sof & set.lane[3].sof;
+      set_old[set.slot] = current_profile;
+      set_switch[set.slot] = sof && vote != current_profile;
+      if (set_switch[set.slot]) begin
+        current_profile = vote;
+        switch_count++;
+      end
+      set_tag[set.slot] = current_profile;
+      sets[set.slot] = set;
+      set_count++;
+    endfunction
+
+    // Every slot up to this one is known to carry a set or not
+    function void set_known(int slot);
+      if (slot > known_slot) known_slot = slot;
+    endfunction
+
+    // Slot t needs slot t+1 known, because a switch in t+1 redirects the writes of t
+    function void advance();
+      while (next_slot + 1 <= known_slot) begin
+        run_slot(next_slot);
+        next_slot++;
+      end
+    endfunction
+
+    // Process every remaining slot, as if later slots were bubbles
+    function void flush(int last_slot);
+      if (last_slot + 1 > known_slot) known_slot = last_slot + 1;
+      advance();
+    endfunction
+
+    function bit has_set(int slot);
+      return sets.exists(slot);
+    endfunction
+
+    function bit is_switch(int slot);
+      return sets.exists(slot) && set_switch[slot];
+    endfunction
+
+    function void run_init(int slot);
+      bank_slot_t record;
+      for (int lane = 0; lane < 4; lane++) begin
+        record.slot = slot;
+        record.lane = lane;
+        record.update_slot = -1;
+        for (int k = 0; k < 8; k++) begin
+          record.read_address[k] = -1;
+          record.write_address[k] = 8 * slot + k;
+          record.write_data[k] = bank_word(k == 0 ? one() : 0, 0);
+          record.write_updated[k] = 0;
+          bank[lane][8 * slot + k] = record.write_data[k];
+        end
+        bank_slots.push_back(record);
+      end
+    endfunction
+
+    function void run_slot(int t);
+      int     read_base;
+      bit     rescale;
+      int     c_i [4][8];
+      int     c_q [4][8];
+      int     write_base;
+      bit     saving;
+      bit     apply;
+      int     source;
+      bank_slot_t record;
+
+      if (t < 2) begin
+        run_init(t);
+        return;
+      end
+
+      // latch the switch at its commit, the start of slot S-1
+      saving = is_switch(t + 1);
+      if (saving) begin
+        switch_slot = t + 1;
+        switch_old = set_old[t + 1];
+        switch_new = set_tag[t + 1];
+        switch_restore = snapshot_valid[switch_new];
+        switch_shift = sets[t + 1].view.tap_shift[switch_new] - sets[t + 1].view.tap_shift[switch_old];
+      end
+
+      // read source
+      rescale = 0;
+      if (switch_slot == t) begin
+        if (switch_restore) read_base = 8'h10 + 8 * switch_new;
+        else begin
+          read_base = 8'h10 + 8 * switch_old;
+          rescale = 1;
+        end
+      end else
+        read_base = 8 * (t % 2);
+
+      for (int lane = 0; lane < 4; lane++)
+        for (int k = 0; k < 8; k++) begin
+          c_i[lane][k] = field16(bank[lane][read_base + k][15:0]);
+          c_q[lane][k] = field16(bank[lane][read_base + k][31:16]);
+          if (rescale) begin
+            c_i[lane][k] = shift_tap(c_i[lane][k], switch_shift);
+            c_q[lane][k] = shift_tap(c_q[lane][k], switch_shift);
+          end
+        end
+
+      if (has_set(t)) issue(t, c_i, c_q);
+
+      // updates of set t-3, dropped over the three slots from a switch on
+      source = t - 3;
+      apply = updates.exists(source) && !(switch_slot >= 0 && t >= switch_slot && t <= switch_slot + 2);
+
+      write_base = saving ? 8'h10 + 8 * switch_old : 8 * ((t + 1) % 2);
+      for (int lane = 0; lane < 4; lane++) begin
+        record.slot = t;
+        record.lane = lane;
+        record.update_slot = apply ? source : -1;
+        for (int k = 0; k < 8; k++) begin
+          longint new_i;
+          longint new_q;
+          longint step_i;
+          longint step_q;
+          step_i = 0;
+          step_q = 0;
+          if (apply) begin
+            step_i = (updates[source].g_i[lane][k] + half_step()) >>> (24 - coef_w);
+            step_q = (updates[source].g_q[lane][k] + half_step()) >>> (24 - coef_w);
+          end
+          new_i = saturate(c_i[lane][k] + step_i, coef_w);
+          new_q = saturate(c_q[lane][k] + step_q, coef_w);
+          record.read_address[k] = read_base + k;
+          record.write_address[k] = write_base + k;
+          record.write_data[k] = bank_word(int'(new_i), int'(new_q));
+          record.write_updated[k] = (step_i != 0) || (step_q != 0);
+          bank[lane][write_base + k] = record.write_data[k];
+        end
+        bank_slots.push_back(record);
+      end
+      if (updates.exists(source)) updates.delete(source);
+
+      if (saving && issued_in_profile[switch_old] > 0) snapshot_valid[switch_old] = 1;
+    endfunction
+
+    function int shift_tap(int value, int shift);
+      if (shift >= 0) return value >>> shift;
+      return int'(saturate(longint'(value) <<< (-shift), coef_w));
+    endfunction
+
+    // Filter, combiner, slicer and the update terms of the set in slot t
+    function void issue(int t, int c_i [4][8], int c_q [4][8]);
+      set_t    set;
+      result_t result;
+      int      tag;
+      longint  sum_i;
+      longint  sum_q;
+      longint  v_i;
+      longint  v_q;
+      int      levels;
+      int      half;
+      int      index_i;
+      int      index_q;
+      int      point_i;
+      int      point_q;
+      int      m_i;
+      int      m_q;
+      update_t update;
+
+      set = sets[t];
+      tag = set_tag[t];
+      issued_in_profile[tag]++;
+
+      // delay line shift, x(n) at entry 0
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int entry = 10; entry > 0; entry--) begin
+          line_i[lane][entry] = line_i[lane][entry - 1];
+          line_q[lane][entry] = line_q[lane][entry - 1];
+        end
+        line_i[lane][0] = set.lane[lane].i;
+        line_q[lane][0] = set.lane[lane].q;
+      end
+
+      sum_i = 0;
+      sum_q = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        longint acc_i;
+        longint acc_q;
+        acc_i = 0;
+        acc_q = 0;
+        for (int k = 0; k < 8; k++) begin
+          acc_i += longint'(c_i[lane][k]) * line_i[lane][k] - longint'(c_q[lane][k]) * line_q[lane][k];
+          acc_q += longint'(c_i[lane][k]) * line_q[lane][k] + longint'(c_q[lane][k]) * line_i[lane][k];
+        end
+        sum_i += saturate(acc_i >>> (coef_w - 2), 14);
+        sum_q += saturate(acc_q >>> (coef_w - 2), 14);
+      end
+
+      v_i = saturate((sum_i * set.view.gain[tag] + 512) >>> 10, 10);
+      v_q = saturate((sum_q * set.view.gain[tag] + 512) >>> 10, 10);
+
+      levels = levels_of(set.view.modulation[tag]);
+      half = set.view.half[tag];
+      slice_axis(int'(v_i), half, levels, index_i, point_i);
+      slice_axis(int'(v_q), half, levels, index_q, point_q);
+
+      result.slot = t;
+      result.out_i = int'(v_i);
+      result.out_q = int'(v_q);
+      result.decision = ((index_q & 15) << 4) | (index_i & 15);
+      result.tag = tag;
+      result.sof = set.lane[0].sof & set.lane[1].sof & set.lane[2].sof & set.lane[3].sof;
+      result.switch_set = set_switch[t];
+      result.old_profile = set_old[t];
+      result.restored = set_switch[t] && switch_slot == t && switch_restore;
+      result.shift = (set_switch[t] && switch_slot == t) ? switch_shift : 0;
+      result.error_i = int'(saturate(point_i - v_i, 12));
+      result.error_q = int'(saturate(point_q - v_q, 12));
+      m_i = 0;
+      m_q = 0;
+      if (set.view.adapt) begin
+        m_i = (result.error_i * set.view.step[tag]) >>> 8;
+        m_q = (result.error_q * set.view.step[tag]) >>> 8;
+      end
+      result.scaled_i = m_i;
+      result.scaled_q = m_q;
+      results.push_back(result);
+
+      // g_k = m(n) * conj(x(n-k))
+      for (int lane = 0; lane < 4; lane++)
+        for (int k = 0; k < 8; k++) begin
+          update.g_i[lane][k] = longint'(m_i) * line_i[lane][k] + longint'(m_q) * line_q[lane][k];
+          update.g_q[lane][k] = longint'(m_q) * line_i[lane][k] - longint'(m_i) * line_q[lane][k];
+        end
+      updates[t] = update;
+      sets.delete(t);
+      set_tag.delete(t);
+      set_switch.delete(t);
+      set_old.delete(t);
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2853 @@
+`timescale 1ps/1ps
+
+module singida_dc_tb;
+
+  import singida_dc_model_pkg::*;
+
+  localparam int FRAME = 400;
+  localparam real BCLK_NOMINAL_PS = 1.0e6 / 34.0;
+  localparam real SYMBOL_PS = 2.0 * BCLK_NOMINAL_PS;
+
+  // register map
+  localparam int REG_ID = 12'h000;
+  localparam int REG_CONTROL = 12'h004;
+  localparam int REG_STATUS = 12'h008;
+  localparam int REG_MISMATCH = 12'h010;
+  localparam int REG_SEQGAP = 12'h014;
+  localparam int REG_TIMEOUT = 12'h018;
+  localparam int REG_SWITCHES = 12'h01C;
+  localparam int REG_OVERFLOW = 12'h020;
+  localparam int REG_BRESET = 12'h030;
+  localparam int REG_SETS = 12'h040;
+  localparam int REG_GAIN = 12'h100;
+  localparam int REG_SLICE = 12'h104;
+  localparam int REG_STEP = 12'h108;
+  localparam int REG_TAPSHIFT = 12'h10C;
+
+  // PORTS
+
+  logic        clk_core;
+  logic        rst_n;
+  logic        bclk [4];
+  logic        rst_b_n [4];
+  logic [9:0]  in_i [4];
+  logic [9:0]  in_q [4];
+  logic [2:0]  in_tag [4];
+  logic        in_sof [4];
+  logic        in_valid [4];
+
+  wire  [9:0]  out_i;
+  wire  [9:0]  out_q;
+  wire  [7:0]  out_decision;
+  wire  [2:0]  out_tag;
+  wire         out_sof;
+  wire         out_valid;
+  wire         clk_axi_out;
+
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready;
+
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  singida_dc dut (
+    .bclk0(bclk[0]), .rst_b0_n(rst_b_n[0]), .b0_i(in_i[0]), .b0_q(in_q[0]), .b0_tag(in_tag[0]), .b0_sof(in_sof[0]), .b0_valid(in_valid[0]),
+    .bclk1(bclk[1]), .rst_b1_n(rst_b_n[1]), .b1_i(in_i[1]), .b1_q(in_q[1]), .b1_tag(in_tag[1]), .b1_sof(in_sof[1]), .b1_valid(in_valid[1]),
+    .bclk2(bclk[2]), .rst_b2_n(rst_b_n[2]), .b2_i(in_i[2]), .b2_q(in_q[2]), .b2_tag(in_tag[2]), .b2_sof(in_sof[2]), .b2_valid(in_valid[2]),
+    .bclk3(bclk[3]), .rst_b3_n(rst_b_n[3]), .b3_i(in_i[3]), .b3_q(in_q[3]), .b3_tag(in_tag[3]), .b3_sof(in_sof[3]), .b3_valid(in_valid[3]),
+    .clk_core(clk_core), .rst_n(rst_n),
+    .out_i(out_i), .out_q(out_q), .out_decision(out_decision), .out_tag(out_tag), .out_sof(out_sof), .out_valid(out_valid),
+    .clk_axi_out(clk_axi_out),
+    .s_axi_awaddr(s_axi_awaddr), .s_axi_awvalid(s_axi_awvalid), .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata), .s_axi_wstrb(s_axi_wstrb), .s_axi_wvalid(s_axi_wvalid), .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp), .s_axi_bvalid(s_axi_bvalid), .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr), .s_axi_arvalid(s_axi_arvalid), .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata), .s_axi_rresp(s_axi_rresp), .s_axi_rvalid(s_axi_rvalid), .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en), .scan_in(scan_in), .test_mode(test_mode), .scan_out(scan_out)
+  );
+
+  // ERRORS
+
+  int    error_count = 0;
+  string test_name;
+  bit    trace = 0;
+
+  int    error_kinds [string];
+
+  // every kind of error is printed a few times, and all are counted
+  function automatic void fail(string message);
+    string kind;
+    error_count++;
+    kind = "";
+    for (int n = 0; n < message.len() && kind.len() < 40; n++)
+      if (message[n] < "0" || message[n] > "9") kind = {kind, message.substr(n, n)};
+    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 4) $display("BENCH ERROR %0.3f ns: %s", $realtime / 1000.0, message);
+    else if (error_kinds[kind] == 5) $display("BENCH ERROR %0.3f ns: more of this kind follow", $realtime / 1000.0);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime / 1000.0, message);
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
+
+  // RUN SETTINGS
+
+  int  frame_tags [$];
+  int  tag_override [4][int];         // tag of branch b in a frame
+  int  skew [4];
+  int  ppm [4];
+  int  phase_ps [4];
+  int  alpha [4];                    // channel echo in 1/64 of the previous symbol, in phase
+  int  alpha_q [4];                  // and in quadrature
+  int  frame_burst_start;
+  int  frame_burst_length;
+  int  initial_burst;
+  bit  steering;
+  bit  spread_samples;                // samples spread evenly, not constellation points
+  bit  all_markers;                   // every symbol carries a start of frame
+  int  slowest;
+
+  int  tx_modulation [8];
+  int  tx_half [8];
+  int  tx_gain [8];
+  int  tx_shift [8];
+  int  tx_step [8];
+
+  int  total_symbols;
+  real stream_start_ps;
+  bit  stream_on;
+
+  // CLOCKS
+
+  int     core_half_ps;
+  longint core_period_ps;
+  longint core_first_ps;
+  longint core_edge = -1;
+  int     bclk_period_ps [4];
+
+  function automatic longint time_of_edge(longint clock_edge);
+    return core_first_ps + clock_edge * core_period_ps;
+  endfunction
+
+  function automatic longint edge_of_time(longint time_ps);
+    return (time_ps - core_first_ps) / core_period_ps;
+  endfunction
+
+  function automatic bit on_core_edge(longint time_ps);
+    return time_ps >= core_first_ps && (time_ps - core_first_ps) % core_period_ps == 0;
+  endfunction
+
+  initial begin
+    real period_ns;
+    period_ns = 7.2727;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_half_ps = int'(period_ns * 500.0 + 0.5);
+    core_period_ps = 2 * core_half_ps;
+    core_first_ps = core_half_ps;
+    clk_core = 0;
+    forever begin
+      #(core_half_ps);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_edge = core_edge + 1;
+    if (trace && core_edge < 5) $display("TRACE core edge %0d at %0d ps, expected %0d, realtime %f half %0d", core_edge, now_ps(), time_of_edge(core_edge), $time, core_half_ps);
+  end
+
+  longint bclk_edge_ps [4];
+  longint bclk_edges [4];
+
+  for (genvar b = 0; b < 4; b++) begin : branch_clock
+    initial begin
+      bclk[b] = 0;
+      bclk_edge_ps[b] = -1;
+      bclk_edges[b] = 0;
+      wait (bclk_period_ps[b] != 0);
+      #(phase_ps[b]);
+      forever begin
+        bclk[b] = 1;
+        #(bclk_period_ps[b] / 2);
+        bclk[b] = 0;
+        #(bclk_period_ps[b] - bclk_period_ps[b] / 2);
+      end
+    end
+  end
+
+  longint axi_edge_ps = -1;
+  always @(posedge clk_axi_out) begin
+    axi_edge_ps = now_ps();
+    if (trace) $display("TRACE clk_axi_out rises at %0d ps", axi_edge_ps);
+  end
+
+  // STREAM CONTENT
+
+  function automatic int unsigned mix(int unsigned a, int unsigned b);
+    int unsigned h;
+    h = a * 32'h9E3779B1 ^ (b + 32'h7F4A7C15) * 32'h85EBCA77;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B3C6D;
+    h = h ^ (h >> 12);
+    h = h * 32'h297A2D39;
+    h = h ^ (h >> 15);
+    return h;
+  endfunction
+
+  function automatic int profile_of(int symbol);
+    return frame_tags[symbol / FRAME];
+  endfunction
+
+  // a branch may carry another tag for a whole frame, for the vote
+  function automatic int branch_tag(int branch, int symbol);
+    if (tag_override[branch].exists(symbol / FRAME)) return tag_override[branch][symbol / FRAME];
+    return profile_of(symbol);
+  endfunction
+
+  function automatic int tx_levels(int profile);
+    return levels_of(tx_modulation[profile]);
+  endfunction
+
+  function automatic int point_index_i(int symbol);
+    return mix(symbol, 1) & (tx_levels(profile_of(symbol)) - 1);
+  endfunction
+
+  function automatic int point_index_q(int symbol);
+    return mix(symbol, 2) & (tx_levels(profile_of(symbol)) - 1);
+  endfunction
+
+  function automatic int expected_decision(int symbol);
+    return (point_index_q(symbol) << 4) | point_index_i(symbol);
+  endfunction
+
+  // transmitted value at the branch input scale
+  function automatic real tx_value(int symbol, bit quadrature);
+    int  profile;
+    int  index;
+    real scale;
+    if (symbol < 0) return 0.0;
+    profile = profile_of(symbol);
+    index = quadrature ? point_index_q(symbol) : point_index_i(symbol);
+    scale = real'(1 << tx_shift[profile]) * 256.0 / real'(tx_gain[profile]);
+    return real'((2 * index - (tx_levels(profile) - 1)) * tx_half[profile]) * scale;
+  endfunction
+
+  function automatic int sample(int branch, int symbol, bit quadrature);
+    real value;
+    real echo;
+    int  noise;
+    int  rounded;
+    if (spread_samples) return int'(mix(symbol * 8 + branch * 2 + quadrature, 4) % 801) - 400;
+
+    // complex echo of the previous symbol
+    if (quadrature)
+      echo = real'(alpha[branch]) * tx_value(symbol - 1, 1) + real'(alpha_q[branch]) * tx_value(symbol - 1, 0);
+    else
+      echo = real'(alpha[branch]) * tx_value(symbol - 1, 0) - real'(alpha_q[branch]) * tx_value(symbol - 1, 1);
+    value = tx_value(symbol, quadrature) + echo / 64.0;
+    noise = int'(mix(symbol * 8 + branch * 2 + quadrature, 3) % 5) - 2;
+    rounded = int'(value) + noise;
+    if (rounded > 511) rounded = 511;
+    if (rounded < -512) rounded = -512;
+    return rounded;
+  endfunction
+
+  function automatic bit [31:0] entry_word(int branch, int symbol, int serial);
+    bit [9:0] i_bits;
+    bit [9:0] q_bits;
+    bit [2:0] tag;
+    bit       sof;
+    i_bits = 10'(sample(branch, symbol, 0));
+    q_bits = 10'(sample(branch, symbol, 1));
+    tag = 3'(branch_tag(branch, symbol));
+    sof = all_markers || (symbol % FRAME) == 0;
+    return {4'b0, 4'(serial), sof, tag, q_bits, i_bits};
+  endfunction
+
+  // BRANCH DRIVERS AND WRITER EXPECTATION
+
+  typedef struct {
+    int        symbol;
+    bit [31:0] word;
+    longint    edge_ps;
+  } offer_t;
+
+  offer_t offered [4][$];
+  int     next_symbol [4];
+  int     last_offered [4];
+  bit     repeat_pending [4];
+  int     drop_symbol [4];
+  int     repeat_symbol [4];
+  int     stall_symbol [4];
+  int     burst_from [4];
+  int     burst_until [4];
+  bit     single_drop [4];
+  int     fill_cap [4];
+  longint hold_until_ps [4];
+  int     hold_symbol [4];
+  int     writer_edges [4];              // edges since the writer's reset was released
+  int     writer_sequence [4];
+  longint write_delay_ps [4];
+  longint stalled_since [4];
+  longint release_plan_ps [4];
+
+  function automatic real due_ps(int branch, int symbol, bit burst = 1);
+    real due;
+    int  position;
+    position = symbol % FRAME;
+    due = stream_start_ps + real'(symbol + skew[branch]) * SYMBOL_PS;
+    if (symbol < initial_burst) return stream_start_ps + real'(skew[branch]) * SYMBOL_PS;
+
+    // an initial burst keeps the buffers that far ahead of the line-rate schedule
+    due -= real'(initial_burst) * BCLK_NOMINAL_PS;
+    if (burst && symbol >= burst_from[branch] && symbol < burst_until[branch]) return 0.0;
+    if (frame_burst_length > 0 && position >= frame_burst_start && position < frame_burst_start + frame_burst_length)
+      due -= real'(position - frame_burst_start) * BCLK_NOMINAL_PS;
+    return due;
+  endfunction
+
+  // DR-1 coverage: write phase of each switch set's last entry
+  bit     phase_covered [8];
+  bit     phase_targeted [8];
+  longint slot_origin = -1;             // core clock_edge of slot 0, cycle 0
+
+  function automatic void steer(int branch, int symbol, longint edge_ps);
+    longint candidate;
+    longint slot_ps;
+    longint offset;
+    int     bin;
+    real    fraction;
+    hold_symbol[branch] = symbol;
+    hold_until_ps[branch] = 0;
+    if (slot_origin < 0 || write_delay_ps[branch] < 0) return;
+    slot_ps = 8 * core_period_ps;
+    for (int n = 0; n < 160; n++) begin
+      candidate = edge_ps + longint'(n) * bclk_period_ps[branch];
+      if (real'(candidate) < due_ps(branch, symbol)) continue;
+      offset = (candidate + write_delay_ps[branch] - time_of_edge(slot_origin)) % slot_ps;
+      bin = int'(offset / core_period_ps);
+      fraction = real'(offset % core_period_ps) / real'(core_period_ps);
+      if (!phase_targeted[bin] && fraction > 0.2 && fraction < 0.8) begin
+        phase_targeted[bin] = 1;
+        hold_until_ps[branch] = candidate;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void choose_offer(int branch, longint edge_ps);
+    int symbol;
+    in_valid[branch] = 0;
+    if (!stream_on) return;
+    if (repeat_pending[branch]) begin
+      repeat_pending[branch] = 0;
+      symbol = last_offered[branch];
+    end else begin
+      symbol = next_symbol[branch];
+      if (symbol >= total_symbols) return;
+      if (symbol == drop_symbol[branch]) begin
+        drop_symbol[branch] = -1;
+        next_symbol[branch]++;
+        symbol++;
+        if (symbol >= total_symbols) return;
+      end
+      if (symbol == stall_symbol[branch]) begin
+        if (release_plan_ps[branch] < 0 || edge_ps <= release_plan_ps[branch]) begin
+          if (stalled_since[branch] < 0) stalled_since[branch] = edge_ps;
+          return;
+        end
+        stall_symbol[branch] = -1;
+        release_plan_ps[branch] = -1;
+      end
+      if (steering && branch == slowest && symbol % FRAME == 0 && symbol > 0 && hold_symbol[branch] != symbol)
+        steer(branch, symbol, edge_ps);
+      if (edge_ps < hold_until_ps[branch] && hold_symbol[branch] == symbol) return;
+      if (real'(edge_ps) < due_ps(branch, symbol)) return;
+
+      // the burst ends with the first symbol that finds the buffer full
+      if (single_drop[branch] && symbol < burst_until[branch] &&
+          entries[branch].size() - (last_fetched[branch] + 1) + offered[branch].size() >= 256) begin
+        burst_until[branch] = symbol + 1;
+        single_drop[branch] = 0;
+      end
+
+      // a branch ahead of its schedule keeps its buffer below a cap
+      if (fill_cap[branch] > 0 && real'(edge_ps) < due_ps(branch, symbol, 0) &&
+          entries[branch].size() - (last_fetched[branch] + 1) + offered[branch].size() >= fill_cap[branch])
+        return;
+      next_symbol[branch]++;
+      if (symbol == repeat_symbol[branch]) begin
+        repeat_symbol[branch] = -1;
+        repeat_pending[branch] = 1;
+      end
+    end
+    last_offered[branch] = symbol;
+    in_valid[branch] = 1;
+    in_i[branch] = 10'(sample(branch, symbol, 0));
+    in_q[branch] = 10'(sample(branch, symbol, 1));
+    in_tag[branch] = 3'(branch_tag(branch, symbol));
+    in_sof[branch] = all_markers || (symbol % FRAME) == 0;
+  endfunction
+
+  for (genvar b = 0; b < 4; b++) begin : branch_driver
+    always @(negedge rst_n or negedge rst_b_n[b]) begin
+      writer_edges[b] = 0;
+      writer_sequence[b] = 0;
+    end
+
+    always @(posedge bclk[b]) begin
+      longint edge_ps;
+      offer_t offer;
+      edge_ps = now_ps();
+      bclk_edge_ps[b] = edge_ps;
+      bclk_edges[b]++;
+
+      // the writer registers this clock_edge's symbol
+      if (!rst_n || !rst_b_n[b]) writer_edges[b] = 0;
+      else if (writer_edges[b] < 1000) writer_edges[b]++;
+      if (writer_edges[b] == 0) writer_sequence[b] = 0;
+      if (trace && writer_edges[b] <= 5 && writer_edges[b] > 0)
+        $display("TRACE bclk%0d edge %0d after release at %0d ps: valid %0d symbol %0d", b, writer_edges[b], edge_ps, in_valid[b], last_offered[b]);
+      if (in_valid[b] === 1'b1 && writer_edges[b] >= 3) begin
+        offer.symbol = last_offered[b];
+        offer.word = entry_word(b, last_offered[b], writer_sequence[b]);
+        offer.edge_ps = edge_ps;
+        offered[b].push_back(offer);
+        writer_sequence[b] = (writer_sequence[b] + 1) % 16;
+      end
+
+      // next clock_edge's symbol, inside the input delay window
+      #(5ns);
+      choose_offer(b, edge_ps + bclk_period_ps[b]);
+    end
+  end
+
+  // AXI MASTER
+
+  typedef struct {
+    bit          write;
+    bit [11:0]   address;
+    bit [31:0]   data;
+    bit [3:0]    strobe;
+    longint      at_edge;            // axi clock_edge to aim at, or -1
+    int          lag;                // axi edges from the address beat to the data beat, negative for data first
+    int          tag;
+  } axi_request_t;
+
+  typedef struct {
+    bit [31:0]   data;
+    bit [1:0]    response;
+    longint      clock_edge;               // handshake clock_edge of the address
+    int          tag;
+  } axi_result_t;
+
+  axi_request_t write_queue [$];
+  axi_request_t read_queue [$];
+  axi_result_t  write_done [int];
+  axi_result_t  read_done [int];
+  int           axi_tag = 0;
+
+  typedef enum {CHANNEL_IDLE, CHANNEL_WAIT, CHANNEL_VALID, CHANNEL_RESPONSE} channel_state_t;
+  channel_state_t write_state;
+  channel_state_t read_state;
+  axi_request_t   write_current;
+  bit             address_beat_taken;
+  bit             data_beat_taken;
+  int             beat_wait;
+  axi_request_t   read_current;
+  axi_result_t    write_result;
+  axi_result_t    read_result;
+
+  // values just before the coming clock_edge
+  logic pre_awvalid, pre_awready, pre_wvalid, pre_wready, pre_bvalid, pre_bready;
+  logic pre_arvalid, pre_arready, pre_rvalid, pre_rready;
+  logic [31:0] pre_rdata;
+  bit   pre_valid_sample = 0;
+  bit   bready_policy = 1;
+  bit   rready_policy = 1;
+
+  // register shadow and history of taken writes
+  typedef struct {
+    longint clock_edge;
+    int     value;
+  } register_write_t;
+
+  register_write_t register_history [1024][$];
+  int              shadow [1024];
+
+  function automatic int register_mask(int address);
+    if (address == REG_CONTROL) return 32'h1;
+    if (address >= REG_GAIN && address < REG_GAIN + 8 * 16) begin
+      case (address & 12'hC)
+        12'h0: return 32'hFFF;
+        12'h4: return 32'h31FF;
+        12'h8: return 32'hFF;
+        default: return 32'h7;
+      endcase
+    end
+    return 0;
+  endfunction
+
+  function automatic int register_reset(int address);
+    if (address == REG_ID) return 32'h5344_4301;
+    if (address == REG_CONTROL) return 1;
+    if (address >= REG_GAIN && address < REG_GAIN + 8 * 16) begin
+      case (address & 12'hC)
+        12'h0: return 32'h100;
+        12'h4: return 32'h020;
+        default: return 0;
+      endcase
+    end
+    return 0;
+  endfunction
+
+  function automatic void reset_registers();
+    for (int n = 0; n < 1024; n++) begin
+      register_history[n].delete();
+      shadow[n] = register_reset(n * 4);
+    end
+  endfunction
+
+  function automatic void register_written(int address, int data, int strobe, longint clock_edge);
+    int mask;
+    int merged;
+    register_write_t entry;
+    mask = register_mask(address);
+    if (mask == 0) return;
+    merged = shadow[address / 4];
+    for (int byte_lane = 0; byte_lane < 4; byte_lane++)
+      if (strobe[byte_lane]) begin
+        merged &= ~(32'hFF << (8 * byte_lane));
+        merged |= data & (32'hFF << (8 * byte_lane));
+      end
+    merged &= mask;
+    shadow[address / 4] = merged;
+    entry.clock_edge = clock_edge;
+    entry.value = merged;
+    register_history[address / 4].push_back(entry);
+  endfunction
+
+  // value that a stage loading at this clock_edge uses
+  function automatic int register_at(int address, longint clock_edge);
+    int value;
+    value = register_reset(address);
+    foreach (register_history[address / 4][n])
+      if (register_history[address / 4][n].clock_edge < clock_edge) value = register_history[address / 4][n].value;
+    return value;
+  endfunction
+
+  function automatic register_view_t view_of(longint issue_edge);
+    register_view_t view;
+    for (int p = 0; p < 8; p++) begin
+      int slice;
+      view.gain[p] = register_at(REG_GAIN + 16 * p, issue_edge + 13) & 12'hFFF;
+      slice = register_at(REG_SLICE + 16 * p, issue_edge + 16);
+      view.half[p] = slice & 9'h1FF;
+      view.modulation[p] = (slice >> 12) & 3;
+      view.step[p] = register_at(REG_STEP + 16 * p, issue_edge + 21) & 8'hFF;
+      view.tap_shift[p] = register_at(REG_TAPSHIFT + 16 * p, issue_edge - 8) & 7;
+    end
+    view.adapt = register_at(REG_CONTROL, issue_edge + 21) & 1;
+    return view;
+  endfunction
+
+  task automatic axi_write(input int address, input int data, input int strobe = 4'hF, input longint at_edge = -1,
+                           output longint taken_edge, input int lag = 0);
+    axi_request_t request;
+    request.write = 1;
+    request.address = 12'(address);
+    request.data = data;
+    request.strobe = 4'(strobe);
+    request.at_edge = at_edge;
+    request.lag = lag;
+    request.tag = axi_tag++;
+    write_queue.push_back(request);
+    while (!write_done.exists(request.tag)) @(checked);
+    taken_edge = write_done[request.tag].clock_edge;
+    if (write_done[request.tag].response != 2'b00) fail($sformatf("write to 0x%03x answered %0d", address, write_done[request.tag].response));
+    write_done.delete(request.tag);
+  endtask
+
+  task automatic axi_read(input int address, output int data, input longint at_edge = -1, output longint taken_edge);
+    axi_request_t request;
+    request.write = 0;
+    request.address = 12'(address);
+    request.at_edge = at_edge;
+    request.lag = 0;
+    request.tag = axi_tag++;
+    read_queue.push_back(request);
+    while (!read_done.exists(request.tag)) @(checked);
+    data = read_done[request.tag].data;
+    taken_edge = read_done[request.tag].clock_edge;
+    if (read_done[request.tag].response != 2'b00) fail($sformatf("read of 0x%03x answered %0d", address, read_done[request.tag].response));
+    read_done.delete(request.tag);
+  endtask
+
+  task automatic write_register(input int address, input int data);
+    longint clock_edge;
+    axi_write(address, data, 4'hF, -1, clock_edge);
+  endtask
+
+  // transfers that run beside the calling process
+  bit        background_write_done;
+  longint    background_write_edge;
+  bit        background_read_done;
+  longint    background_read_edge;
+  int        background_read_data;
+
+  event      background_write_go;
+  event      background_read_go;
+  int        background_address [2];
+  int        background_data;
+  int        background_strobe;
+  longint    background_at [2];
+
+  task automatic background_write(input int address, input int data, input int strobe = 4'hF, input longint at_edge = -1);
+    background_address[0] = address;
+    background_data = data;
+    background_strobe = strobe;
+    background_at[0] = at_edge;
+    background_write_done = 0;
+    -> background_write_go;
+  endtask
+
+  task automatic background_read(input int address, input longint at_edge = -1);
+    background_address[1] = address;
+    background_at[1] = at_edge;
+    background_read_done = 0;
+    -> background_read_go;
+  endtask
+
+  always begin
+    longint taken;
+    @(background_write_go);
+    axi_write(background_address[0], background_data, background_strobe, background_at[0], taken);
+    background_write_edge = taken;
+    background_write_done = 1;
+  end
+
+  always begin
+    longint taken;
+    int     value;
+    @(background_read_go);
+    axi_read(background_address[1], value, background_at[1], taken);
+    background_read_edge = taken;
+    background_read_data = value;
+    background_read_done = 1;
+  end
+
+  task automatic check_register(input int address, input int expected, input string what);
+    int     data;
+    longint clock_edge;
+    axi_read(address, data, -1, clock_edge);
+    if (data != expected) fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x", what, address, data, expected));
+  endtask
+
+  // the clock_edge just taken was an axi clock_edge
+  function automatic bit axi_edge_now();
+    return axi_edge_ps == time_of_edge(core_edge) && core_edge >= 0;
+  endfunction
+
+  function automatic bit next_is_axi_edge();
+    return axi_edge_ps >= 0 && axi_edge_ps == time_of_edge(core_edge - 1);
+  endfunction
+
+  function automatic void axi_step();
+    bit edge_was_axi;
+    edge_was_axi = pre_valid_sample && axi_edge_now();
+
+    // write channel: a beat taken alone drops its ready until its partner comes
+    if (edge_was_axi && write_state != CHANNEL_RESPONSE) begin
+      if (address_beat_taken && pre_awready) fail("awready high while an address beat is held");
+      if (data_beat_taken && pre_wready) fail("wready high while a data beat is held");
+      if (!address_beat_taken && !data_beat_taken && pre_awready != pre_wready) fail("awready and wready differ with no beat held");
+    end
+    if (edge_was_axi && write_state == CHANNEL_VALID) begin
+      if (pre_awvalid && pre_awready) begin
+        address_beat_taken = 1;
+        s_axi_awvalid = 0;
+      end
+      if (pre_wvalid && pre_wready) begin
+        data_beat_taken = 1;
+        s_axi_wvalid = 0;
+      end
+      if (beat_wait > 0) begin
+        beat_wait--;
+        if (beat_wait == 0) begin
+          if (write_current.lag > 0) s_axi_wvalid = 1;
+          else s_axi_awvalid = 1;
+        end
+      end
+      if (address_beat_taken && data_beat_taken) begin
+        write_result.clock_edge = core_edge;
+        write_result.tag = write_current.tag;
+        register_written(write_current.address & 12'hFFC, write_current.data, write_current.strobe, core_edge);
+        write_state = CHANNEL_RESPONSE;
+        address_beat_taken = 0;
+        data_beat_taken = 0;
+      end
+    end
+    if (edge_was_axi && write_state == CHANNEL_RESPONSE && core_edge == write_result.clock_edge + 2 && !pre_bvalid && s_axi_bvalid !== 1'b1)
+      fail("bvalid did not rise at the edge after the write");
+    if (edge_was_axi && write_state == CHANNEL_RESPONSE && core_edge == write_result.clock_edge && s_axi_bvalid === 1'b1)
+      fail("bvalid rose at the write edge");
+    if (edge_was_axi && write_state == CHANNEL_RESPONSE && pre_bvalid && pre_bready) begin
+      write_done[write_result.tag] = write_result;
+      write_state = CHANNEL_IDLE;
+    end
+    if (write_state == CHANNEL_RESPONSE && s_axi_bvalid === 1'b1) write_result.response = s_axi_bresp;
+    if (write_state != CHANNEL_RESPONSE && s_axi_bvalid === 1'b1) fail("bvalid without a write");
+    if (write_state == CHANNEL_IDLE && write_queue.size() > 0) begin
+      write_current = write_queue.pop_front();
+      write_state = CHANNEL_WAIT;
+    end
+    if (write_state == CHANNEL_WAIT && (write_current.at_edge < 0 || write_current.at_edge == core_edge + 1)) begin
+      s_axi_awaddr = write_current.address;
+      s_axi_wdata = write_current.data;
+      s_axi_wstrb = write_current.strobe;
+      s_axi_awvalid = write_current.lag >= 0;
+      s_axi_wvalid = write_current.lag <= 0;
+      beat_wait = write_current.lag < 0 ? -write_current.lag : write_current.lag;
+      address_beat_taken = 0;
+      data_beat_taken = 0;
+      write_state = CHANNEL_VALID;
+    end else if (write_state == CHANNEL_WAIT && write_current.at_edge <= core_edge) begin
+      fail($sformatf("write to 0x%03x aimed at edge %0d came too late", write_current.address, write_current.at_edge));
+      write_current.at_edge = -1;
+    end
+    s_axi_bready = bready_policy;
+
+    // read channel
+    if (edge_was_axi && read_state == CHANNEL_VALID && pre_arvalid && pre_arready) begin
+      read_result.clock_edge = core_edge;
+      read_result.tag = read_current.tag;
+      read_state = CHANNEL_RESPONSE;
+      s_axi_arvalid = 0;
+      s_axi_araddr = ~read_current.address;     // the held response must not follow the address
+      if (s_axi_rvalid !== 1'b1) fail("rvalid did not rise at the read edge");
+      read_result.data = s_axi_rdata;
+      read_result.response = s_axi_rresp;
+    end else if (read_state == CHANNEL_RESPONSE && s_axi_rvalid === 1'b1 && s_axi_rdata !== read_result.data)
+      fail("rdata changed while rvalid was high");
+    if (edge_was_axi && read_state == CHANNEL_RESPONSE && pre_rvalid && pre_rready && read_result.clock_edge != core_edge) begin
+      read_done[read_result.tag] = read_result;
+      read_state = CHANNEL_IDLE;
+    end
+    if (read_state != CHANNEL_RESPONSE && s_axi_rvalid === 1'b1) fail("rvalid without a read");
+    if (read_state == CHANNEL_IDLE && read_queue.size() > 0) begin
+      read_current = read_queue.pop_front();
+      read_state = CHANNEL_WAIT;
+    end
+    if (read_state == CHANNEL_WAIT && (read_current.at_edge < 0 || read_current.at_edge == core_edge + 1)) begin
+      s_axi_araddr = read_current.address;
+      s_axi_arvalid = 1;
+      read_state = CHANNEL_VALID;
+    end else if (read_state == CHANNEL_WAIT && read_current.at_edge <= core_edge) begin
+      fail($sformatf("read of 0x%03x aimed at edge %0d came too late", read_current.address, read_current.at_edge));
+      read_current.at_edge = -1;
+    end
+    s_axi_rready = rready_policy;
+  endfunction
+
+  function automatic void axi_capture();
+    pre_awvalid = s_axi_awvalid;
+    pre_awready = s_axi_awready === 1'b1;
+    pre_wvalid = s_axi_wvalid;
+    pre_wready = s_axi_wready === 1'b1;
+    pre_bvalid = s_axi_bvalid === 1'b1;
+    pre_bready = s_axi_bready;
+    pre_arvalid = s_axi_arvalid;
+    pre_arready = s_axi_arready === 1'b1;
+    pre_rvalid = s_axi_rvalid === 1'b1;
+    pre_rready = s_axi_rready;
+    pre_valid_sample = 1;
+  endfunction
+
+  // next axi clock_edge at or after this core clock_edge
+  function automatic longint axi_edge_from(longint clock_edge);
+    longint last;
+    last = edge_of_time(axi_edge_ps);
+    if ((clock_edge - last) % 2 == 0) return clock_edge;
+    return clock_edge + 1;
+  endfunction
+
+  // PROBE: MEMORY IDENTITIES
+
+  localparam int KIND_UNKNOWN = -1;
+  localparam int KIND_BANK = 4;
+
+  int  memory_kind [16];
+  bit  [3:0] bank_lanes [16];           // lanes a bank can still be
+  bench_probe_pkg::access_t held_accesses [$];
+
+  function automatic void classify(bench_probe_pkg::access_t access);
+    int hits;
+    int kind;
+    if (memory_kind[access.memory] != KIND_UNKNOWN || access.port_b) return;
+    hits = 0;
+    kind = KIND_UNKNOWN;
+    if (on_core_edge(access.time_ps)) begin
+      hits++;
+      kind = KIND_BANK;
+    end
+    for (int b = 0; b < 4; b++)
+      if (bclk_edge_ps[b] == access.time_ps) begin
+        hits++;
+        kind = b;
+      end
+    if (hits == 1) begin
+      memory_kind[access.memory] = kind;
+      if (kind == KIND_BANK) bank_lanes[access.memory] = 4'hF;
+    end
+  endfunction
+
+  // ELASTIC BUFFER TRAFFIC
+
+  typedef struct {
+    int        symbol;
+    int        frame;
+    bit        sof;
+    int        serial;
+    bit [31:0] word;
+    longint    write_ps;
+    longint    fetch_edge;
+    bit        committed;
+    int        address;
+  } buffer_entry_t;
+
+  typedef struct {
+    longint clock_edge;
+    int     entry;
+  } fetch_t;
+
+  buffer_entry_t entries [4][$];
+  int            address_entry [4][256];
+  fetch_t        fetches [4][$];
+  int            last_fetched [4];
+  int            last_write_address [4];
+  longint        last_drop_edge [4];
+  longint        branch_reset_edge [4];    // core clock_edge of the latest branch reset assertion
+  int            expected_overflow [4];
+  int            expected_breset [4];
+  longint        core_reset_edge = -1;
+
+  typedef struct {
+    int     branch;
+    int     entry;
+    longint next_edge;
+  } released_marker_t;
+
+  released_marker_t released_markers [$];
+  int               expected_timeout;
+  longint           timeout_edges [$];     // core edge of each release
+  int               expected_mismatch;
+  int               expected_seqgap;
+
+  function automatic void reset_buffers();
+    for (int b = 0; b < 4; b++) begin
+      entries[b].delete();
+      fetches[b].delete();
+      offered[b].delete();
+      for (int a = 0; a < 256; a++) address_entry[b][a] = -1;
+      last_fetched[b] = -1;
+      last_write_address[b] = -1;
+    end
+    released_markers.delete();
+  endfunction
+
+  function automatic void buffer_write(int branch, bench_probe_pkg::access_t access);
+    buffer_entry_t entry;
+    int            skipped;
+    int            found;
+    found = -1;
+    foreach (offered[branch][n])
+      if (offered[branch][n].word == access.data) begin
+        found = n;
+        break;
+      end
+    if (found < 0) begin
+      fail($sformatf("EB %0d written with 0x%08x at 0x%02x, which was never offered as accepted", branch, access.data, access.address));
+      return;
+    end
+    skipped = found;
+    for (int n = 0; n < found; n++) void'(offered[branch].pop_front());
+    if (skipped > 0) begin
+      expected_overflow[branch] += skipped;
+      last_drop_edge[branch] = edge_of_time(access.time_ps);
+    end
+    if (access.time_ps < offered[branch][0].edge_ps || access.time_ps > offered[branch][0].edge_ps + 3 * bclk_period_ps[branch])
+      fail($sformatf("EB %0d entry offered at %0d ps written at %0d ps", branch, offered[branch][0].edge_ps, access.time_ps));
+    if (write_delay_ps[branch] < 0) write_delay_ps[branch] = access.time_ps - offered[branch][0].edge_ps;
+    if (last_write_address[branch] < 0 ? access.address != 0 : access.address != ((last_write_address[branch] + 1) % 256))
+      fail($sformatf("EB %0d written at 0x%02x after 0x%02x", branch, access.address, last_write_address[branch]));
+    last_write_address[branch] = access.address;
+    entry.symbol = offered[branch][0].symbol;
+    entry.frame = entry.symbol / FRAME;
+    entry.sof = access.data[23];
+    entry.serial = access.data[27:24];
+    entry.word = access.data;
+    entry.write_ps = access.time_ps;
+    entry.fetch_edge = -1;
+    entry.committed = 0;
+    entry.address = access.address;
+    void'(offered[branch].pop_front());
+    entries[branch].push_back(entry);
+    address_entry[branch][access.address] = entries[branch].size() - 1;
+  endfunction
+
+  // offered symbols that were never written were dropped
+  function automatic void age_offers();
+    for (int b = 0; b < 4; b++)
+      while (offered[b].size() > 0 && offered[b][0].edge_ps + 5 * bclk_period_ps[b] < now_ps()) begin
+        expected_overflow[b]++;
+        last_drop_edge[b] = core_edge;
+        void'(offered[b].pop_front());
+      end
+  endfunction
+
+  function automatic void buffer_read(int branch, bench_probe_pkg::access_t access);
+    int     index;
+    longint clock_edge;
+    fetch_t fetch;
+    clock_edge = edge_of_time(access.time_ps);
+    if (!on_core_edge(access.time_ps)) fail($sformatf("EB %0d read off the core clock", branch));
+    index = address_entry[branch][access.address];
+    if (index < 0) begin
+      fail($sformatf("EB %0d read at 0x%02x, never written", branch, access.address));
+      return;
+    end
+    if (entries[branch][index].word != access.data)
+      fail($sformatf("EB %0d read 0x%08x at 0x%02x, bench holds 0x%08x", branch, access.data, access.address, entries[branch][index].word));
+    if (entries[branch][index].fetch_edge >= 0)
+      fail($sformatf("EB %0d entry at 0x%02x read twice (underflow)", branch, access.address));
+    if (access.time_ps < entries[branch][index].write_ps + 2 * core_period_ps)
+      fail($sformatf("EB %0d entry at 0x%02x read %0d ps after its write", branch, access.address, access.time_ps - entries[branch][index].write_ps));
+    if (index != last_fetched[branch] + 1) begin
+      // the reader skips to the write pointer while its branch reset is seen
+      if (!(index > last_fetched[branch] && branch_reset_edge[branch] >= 0 &&
+            (last_fetched[branch] < 0 || branch_reset_edge[branch] + 8 > entries[branch][last_fetched[branch]].fetch_edge)))
+        fail($sformatf("EB %0d read entry %0d after entry %0d", branch, index, last_fetched[branch]));
+    end
+
+    // a marker head that was replaced without being committed
+    if (last_fetched[branch] >= 0 && entries[branch][last_fetched[branch]].sof) begin
+      released_marker_t marker;
+      marker.branch = branch;
+      marker.entry = last_fetched[branch];
+      marker.next_edge = clock_edge;
+      released_markers.push_back(marker);
+    end
+
+    entries[branch][index].fetch_edge = clock_edge;
+    last_fetched[branch] = index;
+    fetch.clock_edge = clock_edge;
+    fetch.entry = index;
+    fetches[branch].push_back(fetch);
+    if (fetches[branch].size() > 64) void'(fetches[branch].pop_front());
+  endfunction
+
+  // unfetched entries written by this time, from this entry on
+  function automatic int waiting_entries(int branch, int from_entry, longint by_ps, longint by_edge);
+    int count;
+    count = 0;
+    for (int n = from_entry; n < entries[branch].size(); n++) begin
+      if (entries[branch][n].write_ps > by_ps) break;
+      if (entries[branch][n].fetch_edge < 0 || entries[branch][n].fetch_edge > by_edge) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void check_released_markers();
+    while (released_markers.size() > 0 && released_markers[0].next_edge + 48 < core_edge) begin
+      released_marker_t marker;
+      int               occupancy;
+      marker = released_markers.pop_front();
+      if (entries[marker.branch][marker.entry].committed) continue;
+      if (branch_reset_edge[marker.branch] >= entries[marker.branch][marker.entry].fetch_edge) continue;
+      expected_timeout++;
+      timeout_edges.push_back(marker.next_edge);
+      occupancy = waiting_entries(marker.branch, marker.entry + 1, time_of_edge(marker.next_edge - 1), marker.next_edge - 1);
+      if (expected_timeout <= 16)
+        note($sformatf("branch %0d released the marker of symbol %0d at edge %0d with %0d entries written behind it",
+                       marker.branch, entries[marker.branch][marker.entry].symbol, marker.next_edge - 1, occupancy));
+      if (occupancy < 201)
+        fail($sformatf("branch %0d released its marker with %0d entries waiting (time-out is above 200)", marker.branch, occupancy));
+    end
+  endfunction
+
+  // BANK TRAFFIC
+
+  typedef struct {
+    bit        written [8];
+    int        write_address [8];
+    bit [31:0] write_data [8];
+    longint    write_edge [8];
+    bit        read [8];
+    int        read_address [8];
+  } bank_observed_t;
+
+  bank_observed_t bank_seen [16][int];
+  longint         port_a_edge [16];
+  int             port_a_address [16];
+  longint         port_b_edge [16];
+  int             port_b_address [16];
+  bench_probe_pkg::access_t early_bank [$];
+  int             coef_w = 0;
+
+  function automatic void bank_conflict(int memory, bit port_b, longint clock_edge, int address);
+    if (port_b) begin
+      port_b_edge[memory] = clock_edge;
+      port_b_address[memory] = address;
+    end else begin
+      port_a_edge[memory] = clock_edge;
+      port_a_address[memory] = address;
+    end
+    if (port_a_edge[memory] == port_b_edge[memory] && port_a_address[memory] == port_b_address[memory])
+      fail($sformatf("bank memory %0d: both ports name 0x%02x at edge %0d", memory, address, clock_edge));
+  endfunction
+
+  function automatic void bank_access(bench_probe_pkg::access_t access);
+    longint clock_edge;
+    clock_edge = edge_of_time(access.time_ps);
+    if (!on_core_edge(access.time_ps)) fail($sformatf("bank memory %0d accessed off the core clock", access.memory));
+    bank_conflict(access.memory, access.port_b, clock_edge, access.address);
+    if (access.port_b && access.write) fail("bank written through port B");
+    if (!access.port_b && !access.write) fail("bank read through port A");
+
+    // the first read is tap 0 of copy 0 in slot 2
+    if (slot_origin < 0) begin
+      if (!access.port_b) begin
+        early_bank.push_back(access);
+        if (coef_w == 0 && access.address == 0) begin
+          for (int width = 12; width <= 16; width++)
+            if (access.data == (32'h1 << (width - 2))) coef_w = width;
+          if (coef_w == 0) fail($sformatf("initial tap 0 is 0x%08x, not a power of two of a 12 to 16 bit width", access.data));
+          else note($sformatf("coefficient width %0d from the initial tap", coef_w));
+        end
+        return;
+      end
+      if (access.address != 0) fail($sformatf("first bank read at 0x%02x, not copy 0 tap 0", access.address));
+      slot_origin = clock_edge - 16;
+      note($sformatf("slot grid: slot 0 starts at core edge %0d, %0d edges after the core reset ended", slot_origin, slot_origin - core_reset_edge));
+      foreach (early_bank[n]) bank_place(early_bank[n]);
+      early_bank.delete();
+    end
+    bank_place(access);
+  endfunction
+
+  // file an access under its slot and tap
+  function automatic void bank_place(bench_probe_pkg::access_t access);
+    longint clock_edge;
+    int     k;
+    int     slot;
+    longint offset;
+    clock_edge = edge_of_time(access.time_ps);
+    k = access.address & 7;
+    offset = clock_edge - slot_origin;
+    if (!access.port_b) begin
+      // tap k of slot t is written at cycle k+3, in the initialization slots too
+      if (offset < 3 || (offset - 3 - k) % 8 != 0) begin
+        fail($sformatf("bank write of tap %0d at slot cycle %0d", k, offset % 8));
+        return;
+      end
+      slot = int'((offset - 3 - k) / 8);
+    end else begin
+      if ((offset - k) % 8 != 0 || offset < 16) begin
+        fail($sformatf("bank read at 0x%02x at edge offset %0d", access.address, offset));
+        return;
+      end
+      slot = int'((offset - k) / 8);
+    end
+    if (!bank_seen[access.memory].exists(slot)) begin
+      bank_observed_t empty;
+      for (int n = 0; n < 8; n++) begin
+        empty.written[n] = 0;
+        empty.read[n] = 0;
+      end
+      bank_seen[access.memory][slot] = empty;
+    end
+    if (access.port_b) begin
+      if (bank_seen[access.memory][slot].read[k]) fail($sformatf("two reads of tap %0d in slot %0d", k, slot));
+      bank_seen[access.memory][slot].read[k] = 1;
+      bank_seen[access.memory][slot].read_address[k] = access.address;
+    end else begin
+      if (bank_seen[access.memory][slot].written[k]) fail($sformatf("two writes of tap %0d in slot %0d", k, slot));
+      bank_seen[access.memory][slot].written[k] = 1;
+      bank_seen[access.memory][slot].write_address[k] = access.address;
+      bank_seen[access.memory][slot].write_data[k] = access.data;
+      bank_seen[access.memory][slot].write_edge[k] = clock_edge;
+    end
+  endfunction
+
+  function automatic void drain_probe();
+    bench_probe_pkg::access_t keep [$];
+    while (bench_probe_pkg::accesses.size() > 0) held_accesses.push_back(bench_probe_pkg::accesses.pop_front());
+    foreach (held_accesses[n]) begin
+      bench_probe_pkg::access_t access;
+      access = held_accesses[n];
+      if (trace) $display("TRACE access memory %0d port %s %s 0x%02x 0x%08x at %0d ps (core edge %0d, bclk %0d %0d %0d %0d)",
+                          access.memory, access.port_b ? "B" : "A", access.write ? "write" : "read", access.address, access.data,
+                          access.time_ps, core_edge, bclk_edge_ps[0], bclk_edge_ps[1], bclk_edge_ps[2], bclk_edge_ps[3]);
+      classify(access);
+      if (memory_kind[access.memory] == KIND_UNKNOWN) begin
+        keep.push_back(access);
+        continue;
+      end
+      if (memory_kind[access.memory] == KIND_BANK) bank_access(access);
+      else if (!access.port_b && access.write) buffer_write(memory_kind[access.memory], access);
+      else if (access.port_b && !access.write) buffer_read(memory_kind[access.memory], access);
+      else fail($sformatf("EB %0d accessed with the wrong port", memory_kind[access.memory]));
+    end
+    held_accesses = keep;
+  endfunction
+
+  // OUTPUTS AND SETS
+
+  typedef struct {
+    longint clock_edge;
+    int     out_i;
+    int     out_q;
+    int     decision;
+    int     tag;
+    bit     sof;
+    int     entry [4];
+    int     symbol [4];
+  } output_t;
+
+  output_t   outputs_by_slot [int];
+  output_t   output_log [$];
+  set_t      sets_waiting [$];
+  longint    last_valid_edge = -1;
+  bit [32:0] held_value;
+  singida_dc_model model;
+  int        committed [4];            // entry of each branch in the last committed set
+  longint    last_commit_edge = -1;
+  int        realignments [$];         // frames at which the stream realigned
+
+  // figure inputs
+  longint    interval_sum;
+  int        interval_count;
+  int        latency_min = 1 << 30;
+  int        latency_max = -1;
+  int        latency_count;
+  int        latency_off;
+  int        write_delay_max = -1;
+  int        write_delay_count;
+  longint    last_output_edge = -1;
+  int        previous_head [4];
+
+  typedef struct {
+    longint out_edge;
+    int     entry [4];
+  } latency_probe_t;
+
+  latency_probe_t latency_waiting [$];
+
+  function automatic bit [32:0] output_bits();
+    return {out_i, out_q, out_decision, out_tag, out_sof, out_valid};
+  endfunction
+
+  function automatic void commit_rules(output_t observed, longint commit_edge);
+    bit continuation;
+    bit all_sof;
+    bit any_sof;
+    continuation = committed[0] >= 0;
+    for (int b = 0; b < 4; b++) if (observed.entry[b] != committed[b] + 1) continuation = 0;
+    all_sof = 1;
+    any_sof = 0;
+    for (int b = 0; b < 4; b++) begin
+      all_sof &= entries[b][observed.entry[b]].sof;
+      any_sof |= entries[b][observed.entry[b]].sof;
+    end
+    if (any_sof && !all_sof) fail($sformatf("set committed with markers on some branches only (symbols %0d %0d %0d %0d)",
+                                            observed.symbol[0], observed.symbol[1], observed.symbol[2], observed.symbol[3]));
+    if (continuation) begin
+      for (int b = 0; b < 4; b++)
+        if (entries[b][observed.entry[b]].serial != (entries[b][committed[b]].serial + 1) % 16)
+          fail($sformatf("set committed across a serial gap on branch %0d", b));
+    end else begin
+      bit disrupted;
+      if (!all_sof) fail($sformatf("set after a break committed without markers (symbols %0d %0d %0d %0d)",
+                                   observed.symbol[0], observed.symbol[1], observed.symbol[2], observed.symbol[3]));
+      for (int b = 1; b < 4; b++)
+        if (observed.symbol[b] != observed.symbol[0])
+          fail($sformatf("realigned set mixes symbols %0d and %0d", observed.symbol[0], observed.symbol[b]));
+      realignments.push_back(observed.symbol[0] / FRAME);
+
+      // cause of the break, when neither a reset nor an overflow explains it
+      disrupted = committed[0] < 0 || core_reset_edge > last_commit_edge;
+      for (int b = 0; b < 4; b++)
+        if (branch_reset_edge[b] + 8 > last_commit_edge || last_drop_edge[b] + 8 > last_commit_edge) disrupted = 1;
+      if (!disrupted) begin
+        bit mixed;
+        bit gap;
+        bit first_sof;
+        mixed = 0;
+        gap = 0;
+        first_sof = entries[0][committed[0] + 1].sof;
+        for (int b = 0; b < 4; b++) begin
+          if (committed[b] + 1 >= entries[b].size()) continue;
+          if (entries[b][committed[b] + 1].sof != first_sof) mixed = 1;
+          if (entries[b][committed[b] + 1].serial != (entries[b][committed[b]].serial + 1) % 16) gap = 1;
+        end
+        if (mixed) expected_mismatch++;
+        if (gap) expected_seqgap++;
+        if (!mixed && !gap) fail($sformatf("alignment dropped before frame %0d without a cause", observed.symbol[0] / FRAME));
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      committed[b] = observed.entry[b];
+      entries[b][observed.entry[b]].committed = 1;
+    end
+    last_commit_edge = commit_edge;
+  endfunction
+
+  function automatic void take_output();
+    output_t observed;
+    longint  issue_edge;
+    longint  commit_edge;
+    int      slot;
+    set_t    set;
+
+    observed.clock_edge = core_edge;
+    if (trace) $display("TRACE out_valid at core edge %0d: i %0d q %0d decision 0x%02x tag %0d sof %0d", core_edge,
+                        int'(signed'(out_i)), int'(signed'(out_q)), out_decision, out_tag, out_sof);
+    observed.out_i = int'(signed'(out_i));
+    observed.out_q = int'(signed'(out_q));
+    observed.decision = out_decision;
+    observed.tag = out_tag;
+    observed.sof = out_sof;
+    if (last_valid_edge >= 0 && core_edge - last_valid_edge < 8)
+      fail($sformatf("out_valid %0d cycles after the previous one", core_edge - last_valid_edge));
+    last_valid_edge = core_edge;
+    for (int b = 0; b < 4; b++) begin
+      observed.entry[b] = -1;
+      observed.symbol[b] = -1;
+    end
+    if (slot_origin < 0) begin
+      output_log.push_back(observed);
+      fail("output before the banks were read");
+      return;
+    end
+    issue_edge = core_edge - 20;
+    commit_edge = core_edge - 28;
+    if ((issue_edge - slot_origin) % 8 != 0) begin
+      fail($sformatf("output at slot cycle %0d, 20 cycles after a slot start expected", (core_edge - slot_origin) % 8));
+      output_log.push_back(observed);
+      return;
+    end
+    slot = int'((issue_edge - slot_origin) / 8);
+
+    // the heads at the commit clock_edge
+    for (int b = 0; b < 4; b++) begin
+      observed.entry[b] = -1;
+      foreach (fetches[b][n])
+        if (fetches[b][n].clock_edge < commit_edge) observed.entry[b] = fetches[b][n].entry;
+      if (observed.entry[b] < 0) begin
+        fail($sformatf("output with no entry fetched on branch %0d by its commit edge", b));
+        output_log.push_back(observed);
+        return;
+      end
+      observed.symbol[b] = entries[b][observed.entry[b]].symbol;
+    end
+    output_log.push_back(observed);
+    outputs_by_slot[slot] = observed;
+    output_tag_by_slot[slot] = observed.tag;
+    previous_tag_by_slot[slot] = last_output_tag;
+    last_output_tag = observed.tag;
+    if (!first_issue_slot.exists(observed.tag)) first_issue_slot[observed.tag] = slot;
+    commit_rules(observed, commit_edge);
+
+    set.slot = slot;
+    for (int b = 0; b < 4; b++) begin
+      bit [31:0] word;
+      word = entries[b][observed.entry[b]].word;
+      set.lane[b].i = int'(signed'(word[9:0]));
+      set.lane[b].q = int'(signed'(word[19:10]));
+      set.lane[b].tag = word[22:20];
+      set.lane[b].sof = word[23];
+      set.lane[b].serial = word[27:24];
+    end
+    sets_waiting.push_back(set);
+
+    // throughput while every buffer holds data at the previous commit
+    if (last_output_edge >= 0) begin
+      bit full;
+      full = 1;
+      for (int b = 0; b < 4; b++)
+        if (previous_head[b] < 0 ||
+            waiting_entries(b, previous_head[b] + 1, time_of_edge(last_output_edge - 28) - 4 * core_period_ps, last_output_edge - 28) == 0) full = 0;
+      if (full) begin
+        interval_sum += core_edge - last_output_edge;
+        interval_count++;
+      end
+    end
+    last_output_edge = core_edge;
+    previous_head = observed.entry;
+
+    begin
+      latency_probe_t probe;
+      probe.out_edge = core_edge;
+      probe.entry = observed.entry;
+      latency_waiting.push_back(probe);
+    end
+  endfunction
+
+  // the commit edge is the edge of the four readers' fetches of their next entries
+  function automatic void measure_latency();
+    while (latency_waiting.size() > 0) begin
+      longint next_edge [4];
+      bit     known;
+      bit     equal;
+      known = 1;
+      for (int b = 0; b < 4; b++) begin
+        int next_entry;
+        next_entry = latency_waiting[0].entry[b] + 1;
+        if (next_entry < entries[b].size() && entries[b][next_entry].fetch_edge >= 0) next_edge[b] = entries[b][next_entry].fetch_edge;
+        else known = 0;
+      end
+      if (!known && latency_waiting[0].out_edge + 64 > core_edge) break;
+      equal = known;
+      for (int b = 1; b < 4; b++) if (known && next_edge[b] != next_edge[0]) equal = 0;
+      if (equal) begin
+        int latency;
+        latency = int'(latency_waiting[0].out_edge - (next_edge[0] + 8));
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        latency_count++;
+        if (latency != 20) latency_off++;
+      end
+      void'(latency_waiting.pop_front());
+    end
+  endfunction
+
+  // COMPARISON WITH THE MODEL
+
+  typedef struct {
+    int old_profile;
+    int new_profile;
+    bit restored;
+    int shift;
+  } switch_event_t;
+
+  switch_event_t switch_events [$];
+
+  longint outputs_by_slot_edge [int];
+  int     switch_slots [$];
+  int     switch_seen;
+  int     restore_seen;
+  int     rescale_seen;
+  int     compared_outputs;
+  int     compared_slots;
+
+  function automatic void compare_result(result_t expected);
+    output_t observed;
+    if (!outputs_by_slot.exists(expected.slot)) begin
+      fail($sformatf("model output for slot %0d has no observed output", expected.slot));
+      return;
+    end
+    observed = outputs_by_slot[expected.slot];
+    compared_outputs++;
+    if (observed.out_i != expected.out_i || observed.out_q != expected.out_q || observed.decision != expected.decision ||
+        observed.tag != expected.tag || observed.sof != expected.sof)
+      fail($sformatf("slot %0d output i %0d q %0d decision 0x%02x tag %0d sof %0d, model i %0d q %0d decision 0x%02x tag %0d sof %0d",
+                     expected.slot, observed.out_i, observed.out_q, observed.decision, observed.tag, observed.sof,
+                     expected.out_i, expected.out_q, expected.decision, expected.tag, expected.sof));
+    if (expected.switch_set) begin
+      int     last;
+      longint latest_ps;
+      int     bin;
+      switch_seen++;
+      switch_slots.push_back(expected.slot);
+      begin
+        switch_event_t event_seen;
+        event_seen.old_profile = expected.old_profile;
+        event_seen.new_profile = expected.tag;
+        event_seen.restored = expected.restored;
+        event_seen.shift = expected.shift;
+        switch_events.push_back(event_seen);
+      end
+      if (expected.restored) restore_seen++;
+      else rescale_seen++;
+      note($sformatf("switch %0d -> %0d at slot %0d, %s, shift %0d; lane 0 tap 0 saved for profile %0d as i %0d q %0d", expected.old_profile,
+                     expected.tag, expected.slot, expected.restored ? "restored" : "rescaled", expected.shift, expected.old_profile,
+                     field16(model.bank[0][8'h10 + 8 * expected.old_profile][15:0]), field16(model.bank[0][8'h10 + 8 * expected.old_profile][31:16])));
+      latest_ps = -1;
+      for (int b = 0; b < 4; b++)
+        if (entries[b][observed.entry[b]].write_ps > latest_ps) latest_ps = entries[b][observed.entry[b]].write_ps;
+      bin = int'(((latest_ps - time_of_edge(slot_origin)) % (8 * core_period_ps)) / core_period_ps);
+      phase_covered[bin] = 1;
+    end
+    outputs_by_slot.delete(expected.slot);
+  endfunction
+
+  // SWITCHES SEEN IN THE BANK TRAFFIC
+  // Checked from the observed writes alone: a save is followed by a switch set,
+  // a new tag is preceded by a save, and the switch slot writes the restored
+  // snapshot or the saved one shifted by the latched difference of tap shifts.
+
+  typedef struct {
+    int        slot;
+    int        old_profile;
+    int        new_profile;
+    bit        restored;
+    int        shift;
+    bit [31:0] tap0 [16];
+  } switch_seen_t;
+
+  int           output_tag_by_slot [int];
+  int           previous_tag_by_slot [int];
+  int           last_output_tag = 0;       // the profile is 0 after rst_n
+  int           first_issue_slot [int];
+  int           save_by_slot [int];
+  bit [31:0]    saved_snapshot [16][8][8];
+  bit           snapshot_seen_valid [8];
+  switch_seen_t switches_seen [$];
+
+  function automatic bit [31:0] rescale_word(bit [31:0] word, int shift);
+    bit [31:0] result;
+    for (int half = 0; half < 2; half++) begin
+      longint value;
+      longint high;
+      value = longint'(signed'(word[16 * half +: 16]));
+      high = (longint'(1) <<< (coef_w - 1)) - 1;
+      if (shift >= 0) value = value >>> shift;
+      else begin
+        value = value <<< (-shift);
+        if (value > high) value = high;
+        if (value < -high - 1) value = -high - 1;
+      end
+      result[16 * half +: 16] = 16'(value);
+    end
+    return result;
+  endfunction
+
+  function automatic void check_switch_traffic(int slot, int memory, bank_observed_t seen, bit first);
+    int saved;
+    int read_profile;
+    saved = -1;
+    if (seen.written[0] && seen.write_address[0] >= 8'h10) saved = (seen.write_address[0] - 8'h10) / 8;
+    if (saved >= 0) begin
+      for (int k = 0; k < 8; k++) begin
+        if (!seen.written[k] || seen.write_address[k] != 8'h10 + 8 * saved + k)
+          fail($sformatf("bank %0d slot %0d: save of profile %0d writes tap %0d at 0x%02x", memory, slot, saved, k, seen.write_address[k]));
+        saved_snapshot[memory][saved][k] = seen.write_data[k];
+      end
+    end
+    if (first && saved >= 0) begin
+      save_by_slot[slot] = saved;
+      if (!output_tag_by_slot.exists(slot + 1))
+        fail($sformatf("profile %0d saved in slot %0d, and slot %0d issues no set", saved, slot, slot + 1));
+      else if (output_tag_by_slot[slot + 1] == saved)
+        fail($sformatf("profile %0d saved in slot %0d, and slot %0d issues a set of the same profile", saved, slot, slot + 1));
+      if (first_issue_slot.exists(saved) && first_issue_slot[saved] <= slot) snapshot_seen_valid[saved] = 1;
+    end
+    if (first && output_tag_by_slot.exists(slot) && previous_tag_by_slot[slot] >= 0 &&
+        output_tag_by_slot[slot] != previous_tag_by_slot[slot] &&
+        !(save_by_slot.exists(slot - 1) && save_by_slot[slot - 1] == previous_tag_by_slot[slot]))
+      fail($sformatf("slot %0d issues profile %0d after profile %0d without a save", slot, output_tag_by_slot[slot], previous_tag_by_slot[slot]));
+
+    // the switch slot reads a snapshot and writes it back with a zero update
+    read_profile = -1;
+    if (seen.read[0] && seen.read_address[0] >= 8'h10) read_profile = (seen.read_address[0] - 8'h10) / 8;
+    if (read_profile < 0) begin
+      if (save_by_slot.exists(slot - 1)) fail($sformatf("bank %0d slot %0d: switch slot reads copy address 0x%02x", memory, slot, seen.read_address[0]));
+      return;
+    end
+    if (!save_by_slot.exists(slot - 1) || !output_tag_by_slot.exists(slot)) begin
+      fail($sformatf("bank %0d slot %0d reads the snapshot of profile %0d outside a switch", memory, slot, read_profile));
+      return;
+    end
+    begin
+      int           old_profile;
+      int           new_profile;
+      bit           restored;
+      int           shift;
+      longint       commit_edge;
+      switch_seen_t record;
+      old_profile = save_by_slot[slot - 1];
+      new_profile = output_tag_by_slot[slot];
+      commit_edge = slot_origin + 8 * (slot - 1);
+      restored = snapshot_seen_valid[new_profile];
+      shift = (register_at(REG_TAPSHIFT + 16 * new_profile, commit_edge) & 7) - (register_at(REG_TAPSHIFT + 16 * old_profile, commit_edge) & 7);
+      if (read_profile != (restored ? new_profile : old_profile))
+        fail($sformatf("bank %0d switch %0d -> %0d in slot %0d reads the snapshot of profile %0d, expected %0d (%s)", memory, old_profile,
+                       new_profile, slot, read_profile, restored ? new_profile : old_profile, restored ? "restore" : "rescale"));
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] expected_word;
+        expected_word = restored ? saved_snapshot[memory][new_profile][k] : rescale_word(saved_snapshot[memory][old_profile][k], shift);
+        if (!seen.written[k] || seen.write_data[k] != expected_word)
+          fail($sformatf("bank %0d switch %0d -> %0d in slot %0d writes tap %0d = 0x%08x, expected 0x%08x (%s, shift %0d)", memory, old_profile,
+                         new_profile, slot, k, seen.write_data[k], expected_word, restored ? "restored" : "rescaled", shift));
+      end
+      if (first) begin
+        record.slot = slot;
+        record.old_profile = old_profile;
+        record.new_profile = new_profile;
+        record.restored = restored;
+        record.shift = shift;
+        switches_seen.push_back(record);
+      end
+      switches_seen[switches_seen.size() - 1].tap0[memory] = seen.write_data[0];
+    end
+  endfunction
+
+  function automatic void compare_bank_slot(bank_slot_t expected [4]);
+    int slot;
+    bit first;
+    slot = expected[0].slot;
+    compared_slots++;
+    first = 1;
+    for (int memory = 0; memory < 16; memory++) begin
+      bank_observed_t seen;
+      bit [3:0]       lanes;
+      if (memory_kind[memory] != KIND_BANK) continue;
+      if (!bank_seen[memory].exists(slot)) begin
+        fail($sformatf("bank memory %0d has no traffic in slot %0d", memory, slot));
+        continue;
+      end
+      seen = bank_seen[memory][slot];
+      if (slot >= 2) check_switch_traffic(slot, memory, seen, first);
+      first = 0;
+      lanes = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        bit match;
+        if (!bank_lanes[memory][lane]) continue;
+        match = 1;
+        for (int k = 0; k < 8; k++) begin
+          if (!seen.written[k] || seen.write_address[k] != expected[lane].write_address[k] || seen.write_data[k] != expected[lane].write_data[k]) match = 0;
+          if ((expected[lane].read_address[k] >= 0) != seen.read[k]) match = 0;
+          if (seen.read[k] && seen.read_address[k] != expected[lane].read_address[k]) match = 0;
+        end
+        if (match) lanes[lane] = 1;
+      end
+      if (lanes == 0) begin
+        int lane;
+        lane = 0;
+        while (!bank_lanes[memory][lane]) lane++;
+        for (int k = 0; k < 8; k++)
+          if (!seen.written[k] || seen.write_address[k] != expected[lane].write_address[k] || seen.write_data[k] != expected[lane].write_data[k] ||
+              (seen.read[k] && seen.read_address[k] != expected[lane].read_address[k]) || ((expected[lane].read_address[k] >= 0) != seen.read[k])) begin
+            fail($sformatf("bank %0d (lane %0d) slot %0d tap %0d: read %s0x%02x, write %s0x%02x = 0x%08x, model read 0x%02x, write 0x%02x = 0x%08x",
+                           memory, lane, slot, k, seen.read[k] ? "" : "none ", seen.read_address[k], seen.written[k] ? "" : "none ",
+                           seen.write_address[k], seen.write_data[k], expected[lane].read_address[k] & 8'hFF,
+                           expected[lane].write_address[k], expected[lane].write_data[k]));
+            break;
+          end
+      end else begin
+        bank_lanes[memory] = lanes;
+
+        // slicer error register to the first write of the set's update
+        if (expected[0].update_slot >= 0) begin
+          bit updated;
+          updated = 0;
+          for (int lane = 0; lane < 4; lane++) updated |= expected[lane].write_updated[0];
+          if (updated && outputs_by_slot_edge.exists(expected[0].update_slot)) begin
+            int distance;
+            distance = int'(seen.write_edge[0] - outputs_by_slot_edge[expected[0].update_slot]);
+            if (distance > write_delay_max) write_delay_max = distance;
+            write_delay_count++;
+          end
+        end
+      end
+      bank_seen[memory].delete(slot);
+    end
+  endfunction
+
+  function automatic void advance_model();
+    longint known;
+    if (slot_origin < 0 || coef_w == 0) return;
+    if (model == null) model = new(coef_w);
+
+    // sets go to the model once every register write that can reach them is known
+    while (sets_waiting.size() > 0 && slot_origin + 8 * sets_waiting[0].slot + 23 <= core_edge) begin
+      set_t set;
+      set = sets_waiting.pop_front();
+      set.view = view_of(slot_origin + 8 * set.slot);
+      outputs_by_slot_edge[set.slot] = slot_origin + 8 * set.slot + 20;
+      model.push_set(set);
+    end
+    known = (core_edge - slot_origin - 23) / 8;
+    if (core_edge - slot_origin < 23) return;
+    if (sets_waiting.size() > 0 && sets_waiting[0].slot <= known) known = sets_waiting[0].slot - 1;
+    model.set_known(int'(known));
+    model.advance();
+    while (model.results.size() > 0) compare_result(model.results.pop_front());
+    while (model.bank_slots.size() >= 4) begin
+      bank_slot_t group [4];
+      for (int lane = 0; lane < 4; lane++) group[lane] = model.bank_slots.pop_front();
+      compare_bank_slot(group);
+      if (outputs_by_slot_edge.exists(group[0].slot - 8)) outputs_by_slot_edge.delete(group[0].slot - 8);
+    end
+  endfunction
+
+  // MAIN CHECKING LOOP
+
+  bit     bench_active = 0;
+  int     sets_since_reset;
+  longint core_release_ps = -1;
+
+  function automatic void monitor_outputs();
+    bit [31:0] value;
+    value = {out_i, out_q, out_decision, out_tag, out_sof};
+    if (!rst_n || core_edge < core_reset_edge) begin
+      if (value !== 32'b0 || out_valid !== 1'b0) fail("decision outputs not zero in reset");
+      held_value = '0;
+      return;
+    end
+    if (out_valid === 1'b1) begin
+      held_value = {1'b0, value};
+      take_output();
+      sets_since_reset++;
+    end else if (out_valid !== 1'b0) fail("out_valid unknown");
+    else if (value !== held_value[31:0]) fail("decision outputs changed without out_valid");
+  endfunction
+
+  function automatic void reset_port_checks();
+    if (!rst_n || core_edge < core_reset_edge) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) fail("AXI ready high while the core is in reset");
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("AXI response valid while the core is in reset");
+    end else if (core_edge > core_reset_edge + 1) begin
+      if (s_axi_arready !== !s_axi_rvalid) fail("arready is not the inverse of rvalid");
+      if (s_axi_bvalid === 1'b1 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1)) fail("write ready while a response waits");
+    end
+  endfunction
+
+  always @(posedge clk_axi_out)
+    if (bench_active && (!rst_n || core_edge + 1 < core_reset_edge)) fail("clk_axi_out ran while the core was in reset");
+
+  // Scenario tasks wait on this event rather than on expressions, which a
+  // two-state simulator would evaluate at every change of their operands.
+  event checked;
+
+  always @(negedge clk_core) begin
+    if (bench_active) begin
+      reset_port_checks();
+      axi_step();
+      drain_probe();
+      age_offers();
+      monitor_outputs();
+      measure_latency();
+      check_released_markers();
+      advance_model();
+    end
+    axi_capture();
+    -> checked;
+  end
+
+  // RESETS SEEN BY THE BENCH
+
+  function automatic void clear_core_state();
+    model = null;
+    slot_origin = -1;
+    outputs_by_slot.delete();
+    outputs_by_slot_edge.delete();
+    sets_waiting.delete();
+    for (int memory = 0; memory < 16; memory++) bank_seen[memory].delete();
+    early_bank.delete();
+    reset_buffers();
+    for (int b = 0; b < 4; b++) begin
+      committed[b] = -1;
+      expected_overflow[b] = 0;
+      expected_breset[b] = 0;
+      last_drop_edge[b] = -1;
+      branch_reset_edge[b] = -1;
+    end
+    expected_timeout = 0;
+    timeout_edges.delete();
+    expected_mismatch = 0;
+    expected_seqgap = 0;
+    last_commit_edge = -1;
+    latency_waiting.delete();
+    last_output_edge = -1;
+    last_valid_edge = -1;
+    previous_head = '{-1, -1, -1, -1};
+    held_value = '0;
+    output_tag_by_slot.delete();
+    previous_tag_by_slot.delete();
+    last_output_tag = 0;
+    first_issue_slot.delete();
+    save_by_slot.delete();
+    for (int p = 0; p < 8; p++) snapshot_seen_valid[p] = 0;
+    sets_since_reset = 0;
+    reset_registers();
+    write_queue.delete();
+    read_queue.delete();
+    write_state = CHANNEL_IDLE;
+    read_state = CHANNEL_IDLE;
+    address_beat_taken = 0;
+    data_beat_taken = 0;
+    beat_wait = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+  endfunction
+
+  always @(negedge rst_n) begin
+    if (bench_active) begin
+      drain_probe();
+      if (write_state != CHANNEL_IDLE || read_state != CHANNEL_IDLE) fail("AXI transfer open when rst_n fell");
+      clear_core_state();
+      realignments.push_back(-1);
+    end
+  end
+
+  always @(posedge rst_n) begin
+    core_reset_edge = core_edge + 2;
+    core_release_ps = now_ps();
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : branch_reset_watch
+    always @(negedge rst_b_n[b]) begin
+      if (bench_active) begin
+        drain_probe();
+        branch_reset_edge[b] = core_edge;
+        expected_breset[b]++;
+        offered[b].delete();
+      end
+    end
+  end
+
+  // RUN SET-UP
+
+  function automatic void default_settings();
+    frame_tags.delete();
+    for (int b = 0; b < 4; b++) tag_override[b].delete();
+    skew = '{0, 40, 80, 128};
+    ppm = '{300, -120, 60, -300};
+    phase_ps = '{1234, 9871, 17017, 23573};
+    alpha = '{16, -6, 20, 12};
+    alpha_q = '{6, 10, -4, -8};
+    frame_burst_start = 0;
+    frame_burst_length = 0;
+    initial_burst = 0;
+    steering = 0;
+    spread_samples = 0;
+    all_markers = 0;
+    slowest = 3;
+    tx_modulation = '{0, 1, 2, 3, 0, 1, 2, 3};
+
+    // Outer points at 256 to 420 of the 512 output range, and gains that match
+    // a fixed input level per constellation. Profile 0 is the training mode and
+    // adapts fast. The denser constellations get larger steps, because a tap
+    // moves only once |m x| reaches its LSB, and the error at which the loop
+    // stops must stay well inside their half spacing.
+    tx_half = '{256, 128, 56, 28, 200, 120, 52, 26};
+    tx_gain = '{410, 910, 819, 421, 1280, 427, 1521, 783};
+    tx_shift = '{0, 1, 1, 0, 2, 0, 2, 1};
+    tx_step = '{192, 128, 160, 224, 160, 128, 160, 224};
+    for (int b = 0; b < 4; b++) begin
+      next_symbol[b] = 0;
+      last_offered[b] = 0;
+      repeat_pending[b] = 0;
+      drop_symbol[b] = -1;
+      repeat_symbol[b] = -1;
+      stall_symbol[b] = -1;
+      burst_from[b] = -1;
+      burst_until[b] = -1;
+      single_drop[b] = 0;
+      fill_cap[b] = 0;
+      hold_until_ps[b] = 0;
+      hold_symbol[b] = -1;
+      write_delay_ps[b] = -1;
+      stalled_since[b] = -1;
+      release_plan_ps[b] = -1;
+      in_valid[b] = 0;
+      in_i[b] = 0;
+      in_q[b] = 0;
+      in_tag[b] = 0;
+      in_sof[b] = 0;
+      rst_b_n[b] = 1;
+    end
+    for (int n = 0; n < 8; n++) begin
+      phase_covered[n] = 0;
+      phase_targeted[n] = 0;
+    end
+    for (int memory = 0; memory < 16; memory++) begin
+      memory_kind[memory] = KIND_UNKNOWN;
+      port_a_edge[memory] = -1;
+      port_b_edge[memory] = -2;
+    end
+    stream_on = 0;
+  endfunction
+
+  task automatic power_up(bit hold_reset = 0);
+    rst_n = 1;
+    s_axi_awaddr = 0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 1;
+    s_axi_araddr = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 1;
+    scan_en = 0;
+    scan_in = 0;
+    total_symbols = frame_tags.size() * FRAME;
+    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
+    clear_core_state();
+
+    // Power-on reset through the test-mode bypass. A two-state simulator starts
+    // every synchronizer at 0, so the AXI domain, whose clock is stopped in
+    // reset, would otherwise never see a falling reset edge.
+    test_mode = 1;
+    #(1ns);
+    rst_n = 0;
+    check_bypass(4'b0101);
+    rst_n = 0;
+    check_bypass(4'b1010);
+    rst_n = 0;
+    #(1ns);
+    test_mode = 0;
+    bench_probe_pkg::accesses.delete();
+    wait_until_ps(100000);
+    bench_active = 1;
+    #(57.3ns);
+    if (!hold_reset) rst_n = 1;
+  endtask
+
+  // In test mode the writers run on clk_core and follow their reset ports with
+  // no synchronizer: released with rst_n just ahead of the first offer, a
+  // branch writes two symbols at consecutive addresses, and a held one none.
+  task automatic check_bypass(bit [3:0] released);
+    int written [4];
+    int address [4];
+    @(negedge clk_core);
+    rst_n = 1;
+    for (int b = 0; b < 4; b++) begin
+      rst_b_n[b] = released[b];
+      written[b] = 0;
+      address[b] = -1;
+    end
+    bench_probe_pkg::accesses.delete();
+    for (int n = 0; n < 2; n++) begin
+      for (int b = 0; b < 4; b++) begin
+        in_valid[b] = 1;
+        in_i[b] = 10'(9'h155 + 16 * b + n);
+        in_q[b] = 10'(9'h0AA - 16 * b - n);
+        in_tag[b] = 3'(b);
+        in_sof[b] = n == 0;
+      end
+      @(negedge clk_core);
+    end
+    for (int b = 0; b < 4; b++) in_valid[b] = 0;
+    repeat (3) @(negedge clk_core);
+    foreach (bench_probe_pkg::accesses[n]) begin
+      bench_probe_pkg::access_t access;
+      access = bench_probe_pkg::accesses[n];
+      if (access.port_b || !access.write) continue;
+      for (int b = 0; b < 4; b++) begin
+        int k;
+        k = written[b];
+        if (k < 2 && access.data == {4'b0, 4'(k), k == 0, 3'(b), 10'(9'h0AA - 16 * b - k), 10'(9'h155 + 16 * b + k)}) begin
+          if (k == 1 && access.address != 8'(address[b] + 1))
+            fail($sformatf("test mode: writer %0d wrote at 0x%02x after 0x%02x", b, access.address, address[b]));
+          address[b] = access.address;
+          written[b]++;
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (written[b] != (released[b] ? 2 : 0))
+        fail($sformatf("test mode: writer %0d with its reset port %s wrote %0d of 2 symbols", b, released[b] ? "high" : "low", written[b]));
+      rst_b_n[b] = 1;
+      in_sof[b] = 0;
+    end
+  endtask
+
+  task automatic program_profiles();
+    write_register(REG_CONTROL, 1);
+    for (int p = 0; p < 8; p++) begin
+      write_register(REG_GAIN + 16 * p, tx_gain[p]);
+      write_register(REG_SLICE + 16 * p, (tx_modulation[p] << 12) | tx_half[p]);
+      write_register(REG_STEP + 16 * p, tx_step[p]);
+      write_register(REG_TAPSHIFT + 16 * p, tx_shift[p]);
+    end
+  endtask
+
+  task automatic start_stream();
+    stream_start_ps = real'(now_ps()) + 150000.0;
+    stream_on = 1;
+  endtask
+
+  // until an output carries this symbol or a later one
+  task automatic wait_output(int symbol);
+    while (output_log.size() == 0 || output_log[output_log.size() - 1].symbol[0] < symbol) @(checked);
+  endtask
+
+  task automatic wait_symbol(int branch, int symbol);
+    while (next_symbol[branch] < symbol) @(checked);
+  endtask
+
+  // wait for the last symbol, then for the pipeline to drain
+  task automatic wait_drained();
+    while (next_symbol[0] < total_symbols || next_symbol[1] < total_symbols ||
+           next_symbol[2] < total_symbols || next_symbol[3] < total_symbols) @(checked);
+    repeat (16) @(posedge bclk[0]);
+    forever begin
+      @(negedge clk_core);
+      if (core_edge - last_valid_edge > 600 && held_accesses.size() == 0) break;
+    end
+  endtask
+
+  // a release time between two edges of every clock, at least this far ahead
+  function automatic longint release_time(longint after_ps);
+    longint candidate;
+    candidate = after_ps;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      bit clear;
+      clear = 1;
+      if ((candidate - core_first_ps) % core_period_ps < 600 || (candidate - core_first_ps) % core_period_ps > core_period_ps - 600) clear = 0;
+      for (int b = 0; b < 4; b++) begin
+        longint phase;
+        phase = (candidate - phase_ps[b]) % bclk_period_ps[b];
+        if (phase < 2000 || phase > bclk_period_ps[b] - 2000) clear = 0;
+      end
+      if (clear) return candidate;
+      candidate += 737;
+    end
+    return candidate;
+  endfunction
+
+  task automatic wait_until_ps(longint time_ps);
+    if (time_ps > now_ps()) #(time_ps - now_ps());
+  endtask
+
+  // branch b stalls before this symbol and offers it again once its writer is released
+  task automatic stall_branch(int branch, int symbol);
+    stalled_since[branch] = -1;
+    stall_symbol[branch] = symbol;
+  endtask
+
+  task automatic wait_stalled(int branch);
+    while (stalled_since[branch] < 0) @(checked);
+    wait_until_ps(stalled_since[branch] + 12 * bclk_period_ps[branch]);
+  endtask
+
+  // FINAL CHECKS
+
+  function automatic int counter_value(int count);
+    return count > 16'hFFFF ? 16'hFFFF : count;
+  endfunction
+
+  task automatic check_counters(bit at_rest);
+    int status;
+    int expected_status;
+    longint clock_edge;
+    check_register(REG_MISMATCH, expected_mismatch, "MISMATCH");
+    check_register(REG_SEQGAP, expected_seqgap, "SEQGAP");
+    check_register(REG_TIMEOUT, counter_value(expected_timeout), "TIMEOUT");
+    check_register(REG_SWITCHES, model == null ? 0 : model.switch_count, "SWITCHES");
+    for (int b = 0; b < 4; b++) begin
+      check_register(REG_OVERFLOW + 4 * b, expected_overflow[b], $sformatf("OVERFLOW%0d", b));
+      check_register(REG_BRESET + 4 * b, expected_breset[b], $sformatf("BRESET%0d", b));
+    end
+    check_register(REG_SETS, sets_since_reset, "SETS");
+    if (!at_rest) return;
+
+    // aligned, banks ready, profile and snapshot valid bits at rest
+    expected_status = 32'h3;
+    if (model != null) begin
+      expected_status |= model.current_profile << 4;
+      for (int p = 0; p < 8; p++) if (model.snapshot_valid[p]) expected_status |= 1 << (8 + p);
+    end
+    check_register(REG_STATUS, expected_status, "STATUS at rest");
+  endtask
+
+  task automatic final_checks(int expected_realign [$], bit prefix_only = 0, bit at_rest = 1);
+    string seen;
+    check_counters(at_rest);
+    seen = "";
+    foreach (realignments[n]) seen = {seen, $sformatf(" %0d", realignments[n])};
+    note($sformatf("alignments at frames:%s (-1 marks rst_n)", seen));
+    if (prefix_only ? realignments.size() < expected_realign.size() : realignments.size() != expected_realign.size())
+      fail($sformatf("%0d alignments, expected %0d", realignments.size(), expected_realign.size()));
+    else
+      foreach (expected_realign[n])
+        if (realignments[n] != expected_realign[n]) fail($sformatf("alignment %0d at frame %0d, expected %0d", n, realignments[n], expected_realign[n]));
+    if (outputs_by_slot.size() != 0) fail($sformatf("%0d outputs never compared with the model", outputs_by_slot.size()));
+    if (latency_off > 0)
+      fail($sformatf("%0d of %0d sets reach out_valid %0d to %0d cycles after the issue edge that the buffer reads give, not 20",
+                     latency_off, latency_count, latency_min, latency_max));
+    for (int memory = 0; memory < 16; memory++) begin
+      if (memory_kind[memory] != KIND_BANK) continue;
+      if (bank_lanes[memory] == 0) fail($sformatf("bank memory %0d hits no lane", memory));
+    end
+    note($sformatf("compared %0d outputs and %0d bank slots with the model; switches %0d (restored %0d, rescaled %0d)",
+                   compared_outputs, compared_slots, switch_seen, restore_seen, rescale_seen));
+    if (switches_seen.size() != switch_seen)
+      fail($sformatf("%0d switches in the bank traffic, %0d in the model", switches_seen.size(), switch_seen));
+    note($sformatf("expected counters: mismatch %0d, seqgap %0d, timeout %0d, overflow %0d %0d %0d %0d",
+                   expected_mismatch, expected_seqgap, expected_timeout,
+                   expected_overflow[0], expected_overflow[1], expected_overflow[2], expected_overflow[3]));
+  endtask
+
+  function automatic void identify_memories();
+    int banks;
+    int buffers [4];
+    banks = 0;
+    for (int b = 0; b < 4; b++) buffers[b] = 0;
+    foreach (bench_probe_pkg::memory_name[n]) begin
+      if (memory_kind[n] == KIND_BANK) banks++;
+      else if (memory_kind[n] >= 0) buffers[memory_kind[n]]++;
+    end
+    if (bench_probe_pkg::memory_name.size() != 8) fail($sformatf("%0d macros seen, 8 expected", bench_probe_pkg::memory_name.size()));
+    if (banks != 4) fail($sformatf("%0d bank macros identified", banks));
+    for (int b = 0; b < 4; b++) if (buffers[b] != 1) fail($sformatf("%0d EB macros on bclk%0d", buffers[b], b));
+  endfunction
+
+  // stream scoring: each output names the symbols of its committed heads, and
+  // its decision must be the point that was sent
+  function automatic void score_stream(output int lost, output int repeated, output int tag_errors, output int wrong);
+    int seen [int];
+    lost = 0;
+    repeated = 0;
+    tag_errors = 0;
+    wrong = 0;
+    foreach (output_log[n]) begin
+      output_t observed;
+      int      symbol;
+      observed = output_log[n];
+      symbol = observed.symbol[0];
+      if (symbol < 0 || symbol >= total_symbols) begin
+        wrong++;
+        continue;
+      end
+      for (int b = 1; b < 4; b++)
+        if (observed.symbol[b] != symbol) begin
+          fail($sformatf("output %0d combines symbol %0d of branch 0 with symbol %0d of branch %0d", n, symbol, observed.symbol[b], b));
+          break;
+        end
+      if (seen.exists(symbol)) repeated++;
+      seen[symbol] = 1;
+      if (observed.tag != profile_of(symbol)) tag_errors++;
+      if (observed.decision != expected_decision(symbol) || observed.sof != (symbol % FRAME == 0)) begin
+        if (trace && wrong < 20) $display("TRACE output %0d: decision 0x%02x tag %0d, symbol %0d sent 0x%02x tag %0d (i %0d q %0d)", n,
+                                          observed.decision, observed.tag, symbol, expected_decision(symbol), profile_of(symbol), observed.out_i, observed.out_q);
+        wrong++;
+      end
+    end
+    lost = total_symbols - seen.size();
+  endfunction
+
+  // Decisions with the taps left at their initial values, rescaled into each
+  // profile: the channel must give wrong ones, or the run would not show that
+  // the loop adapts.
+  function automatic int untrained_wrong();
+    int count;
+    count = 0;
+    for (int symbol = 0; symbol < total_symbols; symbol++) begin
+      int     profile;
+      int     tap;
+      longint sum [2];
+      int     index [2];
+      int     point;
+      profile = profile_of(symbol);
+      tap = (1 << (coef_w - 2)) >>> tx_shift[profile];
+      for (int axis = 0; axis < 2; axis++) begin
+        longint v;
+        sum[axis] = 0;
+        for (int b = 0; b < 4; b++) sum[axis] += saturate((longint'(tap) * sample(b, symbol, axis)) >>> (coef_w - 2), 14);
+        v = saturate((sum[axis] * tx_gain[profile] + 512) >>> 10, 10);
+        slice_axis(int'(v), tx_half[profile], tx_levels(profile), index[axis], point);
+      end
+      if (index[0] != point_index_i(symbol) || index[1] != point_index_q(symbol)) count++;
+    end
+    return count;
+  endfunction
+
+  // largest distance of the output from the sent point, by profile
+  function automatic void residual_errors(int from_symbol);
+    int largest [8];
+    int count [8];
+    for (int p = 0; p < 8; p++) begin
+      largest[p] = -1;
+      count[p] = 0;
+    end
+    foreach (output_log[n]) begin
+      int symbol;
+      int profile;
+      int levels;
+      int distance;
+      symbol = output_log[n].symbol[0];
+      if (symbol < from_symbol || symbol >= total_symbols) continue;
+      profile = profile_of(symbol);
+      levels = tx_levels(profile);
+      distance = (2 * point_index_i(symbol) - (levels - 1)) * tx_half[profile] - output_log[n].out_i;
+      if (distance < 0) distance = -distance;
+      if (distance > largest[profile]) largest[profile] = distance;
+      distance = (2 * point_index_q(symbol) - (levels - 1)) * tx_half[profile] - output_log[n].out_q;
+      if (distance < 0) distance = -distance;
+      if (distance > largest[profile]) largest[profile] = distance;
+      count[profile]++;
+    end
+    for (int p = 0; p < 8; p++)
+      if (count[p] > 0)
+        note($sformatf("profile %0d (%0d levels, half spacing %0d, step %0d): largest |p - v| %0d over %0d outputs after training",
+                       p, tx_levels(p), tx_half[p], tx_step[p], largest[p], count[p]));
+  endfunction
+
+  // SCENARIOS
+
+  task automatic run_workload();
+    int  lost;
+    int  repeated;
+    int  tag_errors;
+    int  wrong;
+    real cycles_per_symbol;
+    int  covered;
+    int  untrained;
+    default_settings();
+
+    // frame 0 trains the taps in QPSK, and the dense constellations follow
+    frame_tags = '{0, 3, 5, 3, 1, 6, 2, 7, 5, 0, 4, 6, 1};
+    skew = '{0, 64, 128, 192};
+    frame_burst_start = 200;
+    frame_burst_length = 32;
+    steering = 1;
+    slowest = 3;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_drained();
+    final_checks('{0});
+
+    score_stream(lost, repeated, tag_errors, wrong);
+    untrained = untrained_wrong();
+    note($sformatf("%0d of %0d decisions would be wrong with the initial taps", untrained, total_symbols));
+    if (untrained < total_symbols / 10) fail("the channel needs no adaptation");
+    residual_errors(FRAME);
+    cycles_per_symbol = interval_count > 0 ? real'(interval_sum) / real'(interval_count) : 99.0;
+    covered = 0;
+    for (int n = 0; n < 8; n++) covered += phase_covered[n];
+    note($sformatf("%0d full-buffer intervals, %0d latency samples, %0d error-to-write samples, %0d wrong decisions",
+                   interval_count, latency_count, write_delay_count, wrong));
+    note($sformatf("switch sets completed by the slowest branch at %0d of 8 slot cycles", covered));
+    if (covered != 8) fail("switch arrival phases do not cover every slot cycle");
+    if (interval_count < 100 || latency_count < 100 || write_delay_count < 100) fail("too few samples for the figures");
+    if (cycles_per_symbol > 8.0) fail("more than 8 cycles per symbol with every buffer holding data");
+    if (lost != 0 || repeated != 0 || tag_errors != 0) fail("symbols lost, repeated or mistagged");
+    if (wrong != 0) fail($sformatf("%0d decisions differ from the sent points", wrong));
+    if (model.switch_count < 12) fail("fewer than 12 profile switches");
+    if (last_valid_edge - core_reset_edge > 49999) fail("workload longer than 49,999 cycles");
+
+    $display("FIGURE cycles_per_symbol %0.3f", cycles_per_symbol);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    $display("FIGURE error_to_write_cycles %0d", write_delay_max);
+    $display("FIGURE profile_switches %0d", model.switch_count);
+    $display("FIGURE workload_cycles %0d", last_valid_edge - core_reset_edge);
+    $display("FIGURE lost_symbols %0d", lost);
+    $display("FIGURE repeated_symbols %0d", repeated);
+    $display("FIGURE tag_errors %0d", tag_errors);
+  endtask
+
+  task automatic run_reset_core();
+    longint release_ps;
+    longint write_edge;
+    longint read_edge;
+    int     data;
+    default_settings();
+    frame_tags = '{0, 2, 2, 5, 5, 1};
+    skew = '{0, 3, 6, 9};
+    power_up();
+    start_stream();
+    program_profiles();
+
+    // rst_n alone in mid-frame, released so that branch b offers its marker on clock_edge b+1
+    wait_symbol(0, FRAME + 200);
+    rst_n = 0;
+    for (int b = 0; b < 4; b++) stall_branch(b, 2 * FRAME - b);
+    for (int b = 0; b < 4; b++) wait_stalled(b);
+    release_ps = release_time(now_ps() + 70000);
+    for (int b = 0; b < 4; b++) release_plan_ps[b] = release_ps;
+    wait_until_ps(release_ps);
+    rst_n = 1;
+
+    // requests offered in the first cycle after the reset
+    background_write(REG_STEP, 77);
+    background_read(REG_ID);
+    while (!(background_write_done && background_read_done)) @(checked);
+    write_edge = background_write_edge;
+    read_edge = background_read_edge;
+    data = background_read_data;
+    if (write_edge != core_reset_edge + 4 || read_edge != core_reset_edge + 4)
+      fail($sformatf("AXI write and read offered at release taken at edges %0d and %0d, the second clk_axi edge after the core reset is %0d",
+                     write_edge, read_edge, core_reset_edge + 4));
+    if (data != 32'h5344_4301) fail($sformatf("ID read after reset gives 0x%08x", data));
+    note($sformatf("first AXI write taken %0d cycles after rst_n rose", write_edge - edge_of_time(release_ps)));
+    // the banks are ready from the end of slot 1, 16 edges after the core reset
+    for (int n = 0; n < 6; n++) begin
+      axi_read(REG_STATUS, data, -1, read_edge);
+      if (data[1] != (read_edge > core_reset_edge + 16))
+        fail($sformatf("STATUS read at edge %0d, %0d after the core reset, shows banks ready %0d", read_edge, read_edge - core_reset_edge, data[1]));
+    end
+    check_register(REG_STEP, 77, "STEP0 written in the first cycle after reset");
+    for (int address = REG_MISMATCH; address <= REG_SETS; address += 4) check_register(address, 0, "counter after rst_n");
+    program_profiles();
+    wait_drained();
+    final_checks('{0, -1, 3});
+    if (expected_timeout != 2) fail($sformatf("%0d markers timed out, 2 expected", expected_timeout));
+  endtask
+
+  // STATUS[23:20] as a read taken at this edge returns it, from the bench's
+  // fetch record: a marker fetched at edge F is the valid head from F+2 until
+  // the next fetch pops it. The branch in reset holds nothing.
+  function automatic bit [3:0] expected_holding(longint read_edge, int in_reset);
+    bit [3:0] bits;
+    bits = 0;
+    for (int b = 0; b < 4; b++) begin
+      fetch_t last;
+      bit     found;
+      if (b == in_reset) continue;
+      found = 0;
+      foreach (fetches[b][n])
+        if (fetches[b][n].clock_edge <= read_edge - 1) begin
+          last = fetches[b][n];
+          found = 1;
+        end
+      if (found && last.clock_edge <= read_edge - 3 && entries[b][last.entry].sof) bits[b] = 1;
+    end
+    return bits;
+  endfunction
+
+  task automatic run_reset_branch();
+    int event_frame [4] = '{0, 2, 4, 5};
+    bit [3:0] holding_ones;
+    bit [3:0] holding_zeros;
+    default_settings();
+    holding_ones = 0;
+    holding_zeros = 0;
+    frame_tags = '{0, 0, 1, 1, 2, 2, 3, 3};
+    skew = '{0, 5, 10, 15};
+    power_up();
+    start_stream();
+    program_profiles();
+    for (int b = 0; b < 4; b++) begin
+      longint release_ps;
+      int     status;
+      longint clock_edge;
+      wait_symbol(b, event_frame[b] * FRAME + 200);
+      rst_b_n[b] = 0;
+      stall_branch(b, (event_frame[b] + 1) * FRAME - b);
+      #(300ns);
+      axi_read(REG_STATUS, status, -1, clock_edge);
+      if (status[16 + b] != 1 || status[0] != 0 || (status[19:16] & ~(4'b1 << b)) != 0)
+        fail($sformatf("STATUS 0x%08x while branch %0d is in reset", status, b));
+      wait_stalled(b);
+
+      // the other branches hold their next markers while branch b is in reset
+      for (int c = 0; c < 4; c++) if (c != b) wait_symbol(c, (event_frame[b] + 1) * FRAME + 1);
+      for (int n = 0; n < 4; n++) begin
+        bit [3:0] expected;
+        axi_read(REG_STATUS, status, -1, clock_edge);
+        expected = expected_holding(clock_edge, b);
+        holding_ones |= expected;
+        holding_zeros |= ~expected;
+        if (status[23:20] != expected || status[0] != 0)
+          fail($sformatf("STATUS 0x%08x at edge %0d with branch %0d in reset, markers held 0x%0x expected", status, clock_edge, b, expected));
+        #(250ns);
+      end
+      release_ps = release_time(now_ps() + 70000);
+      release_plan_ps[b] = release_ps;
+      wait_until_ps(release_ps);
+      rst_b_n[b] = 1;
+    end
+    wait_drained();
+    final_checks('{0, 2, 4, 5, 6});
+    if (expected_timeout != 6) fail($sformatf("%0d markers timed out, 6 expected", expected_timeout));
+    if (holding_ones != 4'hF || holding_zeros != 4'hF)
+      fail($sformatf("STATUS hold bits seen set 0x%0x and clear 0x%0x, every bit both expected", holding_ones, holding_zeros));
+  endtask
+
+  // entry of branch b that carries this symbol, once it has been fetched
+  function automatic longint fetch_edge_of(int branch, int symbol);
+    for (int n = entries[branch].size() - 1; n >= 0; n--)
+      if (entries[branch][n].symbol == symbol) return entries[branch][n].fetch_edge;
+    return -1;
+  endfunction
+
+  // A branch reset placed around the commit edge of a switch set. Branch 3 holds
+  // back the marker, so its fetch fixes the commit edge, and the reset falls at
+  // a chosen offset from that edge: before edge E-2 the commit is blocked, after
+  // it the set is committed and issued.
+  task automatic run_reset_commit();
+    longint offset_ps [4];
+    int     blocked_count;
+    int     taken_count;
+    default_settings();
+    frame_tags = '{0, 1, 2, 3, 4, 5, 6, 7, 0};
+    skew = '{0, 2, 4, 6};
+    offset_ps[0] = -5 * core_half_ps;
+    offset_ps[1] = -2 * core_period_ps - 300;
+    offset_ps[2] = -2 * core_period_ps + 300;
+    offset_ps[3] = -300;
+    blocked_count = 0;
+    taken_count = 0;
+    power_up();
+    start_stream();
+    program_profiles();
+    for (int event_number = 0; event_number < 4; event_number++) begin
+      int     frame;
+      int     branch;
+      longint fetch_edge;
+      longint commit_edge;
+      longint assert_ps;
+      bit     taken;
+      bit     expect_taken;
+      frame = 2 * event_number + 1;
+      branch = event_number;
+      wait_output(frame * FRAME - 40);
+      stall_branch(3, frame * FRAME);
+      wait_stalled(3);
+      release_plan_ps[3] = now_ps();
+      fetch_edge = -1;
+      while (fetch_edge < 0) begin
+        @(negedge clk_core);
+        #(2ps);
+        fetch_edge = fetch_edge_of(3, frame * FRAME);
+      end
+      commit_edge = fetch_edge + 3;
+      while ((commit_edge - slot_origin) % 8 != 0) commit_edge++;
+      assert_ps = time_of_edge(commit_edge) + offset_ps[event_number];
+      if (assert_ps <= now_ps()) begin
+        fail($sformatf("branch reset %0d: commit edge %0d leaves no time for an offset of %0d ps", event_number, commit_edge, offset_ps[event_number]));
+        assert_ps = now_ps() + 1;
+      end
+      wait_until_ps(assert_ps);
+      rst_b_n[branch] = 0;
+      expect_taken = assert_ps > time_of_edge(commit_edge - 2);
+      wait_until_ps(release_time(now_ps() + 3 * bclk_period_ps[branch]));
+      rst_b_n[branch] = 1;
+
+      // the marker set is issued whole or not at all
+      while (core_edge <= commit_edge + 40) @(checked);
+      taken = 0;
+      foreach (output_log[n])
+        if (output_log[n].symbol[0] == frame * FRAME) begin
+          taken = 1;
+          if (output_log[n].clock_edge != commit_edge + 28)
+            fail($sformatf("branch reset %0d: marker set out at edge %0d, commit edge %0d predicted", event_number, output_log[n].clock_edge, commit_edge));
+          if (output_log[n].tag != frame_tags[frame]) fail($sformatf("branch reset %0d: marker set issued with tag %0d", event_number, output_log[n].tag));
+        end
+      note($sformatf("branch %0d reset %0d ps from commit edge %0d: switch set %s", branch, assert_ps - time_of_edge(commit_edge), commit_edge,
+                     taken ? "committed and issued" : "not committed"));
+      if (taken != expect_taken) fail($sformatf("branch reset %0d: set %s, expected %s", event_number, taken ? "committed" : "blocked",
+                                                expect_taken ? "committed" : "blocked"));
+      if (taken) taken_count++;
+      else blocked_count++;
+    end
+    wait_drained();
+    final_checks('{0, 2, 4, 6, 8});
+    if (taken_count != 2 || blocked_count != 2) fail("the resets did not both block and pass a switch commit");
+  endtask
+
+  task automatic run_slip();
+    default_settings();
+    frame_tags = '{0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 0};
+    skew = '{0, 4, 8, 12};
+    drop_symbol[1] = FRAME + 150;
+    repeat_symbol[2] = 3 * FRAME + 150;
+
+
+    power_up();
+    start_stream();
+    program_profiles();
+
+    // each buffer overflows in turn: another branch stalls the deskew while
+    // this one offers a symbol at every edge. Branches 1 and 3 drop a single
+    // symbol, so their overflow toggle changes once and holds.
+    for (int b = 0; b < 4; b++) begin
+      int frame;
+      int stalled;
+      int saved_from;
+      int saved_until;
+      frame = 5 + 2 * b;
+      stalled = b == 3 ? 2 : 3;
+      wait_symbol(b, frame * FRAME + 100);
+      stall_branch(stalled, next_symbol[stalled] + 2);
+      single_drop[b] = b % 2;
+      saved_from = burst_from[b];
+      saved_until = burst_until[b];
+      burst_from[b] = next_symbol[b];
+      burst_until[b] = next_symbol[b] + 320;
+      wait_symbol(b, burst_until[b]);
+      release_plan_ps[stalled] = now_ps();
+      burst_from[b] = saved_from;
+      burst_until[b] = saved_until;
+    end
+    // Branch 0 runs 240 symbols ahead past the marker of frame 14, then fills
+    // its buffer while the deskew stalls and drops one symbol. The stream
+    // realigns on that marker, which is still buffered, and the sets after it
+    // meet the gap while aligned.
+    fill_cap[0] = 240;
+    burst_from[0] = 14 * FRAME - 500;
+    burst_until[0] = 14 * FRAME + 250;
+    wait_symbol(0, 14 * FRAME + 10);
+    stall_branch(1, next_symbol[1] + 1);
+    fill_cap[0] = 0;
+    single_drop[0] = 1;
+    while (single_drop[0]) @(checked);
+    release_plan_ps[1] = now_ps();
+    wait_drained();
+    final_checks('{0, 2, 4, 6, 8, 10, 12, 14, 15});
+    if (expected_mismatch < 2) fail("the dropped and the repeated symbol did not both count a marker mismatch");
+    if (expected_seqgap == 0) fail("no sequence gap was seen while aligned");
+    for (int b = 0; b < 4; b++)
+      if (b % 2 == 1 ? expected_overflow[b] != 1 : expected_overflow[b] < 2)
+        fail($sformatf("branch %0d dropped %0d symbols on overflow", b, expected_overflow[b]));
+  endtask
+
+  // Branches that disagree on the tag of a frame: three of four carry the
+  // vote, and with no such tag the profile stays.
+  task automatic run_votes();
+    switch_event_t expected [$];
+    default_settings();
+    frame_tags = '{0, 1, 2, 3, 4, 5, 6, 0, 2, 5};
+    skew = '{0, 3, 6, 9};
+    tag_override[3][1] = 2;
+    tag_override[2][2] = 5;
+    tag_override[0][3] = 6;
+    tag_override[1][4] = 5;
+    tag_override[2][5] = 6;
+    tag_override[3][5] = 6;
+    tag_override[1][6] = 7;
+    tag_override[3][6] = 7;
+    tag_override[0][7] = 1;
+    tag_override[3][7] = 1;
+    tag_override[1][8] = 3;
+    tag_override[2][8] = 4;
+    tag_override[3][8] = 6;
+
+    // spread samples reach every rounding position of the gain stage
+    spread_samples = 1;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_drained();
+    final_checks('{0});
+    expected.push_back(switch_event(0, 1, 0, 1));
+    expected.push_back(switch_event(1, 2, 0, 0));
+    expected.push_back(switch_event(2, 3, 0, 0));
+    expected.push_back(switch_event(3, 4, 0, -1));
+    expected.push_back(switch_event(4, 5, 0, 0));
+    if (switches_seen.size() != expected.size()) fail($sformatf("%0d switches, %0d expected", switches_seen.size(), expected.size()));
+    else
+      foreach (expected[n])
+        if (switches_seen[n].old_profile != expected[n].old_profile || switches_seen[n].new_profile != expected[n].new_profile)
+          fail($sformatf("switch %0d: %0d -> %0d, expected %0d -> %0d", n, switches_seen[n].old_profile, switches_seen[n].new_profile,
+                         expected[n].old_profile, expected[n].new_profile));
+  endtask
+
+  task automatic run_skew();
+    default_settings();
+    frame_tags = '{1, 1, 4, 4};
+    skew = '{0, 64, 128, 192};
+    drop_symbol[0] = FRAME + 100;
+    power_up();
+    start_stream();
+    program_profiles();
+
+    // profile 4 at an eighth of its gain, so the updates drive the taps into saturation
+    write_register(REG_GAIN + 16 * 4, tx_gain[4] / 8);
+    wait_drained();
+    final_checks('{0, 2});
+    if (expected_timeout != 0 || expected_mismatch != 1) fail("192-symbol skew did not realign cleanly");
+  endtask
+
+  function automatic switch_event_t switch_event(int old_profile, int new_profile, bit restored, int shift);
+    switch_event_t result;
+    result.old_profile = old_profile;
+    result.new_profile = new_profile;
+    result.restored = restored;
+    result.shift = shift;
+    return result;
+  endfunction
+
+  task automatic run_snapshots();
+    longint        release_ps;
+    switch_event_t expected [$];
+    bit [31:0]     quarter;
+    default_settings();
+    frame_tags = '{1, 2, 0, 5, 1, 2, 0, 7};
+    skew = '{0, 3, 6, 9};
+    tx_shift = '{0, 1, 2, 1, 0, 3, 2, 0};
+    power_up();
+
+    // no adaptation in profiles 1 and 2, so the taps that reach profile 2 are exact
+    program_profiles();
+    write_register(REG_CONTROL, 0);
+    start_stream();
+    wait_output(2 * FRAME + 10);
+    write_register(REG_CONTROL, 1);
+
+    // rst_n in frame 4, so that profile 2 is reached again with no snapshot
+    wait_symbol(0, 4 * FRAME + 200);
+    rst_n = 0;
+    #(100ns);
+    release_ps = release_time(now_ps() + 70000);
+    wait_until_ps(release_ps);
+    rst_n = 1;
+    program_profiles();
+
+    // a tap shift written in profile 0 acts at the next switch, and saturates
+    wait_output(6 * FRAME + 10);
+    write_register(REG_TAPSHIFT, 5);
+    wait_drained();
+    final_checks('{0, -1, 5});
+
+    expected.push_back(switch_event(0, 1, 0, 1));
+    expected.push_back(switch_event(1, 2, 0, 1));
+    expected.push_back(switch_event(2, 0, 0, -2));
+    expected.push_back(switch_event(0, 5, 0, 3));
+    expected.push_back(switch_event(5, 1, 1, 0));
+    expected.push_back(switch_event(0, 2, 0, 2));
+    expected.push_back(switch_event(2, 0, 0, -2));
+    expected.push_back(switch_event(0, 7, 0, -5));
+    if (switches_seen.size() != expected.size()) fail($sformatf("%0d switches, %0d expected", switches_seen.size(), expected.size()));
+    else
+      foreach (expected[n])
+        if (switches_seen[n].old_profile != expected[n].old_profile || switches_seen[n].new_profile != expected[n].new_profile ||
+            switches_seen[n].restored != expected[n].restored || (!expected[n].restored && switches_seen[n].shift != expected[n].shift))
+          fail($sformatf("switch %0d: %0d -> %0d restored %0d shift %0d, expected %0d -> %0d restored %0d shift %0d", n,
+                         switches_seen[n].old_profile, switches_seen[n].new_profile, switches_seen[n].restored, switches_seen[n].shift,
+                         expected[n].old_profile, expected[n].new_profile, expected[n].restored, expected[n].shift));
+
+    // profile 2 through profile 1 and straight from profile 0 starts at a quarter
+    quarter = 32'(1 << (coef_w - 4));
+    if (switches_seen.size() == expected.size()) begin
+      for (int memory = 0; memory < 16; memory++) begin
+        if (memory_kind[memory] != KIND_BANK) continue;
+        if (switches_seen[1].tap0[memory] != quarter || switches_seen[5].tap0[memory] != quarter)
+          fail($sformatf("bank %0d: tap 0 enters profile 2 as 0x%08x via profile 1 and 0x%08x from profile 0, expected 0x%08x",
+                         memory, switches_seen[1].tap0[memory], switches_seen[5].tap0[memory], quarter));
+        if (switches_seen[6].tap0[memory] == 32'(1 << (coef_w - 2)))
+          fail($sformatf("bank %0d: profile 0 after rst_n came back with its initial tap 0", memory));
+      end
+    end
+  endtask
+
+  // predicted slot of the set carrying this symbol, while every slot carries a set
+  function automatic int predict_slot(int symbol);
+    output_t last;
+    last = output_log[output_log.size() - 1];
+    return int'((last.clock_edge - 20 - slot_origin) / 8) + (symbol - last.symbol[0]);
+  endfunction
+
+  task automatic write_at(int address, int data, longint clock_edge);
+    longint taken;
+    axi_write(address, data, 4'hF, clock_edge, taken);
+    if (taken != clock_edge) fail($sformatf("write to 0x%03x aimed at edge %0d taken at %0d", address, clock_edge, taken));
+  endtask
+
+  task automatic run_switch_writes();
+    int predicted [$];
+    default_settings();
+    frame_tags = '{0, 3, 5, 3, 6, 3, 0};
+    skew = '{0, 2, 4, 6};
+    initial_burst = 96;
+    power_up();
+    start_stream();
+    program_profiles();
+    for (int frame = 1; frame < frame_tags.size(); frame++) begin
+      int     slot;
+      longint commit_edge;
+      longint issue_edge;
+      wait_output(frame * FRAME - 30);
+      slot = predict_slot(frame * FRAME);
+      predicted.push_back(slot);
+      issue_edge = slot_origin + 8 * slot;
+      commit_edge = issue_edge - 8;
+      case (frame)
+        1: begin
+          // tap shift before the commit is used, in the switch slot it is not
+          write_at(REG_TAPSHIFT + 16 * 3, 2, axi_edge_from(commit_edge - 2));
+          write_at(REG_TAPSHIFT + 16 * 3, 1, axi_edge_from(issue_edge + 4));
+        end
+        2: begin
+          write_at(REG_GAIN + 16 * 5, 300, axi_edge_from(issue_edge + 12));
+          write_at(REG_STEP + 16 * 5, 40, axi_edge_from(issue_edge + 20));
+        end
+        3: begin
+          write_at(REG_SLICE + 16 * 3, (3 << 12) | 17, axi_edge_from(issue_edge + 15));
+          write_at(REG_CONTROL, 0, axi_edge_from(issue_edge + 23));
+        end
+        4: begin
+          write_at(REG_TAPSHIFT + 16 * 6, 3, axi_edge_from(commit_edge));
+          write_at(REG_CONTROL, 1, axi_edge_from(issue_edge + 8));
+        end
+        5: begin
+          write_at(REG_STEP + 16 * 3, 80, axi_edge_from(issue_edge));
+          write_at(REG_GAIN + 16 * 3, 200, axi_edge_from(issue_edge + 8));
+        end
+        default: begin
+          write_at(REG_TAPSHIFT + 16 * 0, 5, axi_edge_from(commit_edge - 1));
+          write_at(REG_SLICE + 16 * 0, 100, axi_edge_from(issue_edge + 7));
+        end
+      endcase
+    end
+    wait_drained();
+    final_checks('{0});
+    if (switch_slots.size() != predicted.size()) fail("switch count differs from the plan");
+    else foreach (predicted[n]) if (switch_slots[n] != predicted[n])
+      fail($sformatf("switch %0d came in slot %0d, planned for slot %0d with every buffer holding data", n, switch_slots[n], predicted[n]));
+  endtask
+
+  task automatic run_registers();
+    longint write_edge;
+    longint read_edge;
+    longint clock_edge;
+    int     data;
+    longint reads_edge [$];
+    int     reads_value [$];
+    int     addresses [$];
+    default_settings();
+    frame_tags = '{0, 1};
+    skew = '{0, 1, 2, 3};
+    initial_burst = 96;
+    power_up(1);
+
+    // requests offered while the core is in reset wait for its end
+    background_write(REG_GAIN, 32'h155);
+    background_read(REG_ID);
+    #(300ns);
+    wait_until_ps(release_time(now_ps() + 1000));
+    rst_n = 1;
+    while (!(background_write_done && background_read_done)) @(checked);
+    write_edge = background_write_edge;
+    read_edge = background_read_edge;
+    data = background_read_data;
+    if (write_edge != core_reset_edge + 4 || read_edge != core_reset_edge + 4)
+      fail($sformatf("AXI write and read offered in reset taken at edges %0d and %0d, the second clk_axi edge after the core reset is %0d",
+                     write_edge, read_edge, core_reset_edge + 4));
+    if (data != 32'h5344_4301) fail($sformatf("ID reads 0x%08x", data));
+
+    // reset values and unmapped addresses
+    addresses = '{REG_ID, REG_CONTROL, 12'h00C, 12'h044, 12'h048, 12'h0FC, 12'h180, 12'h800, 12'hFFC};
+    for (int address = REG_MISMATCH; address <= REG_SETS; address += 4) addresses.push_back(address);
+    for (int address = REG_GAIN; address < REG_GAIN + 128; address += 4) addresses.push_back(address);
+    foreach (addresses[n]) check_register(addresses[n], shadow[addresses[n] / 4] | (addresses[n] == REG_ID ? 32'h5344_4301 : 0), "reset value");
+    repeat (40) @(negedge clk_core);
+    check_register(REG_STATUS, 32'h2, "STATUS after bank initialization");
+
+    // byte strobes, fields, read-only and unmapped writes
+    axi_write(REG_GAIN + 16, 32'hFFFF_FFFF, 4'b0001, -1, clock_edge);
+    check_register(REG_GAIN + 16, shadow[(REG_GAIN + 16) / 4], "GAIN1 after a low-byte write");
+    axi_write(REG_GAIN + 16, 32'h0000_0A00, 4'b0010, -1, clock_edge);
+    check_register(REG_GAIN + 16, shadow[(REG_GAIN + 16) / 4], "GAIN1 after a second-byte write");
+    axi_write(REG_GAIN + 16, 32'h0000_0000, 4'b0000, -1, clock_edge);
+    check_register(REG_GAIN + 16, shadow[(REG_GAIN + 16) / 4], "GAIN1 after a write without strobes");
+    axi_write(REG_SLICE + 32, 32'hFFFF_FFFF, 4'b0010, -1, clock_edge);
+    check_register(REG_SLICE + 32, shadow[(REG_SLICE + 32) / 4], "SLICE2 after a second-byte write");
+    axi_write(REG_SLICE + 48, 32'h0000_30AB, 4'b0001, -1, clock_edge);
+    check_register(REG_SLICE + 48, shadow[(REG_SLICE + 48) / 4], "SLICE3 after a low-byte write");
+    axi_write(REG_STEP + 48, 32'hFFFF_FF77, 4'b1110, -1, clock_edge);
+    check_register(REG_STEP + 48, shadow[(REG_STEP + 48) / 4], "STEP3 after a write without the low byte");
+    axi_write(REG_TAPSHIFT + 48, 32'hFFFF_FF05, 4'b1110, -1, clock_edge);
+    check_register(REG_TAPSHIFT + 48, shadow[(REG_TAPSHIFT + 48) / 4], "TAPSHIFT3 after a write without the low byte");
+    // every bit of the profile registers, both ways
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int address = REG_GAIN; address < REG_GAIN + 128; address += 4)
+        axi_write(address, (pattern == 0 ? 32'h5555_5555 : 32'hAAAA_AAAA) ^ (address >> 4), 4'hF, -1, clock_edge);
+      for (int address = REG_GAIN; address < REG_GAIN + 128; address += 4)
+        check_register(address, shadow[address / 4], "profile register pattern");
+    end
+
+    foreach (addresses[n]) begin
+      if (addresses[n] == REG_GAIN) continue;
+      axi_write(addresses[n], 32'hFFFF_FFFF, 4'hF, -1, clock_edge);
+    end
+    axi_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, -1, clock_edge);
+    foreach (addresses[n]) check_register(addresses[n], shadow[addresses[n] / 4] | (addresses[n] == REG_ID ? 32'h5344_4301 : 0), "after writing ones");
+    check_register(REG_STATUS, 32'h2, "STATUS after writing ones");
+
+    // beats that arrive apart
+    axi_write(REG_STEP + 16 * 6, 32'h5A, 4'hF, -1, clock_edge, 3);
+    check_register(REG_STEP + 16 * 6, 32'h5A, "STEP6 with the data beat three edges after the address");
+    axi_write(REG_STEP + 16 * 7, 32'hA5, 4'b0001, -1, clock_edge, -2);
+    check_register(REG_STEP + 16 * 7, 32'hA5, "STEP7 with the address beat two edges after the data");
+
+    // address bits 1 and 0 are ignored
+    axi_write(REG_STEP + 3, 32'h42, 4'hF, -1, clock_edge);
+    check_register(REG_STEP + 1, 32'h42, "STEP0 through unaligned addresses");
+    write_register(REG_CONTROL, 1);
+
+    // read and write of one register at one clock_edge
+    clock_edge = axi_edge_from(core_edge + 12);
+    background_write(REG_GAIN + 64, 32'h0AB, 4'hF, clock_edge);
+    axi_read(REG_GAIN + 64, data, clock_edge, read_edge);
+    while (!background_write_done) @(checked);
+    if (background_write_edge != clock_edge) fail("same-edge write missed its edge");
+    if (read_edge != clock_edge) fail("same-edge read missed its edge");
+    if (data != 32'hFFF) fail($sformatf("read at the write edge gives 0x%03x, the old value 0xfff expected", data));
+    check_register(REG_GAIN + 64, 32'h0AB, "GAIN4 after the same-edge write");
+
+    // a response that waits holds bvalid and rvalid
+    bready_policy = 0;
+    background_write(REG_GAIN + 80, 32'h0CD);
+    repeat (20) begin
+      @(negedge clk_core);
+      if (write_state == CHANNEL_RESPONSE && s_axi_bvalid !== 1'b1 && pre_bvalid) fail("bvalid fell before bready");
+    end
+    bready_policy = 1;
+    while (!background_write_done) @(checked);
+    rready_policy = 0;
+    background_read(REG_GAIN + 80);
+    repeat (20) @(negedge clk_core);
+    rready_policy = 1;
+    while (!background_read_done) @(checked);
+    if (background_read_data != 32'h0CD) fail("GAIN5 read back wrong");
+
+    // restore the profile registers and run traffic for the counter reads
+    program_profiles();
+    write_register(REG_GAIN + 64, tx_gain[4]);
+    start_stream();
+    while (output_log.size() <= 20) @(checked);
+    for (int n = 0; n < 24; n++) begin
+      axi_read(REG_SETS, data, axi_edge_from(core_edge + 3 + 2 * (n % 4)), read_edge);
+      reads_edge.push_back(read_edge);
+      reads_value.push_back(data);
+    end
+    wait_drained();
+    final_checks('{0});
+
+    // a counter read at the clock_edge where it counts returns the value before the count
+    foreach (reads_edge[n]) begin
+      int issued;
+      issued = 0;
+      foreach (output_log[m]) if (output_log[m].clock_edge - 20 < reads_edge[n]) issued++;
+      if (reads_value[n] != issued) fail($sformatf("SETS read at edge %0d gives %0d, %0d sets issued before that edge", reads_edge[n], reads_value[n], issued));
+    end
+  endtask
+
+  // TIMEOUT up to its limit: branch 3 stays in reset, and the other three send
+  // a marker with every symbol at every bclk edge, so each of their readers
+  // releases one held marker per symbol once 200 entries wait behind it.
+  task automatic run_counters();
+    longint    reads_edge [$];
+    int        reads_value [$];
+    longint    clock_edge;
+    int        data;
+    int        status;
+    bit [3:0]  expected;
+    int        last_value;
+    default_settings();
+    frame_tags = '{0};
+    for (int frame = 1; frame < 58; frame++) frame_tags.push_back(0);
+    skew = '{0, 1, 2, 3};
+    all_markers = 1;
+    power_up();
+    start_stream();
+    program_profiles();
+
+    // aligned on the first markers, then branch 3 goes into reset for good
+    wait_output(40);
+    rst_b_n[3] = 0;
+    stall_branch(3, next_symbol[3] + 1);
+    for (int b = 0; b < 3; b++) begin
+      burst_from[b] = next_symbol[b] + 1;
+      burst_until[b] = total_symbols;
+    end
+
+    // TIMEOUT while it counts
+    while (next_symbol[0] < total_symbols || next_symbol[1] < total_symbols || next_symbol[2] < total_symbols) begin
+      #(23us);
+      axi_read(REG_TIMEOUT, data, -1, clock_edge);
+      reads_edge.push_back(clock_edge);
+      reads_value.push_back(data);
+    end
+    repeat (600) @(negedge clk_core);
+    axi_read(REG_STATUS, status, -1, clock_edge);
+    expected = expected_holding(clock_edge, 3);
+    if (status[1:0] != 2'b10 || status[19:16] != 4'b1000 || status[23:20] != expected)
+      fail($sformatf("STATUS 0x%08x with branch 3 in reset, markers held 0x%0x expected", status, expected));
+    final_checks('{0}, 0, 0);
+
+    // A release counts within four edges of the fetch that replaces the
+    // marker, and the counter then stops at 0xFFFF.
+    note($sformatf("%0d markers released, %0d TIMEOUT reads", expected_timeout, reads_edge.size()));
+    if (expected_timeout < 16'hFFFF + 1000) fail($sformatf("only %0d markers released, the counter limit is not passed", expected_timeout));
+    last_value = 0;
+    foreach (reads_edge[n]) begin
+      int low;
+      int high;
+      low = 0;
+      high = 0;
+      foreach (timeout_edges[m]) begin
+        if (timeout_edges[m] <= reads_edge[n] - 4) low++;
+        if (timeout_edges[m] < reads_edge[n]) high++;
+      end
+      low = counter_value(low);
+      high = counter_value(high);
+      if (reads_value[n] < low || reads_value[n] > high || reads_value[n] < last_value)
+        fail($sformatf("TIMEOUT read at edge %0d gives %0d, %0d to %0d markers released before", reads_edge[n], reads_value[n], low, high));
+      last_value = reads_value[n];
+    end
+    if (last_value != 16'hFFFF) fail($sformatf("TIMEOUT ends at %0d, not at its limit", last_value));
+  endtask
+
+  // RUN SELECTION
+
+  initial begin
+    longint watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    watchdog_ns = 600000;
+    if (test_name == "counters") watchdog_ns = 900000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1000);
+        $display("BENCH FAIL watchdog: %s still running at %0d ns", test_name, watchdog_ns);
+        $fatal(1, "watchdog");
+      end
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_branch": run_reset_branch();
+      "reset_commit": run_reset_commit();
+      "slip": run_slip();
+      "votes": run_votes();
+      "skew": run_skew();
+      "snapshots": run_snapshots();
+      "switch_writes": run_switch_writes();
+      "registers": run_registers();
+      "counters": run_counters();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    identify_memories();
+    // a failing run exits with a nonzero status
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $fatal(1, "%0d bench errors", error_count);
+    end
+  end
+
+endmodule
