@@ -1,0 +1,133 @@
+Singida-DC verification
+=======================
+
+The block is verified at three levels: a self-checking testbench of the RTL
+against a bit-exact reference model, the sign-off command's function, logic,
+layout and timing checks, and a few scripts of our own for what sign-off does
+not judge. This note lists what each covers and what is left unchecked.
+
+Testbench
+---------
+
+``tb/singida_dc_tb.sv`` drives the four branch ports, each on its own clock
+with its own phase and ppm offset, and the AXI4-Lite port. The reference
+model ``tb/singida_dc_model.sv`` is written from the specification and takes
+the width ``COEF_W`` from the RTL's initial tap value, so the same bench runs
+at every width. The SRAMs are observed only through the bench's own model of
+the macro, which records every access. The bench compares with the model:
+
+* every output symbol, decision, tag and frame flag, and its latency from the
+  slot in which the set was issued;
+* every coefficient written to a bank, every saved snapshot and every
+  restored or rescaled tap set;
+* every decision against the point that was sent, once the taps are trained;
+* the counters and status bits at the end of each run and, where the run
+  says so, while they count.
+
+Every run has a watchdog, and a failing run ends the simulator with a
+non-zero exit. The runs are the entries of ``bench.plusargs`` in
+``design.json``.
+
+==================  ===================================================================  ==============
+run                 content                                                              review rows
+==================  ===================================================================  ==============
+``workload``        line rate with skews up to 192 symbols, an echo channel with noise,   DR-1 to DR-3,
+                    12 profile switches at every arrival phase of the slowest branch,     DR-15, DR-16
+                    every bank write and snapshot against the model, the figures below
+``registers``       every register, strobes, address and data apart, reads while a        DR-10
+                    counter steps, requests on the first edges after reset
+``reset_core``      rst_n in mid-traffic, transfers offered on each of the first edges    DR-10
+                    after release, bank initialization and STATUS
+``reset_branch``    each branch reset alone in mid-traffic, a marker on each of the       DR-10, DR-12
+                    first edges after release, STATUS hold bits while in reset
+``reset_commit``    a branch reset at four offsets around the commit of a switch set;     DR-12
+                    no profile change without an issued set
+``skew``            skew of exactly 192 symbols                                           DR-1
+``slip``            a dropped and a repeated symbol in mid-frame on one branch, and an    DR-5
+                    overflow on every branch
+``votes``           tags that disagree between branches, with and without a majority
+``snapshots``       switches into profiles with and without a snapshot, one profile       DR-11, DR-13
+                    reached from two old profiles, return to the reset profile
+``switch_writes``   writes to the incoming profile's registers in the switch slot         DR-9
+``counters``        the TIMEOUT counter up to its saturation, SETS and STATUS             
+==================  ===================================================================  ==============
+
+The workload run prints these figures, which the sign-off goals read. The
+values are those of ``signoff run --only lock,design,bench,coverage,mutants``
+on the RTL of the commit that added the testbench.
+
+=========================  ==========  ===============
+figure                     value       limit
+=========================  ==========  ===============
+cycles_per_symbol          8.000       8.0 at most
+latency_cycles             20          24 at most
+latency_spread_cycles      0           0
+error_to_write_cycles      7           8 at most
+profile_switches           12          12 at least
+workload_cycles            43,660      under 50,000
+lost_symbols               0           0
+repeated_symbols           0           0
+tag_errors                 0           0
+=========================  ==========  ===============
+
+In the same run, coverage was 100% of lines (817) and branches (305). The
+mutants check caught 29 of 30 general mutants and 19 of 20 in control logic.
+Each survivor was worked through and found unable to change any output:
+
+* Inverting bit 3 of the combiner's low product (``low_q``): bits 5:0 of the
+  low product enter the rounding sum where the other terms are zero, so no
+  carry leaves them, and only bits 27:10 are kept. These twelve flops of the
+  combiner hold bits that never reach an output.
+* Inverting the load of the deskew's ``set_sample`` at the slot end: the
+  register is read only at cycle 0 of the slot, where both loads hold the same
+  set. Only an RTL assertion sees the difference, and the mutants are run
+  without assertions.
+
+The equalizer converges at ``COEF_W = 12`` with the step sizes of the
+workload run: after training, the largest distance between an output and its
+decision is 7 to 12 LSB against half spacings of 26 to 256. A profile that
+starts untrained in 256-QAM behind a strong echo does not converge at any
+step size from 64 to 255, at width 12 or 16, because its first decisions are
+mostly wrong. The workload therefore trains in QPSK first, as a modem does.
+
+Own scripts
+-----------
+
+These scripts cover limits that the sign-off command does not measure. Each
+exits non-zero when it fails or cannot run, and each was seen to fail on a
+damaged input kept in ``tests/cases`` (``make script-cases``,
+``make check-cases``).
+
+=========================  ========================================================
+script                     check
+=========================  ========================================================
+``check_floorplan.tcl``    outline aspect and starting utilization, macro places
+                           and orientations, halos, pin sides and branch order,
+                           band density, scan chains, routing layers
+``check_flow.tcl``         constraints that match nothing, unconstrained endpoints,
+                           macro legality, supply pins off a supply net
+``clock_skew.tcl``         skew and insertion per clock and domain, both modes,
+                           both corners, against 0.6 ns and 2.7 ns
+``gray_report.tcl``        spread and delay of the eight Gray pointer buses at both
+                           corners, against 1.0 ns and 7.27 ns
+``capture_hold.tcl``       hold at the fast corner in scan capture (clk_scan on
+                           every tree, scan_en at 0), the crossings included
+``scan_flush_tb.sv``       random bits flushed through every chain of the layout's
+                           netlist with rst_n high
+``four_state_tb.sv``       no control output unknown after reset, from an all-X
+                           start
+=========================  ========================================================
+
+Not checked
+-----------
+
+* Saturation of MISMATCH, SEQGAP, SWITCHES, OVERFLOW and BRESET, and the wrap
+  of SETS: each needs 65,536 or more events, beyond the run time budget.
+* Only one draw of mutants has been run.
+* Channels that change over time. A snapshot restored long after it was saved
+  then starts far from the channel, which is a property of the snapshot
+  scheme.
+* The four-state run covers the functional mode with one seed, about 3,600
+  core cycles.
+* The scan flush uses the kit's cell models without delays; shift timing is
+  left to the sign-off timing of the shift mode.
