@@ -23,10 +23,27 @@ endef
 
 # LAYOUT
 # The layout flow runs OpenROAD-flow-scripts with laypnr in place of openroad.
+# laypnr's tree builder copies clock gates, whose copies would not carry a
+# generated clock, and spends skew on timing unless a bound is given. Its own
+# options for both reach the flow's CTS_ARGS through CTS_TOOL_ARGS.
+LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.3
+
+# laypnr estimates a clock trunk by the layers that it expects the router to
+# take, and needs its own command to know those of the scan spine
+# (CLOCK_TRUNK_TCL, read after the spine is built).
+LAYPNR_TRUNK_TCL := set_net_routing -layers Metal4-Metal5 [get_nets clk_scan_spine_*]
+
 # $(call layout,TARGETS,EXTRA_WORDS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-    WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) $(2) $(1)
+    WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
+    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" $(2) $(1)
+endef
+
+# $(call layout_script,SCRIPT,LOG): a script of OpenROAD commands, its output
+# added to LOG.
+define layout_script
+$(LAYPNR) -no_splash -exit $(1) >> $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
 # $(call write_def,ODB,DEF)
@@ -90,4 +107,9 @@ endef
 # $(call simulate,FILE_LIST,TOP,SEED)
 define simulate
 $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+endef
+
+# $(call simulate_cells,WORDS,TOP,SEED): sources or a netlist with the kit's cell and SRAM models, without delays
+define simulate_cells
+$(POPPY) sim -nospecify -DFUNCTIONAL $(foreach model,$(CELL_MODELS),-v $(model)) $(SRAM_MODELS) $(1) --top $(2) --seed $(3)
 endef
