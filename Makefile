@@ -11,7 +11,7 @@ include tools/tools.mk
 RTL_FILES := $(shell cat rtl/files.f)
 LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC)
 
-.PHONY: coef-sweep all synth floorplan place placed-def early picture place-report eqcheck clean-layout FORCE
+.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep all synth floorplan place placed-def early picture place-report eqcheck clean-layout FORCE
 all: place
 
 # INPUT STAMPS
@@ -26,7 +26,7 @@ endef
 
 SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_SETTINGS) \
-    flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+    flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan_stitch.tcl
 
 $(BUILD)/synth.inputs: FORCE
@@ -63,7 +63,9 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	    $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN) $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)
 	$(call layout,floorplan)
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
-	$(call write_def,$@,$(BUILD)/floorplan.def)
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
+	$(call write_def,$<,$@)
 
 # PLACEMENT
 # Global placement, scan stitching, repair and detailed placement.
@@ -81,12 +83,199 @@ $(BUILD)/placed.def: $(BUILD)/place.odb
 	$(call write_def,$<,$@)
 
 early: $(BUILD)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/check/early
 
 place-report: $(BUILD)/place_timing.txt
 
 $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 	$(call place_report,$<,$@)
+
+# CLOCK TREE
+# Clock trees, the scan spine, the SRAM clock pins and timing repair. Each
+# stage from here on saves its database and constraints in $(BUILD) and puts
+# them back into the flow's results if an earlier stage of the flow cleared
+# them.
+CAPTURE_SDC := constraints/singida_dc_capture.sdc
+CTS_INPUTS := $(BUILD)/place.odb flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
+    2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
+old_results = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS)/$(file)))
+
+# $(call restore,SAVED,RESULT)
+define restore
+mkdir -p $(FLOW_RESULTS)
+cmp -s $(1) $(FLOW_RESULTS)/$(2) || cp $(1) $(FLOW_RESULTS)/$(2)
+endef
+
+.PHONY: cts cts-report grt grt-report route route-report final eco eco-report
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.inputs: FORCE | $(BUILD)/place.odb
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(call restore,$(BUILD)/place.odb,3_place.odb)
+	test -e $(FLOW_RESULTS)/3_place.sdc || cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(call layout,cts,$(call old_results,$(PLACE_RESULTS)))
+	cp $(FLOW_RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+cts-report: $(BUILD)/cts_report.txt
+
+$(BUILD)/cts_report.txt: $(BUILD)/cts.odb
+	$(call stage_report,$<,estimate_parasitics -placement,$@)
+
+# GLOBAL ROUTE
+# Routes are judged here: the flow stops if global routing overflows, and the
+# report gives the timing ahead of detailed routing.
+GRT_INPUTS := $(BUILD)/cts.odb flow/after_place.mk flow/route.mk flow/pre_global_route.tcl
+CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
+
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.inputs: FORCE | $(BUILD)/cts.odb
+	$(call stamp,$(GRT_INPUTS))
+
+$(BUILD)/grt.odb: $(BUILD)/grt.inputs
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/route.guide
+	$(call restore,$(BUILD)/cts.odb,4_cts.odb)
+	$(call restore,$(BUILD)/cts.sdc,4_cts.sdc)
+	$(call layout,grt,$(call old_results,$(CTS_RESULTS)))
+	grep -h -A9 'GRT-0096' $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log | tail -1
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(BUILD)/grt.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+grt-report: $(BUILD)/grt_report.txt
+
+$(BUILD)/grt_report.txt: $(BUILD)/grt.odb
+	$(call stage_report,$<,estimate_parasitics -global_routing,$@)
+
+# DETAILED ROUTE
+# Detailed routing on Metal2 to Metal5 over the Metal1 pins, antenna repair,
+# and the filler cells.
+ROUTE_INPUTS := $(BUILD)/grt.odb flow/route.mk
+GRT_RESULTS := $(CTS_RESULTS) 5_1_grt.odb 5_1_grt.sdc
+
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.inputs: FORCE | $(BUILD)/grt.odb
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(call restore,$(BUILD)/grt.odb,5_1_grt.odb)
+	$(call restore,$(BUILD)/grt.sdc,5_1_grt.sdc)
+	$(call layout,route,$(call old_results,$(GRT_RESULTS)))
+	cp $(FLOW_RESULTS)/5_route.sdc $(BUILD)/route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+route-report: $(BUILD)/route_report.txt
+
+$(BUILD)/route_report.txt: $(BUILD)/route.odb
+	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
+
+# FINAL
+# The flow's final report, DEF and GDS merge. The DEF and GDS go where the
+# sign-off reads them, and a picture of the routed layout is drawn.
+FINAL_INPUTS := $(BUILD)/route.odb flow/route.mk
+ROUTE_RESULTS := $(GRT_RESULTS) 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+FINAL_DIR := $(BUILD)/final
+
+final: $(FINAL_DIR)/$(DESIGN).gds $(BUILD)/routed.png
+
+$(BUILD)/final.inputs: FORCE | $(BUILD)/route.odb
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FINAL_DIR)/$(DESIGN).gds: $(BUILD)/final.inputs
+	rm -f $(FLOW_RESULTS)/6_*
+	$(call restore,$(BUILD)/route.odb,5_route.odb)
+	$(call restore,$(BUILD)/route.sdc,5_route.sdc)
+	$(call layout,finish,$(call old_results,$(ROUTE_RESULTS)))
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).gds
+
+$(BUILD)/routed.png: $(FINAL_DIR)/$(DESIGN).def
+	$(call draw_layout,$<,$@)
+
+# $(call draw_layout,DEF,PNG): the layout without its supply wires, so that
+# the cells and signal wires show.
+define draw_layout
+printf '%s\n' \
+    'read_lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef' \
+    'read_lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef' \
+    'read_lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef' \
+    'read_def $(abspath $(1))' \
+    'foreach net [[ord::get_db_block] getNets] {' \
+    '    if {[$$net getSigType] in {POWER GROUND}} {' \
+    '        foreach wire [$$net getSWires] { odb::dbSWire_destroy $$wire }' \
+    '    }' \
+    '}' \
+    'save_image -resolution 1.0 $(abspath $(2))' > $(2).tcl
+QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+test -s $(2)
+endef
+
+# ECO
+# Repair of the last misses on the routed layout, on extracted wires. The
+# result takes the flow's final steps as a variant of its own, and its DEF and
+# GDS replace those that the sign-off reads.
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
+stage_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' $(2))
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/final.odb flow/eco.tcl flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+	rm -f $(BUILD)/eco.log
+	ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" \
+	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
+	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) \
+	FILL_CELLS="$(call stage_setting,FILL_CELLS,flow/route.mk)" NUM_CORES=$(call flow_setting,NUM_CORES) \
+	    $(call layout_script,flow/eco.tcl,$(BUILD)/eco.log)
+	grep -h 'worst slack' $(BUILD)/eco.log
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)
+	cp $@ $(ECO_RESULTS)/6_1_fill.odb
+	cp $(BUILD)/eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call layout,do-6_report do-gds,FLOW_VARIANT=eco)
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	$(call draw_layout,$(FINAL_DIR)/$(DESIGN).def,$(BUILD)/routed.png)
+
+eco-report: $(BUILD)/eco_report.txt
+
+$(BUILD)/eco_report.txt: $(BUILD)/eco.odb
+	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
+
+# STAGE REPORTS
+# $(call stage_report,ODB,PARASITICS,REPORT): timing, clock arrivals and size of a
+# layout stage, once in each mode, with the parasitics command given.
+define stage_report
+rm -f $(3)
+$(foreach mode,func:$(FUNC_SDC) shift:$(SHIFT_SDC) $(if $(wildcard $(CAPTURE_SDC)),capture:$(CAPTURE_SDC)),
+printf '%s\n' \
+    'define_corners slow fast' \
+    'read_liberty -corner slow $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib' \
+    'read_liberty -corner slow $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib' \
+    'read_liberty -corner fast $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib' \
+    'read_liberty -corner fast $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib' \
+    'read_db $(abspath $(1))' \
+    'set ::clock_tree_built 1' \
+    'source $(abspath $(word 2,$(subst :, ,$(mode))))' \
+    'source $(PLATFORM_DIR)/setRC.tcl' \
+    '$(2)' \
+    'puts "MODE $(word 1,$(subst :, ,$(mode)))"' \
+    'source $(abspath flow/stage_report.tcl)' > $(3).$(word 1,$(subst :, ,$(mode))).tcl
+$(call layout_script,$(3).$(word 1,$(subst :, ,$(mode))).tcl,$(3))
+)
+grep -h -A1 '^MODE\|^tns max\|^wns max\|^worst slack\|^Instances\|^Design area' $(3) | grep -v '^--'
+endef
 
 # PICTURE
 # The supply wires are dropped from the session before the image is taken, so
@@ -107,6 +296,131 @@ $(BUILD)/placed.png: $(BUILD)/placed.def
 	    'save_image -resolution 1.0 $(abspath $@)' > $@.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
+
+# CHECKS
+# The test command: the bench with its mutants, the flow through placement
+# with its own checks, equivalence of the netlist and the early sign-off.
+CHECK_OUT := build/check
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+check: check-bench flow-check floorplan-check eqcheck early
+
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
+
+flow-check: $(BUILD)/placed.def
+	DEF=$(abspath $<) LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" SDC=$(abspath $(FUNC_SDC)) \
+	    openroad -no_splash -exit scripts/check_flow.tcl
+
+floorplan-check: $(BUILD)/floorplan.def $(BUILD)/placed.def
+	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=placed DEF=$(abspath $(BUILD)/placed.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Each check above is shown to fail on a damaged copy of its input.
+check-cases: $(BUILD)/placed.def
+	LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" python3 scripts/flow_check_cases.py $< $(FUNC_SDC) $(CHECK_OUT)/cases
+
+# SCRIPTS
+# Checks that sign-off does not make. The timing scripts take the latest
+# layout: the routed one once it exists, else the tree, else the placed one
+# with ideal clocks. SCRIPT_SPEF_DIR can point at sign-off's parasitics
+# (one CORNER_*.spef a corner) for a routed layout.
+.PHONY: skew-report gray-report capture-hold scan-flush four-state script-cases
+
+SCRIPTS_OUT ?= build/scripts
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+SCRIPT_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).def $(BUILD)/cts.def) $(BUILD)/placed.def)
+SCRIPT_TREE ?= $(if $(filter %/placed.def,$(SCRIPT_DEF)),0,1)
+SCRIPT_EXTRA_SDC ?=
+SCRIPT_SPEF_DIR ?=
+
+# $(call timing_script,SCRIPT,MODE,CORNER,REPORT)
+define timing_script
+DEF=$(abspath $(SCRIPT_DEF)) LEFS="$(LEFS)" LIBS="$$(test $(3) = slow && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" CORNER=$(3) \
+MODE=$(2) SDC=$(abspath constraints/singida_dc_$(2).sdc) PLATFORM_DIR=$(PLATFORM_DIR) TREE=$(SCRIPT_TREE) \
+EXTRA_SDC=$(SCRIPT_EXTRA_SDC) SPEF=$(if $(SCRIPT_SPEF_DIR),"$$(ls $(abspath $(SCRIPT_SPEF_DIR))/$(3)_*.spef)") REPORT=$(abspath $(4)) \
+openroad -no_splash -exit scripts/$(1).tcl > $(4).log 2>&1; status=$$?; tail -1 $(4).log; exit $$status
+endef
+
+skew-report: $(SCRIPT_DEF)
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; \
+	for run in func-slow func-fast shift-slow shift-fast; do \
+	    ( $(call timing_script,clock_skew,$${run%-*},$${run#*-},$(SCRIPTS_OUT)/skew_$$run.txt) ) || status=1; \
+	done; \
+	cat $(foreach run,func-slow func-fast shift-slow shift-fast,$(SCRIPTS_OUT)/skew_$(run).txt) \
+	    > $(SCRIPTS_OUT)/skew_report.txt 2>/dev/null; \
+	exit $$status
+
+gray-report: $(SCRIPT_DEF)
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; \
+	for corner in slow fast; do \
+	    ( $(call timing_script,gray_report,func,$${corner},$(SCRIPTS_OUT)/gray_$${corner}.txt) ) || status=1; \
+	done; \
+	cat $(SCRIPTS_OUT)/gray_slow.txt $(SCRIPTS_OUT)/gray_fast.txt > $(SCRIPTS_OUT)/gray_report.txt 2>/dev/null; \
+	exit $$status
+
+capture-hold: $(SCRIPT_DEF)
+	@mkdir -p $(SCRIPTS_OUT)
+	@$(call timing_script,capture_hold,capture,fast,$(SCRIPTS_OUT)/capture_hold.txt)
+
+# The chains and the netlist come from the layout, and the flush shifts
+# random bits through them with the kit's cell models.
+SCRIPT_NETLIST_EDIT ?=
+
+scan-flush: $(SCRIPT_DEF)
+	@mkdir -p $(SCRIPTS_OUT)/flush
+	DEF=$(abspath $(SCRIPT_DEF)) LEFS="$(LEFS)" NETLIST=$(abspath $(SCRIPTS_OUT)/flush/netlist.v) \
+	    CHAINS=$(abspath $(SCRIPTS_OUT)/flush/chains.svh) \
+	    openroad -no_splash -exit scripts/scan_chains.tcl > $(SCRIPTS_OUT)/flush/chains.log 2>&1 \
+	    || { tail -5 $(SCRIPTS_OUT)/flush/chains.log; exit 1; }
+	grep '^chain\|^scan chains' $(SCRIPTS_OUT)/flush/chains.log
+	$(if $(SCRIPT_NETLIST_EDIT),sed -i -f $(SCRIPT_NETLIST_EDIT) $(SCRIPTS_OUT)/flush/netlist.v)
+	$(call simulate_cells,+incdir+$(SCRIPTS_OUT)/flush $(SCRIPTS_OUT)/flush/netlist.v scripts/scan_flush_tb.sv,scan_flush_tb,1) \
+	    > $(SCRIPTS_OUT)/flush/flush.log 2>&1; status=$$?; grep '^chain\|SCAN FLUSH' $(SCRIPTS_OUT)/flush/flush.log; \
+	    test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' $(SCRIPTS_OUT)/flush/flush.log
+
+# Four-state run of the RTL from reset; SCRIPT_RTL_DIR lets it run on a patched copy.
+SCRIPT_RTL_DIR ?= .
+
+four-state:
+	@mkdir -p $(SCRIPTS_OUT)
+	cd $(SCRIPT_RTL_DIR) && $(call simulate_cells,-f scripts/four_state.f,four_state_tb,1) \
+	    > $(abspath $(SCRIPTS_OUT))/four_state.log 2>&1; status=$$?; \
+	    grep 'unknown\|four-state run\|FOUR-STATE' $(abspath $(SCRIPTS_OUT))/four_state.log | head -20; \
+	    test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(abspath $(SCRIPTS_OUT))/four_state.log
+
+# BAD INPUTS
+# Each check must fail on its case in tests/cases, for the reason given.
+CASES_OUT := build/scripts/cases
+
+script-cases:
+	rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) skew-report SCRIPTS_OUT=$(CASES_OUT)/skew SCRIPT_EXTRA_SDC=$(abspath tests/cases/skew_late_bclk0_mux.sdc)
+	grep -q '^bclk0 .* FAIL' $(CASES_OUT)/skew/skew_func-slow.txt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray SCRIPT_EXTRA_SDC=$(abspath tests/cases/gray_slow_pointer_bit.sdc)
+	grep -q '^write pointer 0 .* FAIL' $(CASES_OUT)/gray/gray_slow.txt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) capture-hold SCRIPTS_OUT=$(CASES_OUT)/capture SCRIPT_EXTRA_SDC=$(abspath tests/cases/capture_late_bclk0.sdc)
+	grep -q '^read pointer 0 .* -[0-9]' $(CASES_OUT)/capture/capture_hold.txt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush SCRIPTS_OUT=$(CASES_OUT)/flush SCRIPT_NETLIST_EDIT=tests/cases/scan_flush_stuck_scan_input.sed
+	grep -q 'bits differ from those shifted in' $(CASES_OUT)/flush/flush/flush.log
+	mkdir -p $(CASES_OUT)/rtl && cp -r rtl scripts $(CASES_OUT)/rtl/
+	patch -s -d $(CASES_OUT)/rtl -p1 < tests/cases/four_state_bvalid_unreset.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state SCRIPTS_OUT=$(CASES_OUT)/four_state SCRIPT_RTL_DIR=$(CASES_OUT)/rtl
+	grep -q 's_axi_bvalid is unknown' $(CASES_OUT)/four_state/four_state.log
+	@echo "script cases: every check failed on its bad input"
 
 # EQUIVALENCE
 eqcheck: $(BUILD)/synth/$(DESIGN).v

@@ -25,6 +25,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 0.53
 export DIE_ASPECT_RATIO = 1.8
 export CORE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export REMOVE_ABC_BUFFERS = 0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -39,14 +40,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
-# CLOCK TREE AND REPAIR
-export CTS_CLUSTER_SIZE = 8
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
-export TNS_END_PERCENT = 100
-
-# ROUTING
+# ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# LATER STAGES
+# Kept apart, so that a change to them reruns no synthesis or placement.
+include $(FLOW_DIR)/after_place.mk

@@ -179,7 +179,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [lindex $chains $chain]
     lappend lengths [llength $order]
 
-    # Scan input: the port's net, or the net behind its port buffer.
+    # Scan input: the net behind the port buffer. The unread port had none, so
+    # one is placed at the port.
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
     if {$net eq "NULL"} {
@@ -189,6 +190,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [output_net $block [[lindex $loads 0] getInst] X]
+    } elseif {[llength $loads] == 0} {
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_in_buffer_$chain]
+        [$buffer findITerm A] connect $net
+        set box [$port getBBox]
+        $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth])}] \
+            [expr {[[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        set net [output_net $block $buffer X]
+    } else {
+        utl::error FLW 936 "Port scan_in\[$chain\] already has loads"
     }
 
     set previous ""
@@ -250,6 +261,9 @@ if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
 if {$spread > 10.0} {
     utl::error FLW 935 "Chain lengths differ by more than 10%"
 }
+
+# The latches and their tie cell join the supply nets.
+global_connect
 
 # The constraints are read again for the lockup latches.
 read_sdc $::env(FUNC_SDC_FILE)

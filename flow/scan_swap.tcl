@@ -52,9 +52,14 @@ if {[llength $left]} {
 # Gates that synthesis inferred have their test enable tied low. They get
 # scan_en there, so that every flop behind them takes clk_scan in shift. Gates
 # of the RTL keep the test enable that it gives them.
-set gates 0
+set gate_insts {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gate_insts $inst
+    }
+}
+set gates 0
+foreach inst $gate_insts {
     set test_enable [$inst findITerm SCE]
     set net [$test_enable getNet]
     set tie {}

@@ -1,0 +1,16 @@
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# CTS_ARGS replaces CTS_CLUSTER_SIZE and the other tree settings, so the
+# cluster size of 8 is given here as a flag: Liberty's fanout limit of 8 binds
+# the tree too. The tool's own options come in CTS_TOOL_ARGS.
+export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/singida_dc_shift.sdc
+export CAPTURE_SDC_FILE = $(PROJECT_DIR)/constraints/singida_dc_capture.sdc
+export TNS_END_PERCENT = 100
+
+# ROUTING
+# Kept apart, so that a change to them reruns no clock tree.
+include $(FLOW_DIR)/route.mk
