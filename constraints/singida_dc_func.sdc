@@ -105,9 +105,6 @@ set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # RESETS
-# rst_n is released into the core synchronizer as an ordinary recovery path
-# of clk_core, so that the registers it clears count as reset to synthesis
-# and their enables can become clock gates.
 set reset_ports [get_ports {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}]
 set_input_delay -clock clk_core 0.0 $reset_ports
 
@@ -116,6 +113,10 @@ set_input_delay -clock clk_core 0.0 $reset_ports
 # they are bounded in time and not held to a clock edge.
 set branch_reset_stages [get_cells {u_writer_reset*/stage* u_pointer_reset*/stage* u_reader*/u_branch_reset_sync/stage*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $branch_reset_stages
+
+# rst_n is asynchronous to the core as well, and reaches the core reset
+# synchronizer under the same bound.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset/stage*]
 
 # The test-mode bypass of each reset synchronizer is timed like rst_n in this
 # mode, where case analysis holds test_mode at 0.

@@ -43,8 +43,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+
+# The branch clock ports carry no clock in this mode but keep the strong
+# driver of a clock, so they are set after the other inputs.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core bclk0 bclk1 bclk2 bclk3}]
 set_load 0.010 [all_outputs]
 
 # SCAN PORTS
