@@ -70,6 +70,12 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
+# gatesyn takes no enable behind a clear that it counts as untimed, and a
+# delay bound on rst_n into the core reset synchronizer makes every core
+# clear so. Synthesis times that path as a recovery path of clk_core instead;
+# sign-off keeps the bound of an asynchronous input.
+unset_path_exceptions -from [get_ports rst_n] -to [get_cells u_core_reset/stage*]
+
 synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 
