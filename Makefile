@@ -227,9 +227,15 @@ endef
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 stage_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' $(2))
 
+ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) \
+    $(wildcard $(CAPTURE_SDC))
+
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(BUILD)/final.odb flow/eco.tcl flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+$(BUILD)/eco.inputs: FORCE | $(BUILD)/final.odb
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	rm -f $(BUILD)/eco.log
 	ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
@@ -276,6 +282,105 @@ $(call layout_script,$(3).$(word 1,$(subst :, ,$(mode))).tcl,$(3))
 )
 grep -h -A1 '^MODE\|^tns max\|^wns max\|^worst slack\|^Instances\|^Design area' $(3) | grep -v '^--'
 endef
+
+# VIEWS
+# The hand-off views of the block, from the layout after the ECO. Each timing
+# view is written in a session that holds only its corner, from the
+# functional SDC without its driving cells. SPEF is sign-off's own extraction
+# at each corner, from the parasitics folder under a sign-off run's --out,
+# and it must be newer than the DEF. The pin order lists each edge from left
+# to right or from bottom to top.
+.PHONY: views views-cases
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK ?= build/views_work
+VIEWS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+VIEWS_SDC = $(VIEWS_WORK)/$(DESIGN)_func_views.sdc
+
+# $(call timing_view,CORNER,LIBS)
+define timing_view
+VIEWS_LIBS="$(2)" VIEWS_ODB=$(abspath $(BUILD)/eco.odb) VIEWS_SPEF=$$(ls $(abspath $(VIEWS_SPEF_DIR))/$(1)_*.spef) \
+VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_LIBRARY=$(DESIGN)_$(1) VIEWS_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_$(1).lib) \
+    $(call layout_script,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$(1).log)
+endef
+
+# $(call read_views,DIR,LOG): the netlist with both SPEF files, and both
+# timing views, read back in openroad.
+define read_views
+LEFS="$(LEFS)" NETLIST=$(1)/$(DESIGN).v SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+SLOW_SPEF=$(1)/$(DESIGN)_slow.spef FAST_SPEF=$(1)/$(DESIGN)_fast.spef \
+SLOW_VIEW=$(1)/$(DESIGN)_slow.lib FAST_VIEW=$(1)/$(DESIGN)_fast.lib \
+    openroad -no_splash -exit scripts/read_views.tcl > $(2) 2>&1; status=$$?; \
+    grep -h 'netlist:\|unannotated\|pins and buses\|READ VIEWS\|ERROR\|^Error' $(2); exit $$status
+endef
+
+views:
+	@test -s $(BUILD)/eco.odb || { echo "views: no $(BUILD)/eco.odb"; exit 1; }
+	@for file in $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds; do \
+	    test $$file -nt $(BUILD)/eco.odb || { echo "views: $$file is older than the ECO layout"; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	    spef=$$(ls $(VIEWS_SPEF_DIR)/$${corner}_*.spef 2>/dev/null); \
+	    test $$(echo $$spef | wc -w) -eq 1 && test $$spef -nt $(FINAL_DIR)/$(DESIGN).def \
+	        || { echo "views: $(VIEWS_SPEF_DIR) holds no $$corner SPEF newer than the DEF"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_SDC)
+	! grep -n set_driving_cell $(VIEWS_SDC)
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_ODB=$(abspath $(BUILD)/eco.odb) VIEWS_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
+	VIEWS_VERILOG=$(abspath $(VIEWS_DIR)/$(DESIGN).v) $(call layout_script,flow/views_abstract.tcl,$(VIEWS_WORK)/abstract.log)
+	$(call timing_view,slow,$(SLOW_LIBS))
+	$(call timing_view,fast,$(FAST_LIBS))
+	awk '/^  PIN / && $$2 != "VDD" && $$2 != "VSS" { print $$2 }' $(VIEWS_DIR)/$(DESIGN).lef | sort > $(VIEWS_WORK)/lef_pins.txt
+	python3 scripts/compare_views.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(DESIGN) \
+	    $(VIEWS_WORK)/lef_pins.txt
+	python3 scripts/pin_order.py $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg
+	grep -v '^#' $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg | sort | diff $(VIEWS_WORK)/lef_pins.txt -
+	for corner in slow fast; do cp $(VIEWS_SPEF_DIR)/$${corner}_*.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
+	$(call read_views,$(VIEWS_DIR),$(VIEWS_WORK)/read_views.log)
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).def gray-report SCRIPTS_OUT=$(VIEWS_WORK)/gray \
+	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(VIEWS_SPEF_DIR)
+	cp $(VIEWS_WORK)/gray/gray_report.txt $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# Each check of the views must fail on its bad input, for the reason given.
+# The cases take the built views, so that they run after make views.
+VIEWS_CASES := $(VIEWS_WORK)/cases
+
+views-cases:
+	rm -rf $(VIEWS_CASES) && mkdir -p $(VIEWS_CASES)/old_spef $(VIEWS_CASES)/renamed_net $(VIEWS_CASES)/cut_view
+	touch -d 2000-01-01 $(VIEWS_CASES)/old_spef/slow_1p08V_125C.spef $(VIEWS_CASES)/old_spef/fast_1p32V_m40C.spef
+	! $(MAKE) --no-print-directory views VIEWS_SPEF_DIR=$(VIEWS_CASES)/old_spef VIEWS_DIR=$(VIEWS_CASES)/views \
+	    VIEWS_WORK=$(VIEWS_CASES)/work > $(VIEWS_CASES)/old_spef.log 2>&1
+	grep -q 'holds no slow SPEF newer than the DEF' $(VIEWS_CASES)/old_spef.log
+	sed '0,/^set_driving_cell/s//set clock_ports $$clock_ports; set_driving_cell/' $(FUNC_SDC) > $(VIEWS_CASES)/driver_kept.sdc
+	! $(MAKE) --no-print-directory views VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) FUNC_SDC=$(VIEWS_CASES)/driver_kept.sdc \
+	    VIEWS_DIR=$(VIEWS_CASES)/views VIEWS_WORK=$(VIEWS_CASES)/work > $(VIEWS_CASES)/driver_kept.log 2>&1
+	grep -q '^[0-9]*:set clock_ports .*; set_driving_cell' $(VIEWS_CASES)/driver_kept.log
+	! python3 scripts/compare_views.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_slow.lib $(DESIGN) \
+	    $(VIEWS_WORK)/lef_pins.txt > $(VIEWS_CASES)/slow_as_fast.log
+	grep -q '^VIEWS COMPARE FAIL' $(VIEWS_CASES)/slow_as_fast.log
+	sed '/^s_axi_rdata\[0\]$$/d' $(VIEWS_WORK)/lef_pins.txt > $(VIEWS_CASES)/missing_pin.txt
+	! python3 scripts/compare_views.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(DESIGN) \
+	    $(VIEWS_CASES)/missing_pin.txt > $(VIEWS_CASES)/missing_pin.log
+	grep -q "^FAIL slow view pins differ .*'s_axi_rdata\[0\]'" $(VIEWS_CASES)/missing_pin.log
+	ln -s $(abspath $(VIEWS_DIR))/* $(VIEWS_CASES)/renamed_net/
+	rm $(VIEWS_CASES)/renamed_net/$(DESIGN)_slow.spef
+	sed '0,/^\(\*[0-9]*\) b0_i\[0\]$$/s//\1 b0_i_renamed/' $(VIEWS_DIR)/$(DESIGN)_slow.spef > $(VIEWS_CASES)/renamed_net/$(DESIGN)_slow.spef
+	! ( $(call read_views,$(VIEWS_CASES)/renamed_net,$(VIEWS_CASES)/renamed_net.log) )
+	grep -q 'net b0_i_renamed not found' $(VIEWS_CASES)/renamed_net.log
+	ln -s $(abspath $(VIEWS_DIR))/* $(VIEWS_CASES)/cut_view/
+	rm $(VIEWS_CASES)/cut_view/$(DESIGN)_fast.lib
+	head -c 400000 $(VIEWS_DIR)/$(DESIGN)_fast.lib > $(VIEWS_CASES)/cut_view/$(DESIGN)_fast.lib
+	! ( $(call read_views,$(VIEWS_CASES)/cut_view,$(VIEWS_CASES)/cut_view.log) )
+	grep -q 'ERROR.*cut_view/$(DESIGN)_fast.lib' $(VIEWS_CASES)/cut_view.log
+	awk '/^DIEAREA/; /^PINS/,/^END PINS/' $(FINAL_DIR)/$(DESIGN).def \
+	    | sed '/- b0_i\[0\] /,/FIXED/ s/FIXED ( [0-9]* [0-9]* )/FIXED ( 500000 500000 )/' > $(VIEWS_CASES)/pin_off_edge.def
+	! python3 scripts/pin_order.py $(VIEWS_CASES)/pin_off_edge.def $(VIEWS_CASES)/pin_off_edge.cfg > $(VIEWS_CASES)/pin_off_edge.log 2>&1
+	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
+	@echo "views cases: every check failed on its bad input"
 
 # PICTURE
 # The supply wires are dropped from the session before the image is taken, so
