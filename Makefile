@@ -11,7 +11,7 @@ include tools/tools.mk
 RTL_FILES := $(shell cat rtl/files.f)
 LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC)
 
-.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep all synth floorplan place placed-def early picture place-report eqcheck clean-layout FORCE
+.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep all synth floorplan place placed-def early picture place-report equivalence clean-layout FORCE
 all: place
 
 # INPUT STAMPS
@@ -232,12 +232,12 @@ ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/after_place.mk flow/route.mk 
 
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.inputs: FORCE | $(BUILD)/final.odb
+$(BUILD)/eco.inputs: FORCE | $(FINAL_DIR)/$(DESIGN).gds
 	$(call stamp,$(ECO_INPUTS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	rm -f $(BUILD)/eco.log
-	ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_INPUT=$(abspath $(BUILD)/final.odb) ECO_OUTPUT=$(abspath $@) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
 	FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" \
 	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
@@ -402,6 +402,26 @@ $(BUILD)/placed.png: $(BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
 
+# SIGN-OFF
+# Every stage to the GDS, the full sign-off run in both modes at every
+# corner, then the project's own scripts and the hand-off views on the same
+# layout and the parasitics that sign-off extracted. The exit status is that
+# of the sign-off run, or of the first own script that fails.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+.PHONY: signoff own-scripts
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory own-scripts
+	$(MAKE) --no-print-directory views VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	exit $$(cat build/signoff.status)
+
+own-scripts: $(BUILD)/floorplan.def
+	$(MAKE) --no-print-directory -k skew-report gray-report capture-hold scan-flush four-state \
+	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
 # CHECKS
 # The test command: the bench with its mutants, the flow through placement
 # with its own checks, equivalence of the netlist and the early sign-off.
@@ -411,7 +431,7 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-check: check-bench flow-check floorplan-check eqcheck early
+check: check-bench flow-check floorplan-check equivalence early
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
@@ -528,7 +548,7 @@ script-cases:
 	@echo "script cases: every check failed on its bad input"
 
 # EQUIVALENCE
-eqcheck: $(BUILD)/synth/$(DESIGN).v
+equivalence: $(BUILD)/synth/$(DESIGN).v
 	$(call equivalence,rtl/files.f,$(BUILD)/synth,$(BUILD)/eqcheck)
 
 clean-layout:

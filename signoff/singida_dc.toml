@@ -52,6 +52,7 @@ extra_rules = false
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
+reason = "scan flops, lockup latches and chain wiring are added by the layout flow; the functional mode holds scan_en and test_mode at 0"
 
 # STRUCTURE
 [[allow]]
@@ -88,3 +89,22 @@ from = ["rst_n"]
 to = ["u_core_reset.stage*", "u_pointer_reset*.stage*", "u_writer_reset*.stage*"]
 modes = ["func"]
 reason = "asynchronous block reset, released through a synchronizer in each domain"
+
+# SCAN CAPTURE
+# Capture is a test mode of its own (test_mode 1, scan_en 0, clk_scan on every
+# tree), in which hold on the crossings is timed.
+[[mode]]
+name = "capture"
+sdc = ["constraints/singida_dc_capture.sdc"]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["b*_i", "b*_q", "b*_sof", "b*_tag", "b*_valid", "s_axi_*", "rst_n", "rst_b*_n"]
+reason = "in scan capture the tester sets every functional input and reset before the capture pulse and holds it through the pulse"
