@@ -202,8 +202,8 @@ $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/$(DESIGN).gds
 $(BUILD)/routed.png: $(FINAL_DIR)/$(DESIGN).def
 	$(call draw_layout,$<,$@)
 
-# $(call draw_layout,DEF,PNG): the layout without its supply wires, so that
-# the cells and signal wires show.
+# $(call draw_layout,DEF,PNG[,UM_PER_PIXEL]): the layout without its supply
+# wires, so that the cells and signal wires show.
 define draw_layout
 printf '%s\n' \
     'read_lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef' \
@@ -215,7 +215,7 @@ printf '%s\n' \
     '        foreach wire [$$net getSWires] { odb::dbSWire_destroy $$wire }' \
     '    }' \
     '}' \
-    'save_image -resolution 1.0 $(abspath $(2))' > $(2).tcl
+    'save_image -resolution $(or $(3),1.0) $(abspath $(2))' > $(2).tcl
 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 test -s $(2)
 endef
@@ -382,6 +382,11 @@ views-cases:
 	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
 	@echo "views cases: every check failed on its bad input"
 
+# The README's picture, committed: the routed layout at 3 um a pixel.
+readme-picture: $(FINAL_DIR)/$(DESIGN).def
+	$(call draw_layout,$<,$(BUILD)/layout_small.png,3.0)
+	cp $(BUILD)/layout_small.png doc/layout.png
+
 # PICTURE
 # The supply wires are dropped from the session before the image is taken, so
 # that the cells show. Files are left as they are.
@@ -409,7 +414,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.def
 # of the sign-off run, or of the first own script that fails.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-.PHONY: signoff own-scripts
+.PHONY: signoff own-scripts readme-picture
 signoff: eco
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > build/signoff.status
 	$(MAKE) --no-print-directory own-scripts

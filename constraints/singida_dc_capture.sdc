@@ -70,8 +70,11 @@ set_false_path -hold -to $strobed_outputs
 # SCAN INPUTS
 # With scan_en held at 0 by case analysis, each scan flop's next state is
 # its D input (SCE ? SCD : D in the cell's function), so nothing at SCD can
-# reach a flop in this mode. The paths into the scan inputs are the chains,
-# whose hold the shift mode checks.
+# reach a flop in this mode. Every SCE pin is driven by scan_en through its
+# buffer tree alone, and the sign-off equivalence proof of the final netlist
+# against the synthesized one, which has no scan inputs, holds every
+# register's next state with scan_en at 0. The paths into the scan inputs are
+# the chains, whose hold the shift mode checks.
 set_false_path -hold -to [get_pins */SCD]
 
 # CROSSINGS
