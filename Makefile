@@ -382,10 +382,13 @@ views-cases:
 	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
 	@echo "views cases: every check failed on its bad input"
 
-# The README's picture, committed: the routed layout at 3 um a pixel.
-readme-picture: $(FINAL_DIR)/$(DESIGN).def
+# The README's picture, committed: the routed layout at 3 um a pixel in 64
+# colors.
+# The placed layout goes into runs/ the same way.
+readme-picture: $(FINAL_DIR)/$(DESIGN).def $(BUILD)/placed.png
 	$(call draw_layout,$<,$(BUILD)/layout_small.png,3.0)
-	cp $(BUILD)/layout_small.png doc/layout.png
+	convert $(BUILD)/layout_small.png -colors 64 doc/layout.png
+	convert $(BUILD)/placed.png -resize 748x -colors 64 runs/placed.png
 
 # PICTURE
 # The supply wires are dropped from the session before the image is taken, so
