@@ -56,7 +56,19 @@ deskew channel, and feeds each mux by a leg buffer, trimmed until the tree
 below lands on the clk_core mean. The bclk leaves then land within 0.07 ns
 of the clk_core flops, against 0.3 ns.
 
-SKEW_TABLE
+The own skew report on the signed-off layout, with the sign-off parasitics
+(``runs/signoff_run.rst``), at the slow corner:
+
+========================  ========  ===================
+clock                     skew ns   insertion ns, max
+========================  ========  ===================
+clk_core                  0.203     1.758
+clk_axi                   0.047     1.723
+bclk0 to bclk3            0.037 to  0.994
+                          0.098
+all flops and SRAM pins   0.300     1.758
+in shift
+========================  ========  ===================
 
 Misses found by sign-off runs
 -----------------------------
