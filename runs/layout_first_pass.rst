@@ -53,8 +53,9 @@ and the west margin, landed the bclk trees 0.22 to 1.14 ns after the
 clk_core leaves, the fault of DR-6 again. The spine now starts with one
 strong buffer at the port, runs as a trunk on Metal4 and Metal5 down the
 deskew channel, and feeds each mux by a leg buffer, trimmed until the tree
-below lands on the clk_core mean. The bclk leaves then land within 0.07 ns
-of the clk_core flops, against 0.3 ns.
+below lands on the clk_core mean. In shift, the bclk leaves of the signed-off
+layout land between 1.457 and 1.690 ns at the slow corner, within 0.1 ns of
+the clk_core leaves (1.555 to 1.758 ns), against 0.3 ns.
 
 The own skew report on the signed-off layout, with the sign-off parasitics
 (``runs/signoff_run.rst``), at the slow corner:
