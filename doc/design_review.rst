@@ -135,8 +135,9 @@ or run that covers it. The runs are described in the verification note.
      - A capture mode with clk_scan on every tree and scan_en at 0, in which
        hold is repaired after the clock tree and at global route, the
        crossings included.
-     - capture-mode hold report at the fast corner on the routed layout;
-       Gray pointer report for the spread after the repair
+     - sign-off timing of the capture mode at every corner; capture-mode
+       hold report of the crossings; Gray pointer report for the spread
+       after the repair
    * - DR-15
      - The error was the output minus the decision, so each update moved the
        taps up the gradient. With an echo on the channel, tap 0 of lane 0

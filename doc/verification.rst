@@ -118,6 +118,13 @@ script                     check
                            start
 =========================  ========================================================
 
+Sign-off times three modes: func, shift and capture. Capture holds
+test_mode at 1 and scan_en at 0, so that every tree runs on the test clock
+and the crossings of the functional mode become paths of one clock, whose
+hold is checked. Its one false path inside a clock, on the scan inputs of the
+flops, rests on the sign-off equivalence proof of the final netlist with
+scan_en at 0, as the capture SDC states.
+
 Not checked
 -----------
 
