@@ -289,7 +289,8 @@ endef
 # functional SDC without its driving cells. SPEF is sign-off's own extraction
 # at each corner, from the parasitics folder under a sign-off run's --out,
 # and it must be newer than the DEF. The pin order lists each edge from left
-# to right or from bottom to top.
+# to right or from bottom to top. The SDC of each mode is written out on the
+# layout, so that it reads without the sign-off installation.
 .PHONY: views views-cases
 
 VIEWS_DIR ?= $(BUILD)/views
@@ -302,6 +303,30 @@ define timing_view
 VIEWS_LIBS="$(2)" VIEWS_ODB=$(abspath $(BUILD)/eco.odb) VIEWS_SPEF=$$(ls $(abspath $(VIEWS_SPEF_DIR))/$(1)_*.spef) \
 VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_LIBRARY=$(DESIGN)_$(1) VIEWS_LIB=$(abspath $(VIEWS_DIR)/$(DESIGN)_$(1).lib) \
     $(call layout_script,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$(1).log)
+endef
+
+# $(call views_sdc,MODE,SDC): the mode's SDC written out on the final layout
+# at the slow corner, with the sign-off helper's reference pins as plain
+# names. This runs in openroad on the DEF because the helper picks the pin by
+# the timer it runs in, and openroad's pick is that of sign-off.
+define views_sdc
+VIEWS_LEFS="$(LEFS)" VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DEF=$(FINAL_DIR)/$(DESIGN).def \
+VIEWS_SPEF=$$(ls $(VIEWS_SPEF_DIR)/slow_*.spef) VIEWS_MODE_SDC=$(2) VIEWS_OUT_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
+    openroad -no_splash -exit flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$(1).log; exit 1; }
+endef
+
+# $(call check_views_sdc,ORIGINAL,WRITTEN,LOG): the written SDC read alone
+# into a fresh session must give the slacks of the original, path group by
+# path group.
+check_sdc_env = CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def \
+    CHECK_SPEF=$$(ls $(VIEWS_SPEF_DIR)/slow_*.spef)
+
+define check_views_sdc
+$(check_sdc_env) CHECK_ORIGINAL=1 CHECK_SDC=$(1) CHECK_SLACKS=$(3:.log=.slacks) \
+    openroad -no_splash -exit scripts/check_views_sdc.tcl > $(3) 2>&1 \
+&& $(check_sdc_env) CHECK_SDC=$(2) CHECK_SLACKS=$(3:.log=.slacks) \
+    openroad -no_splash -exit scripts/check_views_sdc.tcl >> $(3) 2>&1; status=$$?; \
+    grep -h 'DIFFERS\|VIEWS SDC\|ERROR\|^Error' $(3); exit $$status
 endef
 
 # $(call read_views,DIR,LOG): the netlist with both SPEF files, and both
@@ -339,7 +364,11 @@ views:
 	grep -v '^#' $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg | sort | diff $(VIEWS_WORK)/lef_pins.txt -
 	for corner in slow fast; do cp $(VIEWS_SPEF_DIR)/$${corner}_*.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
 	$(call read_views,$(VIEWS_DIR),$(VIEWS_WORK)/read_views.log)
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
+	$(call views_sdc,func,$(FUNC_SDC))
+	$(call views_sdc,shift,$(SHIFT_SDC))
+	$(call check_views_sdc,$(FUNC_SDC),$(VIEWS_DIR)/$(DESIGN)_func.sdc,$(VIEWS_WORK)/check_sdc_func.log)
+	$(call check_views_sdc,$(SHIFT_SDC),$(VIEWS_DIR)/$(DESIGN)_shift.sdc,$(VIEWS_WORK)/check_sdc_shift.log)
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).def gray-report SCRIPTS_OUT=$(VIEWS_WORK)/gray \
 	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(VIEWS_SPEF_DIR)
 	cp $(VIEWS_WORK)/gray/gray_report.txt $(VIEWS_DIR)/
@@ -380,6 +409,19 @@ views-cases:
 	    | sed '/- b0_i\[0\] /,/FIXED/ s/FIXED ( [0-9]* [0-9]* )/FIXED ( 500000 500000 )/' > $(VIEWS_CASES)/pin_off_edge.def
 	! python3 scripts/pin_order.py $(VIEWS_CASES)/pin_off_edge.def $(VIEWS_CASES)/pin_off_edge.cfg > $(VIEWS_CASES)/pin_off_edge.log 2>&1
 	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
+	! ( $(call check_views_sdc,$(FUNC_SDC),$(FUNC_SDC),$(VIEWS_CASES)/unwritten_sdc.log) )
+	grep -q 'singida_dc_func.sdc:[0-9]* is not self-contained: source /opt/signoff/sdc.tcl' $(VIEWS_CASES)/unwritten_sdc.log
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/no_reference.sdc
+	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/no_reference.sdc,$(VIEWS_CASES)/no_reference.log) )
+	grep -q '^VIEWS SDC FAIL no_reference.sdc: [0-9]* slacks differ' $(VIEWS_CASES)/no_reference.log
+	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' \
+	    $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/missing_reference.sdc
+	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/missing_reference.sdc,$(VIEWS_CASES)/missing_reference.log) )
+	grep -q "pin 'u_missing/CLK' not found" $(VIEWS_CASES)/missing_reference.log
+	grep -q '^Error: .*missing_reference.sdc, [0-9]* ' $(VIEWS_CASES)/missing_reference.log
+	sed '$$a set_load 0.010 [get_ports no_such_port]' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/unknown_port.sdc
+	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/unknown_port.sdc,$(VIEWS_CASES)/unknown_port.log) )
+	grep -q "^Error: .*unknown_port.sdc: \[WARNING .*port 'no_such_port' not found" $(VIEWS_CASES)/unknown_port.log
 	@echo "views cases: every check failed on its bad input"
 
 # The README's picture, committed: the routed layout at 3 um a pixel in 64
