@@ -59,7 +59,12 @@ Constraints and views
 
 The constraints come in one SDC for each mode, arranged by clock and
 interface. ``func`` times the functional clocks and ports, and ``shift``
-times the chains at 25 MHz with every tree on the test clock. The Liberty
+times the chains at 25 MHz with every tree on the test clock. The project's
+SDCs count port budgets from the mean clock arrival at the registers, which
+a helper of the sign-off tooling finds on the built tree. The hand-off SDCs
+are written from them on the final layout, with that register's clock pin as
+a plain reference pin, so that they need nothing outside themselves. The
+reference registers are those of the slow corner. The Liberty
 views are written at the slow and fast corners, each from a timing run with
 only that corner loaded. Their SDC carries no driving cells, so that the chip
 adds its own.
