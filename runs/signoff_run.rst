@@ -91,3 +91,13 @@ scan flush                        8 chains of 610 to 611 flops, 0 wrong bits
 four-state run                    7,351 samples of 14 control outputs, 0 X
 outline and utilization           aspect 1.798, 53.5% at the floorplan
 ================================  ==========================================
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit ``0f8bef1``, with an empty build
+folder, took 31 minutes on 15 cores. It rebuilt the layout to a final DEF
+with the same checksum as the one signed off above, and the sign-off run
+ended in SIGNOFF PASS with 30 checks passed, the record check among them
+(every main figure within 2% of ``runs/signoff.csv``). The own scripts and
+the views that followed all passed.
