@@ -97,3 +97,10 @@ max = 0
 [[goal]]
 figure = "bench_tag_errors"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 1.8 times wider than tall at 53% starting utilization
+# of the frozen netlist, 2,128 by 1,183 um with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 2520000
