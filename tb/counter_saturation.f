@@ -1,0 +1,2 @@
+-f rtl/files.f
+tb/counter_saturation_tb.sv
