@@ -473,15 +473,16 @@ own-scripts: $(BUILD)/floorplan.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # CHECKS
-# The test command: the bench with its mutants, the flow through placement
-# with its own checks, equivalence of the netlist and the early sign-off.
+# The test command: the bench with its mutants, the counter saturation run,
+# the flow through placement with its own checks, equivalence of the netlist
+# and the early sign-off.
 CHECK_OUT := build/check
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-check: check-bench flow-check floorplan-check equivalence early
+check: check-bench counter-saturation flow-check floorplan-check equivalence early
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
@@ -577,6 +578,18 @@ four-state:
 	    grep 'unknown\|four-state run\|FOUR-STATE' $(abspath $(SCRIPTS_OUT))/four_state.log | head -20; \
 	    test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(abspath $(SCRIPTS_OUT))/four_state.log
 
+# Counters loaded just below their top and driven past it through the ports,
+# and SETS through its wrap, all read over AXI. The run reaches into the
+# design, so it stays out of the sign-off bench.
+.PHONY: counter-saturation counter-saturation-case
+
+counter-saturation:
+	@mkdir -p $(SCRIPTS_OUT)
+	cd $(SCRIPT_RTL_DIR) && $(call simulate_cells,-f tb/counter_saturation.f,counter_saturation_tb,1) \
+	    > $(abspath $(SCRIPTS_OUT))/counter_saturation.log 2>&1; status=$$?; \
+	    grep ' MISMATCH \|counter saturation\|COUNTER SATURATION' $(abspath $(SCRIPTS_OUT))/counter_saturation.log | head -60; \
+	    test $$status -eq 0 && grep -q '^COUNTER SATURATION PASS' $(abspath $(SCRIPTS_OUT))/counter_saturation.log
+
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, for the reason given.
 CASES_OUT := build/scripts/cases
@@ -596,6 +609,17 @@ script-cases:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state SCRIPTS_OUT=$(CASES_OUT)/four_state SCRIPT_RTL_DIR=$(CASES_OUT)/rtl
 	grep -q 's_axi_bvalid is unknown' $(CASES_OUT)/four_state/four_state.log
 	@echo "script cases: every check failed on its bad input"
+
+# A SEQGAP counter that wraps past 0xFFFF must fail the counter saturation run.
+COUNTER_CASE := $(CASES_OUT)/counter_wrap
+
+counter-saturation-case:
+	rm -rf $(COUNTER_CASE) && mkdir -p $(COUNTER_CASE)
+	cp -r rtl tb $(COUNTER_CASE)/
+	patch -s -d $(COUNTER_CASE) -p1 < tests/cases/counter_seqgap_wraps.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) counter-saturation SCRIPTS_OUT=$(COUNTER_CASE) SCRIPT_RTL_DIR=$(COUNTER_CASE)
+	grep -q 'SEQGAP reads 0x00000000, expected 0x0000ffff' $(COUNTER_CASE)/counter_saturation.log
+	@echo "counter saturation case: the run failed on a wrapping SEQGAP"
 
 # EQUIVALENCE
 equivalence: $(BUILD)/synth/$(DESIGN).v
