@@ -125,6 +125,81 @@ hold is checked. Its one false path inside a clock, on the scan inputs of the
 flops, rests on the sign-off equivalence proof of the final netlist with
 scan_en at 0, as the capture SDC states.
 
+Counter saturation run
+----------------------
+
+A 16-bit counter reaches its top only after 65,535 events, and SETS wraps
+after 2^32 sets, far beyond the time budget of the testbench runs. Only
+TIMEOUT is taken to its top there. ``tb/counter_saturation_tb.sv``
+is a short directed run of its own (``make counter-saturation``, part of
+``make check``). It forces each counter register a few counts below its top,
+drives the remaining events through the ports and reads every counter over
+AXI4-Lite after each round. Because it reaches into the design, it is not
+listed among the sign-off bench runs. The simulator runs it in four states
+with the kit's cell and SRAM models, and it also builds and passes in
+Verilator.
+
+A counter is forced at a falling clk_core edge and released at the next, and
+then keeps the value until its own next count. These names are the run's only
+references into the design:
+
+===========  ===============================  ============  ======================================  ==================================
+register     forced                           value         events driven through the ports         values read after each round
+===========  ===============================  ============  ======================================  ==================================
+MISMATCH     ``dut.u_deskew.mismatch_count``  0xFFFD        4 aligned sets with a marker on         FFFE, FFFF, FFFF, FFFF
+                                                            branch 0 alone
+SEQGAP       ``dut.u_deskew.seqgap_count``    0xFFFD        4 sets that skip two sequence numbers   FFFE, FFFF, FFFF, FFFF
+OVERFLOW<b>  ``dut.u_deskew.overflow_count``  0xFFFC each   two dropped symbols on each filled      FFFE, then FFFF after 4 events
+             (all four)                                     branch in each of the 4 gap rounds      (branches 0, 3) or 8 (1, 2)
+BRESET<b>    ``dut.u_deskew.reset_count``     0xFFFD each   4 assertions of all four branch resets  FFFE, FFFF, FFFF, FFFF
+             (all four)
+SWITCHES     ``dut.u_profile.switch_count``   0xFFFD        4 marker sets tagged with profiles      FFFE, FFFF, FFFF, FFFF
+                                                            1 to 4
+SETS         ``dut.u_deskew.set_count``       0xFFFF_FFFD   5 sets without markers                  FFFF_FFFE, FFFF_FFFF, 0, 1, 2
+===========  ===============================  ============  ======================================  ==================================
+
+The events are made as follows.
+
+* Marker mismatch: an aligned set with a marker on branch 0 alone fails its
+  check. Branch 0 keeps its marker, the other heads are discarded, and
+  markers on branches 1 to 3 realign the stream.
+* Sequence gap and overflow: one branch stays silent, so the aligned deskew
+  neither commits nor discards while the other three fill. Each of them takes
+  257 symbols (256 buffer entries and the head register), the last one a
+  marker, and drops the next two. The overflow ends alignment, the three
+  discard down to their markers, and a marker on the silent branch realigns
+  the stream. The next set skips two sequence numbers on the filled branches.
+  Branches 3 and 0 are silent in turn.
+* Branch reset: all four reset ports are held low until STATUS shows every
+  branch in reset, released, and followed by a common marker.
+* Profile switch: a marker set whose four tags name a new profile. STATUS
+  must show that profile.
+
+After each deposit and each round the run reads all thirteen counter
+registers and compares the whole 32-bit word, so the bits above a field must
+be zero. TIMEOUT must stay at zero, and the number of ``out_valid`` pulses
+must equal the sets that the stimulus commits. A deposit is read back before
+its events, which shows that the forced name is the register behind the AXI
+read. The run fails on any ``$error`` and when its last line is not
+``COUNTER SATURATION PASS``. On the RTL of the commit that added the run it
+made 28 checks with 1,152 register reads and 26 sets, in 104 us of simulated
+time and well under a second. ``make counter-saturation-case`` applies
+``tests/cases/counter_seqgap_wraps.patch`` (SEQGAP without its stop at
+0xFFFF) to a copy of the RTL, and the run must then fail with
+``SEQGAP reads 0x00000000, expected 0x0000ffff``, which it does after the
+third gap round.
+
+The run leaves out:
+
+* the counts between zero and the loaded value, so a fault in the carries
+  into the middle bits of a counter is not seen here;
+* TIMEOUT, which the ``counters`` run of the testbench takes to its top;
+* a set that counts a mismatch and a gap at once, and a read in the cycle in
+  which a counter counts;
+* varied branch clocks. All four branches run at one bclk period, with phases
+  less than a core cycle apart, so that buffers filled together drop their
+  symbols at the same edges. The testbench runs cover the crossings.
+
 Not checked
 -----------
 
