@@ -8,6 +8,7 @@
     "rtl/sram_2p_256x32.sv",
     "rtl/branch_writer.sv",
     "rtl/branch_reader.sv",
+    "rtl/event_counter.sv",
     "rtl/deskew.sv",
     "rtl/equalizer.sv",
     "rtl/profile_ctrl.sv",

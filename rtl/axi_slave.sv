@@ -2,6 +2,7 @@
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -80,20 +81,60 @@ module axi_slave (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // HOLD REGISTERS
+  // Synthesis infers no gate behind the clk_axi gate, so the hold and read data
+  // registers get theirs here, one gate to a byte.
+  logic [1:0] address_clk;
+  logic [4:0] data_clk;
+
+  for (genvar part = 0; part < 2; part++) begin : g_address_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (address_taken),
+      .test_enable(test_enable),
+      .gated_clk  (address_clk[part])
+    );
+  end
+
+  always_ff @(posedge address_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      address_hold <= '0;
-    end else if (address_taken) begin
-      address_hold <= s_axi_awaddr;
+      address_hold[7:0] <= '0;
+    end else begin
+      address_hold[7:0] <= s_axi_awaddr[7:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge address_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      data_hold   <= '0;
+      address_hold[11:8] <= '0;
+    end else begin
+      address_hold[11:8] <= s_axi_awaddr[11:8];
+    end
+  end
+
+  for (genvar part = 0; part < 5; part++) begin : g_data_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (data_taken),
+      .test_enable(test_enable),
+      .gated_clk  (data_clk[part])
+    );
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_data_byte
+    always_ff @(posedge data_clk[byte_index] or negedge rst_n) begin
+      if (!rst_n) begin
+        data_hold[8*byte_index +: 8] <= '0;
+      end else begin
+        data_hold[8*byte_index +: 8] <= s_axi_wdata[8*byte_index +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       strobe_hold <= '0;
-    end else if (data_taken) begin
-      data_hold   <= s_axi_wdata;
+    end else begin
       strobe_hold <= s_axi_wstrb;
     end
   end
@@ -130,11 +171,22 @@ module axi_slave (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s_axi_rdata <= '0;
-    end else if (reg_read) begin
-      s_axi_rdata <= reg_read_data;
+  logic [3:0] read_clk;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_read_byte
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (reg_read),
+      .test_enable(test_enable),
+      .gated_clk  (read_clk[byte_index])
+    );
+
+    always_ff @(posedge read_clk[byte_index] or negedge rst_n) begin
+      if (!rst_n) begin
+        s_axi_rdata[8*byte_index +: 8] <= '0;
+      end else begin
+        s_axi_rdata[8*byte_index +: 8] <= reg_read_data[8*byte_index +: 8];
+      end
     end
   end
 

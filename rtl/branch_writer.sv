@@ -2,6 +2,7 @@
 module branch_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pointer_rst_n,
   input  logic [9:0]  in_i,
   input  logic [9:0]  in_q,
@@ -17,34 +18,52 @@ module branch_writer (
 );
 
   // INPUT REGISTERS AND SEQUENCE
-  logic       symbol_valid;
-  logic [9:0] symbol_i;
-  logic [9:0] symbol_q;
-  logic [2:0] symbol_tag;
-  logic       symbol_sof;
-  logic [3:0] sequence_count;
+  // Synthesis infers no gate on the branch clocks, so the symbol and sequence
+  // registers get theirs here, one gate to a byte of the symbol.
+  logic        symbol_valid;
+  logic [23:0] symbol;                         // {sof, tag, q, i}
+  logic [3:0]  sequence_count;
+  logic [3:0]  symbol_clk;
+  logic [23:0] in_symbol;
+
+  for (genvar part = 0; part < 4; part++) begin : g_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((part == 3) ? symbol_valid : in_valid),
+      .test_enable(test_enable),
+      .gated_clk  (symbol_clk[part])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_valid   <= 1'b0;
-      symbol_i       <= '0;
-      symbol_q       <= '0;
-      symbol_tag     <= '0;
-      symbol_sof     <= 1'b0;
-      sequence_count <= '0;
+      symbol_valid <= 1'b0;
     end else begin
       symbol_valid <= in_valid;
-      symbol_i     <= in_i;
-      symbol_q     <= in_q;
-      symbol_tag   <= in_tag;
-      symbol_sof   <= in_sof;
-      if (symbol_valid) begin
-        sequence_count <= sequence_count + 4'd1;
+    end
+  end
+
+  assign in_symbol = {in_sof, in_tag, in_q, in_i};
+
+  for (genvar byte_index = 0; byte_index < 3; byte_index++) begin : g_symbol_byte
+    always_ff @(posedge symbol_clk[byte_index] or negedge rst_n) begin
+      if (!rst_n) begin
+        symbol[8*byte_index +: 8] <= '0;
+      end else begin
+        symbol[8*byte_index +: 8] <= in_symbol[8*byte_index +: 8];
       end
     end
   end
 
-  assign buffer_write_data = {4'b0000, sequence_count, symbol_sof, symbol_tag, symbol_q, symbol_i};
+  always_ff @(posedge symbol_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_count <= '0;
+    end else begin
+      sequence_count <= sequence_count + 4'd1;
+    end
+  end
+
+  assign buffer_write_data = {4'b0000, sequence_count, symbol};
 
   // READ POINTER SYNCHRONIZER
   logic [8:0] read_pointer_sync;

@@ -117,8 +117,8 @@ module combiner #(
   logic signed [21:0] low_next_q;
   logic signed [21:0] high_next_i;
   logic signed [21:0] high_next_q;
-  logic signed [21:0] low_i;
-  logic signed [21:0] low_q;
+  logic signed [15:0] low_i;              // bits 21:6, the rest end below the rounding point
+  logic signed [15:0] low_q;
   logic signed [21:0] high_i;
   logic signed [21:0] high_q;
   logic               product_valid;
@@ -151,8 +151,8 @@ module combiner #(
       product_tag <= 3'd0;
       product_sof <= 1'b0;
     end else if (sum_valid) begin
-      low_i       <= low_next_i;
-      low_q       <= low_next_q;
+      low_i       <= low_next_i[21:6];
+      low_q       <= low_next_q[21:6];
       high_i      <= high_next_i;
       high_q      <= high_next_q;
       product_tag <= sum_tag;
@@ -161,10 +161,11 @@ module combiner #(
   end
 
   // GAIN MULTIPLIER STAGE 2, CYCLE 14
-  // The ten bits below the rounding point are dropped by the shift.
+  // The sum counts in units of 64, so the rounding constant is 8 and the four
+  // bits below the rounding point are dropped by the shift.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] scaled_next_i;
-  logic signed [27:0] scaled_next_q;
+  logic signed [21:0] scaled_next_i;
+  logic signed [21:0] scaled_next_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] scaled_i;
   logic signed [17:0] scaled_q;
@@ -172,8 +173,8 @@ module combiner #(
   logic [2:0]         scaled_tag;
   logic               scaled_sof;
 
-  assign scaled_next_i = {{6{low_i[21]}}, low_i} + {high_i, 6'd0} + 28'sd512;
-  assign scaled_next_q = {{6{low_q[21]}}, low_q} + {high_q, 6'd0} + 28'sd512;
+  assign scaled_next_i = {{6{low_i[15]}}, low_i} + high_i + 22'sd8;
+  assign scaled_next_q = {{6{low_q[15]}}, low_q} + high_q + 22'sd8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,8 +191,8 @@ module combiner #(
       scaled_tag <= 3'd0;
       scaled_sof <= 1'b0;
     end else if (product_valid) begin
-      scaled_i   <= scaled_next_i[27:10];
-      scaled_q   <= scaled_next_q[27:10];
+      scaled_i   <= scaled_next_i[21:4];
+      scaled_q   <= scaled_next_q[21:4];
       scaled_tag <= product_tag;
       scaled_sof <= product_sof;
     end

@@ -2,6 +2,7 @@
 module deskew (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [3:0]       head_valid,
   input  logic [3:0][27:0] head_entry,
   input  logic [3:0][8:0]  occupancy,
@@ -225,39 +226,68 @@ module deskew (
       seqgap_seen    <= 1'b0;
       timeout_seen   <= '0;
       set_issued     <= 1'b0;
-      mismatch_count <= '0;
-      seqgap_count   <= '0;
-      timeout_count  <= '0;
-      overflow_count <= '0;
-      reset_count    <= '0;
       reset_last     <= 4'b1111;
-      set_count      <= '0;
     end else begin
       mismatch_seen <= check_fail & ~markers_ok;
       seqgap_seen   <= check_fail & ~(&sequence_ok);
       timeout_seen  <= timeout;
       set_issued    <= slot_end & staged_valid;
       reset_last    <= in_reset;
-      if (mismatch_seen && mismatch_count != 16'hFFFF) begin
-        mismatch_count <= mismatch_count + 16'd1;
-      end
-      if (seqgap_seen && seqgap_count != 16'hFFFF) begin
-        seqgap_count <= seqgap_count + 16'd1;
-      end
-      timeout_count <= timeout_sum[16] ? 16'hFFFF : timeout_sum[15:0];
-      for (int b = 0; b < 4; b++) begin
-        if (overflow_event[b] && overflow_count[b] != 16'hFFFF) begin
-          overflow_count[b] <= overflow_count[b] + 16'd1;
-        end
-        if (in_reset[b] && !reset_last[b] && reset_count[b] != 16'hFFFF) begin
-          reset_count[b] <= reset_count[b] + 16'd1;
-        end
-      end
-      if (set_issued) begin
-        set_count <= set_count + 32'd1;
-      end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_count <= '0;
+    end else if (|timeout_seen) begin
+      timeout_count <= timeout_sum[16] ? 16'hFFFF : timeout_sum[15:0];
+    end
+  end
+
+  event_counter u_mismatch_counter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .event_seen (mismatch_seen),
+    .count      (mismatch_count)
+  );
+
+  event_counter u_seqgap_counter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .event_seen (seqgap_seen),
+    .count      (seqgap_count)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_branch_counters
+    event_counter u_overflow_counter (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_enable(test_enable),
+      .event_seen (overflow_event[b]),
+      .count      (overflow_count[b])
+    );
+
+    event_counter u_reset_counter (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_enable(test_enable),
+      .event_seen (in_reset[b] && !reset_last[b]),
+      .count      (reset_count[b])
+    );
+  end
+
+  event_counter #(
+    .WIDTH   (32),
+    .SATURATE(1'b0)
+  ) u_set_counter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .event_seen (set_issued),
+    .count      (set_count)
+  );
 
   // ASSERTIONS
   pop_needs_head: assert property (

@@ -2,6 +2,7 @@
 module register_file (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             reg_write,
   // Reads have no side effect, so the read strobe is not used. Byte offsets,
@@ -74,46 +75,87 @@ module register_file (
   end
 
   // PER-PROFILE REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 8; p++) begin
-        gain[p]         <= 12'h100;
-        half_spacing[p] <= 9'h020;
-        modulation[p]   <= 2'd0;
-        step_size[p]    <= 8'h00;
-        tap_shift[p]    <= 3'd0;
-      end
-    end else if (reg_write && write_profile_area) begin
-      case (write_field)
-        2'd0: begin
-          if (reg_write_strobe[0]) begin
-            gain[write_profile][7:0] <= reg_write_data[7:0];
-          end
-          if (reg_write_strobe[1]) begin
-            gain[write_profile][11:8] <= reg_write_data[11:8];
-          end
-        end
-        2'd1: begin
-          if (reg_write_strobe[0]) begin
-            half_spacing[write_profile][7:0] <= reg_write_data[7:0];
-          end
-          if (reg_write_strobe[1]) begin
-            half_spacing[write_profile][8] <= reg_write_data[8];
-            modulation[write_profile]      <= reg_write_data[13:12];
-          end
-        end
-        2'd2: begin
-          if (reg_write_strobe[0]) begin
-            step_size[write_profile] <= reg_write_data[7:0];
-          end
-        end
-        default: begin
-          if (reg_write_strobe[0]) begin
-            tap_shift[write_profile] <= reg_write_data[2:0];
-          end
-        end
-      endcase
+  // Each group of a profile sits behind a clock gate of its own, because
+  // synthesis infers no gate behind the clk_axi gate. The bits above the low
+  // byte of fields 0 and 1 share one gate.
+  for (genvar p = 0; p < 8; p++) begin : g_profile
+    logic       profile_write;
+    logic [4:0] group_write;
+    logic [4:0] group_clk;
+
+    assign profile_write  = reg_write && write_profile_area && (write_profile == 3'(p));
+    assign group_write[0] = profile_write && (write_field == 2'd0) && reg_write_strobe[0];
+    assign group_write[1] = profile_write && (write_field == 2'd1) && reg_write_strobe[0];
+    assign group_write[2] = profile_write && (write_field == 2'd2) && reg_write_strobe[0];
+    assign group_write[3] = profile_write && !write_field[1] && reg_write_strobe[1];
+    assign group_write[4] = profile_write && (write_field == 2'd3) && reg_write_strobe[0];
+
+    for (genvar group = 0; group < 5; group++) begin : g_gate
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (group_write[group]),
+        .test_enable(test_enable),
+        .gated_clk  (group_clk[group])
+      );
     end
+
+    logic [7:0] gain_low;
+    logic [3:0] gain_high;
+    logic [8:0] spacing;
+    logic [1:0] modulation_value;
+    logic [7:0] step_value;
+    logic [2:0] shift_value;
+
+    always_ff @(posedge group_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_low <= 8'h00;
+      end else begin
+        gain_low <= reg_write_data[7:0];
+      end
+    end
+
+    always_ff @(posedge group_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        spacing[7:0] <= 8'h20;
+      end else begin
+        spacing[7:0] <= reg_write_data[7:0];
+      end
+    end
+
+    always_ff @(posedge group_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        step_value <= 8'h00;
+      end else begin
+        step_value <= reg_write_data[7:0];
+      end
+    end
+
+    always_ff @(posedge group_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_high        <= 4'h1;
+        spacing[8]       <= 1'b0;
+        modulation_value <= 2'd0;
+      end else if (write_field[0]) begin
+        spacing[8]       <= reg_write_data[8];
+        modulation_value <= reg_write_data[13:12];
+      end else begin
+        gain_high        <= reg_write_data[11:8];
+      end
+    end
+
+    always_ff @(posedge group_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_value <= 3'd0;
+      end else begin
+        shift_value <= reg_write_data[2:0];
+      end
+    end
+
+    assign gain[p]         = {gain_high, gain_low};
+    assign half_spacing[p] = spacing;
+    assign modulation[p]   = modulation_value;
+    assign step_size[p]    = step_value;
+    assign tap_shift[p]    = shift_value;
   end
 
   // READ MUX

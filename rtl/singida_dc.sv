@@ -56,9 +56,10 @@ module singida_dc #(
   output logic [1:0]  s_axi_rresp,
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
-  // Scan enable and chain inputs are stitched after placement.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan enable opens the clock gates of the RTL; the chain inputs are
+  // stitched after placement.
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
@@ -211,6 +212,7 @@ module singida_dc #(
   branch_writer u_writer0 (
     .clk               (branch_clk[0]),
     .rst_n             (writer_rst_n[0]),
+    .test_enable       (scan_en),
     .pointer_rst_n     (pointer_rst_n[0]),
     .in_i              (b0_i),
     .in_q              (b0_q),
@@ -239,6 +241,7 @@ module singida_dc #(
   branch_writer u_writer1 (
     .clk               (branch_clk[1]),
     .rst_n             (writer_rst_n[1]),
+    .test_enable       (scan_en),
     .pointer_rst_n     (pointer_rst_n[1]),
     .in_i              (b1_i),
     .in_q              (b1_q),
@@ -267,6 +270,7 @@ module singida_dc #(
   branch_writer u_writer2 (
     .clk               (branch_clk[2]),
     .rst_n             (writer_rst_n[2]),
+    .test_enable       (scan_en),
     .pointer_rst_n     (pointer_rst_n[2]),
     .in_i              (b2_i),
     .in_q              (b2_q),
@@ -295,6 +299,7 @@ module singida_dc #(
   branch_writer u_writer3 (
     .clk               (branch_clk[3]),
     .rst_n             (writer_rst_n[3]),
+    .test_enable       (scan_en),
     .pointer_rst_n     (pointer_rst_n[3]),
     .in_i              (b3_i),
     .in_q              (b3_q),
@@ -432,6 +437,7 @@ module singida_dc #(
   deskew u_deskew (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .head_valid     (head_valid),
     .head_entry     (head_entry),
     .occupancy      (occupancy),
@@ -514,6 +520,7 @@ module singida_dc #(
   ) u_equalizer0 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -555,6 +562,7 @@ module singida_dc #(
   ) u_equalizer1 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -596,6 +604,7 @@ module singida_dc #(
   ) u_equalizer2 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -637,6 +646,7 @@ module singida_dc #(
   ) u_equalizer3 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -739,6 +749,7 @@ module singida_dc #(
   axi_slave u_axi (
     .clk             (clk_axi),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -768,6 +779,7 @@ module singida_dc #(
   register_file u_registers (
     .clk             (clk_axi),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .reg_write       (reg_write),
     .reg_write_addr  (reg_write_addr),
     .reg_write_data  (reg_write_data),

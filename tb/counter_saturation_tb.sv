@@ -111,22 +111,42 @@ module counter_saturation_tb;
     @(negedge clk_core);
     deposit_value = value;
     case (name)
-      "MISMATCH": force dut.u_deskew.mismatch_count = deposit_value[15:0];
-      "SEQGAP":   force dut.u_deskew.seqgap_count = deposit_value[15:0];
+      "MISMATCH": force dut.u_deskew.u_mismatch_counter.count = deposit_value[15:0];
+      "SEQGAP":   force dut.u_deskew.u_seqgap_counter.count = deposit_value[15:0];
       "SWITCHES": force dut.u_profile.switch_count = deposit_value[15:0];
-      "OVERFLOW": force dut.u_deskew.overflow_count = {4{deposit_value[15:0]}};
-      "BRESET":   force dut.u_deskew.reset_count = {4{deposit_value[15:0]}};
-      "SETS":     force dut.u_deskew.set_count = deposit_value;
+      "OVERFLOW": begin
+        force dut.u_deskew.g_branch_counters[0].u_overflow_counter.count = deposit_value[15:0];
+        force dut.u_deskew.g_branch_counters[1].u_overflow_counter.count = deposit_value[15:0];
+        force dut.u_deskew.g_branch_counters[2].u_overflow_counter.count = deposit_value[15:0];
+        force dut.u_deskew.g_branch_counters[3].u_overflow_counter.count = deposit_value[15:0];
+      end
+      "BRESET": begin
+        force dut.u_deskew.g_branch_counters[0].u_reset_counter.count = deposit_value[15:0];
+        force dut.u_deskew.g_branch_counters[1].u_reset_counter.count = deposit_value[15:0];
+        force dut.u_deskew.g_branch_counters[2].u_reset_counter.count = deposit_value[15:0];
+        force dut.u_deskew.g_branch_counters[3].u_reset_counter.count = deposit_value[15:0];
+      end
+      "SETS":     force dut.u_deskew.u_set_counter.count = deposit_value;
       default:    fail($sformatf("no counter %s to deposit into", name));
     endcase
     @(negedge clk_core);
     case (name)
-      "MISMATCH": release dut.u_deskew.mismatch_count;
-      "SEQGAP":   release dut.u_deskew.seqgap_count;
+      "MISMATCH": release dut.u_deskew.u_mismatch_counter.count;
+      "SEQGAP":   release dut.u_deskew.u_seqgap_counter.count;
       "SWITCHES": release dut.u_profile.switch_count;
-      "OVERFLOW": release dut.u_deskew.overflow_count;
-      "BRESET":   release dut.u_deskew.reset_count;
-      "SETS":     release dut.u_deskew.set_count;
+      "OVERFLOW": begin
+        release dut.u_deskew.g_branch_counters[0].u_overflow_counter.count;
+        release dut.u_deskew.g_branch_counters[1].u_overflow_counter.count;
+        release dut.u_deskew.g_branch_counters[2].u_overflow_counter.count;
+        release dut.u_deskew.g_branch_counters[3].u_overflow_counter.count;
+      end
+      "BRESET": begin
+        release dut.u_deskew.g_branch_counters[0].u_reset_counter.count;
+        release dut.u_deskew.g_branch_counters[1].u_reset_counter.count;
+        release dut.u_deskew.g_branch_counters[2].u_reset_counter.count;
+        release dut.u_deskew.g_branch_counters[3].u_reset_counter.count;
+      end
+      "SETS":     release dut.u_deskew.u_set_counter.count;
       default:    ;
     endcase
   endtask
