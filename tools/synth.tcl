@@ -47,13 +47,70 @@ set parameters {}
 if {[info exists ::env(COEF_W)] && $::env(COEF_W) ne ""} {
     lappend parameters -parameter COEF_W=$::env(COEF_W)
 }
+# The study of cells by unit keeps the modules, with the logic optimized
+# across their borders as in the flat build.
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) eq "1"} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top singida_dc -ignore_assertions {*}$parameters $sources
 
 # REGISTERS
-# Every register of the RTL keeps its cell and name, also constant and equal
-# ones, so that the register-level checks and the scan chains see them all.
-set_register_policy keep
-set_keep_registers
+# Registers keep the names of the RTL. Constant, unread and equal ones go,
+# but for those on this list, which stay under their own names:
+# - synchronizer stages and the Gray pointers, which the crossing checks name;
+# - the per-lane copies in each equalizer (slot counter, bank controls, error
+#   copy), which serve the bank beside them and would otherwise become one
+#   register for all four lanes. The top address bits are constant and go.
+# gatesyn infers no clock gate for a listed register, so the RTL gates those
+# with an enable itself.
+proc register_bits {name width} {
+    if {$width == 0} {
+        return [list $name]
+    }
+    set bits {}
+    for {set index 0} {$index < $width} {incr index} {
+        lappend bits "$name\[$index\]"
+    }
+    return $bits
+}
+
+set keep_list $out_dir/keep_registers.txt
+set stream [open $keep_list w]
+foreach stage {u_core_reset/stage1 u_core_reset/stage2} {
+    puts $stream $stage
+}
+foreach branch {0 1 2 3} {
+    foreach {name width} [list \
+        u_writer$branch/write_pointer_gray 9 \
+        u_writer$branch/u_read_pointer_sync/stage1 9 \
+        u_writer$branch/u_read_pointer_sync/stage2 9 \
+        u_reader$branch/read_pointer_gray 9 \
+        u_reader$branch/u_write_pointer_sync/stage1 9 \
+        u_reader$branch/u_write_pointer_sync/stage2 9 \
+        u_reader$branch/u_overflow_sync/stage1 0 \
+        u_reader$branch/u_overflow_sync/stage2 0 \
+        u_reader$branch/u_branch_reset_sync/stage1 0 \
+        u_reader$branch/u_branch_reset_sync/stage2 0 \
+        u_writer_reset$branch/stage1 0 \
+        u_writer_reset$branch/stage2 0 \
+        u_pointer_reset$branch/stage1 0 \
+        u_pointer_reset$branch/stage2 0] {
+        puts $stream [join [register_bits $name $width] "\n"]
+    }
+}
+foreach lane {0 1 2 3} {
+    foreach {name width} {
+        lane_cycle 3 lane_error 24 valid_previous 0 valid_before 0
+        read_enable 0 read_base 4 read_shift 4 rescale_shift 4 bank_read 0 bank_read_addr 7 read_done 0
+        write_init 0 write_enable 0 write_base 4 bank_write 0 bank_write_addr 7
+    } {
+        puts $stream [join [register_bits u_equalizer$lane/$name $width] "\n"]
+    }
+}
+close $stream
+
+set_reset_inputs {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}
+set_register_policy keep -like $keep_list
 set_design_rules -same_polarity
 
 # CLOCK GATING
@@ -68,15 +125,28 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
     -except {u_writer*/write_pointer_gray* u_reader*/read_pointer_gray*}
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $sdc
+# gatesyn takes no enable behind a clear that it counts as untimed, and the
+# delay bounds on the reset ports into the reset synchronizers make every
+# clear so. Synthesis times those paths as recovery paths instead, with the
+# branch clocks at four core periods, so that a path between the core and a
+# branch domain gets one core period, the bound of the crossings, rather than
+# the closest edges of unrelated clocks. Sign-off keeps the bounds of
+# asynchronous inputs and the branch period of the specification.
+set stream [open $sdc]
+set constraints [read $stream]
+close $stream
+if {![regsub -line {^set branch_period [0-9.]+$} $constraints {set branch_period [expr {4 * $core_period}]} constraints]} {
+    error "synthesis: no branch period in $sdc"
+}
+set stream [open $out_dir/synthesis.sdc w]
+puts $stream $constraints
+close $stream
+read_sdc -read_dir /opt/signoff $out_dir/synthesis.sdc
 
-# gatesyn takes no enable behind a clear that it counts as untimed, and a
-# delay bound on rst_n into the core reset synchronizer makes every core
-# clear so. Synthesis times that path as a recovery path of clk_core instead;
-# sign-off keeps the bound of an asynchronous input.
-unset_path_exceptions -from [get_ports rst_n] -to [get_cells u_core_reset/stage*]
+unset_path_exceptions -from [get_ports {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}] \
+    -to [get_cells {u_core_reset/stage* u_writer_reset*/stage* u_pointer_reset*/stage* u_reader*/u_branch_reset_sync/stage*}]
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.tsv
 write_hints $out_dir/hints
 
 # RESULTS

@@ -11,10 +11,11 @@ SYNTH_THREADS ?= 4
 flow_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' flow/config.mk)
 
 # SYNTHESIS
-# $(call synthesize,FILE_LIST,SDC,OUT_DIR[,COEF_W]): an empty width keeps the RTL default.
+# $(call synthesize,FILE_LIST,SDC,OUT_DIR[,COEF_W[,KEEP_UNITS]]): an empty width keeps the RTL
+# default; KEEP_UNITS 1 keeps the modules of the RTL in the netlist.
 define synthesize
 mkdir -p $(3)
-TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) COEF_W=$(4) \
+TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) COEF_W=$(4) KEEP_UNITS=$(5) \
 GPL_TIMING_DRIVEN=$(call flow_setting,GPL_TIMING_DRIVEN) REMOVE_ABC_BUFFERS=$(call flow_setting,REMOVE_ABC_BUFFERS) \
 $(GATESYN) --run-record $(3)/run.json tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 \
     || { tail -30 $(3)/synth.log; exit 1; }
