@@ -11,7 +11,7 @@ include tools/tools.mk
 RTL_FILES := $(shell cat rtl/files.f)
 LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC)
 
-.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep all synth floorplan place placed-def early picture place-report equivalence clean-layout FORCE
+.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep unit-cells all synth floorplan place placed-def early picture place-report equivalence clean-layout FORCE
 all: place
 
 # INPUT STAMPS
@@ -53,6 +53,16 @@ coef-sweep: $(foreach w,$(COEF_WIDTHS),build/coef_$(w)/synth/$(DESIGN).v)
 
 build/coef_%/synth/$(DESIGN).v: $(BUILD)/synth.inputs
 	$(call synthesize,rtl/files.f,$(FUNC_SDC),build/coef_$*/synth,$*)
+
+# CELLS BY UNIT
+# Synthesis with the RTL's modules kept, for the planned size by unit
+# (runs/unit_cells.rst is written from it).
+unit-cells: build/units/synth/$(DESIGN).v
+	python3 scripts/unit_cells.py $(DESIGN) $< $(SLOW_LIBS) > build/units/unit_cells.rst
+	cat build/units/unit_cells.rst
+
+build/units/synth/$(DESIGN).v: $(BUILD)/synth.inputs
+	$(call synthesize,rtl/files.f,$(FUNC_SDC),build/units/synth,,1)
 
 # FLOORPLAN
 # Macros, pins, scan flops and the power grid; the layout steps start afresh.
