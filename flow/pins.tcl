@@ -48,10 +48,11 @@ proc bus_bits {ports_by_name names} {
     return $bits
 }
 
-# A row of pins centred on a point of one edge.
+# A row of pins centred on a point of one edge, from west to east on the
+# north edge and from north to south on the others.
 proc place_row {bits layer edge centre pitch die_left die_right die_top} {
-    set count [llength $bits]
-    set start [expr {$centre - ($count - 1) * $pitch / 2.0}]
+    set half [expr {([llength $bits] - 1) * $pitch / 2.0}]
+    set start [expr {$edge eq "north" ? $centre - $half : $centre + $half}]
     foreach bit $bits {
         switch $edge {
             west { set location [list $die_left $start] }
