@@ -1,77 +1,510 @@
 Singida-DC integration notes
 ============================
 
-Singida-DC is delivered as one hardened block, ``singida_dc``, with no level
-below it. The chip sees its ports as the interface note gives them, its
-timing through the block's Liberty views, and its outline and pins through
-the block's LEF. These notes give what the chip must provide and what it gets.
+Singida-DC is the diversity combiner of the backhaul modem, delivered as one
+hardened block, ``singida_dc``, in IHP SG13G2. The four branch demodulators
+sit to its west and the FEC decoder abuts its east edge. It runs on a
+137.5 MHz core clock and four recovered branch clocks, and makes the clock
+of its own AXI4-Lite port. These notes give what the chip must provide and
+what it gets, for an integrator who works from the views alone.
 
-Placement at the chip
----------------------
+We hand off these views, all written from the layout after the routed ECO.
 
-* The block sits with its west edge toward the four branch demodulators and
-  its east edge abutting the FEC decoder. Branch ports are on the west edge
-  in branch order from north to south, decision outputs on the east edge, and
-  AXI, clocks, resets and scan on the north edge.
-* Signals use Metal1 to Metal5 inside the block. The block's supply pins are
-  TopMetal1 stripes running north to south. TopMetal2 belongs to the chip,
-  which connects VDD and VSS from it onto those stripes.
-* The pin order file lists every port by edge in the order of its position.
+===================  ==========================================  ============================================
+view                 file                                        content
+===================  ==========================================  ============================================
+layout               ``singida_dc.gds``                          the block with the kit's SRAM cells merged
+abstract             ``singida_dc.lef``                          outline, pins with antenna data, supply pins,
+                                                                 obstructions
+timing               ``singida_dc_slow.lib``,                    the functional mode at 1.08 V, 125 C and at
+                     ``singida_dc_fast.lib``                     1.32 V, -40 C, each from a session with only
+                                                                 that corner loaded
+netlist              ``singida_dc.v``                            the final netlist, scan chains included
+parasitics           ``singida_dc_slow.spef``,                   sign-off's extraction at each corner
+                     ``singida_dc_fast.spef``
+constraints          ``singida_dc_func.sdc``,                    one SDC for each mode, readable without the
+                     ``singida_dc_shift.sdc``,                   sign-off installation
+                     ``singida_dc_capture.sdc``
+pin order            ``singida_dc_pin_order.cfg``                every signal port by edge, in order
+Gray pointer report  ``gray_report.txt``                         spread and delay of the eight pointer buses
+===================  ==========================================  ============================================
+
+Every figure below names its source in a short form, and the last section
+says what each source was. Most come from the sign-off run on the layout of
+commit ``7a030c4``. A clean rebuild at commit ``e1a472d`` gave a final DEF
+with the same checksum, and the figures that we measured ourselves come from
+OpenROAD sessions on that rebuilt layout.
+
+Outline and pins
+----------------
+
+The block is a rectangle 1.8 times as wide as it is tall. The LEF obstructs
+Metal1 to Metal5 over the whole outline, so the chip routes no signal across
+the block below TopMetal1. TopMetal1 inside the block holds only the supply
+stripes, and TopMetal2 is left to the chip.
+
+=========================  ==========================================  ===========
+item                       value                                       source
+=========================  ==========================================  ===========
+outline                    2,127.84 by 1,183.14 um (2.518 mm2)         views
+core area                  2,107.68 by 1,160.46 um, at (10.08, 11.34)  sign-off
+routing layers used        Metal2 to Metal5                            sign-off
+obstruction in the LEF     Metal1 to Metal5, whole outline             views
+signal pins                270: north 127, east 33, west 108, south 0  views
+pin shapes                 Metal2 0.20 by 0.72 um on the north edge,   views
+                           Metal3 0.72 by 0.20 um on east and west
+=========================  ==========================================  ===========
+
+The pin order file has one heading for each edge (``#N``, ``#E``, ``#S``,
+``#W``) followed by its ports, the north edge from west to east and the east
+and west edges from south to north. The groups along each edge are these,
+with coordinates from the lower left corner of the outline.
+
+===========  ==========================================================  =============================  =======
+edge         ports, in order                                             position (um)                  pitch
+===========  ==========================================================  =============================  =======
+north        ``test_mode``, ``scan_en``, ``scan_in[7:0]``,               x 501.1 to 572.6               4.2
+             ``scan_out[7:0]``
+north        ``rst_n``, ``clk_core``                                     x 1,061.8 and 1,066.1
+north        ``clk_axi_out``, then the AXI write address, write data,    x 1,643.0 to 2,088.0           4.2
+             write response, read address and read data channels,
+             each bus from its highest bit
+east         from north to south: ``out_valid``, ``out_sof``,            y 514.9 to 361.2               4.8
+             ``out_tag[2:0]``, ``out_decision[7:0]``, ``out_i[9:0]``,
+             ``out_q[9:0]``
+west         branch 0 from north to south: ``bclk0``, ``rst_b0_n``,      y 1,034.5 to 909.3             4.8
+             ``b0_valid``, ``b0_sof``, ``b0_tag[2:0]``, ``b0_i[9:0]``,
+             ``b0_q[9:0]``
+west         branch 1, the same order                                    y 604.4 to 479.6               4.8
+west         branch 2, the same order                                    y 454.0 to 329.3               4.8
+west         branch 3, in the order of the pin order file                y 24.0 to 0.3                  0.42
+===========  ==========================================================  =============================  =======
+
+The pitches are averages, since each pin sits on a routing track. Note that
+the branch 3 pins are pressed into the southernmost 24 um of the west edge
+at the minimum pitch, and that ``b3_tag[2]`` and ``b3_sof`` sit among the
+data bits there. The chip must reach them from the south-west corner, and
+must take their order from the pin order file, not from the other branches.
+
+The block does not read 24 of its AXI inputs (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]``, ``s_axi_wdata[31:14]`` and ``s_axi_wstrb[3:2]``).
+These pins are connected to nothing inside and carry no antenna gate area in
+the LEF. Every other pin has its antenna data in the LEF.
+
+Supplies
+--------
+
+The supply pins are ``VDD`` and ``VSS``, both on TopMetal1. Each is a set of
+north-south stripes that run the full height of the block, and the chip
+feeds them from TopMetal2 straps that cross the stripes, with vias at the
+crossings.
+
+=======  =========  ===================================  ============  ==========  =======
+pin      layer      stripes                              width         pitch       source
+=======  =========  ===================================  ============  ==========  =======
+VDD      TopMetal1  27 full height from x = 83.18 um,    5.0 um        75.6 um     views
+                    and one in two pieces at x = 33.16
+                    (y 150.6 to 446.7 and 732.7 to
+                    1,028.8 um), 83 pin shapes in all
+VSS      TopMetal1  28 full height from x = 45.38 um,    5.0 um        75.6 um     views
+                    84 pin shapes in all
+=======  =========  ===================================  ============  ==========  =======
+
+VDD and VSS stripes alternate every 37.8 um. Inside the block the standard
+cell rails join the stripes through via stacks, and each SRAM is fed by
+east-west Metal5 stripes that meet the TopMetal1 stripes where they cross.
+
+The current below is the sign-off power figure at the workload divided by
+the supply voltage of that corner.
+
+=========================  ==============================================  ==========
+figure                     value                                           source
+=========================  ==============================================  ==========
+power at the workload      81.7 mW                                         sign-off
+corner                     typical, 1.20 V, 25 C, functional mode          sign-off
+activity                   the testbench's workload run on the final       sign-off
+                           netlist (322.5 us, clk_core at 7.274 ns),
+                           without cell delays, so glitches are not
+                           counted
+current from VDD           68.1 mA, the power over 1.20 V                  sign-off
+of the power: SRAMs        34.9 mW                                         sign-off
+of the power: clock tree   10.2 mW                                         sign-off
+leakage                    0.01 mW                                         sign-off
+=========================  ==============================================  ==========
+
+The specification allows 3% of static IR drop on each rail, shared between
+the block and the chip. Sign-off computed the block's part with ideal
+supplies on all of its TopMetal1 pin shapes, so the drop along the TopMetal1
+stripes between the chip's vias, and everything above them, belongs to the
+chip's part.
+
+======  ========================  =====================  ==========================  ==========
+rail    block's drop              share of the 3%        left to the chip            source
+======  ========================  =====================  ==========================  ==========
+VDD     0.08% (0.98 mV)           2.7% of the budget     2.92% (35.0 mV at 1.20 V)   sign-off
+VSS     0.05% (0.61 mV)           1.7% of the budget     2.95% (35.4 mV at 1.20 V)   sign-off
+======  ========================  =====================  ==========================  ==========
+
+The worst VDD drop is at a clock buffer near (894, 772) um, and the worst
+VSS drop near (1,499, 1,032) um. The drop was computed at the workload power
+only. No dynamic drop and no current density were judged.
+
+Fill and density
+----------------
+
+The block is filled with filler cells only. Every empty site of the
+standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 261,103
+in all (9,288 and 251,815), counted in the final DEF. The block has no decap
+cells and no metal, via or active fill, because the flow does not run the
+density fill step. The final DEF has no fill shapes.
+
+Density is therefore left to the chip on every layer, inside the block's
+outline too. The sign-off run did not check density, and did not run the
+kit's extra DRC rules. The chip's fill must work on the merged GDS, because
+the LEF's obstruction covers the whole outline on Metal1 to Metal5.
 
 Clocks
 ------
 
-=========  ==========  ==================================================
-clock      period ns   what the chip provides
-=========  ==========  ==================================================
-clk_core   7.2727      137.5 MHz from the modem synthesizer, north edge
-bclk0..3   29.40       each branch's recovered clock, west edge, 34.0 MHz
-                       within 300 ppm
-=========  ==========  ==================================================
+===============  =========  ==========  =======================================================
+clock            pin        period ns   what the chip does
+===============  =========  ==========  =======================================================
+clk_core         north      7.2727      drives 137.5 MHz from the modem synthesizer, and the
+                                        tester clock in test
+bclk0 to bclk3   west       29.40       drives each branch's recovered clock, 34.0 MHz within
+                                        300 ppm, with no phase relation to the others or to
+                                        the core
+clk_axi_out      north,     14.5455     receives clk_core divided by 2, which clocks the AXI
+                 output                 master
+===============  =========  ==========  =======================================================
 
-clk_axi is made inside the block from clk_core and leaves on
-``clk_axi_out``. The AXI master must time its interface against
-``clk_axi_out`` at the pin, with 7.3 ns of input and output delay on each
-side. The branch clocks are asynchronous to each other and to the core, and
-need no phase relation at the chip.
+The block makes clk_axi by letting every other clk_core pulse through a
+clock gate, and drives it out on ``clk_axi_out``. Its high phase is one
+clk_core high phase (3.64 ns), so its duty cycle is 25%, and the AXI
+master's flops must accept that pulse width. ``clk_axi_out`` stays low while
+the core is in reset. In test mode the gate is held open and
+``clk_axi_out`` carries every tester pulse.
 
-In scan, ``test_mode`` and ``scan_en`` are 1, the tester clock enters on
-``clk_core`` at 25 MHz, and every flop of the block, the branch domains
-included, shifts on it. The eight chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]``.
+The Liberty views give ``clk_axi_out`` as a combinational arc from
+``clk_core``. A chip SDC must therefore declare the division itself, as the
+block's own SDC does, with a generated clock on the block's ``clk_axi_out``
+pin from ``clk_core`` and ``-edges {1 2 5}``.
 
-Resets
-------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-* ``rst_n`` resets the whole block asynchronously, and its release is
-  synchronized into each domain. The core and AXI logic leave reset at the
-  second clk_core edge after it rises, and each branch writer at the second
-  edge of its bclk.
-* ``rst_b<b>_n`` resets branch ``b`` alone. Its buffer is flushed, the
-  alignment is dropped and rebuilt, and the taps of every lane are kept. The
-  minimum pulse is one bclk period, and the first symbol accepted after it is
-  the one at the third bclk edge after release.
-* In scan, ``rst_n`` and the branch resets must be held high. Each reset synchronizer passes its raw
-  port in test mode, so a scan pattern controls the resets directly.
+For balancing at the chip we give two figures for each clock. The mean is
+the mean arrival of the rising edge at the clock pins of the clock's
+registers, midway between the early and late arrival, as the sign-off
+procedure ``mean_clock_arrival`` finds it. The port budgets of the SDC count
+from this arrival, and the chip should balance to it the clocks of its own
+registers that exchange data with the block. The range is the late arrival over every register and SRAM
+clock pin of the tree, from the project's skew report. Its lower end can lie
+above the mean, since the late arrival carries the 5% derate.
 
-Constraints and views
+All figures count from the clock edge at the block's pin, with the SDC's
+``sg13g2_buf_8`` driver on the clock port, in the functional mode unless the
+row says otherwise.
+
+==========================  ======  =========  ================  ==============================
+clock                       corner  mean (ns)  range (ns)        source
+==========================  ======  =========  ================  ==============================
+clk_core                    slow    1.587      1.555 to 1.758    sign-off, skew report
+clk_core                    fast    0.697      0.676 to 0.771    sign-off, skew report
+clk_axi (registers)         slow    1.619      1.676 to 1.723    sign-off, skew report
+clk_axi (registers)         fast    0.695      0.719 to 0.739    sign-off, skew report
+bclk0                       slow    0.848      0.867 to 0.936    sign-off, skew report
+bclk0                       fast    0.351      0.359 to 0.375    sign-off, skew report
+bclk1                       slow    0.848      0.859 to 0.958    sign-off, skew report
+bclk1                       fast    0.359      0.370 to 0.405    sign-off, skew report
+bclk2                       slow    0.928      0.919 to 0.994    sign-off, skew report
+bclk2                       fast    0.385      0.370 to 0.417    sign-off, skew report
+bclk3                       slow    0.663      0.674 to 0.711    sign-off, skew report
+bclk3                       fast    0.271      0.271 to 0.289    sign-off, skew report
+clk_scan (shift, capture)   slow    1.585      1.457 to 1.758    sign-off, skew report
+clk_scan (shift, capture)   fast    0.693      0.629 to 0.771    sign-off, skew report
+==========================  ======  =========  ================  ==============================
+
+``clk_axi_out`` leaves the block, so it has no register arrival of its own.
+We measured the rising edge at the ``clk_axi_out`` pin after the rising edge
+at the ``clk_core`` pin that it follows. The figure is midway between the
+early and late arrival, with the range between them.
+
+==========================  ======  =========  ================  ==============================
+clock                       corner  mid (ns)   early to late     source
+==========================  ======  =========  ================  ==============================
+clk_axi_out from clk_core   slow    1.737      1.650 to 1.824    session
+clk_axi_out from clk_core   fast    0.743      0.705 to 0.780    session
+==========================  ======  =========  ================  ==============================
+
+Port budgets
+------------
+
+The functional SDC times every port against the budgets below. The branch
+and decision budgets count from the mean clock arrival at the block's
+registers. In the hand-off SDC that arrival is written as the clock pin of
+the register nearest the mean at the slow corner, given as a plain
+``-reference_pin``. The AXI budgets count from ``clk_axi_out`` at its pin.
+
+===========================  ============  =====================  =================================
+ports                        clock         delay (ns)             counted from
+===========================  ============  =====================  =================================
+``b<b>_*`` (branch b)        bclk<b>       input, 13.1 max,       bclk<b> at the writer's registers
+                                           2.0 min
+``out_*``                    clk_core      output, 2.9 max,       clk_core at the block's registers
+                                           0.0 min
+``s_axi_*`` inputs           clk_axi_out   input, 7.3 max,        clk_axi_out at the block's pin
+                                           0.0 min
+``s_axi_*`` outputs          clk_axi_out   output, 7.3 max,       clk_axi_out at the block's pin
+                                           0.0 min
+``rst_n``, ``rst_b<b>_n``    none          at most 7.27 to the    the port, with no hold check
+                                           synchronizers
+``scan_in``, ``scan_out``    none          at most 7.27           the port, with no hold check
+===========================  ============  =====================  =================================
+
+Sign-off timed the block with an ``sg13g2_buf_4`` driving every input, an
+``sg13g2_buf_8`` on each clock port and 10 fF on every output. The Liberty
+views carry no driving cells, so the chip times the ports with its own.
+
+AXI timing
+~~~~~~~~~~
+
+The AXI master is clocked by ``clk_axi_out``, and both directions count from
+its rising edge at the block's pin. The master must meet these budgets:
+
+* Its outputs reach the block's AXI inputs within 7.3 ns of that edge. This
+  covers its clock wire from the block's pin, its clock-to-output time and
+  the wire back.
+* Its outputs do not change at the block's pins before that edge.
+* The block's outputs leave it 7.3 ns before the next edge, for the wire,
+  its setup time and the delay of its clock from the block's pin.
+* For hold, the delay of its clock from the block's pin plus its hold time
+  must not exceed the wire delay from the block's output pins, because the
+  block only guarantees that its outputs do not change before the edge.
+
+The block meets its side of the budgets with these slacks. A positive slack
+is margin of the block, not a budget that the master may use.
+
+=====================  ==========  ============  ============  ==========
+check                  budget      slack, slow   slack, fast   source
+=====================  ==========  ============  ============  ==========
+AXI inputs, setup      7.3 ns max  +3.326 ns     +5.644 ns     session
+AXI inputs, hold       0.0 ns min  +0.554 ns     +0.197 ns     session
+AXI outputs, setup     7.3 ns max  +5.898 ns     +6.580 ns     session
+AXI outputs, hold      0.0 ns min  +0.386 ns     +0.117 ns     session
+=====================  ==========  ============  ============  ==========
+
+Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
+for setup and 0.05 ns for hold taken out, the block's outputs settle at
+most 1.13 ns after the rising edge (7.03 ns less the setup slack, slow
+corner) and change at least 0.17 ns after it (the hold slack plus 0.05 ns,
+fast corner).
+
+Resets and the first AXI transfer
+---------------------------------
+
+``rst_n`` resets the whole block and ``rst_b<b>_n`` resets branch b alone.
+All are asserted low and asynchronously, and need no clock to take effect.
+Their release passes a two-flop synchronizer in each domain (``clk_core``
+for the core and the AXI logic, each bclk for its branch writer), so the
+clocks must run for the block to leave reset. ``rst_b<b>_n`` must stay low
+for at least one bclk period.
+
+We count the rising clk_core edges from the first one at which the core
+synchronizer sees ``rst_n`` high.
+
+=========  ===================================================================
+edge       event
+=========  ===================================================================
+1          the first synchronizer stage leaves reset
+2          the core and AXI logic leave reset, and the slot counter starts
+3          the toggle register that enables the clk_axi gate rises
+4          the first rising edge of ``clk_axi_out``. The AXI slave sets its
+           ``active`` flag, and ``s_axi_awready``, ``s_axi_wready`` and
+           ``s_axi_arready`` rise
+6          the second rising edge of ``clk_axi_out``, the first at which a
+           transfer can be accepted
+18         the coefficient banks are initialized, and a STATUS read taken
+           after this edge shows bit 1 set
+=========  ===================================================================
+
+The testbench's ``reset_core`` run offers an AXI write and a read on each of
+the first edges after the release. Both were accepted at edge 6, and the
+bench logged the first write as taken 6 cycles after ``rst_n`` rose (bench).
+
+The readies are low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
+throughout the reset. Note that ``clk_axi_out`` gives no edge during the
+block's reset, so a master clocked by it alone cannot leave its own reset
+synchronously while the block is held. It needs an asynchronous reset, or a
+reset from the chip, that clears its valid signals.
+
+A branch writer leaves reset at the second rising edge of its bclk after
+release, and the first symbol that it accepts is the one registered at the
+third.
+
+Test
+----
+
+The block has full scan with eight chains. Every flop is a scan flop, and
+the tester clock enters on ``clk_core``. While ``test_mode`` is 1 the bclk
+muxes select ``clk_core`` and the clk_axi gate is held open, so the tester
+clock reaches every flop and SRAM clock pin. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]`` without inversion.
+
+==================  ====  ==================  ==================  ======================
+port                dir   functional          shift               capture
+==================  ====  ==================  ==================  ======================
+``test_mode``       in    0                   1                   1
+``scan_en``         in    0                   1                   0
+``clk_core``        in    137.5 MHz           tester clock,       tester clock, 40 ns
+                                              25 MHz              period
+``scan_in[7:0]``    in    not read            chain data          held through the pulse
+``scan_out[7:0]``   out   follows the last    chain data          strobed before the
+                          flop of its chain                       pulse
+``rst_n``           in    reset               held high           set by the pattern,
+                                                                  held through the pulse
+``rst_b<b>_n``      in    branch reset        held high           set by the pattern,
+                                                                  held through the pulse
+``bclk<b>``         in    branch clocks       not used            not used
+other inputs        in    functional          held                set by the pattern,
+                                                                  held through the pulse
+``clk_axi_out``     out   clk_core / 2        tester clock        tester clock
+==================  ====  ==================  ==================  ======================
+
+In test mode every reset synchronizer passes its raw reset port, so a
+pattern controls the resets directly, and a shifted value never resets a
+domain.
+
+=====  =====  ==============  ============  =============
+chain  flops  lockup latches  from          to
+=====  =====  ==============  ============  =============
+0      611    0               scan_in[0]    scan_out[0]
+1      611    2               scan_in[1]    scan_out[1]
+2      610    0               scan_in[2]    scan_out[2]
+3      611    2               scan_in[3]    scan_out[3]
+4      611    0               scan_in[4]    scan_out[4]
+5      611    2               scan_in[5]    scan_out[5]
+6      610    0               scan_in[6]    scan_out[6]
+7      611    2               scan_in[7]    scan_out[7]
+=====  =====  ==============  ============  =============
+
+The chains are those of the final layout, read by the project's chain script
+and shifted through in a simulation of the final netlist (sign-off's run of
+the project's scripts on ``7a030c4``). A lockup latch adds no shift cycle,
+so a full load or unload takes 611 pulses.
+
+Each tester step has its own SDC.
+
+==========  ============================  ==========  ========  ===============================
+step        SDC                           test_mode   scan_en   clocks
+==========  ============================  ==========  ========  ===============================
+functional  ``singida_dc_func.sdc``       0           0         clk_core, clk_axi, clk_axi_out,
+                                                                bclk0 to bclk3
+shift       ``singida_dc_shift.sdc``      1           1         clk_scan, 40 ns, on clk_core
+capture     ``singida_dc_capture.sdc``    1           0         clk_scan, 40 ns, on clk_core
+==========  ============================  ==========  ========  ===============================
+
+Shift:
+
+* Set ``test_mode`` and ``scan_en`` to 1, and hold ``rst_n`` and the branch
+  resets high. The other functional inputs may take any value, and the
+  bclk ports are not used.
+* Pulse ``clk_core`` at up to 25 MHz. The shift SDC lets ``scan_in``
+  change from a clock edge until 10 ns after it, and holds ``scan_out``
+  steady from 10 ns before the next edge until that edge, so the tester
+  strobes it there. Both windows count from the clock at the block's
+  registers.
+
+Capture:
+
+* Stop ``clk_core`` low and set ``scan_en`` to 0, with ``test_mode`` kept
+  at 1. The ``scan_en`` tree has no timing in any SDC, since each mode holds
+  it by case analysis. We measured its longest path at 6.44 ns at the slow
+  corner and 2.53 ns at the fast corner (session), so one shift period
+  between the change and the next pulse is enough.
+* Set the functional inputs, the resets and ``scan_in``, strobe the outputs,
+  and give the capture pulses. The capture SDC bounds every path from an
+  input to 7.27 ns and every path to an output to 7.27 ns from its register,
+  both without clock latency, and checks no hold on them, because the
+  tester holds the inputs through the pulse. The tester must therefore set
+  the inputs at least 7.27 ns before a pulse, and strobe the outputs no
+  sooner than 7.27 ns plus the insertion delay (see Clocks) after one.
+* Set ``scan_en`` back to 1 with the clock stopped, and shift out.
+
+The capture SDC times every crossing of the functional mode as a path within
+one clock, since every flop then runs on clk_scan. Sign-off met hold in
+capture with at least +0.128 ns at the fast corner.
+
+SRAM pins tied inside
 ---------------------
 
-The constraints come in one SDC for each mode, arranged by clock and
-interface. ``func`` times the functional clocks and ports, and ``shift``
-times the chains at 25 MHz with every tree on the test clock. The project's
-SDCs count port budgets from the mean clock arrival at the registers, which
-a helper of the sign-off tooling finds on the built tree. The hand-off SDCs
-are written from them on the final layout, with that register's clock pin as
-a plain reference pin, so that they need nothing outside themselves. The
-reference registers are those of the slow corner. The Liberty
-views are written at the slow and fast corners, each from a timing run with
-only that corner loaded. Their SDC carries no driving cells, so that the chip
-adds its own.
+The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs use port A to write and
+port B to read. Their other pins are tied inside the block through tie cells
+(``sg13g2_tiehi``, ``sg13g2_tielo``), and none reaches a block pin.
 
-The Gray pointer report lists, for each of the eight pointer buses, the
-spread of the bit arrivals at the synchronizer and the largest delay, at both
-corners, against 1.0 ns and 7.27 ns.
+=======  ======================================================  ================================
+value    pins                                                    why
+=======  ======================================================  ================================
+1        ``A_DLY``, ``B_DLY``                                    the delay setting that the kit's
+                                                                 datasheet asks for
+all 1    ``A_BM[31:0]``, ``B_BM[31:0]``                          every bit of a word is written
+0        ``A_BIST_EN``, ``B_BIST_EN``                            the functional ports are in use
+0        the other BIST inputs of both ports (``A_BIST_CLK``,    not used
+         ``_MEN``, ``_WEN``, ``_REN``, ``_ADDR``, ``_DIN``,
+         ``_BM`` and those of port B)
+0        ``A_REN``                                               port A only writes
+0        ``B_WEN``, ``B_DIN[31:0]``                              port B only reads
+open     ``A_DOUT[31:0]``                                        port A only writes
+=======  ======================================================  ================================
 
-All views are built by the Makefile from a clean checkout, and the README
-lists the targets and what is still open.
+The block has no BIST port, so the chip cannot run a memory BIST on these
+SRAMs. They are not on the scan chains. Their clocks run in shift and
+capture, and their enables come from chain flops, so their contents are
+random after a shift, and a test pattern must treat their read data as
+unknown unless it writes them first.
+
+What the views leave out
+------------------------
+
+* The Liberty views model the functional mode only. They leave out the
+  exceptions written with ``-through`` or ``-to``, so they time ``rst_n``,
+  the branch resets and ``scan_out`` as ordinary paths of clk_core, tighter
+  than the SDC. The chip should apply the SDC's bound on these ports (at
+  most 7.27 ns, no hold check) in place of those arcs.
+* The Liberty views give ``clk_axi_out`` as a combinational copy of
+  ``clk_core``, without the division by 2 (see Clocks).
+* The reference registers of the hand-off SDCs are those nearest the mean
+  arrival at the slow corner. In shift at the fast corner, the hold slacks
+  of outputs that they give are up to 27 ps better than sign-off's.
+* The SRAMs are black boxes to sign-off's DRC and LVS, which check the kit's
+  cells at their edge only.
+* Density was not checked, and the kit's extra DRC rules were not run.
+* The static IR drop assumed ideal supplies on the TopMetal1 pins. No
+  dynamic drop, current density or electromigration was judged.
+* The power figure is for the typical corner only, and leaves out glitches.
+* The final netlist was proved equal to the synthesized one. The
+  synthesized netlist was proved equal to the RTL except at 694 of 17,247
+  compare points, which rest on 64 random runs of 20,000 cycles. Both
+  comparisons held ``scan_en`` and ``test_mode`` at 0 and left out
+  ``scan_out``.
+* The slow and fast SPEF are the kit's nominal extraction with the
+  capacitance scaled by 1.12 and 0.88.
+
+Sources
+-------
+
+==============  ============================================================================
+source          what was run
+==============  ============================================================================
+sign-off        ``signoff run signoff/singida_dc.toml --record`` on the layout that
+                ``make eco`` built at commit ``7a030c4``, modes func, shift and capture at
+                the slow, typical and fast corners, with the figures of its report
+views           the LEF and pin order that ``make views`` wrote from that layout
+skew report     the project's clock skew script on that layout with sign-off's
+                parasitics (``make own-scripts``), functional and shift modes
+bench           the ``reset_core`` run of the testbench within that sign-off run
+session         our OpenROAD sessions on the layout that ``make signoff`` rebuilt at
+                commit ``e1a472d`` (the same final DEF as ``7a030c4``), with that run's
+                sign-off parasitics and the functional SDC, one corner a session, clocks
+                propagated
+==============  ============================================================================
