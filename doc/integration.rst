@@ -4,8 +4,8 @@ Singida-DC integration notes
 Singida-DC is the diversity combiner of the backhaul modem, delivered as one
 hardened block, ``singida_dc``, in IHP SG13G2. The four branch demodulators
 sit to its west and the FEC decoder abuts its east edge. It runs on a
-137.5 MHz core clock and four recovered branch clocks, and makes the clock
-of its own AXI4-Lite port. These notes give what the chip must provide and
+137.5 MHz core clock and four recovered branch clocks, and derives the clock
+of its AXI4-Lite port. These notes give what the chip must provide and
 what it gets, for an integrator who works from the views alone.
 
 We hand off these views, all written from the layout after the routed ECO.
@@ -29,7 +29,7 @@ pin order            ``singida_dc_pin_order.cfg``                every signal po
 Gray pointer report  ``gray_report.txt``                         spread and delay of the eight pointer buses
 ===================  ==========================================  ============================================
 
-Every figure below names its source in a short form, and the last section
+Each figure below names its source in a short form, and the last section
 says what each source was. Most come from the sign-off run on the layout of
 commit ``7a030c4``. A clean rebuild at commit ``e1a472d`` gave a final DEF
 with the same checksum, and the figures that we measured ourselves come from
@@ -39,9 +39,9 @@ Outline and pins
 ----------------
 
 The block is a rectangle 1.8 times as wide as it is tall. The LEF obstructs
-Metal1 to Metal5 over the whole outline, so the chip routes no signal across
-the block below TopMetal1. TopMetal1 inside the block holds only the supply
-stripes, and TopMetal2 is left to the chip.
+Metal1 to Metal5 over the whole outline, and the chip can route no signal
+across the block below TopMetal1. TopMetal1 inside the block holds only the
+supply stripes, and TopMetal2 is left to the chip.
 
 =========================  ==========================================  ===========
 item                       value                                       source
@@ -89,7 +89,7 @@ must take their order from the pin order file, not from the other branches.
 The block does not read 24 of its AXI inputs (``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:14]`` and ``s_axi_wstrb[3:2]``).
 These pins are connected to nothing inside and carry no antenna gate area in
-the LEF. Every other pin has its antenna data in the LEF.
+the LEF. All other pins carry antenna data in the LEF.
 
 Supplies
 --------
@@ -110,7 +110,7 @@ VSS      TopMetal1  28 full height from x = 45.38 um,    5.0 um        75.6 um  
                     84 pin shapes in all
 =======  =========  ===================================  ============  ==========  =======
 
-VDD and VSS stripes alternate every 37.8 um. Inside the block the standard
+VDD and VSS stripes alternate at 37.8 um. Inside the block the standard
 cell rails join the stripes through via stacks, and each SRAM is fed by
 east-west Metal5 stripes that meet the TopMetal1 stripes where they cross.
 
@@ -124,8 +124,7 @@ power at the workload      81.7 mW                                         sign-
 corner                     typical, 1.20 V, 25 C, functional mode          sign-off
 activity                   the testbench's workload run on the final       sign-off
                            netlist (322.5 us, clk_core at 7.274 ns),
-                           without cell delays, so glitches are not
-                           counted
+                           without cell delays (glitches not counted)
 current from VDD           68.1 mA, the power over 1.20 V                  sign-off
 of the power: SRAMs        34.9 mW                                         sign-off
 of the power: clock tree   10.2 mW                                         sign-off
@@ -133,13 +132,13 @@ leakage                    0.01 mW                                         sign-
 =========================  ==============================================  ==========
 
 The specification allows 3% of static IR drop on each rail, shared between
-the block and the chip. Sign-off computed the block's part with ideal
-supplies on all of its TopMetal1 pin shapes, so the drop along the TopMetal1
-stripes between the chip's vias, and everything above them, belongs to the
-chip's part.
+the block and the chip. Sign-off computed the part of the block with ideal
+supplies on all of its TopMetal1 pin shapes. The drop along the TopMetal1
+stripes between the vias of the chip, and everything above them, therefore
+belongs to the part of the chip.
 
 ======  ========================  =====================  ==========================  ==========
-rail    block's drop              share of the 3%        left to the chip            source
+rail    drop in block             share of the 3%        left to the chip            source
 ======  ========================  =====================  ==========================  ==========
 VDD     0.08% (0.98 mV)           2.7% of the budget     2.92% (35.0 mV at 1.20 V)   sign-off
 VSS     0.05% (0.61 mV)           1.7% of the budget     2.95% (35.4 mV at 1.20 V)   sign-off
@@ -152,16 +151,16 @@ only. No dynamic drop and no current density were judged.
 Fill and density
 ----------------
 
-The block is filled with filler cells only. Every empty site of the
+The block is filled with filler cells only. Each empty site of the
 standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 261,103
 in all (9,288 and 251,815), counted in the final DEF. The block has no decap
 cells and no metal, via or active fill, because the flow does not run the
 density fill step. The final DEF has no fill shapes.
 
-Density is therefore left to the chip on every layer, inside the block's
-outline too. The sign-off run did not check density, and did not run the
-kit's extra DRC rules. The chip's fill must work on the merged GDS, because
-the LEF's obstruction covers the whole outline on Metal1 to Metal5.
+Density is therefore left to the chip on all layers, inside the outline of
+the block too. The sign-off run did not check density, and did not run the
+kit's extra DRC rules. The fill of the chip must work on the merged GDS,
+because the LEF's obstruction covers the whole outline on Metal1 to Metal5.
 
 Clocks
 ------
@@ -178,17 +177,18 @@ clk_axi_out      north,     14.5455     receives clk_core divided by 2, which cl
                  output                 master
 ===============  =========  ==========  =======================================================
 
-The block makes clk_axi by letting every other clk_core pulse through a
+The block makes clk_axi by letting alternate clk_core pulses through a
 clock gate, and drives it out on ``clk_axi_out``. Its high phase is one
-clk_core high phase (3.64 ns), so its duty cycle is 25%, and the AXI
-master's flops must accept that pulse width. ``clk_axi_out`` stays low while
+clk_core high phase (3.64 ns), which gives a duty cycle of 25%. The flops of
+the AXI master must accept that pulse width. ``clk_axi_out`` stays low while
 the core is in reset. In test mode the gate is held open and
-``clk_axi_out`` carries every tester pulse.
+``clk_axi_out`` carries the tester clock.
 
 The Liberty views give ``clk_axi_out`` as a combinational arc from
 ``clk_core``. A chip SDC must therefore declare the division itself, as the
-block's own SDC does, with a generated clock on the block's ``clk_axi_out``
-pin from ``clk_core`` and ``-edges {1 2 5}``.
+functional SDC of the block does, with a generated clock on the
+``clk_axi_out`` pin of the block instance, from ``clk_core``, with
+``-edges {1 2 5}``.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -197,14 +197,15 @@ For balancing at the chip we give two figures for each clock. The mean is
 the mean arrival of the rising edge at the clock pins of the clock's
 registers, midway between the early and late arrival, as the sign-off
 procedure ``mean_clock_arrival`` finds it. The port budgets of the SDC count
-from this arrival, and the chip should balance to it the clocks of its own
-registers that exchange data with the block. The range is the late arrival over every register and SRAM
-clock pin of the tree, from the project's skew report. Its lower end can lie
-above the mean, since the late arrival carries the 5% derate.
+from this arrival, and the chip should balance to it the clocks of the chip
+registers that exchange data with the block. The range is the late arrival
+over all register and SRAM clock pins of the tree, from the skew report of
+the project. Its lower end can lie above the mean, since the late arrival
+carries the 5% derate.
 
-All figures count from the clock edge at the block's pin, with the SDC's
-``sg13g2_buf_8`` driver on the clock port, in the functional mode unless the
-row says otherwise.
+All figures count from the clock edge at the clock pin of the block, with the
+SDC's ``sg13g2_buf_8`` driver on the clock port, in the functional mode
+unless the row says otherwise.
 
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mean (ns)  range (ns)        source
@@ -225,10 +226,10 @@ clk_scan (shift, capture)   slow    1.585      1.457 to 1.758    sign-off, skew 
 clk_scan (shift, capture)   fast    0.693      0.629 to 0.771    sign-off, skew report
 ==========================  ======  =========  ================  ==============================
 
-``clk_axi_out`` leaves the block, so it has no register arrival of its own.
-We measured the rising edge at the ``clk_axi_out`` pin after the rising edge
-at the ``clk_core`` pin that it follows. The figure is midway between the
-early and late arrival, with the range between them.
+``clk_axi_out`` drives no register inside the block, and has no register
+arrival. We measured the rising edge at the ``clk_axi_out`` pin after the
+rising edge at the ``clk_core`` pin that it follows. The figure is midway
+between the early and late arrival, with the range between them.
 
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mid (ns)   early to late     source
@@ -240,9 +241,9 @@ clk_axi_out from clk_core   fast    0.743      0.705 to 0.780    session
 Port budgets
 ------------
 
-The functional SDC times every port against the budgets below. The branch
-and decision budgets count from the mean clock arrival at the block's
-registers. In the hand-off SDC that arrival is written as the clock pin of
+The functional SDC times all ports against the budgets below. The branch
+and decision budgets count from the mean clock arrival at the registers of
+the block. In the hand-off SDC that arrival is written as the clock pin of
 the register nearest the mean at the slow corner, given as a plain
 ``-reference_pin``. The AXI budgets count from ``clk_axi_out`` at its pin.
 
@@ -251,36 +252,38 @@ ports                        clock         delay (ns)             counted from
 ===========================  ============  =====================  =================================
 ``b<b>_*`` (branch b)        bclk<b>       input, 13.1 max,       bclk<b> at the writer's registers
                                            2.0 min
-``out_*``                    clk_core      output, 2.9 max,       clk_core at the block's registers
+``out_*``                    clk_core      output, 2.9 max,       clk_core at the registers
                                            0.0 min
-``s_axi_*`` inputs           clk_axi_out   input, 7.3 max,        clk_axi_out at the block's pin
+``s_axi_*`` inputs           clk_axi_out   input, 7.3 max,        clk_axi_out at its pin
                                            0.0 min
-``s_axi_*`` outputs          clk_axi_out   output, 7.3 max,       clk_axi_out at the block's pin
+``s_axi_*`` outputs          clk_axi_out   output, 7.3 max,       clk_axi_out at its pin
                                            0.0 min
 ``rst_n``, ``rst_b<b>_n``    none          at most 7.27 to the    the port, with no hold check
                                            synchronizers
 ``scan_in``, ``scan_out``    none          at most 7.27           the port, with no hold check
 ===========================  ============  =====================  =================================
 
-Sign-off timed the block with an ``sg13g2_buf_4`` driving every input, an
-``sg13g2_buf_8`` on each clock port and 10 fF on every output. The Liberty
-views carry no driving cells, so the chip times the ports with its own.
+Sign-off timed the block with an ``sg13g2_buf_4`` driving each input, an
+``sg13g2_buf_8`` on each clock port and 10 fF on each output. The Liberty
+views carry no driving cells, and the chip times the ports with its own
+drivers and loads.
 
 AXI timing
 ~~~~~~~~~~
 
 The AXI master is clocked by ``clk_axi_out``, and both directions count from
-its rising edge at the block's pin. The master must meet these budgets:
+its rising edge at the ``clk_axi_out`` pin of the block, called the edge
+below. The master must meet these budgets:
 
-* Its outputs reach the block's AXI inputs within 7.3 ns of that edge. This
-  covers its clock wire from the block's pin, its clock-to-output time and
-  the wire back.
-* Its outputs do not change at the block's pins before that edge.
-* The block's outputs leave it 7.3 ns before the next edge, for the wire,
-  its setup time and the delay of its clock from the block's pin.
-* For hold, the delay of its clock from the block's pin plus its hold time
-  must not exceed the wire delay from the block's output pins, because the
-  block only guarantees that its outputs do not change before the edge.
+* Its outputs reach the AXI inputs of the block within 7.3 ns of the edge.
+  This covers the wire of its clock from the pin, its clock-to-output time
+  and the wire back.
+* Its outputs do not change at the AXI inputs before the edge.
+* The AXI outputs of the block leave it 7.3 ns before the next edge, for the
+  wire, its setup time and the delay of its clock from the pin.
+* For hold, the delay of its clock from the pin plus its hold time must not
+  exceed the wire delay from the AXI outputs, because the block only
+  guarantees that they do not change before the edge.
 
 The block meets its side of the budgets with these slacks. A positive slack
 is margin of the block, not a budget that the master may use.
@@ -295,7 +298,7 @@ AXI outputs, hold      0.0 ns min  +0.386 ns     +0.117 ns     session
 =====================  ==========  ============  ============  ==========
 
 Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
-for setup and 0.05 ns for hold taken out, the block's outputs settle at
+for setup and 0.05 ns for hold taken out, the AXI outputs settle at
 most 1.13 ns after the rising edge (7.03 ns less the setup slack, slow
 corner) and change at least 0.17 ns after it (the hold slack plus 0.05 ns,
 fast corner).
@@ -305,10 +308,10 @@ Resets and the first AXI transfer
 
 ``rst_n`` resets the whole block and ``rst_b<b>_n`` resets branch b alone.
 All are asserted low and asynchronously, and need no clock to take effect.
-Their release passes a two-flop synchronizer in each domain (``clk_core``
-for the core and the AXI logic, each bclk for its branch writer), so the
-clocks must run for the block to leave reset. ``rst_b<b>_n`` must stay low
-for at least one bclk period.
+Their release passes a two-flop synchronizer in each domain (``clk_core`` for
+the core and the AXI logic, each bclk for its branch writer). The clocks must
+therefore run for the block to leave reset. ``rst_b<b>_n`` must stay low for
+at least one bclk period.
 
 We count the rising clk_core edges from the first one at which the core
 synchronizer sees ``rst_n`` high.
@@ -333,8 +336,8 @@ the first edges after the release. Both were accepted at edge 6, and the
 bench logged the first write as taken 6 cycles after ``rst_n`` rose (bench).
 
 The readies are low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
-throughout the reset. Note that ``clk_axi_out`` gives no edge during the
-block's reset, so a master clocked by it alone cannot leave its own reset
+throughout the reset. Note that ``clk_axi_out`` gives no edge while the block
+is in reset. A master clocked by it alone therefore cannot leave its reset
 synchronously while the block is held. It needs an asynchronous reset, or a
 reset from the chip, that clears its valid signals.
 
@@ -345,11 +348,11 @@ third.
 Test
 ----
 
-The block has full scan with eight chains. Every flop is a scan flop, and
+The block has full scan with eight chains. All flops are scan flops, and
 the tester clock enters on ``clk_core``. While ``test_mode`` is 1 the bclk
-muxes select ``clk_core`` and the clk_axi gate is held open, so the tester
-clock reaches every flop and SRAM clock pin. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]`` without inversion.
+muxes select ``clk_core`` and the clk_axi gate is held open, and the tester
+clock reaches all flops and SRAM clock pins. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]`` without inversion.
 
 ==================  ====  ==================  ==================  ======================
 port                dir   functional          shift               capture
@@ -371,8 +374,8 @@ other inputs        in    functional          held                set by the pat
 ``clk_axi_out``     out   clk_core / 2        tester clock        tester clock
 ==================  ====  ==================  ==================  ======================
 
-In test mode every reset synchronizer passes its raw reset port, so a
-pattern controls the resets directly, and a shifted value never resets a
+In test mode each reset synchronizer passes its raw reset port. A pattern
+then controls the resets directly, and a shifted value cannot reset a
 domain.
 
 =====  =====  ==============  ============  =============
@@ -388,12 +391,12 @@ chain  flops  lockup latches  from          to
 7      611    2               scan_in[7]    scan_out[7]
 =====  =====  ==============  ============  =============
 
-The chains are those of the final layout, read by the project's chain script
-and shifted through in a simulation of the final netlist (sign-off's run of
-the project's scripts on ``7a030c4``). A lockup latch adds no shift cycle,
-so a full load or unload takes 611 pulses.
+The chains are those of the final layout, read by the chain script of the
+project and shifted through in a simulation of the final netlist, in the run
+of the project scripts that followed the sign-off run on ``7a030c4``. A
+lockup latch adds no shift cycle, so a full load or unload takes 611 pulses.
 
-Each tester step has its own SDC.
+Each tester step has an SDC.
 
 ==========  ============================  ==========  ========  ===============================
 step        SDC                           test_mode   scan_en   clocks
@@ -411,28 +414,28 @@ Shift:
   bclk ports are not used.
 * Pulse ``clk_core`` at up to 25 MHz. The shift SDC lets ``scan_in``
   change from a clock edge until 10 ns after it, and holds ``scan_out``
-  steady from 10 ns before the next edge until that edge, so the tester
-  strobes it there. Both windows count from the clock at the block's
-  registers.
+  steady from 10 ns before the next edge until that edge, and the tester
+  strobes it in that window. Both windows count from the clock at the
+  registers of the block.
 
 Capture:
 
 * Stop ``clk_core`` low and set ``scan_en`` to 0, with ``test_mode`` kept
   at 1. The ``scan_en`` tree has no timing in any SDC, since each mode holds
   it by case analysis. We measured its longest path at 6.44 ns at the slow
-  corner and 2.53 ns at the fast corner (session), so one shift period
+  corner and 2.53 ns at the fast corner (session), and one shift period
   between the change and the next pulse is enough.
 * Set the functional inputs, the resets and ``scan_in``, strobe the outputs,
-  and give the capture pulses. The capture SDC bounds every path from an
-  input to 7.27 ns and every path to an output to 7.27 ns from its register,
+  and give the capture pulses. The capture SDC bounds each path from an
+  input to 7.27 ns and each path to an output to 7.27 ns from its register,
   both without clock latency, and checks no hold on them, because the
   tester holds the inputs through the pulse. The tester must therefore set
   the inputs at least 7.27 ns before a pulse, and strobe the outputs no
   sooner than 7.27 ns plus the insertion delay (see Clocks) after one.
 * Set ``scan_en`` back to 1 with the clock stopped, and shift out.
 
-The capture SDC times every crossing of the functional mode as a path within
-one clock, since every flop then runs on clk_scan. Sign-off met hold in
+The capture SDC times the crossings of the functional mode as paths within
+one clock, since all flops then run on clk_scan. Sign-off met hold in
 capture with at least +0.128 ns at the fast corner.
 
 SRAM pins tied inside
@@ -447,7 +450,7 @@ value    pins                                                    why
 =======  ======================================================  ================================
 1        ``A_DLY``, ``B_DLY``                                    the delay setting that the kit's
                                                                  datasheet asks for
-all 1    ``A_BM[31:0]``, ``B_BM[31:0]``                          every bit of a word is written
+all 1    ``A_BM[31:0]``, ``B_BM[31:0]``                          all bits of a word are written
 0        ``A_BIST_EN``, ``B_BIST_EN``                            the functional ports are in use
 0        the other BIST inputs of both ports (``A_BIST_CLK``,    not used
          ``_MEN``, ``_WEN``, ``_REN``, ``_ADDR``, ``_DIN``,
@@ -457,36 +460,35 @@ all 1    ``A_BM[31:0]``, ``B_BM[31:0]``                          every bit of a 
 open     ``A_DOUT[31:0]``                                        port A only writes
 =======  ======================================================  ================================
 
-The block has no BIST port, so the chip cannot run a memory BIST on these
+The block has no BIST port, and the chip cannot run a memory BIST on these
 SRAMs. They are not on the scan chains. Their clocks run in shift and
-capture, and their enables come from chain flops, so their contents are
-random after a shift, and a test pattern must treat their read data as
-unknown unless it writes them first.
+capture, and their enables come from chain flops. Their contents are
+therefore random after a shift, and a test pattern must treat their read
+data as unknown unless it writes them first.
 
 What the views leave out
 ------------------------
 
 * The Liberty views model the functional mode only. They leave out the
-  exceptions written with ``-through`` or ``-to``, so they time ``rst_n``,
-  the branch resets and ``scan_out`` as ordinary paths of clk_core, tighter
-  than the SDC. The chip should apply the SDC's bound on these ports (at
-  most 7.27 ns, no hold check) in place of those arcs.
+  exceptions written with ``-through`` or ``-to``. They therefore time
+  ``rst_n``, the branch resets and ``scan_out`` as ordinary paths of
+  clk_core, tighter than the SDC. The chip should apply the SDC's bound on
+  these ports (at most 7.27 ns, no hold check) in place of those arcs.
 * The Liberty views give ``clk_axi_out`` as a combinational copy of
   ``clk_core``, without the division by 2 (see Clocks).
 * The reference registers of the hand-off SDCs are those nearest the mean
-  arrival at the slow corner. In shift at the fast corner, the hold slacks
-  of outputs that they give are up to 27 ps better than sign-off's.
-* The SRAMs are black boxes to sign-off's DRC and LVS, which check the kit's
-  cells at their edge only.
+  arrival at the slow corner. In shift at the fast corner, the hold slacks of
+  outputs that they give are up to 27 ps better than sign-off's.
+* The SRAMs are black boxes to the DRC and LVS of sign-off, which check these
+  cells of the kit at their edge only.
 * Density was not checked, and the kit's extra DRC rules were not run.
-* The static IR drop assumed ideal supplies on the TopMetal1 pins. No
-  dynamic drop, current density or electromigration was judged.
+* The static IR drop assumed ideal supplies on the TopMetal1 pins. No dynamic
+  drop, current density or electromigration was judged.
 * The power figure is for the typical corner only, and leaves out glitches.
-* The final netlist was proved equal to the synthesized one. The
-  synthesized netlist was proved equal to the RTL except at 694 of 17,247
-  compare points, which rest on 64 random runs of 20,000 cycles. Both
-  comparisons held ``scan_en`` and ``test_mode`` at 0 and left out
-  ``scan_out``.
+* The final netlist was proved equal to the synthesized one. The synthesized
+  netlist was proved equal to the RTL except at 694 of 17,247 compare points,
+  which rest on 64 random runs of 20,000 cycles. Both comparisons held
+  ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 * The slow and fast SPEF are the kit's nominal extraction with the
   capacitance scaled by 1.12 and 0.88.
 
