@@ -103,7 +103,8 @@ crossings.
 pin      layer      stripes                              width         pitch       source
 =======  =========  ===================================  ============  ==========  =======
 VDD      TopMetal1  27 full height from x = 83.18 um,    5.0 um        75.6 um     views
-                    and one in two pieces at x = 33.16
+                    and one at x = 33.16 um in two
+                    pieces beside the SRAM rows
                     (y 150.6 to 446.7 and 732.7 to
                     1,028.8 um), 83 pin shapes in all
 VSS      TopMetal1  28 full height from x = 45.38 um,    5.0 um        75.6 um     views
@@ -229,7 +230,9 @@ clk_scan (shift, capture)   fast    0.693      0.629 to 0.771    sign-off, skew 
 ``clk_axi_out`` drives no register inside the block, and has no register
 arrival. We measured the rising edge at the ``clk_axi_out`` pin after the
 rising edge at the ``clk_core`` pin that it follows. The figure is midway
-between the early and late arrival, with the range between them.
+between the early and late arrival, with the range between them. The
+Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk_core`` and each bclk, for a clock tree tool that reads them.
 
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mid (ns)   early to late     source
