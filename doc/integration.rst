@@ -22,11 +22,13 @@ timing               ``singida_dc_slow.lib``,                    the functional 
 netlist              ``singida_dc.v``                            the final netlist, scan chains included
 parasitics           ``singida_dc_slow.spef``,                   sign-off's extraction at each corner
                      ``singida_dc_fast.spef``
-constraints          ``singida_dc_func.sdc``,                    one SDC for each mode, readable without the
-                     ``singida_dc_shift.sdc``,                   sign-off installation
-                     ``singida_dc_capture.sdc``
+constraints          ``singida_dc_<mode>_<corner>.sdc``, for     one SDC for each mode and corner, readable
+                     the modes func, shift and capture and the   without the sign-off installation
+                     corners slow and fast
 pin order            ``singida_dc_pin_order.cfg``                every signal port by edge, in order
 Gray pointer report  ``gray_report.txt``                         spread and delay of the eight pointer buses
+workload report      ``singida_dc_workload.rst``                 the workload run of the testbench on the
+                                                                 hand-off netlist, against the limits
 ===================  ==========================================  ============================================
 
 Each figure below names its source in a short form, and the last section
@@ -246,9 +248,11 @@ Port budgets
 
 The functional SDC times all ports against the budgets below. The branch
 and decision budgets count from the mean clock arrival at the registers of
-the block. In the hand-off SDC that arrival is written as the clock pin of
-the register nearest the mean at the slow corner, given as a plain
-``-reference_pin``. The AXI budgets count from ``clk_axi_out`` at its pin.
+the block. In the hand-off SDCs that arrival is written as the clock pin of
+the register nearest the mean, given as a plain ``-reference_pin``. That
+register differs between the corners, and the SDC of each corner names its
+own, so the chip must read the slow SDC with the slow views and the fast SDC
+with the fast ones. The AXI budgets count from ``clk_axi_out`` at its pin.
 
 ===========================  ============  =====================  =================================
 ports                        clock         delay (ns)             counted from
@@ -401,14 +405,14 @@ lockup latch adds no shift cycle, so a full load or unload takes 611 pulses.
 
 Each tester step has an SDC.
 
-==========  ============================  ==========  ========  ===============================
-step        SDC                           test_mode   scan_en   clocks
-==========  ============================  ==========  ========  ===============================
-functional  ``singida_dc_func.sdc``       0           0         clk_core, clk_axi, clk_axi_out,
-                                                                bclk0 to bclk3
-shift       ``singida_dc_shift.sdc``      1           1         clk_scan, 40 ns, on clk_core
-capture     ``singida_dc_capture.sdc``    1           0         clk_scan, 40 ns, on clk_core
-==========  ============================  ==========  ========  ===============================
+==========  ===================================  =========  =======  ===============================
+step        SDC, at each corner                  test_mode  scan_en  clocks
+==========  ===================================  =========  =======  ===============================
+functional  ``singida_dc_func_<corner>.sdc``     0          0        clk_core, clk_axi, clk_axi_out,
+                                                                     bclk0 to bclk3
+shift       ``singida_dc_shift_<corner>.sdc``    1          1        clk_scan, 40 ns, on clk_core
+capture     ``singida_dc_capture_<corner>.sdc``  1          0        clk_scan, 40 ns, on clk_core
+==========  ===================================  =========  =======  ===============================
 
 Shift:
 
@@ -479,9 +483,6 @@ What the views leave out
   these ports (at most 7.27 ns, no hold check) in place of those arcs.
 * The Liberty views give ``clk_axi_out`` as a combinational copy of
   ``clk_core``, without the division by 2 (see Clocks).
-* The reference registers of the hand-off SDCs are those nearest the mean
-  arrival at the slow corner. In shift at the fast corner, the hold slacks of
-  outputs that they give are up to 27 ps better than sign-off's.
 * The SRAMs are black boxes to the DRC and LVS of sign-off, which check these
   cells of the kit at their edge only.
 * Density was not checked, and the kit's extra DRC rules were not run.
