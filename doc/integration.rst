@@ -49,7 +49,7 @@ supply stripes, and TopMetal2 is left to the chip.
 item                       value                                       source
 =========================  ==========================================  ===========
 outline                    2,127.84 by 1,183.14 um (2.518 mm2)         views
-core area                  2,107.68 by 1,160.46 um, at (10.08, 11.34)  sign-off
+core area                  2,107.68 by 1,160.46 um, centred            sign-off
 routing layers used        Metal2 to Metal5                            sign-off
 obstruction in the LEF     Metal1 to Metal5, whole outline             views
 signal pins                270: north 127, east 33, west 108, south 0  views
