@@ -409,13 +409,54 @@ its synchronizer one cycle after it changes, and the 1.0 ns spread keeps the
 window in which a captured value can mix two codes short against the 29.4 ns
 between pointer changes.
 
+Size
+----
+
+The requirements plan about 31,000 instances. With ``COEF_W`` at its minimum
+of 12 and no redundant register left (see the run records on the closure of
+the design), synthesis gives the counts below. They come from a synthesis
+that keeps the RTL's modules (``make unit-cells`` at commit c4ed225), which counts about 1% more
+cells than the flat netlist that the layout takes.
+
+======================  ======  ==========  ==========
+unit                    copies  cells/copy  cells
+======================  ======  ==========  ==========
+equalizer               4       5,941       23,766
+combiner                1       2,706       2,706
+slicer                  1       2,390       2,390
+deskew                  1       951         951
+branch reader           4       168         674
+AXI slave               1       587         587
+register file           1       522         522
+branch writer           4       107         428
+profile control         1       213         213
+SRAM and its ties       8       43          346
+top-level logic                             571
+total                                       33,154
+======================  ======  ==========  ==========
+
+The four equalizers are 72% of the cells. Each holds four 12 by 10 bit
+multipliers for the filter, four for the update, the 11-entry delay line and
+the bank controller, which the plan cannot shrink without cutting the filter
+or the update rate. The planned size is therefore the measured one, about
+32,900 cells at synthesis (32,855 in the flat netlist). Layout adds the clock
+trees, hold buffers, scan lockup latches, tie cells and tap cells.
+
 Floorplan
 ---------
 
 The core area is the synthesized area over 0.53, and the die is 1.8 times as
-wide as it is tall. The macros are 702.83 by 136.97 um, 0.770 mm2 for eight.
-With about 0.70 mm2 of cells at first synthesis the core is about 2.77 mm2,
-which gives about 2,233 by 1,241 um.
+wide as it is tall, with 10 um margins. The macros are 702.83 by 136.97 um,
+0.770 mm2 for eight. The netlist at RTL freeze (1.295 mm2 of cells and macros)
+gave a die of 2,128 by 1,183 um, 2.52 mm2, and that area is the largest
+outline that the limits allow.
+
+We derive the outline from the netlist at each synthesis rather than fix that
+rectangle. The clock gating and register changes after the freeze shrink the
+netlist, and in the fixed rectangle it would start below 53%. Derived, it
+starts at 53% and stays inside the outline limit (see the size section
+below). The floorplan check reports the starting utilization against 53%
+either way.
 
 The data runs west to east in four horizontal lanes, one per branch, in port
 order from north to south. The macros stand in two columns of four.
@@ -482,9 +523,11 @@ stitches eight chains by location after the first global placement, balanced
 to within 10%. A chain that passes from one clock tree to another gets a
 lockup latch there, and no chain ends on a synchronizer's first stage. The
 clock gates that synthesis infers are ``sg13g2_slgcp_1`` with ``scan_en`` on
-the test enable. The clk_axi gate is the same cell behind the ``clock_gate``
-wrapper, with ``test_mode`` on its test enable, so clk_axi runs on every
-clk_scan edge in test. The scan ports are declared in the RTL, with
+the test enable, and so are the gates that the RTL places through the
+``clock_gate`` wrapper where synthesis infers none (the AXI slave, the
+register file, the branch writers, the equalizers' per-lane registers and the
+event counters). The clk_axi gate is the same cell with ``test_mode`` on its
+test enable, so clk_axi runs on every clk_scan edge in test. The scan ports are declared in the RTL, with
 ``scan_out`` tied low until stitching.
 
 Verification
