@@ -70,14 +70,15 @@ repeated_symbols           0           0
 tag_errors                 0           0
 =========================  ==========  ===============
 
-In the same run, coverage was 100% of lines (817) and branches (305). The
-mutants check caught 29 of 30 general mutants and 19 of 20 in control logic.
-Each survivor was worked through and found unable to change any output:
+On the RTL of commit 179e542 (clock gates in the RTL, the combiner's low
+product narrowed), coverage was 100% of lines (822) and branches (293), and
+the mutants check caught all 30 general mutants (one replaced as proved
+equivalent, one caught by a hang) and 19 of 20 in control logic. On the RTL
+frozen at 6aae237 it had been 29 of 30 and 19 of 20. The survivor of bit 3 of
+the combiner's low product is gone with the twelve flops that held bits 5:0,
+which no carry left. The remaining survivor was worked through and found
+unable to change any output:
 
-* Inverting bit 3 of the combiner's low product (``low_q``): bits 5:0 of the
-  low product enter the rounding sum where the other terms are zero, so no
-  carry leaves them, and only bits 27:10 are kept. These twelve flops of the
-  combiner hold bits that never reach an output.
 * Inverting the load of the deskew's ``set_sample`` at the slot end: the
   register is read only at cycle 0 of the slot, where both loads hold the same
   set. Only an RTL assertion sees the difference, and the mutants are run
@@ -143,20 +144,20 @@ A counter is forced at a falling clk_core edge and released at the next, and
 then keeps the value until its own next count. These names are the run's only
 references into the design:
 
-===========  ===============================  ============  ======================================  ==================================
-register     forced                           value         events driven through the ports         values read after each round
-===========  ===============================  ============  ======================================  ==================================
-MISMATCH     ``dut.u_deskew.mismatch_count``  0xFFFD        4 aligned sets with a marker on         FFFE, FFFF, FFFF, FFFF
-                                                            branch 0 alone
-SEQGAP       ``dut.u_deskew.seqgap_count``    0xFFFD        4 sets that skip two sequence numbers   FFFE, FFFF, FFFF, FFFF
-OVERFLOW<b>  ``dut.u_deskew.overflow_count``  0xFFFC each   two dropped symbols on each filled      FFFE, then FFFF after 4 events
-             (all four)                                     branch in each of the 4 gap rounds      (branches 0, 3) or 8 (1, 2)
-BRESET<b>    ``dut.u_deskew.reset_count``     0xFFFD each   4 assertions of all four branch resets  FFFE, FFFF, FFFF, FFFF
-             (all four)
-SWITCHES     ``dut.u_profile.switch_count``   0xFFFD        4 marker sets tagged with profiles      FFFE, FFFF, FFFF, FFFF
-                                                            1 to 4
-SETS         ``dut.u_deskew.set_count``       0xFFFF_FFFD   5 sets without markers                  FFFF_FFFE, FFFF_FFFF, 0, 1, 2
-===========  ===============================  ============  ======================================  ==================================
+===========  =====================================  ===========  ======================================  ==============================
+register     forced                                 value        events driven through the ports         values read after each round
+===========  =====================================  ===========  ======================================  ==============================
+MISMATCH     ``u_deskew.u_mismatch_counter.count``  0xFFFD       4 aligned sets with a marker on         FFFE, FFFF, FFFF, FFFF
+                                                                 branch 0 alone
+SEQGAP       ``u_deskew.u_seqgap_counter.count``    0xFFFD       4 sets that skip two sequence numbers   FFFE, FFFF, FFFF, FFFF
+OVERFLOW<b>  ``u_overflow_counter.count``           0xFFFC each  two dropped symbols on each filled      FFFE, then FFFF after 4 events
+             (in each ``g_branch_counters[b]``)                  branch in each of the 4 gap rounds      (branches 0, 3) or 8 (1, 2)
+BRESET<b>    ``u_reset_counter.count``              0xFFFD each  4 assertions of all four branch resets  FFFE, FFFF, FFFF, FFFF
+             (in each ``g_branch_counters[b]``)
+SWITCHES     ``u_profile.switch_count``             0xFFFD       4 marker sets tagged with profiles      FFFE, FFFF, FFFF, FFFF
+                                                                 1 to 4
+SETS         ``u_deskew.u_set_counter.count``       0xFFFF_FFFD  5 sets without markers                  FFFF_FFFE, FFFF_FFFF, 0, 1, 2
+===========  =====================================  ===========  ======================================  ==============================
 
 The events are made as follows.
 
@@ -203,8 +204,9 @@ The run leaves out:
 Not checked
 -----------
 
-* Saturation of MISMATCH, SEQGAP, SWITCHES, OVERFLOW and BRESET, and the wrap
-  of SETS: each needs 65,536 or more events, beyond the run time budget.
+* Counts of MISMATCH, SEQGAP, SWITCHES, OVERFLOW and BRESET from zero up to a
+  few counts below their top, and of SETS below 0xFFFF_FFFD: the counter
+  saturation run starts from forced values.
 * Only one draw of mutants has been run.
 * Channels that change over time. A snapshot restored long after it was saved
   then starts far from the channel, which is a property of the snapshot
