@@ -10,29 +10,29 @@ Ports
 
 Branch b is one of 0 to 3, from north to south on the west edge.
 
-=====================  ====  =====  =========  ====================================================
-port                   dir   width  clock      meaning
-=====================  ====  =====  =========  ====================================================
-bclk<b>                in    1                 recovered branch clock, 34.0 MHz +-300 ppm
-rst_b<b>_n             in    1      async      branch reset, low active, at least one bclk period
-b<b>_i, b<b>_q         in    10     bclk<b>    symbol, two's complement
-b<b>_tag               in    3      bclk<b>    modulation profile of the symbol
-b<b>_sof               in    1      bclk<b>    first symbol of a frame
-b<b>_valid             in    1      bclk<b>    a symbol is offered at this edge
-clk_core               in    1                 137.5 MHz core clock; clk_scan in shift mode
-rst_n                  in    1      async      block reset, low active
-out_i, out_q           out   10     clk_core   equalized combined symbol v
-out_decision           out   8      clk_core   {q_index, i_index}
-out_tag                out   3      clk_core   profile of the symbol
-out_sof                out   1      clk_core   first symbol of a frame
-out_valid              out   1      clk_core   one cycle for each symbol
-clk_axi_out            out   1                 clk_axi, 68.75 MHz, the AXI interface clock
+=====================  ====  =========  ===========  ====================================================
+port                   dir   width      clock        meaning
+=====================  ====  =========  ===========  ====================================================
+bclk<b>                in    1                       recovered branch clock, 34.0 MHz +-300 ppm
+rst_b<b>_n             in    1          async        branch reset, low active, at least one bclk period
+b<b>_i, b<b>_q         in    10         bclk<b>      symbol, two's complement
+b<b>_tag               in    3          bclk<b>      modulation profile of the symbol
+b<b>_sof               in    1          bclk<b>      first symbol of a frame
+b<b>_valid             in    1          bclk<b>      a symbol is offered at this edge
+clk_core               in    1                       137.5 MHz core clock; clk_scan in shift mode
+rst_n                  in    1          async        block reset, low active
+out_i, out_q           out   10         clk_core     equalized combined symbol v
+out_decision           out   8          clk_core     {q_index, i_index}
+out_tag                out   3          clk_core     profile of the symbol
+out_sof                out   1          clk_core     first symbol of a frame
+out_valid              out   1          clk_core     one cycle for each symbol
+clk_axi_out            out   1                       clk_axi, 68.75 MHz, the AXI interface clock
 s_axi_*                      see below  clk_axi_out
-scan_en                in    1                 scan shift enable
-test_mode              in    1                 test mode: clock muxes, reset bypass
-scan_in                in    8      clk_scan   chain inputs
-scan_out               out   8      clk_scan   chain outputs
-=====================  ====  =====  =========  ====================================================
+scan_en                in    1                       scan shift enable
+test_mode              in    1                       test mode: clock muxes, reset bypass
+scan_in                in    8          clk_scan     chain inputs
+scan_out               out   8          clk_scan     chain outputs
+=====================  ====  =========  ===========  ====================================================
 
 Branch inputs
 ~~~~~~~~~~~~~
@@ -61,27 +61,27 @@ clk_core.
 AXI4-Lite
 ~~~~~~~~~
 
-============  ====  =====  ==================================================
-port          dir   width  meaning
-============  ====  =====  ==================================================
-s_axi_awaddr  in    12     write address, byte address
-s_axi_awvalid in    1
-s_axi_awready out   1
-s_axi_wdata   in    32
-s_axi_wstrb   in    4      byte enables
-s_axi_wvalid  in    1
-s_axi_wready  out   1
-s_axi_bresp   out   2      always OKAY (0)
-s_axi_bvalid  out   1
-s_axi_bready  in    1
-s_axi_araddr  in    12
-s_axi_arvalid in    1
-s_axi_arready out   1
-s_axi_rdata   out   32
-s_axi_rresp   out   2      always OKAY (0)
-s_axi_rvalid  out   1
-s_axi_rready  in    1
-============  ====  =====  ==================================================
+=============  ====  =====  ==================================================
+port           dir   width  meaning
+=============  ====  =====  ==================================================
+s_axi_awaddr   in    12     write address, byte address
+s_axi_awvalid  in    1
+s_axi_awready  out   1
+s_axi_wdata    in    32
+s_axi_wstrb    in    4      byte enables
+s_axi_wvalid   in    1
+s_axi_wready   out   1
+s_axi_bresp    out   2      always OKAY (0)
+s_axi_bvalid   out   1
+s_axi_bready   in    1
+s_axi_araddr   in    12
+s_axi_arvalid  in    1
+s_axi_arready  out   1
+s_axi_rdata    out   32
+s_axi_rresp    out   2      always OKAY (0)
+s_axi_rvalid   out   1
+s_axi_rready   in    1
+=============  ====  =====  ==================================================
 
 All AXI ports are timed against ``clk_axi_out`` at its pin, with 7.3 ns of
 input and output delay. The address bits [1:0] are ignored.
@@ -112,27 +112,27 @@ Every register is 32 bits wide. Unlisted addresses read as zero, and writes
 to them, and to read-only registers, are ignored with an OKAY response.
 Writes honour ``wstrb`` byte by byte.
 
-====================  =====  ======  ===========================================
-address               name   access  content
-====================  =====  ======  ===========================================
-0x000                 ID     RO      0x5344_4301
-0x004                 CONTROL RW     [0] ADAPT, reset 1: when 0 every update is
-                                     zero
-0x008                 STATUS RO      see below
-0x010                 MISMATCH RO    marker mismatches at commit
-0x014                 SEQGAP RO      sequence gaps at commit
-0x018                 TIMEOUT RO     markers released after occupancy 200
-0x01C                 SWITCHES RO    profile switches
-0x020 + 4b            OVERFLOW<b> RO symbols dropped by writer b
-0x030 + 4b            BRESET<b> RO   assertions of rst_b<b>_n seen by the core
-0x040                 SETS   RO      sets issued, 32 bits, wrapping
-0x100 + 0x10p         GAIN<p> RW     [11:0] gain g of profile p, reset 0x100
-0x104 + 0x10p         SLICE<p> RW    [8:0] half spacing h, reset 0x020;
-                                     [13:12] modulation (0 QPSK, 1 16-QAM,
-                                     2 64-QAM, 3 256-QAM), reset 0
-0x108 + 0x10p         STEP<p> RW     [7:0] step size mu, reset 0
-0x10C + 0x10p         TAPSHIFT<p> RW [2:0] tap shift, reset 0
-====================  =====  ======  ===========================================
+====================  ===========  ======  ===========================================
+address               name         access  content
+====================  ===========  ======  ===========================================
+0x000                 ID           RO      0x5344_4301
+0x004                 CONTROL      RW      [0] ADAPT, reset 1: when 0 every update is
+                                           zero
+0x008                 STATUS       RO      see below
+0x010                 MISMATCH     RO      marker mismatches at commit
+0x014                 SEQGAP       RO      sequence gaps at commit
+0x018                 TIMEOUT      RO      markers released after occupancy 200
+0x01C                 SWITCHES     RO      profile switches
+0x020 + 4b            OVERFLOW<b>  RO      symbols dropped by writer b
+0x030 + 4b            BRESET<b>    RO      assertions of rst_b<b>_n seen by the core
+0x040                 SETS         RO      sets issued, 32 bits, wrapping
+0x100 + 0x10p         GAIN<p>      RW      [11:0] gain g of profile p, reset 0x100
+0x104 + 0x10p         SLICE<p>     RW      [8:0] half spacing h, reset 0x020;
+                                           [13:12] modulation (0 QPSK, 1 16-QAM,
+                                           2 64-QAM, 3 256-QAM), reset 0
+0x108 + 0x10p         STEP<p>      RW      [7:0] step size mu, reset 0
+0x10C + 0x10p         TAPSHIFT<p>  RW      [2:0] tap shift, reset 0
+====================  ===========  ======  ===========================================
 
 p is the profile, 0 to 7. The counters at 0x010 to 0x03C are 16 bits, count
 up from zero after ``rst_n``, stop at 0xFFFF and are read-only. A counter read
@@ -155,16 +155,16 @@ bits   content
 Requests that meet
 ------------------
 
-================================================  ========================================
-case                                              outcome
-================================================  ========================================
-AXI read and write in one edge, same register     the read returns the old value
-counter read in the cycle it counts               the old value; the count shows next read
-write of GAIN, SLICE or STEP of a set's profile   the set uses the new value if it enters
-while the set is in the pipeline                  the stage after the write edge
-write of TAPSHIFT at or after a switch commit     used from the next switch on
-any write during reset                            not taken (ready is low)
-symbol offered in the first two bclk edges        ignored; the symbol at the third rising
-after rst_b<b>_n or rst_n rises                   edge is the first one accepted
-symbol offered while the buffer is full           dropped, counted, sequence advances
-================================================  ========================================
+================================================================================  ========================================
+case                                                                              outcome
+================================================================================  ========================================
+AXI read and write in one edge, same register                                     the read returns the old value
+counter read in the cycle it counts                                               the old value; the count shows next read
+write of GAIN, SLICE or STEP of a set's profile while the set is in the pipeline  the set uses the new value if it enters
+                                                                                  the stage after the write edge
+write of TAPSHIFT at or after a switch commit                                     used from the next switch on
+any write during reset                                                            not taken (ready is low)
+symbol offered in the first two bclk edges after rst_b<b>_n or rst_n rises        ignored; the symbol at the third rising
+                                                                                  edge is the first one accepted
+symbol offered while the buffer is full                                           dropped, counted, sequence advances
+================================================================================  ========================================

@@ -20,26 +20,25 @@ Data path
 We use these units. Every unit is clocked by ``clk_core`` except where the
 table says otherwise.
 
-==================  ======  ==========  ==============================================
-unit                copies  clock       content
-==================  ======  ==========  ==============================================
-branch_writer       4       bclk b      input registers, sequence count, write pointer
-                                        (binary and Gray), full check, overflow toggle
-EB (sram_2p_256x32) 4       A: bclk b,  elastic buffer, one entry per symbol
-                            B: clk_core
-branch_reader       4       clk_core    read pointer, write-pointer synchronizer, head
-                                        register, occupancy, branch-reset flush
-deskew              1       clk_core    slot counter, alignment, staging register,
-                                        tag vote, sequence check, event counters
-equalizer           4       clk_core    11-sample delay line, filter multipliers,
-                                        update multipliers, bank controller
-bank (sram_2p_...)  4       clk_core    two working copies and eight snapshots
-combiner            1       clk_core    branch sum, profile gain, rounding, pad stages
-slicer              1       clk_core    decision, error, step-scaled error
-profile_ctrl        1       clk_core    switch detection, snapshot state, bank commands
-axi_slave,          1       clk_axi     AXI4-Lite slave and registers
-register_file
-==================  ======  ==========  ==============================================
+========================  ======  ===========  ==============================================
+unit                      copies  clock        content
+========================  ======  ===========  ==============================================
+branch_writer             4       bclk b       input registers, sequence count, write pointer
+                                               (binary and Gray), full check, overflow toggle
+EB (sram_2p_256x32)       4       A: bclk b,   elastic buffer, one entry per symbol
+                                  B: clk_core
+branch_reader             4       clk_core     read pointer, write-pointer synchronizer, head
+                                               register, occupancy, branch-reset flush
+deskew                    1       clk_core     slot counter, alignment, staging register,
+                                               tag vote, sequence check, event counters
+equalizer                 4       clk_core     11-sample delay line, filter multipliers,
+                                               update multipliers, bank controller
+bank (sram_2p\_...)       4       clk_core     two working copies and eight snapshots
+combiner                  1       clk_core     branch sum, profile gain, rounding, pad stages
+slicer                    1       clk_core     decision, error, step-scaled error
+profile_ctrl              1       clk_core     switch detection, snapshot state, bank commands
+axi_slave, register_file  1       clk_axi      AXI4-Lite slave and registers
+========================  ======  ===========  ==============================================
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -49,21 +48,21 @@ arithmetic shift right (rounding toward minus infinity), ``satN(v)`` clamps
 ``v`` to the range of an N-bit signed number, and ``COEF_W`` is the
 coefficient width (12 to 16).
 
-===========================  ==========  =============================================
-quantity                     width       meaning
-===========================  ==========  =============================================
-sample x (I and Q)           10          as received at the port
-coefficient c (I and Q)      COEF_W      value c / 2^(COEF_W-2), so 1.0 is 2^(COEF_W-2)
-bank word                    32          {c_q, c_i}, each in 16 bits, sign-extended
-branch output y (I and Q)    14          sat14(acc >>> (COEF_W-2))
-branch sum s                 16          y0 + y1 + y2 + y3
-profile gain g               12 unsigned value g / 1024
-output v (I and Q)           10          sat10((s * g + 512) >>> 10)
-half spacing h               9 unsigned  constellation points at odd multiples of h
-error e (I and Q)            12          sat12(p - v)
-step size mu                 8 unsigned  value mu / 256
-scaled error m (I and Q)     12          (e * mu) >>> 8, or 0 when adaptation is off
-===========================  ==========  =============================================
+===========================  ===========  =============================================
+quantity                     width        meaning
+===========================  ===========  =============================================
+sample x (I and Q)           10           as received at the port
+coefficient c (I and Q)      COEF_W       value c / 2^(COEF_W-2), so 1.0 is 2^(COEF_W-2)
+bank word                    32           {c_q, c_i}, each in 16 bits, sign-extended
+branch output y (I and Q)    14           sat14(acc >>> (COEF_W-2))
+branch sum s                 16           y0 + y1 + y2 + y3
+profile gain g               12 unsigned  value g / 1024
+output v (I and Q)           10           sat10((s * g + 512) >>> 10)
+half spacing h               9 unsigned   constellation points at odd multiples of h
+error e (I and Q)            12           sat12(p - v)
+step size mu                 8 unsigned   value mu / 256
+scaled error m (I and Q)     12           (e * mu) >>> 8, or 0 when adaptation is off
+===========================  ===========  =============================================
 
 The EB entry is 28 bits in the low end of a 32-bit word:
 ``{4'b0, seq[3:0], sof, tag[2:0], q[9:0], i[9:0]}``.
@@ -126,29 +125,29 @@ begins with rising edge t, and a register "at t" is loaded at edge t, so its
 value is seen during cycle t. A bank read "at t" is the SRAM's clock edge t,
 with its address set up during cycle t-1.
 
-=====================================  =========  ==================================
-step                                   cycle      note
-=====================================  =========  ==================================
-set n committed into staging           -8         one slot ahead
-set n issued (deskew output register)  0          slot n starts
-sample x(n) enters the delay line      1          shift only in slots with a set
-bank read of tap k                     k          k = 0..7, port B
-tap k in the read data register        k+1        no logic ahead of the register
+=====================================  ==========  ==================================
+step                                   cycle       note
+=====================================  ==========  ==================================
+set n committed into staging           -8          one slot ahead
+set n issued (deskew output register)  0           slot n starts
+sample x(n) enters the delay line      1           shift only in slots with a set
+bank read of tap k                     k           k = 0..7, port B
+tap k in the read data register        k+1         no logic ahead of the register
 filter multiplier stage 1, stage 2     k+2, k+3
-accumulator after tap k                k+4        last sum at 11
+accumulator after tap k                k+4         last sum at 11
 branch sum s                           12
 gain multiplier stages                 13, 14
 rounded output v                       15
 pad stages (tag and threshold set-up)  16, 17, 18
 slicer stage 1                         19
-decision, v and error e                20         output ports at 20
+decision, v and error e                20          output ports at 20
 scaled error m(n)                      21
 east broadcast register                22
 lane register                          23
 update multiplier for tap k            24+k, 25+k
 update sum c_k'                        26+k
-bank write of tap k                    27+k       port A
-=====================================  =========  ==================================
+bank write of tap k                    27+k        port A
+=====================================  ==========  ==================================
 
 The latency from the deskew output to the decision ports is therefore 20
 cycles for every symbol and every profile, and the slicer error to the first
@@ -354,20 +353,20 @@ ends, and ``bvalid`` and ``rvalid`` are low in reset.
 Clocks
 ------
 
-==========  ================================================  ==========  =================
-clock       source                                            period ns   clocks
-==========  ================================================  ==========  =================
-clk_core    port clk_core, north edge                         7.2727      core units, EB
-                                                                          port B, banks
-clk_axi     clk_core through an ``sg13g2_slgcp_1`` gate       14.5455     AXI slave and
-            opened on every other cycle                                   registers
-clk_axi_out clk_axi forwarded on port clk_axi_out             14.5455     reference for
-                                                                          AXI port delays
-bclk0..3    ports bclk0 to bclk3, west edge                   29.40       writer b, EB b
-                                                                          port A
-clk_scan    port clk_core in shift mode only                  40.0        every flop and
-                                                                          SRAM clock pin
-==========  ================================================  ==========  =================
+===========  ================================================  ==========  =================
+clock        source                                            period ns   clocks
+===========  ================================================  ==========  =================
+clk_core     port clk_core, north edge                         7.2727      core units, EB
+                                                                           port B, banks
+clk_axi      clk_core through an ``sg13g2_slgcp_1`` gate       14.5455     AXI slave and
+             opened on every other cycle                                   registers
+clk_axi_out  clk_axi forwarded on port clk_axi_out             14.5455     reference for
+                                                                           AXI port delays
+bclk0..3     ports bclk0 to bclk3, west edge                   29.40       writer b, EB b
+                                                                           port A
+clk_scan     port clk_core in shift mode only                  40.0        every flop and
+                                                                           SRAM clock pin
+===========  ================================================  ==========  =================
 
 The bclk period is that of 34.0 MHz plus 300 ppm. The branch clocks are
 asynchronous to each other and to the core. clk_axi rises with every other
@@ -388,17 +387,17 @@ skew within each functional domain, and over all flops in shift, is at most
 Crossings
 ---------
 
-===========================  ==========  ==========  ===================================
-signal                       from        to          scheme
-===========================  ==========  ==========  ===================================
-write pointer, Gray, 9 bits  bclk b      clk_core    two-flop synchronizer
-read pointer, Gray, 9 bits   clk_core    bclk b      two-flop synchronizer
-overflow toggle              bclk b      clk_core    two-flop synchronizer, edge detect
-rst_b<b>_n                   port        clk_core    two-flop synchronizer
-rst_n, rst_b<b>_n            port        each domain reset synchronizer
-EB entry                     bclk b      clk_core    held in the macro, ordered by the
-                                                     pointers
-===========================  ==========  ==========  ===================================
+===========================  ==========  ===========  ===================================
+signal                       from        to           scheme
+===========================  ==========  ===========  ===================================
+write pointer, Gray, 9 bits  bclk b      clk_core     two-flop synchronizer
+read pointer, Gray, 9 bits   clk_core    bclk b       two-flop synchronizer
+overflow toggle              bclk b      clk_core     two-flop synchronizer, edge detect
+rst_b<b>_n                   port        clk_core     two-flop synchronizer
+rst_n, rst_b<b>_n            port        each domain  reset synchronizer
+EB entry                     bclk b      clk_core     held in the macro, ordered by the
+                                                      pointers
+===========================  ==========  ===========  ===================================
 
 Every synchronizer sits behind the ``sync_2ff`` wrapper, and every Gray
 pointer leaves a register with no logic after it. The eight Gray buses are

@@ -7,18 +7,17 @@ at the fast corner in func, from the flow's stage reports unless the row says
 sign-off. Every layout run used 8 threads and repeated exactly from the same
 inputs.
 
-==============================  =======  ========  ======  =========  ========  =====  ===========
-run                             commit   WNS (ns)  TNS     worst      overflow  DRC    area (µm²)
-                                                   (ns)    hold (ns)  (edges)
-==============================  =======  ========  ======  =========  ========  =====  ===========
-placement                       7a030c4  0         0       −0.65      –         –      1,407,559
-clock tree                      7a030c4  0         0       +0.09      –         –      1,433,788
-global route                    7a030c4  0         0       +0.07      1         –      1,437,908
-detailed route                  7a030c4  0         0       +0.08      –         0      1,437,919
-routed ECO                      7a030c4  0         0       +0.13      –         0      1,443,208
-sign-off, all modes and         7a030c4  0         0       +0.117     –         0      1,443,208
-corners (setup +0.708)
-==============================  =======  ========  ======  =========  ========  =====  ===========
+==============================================  =======  ========  ======  =========  ========  =====  ===========
+run                                             commit   WNS (ns)  TNS     worst      overflow  DRC    area (µm²)
+                                                                   (ns)    hold (ns)  (edges)
+==============================================  =======  ========  ======  =========  ========  =====  ===========
+placement                                       7a030c4  0         0       −0.65      –         –      1,407,559
+clock tree                                      7a030c4  0         0       +0.09      –         –      1,433,788
+global route                                    7a030c4  0         0       +0.07      1         –      1,437,908
+detailed route                                  7a030c4  0         0       +0.08      –         0      1,437,919
+routed ECO                                      7a030c4  0         0       +0.13      –         0      1,443,208
+sign-off, all modes and corners (setup +0.708)  7a030c4  0         0       +0.117     –         0      1,443,208
+==============================================  =======  ========  ======  =========  ========  =====  ===========
 
 Area is the standard cells and SRAMs in the core. The stage figures are those
 of ``make cts-report``, ``grt-report``, ``route-report`` and ``eco-report``;

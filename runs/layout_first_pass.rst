@@ -11,16 +11,16 @@ The table gives the last of these runs, at the commit that added the
 sign-off configuration's crossings and scan entries, with setup at the slow
 corner and hold at the fast corner in each of the three modes.
 
-================  =========  =========  =========  =========  ========  =====  ===========
-stage             func       func       shift      capture    overflow  DRC    area (µm²)
-                  setup (ns) hold (ns)  hold (ns)  hold (ns)  (edges)
-================  =========  =========  =========  =========  ========  =====  ===========
-placement         +0.65      −0.65      –          –          –         –      1,407,559
-clock tree        +0.75      +0.09      +0.10      +0.10      –         –      1,433,788
-global route      +0.80      +0.07      +0.08      +0.08      1 (a)     –      1,437,908
-detailed route    +0.79      +0.08      +0.07      +0.07      –         0      1,437,919
-routed ECO        +0.79      +0.13      +0.13      +0.13      –         0      1,443,208
-================  =========  =========  =========  =========  ========  =====  ===========
+================  ==========  =========  =========  =========  ========  =====  ===========
+stage             func        func       shift      capture    overflow  DRC    area (µm²)
+                  setup (ns)  hold (ns)  hold (ns)  hold (ns)  (edges)
+================  ==========  =========  =========  =========  ========  =====  ===========
+placement         +0.65       −0.65      –          –          –         –      1,407,559
+clock tree        +0.75       +0.09      +0.10      +0.10      –         –      1,433,788
+global route      +0.80       +0.07      +0.08      +0.08      1 (a)     –      1,437,908
+detailed route    +0.79       +0.08      +0.07      +0.07      –         0      1,437,919
+routed ECO        +0.79       +0.13      +0.13      +0.13      –         0      1,443,208
+================  ==========  =========  =========  =========  ========  =====  ===========
 
 Setup WNS and TNS were 0 at every stage. Placement uses ideal clocks, and the
 tree stage's figures come from placement wires, the route stages' from
@@ -60,16 +60,15 @@ the clk_core leaves (1.555 to 1.758 ns), against 0.3 ns.
 The own skew report on the signed-off layout, with the sign-off parasitics
 (``runs/signoff_run.rst``), at the slow corner:
 
-========================  ========  ===================
-clock                     skew ns   insertion ns, max
-========================  ========  ===================
-clk_core                  0.203     1.758
-clk_axi                   0.047     1.723
-bclk0 to bclk3            0.037 to  0.994
-                          0.098
-all flops and SRAM pins   0.300     1.758
-in shift
-========================  ========  ===================
+================================  ========  ===================
+clock                             skew ns   insertion ns, max
+================================  ========  ===================
+clk_core                          0.203     1.758
+clk_axi                           0.047     1.723
+bclk0 to bclk3                    0.037 to  0.994
+                                  0.098
+all flops and SRAM pins in shift  0.300     1.758
+================================  ========  ===================
 
 Misses found by sign-off runs
 -----------------------------
