@@ -4,7 +4,6 @@ module equalizer #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_enable,
   input  logic [2:0]                slot_cycle,
   input  logic                      slot_copy,
   input  logic                      init_slot,
@@ -53,27 +52,6 @@ module equalizer #(
     end
   end
 
-  // LANE GATES
-  // The per-lane registers loaded once a slot stay apart in synthesis, which
-  // then infers no gate for them, so they get theirs here: the read source at
-  // slot cycle 5, the rescale shift and write target at cycle 0 and the lane
-  // error at cycle 6.
-  logic [6:0] lane_gate_enable;
-  logic [6:0] lane_clk;
-
-  assign lane_gate_enable[1:0] = {2{lane_cycle == 3'd5}};
-  assign lane_gate_enable[3:2] = {2{lane_cycle == 3'd0}};
-  assign lane_gate_enable[6:4] = {3{lane_cycle == 3'd6}};
-
-  for (genvar part = 0; part < 7; part++) begin : g_lane_gate
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (lane_gate_enable[part]),
-      .test_enable(test_enable),
-      .gated_clk  (lane_clk[part])
-    );
-  end
-
   // SLOT HISTORY
   logic valid_previous;                 // set in the previous slot
   logic valid_before;                   // set two slots back
@@ -111,20 +89,14 @@ module equalizer #(
   logic [3:0]        read_base;                // region 0 to 9
   logic signed [3:0] read_shift;
 
-  always_ff @(posedge lane_clk[0] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
       read_base <= 4'd0;
-    end else begin
+      read_shift <= 4'sd0;
+    end else if (lane_cycle == 3'd5) begin
       read_enable <= !(init_slot && !init_copy);
       read_base <= next_restore ? (4'd2 + {1'b0, next_restore_profile}) : {3'd0, !slot_copy};
-    end
-  end
-
-  always_ff @(posedge lane_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      read_shift <= 4'sd0;
-    end else begin
       read_shift <= next_restore_shift;
     end
   end
@@ -178,10 +150,10 @@ module equalizer #(
   logic signed [COEF_W-1:0]    tap_i;
   logic signed [COEF_W-1:0]    tap_q;
 
-  always_ff @(posedge lane_clk[2] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rescale_shift <= 4'sd0;
-    end else begin
+    end else if (lane_cycle == 3'd0) begin
       rescale_shift <= read_shift;
     end
   end
@@ -298,23 +270,21 @@ module equalizer #(
   // LANE REGISTER
   logic signed [11:0] lane_i;
   logic signed [11:0] lane_q;
-  logic [23:0]        lane_error;               // {q, i}
-  logic [23:0]        lane_error_next;
 
-  assign lane_error_next = (scaled_error_valid && !next_drop_update) ? {scaled_error_q, scaled_error_i} : 24'd0;
-
-  for (genvar byte_index = 0; byte_index < 3; byte_index++) begin : g_lane_byte
-    always_ff @(posedge lane_clk[4 + byte_index] or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_error[8*byte_index +: 8] <= 8'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_i <= 12'sd0;
+      lane_q <= 12'sd0;
+    end else if (lane_cycle == 3'd6) begin
+      if (scaled_error_valid && !next_drop_update) begin
+        lane_i <= scaled_error_i;
+        lane_q <= scaled_error_q;
       end else begin
-        lane_error[8*byte_index +: 8] <= lane_error_next[8*byte_index +: 8];
+        lane_i <= 12'sd0;
+        lane_q <= 12'sd0;
       end
     end
   end
-
-  assign lane_i = lane_error[11:0];
-  assign lane_q = lane_error[23:12];
 
   // UPDATE MULTIPLIER
   logic signed [21:0]         update_ii;
@@ -355,12 +325,12 @@ module equalizer #(
   logic       write_init;
   logic [3:0] write_base;                       // region 0 to 9
 
-  always_ff @(posedge lane_clk[3] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
       write_init <= 1'b0;
       write_base <= 4'd0;
-    end else begin
+    end else if (lane_cycle == 3'd0) begin
       write_enable <= 1'b1;
       write_init <= init_slot;
       if (init_slot) begin

@@ -520,7 +520,6 @@ module singida_dc #(
   ) u_equalizer0 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -562,7 +561,6 @@ module singida_dc #(
   ) u_equalizer1 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -604,7 +602,6 @@ module singida_dc #(
   ) u_equalizer2 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -646,7 +643,6 @@ module singida_dc #(
   ) u_equalizer3 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
