@@ -55,62 +55,15 @@ if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) eq "1"} {
 read_rtl -top singida_dc -ignore_assertions {*}$parameters $sources
 
 # REGISTERS
-# Registers keep the names of the RTL. Constant, unread and equal ones go,
-# but for those on this list, which stay under their own names:
-# - synchronizer stages and the Gray pointers, which the crossing checks name;
-# - the per-lane copies in each equalizer (slot counter, bank controls, error
-#   copy), which serve the bank beside them and would otherwise become one
-#   register for all four lanes. The top address bits are constant and go.
-# gatesyn infers no clock gate for a listed register, so the RTL gates those
-# with an enable itself.
-proc register_bits {name width} {
-    if {$width == 0} {
-        return [list $name]
-    }
-    set bits {}
-    for {set index 0} {$index < $width} {incr index} {
-        lappend bits "$name\[$index\]"
-    }
-    return $bits
-}
-
-set keep_list $out_dir/keep_registers.txt
-set stream [open $keep_list w]
-foreach stage {u_core_reset/stage1 u_core_reset/stage2} {
-    puts $stream $stage
-}
-foreach branch {0 1 2 3} {
-    foreach {name width} [list \
-        u_writer$branch/write_pointer_gray 9 \
-        u_writer$branch/u_read_pointer_sync/stage1 9 \
-        u_writer$branch/u_read_pointer_sync/stage2 9 \
-        u_reader$branch/read_pointer_gray 9 \
-        u_reader$branch/u_write_pointer_sync/stage1 9 \
-        u_reader$branch/u_write_pointer_sync/stage2 9 \
-        u_reader$branch/u_overflow_sync/stage1 0 \
-        u_reader$branch/u_overflow_sync/stage2 0 \
-        u_reader$branch/u_branch_reset_sync/stage1 0 \
-        u_reader$branch/u_branch_reset_sync/stage2 0 \
-        u_writer_reset$branch/stage1 0 \
-        u_writer_reset$branch/stage2 0 \
-        u_pointer_reset$branch/stage1 0 \
-        u_pointer_reset$branch/stage2 0] {
-        puts $stream [join [register_bits $name $width] "\n"]
-    }
-}
-foreach lane {0 1 2 3} {
-    foreach {name width} {
-        lane_cycle 3 lane_error 24 valid_previous 0 valid_before 0
-        read_enable 0 read_base 4 read_shift 4 rescale_shift 4 bank_read 0 bank_read_addr 7 read_done 0
-        write_init 0 write_enable 0 write_base 4 bank_write 0 bank_write_addr 7
-    } {
-        puts $stream [join [register_bits u_equalizer$lane/$name $width] "\n"]
-    }
-}
-close $stream
-
+# Every register of the RTL keeps its cell and name, constant and equal ones
+# included. Sign-off's check of the netlist against the RTL pairs registers by
+# name and cannot follow one that synthesis joins to another because both are
+# equal from reset on (the deskew slot counter and the equalizers' lane
+# counters), nor the logic behind it. The removed-register record of
+# synthesize lists what would otherwise go.
 set_reset_inputs {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}
-set_register_policy keep -like $keep_list
+set_register_policy keep
+set_keep_registers
 set_design_rules -same_polarity
 
 # CLOCK GATING
