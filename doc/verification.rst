@@ -70,10 +70,10 @@ repeated_symbols           0           0
 tag_errors                 0           0
 =========================  ==========  ===============
 
-On the RTL of commit 179e542 (clock gates in the RTL, the combiner's low
-product narrowed), coverage was 100% of lines (822) and branches (293), and
+On the RTL of commit d0319cc (clock gates in the RTL, the combiner's low
+product narrowed), coverage was 100% of lines (823) and branches (295), and
 the mutants check caught all 30 general mutants (one replaced as proved
-equivalent, one caught by a hang) and 19 of 20 in control logic. On the RTL
+equivalent) and 19 of 20 in control logic. On the RTL
 frozen at 6aae237 it had been 29 of 30 and 19 of 20. The survivor of bit 3 of
 the combiner's low product is gone with the twelve flops that held bits 5:0,
 which no carry left. The remaining survivor was worked through and found
