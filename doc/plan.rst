@@ -412,34 +412,35 @@ Size
 ----
 
 The requirements plan about 31,000 instances. With ``COEF_W`` at its minimum
-of 12 and no redundant register left (see the run records on the closure of
-the design), synthesis gives the counts below. They come from a synthesis
-that keeps the RTL's modules (``make unit-cells`` at commit c4ed225), which counts about 1% more
-cells than the flat netlist that the layout takes.
+of 12 and the flops that never reached an output removed from the RTL,
+synthesis gives the counts below. They come from a synthesis that keeps the
+RTL's modules (``make unit-cells`` at commit 7281f12), which counts about 1%
+more cells than the flat netlist that the layout takes.
 
-======================  ======  ==========  ==========
-unit                    copies  cells/copy  cells
-======================  ======  ==========  ==========
-equalizer               4       5,941       23,766
-combiner                1       2,706       2,706
-slicer                  1       2,390       2,390
-deskew                  1       951         951
-branch reader           4       168         674
-AXI slave               1       587         587
-register file           1       522         522
-branch writer           4       107         428
-profile control         1       213         213
-SRAM and its ties       8       43          346
-top-level logic                             571
-total                                       33,154
-======================  ======  ==========  ==========
+=================  ======  ==========  ======
+unit               copies  cells/copy  cells
+=================  ======  ==========  ======
+equalizer          4       5,920       23,680
+combiner           1       2,724       2,724
+slicer             1       2,520       2,520
+deskew             1       955         955
+branch reader      4       169         676
+AXI slave          1       587         587
+register file      1       523         523
+branch writer      4       106         424
+profile control    1       221         221
+SRAM and its ties  8       42          336
+top-level logic                        570
+total                                  33,216
+=================  ======  ==========  ======
 
-The four equalizers are 72% of the cells. Each holds four 12 by 10 bit
+The four equalizers are 71% of the cells. Each holds four 12 by 10 bit
 multipliers for the filter, four for the update, the 11-entry delay line and
 the bank controller, which the plan cannot shrink without cutting the filter
 or the update rate. The planned size is therefore the measured one, about
-32,900 cells at synthesis (32,855 in the flat netlist). Layout adds the clock
-trees, hold buffers, scan lockup latches, tie cells and tap cells.
+32,800 cells at synthesis (32,846 in the flat netlist of the same commit).
+Layout adds the clock trees, hold buffers, scan lockup latches, tie cells and
+tap cells.
 
 Floorplan
 ---------
