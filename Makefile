@@ -477,7 +477,7 @@ signoff: eco
 	exit $$(cat build/signoff.status)
 
 own-scripts: $(BUILD)/floorplan.def
-	$(MAKE) --no-print-directory -k skew-report gray-report capture-hold scan-flush four-state \
+	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state \
 	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -516,7 +516,7 @@ check-cases: $(BUILD)/placed.def
 # layout: the routed one once it exists, else the tree, else the placed one
 # with ideal clocks. SCRIPT_SPEF_DIR can point at sign-off's parasitics
 # (one CORNER_*.spef a corner) for a routed layout.
-.PHONY: skew-report gray-report capture-hold scan-flush four-state script-cases
+.PHONY: skew-report gray-report gate-enables capture-hold scan-flush four-state script-cases
 
 SCRIPTS_OUT ?= build/scripts
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -556,6 +556,17 @@ gray-report: $(SCRIPT_DEF)
 	    ( $(call timing_script,gray_report,func,$${corner},$(SCRIPTS_OUT)/gray_$${corner}.txt) ) || status=1; \
 	done; \
 	cat $(SCRIPTS_OUT)/gray_slow.txt $(SCRIPTS_OUT)/gray_fast.txt > $(SCRIPTS_OUT)/gray_report.txt 2>/dev/null; \
+	exit $$status
+
+# Setup and hold of every clock gate's enable, in each mode at both corners.
+gate-enables: $(SCRIPT_DEF)
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; \
+	for run in func-slow func-fast shift-slow shift-fast capture-slow capture-fast; do \
+	    ( $(call timing_script,gate_enables,$${run%-*},$${run#*-},$(SCRIPTS_OUT)/gates_$$run.txt) ) || status=1; \
+	done; \
+	cat $(foreach run,func-slow func-fast shift-slow shift-fast capture-slow capture-fast,$(SCRIPTS_OUT)/gates_$(run).txt) \
+	    > $(SCRIPTS_OUT)/gate_enables.txt 2>/dev/null; \
 	exit $$status
 
 capture-hold: $(SCRIPT_DEF)
@@ -610,6 +621,8 @@ script-cases:
 	grep -q '^bclk0 .* FAIL' $(CASES_OUT)/skew/skew_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray SCRIPT_EXTRA_SDC=$(abspath tests/cases/gray_slow_pointer_bit.sdc)
 	grep -q '^write pointer 0 .* FAIL' $(CASES_OUT)/gray/gray_slow.txt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-enables SCRIPTS_OUT=$(CASES_OUT)/gates SCRIPT_EXTRA_SDC=$(abspath tests/cases/gate_enable_late.sdc)
+	grep -q '^setup .*u_registers/g_profile.*/GATE FAIL' $(CASES_OUT)/gates/gates_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) capture-hold SCRIPTS_OUT=$(CASES_OUT)/capture SCRIPT_EXTRA_SDC=$(abspath tests/cases/capture_late_bclk0.sdc)
 	grep -q '^read pointer 0 .* -[0-9]' $(CASES_OUT)/capture/capture_hold.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush SCRIPTS_OUT=$(CASES_OUT)/flush SCRIPT_NETLIST_EDIT=tests/cases/scan_flush_stuck_scan_input.sed
