@@ -1164,6 +1164,7 @@ module singida_dc_tb;
   } latency_probe_t;
 
   latency_probe_t latency_waiting [$];
+  int             latency_by_edge [longint];   // measured latency by output edge
 
   function automatic bit [32:0] output_bits();
     return {out_i, out_q, out_decision, out_tag, out_sof, out_valid};
@@ -1338,6 +1339,7 @@ module singida_dc_tb;
         if (latency > latency_max) latency_max = latency;
         latency_count++;
         if (latency != 20) latency_off++;
+        latency_by_edge[latency_waiting[0].out_edge] = latency;
       end
       void'(latency_waiting.pop_front());
     end
@@ -2163,6 +2165,36 @@ module singida_dc_tb;
     $display("FIGURE lost_symbols %0d", lost);
     $display("FIGURE repeated_symbols %0d", repeated);
     $display("FIGURE tag_errors %0d", tag_errors);
+    print_switches();
+  endtask
+
+  // One line a switch: the cycle of the switch set at the decision ports,
+  // counted as workload_cycles is, its latency ('-' where the set was not
+  // measured), and the latency of the nearest measured sets before and after
+  // it with their distance in cycles.
+  task automatic print_switches();
+    foreach (switch_slots[n]) begin
+      longint output_edge;
+      longint earlier;
+      longint later;
+      string  at_switch;
+      output_edge = slot_origin + 8 * switch_slots[n] + 20;
+      earlier = -1;
+      later = -1;
+      foreach (latency_by_edge[measured]) begin
+        if (measured < output_edge) earlier = measured;
+        if (measured > output_edge && later < 0) later = measured;
+      end
+      at_switch = latency_by_edge.exists(output_edge) ? $sformatf("%0d", latency_by_edge[output_edge]) : "-";
+      if (earlier < 0 || later < 0) begin
+        fail($sformatf("switch %0d in slot %0d has no measured set on both sides", n + 1, switch_slots[n]));
+        continue;
+      end
+      $display("SWITCH %0d cycle %0d slot %0d old %0d new %0d %s shift %0d latency %s before %0d at %0d after %0d at %0d", n + 1,
+               output_edge - core_reset_edge, switch_slots[n], switch_events[n].old_profile, switch_events[n].new_profile,
+               switch_events[n].restored ? "restored" : "rescaled", switch_events[n].shift, at_switch,
+               latency_by_edge[earlier], earlier - output_edge, latency_by_edge[later], later - output_edge);
+    end
   endtask
 
   task automatic run_reset_core();
