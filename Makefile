@@ -287,16 +287,52 @@ endef
 # The hand-off views of the block, from the layout after the ECO. Each timing
 # view is written in a session that holds only its corner, from the
 # functional SDC without its driving cells. SPEF is sign-off's own extraction
-# at each corner, from the parasitics folder under a sign-off run's --out,
-# and it must be newer than the DEF. The pin order lists each edge from left
-# to right or from bottom to top. The SDC of each mode is written out on the
-# layout, so that it reads without the sign-off installation.
-.PHONY: views views-cases
+# at each corner, from the parasitics folder under a sign-off run's --out.
+# The pin order lists each edge from left to right or from bottom to top. The
+# SDC of each mode is written out on the layout once for each corner, so that
+# it reads without the sign-off installation and names that corner's
+# reference registers.
+.PHONY: views views-inputs views-cases
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= build/views_work
 VIEWS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 VIEWS_SDC = $(VIEWS_WORK)/$(DESIGN)_func_views.sdc
+VIEWS_CORNERS := slow fast
+VIEWS_MODES := func shift $(if $(wildcard $(CAPTURE_SDC)),capture)
+
+corner_libs = $(if $(filter fast,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),$(CAPTURE_SDC)))
+
+# INPUTS
+# The layout is judged by content, as the stages judge theirs: every stage's
+# stamp must still hold the checksums of its inputs, the DEF must be the one
+# written from the ECO database, and the sign-off run whose parasitics are
+# taken must have read this DEF and GDS. File dates count for nothing.
+VIEWS_STAMPS ?= $(foreach stage,synth floorplan place cts grt route final eco,$(BUILD)/$(stage).inputs)
+VIEWS_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+VIEWS_INPUTS = $(VIEWS_WORK)/inputs
+
+views-inputs:
+	@mkdir -p $(VIEWS_INPUTS)
+	@test -s $(BUILD)/eco.odb || { echo "views: no $(BUILD)/eco.odb"; exit 1; }
+	@for stamp in $(VIEWS_STAMPS); do \
+	    changed=$$(sha256sum --check --quiet $$stamp 2>&1) \
+	        || { echo "views: the layout is stale, $$stamp no longer holds its inputs:"; echo "$$changed" | head -5; exit 1; }; \
+	done
+	@$(call write_def,$(BUILD)/eco.odb,$(VIEWS_INPUTS)/eco.def)
+	@sed -n '/^DIEAREA/,$$p' $(VIEWS_INPUTS)/eco.def > $(VIEWS_INPUTS)/eco.body
+	@sed -n '/^DIEAREA/,$$p' $(VIEWS_DEF) > $(VIEWS_INPUTS)/final.body
+	@cmp -s $(VIEWS_INPUTS)/eco.body $(VIEWS_INPUTS)/final.body \
+	    || { echo "views: $(VIEWS_DEF) is not the layout of $(BUILD)/eco.odb"; \
+	         diff $(VIEWS_INPUTS)/eco.body $(VIEWS_INPUTS)/final.body | head -4; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+	    test $$(ls $(VIEWS_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | wc -l) -eq 1 \
+	        || { echo "views: $(VIEWS_SPEF_DIR) holds no single $$corner SPEF"; exit 1; }; \
+	done
+	@python3 scripts/run_inputs.py $(VIEWS_SPEF_DIR)/../report.json $(VIEWS_DEF)=$(FINAL_DIR)/$(DESIGN).def \
+	    $(FINAL_DIR)/$(DESIGN).gds
+	@echo "views: the layout, the ECO database and the parasitics belong together"
 
 # $(call timing_view,CORNER,LIBS)
 define timing_view
@@ -305,28 +341,38 @@ VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_LIBRARY=$(DESIGN)_$(1) VIEWS_LIB=$(abspa
     $(call layout_script,flow/views_timing.tcl,$(VIEWS_WORK)/timing_$(1).log)
 endef
 
-# $(call views_sdc,MODE,SDC): the mode's SDC written out on the final layout
-# at the slow corner, with the sign-off helper's reference pins as plain
-# names. This runs in openroad on the DEF because the helper picks the pin by
-# the timer it runs in, and openroad's pick is that of sign-off.
+# $(call views_sdc,MODE,SDC,CORNER): the mode's SDC written out on the final
+# layout in a session that holds only CORNER, with the sign-off helper's
+# reference pins as plain names. Sign-off times each corner in a session of
+# its own, where the helper picks the register nearest that corner's mean
+# arrival, so each corner gets its own file. This runs in openroad on the DEF
+# because the helper picks the pin by the timer it runs in, and openroad's
+# pick is that of sign-off.
 define views_sdc
-VIEWS_LEFS="$(LEFS)" VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_DEF=$(FINAL_DIR)/$(DESIGN).def \
-VIEWS_SPEF=$$(ls $(VIEWS_SPEF_DIR)/slow_*.spef) VIEWS_MODE_SDC=$(2) VIEWS_OUT_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc \
-    openroad -no_splash -exit flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$(1).log; exit 1; }
+VIEWS_LEFS="$(LEFS)" VIEWS_LIBS="$(call corner_libs,$(3))" VIEWS_DEF=$(FINAL_DIR)/$(DESIGN).def VIEWS_CORNER=$(3) \
+VIEWS_SPEF=$$(ls $(VIEWS_SPEF_DIR)/$(3)_*.spef) VIEWS_MODE_SDC=$(2) VIEWS_OUT_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(3).sdc \
+    openroad -no_splash -exit flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(3).log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(3).log; exit 1; }
 endef
 
-# $(call check_views_sdc,ORIGINAL,WRITTEN,LOG): the written SDC read alone
-# into a fresh session must give the slacks of the original, path group by
-# path group.
-check_sdc_env = CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def \
-    CHECK_SPEF=$$(ls $(VIEWS_SPEF_DIR)/slow_*.spef)
+# $(call check_views_sdc,ORIGINAL,WRITTEN,LOG[,CORNER]): the written SDC read
+# alone into a fresh session of CORNER (slow if not given) must give the
+# slacks of the original, path group by path group.
+check_sdc_env = CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(call corner_libs,$(1))" CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def \
+    CHECK_SPEF=$$(ls $(VIEWS_SPEF_DIR)/$(1)_*.spef)
 
 define check_views_sdc
-$(check_sdc_env) CHECK_ORIGINAL=1 CHECK_SDC=$(1) CHECK_SLACKS=$(3:.log=.slacks) \
+$(call check_sdc_env,$(or $(4),slow)) CHECK_ORIGINAL=1 CHECK_SDC=$(1) CHECK_SLACKS=$(3:.log=.slacks) \
     openroad -no_splash -exit scripts/check_views_sdc.tcl > $(3) 2>&1 \
-&& $(check_sdc_env) CHECK_SDC=$(2) CHECK_SLACKS=$(3:.log=.slacks) \
+&& $(call check_sdc_env,$(or $(4),slow)) CHECK_SDC=$(2) CHECK_SLACKS=$(3:.log=.slacks) \
     openroad -no_splash -exit scripts/check_views_sdc.tcl >> $(3) 2>&1; status=$$?; \
     grep -h 'DIFFERS\|VIEWS SDC\|ERROR\|^Error' $(3); exit $$status
+endef
+
+# Every mode at every corner, each written SDC checked at its own corner.
+define views_sdcs
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),
+$(call views_sdc,$(mode),$(call mode_sdc,$(mode)),$(corner))
+$(call check_views_sdc,$(call mode_sdc,$(mode)),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,$(VIEWS_WORK)/check_sdc_$(mode)_$(corner).log,$(corner))))
 endef
 
 # $(call read_views,DIR,LOG): the netlist with both SPEF files, and both
@@ -340,17 +386,9 @@ SLOW_VIEW=$(1)/$(DESIGN)_slow.lib FAST_VIEW=$(1)/$(DESIGN)_fast.lib \
 endef
 
 views:
-	@test -s $(BUILD)/eco.odb || { echo "views: no $(BUILD)/eco.odb"; exit 1; }
-	@for file in $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds; do \
-	    test $$file -nt $(BUILD)/eco.odb || { echo "views: $$file is older than the ECO layout"; exit 1; }; \
-	done
-	@for corner in slow fast; do \
-	    spef=$$(ls $(VIEWS_SPEF_DIR)/$${corner}_*.spef 2>/dev/null); \
-	    test $$(echo $$spef | wc -w) -eq 1 && test $$spef -nt $(FINAL_DIR)/$(DESIGN).def \
-	        || { echo "views: $(VIEWS_SPEF_DIR) holds no $$corner SPEF newer than the DEF"; exit 1; }; \
-	done
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@$(MAKE) --no-print-directory views-inputs
 	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_SDC)
 	! grep -n set_driving_cell $(VIEWS_SDC)
 	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_ODB=$(abspath $(BUILD)/eco.odb) VIEWS_LEF=$(abspath $(VIEWS_DIR)/$(DESIGN).lef) \
@@ -362,28 +400,46 @@ views:
 	    $(VIEWS_WORK)/lef_pins.txt
 	python3 scripts/pin_order.py $(FINAL_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg
 	grep -v '^#' $(VIEWS_DIR)/$(DESIGN)_pin_order.cfg | sort | diff $(VIEWS_WORK)/lef_pins.txt -
-	for corner in slow fast; do cp $(VIEWS_SPEF_DIR)/$${corner}_*.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF_DIR)/$${corner}_*.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
 	$(call read_views,$(VIEWS_DIR),$(VIEWS_WORK)/read_views.log)
-	$(call views_sdc,func,$(FUNC_SDC))
-	$(call views_sdc,shift,$(SHIFT_SDC))
-	$(call check_views_sdc,$(FUNC_SDC),$(VIEWS_DIR)/$(DESIGN)_func.sdc,$(VIEWS_WORK)/check_sdc_func.log)
-	$(call check_views_sdc,$(SHIFT_SDC),$(VIEWS_DIR)/$(DESIGN)_shift.sdc,$(VIEWS_WORK)/check_sdc_shift.log)
+	$(views_sdcs)
 	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).def gray-report SCRIPTS_OUT=$(VIEWS_WORK)/gray \
 	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(VIEWS_SPEF_DIR)
 	cp $(VIEWS_WORK)/gray/gray_report.txt $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
 
-# Each check of the views must fail on its bad input, for the reason given.
-# The cases take the built views, so that they run after make views.
+# Each check of the views must fail on its bad input, for the reason given,
+# and the input checks must pass good inputs whatever their dates. The cases
+# take the built views, so that they run after make views.
 VIEWS_CASES := $(VIEWS_WORK)/cases
+ZERO_SUM := $(subst $() ,,$(foreach n,1 2 3 4 5 6 7 8,00000000))
 
 views-cases:
-	rm -rf $(VIEWS_CASES) && mkdir -p $(VIEWS_CASES)/old_spef $(VIEWS_CASES)/renamed_net $(VIEWS_CASES)/cut_view
-	touch -d 2000-01-01 $(VIEWS_CASES)/old_spef/slow_1p08V_125C.spef $(VIEWS_CASES)/old_spef/fast_1p32V_m40C.spef
-	! $(MAKE) --no-print-directory views VIEWS_SPEF_DIR=$(VIEWS_CASES)/old_spef VIEWS_DIR=$(VIEWS_CASES)/views \
-	    VIEWS_WORK=$(VIEWS_CASES)/work > $(VIEWS_CASES)/old_spef.log 2>&1
-	grep -q 'holds no slow SPEF newer than the DEF' $(VIEWS_CASES)/old_spef.log
+	rm -rf $(VIEWS_CASES) && mkdir -p $(VIEWS_CASES)/old_spef $(VIEWS_CASES)/other_def/parasitics \
+	    $(VIEWS_CASES)/renamed_net $(VIEWS_CASES)/cut_view
+	cp $(VIEWS_SPEF_DIR)/*.spef $(VIEWS_CASES)/old_spef/
+	cp $(VIEWS_SPEF_DIR)/../report.json $(VIEWS_CASES)/
+	touch -d 2000-01-01 $(VIEWS_CASES)/old_spef/*.spef $(VIEWS_CASES)/report.json
+	$(MAKE) --no-print-directory views-inputs VIEWS_SPEF_DIR=$(VIEWS_CASES)/old_spef VIEWS_WORK=$(VIEWS_CASES)/work \
+	    > $(VIEWS_CASES)/old_spef.log 2>&1
+	grep -q 'belong together' $(VIEWS_CASES)/old_spef.log
+	ln -s $(abspath $(VIEWS_SPEF_DIR))/*.spef $(VIEWS_CASES)/other_def/parasitics/
+	sed 's/"\($(subst /,\/,$(FINAL_DIR))\/$(DESIGN).def": "\)[0-9a-f]*/\1$(ZERO_SUM)/' $(VIEWS_SPEF_DIR)/../report.json \
+	    > $(VIEWS_CASES)/other_def/report.json
+	! $(MAKE) --no-print-directory views-inputs VIEWS_SPEF_DIR=$(VIEWS_CASES)/other_def/parasitics \
+	    VIEWS_WORK=$(VIEWS_CASES)/work > $(VIEWS_CASES)/other_def.log 2>&1
+	grep -q '$(DESIGN).def is not the file that the sign-off run .* read' $(VIEWS_CASES)/other_def.log
+	sed '1s/^[0-9a-f]*/$(ZERO_SUM)/' $(BUILD)/eco.inputs > $(VIEWS_CASES)/eco.inputs
+	! $(MAKE) --no-print-directory views-inputs VIEWS_STAMPS=$(VIEWS_CASES)/eco.inputs VIEWS_WORK=$(VIEWS_CASES)/work \
+	    > $(VIEWS_CASES)/changed_input.log 2>&1
+	grep -q 'the layout is stale, .*eco.inputs no longer holds its inputs' $(VIEWS_CASES)/changed_input.log
+	grep -q "^$$(head -1 $(BUILD)/eco.inputs | cut -d' ' -f3-): FAILED" $(VIEWS_CASES)/changed_input.log
+	sed '/^COMPONENTS/,/^END COMPONENTS/ { 0,/PLACED ( [0-9]* /s//PLACED ( 0 / }' $(FINAL_DIR)/$(DESIGN).def \
+	    > $(VIEWS_CASES)/moved_cell.def
+	! $(MAKE) --no-print-directory views-inputs VIEWS_DEF=$(VIEWS_CASES)/moved_cell.def VIEWS_WORK=$(VIEWS_CASES)/work \
+	    > $(VIEWS_CASES)/moved_cell.log 2>&1
+	grep -q 'moved_cell.def is not the layout of $(BUILD)/eco.odb' $(VIEWS_CASES)/moved_cell.log
 	sed '0,/^set_driving_cell/s//set clock_ports $$clock_ports; set_driving_cell/' $(FUNC_SDC) > $(VIEWS_CASES)/driver_kept.sdc
 	! $(MAKE) --no-print-directory views VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) FUNC_SDC=$(VIEWS_CASES)/driver_kept.sdc \
 	    VIEWS_DIR=$(VIEWS_CASES)/views VIEWS_WORK=$(VIEWS_CASES)/work > $(VIEWS_CASES)/driver_kept.log 2>&1
@@ -411,18 +467,18 @@ views-cases:
 	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
 	! ( $(call check_views_sdc,$(FUNC_SDC),$(FUNC_SDC),$(VIEWS_CASES)/unwritten_sdc.log) )
 	grep -q 'singida_dc_func.sdc:[0-9]* is not self-contained: source /opt/signoff/sdc.tcl' $(VIEWS_CASES)/unwritten_sdc.log
-	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/no_reference.sdc
-	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/no_reference.sdc,$(VIEWS_CASES)/no_reference.log) )
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN)_func_fast.sdc > $(VIEWS_CASES)/no_reference.sdc
+	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/no_reference.sdc,$(VIEWS_CASES)/no_reference.log,fast) )
 	grep -q '^VIEWS SDC FAIL no_reference.sdc: [0-9]* slacks differ' $(VIEWS_CASES)/no_reference.log
 	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_missing\/CLK}]/' \
-	    $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/missing_reference.sdc
+	    $(VIEWS_DIR)/$(DESIGN)_func_slow.sdc > $(VIEWS_CASES)/missing_reference.sdc
 	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/missing_reference.sdc,$(VIEWS_CASES)/missing_reference.log) )
 	grep -q "pin 'u_missing/CLK' not found" $(VIEWS_CASES)/missing_reference.log
 	grep -q '^Error: .*missing_reference.sdc, [0-9]* ' $(VIEWS_CASES)/missing_reference.log
-	sed '$$a set_load 0.010 [get_ports no_such_port]' $(VIEWS_DIR)/$(DESIGN)_func.sdc > $(VIEWS_CASES)/unknown_port.sdc
-	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/unknown_port.sdc,$(VIEWS_CASES)/unknown_port.log) )
+	sed '$$a set_load 0.010 [get_ports no_such_port]' $(VIEWS_DIR)/$(DESIGN)_capture_slow.sdc > $(VIEWS_CASES)/unknown_port.sdc
+	! ( $(call check_views_sdc,$(CAPTURE_SDC),$(VIEWS_CASES)/unknown_port.sdc,$(VIEWS_CASES)/unknown_port.log) )
 	grep -q "^Error: .*unknown_port.sdc: \[WARNING .*port 'no_such_port' not found" $(VIEWS_CASES)/unknown_port.log
-	@echo "views cases: every check failed on its bad input"
+	@echo "views cases: every check failed on its bad input, and the input checks passed old dates"
 
 # The README's picture, committed: the routed layout at 3 um a pixel in 64
 # colors.

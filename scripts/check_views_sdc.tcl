@@ -21,9 +21,14 @@ proc captured {command} {
     return $messages
 }
 
-# {group slack}: the worst slack of each path group that report_checks lists, in ns.
+# {group slack}: the worst slack of each path group that report_checks lists,
+# in ns, or {- none} where it finds no path at all, as for ports whose hold
+# checks the mode removes.
 proc worst_by_group {args} {
     set text [captured [list report_checks {*}$args -group_path_count 1 -format end -digits 4]]
+    if {[string trim $text] eq "No paths found."} {
+        return {- none}
+    }
     set slacks {}
     set group ""
     foreach line [split $text "\n"] {
@@ -108,7 +113,7 @@ if {$original} {
 set input [open $slack_file]
 set expected {}
 foreach line [split [string trim [read $input]] "\n"] {
-    if {![regexp {^(setup|hold) (all|inputs|outputs) (\S+) (-?[0-9.]+)$} $line -> name paths group slack]} {
+    if {![regexp {^(setup|hold) (all|inputs|outputs) (\S+) (-?[0-9.]+|none)$} $line -> name paths group slack]} {
         error "$slack_file: unparsed line '$line'"
     }
     dict set expected "$name $paths $group" $slack
@@ -125,11 +130,16 @@ set failed 0
 dict for {key slack} $slacks {
     set reference [dict get $expected $key]
     set verdict ok
-    if {abs($slack - $reference) > 0.001} {
+    if {"none" in [list $slack $reference]} {
+        if {$slack ne $reference} {
+            set verdict DIFFERS
+            incr failed
+        }
+    } elseif {abs($slack - $reference) > 0.001} {
         set verdict DIFFERS
         incr failed
     }
-    puts [format "%-28s original %9.4f  written %9.4f  %s" $key $reference $slack $verdict]
+    puts [format "%-28s original %9s  written %9s  %s" $key $reference $slack $verdict]
 }
 if {$failed} {
     puts "VIEWS SDC FAIL [file tail $sdc]: $failed slacks differ from the original by more than 1 ps"
