@@ -292,7 +292,7 @@ endef
 # SDC of each mode is written out on the layout once for each corner, so that
 # it reads without the sign-off installation and names that corner's
 # reference registers.
-.PHONY: views views-inputs views-cases
+.PHONY: views views-inputs views-workload views-cases
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= build/views_work
@@ -407,7 +407,26 @@ views:
 	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).def gray-report SCRIPTS_OUT=$(VIEWS_WORK)/gray \
 	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(VIEWS_SPEF_DIR)
 	cp $(VIEWS_WORK)/gray/gray_report.txt $(VIEWS_DIR)/
+	$(MAKE) --no-print-directory views-workload
 	ls -l $(VIEWS_DIR)
+
+# WORKLOAD
+# The bench's workload run on the hand-off netlist, with the kit's cell
+# models and the bench's own SRAM model, which records each access for the
+# bench. Its figures and switches go into a report against the limits of the
+# specification.
+WORKLOAD_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
+WORKLOAD_LIMITS := signoff/$(DESIGN).limits.toml
+
+views-workload: SRAM_MODELS := tb/sram_2p_256x32_model.sv
+views-workload:
+	@mkdir -p $(VIEWS_WORK)
+	python3 scripts/workload_report.py arguments design.json $(WORKLOAD_NETLIST) $(VIEWS_WORK)/workload.f
+	$(call simulate_cells,-f $(VIEWS_WORK)/workload.f,$(DESIGN)_tb,1) > $(VIEWS_WORK)/workload.log 2>&1; \
+	    echo $$? > $(VIEWS_WORK)/workload.status
+	python3 scripts/workload_report.py report $(VIEWS_WORK)/workload.log $(WORKLOAD_LIMITS) $(WORKLOAD_NETLIST) \
+	    $(VIEWS_DIR)/$(DESIGN)_workload.rst
+	@test $$(cat $(VIEWS_WORK)/workload.status) -eq 0 || { echo "views: the workload run exited $$(cat $(VIEWS_WORK)/workload.status)"; exit 1; }
 
 # Each check of the views must fail on its bad input, for the reason given,
 # and the input checks must pass good inputs whatever their dates. The cases
@@ -478,6 +497,19 @@ views-cases:
 	sed '$$a set_load 0.010 [get_ports no_such_port]' $(VIEWS_DIR)/$(DESIGN)_capture_slow.sdc > $(VIEWS_CASES)/unknown_port.sdc
 	! ( $(call check_views_sdc,$(CAPTURE_SDC),$(VIEWS_CASES)/unknown_port.sdc,$(VIEWS_CASES)/unknown_port.log) )
 	grep -q "^Error: .*unknown_port.sdc: \[WARNING .*port 'no_such_port' not found" $(VIEWS_CASES)/unknown_port.log
+	sed '/^FIGURE latency_cycles /d' $(VIEWS_WORK)/workload.log > $(VIEWS_CASES)/no_latency.log
+	! python3 scripts/workload_report.py report $(VIEWS_CASES)/no_latency.log $(WORKLOAD_LIMITS) $(WORKLOAD_NETLIST) \
+	    $(VIEWS_CASES)/no_latency.rst > $(VIEWS_CASES)/no_latency.out
+	grep -q '^WORKLOAD REPORT FAIL: .*no FIGURE line for latency_cycles' $(VIEWS_CASES)/no_latency.out
+	sed '0,/^SWITCH 3 \(.*\) shift/s//SWITCH 3 \1 shift by/' $(VIEWS_WORK)/workload.log > $(VIEWS_CASES)/cut_switch.log
+	! python3 scripts/workload_report.py report $(VIEWS_CASES)/cut_switch.log $(WORKLOAD_LIMITS) $(WORKLOAD_NETLIST) \
+	    $(VIEWS_CASES)/cut_switch.rst > $(VIEWS_CASES)/cut_switch.out
+	grep -q '^WORKLOAD REPORT FAIL: .*unparsed switch line .SWITCH 3 ' $(VIEWS_CASES)/cut_switch.out
+	sed 's/^FIGURE cycles_per_symbol .*/FIGURE cycles_per_symbol 8.125/' $(VIEWS_WORK)/workload.log > $(VIEWS_CASES)/slow_output.log
+	! python3 scripts/workload_report.py report $(VIEWS_CASES)/slow_output.log $(WORKLOAD_LIMITS) $(WORKLOAD_NETLIST) \
+	    $(VIEWS_CASES)/slow_output.rst > $(VIEWS_CASES)/slow_output.out
+	grep -q '^WORKLOAD REPORT FAIL: cycles_per_symbol 8.125 against max 8' $(VIEWS_CASES)/slow_output.out
+	grep -q '^cycles_per_symbol .* MISSED' $(VIEWS_CASES)/slow_output.rst
 	@echo "views cases: every check failed on its bad input, and the input checks passed old dates"
 
 # The README's picture, committed: the routed layout at 3 um a pixel in 64
