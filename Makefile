@@ -444,7 +444,7 @@ views-cases:
 	    > $(VIEWS_CASES)/old_spef.log 2>&1
 	grep -q 'belong together' $(VIEWS_CASES)/old_spef.log
 	ln -s $(abspath $(VIEWS_SPEF_DIR))/*.spef $(VIEWS_CASES)/other_def/parasitics/
-	sed 's/"\($(subst /,\/,$(FINAL_DIR))\/$(DESIGN).def": "\)[0-9a-f]*/\1$(ZERO_SUM)/' $(VIEWS_SPEF_DIR)/../report.json \
+	sed 's/"\($(subst /,\/,$(FINAL_DIR))\/$(DESIGN).def": "\)[0-9a-f]*/"\1$(ZERO_SUM)/' $(VIEWS_SPEF_DIR)/../report.json \
 	    > $(VIEWS_CASES)/other_def/report.json
 	! $(MAKE) --no-print-directory views-inputs VIEWS_SPEF_DIR=$(VIEWS_CASES)/other_def/parasitics \
 	    VIEWS_WORK=$(VIEWS_CASES)/work > $(VIEWS_CASES)/other_def.log 2>&1
