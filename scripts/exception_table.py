@@ -195,7 +195,7 @@ def main():
         f"({100 * total / timed_total:.1f}%).",
     ]
     for paragraph in paragraphs:
-        text += textwrap.wrap(paragraph, 100) + [""]
+        text += textwrap.wrap(paragraph, 100, break_on_hyphens=False) + [""]
     rule = "=======  ===============  =================="
     text += [rule, "mode     timed endpoints  excepted endpoints", rule]
     for mode, (covered, timed) in by_mode.items():

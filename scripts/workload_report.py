@@ -186,7 +186,7 @@ def report(log_path, limits_path, netlist, out_path):
         "delays and the bench's own SRAM model. The bench compares every output and every bank write with the "
         "reference model, and its log gives the figures below. The limits are those of the specification's "
         f"goals in ``{limits_path}``.")
-    text += textwrap.wrap(paragraph, 100) + [""]
+    text += textwrap.wrap(paragraph, 100, break_on_hyphens=False) + [""]
     text += table([("figure", "meaning", "value", "limit", "verdict")] + rows, width)
     text += ["", "Profile switches", "----------------", ""]
     paragraph = (
@@ -194,7 +194,7 @@ def report(log_path, limits_path, netlist, out_path):
         "decision ports. A switch restores the new profile's snapshot, or rescales the old one by the difference "
         "of tap shifts. The latency columns give the switch set (``-`` where the bench did not measure it) and "
         "the nearest measured set before and after, with its distance in cycles.")
-    text += textwrap.wrap(paragraph, 100) + [""]
+    text += textwrap.wrap(paragraph, 100, break_on_hyphens=False) + [""]
     switch_rows = [("switch", "cycle", "slot", "profile", "taps", "shift", "latency", "before", "after")]
     for entry in switches:
         switch_rows.append((
