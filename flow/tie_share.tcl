@@ -1,6 +1,8 @@
 # The flow's tie repair gives every tied pin a tie cell of its own, about 250
 # for each SRAM. Neighbouring pins of one macro share a tie cell here instead,
-# up to the fanout limit and within a short span of its edge.
+# up to the fanout limit and within a short span of its edge. The shared nets
+# are marked dont_touch, since the placement's design repair would otherwise
+# give each macro pin its own tie cell again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pins_per_tie 8
@@ -39,6 +41,7 @@ foreach inst [$block getInsts] {
 # SHARING
 set removed 0
 set groups 0
+set shared_nets {}
 set previous_key ""
 set sorted [lsort -index 0 [lsort -index 1 [lsort -integer -index 2 $tied]]]
 foreach entry $sorted {
@@ -46,6 +49,7 @@ foreach entry $sorted {
     set key "$macro $polarity"
     if {$key ne $previous_key || $count == $pins_per_tie || $offset - $first_offset > $span_limit} {
         set shared_net [$iterm getNet]
+        lappend shared_nets $shared_net
         set first_offset $offset
         set count 1
         set previous_key $key
@@ -59,6 +63,10 @@ foreach entry $sorted {
     odb::dbNet_destroy $old_net
     incr count
     incr removed
+}
+
+foreach net $shared_nets {
+    $net setDoNotTouch 1
 }
 
 puts [format "Tie sharing: %d macro pins on %d tie cells, %d tie cells removed, %d left in the design" \
