@@ -28,14 +28,15 @@ constraints          ``singida_dc_<mode>_<corner>.sdc``, for     one SDC for eac
 pin order            ``singida_dc_pin_order.cfg``                every signal port by edge, in order
 Gray pointer report  ``gray_report.txt``                         spread and delay of the eight pointer buses
 workload report      ``singida_dc_workload.rst``                 the workload run of the testbench on the
-                                                                 hand-off netlist, against the limits
+                                                                 hand-off netlist, against the limits,
+                                                                 with a row for each profile switch
 ===================  ==========================================  ============================================
 
 Each figure below names its source in a short form, and the last section
-says what each source was. Most come from the sign-off run on the layout of
-commit ``7a030c4``. A clean rebuild at commit ``e1a472d`` gave a final DEF
-with the same checksum, and the figures that we measured ourselves come from
-OpenROAD sessions on that rebuilt layout.
+says what each source was. All come from the layout of commit ``7281f12``
+(RTL ``d0319cc``): its sign-off run, the views written from it, the
+project's scripts on it, and OpenROAD sessions of ours on its final DEF with
+the sign-off parasitics.
 
 Outline and pins
 ----------------
@@ -48,8 +49,8 @@ supply stripes, and TopMetal2 is left to the chip.
 =========================  ==========================================  ===========
 item                       value                                       source
 =========================  ==========================================  ===========
-outline                    2,127.84 by 1,183.14 um (2.518 mm2)         views
-core area                  2,107.68 by 1,160.46 um, centred            sign-off
+outline                    2,123.04 by 1,179.36 um (2.504 mm2)         views
+core area                  2,102.88 by 1,156.68 um, centred            sign-off
 routing layers used        Metal2 to Metal5                            sign-off
 obstruction in the LEF     Metal1 to Metal5, whole outline             views
 signal pins                270: north 127, east 33, west 108, south 0  views
@@ -65,28 +66,31 @@ with coordinates from the lower left corner of the outline.
 ===========  ==========================================================  =============================  =======
 edge         ports, in order                                             position (um)                  pitch
 ===========  ==========================================================  =============================  =======
-north        ``test_mode``, ``scan_en``, ``scan_in[7:0]``,               x 501.1 to 572.6               4.2
+north        ``test_mode``, ``scan_en``, ``scan_in[7:0]``,               x 500.2 to 571.7               4.2
              ``scan_out[7:0]``
-north        ``rst_n``, ``clk_core``                                     x 1,061.8 and 1,066.1
-north        ``clk_axi_out``, then the AXI write address, write data,    x 1,643.0 to 2,088.0           4.2
+north        ``rst_n``, ``clk_core``                                     x 1,059.4 and 1,063.7
+north        ``clk_axi_out``, then the AXI write address, write data,    x 1,640.6 to 2,085.6           4.2
              write response, read address and read data channels,
              each bus from its highest bit
-east         from north to south: ``out_valid``, ``out_sof``,            y 514.9 to 361.2               4.8
+east         from north to south: ``out_valid``, ``out_sof``,            y 666.5 to 512.8               4.8
              ``out_tag[2:0]``, ``out_decision[7:0]``, ``out_i[9:0]``,
              ``out_q[9:0]``
-west         branch 0 from north to south: ``bclk0``, ``rst_b0_n``,      y 1,034.5 to 909.3             4.8
+west         branch 0 from north to south: ``bclk0``, ``rst_b0_n``,      y 1,155.8 to 1,031.1           4.8
              ``b0_valid``, ``b0_sof``, ``b0_tag[2:0]``, ``b0_i[9:0]``,
              ``b0_q[9:0]``
-west         branch 1, the same order                                    y 604.4 to 479.6               4.8
-west         branch 2, the same order                                    y 454.0 to 329.3               4.8
-west         branch 3, in the order of the pin order file                y 24.0 to 0.3                  0.42
+west         branch 1, the same order                                    y 726.6 to 601.9               4.8
+west         branch 2, the same order                                    y 577.5 to 452.8               4.8
+west         branch 3, the same order                                    y 148.3 to 23.5                4.8
 ===========  ==========================================================  =============================  =======
 
-The pitches are averages, since each pin sits on a routing track. Note that
-the branch 3 pins are pressed into the southernmost 24 um of the west edge
-at the minimum pitch, and that ``b3_tag[2]`` and ``b3_sof`` sit among the
-data bits there. The chip must reach them from the south-west corner, and
-must take their order from the pin order file, not from the other branches.
+The positions are pin centres, and the pitches are averages, since each pin
+sits on a routing track. Each branch row is centred on the band of its lane
+in the core, branch 0 at the north and branch 3 at the south. The bands of
+lanes 1 and 2 lie next to each other, so the rows of branches 1 and 2 are
+only 24 um apart. The east row is centred on the core. On the north edge
+the scan row is centred a quarter of the core width from its west end, and
+the AXI row on the east column of the core, where the AXI slave and the
+registers sit.
 
 The block does not read 24 of its AXI inputs (``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:14]`` and ``s_axi_wstrb[3:2]``).
@@ -107,8 +111,8 @@ pin      layer      stripes                              width         pitch    
 VDD      TopMetal1  27 full height from x = 83.18 um,    5.0 um        75.6 um     views
                     and one at x = 33.16 um in two
                     pieces beside the SRAM rows
-                    (y 150.6 to 446.7 and 732.7 to
-                    1,028.8 um), 83 pin shapes in all
+                    (y 150.6 to 446.7 and 725.1 to
+                    1,021.2 um), 83 pin shapes in all
 VSS      TopMetal1  28 full height from x = 45.38 um,    5.0 um        75.6 um     views
                     84 pin shapes in all
 =======  =========  ===================================  ============  ==========  =======
@@ -123,14 +127,14 @@ the supply voltage of that corner.
 =========================  ==============================================  ==========
 figure                     value                                           source
 =========================  ==============================================  ==========
-power at the workload      81.7 mW                                         sign-off
+power at the workload      78.5 mW                                         sign-off
 corner                     typical, 1.20 V, 25 C, functional mode          sign-off
 activity                   the testbench's workload run on the final       sign-off
                            netlist (322.5 us, clk_core at 7.274 ns),
                            without cell delays (glitches not counted)
-current from VDD           68.1 mA, the power over 1.20 V                  sign-off
+current from VDD           65.4 mA, the power over 1.20 V                  sign-off
 of the power: SRAMs        34.9 mW                                         sign-off
-of the power: clock tree   10.2 mW                                         sign-off
+of the power: clock tree   9.4 mW                                          sign-off
 leakage                    0.01 mW                                         sign-off
 =========================  ==============================================  ==========
 
@@ -143,20 +147,20 @@ belongs to the part of the chip.
 ======  ========================  =====================  ==========================  ==========
 rail    drop in block             share of the 3%        left to the chip            source
 ======  ========================  =====================  ==========================  ==========
-VDD     0.08% (0.98 mV)           2.7% of the budget     2.92% (35.0 mV at 1.20 V)   sign-off
-VSS     0.05% (0.61 mV)           1.7% of the budget     2.95% (35.4 mV at 1.20 V)   sign-off
+VDD     0.07% (0.84 mV)           2.3% of the budget     2.93% (35.2 mV at 1.20 V)   sign-off
+VSS     0.04% (0.51 mV)           1.4% of the budget     2.96% (35.5 mV at 1.20 V)   sign-off
 ======  ========================  =====================  ==========================  ==========
 
-The worst VDD drop is at a clock buffer near (894, 772) um, and the worst
-VSS drop near (1,499, 1,032) um. The drop was computed at the workload power
-only. No dynamic drop and no current density were judged.
+The worst VDD drop is at a NOR gate near (899, 158) um, and the worst VSS
+drop at an inverter near (1,362, 1,100) um. The drop was computed at the
+workload power only. No dynamic drop and no current density were judged.
 
 Fill and density
 ----------------
 
 The block is filled with filler cells only. Each empty site of the
-standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 261,103
-in all (9,288 and 251,815), counted in the final DEF. The block has no decap
+standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 257,998
+in all (8,872 and 249,126), counted in the final DEF. The block has no decap
 cells and no metal, via or active fill, because the flow does not run the
 density fill step. The final DEF has no fill shapes.
 
@@ -193,6 +197,14 @@ functional SDC of the block does, with a generated clock on the
 ``clk_axi_out`` pin of the block instance, from ``clk_core``, with
 ``-edges {1 2 5}``.
 
+Inside the block 2,824 of the 4,878 registers sit behind latch-based clock
+gates (``sg13g2_slgcp_1``), 379 gates in all (gating census, gate-enable
+report). The gates of the RTL (the AXI slave, the register file, the branch
+writers and the event counters) and those that synthesis inferred all take
+``scan_en`` on their test enable. They are therefore all open in scan shift,
+and follow their functional enables in capture. The clk_axi gate alone takes
+``test_mode``, and is held open in all of test mode.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
@@ -213,20 +225,20 @@ unless the row says otherwise.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mean (ns)  range (ns)        source
 ==========================  ======  =========  ================  ==============================
-clk_core                    slow    1.587      1.555 to 1.758    sign-off, skew report
-clk_core                    fast    0.697      0.676 to 0.771    sign-off, skew report
-clk_axi (registers)         slow    1.619      1.676 to 1.723    sign-off, skew report
-clk_axi (registers)         fast    0.695      0.719 to 0.739    sign-off, skew report
-bclk0                       slow    0.848      0.867 to 0.936    sign-off, skew report
-bclk0                       fast    0.351      0.359 to 0.375    sign-off, skew report
-bclk1                       slow    0.848      0.859 to 0.958    sign-off, skew report
-bclk1                       fast    0.359      0.370 to 0.405    sign-off, skew report
-bclk2                       slow    0.928      0.919 to 0.994    sign-off, skew report
-bclk2                       fast    0.385      0.370 to 0.417    sign-off, skew report
-bclk3                       slow    0.663      0.674 to 0.711    sign-off, skew report
-bclk3                       fast    0.271      0.271 to 0.289    sign-off, skew report
-clk_scan (shift, capture)   slow    1.585      1.457 to 1.758    sign-off, skew report
-clk_scan (shift, capture)   fast    0.693      0.629 to 0.771    sign-off, skew report
+clk_core                    slow    1.829      1.819 to 2.008    sign-off, skew report
+clk_core                    fast    0.774      0.757 to 0.864    sign-off, skew report
+clk_axi (registers)         slow    1.848      1.853 to 1.988    sign-off, skew report
+clk_axi (registers)         fast    0.773      0.774 to 0.831    sign-off, skew report
+bclk0                       slow    0.971      1.009 to 1.080    sign-off, skew report
+bclk0                       fast    0.403      0.417 to 0.452    sign-off, skew report
+bclk1                       slow    0.969      1.003 to 1.060    sign-off, skew report
+bclk1                       fast    0.392      0.404 to 0.432    sign-off, skew report
+bclk2                       slow    0.967      0.990 to 1.040    sign-off, skew report
+bclk2                       fast    0.400      0.406 to 0.434    sign-off, skew report
+bclk3                       slow    0.910      0.931 to 1.001    sign-off, skew report
+bclk3                       fast    0.372      0.380 to 0.411    sign-off, skew report
+clk_scan (shift, capture)   slow    1.824      1.729 to 2.008    sign-off, skew report
+clk_scan (shift, capture)   fast    0.771      0.725 to 0.864    sign-off, skew report
 ==========================  ======  =========  ================  ==============================
 
 ``clk_axi_out`` drives no register inside the block, and has no register
@@ -239,8 +251,8 @@ arcs on ``clk_core`` and each bclk, for a clock tree tool that reads them.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mid (ns)   early to late     source
 ==========================  ======  =========  ================  ==============================
-clk_axi_out from clk_core   slow    1.737      1.650 to 1.824    session
-clk_axi_out from clk_core   fast    0.743      0.705 to 0.780    session
+clk_axi_out from clk_core   slow    1.993      1.893 to 2.092    session
+clk_axi_out from clk_core   fast    0.823      0.782 to 0.865    session
 ==========================  ======  =========  ================  ==============================
 
 Port budgets
@@ -248,11 +260,9 @@ Port budgets
 
 The functional SDC times all ports against the budgets below. The branch
 and decision budgets count from the mean clock arrival at the registers of
-the block. In the hand-off SDCs that arrival is written as the clock pin of
-the register nearest the mean, given as a plain ``-reference_pin``. That
-register differs between the corners, and the SDC of each corner names its
-own, so the chip must read the slow SDC with the slow views and the fast SDC
-with the fast ones. The AXI budgets count from ``clk_axi_out`` at its pin.
+the block, which the hand-off SDCs give as the clock pin of one register
+(see Constraints and views). The AXI budgets count from ``clk_axi_out`` at
+its pin.
 
 ===========================  ============  =====================  =================================
 ports                        clock         delay (ns)             counted from
@@ -298,17 +308,49 @@ is margin of the block, not a budget that the master may use.
 =====================  ==========  ============  ============  ==========
 check                  budget      slack, slow   slack, fast   source
 =====================  ==========  ============  ============  ==========
-AXI inputs, setup      7.3 ns max  +3.326 ns     +5.644 ns     session
-AXI inputs, hold       0.0 ns min  +0.554 ns     +0.197 ns     session
-AXI outputs, setup     7.3 ns max  +5.898 ns     +6.580 ns     session
-AXI outputs, hold      0.0 ns min  +0.386 ns     +0.117 ns     session
+AXI inputs, setup      7.3 ns max  +2.841 ns     +5.464 ns     session
+AXI inputs, hold       0.0 ns min  +0.587 ns     +0.206 ns     session
+AXI outputs, setup     7.3 ns max  +5.351 ns     +6.359 ns     session
+AXI outputs, hold      0.0 ns min  +0.383 ns     +0.127 ns     session
 =====================  ==========  ============  ============  ==========
 
 Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
 for setup and 0.05 ns for hold taken out, the AXI outputs settle at
-most 1.13 ns after the rising edge (7.03 ns less the setup slack, slow
-corner) and change at least 0.17 ns after it (the hold slack plus 0.05 ns,
+most 1.68 ns after the rising edge (7.03 ns less the setup slack, slow
+corner) and change at least 0.18 ns after it (the hold slack plus 0.05 ns,
 fast corner).
+
+Constraints and views
+---------------------
+
+Sign-off times each corner in a session of its own, so the register nearest
+the mean clock arrival can differ between the corners. We write the hand-off
+SDCs one for each mode and corner (``singida_dc_<mode>_slow.sdc`` and
+``singida_dc_<mode>_fast.sdc``), each in a session that holds only its
+corner, and each names the register of its corner as a plain
+``-reference_pin``. The chip must therefore time each corner with the SDC of
+that corner. Read back alone, each SDC gives the slacks of the project's SDC
+at its corner in every path group within 1 ps. The capture SDC times the
+capture pulse at 25 MHz while the tester holds every input.
+
+The Liberty views keep no exception given with ``-to`` or ``-through``, so
+they time the reset pins and ``scan_out`` as ordinary ports. ``rst_n`` and
+``rst_b0_n`` to ``rst_b3_n`` have a setup check against clk_core and against
+each bclk whose synchronizer they reach, and no hold check.
+``scan_out[7:0]`` has plain clock-to-output arcs from clk_core. The SDC
+instead bounds these paths by 7.27 ns without clock latency, and checks no
+hold on them. The chip may time these pins as the views give them, or cut
+them as asynchronous. Neither hides a miss in the block, because every reset
+pin reaches only two-flop synchronizers, whose 7.27 ns bound is met at
+sign-off, and ``scan_out`` carries data only in scan shift, which the shift
+SDC times.
+
+The workload report gives the figures of the testbench's workload run on
+the hand-off netlist against the limits of the specification, with a row
+for each profile switch. ``make views`` takes the layout only when the input
+checksums of every stage still hold, the DEF is the one written from the ECO
+database, and the sign-off run whose parasitics it copies read that DEF and
+GDS.
 
 Resets and the first AXI transfer
 ---------------------------------
@@ -339,8 +381,9 @@ edge       event
 =========  ===================================================================
 
 The testbench's ``reset_core`` run offers an AXI write and a read on each of
-the first edges after the release. Both were accepted at edge 6, and the
-bench logged the first write as taken 6 cycles after ``rst_n`` rose (bench).
+the first edges after the release. It checks that both are accepted at
+edge 6 and that a STATUS read shows bit 1 set only after edge 18, and it
+logged the first write as taken 6 cycles after ``rst_n`` rose (bench).
 
 The readies are low, and ``s_axi_bvalid`` and ``s_axi_rvalid`` are low,
 throughout the reset. Note that ``clk_axi_out`` gives no edge while the block
@@ -357,9 +400,12 @@ Test
 
 The block has full scan with eight chains. All flops are scan flops, and
 the tester clock enters on ``clk_core``. While ``test_mode`` is 1 the bclk
-muxes select ``clk_core`` and the clk_axi gate is held open, and the tester
-clock reaches all flops and SRAM clock pins. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]`` without inversion.
+muxes select ``clk_core`` and the clk_axi gate is held open. In shift,
+``scan_en`` opens every other clock gate as well, and the tester clock
+reaches all flops and SRAM clock pins. In capture a flop behind a gate takes
+the pulse only when the enable of its gate is set, from the chain flops and
+the inputs. Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` without
+inversion.
 
 ==================  ====  ==================  ==================  ======================
 port                dir   functional          shift               capture
@@ -388,20 +434,20 @@ domain.
 =====  =====  ==============  ============  =============
 chain  flops  lockup latches  from          to
 =====  =====  ==============  ============  =============
-0      611    0               scan_in[0]    scan_out[0]
-1      611    2               scan_in[1]    scan_out[1]
-2      610    0               scan_in[2]    scan_out[2]
-3      611    2               scan_in[3]    scan_out[3]
-4      611    0               scan_in[4]    scan_out[4]
-5      611    2               scan_in[5]    scan_out[5]
-6      610    0               scan_in[6]    scan_out[6]
-7      611    2               scan_in[7]    scan_out[7]
+0      610    2               scan_in[0]    scan_out[0]
+1      610    0               scan_in[1]    scan_out[1]
+2      609    0               scan_in[2]    scan_out[2]
+3      610    2               scan_in[3]    scan_out[3]
+4      610    0               scan_in[4]    scan_out[4]
+5      610    2               scan_in[5]    scan_out[5]
+6      609    0               scan_in[6]    scan_out[6]
+7      610    2               scan_in[7]    scan_out[7]
 =====  =====  ==============  ============  =============
 
-The chains are those of the final layout, read by the chain script of the
-project and shifted through in a simulation of the final netlist, in the run
-of the project scripts that followed the sign-off run on ``7a030c4``. A
-lockup latch adds no shift cycle, so a full load or unload takes 611 pulses.
+The chains are those of the final layout, 4,878 flops and 8 lockup latches,
+read by the chain script of the project and shifted through in a simulation
+of the final netlist (scan flush). A lockup latch adds no shift cycle, so a
+full load or unload takes 610 pulses.
 
 Each tester step has an SDC.
 
@@ -429,8 +475,8 @@ Capture:
 
 * Stop ``clk_core`` low and set ``scan_en`` to 0, with ``test_mode`` kept
   at 1. The ``scan_en`` tree has no timing in any SDC, since each mode holds
-  it by case analysis. We measured its longest path at 6.44 ns at the slow
-  corner and 2.53 ns at the fast corner (session), and one shift period
+  it by case analysis. We measured its longest path at 6.97 ns at the slow
+  corner and 2.65 ns at the fast corner (session), and one shift period
   between the change and the next pulse is enough.
 * Set the functional inputs, the resets and ``scan_in``, strobe the outputs,
   and give the capture pulses. The capture SDC bounds each path from an
@@ -443,7 +489,9 @@ Capture:
 
 The capture SDC times the crossings of the functional mode as paths within
 one clock, since all flops then run on clk_scan. Sign-off met hold in
-capture with at least +0.128 ns at the fast corner.
+capture with at least +0.116 ns at the fast corner (sign-off). The capture
+hold report of the project finds the same worst slack, at a write pointer
+synchronizer of branch 3 (capture hold report).
 
 SRAM pins tied inside
 ---------------------
@@ -477,10 +525,9 @@ What the views leave out
 ------------------------
 
 * The Liberty views model the functional mode only. They leave out the
-  exceptions written with ``-through`` or ``-to``. They therefore time
-  ``rst_n``, the branch resets and ``scan_out`` as ordinary paths of
-  clk_core, tighter than the SDC. The chip should apply the SDC's bound on
-  these ports (at most 7.27 ns, no hold check) in place of those arcs.
+  exceptions written with ``-through`` or ``-to``, and time ``rst_n``, the
+  branch resets and ``scan_out`` as ordinary ports (see Constraints and
+  views).
 * The Liberty views give ``clk_axi_out`` as a combinational copy of
   ``clk_core``, without the division by 2 (see Clocks).
 * The SRAMs are black boxes to the DRC and LVS of sign-off, which check these
@@ -490,7 +537,7 @@ What the views leave out
   drop, current density or electromigration was judged.
 * The power figure is for the typical corner only, and leaves out glitches.
 * The final netlist was proved equal to the synthesized one. The synthesized
-  netlist was proved equal to the RTL except at 694 of 17,247 compare points,
+  netlist was proved equal to the RTL except at 696 of 17,215 compare points,
   which rest on 64 random runs of 20,000 cycles. Both comparisons held
   ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 * The slow and fast SPEF are the kit's nominal extraction with the
@@ -502,15 +549,26 @@ Sources
 ==============  ============================================================================
 source          what was run
 ==============  ============================================================================
-sign-off        ``signoff run signoff/singida_dc.toml --record`` on the layout that
-                ``make eco`` built at commit ``7a030c4``, modes func, shift and capture at
-                the slow, typical and fast corners, with the figures of its report
-views           the LEF and pin order that ``make views`` wrote from that layout
+sign-off        ``make signoff`` at commit ``7281f12`` (RTL ``d0319cc``), which builds every
+                stage from a clean build to the layout that ``make eco`` writes and runs
+                ``signoff run signoff/singida_dc.toml`` on it, in the modes func, shift
+                and capture at the slow, typical and fast corners, with the figures of its
+                report
+views           the LEF and pin order that ``make views`` wrote at commit ``559dcf3``
+                from that layout and the parasitics of that sign-off run
 skew report     the project's clock skew script on that layout with sign-off's
-                parasitics (``make own-scripts``), functional and shift modes
+                parasitics (``make own-scripts`` within ``make signoff``), functional
+                and shift modes
+gate-enable     the project's clock gate enable script in that run of the project
+report          scripts (``make gate-enables``)
+gating census   the Clock-gating census record, from the register record of synthesis
+                at RTL ``d0319cc``
+capture hold    the project's capture hold script in that run of the project scripts
+report          (``make capture-hold``)
+scan flush      the chain script and the shift simulation of the final netlist in that
+                run of the project scripts (``make scan-flush``)
 bench           the ``reset_core`` run of the testbench within that sign-off run
-session         our OpenROAD sessions on the layout that ``make signoff`` rebuilt at
-                commit ``e1a472d`` (the same final DEF as ``7a030c4``), with that run's
+session         our OpenROAD sessions on the final DEF of that layout, with that run's
                 sign-off parasitics and the functional SDC, one corner a session, clocks
                 propagated
 ==============  ============================================================================
