@@ -8,16 +8,16 @@ singida_dc,bench_profile_switches,12
 singida_dc,bench_repeated_symbols,0
 singida_dc,bench_tag_errors,0
 singida_dc,bench_workload_cycles,43660
-singida_dc,cell_area_um2,673075
-singida_dc,core_area_um2,2.44588e+06
-singida_dc,die_area_um2,2.51753e+06
+singida_dc,cell_area_um2,656604
+singida_dc,core_area_um2,2.43236e+06
+singida_dc,die_area_um2,2.50383e+06
 singida_dc,excepted_endpoints,17450
 singida_dc,exceptions,31
-singida_dc,hold_slack_ns,0.116663
+singida_dc,hold_slack_ns,0.118384
 singida_dc,max_delays_ns,7.27
 singida_dc,period_ns,7.2727
-singida_dc,power_mw,78.5364
-singida_dc,setup_slack_ns,0.708082
+singida_dc,power_mw,78.7896
+singida_dc,setup_slack_ns,0.797676
 singida_dc,synth_cells,32838
-singida_dc,timed_endpoints,41423
-singida_dc,wire_length_um,1.97557e+06
+singida_dc,timed_endpoints,41651
+singida_dc,wire_length_um,1.99598e+06
