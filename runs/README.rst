@@ -17,11 +17,20 @@ global route                                    7a030c4  0         0       +0.07
 detailed route                                  7a030c4  0         0       +0.08      –         0      1,437,919
 routed ECO                                      7a030c4  0         0       +0.13      –         0      1,443,208
 sign-off, all modes and corners (setup +0.708)  7a030c4  0         0       +0.117     –         0      1,443,208
+sign-off, registers not kept (rtl check fails)  17fa0e1  0         0       +0.114     –         0      1,437,562
+sign-off, ties split again (setup +0.739)       7281f12  0         0       +0.110     –         0      1,440,202
+placement                                       9f1f60e  0         0       −0.68      –         –      1,389,039
+clock tree                                      9f1f60e  0         0       +0.06      –         –      1,416,901
+global route                                    9f1f60e  0         0       +0.10      1         –      1,421,706
+detailed route                                  9f1f60e  0         0       +0.07      –         0      1,421,706
+routed ECO                                      9f1f60e  0         0       +0.12      –         0      1,426,737
+sign-off, all modes and corners (setup +0.798)  9f1f60e  0         0       +0.118     –         0      1,426,737
 ==============================================  =======  ========  ======  =========  ========  =====  ===========
 
 Area is the standard cells and SRAMs in the core. The stage figures are those
 of ``make cts-report``, ``grt-report``, ``route-report`` and ``eco-report``;
-the placement row is ``make place-report`` with ideal clocks.
+the placement rows are ``make place-report`` with ideal clocks. The run of
+``17fa0e1`` failed sign-off's RTL check on 1,019 registers.
 
 =========================  ===============================================================
 record                     what it decided
@@ -31,6 +40,17 @@ record                     what it decided
                            let it infer 274
 ``layout_first_pass.rst``  the clock tree, scan spine, SRAM clock balance, port buffers
                            and supply fixes of the first pass to GDS
-``signoff_run.rst``        the full sign-off run and the own scripts on the final layout
-``signoff.csv``            the figures of that run, written by ``signoff run --record``
+``signoff_run.rst``        the full sign-off run and the own scripts on the layout of
+                           7a030c4
+``closure.rst``            clock gates at each cause of a miss, the redundant flops, the
+                           register policy, tie sharing and the outline, with figures
+                           before and after
+``gating_census.rst``      registers behind an enable gate by unit, and every ungated
+                           group with its reason (generated)
+``exceptions.rst``         the endpoints that each timing exception covers, by mode
+                           (generated from the sign-off run)
+``release_1_0.rst``        the clean-checkout run of release 1.0, its verdicts, time,
+                           checksums and the release bars
+``signoff.csv``            the figures of the release layout, written by ``signoff run
+                           --record``
 =========================  ===============================================================

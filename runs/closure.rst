@@ -9,11 +9,12 @@ not match the design. This record covers the changes that close them, each
 with its cause, and the figures of the layout that they give. The RTL had
 been frozen at ``6aae237``; every RTL change below names its reason.
 
-The "after" figures come from ``make signoff`` on the build of commit
-``7281f12`` (RTL ``d0319cc``), whose layout the record of
-``runs/signoff.csv`` was taken from, and from the own scripts on that layout
-with the sign-off parasitics. The clean-checkout run of the closing commit is
-in ``runs/release_1_0.rst``.
+The "after" figures come from ``make signoff`` on a clean checkout of commit
+``9f1f60e`` (RTL ``d0319cc``), the first layout with the tie cells shared
+through placement, and from the own scripts on that layout with the sign-off
+parasitics. ``runs/signoff.csv`` was recorded from the same layout. The
+clean-checkout run of the closing commit, which rebuilt it, is in
+``runs/release_1_0.rst``.
 
 Clock gating
 ------------
@@ -60,9 +61,9 @@ The gate enables are timed in every mode (``make gate-enables``, 379 gates):
 ========  =========================  ========================
 mode      setup, slow corner (ns)    hold, fast corner (ns)
 ========  =========================  ========================
-func      +1.534                     +0.206
-shift     +4.732                     +0.229
-capture   +4.732                     +0.229
+func      +1.956                     +0.210
+shift     +4.561                     +0.210
+capture   +4.561                     +0.210
 ========  =========================  ========================
 
 In shift and capture, the twelve writer gates whose enable is ``b<b>_valid``
@@ -92,8 +93,11 @@ Redundant cells
   listed the 70 bits in ``signoff/pending``.
 * Ties. The flow's tie repair gave each tied SRAM pin its own tie cell.
   ``flow/tie_share.tcl`` now lets up to eight neighbouring pins of one macro
-  within 20 um share one, which leaves 2,056 tied macro pins on 420 tie cells
-  and removes 1,636 cells.
+  within 20 um share one, which leaves 2,048 tied macro pins on 420 tie cells.
+  In the first layout with it (``7281f12``) the placement's design repair
+  split the shared nets again and added 1,635 tie cells back, so the script
+  now marks the shared nets dont_touch. The release layout has 460 tie cells
+  in all, against 2,088 in that of ``7281f12``.
 * The west and east pin rows sat one row length south of their lanes, which
   pushed branch 3's pins off the die into the south-west corner. They are now
   centred on their lanes.
@@ -112,38 +116,39 @@ Before and after
 figure                              before           after
 ==================================  ===============  ===============
 cells, synthesis (sign-off count)   33,746           32,838
-cells, placed (sign-off count)      42,161           41,602
+cells, placed (sign-off count)      42,161           39,779
+cell area (um²)                     673,075          656,604
 registers                           4,886            4,878
 registers behind an enable gate     2,423            2,824
 clock gates                         275              379
-power, workload (mW)                81.7             78.5
-clock tree power (mW)               10.2             9.4
-setup, func slow (ns)               +0.708           +0.739
-setup, shift slow (ns)              +3.743           +3.285
-setup, capture slow (ns)            +2.067           +1.671
-hold, func fast (ns)                +0.117           +0.110
-hold, shift fast (ns)               +0.122           +0.110
-hold, capture fast (ns)             +0.128           +0.116
+power, workload (mW)                81.7             78.8
+clock tree power (mW)               10.2             9.6
+setup, func slow (ns)               +0.708           +0.798
+setup, shift slow (ns)              +3.743           +3.258
+setup, capture slow (ns)            +2.067           +2.833
+hold, func fast (ns)                +0.117           +0.118
+hold, shift fast (ns)               +0.122           +0.118
+hold, capture fast (ns)             +0.128           +0.118
 die area (mm²)                      2.518            2.504
 starting utilization                53.5%            53.0%
-final utilization                   59.0%            59.2%
-skew, func slow (ns)                0.203            0.189
-skew, shift slow (ns)               0.300            0.279
-insertion, slow (ns)                1.758            2.008
-clk_axi insertion, slow (ns)        –                1.988
-Gray pointer spread (ns)            0.378            0.720
+final utilization                   59.0%            58.7%
+skew, func (ns)                     0.203            0.199
+skew, shift (ns)                    0.300            0.200
+insertion, slow (ns)                1.758            1.726
+clk_axi insertion, slow (ns)        –                1.677
+Gray pointer spread (ns)            0.378            0.573
 excepted of timed endpoints         17,270/41,423    17,450/41,651
+static IR drop, VDD                 0.08%            0.10%
 ==================================  ===============  ===============
 
 Power is sign-off's figure at the typical corner with the activity of the
-testbench's workload run on the final netlist. It fell by 3.8%, most of it in
-the flops and the clock tree. The SRAMs (34.9 mW) are unchanged. Insertion
-rose by 0.25 ns at the slow corner and stays under the 2.7 ns limit. The
-clk_axi registers now sit behind a second gate, and their insertion is within
-0.02 ns of clk_core's latest sink. The Gray spread grew on one bus: bit 0 of
-read pointer 3 takes 0.97 ns to its synchronizer at the slow corner, where
-the other bits take about 0.5 ns, which leaves 0.72 ns of spread against the
-1.0 ns limit.
+testbench's workload run on the final netlist. It fell by 3.5%, most of it in
+the flops and the clock tree. The SRAMs (34.9 mW) are unchanged. The clk_axi
+registers now sit behind a second gate, and their insertion is within 0.05 ns
+of clk_core's latest sink. The Gray spread grew on one bus: bit 0 of read
+pointer 3 reaches its synchronizer later than the other bits, which leaves
+0.57 ns of spread at the slow corner against the 1.0 ns limit. Skew is the
+largest of the slow and fast corners, from the own skew report.
 
 Not done
 --------
