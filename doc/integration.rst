@@ -33,10 +33,10 @@ workload report      ``singida_dc_workload.rst``                 the workload ru
 ===================  ==========================================  ============================================
 
 Each figure below names its source in a short form, and the last section
-says what each source was. All come from the layout of commit ``7281f12``
-(RTL ``d0319cc``): its sign-off run, the views written from it, the
-project's scripts on it, and OpenROAD sessions of ours on its final DEF with
-the sign-off parasitics.
+says what each source was. All come from the release layout (commit
+``9f1f60e``, RTL ``d0319cc``): its sign-off run, the views written from it,
+the project's scripts on it, and OpenROAD sessions of ours on its final DEF
+with the sign-off parasitics.
 
 Outline and pins
 ----------------
@@ -127,14 +127,14 @@ the supply voltage of that corner.
 =========================  ==============================================  ==========
 figure                     value                                           source
 =========================  ==============================================  ==========
-power at the workload      78.5 mW                                         sign-off
+power at the workload      78.8 mW                                         sign-off
 corner                     typical, 1.20 V, 25 C, functional mode          sign-off
 activity                   the testbench's workload run on the final       sign-off
                            netlist (322.5 us, clk_core at 7.274 ns),
                            without cell delays (glitches not counted)
-current from VDD           65.4 mA, the power over 1.20 V                  sign-off
+current from VDD           65.7 mA, the power over 1.20 V                  sign-off
 of the power: SRAMs        34.9 mW                                         sign-off
-of the power: clock tree   9.4 mW                                          sign-off
+of the power: clock tree   9.6 mW                                          sign-off
 leakage                    0.01 mW                                         sign-off
 =========================  ==============================================  ==========
 
@@ -147,20 +147,20 @@ belongs to the part of the chip.
 ======  ========================  =====================  ==========================  ==========
 rail    drop in block             share of the 3%        left to the chip            source
 ======  ========================  =====================  ==========================  ==========
-VDD     0.07% (0.84 mV)           2.3% of the budget     2.93% (35.2 mV at 1.20 V)   sign-off
-VSS     0.04% (0.51 mV)           1.4% of the budget     2.96% (35.5 mV at 1.20 V)   sign-off
+VDD     0.105% (1.26 mV)          3.5% of the budget     2.90% (34.7 mV at 1.20 V)   sign-off
+VSS     0.045% (0.54 mV)          1.5% of the budget     2.96% (35.5 mV at 1.20 V)   sign-off
 ======  ========================  =====================  ==========================  ==========
 
-The worst VDD drop is at a NOR gate near (899, 158) um, and the worst VSS
-drop at an inverter near (1,362, 1,100) um. The drop was computed at the
+The worst VDD drop is at a NOR gate near (895, 749) um, and the worst VSS
+drop at a hold delay cell near (1,361, 450) um. The drop was computed at the
 workload power only. No dynamic drop and no current density were judged.
 
 Fill and density
 ----------------
 
 The block is filled with filler cells only. Each empty site of the
-standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 257,998
-in all (8,872 and 249,126), counted in the final DEF. The block has no decap
+standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 261,584
+in all (8,623 and 252,961), counted in the final DEF. The block has no decap
 cells and no metal, via or active fill, because the flow does not run the
 density fill step. The final DEF has no fill shapes.
 
@@ -225,20 +225,20 @@ unless the row says otherwise.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mean (ns)  range (ns)        source
 ==========================  ======  =========  ================  ==============================
-clk_core                    slow    1.829      1.819 to 2.008    sign-off, skew report
-clk_core                    fast    0.774      0.757 to 0.864    sign-off, skew report
-clk_axi (registers)         slow    1.848      1.853 to 1.988    sign-off, skew report
-clk_axi (registers)         fast    0.773      0.774 to 0.831    sign-off, skew report
-bclk0                       slow    0.971      1.009 to 1.080    sign-off, skew report
-bclk0                       fast    0.403      0.417 to 0.452    sign-off, skew report
-bclk1                       slow    0.969      1.003 to 1.060    sign-off, skew report
-bclk1                       fast    0.392      0.404 to 0.432    sign-off, skew report
-bclk2                       slow    0.967      0.990 to 1.040    sign-off, skew report
-bclk2                       fast    0.400      0.406 to 0.434    sign-off, skew report
-bclk3                       slow    0.910      0.931 to 1.001    sign-off, skew report
-bclk3                       fast    0.372      0.380 to 0.411    sign-off, skew report
-clk_scan (shift, capture)   slow    1.824      1.729 to 2.008    sign-off, skew report
-clk_scan (shift, capture)   fast    0.771      0.725 to 0.864    sign-off, skew report
+clk_core                    slow    1.552      1.541 to 1.726    sign-off, skew report
+clk_core                    fast    0.663      0.655 to 0.766    sign-off, skew report
+clk_axi (registers)         slow    1.558      1.527 to 1.677    sign-off, skew report
+clk_axi (registers)         fast    0.655      0.644 to 0.710    sign-off, skew report
+bclk0                       slow    0.979      1.023 to 1.086    sign-off, skew report
+bclk0                       fast    0.406      0.422 to 0.454    sign-off, skew report
+bclk1                       slow    0.925      0.967 to 1.017    sign-off, skew report
+bclk1                       fast    0.387      0.403 to 0.428    sign-off, skew report
+bclk2                       slow    0.961      0.972 to 1.040    sign-off, skew report
+bclk2                       fast    0.398      0.402 to 0.437    sign-off, skew report
+bclk3                       slow    1.015      1.059 to 1.120    sign-off, skew report
+bclk3                       fast    0.419      0.437 to 0.464    sign-off, skew report
+clk_scan (shift, capture)   slow    1.548      1.526 to 1.726    sign-off, skew report
+clk_scan (shift, capture)   fast    0.660      0.634 to 0.766    sign-off, skew report
 ==========================  ======  =========  ================  ==============================
 
 ``clk_axi_out`` drives no register inside the block, and has no register
@@ -251,8 +251,8 @@ arcs on ``clk_core`` and each bclk, for a clock tree tool that reads them.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mid (ns)   early to late     source
 ==========================  ======  =========  ================  ==============================
-clk_axi_out from clk_core   slow    1.993      1.893 to 2.092    session
-clk_axi_out from clk_core   fast    0.823      0.782 to 0.865    session
+clk_axi_out from clk_core   slow    1.678      1.594 to 1.762    session
+clk_axi_out from clk_core   fast    0.691      0.657 to 0.726    session
 ==========================  ======  =========  ================  ==============================
 
 Port budgets
@@ -308,16 +308,16 @@ is margin of the block, not a budget that the master may use.
 =====================  ==========  ============  ============  ==========
 check                  budget      slack, slow   slack, fast   source
 =====================  ==========  ============  ============  ==========
-AXI inputs, setup      7.3 ns max  +2.841 ns     +5.464 ns     session
-AXI inputs, hold       0.0 ns min  +0.587 ns     +0.206 ns     session
-AXI outputs, setup     7.3 ns max  +5.351 ns     +6.359 ns     session
-AXI outputs, hold      0.0 ns min  +0.383 ns     +0.127 ns     session
+AXI inputs, setup      7.3 ns max  +2.852 ns     +5.448 ns     session
+AXI inputs, hold       0.0 ns min  +0.585 ns     +0.203 ns     session
+AXI outputs, setup     7.3 ns max  +5.852 ns     +6.549 ns     session
+AXI outputs, hold      0.0 ns min  +0.373 ns     +0.125 ns     session
 =====================  ==========  ============  ============  ==========
 
 Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
 for setup and 0.05 ns for hold taken out, the AXI outputs settle at
-most 1.68 ns after the rising edge (7.03 ns less the setup slack, slow
-corner) and change at least 0.18 ns after it (the hold slack plus 0.05 ns,
+most 1.18 ns after the rising edge (7.03 ns less the setup slack, slow
+corner) and change at least 0.17 ns after it (the hold slack plus 0.05 ns,
 fast corner).
 
 Constraints and views
@@ -475,8 +475,8 @@ Capture:
 
 * Stop ``clk_core`` low and set ``scan_en`` to 0, with ``test_mode`` kept
   at 1. The ``scan_en`` tree has no timing in any SDC, since each mode holds
-  it by case analysis. We measured its longest path at 6.97 ns at the slow
-  corner and 2.65 ns at the fast corner (session), and one shift period
+  it by case analysis. We measured its longest path at 8.59 ns at the slow
+  corner and 3.16 ns at the fast corner (session), and one shift period
   between the change and the next pulse is enough.
 * Set the functional inputs, the resets and ``scan_in``, strobe the outputs,
   and give the capture pulses. The capture SDC bounds each path from an
@@ -489,16 +489,22 @@ Capture:
 
 The capture SDC times the crossings of the functional mode as paths within
 one clock, since all flops then run on clk_scan. Sign-off met hold in
-capture with at least +0.116 ns at the fast corner (sign-off). The capture
-hold report of the project finds the same worst slack, at a write pointer
-synchronizer of branch 3 (capture hold report).
+capture with at least +0.118 ns at the fast corner (sign-off). The capture
+hold report of the project finds the same worst slack, at the lockup latch
+``scan_lockup_5`` behind a flop of the branch 2 writer, and +0.124 ns at
+the worst of the crossings, a write pointer synchronizer of branch 1
+(capture hold report).
 
 SRAM pins tied inside
 ---------------------
 
 The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs use port A to write and
 port B to read. Their other pins are tied inside the block through tie cells
-(``sg13g2_tiehi``, ``sg13g2_tielo``), and none reaches a block pin.
+(``sg13g2_tiehi``, ``sg13g2_tielo``), and none reaches a block pin. The tie
+cells are shared between neighbouring pins of one SRAM, up to eight pins
+within 20 um of each other on one cell, and the sharing is kept through
+placement. The 2,048 tied SRAM pins hang on 420 tie cells, and 40 more tie
+cells hold constant inputs of flops and lockup latches (final DEF).
 
 =======  ======================================================  ================================
 value    pins                                                    why
@@ -537,7 +543,7 @@ What the views leave out
   drop, current density or electromigration was judged.
 * The power figure is for the typical corner only, and leaves out glitches.
 * The final netlist was proved equal to the synthesized one. The synthesized
-  netlist was proved equal to the RTL except at 696 of 17,215 compare points,
+  netlist was proved equal to the RTL except at 695 of 17,215 compare points,
   which rest on 64 random runs of 20,000 cycles. Both comparisons held
   ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 * The slow and fast SPEF are the kit's nominal extraction with the
@@ -549,13 +555,15 @@ Sources
 ==============  ============================================================================
 source          what was run
 ==============  ============================================================================
-sign-off        ``make signoff`` at commit ``7281f12`` (RTL ``d0319cc``), which builds every
-                stage from a clean build to the layout that ``make eco`` writes and runs
-                ``signoff run signoff/singida_dc.toml`` on it, in the modes func, shift
-                and capture at the slow, typical and fast corners, with the figures of its
-                report
-views           the LEF and pin order that ``make views`` wrote at commit ``559dcf3``
-                from that layout and the parasitics of that sign-off run
+sign-off        ``make signoff`` in a clean clone of commit ``9f1f60e`` (RTL ``d0319cc``),
+                which builds every stage from a clean build to the layout that ``make eco``
+                writes and runs ``signoff run signoff/singida_dc.toml`` on it, in the
+                modes func, shift and capture at the slow, typical and fast corners, with
+                the figures of its report. Its one failed check was the record, because
+                the recorded cell area was still that of the earlier layout, with one tie
+                cell a pin (673,075 um2 against 656,604 um2)
+views           the views that ``make views`` wrote within that ``make signoff``, from
+                that layout and the parasitics of that sign-off run
 skew report     the project's clock skew script on that layout with sign-off's
                 parasitics (``make own-scripts`` within ``make signoff``), functional
                 and shift modes
