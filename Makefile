@@ -352,11 +352,11 @@ VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_LIBRARY=$(DESIGN)_$(1) VIEWS_LIB=$(abspa
 endef
 
 # $(call views_sdc,MODE,SDC,CORNER): the mode's SDC written out on the final
-# layout in a session that holds only CORNER, with the sign-off helper's
+# layout in a session that holds only CORNER, with the sign-off procedure's
 # reference pins as plain names. Sign-off times each corner in a session of
-# its own, where the helper picks the register nearest that corner's mean
+# its own, where the procedure picks the register nearest that corner's mean
 # arrival, so each corner gets its own file. This runs in openroad on the DEF
-# because the helper picks the pin by the timer it runs in, and openroad's
+# because the procedure picks the pin by the timer it runs in, and openroad's
 # pick is that of sign-off.
 define views_sdc
 VIEWS_LEFS="$(LEFS)" VIEWS_LIBS="$(call corner_libs,$(3))" VIEWS_DEF=$(FINAL_DIR)/$(DESIGN).def VIEWS_CORNER=$(3) \

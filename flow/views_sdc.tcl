@@ -5,7 +5,7 @@ read_spef $::env(VIEWS_SPEF)
 
 # CONSTRAINTS
 # The mode's own SDC, with its port budgets counted from the clock arrival on
-# this layout at the one corner loaded. The helper's results become
+# this layout at the one corner loaded. The procedure's results become
 # reference pins and plain numbers in the written file.
 set ::clock_tree_built 1
 source $::env(VIEWS_MODE_SDC)

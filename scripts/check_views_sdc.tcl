@@ -54,7 +54,7 @@ set slack_file [need CHECK_SLACKS]
 set original [expr {[info exists ::env(CHECK_ORIGINAL)] && $::env(CHECK_ORIGINAL) ne ""}]
 
 # TEXT
-# A hand-off SDC stands alone: it sources nothing and calls no helper of the
+# A hand-off SDC stands alone: it sources nothing and calls no procedure of the
 # sign-off installation.
 if {!$original} {
     set input [open $sdc]
