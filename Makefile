@@ -269,6 +269,111 @@ eco-report: $(BUILD)/eco_report.txt
 $(BUILD)/eco_report.txt: $(BUILD)/eco.odb
 	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
 
+# RELEASE 1.1: BRANCH ENABLE
+# Release 1.1 is a functional ECO on the routed database of release 1.0. The
+# RTL and bench change is a patch in eco/, applied to a copy of rtl/, tb/ and
+# the design description. The copy is synthesized, its netlist is compared
+# with the layout's by simulation, and only the cones that changed are laid
+# into the layout beside their neighbours; no cell of release 1.0 moves.
+ECO1 := build/$(DESIGN)_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/branch_enable.patch
+ECO1_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco1
+ECO1_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
+ECO1_FINAL := $(ECO1)/final
+ECO1_SOURCES := design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*) scripts/four_state.f scripts/four_state_tb.sv
+
+.PHONY: eco1-source eco1-synth eco1 signoff-eco1 eco1-scripts eco1-views
+
+# The patched copy. Its own file lists keep paths inside the copy; the list
+# for synthesis and the design description name files from the project's
+# root.
+eco1-source: $(ECO1_SRC)/design.json
+
+$(ECO1)/src.inputs: FORCE
+	$(call stamp,$(ECO1_PATCH) $(ECO1_SOURCES))
+
+$(ECO1_SRC)/design.json: $(ECO1)/src.inputs
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/scripts
+	cp -r rtl tb $(ECO1_SRC)/
+	cp scripts/four_state.f scripts/four_state_tb.sv $(ECO1_SRC)/scripts/
+	cp design.json $(ECO1_SRC)/design.json
+	patch -s -p1 -d $(ECO1_SRC) < $(ECO1_PATCH)
+	sed 's|^|$(ECO1_SRC)/|' $(ECO1_SRC)/rtl/files.f > $(ECO1_SRC)/synth_files.f
+	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1_SRC)/design.json.new
+	mv $(ECO1_SRC)/design.json.new $(ECO1_SRC)/design.json
+
+eco1-synth: $(ECO1)/synth/$(DESIGN).v
+
+$(ECO1)/synth.inputs: FORCE | $(ECO1_SRC)/design.json
+	$(call stamp,$(ECO1_SRC)/synth_files.f $(shell cat $(ECO1_SRC)/synth_files.f 2>/dev/null) \
+	    $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk)
+
+$(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth.inputs
+	$(call synthesize,$(ECO1_SRC)/synth_files.f,$(FUNC_SDC),$(ECO1)/synth)
+
+# The patch: the layout of release 1.0 after its ECO, written out with the
+# place of each cell, against the new netlist.
+ECO1_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_INPUTS := $(BUILD)/eco.odb $(ECO1)/synth/$(DESIGN).v flow/eco_dump.tcl flow/eco_functional.tcl \
+    scripts/eco_patch.py flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+
+eco1: $(ECO1_FINAL)/$(DESIGN).gds
+
+$(ECO1)/eco.inputs: FORCE | $(BUILD)/eco.odb $(ECO1)/synth/$(DESIGN).v
+	$(call stamp,$(ECO1_INPUTS))
+
+$(ECO1)/eco.odb: $(ECO1)/eco.inputs
+	rm -f $(ECO1)/eco.log
+	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_DUMP=$(abspath $(ECO1)/layout_netlist.txt) \
+	    $(call layout_script,flow/eco_dump.tcl,$(ECO1)/eco.log)
+	python3 scripts/eco_patch.py $(ECO1_LIBERTY) $(ECO1)/layout_netlist.txt $(ECO1)/synth/$(DESIGN).v eco1 \
+	    $(ECO1)/eco.patch $(ECO1)/patch_report.txt | tee -a $(ECO1)/eco.log
+	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_OUTPUT=$(abspath $@) ECO_PATCH=$(abspath $(ECO1)/eco.patch) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
+	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) \
+	FILL_CELLS="$(call stage_setting,FILL_CELLS,flow/route.mk)" NUM_CORES=$(call flow_setting,NUM_CORES) \
+	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call layout_script,flow/eco_functional.tcl,$(ECO1)/eco.log)
+	grep -h '^ECO\|worst slack' $(ECO1)/eco.log
+
+$(ECO1_FINAL)/$(DESIGN).gds: $(ECO1)/eco.odb
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_FINAL)
+	cp $< $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1)/eco.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(call layout,do-6_report do-gds,FLOW_VARIANT=eco1)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_FINAL)/$(DESIGN).def
+	cp $(ECO1_RESULTS)/6_final.gds $@
+	$(call draw_layout,$(ECO1_FINAL)/$(DESIGN).def,$(ECO1)/routed.png)
+
+$(ECO1_FINAL)/$(DESIGN).def: $(ECO1_FINAL)/$(DESIGN).gds
+
+# Sign-off of release 1.1 with its own configuration, then the own scripts on
+# its layout and RTL, and its views. The exit status is that of the sign-off
+# run, or of the first script that fails.
+signoff-eco1: eco1
+	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(ECO1_SIGNOFF_OUT); echo $$? > build/signoff_eco1.status
+	$(MAKE) --no-print-directory eco1-scripts
+	$(MAKE) --no-print-directory eco1-views
+	exit $$(cat build/signoff_eco1.status)
+
+eco1-scripts: $(BUILD)/floorplan.def
+	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state counter-saturation \
+	    SCRIPTS_OUT=build/scripts_eco1 SCRIPT_DEF=$(ECO1_FINAL)/$(DESIGN).def \
+	    SCRIPT_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics SCRIPT_RTL_DIR=$(ECO1_SRC)
+	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=placed DEF=$(abspath $(ECO1_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+eco1-views:
+	$(MAKE) --no-print-directory views BUILD=$(ECO1) VIEWS_DIR=$(ECO1)/views VIEWS_WORK=build/views_eco1_work \
+	    VIEWS_STAMPS="$(foreach stage,synth floorplan place cts grt route final eco,$(BUILD)/$(stage).inputs) $(ECO1)/src.inputs $(ECO1)/synth.inputs $(ECO1)/eco.inputs" \
+	    VIEWS_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics WORKLOAD_DESIGN=$(ECO1_SRC)/design.json
+
 # STAGE REPORTS
 # $(call stage_report,ODB,PARASITICS,REPORT): timing, clock arrivals and size of a
 # layout stage, once in each mode, with the parasitics command given.
@@ -427,11 +532,12 @@ views:
 # specification.
 WORKLOAD_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 WORKLOAD_LIMITS := signoff/$(DESIGN).limits.toml
+WORKLOAD_DESIGN ?= design.json
 
 views-workload: SRAM_MODELS := tb/sram_2p_256x32_model.sv
 views-workload:
 	@mkdir -p $(VIEWS_WORK)
-	python3 scripts/workload_report.py arguments design.json $(WORKLOAD_NETLIST) $(VIEWS_WORK)/workload.f
+	python3 scripts/workload_report.py arguments $(WORKLOAD_DESIGN) $(WORKLOAD_NETLIST) $(VIEWS_WORK)/workload.f
 	$(call simulate_cells,-f $(VIEWS_WORK)/workload.f,$(DESIGN)_tb,1) > $(VIEWS_WORK)/workload.log 2>&1; \
 	    echo $$? > $(VIEWS_WORK)/workload.status
 	python3 scripts/workload_report.py report $(VIEWS_WORK)/workload.log $(WORKLOAD_LIMITS) $(WORKLOAD_NETLIST) \

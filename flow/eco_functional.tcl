@@ -1,0 +1,191 @@
+# LIBRARIES AND DESIGN
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
+read_db $::env(ECO_INPUT)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+set ::spef [file rootname $::env(ECO_OUTPUT)].spef
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::spef
+    read_spef $::spef
+}
+
+# Pins of each signal net with the place of their cells.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+
+# MODES
+set ::clock_tree_built 1
+set_mode func
+source $::env(FUNC_SDC_FILE)
+foreach {mode sdc} [list capture $::env(CAPTURE_SDC_FILE) shift $::env(SHIFT_SDC_FILE)] {
+    set_mode $mode
+    source $sdc
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+set_mode func
+
+# PATCH
+# Fillers leave room for the new cells. Every cell of the layout keeps its
+# place: the cells from before are locked while the new ones are legalized.
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+
+set patch [open $::env(ECO_PATCH)]
+set counts [dict create net 0 inst 0 connect 0 remove 0]
+set new_cells [dict create]
+while {[gets $patch line] >= 0} {
+    set fields [split $line \t]
+    set action [lindex $fields 0]
+    dict incr counts $action
+    switch $action {
+        net {
+            odb::dbNet_create $block [lindex $fields 1]
+        }
+        inst {
+            lassign $fields action name master_name x y
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "ECO: no cell $master_name" }
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set new_cells $name 1
+        }
+        connect {
+            lassign $fields action name pin net_name
+            set inst [$block findInst $name]
+            set net [$block findNet $net_name]
+            if {$inst eq "NULL" || $net eq "NULL"} { error "ECO: $name or $net_name not found" }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { error "ECO: $name has no pin $pin" }
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        remove {
+            set inst [$block findInst [lindex $fields 1]]
+            if {$inst eq "NULL"} { error "ECO: [lindex $fields 1] not found" }
+            odb::dbInst_destroy $inst
+        }
+        default {
+            error "ECO: unparsed patch line $line"
+        }
+    }
+}
+close $patch
+puts "ECO: patch applied, $counts"
+
+# Nets that the patch left without a pin go.
+set emptied 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr emptied
+    }
+}
+puts "ECO: $emptied nets left without pins removed"
+global_connect
+
+set old_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+        lappend old_cells $inst
+    }
+}
+
+proc lock_old_cells {} {
+    foreach inst $::old_cells {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+proc release_old_cells {} {
+    foreach inst $::old_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+lock_old_cells
+detailed_placement
+release_old_cells
+
+# Nets whose pins changed or moved lose their wires, so that the router lays
+# them anew; the rest keep theirs.
+proc route_changed {before} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "ECO: $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc [file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1
+    }
+}
+
+route_changed $before
+
+# REPAIR
+# Timing on extracted wires, in every mode at both corners at once. The cells
+# of release 1.0 are held, so repair can only add buffers and size the new
+# cells, and the new buffers are legalized like the patch. Only ends that
+# miss the flow's hold margin are padded: release 1.0 signed off its own.
+extract
+puts "ECO: after the patch"
+report_worst_slack -max
+report_worst_slack -min
+set before [net_pins]
+global_route -start_incremental
+foreach inst $old_cells {
+    $inst setDoNotTouch 1
+}
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -verbose {*}$::env(ECO_REPAIR_ARGS)
+foreach inst $old_cells {
+    $inst setDoNotTouch 0
+}
+lock_old_cells
+detailed_placement
+release_old_cells
+route_changed $before
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
