@@ -49,8 +49,9 @@ record                     what it decided
                            group with its reason (generated)
 ``exceptions.rst``         the endpoints that each timing exception covers, by mode
                            (generated from the sign-off run)
-``release_1_0.rst``        the clean-checkout run of release 1.0, its verdicts, time,
-                           checksums and the release bars
-``signoff.csv``            the figures of the release layout, written by ``signoff run
+``release_1_0.rst``        the clean-checkout run of release 1.0 (``271a356``), its
+                           verdicts, time, checksums and the release bars
+``signoff.csv``            the figures of the layout of ``9f1f60e``, which release 1.0
+                           (``271a356``) rebuilt unchanged, written by ``signoff run
                            --record``
 =========================  ===============================================================

@@ -96,8 +96,9 @@ Redundant cells
   within 20 um share one, which leaves 2,048 tied macro pins on 420 tie cells.
   In the first layout with it (``7281f12``) the placement's design repair
   split the shared nets again and added 1,635 tie cells back, so the script
-  now marks the shared nets dont_touch. The release layout has 460 tie cells
-  in all, against 2,088 in that of ``7281f12``.
+  now marks the shared nets dont_touch. The layout of ``9f1f60e``, which
+  release 1.0 (``271a356``) rebuilt unchanged, has 460 tie cells in all,
+  against 2,088 in that of ``7281f12``.
 * The west and east pin rows sat one row length south of their lanes, which
   pushed branch 3's pins off the die into the south-west corner. They are now
   centred on their lanes.
