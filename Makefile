@@ -525,13 +525,19 @@ views-cases:
 # EXCEPTIONS
 # The table of what each timing exception covers, in runs/, from a sign-off
 # run's report and the audits beside it. The cases give it a report without
-# the figure and an audit with a damaged line.
+# the figure and an audit with a damaged line. The run is named by its path
+# inside the project, so a run kept elsewhere is linked under build/ first.
+# A run folder does not record its commit, so the table must be given it
+# (EXCEPTIONS_COMMIT), and the cases take HEAD unless told.
 EXCEPTIONS_RUN ?= $(SIGNOFF_OUT)
+EXCEPTIONS_COMMIT ?=
 EXCEPTIONS_CASES := build/exceptions_cases
 
 .PHONY: exceptions-table exceptions-cases
 exceptions-table:
-	python3 scripts/exception_table.py $(EXCEPTIONS_RUN)/report.json runs/exceptions.rst "make exceptions-table"
+	@test -n "$(EXCEPTIONS_COMMIT)" || { echo "exceptions-table: EXCEPTIONS_COMMIT must name the commit of the run"; exit 1; }
+	python3 scripts/exception_table.py $(EXCEPTIONS_RUN)/report.json runs/exceptions.rst $(EXCEPTIONS_COMMIT) \
+	    "make exceptions-table"
 
 exceptions-cases:
 	rm -rf $(EXCEPTIONS_CASES) && mkdir -p $(EXCEPTIONS_CASES)/no_figure $(EXCEPTIONS_CASES)/bad_audit
@@ -539,14 +545,14 @@ exceptions-cases:
 	    json.dump(report, open(sys.argv[2], "w"))' $(EXCEPTIONS_RUN)/report.json $(EXCEPTIONS_CASES)/no_figure/report.json
 	ln -s $(abspath $(EXCEPTIONS_RUN))/timing $(EXCEPTIONS_CASES)/no_figure/
 	! python3 scripts/exception_table.py $(EXCEPTIONS_CASES)/no_figure/report.json $(EXCEPTIONS_CASES)/no_figure.rst \
-	    > $(EXCEPTIONS_CASES)/no_figure.log
+	    $(or $(EXCEPTIONS_COMMIT),HEAD) > $(EXCEPTIONS_CASES)/no_figure.log
 	grep -q '^EXCEPTION TABLE FAIL: report.json has no checks/exceptions/figures/excepted_endpoints' $(EXCEPTIONS_CASES)/no_figure.log
 	cp $(EXCEPTIONS_RUN)/report.json $(EXCEPTIONS_CASES)/bad_audit/
 	cd $(EXCEPTIONS_RUN) && cp --parents timing/*/*/audit.tsv $(abspath $(EXCEPTIONS_CASES))/bad_audit/
 	audit=$$(ls $(EXCEPTIONS_CASES)/bad_audit/timing/func/*/audit.tsv) && \
 	    sed -i '0,/^covers\t\([^\t]*\)\t\([^\t]*\)\t[0-9]*$$/s//covers\t\1\t\2\tmany/' $$audit
 	! python3 scripts/exception_table.py $(EXCEPTIONS_CASES)/bad_audit/report.json $(EXCEPTIONS_CASES)/bad_audit.rst \
-	    > $(EXCEPTIONS_CASES)/bad_audit.log
+	    $(or $(EXCEPTIONS_COMMIT),HEAD) > $(EXCEPTIONS_CASES)/bad_audit.log
 	grep -q '^EXCEPTION TABLE FAIL: .*audit.tsv:[0-9]*: unparsed covers line' $(EXCEPTIONS_CASES)/bad_audit.log
 	@echo "exception cases: the table failed on each damaged input"
 
