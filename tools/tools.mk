@@ -53,6 +53,13 @@ printf 'read_db %s\nwrite_def %s\n' $(abspath $(1)) $(abspath $(2)) > $(2).tcl
 $(LAYPNR) -no_splash -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
+# $(call write_verilog,ODB,NETLIST)
+define write_verilog
+printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(1)) $(abspath $(2)) > $(2).tcl
+$(LAYPNR) -no_splash -exit $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+test -s $(2)
+endef
+
 # $(call place_report,ODB,REPORT): slow-corner timing of a placed design, ideal clocks.
 define place_report
 printf '%s\n' \
@@ -78,14 +85,26 @@ grep -A1 'tns\|wns\|worst slack\|Design area' $(2) | head -20
 endef
 
 # EQUIVALENCE
-# $(call equivalence,FILE_LIST,SYNTH_DIR,OUT_DIR): the synthesized netlist against the RTL.
+# $(call equivalence,FILE_LIST,NETLIST,HINTS,OUT_DIR,CLOCKS[,HELD_INPUTS[,SCAN_OUTPUTS]]): a
+# netlist against the RTL, with every clock port in CLOCKS. HELD_INPUTS are held at 0. SCAN_OUTPUTS,
+# which the RTL ties off, are taken off the reference and off the copy of the netlist that is
+# proved. eqcheck exits 0 on a proof, 1 on a difference and 2 when it finds no answer, and
+# only 0 passes. verdict.txt says which in the project's words.
+EQUIVALENCE_BUDGET ?= 1800
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+job_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+held_at_zero = $(subst @,$(space),$(call job_list,$(addsuffix :@0,$(1))))
+
 define equivalence
-rm -rf $(3) && mkdir -p $(3)/in
+rm -rf $(4) && mkdir -p $(4)/in
 $(GATESYN) ref --top singida_dc --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-    --ignore-assertions -o $(3)/in/reference.v -f $(1) > $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
-cp $(2)/singida_dc.v $(3)/in/netlist.v
-cp -r $(2)/hints $(3)/in/hints
+    --lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(foreach port,$(7),--remove-port $(port)) \
+    --ignore-assertions -o $(4)/in/reference.v -f $(1) > $(4)/reference.log 2>&1 || { tail -20 $(4)/reference.log; exit 1; }
+$(if $(7),python3 scripts/remove_outputs.py $(2) $(4)/in/netlist.v singida_dc $(7),cp $(2) $(4)/in/netlist.v)
+cp -r $(3) $(4)/in/hints
 printf '%s\n' \
     "input_paths:" \
     "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -97,11 +116,18 @@ printf '%s\n' \
     "golden_x: free" \
     "coarse_cells: true" \
     "control_rule: off" \
-    "clock: [clk_core, bclk0, bclk1, bclk2, bclk3]" \
+    "clock: [$(call job_list,$(5))]" \
+    $(if $(6),"constants: {$(call held_at_zero,$(6))}") \
     "hints: ['in/hints']" \
     "report_json: report.json" \
-    "budget_wall_s: 1800" > $(3)/job.yaml
-cd "$$(realpath $(3))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+    "budget_wall_s: $(EQUIVALENCE_BUDGET)" > $(4)/job.yaml
+cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+    case $$status in \
+        0) echo "EQUIVALENCE PASS" ;; \
+        1) echo "EQUIVALENCE FAIL: the netlist differs from the RTL" ;; \
+        2) echo "EQUIVALENCE FAIL: no answer" ;; \
+        *) echo "EQUIVALENCE FAIL: the check could not run (exit $$status)" ;; \
+    esac | tee verdict.txt; exit $$status
 endef
 
 # SIMULATION
