@@ -606,15 +606,15 @@ own-scripts: $(BUILD)/floorplan.def
 
 # CHECKS
 # The test command: the bench with its mutants, the counter saturation run,
-# the flow through placement with its own checks, equivalence of the netlist
-# and the early sign-off.
+# the flow through placement with its own checks, equivalence of the
+# synthesized and the placed netlists, and the early sign-off.
 CHECK_OUT := build/check
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-check: check-bench counter-saturation flow-check floorplan-check equivalence early
+check: check-bench counter-saturation flow-check floorplan-check equivalence equivalence-placed early
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
@@ -767,8 +767,42 @@ counter-saturation-case:
 	@echo "counter saturation case: the run failed on a wrapping SEQGAP"
 
 # EQUIVALENCE
+# Every clock port is listed. The synthesized netlist is proved with the scan
+# inputs free, which covers scan_en on the clock gates. The placed netlist,
+# the last of the flow that CI runs, carries the stitched chains and the
+# placement's repair. It is proved with scan_en and test_mode held at 0, and
+# scan_out, which the RTL ties to 0, is taken off both sides.
+CLOCK_PORTS := clk_core bclk0 bclk1 bclk2 bclk3
+PLACED_NETLIST ?= $(BUILD)/placed.v
+PLACED_PROOF ?= $(BUILD)/equivalence_placed
+
+.PHONY: placed-netlist equivalence-placed equivalence-cases
 equivalence: $(BUILD)/synth/$(DESIGN).v
-	$(call equivalence,rtl/files.f,$(BUILD)/synth,$(BUILD)/equivalence)
+	$(call equivalence,rtl/files.f,$<,$(BUILD)/synth/hints,$(BUILD)/equivalence,$(CLOCK_PORTS))
+
+placed-netlist: $(BUILD)/placed.v
+
+$(BUILD)/placed.v: $(BUILD)/place.odb
+	$(call write_verilog,$<,$@)
+
+equivalence-placed: $(PLACED_NETLIST) $(BUILD)/synth/$(DESIGN).v
+	$(call equivalence,rtl/files.f,$(PLACED_NETLIST),$(BUILD)/synth/hints,$(PLACED_PROOF),$(CLOCK_PORTS),scan_en test_mode,scan_out)
+
+# The placed proof must fail on a netlist with one gate swapped, and on a
+# proof that runs out of time, which gives no answer.
+EQUIVALENCE_CASES := build/equivalence_cases
+
+equivalence-cases: $(BUILD)/placed.v
+	rm -rf $(EQUIVALENCE_CASES) && mkdir -p $(EQUIVALENCE_CASES)
+	sed -f tests/cases/equivalence_swapped_gate.sed $< > $(EQUIVALENCE_CASES)/swapped_gate.v
+	! cmp -s $< $(EQUIVALENCE_CASES)/swapped_gate.v
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-placed \
+	    PLACED_NETLIST=$(EQUIVALENCE_CASES)/swapped_gate.v PLACED_PROOF=$(EQUIVALENCE_CASES)/swapped_gate
+	grep -q '^EQUIVALENCE FAIL: the netlist differs from the RTL' $(EQUIVALENCE_CASES)/swapped_gate/verdict.txt
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-placed \
+	    PLACED_PROOF=$(EQUIVALENCE_CASES)/no_answer EQUIVALENCE_BUDGET=2
+	grep -q '^EQUIVALENCE FAIL: no answer' $(EQUIVALENCE_CASES)/no_answer/verdict.txt
+	@echo "equivalence cases: the placed proof failed on a swapped gate and on no answer"
 
 clean-layout:
 	rm -rf $(FLOW_WORK) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.inputs

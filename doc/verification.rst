@@ -126,6 +126,35 @@ hold is checked. Its one false path inside a clock, on the scan inputs of the
 flops, rests on the sign-off equivalence proof of the final netlist with
 scan_en at 0, as the capture SDC states.
 
+Equivalence in CI
+-----------------
+
+``make check`` proves two netlists against the RTL, each with the five clock
+ports listed (clk_core, bclk0 to bclk3). The synthesized netlist is proved
+with every input free, so the scan enables of the clock gates are covered
+too. The placed netlist is the last one of the CI flow. It is written from
+the placement database after scan stitching and the placement's repair, and
+is proved in the functional setting, with scan_en and test_mode held at 0.
+The RTL ties scan_out to 0 while the chains drive it in the netlist, so
+scan_out is taken off both sides of that proof.
+
+==============  ==================  ==========  =====================
+netlist         held at 0           taken off   time (``271a356``)
+==============  ==================  ==========  =====================
+synthesized     none                none        18 s
+placed          scan_en, test_mode  scan_out    14 s
+==============  ==================  ==========  =====================
+
+``make equivalence-cases`` gives the placed proof a netlist in which the
+first two-input NAND is made a NOR (``tests/cases/equivalence_swapped_gate.sed``),
+and the proof fails after 79 s with that gate named as the suspect. A proof
+that runs out of its time budget gives no answer and fails as well. Only a
+completed proof passes.
+
+The placed proof leaves the shift path of the chains to the scan flush. The
+netlists after the clock tree, routing and the ECO are left to the sign-off
+equivalence check of the final netlist, which runs outside CI.
+
 Counter saturation run
 ----------------------
 
