@@ -154,3 +154,81 @@ or run that covers it. The runs are described in the verification note.
      - The step rounds to the nearest LSB. The plan gives the smallest
        gradient that moves a tap at each width.
      - workload run at COEF_W 12, decisions against the sent points
+
+Release 1.1: branch enable
+--------------------------
+
+The plan of the branch enable change was reviewed in the same way, from the
+requirements, the specification of release 1.0 and the plan of the change.
+The specification of release 1.1 carries each fix. The runs named below are
+the bench runs of the change's directed tests and the sign-off run of its
+ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-E1
+     - Branch 3 lags branches 0 to 2 by 100 symbols and is disabled, then
+       enabled. The sum commits marker F before branch 3's marker F reaches
+       its head, and branch 3 holds that marker until its buffer passes 200
+       entries. The same happens at every later marker, so branch 3 never
+       joins and a time-out is counted every frame.
+     - serious
+     - At the next set in which every head of the sum holds a start of frame,
+       the deskew holds the set until the joining head holds one too. If a
+       branch of the sum passes 200 entries first, the set goes without the
+       joining branch, a time-out is counted and the branch returns to
+       disabled.
+     - bench runs that rejoin a branch lagging by 0, 100 and 192 symbols and
+       one leading by 192, each joining at the first common marker with no
+       set lost; a bench run with a joining branch that sends no marker,
+       expecting one time-out and no overflow
+   * - DR-E2
+     - Branch 0 alone in the sum, branch 1 joining, branches 2 and 3
+       disabled. When branch 0 is disabled, alignment holds, the commit
+       condition over an empty sum is true in every slot, and all-zero sets
+       leave the block every 8 cycles.
+     - serious
+     - Alignment drops whenever no branch is in the sum, and the enabled
+       branches align by the rule for the unaligned state.
+     - bench run that disables the last branch of the sum while another is
+       joining, expecting no output and realignment on the joining branch
+   * - DR-E3
+     - A disabled reader followed the synchronized write pointer. With 150
+       entries buffered at the disable, the read pointer jumped 150 entries
+       at one edge while writer b ran, so the writer could sample a mix of
+       Gray bits, drop a symbol and count a false overflow.
+     - moderate
+     - A disabled reader drains one entry at a time and holds no marker. The
+       read pointer jumps only under a branch reset, as in release 1.0.
+     - bench run that disables a branch with its buffer near full, with the
+       assertion that each Gray pointer changes by at most one bit per edge,
+       and no overflow counted
+   * - DR-E4
+     - At 256-QAM a branch carrying a quarter of the amplitude is disabled.
+       The output falls to three quarters, six of the eight levels on each
+       half axis are decided wrongly, and the decision-directed update
+       shrinks the taps further. Rejoining with stale taps overshoots the other way.
+     - moderate
+     - The block does not rescale. The integration notes tell software to
+       remove a branch once it has faded, or to rewrite the gain with the
+       removal. A lane's taps read as zero in its join slot, so a branch
+       re-enters from zero.
+     - model and bench check of the zero taps in the join slot; the
+       integration notes
+   * - DR-E5
+     - The ECO adds loads to nets of release 1.0 (head valid, start of frame,
+       tag bits, register read multiplexers) and clock pins to tree leaves.
+       Repairing only the changed paths would leave unchanged paths that now
+       fail setup or hold.
+     - moderate
+     - Sign-off timing on every path, mode and corner, with any failing path
+       repaired by new or resized cells. Clock leaves that take new sinks are
+       chosen with load margin, and their skew is checked again.
+     - the ECO's sign-off run and the skew report of the ECO layout

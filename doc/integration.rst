@@ -395,6 +395,69 @@ A branch writer leaves reset at the second rising edge of its bclk after
 release, and the first symbol that it accepts is the one registered at the
 third.
 
+Branch enable (release 1.1)
+---------------------------
+
+In release 1.1 software can take a branch out of the sum, for example while
+its demodulator has lost lock, and put it back once it has locked again. The
+block keeps combining the remaining branches without a lost set. The
+specification (plan, section Branch enable) gives the rules, and the
+interface note gives ``BRANCH_EN`` (``CONTROL[7:4]``) and ``IN_SUM``
+(``STATUS[27:24]``).
+
+Gain
+~~~~
+
+The block does not rescale ``GAIN`` when a branch leaves or joins the sum.
+The output is the sum of the lanes times the profile gain, so removing a
+branch that still carries a share a of the amplitude scales every output by
+1 - a. At the outer points of 64-QAM (7h, decided against a threshold at 6h)
+a decision moves once a exceeds 1/7, and at 256-QAM (15h against 14h) once
+a exceeds 1/15. The decision-directed update then moves the taps the wrong
+way, and shrinks the output further. Software must therefore do one of the
+following:
+
+* remove a branch only once it has faded, when its share of the amplitude
+  lies well below these fractions for the profiles in use
+* or rewrite ``GAIN`` of the current profile, scaled by 1 / (1 - a), with
+  the write that removes the branch, and the gains of the other profiles in
+  use before a switch reaches them
+
+The two writes take effect at different points. Lane b's share runs down
+over seven sets after the removal, while the new gain applies to every set
+that reaches the gain stage after its write, so the decisions of those few
+sets can still be wrong. A branch rejoins from zero taps, so the join itself
+does not shift the output. Restoring a raised gain later is a step of the
+same kind as a removal, and the same fractions apply.
+
+Driving the enables
+~~~~~~~~~~~~~~~~~~~
+
+* ``BRANCH_EN`` shares byte 0 of ``CONTROL`` with ``ADAPT``, and every write
+  of byte 0 sets both. Software written for release 1.0 that writes
+  ``CONTROL`` as 1 or 0 disables every branch in release 1.1, and must write
+  0xF1 or 0xF0 instead.
+* Software should write the enables it intends rather than a value read
+  earlier. A read-modify-write that straddles a time-out enables the branch
+  again, and it goes on searching.
+* Before a demodulator is reset or stops its valid, its branch should be
+  disabled. A branch of the sum that is reset drops alignment, and the
+  others cannot align again while it stays enabled and in reset.
+* A branch should be enabled once its demodulator delivers symbols with
+  frame markers again. It joins at the next frame marker of the sum, within
+  one frame plus its lag. ``IN_SUM[b]`` then reads 1. ``IN_SUM`` is
+  meaningful only while ``STATUS[0]`` (aligned) is set.
+* While the sum waits for a lagging branch, ``out_valid`` pauses for as many
+  symbols as the branch lags, at most 192 (about 11 us). The latency of each
+  symbol from its issue does not change.
+* A join that is given up shows as ``BRANCH_EN[b]`` reading 0 and TIMEOUT
+  advanced by one. The branches of the sum are then left with about 200
+  entries in their buffers, which drain at about one entry in 93 symbols.
+  A new attempt within about 1.1 ms (47 frames of 400 symbols) can time out
+  again unless the branch is nearly in step with the sum.
+* TIMEOUT also counts held markers released during a search, while not
+  aligned or while a branch is joining, which leave the branch enabled.
+
 Test
 ----
 

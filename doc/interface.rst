@@ -117,11 +117,18 @@ address               name         access  content
 ====================  ===========  ======  ===========================================
 0x000                 ID           RO      0x5344_4301
 0x004                 CONTROL      RW      [0] ADAPT, reset 1: when 0 every update is
-                                           zero
+                                           zero;
+                                           [7:4] BRANCH_EN (release 1.1), reset 0xF:
+                                           bit b enables branch b, cleared by the
+                                           block when branch b times out joining
 0x008                 STATUS       RO      see below
-0x010                 MISMATCH     RO      marker mismatches at commit
-0x014                 SEQGAP       RO      sequence gaps at commit
-0x018                 TIMEOUT      RO      markers released after occupancy 200
+0x010                 MISMATCH     RO      marker mismatches at commit, of the
+                                           branches in the sum in release 1.1
+0x014                 SEQGAP       RO      sequence gaps at commit, of the branches
+                                           in the sum in release 1.1
+0x018                 TIMEOUT      RO      markers released after occupancy 200,
+                                           and in release 1.1 joining branches
+                                           given up at a marker set
 0x01C                 SWITCHES     RO      profile switches
 0x020 + 4b            OVERFLOW<b>  RO      symbols dropped by writer b
 0x030 + 4b            BRESET<b>    RO      assertions of rst_b<b>_n seen by the core
@@ -149,22 +156,108 @@ bits   content
 6:4    current profile
 15:8   snapshot valid bits, bit 8 + p for profile p
 19:16  branch b in reset, as the core sees it
-23:20  branch b holds a start of frame while not aligned
+23:20  branch b holds a start of frame while not aligned. In release
+       1.1, branch b is enabled, outside the sum, and holds a start of
+       frame (while not aligned or joining).
+27:24  IN_SUM (release 1.1): branch b is in the sum, as the deskew
+       decided at its last decision edge. Zero while not aligned.
 =====  ==========================================================
+
+Branch enable (release 1.1)
+---------------------------
+
+Software takes branch b out of the sum by writing 0 to ``BRANCH_EN[b]`` and
+puts it back by writing 1. The plan gives the rules in its section Branch
+enable. At the registers and ports they are seen as follows.
+
+=====================  ==============  ==========================================
+``BRANCH_EN[b]``       ``IN_SUM[b]``   state of branch b
+=====================  ==============  ==========================================
+0                      0               disabled, its sample in every set is zero
+1                      0               joining, from the first decision edge
+                                       after the write
+1                      1               in the sum
+0                      1               in the sum until the next decision edge,
+                                       after a write of 0
+=====================  ==============  ==========================================
+
+* A write of ``BRANCH_EN`` takes effect at the first decision edge (the last
+  edge of a slot) after the edge at which the register changes. ``IN_SUM``
+  changes at decision edges only.
+* Disabling a branch of the sum changes nothing at the ports except the
+  values of the decisions. Lane b's share of the output is zero from the
+  eighth set committed under the write. Disabling the last branch of the sum
+  drops alignment (``STATUS[0]``), and the output stops until the enabled
+  branches align.
+* A joining branch enters the sum at the next set that carries a start of
+  frame. ``out_valid`` can pause while the sum waits for it, for as many
+  symbols as the branch lags, and each symbol still leaves 20 cycles after
+  its issue. The decision of the join set leaves 28 cycles after the
+  decision edge that sets ``IN_SUM[b]``.
+* If the sum gives up waiting, TIMEOUT counts one for each joining branch
+  that had no marker, and its ``BRANCH_EN`` bit is cleared at that decision
+  edge. A read taken after the edge returns 0.
+* With no branch enabled nothing aligns, and ``out_valid`` stays low.
 
 Requests that meet
 ------------------
 
-================================================================================  ========================================
-case                                                                              outcome
-================================================================================  ========================================
-AXI read and write in one edge, same register                                     the read returns the old value
-counter read in the cycle it counts                                               the old value; the count shows next read
-write of GAIN, SLICE or STEP of a set's profile while the set is in the pipeline  the set uses the new value if it enters
-                                                                                  the stage after the write edge
-write of TAPSHIFT at or after a switch commit                                     used from the next switch on
-any write during reset                                                            not taken (ready is low)
-symbol offered in the first two bclk edges after rst_b<b>_n or rst_n rises        ignored; the symbol at the third rising
-                                                                                  edge is the first one accepted
-symbol offered while the buffer is full                                           dropped, counted, sequence advances
-================================================================================  ========================================
+Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - AXI read and write in one edge, same register
+     - the read returns the old value
+   * - counter read in the cycle it counts
+     - the old value, and the count shows at the next read
+   * - write of GAIN, SLICE or STEP of a set's profile while the set is in
+       the pipeline
+     - the set uses the new value if it enters the stage after the write edge
+   * - write of TAPSHIFT at or after a switch commit
+     - used from the next switch on
+   * - any write during reset
+     - not taken (ready is low)
+   * - symbol offered in the first two bclk edges after rst_b<b>_n or rst_n
+       rises
+     - ignored, and the symbol at the third rising edge is the first one
+       accepted
+   * - symbol offered while the buffer is full
+     - dropped and counted, and the sequence advances. In release 1.1 the
+       overflow drops alignment only for a branch in the sum. A disabled
+       branch drains its buffer, so it fills only while the branch is in reset
+       or enabled.
+   * - STATUS read at the edge where ``IN_SUM`` changes (release 1.1)
+     - the value from before the edge
+   * - ``BRANCH_EN`` write in the slot of a commit (release 1.1)
+     - A write at an edge before the slot's decision edge is used for the set
+       committed at that decision edge. A write at the decision edge itself is
+       used one slot later. A set already staged or issued keeps its samples
+       and vote.
+   * - ``BRANCH_EN`` write during a profile switch (release 1.1)
+     - The switch keeps what was latched at its commit. A branch disabled by
+       the write is saved, restored and rescaled with the other lanes, and its
+       sample is zero from the first set committed under the write. A branch
+       enabled by the write joins at the sum's next marker set with the usual
+       wait for its start of frame, and its tag counts in the vote of that
+       set. If that set is a switch set, lane b reads zero taps in the switch
+       slot in place of the restored or rescaled ones.
+   * - ``BRANCH_EN`` write while the branch is in reset (release 1.1)
+     - A write of 0 disables the branch, whose reset then no longer blocks
+       alignment. A write of 1 makes the branch joining, and its reader keeps
+       discarding while in reset. At the sum's next marker set it joins only if
+       its reset has ended and its marker has reached its head, and otherwise it
+       times out when a branch of the sum passes 200 entries. While not aligned,
+       an enabled branch in reset blocks alignment.
+   * - ``BRANCH_EN`` write of 0 and then 1 within one slot, for a branch of
+       the sum (release 1.1)
+     - The branch stays in the sum, but its reader pops any head that is
+       valid while the bit is 0. If one was popped, the next set fails its
+       sequence check, alignment drops and SEQGAP counts one.
+   * - ``CONTROL`` write with byte 0 strobed at the edge where the block clears
+       a ``BRANCH_EN`` bit (release 1.1)
+     - The write wins, and its byte 0 is taken whole. The time-out is counted
+       either way. A write without byte 0 leaves the clear in effect.

@@ -265,6 +265,248 @@ marker while another branch is more than 200 symbols behind releases it 8
 symbols before the next marker of a 400-symbol frame could arrive, so a set one
 frame apart never passes as aligned.
 
+Branch enable (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the rules above, one demodulator that loses lock, and is held in reset
+or stops its valid, stops the output of all four branches. Release 1.1 lets
+software take a branch out of the sum and put it back, so the block keeps
+combining the branches that remain. ``BRANCH_EN`` (``CONTROL[7:4]``) enables
+each branch, and ``IN_SUM`` (``STATUS[27:24]``) shows which branches the
+committed sets contain. The interface note gives both fields.
+
+In release 1.1 the rules of this section replace the commit and alignment
+rules above and the vote of the next section. With ``BRANCH_EN`` at its reset
+value of 0xF they give the behaviour of release 1.0 in every case, the taps
+included.
+
+States
+^^^^^^
+
+Each branch is in one of three states. For the commit, the checks, the vote
+and ``IN_SUM``, a branch changes state only at a decision edge, the last edge
+of a slot. Its reader follows a write sooner, as described below.
+
+==========  ===========================  ===================================================
+state       ``BRANCH_EN[b]``,            what the deskew does with branch b
+            ``IN_SUM[b]``
+==========  ===========================  ===================================================
+disabled    0, 0                         pops its head whenever it is valid, gives it a
+                                         zero sample in every committed set, and leaves it
+                                         out of every check and of the vote
+joining     1, 0                         lets it search for a start of frame and hold
+                                         it, and takes it into the sum at the sum's next
+                                         marker set
+in the sum  1, 1                         commits, checks, votes and pops it as in
+                                         release 1.0
+==========  ===========================  ===================================================
+
+While not aligned there is no sum, and every enabled branch is joining.
+
+A write of ``BRANCH_EN`` takes effect at the first decision edge after the
+edge at which the register changes. A write that lands on a decision edge is
+therefore seen 8 cycles later. The set committed at that decision edge is the
+first one formed under the new value, and sets committed before it, staged or
+issued, keep the samples and the vote they were committed with. ``IN_SUM``
+changes at decision edges only, so for up to one slot after a write it still
+shows the old state.
+
+The readers follow the register within a cycle. The deskew keeps a copy of
+``BRANCH_EN`` in clk_core, loaded one cycle after the register, and from then
+on the head of a disabled branch is popped whenever it is valid, an enabled
+branch outside the sum searches, and a reset or an overflow of a branch just
+disabled no longer drops alignment. A write falls on an edge of clk_axi, and
+so does every decision edge, so a write at the clk_axi edge two cycles before
+a decision edge still takes effect there. Note that a branch of the sum that
+is disabled and enabled again within one slot loses any head popped in
+between (see Special cases).
+
+The sum
+^^^^^^^
+
+While aligned, let S be the branches in the sum. At a decision edge a set is
+committed when all of the following hold:
+
+* the banks are ready
+* every head of S is valid
+* no branch of S is in reset or has an overflow reaching the core
+* the heads of S carry a start of frame on all of S or on none, and each
+  carries the sequence after that branch's sequence in the previous set
+
+The heads of S are then popped. A failed check drops alignment and counts a
+marker mismatch, a sequence gap or both, and a reset or an overflow of a
+branch of S drops alignment, all as in release 1.0. Branches outside S have
+no part in the condition, except at a marker set while a branch is joining
+(see Joining below).
+
+The vote is taken over the branches of the committed set, which are S and
+any branches joining at that set. It is the tag that more than half of them
+carry (3 of 4, 2 of 3, 2 of 2 or 1 of 1), or the current profile if no tag
+has that many. With four branches in the sum this is the vote of release 1.0.
+
+Disabled branch
+^^^^^^^^^^^^^^^
+
+The reader of a disabled branch pops its head whenever the head is valid,
+marker or not, so it drains its buffer one entry per fetch, one entry every 3
+cycles. A branch delivers one symbol in about 8.1 core cycles at most, so
+the buffer stays nearly empty. The read pointer steps one entry at a time and
+its Gray code changes one bit per step, as while the branch is in the sum.
+It jumps only under a branch reset, as in release 1.0.
+
+A disabled branch has no part in the commit, the marker and sequence checks
+or the vote. Its resets and overflows are counted, but they neither block a
+commit nor drop alignment. Its sample in every committed set is zero (I and
+Q). The same holds for a joining branch until its join set.
+
+Let set z be the first set committed with branch b out of the sum. Lane b
+then sees only zero samples from set z on, and its filter and update run
+down as follows.
+
+* The filter of set n applies tap k to x(n-k), which is zero for n-k >= z.
+  Sets z to z+6 therefore sum only taps n-z+1 to 7 with the samples from
+  before set z (taps 1 to 7 in set z, tap 7 alone in set z+6).
+* From set z+7 on, the output of lane b is zero.
+* The update of set n moves tap k only while x(n-k) comes from before set z,
+  that is for n < z+k. From set z+k on, g_k of lane b is zero, and the
+  rounding term alone shifts to zero
+  (``2^(23-COEF_W) >>> (24-COEF_W) = 0``), so tap k is written back
+  unchanged.
+* Tap 0 is last moved by the update of set z-1, and tap 7 by that of set
+  z+6, which is applied three slots after that set's issue. From then on the
+  taps of lane b stay as they are.
+
+Profile switches save, restore and rescale lane b as they do the other lanes.
+A switch while branch b is out of the sum saves the taps at which lane b
+stopped into the old profile's snapshot, and a later switch back to that
+profile restores them, even after branch b has rejoined from zero.
+
+Joining
+^^^^^^^
+
+Branch b becomes joining at the decision edge that first reads
+``BRANCH_EN[b]`` at 1. Its reader then searches as a reader does while not
+aligned. A head that is not a start of frame is popped at once, and a start of
+frame is held. A held start of frame is popped when the branch's own buffer
+passes 200 entries (holds more than 200), which counts a time-out, and the
+search goes on.
+
+The sum waits for its joining branches at its next marker set.
+
+#. At a decision edge where the set of S would be committed and carries a
+   start of frame, and some branch is joining, the set is committed only
+   when every joining branch also holds a valid start of frame at its head.
+   Until then each decision edge gives a bubble, and no head of S is popped.
+   A fault of S while the set waits drops alignment as at any other set.
+#. When the last joining branch holds its start of frame, the set is
+   committed with the joining branches in the sum. This set is their join
+   set. Their heads are popped with those of S, and their ``IN_SUM`` bits are
+   set at that edge.
+#. If a branch of S passes 200 entries first, the set is committed at that
+   decision edge with only the joining branches that hold a start of frame.
+   Each joining branch that holds none counts one time-out, and the block
+   clears its ``BRANCH_EN`` bit, so it returns to disabled. It stays disabled
+   until software writes the bit to 1 again.
+
+A joining branch blocks no other set. A joining branch in reset holds no
+marker, so it can only time out at the marker set. While the sum waits, its
+branches lose no symbol, because their buffers hold what arrives, and each
+symbol still reaches the decision ports 20 cycles after its issue. The output
+only pauses.
+
+A joining branch that lags the sum by d symbols makes it wait d symbols. With
+the 192 symbols of skew that the modem allows between any two branches, the
+wait ends before a branch of S passes 200 entries. A joining branch that
+leads the sum holds its marker in its own buffer until the sum reaches it. A
+joining branch that holds the marker of a frame that the sum has already
+passed releases it 200 symbols after it arrived. With a lag of at most 192
+symbols that is before the sum reaches its next marker of a 400-symbol frame,
+so a branch never joins one frame apart.
+
+A wait leaves every branch of the sum as many entries fuller. After a join
+this is the skew of the new slowest branch. After a time-out, though, the
+fullest branch of the sum holds just over 200 entries. The extra entries drain
+only at the difference between the slot rate and the symbol rate (17.19
+against at most 17.005 MBd), one entry in about 93 symbols, so 200 entries
+take about 18,600 symbols, or 47 frames of 400. Until they have drained, a
+joining branch whose lead or lag, added to the extra entries, passes 200 times
+out again.
+
+Lane b's taps are read as zero in the slot that issues its join set, slot n
+for join set n. The read data registers of lane b (``read_i``, ``read_q``)
+load zero in place of the bank word for taps 0 to 7 of slot n, at cycles 1 to
+8. The filter of set n gets nothing from lane b, and slot n writes the other
+copy with zero plus the update that it applies, as in every slot. When branch
+b was out of the sum for at least the ten sets before its join set, the
+updates that slots n to n+2 apply are zero for lane b. Its output is then zero
+in slots n to n+3, and the update of set n, which slot n+3 applies, is the
+first to move a tap (tap 0). The lane adapts back from zero and never sums
+taps trained on an earlier channel. When the join set is also a switch set,
+the zero taps take the place of lane b's restored or rescaled taps in slot n.
+Lane b's snapshot in the bank is kept.
+
+A joining branch votes from its join set on. Its last sequence is loaded at the
+join set, so its sequence check starts with the next set.
+
+Alignment in release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+While not aligned, a set is committed, and alignment is set, at the decision
+edge where the banks are ready, every enabled branch has a valid start of
+frame at its head, and no enabled branch is in reset or has an overflow
+reaching the core. The enabled branches enter the sum together at that set,
+and ``IN_SUM`` is loaded with them. The taps are not zeroed at alignment, so
+only a branch that joins a running sum re-enters from zero.
+
+Alignment drops whenever no branch is left in the sum. This happens when the
+last branch of the sum is disabled, even while other branches are joining,
+and no set is committed at that edge. ``IN_SUM`` is cleared whenever
+alignment drops, for this or any other cause, and the enabled branches then
+align by the rule above. With no branch enabled nothing aligns, and every
+reader drains its buffer.
+
+Counters
+^^^^^^^^
+
+============  ==============================================================
+counter       counts in release 1.1
+============  ==============================================================
+MISMATCH      marker mismatches of the branches in the sum
+SEQGAP        sequence gaps of the branches in the sum
+TIMEOUT       every held start of frame popped past 200 entries, and every
+              joining branch given up at a marker set
+OVERFLOW<b>   every symbol dropped by writer b, in any state
+BRESET<b>     every reset of branch b seen by the core, in any state
+SETS          sets issued, as in release 1.0
+============  ==============================================================
+
+Special cases
+^^^^^^^^^^^^^
+
+* Disabling a branch of the sum keeps alignment unless it is the last one.
+  No set of the other branches is lost, and the latency does not change.
+* A reset or an overflow of a branch of the sum drops alignment as in
+  release 1.0, and realignment then needs every enabled branch. A branch
+  whose demodulator is held in reset must therefore be disabled before the
+  others can align again.
+* Disabling the last joining branch while the sum waits at its marker set
+  ends the wait at the decision edge that reads the write, and the set is
+  committed there if the sum's own conditions hold. A branch enabled while
+  the sum waits joins the same wait.
+* The block clears the ``BRANCH_EN`` bit of a joining branch that it gives up
+  at the decision edge of that marker set, which is always an edge of
+  clk_axi. A ``CONTROL`` write with byte 0 strobed that meets the clear at the
+  same edge wins, and its byte 0 is taken whole. The time-out is counted
+  either way.
+* A branch of the sum that is disabled and enabled again before the next
+  decision edge stays in the sum, but its reader pops any head that is valid
+  while the bit is 0. If one was popped, the next set fails its sequence
+  check, alignment drops and a sequence gap is counted, as for a symbol lost
+  upstream.
+* ``STATUS[23:20]`` shows an enabled branch outside the sum that holds a
+  start of frame at its head, while not aligned or while joining. With every
+  branch enabled this is the bit of release 1.0.
+
 Tag vote and profile switch
 ---------------------------
 
@@ -275,6 +517,9 @@ switch set, and the vote becomes the current profile. Every committed set
 carries the current profile after this step as its tag, and each later stage
 takes its per-profile parameters by that tag. The current profile is 0 after
 ``rst_n``.
+
+In release 1.1 the vote is taken over the branches of the committed set (see
+Branch enable above). With all four branches in the sum it is the same vote.
 
 Let S be the slot of a switch set, with old profile P and new profile Q.
 
@@ -335,6 +580,12 @@ rst_b<b>_n         writer b: its input registers and sequence count clear at
                    four branches. rst_b_n must stay low for at least one bclk
                    period.
 =================  ==================================================================
+
+In release 1.1 a branch reset drops alignment and stops commits only for a
+branch in the sum, or for an enabled branch while not aligned. The reset of
+any other branch discards its buffer and is counted. A joining branch in
+reset can still make the sum wait at its marker set, and then times out (see
+Branch enable above).
 
 The assertion of a branch reset reaches the core logic only through its
 synchronizer, so no core register sees it inside its setup window. The writer
