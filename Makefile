@@ -284,7 +284,7 @@ ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
 ECO1_FINAL := $(ECO1)/final
 ECO1_SOURCES := design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*) scripts/four_state.f scripts/four_state_tb.sv
 
-.PHONY: eco1-source eco1-synth eco1 signoff-eco1 eco1-scripts eco1-views
+.PHONY: eco1-source eco1-synth eco1 eco1-report signoff-eco1 eco1-scripts eco1-views
 
 # The patched copy. Its own file lists keep paths inside the copy; the list
 # for synthesis and the design description name files from the project's
@@ -329,12 +329,13 @@ $(ECO1)/eco.odb: $(ECO1)/eco.inputs
 	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_DUMP=$(abspath $(ECO1)/layout_netlist.txt) \
 	    $(call layout_script,flow/eco_dump.tcl,$(ECO1)/eco.log)
 	python3 scripts/eco_patch.py $(ECO1_LIBERTY) $(ECO1)/layout_netlist.txt $(ECO1)/synth/$(DESIGN).v eco1 \
-	    $(ECO1)/eco.patch $(ECO1)/patch_report.txt | tee -a $(ECO1)/eco.log
+	    $(ECO1)/eco.patch $(ECO1)/patch_report.txt >> $(ECO1)/eco.log 2>&1 || { tail -5 $(ECO1)/eco.log; exit 1; }
+	head -9 $(ECO1)/patch_report.txt
 	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_OUTPUT=$(abspath $@) ECO_PATCH=$(abspath $(ECO1)/eco.patch) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
-	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) \
+	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) PLACE_DENSITY=$(call flow_setting,PLACE_DENSITY) \
 	FILL_CELLS="$(call stage_setting,FILL_CELLS,flow/route.mk)" NUM_CORES=$(call flow_setting,NUM_CORES) \
 	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call layout_script,flow/eco_functional.tcl,$(ECO1)/eco.log)
 	grep -h '^ECO\|worst slack' $(ECO1)/eco.log
@@ -350,6 +351,11 @@ $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1)/eco.odb
 	$(call draw_layout,$(ECO1_FINAL)/$(DESIGN).def,$(ECO1)/routed.png)
 
 $(ECO1_FINAL)/$(DESIGN).def: $(ECO1_FINAL)/$(DESIGN).gds
+
+eco1-report: $(ECO1)/eco_report.txt
+
+$(ECO1)/eco_report.txt: $(ECO1)/eco.odb
+	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
 
 # Sign-off of release 1.1 with its own configuration, then the own scripts on
 # its layout and RTL, and its views. The exit status is that of the sign-off

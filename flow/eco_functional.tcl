@@ -127,7 +127,12 @@ proc release_old_cells {} {
     }
 }
 
+# The new cells are spread by the global placer among the locked cells of
+# release 1.0, at the flow's density, and then legalized. Legalizing alone
+# from the mean place of their neighbours moved 154 of 788 cells over twelve
+# rows, where the deskew's rows are full, and cost 0.8 ns of setup.
 lock_old_cells
+global_placement -incremental -density $::env(PLACE_DENSITY) -skip_io
 detailed_placement
 release_old_cells
 
@@ -160,6 +165,9 @@ route_changed $before
 # of release 1.0 are held, so repair can only add buffers and size the new
 # cells, and the new buffers are legalized like the patch. Only ends that
 # miss the flow's hold margin are padded: release 1.0 signed off its own.
+# Setup is repaired to 0.3 ns: the new nets that cross from the deskew to
+# the readers need buffers either way (325 at a target of 0, 329 at 0.3),
+# and at 0 the worst path ended at 0.16 ns, at 0.3 at 0.56 ns.
 extract
 puts "ECO: after the patch"
 report_worst_slack -max
@@ -169,7 +177,7 @@ global_route -start_incremental
 foreach inst $old_cells {
     $inst setDoNotTouch 1
 }
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -verbose {*}$::env(ECO_REPAIR_ARGS)
 foreach inst $old_cells {
     $inst setDoNotTouch 0

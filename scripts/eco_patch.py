@@ -16,6 +16,7 @@ netlist, and stitched into the scan chain of that leaf.
 
 import collections
 import hashlib
+import os
 import math
 import random
 import re
@@ -26,6 +27,8 @@ MASK = (1 << WIDTH) - 1
 LEAF_FANOUT = 7          # sinks a clock leaf may reach with a new flop on it
 SCAN_FLOP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 INVERTER = "sg13g2_inv_1"
+AND = "sg13g2_and2_1"
+MUX = "sg13g2_mux2_1"
 TIES = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
 
 
@@ -252,9 +255,35 @@ def read_verilog(path, cells):
 
 
 # SIMULATION
+# Four blocks of patterns: fair bits, sparse bits (1 in 16), dense bits (15
+# in 16), and a bias of each source's own, so that decodes of words (an
+# address, a count) are met.
 def source_value(key):
     digest = hashlib.sha256(key.encode()).digest()
-    return random.Random(digest).getrandbits(WIDTH)
+    draw = random.Random(digest)
+    block = WIDTH // 4
+
+    def product(count):
+        value = (1 << block) - 1
+        for _ in range(count):
+            value &= draw.getrandbits(block)
+        return value
+
+    def union(count):
+        value = 0
+        for _ in range(count):
+            value |= draw.getrandbits(block)
+        return value
+
+    own = draw.choice((lambda: product(5), lambda: draw.getrandbits(block), lambda: union(5)))
+    return draw.getrandbits(block) | product(4) << block | union(4) << 2 * block | own() << 3 * block
+
+
+SOURCES = {}
+
+
+def source_bit(key):
+    return 1 << SOURCES.setdefault(key, len(SOURCES))
 
 
 def is_input(cells, master, pin):
@@ -266,18 +295,21 @@ def is_input(cells, master, pin):
 def simulate(netlist, cells, macro_inputs, key_of):
     """Values of every net; key_of maps an instance name to the name shared by both netlists."""
     values = {"1'b0": 0, "1'b1": MASK}
+    support = {"1'b0": 0, "1'b1": 0}
     drivers = {}
     pending = {}
     readers = collections.defaultdict(list)
     for port, (net, direction) in netlist.ports.items():
         if direction == "input":
             values[net] = source_value(f"port {port}")
+            support[net] = source_bit(f"port {port}")
     for inst, master in netlist.insts.items():
         pins = netlist.pins[inst]
         if master.startswith("RM_"):
             for pin, net in pins.items():
                 if re.sub(r"\[\d+\]$", "", pin) not in macro_inputs:
                     values[net] = source_value(f"macro {key_of(inst)} {pin}")
+                    support[net] = source_bit(f"macro {key_of(inst)} {pin}")
             continue
         if master not in cells:
             fail(f"{inst}: no Liberty cell {master}")
@@ -286,6 +318,7 @@ def simulate(netlist, cells, macro_inputs, key_of):
             for pin in cell.outputs:
                 if pin in pins:
                     values[pins[pin]] = source_value(f"register {key_of(inst)} {pin}")
+                    support[pins[pin]] = source_bit(f"register {key_of(inst)} {pin}")
             continue
         for pin in cell.outputs:
             if pin in pins:
@@ -314,6 +347,10 @@ def simulate(netlist, cells, macro_inputs, key_of):
         cell = cells[master]
         pins = netlist.pins[inst]
         inputs = [values.get(pins.get(pin), 0) if pins.get(pin) else 0 for pin in cell.inputs]
+        reach = 0
+        for pin in cell.inputs:
+            if pins.get(pin):
+                reach |= support.get(pins[pin], 0)
         for pin, function in cell.outputs.items():
             if pin not in pins or function is None:
                 continue
@@ -322,6 +359,7 @@ def simulate(netlist, cells, macro_inputs, key_of):
                 functions[key] = compile_function(function, cell.inputs)
             net = pins[pin]
             values[net] = functions[key](inputs, MASK) & MASK
+            support[net] = reach
             for reader in readers.get(net, []):
                 pending[reader] -= 1
                 if pending[reader] == 0:
@@ -329,7 +367,7 @@ def simulate(netlist, cells, macro_inputs, key_of):
     if done != len(pending):
         stuck = [inst for inst, count in pending.items() if count > 0][:5]
         fail(f"combinational loop or undriven input near {stuck}")
-    return values, drivers
+    return values, drivers, support
 
 
 # PATCH
@@ -345,8 +383,8 @@ def main():
 
     plain = {inst: inst.replace("\\", "") for inst in layout.insts}
     by_plain = {name: inst for inst, name in plain.items()}
-    layout_values, layout_drivers = simulate(layout, cells, macro_inputs, lambda inst: plain[inst])
-    new_values, new_drivers = simulate(new, cells, macro_inputs, lambda inst: inst)
+    layout_values, layout_drivers, layout_support = simulate(layout, cells, macro_inputs, lambda inst: plain[inst])
+    new_values, new_drivers, new_support = simulate(new, cells, macro_inputs, lambda inst: inst)
 
     # nets of the layout by value, and the loads of each
     layout_loads = layout.loads()
@@ -354,57 +392,183 @@ def main():
     for net, value in layout_values.items():
         if net.startswith("1'b"):
             continue
-        by_value[value].append(net)
+        by_value[(value, layout_support.get(net, 0))].append(net)
 
     def sequential(netlist, inst):
         master = netlist.insts[inst]
         return master.startswith("RM_") or cells[master].kind != "comb"
 
-    # ENDPOINTS
-    # Every input of a register, clock gate or macro but clocks and scan
-    # pins, and every output port but the scan outputs. The layout's clock
-    # gates take scan_en at SCE where synthesis ties it low, so SCE is left to
-    # the scan checks too.
-    def endpoints(netlist):
+    def kind(netlist, inst):
+        master = netlist.insts[inst]
+        return "macro" if master.startswith("RM_") else cells[master].kind
+
+    def output_drivers(netlist):
         result = {}
         for inst, master in netlist.insts.items():
-            if not sequential(netlist, inst):
-                continue
+            for pin, net in netlist.pins[inst].items():
+                if master.startswith("RM_"):
+                    if re.sub(r"\[\d+\]$", "", pin) not in macro_inputs:
+                        result[net] = inst
+                elif pin in cells[master].outputs:
+                    result[net] = inst
+        return result
+
+    layout_outputs = output_drivers(layout)
+    new_outputs = output_drivers(new)
+
+    # CLOCK ENABLES
+    # A register loads on the edges that every clock gate above it lets
+    # through, so its next state is E ? D : Q, with E the product of the
+    # gates' enables (scan enables aside). Registers are compared by that
+    # function, whatever gates synthesis drew.
+    def trace(netlist, outputs, net):
+        gates = []
+        for _ in range(64):
+            driver = outputs.get(net)
+            if driver is None:
+                return net, gates
+            master = netlist.insts[driver]
+            pins = netlist.pins[driver]
+            if master in cells and cells[master].kind == "gate":
+                gates.append(driver)
+                net = pins["CLK"]
+            elif re.match(r"sg13g2_(buf|dlygate)", master):
+                net = pins["A"]
+            elif master.startswith("sg13g2_mux2"):
+                net = pins["A0"]
+            else:
+                return f"cell {driver}", gates
+        fail(f"clock path from {net} too deep")
+
+    def enable(netlist, values, gates):
+        value = MASK
+        for gate in gates:
+            value &= values.get(netlist.pins[gate]["GATE"], 0)
+        return value
+
+    # A clock gate of the layout whose registers load, in the new netlist,
+    # mostly under one other enable (with the same gates above) takes that
+    # enable at its GATE pin, so that its registers keep their leaves.
+    gate_plan = {}
+    gate_value = {}
+    gate_reach = {}
+    groups = collections.defaultdict(list)
+    for inst, master in new.insts.items():
+        if kind(new, inst) != "ff" or layout_name(inst) not in layout.insts:
+            continue
+        _, gates_old = trace(layout, layout_outputs, layout.pins[layout_name(inst)]["CLK"])
+        _, gates_new = trace(new, new_outputs, new.pins[inst]["CLK"])
+        if not gates_old or not gates_new:
+            continue
+        if enable(layout, layout_values, gates_old[1:]) != enable(new, new_values, gates_new[1:]):
+            continue
+        groups[gates_old[0]].append(new.pins[gates_new[0]]["GATE"])
+    for gate, nets in sorted(groups.items()):
+        counts = collections.Counter((new_values.get(net, 0), new_support.get(net, 0)) for net in nets)
+        (value, reach), count = counts.most_common(1)[0]
+        old_net = layout.pins[gate]["GATE"]
+        if value == layout_values.get(old_net, 0) and reach == layout_support.get(old_net, 0):
+            continue
+        if 2 * count <= len(nets):
+            continue
+        gate_plan[gate] = min(net for net in nets if (new_values.get(net, 0), new_support.get(net, 0)) == (value, reach))
+        gate_value[gate] = value
+        gate_reach[gate] = reach
+
+    def layout_enable(gates):
+        value = MASK
+        for gate in gates:
+            value &= gate_value.get(gate, layout_values.get(layout.pins[gate]["GATE"], 0))
+        return value
+
+    def layout_gate_reach(gate):
+        return gate_reach.get(gate, layout_support.get(layout.pins[gate]["GATE"], 0))
+
+    leaf_info = {}
+
+    def layout_leaf(net):
+        if net not in leaf_info:
+            root, gates = trace(layout, layout_outputs, net)
+            leaf_info[net] = (root, layout_enable(gates))
+        return leaf_info[net]
+
+    def new_clock(inst):
+        root, gates = trace(new, new_outputs, new.pins[inst]["CLK"])
+        return root, enable(new, new_values, gates), [new.pins[gate]["GATE"] for gate in gates]
+
+    # ENDPOINTS
+    # Register inputs by the next state above, reset pins, macro inputs but
+    # clocks, and every output port but the scan outputs. Clock gates count
+    # only through the registers behind them. An endpoint has changed if its
+    # values differ, or if it reads other sources (a read that the patterns
+    # seldom make, such as one new register field, shows only there).
+    def plain_endpoints(netlist):
+        result = {}
+        for inst, master in netlist.insts.items():
+            what = kind(netlist, inst)
             for pin, net in netlist.pins[inst].items():
                 base = re.sub(r"\[\d+\]$", "", pin)
-                if master.startswith("RM_"):
-                    if base not in macro_inputs or base.endswith("CLK"):
-                        continue
-                elif pin not in cells[master].inputs or pin in ("CLK", "SCD", "SCE"):
-                    continue
-                result[(inst, pin)] = net
+                if what == "macro" and base in macro_inputs and not base.endswith("CLK"):
+                    result[(inst, pin)] = net
+                elif what == "ff" and pin == "RESET_B":
+                    result[(inst, pin)] = net
         for port, (net, direction) in netlist.ports.items():
-            if direction == "output":
+            if direction == "output" and not port.startswith("scan_out"):
                 result[("port", port)] = net
         return result
 
-    layout_endpoints = endpoints(layout)
-    new_endpoints = endpoints(new)
-    new_registers = [inst for inst in new.insts if sequential(new, inst) and layout_name(inst) not in layout.insts]
-    gone = [plain[inst] for inst in layout.insts if sequential(layout, inst) and cells.get(layout.insts[inst])
-            and cells[layout.insts[inst]].kind in ("ff", "gate") and plain[inst] not in new.insts]
-    gone = [name for name in gone if not name.startswith("scan_lockup")]
+    layout_endpoints = plain_endpoints(layout)
+    new_endpoints = plain_endpoints(new)
+    new_registers = sorted(inst for inst in new.insts if kind(new, inst) == "ff"
+                           and layout_name(inst) not in layout.insts)
+    gone = [plain[inst] for inst in layout.insts if kind(layout, inst) == "ff" and plain[inst] not in new.insts]
     if gone:
         fail(f"registers of the layout that the new netlist lacks: {gone[:10]}")
+
     changed = []
     for (inst, pin), net in sorted(new_endpoints.items()):
-        if inst == "port" and pin.startswith("scan_out"):
+        if inst in new_registers:
             continue
         key = ("port", pin) if inst == "port" else (layout_name(inst), pin)
         if key not in layout_endpoints:
-            if inst != "port" and layout_name(inst) in layout.insts:
-                fail(f"{inst}/{pin}: no such pin in the layout")
-            continue
-        if new_values.get(net, 0) != layout_values.get(layout_endpoints[key], 0):
+            fail(f"{inst}/{pin}: no such pin in the layout")
+        old_net = layout_endpoints[key]
+        if new_values.get(net, 0) != layout_values.get(old_net, 0) or \
+                new_support.get(net, 0) != layout_support.get(old_net, 0):
             changed.append(((inst, pin), key))
-    print(f"eco: {len(changed)} changed endpoints, {len(new_registers)} new registers")
-    for (inst, pin), key in changed[:int(__import__("os").environ.get("ECO_SHOW", "0"))]:
+
+    changed_registers = []
+    for inst in sorted(new.insts):
+        if kind(new, inst) != "ff" or inst in new_registers:
+            continue
+        name = layout_name(inst)
+        own = new_values[new.pins[inst]["Q"]]
+        root, enable_new, _ = new_clock(inst)
+        layout_root, enable_old = layout_leaf(layout.pins[name]["CLK"])
+        next_new = (enable_new & new_values.get(new.pins[inst]["D"], 0)) | ((MASK ^ enable_new) & own)
+        next_old = (enable_old & layout_values.get(layout.pins[name]["D"], 0)) | ((MASK ^ enable_old) & own)
+        if root != layout_root:
+            fail(f"{inst}: clocked from {root}, in the layout from {layout_root}")
+        if os.environ.get("ECO_DEBUG") == inst:
+            print("debug", root, layout_root, bin(enable_new).count("1"), bin(enable_old).count("1"),
+                  bin(new_values.get(new.pins[inst]["D"], 0)).count("1"), bin(layout_values.get(layout.pins[name]["D"], 0)).count("1"),
+                  next_new == next_old, new_clock(inst)[2], trace(layout, layout_outputs, layout.pins[name]["CLK"]),
+                  bin(new_values.get(new.pins[inst]["D"], 0) ^ layout_values.get(layout.pins[name]["D"], 0)).count("1"),
+                  bin((new_values.get(new.pins[inst]["D"], 0) ^ layout_values.get(layout.pins[name]["D"], 0)) & enable_new).count("1"))
+        reach_new = new_support.get(new.pins[inst]["D"], 0)
+        for gate_net in new_clock(inst)[2]:
+            reach_new |= new_support.get(gate_net, 0)
+        reach_old = layout_support.get(layout.pins[name]["D"], 0)
+        for gate in trace(layout, layout_outputs, layout.pins[name]["CLK"])[1]:
+            reach_old |= layout_gate_reach(gate)
+        if next_new != next_old or reach_new != reach_old:
+            changed_registers.append(inst)
+    print(f"eco: {len(changed)} changed endpoints, {len(gate_plan)} clock gates with a new enable, "
+          f"{len(changed_registers)} changed registers, {len(new_registers)} new registers")
+    for (inst, pin), key in changed[:int(os.environ.get("ECO_SHOW", "0"))]:
         print(f"eco: changed {inst}/{pin}")
+    for inst in changed_registers[:int(os.environ.get("ECO_SHOW", "0"))]:
+        print(f"eco: changed register {inst}")
 
     # CONES
     added = {}              # new instance -> (master, {pin: layout net})
@@ -413,9 +577,14 @@ def main():
     choices = {}            # layout net -> other layout nets of the same value
     counter = collections.Counter()
 
-    def fresh(kind):
-        counter[kind] += 1
-        return f"{prefix}_{kind}_{counter[kind]}"
+    def fresh(what):
+        counter[what] += 1
+        return f"{prefix}_{what}_{counter[what]}"
+
+    def new_net():
+        net_name = fresh("net")
+        new_nets.add(net_name)
+        return net_name
 
     for inst in new_registers:
         name = layout_name(inst)
@@ -423,24 +592,27 @@ def main():
         added[name] = (SCAN_FLOP.get(master, master), {})
         for pin in cells[master].outputs:
             if pin in new.pins[inst]:
-                net_name = fresh("net")
-                new_nets.add(net_name)
+                net_name = new_net()
                 net_of[new.pins[inst][pin]] = net_name
                 added[name][1][pin] = net_name
 
-    def candidates(value):
-        return [net for net in by_value.get(value, []) if net in layout_loads or net in layout_drivers
-                or any(net == port_net for port_net, _ in layout.ports.values())]
+    port_nets = {net for net, _ in layout.ports.values()}
+    layout_loads = layout.loads()
+
+    # A net of the layout stands for a net of the new netlist only with the
+    # same values and the same sources, so that values that the patterns
+    # seldom reach cannot pair unlike nets.
+    def candidates(value, reach):
+        return [net for net in by_value.get((value, reach), []) if net in layout_loads or net in layout_drivers
+                or net in port_nets]
 
     def build(net):
         if net in net_of:
             return net_of[net]
         if net in ("1'b0", "1'b1"):
             master, pin = TIES[int(net[-1])]
-            inst = fresh("tie")
-            net_name = fresh("net")
-            new_nets.add(net_name)
-            added[inst] = (master, {pin: net_name})
+            net_name = new_net()
+            added[fresh("tie")] = (master, {pin: net_name})
             net_of[net] = net_name
             return net_name
         value = new_values.get(net)
@@ -449,27 +621,24 @@ def main():
         driver = new_drivers.get(net)
         master = new.insts.get(driver, "")
         is_tie = master in ("sg13g2_tielo", "sg13g2_tiehi")
-        found = [] if is_tie else candidates(value)
+        reach = new_support.get(net, 0)
+        found = [] if is_tie else candidates(value, reach)
         if found:
             found.sort(key=lambda item: (len(layout_loads.get(item, [])), item))
             net_of[net] = found[0]
             choices[found[0]] = found
             return found[0]
-        inverted = [] if is_tie else candidates(MASK ^ value)
+        inverted = [] if is_tie else candidates(MASK ^ value, reach)
         if inverted:
             inverted.sort(key=lambda item: (len(layout_loads.get(item, [])), item))
-            inst = fresh("inv")
-            net_name = fresh("net")
-            new_nets.add(net_name)
-            added[inst] = (INVERTER, {"A": inverted[0], "Y": net_name})
+            net_name = new_net()
+            added[fresh("inv")] = (INVERTER, {"A": inverted[0], "Y": net_name})
             choices[inverted[0]] = inverted
             net_of[net] = net_name
             return net_name
         if driver is None:
             fail(f"{net}: not driven in the new netlist and not in the layout")
-        inst = fresh("cell")
-        net_name = fresh("net")
-        new_nets.add(net_name)
+        net_name = new_net()
         net_of[net] = net_name
         pins = {}
         for pin, pin_net in new.pins[driver].items():
@@ -478,21 +647,141 @@ def main():
                     pins[pin] = net_name
             else:
                 pins[pin] = build(pin_net)
-        added[inst] = (master, pins)
+        added[fresh("cell")] = (master, pins)
         return net_name
 
+    def build_enable(nets):
+        built = [build(net) for net in nets]
+        while len(built) > 1:
+            net_name = new_net()
+            added[fresh("and")] = (AND, {"A": built.pop(), "B": built.pop(), "X": net_name})
+            built.append(net_name)
+        return built[0]
+
+    # A register whose leaf lets through every edge of its new enable takes
+    # its new data, or, where the leaf's enable is wider, the data held by a
+    # multiplexer on the new enable.
+    def next_state(inst, leaf_enable, hold_net):
+        _, enable_new, enable_nets = new_clock(inst)
+        data = build(new.pins[inst]["D"])
+        if enable_new == leaf_enable:
+            return data
+        net_name = new_net()
+        added[fresh("hold")] = (MUX, {"A0": hold_net, "A1": data, "S": build_enable(enable_nets), "X": net_name})
+        return net_name
+
+    def covers(leaf_enable, enable_new):
+        return enable_new & (MASK ^ leaf_enable) == 0
+
     reconnect = {}
+    for gate, net in sorted(gate_plan.items()):
+        reconnect[(gate, "GATE")] = build(net)
     for (inst, pin), key in changed:
-        target = build(new_endpoints[(inst, pin)])
         if key[0] == "port":
             fail(f"output port {pin} changed: ports are not patched")
-        reconnect[key] = target
+        reconnect[key] = build(new_endpoints[(inst, pin)])
+
+    # PLACES OF THE REGISTERS
+    # A new register starts among the registers of the layout that share its
+    # clock net in the new netlist, or else among the cells of its module.
+    def mates_centre(inst):
+        clock = new.pins[inst]["CLK"]
+        spots = [layout.location[layout_name(other)] for other, other_pins in new.pins.items()
+                 if other_pins.get("CLK") == clock and layout_name(other) in layout.location]
+        if not spots:
+            module = inst.split("/")[0]
+            spots = [spot for other, spot in layout.location.items() if plain[other].startswith(module + "/")]
+        if not spots:
+            fail(f"{inst}: no cell of the layout to place it by")
+        return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    clock_loads = collections.defaultdict(list)
+    for inst, pins in layout.pins.items():
+        if kind(layout, inst) in ("ff", "gate", "latch") and "CLK" in pins:
+            clock_loads[pins["CLK"]].append(inst)
+    leaves = [net for net, sinks in clock_loads.items() if any(kind(layout, s) == "ff" for s in sinks)]
+    taken = collections.Counter()
+
+    def scan_consumer(flop):
+        net = layout.pins[flop]["Q"]
+        for _ in range(12):
+            readers = [(inst, pin) for inst, pin in layout_loads.get(net, []) if pin == "SCD"]
+            if readers:
+                return readers[0]
+            buffers = [inst for inst, pin in layout_loads.get(net, [])
+                       if re.match(r"sg13g2_(buf|dlygate)", layout.insts[inst])]
+            if not buffers:
+                return None
+            net = layout.pins[buffers[0]]["X"]
+        return None
+
+    def choose_leaf(inst, spot):
+        root, enable_new, _ = new_clock(inst)
+        usable = []
+        for leaf in leaves:
+            leaf_root, leaf_enable = layout_leaf(leaf)
+            if leaf_root != root or not covers(leaf_enable, enable_new):
+                continue
+            if len(clock_loads[leaf]) + taken[leaf] >= LEAF_FANOUT:
+                continue
+            if not any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[leaf]):
+                continue
+            sinks = clock_loads[leaf]
+            centre = (sum(layout.location[s][0] for s in sinks) / len(sinks),
+                      sum(layout.location[s][1] for s in sinks) / len(sinks))
+            usable.append((leaf_enable != enable_new, distance(centre, spot), leaf))
+        if not usable:
+            fail(f"{inst}: no leaf of {root} with room lets its enable through")
+        leaf = min(usable)[2]
+        taken[leaf] += 1
+        return leaf
+
+    moved_clocks = []
+    for inst in changed_registers:
+        name = layout_name(inst)
+        _, enable_new, _ = new_clock(inst)
+        leaf = layout.pins[name]["CLK"]
+        if not covers(layout_leaf(leaf)[1], enable_new):
+            leaf = choose_leaf(inst, layout.location[name])
+            reconnect[(name, "CLK")] = leaf
+            moved_clocks.append((name, leaf))
+        reconnect[(name, "D")] = next_state(inst, layout_leaf(leaf)[1], layout.pins[name]["Q"])
+
+    leaves_used = []
+    followers = collections.defaultdict(list)
+    register_spot = {}
     for inst in new_registers:
         name = layout_name(inst)
-        master = new.insts[inst]
+        master, pins = added[name]
+        spot = mates_centre(inst)
+        leaf = choose_leaf(inst, spot)
+        pins["CLK"] = leaf
+        pins["D"] = next_state(inst, layout_leaf(leaf)[1], pins["Q"])
         for pin, net in new.pins[inst].items():
-            if pin in cells[master].inputs and pin != "CLK":
-                added[name][1][pin] = build(net)
+            if pin in cells[new.insts[inst]].inputs and pin not in ("CLK", "D"):
+                pins[pin] = build(net)
+        sinks = clock_loads[leaf]
+        register_spot[name] = (sum(layout.location[s][0] for s in sinks) / len(sinks),
+                               sum(layout.location[s][1] for s in sinks) / len(sinks))
+        leaves_used.append((name, leaf, len(sinks) + taken[leaf]))
+        flops = sorted((s for s in sinks if "SCD" in layout.pins[s] and scan_consumer(s)),
+                       key=lambda s: (distance(layout.location[s], register_spot[name]), s))
+        followers[flops[0]].append(name)
+        pins["SCE"] = layout.pins[flops[0]]["SCE"]
+
+    # Each old flop's new followers go between it and its scan reader, which
+    # then reads the last of them.
+    stitch = {}
+    for flop, names in sorted(followers.items()):
+        consumer = scan_consumer(flop)
+        previous = layout.pins[consumer[0]]["SCD"]
+        for name in names:
+            added[name][1]["SCD"] = previous
+            previous = added[name][1]["Q"]
+        stitch[consumer] = previous
 
     # DEAD CELLS
     loads = collections.defaultdict(set)
@@ -508,7 +797,6 @@ def main():
                 loads[net].add((inst, pin))
     for key, net in reconnect.items():
         loads[net].add(key)
-    port_nets = {net for net, _ in layout.ports.values()}
     removed = set()
     queue = collections.deque(layout.insts)
     while queue:
@@ -517,7 +805,7 @@ def main():
         if inst in removed or master.startswith("RM_") or master not in cells:
             continue
         cell = cells[master]
-        if cell.kind != "comb" or not cell.outputs:
+        if cell.kind not in ("comb", "gate") or not cell.outputs:
             continue
         outputs = [layout.pins[inst][pin] for pin in cell.outputs if pin in layout.pins[inst]]
         if not outputs or any(loads[net] or net in port_nets for net in outputs):
@@ -561,16 +849,16 @@ def main():
     if fixed:
         anchor = (sum(x for x, _ in fixed) / len(fixed), sum(y for _, y in fixed) / len(fixed))
     for inst in added:
-        place[inst] = anchor
+        place[inst] = register_spot.get(inst, anchor)
     for _ in range(60):
         for inst in added:
+            if inst in register_spot:
+                continue
             spots = [place[other] for other in neighbours[inst] if place.get(other) is not None]
             if spots:
                 place[inst] = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
 
     # nearest copy of each shared net, now that places are known
-    def distance(a, b):
-        return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
     def nearest(net, spot):
         group = choices.get(net)
@@ -588,75 +876,6 @@ def main():
                 pins[pin] = nearest(pins[pin], place[inst])
     for key in list(reconnect):
         reconnect[key] = nearest(reconnect[key], layout.location[key[0]])
-
-    # CLOCKS AND SCAN
-    # A new register takes the leaf that clocks the registers that share its
-    # clock net in the new netlist, the nearest one with room, and follows a
-    # register of that leaf in its scan chain.
-    clock_loads = collections.defaultdict(list)
-    for inst, pins in layout.pins.items():
-        master = layout.insts[inst]
-        if master in cells and cells[master].kind in ("ff", "gate", "latch") and "CLK" in pins:
-            clock_loads[pins["CLK"]].append(inst)
-    taken = collections.Counter()
-
-    def scan_consumer(flop):
-        net = layout.pins[flop]["Q"]
-        for _ in range(12):
-            readers = [(inst, pin) for inst, pin in layout_loads.get(net, []) if pin == "SCD"]
-            if readers:
-                return readers[0]
-            buffers = [inst for inst, pin in layout_loads.get(net, [])
-                       if re.match(r"sg13g2_(buf|dlygate)", layout.insts[inst])]
-            if not buffers:
-                return None
-            net = layout.pins[buffers[0]]["X"]
-        return None
-
-    leaves_used = []
-    followers = collections.defaultdict(list)
-    for inst in new_registers:
-        name = layout_name(inst)
-        master, pins = added[name]
-        clock = new.pins[inst]["CLK"]
-        mates = [other for other, other_pins in new.pins.items()
-                 if other_pins.get("CLK") == clock and other != inst and layout_name(other) in layout.insts
-                 and cells[new.insts[other]].kind == "ff"]
-        leaves = {layout.pins[layout_name(other)]["CLK"] for other in mates}
-        if not leaves:
-            fail(f"{inst}: no register of the layout shares its clock")
-
-        def centre(leaf):
-            sinks = clock_loads[leaf]
-            return (sum(layout.location[s][0] for s in sinks) / len(sinks),
-                    sum(layout.location[s][1] for s in sinks) / len(sinks))
-
-        roomy = [leaf for leaf in sorted(leaves) if len(clock_loads[leaf]) + taken[leaf] < LEAF_FANOUT
-                 and any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[leaf])]
-        if not roomy:
-            fail(f"{inst}: every leaf of its clock has {LEAF_FANOUT} sinks or more")
-        leaf = min(roomy, key=lambda item: distance(centre(item), place[name]))
-        taken[leaf] += 1
-        pins["CLK"] = leaf
-        leaves_used.append((name, leaf, len(clock_loads[leaf]) + taken[leaf]))
-        place[name] = tuple((a + b) / 2 for a, b in zip(place[name], centre(leaf)))
-        flops = sorted((s for s in clock_loads[leaf] if "SCD" in layout.pins[s] and scan_consumer(s)),
-                       key=lambda s: (distance(layout.location[s], place[name]), s))
-        if not flops:
-            fail(f"{inst}: no scan flop on leaf {leaf} to follow")
-        followers[flops[0]].append(name)
-        pins["SCE"] = layout.pins[flops[0]]["SCE"]
-
-    # Each old flop's new followers go between it and its scan reader, which
-    # then reads the last of them.
-    stitch = {}
-    for flop, names in sorted(followers.items()):
-        consumer = scan_consumer(flop)
-        previous = layout.pins[consumer[0]]["SCD"]
-        for name in names:
-            added[name][1]["SCD"] = previous
-            previous = added[name][1]["Q"]
-        stitch[consumer] = previous
 
     # WRITE
     with open(patch_path, "w") as out:
@@ -677,6 +896,9 @@ def main():
     kinds = collections.Counter(master for master, _ in added.values())
     with open(report_path, "w") as out:
         out.write(f"changed endpoints {len(changed)}\n")
+        out.write(f"clock gates with a new enable {len(gate_plan)}\n")
+        out.write(f"changed registers {len(changed_registers)}\n")
+        out.write(f"registers moved to another clock leaf {len(moved_clocks)}\n")
         out.write(f"new registers {len(new_registers)}\n")
         out.write(f"cells added {len(added)}\n")
         out.write(f"cells removed {len(removed)}\n")
@@ -687,8 +909,12 @@ def main():
             out.write(f"removed {master} {count}\n")
         for name, leaf, sinks in leaves_used:
             out.write(f"clock {name} {leaf} {sinks}\n")
+        for name, leaf in moved_clocks:
+            out.write(f"clock moved {name} {leaf}\n")
         for (inst, pin), key in changed:
             out.write(f"endpoint {inst}/{pin}\n")
+        for inst in changed_registers:
+            out.write(f"register {inst}\n")
     print(open(report_path).read().split("added ")[0].strip())
 
 
