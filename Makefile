@@ -316,29 +316,46 @@ $(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth.inputs
 # The patch: the layout of release 1.0 after its ECO, written out with the
 # place of each cell, against the new netlist.
 ECO1_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_TAP_CELL := sg13g2_buf_2
 ECO1_INPUTS := $(BUILD)/eco.odb $(ECO1)/synth/$(DESIGN).v flow/eco_dump.tcl flow/eco_functional.tcl \
-    scripts/eco_patch.py flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+    scripts/eco_patch.py scripts/eco_failing.py tools/tools.mk flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) \
+    $(CAPTURE_SDC)
 
 eco1: $(ECO1_FINAL)/$(DESIGN).gds
 
 $(ECO1)/eco.inputs: FORCE | $(BUILD)/eco.odb $(ECO1)/synth/$(DESIGN).v
 	$(call stamp,$(ECO1_INPUTS))
 
+# The patch is proved against the patched RTL. A register that the proof
+# finds wrong is named for the next round: once named it is patched whatever
+# the patterns say, named twice its cone is copied whole.
 $(ECO1)/eco.odb: $(ECO1)/eco.inputs
-	rm -f $(ECO1)/eco.log
+	rm -f $(ECO1)/eco.log $(ECO1)/candidate.* && : > $(ECO1)/named.txt
 	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_DUMP=$(abspath $(ECO1)/layout_netlist.txt) \
 	    $(call layout_script,flow/eco_dump.tcl,$(ECO1)/eco.log)
+	for round in 1 2 3; do \
+	    echo "ECO round $$round" | tee -a $(ECO1)/eco.log; \
+	    $(MAKE) --no-print-directory eco1-round && { mv $(ECO1)/candidate.odb $@; mv $(ECO1)/candidate.sdc $(ECO1)/eco.sdc; exit 0; }; \
+	    python3 scripts/eco_failing.py $(ECO1)/equivalence/report.json >> $(ECO1)/named.txt || exit 1; \
+	done; \
+	echo "ECO: the layout still differs from the patched RTL after three rounds"; exit 1
+
+.PHONY: eco1-round
+eco1-round:
+	rm -rf $(ECO1)/equivalence
 	python3 scripts/eco_patch.py $(ECO1_LIBERTY) $(ECO1)/layout_netlist.txt $(ECO1)/synth/$(DESIGN).v eco1 \
-	    $(ECO1)/eco.patch $(ECO1)/patch_report.txt >> $(ECO1)/eco.log 2>&1 || { tail -5 $(ECO1)/eco.log; exit 1; }
-	head -9 $(ECO1)/patch_report.txt
-	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_OUTPUT=$(abspath $@) ECO_PATCH=$(abspath $(ECO1)/eco.patch) \
+	    $(ECO1)/eco.patch $(ECO1)/patch_report.txt $(ECO1)/named.txt >> $(ECO1)/eco.log 2>&1 || { tail -5 $(ECO1)/eco.log; exit 1; }
+	head -10 $(ECO1)/patch_report.txt
+	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_OUTPUT=$(abspath $(ECO1)/candidate.odb) ECO_PATCH=$(abspath $(ECO1)/eco.patch) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
 	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) PLACE_DENSITY=$(call flow_setting,PLACE_DENSITY) \
 	FILL_CELLS="$(call stage_setting,FILL_CELLS,flow/route.mk)" NUM_CORES=$(call flow_setting,NUM_CORES) \
-	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call layout_script,flow/eco_functional.tcl,$(ECO1)/eco.log)
-	grep -h '^ECO\|worst slack' $(ECO1)/eco.log
+	ECO_TAP_CELL=$(ECO1_TAP_CELL) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call layout_script,flow/eco_functional.tcl,$(ECO1)/eco.log)
+	grep -h '^ECO\|worst slack' $(ECO1)/eco.log | tail -12
+	$(call write_verilog,$(ECO1)/candidate.odb,$(ECO1)/eco.v)
+	$(call equivalence,$(ECO1_SRC)/synth_files.f,$(ECO1)/eco.v,$(ECO1)/synth/hints,$(ECO1)/equivalence,$(CLOCK_PORTS),scan_en test_mode,scan_out)
 
 $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1)/eco.odb
 	rm -rf $(ECO1_RESULTS)

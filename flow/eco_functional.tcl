@@ -54,6 +54,7 @@ global_route -start_incremental
 set patch [open $::env(ECO_PATCH)]
 set counts [dict create net 0 inst 0 connect 0 remove 0]
 set new_cells [dict create]
+set new_loads [dict create]
 while {[gets $patch line] >= 0} {
     set fields [split $line \t]
     set action [lindex $fields 0]
@@ -82,6 +83,9 @@ while {[gets $patch line] >= 0} {
                 $iterm disconnect
             }
             $iterm connect $net
+            if {[$iterm isInputSignal] && ![string match eco1_* $net_name]} {
+                dict lappend new_loads $net_name [list $name $pin]
+            }
         }
         remove {
             set inst [$block findInst [lindex $fields 1]]
@@ -115,6 +119,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+set old_places [dict create]
+foreach inst $old_cells {
+    dict set old_places [$inst getName] "[$inst getLocation] [$inst getOrient]"
+}
+
+# Cells of release 1.0 that stand elsewhere than at the start.
+proc moved_cells {step} {
+    set moved {}
+    dict for {name place} $::old_places {
+        set inst [[ord::get_db_block] findInst $name]
+        if {"[$inst getLocation] [$inst getOrient]" ne $place} {
+            lappend moved $name
+        }
+    }
+    puts "ECO: [llength $moved] cells of release 1.0 moved after $step [lrange $moved 0 4]"
+    return [llength $moved]
+}
+
 proc lock_old_cells {} {
     foreach inst $::old_cells {
         $inst setPlacementStatus LOCKED
@@ -133,8 +155,60 @@ proc release_old_cells {} {
 # rows, where the deskew's rows are full, and cost 0.8 ns of setup.
 lock_old_cells
 global_placement -incremental -density $::env(PLACE_DENSITY) -skip_io
+moved_cells "global placement"
 detailed_placement
 release_old_cells
+moved_cells "legalization"
+
+# TAPS
+# A cell of release 1.0 stays as it is, so a net of it whose new loads stand
+# far from its driver gets a new buffer beside the driver, which takes those
+# loads and which repair can then size and buffer further. Without it a
+# small old driver took the wire to the new cells (0.26 pF, 1 ns).
+set tap_distance [expr {100 * [$block getDbUnitsPerMicron]}]
+set tap_master [$db findMaster $::env(ECO_TAP_CELL)]
+set taps 0
+dict for {net_name loads} $new_loads {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [dict exists $new_cells [[$driver getInst] getName]]} continue
+    set origin [[$driver getInst] getLocation]
+    set far {}
+    foreach load $loads {
+        lassign $load name pin
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {[$iterm getNet] ne $net} continue
+        set place [[$iterm getInst] getLocation]
+        if {abs([lindex $place 0] - [lindex $origin 0]) + abs([lindex $place 1] - [lindex $origin 1]) > $tap_distance} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == 0} continue
+    incr taps
+    set tap_net [odb::dbNet_create $block eco1_tap_net_$taps]
+    set tap [odb::dbInst_create $block $tap_master eco1_tap_$taps]
+    $tap setLocation {*}$origin
+    $tap setPlacementStatus PLACED
+    dict set new_cells [$tap getName] 1
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+}
+global_connect
+puts "ECO: $taps nets of release 1.0 tapped for far new loads"
+lock_old_cells
+detailed_placement
+release_old_cells
+moved_cells "taps"
 
 # Nets whose pins changed or moved lose their wires, so that the router lays
 # them anew; the rest keep theirs.
@@ -159,15 +233,19 @@ proc route_changed {before} {
 }
 
 route_changed $before
+moved_cells "routing"
 
 # REPAIR
 # Timing on extracted wires, in every mode at both corners at once. The cells
 # of release 1.0 are held, so repair can only add buffers and size the new
 # cells, and the new buffers are legalized like the patch. Only ends that
 # miss the flow's hold margin are padded: release 1.0 signed off its own.
-# Setup is repaired to 0.3 ns: the new nets that cross from the deskew to
-# the readers need buffers either way (325 at a target of 0, 329 at 0.3),
-# and at 0 the worst path ended at 0.16 ns, at 0.3 at 0.56 ns.
+# The old cells stay locked through the repair, which otherwise shifts
+# neighbours to make room for its buffers. Slew, load and fanout of the new
+# nets are repaired first.
+# Setup is repaired to 0.3 ns. The new nets that cross from the deskew to
+# the readers need buffers either way: on a trial patch a target of 0 took
+# 325 buffers and left 0.16 ns, a target of 0.3 took 329 and left 0.56 ns.
 extract
 puts "ECO: after the patch"
 report_worst_slack -max
@@ -177,12 +255,14 @@ global_route -start_incremental
 foreach inst $old_cells {
     $inst setDoNotTouch 1
 }
+lock_old_cells
+repair_design -verbose
 repair_timing -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -verbose {*}$::env(ECO_REPAIR_ARGS)
 foreach inst $old_cells {
     $inst setDoNotTouch 0
 }
-lock_old_cells
+moved_cells "repair"
 detailed_placement
 release_old_cells
 route_changed $before
@@ -191,6 +271,9 @@ route_changed $before
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+if {[moved_cells "fill"] > 0} {
+    error "ECO: cells of release 1.0 moved"
+}
 
 extract
 report_worst_slack -max

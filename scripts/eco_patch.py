@@ -29,6 +29,9 @@ SCAN_FLOP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_s
 INVERTER = "sg13g2_inv_1"
 AND = "sg13g2_and2_1"
 MUX = "sg13g2_mux2_1"
+MAX_FANOUT = 8
+RARE = 32                # fewer ones or zeros than this in the patterns: no pairing
+SPLIT_BUFFER = "sg13g2_buf_2"
 TIES = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
 
 
@@ -373,6 +376,14 @@ def simulate(netlist, cells, macro_inputs, key_of):
 # PATCH
 def main():
     liberty, dump_path, new_path, prefix, patch_path, report_path = sys.argv[1:7]
+    # Registers that a proof found wrong after an earlier round: once named,
+    # a register is patched whatever the patterns say; named again, its cone
+    # is copied whole.
+    named = collections.Counter()
+    if len(sys.argv) > 7:
+        named.update(line.strip() for line in open(sys.argv[7]) if line.strip())
+    forced_registers = set(named)
+    whole_registers = {name for name, count in named.items() if count > 1}
     cells = read_liberty(liberty)
     macro_inputs = {"A_ADDR", "A_DIN", "A_BM", "A_MEN", "A_WEN", "A_REN", "A_DLY", "A_BIST_EN", "A_BIST_ADDR",
                     "A_BIST_DIN", "A_BIST_BM", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN", "A_CLK", "A_BIST_CLK",
@@ -453,6 +464,10 @@ def main():
     gate_value = {}
     gate_reach = {}
     groups = collections.defaultdict(list)
+    group_members = collections.defaultdict(set)
+    unknown = sorted(name for name in forced_registers if name not in new.insts)
+    if unknown:
+        fail(f"registers to copy whole that the new netlist lacks: {unknown[:5]}")
     for inst, master in new.insts.items():
         if kind(new, inst) != "ff" or layout_name(inst) not in layout.insts:
             continue
@@ -463,6 +478,7 @@ def main():
         if enable(layout, layout_values, gates_old[1:]) != enable(new, new_values, gates_new[1:]):
             continue
         groups[gates_old[0]].append(new.pins[gates_new[0]]["GATE"])
+        group_members[gates_old[0]].add(inst)
     for gate, nets in sorted(groups.items()):
         counts = collections.Counter((new_values.get(net, 0), new_support.get(net, 0)) for net in nets)
         (value, reach), count = counts.most_common(1)[0]
@@ -474,6 +490,8 @@ def main():
         gate_plan[gate] = min(net for net in nets if (new_values.get(net, 0), new_support.get(net, 0)) == (value, reach))
         gate_value[gate] = value
         gate_reach[gate] = reach
+
+    whole_gates = {gate for gate, members in group_members.items() if members & whole_registers}
 
     def layout_enable(gates):
         value = MASK
@@ -561,7 +579,7 @@ def main():
         reach_old = layout_support.get(layout.pins[name]["D"], 0)
         for gate in trace(layout, layout_outputs, layout.pins[name]["CLK"])[1]:
             reach_old |= layout_gate_reach(gate)
-        if next_new != next_old or reach_new != reach_old:
+        if next_new != next_old or reach_new != reach_old or inst in forced_registers:
             changed_registers.append(inst)
     print(f"eco: {len(changed)} changed endpoints, {len(gate_plan)} clock gates with a new enable, "
           f"{len(changed_registers)} changed registers, {len(new_registers)} new registers")
@@ -570,312 +588,426 @@ def main():
     for inst in changed_registers[:int(os.environ.get("ECO_SHOW", "0"))]:
         print(f"eco: changed register {inst}")
 
-    # CONES
-    added = {}              # new instance -> (master, {pin: layout net})
-    new_nets = set()
-    net_of = {}             # new netlist net -> layout net
-    choices = {}            # layout net -> other layout nets of the same value
-    counter = collections.Counter()
+    def plan(discount):
+        # CONES
+        def distance(a, b):
+            return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    def fresh(what):
-        counter[what] += 1
-        return f"{prefix}_{what}_{counter[what]}"
+        added = {}              # new instance -> (master, {pin: layout net})
+        reconnect = {}
+        new_nets = set()
+        net_of = {}             # new netlist net -> layout net
+        choices = {}            # layout net -> other layout nets of the same value
+        counter = collections.Counter()
 
-    def new_net():
-        net_name = fresh("net")
-        new_nets.add(net_name)
-        return net_name
+        def fresh(what):
+            counter[what] += 1
+            return f"{prefix}_{what}_{counter[what]}"
 
-    for inst in new_registers:
-        name = layout_name(inst)
-        master = new.insts[inst]
-        added[name] = (SCAN_FLOP.get(master, master), {})
-        for pin in cells[master].outputs:
-            if pin in new.pins[inst]:
-                net_name = new_net()
-                net_of[new.pins[inst][pin]] = net_name
-                added[name][1][pin] = net_name
-
-    port_nets = {net for net, _ in layout.ports.values()}
-    layout_loads = layout.loads()
-
-    # A net of the layout stands for a net of the new netlist only with the
-    # same values and the same sources, so that values that the patterns
-    # seldom reach cannot pair unlike nets.
-    def candidates(value, reach):
-        return [net for net in by_value.get((value, reach), []) if net in layout_loads or net in layout_drivers
-                or net in port_nets]
-
-    def build(net):
-        if net in net_of:
-            return net_of[net]
-        if net in ("1'b0", "1'b1"):
-            master, pin = TIES[int(net[-1])]
-            net_name = new_net()
-            added[fresh("tie")] = (master, {pin: net_name})
-            net_of[net] = net_name
+        def new_net():
+            net_name = fresh("net")
+            new_nets.add(net_name)
             return net_name
-        value = new_values.get(net)
-        if value is None:
-            fail(f"{net}: no value")
-        driver = new_drivers.get(net)
-        master = new.insts.get(driver, "")
-        is_tie = master in ("sg13g2_tielo", "sg13g2_tiehi")
-        reach = new_support.get(net, 0)
-        found = [] if is_tie else candidates(value, reach)
-        if found:
-            found.sort(key=lambda item: (len(layout_loads.get(item, [])), item))
-            net_of[net] = found[0]
-            choices[found[0]] = found
-            return found[0]
-        inverted = [] if is_tie else candidates(MASK ^ value, reach)
-        if inverted:
-            inverted.sort(key=lambda item: (len(layout_loads.get(item, [])), item))
-            net_name = new_net()
-            added[fresh("inv")] = (INVERTER, {"A": inverted[0], "Y": net_name})
-            choices[inverted[0]] = inverted
-            net_of[net] = net_name
-            return net_name
-        if driver is None:
-            fail(f"{net}: not driven in the new netlist and not in the layout")
-        net_name = new_net()
-        net_of[net] = net_name
-        pins = {}
-        for pin, pin_net in new.pins[driver].items():
-            if pin in cells[master].outputs:
-                if pin_net == net:
-                    pins[pin] = net_name
-            else:
-                pins[pin] = build(pin_net)
-        added[fresh("cell")] = (master, pins)
-        return net_name
 
-    def build_enable(nets):
-        built = [build(net) for net in nets]
-        while len(built) > 1:
-            net_name = new_net()
-            added[fresh("and")] = (AND, {"A": built.pop(), "B": built.pop(), "X": net_name})
-            built.append(net_name)
-        return built[0]
+        for inst in new_registers:
+            name = layout_name(inst)
+            master = new.insts[inst]
+            added[name] = (SCAN_FLOP.get(master, master), {})
+            for pin in cells[master].outputs:
+                if pin in new.pins[inst]:
+                    net_name = new_net()
+                    net_of[(new.pins[inst][pin], False)] = net_name
+                    net_of[(new.pins[inst][pin], True)] = net_name
+                    added[name][1][pin] = net_name
 
-    # A register whose leaf lets through every edge of its new enable takes
-    # its new data, or, where the leaf's enable is wider, the data held by a
-    # multiplexer on the new enable.
-    def next_state(inst, leaf_enable, hold_net):
-        _, enable_new, enable_nets = new_clock(inst)
-        data = build(new.pins[inst]["D"])
-        if enable_new == leaf_enable:
-            return data
-        net_name = new_net()
-        added[fresh("hold")] = (MUX, {"A0": hold_net, "A1": data, "S": build_enable(enable_nets), "X": net_name})
-        return net_name
+        port_nets = {net for net, _ in layout.ports.values()}
+        layout_loads = layout.loads()
 
-    def covers(leaf_enable, enable_new):
-        return enable_new & (MASK ^ leaf_enable) == 0
+        # FANOUT
+        # Liberty allows eight loads a pin. New loads on a net of the layout go
+        # on a copy of it that has room, or else on a new copy of the gate. The
+        # new nets get their buffers from the repair of the layout stage.
+        fanout = collections.Counter()
+        for inst, pins in layout.pins.items():
+            if inst in discount:
+                continue
+            for pin, net in pins.items():
+                if is_input(cells, layout.insts[inst], pin) or (layout.insts[inst].startswith("RM_")
+                                                                 and re.sub(r"\[\d+\]$", "", pin) in macro_inputs):
+                    fanout[net] += 1
+        copies = collections.defaultdict(list)
 
-    reconnect = {}
-    for gate, net in sorted(gate_plan.items()):
-        reconnect[(gate, "GATE")] = build(net)
-    for (inst, pin), key in changed:
-        if key[0] == "port":
-            fail(f"output port {pin} changed: ports are not patched")
-        reconnect[key] = build(new_endpoints[(inst, pin)])
+        # A net of the layout stands for a net of the new netlist only with the
+        # same values and the same sources, and only where both values occur
+        # often enough in the patterns to tell nets apart: two decodes of one
+        # address word may both read 0 in every pattern. Input ports are read
+        # behind their buffers.
+        def candidates(value, reach):
+            return [net for net in by_value.get((value, reach), []) if net in layout_outputs and net not in port_nets]
 
-    # PLACES OF THE REGISTERS
-    # A new register starts among the registers of the layout that share its
-    # clock net in the new netlist, or else among the cells of its module.
-    def mates_centre(inst):
-        clock = new.pins[inst]["CLK"]
-        spots = [layout.location[layout_name(other)] for other, other_pins in new.pins.items()
-                 if other_pins.get("CLK") == clock and layout_name(other) in layout.location]
-        if not spots:
-            module = inst.split("/")[0]
-            spots = [spot for other, spot in layout.location.items() if plain[other].startswith(module + "/")]
-        if not spots:
-            fail(f"{inst}: no cell of the layout to place it by")
-        return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+        def alternatives(net):
+            return candidates(layout_values.get(net, 0), layout_support.get(net, 0))
 
-    def distance(a, b):
-        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+        def use_layout(net, spot=None):
+            if fanout[net] < MAX_FANOUT:
+                fanout[net] += 1
+                return net
 
-    clock_loads = collections.defaultdict(list)
-    for inst, pins in layout.pins.items():
-        if kind(layout, inst) in ("ff", "gate", "latch") and "CLK" in pins:
-            clock_loads[pins["CLK"]].append(inst)
-    leaves = [net for net, sinks in clock_loads.items() if any(kind(layout, s) == "ff" for s in sinks)]
-    taken = collections.Counter()
-
-    def scan_consumer(flop):
-        net = layout.pins[flop]["Q"]
-        for _ in range(12):
-            readers = [(inst, pin) for inst, pin in layout_loads.get(net, []) if pin == "SCD"]
-            if readers:
-                return readers[0]
-            buffers = [inst for inst, pin in layout_loads.get(net, [])
-                       if re.match(r"sg13g2_(buf|dlygate)", layout.insts[inst])]
-            if not buffers:
+            def cost(candidate):
+                driver = layout_drivers.get(candidate)
+                where = layout.location.get(driver) if driver else None
+                return (distance(where, spot) if spot and where else 0, fanout[candidate], candidate)
+            roomy = sorted((other for other in alternatives(net) if fanout[other] < MAX_FANOUT), key=cost)
+            if not roomy:
                 return None
-            net = layout.pins[buffers[0]]["X"]
-        return None
+            fanout[roomy[0]] += 1
+            return roomy[0]
 
-    def choose_leaf(inst, spot):
-        root, enable_new, _ = new_clock(inst)
-        usable = []
-        for leaf in leaves:
-            leaf_root, leaf_enable = layout_leaf(leaf)
-            if leaf_root != root or not covers(leaf_enable, enable_new):
-                continue
-            if len(clock_loads[leaf]) + taken[leaf] >= LEAF_FANOUT:
-                continue
-            if not any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[leaf]):
-                continue
+        def copy_cell(net, whole):
+            driver = new_drivers.get(net)
+            if driver is None:
+                fail(f"{net}: not driven in the new netlist and not in the layout")
+            master = new.insts[driver]
+            net_name = new_net()
+            pins = {}
+            for pin, pin_net in new.pins[driver].items():
+                if pin in cells[master].outputs:
+                    if pin_net == net:
+                        pins[pin] = net_name
+                else:
+                    pins[pin] = use(pin_net, whole)
+            added[fresh("cell")] = (master, pins)
+            copies[(net, whole)].append(net_name)
+            return net_name
+
+        # In a whole cone only nets that copy a single source pair with the
+        # layout; every gate above them is copied.
+        def build(net, whole=False):
+            if (net, whole) in net_of:
+                return net_of[(net, whole)]
+            if net in ("1'b0", "1'b1"):
+                master, pin = TIES[int(net[-1])]
+                net_name = new_net()
+                added[fresh("tie")] = (master, {pin: net_name})
+                net_of[(net, whole)] = net_name
+                return net_name
+            value = new_values.get(net)
+            if value is None:
+                fail(f"{net}: no value")
+            driver = new_drivers.get(net)
+            master = new.insts.get(driver, "")
+            is_tie = master in ("sg13g2_tielo", "sg13g2_tiehi")
+            reach = new_support.get(net, 0)
+            ones = bin(value).count("1")
+            rare = min(ones, WIDTH - ones) < RARE
+            if whole and bin(reach).count("1") > 1:
+                rare = True
+            if driver is None:
+                rare = False
+            found = [] if is_tie or rare else candidates(value, reach)
+            if found:
+                found.sort(key=lambda item: (fanout[item], item))
+                net_of[(net, whole)] = found[0]
+                return found[0]
+            inverted = [] if is_tie or rare else candidates(MASK ^ value, reach)
+            if inverted:
+                inverted.sort(key=lambda item: (fanout[item], item))
+                source = use_layout(inverted[0])
+                if source is not None:
+                    net_name = new_net()
+                    added[fresh("inv")] = (INVERTER, {"A": source, "Y": net_name})
+                    copies[(net, whole)].append(net_name)
+                    net_of[(net, whole)] = net_name
+                    return net_name
+            net_of[(net, whole)] = copy_cell(net, whole)
+            return net_of[(net, whole)]
+
+        def use(net, whole=False):
+            target = build(net, whole)
+            if target in new_nets:
+                fanout[target] += 1
+                return target
+            chosen = use_layout(target)
+            if chosen is not None:
+                return chosen
+            for other in copies[(net, whole)]:
+                if fanout[other] < MAX_FANOUT:
+                    fanout[other] += 1
+                    return other
+            if new_drivers.get(net) is None:
+                target = split(build(net, whole))
+                copies[(net, whole)].append(target)
+                fanout[target] += 1
+                return target
+            target = copy_cell(net, whole)
+            fanout[target] += 1
+            return target
+
+        # A source whose every copy is full gets a new buffer, which takes over
+        # one of the loads of the copy and has room for the new ones.
+        def split(net):
+            loads_of = [(inst, pin) for inst, pin in layout_loads.get(net, [])
+                        if inst not in discount and (inst, pin) not in reconnect
+                        and is_input(cells, layout.insts[inst], pin)]
+            if not loads_of:
+                fail(f"{net}: full, and no load of it can move to a buffer")
+            net_name = new_net()
+            added[fresh("split")] = (SPLIT_BUFFER, {"A": net, "X": net_name})
+            reconnect[loads_of[0]] = net_name
+            fanout[net_name] += 1
+            return net_name
+
+        def build_enable(nets, whole=False):
+            built = [use(net, whole) for net in nets]
+            while len(built) > 1:
+                net_name = new_net()
+                added[fresh("and")] = (AND, {"A": built.pop(), "B": built.pop(), "X": net_name})
+                built.append(net_name)
+            return built[0]
+
+        # A register whose leaf lets through every edge of its new enable takes
+        # its new data, or, where the leaf's enable is wider, the data held by a
+        # multiplexer on the new enable.
+        def next_state(inst, leaf_enable, hold_net):
+            _, enable_new, enable_nets = new_clock(inst)
+            whole = inst in whole_registers
+            data = use(new.pins[inst]["D"], whole)
+            if enable_new == leaf_enable:
+                return data
+            net_name = new_net()
+            hold_source = hold_net if hold_net in new_nets else use_layout(hold_net)
+            if hold_source is None:
+                fail(f"{inst}: its output has {MAX_FANOUT} loads and no copy with room")
+            added[fresh("hold")] = (MUX, {"A0": hold_source, "A1": data, "S": build_enable(enable_nets, whole), "X": net_name})
+            return net_name
+
+        def covers(leaf_enable, enable_new):
+            return enable_new & (MASK ^ leaf_enable) == 0
+
+        def move(key, target):
+            old = layout.pins[key[0]].get(key[1])
+            if old is not None and key not in reconnect:
+                fanout[old] -= 1
+            reconnect[key] = target
+
+        for gate, net in sorted(gate_plan.items()):
+            move((gate, "GATE"), use(net, gate in whole_gates))
+        for (inst, pin), key in changed:
+            if key[0] == "port":
+                fail(f"output port {pin} changed: ports are not patched")
+            move(key, use(new_endpoints[(inst, pin)]))
+
+        # PLACES OF THE REGISTERS
+        # A new register starts among the registers of the layout that share its
+        # clock net in the new netlist, or else among the cells of its module.
+        def mates_centre(inst):
+            clock = new.pins[inst]["CLK"]
+            spots = [layout.location[layout_name(other)] for other, other_pins in new.pins.items()
+                     if other_pins.get("CLK") == clock and layout_name(other) in layout.location]
+            if not spots:
+                module = inst.split("/")[0]
+                spots = [spot for other, spot in layout.location.items() if plain[other].startswith(module + "/")]
+            if not spots:
+                fail(f"{inst}: no cell of the layout to place it by")
+            return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+
+        clock_loads = collections.defaultdict(list)
+        for inst, pins in layout.pins.items():
+            if kind(layout, inst) in ("ff", "gate", "latch") and "CLK" in pins:
+                clock_loads[pins["CLK"]].append(inst)
+        leaves = [net for net, sinks in clock_loads.items() if any(kind(layout, s) == "ff" for s in sinks)]
+        taken = collections.Counter()
+
+        def scan_consumer(flop):
+            net = layout.pins[flop]["Q"]
+            for _ in range(12):
+                readers = [(inst, pin) for inst, pin in layout_loads.get(net, []) if pin == "SCD"]
+                if readers:
+                    return readers[0]
+                buffers = [inst for inst, pin in layout_loads.get(net, [])
+                           if re.match(r"sg13g2_(buf|dlygate)", layout.insts[inst])]
+                if not buffers:
+                    return None
+                net = layout.pins[buffers[0]]["X"]
+            return None
+
+        def choose_leaf(inst, spot):
+            root, enable_new, _ = new_clock(inst)
+            usable = []
+            for leaf in leaves:
+                leaf_root, leaf_enable = layout_leaf(leaf)
+                if leaf_root != root or not covers(leaf_enable, enable_new):
+                    continue
+                if len(clock_loads[leaf]) + taken[leaf] >= LEAF_FANOUT:
+                    continue
+                if not any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[leaf]):
+                    continue
+                sinks = clock_loads[leaf]
+                centre = (sum(layout.location[s][0] for s in sinks) / len(sinks),
+                          sum(layout.location[s][1] for s in sinks) / len(sinks))
+                usable.append((leaf_enable != enable_new, distance(centre, spot), leaf))
+            if not usable:
+                fail(f"{inst}: no leaf of {root} with room lets its enable through")
+            leaf = min(usable)[2]
+            taken[leaf] += 1
+            return leaf
+
+        moved_clocks = []
+        for inst in changed_registers:
+            name = layout_name(inst)
+            _, enable_new, _ = new_clock(inst)
+            leaf = layout.pins[name]["CLK"]
+            if not covers(layout_leaf(leaf)[1], enable_new):
+                leaf = choose_leaf(inst, layout.location[name])
+                move((name, "CLK"), leaf)
+                moved_clocks.append((name, leaf))
+            move((name, "D"), next_state(inst, layout_leaf(leaf)[1], layout.pins[name]["Q"]))
+
+        leaves_used = []
+        followers = collections.defaultdict(list)
+        register_spot = {}
+        for inst in new_registers:
+            name = layout_name(inst)
+            master, pins = added[name]
+            spot = mates_centre(inst)
+            leaf = choose_leaf(inst, spot)
+            pins["CLK"] = leaf
+            pins["D"] = next_state(inst, layout_leaf(leaf)[1], pins["Q"])
+            for pin, net in new.pins[inst].items():
+                if pin in cells[new.insts[inst]].inputs and pin not in ("CLK", "D"):
+                    pins[pin] = use(net)
             sinks = clock_loads[leaf]
-            centre = (sum(layout.location[s][0] for s in sinks) / len(sinks),
-                      sum(layout.location[s][1] for s in sinks) / len(sinks))
-            usable.append((leaf_enable != enable_new, distance(centre, spot), leaf))
-        if not usable:
-            fail(f"{inst}: no leaf of {root} with room lets its enable through")
-        leaf = min(usable)[2]
-        taken[leaf] += 1
-        return leaf
+            register_spot[name] = (sum(layout.location[s][0] for s in sinks) / len(sinks),
+                                   sum(layout.location[s][1] for s in sinks) / len(sinks))
+            leaves_used.append((name, leaf, len(sinks) + taken[leaf]))
+            flops = sorted((s for s in sinks if "SCD" in layout.pins[s] and scan_consumer(s)),
+                           key=lambda s: (distance(layout.location[s], register_spot[name]), s))
+            followers[flops[0]].append(name)
+            pins["SCE"] = use_layout(layout.pins[flops[0]]["SCE"], register_spot[name])
+            if pins["SCE"] is None:
+                fail(f"{inst}: no scan enable net with room near it")
 
-    moved_clocks = []
-    for inst in changed_registers:
-        name = layout_name(inst)
-        _, enable_new, _ = new_clock(inst)
-        leaf = layout.pins[name]["CLK"]
-        if not covers(layout_leaf(leaf)[1], enable_new):
-            leaf = choose_leaf(inst, layout.location[name])
-            reconnect[(name, "CLK")] = leaf
-            moved_clocks.append((name, leaf))
-        reconnect[(name, "D")] = next_state(inst, layout_leaf(leaf)[1], layout.pins[name]["Q"])
+        # Each old flop's new followers go between it and its scan reader, which
+        # then reads the last of them.
+        stitch = {}
+        for flop, names in sorted(followers.items()):
+            consumer = scan_consumer(flop)
+            previous = layout.pins[consumer[0]]["SCD"]
+            for name in names:
+                added[name][1]["SCD"] = previous
+                previous = added[name][1]["Q"]
+            stitch[consumer] = previous
 
-    leaves_used = []
-    followers = collections.defaultdict(list)
-    register_spot = {}
-    for inst in new_registers:
-        name = layout_name(inst)
-        master, pins = added[name]
-        spot = mates_centre(inst)
-        leaf = choose_leaf(inst, spot)
-        pins["CLK"] = leaf
-        pins["D"] = next_state(inst, layout_leaf(leaf)[1], pins["Q"])
-        for pin, net in new.pins[inst].items():
-            if pin in cells[new.insts[inst]].inputs and pin not in ("CLK", "D"):
-                pins[pin] = build(net)
-        sinks = clock_loads[leaf]
-        register_spot[name] = (sum(layout.location[s][0] for s in sinks) / len(sinks),
-                               sum(layout.location[s][1] for s in sinks) / len(sinks))
-        leaves_used.append((name, leaf, len(sinks) + taken[leaf]))
-        flops = sorted((s for s in sinks if "SCD" in layout.pins[s] and scan_consumer(s)),
-                       key=lambda s: (distance(layout.location[s], register_spot[name]), s))
-        followers[flops[0]].append(name)
-        pins["SCE"] = layout.pins[flops[0]]["SCE"]
+        # DEAD CELLS
+        loads = collections.defaultdict(set)
+        for inst, pins in layout.pins.items():
+            for pin, net in pins.items():
+                if is_input(cells, layout.insts[inst], pin) or layout.insts[inst].startswith("RM_"):
+                    if (inst, pin) in reconnect:
+                        continue
+                    loads[net].add((inst, pin))
+        for inst, (master, pins) in added.items():
+            for pin, net in pins.items():
+                if pin in cells[master].inputs:
+                    loads[net].add((inst, pin))
+        for key, net in reconnect.items():
+            loads[net].add(key)
+        removed = set()
+        queue = collections.deque(layout.insts)
+        while queue:
+            inst = queue.popleft()
+            master = layout.insts[inst]
+            if inst in removed or master.startswith("RM_") or master not in cells:
+                continue
+            cell = cells[master]
+            if cell.kind not in ("comb", "gate") or not cell.outputs:
+                continue
+            outputs = [layout.pins[inst][pin] for pin in cell.outputs if pin in layout.pins[inst]]
+            if not outputs or any(loads[net] or net in port_nets for net in outputs):
+                continue
+            removed.add(inst)
+            for pin, net in layout.pins[inst].items():
+                if pin in cell.inputs:
+                    loads[net].discard((inst, pin))
+                    driver = layout_drivers.get(net)
+                    if driver:
+                        queue.append(driver)
 
-    # Each old flop's new followers go between it and its scan reader, which
-    # then reads the last of them.
-    stitch = {}
-    for flop, names in sorted(followers.items()):
-        consumer = scan_consumer(flop)
-        previous = layout.pins[consumer[0]]["SCD"]
-        for name in names:
-            added[name][1]["SCD"] = previous
-            previous = added[name][1]["Q"]
-        stitch[consumer] = previous
-
-    # DEAD CELLS
-    loads = collections.defaultdict(set)
-    for inst, pins in layout.pins.items():
-        for pin, net in pins.items():
-            if is_input(cells, layout.insts[inst], pin) or layout.insts[inst].startswith("RM_"):
+        # PLACEMENT
+        # Each new cell starts at the mean place of the cells that it connects to,
+        # found by repeated averaging.
+        members = collections.defaultdict(list)
+        for inst, pins in layout.pins.items():
+            if inst in removed:
+                continue
+            for pin, net in pins.items():
                 if (inst, pin) in reconnect:
                     continue
-                loads[net].add((inst, pin))
-    for inst, (master, pins) in added.items():
-        for pin, net in pins.items():
-            if pin in cells[master].inputs:
-                loads[net].add((inst, pin))
-    for key, net in reconnect.items():
-        loads[net].add(key)
-    removed = set()
-    queue = collections.deque(layout.insts)
-    while queue:
-        inst = queue.popleft()
-        master = layout.insts[inst]
-        if inst in removed or master.startswith("RM_") or master not in cells:
-            continue
-        cell = cells[master]
-        if cell.kind not in ("comb", "gate") or not cell.outputs:
-            continue
-        outputs = [layout.pins[inst][pin] for pin in cell.outputs if pin in layout.pins[inst]]
-        if not outputs or any(loads[net] or net in port_nets for net in outputs):
-            continue
-        removed.add(inst)
-        for pin, net in layout.pins[inst].items():
-            if pin in cell.inputs:
-                loads[net].discard((inst, pin))
-                driver = layout_drivers.get(net)
-                if driver:
-                    queue.append(driver)
+                members[net].append(inst)
+        for (inst, pin), net in reconnect.items():
+            members[net].append(inst)
+        for inst, (master, pins) in added.items():
+            for net in pins.values():
+                members[net].append(inst)
+        place = {inst: layout.location[inst] for inst in layout.insts}
+        neighbours = {}
+        for inst, (master, pins) in added.items():
+            near = []
+            for net in pins.values():
+                group = members[net]
+                if len(group) > 40:
+                    continue
+                near.extend(other for other in group if other != inst)
+            neighbours[inst] = near
+        anchor = None
+        fixed = [place[other] for inst in added for other in neighbours[inst] if other not in added]
+        if fixed:
+            anchor = (sum(x for x, _ in fixed) / len(fixed), sum(y for _, y in fixed) / len(fixed))
+        for inst in added:
+            place[inst] = register_spot.get(inst, anchor)
+        for _ in range(60):
+            for inst in added:
+                if inst in register_spot:
+                    continue
+                spots = [place[other] for other in neighbours[inst] if place.get(other) is not None]
+                if spots:
+                    place[inst] = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+        return added, new_nets, reconnect, stitch, removed, place, moved_clocks, leaves_used
 
-    # PLACEMENT
-    # Each new cell starts at the mean place of the cells that it connects to,
-    # found by repeated averaging.
-    members = collections.defaultdict(list)
+    # Loads of cells that the patch removes do not count against the fanout
+    # of their nets, so the plan is drawn again without them until the cells
+    # that it removes are those it was drawn without.
+    discount = set()
+    for _ in range(6):
+        added, new_nets, reconnect, stitch, removed, place, moved_clocks, leaves_used = plan(discount)
+        if removed == discount:
+            break
+        discount = removed
+    else:
+        fail("the cells to remove do not settle")
+
+    # FINAL FANOUT
+    final_loads = collections.Counter()
     for inst, pins in layout.pins.items():
         if inst in removed:
             continue
         for pin, net in pins.items():
-            if (inst, pin) in reconnect:
+            if (inst, pin) in reconnect or (inst, pin) in stitch:
                 continue
-            members[net].append(inst)
-    for (inst, pin), net in reconnect.items():
-        members[net].append(inst)
+            if is_input(cells, layout.insts[inst], pin) or (layout.insts[inst].startswith("RM_")
+                                                             and re.sub(r"\[\d+\]$", "", pin) in macro_inputs):
+                final_loads[net] += 1
     for inst, (master, pins) in added.items():
-        for net in pins.values():
-            members[net].append(inst)
-    place = {inst: layout.location[inst] for inst in layout.insts}
-    neighbours = {}
-    for inst, (master, pins) in added.items():
-        near = []
-        for net in pins.values():
-            group = members[net]
-            if len(group) > 40:
-                continue
-            near.extend(other for other in group if other != inst)
-        neighbours[inst] = near
-    anchor = None
-    fixed = [place[other] for inst in added for other in neighbours[inst] if other not in added]
-    if fixed:
-        anchor = (sum(x for x, _ in fixed) / len(fixed), sum(y for _, y in fixed) / len(fixed))
-    for inst in added:
-        place[inst] = register_spot.get(inst, anchor)
-    for _ in range(60):
-        for inst in added:
-            if inst in register_spot:
-                continue
-            spots = [place[other] for other in neighbours[inst] if place.get(other) is not None]
-            if spots:
-                place[inst] = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
-
-    # nearest copy of each shared net, now that places are known
-
-    def nearest(net, spot):
-        group = choices.get(net)
-        if not group or len(group) == 1:
-            return net
-        def cost(candidate):
-            driver = layout_drivers.get(candidate)
-            where = layout.location.get(driver) if driver else None
-            return (distance(where, spot) if where else 10 ** 9, len(layout_loads.get(candidate, [])))
-        return min(group, key=cost)
-
-    for inst, (master, pins) in added.items():
-        for pin in list(pins):
+        for pin, net in pins.items():
             if pin in cells[master].inputs:
-                pins[pin] = nearest(pins[pin], place[inst])
-    for key in list(reconnect):
-        reconnect[key] = nearest(reconnect[key], layout.location[key[0]])
+                final_loads[net] += 1
+    for net in list(reconnect.values()) + list(stitch.values()):
+        final_loads[net] += 1
+    over = sorted(net for net, count in final_loads.items() if count > MAX_FANOUT and not net.startswith("clk")
+                  and net not in new_nets)
+    over = [net for net in over if not any(net == leaf for _, leaf, _ in leaves_used)]
+    if over:
+        fail(f"{len(over)} nets over {MAX_FANOUT} loads after the patch, such as {over[:5]}")
 
     # WRITE
     with open(patch_path, "w") as out:
