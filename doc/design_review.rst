@@ -160,8 +160,13 @@ Release 1.1: branch enable
 
 The plan of the branch enable change was reviewed in the same way, from the
 requirements, the specification of release 1.0 and the plan of the change.
-The specification of release 1.1 carries each fix. The runs named below are
-the bench runs of the change's directed tests and the sign-off run of its
+The specification of release 1.1 carries each fix. The release 1.1 text was
+then reviewed again by working cases through it. This found DR-E6 to DR-E11
+and a number of points that the text left open. The RTL now carries the
+fixes of DR-E6 to DR-E8, and the text settles the open points that the RTL
+decides. Working the new join rule through enable times between two markers
+then led to DR-E12, which is open. The runs named below are the scenarios of
+the bench's branch_enable run, its workload run and the sign-off run of the
 ECO layout.
 
 .. list-table::
@@ -181,14 +186,15 @@ ECO layout.
        joins and a time-out is counted every frame.
      - serious
      - At the next set in which every head of the sum holds a start of frame,
-       the deskew holds the set until the joining head holds one too. If a
-       branch of the sum passes 200 entries first, the set goes without the
-       joining branch, a time-out is counted and the branch returns to
-       disabled.
-     - bench runs that rejoin a branch lagging by 0, 100 and 192 symbols and
-       one leading by 192, each joining at the first common marker with no
-       set lost; a bench run with a joining branch that sends no marker,
-       expecting one time-out and no overflow
+       the deskew holds the set until the joining head holds one too, if the
+       joining branch has popped no marker in its last 200 entries (see
+       DR-E6). If a branch of the sum passes 200 entries first, the set goes
+       without the joining branch, a time-out is counted and the branch
+       returns to disabled.
+     - branch_enable scenarios rejoin_lag0, rejoin_lag100, rejoin_lag192 and
+       rejoin_lead192, each joining at the first common marker with no
+       time-out and no set lost; no_marker, a joining branch that sends no
+       marker, with one time-out and no overflow
    * - DR-E2
      - Branch 0 alone in the sum, branch 1 joining, branches 2 and 3
        disabled. When branch 0 is disabled, alignment holds, the commit
@@ -232,3 +238,100 @@ ECO layout.
        repaired by new or resized cells. Clock leaves that take new sinks are
        chosen with load margin, and their skew is checked again.
      - the ECO's sign-off run and the skew report of the ECO layout
+   * - DR-E6
+     - Branch 3 leads the sum by 100 symbols, its marker is drained while it
+       is disabled, and it is enabled 40 symbols later. At the sum's marker
+       set it holds no marker, and its next one is 300 symbols away, so the
+       sum paused about 200 symbols, gave it up and kept about 200 extra
+       entries. With that backlog a leading branch enabled again timed out
+       at every retry. A branch enabled in reset failed the same way.
+     - serious
+     - Each branch counts the entries popped since its last marker, held at
+       200 in reset. The sum waits only for a joining branch out of reset
+       whose count is 200. Any other joining branch without a marker is
+       passed over with no wait and no time-out, and a leading one joins one
+       frame later. A first fix that armed joining branches at a marker set
+       delayed every lagging join by a frame with a time-out, against DR-E1,
+       and was replaced.
+     - branch_enable scenarios rejoin_lead_late, passed over and joining a
+       frame later; enable_in_reset, no wait, no time-out and CONTROL
+       unchanged; no_marker and rejoin_lag100 for the wait; workload run
+   * - DR-E7
+     - Sum {0}, branch 1 disabled for hours. Branch 1 is enabled and branch 0
+       disabled before the join, so alignment drops and branch 1 aligns alone
+       with the taps it had hours earlier. The same happens when every branch
+       is disabled and one is enabled. A profile switch while a branch is out
+       saves its frozen taps to the old profile's snapshot, and a switch back
+       restores them after the branch has rejoined from zero.
+     - moderate
+     - A lane is stale from a set committed without its branch, or from a
+       decision edge at which its branch leaves the sum by its enable. A stale
+       lane reads zero taps in the slot of the next set with its branch, at a
+       join or at alignment. The snapshot case has no fix, because snapshots
+       carry one valid bit per profile and none per lane. The plan and the
+       integration notes state it.
+     - branch_enable scenarios last_in_sum, one branch realigning alone with
+       zero taps, and all_disabled, every lane zero at realignment; the
+       snapshot case documented, no test
+   * - DR-E8
+     - Branch 2 of the sum is written 0 two cycles after a decision edge and
+       1 four cycles later. Its reader popped the head in between, so the next
+       set skipped a sequence number, counted a sequence gap and dropped
+       alignment, and the output stopped for a frame or more.
+     - moderate
+     - A branch in IN_SUM is popped only by commits. A disabled branch is
+       drained only from the decision edge that takes it out of the sum, so a
+       disable undone before that edge leaves the branch untouched.
+     - branch_enable scenario enable_blink, a disable undone within the slot
+       and one across a decision edge, with no sequence gap and no time-out
+   * - DR-E9
+     - CONTROL reads 0xF1 while branch 3 joins, and a give-up makes it 0x71.
+       Software then writes 0xF0 from the old read to clear ADAPT, which
+       enables branch 3 again, and the sum waits for it and gives it up
+       again.
+     - moderate
+     - No change to the RTL. BRANCH_EN stays in CONTROL[7:4] as the interface
+       gives it. The integration notes tell software to write CONTROL from
+       its own copy of the intended enables and to read TIMEOUT and IN_SUM to
+       see give-ups.
+     - branch_enable scenarios clear_meets_write, the write wins and the
+       branch is given up again, and clear_meets_byte1; the software side
+       documented, no test
+   * - DR-E10
+     - The text said that after a give-up a joining branch whose lead or lag,
+       added to the extra entries, passes 200 times out again. That holds for
+       a lead only. A lagging branch waits its lag less the extra entries and
+       joins as without a backlog. Lead and lag had no reference.
+     - minor
+     - Lead and lag are taken at the ports against the latest branch of the
+       sum, and only a lead plus the backlog is bounded by 200.
+     - documented, no test with a backlog
+   * - DR-E11
+     - The overflow row said that a disabled branch fills only while in
+       reset or enabled, but in reset its writer accepts nothing, and a
+       disabled reader drains faster than any branch delivers. The drain
+       margin read "one symbol in about 8.1 core cycles at most" where "at
+       least" was meant, and left out bursts of one symbol per bclk cycle
+       (about 4.04 cycles).
+     - minor
+     - Text corrected. A disabled branch overflows only with a buffer that
+       was full at its disable.
+     - branch_enable scenarios near_full, no overflow while draining, and
+       overflow_disabled, the overflow of a branch full at its disable
+   * - DR-E12
+     - Frames of 400 symbols. Branch 3 lags the sum by 150 symbols and is
+       enabled 50 symbols after the sum's marker set, before its own marker
+       of that frame. It holds that marker, which the sum has passed, and
+       releases it with a time-out. Its count restarts at the release and
+       reaches only about 133 by the sum's next marker set, so it is passed
+       over, and the same repeats every frame. The branch never joins and
+       TIMEOUT counts once a frame. Up to a lag of about 125 symbols it joins
+       one frame late with one time-out.
+     - serious
+     - Open. The plan states the case, and the integration notes tell
+       software to disable and enable the branch again when TIMEOUT advances
+       while IN_SUM stays 0.
+     - not in the bench, whose scenarios enable every lagging branch after
+       its own marker; a scratch copy of the branch_enable run with this case
+       added (bench of ea1cbc5, RTL a3ea663) showed it at lags of 130 to 192
+       and the late join at 100 to 125

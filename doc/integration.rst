@@ -437,26 +437,48 @@ Driving the enables
   of byte 0 sets both. Software written for release 1.0 that writes
   ``CONTROL`` as 1 or 0 disables every branch in release 1.1, and must write
   0xF1 or 0xF0 instead.
-* Software should write the enables it intends rather than a value read
-  earlier. A read-modify-write that straddles a time-out enables the branch
-  again, and it goes on searching.
+* The block clears a ``BRANCH_EN`` bit when it gives up a join, so software
+  must write ``CONTROL`` from its own copy of the intended enables and
+  ``ADAPT``, never from a value read earlier, and read TIMEOUT and ``IN_SUM``
+  to see give-ups. A read-modify-write that overlaps a give-up enables the
+  branch again, and the next marker set of the sum waits for it and gives it
+  up again. The field stays in ``CONTROL[7:4]`` as the interface gives it.
 * Before a demodulator is reset or stops its valid, its branch should be
   disabled. A branch of the sum that is reset drops alignment, and the
   others cannot align again while it stays enabled and in reset.
 * A branch should be enabled once its demodulator delivers symbols with
-  frame markers again. It joins at the next frame marker of the sum, within
-  one frame plus its lag. ``IN_SUM[b]`` then reads 1. ``IN_SUM`` is
-  meaningful only while ``STATUS[0]`` (aligned) is set.
-* While the sum waits for a lagging branch, ``out_valid`` pauses for as many
-  symbols as the branch lags, at most 192 (about 11 us). The latency of each
-  symbol from its issue does not change.
+  frame markers again. A lagging branch joins at the first common frame
+  marker, with ``out_valid`` paused for as many symbols as it lags, at most
+  192 (about 11 us). A leading branch joins at the first common marker, or
+  one frame later if its marker of the current frame has already gone by.
+  ``IN_SUM[b]`` then reads 1. ``IN_SUM`` is meaningful only while
+  ``STATUS[0]`` (aligned) is set. The latency of each symbol from its issue
+  does not change.
+* A branch enabled while its demodulator is still in reset costs nothing
+  until the reset ends, and then joins at its first marker. If it leads the
+  sum and its reset ends just after its own marker has passed, the sum waits
+  for the next one and gives the branch up.
+* A branch that lags by d symbols and is enabled in the d symbols between a
+  marker of the sum and its own marker of the same frame holds a marker that
+  the sum has passed. It times out once, and with a lag above about 125 symbols (at
+  400-symbol frames) it goes on timing out once a frame without joining.
+  Software that sees TIMEOUT advance while ``IN_SUM[b]`` stays 0 for more
+  than two frames should disable the branch and enable it again.
 * A join that is given up shows as ``BRANCH_EN[b]`` reading 0 and TIMEOUT
-  advanced by one. The branches of the sum are then left with about 200
-  entries in their buffers, which drain at about one entry in 93 symbols.
-  A new attempt within about 1.1 ms (47 frames of 400 symbols) can time out
-  again unless the branch is nearly in step with the sum.
+  advanced by one. This happens mostly when the branch sends no marker. The
+  branches of the sum are then left with about 200 entries in their buffers,
+  which drain at about one entry in 93 symbols, about 1.1 ms for 200. Until
+  they have drained, a leading branch whose lead and the remaining entries
+  add up to more than 200 times out at each marker and joins only once the
+  backlog allows. One enabled after its marker has passed is given up again.
 * TIMEOUT also counts held markers released during a search, while not
   aligned or while a branch is joining, which leave the branch enabled.
+* A profile switch while a branch is out of the sum saves that lane's frozen
+  taps into the old profile's snapshot, and a switch back to that profile
+  restores them, also after the branch has rejoined from zero. Software that
+  wants a clean lane avoids switching back while the branch is out, or takes
+  the branch out and puts it back after the switch, which zeroes the lane's
+  taps again.
 
 Test
 ----

@@ -120,15 +120,16 @@ address               name         access  content
                                            zero;
                                            [7:4] BRANCH_EN (release 1.1), reset 0xF:
                                            bit b enables branch b, cleared by the
-                                           block when branch b times out joining
+                                           block when the sum gives up waiting
+                                           for branch b
 0x008                 STATUS       RO      see below
 0x010                 MISMATCH     RO      marker mismatches at commit, of the
                                            branches in the sum in release 1.1
 0x014                 SEQGAP       RO      sequence gaps at commit, of the branches
                                            in the sum in release 1.1
-0x018                 TIMEOUT      RO      markers released after occupancy 200,
-                                           and in release 1.1 joining branches
-                                           given up at a marker set
+0x018                 TIMEOUT      RO      held markers released above occupancy
+                                           200, and in release 1.1 joining
+                                           branches given up at a marker set
 0x01C                 SWITCHES     RO      profile switches
 0x020 + 4b            OVERFLOW<b>  RO      symbols dropped by writer b
 0x030 + 4b            BRESET<b>    RO      assertions of rst_b<b>_n seen by the core
@@ -158,7 +159,8 @@ bits   content
 19:16  branch b in reset, as the core sees it
 23:20  branch b holds a start of frame while not aligned. In release
        1.1, branch b is enabled, outside the sum, and holds a start of
-       frame (while not aligned or joining).
+       frame (while not aligned or joining), from the cycle after the
+       write that enables it.
 27:24  IN_SUM (release 1.1): branch b is in the sum, as the deskew
        decided at its last decision edge. Zero while not aligned.
 =====  ==========================================================
@@ -178,25 +180,32 @@ enable. At the registers and ports they are seen as follows.
                                        after the write
 1                      1               in the sum
 0                      1               in the sum until the next decision edge,
-                                       after a write of 0
+                                       after a write of 0, and its head is kept
+                                       until then
 =====================  ==============  ==========================================
 
 * A write of ``BRANCH_EN`` takes effect at the first decision edge (the last
-  edge of a slot) after the edge at which the register changes. ``IN_SUM``
-  changes at decision edges only.
+  edge of a slot) after the edge at which the register changes. Decision
+  edges are edges of ``clk_axi_out``, so a write taken two core cycles before
+  one is the last that it sees. ``IN_SUM`` changes at decision edges, and
+  when alignment drops.
 * Disabling a branch of the sum changes nothing at the ports except the
   values of the decisions. Lane b's share of the output is zero from the
   eighth set committed under the write. Disabling the last branch of the sum
   drops alignment (``STATUS[0]``), and the output stops until the enabled
   branches align.
-* A joining branch enters the sum at the next set that carries a start of
-  frame. ``out_valid`` can pause while the sum waits for it, for as many
-  symbols as the branch lags, and each symbol still leaves 20 cycles after
-  its issue. The decision of the join set leaves 28 cycles after the
-  decision edge that sets ``IN_SUM[b]``.
-* If the sum gives up waiting, TIMEOUT counts one for each joining branch
-  that had no marker, and its ``BRANCH_EN`` bit is cleared at that decision
-  edge. A read taken after the edge returns 0.
+* A joining branch enters the sum at the first set of the sum that carries a
+  start of frame while the branch holds its own. ``out_valid`` can pause
+  while the sum waits for it, for as many symbols as the branch lags, and
+  each symbol still leaves 20 cycles after its issue. The decision of the
+  join set leaves 28 cycles after the decision edge that sets ``IN_SUM[b]``.
+* The sum waits only for a joining branch that is out of reset and has popped
+  no marker in its last 200 entries, such as one that lags the sum. A branch
+  in reset, or one whose marker of the frame has just gone by, is passed over
+  with no pause and no time-out.
+* If the sum gives up waiting, TIMEOUT counts one for each branch that it
+  waited for, and its ``BRANCH_EN`` bit is cleared at that decision edge. A
+  read taken at a later edge returns the bit at 0 and TIMEOUT advanced.
 * With no branch enabled nothing aligns, and ``out_valid`` stays low.
 
 Requests that meet
@@ -227,9 +236,10 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
        accepted
    * - symbol offered while the buffer is full
      - dropped and counted, and the sequence advances. In release 1.1 the
-       overflow drops alignment only for a branch in the sum. A disabled
-       branch drains its buffer, so it fills only while the branch is in reset
-       or enabled.
+       overflow drops alignment only for a branch in the sum whose
+       ``BRANCH_EN`` bit is 1 in that cycle. A disabled branch drains faster
+       than any branch delivers, and in reset its writer accepts nothing, so
+       it overflows only with a buffer that was full when it was disabled.
    * - STATUS read at the edge where ``IN_SUM`` changes (release 1.1)
      - the value from before the edge
    * - ``BRANCH_EN`` write in the slot of a commit (release 1.1)
@@ -241,23 +251,37 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
      - The switch keeps what was latched at its commit. A branch disabled by
        the write is saved, restored and rescaled with the other lanes, and its
        sample is zero from the first set committed under the write. A branch
-       enabled by the write joins at the sum's next marker set with the usual
-       wait for its start of frame, and its tag counts in the vote of that
-       set. If that set is a switch set, lane b reads zero taps in the switch
-       slot in place of the restored or rescaled ones.
+       enabled by the write joins by the usual rules, and its tag counts in
+       the vote of its join set. If that set is a switch set, lane b reads
+       zero taps in the switch slot in place of the restored or rescaled
+       ones.
    * - ``BRANCH_EN`` write while the branch is in reset (release 1.1)
      - A write of 0 disables the branch, whose reset then no longer blocks
        alignment. A write of 1 makes the branch joining, and its reader keeps
-       discarding while in reset. At the sum's next marker set it joins only if
-       its reset has ended and its marker has reached its head, and otherwise it
-       times out when a branch of the sum passes 200 entries. While not aligned,
-       an enabled branch in reset blocks alignment.
-   * - ``BRANCH_EN`` write of 0 and then 1 within one slot, for a branch of
-       the sum (release 1.1)
-     - The branch stays in the sum, but its reader pops any head that is
-       valid while the bit is 0. If one was popped, the next set fails its
-       sequence check, alignment drops and SEQGAP counts one.
+       discarding while in reset. The sum's marker sets pass it over while it
+       is in reset, with no pause and no time-out. Once out of reset it joins
+       at its first marker, and the sum waits for that marker if the branch
+       lags. While not aligned, an enabled branch in reset blocks alignment.
+   * - ``BRANCH_EN`` write of 0 and then 1 for a branch of the sum, both
+       taken before the same decision edge, the second at D-2 at the latest
+       (release 1.1)
+     - The branch stays in the sum untouched. No head is popped and no set is
+       lost.
+   * - ``BRANCH_EN`` write of 1 for a branch whose marker has just passed its
+       port, ahead of the sum (release 1.1)
+     - The branch is passed over at the sum's marker set with no pause and no
+       time-out, and joins one frame later.
+   * - joining branch's start of frame at its head at the decision edge where
+       a branch of the sum passes 200 entries (release 1.1)
+     - The branch joins, and no time-out is counted.
+   * - last branch of the sum disabled, or a fault of the sum, while the sum
+       waits for a joining branch (release 1.1)
+     - No set is committed, alignment drops and no branch is given up. The
+       joining branches keep their ``BRANCH_EN`` bits and align by the rule
+       for the unaligned state.
    * - ``CONTROL`` write with byte 0 strobed at the edge where the block clears
        a ``BRANCH_EN`` bit (release 1.1)
      - The write wins, and its byte 0 is taken whole. The time-out is counted
-       either way. A write without byte 0 leaves the clear in effect.
+       either way, and a branch left enabled by the write makes the next
+       marker set wait for it again. A write without byte 0 leaves the clear
+       in effect.

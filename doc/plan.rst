@@ -295,31 +295,33 @@ disabled    0, 0                         pops its head whenever it is valid, giv
                                          zero sample in every committed set, and leaves it
                                          out of every check and of the vote
 joining     1, 0                         lets it search for a start of frame and hold
-                                         it, and takes it into the sum at the sum's next
-                                         marker set
+                                         it, and takes it into the sum at a marker set
+                                         of the sum
 in the sum  1, 1                         commits, checks, votes and pops it as in
                                          release 1.0
 ==========  ===========================  ===================================================
 
 While not aligned there is no sum, and every enabled branch is joining.
 
-A write of ``BRANCH_EN`` takes effect at the first decision edge after the
-edge at which the register changes. A write that lands on a decision edge is
-therefore seen 8 cycles later. The set committed at that decision edge is the
-first one formed under the new value, and sets committed before it, staged or
-issued, keep the samples and the vote they were committed with. ``IN_SUM``
-changes at decision edges only, so for up to one slot after a write it still
-shows the old state.
+The deskew keeps a copy of ``BRANCH_EN`` in clk_core, loaded one cycle after
+the register. The slot counter and the clk_axi gate leave reset at the same
+edge, and clk_axi rises at every clk_core edge that ends an odd slot cycle, so
+every decision edge is an edge of clk_axi. The decision at edge D uses the
+copy as it stands in slot cycle 7, which holds every write taken at a clk_axi
+edge up to D-2. A write taken at D itself is used at D+8. The set committed at
+a decision edge is the first one formed under the value it reads, and sets
+committed before it, staged or issued, keep the samples and the vote they were
+committed with. ``IN_SUM`` changes at decision edges, and when alignment
+drops, so for up to one slot after a write it still shows the old state.
 
-The readers follow the register within a cycle. The deskew keeps a copy of
-``BRANCH_EN`` in clk_core, loaded one cycle after the register, and from then
-on the head of a disabled branch is popped whenever it is valid, an enabled
-branch outside the sum searches, and a reset or an overflow of a branch just
-disabled no longer drops alignment. A write falls on an edge of clk_axi, and
-so does every decision edge, so a write at the clk_axi edge two cycles before
-a decision edge still takes effect there. Note that a branch of the sum that
-is disabled and enabled again within one slot loses any head popped in
-between (see Special cases).
+Between decision edges the readers and the faults follow the copy from the
+cycle after the write. An enabled branch outside the sum searches, and a
+disabled branch outside the sum is drained. A reset or an overflow of a branch
+of the sum is taken in the cycle in which it reaches the core, and drops
+alignment only while the copy of that branch reads 1. Only commits pop the
+heads of the branches in ``IN_SUM``, so a branch of the sum that is disabled
+keeps its head until the decision edge that takes it out of ``IN_SUM``. Its
+reader drains from the next cycle on.
 
 The sum
 ^^^^^^^
@@ -347,12 +349,13 @@ has that many. With four branches in the sum this is the vote of release 1.0.
 Disabled branch
 ^^^^^^^^^^^^^^^
 
-The reader of a disabled branch pops its head whenever the head is valid,
-marker or not, so it drains its buffer one entry per fetch, one entry every 3
-cycles. A branch delivers one symbol in about 8.1 core cycles at most, so
-the buffer stays nearly empty. The read pointer steps one entry at a time and
-its Gray code changes one bit per step, as while the branch is in the sum.
-It jumps only under a branch reset, as in release 1.0.
+Once a disabled branch is out of the sum, its reader pops its head whenever
+the head is valid, marker or not, so it drains its buffer one entry per fetch,
+one entry every 3 cycles. A branch delivers one symbol in at least 8.1 core
+cycles on average, and in a burst of one symbol per bclk cycle one in about
+4.04 cycles, so the buffer stays nearly empty. The read pointer steps one
+entry at a time and its Gray code changes one bit per step, as while the
+branch is in the sum. It jumps only under a branch reset, as in release 1.0.
 
 A disabled branch has no part in the commit, the marker and sequence checks
 or the vote. Its resets and overflows are counted, but they neither block a
@@ -379,71 +382,127 @@ down as follows.
 Profile switches save, restore and rescale lane b as they do the other lanes.
 A switch while branch b is out of the sum saves the taps at which lane b
 stopped into the old profile's snapshot, and a later switch back to that
-profile restores them, even after branch b has rejoined from zero.
+profile restores them, even after branch b has rejoined from zero. The
+snapshots have one valid bit per profile and none per lane, so this is kept
+as documented behaviour.
 
 Joining
 ^^^^^^^
 
-Branch b becomes joining at the decision edge that first reads
-``BRANCH_EN[b]`` at 1. Its reader then searches as a reader does while not
-aligned. A head that is not a start of frame is popped at once, and a start of
-frame is held. A held start of frame is popped when the branch's own buffer
-passes 200 entries (holds more than 200), which counts a time-out, and the
-search goes on.
+Branch b is joining while ``BRANCH_EN[b]`` is 1 and ``IN_SUM[b]`` is 0. Its
+reader searches as a reader does while not aligned. A head that is not a start
+of frame is popped at once, and a start of frame is held. A held start of
+frame is released (popped, and the search goes on) when the branch's own
+occupancy is above 200 entries in any cycle, and this counts a time-out.
 
-The sum waits for its joining branches at its next marker set.
+Each branch also counts the entries popped from its buffer since it last
+popped a start of frame, up to 200. The count runs in every state, and a start
+of frame restarts it at zero whether it is committed, released or drained. The
+count is held at 200 while the branch is in reset and after ``rst_n``. A count
+of 200 therefore means that no marker of the branch has gone by in its last
+200 entries.
 
-#. At a decision edge where the set of S would be committed and carries a
-   start of frame, and some branch is joining, the set is committed only
-   when every joining branch also holds a valid start of frame at its head.
-   Until then each decision edge gives a bubble, and no head of S is popped.
-   A fault of S while the set waits drops alignment as at any other set.
-#. When the last joining branch holds its start of frame, the set is
-   committed with the joining branches in the sum. This set is their join
-   set. Their heads are popped with those of S, and their ``IN_SUM`` bits are
-   set at that edge.
-#. If a branch of S passes 200 entries first, the set is committed at that
-   decision edge with only the joining branches that hold a start of frame.
-   Each joining branch that holds none counts one time-out, and the block
-   clears its ``BRANCH_EN`` bit, so it returns to disabled. It stays disabled
-   until software writes the bit to 1 again.
+The sum takes its joining branches at a marker set, a decision edge at which
+the set of S would be committed and carries a start of frame. Each joining
+branch is then judged by its head and its count in slot cycle 7.
 
-A joining branch blocks no other set. A joining branch in reset holds no
-marker, so it can only time out at the marker set. While the sum waits, its
-branches lose no symbol, because their buffers hold what arrives, and each
-symbol still reaches the decision ports 20 cycles after its issue. The output
-only pauses.
+#. A joining branch that holds a valid start of frame (out of reset, with no
+   overflow reaching the core) joins at this set, whatever its count.
+#. A joining branch that is in reset, or whose count is below 200, is passed
+   over. The set does not wait for it, and no time-out is counted.
+#. A joining branch out of reset with a count of 200 and no start of frame
+   makes the set wait. Each decision edge then gives a bubble, and no head of
+   S is popped. When every branch that the set waits for holds its start of
+   frame, the set is committed with all joining branches that hold one. This
+   set is their join set. Their heads are popped with those of S, and their
+   ``IN_SUM`` bits are set at that edge.
+#. If a branch of S holds more than 200 entries in slot cycle 6 before a
+   decision edge at which the set still waits, the set is committed at that
+   edge with the joining branches that hold a start of frame. Each branch that
+   the set waited for counts one time-out, and the block clears its
+   ``BRANCH_EN`` bit at that edge, so it returns to disabled. It stays
+   disabled until software writes the bit to 1 again.
 
-A joining branch that lags the sum by d symbols makes it wait d symbols. With
-the 192 symbols of skew that the modem allows between any two branches, the
-wait ends before a branch of S passes 200 entries. A joining branch that
-leads the sum holds its marker in its own buffer until the sum reaches it. A
-joining branch that holds the marker of a frame that the sum has already
-passed releases it 200 symbols after it arrived. With a lag of at most 192
-symbols that is before the sum reaches its next marker of a 400-symbol frame,
-so a branch never joins one frame apart.
+The branches of S are not popped during a wait, so their occupancy cannot
+fall from cycle 6 to cycle 7. An entry that takes one past 200 in slot cycle
+7 gives up the set one slot later. A joining branch blocks no other set.
+While the sum waits, its branches lose no symbol, because their buffers hold
+what arrives, and each symbol still reaches the decision ports 20 cycles after
+its issue. The output only pauses.
+
+We give lag and lead at the ports. A joining branch lags the sum by d
+symbols when its frame markers reach its port d symbols after those of the
+latest branch of the sum, and leads by L when they arrive L symbols earlier.
+The modem keeps any two branches within 192 symbols, and frames are at least
+400 symbols long. With no backlog in the sum (see below), a joining branch
+then fares as follows.
+
+* Lagging by up to 192 symbols, and enabled outside the d symbols between a
+  marker set of the sum and its own marker of the same frame, it last popped
+  a marker at least 208 entries earlier. The set waits d symbols, and the branch joins at the first
+  common marker with no time-out. The fullest branch of the sum then holds
+  its own lead on the joining branch plus about 1.4 entries, which leaves
+  about 6 entries to spare at a distance of 192.
+* Leading by up to 192 symbols and enabled before its marker reaches its
+  head, it holds the marker with about L + 1.4 entries behind it and joins at
+  the first common marker.
+* Leading, and enabled after its marker went by, it has a count of about L.
+  It is passed over with no wait and no time-out, and joins one frame later
+  at the marker set that finds it holding its next marker.
+* Sending no markers, it keeps its count at 200. The first marker set after
+  its enable waits until a branch of S passes 200 entries and gives it up
+  there, with one time-out.
+* Enabled while in reset, it is passed over at every marker set until its
+  reset ends, with no wait and no time-out. Its count is still 200 then, so
+  it joins like a lagging branch at its first marker. If it leads the sum and
+  its reset ends after its marker of that frame has passed its port, the set
+  waits for its next marker and gives it up.
+* Lagging by d, and starting its search between the sum's marker set and its
+  own marker of that frame (enabled there, or leaving reset there), it holds
+  a marker that the sum has already passed, and releases it with a time-out
+  once 200 entries have arrived behind it. Its count restarts there and then
+  grows by the entries that it discards, about one in 3 cycles. If the count
+  reaches 200 before the sum's next marker set, which with 400-symbol frames
+  holds up to a lag of about 125 symbols, the set waits for the branch and it
+  joins one frame late. Otherwise it is passed over, meets its next marker
+  too late again, and counts one time-out a frame without joining until it
+  is disabled. The integration notes give the way out for software.
 
 A wait leaves every branch of the sum as many entries fuller. After a join
-this is the skew of the new slowest branch. After a time-out, though, the
-fullest branch of the sum holds just over 200 entries. The extra entries drain
-only at the difference between the slot rate and the symbol rate (17.19
-against at most 17.005 MBd), one entry in about 93 symbols, so 200 entries
-take about 18,600 symbols, or 47 frames of 400. Until they have drained, a
-joining branch whose lead or lag, added to the extra entries, passes 200 times
-out again.
+the joining branch is the latest of the sum, and the others hold only their
+lead on it. After a give-up, though, the fullest branch of the sum holds just
+over 200 entries, and the sum runs as many entries behind its latest branch
+as the wait lasted. Disabling the latest branch of the sum leaves a backlog of
+the same kind, its lag behind the next latest. The extra entries drain only
+at the difference between the slot rate and the symbol rate (17.19 against at
+most 17.005 MBd), one entry in about 93 symbols, so 200 entries take about
+18,600 symbols, or 47 frames of 400. With a backlog of E entries, a lagging
+branch waits d - E symbols, or none when its marker comes first, and joins as
+without backlog. A leading branch holds its marker for about L + E entries.
+When that passes 200 it releases the marker with a time-out and is passed
+over at that set, once a frame, until the backlog has drained below 200 - L.
+A leading branch enabled after its marker went by has a count of about L + E,
+and once that reaches 200 the set waits for it and gives it up, which adds to
+the backlog.
 
-Lane b's taps are read as zero in the slot that issues its join set, slot n
-for join set n. The read data registers of lane b (``read_i``, ``read_q``)
-load zero in place of the bank word for taps 0 to 7 of slot n, at cycles 1 to
-8. The filter of set n gets nothing from lane b, and slot n writes the other
-copy with zero plus the update that it applies, as in every slot. When branch
-b was out of the sum for at least the ten sets before its join set, the
-updates that slots n to n+2 apply are zero for lane b. Its output is then zero
-in slots n to n+3, and the update of set n, which slot n+3 applies, is the
-first to move a tap (tap 0). The lane adapts back from zero and never sums
-taps trained on an earlier channel. When the join set is also a switch set,
-the zero taps take the place of lane b's restored or rescaled taps in slot n.
-Lane b's snapshot in the bank is kept.
+A lane is stale from the first set committed without its branch, and from a
+decision edge without a commit at which its branch leaves the sum because its
+``BRANCH_EN`` bit reads 0. A stale lane's taps are read as zero in the slot
+that issues the next set containing its branch, slot n for set n, which is
+either its join set or the set that sets alignment. The lane is no longer
+stale from that set's commit. In slot n the filter of lane b takes a zero
+regressor at edges 1 to 8, the edges at which the read data registers load
+taps 0 to 7, so every product of lane b is zero, and the write-back of each
+tap takes the update alone, as a sum with a zero tap would. The filter of set
+n thus gets nothing from lane b, and slot n writes the other copy with zero
+plus the update that it applies, as in every slot. When branch b was out of
+the sum for at least the ten sets before set n, the updates that slots n to
+n+2 apply are zero for lane b. Its output is then zero in slots n to n+3, and
+the update of set n, which slot n+3 applies, is the first to move a tap (tap
+0). The lane adapts back from zero and never sums taps frozen while it was
+out of the sum, except through a snapshot (see Disabled branch). When set n
+is also a switch set, the zero taps take the place of lane b's restored or
+rescaled taps in slot n. Lane b's snapshot in the bank is kept.
 
 A joining branch votes from its join set on. Its last sequence is loaded at the
 join set, so its sequence check starts with the next set.
@@ -455,15 +514,17 @@ While not aligned, a set is committed, and alignment is set, at the decision
 edge where the banks are ready, every enabled branch has a valid start of
 frame at its head, and no enabled branch is in reset or has an overflow
 reaching the core. The enabled branches enter the sum together at that set,
-and ``IN_SUM`` is loaded with them. The taps are not zeroed at alignment, so
-only a branch that joins a running sum re-enters from zero.
+and ``IN_SUM`` is loaded with them. The stale lanes among them read zero taps
+in that set's slot, and the others keep their taps.
 
 Alignment drops whenever no branch is left in the sum. This happens when the
 last branch of the sum is disabled, even while other branches are joining,
-and no set is committed at that edge. ``IN_SUM`` is cleared whenever
-alignment drops, for this or any other cause, and the enabled branches then
-align by the rule above. With no branch enabled nothing aligns, and every
-reader drains its buffer.
+and no set is committed at that edge. That branch is stale from then on.
+``IN_SUM`` is cleared whenever alignment drops, for this or any other cause,
+and the enabled branches then align by the rule above. A branch that leaves
+the sum only because alignment dropped on a fault or a failed check is not
+stale, and keeps its taps as in release 1.0. With no branch enabled nothing
+aligns, and every reader drains its buffer.
 
 Counters
 ^^^^^^^^
@@ -473,12 +534,18 @@ counter       counts in release 1.1
 ============  ==============================================================
 MISMATCH      marker mismatches of the branches in the sum
 SEQGAP        sequence gaps of the branches in the sum
-TIMEOUT       every held start of frame popped past 200 entries, and every
-              joining branch given up at a marker set
+TIMEOUT       every held start of frame released above 200 entries, and
+              every joining branch given up at a marker set (counted at D+1
+              for a give-up at D)
 OVERFLOW<b>   every symbol dropped by writer b, in any state
 BRESET<b>     every reset of branch b seen by the core, in any state
 SETS          sets issued, as in release 1.0
 ============  ==============================================================
+
+A release restarts the branch's count, so no set waits for that branch again
+until it has popped 200 more entries, and a release and a give-up never count
+the same marker twice. A joining branch that releases its marker at the edge
+at which it is given up counts once.
 
 Special cases
 ^^^^^^^^^^^^^
@@ -489,23 +556,35 @@ Special cases
   release 1.0, and realignment then needs every enabled branch. A branch
   whose demodulator is held in reset must therefore be disabled before the
   others can align again.
-* Disabling the last joining branch while the sum waits at its marker set
-  ends the wait at the decision edge that reads the write, and the set is
-  committed there if the sum's own conditions hold. A branch enabled while
-  the sum waits joins the same wait.
+* A branch of the sum that is disabled and enabled again, with the copy back
+  at 1 by slot cycle 7 (the write of 1 taken at D-2 at the latest), stays in
+  the sum untouched. No head is popped and no set is lost.
+* A joining branch that holds its start of frame at the edge at which a
+  branch of S passes 200 joins there, and is not given up.
+* A joining branch whose copy reads 0 in slot cycle 7 is neither waited for
+  nor given up. Disabling the last branch that the set waits for thus ends
+  the wait at the decision edge that reads the write, and the set is
+  committed there if the sum's own conditions hold.
+* If the last branch of S reads 0 in slot cycle 7 of a decision edge at which
+  the set waits, no set is committed there, alignment drops and no joining
+  branch is given up. The same holds for a fault of S during a wait. The
+  joining branches keep their ``BRANCH_EN`` bits, no time-out is counted,
+  and the enabled branches align by the rule for the unaligned state.
+* A branch enabled while the sum waits is judged by its count like any
+  joining branch.
 * The block clears the ``BRANCH_EN`` bit of a joining branch that it gives up
   at the decision edge of that marker set, which is always an edge of
   clk_axi. A ``CONTROL`` write with byte 0 strobed that meets the clear at the
   same edge wins, and its byte 0 is taken whole. The time-out is counted
-  either way.
-* A branch of the sum that is disabled and enabled again before the next
-  decision edge stays in the sum, but its reader pops any head that is valid
-  while the bit is 0. If one was popped, the next set fails its sequence
-  check, alignment drops and a sequence gap is counted, as for a symbol lost
-  upstream.
+  either way. A branch that stays enabled in this way still has a count of
+  200, so the next marker set waits for it again.
 * ``STATUS[23:20]`` shows an enabled branch outside the sum that holds a
-  start of frame at its head, while not aligned or while joining. With every
-  branch enabled this is the bit of release 1.0.
+  start of frame at its head, while not aligned or while joining, from the
+  cycle after the write that enables it. A start of frame held since before a
+  decision edge counts there like one that arrives in slot cycle 7. With
+  every branch enabled this is the bit of release 1.0.
+* Disabling every branch makes all four lanes stale, so the alignment after
+  they are enabled again starts every lane from zero taps.
 
 Tag vote and profile switch
 ---------------------------
@@ -520,6 +599,12 @@ takes its per-profile parameters by that tag. The current profile is 0 after
 
 In release 1.1 the vote is taken over the branches of the committed set (see
 Branch enable above). With all four branches in the sum it is the same vote.
+Profile control takes the commit and the vote from registers one edge after
+the decision edge, with the tap shifts as they stood in slot cycle 7, so a
+``TAPSHIFT`` write at the decision edge does not change the switch. The
+current profile and SWITCHES change at that edge, which is not an edge of
+clk_axi, so every register read and every port shows the values of release
+1.0.
 
 Let S be the slot of a switch set, with old profile P and new profile Q.
 
@@ -584,8 +669,8 @@ rst_b<b>_n         writer b: its input registers and sequence count clear at
 In release 1.1 a branch reset drops alignment and stops commits only for a
 branch in the sum, or for an enabled branch while not aligned. The reset of
 any other branch discards its buffer and is counted. A joining branch in
-reset can still make the sum wait at its marker set, and then times out (see
-Branch enable above).
+reset is passed over at the sum's marker sets, with no wait and no time-out
+(see Branch enable above).
 
 The assertion of a branch reset reaches the core logic only through its
 synchronizer, so no core register sees it inside its setup window. The writer
