@@ -149,15 +149,33 @@ proc release_old_cells {} {
     }
 }
 
-# The new cells are spread by the global placer among the locked cells of
-# release 1.0, at the flow's density, and then legalized. Legalizing alone
-# from the mean place of their neighbours moved 154 of 788 cells over twelve
-# rows, where the deskew's rows are full, and cost 0.8 ns of setup.
+# New flops and new clock leaf buffers are legalized where the patch put
+# them, beside the sinks of their leaf, and held there, so that their clock
+# wires stay short: spread with the logic they stood up to 0.3 mm from their
+# leaf, and the clock slew reached 280 ps.
 lock_old_cells
+detailed_placement
+set held_new {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} continue
+    if {[[$inst getMaster] isSequential] || [string match eco1_clock_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held_new $inst
+    }
+}
+puts "ECO: [llength $held_new] new flops and leaf buffers held beside their leaves"
+
+# The other new cells are spread by the global placer among the locked cells
+# at the flow's density, and then legalized. Legalizing alone from the mean
+# place of their neighbours moved 154 of 788 cells over twelve rows, where
+# the deskew's rows are full, and cost 0.8 ns of setup.
 global_placement -incremental -density $::env(PLACE_DENSITY) -skip_io
 moved_cells "global placement"
 detailed_placement
 release_old_cells
+foreach inst $held_new {
+    $inst setPlacementStatus PLACED
+}
 moved_cells "legalization"
 
 # TAPS

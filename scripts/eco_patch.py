@@ -24,7 +24,7 @@ import sys
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
-LEAF_FANOUT = 7          # sinks a clock leaf may reach with a new flop on it
+LEAF_FANOUT = 7          # sinks that a clock leaf may reach with new flops on it
 SCAN_FLOP = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 INVERTER = "sg13g2_inv_1"
 AND = "sg13g2_and2_1"
@@ -190,6 +190,12 @@ def read_dump(path):
         else:
             fail(f"{path}: unparsed line {line.strip()}")
     return netlist
+
+
+# Synthesis names a register after its signal and the kind of flip-flop that
+# it drew ($_DFFE_PP0P_, $_DFF_PP0_), which a change of the text may alter.
+def register_base(name):
+    return re.sub(r"\$_[A-Z][A-Z0-9_]*_$", "", name)
 
 
 def layout_name(name):
@@ -394,8 +400,16 @@ def main():
 
     plain = {inst: inst.replace("\\", "") for inst in layout.insts}
     by_plain = {name: inst for inst, name in plain.items()}
-    layout_values, layout_drivers, layout_support = simulate(layout, cells, macro_inputs, lambda inst: plain[inst])
-    new_values, new_drivers, new_support = simulate(new, cells, macro_inputs, lambda inst: inst)
+    layout_values, layout_drivers, layout_support = simulate(layout, cells, macro_inputs,
+                                                             lambda inst: register_base(plain[inst]))
+    new_values, new_drivers, new_support = simulate(new, cells, macro_inputs, lambda inst: register_base(inst))
+
+    # Instances of the new netlist by their place in the layout: registers by
+    # their name without the kind of flip-flop, other instances by name.
+    layout_by_base = {register_base(plain[inst]): inst for inst in layout.insts}
+
+    def paired(inst):
+        return layout_by_base.get(register_base(inst), layout_name(inst))
 
     # nets of the layout by value, and the loads of each
     layout_loads = layout.loads()
@@ -469,9 +483,9 @@ def main():
     if unknown:
         fail(f"registers to copy whole that the new netlist lacks: {unknown[:5]}")
     for inst, master in new.insts.items():
-        if kind(new, inst) != "ff" or layout_name(inst) not in layout.insts:
+        if kind(new, inst) != "ff" or paired(inst) not in layout.insts:
             continue
-        _, gates_old = trace(layout, layout_outputs, layout.pins[layout_name(inst)]["CLK"])
+        _, gates_old = trace(layout, layout_outputs, layout.pins[paired(inst)]["CLK"])
         _, gates_new = trace(new, new_outputs, new.pins[inst]["CLK"])
         if not gates_old or not gates_new:
             continue
@@ -538,8 +552,10 @@ def main():
     layout_endpoints = plain_endpoints(layout)
     new_endpoints = plain_endpoints(new)
     new_registers = sorted(inst for inst in new.insts if kind(new, inst) == "ff"
-                           and layout_name(inst) not in layout.insts)
-    gone = [plain[inst] for inst in layout.insts if kind(layout, inst) == "ff" and plain[inst] not in new.insts]
+                           and paired(inst) not in layout.insts)
+    new_bases = {register_base(inst) for inst in new.insts}
+    gone = [plain[inst] for inst in layout.insts if kind(layout, inst) == "ff"
+            and register_base(plain[inst]) not in new_bases]
     if gone:
         fail(f"registers of the layout that the new netlist lacks: {gone[:10]}")
 
@@ -547,7 +563,7 @@ def main():
     for (inst, pin), net in sorted(new_endpoints.items()):
         if inst in new_registers:
             continue
-        key = ("port", pin) if inst == "port" else (layout_name(inst), pin)
+        key = ("port", pin) if inst == "port" else (paired(inst), pin)
         if key not in layout_endpoints:
             fail(f"{inst}/{pin}: no such pin in the layout")
         old_net = layout_endpoints[key]
@@ -559,7 +575,7 @@ def main():
     for inst in sorted(new.insts):
         if kind(new, inst) != "ff" or inst in new_registers:
             continue
-        name = layout_name(inst)
+        name = paired(inst)
         own = new_values[new.pins[inst]["Q"]]
         root, enable_new, _ = new_clock(inst)
         layout_root, enable_old = layout_leaf(layout.pins[name]["CLK"])
@@ -802,8 +818,8 @@ def main():
         # clock net in the new netlist, or else among the cells of its module.
         def mates_centre(inst):
             clock = new.pins[inst]["CLK"]
-            spots = [layout.location[layout_name(other)] for other, other_pins in new.pins.items()
-                     if other_pins.get("CLK") == clock and layout_name(other) in layout.location]
+            spots = [layout.location[paired(other)] for other, other_pins in new.pins.items()
+                     if other_pins.get("CLK") == clock and paired(other) in layout.location]
             if not spots:
                 module = inst.split("/")[0]
                 spots = [spot for other, spot in layout.location.items() if plain[other].startswith(module + "/")]
@@ -831,6 +847,50 @@ def main():
                 net = layout.pins[buffers[0]]["X"]
             return None
 
+        # A new leaf copies the buffer of an existing leaf onto the same
+        # parent net, so its sinks are clocked as that leaf's are; scan
+        # follows a flop of the leaf it copies.
+        sibling = {}
+        leaf_place = {}
+        fixed_spot = {}
+
+        def leaf_centre(leaf):
+            sinks = clock_loads[leaf]
+            if not sinks:
+                return leaf_place[leaf]
+            return (sum(layout.location[s][0] for s in sinks) / len(sinks),
+                    sum(layout.location[s][1] for s in sinks) / len(sinks))
+
+        def new_leaf(root, enable_new, spot):
+            options = []
+            for leaf in leaves:
+                if leaf in sibling or layout_leaf(leaf)[0] != root or not covers(layout_leaf(leaf)[1], enable_new):
+                    continue
+                driver = layout_outputs.get(leaf)
+                if driver is None or not re.match(r"sg13g2_buf", layout.insts[driver]):
+                    continue
+                parent = layout.pins[driver]["A"]
+                if fanout[parent] >= MAX_FANOUT:
+                    continue
+                if not any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[leaf]):
+                    continue
+                options.append((layout_leaf(leaf)[1] != enable_new, distance(layout.location[driver], spot), leaf))
+            if not options:
+                return None
+            model = min(options)[2]
+            driver = layout_outputs[model]
+            parent = layout.pins[driver]["A"]
+            net_name = new_net()
+            buffer = fresh("clock")
+            added[buffer] = (layout.insts[driver], {"A": parent, "X": net_name})
+            fixed_spot[buffer] = layout.location[driver]
+            fanout[parent] += 1
+            leaves.append(net_name)
+            sibling[net_name] = model
+            leaf_place[net_name] = layout.location[driver]
+            leaf_info[net_name] = layout_leaf(model)
+            return net_name
+
         def choose_leaf(inst, spot):
             root, enable_new, _ = new_clock(inst)
             usable = []
@@ -838,23 +898,22 @@ def main():
                 leaf_root, leaf_enable = layout_leaf(leaf)
                 if leaf_root != root or not covers(leaf_enable, enable_new):
                     continue
-                if len(clock_loads[leaf]) + taken[leaf] >= LEAF_FANOUT:
+                sinks_now = len(clock_loads[leaf]) + taken[leaf]
+                if sinks_now >= LEAF_FANOUT:
                     continue
-                if not any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[leaf]):
+                scan_leaf = sibling.get(leaf, leaf)
+                if not any("SCD" in layout.pins[s] and scan_consumer(s) for s in clock_loads[scan_leaf]):
                     continue
-                sinks = clock_loads[leaf]
-                centre = (sum(layout.location[s][0] for s in sinks) / len(sinks),
-                          sum(layout.location[s][1] for s in sinks) / len(sinks))
-                usable.append((leaf_enable != enable_new, distance(centre, spot), leaf))
-            if not usable:
-                fail(f"{inst}: no leaf of {root} with room lets its enable through")
-            leaf = min(usable)[2]
+                usable.append((leaf_enable != enable_new, distance(leaf_centre(leaf), spot), leaf))
+            leaf = min(usable)[2] if usable else new_leaf(root, enable_new, spot)
+            if leaf is None:
+                fail(f"{inst}: no leaf of {root} with room lets its enable through, and no parent takes a new one")
             taken[leaf] += 1
             return leaf
 
         moved_clocks = []
         for inst in changed_registers:
-            name = layout_name(inst)
+            name = paired(inst)
             _, enable_new, _ = new_clock(inst)
             leaf = layout.pins[name]["CLK"]
             if not covers(layout_leaf(leaf)[1], enable_new):
@@ -877,10 +936,10 @@ def main():
                 if pin in cells[new.insts[inst]].inputs and pin not in ("CLK", "D"):
                     pins[pin] = use(net)
             sinks = clock_loads[leaf]
-            register_spot[name] = (sum(layout.location[s][0] for s in sinks) / len(sinks),
-                                   sum(layout.location[s][1] for s in sinks) / len(sinks))
+            register_spot[name] = leaf_centre(leaf)
             leaves_used.append((name, leaf, len(sinks) + taken[leaf]))
-            flops = sorted((s for s in sinks if "SCD" in layout.pins[s] and scan_consumer(s)),
+            scan_sinks = clock_loads[sibling.get(leaf, leaf)]
+            flops = sorted((s for s in scan_sinks if "SCD" in layout.pins[s] and scan_consumer(s)),
                            key=lambda s: (distance(layout.location[s], register_spot[name]), s))
             followers[flops[0]].append(name)
             pins["SCE"] = use_layout(layout.pins[flops[0]]["SCE"], register_spot[name])
@@ -964,10 +1023,10 @@ def main():
         if fixed:
             anchor = (sum(x for x, _ in fixed) / len(fixed), sum(y for _, y in fixed) / len(fixed))
         for inst in added:
-            place[inst] = register_spot.get(inst, anchor)
+            place[inst] = register_spot.get(inst, fixed_spot.get(inst, anchor))
         for _ in range(60):
             for inst in added:
-                if inst in register_spot:
+                if inst in register_spot or inst in fixed_spot:
                     continue
                 spots = [place[other] for other in neighbours[inst] if place.get(other) is not None]
                 if spots:
