@@ -165,7 +165,7 @@ then reviewed again by working cases through it. This found DR-E6 to DR-E11
 and a number of points that the text left open. The RTL now carries the
 fixes of DR-E6 to DR-E8, and the text settles the open points that the RTL
 decides. Working the new join rule through enable times between two markers
-then led to DR-E12, which is open. The runs named below are the scenarios of
+then led to DR-E12, whose fix the RTL now carries as well. The runs named below are the scenarios of
 the bench's branch_enable run, its workload run and the sign-off run of the
 ECO layout.
 
@@ -321,17 +321,24 @@ ECO layout.
    * - DR-E12
      - Frames of 400 symbols. Branch 3 lags the sum by 150 symbols and is
        enabled 50 symbols after the sum's marker set, before its own marker
-       of that frame. It holds that marker, which the sum has passed, and
-       releases it with a time-out. Its count restarts at the release and
-       reaches only about 133 by the sum's next marker set, so it is passed
-       over, and the same repeats every frame. The branch never joins and
-       TIMEOUT counts once a frame. Up to a lag of about 125 symbols it joins
-       one frame late with one time-out.
+       of that frame. It held that marker, which the sum had passed, and
+       released it with a time-out. Its count restarted at the release and
+       reached only about 133 by the sum's next marker set, so it was passed
+       over, and the same repeated every frame. The branch never joined and
+       TIMEOUT counted once a frame. Up to a lag of about 125 symbols it
+       joined one frame late with one time-out.
      - serious
-     - Open. The plan states the case, and the integration notes tell
-       software to disable and enable the branch again when TIMEOUT advances
-       while IN_SUM stays 0.
-     - not in the bench, whose scenarios enable every lagging branch after
-       its own marker; a scratch copy of the branch_enable run with this case
-       added (bench of ea1cbc5, RTL a3ea663) showed it at lags of 130 to 192
-       and the late join at 100 to 125
+     - A joining branch is judged by the entries written to its buffer since
+       its last marker, its count plus its occupancy in slot cycle 6, in place
+       of the count of DR-E6. The entries behind the released marker make the
+       next marker set wait, and the branch joins there, one frame late, with
+       one time-out. A leading branch whose lead and the sum's backlog pass
+       200 is now waited for and given up after its release, where it was
+       passed over.
+     - branch_enable scenarios late_marker150, a lag of 150 enabled 50
+       symbols after the marker set, and late_marker192, a lag of 192 enabled
+       5 symbols after it, each with one time-out and a join at the next
+       marker set; both fail on the RTL of a3ea663. Other lags in the window
+       were run only before the fix, on a scratch copy of the bench. No
+       joiner is judged within a few entries of 200 with a count below 200,
+       and the leading case with a backlog has no test

@@ -460,17 +460,17 @@ Driving the enables
   for the next one and gives the branch up.
 * A branch that lags by d symbols and is enabled in the d symbols between a
   marker of the sum and its own marker of the same frame holds a marker that
-  the sum has passed. It times out once, and with a lag above about 125 symbols (at
-  400-symbol frames) it goes on timing out once a frame without joining.
-  Software that sees TIMEOUT advance while ``IN_SUM[b]`` stays 0 for more
-  than two frames should disable the branch and enable it again.
+  the sum has passed. It releases that marker with one time-out and joins at
+  the next marker of the sum, one frame late. ``BRANCH_EN[b]`` stays 1
+  throughout.
 * A join that is given up shows as ``BRANCH_EN[b]`` reading 0 and TIMEOUT
   advanced by one. This happens mostly when the branch sends no marker. The
   branches of the sum are then left with about 200 entries in their buffers,
   which drain at about one entry in 93 symbols, about 1.1 ms for 200. Until
   they have drained, a leading branch whose lead and the remaining entries
-  add up to more than 200 times out at each marker and joins only once the
-  backlog allows. One enabled after its marker has passed is given up again.
+  add up to more than 200 is given up again at the next marker of the sum.
+  If it held its marker, it releases it first, and TIMEOUT advances by two.
+  Such a branch should be enabled again only after the drain.
 * TIMEOUT also counts held markers released during a search, while not
   aligned or while a branch is joining, which leave the branch enabled.
 * A profile switch while a branch is out of the sum saves that lane's frozen

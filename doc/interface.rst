@@ -199,10 +199,11 @@ enable. At the registers and ports they are seen as follows.
   while the sum waits for it, for as many symbols as the branch lags, and
   each symbol still leaves 20 cycles after its issue. The decision of the
   join set leaves 28 cycles after the decision edge that sets ``IN_SUM[b]``.
-* The sum waits only for a joining branch that is out of reset and has popped
-  no marker in its last 200 entries, such as one that lags the sum. A branch
-  in reset, or one whose marker of the frame has just gone by, is passed over
-  with no pause and no time-out.
+* The sum waits for a joining branch without a marker, such as one that
+  lags the sum, only if the branch is out of reset and at least 200 entries
+  have been written to its buffer since its last marker, counting those
+  popped and those still buffered. A branch in reset, or one whose marker of
+  the frame has just gone by, is passed over with no pause and no time-out.
 * If the sum gives up waiting, TIMEOUT counts one for each branch that it
   waited for, and its ``BRANCH_EN`` bit is cleared at that decision edge. A
   read taken at a later edge returns the bit at 0 and TIMEOUT advanced.
@@ -271,6 +272,11 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
        port, ahead of the sum (release 1.1)
      - The branch is passed over at the sum's marker set with no pause and no
        time-out, and joins one frame later.
+   * - ``BRANCH_EN`` write of 1 for a lagging branch between a marker set of
+       the sum and the branch's own marker of that frame (release 1.1)
+     - The branch holds a marker that the sum has passed and releases it at
+       200 entries, which counts one time-out. The sum's next marker set
+       waits for the branch, which joins there, one frame late.
    * - joining branch's start of frame at its head at the decision edge where
        a branch of the sum passes 200 entries (release 1.1)
      - The branch joins, and no time-out is counted.

@@ -398,24 +398,26 @@ occupancy is above 200 entries in any cycle, and this counts a time-out.
 Each branch also counts the entries popped from its buffer since it last
 popped a start of frame, up to 200. The count runs in every state, and a start
 of frame restarts it at zero whether it is committed, released or drained. The
-count is held at 200 while the branch is in reset and after ``rst_n``. A count
-of 200 therefore means that no marker of the branch has gone by in its last
-200 entries.
+count is held at 200 while the branch is in reset and after ``rst_n``. The
+count plus the branch's occupancy in slot cycle 6 is its distance, the
+entries written to its buffer since its last marker, whether popped since or
+still buffered. A distance of 200 or more therefore means that no marker of
+the branch has gone by in its last 200 entries.
 
 The sum takes its joining branches at a marker set, a decision edge at which
 the set of S would be committed and carries a start of frame. Each joining
-branch is then judged by its head and its count in slot cycle 7.
+branch is then judged by its head in slot cycle 7 and by its distance.
 
 #. A joining branch that holds a valid start of frame (out of reset, with no
-   overflow reaching the core) joins at this set, whatever its count.
-#. A joining branch that is in reset, or whose count is below 200, is passed
-   over. The set does not wait for it, and no time-out is counted.
-#. A joining branch out of reset with a count of 200 and no start of frame
-   makes the set wait. Each decision edge then gives a bubble, and no head of
-   S is popped. When every branch that the set waits for holds its start of
-   frame, the set is committed with all joining branches that hold one. This
-   set is their join set. Their heads are popped with those of S, and their
-   ``IN_SUM`` bits are set at that edge.
+   overflow reaching the core) joins at this set, whatever its distance.
+#. A joining branch that is in reset, or whose distance is below 200, is
+   passed over. The set does not wait for it, and no time-out is counted.
+#. A joining branch out of reset with a distance of 200 or more and no start
+   of frame makes the set wait. Each decision edge then gives a bubble, and
+   no head of S is popped. When every branch that the set waits for holds
+   its start of frame, the set is committed with all joining branches that
+   hold one. This set is their join set. Their heads are popped with those of
+   S, and their ``IN_SUM`` bits are set at that edge.
 #. If a branch of S holds more than 200 entries in slot cycle 6 before a
    decision edge at which the set still waits, the set is committed at that
    edge with the joining branches that hold a start of frame. Each branch that
@@ -438,17 +440,17 @@ The modem keeps any two branches within 192 symbols, and frames are at least
 then fares as follows.
 
 * Lagging by up to 192 symbols, and enabled outside the d symbols between a
-  marker set of the sum and its own marker of the same frame, it last popped
-  a marker at least 208 entries earlier. The set waits d symbols, and the branch joins at the first
-  common marker with no time-out. The fullest branch of the sum then holds
-  its own lead on the joining branch plus about 1.4 entries, which leaves
-  about 6 entries to spare at a distance of 192.
+  marker set of the sum and its own marker of the same frame, it has a
+  distance of at least 208. The set waits d symbols, and the branch joins at
+  the first common marker with no time-out. The fullest branch of the sum
+  then holds its own lead on the joining branch plus about 1.4 entries,
+  which leaves about 6 entries to spare at a lag of 192.
 * Leading by up to 192 symbols and enabled before its marker reaches its
   head, it holds the marker with about L + 1.4 entries behind it and joins at
   the first common marker.
-* Leading, and enabled after its marker went by, it has a count of about L.
-  It is passed over with no wait and no time-out, and joins one frame later
-  at the marker set that finds it holding its next marker.
+* Leading, and enabled after its marker went by, it has a distance of about
+  L. It is passed over with no wait and no time-out, and joins one frame
+  later at the marker set that finds it holding its next marker.
 * Sending no markers, it keeps its count at 200. The first marker set after
   its enable waits until a branch of S passes 200 entries and gives it up
   there, with one time-out.
@@ -460,13 +462,10 @@ then fares as follows.
 * Lagging by d, and starting its search between the sum's marker set and its
   own marker of that frame (enabled there, or leaving reset there), it holds
   a marker that the sum has already passed, and releases it with a time-out
-  once 200 entries have arrived behind it. Its count restarts there and then
-  grows by the entries that it discards, about one in 3 cycles. If the count
-  reaches 200 before the sum's next marker set, which with 400-symbol frames
-  holds up to a lag of about 125 symbols, the set waits for the branch and it
-  joins one frame late. Otherwise it is passed over, meets its next marker
-  too late again, and counts one time-out a frame without joining until it
-  is disabled. The integration notes give the way out for software.
+  once 200 entries have arrived behind it. Those entries give it a distance
+  of 200 at once, and for any lag up to 192 the release comes before the
+  sum's next marker set. That set waits for the branch as in the first case,
+  and it joins there, one frame late, with the one time-out of the release.
 
 A wait leaves every branch of the sum as many entries fuller. After a join
 the joining branch is the latest of the sum, and the others hold only their
@@ -478,12 +477,12 @@ at the difference between the slot rate and the symbol rate (17.19 against at
 most 17.005 MBd), one entry in about 93 symbols, so 200 entries take about
 18,600 symbols, or 47 frames of 400. With a backlog of E entries, a lagging
 branch waits d - E symbols, or none when its marker comes first, and joins as
-without backlog. A leading branch holds its marker for about L + E entries.
-When that passes 200 it releases the marker with a time-out and is passed
-over at that set, once a frame, until the backlog has drained below 200 - L.
-A leading branch enabled after its marker went by has a count of about L + E,
-and once that reaches 200 the set waits for it and gives it up, which adds to
-the backlog.
+without backlog. A leading branch holds its marker for about L + E entries,
+or has a distance of about L + E if enabled after its marker went by. Once
+L + E passes 200, a held marker is released with a time-out, and the set
+waits for the branch's next marker, 400 - L - E symbols away. A branch of the
+sum passes 200 entries within 200 - E symbols, so the joining branch is given
+up, and the wait adds to the backlog.
 
 A lane is stale from the first set committed without its branch, and from a
 decision edge without a commit at which its branch leaves the sum because its
@@ -542,10 +541,11 @@ BRESET<b>     every reset of branch b seen by the core, in any state
 SETS          sets issued, as in release 1.0
 ============  ==============================================================
 
-A release restarts the branch's count, so no set waits for that branch again
-until it has popped 200 more entries, and a release and a give-up never count
-the same marker twice. A joining branch that releases its marker at the edge
-at which it is given up counts once.
+A release restarts the branch's count, but the entries behind the released
+marker still count in its distance, so the next marker set waits for the
+branch's next marker. A release and a give-up never count the same marker
+twice, and a joining branch that releases its marker at the edge at which it
+is given up counts once.
 
 Special cases
 ^^^^^^^^^^^^^
@@ -570,14 +570,14 @@ Special cases
   branch is given up. The same holds for a fault of S during a wait. The
   joining branches keep their ``BRANCH_EN`` bits, no time-out is counted,
   and the enabled branches align by the rule for the unaligned state.
-* A branch enabled while the sum waits is judged by its count like any
+* A branch enabled while the sum waits is judged by its distance like any
   joining branch.
 * The block clears the ``BRANCH_EN`` bit of a joining branch that it gives up
   at the decision edge of that marker set, which is always an edge of
   clk_axi. A ``CONTROL`` write with byte 0 strobed that meets the clear at the
   same edge wins, and its byte 0 is taken whole. The time-out is counted
-  either way. A branch that stays enabled in this way still has a count of
-  200, so the next marker set waits for it again.
+  either way. A branch that stays enabled in this way still has a distance
+  of 200 or more, so the next marker set waits for it again.
 * ``STATUS[23:20]`` shows an enabled branch outside the sum that holds a
   start of frame at its head, while not aligned or while joining, from the
   cycle after the write that enables it. A start of frame held since before a
