@@ -49,7 +49,7 @@ run                 content                                                     
 ``snapshots``       switches into profiles with and without a snapshot, one profile       DR-11, DR-13
                     reached from two old profiles, return to the reset profile
 ``switch_writes``   writes to the incoming profile's registers in the switch slot         DR-9
-``counters``        the TIMEOUT counter up to its saturation, SETS and STATUS             
+``counters``        the TIMEOUT counter up to its saturation, SETS and STATUS
 ==================  ===================================================================  ==============
 
 The workload run prints these figures, which the sign-off goals read. The
@@ -229,6 +229,86 @@ The run leaves out:
 * varied branch clocks. All four branches run at one bclk period, with phases
   less than a core cycle apart, so that buffers filled together drop their
   symbols at the same edges. The testbench runs cover the crossings.
+
+Release 1.1
+-----------
+
+The release 1.1 bench is part of the patch in ``eco/``, so release 1.0's
+bench stays as it is. Its model keeps each branch's state at every decision
+edge (disabled, joining, in the sum, stale) with the sum, the members of each
+set, the joins, the sets passed over and the give-ups, and reports a commit
+with an empty sum, a missing member head, markers on part of the sum, a
+sequence gap in the sum, a joiner left out while no member had passed 200
+entries, and an alignment without a marker on an enabled branch. The
+existing runs write ``CONTROL`` as 0xF1 and 0xF0 and expect ``IN_SUM`` in
+``STATUS``. The design check allows twelve runs, so the new cases form one
+run, ``branch_enable``, of 20 scenarios, each from ``rst_n`` and each also
+runnable alone. The ``workload`` run drops branch 1 in frame 9 and rejoins it
+at the profile switch of frame 10, with the figures of release 1.0.
+
+==========================  ============================================================  ===============
+scenario                    content                                                       review rows
+==========================  ============================================================  ===============
+``disable_traffic``         a branch disabled in mid-traffic, then held in reset with     DR-E5
+                            its valid low: stream, latency and counts unchanged
+``rejoin_lag0``,            rejoins lagging the sum by 0, 100 and 192 symbols and         DR-E1
+``rejoin_lag100``,          leading it by 192, each at the first common marker with no
+``rejoin_lag192``,          time-out
+``rejoin_lead192``
+``rejoin_lead_late``        a leading joiner enabled after its marker went by, passed     DR-E6
+                            over and joining at the next marker
+``late_marker150``,         lagging joiners enabled just after a marker set of the sum:   DR-E12
+``late_marker192``          one time-out, then a join at the next marker set
+``no_marker``               a joiner that never sends a marker: one time-out, no          DR-E1
+                            overflow, its enable bit cleared
+``last_in_sum``             the last branch of the sum disabled while another joins: no   DR-E2, DR-E7
+                            output, then realignment on the joiner
+``near_full``               a branch disabled with its buffer near full, with every Gray  DR-E3, DR-E11
+                            pointer step checked and no overflow counted
+``enable_in_reset``         a branch enabled while in reset: no wait, no time-out         DR-E6
+``sum_votes``               the vote with 3, 2 and 1 branches in the sum
+``all_disabled``            every branch disabled, then realignment with zero taps on     DR-E7
+                            every lane
+``switch_slot``             enable writes in the slot of a profile commit and in the
+                            switch slot
+``overflow_disabled``       an overflow of a disabled branch: counted, alignment kept     DR-E11
+``clear_meets_write``,      a ``CONTROL`` write on the edge of the block's clear: the     DR-E9
+``clear_meets_byte1``       write wins with byte 0 strobed, the clear otherwise
+``enable_blink``            a disable undone before the decision edge leaves a member     DR-E8
+                            untouched
+``member_faults``           a member's reset and sequence gaps drop alignment at once
+==========================  ============================================================  ===============
+
+The zero taps of a join or of a stale lane are checked at every such slot,
+against the model and as a check of their own (DR-E4). On the patched RTL the
+benches cover 100% of lines (920) and branches (336). Mutants were drawn
+again on it: 30 of 30 caught, and 19 of 20 in control logic, where the one
+survivor is release 1.0's (``set_sample`` loaded with ``slot_end`` inverted,
+read only in slot cycle 0 where both hold the same set). A second draw left
+two survivors that no short run reaches (a synchronizer flop refilled after
+reset before it is read, and the upper-byte gate of OVERFLOW1). These
+figures are from the sign-off bench, coverage and mutants checks on the
+final release 1.1 RTL and bench.
+
+The layout ECO proves each round of its patch against the patched RTL, and
+the sign-off run of release 1.1 proves the final netlist against the
+synthesized one (equiv) and against the patched RTL (rtl).
+
+Weak points of the release 1.1 bench:
+
+* Commits are checked after the fact, not predicted, so a set committed one
+  slot late shows only where a run aims at an edge.
+* The 200-entry rules are checked as necessary conditions. The boundary
+  itself is not hit: the nearest joiner decisions are at 192 and 207
+  entries, so an off-by-one below 200 would not be seen.
+* The model flags a joiner wrongly passed over, not a wait that should not
+  have happened, which shows only through a scenario's expected joins.
+* Joiners' overflow events and a fault of the sum while it waits for a
+  joiner are not exercised. Lags between 100 and 192 other than those named
+  are not run.
+* Sign-off runs the bench in Verilator, which checks none of the RTL's
+  assertions. They were run in the four-state simulator with assertions on
+  for the ``branch_enable`` run only.
 
 Not checked
 -----------
