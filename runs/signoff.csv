@@ -21,3 +21,25 @@ singida_dc,setup_slack_ns,0.797676
 singida_dc,synth_cells,32838
 singida_dc,timed_endpoints,41651
 singida_dc,wire_length_um,1.99598e+06
+singida_dc_eco1,bench_cycles_per_symbol,8
+singida_dc_eco1,bench_error_to_write_cycles,7
+singida_dc_eco1,bench_latency_cycles,20
+singida_dc_eco1,bench_latency_spread_cycles,0
+singida_dc_eco1,bench_lost_symbols,0
+singida_dc_eco1,bench_profile_switches,12
+singida_dc_eco1,bench_repeated_symbols,0
+singida_dc_eco1,bench_tag_errors,0
+singida_dc_eco1,bench_workload_cycles,43660
+singida_dc_eco1,cell_area_um2,686818
+singida_dc_eco1,core_area_um2,2.43236e+06
+singida_dc_eco1,die_area_um2,2.50383e+06
+singida_dc_eco1,excepted_endpoints,17784
+singida_dc_eco1,exceptions,31
+singida_dc_eco1,hold_slack_ns,0.09756
+singida_dc_eco1,max_delays_ns,7.27
+singida_dc_eco1,period_ns,7.2727
+singida_dc_eco1,power_mw,80.1541
+singida_dc_eco1,setup_slack_ns,0.143473
+singida_dc_eco1,synth_cells,33680
+singida_dc_eco1,timed_endpoints,42499
+singida_dc_eco1,wire_length_um,2.38462e+06
