@@ -284,7 +284,7 @@ ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
 ECO1_FINAL := $(ECO1)/final
 ECO1_SOURCES := design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*) scripts/four_state.f scripts/four_state_tb.sv
 
-.PHONY: eco1-source eco1-synth eco1 eco1-report signoff-eco1 eco1-scripts eco1-views
+.PHONY: eco1-source eco1-synth eco1 eco1-picture eco1-report signoff-eco1 eco1-scripts eco1-views
 
 # The patched copy. Its own file lists keep paths inside the copy; the list
 # for synthesis and the design description name files from the project's
@@ -368,6 +368,13 @@ $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1)/eco.odb
 	$(call draw_layout,$(ECO1_FINAL)/$(DESIGN).def,$(ECO1)/routed.png)
 
 $(ECO1_FINAL)/$(DESIGN).def: $(ECO1_FINAL)/$(DESIGN).gds
+
+# Where the ECO put its cells, in runs/ (committed, drawn by this target).
+eco1-picture: $(ECO1)/eco.odb
+	ECO_INPUT=$(abspath $<) ECO_DUMP=$(abspath $(ECO1)/eco_layout.txt) \
+	    $(call layout_script,flow/eco_dump.tcl,$(ECO1)/eco_picture.log)
+	python3 scripts/eco_picture.py $(ECO1)/eco_layout.txt $(ECO1)/layout_netlist.txt 1000 2.0 $(ECO1)/eco_cells.ppm
+	convert $(ECO1)/eco_cells.ppm -colors 16 runs/eco_1_1.png
 
 eco1-report: $(ECO1)/eco_report.txt
 

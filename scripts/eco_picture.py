@@ -1,18 +1,18 @@
 #!/usr/bin/env python3
-"""A picture of where a functional ECO put its cells: release 1.0's cells grey, macros dark, new cells red.
+"""A picture of where a functional ECO put its cells: the start's cells grey, macros dark, new cells red.
 
-usage: eco_picture.py LAYOUT_NETLIST PATCH UNITS_PER_UM UM_PER_PIXEL OUT.ppm
+usage: eco_picture.py LAYOUT_NETLIST START_NETLIST UNITS_PER_UM UM_PER_PIXEL OUT.ppm
 """
 
 import sys
 
-dump_path, patch_path, units, scale, out_path = sys.argv[1:6]
+dump_path, start_path, units, scale, out_path = sys.argv[1:6]
 per_pixel = float(units) * float(scale)
-new_cells = set()
-for line in open(patch_path):
-    fields = line.rstrip("\n").split("\t")
-    if fields[0] == "inst":
-        new_cells.add(fields[1])
+start_cells = set()
+for line in open(start_path):
+    fields = line.split()
+    if fields[0] == "I":
+        start_cells.add(fields[1])
 
 cells = []
 for line in open(dump_path):
@@ -39,15 +39,15 @@ def dot(x, y, colour, radius):
 for name, master, x, y in cells:
     if master.startswith("RM_"):
         dot(x, y, (40, 40, 40), 3)
-    elif name not in new_cells and not name.startswith("eco1_"):
+    elif name in start_cells:
         dot(x, y, (205, 205, 205), 0)
 added = 0
 for name, master, x, y in cells:
-    if name in new_cells or name.startswith("eco1_"):
+    if name not in start_cells and not master.startswith("RM_"):
         dot(x, y, (220, 0, 0), 1)
         added += 1
 if added == 0:
-    sys.exit(f"ECO PICTURE FAIL: no cell of {patch_path} is in the layout")
+    sys.exit(f"ECO PICTURE FAIL: the layout has no cell that {start_path} lacks")
 
 with open(out_path, "w") as out:
     out.write(f"P3\n{width} {height}\n255\n")
