@@ -284,7 +284,7 @@ ECO1_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
 ECO1_FINAL := $(ECO1)/final
 ECO1_SOURCES := design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*) scripts/four_state.f scripts/four_state_tb.sv
 
-.PHONY: eco1-source eco1-synth eco1 eco1-picture eco1-report signoff-eco1 eco1-scripts eco1-views
+.PHONY: eco1-source eco1-synth eco1 eco1-picture eco1-layer-case eco1-report signoff-eco1 eco1-scripts eco1-views
 
 # The patched copy. Its own file lists keep paths inside the copy; the list
 # for synthesis and the design description name files from the project's
@@ -398,6 +398,17 @@ eco1-scripts: $(BUILD)/floorplan.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	STAGE=placed DEF=$(abspath $(ECO1_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The floorplan check's layer rule on a routed DEF with one signal segment
+# moved to TopMetal1.
+eco1-layer-case: $(ECO1_FINAL)/$(DESIGN).def
+	mkdir -p build/scripts_eco1/cases
+	awk '/^NETS / { nets = 1 } nets && !done && / NEW Metal5 / { sub(/ NEW Metal5 /, " NEW TopMetal1 "); done = 1 } { print }' \
+	    $< > build/scripts_eco1/cases/top_metal_signal.def
+	! STAGE=placed DEF=$(abspath build/scripts_eco1/cases/top_metal_signal.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > build/scripts_eco1/cases/top_metal_signal.log 2>&1
+	grep -q '^FAIL layers/signals: 1 signal nets above Metal5' build/scripts_eco1/cases/top_metal_signal.log
+	@echo "floorplan check case: the layer rule failed on a signal segment on TopMetal1"
 
 eco1-views:
 	$(MAKE) --no-print-directory views BUILD=$(ECO1) VIEWS_DIR=$(ECO1)/views VIEWS_WORK=build/views_eco1_work \

@@ -337,12 +337,16 @@ if {$stitched == 0} {
 }
 
 # ROUTING LAYERS
+# A routed DEF's wires are read through the wire decoder, segment by segment.
 set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in {TopMetal1 TopMetal2}} {
             lappend high [$net getName]
             break
         }
