@@ -25,12 +25,20 @@ global route                                    9f1f60e  0         0       +0.10
 detailed route                                  9f1f60e  0         0       +0.07      –         0      1,421,706
 routed ECO                                      9f1f60e  0         0       +0.12      –         0      1,426,737
 sign-off, all modes and corners (setup +0.798)  9f1f60e  0         0       +0.118     –         0      1,426,737
+1.1 ECO, first RTL, legalized in place          cda0422  −0.36     −3.28   +0.11      –         0      1,437,727
+1.1 ECO, first RTL, patched in full, taps       a934ef3  −0.85     –       +0.10      –         0      –
+1.1 ECO, registered decision terms              85d3089  0         0       +0.11      –         0      1,456,951
+sign-off of 1.1, all modes and corners          85d3089  0         0       +0.098     –         0      1,456,951
+(setup +0.143)
 ==============================================  =======  ========  ======  =========  ========  =====  ===========
 
 Area is the standard cells and SRAMs in the core. The stage figures are those
 of ``make cts-report``, ``grt-report``, ``route-report`` and ``eco-report``;
 the placement rows are ``make place-report`` with ideal clocks. The run of
-``17fa0e1`` failed sign-off's RTL check on 1,019 registers.
+``17fa0e1`` failed sign-off's RTL check on 1,019 registers. The release 1.1
+rows are ``make eco1-report`` on the ECO's database, from the RTL of the
+change at that time; the first two were development runs of the ECO stage
+(commits of the stage, RTL of the change as ``runs/eco_1_1.rst`` says).
 
 =========================  ===============================================================
 record                     what it decided
@@ -48,6 +56,9 @@ record                     what it decided
 ``gating_census.rst``      registers behind an enable gate by unit, and every ungated
                            group with its reason (generated)
 ``exceptions.rst``         the endpoints that each timing exception covers, by mode
+``eco_1_1.rst``            release 1.1 as a functional ECO on the routed layout of release
+                           1.0: the timing of the first RTL, the registered decision terms,
+                           the clock slew of spread flops, and the final figures
                            (generated from the sign-off run)
 ``release_1_0.rst``        the clean-checkout run of release 1.0 (``271a356``), its
                            verdicts, time, checksums and the release bars
