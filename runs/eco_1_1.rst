@@ -1,0 +1,193 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the branch enable as a functional ECO on the routed layout
+of release 1.0 (``make eco1``, ``flow/eco_functional.tcl`` with
+``scripts/eco_patch.py``). The method is in the plan, section Release 1.1
+layout. This record gives the runs that decided it, from the first RTL of the
+change to the one released, and the figures of the final layout. The
+development runs below used the database of release 1.0 rebuilt from
+``8115203`` (DEF sha256 ``0b429267…``, the release checksum), at 8 threads.
+
+Timing of the first RTL
+-----------------------
+
+The first RTL put the branch states into the decision cone of the deskew, the
+vote into the profile switch, and a zero gate in front of the SRAM read data
+registers. Legalizing the new cells from the mean place of their neighbours
+moved 154 of 788 cells over twelve rows, since the rows around the deskew are
+full, and setup missed by 0.36 ns:
+
+::
+
+    u_profile/next_restore_shift[3]$_DFFE_PP0P_/D   8.14   8.50   -0.36 (VIOLATED)
+    u_equalizer3/read_q[4]$_DFFE_PP0P_/D            8.01   8.25   -0.24 (VIOLATED)
+    u_deskew/in_sum[3]$_DFFE_PP0P_/D                8.14   8.22   -0.07 (VIOLATED)
+
+We then spread the new cells with the global placer among the locked cells
+of release 1.0 and let repair size and buffer the new cells. Setup came to
++0.16 ns at a repair target of 0 and +0.56 ns at 0.3 ns, with about the same
+buffers. The proof against the patched RTL then found three registers
+(``u_deskew/staged_tag[0]``, ``u_profile/next_restore_profile[1:0]``) whose
+change the random patterns had not shown, since they load in 4 of 8,192
+patterns. The ECO now patches such registers in a next round. Patched in
+full, the same RTL missed by 1.94 ns. Its worst path ran from a branch reset
+synchronizer through an old inverter that now drove new cells 0.3 mm away
+(0.26 pF, 1 ns). Buffers beside old drivers with far new loads brought it to
+-0.85 ns. Repair with every move allowed on the new cells left -0.85 ns, and
+so did timing-driven placement. The remaining path was structural: 1.5 ns of
+release 1.0 wire from ``u_reader2/overflow_event`` to the deskew, then 18
+levels of new logic (5.5 ns) into ``u_profile/next_restore_shift``.
+
+Registered decision terms
+-------------------------
+
+The RTL was restructured so that the new logic leaves those paths. The
+per-branch terms of the decision (members, joiners, hold limit, the
+distance from the last marker) are registers loaded in the cycles before the
+decision edge, the profile control takes its switch decision one edge after
+the decision edge from registered outputs of the deskew, and the zero taps
+act on the filter input and the write-back instead of the SRAM read data.
+Behaviour at the ports is that of the specification, cycle for cycle. In the
+ECO the worst setup came to +0.32 to +0.51 ns by the router's extraction.
+
+A trial sign-off run then failed the clock slew at the typical corner,
+279.6 ps against 150 ps, at ``u_deskew/decide_open[3]`` and 12 other new
+flops, which the placer had spread with their logic up to 0.3 mm from their
+leaf. New flops and new leaf buffers are now legalized beside their leaf and
+held there while the placer spreads the rest, and the clock check passed.
+
+Final layout
+------------
+
+With the final RTL and bench, the ECO took three rounds. The first two
+proofs named 19 registers, whose next state the patterns had not shown to
+change, and the third round was proved equal to the patched RTL.
+
+=====================================  ======================================
+figure                                 value
+=====================================  ======================================
+registers whose cones changed          408, and 19 clock gates with a new
+                                       enable
+new flops                              106, each a scan flop
+cells of the patch                     2,149 (106 flops, 11 new leaf
+                                       buffers, 42 hold multiplexers)
+taps beside old drivers                400
+repair buffers                         342 for slew, load and fanout, 394 for
+                                       setup, 2 for hold
+cells added                            3,287
+cells removed                          1,065, the replaced cones
+cells of release 1.0 resized or moved  0
+nets routed again                      7,007
+=====================================  ======================================
+
+Each new flop takes the nearest clock leaf of its domain that lets its
+enable through and has room. 42 registers sit on a leaf whose gate is wider
+than their enable and hold their value through a multiplexer on the new
+enable. These are the groups whose enable no gate of release 1.0 has: the
+distance counters, the registered decision terms and part of the profile
+control's inputs. A new gate for them would clock them a gate's delay later
+than their leaf. Eleven leaves were added as copies of a leaf buffer on the
+same parent net, where no leaf had room.
+
+Before and after, from the sign-off runs (release 1.0 from the clean
+checkout of ``8115203``, release 1.1 from the run of ``e76bb70`` below):
+
+=============================  ============  ============
+figure                         release 1.0   release 1.1
+=============================  ============  ============
+setup func slow (ns)           +0.798        +0.143
+setup func fast (ns)           +3.180        +3.171
+setup shift slow (ns)          +3.258        +2.693
+setup capture slow (ns)        +2.833        +1.676
+hold func fast (ns)            +0.118        +0.098
+hold shift fast (ns)           +0.118        +0.098
+hold capture fast (ns)         +0.118        +0.098
+power (mW)                     78.8          80.2
+cell area (µm²)                656,604       686,818
+wire length (mm)               1,996         2,385
+synthesized cells              32,838        33,680
+=============================  ============  ============
+
+Sign-off of release 1.1
+-----------------------
+
+We cloned ``85d3089`` into a fresh folder, linked ``build/`` to an empty
+folder and ran ``make signoff-eco1``. It rebuilt release 1.0's layout to its
+release checksum (DEF sha256 ``0b429267…``), and the ECO to a DEF equal byte
+for byte to that of the development runs (sha256 ``9efc254b…``), proved
+equal to the patched RTL in its third round. Its sign-off step then failed on
+every check that reads the SRAM: an edit of the goals had cut the modes,
+port budgets, macro, scan, structure and crossing sections out of
+``signoff/singida_dc_eco1.toml``. Commit ``e76bb70`` restores them and
+changes no input of the layout. ``make signoff-eco1`` in the same checkout
+took the layout as built and ended as follows, in 1,438 s for the sign-off
+run:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 47 s
+    PASS  placement    3 of 3 items passed, 143 s
+    PASS  antenna      1 of 1 items passed, 150 s
+    PASS  grid         7 of 7 items passed, 176 s
+    PASS  parasitics   3 of 3 items passed, 186 s
+    PASS  crossings    8 of 8 items passed, 188 s
+    PASS  electrical   28 of 28 items passed, 190 s
+    PASS  slack        54 of 54 items passed, 203 s
+    PASS  corners      15 of 15 items passed, 253 s
+    PASS  equiv        6 of 6 items passed, 312 s
+    PASS  macros       7 of 7 items passed, 312 s
+    PASS  clocks       27 of 27 items passed, 369 s
+    PASS  constrained  26 of 26 items passed, 370 s
+    PASS  exceptions   3 of 3 items passed, 373 s
+    PASS  sdc          36 of 36 items passed, 374 s
+    PASS  frozen       6 of 6 items passed, 420 s
+    PASS  bench        19 of 19 items passed, 500 s
+    PASS  coverage     3 of 3 items passed, 672 s
+    PASS  routing      6 of 6 items passed, 799 s
+    PASS  power        7 of 7 items passed, 964 s
+    PASS  mutants      2 of 2 items passed, 1138 s
+    PASS  gatesim      24 of 24 items passed, 1185 s
+    PASS  ir           2 of 2 items passed, 1249 s
+    PASS  lvs          10 of 10 items passed, 1253 s
+    PASS  rtl          7 of 7 items passed, 1349 s
+    PASS  drc          3 of 3 items passed, 1438 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        13 of 13 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS singida_dc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The own scripts then ran on the ECO layout with sign-off's parasitics. The
+skew report passed with clk_core at 0.400 ns in func at the slow corner and
+0.415 ns in shift (release 1.0: 0.199 and 0.200), the latest sink being a
+new flop of the marker distance counters on a copied leaf, with insertion
+1.966 ns against 2.7 ns. The Gray pointer report passed with a widest spread
+of 0.708 ns (read pointer 3) against 1.0 ns. The gate-enable report passed
+in every mode (setup +1.099 ns, hold +0.208 ns), and capture hold was
++0.098 ns. The scan flush passed on 8 chains of 610 to 652 flops, 4,984
+flops in all, and the four-state run, the counter saturation run on the
+patched copy and the floorplan check on the floorplan and on the ECO's final
+DEF passed. The floorplan check's layer rule had never read a routed DEF
+(the wire query it used does not exist), and now reads the wires through
+the wire decoder; ``make eco1-layer-case`` shows it failing on the ECO's DEF
+with one signal segment moved to TopMetal1.
+
+What was not done or not checked:
+
+* The ECO never moves a cell of release 1.0, so the new logic on long paths
+  is limited to new cells and their buffers, which leaves setup at +0.143 ns
+  against +0.798 ns, and the clock skew of clk_core doubled within its limit.
+* The patch pairs nets by simulation and rests on the proof of each round.
+  Its rounds are bounded at three, and this one took three.
+* The ECO added 106 flops and 3,287 cells, against about ten flops and a few
+  hundred cells that the plan of the change expected (plan, Release 1.1
+  layout, derives the targets that were met).
+* ``signoff run --release`` was not run on release 1.1. The kit's extra DRC
+  rules stay off, as for release 1.0.
+* The weak points of the release 1.1 bench are listed in the verification
+  note, section Release 1.1.
