@@ -99,8 +99,11 @@ figure = "bench_tag_errors"
 max = 0
 
 # OUTLINE
-# Fixed at RTL freeze: 1.8 times wider than tall at 53% starting utilization
-# of the frozen netlist, 2,128 by 1,183 um with the core margins.
+# 1.8 times wider than tall at 53% starting utilization. Release 1.0's frozen
+# netlist gave 2,128 by 1,183 um with the core margins. Release 2.0 carries the
+# branch enable in its RTL and places spare cells at the start: release 1.1's
+# netlist (1.301 mm2 of cells and SRAMs) with the spare budget of 12,000 um2 at
+# most gives 2,142 by 1,191 um.
 [[goal]]
 figure = "die_area_um2"
-max = 2520000
+max = 2551000
