@@ -955,3 +955,34 @@ clean-layout:
 	rm -rf $(FLOW_WORK) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.inputs
 
 FORCE:
+
+# RELEASES 1.0 AND 1.1
+# rtl/ and tb/ hold release 2.0. The earlier releases are rebuilt from their
+# own commits: the commit is cloned under build/ and its own make target is
+# run there, and the DEF it gives is compared with the checksum recorded for
+# the release (runs/release_1_0.rst, runs/eco_1_1.rst). The layout target of
+# each release is used, not its sign-off: the limits locked at its time are
+# not those of today.
+.PHONY: release-1.0 release-1.1
+RELEASE_1_0_COMMIT := 271a356
+RELEASE_1_0_DEF_SHA := 0b429267af5185ed26a817600639e65a3090274ae74dc22cb3264f98cf9ee5bf
+RELEASE_1_1_COMMIT := e76bb70
+RELEASE_1_1_DEF_SHA := 9efc254b
+
+# $(call rebuild_release,NAME,COMMIT,TARGET,DEF,SHA256 OR ITS START)
+define rebuild_release
+rm -rf build/release-$(1) && mkdir -p build/release-$(1)
+git clone -q --no-checkout $(CURDIR) build/release-$(1)/src
+git -C build/release-$(1)/src checkout -q $(2)
+$(MAKE) -C build/release-$(1)/src --no-print-directory $(3) > build/release-$(1)/make.log 2>&1 \
+    || { tail -30 build/release-$(1)/make.log; echo "release $(1): make $(3) failed"; exit 1; }
+sha256sum build/release-$(1)/src/$(4) | tee build/release-$(1)/def.sha256
+case "$$(cut -d' ' -f1 build/release-$(1)/def.sha256)" in $(5)*) echo "release $(1): DEF checksum matches the record";; \
+    *) echo "release $(1): DEF checksum differs from the record ($(5))"; exit 1;; esac
+endef
+
+release-1.0:
+	$(call rebuild_release,1.0,$(RELEASE_1_0_COMMIT),eco,build/$(DESIGN)/final/$(DESIGN).def,$(RELEASE_1_0_DEF_SHA))
+
+release-1.1:
+	$(call rebuild_release,1.1,$(RELEASE_1_1_COMMIT),eco1,build/$(DESIGN)_eco1/final/$(DESIGN).def,$(RELEASE_1_1_DEF_SHA))
