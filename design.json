@@ -93,7 +93,8 @@
       "+test=votes",
       "+test=snapshots",
       "+test=switch_writes",
-      "+test=counters"
+      "+test=counters",
+      "+test=branch_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,10 +10,11 @@ module deskew (
   input  logic [3:0]       overflow_event,
   output logic [3:0]       pop,
   input  logic [2:0]       current_profile,
-  input  logic             switch_taken,
-  output logic             commit,
-  output logic             commit_sof,
-  output logic [2:0]       commit_vote,
+  input  logic [3:0]       branch_enable,
+  output logic [3:0]       branch_disable,
+  output logic [3:0]       in_sum,
+  output logic             marker_committed,
+  output logic [2:0]       committed_vote,
   output logic [2:0]       slot_cycle,
   output logic             slot_copy,
   output logic             banks_ready,
@@ -24,6 +25,7 @@ module deskew (
   output logic [2:0]       set_tag,
   output logic             set_sof,
   output logic             set_switch,
+  output logic [3:0]       set_join,
   output logic             aligned,
   output logic [3:0]       holding,
   output logic [15:0]      mismatch_count,
@@ -74,14 +76,138 @@ module deskew (
     end
   end
 
+  // ENABLES
+  // BRANCH_EN is copied into clk_core before use, because synthesis gates no
+  // clock by an enable that starts in clk_axi. The copy lags a cycle, but a
+  // write falls on a clk_axi edge, so it still takes effect at the first
+  // decision edge after it. A give-up is registered apart from the copy and
+  // masks it for the one cycle until the copy has the cleared bit, which
+  // keeps the decision cone off the copy's D input.
+  logic [3:0] branch_enabled;
+  logic [3:0] given_up;
+  logic [3:0] enabled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_enabled <= 4'hF;
+      given_up       <= '0;
+    end else begin
+      branch_enabled <= branch_enable;
+      given_up       <= branch_disable;
+    end
+  end
+
+  assign enabled = branch_enabled & ~given_up;
+
+  // BRANCH STATES
+  // A branch is disabled, joining (enabled, not in the sum) or in the sum.
+  // IN_SUM follows BRANCH_EN at the decision edge only, so a branch disabled
+  // since then still shows in it but no longer counts as a member.
+  // While not aligned there is no sum and every enabled branch searches.
+  logic [3:0] sum_member;
+  logic [3:0] joiner;
+  logic [3:0] ready;
+  logic [3:0] marker_ready;
+  logic [3:0] over_limit;
+  logic       align_fault;
+
+  assign sum_member = in_sum & enabled;
+  assign joiner = enabled & ~in_sum;
+  assign ready = head_valid & ~in_reset & ~overflow_event;
+  assign marker_ready = ready & head_sof;
+  assign align_fault = |((in_reset | overflow_event) & sum_member);
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      over_limit[b] = occupancy[b] > HOLD_LIMIT;
+    end
+  end
+
+  // DECISION TERMS
+  // The per-branch terms of the decision are loaded in every cycle with the
+  // state that the next cycle will have unless it follows a decision edge,
+  // so in slot cycle 7 they hold exactly that cycle's membership. The cone
+  // from the heads then meets each of them in one gate. The hold limit of
+  // the sum is the one exception: it is the occupancy of slot cycle 6.
+  logic [3:0] decide_mask;       // sum members, or the enabled branches while not aligned
+  logic [3:0] decide_open;       // joiners while aligned
+  logic       decide_full;       // a sum member above the hold limit
+  logic       aligned_next;
+  logic [3:0] in_sum_next;
+
+  assign aligned_next = aligned & ~align_fault;
+  assign in_sum_next = in_sum & ~{4{align_fault}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_mask <= '0;
+      decide_open <= '0;
+      decide_full <= 1'b0;
+    end else begin
+      decide_mask <= aligned_next ? in_sum_next & branch_enable : branch_enable;
+      decide_open <= {4{aligned_next}} & branch_enable & ~in_sum_next;
+      decide_full <= |(over_limit & in_sum_next & branch_enable);
+    end
+  end
+
+  // MARKER DISTANCE
+  // Entries popped since the last popped marker, held at the limit in reset,
+  // where no marker has been seen. Below the limit a joiner's marker of this
+  // frame has gone by recently, so the sum does not wait for it.
+  logic [3:0][7:0] pop_count;
+  logic [3:0]      count_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_count <= {4{8'(HOLD_LIMIT)}};
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (in_reset[b]) begin
+          pop_count[b] <= 8'(HOLD_LIMIT);
+        end else if (pop[b]) begin
+          if (head_sof[b]) begin
+            pop_count[b] <= 8'd0;
+          end else if (!count_full[b]) begin
+            pop_count[b] <= pop_count[b] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      count_full[b] = pop_count[b] == 8'(HOLD_LIMIT);
+    end
+  end
+
+  // The entries written since the last marker are those popped since and
+  // those still in the buffer. A joiner that released a marker which the sum
+  // had passed drains its backlog slowly, so the pops alone stay below the
+  // limit at the next marker set although its next marker is still to come.
+  // Like the hold limit of the sum, this is the state of slot cycle 6.
+  logic [3:0] marker_far;        // the last marker lies at least the hold limit back
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_far <= 4'b1111;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        marker_far[b] <= {1'b0, pop_count[b]} + occupancy[b] >= {1'b0, HOLD_LIMIT};
+      end
+    end
+  end
+
   // SET CHECK
   logic [3:0][3:0] last_sequence;
   logic [3:0]      sequence_ok;
+  logic            sequence_all_ok;
   logic            all_sof;
   logic            no_sof;
   logic            markers_ok;
   logic            set_ok;
   logic            heads_ready;
+  logic            commit;
   logic            check_fail;
 
   always_comb begin
@@ -90,65 +216,122 @@ module deskew (
     end
   end
 
-  assign all_sof = &head_sof;
-  assign no_sof = ~|head_sof;
+  assign all_sof = &(head_sof | ~decide_mask);
+  assign no_sof = ~|(head_sof & decide_mask);
   assign markers_ok = all_sof | no_sof;
-  assign set_ok = markers_ok & (&sequence_ok);
+  assign sequence_all_ok = &(sequence_ok | ~decide_mask);
+  assign set_ok = markers_ok & sequence_all_ok;
 
   // An overflow that reaches the core in cycle 7 blocks the commit as well.
-  assign heads_ready = slot_end & banks_ready & (&head_valid) & ~(|in_reset) & ~(|overflow_event);
+  assign heads_ready = slot_end & banks_ready & (|decide_mask) & (&(ready | ~decide_mask));
 
-  assign commit = heads_ready & (aligned ? set_ok : all_sof);
+  // JOIN
+  // A marker set of the sum waits for a joiner without a marker only if it
+  // is out of reset and its last marker lies at least the hold limit back. Once a
+  // member passes the hold limit the set goes without the joiners it waits
+  // for, and they time out and are disabled. Any other joiner without a
+  // marker is passed over.
+  logic [3:0] join_missing;
+  logic       join_wait;
+  logic       marker_commit;
+  logic [3:0] set_member;
+  logic [3:0] join_set;
+
+  assign join_missing = decide_open & marker_far & ~in_reset & ~marker_ready;
+  assign join_wait = all_sof & (|join_missing) & ~decide_full;
+
+  // Joiners exist only while aligned, so the wait enters the commit as a
+  // term of its own, beside the heads of the members.
+  assign commit = heads_ready & (aligned ? set_ok : all_sof) & ~join_wait;
   assign check_fail = heads_ready & aligned & ~set_ok;
-  assign commit_sof = all_sof;
+
+  assign marker_commit = commit & all_sof;
+  assign join_set = decide_open & {4{all_sof}} & marker_ready;
+  assign set_member = decide_mask | join_set;
+
+  // The decision edge ends slot cycle 7, which is always a clk_axi edge, so
+  // the register file takes this one-cycle clear.
+  assign branch_disable = {4{marker_commit}} & join_missing;
 
   // TAG VOTE
-  // A tag held by three heads includes head 0 or is the tag of heads 1 to 3.
-  logic tag_match01;
-  logic tag_match02;
-  logic tag_match03;
-  logic tag_match12;
-  logic tag_match13;
-  logic vote_head0;
-  logic vote_head1;
+  // The vote counts only at a marker commit, where the voters are exactly
+  // the set's members. A member's tag carries more than half of them unless
+  // two others differ, or one differs and none agrees.
+  logic [3:0]      voter;
+  logic [3:0][3:0] vote_agree;
+  logic [3:0][3:0] vote_differ;
+  logic [3:0]      vote_win;
+  logic [2:0]      commit_vote;
 
-  assign tag_match01 = head_tag[0] == head_tag[1];
-  assign tag_match02 = head_tag[0] == head_tag[2];
-  assign tag_match03 = head_tag[0] == head_tag[3];
-  assign tag_match12 = head_tag[1] == head_tag[2];
-  assign tag_match13 = head_tag[1] == head_tag[3];
-
-  assign vote_head0 = (tag_match01 & tag_match02) | (tag_match01 & tag_match03) | (tag_match02 & tag_match03);
-  assign vote_head1 = tag_match12 & tag_match13;
+  assign voter = decide_mask | (decide_open & marker_ready);
 
   always_comb begin
-    if (vote_head0) begin
-      commit_vote = head_tag[0];
-    end else if (vote_head1) begin
-      commit_vote = head_tag[1];
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        vote_agree[b][c] = (c != b) && voter[c] && (head_tag[c] == head_tag[b]);
+        vote_differ[b][c] = (c != b) && voter[c] && (head_tag[c] != head_tag[b]);
+      end
+      vote_win[b] = voter[b] && !((vote_differ[b] & (vote_differ[b] - 4'd1)) != 4'd0)
+                  && !((vote_differ[b] != 4'd0) && (vote_agree[b] == 4'd0));
+    end
+  end
+
+  always_comb begin
+    commit_vote = current_profile;
+    for (int b = 3; b >= 0; b--) begin
+      if (vote_win[b]) begin
+        commit_vote = head_tag[b];
+      end
+    end
+  end
+
+  // Profile control takes the switch one cycle after the decision edge, from
+  // these registers, so the vote and the switch stay off its D inputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_committed <= 1'b0;
+      committed_vote   <= '0;
     end else begin
-      commit_vote = current_profile;
+      marker_committed <= marker_commit;
+      committed_vote   <= commit_vote;
     end
   end
 
   // POPS
-  // While not aligned, every head that is not a marker is discarded at once,
-  // and a held marker goes when its buffer passes the hold limit.
-  logic [3:0] over_limit;
+  // A searching branch discards every head that is not a marker at once, and
+  // a held marker goes when its buffer passes the hold limit. A disabled
+  // branch discards every head once it has left the sum. A branch of the sum
+  // is popped by commits only, so a disable undone within the slot loses
+  // nothing.
+  logic [3:0] commit_pop;
   logic [3:0] discard;
-  logic [3:0] timeout;
+  logic [3:0] release_marker;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      over_limit[b] = occupancy[b] > HOLD_LIMIT;
+  assign commit_pop = {4{commit}} & set_member;
+  assign discard = head_valid & ~in_sum & (~enabled | ~head_sof | over_limit);
+  assign release_marker = head_valid & head_sof & over_limit & joiner;
+  assign pop = commit_pop | discard;
+
+  assign holding = joiner & head_valid & head_sof;
+
+  // STALE TAPS
+  // A lane left out of a committed set, or taken out of the sum by its
+  // enable, has frozen taps. It reads zero taps in the slot of the next set
+  // that contains it, at a join or at alignment.
+  logic [3:0] stale;
+  logic [3:0] zero_set;
+
+  assign zero_set = join_set | (set_member & stale);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else if (commit) begin
+      stale <= ~set_member;
+    end else if (slot_end) begin
+      stale <= stale | (in_sum & ~enabled);
     end
   end
-
-  assign discard = {4{~aligned & ~commit}} & head_valid & (~head_sof | over_limit);
-  assign timeout = discard & head_sof;
-  assign pop = {4{commit}} | discard;
-
-  assign holding = {4{~aligned}} & head_valid & head_sof;
 
   // STAGING AND ISSUE
   logic             staged_valid;
@@ -156,6 +339,7 @@ module deskew (
   logic [2:0]       staged_tag;
   logic             staged_sof;
   logic             staged_switch;
+  logic [3:0]       staged_join;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,11 +353,14 @@ module deskew (
       staged_tag    <= '0;
       staged_sof    <= 1'b0;
       staged_switch <= 1'b0;
+      staged_join   <= '0;
+      set_join      <= '0;
       last_sequence <= '0;
     end else if (slot_end) begin
       set_valid  <= staged_valid;
       set_sof    <= staged_valid & staged_sof;
       set_switch <= staged_valid & staged_switch;
+      set_join   <= {4{staged_valid}} & staged_join;
       if (staged_valid) begin
         set_sample <= staged_sample;
         set_tag    <= staged_tag;
@@ -181,26 +368,47 @@ module deskew (
       staged_valid <= commit;
       if (commit) begin
         for (int b = 0; b < 4; b++) begin
-          staged_sample[b] <= head_entry[b][19:0];
+          staged_sample[b] <= set_member[b] ? head_entry[b][19:0] : 20'd0;
         end
-        staged_tag    <= switch_taken ? commit_vote : current_profile;
+        staged_tag    <= all_sof ? commit_vote : current_profile;
         staged_sof    <= all_sof;
-        staged_switch <= switch_taken;
+        staged_switch <= all_sof & (commit_vote != current_profile);
+        staged_join   <= zero_set;
         last_sequence <= head_sequence;
       end
     end
   end
 
   // ALIGNMENT
+  // Only a fault of a sum member drops alignment, and so does a sum left
+  // empty at the decision edge.
+  logic sum_empty;
+
+  assign sum_empty = slot_end & aligned & ~(|sum_member);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
-    end else if ((|in_reset) || (|overflow_event)) begin
+    end else if (align_fault) begin
       aligned <= 1'b0;
     end else if (commit) begin
       aligned <= 1'b1;
-    end else if (check_fail) begin
+    end else if (check_fail || sum_empty) begin
       aligned <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_sum <= '0;
+    end else if (align_fault) begin
+      in_sum <= '0;
+    end else if (commit) begin
+      in_sum <= set_member;
+    end else if (check_fail) begin
+      in_sum <= '0;
+    end else if (slot_end) begin
+      in_sum <= sum_member;
     end
   end
 
@@ -208,7 +416,8 @@ module deskew (
   // Check results are registered first and counted one cycle later, so the
   // counter adders stay off the paths through the heads and occupancies.
   // The in_reset history starts at ones because every reader is in reset when
-  // the core reset ends, and that is not a branch reset.
+  // the core reset ends, and that is not a branch reset. A give-up is counted
+  // from its own register, once for a joiner that also releases its marker.
   logic        mismatch_seen;
   logic        seqgap_seen;
   logic [3:0]  timeout_seen;
@@ -217,7 +426,10 @@ module deskew (
   logic [16:0] timeout_sum;
   logic [3:0]  reset_last;
 
-  assign timeout_number = 3'(timeout_seen[0]) + 3'(timeout_seen[1]) + 3'(timeout_seen[2]) + 3'(timeout_seen[3]);
+  logic [3:0]  timeout_branch;
+
+  assign timeout_branch = timeout_seen | given_up;
+  assign timeout_number = 3'(timeout_branch[0]) + 3'(timeout_branch[1]) + 3'(timeout_branch[2]) + 3'(timeout_branch[3]);
   assign timeout_sum = {1'b0, timeout_count} + {14'd0, timeout_number};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,8 +441,8 @@ module deskew (
       reset_last     <= 4'b1111;
     end else begin
       mismatch_seen <= check_fail & ~markers_ok;
-      seqgap_seen   <= check_fail & ~(&sequence_ok);
-      timeout_seen  <= timeout;
+      seqgap_seen   <= check_fail & ~sequence_all_ok;
+      timeout_seen  <= release_marker & ~commit_pop;
       set_issued    <= slot_end & staged_valid;
       reset_last    <= in_reset;
     end
@@ -239,7 +451,7 @@ module deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_count <= '0;
-    end else if (|timeout_seen) begin
+    end else if (|timeout_branch) begin
       timeout_count <= timeout_sum[16] ? 16'hFFFF : timeout_sum[15:0];
     end
   end
@@ -297,23 +509,105 @@ module deskew (
 
   commit_at_slot_end: assert property (
     @(posedge clk)
-    commit |-> slot_end && banks_ready && (&head_valid) && !(|in_reset)
+    commit |-> slot_end && banks_ready && (set_member != 4'b0000)
+  );
+
+  committed_heads_ready: assert property (
+    @(posedge clk)
+    commit |-> (set_member & ~head_valid) == 4'b0000 && (set_member & in_reset) == 4'b0000
   );
 
   committed_markers_together: assert property (
     @(posedge clk)
-    commit |-> all_sof || no_sof
+    commit |-> (set_member & head_sof) == 4'b0000 || (set_member & ~head_sof) == 4'b0000
   );
 
   committed_sequence: assert property (
     @(posedge clk)
-    commit && aligned |-> &sequence_ok
+    commit && aligned |-> (sum_member & ~sequence_ok) == 4'b0000
   );
 
   first_set_on_markers: assert property (
     @(posedge clk)
-    commit && !aligned |-> all_sof
+    commit && !aligned |-> (enabled & ~(head_valid & head_sof)) == 4'b0000 && set_member == enabled
   );
+
+  join_on_markers: assert property (
+    @(posedge clk)
+    commit && (join_set != 4'b0000) |-> all_sof && (join_set & ~(head_valid & head_sof)) == 4'b0000
+  );
+
+  disabled_not_committed: assert property (
+    @(posedge clk)
+    commit |-> (set_member & ~enabled) == 4'b0000
+  );
+
+  disabled_leaves_sum: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    slot_end |=> (in_sum & ~$past(enabled)) == 4'b0000
+  );
+
+  sum_only_while_aligned: assert property (
+    @(posedge clk)
+    aligned ? in_sum != 4'b0000 : in_sum == 4'b0000
+  );
+
+  disable_needs_commit: assert property (
+    @(posedge clk)
+    branch_disable != 4'b0000 |-> commit && aligned && (branch_disable & ~joiner) == 4'b0000
+  );
+
+  no_wait_for_near: assert property (
+    @(posedge clk)
+    heads_ready && aligned && set_ok && !commit |-> (joiner & ~in_reset & marker_far & ~marker_ready) != 4'b0000
+  );
+
+  near_passed_over: assert property (
+    @(posedge clk)
+    (branch_disable & (in_reset | ~marker_far)) == 4'b0000
+  );
+
+  count_held_in_reset: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    in_reset != 4'b0000 |=> ($past(in_reset) & ~count_full) == 4'b0000
+  );
+
+  given_up_after_decision: assert property (
+    @(posedge clk)
+    given_up != 4'b0000 |-> slot_cycle == 3'd0
+  );
+
+  decide_terms_exact: assert property (
+    @(posedge clk)
+    slot_end |-> decide_mask == (aligned ? sum_member : enabled) && decide_open == ({4{aligned}} & joiner)
+  );
+
+  sum_popped_by_commit: assert property (
+    @(posedge clk)
+    (pop & in_sum) != 4'b0000 |-> commit && (pop & in_sum & ~set_member) == 4'b0000
+  );
+
+  stale_outside_sum: assert property (
+    @(posedge clk)
+    (stale & in_sum) == 4'b0000
+  );
+
+  stale_zeroed_at_entry: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    commit && (set_member & stale) != 4'b0000 |=> (staged_join & $past(set_member & stale)) == $past(set_member & stale)
+  );
+
+  joined_in_sum: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    commit |=> staged_valid && (staged_join & ~in_sum) == 4'b0000
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_sample_checks
+    other_sample_zero: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      commit && !set_member[b] |=> staged_sample[b] == 20'd0
+    );
+  end
 
   issue_held_for_slot: assert property (
     @(posedge clk)

@@ -10,6 +10,7 @@ module equalizer #(
   input  logic                      init_copy,
   input  logic                      set_valid,
   input  logic [19:0]               set_sample,
+  input  logic                      zero_taps,
   input  logic signed [11:0]        scaled_error_i,
   input  logic signed [11:0]        scaled_error_q,
   input  logic                      scaled_error_valid,
@@ -135,6 +136,24 @@ module equalizer #(
     end
   end
 
+  // ZERO TAPS
+  // A lane that joins the sum reads zero taps in the slot of its join set, so
+  // it adapts back from zero instead of summing taps from before it left.
+  // The read data stays as read, because its path from the bank is the
+  // tightest of the lane. The filter gets a zero regressor in the same
+  // cycles instead, which gives the same zero product. The write-back takes
+  // the step alone, as a sum with a zero tap would, by a flag that travels
+  // with the read data and selects ahead of the sum's path.
+  logic read_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_zero <= 1'b0;
+    end else if (read_done) begin
+      read_zero <= zero_taps;
+    end
+  end
+
   if (COEF_W < 16) begin : g_narrow
     logic [31-2*COEF_W:0] unused_read_bits;       // sign copies
     assign unused_read_bits = {bank_read_data[31:16+COEF_W], bank_read_data[15:COEF_W]};
@@ -172,6 +191,9 @@ module equalizer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      filter_x_i <= 10'sd0;
+      filter_x_q <= 10'sd0;
+    end else if (zero_taps) begin
       filter_x_i <= 10'sd0;
       filter_x_q <= 10'sd0;
     end else if (lane_cycle == 3'd0) begin
@@ -366,6 +388,9 @@ module equalizer #(
       if (write_init) begin
         write_i <= (write_tap == 3'd0) ? COEF_ONE : '0;
         write_q <= '0;
+      end else if (read_zero) begin
+        write_i <= COEF_W'(step_i);
+        write_q <= COEF_W'(step_q);
       end else begin
         write_i <= saturate_sum(sum_i);
         write_q <= saturate_sum(sum_q);
@@ -405,5 +430,11 @@ module equalizer #(
 
   read_in_map: assert property (@(posedge clk)
     bank_read |-> (bank_read_addr < 8'h50));
+
+  zero_taps_with_set: assert property (@(posedge clk)
+    zero_taps |-> set_valid && read_done);
+
+  zero_flag_with_regressor: assert property (@(posedge clk)
+    read_zero |-> filter_x_i == 10'sd0 && filter_x_q == 10'sd0);
 
 endmodule

@@ -2,17 +2,15 @@
 module profile_ctrl (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              commit,
-  input  logic              commit_sof,
-  input  logic [2:0]        commit_vote,
+  input  logic              marker_committed,
+  input  logic [2:0]        committed_vote,
   input  logic [2:0]        slot_cycle,
   input  logic              set_valid,
   input  logic [2:0]        set_tag,
   input  logic [7:0][2:0]   tap_shift,
   output logic [2:0]        current_profile,
-  output logic              switch_taken,
-  output logic              save,
-  output logic [2:0]        save_profile,
+  output logic              write_save,
+  output logic [2:0]        write_save_profile,
   output logic              next_restore,
   output logic [2:0]        next_restore_profile,
   output logic signed [3:0] next_restore_shift,
@@ -22,23 +20,43 @@ module profile_ctrl (
 );
 
   logic              slot_end;
+  logic              switch_taken;
+  logic              save;
+  logic [2:0]        save_profile;
   logic [7:0]        issued;            // a set was issued in profile p
   logic              switch_slot;       // the slot after the save slot
   logic signed [3:0] shift_difference;
   logic              restore_valid;
 
   // SWITCH DETECTION
-  assign switch_taken = commit && commit_sof && (commit_vote != current_profile);
+  // The switch is taken in slot cycle 0, one cycle after the decision edge,
+  // from the deskew's registered vote. The state of the decision cycle is
+  // rebuilt where it may have changed at that edge: a shift written there
+  // is not yet seen, and nor is a snapshot bit that the save slot set.
+  logic [7:0][2:0] tap_shift_last;
+  logic            snapshot_new;
+
+  assign switch_taken = marker_committed && (committed_vote != current_profile);
   assign slot_end = (slot_cycle == 3'd7);
 
-  assign shift_difference = signed'({1'b0, tap_shift[commit_vote]}) - signed'({1'b0, tap_shift[current_profile]});
-  assign restore_valid = snapshot_valid[commit_vote];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_shift_last <= '0;
+      snapshot_new <= 1'b0;
+    end else begin
+      tap_shift_last <= tap_shift;
+      snapshot_new <= save && slot_end && issued[save_profile] && !snapshot_valid[save_profile];
+    end
+  end
+
+  assign shift_difference = signed'({1'b0, tap_shift_last[committed_vote]}) - signed'({1'b0, tap_shift_last[current_profile]});
+  assign restore_valid = snapshot_valid[committed_vote] && !(snapshot_new && (save_profile == committed_vote));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_profile <= 3'd0;
     end else if (switch_taken) begin
-      current_profile <= commit_vote;
+      current_profile <= committed_vote;
     end
   end
 
@@ -51,8 +69,10 @@ module profile_ctrl (
   end
 
   // SAVE AND RESTORE COMMANDS
-  // Loaded at the commit edge, so they name the slot before the switch slot:
-  // its writes go to the old snapshot, and the switch slot's reads are set up.
+  // They name the slot before the switch slot: its writes go to the old
+  // snapshot, and the switch slot's reads are set up. Loaded in cycle 0 of
+  // that slot, so the lanes' write target, which is set in cycle 0, takes
+  // the switch directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       save <= 1'b0;
@@ -62,13 +82,16 @@ module profile_ctrl (
     end else if (switch_taken) begin
       save <= 1'b1;
       save_profile <= current_profile;
-      next_restore_profile <= restore_valid ? commit_vote : current_profile;
+      next_restore_profile <= restore_valid ? committed_vote : current_profile;
       next_restore_shift <= restore_valid ? 4'sd0 : shift_difference;
     end else if (slot_end) begin
       save <= 1'b0;
       next_restore_shift <= 4'sd0;
     end
   end
+
+  assign write_save = save || switch_taken;
+  assign write_save_profile = switch_taken ? current_profile : save_profile;
 
   // The switch slot always follows the save slot.
   assign next_restore = save;
@@ -109,5 +132,11 @@ module profile_ctrl (
       snapshot_valid[save_profile] <= 1'b1;
     end
   end
+
+  // ASSERTIONS
+  switch_after_decision: assert property (
+    @(posedge clk)
+    switch_taken |-> slot_cycle == 3'd0
+  );
 
 endmodule

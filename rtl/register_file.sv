@@ -17,6 +17,8 @@ module register_file (
   output logic [31:0]      reg_read_data,
 
   output logic             adapt,
+  output logic [3:0]       branch_enable,
+  input  logic [3:0]       branch_disable,
   output logic [7:0][11:0] gain,
   output logic [7:0][8:0]  half_spacing,
   output logic [7:0][1:0]  modulation,
@@ -29,6 +31,7 @@ module register_file (
   input  logic [7:0]       snapshot_valid,
   input  logic [3:0]       branch_in_reset,
   input  logic [3:0]       holding,
+  input  logic [3:0]       in_sum,
   input  logic [15:0]      mismatch_count,
   input  logic [15:0]      seqgap_count,
   input  logic [15:0]      timeout_count,
@@ -66,11 +69,27 @@ module register_file (
   assign write_field        = write_word[1:0];
 
   // CONTROL
+  logic control_write;
+
+  assign control_write = reg_write && (write_word == ADDR_CONTROL) && reg_write_strobe[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt <= 1'b1;
-    end else if (reg_write && (write_word == ADDR_CONTROL) && reg_write_strobe[0]) begin
+    end else if (control_write) begin
       adapt <= reg_write_data[0];
+    end
+  end
+
+  // A join time-out clears its enable bit. A CONTROL write at the same edge
+  // is taken whole, so software never loses an enable it has just written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_enable <= 4'hF;
+    end else if (control_write) begin
+      branch_enable <= reg_write_data[7:4];
+    end else begin
+      branch_enable <= branch_enable & ~branch_disable;
     end
   end
 
@@ -181,8 +200,8 @@ module register_file (
     end else begin
       case (read_word)
         ADDR_ID:                read_value = ID_VALUE;
-        ADDR_CONTROL:           read_value = {31'd0, adapt};
-        ADDR_STATUS:            read_value = {8'd0, holding, branch_in_reset, snapshot_valid, 1'b0,
+        ADDR_CONTROL:           read_value = {24'd0, branch_enable, 3'd0, adapt};
+        ADDR_STATUS:            read_value = {4'd0, in_sum, holding, branch_in_reset, snapshot_valid, 1'b0,
                                               current_profile, 2'd0, banks_ready, aligned};
         ADDR_MISMATCH:          read_value = {16'd0, mismatch_count};
         ADDR_SEQGAP:            read_value = {16'd0, seqgap_count};
@@ -203,5 +222,16 @@ module register_file (
   end
 
   assign reg_read_data = read_value;
+
+  // ASSERTIONS
+  enable_write_wins: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    control_write |=> branch_enable == $past(reg_write_data[7:4])
+  );
+
+  enable_cleared: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !control_write && (branch_disable != 4'b0000) |=> (branch_enable & $past(branch_disable)) == 4'b0000
+  );
 
 endmodule

@@ -406,9 +406,8 @@ module singida_dc #(
   );
 
   // DESKEW
-  logic             commit;
-  logic             commit_sof;
-  logic [2:0]       commit_vote;
+  logic             marker_committed;
+  logic [2:0]       committed_vote;
   logic [2:0]       slot_cycle;
   logic             slot_copy;
   logic             banks_ready;
@@ -419,10 +418,14 @@ module singida_dc #(
   logic [2:0]       set_tag;
   logic             set_sof;
   // The switch flag of the issued set has no reader, since profile control
-  // takes the switch at commit.
+  // takes the switch from the vote registered at the decision edge.
   /* verilator lint_off UNUSEDSIGNAL */
   logic             set_switch;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]       set_join;
+  logic [3:0]       branch_enable;
+  logic [3:0]       branch_disable;
+  logic [3:0]       in_sum;
   logic             aligned;
   logic [3:0]       holding;
   logic [15:0]      mismatch_count;
@@ -432,7 +435,6 @@ module singida_dc #(
   logic [3:0][15:0] reset_count;
   logic [31:0]      set_count;
   logic [2:0]       current_profile;
-  logic             switch_taken;
 
   deskew u_deskew (
     .clk            (clk_core),
@@ -445,10 +447,11 @@ module singida_dc #(
     .overflow_event (overflow_event),
     .pop            (pop),
     .current_profile(current_profile),
-    .switch_taken   (switch_taken),
-    .commit         (commit),
-    .commit_sof     (commit_sof),
-    .commit_vote    (commit_vote),
+    .branch_enable  (branch_enable),
+    .branch_disable (branch_disable),
+    .in_sum         (in_sum),
+    .marker_committed(marker_committed),
+    .committed_vote (committed_vote),
     .slot_cycle     (slot_cycle),
     .slot_copy      (slot_copy),
     .banks_ready    (banks_ready),
@@ -459,6 +462,7 @@ module singida_dc #(
     .set_tag        (set_tag),
     .set_sof        (set_sof),
     .set_switch     (set_switch),
+    .set_join       (set_join),
     .aligned        (aligned),
     .holding        (holding),
     .mismatch_count (mismatch_count),
@@ -483,17 +487,15 @@ module singida_dc #(
   profile_ctrl u_profile (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .commit              (commit),
-    .commit_sof          (commit_sof),
-    .commit_vote         (commit_vote),
+    .marker_committed    (marker_committed),
+    .committed_vote      (committed_vote),
     .slot_cycle          (slot_cycle),
     .set_valid           (set_valid),
     .set_tag             (set_tag),
     .tap_shift           (tap_shift),
     .current_profile     (current_profile),
-    .switch_taken        (switch_taken),
-    .save                (save),
-    .save_profile        (save_profile),
+    .write_save          (save),
+    .write_save_profile  (save_profile),
     .next_restore        (next_restore),
     .next_restore_profile(next_restore_profile),
     .next_restore_shift  (next_restore_shift),
@@ -526,6 +528,7 @@ module singida_dc #(
     .init_copy           (init_copy),
     .set_valid           (set_valid),
     .set_sample          (set_sample[0]),
+    .zero_taps           (set_join[0]),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -567,6 +570,7 @@ module singida_dc #(
     .init_copy           (init_copy),
     .set_valid           (set_valid),
     .set_sample          (set_sample[1]),
+    .zero_taps           (set_join[1]),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -608,6 +612,7 @@ module singida_dc #(
     .init_copy           (init_copy),
     .set_valid           (set_valid),
     .set_sample          (set_sample[2]),
+    .zero_taps           (set_join[2]),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -649,6 +654,7 @@ module singida_dc #(
     .init_copy           (init_copy),
     .set_valid           (set_valid),
     .set_sample          (set_sample[3]),
+    .zero_taps           (set_join[3]),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -784,6 +790,8 @@ module singida_dc #(
     .reg_read_addr   (reg_read_addr),
     .reg_read_data   (reg_read_data),
     .adapt           (adapt),
+    .branch_enable   (branch_enable),
+    .branch_disable  (branch_disable),
     .gain            (gain),
     .half_spacing    (half_spacing),
     .modulation      (modulation),
@@ -795,6 +803,7 @@ module singida_dc #(
     .snapshot_valid  (snapshot_valid),
     .branch_in_reset (in_reset),
     .holding         (holding),
+    .in_sum          (in_sum),
     .mismatch_count  (mismatch_count),
     .seqgap_count    (seqgap_count),
     .timeout_count   (timeout_count),
@@ -802,6 +811,13 @@ module singida_dc #(
     .overflow_count  (overflow_count),
     .reset_count     (reset_count),
     .set_count       (set_count)
+  );
+
+  // The enable clear from the deskew lasts one clk_core cycle, and the gate is
+  // open in that cycle because slots are 8 cycles long and start with the toggle.
+  clear_on_axi_edge: assert property (
+    @(posedge clk_core)
+    branch_disable != 4'b0000 |-> axi_enable
   );
 
   // SCAN

@@ -23,6 +23,8 @@ package singida_dc_model_pkg;
   typedef struct {
     int             slot;
     lane_entry_t    lane [4];
+    bit [3:0]       members;       // branches in the sum for this set
+    bit [3:0]       zero_taps;     // lanes that read zero taps in the set's slot
     register_view_t view;
   } set_t;
 
@@ -106,6 +108,156 @@ package singida_dc_model_pkg;
     if (neg) point = -point;
   endfunction
 
+  // SUM MEMBERSHIP
+  // Branch states at the deskew's decision edges: disabled (its enable bit
+  // clear), joining (enabled, not in the sum) and in the sum. The bench gives
+  // the heads of each committed set, the enables read at its decision edge,
+  // and for each branch the entries written to its buffer since it last
+  // popped a marker (popped since, or still buffered) in slot cycle 6.
+  //
+  // At a marker set of the sum every joiner that holds a marker joins. One in
+  // reset, or whose marker went by fewer than 200 entries ago, is passed
+  // over. Any other makes the set wait until a member passes 200 entries, and
+  // is then given up on: one time-out, and its enable bit cleared.
+  //
+  // A lane is stale once a set is committed without it, or once it leaves
+  // the sum at a decision edge by its enable. A stale lane reads zero taps in
+  // the slot of the set in which it enters the sum, whether it joins or the
+  // sum aligns anew, and every join reads zero taps.
+
+  typedef struct {
+    bit valid;        // a head is held at the decision edge, and its branch is out of reset
+    bit sof;
+    int serial;
+    bit follows;      // the head is the entry after the one the branch last committed
+  } head_t;
+
+  typedef struct {
+    bit       realigned;
+    bit       emptied;        // the sum emptied since the previous commit
+    bit       held;           // a marker set of the sum that waited for joiners
+    bit [3:0] members;
+    bit [3:0] joined;
+    bit [3:0] zero_taps;      // lanes that read zero taps in the set's slot
+    bit [3:0] passed;         // joiners passed over at a marker set
+    bit [3:0] timed_out;      // joiners given up on
+    string    errors [$];
+  } commit_t;
+
+  class sum_model;
+
+    bit       aligned;
+    bit [3:0] in_sum;
+    bit [3:0] stale;
+    int       last_serial [4];
+    int       timeouts;
+    bit       emptied;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      aligned = 0;
+      in_sum = 0;
+      stale = 0;
+      timeouts = 0;
+      emptied = 0;
+      for (int b = 0; b < 4; b++) last_serial[b] = 0;
+    endfunction
+
+    // A decision edge with no commit: a disabled branch leaves the sum, and
+    // alignment drops with the last one.
+    function void decision(bit [3:0] enabled);
+      if (!aligned) return;
+      stale |= in_sum & ~enabled;
+      in_sum &= enabled;
+      if (in_sum == 0) begin
+        aligned = 0;
+        emptied = 1;
+      end
+    endfunction
+
+    // A fault of the sum: a reset, an overflow or a failed check
+    function void drop();
+      aligned = 0;
+      in_sum = 0;
+    endfunction
+
+    function bit [3:0] status_in_sum(bit [3:0] enabled);
+      return aligned ? in_sum & enabled : 4'b0;
+    endfunction
+
+    function commit_t commit(head_t heads [4], bit [3:0] enabled, bit [3:0] in_reset, int since_marker [4], bit sum_over_limit);
+      commit_t  result;
+      bit [3:0] sum;
+      bit [3:0] joiners;
+      bit       continues;
+      result.realigned = 0;
+      result.emptied = emptied;
+      result.held = 0;
+      result.joined = 0;
+      result.zero_taps = 0;
+      result.passed = 0;
+      result.timed_out = 0;
+      emptied = 0;
+      sum = in_sum & enabled;
+      if (aligned && sum == 0) result.errors.push_back("set committed at the edge where the sum emptied");
+      continues = aligned && sum != 0;
+      for (int b = 0; b < 4; b++)
+        if (sum[b] && !heads[b].follows) continues = 0;
+
+      if (continues) begin
+        bit all_sof;
+        bit any_sof;
+        all_sof = 1;
+        any_sof = 0;
+        for (int b = 0; b < 4; b++) begin
+          if (!sum[b]) continue;
+          if (!heads[b].valid) result.errors.push_back($sformatf("set committed without a valid head on branch %0d of the sum", b));
+          all_sof &= heads[b].sof;
+          any_sof |= heads[b].sof;
+          if (heads[b].serial != (last_serial[b] + 1) % 16)
+            result.errors.push_back($sformatf("set committed across a sequence gap on branch %0d", b));
+        end
+        if (any_sof && !all_sof) result.errors.push_back("set committed with markers on part of the sum");
+
+        joiners = enabled & ~sum;
+        if (all_sof && joiners != 0) begin
+          for (int b = 0; b < 4; b++) begin
+            if (!joiners[b]) continue;
+            if (heads[b].valid && heads[b].sof) result.joined[b] = 1;
+            else if (in_reset[b] || since_marker[b] < 200) result.passed[b] = 1;
+            else result.timed_out[b] = 1;
+          end
+          result.held = result.timed_out != 0;
+          if (result.timed_out != 0 && !sum_over_limit)
+            result.errors.push_back($sformatf("marker set committed without joiners 0x%0x while no branch of the sum had passed 200 entries",
+                                              result.timed_out));
+          for (int b = 0; b < 4; b++) if (result.timed_out[b]) timeouts++;
+        end
+        result.members = sum | result.joined;
+        result.zero_taps = result.joined;
+      end else begin
+        result.realigned = 1;
+        if (enabled == 0) result.errors.push_back("set committed with no branch enabled");
+        for (int b = 0; b < 4; b++)
+          if (enabled[b] && !(heads[b].valid && heads[b].sof))
+            result.errors.push_back($sformatf("set aligned without a marker held on enabled branch %0d", b));
+        result.members = enabled;
+        result.zero_taps = enabled & stale;
+      end
+
+      aligned = 1;
+      in_sum = result.members;
+      stale = (stale | ~result.members) & ~result.zero_taps;
+      for (int b = 0; b < 4; b++)
+        if (result.members[b]) last_serial[b] = heads[b].serial;
+      return result;
+    endfunction
+
+  endclass
+
   // SET-LEVEL MODEL
 
   class singida_dc_model;
@@ -122,6 +274,7 @@ package singida_dc_model_pkg;
     set_t      sets [int];
     int        set_tag [int];
     bit        set_switch [int];
+    bit        set_sof [int];
     int        set_old [int];
     int        known_slot;
     int        next_slot;
@@ -173,18 +326,34 @@ package singida_dc_model_pkg;
       return longint'(1) <<< (23 - coef_w);
     endfunction
 
-    // Vote and switch at commit, in set order
+    // Vote and switch at commit, in set order. A branch outside the sum
+    // gives a zero sample with its frame flag low, and has no vote.
     function void push_set(set_t set);
       int count [8];
+      int members;
       int vote;
       bit sof;
       for (int p = 0; p < 8; p++) count[p] = 0;
-      for (int lane = 0; lane < 4; lane++) count[set.lane[lane].tag & 7]++;
+      members = 0;
+      sof = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!set.members[lane]) begin
+          set.lane[lane].i = 0;
+          set.lane[lane].q = 0;
+          set.lane[lane].sof = 0;
+          set.zero_taps[lane] = 0;
+          continue;
+        end
+        count[set.lane[lane].tag & 7]++;
+        members++;
+        sof &= set.lane[lane].sof;
+      end
       vote = current_profile;
       for (int p = 0; p < 8; p++)
-        if (count[p] >= 3) vote = p;
-      sof = set.lane[0].sof & set.lane[1].sof & set.lane[2].sof & set.lane[3].sof;
+        if (2 * count[p] > members) vote = p;
+      if (members == 0) sof = 0;
       set_old[set.slot] = current_profile;
+      set_sof[set.slot] = sof;
       set_switch[set.slot] = sof && vote != current_profile;
       if (set_switch[set.slot]) begin
         current_profile = vote;
@@ -248,6 +417,7 @@ package singida_dc_model_pkg;
       bit     saving;
       bit     apply;
       int     source;
+      bit [3:0] joined_lanes;
       bank_slot_t record;
 
       if (t < 2) begin
@@ -276,6 +446,11 @@ package singida_dc_model_pkg;
       end else
         read_base = 8 * (t % 2);
 
+      // Kept apart from the test of the key, because an expression may read
+      // an absent key of an associative array, which then creates it.
+      joined_lanes = 0;
+      if (has_set(t)) joined_lanes = sets[t].zero_taps;
+
       for (int lane = 0; lane < 4; lane++)
         for (int k = 0; k < 8; k++) begin
           c_i[lane][k] = field16(bank[lane][read_base + k][15:0]);
@@ -283,6 +458,12 @@ package singida_dc_model_pkg;
           if (rescale) begin
             c_i[lane][k] = shift_tap(c_i[lane][k], switch_shift);
             c_q[lane][k] = shift_tap(c_q[lane][k], switch_shift);
+          end
+
+          // a lane that enters the sum stale reads zero taps in the slot of its first set
+          if (joined_lanes[lane]) begin
+            c_i[lane][k] = 0;
+            c_q[lane][k] = 0;
           end
         end
 
@@ -389,7 +570,7 @@ package singida_dc_model_pkg;
       result.out_q = int'(v_q);
       result.decision = ((index_q & 15) << 4) | (index_i & 15);
       result.tag = tag;
-      result.sof = set.lane[0].sof & set.lane[1].sof & set.lane[2].sof & set.lane[3].sof;
+      result.sof = set_sof[t];
       result.switch_set = set_switch[t];
       result.old_profile = set_old[t];
       result.restored = set_switch[t] && switch_slot == t && switch_restore;
@@ -416,6 +597,7 @@ package singida_dc_model_pkg;
       sets.delete(t);
       set_tag.delete(t);
       set_switch.delete(t);
+      set_sof.delete(t);
       set_old.delete(t);
     endfunction
 

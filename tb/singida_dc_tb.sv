@@ -85,7 +85,10 @@ module singida_dc_tb;
 
   // ERRORS
 
-  int    error_count = 0;
+  int     error_count = 0;
+  string  scenario_name;
+  longint scenario_deadline_ps = -1;
+  bit     scenario_expired;
   string test_name;
   bit    trace = 0;
 
@@ -102,6 +105,14 @@ module singida_dc_tb;
     error_kinds[kind]++;
     if (error_kinds[kind] <= 4) $display("BENCH ERROR %0.3f ns: %s", $realtime / 1000.0, message);
     else if (error_kinds[kind] == 5) $display("BENCH ERROR %0.3f ns: more of this kind follow", $realtime / 1000.0);
+  endfunction
+
+  // a run of a sequence that passes its time limit fails, and its waits end
+  function automatic bit expired();
+    if (scenario_deadline_ps < 0 || longint'($time) <= scenario_deadline_ps) return 0;
+    if (!scenario_expired) fail($sformatf("%s still running at its time limit", scenario_name));
+    scenario_expired = 1;
+    return 1;
   endfunction
 
   function automatic void note(string message);
@@ -128,6 +139,11 @@ module singida_dc_tb;
   bit  spread_samples;                // samples spread evenly, not constellation points
   bit  all_markers;                   // every symbol carries a start of frame
   int  slowest;
+  int  start_enables;                 // BRANCH_EN written with the profiles
+  int  silent_from [4];               // symbols that go by on schedule with valid low
+  int  silent_until [4];
+  int  unmarked_from [4];             // symbols sent without their start of frame
+  int  unmarked_until [4];
 
   int  tx_modulation [8];
   int  tx_half [8];
@@ -226,6 +242,15 @@ module singida_dc_tb;
     return profile_of(symbol);
   endfunction
 
+  function automatic int control_word(int enables, bit adapt);
+    return ((enables & 4'hF) << 4) | adapt;
+  endfunction
+
+  function automatic bit marker_of(int branch, int symbol);
+    if (symbol >= unmarked_from[branch] && symbol < unmarked_until[branch]) return 0;
+    return all_markers || (symbol % FRAME) == 0;
+  endfunction
+
   function automatic int tx_levels(int profile);
     return levels_of(tx_modulation[profile]);
   endfunction
@@ -282,7 +307,7 @@ module singida_dc_tb;
     i_bits = 10'(sample(branch, symbol, 0));
     q_bits = 10'(sample(branch, symbol, 1));
     tag = 3'(branch_tag(branch, symbol));
-    sof = all_markers || (symbol % FRAME) == 0;
+    sof = marker_of(branch, symbol);
     return {4'b0, 4'(serial), sof, tag, q_bits, i_bits};
   endfunction
 
@@ -386,6 +411,12 @@ module singida_dc_tb;
       if (edge_ps < hold_until_ps[branch] && hold_symbol[branch] == symbol) return;
       if (real'(edge_ps) < due_ps(branch, symbol)) return;
 
+      // a silent branch lets its symbols go by on schedule
+      if (symbol >= silent_from[branch] && symbol < silent_until[branch]) begin
+        next_symbol[branch]++;
+        return;
+      end
+
       // the burst ends with the first symbol that finds the buffer full
       if (single_drop[branch] && symbol < burst_until[branch] &&
           entries[branch].size() - (last_fetched[branch] + 1) + offered[branch].size() >= 256) begin
@@ -408,7 +439,7 @@ module singida_dc_tb;
     in_i[branch] = 10'(sample(branch, symbol, 0));
     in_q[branch] = 10'(sample(branch, symbol, 1));
     in_tag[branch] = 3'(branch_tag(branch, symbol));
-    in_sof[branch] = all_markers || (symbol % FRAME) == 0;
+    in_sof[branch] = marker_of(branch, symbol);
   endfunction
 
   for (genvar b = 0; b < 4; b++) begin : branch_driver
@@ -498,7 +529,7 @@ module singida_dc_tb;
   int              shadow [1024];
 
   function automatic int register_mask(int address);
-    if (address == REG_CONTROL) return 32'h1;
+    if (address == REG_CONTROL) return 32'hF1;
     if (address >= REG_GAIN && address < REG_GAIN + 8 * 16) begin
       case (address & 12'hC)
         12'h0: return 32'hFFF;
@@ -512,7 +543,7 @@ module singida_dc_tb;
 
   function automatic int register_reset(int address);
     if (address == REG_ID) return 32'h5344_4301;
-    if (address == REG_CONTROL) return 1;
+    if (address == REG_CONTROL) return 32'hF1;
     if (address >= REG_GAIN && address < REG_GAIN + 8 * 16) begin
       case (address & 12'hC)
         12'h0: return 32'h100;
@@ -536,6 +567,7 @@ module singida_dc_tb;
     register_write_t entry;
     mask = register_mask(address);
     if (mask == 0) return;
+    if (address == REG_CONTROL && !strobe[0]) return;
     merged = shadow[address / 4];
     for (int byte_lane = 0; byte_lane < 4; byte_lane++)
       if (strobe[byte_lane]) begin
@@ -547,6 +579,42 @@ module singida_dc_tb;
     entry.clock_edge = clock_edge;
     entry.value = merged;
     register_history[address / 4].push_back(entry);
+  endfunction
+
+  // The deskew clears the enable bit of a joiner that it gave up on at the
+  // commit edge. A CONTROL write taken at that edge wins, and the bench learns
+  // of the clear only from the set's output, so the entry goes in by its edge.
+  localparam int CLEAR_DELAY = 0;
+
+  int control_clears_lost;
+
+  function automatic void control_cleared(int branch, longint commit_edge);
+    register_write_t entry;
+    int              position;
+    longint          clear_edge;
+    clear_edge = commit_edge + CLEAR_DELAY;
+    position = register_history[REG_CONTROL / 4].size();
+    foreach (register_history[REG_CONTROL / 4][n]) begin
+      if (register_history[REG_CONTROL / 4][n].clock_edge == clear_edge) begin
+        note($sformatf("CONTROL write at edge %0d meets the clear of branch %0d and is taken whole", clear_edge, branch));
+        control_clears_lost++;
+        return;
+      end
+      if (register_history[REG_CONTROL / 4][n].clock_edge > clear_edge) begin
+        position = n;
+        break;
+      end
+    end
+    entry.clock_edge = clear_edge;
+    entry.value = register_at(REG_CONTROL, clear_edge + 1) & ~(1 << (4 + branch));
+    register_history[REG_CONTROL / 4].insert(position, entry);
+    shadow[REG_CONTROL / 4] = register_at(REG_CONTROL, 64'h7FFF_FFFF_FFFF_FFFF);
+    note($sformatf("branch %0d given up at edge %0d, CONTROL now 0x%02x", branch, commit_edge, shadow[REG_CONTROL / 4]));
+  endfunction
+
+  // branches enabled at a decision edge: writes taken at earlier edges
+  function automatic bit [3:0] enabled_at(longint clock_edge);
+    return 4'(register_at(REG_CONTROL, clock_edge) >> 4);
   endfunction
 
   // value that a stage loading at this clock_edge uses
@@ -849,7 +917,9 @@ module singida_dc_tb;
   int            last_write_address [4];
   longint        last_drop_edge [4];
   longint        branch_reset_edge [4];    // core clock_edge of the latest branch reset assertion
+  longint        branch_release_edge [4];  // and of its release
   int            expected_overflow [4];
+  longint        dropped_offers [4][$];    // bclk edge of each symbol that found the buffer full
   int            expected_breset [4];
   longint        core_reset_edge = -1;
 
@@ -873,8 +943,49 @@ module singida_dc_tb;
       for (int a = 0; a < 256; a++) address_entry[b][a] = -1;
       last_fetched[b] = -1;
       last_write_address[b] = -1;
+      dropped_offers[b].delete();
+      pointer_seen[0][b] = -1;
+      pointer_seen[1][b] = -1;
+      pointer_resync[b] = 0;
     end
     released_markers.delete();
+  endfunction
+
+  // GRAY POINTERS
+  // Each access shows the pointer of its side: a write at address a leaves the
+  // write pointer at a+1, and a read at a finds the read pointer at a. Between
+  // accesses a pointer may not move, so every edge changes a Gray pointer by
+  // one bit at most. The read pointer jumps only under a branch reset.
+  int pointer_seen [2][4];             // [read or write][branch], 9 bits, or -1
+  int gray_checks;
+
+  function automatic int gray_of(int value);
+    return (value ^ (value >> 1)) & 9'h1FF;
+  endfunction
+
+  bit pointer_resync [4];               // a branch reset lets the read pointer jump
+
+  function automatic void gray_pointer(bit read_side, int branch, int address, longint clock_edge);
+    int last;
+    int found;
+    int changed;
+    bit resync;
+    last = pointer_seen[read_side][branch];
+    found = address;
+    if (last >= 0) begin
+      found = (last & 9'h100) | address;
+      if (((found - last) & 9'h1FF) >= 256) found ^= 9'h100;
+    end
+    resync = last < 0 || (read_side && pointer_resync[branch]);
+    if (read_side && pointer_resync[branch] && rst_b_n[branch]) pointer_resync[branch] = 0;
+    if (!resync) begin
+      changed = $countones(gray_of(found) ^ gray_of(last));
+      gray_checks++;
+      if (changed > 1)
+        fail($sformatf("%s pointer of EB %0d moved from %0d to %0d between accesses, before edge %0d: %0d Gray bits at once",
+                       read_side ? "read" : "write", branch, last, found, clock_edge, changed));
+    end
+    pointer_seen[read_side][branch] = (found + 1) & 9'h1FF;
   endfunction
 
   function automatic void buffer_write(int branch, bench_probe_pkg::access_t access);
@@ -892,7 +1003,7 @@ module singida_dc_tb;
       return;
     end
     skipped = found;
-    for (int n = 0; n < found; n++) void'(offered[branch].pop_front());
+    for (int n = 0; n < found; n++) dropped_offers[branch].push_back(offered[branch].pop_front().edge_ps);
     if (skipped > 0) begin
       expected_overflow[branch] += skipped;
       last_drop_edge[branch] = edge_of_time(access.time_ps);
@@ -903,6 +1014,7 @@ module singida_dc_tb;
     if (last_write_address[branch] < 0 ? access.address != 0 : access.address != ((last_write_address[branch] + 1) % 256))
       fail($sformatf("EB %0d written at 0x%02x after 0x%02x", branch, access.address, last_write_address[branch]));
     last_write_address[branch] = access.address;
+    gray_pointer(0, branch, access.address, edge_of_time(access.time_ps));
     entry.symbol = offered[branch][0].symbol;
     entry.frame = entry.symbol / FRAME;
     entry.sof = access.data[23];
@@ -923,7 +1035,7 @@ module singida_dc_tb;
       while (offered[b].size() > 0 && offered[b][0].edge_ps + 5 * bclk_period_ps[b] < now_ps()) begin
         expected_overflow[b]++;
         last_drop_edge[b] = core_edge;
-        void'(offered[b].pop_front());
+        dropped_offers[b].push_back(offered[b].pop_front().edge_ps);
       end
   endfunction
 
@@ -960,6 +1072,7 @@ module singida_dc_tb;
       released_markers.push_back(marker);
     end
 
+    gray_pointer(1, branch, access.address, clock_edge);
     entries[branch][index].fetch_edge = clock_edge;
     last_fetched[branch] = index;
     fetch.clock_edge = clock_edge;
@@ -986,6 +1099,7 @@ module singida_dc_tb;
       marker = released_markers.pop_front();
       if (entries[marker.branch][marker.entry].committed) continue;
       if (branch_reset_edge[marker.branch] >= entries[marker.branch][marker.entry].fetch_edge) continue;
+      if (!enabled_throughout(marker.branch, entries[marker.branch][marker.entry].fetch_edge, marker.next_edge)) continue;
       expected_timeout++;
       timeout_edges.push_back(marker.next_edge);
       occupancy = waiting_entries(marker.branch, marker.entry + 1, time_of_edge(marker.next_edge - 1), marker.next_edge - 1);
@@ -1126,14 +1240,19 @@ module singida_dc_tb;
   // OUTPUTS AND SETS
 
   typedef struct {
-    longint clock_edge;
-    int     out_i;
-    int     out_q;
-    int     decision;
-    int     tag;
-    bit     sof;
-    int     entry [4];
-    int     symbol [4];
+    longint   clock_edge;
+    int       out_i;
+    int       out_q;
+    int       decision;
+    int       tag;
+    bit       sof;
+    int       entry [4];               // -1 for a branch outside the set's sum
+    int       symbol [4];
+    int       first;                   // symbol of the set, from its members
+    bit [3:0] members;
+    bit [3:0] joined;
+    bit [3:0] zero_taps;
+    bit       held;
   } output_t;
 
   output_t   outputs_by_slot [int];
@@ -1142,9 +1261,24 @@ module singida_dc_tb;
   longint    last_valid_edge = -1;
   bit [32:0] held_value;
   singida_dc_model model;
-  int        committed [4];            // entry of each branch in the last committed set
+  sum_model  sum_state = new();
+  int        committed [4];            // entry of each branch when it was last committed
   longint    last_commit_edge = -1;
+  longint    last_decision_edge = -1;  // the last decision edge given to the sum model
   int        realignments [$];         // frames at which the stream realigned
+
+  typedef struct {
+    int     slot;
+    int     branch;
+    int     symbol;
+    int     sets_out;                  // sets issued while the branch was out of the sum
+  } join_t;
+
+  join_t     joins [$];
+  join_t     joins_by_slot [int];
+  int        sets_without [4];
+  int        gave_up [$];              // branches given up on at a join, in order
+  longint    gave_up_edges [$];
 
   // figure inputs
   longint    interval_sum;
@@ -1157,10 +1291,12 @@ module singida_dc_tb;
   int        write_delay_count;
   longint    last_output_edge = -1;
   int        previous_head [4];
+  bit [3:0]  previous_members;
 
   typedef struct {
-    longint out_edge;
-    int     entry [4];
+    longint   out_edge;
+    int       entry [4];
+    bit [3:0] members;
   } latency_probe_t;
 
   latency_probe_t latency_waiting [$];
@@ -1170,59 +1306,205 @@ module singida_dc_tb;
     return {out_i, out_q, out_decision, out_tag, out_sof, out_valid};
   endfunction
 
-  function automatic void commit_rules(output_t observed, longint commit_edge);
-    bit continuation;
-    bit all_sof;
-    bit any_sof;
-    continuation = committed[0] >= 0;
-    for (int b = 0; b < 4; b++) if (observed.entry[b] != committed[b] + 1) continuation = 0;
-    all_sof = 1;
-    any_sof = 0;
-    for (int b = 0; b < 4; b++) begin
-      all_sof &= entries[b][observed.entry[b]].sof;
-      any_sof |= entries[b][observed.entry[b]].sof;
+  // the branch's enable bit was set at every edge of this span
+  function automatic bit enabled_throughout(int branch, longint from_edge, longint to_edge);
+    bit [3:0] enables;
+    enables = enabled_at(from_edge);
+    if (!enables[branch]) return 0;
+    foreach (register_history[REG_CONTROL / 4][n]) begin
+      int value;
+      value = register_history[REG_CONTROL / 4][n].value;
+      if (register_history[REG_CONTROL / 4][n].clock_edge >= from_edge && register_history[REG_CONTROL / 4][n].clock_edge < to_edge &&
+          !value[4 + branch]) return 0;
     end
-    if (any_sof && !all_sof) fail($sformatf("set committed with markers on some branches only (symbols %0d %0d %0d %0d)",
-                                            observed.symbol[0], observed.symbol[1], observed.symbol[2], observed.symbol[3]));
-    if (continuation) begin
-      for (int b = 0; b < 4; b++)
-        if (entries[b][observed.entry[b]].serial != (entries[b][committed[b]].serial + 1) % 16)
-          fail($sformatf("set committed across a serial gap on branch %0d", b));
-    end else begin
-      bit disrupted;
-      if (!all_sof) fail($sformatf("set after a break committed without markers (symbols %0d %0d %0d %0d)",
-                                   observed.symbol[0], observed.symbol[1], observed.symbol[2], observed.symbol[3]));
-      for (int b = 1; b < 4; b++)
-        if (observed.symbol[b] != observed.symbol[0])
-          fail($sformatf("realigned set mixes symbols %0d and %0d", observed.symbol[0], observed.symbol[b]));
-      realignments.push_back(observed.symbol[0] / FRAME);
+    return 1;
+  endfunction
 
-      // cause of the break, when neither a reset nor an overflow explains it
-      disrupted = committed[0] < 0 || core_reset_edge > last_commit_edge;
-      for (int b = 0; b < 4; b++)
-        if (branch_reset_edge[b] + 8 > last_commit_edge || last_drop_edge[b] + 8 > last_commit_edge) disrupted = 1;
-      if (!disrupted) begin
+  // The core sees a branch reset two edges after the port falls, until about
+  // three edges after it rises.
+  function automatic bit reset_in(int branch, longint from_edge, longint to_edge);
+    if (branch_reset_edge[branch] < 0 || branch_reset_edge[branch] + 2 > to_edge) return 0;
+    if (branch_release_edge[branch] < branch_reset_edge[branch]) return 1;
+    return branch_release_edge[branch] + 3 >= from_edge;
+  endfunction
+
+  // Entries written to the branch's buffer since it last popped a marker, as
+  // the deskew sees them in slot cycle 6: the pops since the marker and the
+  // occupancy. 200 when no marker was popped since a branch reset. A write
+  // reaches the occupancy at the third core edge after it, so a write on the
+  // edge itself is left out and the count errs toward a pass-over.
+  function automatic int written_since_marker(int branch, longint commit_edge);
+    longint cycle6;
+    longint fetch_edge;
+    int     last;
+    int     marker;
+    bit     last_popped;
+    int     count;
+    cycle6 = commit_edge - 2;
+    last = head_before(branch, cycle6 + 1, fetch_edge);
+    if (last < 0) return 200;
+
+    // the last entry fetched is popped three edges later, but for a held marker
+    last_popped = fetch_edge + 3 <= cycle6 && !(entries[branch][last].sof && enabled_throughout(branch, fetch_edge, cycle6));
+    marker = -1;
+    for (int n = last_popped ? last : last - 1; n >= 0 && last - n <= 256; n--)
+      if (entries[branch][n].sof) begin
+        marker = n;
+        break;
+      end
+    if (marker < 0 || branch_reset_edge[branch] >= entries[branch][marker].fetch_edge) return 200;
+
+    count = last - marker - (last_popped ? 0 : 1);
+    for (int n = last + 1; n < entries[branch].size() && entries[branch][n].write_ps < time_of_edge(cycle6 - 2); n++) count++;
+    return count;
+  endfunction
+
+  // last entry that the reader of this branch fetched before the edge, or -1
+  function automatic int head_before(int branch, longint clock_edge, output longint fetch_edge);
+    int entry;
+    entry = -1;
+    fetch_edge = -1;
+    foreach (fetches[branch][n])
+      if (fetches[branch][n].clock_edge < clock_edge) begin
+        entry = fetches[branch][n].entry;
+        fetch_edge = fetches[branch][n].clock_edge;
+      end
+    return entry;
+  endfunction
+
+  // A head at the decision edge as the reader holds it: an entry fetched at F
+  // is the valid head from F+2 until it is popped. A branch reset empties the
+  // head, and so does a disabled state out of the sum, in which every head is
+  // popped. A branch of the sum is popped by commits alone.
+  function automatic head_t head_at(int branch, longint commit_edge, bit member, output int entry);
+    head_t  head;
+    longint fetch_edge;
+    entry = head_before(branch, commit_edge, fetch_edge);
+    head.valid = 0;
+    head.sof = 0;
+    head.serial = 0;
+    head.follows = 0;
+    if (entry < 0) return head;
+    head.sof = entries[branch][entry].sof;
+    head.serial = entries[branch][entry].serial;
+    head.follows = committed[branch] >= 0 && entry == committed[branch] + 1;
+    head.valid = fetch_edge <= commit_edge - 3 && (member || enabled_throughout(branch, fetch_edge, commit_edge)) &&
+                 !(branch_reset_edge[branch] >= fetch_edge - 2 && branch_reset_edge[branch] <= commit_edge - 3);
+    return head;
+  endfunction
+
+  // Set membership from the sum model, and the checks of the commit rules
+  function automatic bit commit_rules(ref output_t observed, input longint commit_edge);
+    head_t    heads [4];
+    int       entry [4];
+    bit [3:0] enabled;
+    bit [3:0] previous_sum;
+    bit [3:0] in_reset;
+    int       since_marker [4];
+    bit       was_aligned;
+    bit       over_limit;
+    commit_t  result;
+
+    // decision edges since the last commit, none of which committed
+    if (last_decision_edge >= 0)
+      for (longint decision = last_decision_edge + 8; decision < commit_edge; decision += 8) sum_state.decision(enabled_at(decision));
+    last_decision_edge = commit_edge;
+
+    enabled = enabled_at(commit_edge);
+    previous_sum = sum_state.in_sum & enabled;
+    was_aligned = sum_state.aligned;
+    for (int b = 0; b < 4; b++) begin
+      heads[b] = head_at(b, commit_edge, was_aligned && sum_state.in_sum[b], entry[b]);
+      in_reset[b] = reset_in(b, commit_edge - 1, commit_edge - 1);
+      since_marker[b] = written_since_marker(b, commit_edge);
+    end
+
+    // a member past the hold limit, as far as the bench can tell
+    over_limit = 0;
+    for (int b = 0; b < 4; b++)
+      if (previous_sum[b] && entry[b] >= 0 &&
+          waiting_entries(b, entry[b] + 1, time_of_edge(commit_edge - 1), commit_edge - 1) >= 201) over_limit = 1;
+
+    result = sum_state.commit(heads, enabled, in_reset, since_marker, over_limit);
+    foreach (result.errors[n]) fail($sformatf("commit at edge %0d: %s", commit_edge, result.errors[n]));
+    for (int b = 0; b < 4; b++)
+      if (result.passed[b]) note($sformatf("joiner %0d passed over at the marker set of edge %0d, %0d entries written since its last marker", b,
+                                           commit_edge, since_marker[b]));
+    observed.members = result.members;
+    observed.joined = result.joined;
+    observed.zero_taps = result.zero_taps;
+    observed.held = result.held;
+    observed.first = -1;
+    for (int b = 0; b < 4; b++) begin
+      observed.entry[b] = -1;
+      observed.symbol[b] = -1;
+      if (!result.members[b]) continue;
+      if (entry[b] < 0) begin
+        fail($sformatf("output with no entry fetched on branch %0d of its sum by its commit edge", b));
+        return 0;
+      end
+      observed.entry[b] = entry[b];
+      observed.symbol[b] = entries[b][entry[b]].symbol;
+      if (observed.first < 0) observed.first = observed.symbol[b];
+    end
+    if (observed.first < 0) return 0;
+
+    // A symbol lost upstream shows only at the next marker, so symbols are
+    // compared where a branch enters the sum.
+    for (int b = 0; b < 4; b++)
+      if ((result.realigned || result.joined[b]) && result.members[b] && observed.symbol[b] != observed.first)
+        fail($sformatf("set at edge %0d %s symbol %0d with symbol %0d of branch %0d", commit_edge, result.realigned ? "realigns" : "joins",
+                       observed.first, observed.symbol[b], b));
+
+    if (result.realigned) begin
+      realignments.push_back(observed.first / FRAME);
+
+      // cause of the break, when the sum neither emptied nor met a reset or an overflow
+      if (was_aligned && !result.emptied && core_reset_edge <= last_commit_edge) begin
+        bit disrupted;
         bit mixed;
         bit gap;
         bit first_sof;
-        mixed = 0;
-        gap = 0;
-        first_sof = entries[0][committed[0] + 1].sof;
-        for (int b = 0; b < 4; b++) begin
-          if (committed[b] + 1 >= entries[b].size()) continue;
-          if (entries[b][committed[b] + 1].sof != first_sof) mixed = 1;
-          if (entries[b][committed[b] + 1].serial != (entries[b][committed[b]].serial + 1) % 16) gap = 1;
+        bit first_seen;
+        disrupted = 0;
+        for (int b = 0; b < 4; b++)
+          if (previous_sum[b] && (branch_reset_edge[b] + 8 > last_commit_edge || last_drop_edge[b] + 8 > last_commit_edge)) disrupted = 1;
+        if (!disrupted) begin
+          mixed = 0;
+          gap = 0;
+          first_seen = 0;
+          first_sof = 0;
+          for (int b = 0; b < 4; b++) begin
+            if (!previous_sum[b] || committed[b] < 0 || committed[b] + 1 >= entries[b].size()) continue;
+            if (!first_seen) first_sof = entries[b][committed[b] + 1].sof;
+            first_seen = 1;
+            if (entries[b][committed[b] + 1].sof != first_sof) mixed = 1;
+            if (entries[b][committed[b] + 1].serial != (entries[b][committed[b]].serial + 1) % 16) gap = 1;
+          end
+          if (mixed) expected_mismatch++;
+          if (gap) expected_seqgap++;
+          if (!mixed && !gap) fail($sformatf("alignment dropped before frame %0d without a cause", observed.first / FRAME));
         end
-        if (mixed) expected_mismatch++;
-        if (gap) expected_seqgap++;
-        if (!mixed && !gap) fail($sformatf("alignment dropped before frame %0d without a cause", observed.symbol[0] / FRAME));
       end
     end
-    for (int b = 0; b < 4; b++) begin
-      committed[b] = observed.entry[b];
-      entries[b][observed.entry[b]].committed = 1;
-    end
+
+    // joiners given up on: one time-out each, and the enable bit cleared
+    for (int b = 0; b < 4; b++)
+      if (result.timed_out[b]) begin
+        expected_timeout++;
+        timeout_edges.push_back(commit_edge);
+        gave_up.push_back(b);
+        gave_up_edges.push_back(commit_edge);
+        control_cleared(b, commit_edge);
+      end
+
+    for (int b = 0; b < 4; b++)
+      if (result.members[b]) begin
+        committed[b] = entry[b];
+        entries[b][entry[b]].committed = 1;
+      end
     last_commit_edge = commit_edge;
+    return 1;
   endfunction
 
   function automatic void take_output();
@@ -1240,6 +1522,11 @@ module singida_dc_tb;
     observed.decision = out_decision;
     observed.tag = out_tag;
     observed.sof = out_sof;
+    observed.members = 0;
+    observed.joined = 0;
+    observed.zero_taps = 0;
+    observed.held = 0;
+    observed.first = -1;
     if (last_valid_edge >= 0 && core_edge - last_valid_edge < 8)
       fail($sformatf("out_valid %0d cycles after the previous one", core_edge - last_valid_edge));
     last_valid_edge = core_edge;
@@ -1261,17 +1548,10 @@ module singida_dc_tb;
     end
     slot = int'((issue_edge - slot_origin) / 8);
 
-    // the heads at the commit clock_edge
-    for (int b = 0; b < 4; b++) begin
-      observed.entry[b] = -1;
-      foreach (fetches[b][n])
-        if (fetches[b][n].clock_edge < commit_edge) observed.entry[b] = fetches[b][n].entry;
-      if (observed.entry[b] < 0) begin
-        fail($sformatf("output with no entry fetched on branch %0d by its commit edge", b));
-        output_log.push_back(observed);
-        return;
-      end
-      observed.symbol[b] = entries[b][observed.entry[b]].symbol;
+    // the heads at the commit clock_edge, and the set's sum
+    if (!commit_rules(observed, commit_edge)) begin
+      output_log.push_back(observed);
+      return;
     end
     output_log.push_back(observed);
     outputs_by_slot[slot] = observed;
@@ -1279,12 +1559,32 @@ module singida_dc_tb;
     previous_tag_by_slot[slot] = last_output_tag;
     last_output_tag = observed.tag;
     if (!first_issue_slot.exists(observed.tag)) first_issue_slot[observed.tag] = slot;
-    commit_rules(observed, commit_edge);
+
+    // joins, and lanes with zero taps for the check of their slots
+    for (int b = 0; b < 4; b++) begin
+      join_t record;
+      record.slot = slot;
+      record.branch = b;
+      record.symbol = observed.first;
+      record.sets_out = sets_without[b];
+      if (observed.joined[b]) begin
+        joins.push_back(record);
+        note($sformatf("branch %0d joins at symbol %0d in slot %0d after %0d sets out of the sum", b, observed.first, slot, sets_without[b]));
+      end
+      if (observed.zero_taps[b]) begin
+        joins_by_slot[slot * 4 + b] = record;
+        if (!observed.joined[b]) note($sformatf("branch %0d enters the sum stale at symbol %0d in slot %0d", b, observed.first, slot));
+      end
+      if (observed.members[b]) sets_without[b] = 0;
+      else sets_without[b]++;
+    end
 
     set.slot = slot;
+    set.members = observed.members;
+    set.zero_taps = observed.zero_taps;
     for (int b = 0; b < 4; b++) begin
       bit [31:0] word;
-      word = entries[b][observed.entry[b]].word;
+      word = observed.entry[b] >= 0 ? entries[b][observed.entry[b]].word : 32'h0;
       set.lane[b].i = int'(signed'(word[9:0]));
       set.lane[b].q = int'(signed'(word[19:10]));
       set.lane[b].tag = word[22:20];
@@ -1293,13 +1593,14 @@ module singida_dc_tb;
     end
     sets_waiting.push_back(set);
 
-    // throughput while every buffer holds data at the previous commit
-    if (last_output_edge >= 0) begin
+    // Throughput while every buffer of the sum holds data at the previous
+    // commit. A marker set held for joiners waits by design, and is left out.
+    if (last_output_edge >= 0 && !observed.held) begin
       bit full;
-      full = 1;
+      full = previous_members != 0;
       for (int b = 0; b < 4; b++)
-        if (previous_head[b] < 0 ||
-            waiting_entries(b, previous_head[b] + 1, time_of_edge(last_output_edge - 28) - 4 * core_period_ps, last_output_edge - 28) == 0) full = 0;
+        if (previous_members[b] && (previous_head[b] < 0 ||
+            waiting_entries(b, previous_head[b] + 1, time_of_edge(last_output_edge - 28) - 4 * core_period_ps, last_output_edge - 28) == 0)) full = 0;
       if (full) begin
         interval_sum += core_edge - last_output_edge;
         interval_count++;
@@ -1307,38 +1608,58 @@ module singida_dc_tb;
     end
     last_output_edge = core_edge;
     previous_head = observed.entry;
+    previous_members = observed.members;
 
     begin
       latency_probe_t probe;
       probe.out_edge = core_edge;
       probe.entry = observed.entry;
+      probe.members = observed.members;
       latency_waiting.push_back(probe);
     end
   endfunction
 
-  // the commit edge is the edge of the four readers' fetches of their next entries
+  // The commit edge is the edge of the readers' fetches of their next
+  // entries, where one buffer at least held its next entry well before that
+  // edge. Without the second condition, three readers with equal skews fetch
+  // entries that arrive together after the commit edge often enough to pass
+  // for a commit.
   function automatic void measure_latency();
     while (latency_waiting.size() > 0) begin
       longint next_edge [4];
       bit     known;
       bit     equal;
+      bit     buffered;
+      longint common;
       known = 1;
+      buffered = 0;
       for (int b = 0; b < 4; b++) begin
         int next_entry;
+        if (!latency_waiting[0].members[b]) continue;
         next_entry = latency_waiting[0].entry[b] + 1;
-        if (next_entry < entries[b].size() && entries[b][next_entry].fetch_edge >= 0) next_edge[b] = entries[b][next_entry].fetch_edge;
-        else known = 0;
+        if (next_entry < entries[b].size() && entries[b][next_entry].fetch_edge >= 0) begin
+          next_edge[b] = entries[b][next_entry].fetch_edge;
+          if (entries[b][next_entry].write_ps <= time_of_edge(next_edge[b] - 5)) buffered = 1;
+        end else known = 0;
       end
       if (!known && latency_waiting[0].out_edge + 64 > core_edge) break;
-      equal = known;
-      for (int b = 1; b < 4; b++) if (known && next_edge[b] != next_edge[0]) equal = 0;
-      if (equal) begin
+      equal = known && buffered;
+      common = -1;
+      for (int b = 0; b < 4; b++) begin
+        if (!latency_waiting[0].members[b] || !known) continue;
+        if (common < 0) common = next_edge[b];
+        else if (next_edge[b] != common) equal = 0;
+      end
+      if (equal && common >= 0) begin
         int latency;
-        latency = int'(latency_waiting[0].out_edge - (next_edge[0] + 8));
+        latency = int'(latency_waiting[0].out_edge - (common + 8));
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
         latency_count++;
         if (latency != 20) latency_off++;
+        if (latency != 20 && trace) $display("TRACE latency %0d at out edge %0d members 0x%0x entries %0d %0d %0d %0d next %0d",
+                                             latency, latency_waiting[0].out_edge, latency_waiting[0].members, latency_waiting[0].entry[0],
+                                             latency_waiting[0].entry[1], latency_waiting[0].entry[2], latency_waiting[0].entry[3], common);
         latency_by_edge[latency_waiting[0].out_edge] = latency;
       end
       void'(latency_waiting.pop_front());
@@ -1446,6 +1767,35 @@ module singida_dc_tb;
     return result;
   endfunction
 
+  // lane of a bank memory, once the model has told it, or -1
+  function automatic int lane_of(int memory);
+    int lane;
+    lane = -1;
+    for (int n = 0; n < 4; n++)
+      if (bank_lanes[memory][n]) begin
+        if (lane >= 0) return -1;
+        lane = n;
+      end
+    return lane;
+  endfunction
+
+  // Lanes that only ever saw zero samples have the same bank traffic, so a
+  // memory may still stand for several lanes. 1: each of them reads zero
+  // taps in the slot, 0: none does, -1: some do.
+  function automatic int joins_in(int slot, int memory);
+    int zeroed;
+    int others;
+    zeroed = 0;
+    others = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!bank_lanes[memory][lane]) continue;
+      if (joins_by_slot.exists(slot * 4 + lane)) zeroed++;
+      else others++;
+    end
+    if (zeroed == 0) return 0;
+    return others == 0 ? 1 : -1;
+  endfunction
+
   function automatic void check_switch_traffic(int slot, int memory, bank_observed_t seen, bit first);
     int saved;
     int read_profile;
@@ -1500,6 +1850,7 @@ module singida_dc_tb;
       for (int k = 0; k < 8; k++) begin
         bit [31:0] expected_word;
         expected_word = restored ? saved_snapshot[memory][new_profile][k] : rescale_word(saved_snapshot[memory][old_profile][k], shift);
+        if (joins_in(slot, memory) == 1 || (joins_in(slot, memory) < 0 && seen.write_data[k] == 32'h0)) expected_word = 32'h0;
         if (!seen.written[k] || seen.write_data[k] != expected_word)
           fail($sformatf("bank %0d switch %0d -> %0d in slot %0d writes tap %0d = 0x%08x, expected 0x%08x (%s, shift %0d)", memory, old_profile,
                          new_profile, slot, k, seen.write_data[k], expected_word, restored ? "restored" : "rescaled", shift));
@@ -1514,6 +1865,23 @@ module singida_dc_tb;
       end
       switches_seen[switches_seen.size() - 1].tap0[memory] = seen.write_data[0];
     end
+  endfunction
+
+  // A lane that joins reads zero taps in the slot of its join set, and writes
+  // back the update of that slot alone. Out of the sum for 11 sets or more,
+  // its delay line holds zeros, that update is zero and so is every tap.
+  int zero_tap_checks;
+
+  function automatic void check_join_taps(int slot, int memory, bank_observed_t seen);
+    int lane;
+    lane = lane_of(memory);
+    if (lane < 0 || !joins_by_slot.exists(slot * 4 + lane)) return;
+    if (joins_by_slot[slot * 4 + lane].sets_out < 11) return;
+    zero_tap_checks++;
+    for (int k = 0; k < 8; k++)
+      if (!seen.written[k] || seen.write_data[k] != 32'h0)
+        fail($sformatf("bank %0d (lane %0d) join slot %0d writes tap %0d = 0x%08x, zero expected after %0d sets out of the sum",
+                       memory, lane, slot, k, seen.write_data[k], joins_by_slot[slot * 4 + lane].sets_out));
   endfunction
 
   function automatic void compare_bank_slot(bank_slot_t expected [4]);
@@ -1560,6 +1928,7 @@ module singida_dc_tb;
           end
       end else begin
         bank_lanes[memory] = lanes;
+        check_join_taps(slot, memory, seen);
 
         // slicer error register to the first write of the set's update
         if (expected[0].update_slot >= 0) begin
@@ -1663,6 +2032,15 @@ module singida_dc_tb;
 
   function automatic void clear_core_state();
     model = null;
+    sum_state.reset();
+    last_decision_edge = -1;
+    joins.delete();
+    joins_by_slot.delete();
+    gave_up.delete();
+    gave_up_edges.delete();
+    control_clears_lost = 0;
+    previous_members = 0;
+    for (int b = 0; b < 4; b++) sets_without[b] = 0;
     slot_origin = -1;
     outputs_by_slot.delete();
     outputs_by_slot_edge.delete();
@@ -1676,6 +2054,7 @@ module singida_dc_tb;
       expected_breset[b] = 0;
       last_drop_edge[b] = -1;
       branch_reset_edge[b] = -1;
+      branch_release_edge[b] = -1;
     end
     expected_timeout = 0;
     timeout_edges.delete();
@@ -1721,11 +2100,16 @@ module singida_dc_tb;
     core_release_ps = now_ps();
   end
 
+  for (genvar b = 0; b < 4; b++) begin : branch_release_watch
+    always @(posedge rst_b_n[b]) if (bench_active) branch_release_edge[b] = core_edge;
+  end
+
   for (genvar b = 0; b < 4; b++) begin : branch_reset_watch
     always @(negedge rst_b_n[b]) begin
       if (bench_active) begin
         drain_probe();
         branch_reset_edge[b] = core_edge;
+        pointer_resync[b] = 1;
         expected_breset[b]++;
         offered[b].delete();
       end
@@ -1749,6 +2133,7 @@ module singida_dc_tb;
     spread_samples = 0;
     all_markers = 0;
     slowest = 3;
+    start_enables = 4'hF;
     tx_modulation = '{0, 1, 2, 3, 0, 1, 2, 3};
 
     // Outer points at 256 to 420 of the 512 output range, and gains that match
@@ -1776,6 +2161,10 @@ module singida_dc_tb;
       write_delay_ps[b] = -1;
       stalled_since[b] = -1;
       release_plan_ps[b] = -1;
+      silent_from[b] = -1;
+      silent_until[b] = -1;
+      unmarked_from[b] = -1;
+      unmarked_until[b] = -1;
       in_valid[b] = 0;
       in_i[b] = 0;
       in_q[b] = 0;
@@ -1796,6 +2185,10 @@ module singida_dc_tb;
   endfunction
 
   task automatic power_up(bit hold_reset = 0);
+    if (restarting) begin
+      restart(hold_reset);
+      return;
+    end
     rst_n = 1;
     s_axi_awaddr = 0;
     s_axi_awvalid = 0;
@@ -1830,6 +2223,63 @@ module singida_dc_tb;
     #(57.3ns);
     if (!hold_reset) rst_n = 1;
   endtask
+
+  // A later run of a sequence starts from rst_n, which the last one left low
+  bit restarting;
+
+  task automatic restart(bit hold_reset);
+    total_symbols = frame_tags.size() * FRAME;
+    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
+    clear_core_state();
+    clear_run_state();
+    bench_probe_pkg::accesses.delete();
+    held_accesses.delete();
+    #(300ns);
+    bench_active = 1;
+    #(57.3ns);
+    restarting = 0;
+    if (!hold_reset) rst_n = 1;
+  endtask
+
+  task automatic stop_for_restart();
+    stream_on = 0;
+    while (write_state != CHANNEL_IDLE || read_state != CHANNEL_IDLE || write_queue.size() > 0 || read_queue.size() > 0) @(checked);
+    bench_active = 0;
+    rst_n = 0;
+    for (int b = 0; b < 4; b++) begin
+      rst_b_n[b] = 1;
+      in_valid[b] = 0;
+    end
+    restarting = 1;
+    #(200ns);
+  endtask
+
+  // figures and records that span a whole run
+  function automatic void clear_run_state();
+    output_log.delete();
+    realignments.delete();
+    interval_sum = 0;
+    interval_count = 0;
+    latency_min = 1 << 30;
+    latency_max = -1;
+    latency_count = 0;
+    latency_off = 0;
+    write_delay_max = -1;
+    write_delay_count = 0;
+    latency_by_edge.delete();
+    switch_events.delete();
+    switch_slots.delete();
+    switch_seen = 0;
+    restore_seen = 0;
+    rescale_seen = 0;
+    compared_outputs = 0;
+    compared_slots = 0;
+    switches_seen.delete();
+    zero_tap_checks = 0;
+    gray_checks = 0;
+    error_kinds.delete();
+    scenario_expired = 0;
+  endfunction
 
   // In test mode the writers run on clk_core and follow their reset ports with
   // no synchronizer: released with rst_n just ahead of the first offer, a
@@ -1881,7 +2331,7 @@ module singida_dc_tb;
   endtask
 
   task automatic program_profiles();
-    write_register(REG_CONTROL, 1);
+    write_register(REG_CONTROL, control_word(start_enables, 1));
     for (int p = 0; p < 8; p++) begin
       write_register(REG_GAIN + 16 * p, tx_gain[p]);
       write_register(REG_SLICE + 16 * p, (tx_modulation[p] << 12) | tx_half[p]);
@@ -1897,21 +2347,21 @@ module singida_dc_tb;
 
   // until an output carries this symbol or a later one
   task automatic wait_output(int symbol);
-    while (output_log.size() == 0 || output_log[output_log.size() - 1].symbol[0] < symbol) @(checked);
+    while ((output_log.size() == 0 || output_log[output_log.size() - 1].first < symbol) && !expired()) @(checked);
   endtask
 
   task automatic wait_symbol(int branch, int symbol);
-    while (next_symbol[branch] < symbol) @(checked);
+    while (next_symbol[branch] < symbol && !expired()) @(checked);
   endtask
 
   // wait for the last symbol, then for the pipeline to drain
   task automatic wait_drained();
-    while (next_symbol[0] < total_symbols || next_symbol[1] < total_symbols ||
-           next_symbol[2] < total_symbols || next_symbol[3] < total_symbols) @(checked);
+    while ((next_symbol[0] < total_symbols || next_symbol[1] < total_symbols ||
+            next_symbol[2] < total_symbols || next_symbol[3] < total_symbols) && !expired()) @(checked);
     repeat (16) @(posedge bclk[0]);
     forever begin
       @(negedge clk_core);
-      if (core_edge - last_valid_edge > 600 && held_accesses.size() == 0) break;
+      if ((core_edge - last_valid_edge > 600 && held_accesses.size() == 0) || expired()) break;
     end
   endtask
 
@@ -1945,7 +2395,7 @@ module singida_dc_tb;
   endtask
 
   task automatic wait_stalled(int branch);
-    while (stalled_since[branch] < 0) @(checked);
+    while (stalled_since[branch] < 0 && !expired()) @(checked);
     wait_until_ps(stalled_since[branch] + 12 * bclk_period_ps[branch]);
   endtask
 
@@ -1958,6 +2408,7 @@ module singida_dc_tb;
   task automatic check_counters(bit at_rest);
     int status;
     int expected_status;
+    bit [3:0] in_sum;
     longint clock_edge;
     check_register(REG_MISMATCH, expected_mismatch, "MISMATCH");
     check_register(REG_SEQGAP, expected_seqgap, "SEQGAP");
@@ -1970,8 +2421,11 @@ module singida_dc_tb;
     check_register(REG_SETS, sets_since_reset, "SETS");
     if (!at_rest) return;
 
-    // aligned, banks ready, profile and snapshot valid bits at rest
-    expected_status = 32'h3;
+    // aligned, banks ready, profile, snapshot valid bits, resets and the sum at rest
+    in_sum = sum_state.status_in_sum(enabled_at(core_edge));
+    expected_status = in_sum != 0 ? 32'h3 : 32'h2;
+    expected_status |= in_sum << 24;
+    for (int b = 0; b < 4; b++) if (!rst_b_n[b]) expected_status |= 1 << (16 + b);
     if (model != null) begin
       expected_status |= model.current_profile << 4;
       for (int p = 0; p < 8; p++) if (model.snapshot_valid[p]) expected_status |= 1 << (8 + p);
@@ -2033,14 +2487,14 @@ module singida_dc_tb;
       output_t observed;
       int      symbol;
       observed = output_log[n];
-      symbol = observed.symbol[0];
+      symbol = observed.first;
       if (symbol < 0 || symbol >= total_symbols) begin
         wrong++;
         continue;
       end
-      for (int b = 1; b < 4; b++)
-        if (observed.symbol[b] != symbol) begin
-          fail($sformatf("output %0d combines symbol %0d of branch 0 with symbol %0d of branch %0d", n, symbol, observed.symbol[b], b));
+      for (int b = 0; b < 4; b++)
+        if (observed.members[b] && observed.symbol[b] != symbol) begin
+          fail($sformatf("output %0d combines symbol %0d with symbol %0d of branch %0d", n, symbol, observed.symbol[b], b));
           break;
         end
       if (seen.exists(symbol)) repeated++;
@@ -2094,7 +2548,7 @@ module singida_dc_tb;
       int profile;
       int levels;
       int distance;
-      symbol = output_log[n].symbol[0];
+      symbol = output_log[n].first;
       if (symbol < from_symbol || symbol >= total_symbols) continue;
       profile = profile_of(symbol);
       levels = tx_levels(profile);
@@ -2134,8 +2588,20 @@ module singida_dc_tb;
     power_up();
     start_stream();
     program_profiles();
+
+    // Branch 1 leaves the sum in frame 9, a QPSK frame in which the others
+    // carry the decisions. It arrives 128 symbols ahead of the sum's heads,
+    // so enabled before its marker of frame 10 it holds that marker, and joins
+    // at the switch set of frame 10.
+    wait_sum(9 * FRAME + 100);
+    set_enables(4'b1101);
+    wait_sum(9 * FRAME + 200);
+    set_enables(4'hF);
     wait_drained();
     final_checks('{0});
+    check_joins('{join_of(1, 10 * FRAME)});
+    check_gave_up('{});
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
 
     score_stream(lost, repeated, tag_errors, wrong);
     untrained = untrained_wrong();
@@ -2379,7 +2845,7 @@ module singida_dc_tb;
       while (core_edge <= commit_edge + 40) @(checked);
       taken = 0;
       foreach (output_log[n])
-        if (output_log[n].symbol[0] == frame * FRAME) begin
+        if (output_log[n].first == frame * FRAME) begin
           taken = 1;
           if (output_log[n].clock_edge != commit_edge + 28)
             fail($sformatf("branch reset %0d: marker set out at edge %0d, commit edge %0d predicted", event_number, output_log[n].clock_edge, commit_edge));
@@ -2531,10 +2997,10 @@ module singida_dc_tb;
 
     // no adaptation in profiles 1 and 2, so the taps that reach profile 2 are exact
     program_profiles();
-    write_register(REG_CONTROL, 0);
+    write_register(REG_CONTROL, control_word(4'hF, 0));
     start_stream();
     wait_output(2 * FRAME + 10);
-    write_register(REG_CONTROL, 1);
+    write_register(REG_CONTROL, control_word(4'hF, 1));
 
     // rst_n in frame 4, so that profile 2 is reached again with no snapshot
     wait_symbol(0, 4 * FRAME + 200);
@@ -2586,7 +3052,7 @@ module singida_dc_tb;
   function automatic int predict_slot(int symbol);
     output_t last;
     last = output_log[output_log.size() - 1];
-    return int'((last.clock_edge - 20 - slot_origin) / 8) + (symbol - last.symbol[0]);
+    return int'((last.clock_edge - 20 - slot_origin) / 8) + (symbol - last.first);
   endfunction
 
   task automatic write_at(int address, int data, longint clock_edge);
@@ -2625,11 +3091,11 @@ module singida_dc_tb;
         end
         3: begin
           write_at(REG_SLICE + 16 * 3, (3 << 12) | 17, axi_edge_from(issue_edge + 15));
-          write_at(REG_CONTROL, 0, axi_edge_from(issue_edge + 23));
+          write_at(REG_CONTROL, control_word(4'hF, 0), axi_edge_from(issue_edge + 23));
         end
         4: begin
           write_at(REG_TAPSHIFT + 16 * 6, 3, axi_edge_from(commit_edge));
-          write_at(REG_CONTROL, 1, axi_edge_from(issue_edge + 8));
+          write_at(REG_CONTROL, control_word(4'hF, 1), axi_edge_from(issue_edge + 8));
         end
         5: begin
           write_at(REG_STEP + 16 * 3, 80, axi_edge_from(issue_edge));
@@ -2725,7 +3191,7 @@ module singida_dc_tb;
     // address bits 1 and 0 are ignored
     axi_write(REG_STEP + 3, 32'h42, 4'hF, -1, clock_edge);
     check_register(REG_STEP + 1, 32'h42, "STEP0 through unaligned addresses");
-    write_register(REG_CONTROL, 1);
+    write_register(REG_CONTROL, control_word(4'hF, 1));
 
     // read and write of one register at one clock_edge
     clock_edge = axi_edge_from(core_edge + 12);
@@ -2841,14 +3307,708 @@ module singida_dc_tb;
     if (last_value != 16'hFFFF) fail($sformatf("TIMEOUT ends at %0d, not at its limit", last_value));
   endtask
 
+  // BRANCH ENABLE RUNS
+  // Each run starts from rst_n with settings of its own, so that the
+  // branch_enable run takes them all in turn.
+
+  task automatic write_enables(int enables, output longint taken_edge, input longint at_edge = -1, input int strobe = 4'h1);
+    axi_write(REG_CONTROL, control_word(enables, shadow[REG_CONTROL / 4] & 1), strobe, at_edge, taken_edge);
+  endtask
+
+  task automatic set_enables(int enables);
+    longint taken;
+    write_enables(enables, taken);
+    note($sformatf("BRANCH_EN 0x%0x written at edge %0d", enables, taken));
+  endtask
+
+  // until the deskew's heads reach this symbol, a little ahead of the outputs
+  task automatic wait_sum(int symbol);
+    wait_output(symbol - 4);
+  endtask
+
+  typedef struct {
+    int branch;
+    int symbol;
+  } expected_join_t;
+
+  function automatic expected_join_t join_of(int branch, int symbol);
+    expected_join_t result;
+    result.branch = branch;
+    result.symbol = symbol;
+    return result;
+  endfunction
+
+  function automatic void check_joins(expected_join_t expected [$]);
+    if (joins.size() != expected.size()) begin
+      fail($sformatf("%0d joins, %0d expected", joins.size(), expected.size()));
+      return;
+    end
+    foreach (expected[n])
+      if (joins[n].branch != expected[n].branch || joins[n].symbol != expected[n].symbol)
+        fail($sformatf("join %0d: branch %0d at symbol %0d, expected branch %0d at symbol %0d", n, joins[n].branch, joins[n].symbol,
+                       expected[n].branch, expected[n].symbol));
+  endfunction
+
+  function automatic void check_gave_up(int expected [$]);
+    string seen;
+    seen = "";
+    foreach (gave_up[n]) seen = {seen, $sformatf(" %0d", gave_up[n])};
+    if (gave_up.size() != expected.size()) fail($sformatf("branches given up at a join:%s, %0d expected", seen, expected.size()));
+    else foreach (expected[n]) if (gave_up[n] != expected[n]) fail($sformatf("branches given up at a join:%s", seen));
+  endfunction
+
+  // every symbol reaches the output once with its tag, but for those lost on purpose
+  function automatic void check_stream(int expected_lost, bit tags = 1);
+    int lost;
+    int repeated;
+    int tag_errors;
+    int wrong;
+    score_stream(lost, repeated, tag_errors, wrong);
+    note($sformatf("stream: %0d lost, %0d repeated, %0d mistagged", lost, repeated, tag_errors));
+    if (lost != expected_lost || repeated != 0 || (tags && tag_errors != 0))
+      fail($sformatf("%0d symbols lost (%0d expected), %0d repeated, %0d mistagged", lost, expected_lost, repeated, tag_errors));
+  endfunction
+
+  task automatic run_disable_traffic();
+    default_settings();
+    frame_tags = '{0, 1, 1, 2, 3};
+    skew = '{0, 3, 6, 9};
+    power_up();
+    start_stream();
+    program_profiles();
+
+    // disabled in mid-frame, then held in reset with its valid low
+    wait_sum(FRAME + 150);
+    set_enables(4'b1011);
+    wait_sum(2 * FRAME + 100);
+    rst_b_n[2] = 0;
+    silent_from[2] = next_symbol[2];
+    silent_until[2] = total_symbols;
+    wait_drained();
+    final_checks('{0});
+    check_stream(0);
+    check_register(REG_CONTROL, control_word(4'b1011, 1), "CONTROL after the disable");
+  endtask
+
+  // Branch 3 leaves the sum and takes its new lag while disabled. Lagging, it
+  // is enabled once past its own marker of frame 0, more than 200 entries
+  // before the next, so the sum waits for it at frame 1 and it joins there.
+  // With no lag its clock runs a little ahead of the others. Leading by 192,
+  // it is enabled before its marker of frame 2 and joins there, or enabled
+  // late, after that marker went by, it is passed over with no wait and joins
+  // at frame 3.
+  task automatic run_rejoin(int lag, bit late = 0);
+    expected_join_t expected [$];
+    default_settings();
+    case (lag)
+      0: frame_tags = '{0, 1, 0, 1, 0};
+      100: frame_tags = '{0, 1, 2, 2, 0};
+      192: frame_tags = '{0, 1, 1, 1, 1};
+      default: frame_tags = '{0, 1, 2, 3, 4};
+    endcase
+    skew = '{0, 0, 0, 0};
+    ppm = '{0, 0, 0, 0};
+    phase_ps[3] = 500;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(100);
+    set_enables(4'b0111);
+    skew[3] = lag;
+    wait_sum(lag >= 0 ? lag + 160 : FRAME + (late ? 300 : 100));
+    set_enables(4'hF);
+    expected.push_back(join_of(3, lag >= 0 ? FRAME : (late ? 3 : 2) * FRAME));
+
+    // a short absence, whose join slot writes back a nonzero update
+    if (lag == 0) begin
+      wait_sum(2 * FRAME - 7);
+      set_enables(4'b0111);
+      set_enables(4'hF);
+      expected.push_back(join_of(3, 2 * FRAME));
+    end
+    wait_drained();
+    final_checks('{0});
+    check_joins(expected);
+    check_gave_up('{});
+    check_stream(0);
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    if (zero_tap_checks == 0) fail("no join slot wrote zero taps");
+  endtask
+
+  // Branch 3 lags by 150 or 192 and is enabled just after the sum's marker
+  // set of frame 1, before its own marker of that frame. It holds that
+  // marker, which the sum has passed, and releases it at 200 entries with a
+  // time-out. At frame 2 its pops alone are still below 200 while its
+  // backlog drains, but its marker lies more than 200 entries back, so the
+  // sum waits for it and it joins there.
+  task automatic run_late_marker(int lag, int after);
+    default_settings();
+    frame_tags = '{0, 1, 2, 2, 0, 1};
+    skew = '{0, 0, 0, 0};
+    ppm = '{0, 0, 0, 0};
+    phase_ps[3] = 500;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(100);
+    set_enables(4'b0111);
+    skew[3] = lag;
+    wait_sum(FRAME + after);
+    set_enables(4'hF);
+    wait_drained();
+    final_checks('{0});
+    check_joins('{join_of(3, 2 * FRAME)});
+    check_gave_up('{});
+    check_stream(0);
+    if (expected_timeout != 1) fail($sformatf("%0d time-outs, 1 expected", expected_timeout));
+    check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the join");
+  endtask
+
+  // Branch 0 sends no marker. Enabled in frame 1, it makes the sum wait at
+  // the marker of frame 2 and is given up there.
+  task automatic run_no_marker();
+    default_settings();
+    frame_tags = '{0, 1, 1, 2, 2};
+    skew = '{0, 0, 0, 0};
+    start_enables = 4'b1110;
+    unmarked_from[0] = 0;
+    unmarked_until[0] = frame_tags.size() * FRAME;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME + 100);
+    set_enables(4'hF);
+    wait_drained();
+    final_checks('{0});
+    check_joins('{});
+    check_gave_up('{0});
+    check_stream(0);
+    if (expected_timeout != 1) fail($sformatf("%0d time-outs, 1 expected", expected_timeout));
+    for (int b = 0; b < 4; b++) if (expected_overflow[b] != 0) fail($sformatf("branch %0d overflowed", b));
+    check_register(REG_CONTROL, control_word(4'b1110, 1), "CONTROL after the time-out");
+  endtask
+
+  // Branch 0 alone in the sum waits at its marker of frame 2 for branch 1,
+  // which lags by 150 symbols, and is disabled while it waits. Branch 1
+  // aligns alone at frame 2 and, stale, reads zero taps there.
+  task automatic run_last_in_sum();
+    int realigned;
+    default_settings();
+    frame_tags = '{0, 1, 2, 3};
+    skew = '{0, 150, 0, 0};
+    start_enables = 4'b0001;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME + 250);
+    set_enables(4'b0011);
+    wait_output(2 * FRAME - 1);
+    #(3us);
+    if (output_log[output_log.size() - 1].first != 2 * FRAME - 1) fail("the sum did not wait at its marker for the joiner");
+    set_enables(4'b0010);
+    wait_drained();
+    final_checks('{0, 2});
+    check_joins('{});
+    check_gave_up('{});
+    check_stream(0);
+    realigned = 0;
+    foreach (output_log[n])
+      if (output_log[n].first == 2 * FRAME) begin
+        realigned = 1;
+        if (output_log[n].members != 4'b0010) fail($sformatf("set of symbol %0d has the sum 0x%0x, branch 1 alone expected", 2 * FRAME,
+                                                             output_log[n].members));
+      end
+    if (!realigned) fail("no realignment on the joiner");
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    if (zero_tap_checks != 1) fail($sformatf("%0d slots with zero taps checked, 1 expected", zero_tap_checks));
+  endtask
+
+  // unfetched entries that the bench has seen written into EB b
+  function automatic int buffered(int branch);
+    return entries[branch].size() - (last_fetched[branch] + 1);
+  endfunction
+
+  // Branch 1 runs ahead until its buffer is near full and is disabled there.
+  // Its reader then drains it one entry at a time.
+  task automatic run_near_full();
+    longint disable_edge;
+    longint last_fetch;
+    int     closest;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2};
+    skew = '{0, 2, 4, 6};
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME / 2);
+    fill_cap[1] = 244;
+    burst_from[1] = next_symbol[1];
+    burst_until[1] = total_symbols;
+    while (buffered(1) < 240 && !expired()) @(checked);
+    note($sformatf("EB 1 holds %0d entries at the disable", buffered(1)));
+    write_enables(4'b1101, disable_edge);
+    burst_until[1] = next_symbol[1];
+    fill_cap[1] = 0;
+    wait_drained();
+    final_checks('{0});
+    check_stream(0);
+    for (int b = 0; b < 4; b++) if (expected_overflow[b] != 0) fail($sformatf("branch %0d dropped %0d symbols", b, expected_overflow[b]));
+    if (gray_checks == 0) fail("no Gray pointer step was checked");
+
+    // the disabled reader drains one entry per fetch, at most one every three cycles
+    last_fetch = -1;
+    closest = 1000;
+    foreach (entries[1][n]) begin
+      if (entries[1][n].fetch_edge <= disable_edge) continue;
+      if (last_fetch >= 0 && entries[1][n].fetch_edge - last_fetch < closest) closest = int'(entries[1][n].fetch_edge - last_fetch);
+      last_fetch = entries[1][n].fetch_edge;
+    end
+    note($sformatf("disabled reader 1: closest fetches %0d cycles apart, %0d Gray steps checked", closest, gray_checks));
+    if (closest < 3) fail($sformatf("disabled reader fetched twice in %0d cycles", closest));
+    if (last_fetched[1] != entries[1].size() - 1)
+      fail($sformatf("disabled reader 1 left %0d of %0d entries unread", entries[1].size() - 1 - last_fetched[1], entries[1].size()));
+  endtask
+
+  // Branch 2 is enabled while held in reset. Released in time, it joins at
+  // the next marker. Held past the marker, it is passed over there with no
+  // wait, and joins at the one after.
+  task automatic run_enable_in_reset();
+    default_settings();
+    frame_tags = '{0, 1, 2, 3, 4};
+    skew = '{0, 3, 6, 9};
+    power_up();
+    start_stream();
+    program_profiles();
+    for (int round = 0; round < 2; round++) begin
+      int frame;
+      frame = 2 * round;
+      wait_sum(frame * FRAME + 200);
+      set_enables(4'b1011);
+      rst_b_n[2] = 0;
+      silent_from[2] = next_symbol[2];
+      silent_until[2] = total_symbols;
+      wait_sum(frame * FRAME + 300);
+      set_enables(4'hF);
+      wait_sum(round == 0 ? frame * FRAME + 340 : (frame + 1) * FRAME + 250);
+      rst_b_n[2] = 1;
+      silent_until[2] = next_symbol[2];
+    end
+    wait_drained();
+    final_checks('{0});
+    check_joins('{join_of(2, FRAME), join_of(2, 4 * FRAME)});
+    check_gave_up('{});
+    check_stream(0);
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL at the end");
+  endtask
+
+  // The vote over three, two and one branches, and over four again once
+  // the others join.
+  task automatic run_sum_votes();
+    switch_event_t expected [$];
+    default_settings();
+    frame_tags = '{0, 1, 1, 2, 2, 6, 6, 7};
+    skew = '{0, 3, 6, 9};
+    tag_override[0][1] = 5;
+    tag_override[3][1] = 2;
+    tag_override[1][2] = 3;
+    tag_override[2][2] = 4;
+    tag_override[3][2] = 5;
+    tag_override[2][4] = 4;
+    tag_override[3][4] = 3;
+    tag_override[0][6] = 7;
+    tag_override[1][6] = 7;
+    tag_override[2][6] = 5;
+    tag_override[3][6] = 5;
+    tag_override[3][7] = 5;
+
+    // branch 3, the latest, stays, so that the others hold their markers when it joins them
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(100);
+    set_enables(4'b1110);
+    wait_sum(2 * FRAME + 100);
+    set_enables(4'b1100);
+    wait_sum(4 * FRAME + 100);
+    set_enables(4'b1000);
+    wait_sum(5 * FRAME + 100);
+    set_enables(4'hF);
+    wait_drained();
+    final_checks('{0});
+    check_joins('{join_of(0, 6 * FRAME), join_of(1, 6 * FRAME), join_of(2, 6 * FRAME)});
+    check_stream(0, 0);
+    expected.push_back(switch_event(0, 1, 0, 0));
+    expected.push_back(switch_event(1, 2, 0, 0));
+    expected.push_back(switch_event(2, 6, 0, 0));
+    expected.push_back(switch_event(6, 7, 0, 0));
+    if (switches_seen.size() != expected.size()) fail($sformatf("%0d switches, %0d expected", switches_seen.size(), expected.size()));
+    else
+      foreach (expected[n])
+        if (switches_seen[n].old_profile != expected[n].old_profile || switches_seen[n].new_profile != expected[n].new_profile)
+          fail($sformatf("switch %0d: %0d -> %0d, expected %0d -> %0d", n, switches_seen[n].old_profile, switches_seen[n].new_profile,
+                         expected[n].old_profile, expected[n].new_profile));
+  endtask
+
+  // No branch enabled: alignment drops and every reader drains, until all
+  // are enabled again and align at their next common marker.
+  task automatic run_all_disabled();
+    int before_drop;
+    int status;
+    longint clock_edge;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2, 2};
+    skew = '{0, 3, 6, 9};
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME + 100);
+    set_enables(4'b0000);
+    #(5us);
+    axi_read(REG_STATUS, status, -1, clock_edge);
+    if (status[0] != 0 || status[27:24] != 0 || status[23:20] != 0)
+      fail($sformatf("STATUS 0x%08x with no branch enabled: not aligned, no sum and no marker held expected", status));
+    wait_symbol(0, 2 * FRAME + 200);
+    set_enables(4'hF);
+    wait_drained();
+    final_checks('{0, 3});
+    before_drop = 0;
+    foreach (output_log[n]) if (output_log[n].first < 3 * FRAME) before_drop++;
+    check_stream(3 * FRAME - before_drop);
+    for (int b = 0; b < 4; b++) if (expected_overflow[b] != 0) fail($sformatf("branch %0d dropped %0d symbols", b, expected_overflow[b]));
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs with every branch disabled", expected_timeout));
+  endtask
+
+  // commit edge of a marker set, from the fetch that follows it on a member
+  task automatic wait_commit(int branch, int symbol, output longint commit_edge);
+    int entry;
+    commit_edge = -1;
+    entry = -1;
+    while (commit_edge < 0 && !expired()) begin
+      @(checked);
+      if (entry < 0 && entries[branch].size() > 0 && entries[branch][entries[branch].size() - 1].symbol > symbol)
+        for (int n = entries[branch].size() - 1; n >= 0 && entry < 0; n--)
+          if (entries[branch][n].symbol == symbol + 1) entry = n;
+      if (entry >= 0) commit_edge = entries[branch][entry].fetch_edge;
+    end
+    if (commit_edge >= 0 && (commit_edge - slot_origin) % 8 != 0)
+      fail($sformatf("fetch after symbol %0d of branch %0d at edge %0d, off the slot grid", symbol, branch, commit_edge));
+  endtask
+
+  task automatic enables_at(int enables, longint clock_edge, string what);
+    longint taken;
+    write_enables(enables, taken, clock_edge);
+    note($sformatf("BRANCH_EN 0x%0x %s, at edge %0d", enables, what, taken));
+    if (taken != clock_edge) fail($sformatf("BRANCH_EN write aimed at edge %0d taken at %0d", clock_edge, taken));
+  endtask
+
+  // Enable writes in the slot of a switch commit (S-1) and in the switch slot
+  // (S). A write takes effect at the first decision edge after it, which the
+  // votes of frames 1 and 5 tell apart.
+  task automatic run_switch_slot();
+    switch_event_t expected [$];
+    longint        commit_edge;
+    default_settings();
+    frame_tags = '{0, 1, 2, 3, 4, 4, 0, 0};
+    skew = '{0, 2, 4, 6};
+    initial_burst = 96;
+    tag_override[2][1] = 5;
+    tag_override[3][1] = 5;
+    tag_override[1][2] = 6;
+    tag_override[2][2] = 6;
+    tag_override[0][5] = 5;
+    tag_override[1][5] = 5;
+    tag_override[2][5] = 7;
+    tag_override[3][5] = 7;
+    power_up();
+    start_stream();
+    program_profiles();
+
+    // frame 1: branch 3 disabled two edges before the commit, so the switch set votes over three
+    wait_output(FRAME - 30);
+    commit_edge = slot_origin + 8 * predict_slot(FRAME) - 8;
+    enables_at(4'b0111, commit_edge - 2, "before the commit of frame 1");
+
+    // frame 2: branch 3 enabled at the commit edge, in slot S-1, so it joins at frame 3
+    wait_output(2 * FRAME - 30);
+    commit_edge = slot_origin + 8 * predict_slot(2 * FRAME) - 8;
+    enables_at(4'hF, commit_edge, "at the commit of frame 2");
+
+    // frames 3 and 4: branch 0 disabled and enabled in the switch slot
+    wait_commit(1, 3 * FRAME, commit_edge);
+    enables_at(4'b1110, commit_edge + 10, "in the switch slot of frame 3");
+    wait_commit(1, 4 * FRAME, commit_edge);
+    enables_at(4'hF, commit_edge + 12, "in the switch slot of frame 4");
+
+    // frame 5: branch 1 disabled in slot S-1, so it still votes in the switch set
+    wait_output(5 * FRAME - 30);
+    commit_edge = slot_origin + 8 * predict_slot(5 * FRAME) - 8;
+    enables_at(4'b1101, commit_edge + 4, "in slot S-1 of frame 5");
+
+    // frame 6: branch 1 enabled in slot S-1 joins at frame 7
+    wait_output(6 * FRAME - 30);
+    commit_edge = slot_origin + 8 * predict_slot(6 * FRAME) - 8;
+    enables_at(4'hF, commit_edge + 2, "in slot S-1 of frame 6");
+    wait_drained();
+    final_checks('{0});
+    check_joins('{join_of(3, 3 * FRAME), join_of(0, 5 * FRAME), join_of(1, 7 * FRAME)});
+    check_stream(0, 0);
+    expected.push_back(switch_event(0, 1, 0, 0));
+    expected.push_back(switch_event(1, 6, 0, 0));
+    expected.push_back(switch_event(6, 3, 0, 0));
+    expected.push_back(switch_event(3, 4, 0, 0));
+    expected.push_back(switch_event(4, 0, 0, 0));
+    if (switches_seen.size() != expected.size()) fail($sformatf("%0d switches, %0d expected", switches_seen.size(), expected.size()));
+    else
+      foreach (expected[n])
+        if (switches_seen[n].old_profile != expected[n].old_profile || switches_seen[n].new_profile != expected[n].new_profile)
+          fail($sformatf("switch %0d: %0d -> %0d, expected %0d -> %0d", n, switches_seen[n].old_profile, switches_seen[n].new_profile,
+                         expected[n].old_profile, expected[n].new_profile));
+  endtask
+
+  // next rising edge of bclk b after this time
+  function automatic longint bclk_edge_after(int branch, longint time_ps);
+    longint edge_ps;
+    edge_ps = bclk_edge_ps[branch];
+    while (edge_ps <= time_ps) edge_ps += bclk_period_ps[branch];
+    return edge_ps;
+  endfunction
+
+  // Branch 3 fills its buffer while a stalled branch 0 holds the sum, and is
+  // disabled by a write two edges before a decision edge. Its reader drains
+  // from the write on. The symbol that fills the buffer is written before
+  // writer 3 can see the reader's first read, and the next one finds the
+  // buffer full: an overflow of a disabled branch, which reaches the core
+  // after the decision edge.
+  task automatic run_overflow_disabled();
+    int     head_symbol;
+    longint write_edge;
+    longint decision_edge;
+    longint fill_edge_ps;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2};
+    skew = '{0, 2, 4, 6};
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME + 50);
+    stall_branch(0, next_symbol[0] + 2);
+    wait_stalled(0);
+
+    // the sum stops once branch 0 has no head left
+    while (buffered(0) > 0 && !expired()) @(checked);
+    repeat (40) @(checked);
+    head_symbol = entries[3][last_fetched[3]].symbol;
+    stall_branch(3, head_symbol + 256);
+    burst_from[3] = next_symbol[3];
+    burst_until[3] = head_symbol + 264;
+    wait_stalled(3);
+    note($sformatf("EB 3 holds %0d entries behind its head", buffered(3)));
+    if (buffered(3) != 255) fail($sformatf("EB 3 holds %0d entries, 255 expected", buffered(3)));
+
+    decision_edge = core_edge + 10;
+    while ((decision_edge - slot_origin) % 8 != 0) decision_edge++;
+    write_edge = decision_edge - 2;
+    fill_edge_ps = bclk_edge_after(3, time_of_edge(write_edge + 1)) - bclk_period_ps[3];
+    release_plan_ps[3] = fill_edge_ps - 1;
+    enables_at(4'b0111, write_edge, "while EB 3 is one entry short of full");
+    wait_until_ps(fill_edge_ps + 6 * bclk_period_ps[3]);
+    release_plan_ps[0] = now_ps();
+    wait_drained();
+    final_checks('{0});
+    check_stream(0);
+    note($sformatf("branch 3 dropped %0d symbols, disabled at edge %0d", expected_overflow[3], decision_edge));
+    if (expected_overflow[3] == 0) fail("branch 3 dropped no symbol after its disable");
+    foreach (dropped_offers[3][n])
+      if (dropped_offers[3][n] + bclk_period_ps[3] <= time_of_edge(write_edge))
+        fail($sformatf("branch 3 dropped a symbol at %0d ps, before its disable", dropped_offers[3][n] + bclk_period_ps[3]));
+  endtask
+
+  // A joiner without markers is given up on at frame 2 at a commit edge that
+  // the run sets by the arrival of the entry that takes branch 0 past 200,
+  // and a CONTROL write is taken at that edge. With byte 0 strobed the write
+  // wins, and the joiner is given up again at frame 3. Otherwise the clear
+  // wins.
+  task automatic run_clear_meets_write(int strobe);
+    int     limit_symbol;
+    longint arrival_ps;
+    longint target_edge;
+    longint taken;
+    int     expected_control;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2};
+    skew = '{0, 16, 16, 0};
+    start_enables = 4'b0111;
+    unmarked_from[3] = 0;
+    unmarked_until[3] = frame_tags.size() * FRAME;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME + 100);
+    set_enables(4'hF);
+
+    // the entry that takes EB 0 past 200 behind its marker head
+    limit_symbol = 2 * FRAME + 201;
+    stall_branch(0, limit_symbol);
+    wait_stalled(0);
+    if (buffered(0) != 200) fail($sformatf("EB 0 holds %0d entries behind its marker, 200 expected", buffered(0)));
+    target_edge = core_edge + 16;
+    while ((target_edge - slot_origin) % 8 != 0) target_edge++;
+
+    // written about 7 cycles before the decision edge, seen there as occupancy 201
+    arrival_ps = bclk_edge_after(0, time_of_edge(target_edge - 10));
+    release_plan_ps[0] = arrival_ps - bclk_period_ps[0] - 1;
+    expected_control = strobe[0] ? control_word(4'hF, 1) : control_word(4'b0111, 1);
+    write_enables(4'hF, taken, target_edge, strobe);
+    if (taken != target_edge) fail($sformatf("CONTROL write aimed at edge %0d taken at %0d", target_edge, taken));
+    wait_sum(2 * FRAME + 100);
+    check_register(REG_CONTROL, expected_control, strobe[0] ? "CONTROL written at the clear edge" : "CONTROL cleared at a write without byte 0");
+
+    // a joiner that stays enabled is given up again at the next marker
+    wait_drained();
+    final_checks('{0});
+    if (gave_up_edges.size() == 0 || gave_up_edges[0] != target_edge)
+      fail($sformatf("branch 3 given up at edge %0d, the run aimed at edge %0d", gave_up_edges.size() > 0 ? gave_up_edges[0] : -1, target_edge));
+    if (strobe[0]) begin
+      check_gave_up('{3, 3});
+      if (control_clears_lost != 1) fail($sformatf("%0d clears met a write, 1 expected", control_clears_lost));
+    end else check_gave_up('{3});
+    check_register(REG_CONTROL, control_word(4'b0111, 1), "CONTROL at the end");
+    check_stream(0);
+  endtask
+
+  // Branch 0 disabled and enabled again between two decision edges stays in
+  // the sum untouched. Across a decision edge it leaves the sum, and joins
+  // again at the next marker, which it holds ahead of the others, after a few
+  // sets out.
+  task automatic run_enable_blink();
+    longint commit_edge;
+    default_settings();
+    frame_tags = '{0, 1, 2, 2};
+    skew = '{0, 3, 6, 9};
+    initial_burst = 96;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_commit(1, FRAME, commit_edge);
+    enables_at(4'b1110, commit_edge + 8 * 20, "at a decision edge");
+    enables_at(4'hF, commit_edge + 8 * 20 + 6, "before the next one");
+    wait_sum(2 * FRAME - 12);
+    commit_edge = slot_origin + 8 * predict_slot(2 * FRAME - 5) - 8;
+    enables_at(4'b1110, commit_edge - 2, "before a decision edge");
+    enables_at(4'hF, commit_edge + 4, "after it");
+    wait_drained();
+    final_checks('{0});
+    check_joins('{join_of(0, 2 * FRAME)});
+    check_gave_up('{});
+    check_stream(0);
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+  endtask
+
+  // A fault of a member drops alignment at once: STATUS read six edges after
+  // a reset of branch 1 that starts just after a decision edge. Then a
+  // sequence gap on each of branches 1 to 3 while aligned: the branch runs
+  // 240 symbols ahead past a marker, fills its buffer while another branch
+  // stalls the sum and drops one symbol. The stream realigns on that marker,
+  // which is still buffered, and the sets after it meet the gap.
+  task automatic run_member_faults();
+    longint decision_edge;
+    longint read_edge;
+    int     status;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2, 2, 3, 3, 4};
+    skew = '{0, 4, 8, 12};
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(200);
+    decision_edge = core_edge + 4;
+    while ((decision_edge - slot_origin) % 8 != 0) decision_edge++;
+    wait_until_ps(time_of_edge(decision_edge) + 1000);
+    rst_b_n[1] = 0;
+    axi_read(REG_STATUS, status, decision_edge + 6, read_edge);
+    if (read_edge != decision_edge + 6) fail($sformatf("STATUS read aimed at edge %0d taken at %0d", decision_edge + 6, read_edge));
+    if (status[0] != 0 || status[27:24] != 0 || status[19:16] != 4'b0010)
+      fail($sformatf("STATUS 0x%08x six edges after a reset of branch 1 in the sum, alignment and sum dropped expected", status));
+    wait_until_ps(release_time(now_ps() + 300000));
+    rst_b_n[1] = 1;
+    for (int b = 1; b < 4; b++) begin
+      int marker;
+      int stalled;
+      marker = 2 * b * FRAME;
+      stalled = b == 3 ? 2 : 3;
+      fill_cap[b] = 240;
+      burst_from[b] = marker - 500;
+      burst_until[b] = marker + 250;
+      wait_symbol(b, marker + 10);
+      stall_branch(stalled, next_symbol[stalled] + 1);
+      fill_cap[b] = 0;
+      single_drop[b] = 1;
+      while (single_drop[b] && !expired()) @(checked);
+      release_plan_ps[stalled] = now_ps();
+    end
+    wait_drained();
+    final_checks('{0, 1, 2, 3, 4, 5, 6, 7});
+    if (expected_seqgap < 3) fail($sformatf("%0d sequence gaps while aligned, 3 expected", expected_seqgap));
+    for (int b = 1; b < 4; b++) if (expected_overflow[b] != 1) fail($sformatf("branch %0d dropped %0d symbols, 1 expected", b, expected_overflow[b]));
+  endtask
+
+  task automatic run_scenario(string name);
+    case (name)
+      "disable_traffic": run_disable_traffic();
+      "rejoin_lag0": run_rejoin(0);
+      "rejoin_lag100": run_rejoin(100);
+      "rejoin_lag192": run_rejoin(192);
+      "rejoin_lead192": run_rejoin(-192);
+      "rejoin_lead_late": run_rejoin(-192, 1);
+      "late_marker150": run_late_marker(150, 50);
+      "late_marker192": run_late_marker(192, 5);
+      "no_marker": run_no_marker();
+      "last_in_sum": run_last_in_sum();
+      "near_full": run_near_full();
+      "enable_in_reset": run_enable_in_reset();
+      "sum_votes": run_sum_votes();
+      "all_disabled": run_all_disabled();
+      "switch_slot": run_switch_slot();
+      "overflow_disabled": run_overflow_disabled();
+      "clear_meets_write": run_clear_meets_write(4'b0001);
+      "clear_meets_byte1": run_clear_meets_write(4'b0010);
+      "enable_blink": run_enable_blink();
+      "member_faults": run_member_faults();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  string branch_runs [$] = '{"disable_traffic", "rejoin_lag0", "rejoin_lag100", "rejoin_lag192", "rejoin_lead192",
+                             "rejoin_lead_late", "late_marker150", "late_marker192", "no_marker", "last_in_sum",
+                             "near_full", "enable_in_reset", "sum_votes", "all_disabled", "switch_slot",
+                             "overflow_disabled", "clear_meets_write", "clear_meets_byte1", "enable_blink",
+                             "member_faults"};
+
+  task automatic run_branch_enable();
+    foreach (branch_runs[n]) begin
+      int errors_before;
+      errors_before = error_count;
+      if (n > 0) stop_for_restart();
+      scenario_name = branch_runs[n];
+      scenario_deadline_ps = now_ps() + 500_000_000;
+      note($sformatf("run %s", scenario_name));
+      run_scenario(scenario_name);
+      $display("RUN %s %s", scenario_name, error_count == errors_before ? "PASS" : $sformatf("FAIL (%0d errors)", error_count - errors_before));
+    end
+    scenario_deadline_ps = -1;
+  endtask
+
   // RUN SELECTION
 
   initial begin
     longint watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    scenario_name = test_name;
     trace = $test$plusargs("trace");
     watchdog_ns = 600000;
     if (test_name == "counters") watchdog_ns = 900000;
+    if (test_name == "branch_enable") watchdog_ns = 4000000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     fork
       begin
@@ -2869,7 +4029,8 @@ module singida_dc_tb;
       "switch_writes": run_switch_writes();
       "registers": run_registers();
       "counters": run_counters();
-      default: fail($sformatf("unknown test %s", test_name));
+      "branch_enable": run_branch_enable();
+      default: run_scenario(test_name);
     endcase
     identify_memories();
     // a failing run exits with a nonzero status
