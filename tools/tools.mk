@@ -34,11 +34,6 @@ LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.3
 # (CLOCK_TRUNK_TCL, read after the spine is built).
 LAYPNR_TRUNK_TCL := set_net_routing -layers Metal4-Metal5 [get_nets clk_scan_spine_*]
 
-# The router's repair in a functional ECO keeps every cell where it stands,
-# rebuilds no logic, and pads for hold only the ends that miss the margin
-# (by default it also pads ends that meet it narrowly).
-ECO_REPAIR_ARGS := -skip_cell_moves -skip_remap -hold_missed_only
-
 # $(call layout,TARGETS,EXTRA_WORDS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
