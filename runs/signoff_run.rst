@@ -9,7 +9,7 @@ capture at the slow, typical and fast corners, with the figures recorded in
 
 ::
 
-    signoff 1.6d: singida_dc (block, ihp-sg13g2); logs in /var/cache/singida_dc/build/signoff/singida_dc
+    signoff 1.6d: singida_dc (block, ihp-sg13g2); logs in build/signoff/singida_dc
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
