@@ -473,12 +473,13 @@ Driving the enables
   Such a branch should be enabled again only after the drain.
 * TIMEOUT also counts held markers released during a search, while not
   aligned or while a branch is joining, which leave the branch enabled.
-* A profile switch while a branch is out of the sum saves that lane's frozen
-  taps into the old profile's snapshot, and a switch back to that profile
-  restores them, also after the branch has rejoined from zero. Software that
-  wants a clean lane avoids switching back while the branch is out, or takes
-  the branch out and puts it back after the switch, which zeroes the lane's
-  taps again.
+* A lane's snapshots are marked invalid when the sum goes on without its
+  disabled branch, and a switch while the branch is out marks none of its
+  taps valid. A switch after the branch has rejoined therefore rescales that lane
+  from its own taps while the other lanes restore, and software need not
+  order switches and enables. ``STATUS[15:8]`` shows a profile's bit while
+  any lane holds a valid snapshot of it. A branch reset or another fault
+  leaves the snapshots valid.
 
 Test
 ----

@@ -155,7 +155,11 @@ bits   content
 0      aligned
 1      banks ready (initialization done)
 6:4    current profile
-15:8   snapshot valid bits, bit 8 + p for profile p
+15:8   snapshot valid, bit 8 + p for profile p: 1 while at least one
+       lane holds a valid snapshot of profile p, 0 when a switch to p
+       rescales every lane. The field is the OR of the four lanes' bits
+       of each profile (plan, Snapshot valid bits). With ``BRANCH_EN``
+       at 0xF the lanes agree, and the field reads as in release 1.1.
 19:16  branch b in reset, as the core sees it
 23:20  branch b holds a start of frame while not aligned. In release
        1.1, branch b is enabled, outside the sum, and holds a start of
@@ -249,13 +253,22 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
        used one slot later. A set already staged or issued keeps its samples
        and vote.
    * - ``BRANCH_EN`` write during a profile switch (release 1.1)
-     - The switch keeps what was latched at its commit. A branch disabled by
-       the write is saved, restored and rescaled with the other lanes, and its
-       sample is zero from the first set committed under the write. A branch
-       enabled by the write joins by the usual rules, and its tag counts in
-       the vote of its join set. If that set is a switch set, lane b reads
-       zero taps in the switch slot in place of the restored or rescaled
-       ones.
+     - The switch keeps what was latched at its commit, each lane's choice
+       of restore or rescale included. A branch disabled by the write is
+       saved with the other lanes, and its sample is zero from the first set
+       committed under the write. Its snapshot bits clear one core cycle
+       after the decision edge at which it leaves the sum, the bit that the
+       save sets included. A branch enabled by the write joins by the usual
+       rules, and its tag counts in the vote of its join set. If that set is
+       a switch set, lane b reads zero taps in the switch slot in place of
+       the restored or rescaled ones, and the save sets no bit of lane b.
+   * - STATUS read while snapshot bits change
+     - A save sets its bits at the decision edge that ends the save slot,
+       and a lane's bits clear one core cycle after the decision edge at
+       which it becomes stale. A read registered at an edge returns the bits
+       from before that edge, so the read at the decision edge shows neither
+       and the read one clk_axi cycle later shows both. A bit that a save
+       sets and a clear removes in those two cycles never shows.
    * - ``BRANCH_EN`` write while the branch is in reset (release 1.1)
      - A write of 0 disables the branch, whose reset then no longer blocks
        alignment. A write of 1 makes the branch joining, and its reader keeps

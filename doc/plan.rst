@@ -379,12 +379,14 @@ down as follows.
   z+6, which is applied three slots after that set's issue. From then on the
   taps of lane b stay as they are.
 
-Profile switches save, restore and rescale lane b as they do the other lanes.
-A switch while branch b is out of the sum saves the taps at which lane b
-stopped into the old profile's snapshot, and a later switch back to that
-profile restores them, even after branch b has rejoined from zero. The
-snapshots have one valid bit per profile and none per lane, so this is kept
-as documented behaviour.
+Lane b becomes stale at the commit of set z, or at an earlier decision edge
+without a commit at which it leaves the sum by its enable, and its snapshot
+valid bits clear one edge later. A switch while branch b is out of the sum
+still writes the taps at which lane b stopped into the old profile's
+snapshot, but sets no bit of lane b, so no later switch restores them. After
+branch b rejoins, a switch to a profile of which lane b holds no valid
+snapshot rescales lane b from its own taps, while the other lanes may
+restore.
 
 Joining
 ^^^^^^^
@@ -499,9 +501,11 @@ the sum for at least the ten sets before set n, the updates that slots n to
 n+2 apply are zero for lane b. Its output is then zero in slots n to n+3, and
 the update of set n, which slot n+3 applies, is the first to move a tap (tap
 0). The lane adapts back from zero and never sums taps frozen while it was
-out of the sum, except through a snapshot (see Disabled branch). When set n
+out of the sum, because its snapshot valid bits cleared when it became stale
+and no save sets them while it is stale (see Snapshot valid bits). When set n
 is also a switch set, the zero taps take the place of lane b's restored or
-rescaled taps in slot n. Lane b's snapshot in the bank is kept.
+rescaled taps in slot n, and the save of slot n-1 sets no bit of lane b. The
+snapshots in lane b's bank keep their contents.
 
 A joining branch votes from its join set on. Its last sequence is loaded at the
 join set, so its sequence check starts with the next set.
@@ -606,21 +610,26 @@ current profile and SWITCHES change at that edge, which is not an edge of
 clk_axi, so every register read and every port shows the values of release
 1.0.
 
-Let S be the slot of a switch set, with old profile P and new profile Q.
+Let S be the slot of a switch set, committed at decision edge D (the start
+of slot S-1), with old profile P and new profile Q. Every lane b has a
+snapshot valid bit ``valid[p][b]`` for each profile p, 32 bits in all.
 
-* At the commit (the start of slot S-1), profile control latches P, Q,
-  whether Q's snapshot is valid, and the shift difference
-  ``d = TAPSHIFT[Q] - TAPSHIFT[P]``. Register writes after the commit do not
-  change this switch.
+* At the commit, profile control latches P, Q, the shift difference
+  ``d = TAPSHIFT[Q] - TAPSHIFT[P]``, and for every lane b the bit
+  ``valid[Q][b]`` as it stands in slot cycle 7 before D. Register writes and
+  changes of the bits after that cycle do not change this switch.
 * Save: the writes of slot S-1 go to P's snapshot (``0x10 + 8P + k``) in place
-  of the other copy. P's snapshot valid bit is set only if at least one set
-  was issued in profile P since ``rst_n``, counting a set issued in slot S-1,
-  and it is set at the end of slot S-1. The snapshot then holds the taps
+  of the other copy, in all four lanes. The snapshot then holds the taps
   after the update of set S-4.
-* Restore: if Q's snapshot is valid, slot S reads it in place of the copy.
-* Rescale: otherwise slot S reads P's snapshot, just saved, and shifts each
-  read value by d on the read path, right by d when d >= 0 (``>>>``) and left
-  by -d with saturation to COEF_W bits when d < 0.
+* Restore: a lane whose latched bit is 1 reads its snapshot of Q in slot S in
+  place of the copy.
+* Rescale: a lane whose latched bit is 0 reads its own snapshot of P, just
+  saved, and shifts each read value by d on the read path, right by d when
+  d >= 0 (``>>>``) and left by -d with saturation to COEF_W bits when d < 0.
+  Restore and rescale are therefore chosen lane by lane, with one d for the
+  switch.
+* A lane that enters the sum stale at set S reads zero taps in slot S in
+  place of either (see Joining).
 * The filter of set S uses these read values, and slot S writes them to the
   other copy with a zero update.
 * The updates still due from the three sets before S (applied in slots S,
@@ -628,6 +637,93 @@ Let S be the slot of a switch set, with old profile P and new profile Q.
 
 A switch set is at least 400 sets after the previous one, so two switches
 never overlap.
+
+Snapshot valid bits
+~~~~~~~~~~~~~~~~~~~
+
+A valid bit says that the lane's snapshot of the profile holds taps that the
+lane adapted while its branch was in the sum, so that a switch to the
+profile may restore them. Saves set the bits, and a lane's bits clear when
+the lane becomes stale. ``rst_n`` clears all 32 bits, the record of sets
+issued in each profile and the stale flags, so every switch rescales every
+lane until a save has set a bit.
+
+A save sets ``valid[P][b]`` at the decision edge that ends slot S-1 (D+8)
+when all of the following hold:
+
+* lane b is not stale in slot cycle 7 before D
+* branch b is a member of set S
+* a set has been issued in profile P since ``rst_n``, counting the set issued
+  in slot S-1
+
+The first two conditions imply that branch b is in set S and, if a set was
+committed before S, in the last such set. A lane that joins at set S, and a
+lane that leaves at D because set S is committed without it, therefore get
+no bit, although slot S-1 writes their taps to P's snapshot as it does in
+every lane. The third condition stays one bit per profile. With the first
+two it gives the same bits as a record per lane would, because the last set
+committed before S contains every lane that is not stale at D and carries P.
+It fails only when S is the first set committed since ``rst_n``.
+
+Lane b becomes stale at a decision edge E by the rule of Joining: a set is
+committed at E without branch b (the set that sets alignment included), or
+no set is committed at E and branch b leaves the sum because its
+``BRANCH_EN`` bit reads 0. Its eight bits then clear at edge E+1, where
+profile control takes the change from the deskew's register, as it takes
+the commit and the vote. Because no save sets a bit of a lane that is stale
+at its commit, a stale lane holds no valid bit from E+1 on.
+
+An alignment drop on a fault (a branch reset, an overflow, a marker mismatch
+or a sequence gap) clears nothing. It clears ``IN_SUM`` and commits no set,
+so no lane becomes stale, and the lanes that align again at the next common
+marker go on with their taps and bits. A branch disabled while the block is
+not aligned becomes stale at the set that aligns the others without it. A
+branch reset clears no bit in any state.
+
+No decision edge lies between the commit at D and the start of slot S at
+D+8. Around a switch the bits therefore change as follows.
+
+* A lane that becomes stale at D gets no bit from the save. It is restored
+  or rescaled in slot S by its bit from before D, which matters because its
+  output runs down from those taps (see Disabled branch), and its bits clear
+  at D+1.
+* A lane that becomes stale at D+8 is a member of set S, whose filter uses
+  its restored or rescaled taps. The save sets its bit of P at D+8, and
+  the clear removes it at D+9, so the clear wins. A design that takes both at
+  one edge must give the clear priority.
+* The bits latched at D are those of slot cycle 7. A clear that D causes
+  lands at D+1 and is not latched. If D also ends the save slot of an
+  earlier switch, the bits that this save sets at D are not latched either.
+  That needs two switch sets in adjacent slots, which frames of 400 symbols
+  never give.
+
+The rules above give the bits of slot cycles 1 to 7. In slot cycle 0 the
+registers still hold a bit that a clear of the preceding decision edge
+removes at the end of that cycle. The model applies the sets and clears of a
+decision edge together, the clear winning, and the bench compares its bits
+with the RTL's in slot cycles 1 to 7.
+
+``STATUS[15:8]`` bit 8 + p is the OR of ``valid[p][b]`` over the four lanes.
+It is 1 while some lane holds a valid snapshot of profile p, and 0 when a
+switch to p would rescale every lane. We give the 32 bits no register of
+their own. The block alone chooses restore or rescale, and a stale lane
+re-enters from zero taps whatever its bits, so software has no use for a
+lane's bit. A new address would also read nonzero where release 1.1 reads
+zero at an unlisted address. The bench reads the 32 bits in the RTL.
+
+With ``BRANCH_EN`` held at 0xF no lane is ever stale, for these reasons.
+
+* The set that sets alignment contains every enabled branch, so all four,
+  and the sum then keeps all four. A branch leaves it only by its enable, or
+  by an alignment drop, which takes all four out and commits no set.
+* No branch is joining while aligned, so no give-up clears an enable bit.
+
+Every save then finds all four lanes not stale and in set S, and sets P's
+bit in every lane at D+8 under release 1.1's condition on issued sets, and no
+bit ever clears. The four lanes hold equal bits, each lane makes release
+1.1's choice of restore or rescale, no lane reads zero taps, and
+``STATUS[15:8]`` equals release 1.1's field at every read. Faults and branch
+resets clear no bit in either release, so this holds across them.
 
 Parameter writes
 ~~~~~~~~~~~~~~~~
