@@ -29,8 +29,9 @@ EB (sram_2p_256x32)       4       A: bclk b,   elastic buffer, one entry per sym
                                   B: clk_core
 branch_reader             4       clk_core     read pointer, write-pointer synchronizer, head
                                                register, occupancy, branch-reset flush
-deskew                    1       clk_core     slot counter, alignment, staging register,
-                                               tag vote, sequence check, event counters
+deskew                    1       clk_core     slot counter, alignment, branch states,
+                                               staging register, tag vote, sequence check,
+                                               event counters
 equalizer                 4       clk_core     11-sample delay line, filter multipliers,
                                                update multipliers, bank controller
 bank (sram_2p\_...)       4       clk_core     two working copies and eight snapshots
@@ -234,58 +235,14 @@ after that. A reader has at most one fetch under way, so it can
 discard one entry every 3 cycles. Its occupancy is the synchronized write
 pointer minus its read pointer, in entries not yet fetched.
 
-The deskew decides at the last edge of every slot (the edge that starts slot
-cycle 0), in this order.
-
-1. The staged set, if there is one, is issued. A committed set is always
-   issued.
-2. If the banks are ready, no branch is in reset and all four heads are valid:
-
-   * while aligned, the heads are checked. Every set must carry a start of
-     frame on all four branches or on none, and each sequence must be the one
-     after that branch's sequence in the previous set. A set that passes is
-     committed, and its heads are popped. A set that fails drops alignment,
-     is neither committed nor popped, and counts a marker mismatch, a
-     sequence gap or both.
-   * while not aligned, a set is committed when all four heads hold a start
-     of frame. This first set sets alignment.
-
-While not aligned, a reader pops its head at any cycle unless the head is a
-start of frame, which it holds. A held head is released (popped, and the
-search goes on) when the occupancy exceeds 200 entries, and this counts a
-time-out.
-
-Alignment also drops when an overflow of any branch reaches the core, and
-while any branch is in reset. Each cause is counted. A symbol lost upstream of
-a port is found at the next frame marker at the latest, as a marker mismatch.
-
-The frames of the modem are at least 400 symbols long. The buffers are 256
-entries, and the largest branch skew is 192 symbols. A branch that holds a
-marker while another branch is more than 200 symbols behind releases it 8
-symbols before the next marker of a 400-symbol frame could arrive, so a set one
-frame apart never passes as aligned.
-
-Branch enable (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Under the rules above, one demodulator that loses lock, and is held in reset
-or stops its valid, stops the output of all four branches. Release 1.1 lets
-software take a branch out of the sum and put it back, so the block keeps
-combining the branches that remain. ``BRANCH_EN`` (``CONTROL[7:4]``) enables
-each branch, and ``IN_SUM`` (``STATUS[27:24]``) shows which branches the
-committed sets contain. The interface note gives both fields.
-
-In release 1.1 the rules of this section replace the commit and alignment
-rules above and the vote of the next section. With ``BRANCH_EN`` at its reset
-value of 0xF they give the behaviour of release 1.0 in every case, the taps
-included.
-
-States
-^^^^^^
-
-Each branch is in one of three states. For the commit, the checks, the vote
-and ``IN_SUM``, a branch changes state only at a decision edge, the last edge
-of a slot. Its reader follows a write sooner, as described below.
+Software can take a branch out of the sum, for example while its demodulator
+has lost lock, and put it back once it delivers frames again, so the block
+keeps combining the branches that remain. ``BRANCH_EN`` (``CONTROL[7:4]``,
+reset 0xF) enables each branch, and ``IN_SUM`` (``STATUS[27:24]``) shows
+which branches the committed sets contain. Each branch is in one of three
+states. For the commit, the checks, the vote and ``IN_SUM``, a branch changes
+state only at a decision edge, the last edge of a slot. Its reader follows a
+write sooner (see Branch enable).
 
 ==========  ===========================  ===================================================
 state       ``BRANCH_EN[b]``,            what the deskew does with branch b
@@ -297,11 +254,67 @@ disabled    0, 0                         pops its head whenever it is valid, giv
 joining     1, 0                         lets it search for a start of frame and hold
                                          it, and takes it into the sum at a marker set
                                          of the sum
-in the sum  1, 1                         commits, checks, votes and pops it as in
-                                         release 1.0
+in the sum  1, 1                         commits, checks, votes and pops it
 ==========  ===========================  ===================================================
 
-While not aligned there is no sum, and every enabled branch is joining.
+While not aligned there is no sum, and every enabled branch is joining. With
+``BRANCH_EN`` at 0xF the rules below give the behaviour of release 1.0 in
+every case, the taps included.
+
+Commit and alignment
+~~~~~~~~~~~~~~~~~~~~
+
+The deskew decides at the last edge of every slot (the edge that starts slot
+cycle 0), in this order.
+
+1. The staged set, if there is one, is issued. A committed set is always
+   issued.
+2. While aligned, let S be the branches in the sum. A set is committed when
+   all of the following hold, and the heads of S are then popped.
+
+   * the banks are ready
+   * every head of S is valid
+   * no branch of S is in reset or has an overflow reaching the core
+   * the heads of S carry a start of frame on all of S or on none, and each
+     carries the sequence after that branch's sequence in the previous set
+
+   Branches outside S have no part in the condition, except at a marker set
+   while a branch is joining (see Joining).
+3. While not aligned, a set is committed, and alignment is set, when the
+   banks are ready, every enabled branch has a valid start of frame at its
+   head, and no enabled branch is in reset or has an overflow reaching the
+   core. The enabled branches enter the sum together at that set, and
+   ``IN_SUM`` is loaded with them. The stale lanes among them read zero taps
+   in that set's slot (see Joining), and the others keep their taps.
+
+A set that fails the marker or sequence check of rule 2 drops alignment, is
+neither committed nor popped, and counts a marker mismatch, a sequence gap or
+both. A reset or an overflow of a branch of S also drops alignment, and each
+cause is counted. A symbol lost upstream of a port is found at the next frame
+marker at the latest, as a marker mismatch.
+
+Alignment drops whenever no branch is left in the sum. This happens when the
+last branch of the sum is disabled, even while other branches are joining,
+and no set is committed at that edge. That branch is stale from then on.
+``IN_SUM`` is cleared whenever alignment drops, for this or any other cause,
+and the enabled branches then align by rule 3. A branch that leaves the sum
+only because alignment dropped on a fault or a failed check is not stale, and
+keeps its taps. With no branch enabled nothing aligns, and every reader
+drains its buffer.
+
+While not aligned, the reader of an enabled branch pops its head at any cycle
+unless the head is a start of frame, which it holds. A held head is released
+(popped, and the search goes on) when the occupancy exceeds 200 entries, and
+this counts a time-out.
+
+The frames of the modem are at least 400 symbols long. The buffers are 256
+entries, and the largest branch skew is 192 symbols. A branch that holds a
+marker while another branch is more than 200 symbols behind releases it 8
+symbols before the next marker of a 400-symbol frame could arrive, so a set one
+frame apart never passes as aligned.
+
+Branch enable
+~~~~~~~~~~~~~
 
 The deskew keeps a copy of ``BRANCH_EN`` in clk_core, loaded one cycle after
 the register. The slot counter and the clk_axi gate leave reset at the same
@@ -323,31 +336,8 @@ heads of the branches in ``IN_SUM``, so a branch of the sum that is disabled
 keeps its head until the decision edge that takes it out of ``IN_SUM``. Its
 reader drains from the next cycle on.
 
-The sum
-^^^^^^^
-
-While aligned, let S be the branches in the sum. At a decision edge a set is
-committed when all of the following hold:
-
-* the banks are ready
-* every head of S is valid
-* no branch of S is in reset or has an overflow reaching the core
-* the heads of S carry a start of frame on all of S or on none, and each
-  carries the sequence after that branch's sequence in the previous set
-
-The heads of S are then popped. A failed check drops alignment and counts a
-marker mismatch, a sequence gap or both, and a reset or an overflow of a
-branch of S drops alignment, all as in release 1.0. Branches outside S have
-no part in the condition, except at a marker set while a branch is joining
-(see Joining below).
-
-The vote is taken over the branches of the committed set, which are S and
-any branches joining at that set. It is the tag that more than half of them
-carry (3 of 4, 2 of 3, 2 of 2 or 1 of 1), or the current profile if no tag
-has that many. With four branches in the sum this is the vote of release 1.0.
-
 Disabled branch
-^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~
 
 Once a disabled branch is out of the sum, its reader pops its head whenever
 the head is valid, marker or not, so it drains its buffer one entry per fetch,
@@ -355,7 +345,7 @@ one entry every 3 cycles. A branch delivers one symbol in at least 8.1 core
 cycles on average, and in a burst of one symbol per bclk cycle one in about
 4.04 cycles, so the buffer stays nearly empty. The read pointer steps one
 entry at a time and its Gray code changes one bit per step, as while the
-branch is in the sum. It jumps only under a branch reset, as in release 1.0.
+branch is in the sum. It jumps only under a branch reset.
 
 A disabled branch has no part in the commit, the marker and sequence checks
 or the vote. Its resets and overflows are counted, but they neither block a
@@ -389,7 +379,7 @@ snapshot rescales lane b from its own taps, while the other lanes may
 restore.
 
 Joining
-^^^^^^^
+~~~~~~~
 
 Branch b is joining while ``BRANCH_EN[b]`` is 1 and ``IN_SUM[b]`` is 0. Its
 reader searches as a reader does while not aligned. A head that is not a start
@@ -510,30 +500,11 @@ snapshots in lane b's bank keep their contents.
 A joining branch votes from its join set on. Its last sequence is loaded at the
 join set, so its sequence check starts with the next set.
 
-Alignment in release 1.1
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-While not aligned, a set is committed, and alignment is set, at the decision
-edge where the banks are ready, every enabled branch has a valid start of
-frame at its head, and no enabled branch is in reset or has an overflow
-reaching the core. The enabled branches enter the sum together at that set,
-and ``IN_SUM`` is loaded with them. The stale lanes among them read zero taps
-in that set's slot, and the others keep their taps.
-
-Alignment drops whenever no branch is left in the sum. This happens when the
-last branch of the sum is disabled, even while other branches are joining,
-and no set is committed at that edge. That branch is stale from then on.
-``IN_SUM`` is cleared whenever alignment drops, for this or any other cause,
-and the enabled branches then align by the rule above. A branch that leaves
-the sum only because alignment dropped on a fault or a failed check is not
-stale, and keeps its taps as in release 1.0. With no branch enabled nothing
-aligns, and every reader drains its buffer.
-
 Counters
-^^^^^^^^
+~~~~~~~~
 
 ============  ==============================================================
-counter       counts in release 1.1
+counter       counts
 ============  ==============================================================
 MISMATCH      marker mismatches of the branches in the sum
 SEQGAP        sequence gaps of the branches in the sum
@@ -542,7 +513,7 @@ TIMEOUT       every held start of frame released above 200 entries, and
               for a give-up at D)
 OVERFLOW<b>   every symbol dropped by writer b, in any state
 BRESET<b>     every reset of branch b seen by the core, in any state
-SETS          sets issued, as in release 1.0
+SETS          sets issued
 ============  ==============================================================
 
 A release restarts the branch's count, but the entries behind the released
@@ -552,14 +523,14 @@ twice, and a joining branch that releases its marker at the edge at which it
 is given up counts once.
 
 Special cases
-^^^^^^^^^^^^^
+~~~~~~~~~~~~~
 
 * Disabling a branch of the sum keeps alignment unless it is the last one.
   No set of the other branches is lost, and the latency does not change.
-* A reset or an overflow of a branch of the sum drops alignment as in
-  release 1.0, and realignment then needs every enabled branch. A branch
-  whose demodulator is held in reset must therefore be disabled before the
-  others can align again.
+* A reset or an overflow of a branch of the sum drops alignment, and
+  realignment then needs every enabled branch. A branch whose demodulator
+  is held in reset must therefore be disabled before the others can align
+  again.
 * A branch of the sum that is disabled and enabled again, with the copy back
   at 1 by slot cycle 7 (the write of 1 taken at D-2 at the latest), stays in
   the sum untouched. No head is popped and no set is lost.
@@ -586,29 +557,29 @@ Special cases
   start of frame at its head, while not aligned or while joining, from the
   cycle after the write that enables it. A start of frame held since before a
   decision edge counts there like one that arrives in slot cycle 7. With
-  every branch enabled this is the bit of release 1.0.
+  every branch enabled the bit is set only while not aligned.
 * Disabling every branch makes all four lanes stale, so the alignment after
   they are enabled again starts every lane from zero taps.
 
 Tag vote and profile switch
 ---------------------------
 
-At commit the deskew forms the vote: the tag that at least three of the four
-heads carry, or the current profile if no tag has three. A committed set that
-carries a start of frame and whose vote differs from the current profile is a
-switch set, and the vote becomes the current profile. Every committed set
-carries the current profile after this step as its tag, and each later stage
-takes its per-profile parameters by that tag. The current profile is 0 after
-``rst_n``.
+At commit the deskew forms the vote over the branches of the committed set,
+which are those of the sum and any that join at that set. The vote is the
+tag that more than half of them carry (3 of 4, 2 of 3, 2 of 2 or 1 of 1), or
+the current profile if no tag has that many. A disabled branch has no vote. A
+committed set that carries a start of frame and whose vote differs from the
+current profile is a switch set, and the vote becomes the current profile.
+Every committed set carries the current profile after this step as its tag,
+and each later stage takes its per-profile parameters by that tag. The
+current profile is 0 after ``rst_n``.
 
-In release 1.1 the vote is taken over the branches of the committed set (see
-Branch enable above). With all four branches in the sum it is the same vote.
 Profile control takes the commit and the vote from registers one edge after
 the decision edge, with the tap shifts as they stood in slot cycle 7, so a
 ``TAPSHIFT`` write at the decision edge does not change the switch. The
 current profile and SWITCHES change at that edge, which is not an edge of
-clk_axi, so every register read and every port shows the values of release
-1.0.
+clk_axi. A register read therefore returns the same values as if they had
+changed at the decision edge, and no port shows the extra edge.
 
 Let S be the slot of a switch set, committed at decision edge D (the start
 of slot S-1), with old profile P and new profile Q. Every lane b has a
