@@ -963,66 +963,3 @@ lost_symbols                sent symbols that never reach the output            
 repeated_symbols            symbols that reach the output twice                 0
 tag_errors                  outputs whose tag is not the tag sent               0
 ==========================  ==================================================  =========
-
-Release 1.1 layout
-------------------
-
-Release 1.1 is laid into the routed layout of release 1.0 as a functional
-ECO, so the block keeps the outline, pins, floorplan, power grid and every
-placed cell of release 1.0. The patch ``eco/branch_enable.patch`` turns a
-copy of the release 1.0 RTL, model and bench into release 1.1, and make
-synthesizes the copy with the script and settings of release 1.0. Release
-1.0's own files stay as they are, and ``make signoff`` still rebuilds its
-layout.
-
-The ECO stage starts from release 1.0's final routed database.
-
-- Both netlists are simulated on 8,192 patterns of the registers, ports and
-  macro outputs, which they share by name. A register whose next state,
-  through its clock gates, differs or reads other sources takes its cone
-  from the new netlist. The cone is cut at every net that the layout already
-  computes with the same values and sources, unless the patterns seldom set
-  it.
-- Cells of release 1.0 that nothing reads afterwards are removed. They are
-  the cones that the change replaces. No other cell of release 1.0 moves.
-  Those cells stay locked while the global placer spreads the new cells at
-  the flow's density, and while the new cells are legalized, repaired and
-  routed.
-- A new flop takes the nearest clock leaf of its domain that lets its
-  enable through and has room for it (seven sinks). Where none has room, a
-  copy of a leaf buffer on the same parent net becomes a new leaf, so that
-  its sinks are clocked as the copied leaf's are. The flop joins the scan
-  chain behind a flop of that leaf.
-- A net of release 1.0 whose new loads stand over 100 µm from its driver
-  gets a buffer beside the driver, which repair may size, because the old
-  driver is not sized.
-- Repair buffers and sizes the new cells only, setup to 0.3 ns and hold to
-  the flow's margin on the ends that miss it.
-- The routed result is proved equal to the patched RTL. A register that the
-  proof finds different is patched again in a next round, whatever the
-  patterns said, and its cone is copied whole if it is named twice.
-
-The size of the change follows from the RTL. The patched RTL synthesizes to
-33,680 cells against 32,838 for release 1.0 (+842). Of the 106 new flops, 24
-hold the branch states (``BRANCH_EN`` and its core copy, ``IN_SUM``, the
-stale and join flags), 36 judge each branch's distance from its last marker,
-and 46 register the decision terms, the vote and the profile control's
-inputs, so that the new logic stays off the long paths between the readers
-on the west edge and the deskew, which the ECO cannot shorten. A first RTL
-without those registers missed setup by 1.55 ns in the ECO. The patch
-replaces the cones of about 410 registers and 19 clock gates with about
-2,150 new cells and removes about 1,070, and taps and repair add about 1,100
-buffers on the long paths. A trial run of the ECO on the routed database,
-before the sign-off run, added 3,287 cells and routed 7,007 nets again. The
-targets allow 10% over that, and the sign-off configuration of release 1.1
-holds them as goals.
-
-=========================  ========  ===============================================
-figure                     target    from
-=========================  ========  ===============================================
-cells of 1.0 moved         0         the frozen placement of release 1.0
-cells added                3,600     2,150 in the cones, 1,100 taps and repair
-                                     buffers; trial 3,287
-nets rerouted              7,700     nets of new and removed cells and the nets
-                                     that the router moves; trial 7,007
-=========================  ========  ===============================================
