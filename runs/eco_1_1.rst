@@ -256,3 +256,38 @@ What was not done or not checked:
   rules stay off, as for release 1.0.
 * The weak points of the release 1.1 bench are listed in the verification
   note, section Release 1.1.
+
+Behaviour
+---------
+
+Release 1.1 has the branch enable of release 2.0, with the same rules for the
+commit, alignment, joining, the vote and the counters, and the same fields
+(``BRANCH_EN`` in ``CONTROL[7:4]``, ``IN_SUM`` in ``STATUS[27:24]``). With
+``BRANCH_EN`` held at 0xF the two releases are the same cycle for cycle at
+the ports, register reads included. Release 1.1 differs in these points.
+
+* Its snapshots carry one valid bit per profile, eight in all, shared by the
+  four lanes. A save sets the old profile's bit when a set has been issued
+  in that profile since ``rst_n``, and only ``rst_n`` clears the bits. A
+  switch therefore restores every lane or rescales every lane, and
+  ``STATUS[15:8]`` shows the eight bits. Release 2.0 has one bit per profile
+  and lane.
+* A switch while a branch is out of the sum saves the taps at which its lane
+  stopped into the old profile's snapshot and sets that profile's bit. A
+  later switch back to that profile restores those taps, also after the
+  branch has rejoined from zero taps. Release 1.1 keeps this as documented
+  behaviour (design review, DR-E7). Software that wants a clean lane avoids
+  switching back while the branch is out, or takes the branch out and puts
+  it back after the switch. Release 2.0 sets no bit of a stale lane and
+  rescales it from its own taps (DR-R1, DR-R2).
+* Its netlist keeps the 70 register bits that are constant, unread or equal
+  to another from reset on (``signoff/pending``, registers_kept), as release
+  1.0's does. Release 2.0 removes them from the RTL, except copies made on
+  purpose for load or distance.
+* It carries the structure that the ECO needed: 46 registers of decision
+  terms, the vote and the profile control's inputs, which keep the new logic
+  off paths that the ECO could not shorten, and 42 registers that hold their
+  value through a multiplexer because no clock gate of release 1.0 has their
+  enable. Release 2.0 revisits both on its own layout.
+* Its layout is release 1.0's, with the outline, pins and every placed cell
+  kept, and it has no spare cells.

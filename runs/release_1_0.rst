@@ -157,3 +157,33 @@ wire length (m)            1.976       1.996
 
 The causes are in the closure record. Every figure lies within 2% of
 ``runs/signoff.csv``, as the record check found.
+
+Behaviour
+---------
+
+Release 1.0 has no branch enable. Every branch takes part in every set, as
+in release 2.0 with ``BRANCH_EN`` held at 0xF, and release 2.0 then gives
+the outputs, the counts and the snapshot choices of release 1.0 cycle for
+cycle. Only these registers differ.
+
+* ``CONTROL`` holds ``ADAPT`` alone. Bits [7:4] are reserved and read as
+  zero, like every bit above a field, and software may write ``CONTROL`` as
+  0x1 or 0x0. Later releases hold ``BRANCH_EN`` in those bits, where the
+  same write disables every branch.
+* ``STATUS[27:24]`` reads as zero, where release 2.0 shows ``IN_SUM``.
+
+Release 1.0's own rules are those of release 2.0 with all four branches in
+the sum. Alignment needs a start of frame at all four heads, and a reset or
+an overflow of any branch drops it, so a demodulator held in reset stops the
+output until it leaves reset and delivers frames again. The vote is the tag
+that at least three of the four heads carry. MISMATCH and SEQGAP count over
+all four branches, TIMEOUT counts only held markers released above 200
+entries, and ``STATUS[23:20]`` shows a branch that holds a start of frame
+while not aligned. The snapshots carry one valid bit per profile, shared by
+the four lanes. With every branch in the sum no lane is ever stale, so these
+bits make the same choice of restore or rescale as release 2.0's bits per
+lane (plan, Snapshot valid bits).
+
+The netlist keeps the 70 register bits of ``signoff/pending``
+(registers_kept), which release 2.0 removes from its RTL, and the layout has
+no spare cells.
