@@ -118,18 +118,18 @@ address               name         access  content
 0x000                 ID           RO      0x5344_4301
 0x004                 CONTROL      RW      [0] ADAPT, reset 1: when 0 every update is
                                            zero;
-                                           [7:4] BRANCH_EN (release 1.1), reset 0xF:
-                                           bit b enables branch b, cleared by the
-                                           block when the sum gives up waiting
-                                           for branch b
+                                           [7:4] BRANCH_EN, reset 0xF: bit b
+                                           enables branch b, cleared by the block
+                                           when the sum gives up waiting for
+                                           branch b
 0x008                 STATUS       RO      see below
 0x010                 MISMATCH     RO      marker mismatches at commit, of the
-                                           branches in the sum in release 1.1
+                                           branches in the sum
 0x014                 SEQGAP       RO      sequence gaps at commit, of the branches
-                                           in the sum in release 1.1
+                                           in the sum
 0x018                 TIMEOUT      RO      held markers released above occupancy
-                                           200, and in release 1.1 joining
-                                           branches given up at a marker set
+                                           200, and joining branches given up at
+                                           a marker set
 0x01C                 SWITCHES     RO      profile switches
 0x020 + 4b            OVERFLOW<b>  RO      symbols dropped by writer b
 0x030 + 4b            BRESET<b>    RO      assertions of rst_b<b>_n seen by the core
@@ -159,22 +159,21 @@ bits   content
        lane holds a valid snapshot of profile p, 0 when a switch to p
        rescales every lane. The field is the OR of the four lanes' bits
        of each profile (plan, Snapshot valid bits). With ``BRANCH_EN``
-       at 0xF the lanes agree, and the field reads as in release 1.1.
+       at 0xF the lanes agree.
 19:16  branch b in reset, as the core sees it
-23:20  branch b holds a start of frame while not aligned. In release
-       1.1, branch b is enabled, outside the sum, and holds a start of
-       frame (while not aligned or joining), from the cycle after the
-       write that enables it.
-27:24  IN_SUM (release 1.1): branch b is in the sum, as the deskew
-       decided at its last decision edge. Zero while not aligned.
+23:20  branch b is enabled, outside the sum, and holds a start of
+       frame at its head (while not aligned or joining), from the cycle
+       after the write that enables it
+27:24  IN_SUM: branch b is in the sum, as the deskew decided at its
+       last decision edge. Zero while not aligned.
 =====  ==========================================================
 
-Branch enable (release 1.1)
----------------------------
+Branch enable
+-------------
 
 Software takes branch b out of the sum by writing 0 to ``BRANCH_EN[b]`` and
-puts it back by writing 1. The plan gives the rules in its section Branch
-enable. At the registers and ports they are seen as follows.
+puts it back by writing 1. The plan gives the rules in its section
+Alignment. At the registers and ports they are seen as follows.
 
 =====================  ==============  ==========================================
 ``BRANCH_EN[b]``       ``IN_SUM[b]``   state of branch b
@@ -216,8 +215,6 @@ enable. At the registers and ports they are seen as follows.
 Requests that meet
 ------------------
 
-Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
-
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -240,19 +237,19 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
      - ignored, and the symbol at the third rising edge is the first one
        accepted
    * - symbol offered while the buffer is full
-     - dropped and counted, and the sequence advances. In release 1.1 the
-       overflow drops alignment only for a branch in the sum whose
-       ``BRANCH_EN`` bit is 1 in that cycle. A disabled branch drains faster
-       than any branch delivers, and in reset its writer accepts nothing, so
-       it overflows only with a buffer that was full when it was disabled.
-   * - STATUS read at the edge where ``IN_SUM`` changes (release 1.1)
+     - dropped and counted, and the sequence advances. The overflow drops
+       alignment only for a branch in the sum whose ``BRANCH_EN`` bit is 1
+       in that cycle. A disabled branch drains faster than any branch
+       delivers, and in reset its writer accepts nothing, so it overflows
+       only with a buffer that was full when it was disabled.
+   * - STATUS read at the edge where ``IN_SUM`` changes
      - the value from before the edge
-   * - ``BRANCH_EN`` write in the slot of a commit (release 1.1)
+   * - ``BRANCH_EN`` write in the slot of a commit
      - A write at an edge before the slot's decision edge is used for the set
        committed at that decision edge. A write at the decision edge itself is
        used one slot later. A set already staged or issued keeps its samples
        and vote.
-   * - ``BRANCH_EN`` write during a profile switch (release 1.1)
+   * - ``BRANCH_EN`` write during a profile switch
      - The switch keeps what was latched at its commit, each lane's choice
        of restore or rescale included. A branch disabled by the write is
        saved with the other lanes, and its sample is zero from the first set
@@ -269,7 +266,7 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
        from before that edge, so the read at the decision edge shows neither
        and the read one clk_axi cycle later shows both. A bit that a save
        sets and a clear removes in those two cycles never shows.
-   * - ``BRANCH_EN`` write while the branch is in reset (release 1.1)
+   * - ``BRANCH_EN`` write while the branch is in reset
      - A write of 0 disables the branch, whose reset then no longer blocks
        alignment. A write of 1 makes the branch joining, and its reader keeps
        discarding while in reset. The sum's marker sets pass it over while it
@@ -278,28 +275,27 @@ Each outcome holds in releases 1.0 and 1.1 unless the row names a release.
        lags. While not aligned, an enabled branch in reset blocks alignment.
    * - ``BRANCH_EN`` write of 0 and then 1 for a branch of the sum, both
        taken before the same decision edge, the second at D-2 at the latest
-       (release 1.1)
      - The branch stays in the sum untouched. No head is popped and no set is
        lost.
    * - ``BRANCH_EN`` write of 1 for a branch whose marker has just passed its
-       port, ahead of the sum (release 1.1)
+       port, ahead of the sum
      - The branch is passed over at the sum's marker set with no pause and no
        time-out, and joins one frame later.
    * - ``BRANCH_EN`` write of 1 for a lagging branch between a marker set of
-       the sum and the branch's own marker of that frame (release 1.1)
+       the sum and the branch's own marker of that frame
      - The branch holds a marker that the sum has passed and releases it at
        200 entries, which counts one time-out. The sum's next marker set
        waits for the branch, which joins there, one frame late.
    * - joining branch's start of frame at its head at the decision edge where
-       a branch of the sum passes 200 entries (release 1.1)
+       a branch of the sum passes 200 entries
      - The branch joins, and no time-out is counted.
    * - last branch of the sum disabled, or a fault of the sum, while the sum
-       waits for a joining branch (release 1.1)
+       waits for a joining branch
      - No set is committed, alignment drops and no branch is given up. The
        joining branches keep their ``BRANCH_EN`` bits and align by the rule
        for the unaligned state.
    * - ``CONTROL`` write with byte 0 strobed at the edge where the block clears
-       a ``BRANCH_EN`` bit (release 1.1)
+       a ``BRANCH_EN`` bit
      - The write wins, and its byte 0 is taken whole. The time-out is counted
        either way, and a branch left enabled by the write makes the next
        marker set wait for it again. A write without byte 0 leaves the clear
