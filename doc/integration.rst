@@ -395,14 +395,14 @@ A branch writer leaves reset at the second rising edge of its bclk after
 release, and the first symbol that it accepts is the one registered at the
 third.
 
-Branch enable (release 1.1)
----------------------------
+Branch enable
+-------------
 
-In release 1.1 software can take a branch out of the sum, for example while
-its demodulator has lost lock, and put it back once it has locked again. The
+Software can take a branch out of the sum, for example while its
+demodulator has lost lock, and put it back once it has locked again. The
 block keeps combining the remaining branches without a lost set. The
-specification (plan, section Branch enable) gives the rules, and the
-interface note gives ``BRANCH_EN`` (``CONTROL[7:4]``) and ``IN_SUM``
+specification (plan, section Alignment) gives the rules, and the interface
+note gives ``BRANCH_EN`` (``CONTROL[7:4]``) and ``IN_SUM``
 (``STATUS[27:24]``).
 
 Gain
@@ -434,15 +434,14 @@ Driving the enables
 ~~~~~~~~~~~~~~~~~~~
 
 * ``BRANCH_EN`` shares byte 0 of ``CONTROL`` with ``ADAPT``, and every write
-  of byte 0 sets both. Software written for release 1.0 that writes
-  ``CONTROL`` as 1 or 0 disables every branch in release 1.1, and must write
-  0xF1 or 0xF0 instead.
+  of byte 0 sets both. Software that writes ``CONTROL`` as 1 or 0 to set
+  ``ADAPT`` disables every branch, and must write 0xF1 or 0xF0 instead.
 * The block clears a ``BRANCH_EN`` bit when it gives up a join, so software
   must write ``CONTROL`` from its own copy of the intended enables and
   ``ADAPT``, never from a value read earlier, and read TIMEOUT and ``IN_SUM``
   to see give-ups. A read-modify-write that overlaps a give-up enables the
   branch again, and the next marker set of the sum waits for it and gives it
-  up again. The field stays in ``CONTROL[7:4]`` as the interface gives it.
+  up again.
 * Before a demodulator is reset or stops its valid, its branch should be
   disabled. A branch of the sum that is reset drops alignment, and the
   others cannot align again while it stays enabled and in reset.
