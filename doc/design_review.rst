@@ -267,12 +267,13 @@ ECO layout.
      - A lane is stale from a set committed without its branch, or from a
        decision edge at which its branch leaves the sum by its enable. A stale
        lane reads zero taps in the slot of the next set with its branch, at a
-       join or at alignment. The snapshot case has no fix, because snapshots
-       carry one valid bit per profile and none per lane. The plan and the
-       integration notes state it.
+       join or at alignment. Release 1.1 keeps the snapshot case as
+       documented behaviour. Release 2.0 fixes it with snapshot valid bits
+       per profile and lane, which no save sets for a stale lane (DR-R1,
+       DR-R2).
      - branch_enable scenarios last_in_sum, one branch realigning alone with
        zero taps, and all_disabled, every lane zero at realignment; the
-       snapshot case documented, no test
+       snapshot case by the runs of DR-R1 and DR-R2
    * - DR-E8
      - Branch 2 of the sum is written 0 two cycles after a decision edge and
        1 four cycles later. Its reader popped the head in between, so the next
@@ -342,3 +343,87 @@ ECO layout.
        were run only before the fix, on a scratch copy of the bench. No
        joiner is judged within a few entries of 200 with a count below 200,
        and the leading case with a backlog has no test
+
+Release 2.0: branch enable in the RTL, spare cells, a new layout
+----------------------------------------------------------------
+
+The plan of release 2.0 was reviewed in the same way, from the requirements,
+the plan and the specification of release 1.1. The specification now carries
+each fix. The last column names the run that must cover each row, and a row
+stays open until its run passes on release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-R1
+     - BRANCH_EN is 0xF. A switch from profile 0 to profile 1 sets the
+       snapshot bits of profile 0 in every lane. rst_b2_n then pulses in
+       mid-traffic, alignment drops and IN_SUM goes to 0. The first rule
+       cleared a lane's bits whenever its branch left the sum, so all 32 bits
+       cleared, and the switch back to profile 0 rescaled every lane where
+       release 1.1 restores. Every fault lost every snapshot.
+     - serious
+     - A lane's bits clear only when the lane becomes stale as the
+       specification defines it. An alignment drop on a fault makes no lane
+       stale and clears no bit.
+     - bench run that resets a branch of the sum, realigns and switches back,
+       expecting the restore; every bench run of release 1.1 with BRANCH_EN
+       at 0xF giving the same output on release 2.0
+   * - DR-R2
+     - Branch 3 has been out of the sum for an hour. It is enabled and joins
+       at marker set J, which also carries a new tag, so J is a switch set.
+       The save of slot J-1 wrote lane 3's frozen taps to the old profile P
+       and set lane 3's bit of P, so the next switch back to P restored taps
+       an hour old. A branch that leaves the sum at the commit edge of a
+       switch likewise had its bit cleared and set at one edge.
+     - serious
+     - A save sets lane b's bit only if lane b is not stale at the switch
+       commit and branch b is in the switch set. A clear and a set of one bit
+       at one edge leave it clear.
+     - bench runs of a join at a switch set, a leave at the commit of a
+       switch, and the later switch back, each expecting the lane's own taps
+       rescaled
+   * - DR-R3
+     - About 60 spare scan flops sat on no chain and no clock. The floorplan
+       check's chain rule, which compares the chained flops with every scan
+       flop, failed at every landing, their data, scan and enable pins were
+       unconstrained endpoints, and not every flop had the test clock. A
+       metal-only change that used one would also need a clock sink near the
+       deskew, where the leaves were already full in release 1.1.
+     - moderate
+     - Spare flops are scan flops with D tied low, clocked from a nearby
+       clk_core leaf within its load margin and stitched into the nearest
+       chain. The gating census lists them as ungated, with the reason. A
+       spare clock gate left off the tree is named in every check that counts
+       it.
+     - scan flush and chain rule with the spares; skew report with the spare
+       sinks; sign-off's constrained and electrical checks
+   * - DR-R4
+     - A first tile of 150 um gave about 80 groups, 1,120 cells and, at
+       eight tied pins per tie cell, about 480 ties: about 24,500 um2, or
+       4.9% of the cells, three times the budget of 1.5%. Left out of the
+       outline's derivation, they raised the starting utilization to about
+       53.9%. Repair also split the shared tie nets.
+     - moderate
+     - The budget is about 1.5% of the function's standard-cell area (about
+       8,000 um2 in about 30 groups), derived in the specification. The
+       outline is derived with the spares in. Spare ties belong to their
+       group and repair leaves them alone.
+     - floorplan check: utilization at 53% with the spares, and the spare
+       count and area against the specification
+   * - DR-R5
+     - Release 1.0's die is 2.504 mm2 against a die-area goal of 2.52 mm2.
+       Release 2.0's netlist with the spares derives about 2.548 mm2 at 53%,
+       so the goal failed on a correct floorplan, and the east edge, which
+       the FEC decoder abuts, moves about 17 um.
+     - moderate
+     - The die-area goal is the outline that 53% gives on release 1.1's
+       netlist with the spare budget, 2,551,000 um2. The integration notes
+       give the new outline and pin positions beside those of release 1.0.
+     - sign-off goals; the outline table of the integration notes
