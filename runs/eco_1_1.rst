@@ -291,3 +291,35 @@ the ports, register reads included. Release 1.1 differs in these points.
   enable. Release 2.0 revisits both on its own layout.
 * Its layout is release 1.0's, with the outline, pins and every placed cell
   kept, and it has no spare cells.
+
+Targets and results
+-------------------
+
+The figures below are from the sign-off run of release 1.1 in the clean checkout
+and from the own scripts on its layout and parasitics, and are recorded in
+``runs/signoff.csv`` under ``singida_dc_eco1``.
+
+===============================  =================  ==========================  =========================
+target                           limit              measured                    source
+===============================  =================  ==========================  =========================
+ECO: cells of 1.0 moved          0                  0                           sign-off frozen, goals
+ECO: cells added                 3,600 at most      3,287                       sign-off frozen, goals
+ECO: nets routed again           7,700 at most      7,007                       sign-off frozen, goals
+ports, pins, outline             as release 1.0     unchanged                   sign-off frozen
+clk_core at the slow corner      137.5 MHz          setup slack +0.143 ns       sign-off slack, all modes
+hold at every corner             0 ns or more       +0.098 ns                   sign-off slack
+clock skew in each domain        0.6 ns             0.400 ns in func,           own skew report
+                                                    0.415 ns in shift
+insertion delay                  2.7 ns             1.966 ns                    own skew report
+Gray pointer spread              1.0 ns             0.708 ns                    Gray pointer report
+clock-gate enables               0 ns or more       setup +1.099 ns,            own gate-enable report
+                                                    hold +0.208 ns
+hold in scan capture             0 ns or more       +0.098 ns                   own capture-hold report
+throughput, latency              8 cycles, 24       8.000, 20, spread 0         bench, workload with a
+                                                                                branch dropped and rejoined
+lost, repeated, mistagged        0                  0, 0, 0                     bench, workload
+coverage                         90%                100% of 920 lines and       sign-off coverage
+                                                    336 branches
+scan                             every flop         8 chains, 610 to 652        scan flush
+power, workload                  none               80.2 mW                     sign-off power
+===============================  =================  ==========================  =========================

@@ -187,3 +187,48 @@ lane (plan, Snapshot valid bits).
 The netlist keeps the 70 register bits of ``signoff/pending``
 (registers_kept), which release 2.0 removes from its RTL, and the layout has
 no spare cells.
+
+Targets and results
+-------------------
+
+There is one level, so the sign-off timing is already flat. The figures below
+come from the sign-off run of release 1.0 (``271a356``) and from the project's
+own scripts on the same layout and parasitics, as the source column says.
+
+===============================  =================  =====================  =========================
+target                           limit              measured               source
+===============================  =================  =====================  =========================
+clk_core at the slow corner      137.5 MHz          setup slack +0.798 ns  sign-off slack, all modes
+hold at every corner             0 ns or more       +0.118 ns              sign-off slack
+clock skew in each domain        0.6 ns             0.199 ns in func,      own skew report
+                                                    0.200 ns in shift
+insertion delay                  2.7 ns             1.726 ns               own skew report
+Gray pointer spread              1.0 ns             0.573 ns               Gray pointer report
+Gray pointer delay               7.27 ns            0.857 ns               Gray pointer report
+hold in scan capture             0 ns or more       +0.118 ns              sign-off slack, capture
+clock-gate enables               0 ns or more       setup +1.956 ns,       own gate-enable report
+                                                    hold +0.210 ns
+throughput                       8 cycles a symbol  8.000                  bench, workload
+latency, deskew to decision      24 cycles, fixed   20, spread 0           bench, workload
+slicer error to first tap write  8 cycles           7                      bench, workload
+profile switches                 12 in < 50,000     12 in 43,660 cycles    bench, workload
+lost, repeated, mistagged        0                  0, 0, 0                bench, workload
+outline aspect                   1.8                1.798                  floorplan check
+starting utilization             53%                53.0%                  floorplan check
+die area                         2.52 mm² at most   2.504 mm²              sign-off goals
+static IR drop per rail          3%                 0.10%                  sign-off ir
+signal layers                    Metal1 to Metal5   Metal2 to Metal5       sign-off routing
+DRC and LVS                      clean              clean                  sign-off drc, lvs
+scan                             every flop         8 chains, 609 to 610   scan flush
+clock gating                     throughout         2,824 of 4,878 flops   gating census
+power, workload                  none               78.8 mW                sign-off power
+instances                        32,838 planned     32,838 synthesized     sign-off size
+===============================  =================  =====================  =========================
+
+The sign-off run left some things out, as its notes say: compare points of
+the RTL check that rest on random cycles rather than a proof, the kit's extra
+DRC rules and the density rules (the configuration turns the extra rules off
+for a design of this size), the inside of the SRAMs, which are black boxes to
+DRC and LVS, glitch power, and the real supply feed: the static IR drop is
+computed with ideal supplies on the block's TopMetal1 pins, which the chip
+feeds from TopMetal2.
