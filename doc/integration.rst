@@ -472,13 +472,22 @@ Driving the enables
   Such a branch should be enabled again only after the drain.
 * TIMEOUT also counts held markers released during a search, while not
   aligned or while a branch is joining, which leave the branch enabled.
-* A lane's snapshots are marked invalid when the sum goes on without its
-  disabled branch, and a switch while the branch is out marks none of its
-  taps valid. A switch after the branch has rejoined therefore rescales that lane
-  from its own taps while the other lanes restore, and software need not
-  order switches and enables. ``STATUS[15:8]`` shows a profile's bit while
-  any lane holds a valid snapshot of it. A branch reset or another fault
-  leaves the snapshots valid.
+* Every snapshot of every lane is marked invalid when the sum goes on
+  without a disabled branch, and a switch while the branch is out marks
+  none of its taps valid. A switch restores only when the lanes with a valid
+  snapshot of the new profile are exactly those that stay in the sum, and
+  otherwise rescales every lane from its own taps. After a branch leaves or
+  rejoins, a switch to a profile rescales until a switch from that profile
+  has saved it again, so software need not order switches and enables.
+  ``STATUS[15:8]`` shows a profile's bit while any lane holds a valid
+  snapshot of it, and a bit at 1 does not promise a restore. A branch reset
+  or another fault leaves the snapshots valid.
+* A branch that leaves the sum at the commit of a switch, or a few sets
+  before it, is the exception. The save of that switch marks the old
+  profile's taps valid for the other lanes, although they were adapted with
+  that branch in the sum, and a later switch back with the same branches
+  restores them. Under either rule of the section Gain above, the restored
+  taps still give about the right output level.
 
 Test
 ----

@@ -159,7 +159,8 @@ bits   content
        lane holds a valid snapshot of profile p, 0 when a switch to p
        rescales every lane. The field is the OR of the four lanes' bits
        of each profile (plan, Snapshot valid bits). With ``BRANCH_EN``
-       at 0xF the lanes agree.
+       at 0xF the lanes agree, and a switch to p restores exactly when
+       the bit is 1.
 19:16  branch b in reset, as the core sees it
 23:20  branch b is enabled, outside the sum, and holds a start of
        frame at its head (while not aligned or joining), from the cycle
@@ -238,31 +239,42 @@ Requests that meet
        accepted
    * - symbol offered while the buffer is full
      - dropped and counted, and the sequence advances. The overflow drops
-       alignment only for a branch in the sum whose ``BRANCH_EN`` bit is 1
-       in that cycle. A disabled branch drains faster than any branch
-       delivers, and in reset its writer accepts nothing, so it overflows
-       only with a buffer that was full when it was disabled.
+       alignment only for a branch in ``IN_SUM``, at once if its
+       ``BRANCH_EN`` bit is 1 in that cycle, and otherwise at the next
+       decision edge if the branch is still in the sum there. A disabled
+       branch drains faster than any branch delivers, and in reset its
+       writer accepts nothing, so it overflows only with a buffer that was
+       full when it was disabled.
    * - STATUS read at the edge where ``IN_SUM`` changes
      - the value from before the edge
+   * - STATUS read while a reset or an overflow of the sum drops alignment
+     - ``STATUS[0]`` and ``IN_SUM`` clear at the edge that ends the first
+       core cycle in which the fault reaches the core. A read registered at
+       that edge returns them still set, with the branch's in-reset bit
+       already set for a reset, and a read at the next ``clk_axi_out`` edge
+       returns them clear.
    * - ``BRANCH_EN`` write in the slot of a commit
      - A write at an edge before the slot's decision edge is used for the set
        committed at that decision edge. A write at the decision edge itself is
        used one slot later. A set already staged or issued keeps its samples
        and vote.
    * - ``BRANCH_EN`` write during a profile switch
-     - The switch keeps what was latched at its commit, each lane's choice
-       of restore or rescale included. A branch disabled by the write is
-       saved with the other lanes, and its sample is zero from the first set
-       committed under the write. Its snapshot bits clear one core cycle
-       after the decision edge at which it leaves the sum, the bit that the
-       save sets included. A branch enabled by the write joins by the usual
-       rules, and its tag counts in the vote of its join set. If that set is
-       a switch set, lane b reads zero taps in the switch slot in place of
-       the restored or rescaled ones, and the save sets no bit of lane b.
+     - The switch keeps what was latched at its commit, including its
+       choice of restore or rescale, which is the same for every lane. A
+       branch disabled by the write is saved with the other lanes, and its
+       sample is zero from the first set committed under the write. Every snapshot bit, of every
+       lane, clears one core cycle after the decision edge at which the
+       branch leaves the sum. If that is the edge that ends the save slot,
+       the clear removes the bits that the save sets there. A branch enabled
+       by the write joins by the usual rules, and its tag counts in the vote
+       of its join set. If that set is a switch set, lane b reads zero taps
+       in the switch slot in place of the restored or rescaled ones, the
+       save sets no bit of lane b, and the switch restores only if the
+       bits of the new profile name exactly the other lanes of the set.
    * - STATUS read while snapshot bits change
      - A save sets its bits at the decision edge that ends the save slot,
-       and a lane's bits clear one core cycle after the decision edge at
-       which it becomes stale. A read registered at an edge returns the bits
+       and every bit clears one core cycle after a decision edge at which a
+       lane becomes stale. A read registered at an edge returns the bits
        from before that edge, so the read at the decision edge shows neither
        and the read one clk_axi cycle later shows both. A bit that a save
        sets and a clear removes in those two cycles never shows.
@@ -276,7 +288,15 @@ Requests that meet
    * - ``BRANCH_EN`` write of 0 and then 1 for a branch of the sum, both
        taken before the same decision edge, the second at D-2 at the latest
      - The branch stays in the sum untouched. No head is popped and no set is
-       lost.
+       lost. If the branch was reset or overflowed while the write of 0 was
+       in effect, alignment drops at that decision edge instead, no set is
+       committed there, and the reset or overflow is counted as usual.
+   * - ``BRANCH_EN`` write of 0 for a branch of the sum taken at D-2, and a
+       fault of the sum or a failed check at D
+     - The fault wins. Alignment drops and no set is committed. The
+       disabled branch leaves the sum by the drop, so its lane keeps its
+       taps and the snapshot bits stay. It becomes stale, and every bit
+       clears, at the set that aligns the others without it.
    * - ``BRANCH_EN`` write of 1 for a branch whose marker has just passed its
        port, ahead of the sum
      - The branch is passed over at the sum's marker set with no pause and no

@@ -258,8 +258,10 @@ in the sum  1, 1                         commits, checks, votes and pops it
 ==========  ===========================  ===================================================
 
 While not aligned there is no sum, and every enabled branch is joining. With
-``BRANCH_EN`` at 0xF the rules below give the behaviour of release 1.0 in
-every case, the taps included.
+``BRANCH_EN`` at 0xF the rules below give the behaviour of release 1.1 at the
+ports in every case, the taps and register reads included, and so those of
+release 1.0 apart from the fields that release 1.0 lacks (see Snapshot valid
+bits).
 
 Commit and alignment
 ~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +287,8 @@ cycle 0), in this order.
    head, and no enabled branch is in reset or has an overflow reaching the
    core. The enabled branches enter the sum together at that set, and
    ``IN_SUM`` is loaded with them. The stale lanes among them read zero taps
-   in that set's slot (see Joining), and the others keep their taps.
+   in that set's slot, or the initialization taps if every one of them is
+   stale (see Joining), and the others keep their taps.
 
 A set that fails the marker or sequence check of rule 2 drops alignment, is
 neither committed nor popped, and counts a marker mismatch, a sequence gap or
@@ -301,6 +304,12 @@ and the enabled branches then align by rule 3. A branch that leaves the sum
 only because alignment dropped on a fault or a failed check is not stale, and
 keeps its taps. With no branch enabled nothing aligns, and every reader
 drains its buffer.
+
+A fault or a failed check can drop alignment at a decision edge at which the
+copy of a branch of the sum reads 0. The fault wins. No set is committed,
+and the disabled branch leaves the sum by the drop, not by its enable, so it
+is not stale at that edge. It becomes stale at the set that aligns the
+others without it.
 
 While not aligned, the reader of an enabled branch pops its head at any cycle
 unless the head is a start of frame, which it holds. A held head is released
@@ -327,14 +336,35 @@ committed before it, staged or issued, keep the samples and the vote they were
 committed with. ``IN_SUM`` changes at decision edges, and when alignment
 drops, so for up to one slot after a write it still shows the old state.
 
-Between decision edges the readers and the faults follow the copy from the
-cycle after the write. An enabled branch outside the sum searches, and a
-disabled branch outside the sum is drained. A reset or an overflow of a branch
-of the sum is taken in the cycle in which it reaches the core, and drops
-alignment only while the copy of that branch reads 1. Only commits pop the
-heads of the branches in ``IN_SUM``, so a branch of the sum that is disabled
-keeps its head until the decision edge that takes it out of ``IN_SUM``. Its
-reader drains from the next cycle on.
+Between decision edges the readers follow the copy from the cycle after the
+write. An enabled branch outside the sum searches, and a disabled branch
+outside the sum is drained. Only commits pop the heads of the branches in
+``IN_SUM``, so a branch of the sum that is disabled keeps its head until the
+decision edge that takes it out of ``IN_SUM``. Its reader drains from the
+next cycle on.
+
+A reset or an overflow of a branch in ``IN_SUM`` is taken in the cycle in
+which it reaches the core, the first cycle in which the reader's
+synchronized reset, or its one-cycle overflow pulse, is high.
+
+* While the copy of that branch reads 1, alignment drops at once.
+  ``STATUS[0]`` and ``IN_SUM`` clear at the edge that ends that cycle. A read
+  registered at that edge still returns them set, beside the branch's
+  ``STATUS[19:16]`` bit already set for a reset, and a read at the next
+  clk_axi edge returns them clear.
+* While the copy reads 0, the fault is latched in a flag of that branch. At
+  the next decision edge D, if the copy reads 1 again in slot cycle 7 before
+  D, the branch stays in the sum and alignment drops at D as for a fault of
+  the sum in slot cycle 7. No set is committed at D and no check is counted.
+  If the copy still reads 0, the branch leaves the sum at D and the flag
+  clears with no other effect. The flag also clears at D when alignment has
+  dropped for another cause before it. ``rst_n`` clears the flags.
+
+The flag keeps a disable undone within one slot from hiding a branch reset.
+The restarted stream begins with sequence 0, which one time in 16 is the
+sequence that the check expects. Without the flag a set could then pass its
+checks with that branch off by the entries that the reset discarded, and the
+error would show only at the next marker.
 
 Disabled branch
 ~~~~~~~~~~~~~~~
@@ -370,13 +400,13 @@ down as follows.
   taps of lane b stay as they are.
 
 Lane b becomes stale at the commit of set z, or at an earlier decision edge
-without a commit at which it leaves the sum by its enable, and its snapshot
-valid bits clear one edge later. A switch while branch b is out of the sum
-still writes the taps at which lane b stopped into the old profile's
-snapshot, but sets no bit of lane b, so no later switch restores them. After
-branch b rejoins, a switch to a profile of which lane b holds no valid
-snapshot rescales lane b from its own taps, while the other lanes may
-restore.
+without a commit at which it leaves the sum by its enable, and every snapshot
+valid bit, of every lane, clears one edge later. A switch while branch b is
+out of the sum still writes the taps at which lane b stopped into the old
+profile's snapshot, but sets no bit of lane b, so no later switch restores
+them. After branch b rejoins, a switch to a profile rescales every lane from
+its own taps until a switch from that profile has saved its taps with
+branch b in the sum.
 
 Joining
 ~~~~~~~
@@ -478,24 +508,43 @@ up, and the wait adds to the backlog.
 
 A lane is stale from the first set committed without its branch, and from a
 decision edge without a commit at which its branch leaves the sum because its
-``BRANCH_EN`` bit reads 0. A stale lane's taps are read as zero in the slot
-that issues the next set containing its branch, slot n for set n, which is
-either its join set or the set that sets alignment. The lane is no longer
-stale from that set's commit. In slot n the filter of lane b takes a zero
-regressor at edges 1 to 8, the edges at which the read data registers load
-taps 0 to 7, so every product of lane b is zero, and the write-back of each
-tap takes the update alone, as a sum with a zero tap would. The filter of set
-n thus gets nothing from lane b, and slot n writes the other copy with zero
-plus the update that it applies, as in every slot. When branch b was out of
-the sum for at least the ten sets before set n, the updates that slots n to
-n+2 apply are zero for lane b. Its output is then zero in slots n to n+3, and
-the update of set n, which slot n+3 applies, is the first to move a tap (tap
-0). The lane adapts back from zero and never sums taps frozen while it was
-out of the sum, because its snapshot valid bits cleared when it became stale
-and no save sets them while it is stale (see Snapshot valid bits). When set n
-is also a switch set, the zero taps take the place of lane b's restored or
-rescaled taps in slot n, and the save of slot n-1 sets no bit of lane b. The
-snapshots in lane b's bank keep their contents.
+``BRANCH_EN`` bit reads 0. A stale lane's taps are read as zero, or as the
+initialization taps in the case given below, in the slot that issues the next
+set containing its branch, slot n for set n, which is either its join set or
+the set that sets alignment. The lane is no longer stale from that set's
+commit. Zero taps means that the values that the read data registers of lane b
+load at edges 1 to 8 of slot n (taps 0 to 7) are taken as zero. Every filter
+product of lane b is then zero, and the write-back of each tap is zero plus
+the update. The update's regressor, the delay-line sample, is not touched. The
+filter may instead take a zero sample at those edges and leave the read data
+as read, because that gives the same products, as long as the write-back still
+takes the update alone. The filter of set n thus gets nothing from lane b, and
+slot n writes the other copy with zero plus the update that it applies, as in
+every slot. When branch b was out of the sum for at least the ten sets before
+set n, the updates that slots n to n+2 apply are zero for lane b. Its output
+is then zero in slots n to n+3, and the update of set n, which slot n+3
+applies, is the first to move a tap (tap 0). The lane adapts back from zero
+and never sums taps frozen while it was out of the sum, because every snapshot
+valid bit cleared when it became stale and no save sets a bit of it while it
+is stale (see Snapshot valid bits). When set n is also a switch set, the zero
+taps take the place of lane b's restored or rescaled taps in slot n, and the
+save of slot n-1 sets no bit of lane b. The snapshots in lane b's bank keep
+their contents.
+
+A lane that joins a working sum can start from zero, because the decisions
+of the sum give its update the phase of the constellation. A set that sets
+alignment with every one of its lanes stale has no such reference. With
+every tap at zero the output is zero, every decision is the same point, and
+the update could settle at any of four rotations 90 degrees apart and stay
+there until ``rst_n``. In that case every lane of the set reads the
+initialization taps in place of zero taps in slot n: tap 0 at 1.0
+(``2^(COEF_W-2)``, Q part 0) and taps 1 to 7 at zero, the values that bank
+initialization writes. The filter of set n applies them, and slot n writes
+them plus the update to the other copy. If at least one lane of the set is
+not stale, its stale lanes read zero taps as above. This happens, for
+example, when every branch of the sum is disabled while aligned and enabled
+again, or when the sum is {0}, branch 1 is joining, and branch 0 is disabled
+so that branch 1 aligns alone.
 
 A joining branch votes from its join set on. Its last sequence is loaded at the
 join set, so its sequence check starts with the next set.
@@ -533,7 +582,9 @@ Special cases
   again.
 * A branch of the sum that is disabled and enabled again, with the copy back
   at 1 by slot cycle 7 (the write of 1 taken at D-2 at the latest), stays in
-  the sum untouched. No head is popped and no set is lost.
+  the sum untouched. No head is popped and no set is lost. If the branch was
+  reset or overflowed while its copy read 0, alignment drops at D instead
+  (see Branch enable).
 * A joining branch that holds its start of frame at the edge at which a
   branch of S passes 200 joins there, and is not given up.
 * A joining branch whose copy reads 0 in slot cycle 7 is neither waited for
@@ -558,8 +609,12 @@ Special cases
   cycle after the write that enables it. A start of frame held since before a
   decision edge counts there like one that arrives in slot cycle 7. With
   every branch enabled the bit is set only while not aligned.
-* Disabling every branch makes all four lanes stale, so the alignment after
-  they are enabled again starts every lane from zero taps.
+* Disabling every branch of the sum while aligned makes all four lanes
+  stale, because every lane outside the sum is stale while aligned. The next
+  alignment therefore starts every lane of its set from the initialization
+  taps (see Joining). A disable and a re-enable while the block is not
+  aligned leave every lane as it was, stale or not, with its taps and bits,
+  because no set is committed and no branch is in the sum to leave it.
 
 Tag vote and profile switch
 ---------------------------
@@ -583,41 +638,80 @@ changed at the decision edge, and no port shows the extra edge.
 
 Let S be the slot of a switch set, committed at decision edge D (the start
 of slot S-1), with old profile P and new profile Q. Every lane b has a
-snapshot valid bit ``valid[p][b]`` for each profile p, 32 bits in all.
+snapshot valid bit ``valid[p][b]`` for each profile p, 32 bits in all. Let M
+be the lanes of set S that are not stale at D. These are the branches of S
+except those that enter the sum stale at S, at their join set or at the set
+that sets alignment.
 
 * At the commit, profile control latches P, Q, the shift difference
-  ``d = TAPSHIFT[Q] - TAPSHIFT[P]``, and for every lane b the bit
-  ``valid[Q][b]`` as it stands in slot cycle 7 before D. Register writes and
-  changes of the bits after that cycle do not change this switch.
+  ``d = TAPSHIFT[Q] - TAPSHIFT[P]``, and the four bits ``valid[Q][b]`` as
+  they stand in slot cycle 7 before D. Register writes and changes of the
+  bits after that cycle do not change this switch.
 * Save: the writes of slot S-1 go to P's snapshot (``0x10 + 8P + k``) in place
   of the other copy, in all four lanes. The snapshot then holds the taps
   after the update of set S-4.
-* Restore: a lane whose latched bit is 1 reads its snapshot of Q in slot S in
-  place of the copy.
-* Rescale: a lane whose latched bit is 0 reads its own snapshot of P, just
-  saved, and shifts each read value by d on the read path, right by d when
-  d >= 0 (``>>>``) and left by -d with saturation to COEF_W bits when d < 0.
-  Restore and rescale are therefore chosen lane by lane, with one d for the
-  switch.
-* A lane that enters the sum stale at set S reads zero taps in slot S in
-  place of either (see Joining).
+* The switch restores when the four latched bits name exactly the lanes of
+  M and M is not empty. Otherwise it rescales. The choice is made once for
+  the switch and holds for every lane.
+* Restore: every lane reads its snapshot of Q in slot S in place of the copy.
+* Rescale: every lane reads its own snapshot of P, just saved, and shifts each
+  read value by d on the read path, right by d when d >= 0 (``>>>``) and left
+  by -d with saturation to COEF_W bits when d < 0.
+* A lane that enters the sum stale at set S reads zero taps, or the
+  initialization taps, in slot S in place of either (see Joining).
 * The filter of set S uses these read values, and slot S writes them to the
   other copy with a zero update.
 * The updates still due from the three sets before S (applied in slots S,
   S+1 and S+2) are dropped. Slot S+3 applies the update of set S.
 
-A switch set is at least 400 sets after the previous one, so two switches
-never overlap.
+The lanes outside S follow the switch's choice as well. Their samples are
+zero, so only a lane whose output is still running down (see Disabled
+branch), such as one that leaves the sum at D, takes anything from its
+read values.
+
+Restore is all or nothing because the update shares the combined gain among
+the lanes of the sum, about 1/N each for N equal branches. Taps restored for
+some lanes next to taps adapted with another set of branches give a wrong
+total gain. Four branches saved at 1/4 each and restored into a sum of three
+give 0.75, which at 256-QAM puts 15 of 16 decisions on a wrong point before
+any noise. Every bit clears when a lane becomes stale, and every save writes
+the snapshots of all four lanes. The bits of Q therefore name the lanes that
+were in the switch set, and not stale, at the last save of Q, and no lane has
+become stale since. A restore puts back taps saved with the same lanes in the
+sum, and a rescale takes the current taps of every lane, which form one
+solution. The bits do not record a branch that left the sum at the commit of
+the switch of that save, or a few sets before it, although the saved taps
+come from sets in which that branch may still have taken part.
+
+Under the tag protocol a switch set is at least 400 sets after the previous
+one, so two switches never overlap. A stray marker with a new tag in a
+one-branch sum, which has no marker cross-check, or a realignment on a
+restarted frame could still give a switch set S' fewer than four slots after
+S, committed at D'. The bench does not drive this case. The design handles
+each switch in full.
+
+* Profile control latches the switch S' at D' from the state of slot cycle
+  7 before D', so a bit that the save of S sets at D' is not latched (see
+  Snapshot valid bits).
+* Each lane fixes the read source and the shift of a slot in slot cycle 6 of
+  the slot before, and holds them through the slot, so a new latch does not
+  change a slot under way.
+* The save slot S'-1 writes the snapshot of Q, the old profile of S', in
+  place of the copy, whichever of slots S to S+2 it is. No update is applied
+  from slot S on, so that snapshot takes the taps that slot S read. The save
+  of S' sets its bits as any save does.
+* Updates are dropped in every slot from S to S'+2, so the updates of sets S
+  to S'-1 are never applied, and slot S'+3 applies the update of set S'.
 
 Snapshot valid bits
 ~~~~~~~~~~~~~~~~~~~
 
 A valid bit says that the lane's snapshot of the profile holds taps that the
-lane adapted while its branch was in the sum, so that a switch to the
-profile may restore them. Saves set the bits, and a lane's bits clear when
-the lane becomes stale. ``rst_n`` clears all 32 bits, the record of sets
-issued in each profile and the stale flags, so every switch rescales every
-lane until a save has set a bit.
+lane adapted while its branch was in the sum, and that no lane has become
+stale since the bit was set. Saves set the bits, and every bit clears when
+any lane becomes stale. ``rst_n`` clears all 32 bits, the record of sets
+issued in each profile, the stale flags and the fault flags of Branch enable,
+so every switch rescales every lane until a save has set a bit.
 
 A save sets ``valid[P][b]`` at the decision edge that ends slot S-1 (D+8)
 when all of the following hold:
@@ -631,70 +725,87 @@ The first two conditions imply that branch b is in set S and, if a set was
 committed before S, in the last such set. A lane that joins at set S, and a
 lane that leaves at D because set S is committed without it, therefore get
 no bit, although slot S-1 writes their taps to P's snapshot as it does in
-every lane. The third condition stays one bit per profile. With the first
-two it gives the same bits as a record per lane would, because the last set
-committed before S contains every lane that is not stale at D and carries P.
-It fails only when S is the first set committed since ``rst_n``.
+every lane. The lanes that get a bit are those of M. The third condition
+stays one bit per profile. With the first two it gives the same bits as a
+record per lane would, because the last set committed before S contains
+every lane that is not stale at D and carries P. It fails only when S is the
+first set committed since ``rst_n``.
 
 Lane b becomes stale at a decision edge E by the rule of Joining: a set is
 committed at E without branch b (the set that sets alignment included), or
 no set is committed at E and branch b leaves the sum because its
-``BRANCH_EN`` bit reads 0. Its eight bits then clear at edge E+1, where
-profile control takes the change from the deskew's register, as it takes
-the commit and the vote. Because no save sets a bit of a lane that is stale
-at its commit, a stale lane holds no valid bit from E+1 on.
+``BRANCH_EN`` bit reads 0. All 32 bits then clear at edge E+1, where profile
+control takes the change from the deskew's register, as it takes the commit
+and the vote. No save sets a bit of a lane that is stale at its commit, so a
+stale lane holds no valid bit from E+1 on, and the other lanes hold none
+until a later save.
 
 An alignment drop on a fault (a branch reset, an overflow, a marker mismatch
 or a sequence gap) clears nothing. It clears ``IN_SUM`` and commits no set,
 so no lane becomes stale, and the lanes that align again at the next common
-marker go on with their taps and bits. A branch disabled while the block is
-not aligned becomes stale at the set that aligns the others without it. A
-branch reset clears no bit in any state.
+marker go on with their taps and bits. The same holds for a drop on a fault
+latched while a branch's copy read 0, and for a fault that meets a disable
+at one decision edge, which the fault wins (see Alignment). A branch
+disabled while the block is not aligned becomes stale at the set that aligns
+the others without it, and a disable undone while not aligned makes no lane
+stale. A branch reset clears no bit in any state.
 
 No decision edge lies between the commit at D and the start of slot S at
 D+8. Around a switch the bits therefore change as follows.
 
-* A lane that becomes stale at D gets no bit from the save. It is restored
-  or rescaled in slot S by its bit from before D, which matters because its
-  output runs down from those taps (see Disabled branch), and its bits clear
-  at D+1.
+* A lane that becomes stale at D is not in M and gets no bit from the save.
+  In slot S it reads what the switch's choice gives, which matters because
+  its output runs down from those taps (see Disabled branch). Every bit
+  clears at D+1, and the save then sets P's bits of the lanes of M at D+8.
 * A lane that becomes stale at D+8 is a member of set S, whose filter uses
-  its restored or rescaled taps. The save sets its bit of P at D+8, and
-  the clear removes it at D+9, so the clear wins. A design that takes both at
-  one edge must give the clear priority.
+  its restored or rescaled taps. The save sets P's bits at D+8, and the
+  clear removes every bit at D+9, so the clear wins. A design that takes both
+  at one edge must give the clear priority.
 * The bits latched at D are those of slot cycle 7. A clear that D causes
   lands at D+1 and is not latched. If D also ends the save slot of an
   earlier switch, the bits that this save sets at D are not latched either.
-  That needs two switch sets in adjacent slots, which frames of 400 symbols
-  never give.
+  That needs two switch sets in adjacent slots, which the tag protocol never
+  gives.
 
 The rules above give the bits of slot cycles 1 to 7. In slot cycle 0 the
-registers still hold a bit that a clear of the preceding decision edge
+registers still hold the bits that a clear of the preceding decision edge
 removes at the end of that cycle. The model applies the sets and clears of a
 decision edge together, the clear winning, and the bench compares its bits
 with the RTL's in slot cycles 1 to 7.
 
 ``STATUS[15:8]`` bit 8 + p is the OR of ``valid[p][b]`` over the four lanes.
-It is 1 while some lane holds a valid snapshot of profile p, and 0 when a
-switch to p would rescale every lane. We give the 32 bits no register of
-their own. The block alone chooses restore or rescale, and a stale lane
-re-enters from zero taps whatever its bits, so software has no use for a
-lane's bit. A new address would also read nonzero where release 1.1 reads
-zero at an unlisted address. The bench reads the 32 bits in the RTL.
+It is 1 while some lane holds a valid snapshot of profile p. It is 0 when a
+switch to p would rescale every lane, but a 1 does not mean that the switch
+would restore, because a restore needs the four bits to equal M. We give the
+32 bits no register of their own. The block alone chooses restore or
+rescale, and a stale lane re-enters from zero or initialization taps
+whatever the bits, so software has no use for a lane's bit. A new address
+would also read nonzero where release 1.1 reads zero at an unlisted address.
+The bench reads the 32 bits in the RTL.
 
-With ``BRANCH_EN`` held at 0xF no lane is ever stale, for these reasons.
+Release 1.1 has one snapshot valid bit per profile, shared by the four
+lanes, which the save of a switch from that profile sets at D+8 when a set
+has been issued in the profile since ``rst_n``, and which only ``rst_n``
+clears. With ``BRANCH_EN`` held at 0xF no lane is ever stale, for these
+reasons.
 
 * The set that sets alignment contains every enabled branch, so all four,
   and the sum then keeps all four. A branch leaves it only by its enable, or
   by an alignment drop, which takes all four out and commits no set.
 * No branch is joining while aligned, so no give-up clears an enable bit.
 
-Every save then finds all four lanes not stale and in set S, and sets P's
-bit in every lane at D+8 under release 1.1's condition on issued sets, and no
-bit ever clears. The four lanes hold equal bits, each lane makes release
-1.1's choice of restore or rescale, no lane reads zero taps, and
+Nothing then clears a bit. Every save finds all four lanes not stale and in
+set S, and sets P's bit in every lane at D+8 under release 1.1's condition on
+issued sets. The four bits of a profile are therefore all 1 exactly when
+release 1.1's bit is 1, and all 0 otherwise. M is all four lanes at every
+switch, so the switch restores exactly when release 1.1's bit of Q is set,
+and rescales otherwise, as release 1.1 does. No lane reads zero or
+initialization taps, no fault is latched because no copy ever reads 0, and
 ``STATUS[15:8]`` equals release 1.1's field at every read. Faults and branch
-resets clear no bit in either release, so this holds across them.
+resets clear no bit in either release, so this holds across them. Release
+1.1 with ``BRANCH_EN`` at 0xF behaves as release 1.0 at the ports, apart from
+the register bits that release 1.0 lacks, so the same holds against release
+1.0.
 
 Parameter writes
 ~~~~~~~~~~~~~~~~
