@@ -269,11 +269,12 @@ ECO layout.
        lane reads zero taps in the slot of the next set with its branch, at a
        join or at alignment. Release 1.1 keeps the snapshot case as
        documented behaviour. Release 2.0 fixes it with snapshot valid bits
-       per profile and lane, which no save sets for a stale lane (DR-R1,
-       DR-R2).
+       per profile and lane, which no save sets for a stale lane and which
+       all clear when a lane becomes stale (DR-R1, DR-R2, DR-R6).
      - branch_enable scenarios last_in_sum, one branch realigning alone with
-       zero taps, and all_disabled, every lane zero at realignment; the
-       snapshot case by the runs of DR-R1 and DR-R2
+       zero taps, and all_disabled, every lane zero at realignment, where
+       release 2.0 reads the initialization taps (DR-R7); the snapshot case
+       by scenario snapshot_frozen of the snapshots run
    * - DR-E8
      - Branch 2 of the sum is written 0 two cycles after a decision edge and
        1 four cycles later. Its reader popped the head in between, so the next
@@ -349,8 +350,11 @@ Release 2.0: branch enable in the RTL, spare cells, a new layout
 
 The plan of release 2.0 was reviewed in the same way, from the requirements,
 the plan and the specification of release 1.1. The specification now carries
-each fix. The last column names the run that must cover each row, and a row
-stays open until its run passes on release 2.0.
+each fix. The lane snapshot rules of DR-R1 and DR-R2 were then read again by
+working cases through them, which found DR-R6 to DR-R10 and four points that
+the text left open. The last column names the run that must cover each row,
+and a row stays open until its run passes on release 2.0. The scenarios named
+in it are those of the bench's ``snapshots`` run.
 
 .. list-table::
    :header-rows: 1
@@ -369,12 +373,13 @@ stays open until its run passes on release 2.0.
        cleared, and the switch back to profile 0 rescaled every lane where
        release 1.1 restores. Every fault lost every snapshot.
      - serious
-     - A lane's bits clear only when the lane becomes stale as the
-       specification defines it. An alignment drop on a fault makes no lane
-       stale and clears no bit.
-     - bench run that resets a branch of the sum, realigns and switches back,
-       expecting the restore; every bench run of release 1.1 with BRANCH_EN
-       at 0xF giving the same output on release 2.0
+     - The bits clear only when a lane becomes stale as the specification
+       defines it, and then all 32 clear (DR-R6). An alignment drop on a
+       fault makes no lane stale and clears no bit.
+     - scenario snapshot_fault_restore, a branch of the sum reset in
+       mid-traffic, realignment and the switch back, expecting the restore;
+       every bench run of release 1.1 with BRANCH_EN at 0xF giving the same
+       output on release 2.0
    * - DR-R2
      - Branch 3 has been out of the sum for an hour. It is enabled and joins
        at marker set J, which also carries a new tag, so J is a switch set.
@@ -385,10 +390,12 @@ stays open until its run passes on release 2.0.
      - serious
      - A save sets lane b's bit only if lane b is not stale at the switch
        commit and branch b is in the switch set. A clear and a set of one bit
-       at one edge leave it clear.
-     - bench runs of a join at a switch set, a leave at the commit of a
-       switch, and the later switch back, each expecting the lane's own taps
-       rescaled
+       at one edge leave it clear. With DR-R6 the switch back then rescales
+       every lane, because the bits lack lane b.
+     - scenarios snapshot_join_switch, a join at a switch set, and
+       snapshot_leave_commit, a leave at the commit edge of a switch with the
+       branch back in the sum before the switch back, each expecting every
+       lane rescaled at the later switch back
    * - DR-R3
      - About 60 spare scan flops sat on no chain and no clock. The floorplan
        check's chain rule, which compares the chained flops with every scan
@@ -427,3 +434,104 @@ stays open until its run passes on release 2.0.
        netlist with the spare budget, 2,551,000 um2. The integration notes
        give the new outline and pin positions beside those of release 1.0.
      - sign-off goals; the outline table of the integration notes
+   * - DR-R6
+     - BRANCH_EN 0xF at 256-QAM, trained, with the taps of each lane near
+       1/4. A switch from P to Q sets P's bits in all four lanes. BRANCH_EN
+       is then written 0x7, only lane 3's bits clear, and lanes 0 to 2 adapt
+       in Q towards 1/3 each. The switch back to P restored lanes 0 to 2 at
+       1/4 each, a gain of 0.75, which puts 15 of 16 decisions on a wrong
+       point before noise. With the sum grown from three to four between the
+       save and the restore, three lanes restored at 1/3 beside one rescaled
+       at 1/4 gave 1.25. The bit of a lane does not say with which other
+       branches its taps were adapted.
+     - serious
+     - Every bit clears when any lane becomes stale. A switch restores only
+       when the bits of the new profile name exactly the lanes of the switch
+       set that are not stale at the commit, and that set is not empty.
+       Otherwise every lane rescales from its own just-saved taps.
+     - scenario snapshot_members, the shrunk and the grown sum at 256-QAM
+       in both profiles with equal tap shifts, each expecting every lane
+       rescaled at the switch back and the decisions against the sent
+       points
+   * - DR-R7
+     - Every branch of the sum is disabled while aligned and enabled again,
+       or the sum is {0}, branch 1 joins, and branch 0 is disabled so that
+       branch 1 aligns alone. Every lane of the aligning set is stale and
+       started from zero taps. The output is then zero, every decision is
+       the same point, and the update has no phase reference, so a lane can
+       lock at any of four rotations 90 degrees apart and give wrong
+       decisions until rst_n.
+     - serious
+     - When every lane of the set that sets alignment is stale, each reads
+       the initialization taps (tap 0 at 1.0, the others zero) in place of
+       zero taps. A stale lane beside one that is not stale still starts
+       from zero.
+     - scenario realign_all_stale, every branch disabled and enabled again,
+       and the one-branch swap, each expecting the initialization taps in
+       the aligning slot
+   * - DR-R8
+     - Branch 2 of the sum carried sequence 15 in the last set. BRANCH_EN[2]
+       is written 0 at D-8 and 1 at D-2, and an rst_b2_n pulse reaches the
+       core while the copy reads 0. Reader 2 discards its buffer, but the
+       reset dropped alignment only while the copy read 1, so branch 2
+       stayed in the sum. The restarted stream starts at sequence 0, the
+       one expected after 15, and a set without a marker passed its checks
+       with branch 2 off by the discarded entries until the next marker. In
+       the other 15 of 16 cases a sequence gap was counted where a reset
+       drop was meant.
+     - moderate
+     - A reset or an overflow of a branch in IN_SUM while its copy reads 0
+       is latched. If the branch is still in the sum after the next decision
+       edge, alignment drops at that edge and nothing is committed. If it
+       leaves there, the flag clears.
+     - scenario blink_fault, the blink with an rst_b2_n pulse inside it,
+       last sequence 15 and a first symbol without a marker, expecting the
+       drop at the decision edge, no set with the misaligned symbol, and the
+       counts of the model
+   * - DR-R9
+     - Aligned at 0xF, an rst_b0_n pulse drops alignment, and while not
+       aligned BRANCH_EN is written 0x0 and then 0xF. By the stale rules no
+       lane becomes stale, because no set is committed and no branch is in
+       the sum to leave it, but a special case said that disabling every
+       branch makes all four lanes stale. The two readings differ in the
+       taps of the aligning slot, the decisions and STATUS[15:8].
+     - moderate
+     - Text corrected. Disabling every branch of the sum while aligned makes
+       every lane stale, and a disable and a re-enable while not aligned
+       leave the lanes as they were.
+     - document fix; the existing runs at BRANCH_EN 0xF, and the case
+       itself has no scenario
+   * - DR-R10
+     - The equivalence at BRANCH_EN 0xF named release 1.0 in one place and
+       release 1.1 in others, and the one-bit rule that it is checked
+       against was written nowhere in the specification.
+     - minor
+     - Release 1.1 is the reference throughout, and its rule is stated once.
+       One bit per profile is set at D+8 when a set has been issued in the
+       old profile since rst_n, and only rst_n clears it. Release 1.1 at 0xF
+       behaves as release 1.0.
+     - document fix; the existing runs at BRANCH_EN 0xF
+
+The same reading left four points open, which the specification now
+settles.
+
+* A1, a disable and a fault at one decision edge. The fault wins, nothing
+  is committed, and the disabled branch is not stale there. It becomes
+  stale at the set that aligns the others without it.
+* A2, the zero taps of a join slot. They are zero read data. The update's
+  regressor, the delay-line sample, is untouched.
+* A3, switch sets fewer than four slots apart, which the tag protocol never
+  gives. The specification states what the RTL does, each switch handled
+  in full with the updates dropped from the first switch slot to two slots
+  after the second, and no scenario drives the case.
+* A4, the edge at which STATUS[0] and IN_SUM clear on a fault of the sum. It
+  is the edge that ends the first cycle in which the fault reaches the core,
+  as in the RTL.
+
+One point stays open. A branch that leaves the sum at the commit of a
+switch, or a few sets before it, is not recorded by the bits. The clear of
+its stale edge comes before the save's bits, so the save marks the other
+lanes' taps of the old profile valid although they were adapted with that
+branch, and a switch back with the same branches restores them at the gain
+of the old sum (0.75 for one of four equal branches). The gain rules of the
+integration notes keep the output level right. No scenario covers the case.
