@@ -26,7 +26,8 @@ endef
 
 SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_SETTINGS) \
-    flow/floorplan.tcl flow/post_floorplan.tcl flow/tie_share.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl
+    flow/floorplan.tcl flow/post_floorplan.tcl flow/tie_share.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl \
+    flow/spare_group.tcl flow/spares.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan_stitch.tcl
 
 $(BUILD)/synth.inputs: FORCE

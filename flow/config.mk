@@ -33,6 +33,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# SPARE CELLS
+# Placed and fixed after the macros and rows, before the power grid.
+export SPARE_GROUPS = 27
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

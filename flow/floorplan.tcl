@@ -8,6 +8,11 @@ foreach inst [$block getInsts] {
     set synthesized_area [expr {$synthesized_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# SPARE CELLS
+# They are placed before global placement, so the outline holds them too.
+source [file join [file dirname [file normalize [info script]]] spare_group.tcl]
+set spare_area [expr {$::env(SPARE_GROUPS) * [spare_group_area]}]
+
 # SITE GRID
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 if {$site eq "NULL"} {
@@ -27,7 +32,7 @@ set utilization $::env(CORE_UTILIZATION_TARGET)
 set aspect $::env(DIE_ASPECT_RATIO)
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_target [expr {$synthesized_area / $utilization}]
+set core_target [expr {($synthesized_area + $spare_area) / $utilization}]
 
 set a $aspect
 set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
@@ -44,6 +49,7 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "Floorplan: synthesized area %.0f um2, core %.1f x %.1f um (%.1f%%), die %.1f x %.1f um (aspect %.3f)" \
-    $synthesized_area $core_width $core_height [expr {100.0 * $synthesized_area / ($core_width * $core_height)}] \
+puts [format "Floorplan: synthesized area %.0f um2 and spare cells %.0f um2, core %.1f x %.1f um (%.1f%%), die %.1f x %.1f um (aspect %.3f)" \
+    $synthesized_area $spare_area $core_width $core_height \
+    [expr {100.0 * ($synthesized_area + $spare_area) / ($core_width * $core_height)}] \
     $die_width $die_height [expr {$die_width / $die_height}]]

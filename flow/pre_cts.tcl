@@ -17,3 +17,16 @@ foreach branch {0 1 2 3} {
     $input disconnect
     $input connect $spine
 }
+
+# SPARE CLOCK PINS
+# The tree builder stops on a clock pin under dont_touch (ODB-0370), so the
+# spare flops and clock gates must reach it free. Their fixed places hold them.
+set held {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [$inst isDoNotTouch]} {
+        lappend held [$inst getName]
+    }
+}
+if {[llength $held]} {
+    utl::error FLW 942 "Spare cells under dont_touch on the clock tree: [lrange $held 0 4]"
+}
