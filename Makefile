@@ -631,6 +631,33 @@ floorplan-check: $(BUILD)/floorplan.def $(BUILD)/placed.def
 	STAGE=placed DEF=$(abspath $(BUILD)/placed.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# Each spare rule of the floorplan check must fail on its case in tests/cases,
+# a script that damages a copy of the floorplan or the placed DEF.
+FLOORPLAN_CASES := build/floorplan_cases
+
+# $(call floorplan_case,CASE,STAGE,DEF,FAILING ITEMS)
+define floorplan_case
+LEFS="$(LEFS)" IN=$(abspath $(3)) OUT=$(abspath $(FLOORPLAN_CASES)/$(1).def) \
+    openroad -no_splash -exit tests/cases/$(1).tcl > $(FLOORPLAN_CASES)/$(1).damage.log 2>&1 \
+    || { tail -5 $(FLOORPLAN_CASES)/$(1).damage.log; exit 1; }
+! STAGE=$(2) DEF=$(abspath $(FLOORPLAN_CASES)/$(1).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_CASES)/$(1).log 2>&1
+$(foreach item,$(4),grep '^FAIL $(item):' $(FLOORPLAN_CASES)/$(1).log
+)
+endef
+
+.PHONY: floorplan-cases
+floorplan-cases: $(BUILD)/floorplan.def $(BUILD)/placed.def
+	rm -rf $(FLOORPLAN_CASES) && mkdir -p $(FLOORPLAN_CASES)
+	$(call floorplan_case,spare_outline_without,floorplan,$(BUILD)/floorplan.def,outline/utilization)
+	$(call floorplan_case,spare_missing_cell,floorplan,$(BUILD)/floorplan.def,spares/count spares/groups)
+	$(call floorplan_case,spare_resized_flop,floorplan,$(BUILD)/floorplan.def,spares/area)
+	$(call floorplan_case,spare_unfixed,floorplan,$(BUILD)/floorplan.def,spares/fixed)
+	$(call floorplan_case,spare_split_tie,placed,$(BUILD)/placed.def,spares/ties)
+	$(call floorplan_case,spare_off_chain,placed,$(BUILD)/placed.def,spares/chains)
+	$(call floorplan_case,spare_off_clock,placed,$(BUILD)/placed.def,spares/clock)
+	@echo "floorplan cases: every spare rule failed on its damaged input"
+
 # Each check above is shown to fail on a damaged copy of its input.
 check-cases: $(BUILD)/placed.def
 	LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" python3 scripts/flow_check_cases.py $< $(FUNC_SDC) $(CHECK_OUT)/cases

@@ -57,14 +57,21 @@ proc area_um2 {box} {
 
 # The floorplan database holds scan flops already, so each counts with the
 # area of the plain flop that synthesis gave, and lockup latches not at all.
+# Spare cells count apart, with their own area: their flops are scan flops
+# from the start.
 proc cell_area {block} {
     set dbu [[ord::get_db] getDbuPerMicron]
     set cells 0.0
     set macros 0.0
+    set spares 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {[string match scan_lockup* [$inst getName]]} continue
+        if {[string match spare_* [$inst getName]]} {
+            set spares [expr {$spares + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            continue
+        }
         if {[regexp {^sg13g2_sdf(.*)$} $name -> rest]} {
             set plain [[ord::get_db] findMaster sg13g2_df$rest]
             if {$plain ne "NULL"} {
@@ -78,7 +85,7 @@ proc cell_area {block} {
             set cells [expr {$cells + $area}]
         }
     }
-    list $cells $macros
+    list $cells $macros $spares
 }
 
 proc find_inst {block name} {
@@ -90,14 +97,113 @@ proc find_inst {block name} {
     return NULL
 }
 
+# SPARE CELLS
+# Groups are named spare_NN_CELL. Each holds the cells of the flow's group and
+# its own ties, and every cell is fixed where the flow put it.
+source [file join [file dirname [file normalize [info script]]] .. flow spare_group.tcl]
+set planned_groups 27
+set planned_cells 513
+set planned_area 8083.2
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group name]} {
+        dict set groups $group $name $inst
+    }
+}
+set spare_cells 0
+set unfixed {}
+dict for {group members} $groups {
+    incr spare_cells [dict size $members]
+    dict for {name inst} $members {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend unfixed "[$inst getName] [$inst getPlacementStatus]"
+        }
+    }
+}
+result [expr {[dict size $groups] == $planned_groups && $spare_cells == $planned_cells}] spares/count \
+    "$spare_cells cells in [dict size $groups] groups, planned $planned_cells in $planned_groups"
+result [expr {$spare_cells > 0 && [llength $unfixed] == 0}] spares/fixed "[llength $unfixed] spare cells not fixed [lrange $unfixed 0 3]"
+
+lassign [spare_tie_counts] low_ties high_ties
+set wanted [dict create]
+foreach {name master_name} [spare_cells] { dict set wanted $name $master_name }
+for {set index 0} {$index < $low_ties} {incr index} { dict set wanted tielo$index sg13g2_tielo }
+for {set index 0} {$index < $high_ties} {incr index} { dict set wanted tiehi$index sg13g2_tiehi }
+set odd {}
+dict for {group members} $groups {
+    set have [dict create]
+    dict for {name inst} $members { dict set have $name [[$inst getMaster] getName] }
+    if {[lsort -stride 2 [dict get $have]] ne [lsort -stride 2 [dict get $wanted]]} {
+        lappend odd spare_$group
+    }
+}
+result [expr {[dict size $groups] > 0 && [llength $odd] == 0}] spares/groups \
+    "[llength $odd] of [dict size $groups] groups differ from the group of [dict size $wanted] cells [lrange $odd 0 3]"
+
+# Ties hold their own group's pins only, at most eight each, and stay in the
+# group's place: repair neither splits, merges nor moves them.
+set loose {}
+dict for {group members} $groups {
+    set centre_x 0
+    set centre_y 0
+    dict for {name inst} $members {
+        set box [$inst getBBox]
+        incr centre_x [expr {([$box xMin] + [$box xMax]) / 2 / [dict size $members]}]
+        incr centre_y [expr {([$box yMin] + [$box yMax]) / 2 / [dict size $members]}]
+    }
+    dict for {name inst} $members {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set use [spare_pin_use [[$iterm getMTerm] getName]]
+            if {$use ni {low high}} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            set net [$iterm getNet]
+            set driver NULL
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+            }
+            set tie_master [expr {$use eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+            if {$driver eq "NULL" || [[$driver getMaster] getName] ne $tie_master \
+                    || ![string match spare_${group}_tie* [$driver getName]]} {
+                lappend loose "$pin not on a tie of its group"
+                continue
+            }
+            set loads [lsearch -all -inline -not [lmap other [$net getITerms] {$other getInst}] $driver]
+            set strangers [lsearch -all -inline -not [lmap load $loads {$load getName}] spare_${group}_*]
+            if {[llength $loads] > 8 || [llength $strangers]} {
+                lappend loose "[$driver getName] holds [llength $loads] pins, [llength $strangers] outside its group"
+            }
+            set box [$driver getBBox]
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) > 50 * $dbu || abs(([$box yMin] + [$box yMax]) / 2 - $centre_y) > 50 * $dbu} {
+                lappend loose "[$driver getName] stands away from its group"
+            }
+        }
+    }
+}
+set loose [lsort -unique $loose]
+result [expr {[dict size $groups] > 0 && [llength $loose] == 0}] spares/ties "[llength $loose] faults [lrange $loose 0 2]"
+
 # OUTLINE AT FLOORPLAN
+# The outline is derived with the spare cells in, so the utilization counts
+# them. The tolerance of 0.3 points covers the snapping to rows and sites and
+# the floorplan's own tie and size changes, but not the 0.33 points that the
+# spare cells add where the derivation leaves them out.
 if {$stage eq "floorplan"} {
     set aspect [expr {double([$die dx]) / [$die dy]}]
     result [expr {abs($aspect - 1.8) <= 0.018}] outline/aspect [format "die %.1f x %.1f um, ratio %.3f" \
         [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
-    lassign [cell_area $block] cells macros
-    set utilization [expr {100.0 * ($cells + $macros) / [area_um2 $core]}]
-    result [expr {abs($utilization - 53.0) <= 1.0}] outline/utilization [format "%.1f%% at the floorplan, expected 53%%" $utilization]
+    lassign [cell_area $block] cells macros spares
+    set utilization [expr {100.0 * ($cells + $macros + $spares) / [area_um2 $core]}]
+    result [expr {abs($utilization - 53.0) <= 0.3}] outline/utilization \
+        [format "%.2f%% at the floorplan with the spare cells in (%.2f%% without), expected 53%%" $utilization \
+        [expr {100.0 * ($cells + $macros) / [area_um2 $core]}]]
+    set share [expr {100.0 * $spares / $cells}]
+    result [expr {abs($spares - $planned_area) <= 0.5 && $share >= 1.4 && $share <= 1.6}] spares/area \
+        [format "%.1f um2, planned %.1f um2, %.2f%% of the function's standard-cell area, planned 1.4 to 1.6%%" \
+        $spares $planned_area $share]
     puts "floorplan check: $passed passed, $failed failed"
     exit [expr {$failed > 0}]
 }
@@ -236,7 +342,7 @@ if {[dict exists $rows buffer 3]} {
     dict for {band span} $bands {
         lassign $span low high
         set density [expr {100.0 * [dict get $used $band] / (double($high - $low) * [$core dx])}]
-        result [expr {$density <= 75.0}] bands/lane$band [format "%.1f%% of the band, limit 75%%" $density]
+        result [expr {$density <= 75.0}] bands/lane$band [format "%.1f%% of the band with the spare cells, limit 75%%" $density]
     }
 }
 
@@ -272,6 +378,7 @@ proc next_scan_flop {net} {
 }
 
 set chains {}
+set on_chain [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {
@@ -293,6 +400,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set flop [next_scan_flop $output]
     }
     lappend chains $length
+    set on_chain [dict merge $on_chain $seen]
 
     # chain end
     set driver "NULL"
@@ -320,10 +428,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     result $ends_ok scan/chain$chain/end "last flop $last reaches scan_out\[$chain\]"
     result [expr {![string match *stage1* $last]}] scan/chain$chain/synchronizer "chain ends on $last"
 }
+# Spare flops count as scan flops, on the chains and in the balance.
 set flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         incr flops
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops $inst
+        }
     }
 }
 set stitched [tcl::mathop::+ {*}$chains]
@@ -332,9 +445,48 @@ if {$stitched == 0} {
 } else {
     set mean [expr {double($stitched) / [llength $chains]}]
     set spread [expr {([tcl::mathfunc::max {*}$chains] - [tcl::mathfunc::min {*}$chains]) / $mean}]
-    result [expr {$stitched == $flops}] scan/stitched "$stitched of $flops scan flops on the chains"
+    result [expr {$stitched == $flops}] scan/stitched \
+        "$stitched of $flops scan flops on the chains, [llength $spare_flops] spare flops among them"
     result [expr {$spread <= 0.10}] scan/balance [format "chain lengths %s, spread %.1f%%" [join $chains ,] [expr {100 * $spread}]]
 }
+
+# SPARE FLOPS AND GATES
+# Every spare flop is on a chain, and every spare flop and clock gate hangs
+# on the clk_core tree through buffers and inverters alone.
+set off_chain [lmap inst $spare_flops {expr {[dict exists $on_chain [$inst getName]] ? [continue] : [$inst getName]}}]
+result [expr {[llength $spare_flops] > 0 && [llength $off_chain] == 0}] spares/chains \
+    "[llength $off_chain] of [llength $spare_flops] spare flops on no chain [lrange $off_chain 0 3]"
+
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL"} { return "no driver" }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "no source"
+}
+set clocked 0
+set off_clock {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} continue
+    incr clocked
+    set source [clock_source $pin]
+    if {$source ne "clk_core"} {
+        lappend off_clock "[$inst getName] from $source"
+    }
+}
+result [expr {$clocked > 0 && [llength $off_clock] == 0}] spares/clock \
+    "[llength $off_clock] of $clocked spare clock pins not on the clk_core tree [lrange $off_clock 0 3]"
 
 # ROUTING LAYERS
 # A routed DEF's wires are read through the wire decoder, segment by segment.
