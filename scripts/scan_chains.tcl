@@ -78,7 +78,10 @@ proc flop_targets {inst} {
 }
 
 # CHAINS
+# Spare flops are scan flops like any other: they count in the chain lengths
+# and the flush shifts through them. Each chain also reports its own.
 set lengths {}
+set spare_counts {}
 set inversions {}
 set total_lockups 0
 set on_chain [dict create]
@@ -89,6 +92,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set targets [chain_targets [$port getNet] 0]
     set length 0
+    set spares 0
     set lockups 0
     set inverted 0
     while 1 {
@@ -110,10 +114,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         dict set on_chain $name $chain
         incr length
+        incr spares [string match spare_* $name]
         set targets [flop_targets $target]
     }
-    puts [format "chain %d: %d flops, %d lockup latches, %s" $chain $length $lockups [expr {$inverted ? "inverting" : "not inverting"}]]
+    puts [format "chain %d: %d flops (%d spare), %d lockup latches, %s" $chain $length $spares $lockups \
+        [expr {$inverted ? "inverting" : "not inverting"}]]
     lappend lengths $length
+    lappend spare_counts $spares
     lappend inversions $inverted
     incr total_lockups $lockups
 }
@@ -132,12 +139,13 @@ foreach inst [$block getInsts] {
 if {[llength $missing]} {
     error "[llength $missing] of $scan_flops scan flops are on no chain, such as [lrange $missing 0 4]"
 }
-puts "scan chains: $scan_flops flops on 8 chains, $total_lockups lockup latches"
+puts "scan chains: $scan_flops flops on 8 chains, [tcl::mathop::+ {*}$spare_counts] of them spare flops, $total_lockups lockup latches"
 
 # OUTPUTS
 set stream [open [need CHAINS] w]
 puts $stream "localparam int CHAIN_COUNT = 8;"
 puts $stream "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join $lengths {, }]};"
+puts $stream "localparam int CHAIN_SPARES \[CHAIN_COUNT\] = '{[join $spare_counts {, }]};"
 puts $stream "localparam bit CHAIN_INVERTS \[CHAIN_COUNT\] = '{[join $inversions {, }]};"
 close $stream
 write_verilog [need NETLIST]

@@ -91,8 +91,8 @@ module scan_flush_tb;
 
     errors = 0;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      $display("chain %0d: length %0d, %0d bits compared, %0d wrong, %0d unknown%s", chain, CHAIN_LENGTH[chain],
-               compared[chain], mismatches[chain], unknowns[chain],
+      $display("chain %0d: length %0d with %0d spare flops, %0d bits compared, %0d wrong, %0d unknown%s", chain,
+               CHAIN_LENGTH[chain], CHAIN_SPARES[chain], compared[chain], mismatches[chain], unknowns[chain],
                first_bad[chain] < 0 ? "" : $sformatf(", first bad bit %0d", first_bad[chain]));
       if (compared[chain] < CHAIN_LENGTH[chain] + MARGIN) $error("chain %0d: only %0d bits compared", chain, compared[chain]);
       if (mismatches[chain] + unknowns[chain] > 0) begin
