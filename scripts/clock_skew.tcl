@@ -31,6 +31,7 @@ if {[llength $macro_pins] != 16} {
 if {[llength $sinks] < 100} {
     error "only [llength $sinks] clock sinks found"
 }
+set spare_sinks [llength [lsearch -all [lmap pin $sinks {get_full_name $pin}] spare_*]]
 
 # A clock net that still drives more pins than a leaf cluster can hold shows
 # that the tree is missing, and its latencies would mean nothing.
@@ -174,7 +175,7 @@ foreach {group trees} $groups {
 set stream [open $report_path w]
 puts $stream "Clock insertion and skew, $mode mode, $corner corner ([file tail $layout])"
 puts $stream ""
-puts $stream "Sinks are register clock pins and SRAM clock pins. Latency is the late"
+puts $stream "Sinks are register clock pins and SRAM clock pins, $spare_sinks of them spare flops. Latency is the late"
 puts $stream "arrival of the rising edge from the clock port. Limits: insertion $insertion_limit ns,"
 puts $stream "skew $skew_limit ns."
 puts $stream ""

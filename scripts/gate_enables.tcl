@@ -13,6 +13,23 @@ if {[llength $gate_pins] == 0} {
     error "no clock gate found"
 }
 
+# A spare clock gate sits on the clk_core tree with its enable on a tie cell
+# of its group, so the enable has no path to time. It is listed apart until a
+# metal change gives it an enable, and is then timed like the others.
+set spare_gates {}
+set timed_pins {}
+foreach pin $gate_pins {
+    set name [get_full_name $pin]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[string match spare_* $name] && [llength $drivers] == 1
+            && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"} {
+        lappend spare_gates $name
+    } else {
+        lappend timed_pins $pin
+    }
+}
+set gate_pins $timed_pins
+
 # In shift and capture the tester holds the functional inputs, and the
 # mode's constraints drop their hold checks. An enable without a hold check
 # whose every setup path starts at such an input is listed as held; any other
@@ -62,7 +79,7 @@ if {[llength $untimed]} {
 # REPORT
 set failures 0
 set stream [open $report_path w]
-puts $stream "Clock-gate enables, $mode mode, $corner corner ([file tail $layout], [llength $gate_pins] gates)"
+puts $stream "Clock-gate enables, $mode mode, $corner corner ([file tail $layout], [llength $gate_pins] gates, spare gates apart)"
 puts $stream ""
 puts $stream [format "%-6s %9s  %s" check "slack ns" "worst enable pin"]
 puts $stream [string repeat - 72]
@@ -74,6 +91,11 @@ foreach row $rows {
     }
     puts $stream [format "%-6s %9.3f  %s %s" $check $slack [unescape $pin] $verdict]
 }
+if {[llength $spare_gates]} {
+    puts $stream ""
+    puts $stream "Not timed, spare clock gates with the enable tied low:"
+    puts $stream "  [llength $spare_gates] gates, [lindex $spare_gates 0] to [lindex $spare_gates end]"
+}
 if {[llength $held]} {
     puts $stream ""
     puts $stream "Not timed for hold, enables from inputs that the tester holds in this mode:"
@@ -84,6 +106,6 @@ if {[llength $held]} {
 puts $stream ""
 close $stream
 
-puts [format "gate enables (%s, %s): %d gates, setup %.3f ns, hold %.3f ns (%d held by the tester), report in %s" \
-    $mode $corner [llength $gate_pins] [lindex $rows 0 1] [lindex $rows 1 1] [llength $held] $report_path]
+puts [format "gate enables (%s, %s): %d gates, setup %.3f ns, hold %.3f ns (%d held by the tester), %d spare gates tied off, report in %s" \
+    $mode $corner [llength $gate_pins] [lindex $rows 0 1] [lindex $rows 1 1] [llength $held] [llength $spare_gates] $report_path]
 exit [expr {$failures > 0}]
