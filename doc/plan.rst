@@ -768,6 +768,7 @@ profile control    1       221         221
 SRAM and its ties  8       42          336
 top-level logic                        570
 total                                  33,216
+spare cells        27      19          513
 =================  ======  ==========  ======
 
 The four equalizers are 71% of the cells. Each holds four 12 by 10 bit
@@ -778,21 +779,46 @@ or the update rate. The planned size is therefore the measured one, about
 Layout adds the clock trees, hold buffers, scan lockup latches, tie cells and
 tap cells.
 
+The spare cells stand on a line of their own and are not in the total. The
+layout flow places them for later metal-only changes, and the planned size
+counts the function alone. Their count and area are derived in the section
+on spare cells.
+
 Floorplan
 ---------
 
-The core area is the synthesized area over 0.53, and the die is 1.8 times as
-wide as it is tall, with 10 um margins. The macros are 702.83 by 136.97 um,
-0.770 mm2 for eight. The netlist at RTL freeze (1.295 mm2 of cells and macros)
-gave a die of 2,128 by 1,183 um, 2.52 mm2, and that area is the largest
-outline that the limits allow.
+The core area is the synthesized area and the spare cells over 0.53, and the
+die is 1.8 times as wide as it is tall, with 10 um margins. The spare cells
+are in because they are placed and fixed before global placement, like the
+macros. The macros are 702.83 by 136.97 um, 0.770 mm2 for eight.
 
-We derive the outline from the netlist at each synthesis rather than fix that
-rectangle. The clock gating and register changes after the freeze shrink the
-netlist, and in the fixed rectangle it would start below 53%. Derived, it
-starts at 53% and stays inside the outline limit (see the size section
-below). The floorplan check reports the starting utilization against 53%
-either way.
+We derive the outline from the netlist at each synthesis rather than fix a
+rectangle, so the block starts at 53% whatever the last RTL changes did to
+its area. The die-area goal is 2,551,000 um2, the outline that 53% gives on
+release 1.1's netlist (1.301 mm2 of cells and macros) with the spare budget,
+rounded up to the next whole row.
+
+The release 2.0 netlist of today gives the outline below (``make floorplan``
+at commit ``8372c07``, with the run's floorplan check). Its cells and macros
+take 1,301,346 um2 and the spare cells 8,083 um2, so the core holds
+2,470,621 um2 before it is snapped to rows and sites. The RTL will still lose
+its kept registers, so the figures will move a little at RTL freeze.
+
+=================  =====================  =====================
+item               release 2.0            release 1.0
+=================  =====================  =====================
+core (um)          2,119.20 by 1,164.24   2,102.88 by 1,156.68
+die (um)           2,139.36 by 1,186.92   2,123.04 by 1,179.36
+die area           2.539 mm2              2.504 mm2
+=================  =====================  =====================
+
+The floorplan check reads 53.13% at the floorplan with the spare cells in,
+and 52.80% without them. It holds the starting utilization, spare cells in,
+to 53% within 0.3 points, and an outline derived without them reads about
+0.33 points higher. The same netlist without the spare cells gives a die of
+2,132.64 by 1,183.14 um (2.523 mm2), so the spare cells move the east edge
+6.7 um and the north edge 3.8 um. Against release 1.0 the east edge, which
+the FEC decoder abuts, moves 16.3 um east and the north edge 7.6 um north.
 
 The data runs west to east in four horizontal lanes, one per branch, in port
 order from north to south. The macros stand in two columns of four.
@@ -865,6 +891,155 @@ register file, the branch writers, the equalizers' per-lane registers and the
 event counters). The clk_axi gate is the same cell with ``test_mode`` on its
 test enable, so clk_axi runs on every clk_scan edge in test. The scan ports are declared in the RTL, with
 ``scan_out`` tied low until stitching.
+
+Spare cells
+-----------
+
+Release 2.0 carries groups of spare cells, so that a later change of this
+revision can be made in metal alone. Each group holds the cells below, with
+the scan flop that the design's flops become and the design's own clock
+gate. Areas are those of the kit's LEF.
+
+==================  ====================  =====  ========
+cell                kind                  count  um2
+==================  ====================  =====  ========
+NAND2               ``sg13g2_nand2_1``    2      14.52
+NOR2                ``sg13g2_nor2_1``     2      14.52
+inverter            ``sg13g2_inv_1``      2      10.89
+AOI21               ``sg13g2_a21oi_1``    1      9.07
+OAI21               ``sg13g2_o21ai_1``    1      9.07
+MUX2                ``sg13g2_mux2_1``     1      18.14
+XOR2                ``sg13g2_xor2_1``     1      14.52
+buffer, drive 4     ``sg13g2_buf_4``      1      14.52
+scan flop           ``sg13g2_sdfrbpq_1``  2      127.01
+clock gate          ``sg13g2_slgcp_1``    1      30.84
+tie low             ``sg13g2_tielo``      4      29.03
+tie high            ``sg13g2_tiehi``      1      7.26
+group                                     19     299.38
+==================  ====================  =====  ========
+
+Count and area
+~~~~~~~~~~~~~~
+
+The budget is 1.5% of the function's standard-cell area, ties included. The
+release 2.0 netlist holds 531,213 um2 of standard cells (1,301,346 um2 less
+the 770,133 um2 of the macros), so the budget is 7,968 um2. That is 26.6
+groups, and we place 27: 513 cells and 8,083 um2, or 1.52% of the function.
+
+The 14 cells of a group alone take 263.09 um2. Their 25 inputs that are tied
+low need four tie cells at the fanout limit of eight, and the two flop resets
+need a fifth, which adds 36.29 um2 to each group. Thirty groups would
+therefore take 8,981 um2, or 1.69%.
+
+Ties and repair
+~~~~~~~~~~~~~~~
+
+* Every logic input is tied low through a tie cell of its own group, with 7,
+  6, 6 and 6 pins on the four low ties. The flop resets are tied high, so
+  that the flops shift.
+* The tie cells, their nets and the logic cells are marked dont_touch when
+  they are made, and every spare cell is fixed in place.
+* The flops and the clock gate stay unmarked until the clock tree is built,
+  because the tree builder stops on a clock pin under dont_touch. Their fixed
+  places hold them.
+* The tie sharing of the floorplan runs before the spare cells exist, and
+  takes only SRAM pins.
+
+A trial session on the floorplan database ran the placement's buffer
+removal, global placement, design repair, tie repair and timing repair on
+the spare cells unmarked and unfixed. Buffer removal took the 27 spare
+buffers, design repair merged 11 spare ties into their neighbours, and tie
+repair then split the tied pins over new tie cells. With the mark alone, or
+with the fixed places alone, every group came through whole. The placement
+and tree runs of commit ``8372c07`` kept all 513 cells and all 135 tie nets
+as they were made.
+
+Pattern
+~~~~~~~
+
+The groups are made after the macros and the rows, before the power grid,
+with the prefix ``spare_`` and a number from west to east. Each group stands
+for an equal share of the standard-cell rows, with the dense areas below
+counted twice. The rows are cut in two across their longer side, in the ratio
+of the groups on each side, until every tile holds one group. Each group then
+takes the two free rows nearest the weighted centre of its tile, over about
+46 um. The groups so follow the standard-cell area, and the area follows
+the data flow: along each lane band from west to east, and in the east column.
+
+The dense areas are where the deskew, profile control and the register file
+place. A placement of this netlist without spare cells (``make place`` at
+commit ``e39e0c0``) put their flops here:
+
+* The deskew's staging, decision and per-branch state (``u_deskew``
+  ``staged_*``, ``set_*``, ``decide_*``, ``pop_count``) in the lane 1 and 2
+  band west of the bank column, about x 380 to 800 um and y 500 to 780 um.
+* Profile control (``u_profile``), the register file (``u_registers``), the
+  AXI slave and the deskew's event counters in the east column from the lane 1
+  band up, about x 1,620 to 1,960 um and y 750 to 1,160 um.
+
+The change of release 1.1 fell in the same two places. The flow takes the
+dense areas from the floorplan, not from a placement: the lane 1 and 2 band
+from the west end of the core to the bank column's halo, and the east column
+from the lower halo edge of bank 1 to the top of the core.
+
+============================================  ======  =====
+region                                        groups  dense
+============================================  ======  =====
+lane 0 band                                   7       3
+lane 1 and 2 band, west of the bank column    7       7
+lane 1 and 2 band, bank and east columns      5       0
+lane 3 band                                   3       0
+east column beside the SRAM rows              5       3
+all                                           27      13
+============================================  ======  =====
+
+In the floorplan of commit ``8372c07`` this gives one group per 78,023 um2
+of weighted standard-cell area, tiles of about 279 um, and about 198 um in
+the dense areas.
+
+Flops and clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+* The clock pin of every spare flop and clock gate is on clk_core, so the
+  tree builder hangs each on a nearby leaf like any other sink, within the
+  leaf's limit of eight sinks. In the tree of commit ``8372c07`` the 81
+  spare clock pins sit on leaves of 4 to 8 sinks.
+* The flops' scan enable is on ``scan_en``, and the stitching takes them as
+  clk_core flops, each into the chain whose stripe holds it. The chains hold
+  2 to 12 spare flops each and stay within 0.2% of each other.
+* A spare flop is therefore timed, counted as a sink, and shifted by the scan
+  flush. A metal-only change that uses one keeps its clock and chain, and
+  holds its value through the group's MUX2 where it needs an enable. The
+  spare flops are ungated for that reason. The gating census is drawn from
+  the registers of synthesis and does not list them yet.
+* The clock gate sits on the tree as well, with its enable tied low and
+  ``scan_en`` on its test enable, because a change that uses it needs a
+  clock leaf. Its enable has no path, so the gate-enable report lists the
+  spare gates apart as tied off, and times a spare gate like any other once
+  a change gives it an enable. No spare clock gate is off the tree.
+
+On the placed layout of commit ``8372c07`` the flow check found no
+unconstrained endpoint, the early sign-off run passed its constrained, sdc and
+exceptions checks, and the placed netlist was proved equal to the RTL with
+``scan_en`` and ``test_mode`` held at 0, spare flops included.
+
+The checks count the spare cells as follows.
+
+=====================  ==============================  ===========================================
+check                  what it counts                  spare cells
+=====================  ==============================  ===========================================
+floorplan check        utilization, band density       in, with their own area
+floorplan check        scan flops on the chains,       in, and the spare flops are named
+                       chain balance
+floorplan check        spare rules                     count, groups, area against this section,
+                                                       fixed places, ties held, every spare flop
+                                                       on a chain, every clock pin on clk_core
+chain script           flops on each chain             in, with the spare flops of each chain
+scan flush             bits through each chain         in, with the spare flops of each chain
+skew report            register and SRAM clock pins    spare flops in and counted, spare clock
+                                                       gates out, as the design's own gates
+gate-enable report     clock gates timed               apart, listed as tied off
+=====================  ==============================  ===========================================
 
 Verification
 ------------
