@@ -136,7 +136,8 @@ define simulate
 $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 endef
 
-# $(call simulate_cells,WORDS,TOP,SEED): sources or a netlist with the kit's cell and SRAM models, without delays
+# $(call simulate_cells,WORDS,TOP,SEED[,THREADS]): sources or a netlist with the kit's cell and SRAM models,
+# without delays; THREADS caps the threads of the build and of the run.
 define simulate_cells
-$(POPPY) sim -nospecify -DFUNCTIONAL $(foreach model,$(CELL_MODELS),-v $(model)) $(SRAM_MODELS) $(1) --top $(2) --seed $(3)
+$(POPPY) sim $(if $(4),--threads $(4) --build-threads $(4) )-nospecify -DFUNCTIONAL $(foreach model,$(CELL_MODELS),-v $(model)) $(SRAM_MODELS) $(1) --top $(2) --seed $(3)
 endef
