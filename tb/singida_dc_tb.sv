@@ -523,6 +523,7 @@ module singida_dc_tb;
   typedef struct {
     longint clock_edge;
     int     value;
+    bit     cleared;       // a give-up's clear of a CONTROL enable bit, not a write
   } register_write_t;
 
   register_write_t register_history [1024][$];
@@ -578,6 +579,7 @@ module singida_dc_tb;
     shadow[address / 4] = merged;
     entry.clock_edge = clock_edge;
     entry.value = merged;
+    entry.cleared = 0;
     register_history[address / 4].push_back(entry);
   endfunction
 
@@ -595,6 +597,13 @@ module singida_dc_tb;
     clear_edge = commit_edge + CLEAR_DELAY;
     position = register_history[REG_CONTROL / 4].size();
     foreach (register_history[REG_CONTROL / 4][n]) begin
+      // joiners given up at one edge clear their bits together
+      if (register_history[REG_CONTROL / 4][n].clock_edge == clear_edge && register_history[REG_CONTROL / 4][n].cleared) begin
+        register_history[REG_CONTROL / 4][n].value &= ~(1 << (4 + branch));
+        shadow[REG_CONTROL / 4] = register_at(REG_CONTROL, 64'h7FFF_FFFF_FFFF_FFFF);
+        note($sformatf("branch %0d given up at edge %0d too, CONTROL now 0x%02x", branch, commit_edge, shadow[REG_CONTROL / 4]));
+        return;
+      end
       if (register_history[REG_CONTROL / 4][n].clock_edge == clear_edge) begin
         note($sformatf("CONTROL write at edge %0d meets the clear of branch %0d and is taken whole", clear_edge, branch));
         control_clears_lost++;
@@ -607,6 +616,7 @@ module singida_dc_tb;
     end
     entry.clock_edge = clear_edge;
     entry.value = register_at(REG_CONTROL, clear_edge + 1) & ~(1 << (4 + branch));
+    entry.cleared = 1;
     register_history[REG_CONTROL / 4].insert(position, entry);
     shadow[REG_CONTROL / 4] = register_at(REG_CONTROL, 64'h7FFF_FFFF_FFFF_FFFF);
     note($sformatf("branch %0d given up at edge %0d, CONTROL now 0x%02x", branch, commit_edge, shadow[REG_CONTROL / 4]));
@@ -3774,17 +3784,172 @@ module singida_dc_tb;
     return edge_ps;
   endfunction
 
+  // JOINER DECISIONS
+  // Each decision is read back from the buffer traffic: the first decision
+  // edge at which every branch of the sum held its marker head, the distance
+  // of the joiner there, and the edge at which the set was committed.
+
+  typedef struct {
+    longint   first_edge;
+    longint   commit_edge;
+    bit [3:0] sum;
+    bit [3:0] joined;
+  } marker_set_t;
+
+  function automatic longint grid_edge_from(longint clock_edge);
+    longint result;
+    result = clock_edge;
+    while ((result - slot_origin) % 8 != 0) result++;
+    return result;
+  endfunction
+
+  function automatic marker_set_t marker_set_of(int symbol);
+    marker_set_t set;
+    set.first_edge = -1;
+    set.commit_edge = -1;
+    set.sum = 0;
+    set.joined = 0;
+    foreach (output_log[n]) begin
+      longint ready;
+      if (output_log[n].first != symbol || output_log[n].members == 0) continue;
+      set.commit_edge = output_log[n].clock_edge - 28;
+      set.joined = output_log[n].joined;
+      set.sum = output_log[n].members & ~output_log[n].joined;
+      ready = -1;
+      for (int b = 0; b < 4; b++)
+        if (set.sum[b] && entries[b][output_log[n].entry[b]].fetch_edge + 3 > ready) ready = entries[b][output_log[n].entry[b]].fetch_edge + 3;
+      set.first_edge = grid_edge_from(ready);
+    end
+    return set;
+  endfunction
+
+  // EB entries that the deskew counts in slot cycle 6 before a decision edge:
+  // written three edges ahead of that cycle, and not yet read
+  function automatic int occupancy_in_cycle6(int branch, longint decision_edge);
+    int count;
+    count = 0;
+    for (int n = entries[branch].size() - 1; n >= 0; n--) begin
+      if (entries[branch][n].fetch_edge >= 0 && entries[branch][n].fetch_edge <= decision_edge - 2) break;
+      if (entries[branch][n].write_ps < time_of_edge(decision_edge - 4)) count++;
+    end
+    return count;
+  endfunction
+
+  // The distance of written_since_marker, taken from the fetch edge that
+  // every entry keeps, so that it can be read after the run. The fetch
+  // record that written_since_marker reads keeps only the last 64.
+  function automatic int distance_at(int branch, longint decision_edge);
+    longint cycle6;
+    int     last;
+    int     marker;
+    bit     last_popped;
+    int     count;
+    cycle6 = decision_edge - 2;
+    last = -1;
+    for (int n = entries[branch].size() - 1; n >= 0 && last < 0; n--)
+      if (entries[branch][n].fetch_edge >= 0 && entries[branch][n].fetch_edge <= cycle6) last = n;
+    if (last < 0) return 200;
+    last_popped = entries[branch][last].fetch_edge + 3 <= cycle6 &&
+                  !(entries[branch][last].sof && enabled_throughout(branch, entries[branch][last].fetch_edge, cycle6));
+    marker = -1;
+    for (int n = last_popped ? last : last - 1; n >= 0 && marker < 0; n--)
+      if (entries[branch][n].sof) marker = n;
+    if (marker < 0 || branch_reset_edge[branch] >= entries[branch][marker].fetch_edge) return 200;
+    count = last - marker - (last_popped ? 0 : 1);
+    for (int n = last + 1; n < entries[branch].size() && entries[branch][n].write_ps < time_of_edge(cycle6 - 2); n++) count++;
+    return count;
+  endfunction
+
+  function automatic int fullest_member(bit [3:0] sum, longint decision_edge);
+    int largest;
+    largest = -1;
+    for (int b = 0; b < 4; b++)
+      if (sum[b] && occupancy_in_cycle6(b, decision_edge) > largest) largest = occupancy_in_cycle6(b, decision_edge);
+    return largest;
+  endfunction
+
+  // A joiner's decision at the marker set of a symbol, with its distance at
+  // the set's first decision edge. A distance below zero asks for 200 or
+  // more.
+  localparam int PASSED = 0;        // no wait, not in the set
+  localparam int JOINED = 1;        // in the set, committed once both it and the sum hold their markers
+  localparam int WAITED = 2;        // joined, and the set waited for it
+  localparam int GIVEN_UP = 3;      // the set waited, and went without it
+
+  function automatic marker_set_t check_decision(int symbol, int branch, int distance, int outcome);
+    marker_set_t set;
+    int          seen;
+    longint      ready;
+    set = marker_set_of(symbol);
+    if (set.commit_edge < 0) begin
+      fail($sformatf("no marker set of symbol %0d", symbol));
+      return set;
+    end
+    seen = distance_at(branch, set.first_edge);
+    note($sformatf("marker set of symbol %0d: sum 0x%0x ready at edge %0d, committed at %0d after %0d slots; branch %0d distance %0d, %s",
+                   symbol, set.sum, set.first_edge, set.commit_edge, (set.commit_edge - set.first_edge) / 8, branch, seen,
+                   set.joined[branch] ? "joins" : "left out"));
+    if (distance >= 0 && seen != distance)
+      fail($sformatf("branch %0d at the marker set of symbol %0d: distance %0d at edge %0d, %0d intended", branch, symbol, seen,
+                     set.first_edge, distance));
+    if (distance < 0 && seen < 200)
+      fail($sformatf("branch %0d at the marker set of symbol %0d: distance %0d, 200 or more intended", branch, symbol, seen));
+    if (outcome == PASSED || outcome == GIVEN_UP) begin
+      if (set.joined[branch]) fail($sformatf("branch %0d joins at symbol %0d", branch, symbol));
+      if (outcome == PASSED && set.commit_edge != set.first_edge)
+        fail($sformatf("marker set of symbol %0d waited %0d slots for branch %0d", symbol, (set.commit_edge - set.first_edge) / 8, branch));
+      if (outcome == GIVEN_UP && set.commit_edge == set.first_edge)
+        fail($sformatf("marker set of symbol %0d did not wait for branch %0d", symbol, branch));
+      return set;
+    end
+    if (!set.joined[branch]) begin
+      fail($sformatf("branch %0d does not join at symbol %0d", branch, symbol));
+      return set;
+    end
+    ready = grid_edge_from(fetch_edge_of(branch, symbol) + 3);
+    if (outcome == WAITED && ready <= set.first_edge)
+      fail($sformatf("branch %0d held its marker of symbol %0d from edge %0d, before the sum's from %0d", branch, symbol, ready, set.first_edge));
+    if (set.commit_edge != (ready > set.first_edge ? ready : set.first_edge))
+      fail($sformatf("marker set of symbol %0d committed at edge %0d, the sum held its markers from edge %0d and branch %0d from %0d", symbol,
+                     set.commit_edge, set.first_edge, branch, ready));
+    return set;
+  endfunction
+
+  // First core edge after a time, or -1 within 600 ps of a core edge, where
+  // the order of the two is a race.
+  function automatic longint edge_after_clear(longint time_ps);
+    longint phase;
+    phase = (time_ps - core_first_ps) % core_period_ps;
+    if (phase < 600 || phase > core_period_ps - 600) return -1;
+    return edge_of_time(time_ps) + 1;
+  endfunction
+
+  // a stalled branch offers its next symbol so that its write falls at this bclk edge
+  function automatic void release_for_write(int branch, longint write_ps);
+    release_plan_ps[branch] = write_ps - write_delay_ps[branch] - 1;
+  endfunction
+
   // Branch 3 fills its buffer while a stalled branch 0 holds the sum, and is
   // disabled by a write two edges before a decision edge. Its reader drains
   // from the write on. The symbol that fills the buffer is written before
   // writer 3 can see the reader's first read, and the next one finds the
   // buffer full: an overflow of a disabled branch, which reaches the core
   // after the decision edge.
-  task automatic run_overflow_disabled();
+  //
+  // With rejoin set, branch 3 is enabled again by a write four edges after
+  // the decision edge, so the overflow reaches the core while it is joining,
+  // and branch 0 is released so that the sum commits again from the next
+  // decision edge on. The overflow must block no commit and keep alignment.
+  // The joiner discards its full buffer, which holds no marker, and holds its
+  // marker of frame 2 while the sum makes up the stall, so it joins there.
+  task automatic run_overflow_disabled(bit rejoin = 0);
     int     head_symbol;
     longint write_edge;
     longint decision_edge;
     longint fill_edge_ps;
+    longint member_write_ps;
+    longint found;
+    longint event_edge;
     default_settings();
     frame_tags = '{0, 1, 1, 2};
     skew = '{0, 2, 4, 6};
@@ -3806,14 +3971,27 @@ module singida_dc_tb;
     note($sformatf("EB 3 holds %0d entries behind its head", buffered(3)));
     if (buffered(3) != 255) fail($sformatf("EB 3 holds %0d entries, 255 expected", buffered(3)));
 
-    decision_edge = core_edge + 10;
-    while ((decision_edge - slot_origin) % 8 != 0) decision_edge++;
+    decision_edge = grid_edge_from(core_edge + (rejoin ? 24 : 10));
     write_edge = decision_edge - 2;
     fill_edge_ps = bclk_edge_after(3, time_of_edge(write_edge + 1)) - bclk_period_ps[3];
     release_plan_ps[3] = fill_edge_ps - 1;
+
+    // branch 0's next entry written after edge D-6 and before D-1, so that the first commit is at D+8
+    member_write_ps = -1;
+    if (rejoin) begin
+      member_write_ps = bclk_edge_after(0, now_ps() + 3 * bclk_period_ps[0]);
+      found = edge_after_clear(member_write_ps);
+      while (member_write_ps < time_of_edge(decision_edge - 1) && (found < decision_edge - 5 || found > decision_edge - 1)) begin
+        member_write_ps += bclk_period_ps[0];
+        found = edge_after_clear(member_write_ps);
+      end
+      if (found < decision_edge - 5 || found > decision_edge - 1) fail("no bclk0 edge lets the sum commit again at D+8");
+      release_for_write(0, member_write_ps);
+    end
     enables_at(4'b0111, write_edge, "while EB 3 is one entry short of full");
+    if (rejoin) enables_at(4'hF, decision_edge + 4, "at the first free clk_axi edge after the decision edge");
     wait_until_ps(fill_edge_ps + 6 * bclk_period_ps[3]);
-    release_plan_ps[0] = now_ps();
+    if (!rejoin) release_plan_ps[0] = now_ps();
     wait_drained();
     final_checks('{0});
     check_stream(0);
@@ -3822,6 +4000,29 @@ module singida_dc_tb;
     foreach (dropped_offers[3][n])
       if (dropped_offers[3][n] + bclk_period_ps[3] <= time_of_edge(write_edge))
         fail($sformatf("branch 3 dropped a symbol at %0d ps, before its disable", dropped_offers[3][n] + bclk_period_ps[3]));
+    if (!rejoin) return;
+
+    // the overflow event is registered two edges after the first core edge that follows the drop
+    event_edge = dropped_offers[3].size() > 0 ? edge_of_time(dropped_offers[3][0] + bclk_period_ps[3]) + 3 : -1;
+    note($sformatf("overflow of branch 3 reaches the core in the cycle after edge %0d, its enable copy is back at %0d", event_edge,
+                   decision_edge + 5));
+    if (event_edge < decision_edge + 5 || event_edge > decision_edge + 28)
+      fail($sformatf("the overflow reaches the core after edge %0d, outside the joining span from edge %0d", event_edge, decision_edge + 5));
+    for (longint commit_edge = decision_edge + 8; commit_edge <= decision_edge + 32; commit_edge += 8) begin
+      bit taken;
+      taken = 0;
+      foreach (output_log[n])
+        if (output_log[n].clock_edge - 28 == commit_edge) begin
+          taken = 1;
+          if (output_log[n].members != 4'b0111) fail($sformatf("set committed at edge %0d has the sum 0x%0x", commit_edge, output_log[n].members));
+        end
+      if (!taken) fail($sformatf("no set committed at edge %0d, around the joiner's overflow", commit_edge));
+    end
+    void'(check_decision(2 * FRAME, 3, -1, JOINED));
+    check_joins('{join_of(3, 2 * FRAME)});
+    check_gave_up('{});
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL at the end");
   endtask
 
   // A joiner without markers is given up on at frame 2 at a commit edge that
@@ -3953,6 +4154,347 @@ module singida_dc_tb;
     for (int b = 1; b < 4; b++) if (expected_overflow[b] != 1) fail($sformatf("branch %0d dropped %0d symbols, 1 expected", b, expected_overflow[b]));
   endtask
 
+  // Branch 3 starts disabled and drains its marker of frame 1. Enabled after
+  // it, it sends this many entries behind that marker and goes silent until
+  // its marker of frame 2, which comes 24 symbols after that of the sum. By
+  // the sum's marker set of frame 2 every entry has been popped, so the
+  // distance is exactly that count. Below 200 it is passed over with no
+  // wait, holds its marker of frame 2, which the sum has passed, releases it
+  // with a time-out and joins at frame 3. At 200 the set waits for it, and
+  // it joins at frame 2.
+  task automatic run_distance(int popped);
+    bit waits;
+    waits = popped >= 200;
+    default_settings();
+    frame_tags = '{0, 1, 1};
+    if (!waits) frame_tags.push_back(2);
+    skew = '{0, 0, 0, 24};
+    ppm = '{0, 0, 0, 0};
+    start_enables = 4'b0111;
+    silent_from[3] = FRAME + 1 + popped;
+    silent_until[3] = 2 * FRAME;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_symbol(3, FRAME + 20);
+    set_enables(4'hF);
+    wait_drained();
+    final_checks('{0});
+    void'(check_decision(2 * FRAME, 3, popped, waits ? WAITED : PASSED));
+    if (waits) begin
+      check_joins('{join_of(3, 2 * FRAME)});
+      if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    end else begin
+      void'(check_decision(3 * FRAME, 3, -1, WAITED));
+      check_joins('{join_of(3, 3 * FRAME)});
+      if (expected_timeout != 1) fail($sformatf("%0d time-outs, 1 expected for the marker of frame 2", expected_timeout));
+    end
+    check_gave_up('{});
+    check_stream(0);
+    check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL at the end");
+  endtask
+
+  // As above, with the last entry before the joiner's marker of frame 2 timed
+  // against the decision edge D of the sum's marker set. Branch 0, the
+  // latest of the sum, is held before its marker, so its write fixes D. An
+  // EB write shows in the occupancy from the third core edge after it (two
+  // synchronizer flops and the pointer register) until the next edge, which
+  // reads it, and it counts as popped only three edges later. Written
+  // between edges D-5 and D-4, it counts in slot cycle 6, and the distance
+  // is the pops plus one. Written between D-4 and D-3, it shows only in
+  // slot cycle 7, and the distance is the pops.
+  task automatic run_distance_timed(int popped, bit cycle6);
+    int     after;
+    longint write_joiner;
+    longint write_member;
+    longint decision;
+    longint found;
+    int     entry;
+    bit     waits;
+    after = cycle6 ? 4 : 3;
+    waits = popped + cycle6 >= 200;
+    default_settings();
+    frame_tags = '{0, 1, 1};
+    if (!waits) frame_tags.push_back(2);
+    skew = '{0, 0, 0, 0};
+    ppm = '{0, 0, 0, 0};
+    start_enables = 4'b0111;
+    silent_from[3] = FRAME + 1 + popped;
+    silent_until[3] = 2 * FRAME - 1;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_symbol(3, FRAME + 20);
+    set_enables(4'hF);
+    stall_branch(0, 2 * FRAME);
+    stall_branch(3, 2 * FRAME - 1);
+    wait_stalled(0);
+    wait_stalled(3);
+
+    // The joiner's write at a bclk3 edge that puts D on the slot grid, and
+    // the member's marker fetched early enough for D and too late for D-8.
+    decision = -1;
+    found = -1;
+    write_joiner = bclk_edge_after(3, now_ps() + 8 * bclk_period_ps[3]);
+    for (int n = 0; n < 120 && found < 0; n++) begin
+      decision = edge_after_clear(write_joiner) + after;
+      if (decision >= after && (decision - slot_origin) % 8 == 0) begin
+        write_member = bclk_edge_after(0, now_ps() + 3 * bclk_period_ps[0]);
+        while (found < 0 && write_member < time_of_edge(decision - 6)) begin
+          found = edge_after_clear(write_member);
+          if (found < decision - 13 || found > decision - 6) begin
+            found = -1;
+            write_member += bclk_period_ps[0];
+          end
+        end
+      end
+      if (found < 0) write_joiner += bclk_period_ps[3];
+    end
+    if (found < 0) begin
+      fail("no bclk edges place the joiner's write and the member's marker around one decision edge");
+      return;
+    end
+    note($sformatf("decision edge %0d: member marker written at %0d ps, joiner entry at %0d ps (edge %0d)", decision, write_member,
+                   write_joiner, decision - after));
+    release_for_write(0, write_member);
+    release_for_write(3, write_joiner);
+    wait_drained();
+    final_checks('{0});
+
+    // the probe's record of the timed write
+    entry = -1;
+    foreach (entries[3][n]) if (entries[3][n].symbol == 2 * FRAME - 1) entry = n;
+    if (entry < 0 || entries[3][entry].write_ps != write_joiner)
+      fail($sformatf("branch 3 wrote symbol %0d at %0d ps, planned at %0d ps", 2 * FRAME - 1, entry < 0 ? -1 : entries[3][entry].write_ps,
+                     write_joiner));
+    if (marker_set_of(2 * FRAME).first_edge != decision)
+      fail($sformatf("marker set of frame 2 ready at edge %0d, planned at %0d", marker_set_of(2 * FRAME).first_edge, decision));
+    void'(check_decision(2 * FRAME, 3, popped + cycle6, waits ? WAITED : PASSED));
+    if (waits) begin
+      check_joins('{join_of(3, 2 * FRAME)});
+      if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    end else begin
+      void'(check_decision(3 * FRAME, 3, -1, JOINED));
+      check_joins('{join_of(3, 3 * FRAME)});
+      if (expected_timeout != 1) fail($sformatf("%0d time-outs, 1 expected for the marker of frame 2", expected_timeout));
+    end
+    check_gave_up('{});
+    check_stream(0);
+  endtask
+
+  // Branch 3 rejoins at lags of 108 to 188 symbols, 8 apart, one frame
+  // each. After each join it is the latest of the sum, and leaving the sum
+  // it would leave a backlog of its lag, so the others pause by that lag
+  // while it is out, and the sum runs without a backlog again. Each marker
+  // set then waits the lag for it, with the fullest branch of the sum
+  // holding the lag plus about 1.4 entries.
+  task automatic run_lag_sweep();
+    int             lags [$];
+    expected_join_t expected [$];
+    default_settings();
+    lags = '{108, 116, 124, 132, 140, 148, 156, 164, 172, 180, 188};
+    frame_tags.delete();
+    for (int frame = 0; frame <= lags.size(); frame++) frame_tags.push_back(frame % 2);
+    skew = '{0, 0, 0, lags[0]};
+    ppm = '{0, 0, 0, 0};
+    start_enables = 4'b0111;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_symbol(3, 20);
+    set_enables(4'hF);
+    for (int step = 0; step < lags.size(); step++) begin
+      expected.push_back(join_of(3, (step + 1) * FRAME));
+      if (step + 1 == lags.size()) break;
+      wait_sum((step + 1) * FRAME + 30);
+      set_enables(4'b0111);
+      for (int b = 0; b < 3; b++) skew[b] += lags[step];
+      skew[3] = skew[0] + lags[step + 1];
+      wait_sum((step + 1) * FRAME + 250);
+      set_enables(4'hF);
+    end
+    wait_drained();
+    final_checks('{0});
+    check_joins(expected);
+    check_gave_up('{});
+    check_stream(0);
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    foreach (lags[step]) begin
+      marker_set_t set;
+      int          slots;
+      int          fullest;
+      int          lag_slots;
+      lag_slots = int'(real'(lags[step]) * SYMBOL_PS / (8.0 * real'(core_period_ps)));
+      set = check_decision((step + 1) * FRAME, 3, -1, WAITED);
+      if (set.commit_edge < 0) continue;
+      slots = int'((set.commit_edge - set.first_edge) / 8);
+      fullest = fullest_member(set.sum, set.commit_edge);
+      note($sformatf("lag %0d: waited %0d slots, fullest branch of the sum holds %0d entries", lags[step], slots, fullest));
+      if (distance_at(3, set.first_edge) < 400 - lags[step] - 1)
+        fail($sformatf("lag %0d: distance %0d at the marker set", lags[step], distance_at(3, set.first_edge)));
+      if (slots < lag_slots - 2 || slots > lag_slots + 2)
+        fail($sformatf("lag %0d: the marker set waited %0d slots, about %0d expected", lags[step], slots, lag_slots));
+      if (fullest < lags[step] || fullest > lags[step] + 3 || fullest > 200)
+        fail($sformatf("lag %0d: the fullest branch of the sum holds %0d entries at the join", lags[step], fullest));
+    end
+  endtask
+
+  // Branches 2 and 3 lag the others by 120 symbols and leave the sum, which
+  // then runs about 120 entries behind branches 0 and 1. Both then take a
+  // lead of 110 symbols at the ports, so lead and backlog pass 200. Branch
+  // 2, enabled before its marker of frame 2, holds it, and releases it with a
+  // time-out once 201 entries are behind it. Branch 3 is enabled after that
+  // marker went by. At the sum's marker set of frame 2 both have a distance
+  // of 200 or more, and their next markers are 180 symbols away. The set
+  // waits until a branch of the sum passes 200 entries and gives both up.
+  task automatic run_lead_backlog();
+    marker_set_t set;
+    longint      enable_edge [4];
+    default_settings();
+    frame_tags = '{0, 1, 2};
+    skew = '{0, 0, 120, 120};
+    ppm = '{0, 0, 0, 0};
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(50);
+    set_enables(4'b0011);
+    skew[2] = -110;
+    skew[3] = -110;
+    wait_sum(480);
+    if (next_symbol[2] >= 2 * FRAME) fail($sformatf("branch 2 passed its marker of frame 2 before its enable (symbol %0d)", next_symbol[2]));
+    write_enables(4'b0111, enable_edge[2]);
+    wait_symbol(3, 2 * FRAME + 20);
+    write_enables(4'hF, enable_edge[3]);
+    wait_drained();
+    final_checks('{0});
+    if (fetch_edge_of(2, 2 * FRAME) <= enable_edge[2] || fetch_edge_of(3, 2 * FRAME) + 3 >= enable_edge[3])
+      fail($sformatf("markers of frame 2 fetched at edge %0d on branch 2 (enabled at %0d) and %0d on branch 3 (enabled at %0d)",
+                     fetch_edge_of(2, 2 * FRAME), enable_edge[2], fetch_edge_of(3, 2 * FRAME), enable_edge[3]));
+    set = check_decision(2 * FRAME, 2, -1, GIVEN_UP);
+    void'(check_decision(2 * FRAME, 3, -1, GIVEN_UP));
+    if (set.commit_edge >= 0) begin
+      note($sformatf("give-up after %0d slots: fullest branch of the sum %0d entries, %0d one slot earlier", (set.commit_edge - set.first_edge) / 8,
+                     fullest_member(set.sum, set.commit_edge), fullest_member(set.sum, set.commit_edge - 8)));
+      if (set.commit_edge == set.first_edge) fail("the marker set of frame 2 did not wait");
+      if (fullest_member(set.sum, set.commit_edge) <= 200 || fullest_member(set.sum, set.commit_edge - 8) > 200)
+        fail("the joiners were not given up at the first decision edge with a branch of the sum above 200 entries");
+    end
+    check_joins('{});
+    check_gave_up('{2, 3});
+    if (expected_timeout != 3) fail($sformatf("%0d time-outs, 3 expected (a release and two give-ups)", expected_timeout));
+    check_register(REG_CONTROL, control_word(4'b0011, 1), "CONTROL after the give-ups");
+    check_stream(0);
+  endtask
+
+  // Branch 3 lags by 120 and is enabled after its marker of frame 1 went by,
+  // so the sum's marker set of frame 2 waits for it. 40 symbols into the
+  // wait branch 1 is reset: alignment drops at once, no joiner is given up
+  // and no time-out is counted. Branch 1 is disabled while in reset, and
+  // branches 0, 2 and 3 align on the markers of frame 2 when branch 3's
+  // arrives. The bench's sum model follows the heads, so it sees that set
+  // as branch 3 joining the sum of branches 0 and 2, which at the ports is
+  // the same set. Branch 1, enabled again, joins at frame 3.
+  task automatic run_wait_reset();
+    int     status;
+    longint read_edge;
+    longint wait_start;
+    longint reset_seen;
+    longint joiner_ready;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2};
+    skew = '{0, 0, 0, 120};
+    ppm = '{0, 0, 0, 0};
+    start_enables = 4'b0111;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_symbol(3, FRAME + 20);
+    set_enables(4'hF);
+    wait_symbol(0, 2 * FRAME + 40);
+    rst_b_n[1] = 0;
+    #(300ns);
+    axi_read(REG_STATUS, status, -1, read_edge);
+    if (status[0] != 0 || status[27:24] != 0 || status[19:16] != 4'b0010)
+      fail($sformatf("STATUS 0x%08x after a reset of branch 1 during the wait, alignment and sum dropped expected", status));
+    check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the fault");
+    set_enables(4'b1101);
+    wait_until_ps(release_time(now_ps() + 300000));
+    rst_b_n[1] = 1;
+    wait_sum(2 * FRAME + 20);
+    set_enables(4'hF);
+    wait_drained();
+    final_checks('{0});
+
+    // the reset reached the core after the sum's heads held their markers, and before branch 3 held its own
+    wait_start = -1;
+    for (int b = 0; b < 3; b++)
+      if (grid_edge_from(fetch_edge_of(b, 2 * FRAME) + 3) > wait_start) wait_start = grid_edge_from(fetch_edge_of(b, 2 * FRAME) + 3);
+    reset_seen = branch_reset_edge[1] + 2;
+    joiner_ready = grid_edge_from(fetch_edge_of(3, 2 * FRAME) + 3);
+    note($sformatf("wait from edge %0d, reset of branch 1 seen at edge %0d, branch 3 holds its marker from edge %0d", wait_start, reset_seen,
+                   joiner_ready));
+    if (!(wait_start < reset_seen && reset_seen < joiner_ready)) fail("the reset of branch 1 did not reach the core during the wait");
+    foreach (output_log[n])
+      if (output_log[n].first == 2 * FRAME && output_log[n].members != 4'b1101)
+        fail($sformatf("set of symbol %0d has the sum 0x%0x, branches 0, 2 and 3 expected", 2 * FRAME, output_log[n].members));
+    check_joins('{join_of(3, 2 * FRAME), join_of(1, 3 * FRAME)});
+    check_gave_up('{});
+    if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
+    check_stream(0);
+  endtask
+
+  // Branch 3 sends no marker and makes the sum's marker set of frame 2 wait.
+  // Branch 0 is held 200 entries behind its marker, and its 201st entry is
+  // written so that it counts in slot cycle 6 of decision edge G, where the
+  // joiner would be given up. Branch 1's reset falls between edges G-3 and
+  // G-2, so the core sees it in slot cycle 7. Nothing is committed at G,
+  // alignment drops, and branch 3 keeps its enable with no time-out. Branch 3
+  // is then disabled, and branches 0 and 2 release their markers of frame 2
+  // above 200 entries (two time-outs) and align with branch 1 at frame 3.
+  task automatic run_give_up_meets_reset();
+    longint target_edge;
+    longint arrival_ps;
+    default_settings();
+    frame_tags = '{0, 1, 1, 2};
+    skew = '{0, 16, 16, 0};
+    start_enables = 4'b0111;
+    unmarked_from[3] = 0;
+    unmarked_until[3] = frame_tags.size() * FRAME;
+    power_up();
+    start_stream();
+    program_profiles();
+    wait_sum(FRAME + 100);
+    set_enables(4'hF);
+    stall_branch(0, 2 * FRAME + 201);
+    wait_stalled(0);
+    if (buffered(0) != 200) fail($sformatf("EB 0 holds %0d entries behind its marker, 200 expected", buffered(0)));
+    target_edge = grid_edge_from(core_edge + 16);
+    arrival_ps = bclk_edge_after(0, time_of_edge(target_edge - 10));
+    release_for_write(0, arrival_ps);
+    wait_until_ps(time_of_edge(target_edge - 2) - 300);
+    rst_b_n[1] = 0;
+    while (core_edge < target_edge + 8) @(checked);
+    check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the fault at the give-up edge");
+    set_enables(4'b0111);
+    wait_until_ps(release_time(now_ps() + 300000));
+    rst_b_n[1] = 1;
+    wait_drained();
+    final_checks('{0, 3});
+    note($sformatf("give-up edge %0d: branch 0 holds %0d entries in slot cycle 6, %0d one slot earlier; branch 1 reset seen from edge %0d",
+                   target_edge, occupancy_in_cycle6(0, target_edge), occupancy_in_cycle6(0, target_edge - 8), branch_reset_edge[1] + 2));
+    if (occupancy_in_cycle6(0, target_edge) <= 200 || occupancy_in_cycle6(0, target_edge - 8) > 200)
+      fail($sformatf("branch 0 does not first pass 200 entries in slot cycle 6 of edge %0d", target_edge));
+    if (branch_reset_edge[1] + 2 != target_edge - 1) fail("the reset of branch 1 does not reach the core in slot cycle 7 of the give-up edge");
+    foreach (output_log[n])
+      if (output_log[n].first == 2 * FRAME) fail($sformatf("marker set of frame 2 committed at edge %0d", output_log[n].clock_edge - 28));
+    check_joins('{});
+    check_gave_up('{});
+    if (expected_timeout != 2) fail($sformatf("%0d time-outs, 2 expected (markers of frame 2 released on branches 0 and 2)", expected_timeout));
+    check_register(REG_CONTROL, control_word(4'b0111, 1), "CONTROL at the end");
+    check_stream(FRAME);
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
       "disable_traffic": run_disable_traffic();
@@ -3975,6 +4517,16 @@ module singida_dc_tb;
       "clear_meets_byte1": run_clear_meets_write(4'b0010);
       "enable_blink": run_enable_blink();
       "member_faults": run_member_faults();
+      "distance199": run_distance(199);
+      "distance200": run_distance(200);
+      "distance201": run_distance_timed(200, 1);
+      "distance200_cycle6": run_distance_timed(199, 1);
+      "distance199_cycle7": run_distance_timed(199, 0);
+      "joiner_overflow": run_overflow_disabled(1);
+      "wait_reset": run_wait_reset();
+      "give_up_reset": run_give_up_meets_reset();
+      "lag_sweep": run_lag_sweep();
+      "lead_backlog": run_lead_backlog();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3983,7 +4535,9 @@ module singida_dc_tb;
                              "rejoin_lead_late", "late_marker150", "late_marker192", "no_marker", "last_in_sum",
                              "near_full", "enable_in_reset", "sum_votes", "all_disabled", "switch_slot",
                              "overflow_disabled", "clear_meets_write", "clear_meets_byte1", "enable_blink",
-                             "member_faults"};
+                             "member_faults", "distance199", "distance200", "distance201", "distance200_cycle6",
+                             "distance199_cycle7", "joiner_overflow", "wait_reset", "give_up_reset", "lag_sweep",
+                             "lead_backlog"};
 
   task automatic run_branch_enable();
     foreach (branch_runs[n]) begin
@@ -4008,7 +4562,7 @@ module singida_dc_tb;
     trace = $test$plusargs("trace");
     watchdog_ns = 600000;
     if (test_name == "counters") watchdog_ns = 900000;
-    if (test_name == "branch_enable") watchdog_ns = 4000000;
+    if (test_name == "branch_enable") watchdog_ns = 6000000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     fork
       begin
