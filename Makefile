@@ -606,8 +606,9 @@ own-scripts: $(BUILD)/floorplan.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # CHECKS
-# The test command: the bench with its mutants, the counter saturation run,
-# the flow through placement with its own checks, equivalence of the
+# The test command: the bench with its mutants, the bench again with the
+# RTL's assertions and the case that shows them on, the counter saturation
+# run, the flow through placement with its own checks, equivalence of the
 # synthesized and the placed netlists, and the early sign-off.
 CHECK_OUT := build/check
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -615,7 +616,7 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-check: check-bench counter-saturation flow-check floorplan-check equivalence equivalence-placed early
+check: check-bench bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check equivalence equivalence-placed early
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
@@ -722,6 +723,63 @@ four-state:
 	    grep 'unknown\|four-state run\|FOUR-STATE' $(abspath $(SCRIPTS_OUT))/four_state.log | head -20; \
 	    test $$status -eq 0 && grep -q '^FOUR-STATE PASS' $(abspath $(SCRIPTS_OUT))/four_state.log
 
+# BENCH WITH ASSERTIONS
+# Every run of the sign-off bench in the four-state simulator, where the
+# RTL's assertions are checked; sign-off runs the bench in Verilator, which
+# checks none of them. Sources, runs and the clock period come from
+# design.json, the SRAM model from the sign-off configuration's macro. Each
+# run takes one thread, BENCH_JOBS at a time, the longest first. A run
+# passes when the simulator exits 0 and the bench's last verdict is
+# BENCH PASS.
+.PHONY: bench-four-state
+BENCH_OUT ?= $(SCRIPTS_OUT)/bench
+BENCH_JOBS ?= 3
+BENCH_SRAM_MODEL := tb/sram_2p_256x32_model.sv
+BENCH_LONGEST := branch_enable counters   # started first
+BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TESTS = $(shell python3 -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+    print(" ".join(run[6:] if re.fullmatch(r"\+test=\w+", run) else "UNREAD:" + run.replace(" ", "_") for run in runs))')
+
+bench-four-state:
+	@case "$(BENCH_TESTS)" in ""|*UNREAD:*) echo "bench-four-state: design.json's bench runs are not all +test=NAME: $(BENCH_TESTS)"; exit 1;; esac
+	@grep -q '^model = \["$(BENCH_SRAM_MODEL)"\]' $(SIGNOFF_CONFIG) || { echo "bench-four-state: $(SIGNOFF_CONFIG) names another SRAM model"; exit 1; }
+	rm -rf $(BENCH_OUT) && mkdir -p $(BENCH_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) $(foreach test,$(filter $(BENCH_LONGEST),$(BENCH_TESTS)) $(filter-out $(BENCH_LONGEST),$(BENCH_TESTS)),$(BENCH_OUT)/$(test).log); \
+	echo "bench-four-state: $(words $(BENCH_TESTS)) runs in $$(( $$(date +%s) - start )) s with $(BENCH_JOBS) jobs"
+	@status=0; \
+	for test in $(BENCH_TESTS); do \
+	    code=$$(cat $(BENCH_OUT)/$$test.status 2>/dev/null || echo none); \
+	    verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $(BENCH_OUT)/$$test.log | tail -1); \
+	    echo "$$test: exit $$code, $${verdict:-no verdict}"; \
+	    if [ "$$code" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then status=1; grep -i -m 6 'error\|fail' $(BENCH_OUT)/$$test.log; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "BENCH WITH ASSERTIONS PASS"; else echo "BENCH WITH ASSERTIONS FAIL"; fi; \
+	exit $$status
+
+# The deskew's set_sample loaded in every cycle but the slot's last, a
+# change that no output shows because the equalizer reads the register only
+# in slot cycle 0. The registers run must then fail on the assertion that
+# holds the issued set for the slot, while the bench itself passes.
+.PHONY: bench-four-state-case
+BENCH_CASE = $(CASES_OUT)/bench_assertion
+
+bench-four-state-case:
+	rm -rf $(BENCH_CASE) && mkdir -p $(BENCH_CASE)/copy
+	cp -r rtl tb $(BENCH_CASE)/copy/
+	patch -s -d $(BENCH_CASE)/copy -p1 < tests/cases/bench_set_sample_early.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state BENCH_TESTS=registers \
+	    BENCH_OUT=$(abspath $(BENCH_CASE))/runs SCRIPT_RTL_DIR=$(BENCH_CASE)/copy > $(BENCH_CASE)/make.log 2>&1
+	grep -q 'u_deskew.issue_held_for_slot' $(BENCH_CASE)/runs/registers.log
+	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(BENCH_CASE)/runs/registers.log | tail -1)" = "BENCH PASS"
+	@echo "bench four-state case: the registers run failed on the RTL's assertion alone"
+
+$(BENCH_OUT)/%.log: SRAM_MODELS := $(BENCH_SRAM_MODEL)
+$(BENCH_OUT)/%.log:
+	cd $(SCRIPT_RTL_DIR) && $(call simulate_cells,$(BENCH_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD),singida_dc_tb,1,1) \
+	    > $(abspath $@) 2>&1; echo $$? > $(abspath $(@:.log=.status))
+
 # Counters loaded just below their top and driven past it through the ports,
 # and SETS through its wrap, all read over AXI. The run reaches into the
 # design, so it stays out of the sign-off bench.
@@ -754,6 +812,7 @@ script-cases:
 	patch -s -d $(CASES_OUT)/rtl -p1 < tests/cases/four_state_bvalid_unreset.patch
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state SCRIPTS_OUT=$(CASES_OUT)/four_state SCRIPT_RTL_DIR=$(CASES_OUT)/rtl
 	grep -q 's_axi_bvalid is unknown' $(CASES_OUT)/four_state/four_state.log
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state-case
 	@echo "script cases: every check failed on its bad input"
 
 # A SEQGAP counter that wraps past 0xFFFF must fail the counter saturation run.
