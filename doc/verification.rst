@@ -230,19 +230,46 @@ The run leaves out:
   less than a core cycle apart, so that buffers filled together drop their
   symbols at the same edges. The testbench runs cover the crossings.
 
+Bench with assertions
+---------------------
+
+The RTL's source holds 37 concurrent assertions, 22 of them in the deskew.
+Sign-off runs the bench in Verilator, which checks none of them, so ``make
+bench-four-state`` runs every run that ``design.json`` lists, with its
+sources and clock period, in the four-state simulator with the kit's cell
+models and the bench's own SRAM model. A run passes when the simulator exits
+0, which it does not after a failed assertion or an ``$error``, and when the
+bench's last verdict is BENCH PASS. Each run takes one thread, three at a
+time, with ``branch_enable`` started first.
+
+On the RTL and bench of the commit that added the target, all twelve runs
+passed with no assertion failing. They took 31 to 34 s of wall time with
+three jobs on a machine shared with other work (load average about 9), of
+which ``branch_enable`` alone took 19 to 32 s. The target is part of
+``make check``, to which it adds about half a minute.
+
+``make bench-four-state-case`` shows that the assertions are compiled in and
+stop a run. It applies ``tests/cases/bench_set_sample_early.patch`` to a
+copy of the RTL, which loads the deskew's ``set_sample`` in every slot cycle
+but the last, where the equalizer reads it only in slot cycle 0. This is the
+one control mutant that the sign-off mutants check leaves alive, because no
+output changes. The ``registers`` run then ends with BENCH PASS from the
+bench's own checks and still fails, on ``issue_held_for_slot``. The case is
+part of ``make check`` and of ``make script-cases``, and takes about 2 s.
+
 Release 1.1
 -----------
 
-The release 1.1 bench is part of the patch in ``eco/``, so release 1.0's
-bench stays as it is. Its model keeps each branch's state at every decision
-edge (disabled, joining, in the sum, stale) with the sum, the members of each
-set, the joins, the sets passed over and the give-ups, and reports a commit
-with an empty sum, a missing member head, markers on part of the sum, a
-sequence gap in the sum, a joiner left out while no member had passed 200
-entries, and an alignment without a marker on an enabled branch. The
-existing runs write ``CONTROL`` as 0xF1 and 0xF0 and expect ``IN_SUM`` in
+The branch enable bench was written as part of release 1.1's patch and is now
+the bench of release 2.0. Its model keeps each branch's state at every
+decision edge (disabled, joining, in the sum, stale) with the sum, the
+members of each set, the joins, the sets passed over and the give-ups, and
+reports a commit with an empty sum, a missing member head, markers on part of
+the sum, a sequence gap in the sum, a joiner left out while no member had
+passed 200 entries, and an alignment without a marker on an enabled branch.
+The existing runs write ``CONTROL`` as 0xF1 and 0xF0 and expect ``IN_SUM`` in
 ``STATUS``. The design check allows twelve runs, so the new cases form one
-run, ``branch_enable``, of 20 scenarios, each from ``rst_n`` and each also
+run, ``branch_enable``, of 30 scenarios, each from ``rst_n`` and each also
 runnable alone. The ``workload`` run drops branch 1 in frame 9 and rejoins it
 at the profile switch of frame 10, with the figures of release 1.0.
 
@@ -277,7 +304,55 @@ scenario                    content                                             
 ``enable_blink``            a disable undone before the decision edge leaves a member     DR-E8
                             untouched
 ``member_faults``           a member's reset and sequence gaps drop alignment at once
+``distance199``,            a joiner whose last marker lies 199 or 200 entries back, all  DR-E6, DR-E12
+``distance200``             popped, at the sum's marker set: at 199 passed over with no
+                            wait, then its held marker released with one time-out and
+                            a join a frame later; at 200 the set waits 24 symbols for
+                            it and it joins
+``distance201``,            200 or 199 entries popped and one more written between edges  DR-E6, DR-E12
+``distance200_cycle6``,     D-5 and D-4 of the decision edge D, so that it shows in slot
+``distance199_cycle7``      cycle 6 (distance 201 and 200, the set waits), or 199
+                            popped and one written between D-4 and D-3, which shows in
+                            cycle 7 only (distance 199, passed over)
+``joiner_overflow``         a branch disabled with a full buffer and enabled again four   DR-E11
+                            edges after the decision edge: its overflow reaches the
+                            core while it joins, four sets in a row are committed
+                            around it, alignment is kept, and it joins at its marker
+``wait_reset``              a member reset 40 symbols into a wait for a joiner that
+                            lags by 120: alignment drops at once, no give-up and no
+                            time-out; with the member disabled the others align on the
+                            same markers, and the member joins a frame later
+``give_up_reset``           a member reset that reaches the core in slot cycle 7 of the
+                            edge at which a joiner without markers would be given up:
+                            nothing committed, no give-up, its enable bit kept
+``lag_sweep``               rejoins at lags of 108 to 188 symbols in steps of 8 with no   DR-E1
+                            backlog: each set waits the lag to within 2 slots, the
+                            fullest member holds the lag plus 0 to 3 entries, no
+                            time-out
+``lead_backlog``            two joiners that lead by 110 with a backlog of about 112:     DR-E10, DR-E12
+                            one holds its marker and releases it with a time-out, the
+                            other is enabled after its marker went by; the set waits
+                            until a member passes 200 and gives both up (three
+                            time-outs, both enable bits cleared)
 ==========================  ============================================================  ===============
+
+The ten scenarios from ``distance199`` on read each joiner decision back from
+the buffer traffic that the SRAM model records: the first decision edge D at
+which every branch of the sum holds its marker head, the joiner's distance
+at D as the deskew counts it (the pops since its last marker plus the
+entries that reach the occupancy in slot cycle 6), and the edge at which the
+set is committed. Each asserts the distance it was built for and the commit
+edge that the decision gives: D when the joiner is passed over, the first
+edge at which the joiner holds its marker when the set waits for it, and the
+first edge with a member above 200 entries in slot cycle 6 when it gives up.
+The timed scenarios hold the latest member before its marker and release it
+so that its write fixes D, and assert the probe's record of the timed write
+against the planned edge. On copies of the deskew, ``distance200`` and
+``distance200_cycle6`` failed with the wait condition made strictly above 200,
+``distance199`` and ``distance199_cycle7`` failed with a popped marker
+counted as 1, and ``distance200_cycle6`` and ``distance199_cycle7`` failed with
+the distance taken in slot cycle 7, which the static scenarios pass. These
+copies are not kept.
 
 The zero taps of a join or of a stale lane are checked at every such slot,
 against the model and as a check of their own (DR-E4). On the patched RTL the
@@ -290,25 +365,65 @@ reset before it is read, and the upper-byte gate of OVERFLOW1). These
 figures are from the sign-off bench, coverage and mutants checks on the
 final release 1.1 RTL and bench.
 
+With the ten joiner scenarios added (30 in ``branch_enable``), the same
+checks passed on release 2.0's first RTL, with ``-j 3``: lines and branches
+100%, 30 of 30 mutants caught and 19 of 20 in control logic, where the
+survivor is again the ``set_sample`` load. The twelve runs took 41 s in all
+in Verilator, ``branch_enable`` 22.5 s for 3.9 ms of simulated time, against
+42 s and 20.7 s for 3.0 ms before the addition, which is above the 40 s that
+sign-off asks for (its note says gatesim and mutants then run slowly). The
+whole ``make check-bench`` took 30.5 minutes on a machine shared with other
+work.
+
 The layout ECO proves each round of its patch against the patched RTL, and
 the sign-off run of release 1.1 proves the final netlist against the
 synthesized one (equiv) and against the patched RTL (rtl).
 
-Weak points of the release 1.1 bench:
+The weak points listed for release 1.1 are now covered as follows:
 
-* Commits are checked after the fact, not predicted, so a set committed one
-  slot late shows only where a run aims at an edge.
-* The 200-entry rules are checked as necessary conditions. The boundary
-  itself is not hit: the nearest joiner decisions are at 192 and 207
-  entries, so an off-by-one below 200 would not be seen.
-* The model flags a joiner wrongly passed over, not a wait that should not
-  have happened, which shows only through a scenario's expected joins.
-* Joiners' overflow events and a fault of the sum while it waits for a
-  joiner are not exercised. Lags between 100 and 192 other than those named
-  are not run.
-* Sign-off runs the bench in Verilator, which checks none of the RTL's
-  assertions. They were run in the four-state simulator with assertions on
-  for the ``branch_enable`` run only.
+* The joiner boundary is hit. Distances of exactly 199, 200 and 201 are
+  asserted at the deciding edge, 200 and 199 also through an entry timed
+  into slot cycle 6 or 7, so an off-by-one of the wait condition, of the
+  count or of the cycle that it reads is seen.
+* Waits are checked where a joiner is decided. A marker set that passes a
+  joiner over must commit at its first decision edge, and one that waits
+  must commit at the edge that ends the wait, so a wait that should not
+  happen, or a set one slot late, fails these scenarios.
+* A joiner's overflow (``joiner_overflow``) and a member reset during a wait,
+  in mid-wait and at the give-up edge (``wait_reset``, ``give_up_reset``),
+  are run. Lags from 100 to 192 are run every 8 symbols and at 192
+  (``lag_sweep`` with ``rejoin_lag100`` and ``rejoin_lag192``), and a lead
+  whose sum with the backlog passes 200 is run both ways the text gives.
+* All twelve runs are run with the RTL's assertions in ``make check`` (see
+  Bench with assertions).
+
+Weak points that remain:
+
+* Elsewhere commits are still checked after the fact. The model flags a
+  joiner wrongly passed over, but a wait that should not have happened shows
+  only in the scenarios above.
+* The release of a held marker is checked as a necessary condition (at least
+  201 entries behind it), not as happening in the first cycle above 200.
+* An entry that has been read from the buffer but not yet popped counts in
+  neither part of the distance, for three cycles. An entry written between
+  edges D-8 and D-5 therefore does not count at D, as the specification's
+  sum of count and occupancy gives. No scenario aims an entry at that
+  window.
+* A member's overflow during a wait cannot be made: a member ends the wait
+  when it passes 200 entries, at least 55 entries before its buffer is full.
+  A sequence gap or a marker mismatch of the sum fails the check at the first
+  decision edge of a set, before any wait, and the heads of the sum stand
+  still during a wait. A failed check at a marker set that would wait for a
+  joiner is not run.
+* A joiner's overflow cannot meet a marker that it holds, because a joiner
+  above 200 entries releases its marker, and a full buffer holds 256.
+* The bench's sum model follows the heads and does not drop the sum on a
+  fault. A fault followed by an alignment on the markers that the sum
+  already held looks to it like a join, as in ``wait_reset``, where STATUS
+  read after the reset shows the drop. Only the ports are compared, and
+  there the two are the same set.
+* Leads other than 192 and 110, and lags with a backlog other than that of
+  ``joiner_overflow``, are not run.
 
 Not checked
 -----------
