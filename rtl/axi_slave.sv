@@ -4,11 +4,15 @@ module axi_slave (
   input  logic        rst_n,
   input  logic        test_enable,
 
+  // Byte offsets, data bits above the register fields and the upper strobes
+  // are not held, since no register reads them.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [31:0] s_axi_wdata,
   input  logic [3:0]  s_axi_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        s_axi_wvalid,
   output logic        s_axi_wready,
   output logic [1:0]  s_axi_bresp,
@@ -23,9 +27,9 @@ module axi_slave (
   input  logic        s_axi_rready,
 
   output logic        reg_write,
-  output logic [11:0] reg_write_addr,
-  output logic [31:0] reg_write_data,
-  output logic [3:0]  reg_write_strobe,
+  output logic [11:2] reg_write_addr,
+  output logic [13:0] reg_write_data,
+  output logic [1:0]  reg_write_strobe,
   output logic        reg_read,
   output logic [11:0] reg_read_addr,
   input  logic [31:0] reg_read_data
@@ -47,10 +51,10 @@ module axi_slave (
 
   // WRITE CHANNELS
   logic        address_held;
-  logic [11:0] address_hold;
+  logic [11:2] address_hold;
   logic        data_held;
-  logic [31:0] data_hold;
-  logic [3:0]  strobe_hold;
+  logic [13:0] data_hold;
+  logic [1:0]  strobe_hold;
   logic        response_due;                   // write done, bvalid rises at the next edge
   logic        address_taken;
   logic        data_taken;
@@ -63,9 +67,9 @@ module axi_slave (
   assign data_taken    = s_axi_wvalid && s_axi_wready;
 
   assign reg_write        = (address_held || address_taken) && (data_held || data_taken);
-  assign reg_write_addr   = address_held ? address_hold : s_axi_awaddr;
-  assign reg_write_data   = data_held ? data_hold : s_axi_wdata;
-  assign reg_write_strobe = data_held ? strobe_hold : s_axi_wstrb;
+  assign reg_write_addr   = address_held ? address_hold : s_axi_awaddr[11:2];
+  assign reg_write_data   = data_held ? data_hold : s_axi_wdata[13:0];
+  assign reg_write_strobe = data_held ? strobe_hold : s_axi_wstrb[1:0];
 
   // An address or data beat that arrives alone is held until its partner comes.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,9 +87,9 @@ module axi_slave (
 
   // HOLD REGISTERS
   // Synthesis infers no gate behind the clk_axi gate, so the hold and read data
-  // registers get theirs here, one gate to a byte.
+  // registers get theirs here, at most a byte to a gate.
   logic [1:0] address_clk;
-  logic [4:0] data_clk;
+  logic [1:0] data_clk;
 
   for (genvar part = 0; part < 2; part++) begin : g_address_gate
     clock_gate u_gate (
@@ -98,9 +102,9 @@ module axi_slave (
 
   always_ff @(posedge address_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      address_hold[7:0] <= '0;
+      address_hold[7:2] <= '0;
     end else begin
-      address_hold[7:0] <= s_axi_awaddr[7:0];
+      address_hold[7:2] <= s_axi_awaddr[7:2];
     end
   end
 
@@ -112,7 +116,7 @@ module axi_slave (
     end
   end
 
-  for (genvar part = 0; part < 5; part++) begin : g_data_gate
+  for (genvar part = 0; part < 2; part++) begin : g_data_gate
     clock_gate u_gate (
       .clk        (clk),
       .enable     (data_taken),
@@ -121,21 +125,21 @@ module axi_slave (
     );
   end
 
-  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_data_byte
-    always_ff @(posedge data_clk[byte_index] or negedge rst_n) begin
-      if (!rst_n) begin
-        data_hold[8*byte_index +: 8] <= '0;
-      end else begin
-        data_hold[8*byte_index +: 8] <= s_axi_wdata[8*byte_index +: 8];
-      end
+  always_ff @(posedge data_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      data_hold[7:0] <= '0;
+    end else begin
+      data_hold[7:0] <= s_axi_wdata[7:0];
     end
   end
 
-  always_ff @(posedge data_clk[4] or negedge rst_n) begin
+  always_ff @(posedge data_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_hold <= '0;
+      data_hold[13:8] <= '0;
+      strobe_hold     <= '0;
     end else begin
-      strobe_hold <= s_axi_wstrb;
+      data_hold[13:8] <= s_axi_wdata[13:8];
+      strobe_hold     <= s_axi_wstrb[1:0];
     end
   end
 

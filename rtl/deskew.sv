@@ -24,7 +24,6 @@ module deskew (
   output logic [3:0][19:0] set_sample,
   output logic [2:0]       set_tag,
   output logic             set_sof,
-  output logic             set_switch,
   output logic [3:0]       set_join,
   output logic             aligned,
   output logic [3:0]       holding,
@@ -39,6 +38,8 @@ module deskew (
   localparam logic [8:0] HOLD_LIMIT = 9'd200;
 
   // SLOT COUNTER
+  // The lane copies in the equalizers and the clk_axi toggle (bit 0) equal
+  // the counter from reset on and are kept apart on purpose.
   logic slot_end;
 
   assign slot_end = slot_cycle == 3'd7;
@@ -338,7 +339,6 @@ module deskew (
   logic [3:0][19:0] staged_sample;
   logic [2:0]       staged_tag;
   logic             staged_sof;
-  logic             staged_switch;
   logic [3:0]       staged_join;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,19 +347,16 @@ module deskew (
       set_sample    <= '0;
       set_tag       <= '0;
       set_sof       <= 1'b0;
-      set_switch    <= 1'b0;
       staged_valid  <= 1'b0;
       staged_sample <= '0;
       staged_tag    <= '0;
       staged_sof    <= 1'b0;
-      staged_switch <= 1'b0;
       staged_join   <= '0;
       set_join      <= '0;
       last_sequence <= '0;
     end else if (slot_end) begin
       set_valid  <= staged_valid;
       set_sof    <= staged_valid & staged_sof;
-      set_switch <= staged_valid & staged_switch;
       set_join   <= {4{staged_valid}} & staged_join;
       if (staged_valid) begin
         set_sample <= staged_sample;
@@ -372,7 +369,6 @@ module deskew (
         end
         staged_tag    <= all_sof ? commit_vote : current_profile;
         staged_sof    <= all_sof;
-        staged_switch <= all_sof & (commit_vote != current_profile);
         staged_join   <= zero_set;
         last_sequence <= head_sequence;
       end
@@ -611,7 +607,7 @@ module deskew (
 
   issue_held_for_slot: assert property (
     @(posedge clk)
-    $changed({set_valid, set_sample, set_tag, set_sof, set_switch}) |-> slot_cycle == 3'd0
+    $changed({set_valid, set_sample, set_tag, set_sof, set_join}) |-> slot_cycle == 3'd0
   );
 
 endmodule

@@ -4,6 +4,7 @@ module equalizer #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
   input  logic [2:0]                slot_cycle,
   input  logic                      slot_copy,
   input  logic                      init_slot,
@@ -40,9 +41,18 @@ module equalizer #(
   localparam logic signed [GRADIENT_W-1:0] STEP_HALF = GRADIENT_W'(1) <<< (STEP_LSB - 1);  // rounds the step to nearest
   localparam logic signed [COEF_W-1:0] COEF_ONE = COEF_W'(1) <<< (COEF_W - 2);
 
+  // LANE COPIES
+  // The slot phase and history, the read source, the write target, the bank
+  // port registers and the lane error register hold the same values in all
+  // four lanes. Each lane keeps its own beside its bank, so that no shared
+  // register drives the four bands, and synthesis keeps them by name. It then
+  // infers no clock gate for them, so their groups of four bits or more get
+  // theirs here, at most a byte to a gate.
+
   // SLOT PHASE
   // Each lane keeps its own copy of the slot cycle, loaded with the shared
   // counter's next value, so that counter drives a few flops per lane only.
+  // The copy equals the counter from reset on.
   logic [2:0] lane_cycle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,7 +64,7 @@ module equalizer #(
   end
 
   // SLOT HISTORY
-  logic valid_previous;                 // set in the previous slot
+  logic valid_previous;                 // set in the previous slot, as the combiner's held_valid
   logic valid_before;                   // set two slots back
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,29 +99,47 @@ module equalizer #(
   logic              read_enable;
   logic [3:0]        read_base;                // region 0 to 9
   logic signed [3:0] read_shift;
+  logic              read_source_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
-      read_base <= 4'd0;
-      read_shift <= 4'sd0;
     end else if (lane_cycle == 3'd5) begin
       read_enable <= !(init_slot && !init_copy);
+    end
+  end
+
+  clock_gate u_read_source_gate (
+    .clk        (clk),
+    .enable     (lane_cycle == 3'd5),
+    .test_enable(test_enable),
+    .gated_clk  (read_source_clk)
+  );
+
+  always_ff @(posedge read_source_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_base <= 4'd0;
+      read_shift <= 4'sd0;
+    end else begin
       read_base <= next_restore ? (4'd2 + {1'b0, next_restore_profile}) : {3'd0, !slot_copy};
       read_shift <= next_restore_shift;
     end
   end
 
   // BANK READ
+  logic [6:0] read_address;                       // the map ends at 0x4F
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_read <= 1'b0;
-      bank_read_addr <= 8'd0;
+      read_address <= 7'd0;
     end else begin
       bank_read <= read_enable;
-      bank_read_addr <= {1'b0, read_base, lane_cycle + 3'd2};
+      read_address <= {read_base, lane_cycle + 3'd2};
     end
   end
+
+  assign bank_read_addr = {1'b0, read_address};
 
   // READ DATA REGISTER
   logic                     read_done;
@@ -162,17 +190,27 @@ module equalizer #(
   // RESCALE
   // The tap is placed 8 bits up and shifted right by d + 8, so one barrel
   // shifter covers both directions. d + 8 is d with its sign bit inverted.
+  // The shift shares its gate with the write base, which loads in the same
+  // cycle.
   logic signed [3:0]           rescale_shift;
   logic [3:0]                  rescale_amount;
   logic signed [RESCALE_W-1:0] rescaled_i;
   logic signed [RESCALE_W-1:0] rescaled_q;
   logic signed [COEF_W-1:0]    tap_i;
   logic signed [COEF_W-1:0]    tap_q;
+  logic                        slot_start_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_slot_start_gate (
+    .clk        (clk),
+    .enable     (lane_cycle == 3'd0),
+    .test_enable(test_enable),
+    .gated_clk  (slot_start_clk)
+  );
+
+  always_ff @(posedge slot_start_clk or negedge rst_n) begin
     if (!rst_n) begin
       rescale_shift <= 4'sd0;
-    end else if (lane_cycle == 3'd0) begin
+    end else begin
       rescale_shift <= read_shift;
     end
   end
@@ -292,19 +330,45 @@ module equalizer #(
   // LANE REGISTER
   logic signed [11:0] lane_i;
   logic signed [11:0] lane_q;
+  logic signed [11:0] lane_next_i;
+  logic signed [11:0] lane_next_q;
+  logic [2:0]         lane_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lane_next_i = (scaled_error_valid && !next_drop_update) ? scaled_error_i : 12'sd0;
+  assign lane_next_q = (scaled_error_valid && !next_drop_update) ? scaled_error_q : 12'sd0;
+
+  for (genvar part = 0; part < 3; part++) begin : g_lane_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (lane_cycle == 3'd6),
+      .test_enable(test_enable),
+      .gated_clk  (lane_clk[part])
+    );
+  end
+
+  always_ff @(posedge lane_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      lane_i <= 12'sd0;
-      lane_q <= 12'sd0;
-    end else if (lane_cycle == 3'd6) begin
-      if (scaled_error_valid && !next_drop_update) begin
-        lane_i <= scaled_error_i;
-        lane_q <= scaled_error_q;
-      end else begin
-        lane_i <= 12'sd0;
-        lane_q <= 12'sd0;
-      end
+      lane_i[7:0] <= '0;
+    end else begin
+      lane_i[7:0] <= lane_next_i[7:0];
+    end
+  end
+
+  always_ff @(posedge lane_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_i[11:8] <= '0;
+      lane_q[11:8] <= '0;
+    end else begin
+      lane_i[11:8] <= lane_next_i[11:8];
+      lane_q[11:8] <= lane_next_q[11:8];
+    end
+  end
+
+  always_ff @(posedge lane_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_q[7:0] <= '0;
+    end else begin
+      lane_q[7:0] <= lane_next_q[7:0];
     end
   end
 
@@ -351,22 +415,29 @@ module equalizer #(
     if (!rst_n) begin
       write_enable <= 1'b0;
       write_init <= 1'b0;
-      write_base <= 4'd0;
     end else if (lane_cycle == 3'd0) begin
       write_enable <= 1'b1;
       write_init <= init_slot;
-      if (init_slot) begin
-        write_base <= {3'd0, init_copy};
-      end else if (save) begin
-        write_base <= 4'd2 + {1'b0, save_profile};
-      end else begin
-        write_base <= {3'd0, !slot_copy};
-      end
+    end
+  end
+
+  always_ff @(posedge slot_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_base <= 4'd0;
+    end else if (init_slot) begin
+      write_base <= {3'd0, init_copy};
+    end else if (save) begin
+      write_base <= 4'd2 + {1'b0, save_profile};
+    end else begin
+      write_base <= {3'd0, !slot_copy};
     end
   end
 
   // UPDATE SUM AND BANK WRITE
+  // Bit 0 of the write address equals lane_cycle[0]. It stays a register at
+  // the macro's pins with the rest of the address.
   logic [2:0]               write_tap;
+  logic [6:0]               write_address;
   logic signed [COEF_W:0]   sum_i;
   logic signed [COEF_W:0]   sum_q;
   logic signed [COEF_W-1:0] write_i;
@@ -379,12 +450,12 @@ module equalizer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_write <= 1'b0;
-      bank_write_addr <= 8'd0;
+      write_address <= 7'd0;
       write_i <= '0;
       write_q <= '0;
     end else begin
       bank_write <= write_enable;
-      bank_write_addr <= {1'b0, write_base, write_tap};
+      write_address <= {write_base, write_tap};
       if (write_init) begin
         write_i <= (write_tap == 3'd0) ? COEF_ONE : '0;
         write_q <= '0;
@@ -398,6 +469,7 @@ module equalizer #(
     end
   end
 
+  assign bank_write_addr = {1'b0, write_address};
   assign bank_write_data = {16'(write_q), 16'(write_i)};
 
   // SATURATION

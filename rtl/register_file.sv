@@ -5,12 +5,12 @@ module register_file (
   input  logic             test_enable,
 
   input  logic             reg_write,
-  // Reads have no side effect, so the read strobe is not used. Byte offsets,
-  // unused data bits and the upper strobes are ignored.
+  input  logic [11:2]      reg_write_addr,
+  input  logic [13:0]      reg_write_data,
+  input  logic [1:0]       reg_write_strobe,
+  // Reads have no side effect, so the read strobe is not used, and byte
+  // offsets are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]      reg_write_addr,
-  input  logic [31:0]      reg_write_data,
-  input  logic [3:0]       reg_write_strobe,
   input  logic             reg_read,
   input  logic [11:0]      reg_read_addr,
   /* verilator lint_on UNUSEDSIGNAL */

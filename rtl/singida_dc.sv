@@ -181,6 +181,8 @@ module singida_dc #(
 
   // The gate opens on every other clk_core cycle, so clk_axi stays a leaf of
   // the clk_core tree. The toggle is held at zero in reset to keep clk_axi low.
+  // It equals bit 0 of the deskew's slot counter from reset on, and stays a
+  // register of its own beside the gate that it drives.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       axi_enable <= 1'b0;
@@ -417,11 +419,6 @@ module singida_dc #(
   logic [3:0][19:0] set_sample;
   logic [2:0]       set_tag;
   logic             set_sof;
-  // The switch flag of the issued set has no reader, since profile control
-  // takes the switch from the vote registered at the decision edge.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic             set_switch;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       set_join;
   logic [3:0]       branch_enable;
   logic [3:0]       branch_disable;
@@ -461,7 +458,6 @@ module singida_dc #(
     .set_sample     (set_sample),
     .set_tag        (set_tag),
     .set_sof        (set_sof),
-    .set_switch     (set_switch),
     .set_join       (set_join),
     .aligned        (aligned),
     .holding        (holding),
@@ -522,6 +518,7 @@ module singida_dc #(
   ) u_equalizer0 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -564,6 +561,7 @@ module singida_dc #(
   ) u_equalizer1 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -606,6 +604,7 @@ module singida_dc #(
   ) u_equalizer2 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -648,6 +647,7 @@ module singida_dc #(
   ) u_equalizer3 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slot_cycle          (slot_cycle),
     .slot_copy           (slot_copy),
     .init_slot           (init_slot),
@@ -741,9 +741,9 @@ module singida_dc #(
 
   // AXI SLAVE AND REGISTERS
   logic        reg_write;
-  logic [11:0] reg_write_addr;
-  logic [31:0] reg_write_data;
-  logic [3:0]  reg_write_strobe;
+  logic [11:2] reg_write_addr;
+  logic [13:0] reg_write_data;
+  logic [1:0]  reg_write_strobe;
   logic        reg_read;
   logic [11:0] reg_read_addr;
   logic [31:0] reg_read_data;
