@@ -55,16 +55,24 @@ if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS) eq "1"} {
 read_rtl -top singida_dc -ignore_assertions {*}$parameters $sources
 
 # REGISTERS
-# Every register of the RTL keeps its cell and name, constant and equal ones
-# included. Sign-off's check of the netlist against the RTL pairs registers by
-# name and cannot follow one that synthesis joins to another because both are
-# equal from reset on (the deskew slot counter and the equalizers' lane
-# counters), nor the logic behind it. The removed-register record of
-# synthesize lists what would otherwise go.
+# Registers keep their cells and names. Sign-off's check of the netlist against
+# the RTL pairs registers by name and cannot follow one that synthesis joins to
+# another because both are equal from reset on, nor the logic behind it. The
+# RTL holds no constant, unread or equal register but the copies kept here by
+# name, whose reasons the RTL gives: the clk_axi toggle and the deskew slot
+# counter, and in each equalizer the copy of that counter and the registers
+# that every lane keeps beside its own bank. A kept register gets no inferred
+# clock gate, so the RTL gates those groups itself.
 set_reset_inputs {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
+
+set kept_copies [get_cells {axi_enable* u_deskew/slot_cycle[*]*}]
+foreach name {lane_cycle valid_previous valid_before read_enable read_base read_shift read_address bank_read
+              read_done rescale_shift lane_i lane_q write_enable write_init write_base write_address bank_write} {
+    set kept_copies [concat $kept_copies [get_cells u_equalizer*/${name}*]]
+}
+set_dont_touch $kept_copies
 
 # CLOCK GATING
 # Enables of four or more bits become gates. Eight bits at most behind one gate
@@ -109,3 +117,25 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+
+# REGISTER CHECK
+# A register bit that synthesis left out, or would have joined to another,
+# belongs out of the RTL or in the list above, so the build stops on any.
+set dropped {}
+foreach record {removed.tsv registers.tsv} {
+    set stream [open $out_dir/$record]
+    foreach line [split [read $stream] "\n"] {
+        set fields [split $line "\t"]
+        if {[string match "#*" $line] || [llength $fields] < 3} {
+            continue
+        }
+        if {[lindex $fields 1] ne "kept" && [lindex $fields 0] ni $dropped} {
+            lappend dropped [lindex $fields 0]
+        }
+    }
+    close $stream
+}
+puts "Register check: [llength $dropped] register bits without a cell of their own"
+if {[llength $dropped]} {
+    error "synthesis: [llength $dropped] register bits are constant, unread or equal to another, such as [lrange $dropped 0 9]"
+}
