@@ -81,9 +81,15 @@ module deskew (
   // BRANCH_EN is copied into clk_core before use, because synthesis gates no
   // clock by an enable that starts in clk_axi. The copy lags a cycle, but a
   // write falls on a clk_axi edge, so it still takes effect at the first
-  // decision edge after it. A give-up is registered apart from the copy and
-  // masks it for the one cycle until the copy has the cleared bit, which
-  // keeps the decision cone off the copy's D input.
+  // decision edge after it. clk_axi edges end the odd slot cycles, so the
+  // copy loads only at the ends of the even ones.
+  // A give-up is registered apart from the copy and masks it for the one
+  // cycle until the copy has the cleared bit, which keeps the decision cone
+  // off the copy's D input.
+  // These registers and the decision terms below feed the enables of the
+  // pops, the staging and profile control, so synthesis gates them from the
+  // enables written here. Behind a gate of the RTL they would launch late
+  // enough to cost those enables their own gates.
   logic [3:0] branch_enabled;
   logic [3:0] given_up;
   logic [3:0] enabled;
@@ -91,10 +97,8 @@ module deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       branch_enabled <= 4'hF;
-      given_up       <= '0;
-    end else begin
+    end else if (!slot_cycle[0]) begin
       branch_enabled <= branch_enable;
-      given_up       <= branch_disable;
     end
   end
 
@@ -125,26 +129,29 @@ module deskew (
   end
 
   // DECISION TERMS
-  // The per-branch terms of the decision are loaded in every cycle with the
-  // state that the next cycle will have unless it follows a decision edge,
-  // so in slot cycle 7 they hold exactly that cycle's membership. The cone
+  // The per-branch terms of the decision are loaded at the end of slot cycle
+  // 6 with the state that cycle 7 will have, so in cycle 7 they hold exactly
+  // that cycle's membership. Nothing reads them in other cycles. The cone
   // from the heads then meets each of them in one gate. The hold limit of
-  // the sum is the one exception: it is the occupancy of slot cycle 6.
+  // the sum is the one exception: it is the occupancy of slot cycle 6, as is
+  // the distance of the last marker below, which loads with them.
   logic [3:0] decide_mask;       // sum members, or the enabled branches while not aligned
   logic [3:0] decide_open;       // joiners while aligned
   logic       decide_full;       // a sum member above the hold limit
   logic       aligned_next;
   logic [3:0] in_sum_next;
+  logic       decide_load;
 
   assign aligned_next = aligned & ~align_fault;
   assign in_sum_next = in_sum & ~{4{align_fault}};
+  assign decide_load = slot_cycle == 3'd6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_mask <= '0;
       decide_open <= '0;
       decide_full <= 1'b0;
-    end else begin
+    end else if (decide_load) begin
       decide_mask <= aligned_next ? in_sum_next & branch_enable : branch_enable;
       decide_open <= {4{aligned_next}} & branch_enable & ~in_sum_next;
       decide_full <= |(over_limit & in_sum_next & branch_enable);
@@ -192,7 +199,7 @@ module deskew (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_far <= 4'b1111;
-    end else begin
+    end else if (decide_load) begin
       for (int b = 0; b < 4; b++) begin
         marker_far[b] <= {1'b0, pop_count[b]} + occupancy[b] >= {1'b0, HOLD_LIMIT};
       end
@@ -287,12 +294,16 @@ module deskew (
   end
 
   // Profile control takes the switch one cycle after the decision edge, from
-  // these registers, so the vote and the switch stay off its D inputs.
+  // these registers, so the vote and the switch stay off its D inputs. They
+  // and the give-up above are set at the decision edge and cleared one edge
+  // later, so they load at those two edges alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      given_up         <= '0;
       marker_committed <= 1'b0;
       committed_vote   <= '0;
-    end else begin
+    end else if (slot_end || (slot_cycle == 3'd0)) begin
+      given_up         <= branch_disable;
       marker_committed <= marker_commit;
       committed_vote   <= commit_vote;
     end
@@ -321,15 +332,23 @@ module deskew (
   // that contains it, at a join or at alignment.
   logic [3:0] stale;
   logic [3:0] zero_set;
+  logic       stale_clk;
 
   assign zero_set = join_set | (set_member & stale);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stale_gate (
+    .clk        (clk),
+    .enable     (slot_end),
+    .test_enable(test_enable),
+    .gated_clk  (stale_clk)
+  );
+
+  always_ff @(posedge stale_clk or negedge rst_n) begin
     if (!rst_n) begin
       stale <= '0;
     end else if (commit) begin
       stale <= ~set_member;
-    end else if (slot_end) begin
+    end else begin
       stale <= stale | (in_sum & ~enabled);
     end
   end

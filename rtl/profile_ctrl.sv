@@ -2,6 +2,7 @@
 module profile_ctrl (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              marker_committed,
   input  logic [2:0]        committed_vote,
   input  logic [2:0]        slot_cycle,
@@ -33,7 +34,7 @@ module profile_ctrl (
   // from the deskew's registered vote. The state of the decision cycle is
   // rebuilt where it may have changed at that edge: a shift written there
   // is not yet seen, and nor is a snapshot bit that the save slot set.
-  logic [7:0][2:0] tap_shift_last;
+  logic [23:0]     tap_shift_last;      // three bits a profile
   logic            snapshot_new;
 
   assign switch_taken = marker_committed && (committed_vote != current_profile);
@@ -41,15 +42,37 @@ module profile_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_shift_last <= '0;
       snapshot_new <= 1'b0;
     end else begin
-      tap_shift_last <= tap_shift;
       snapshot_new <= save && slot_end && issued[save_profile] && !snapshot_valid[save_profile];
     end
   end
 
-  assign shift_difference = signed'({1'b0, tap_shift_last[committed_vote]}) - signed'({1'b0, tap_shift_last[current_profile]});
+  // The shifts are read only in slot cycle 0, so they are copied at the
+  // decision edge alone.
+  logic [23:0] tap_shift_bits;
+  logic [2:0]  tap_shift_clk;
+
+  assign tap_shift_bits = tap_shift;
+
+  for (genvar part = 0; part < 3; part++) begin : g_shift_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (slot_end),
+      .test_enable(test_enable),
+      .gated_clk  (tap_shift_clk[part])
+    );
+
+    always_ff @(posedge tap_shift_clk[part] or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_shift_last[8*part +: 8] <= '0;
+      end else begin
+        tap_shift_last[8*part +: 8] <= tap_shift_bits[8*part +: 8];
+      end
+    end
+  end
+
+  assign shift_difference = signed'({1'b0, tap_shift_last[3*committed_vote +: 3]}) - signed'({1'b0, tap_shift_last[3*current_profile +: 3]});
   assign restore_valid = snapshot_valid[committed_vote] && !(snapshot_new && (save_profile == committed_vote));
 
   always_ff @(posedge clk or negedge rst_n) begin

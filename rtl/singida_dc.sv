@@ -483,6 +483,7 @@ module singida_dc #(
   profile_ctrl u_profile (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .marker_committed    (marker_committed),
     .committed_vote      (committed_vote),
     .slot_cycle          (slot_cycle),
