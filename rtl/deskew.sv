@@ -26,6 +26,7 @@ module deskew (
   output logic             set_sof,
   output logic             set_switch,
   output logic [3:0]       set_join,
+  output logic [3:0]       stale,
   output logic             aligned,
   output logic [3:0]       holding,
   output logic [15:0]      mismatch_count,
@@ -318,7 +319,6 @@ module deskew (
   // A lane left out of a committed set, or taken out of the sum by its
   // enable, has frozen taps. It reads zero taps in the slot of the next set
   // that contains it, at a join or at alignment.
-  logic [3:0] stale;
   logic [3:0] zero_set;
 
   assign zero_set = join_set | (set_member & stale);

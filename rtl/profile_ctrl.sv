@@ -8,6 +8,7 @@ module profile_ctrl (
   input  logic              set_valid,
   input  logic [2:0]        set_tag,
   input  logic [7:0][2:0]   tap_shift,
+  input  logic [3:0]        stale,
   output logic [2:0]        current_profile,
   output logic              write_save,
   output logic [2:0]        write_save_profile,
@@ -27,14 +28,22 @@ module profile_ctrl (
   logic              switch_slot;       // the slot after the save slot
   logic signed [3:0] shift_difference;
   logic              restore_valid;
+  logic [3:0]        stale_last;
+  logic [3:0]        switch_lanes;      // lanes of the switch set not stale at the commit
+  logic [3:0]        save_lanes;
+  logic [3:0]        target_valid;
+  logic [3:0]        set_lanes;
+  logic              valid_clear;
+  logic [7:0][3:0]   lane_valid;        // per profile and lane
 
   // SWITCH DETECTION
   // The switch is taken in slot cycle 0, one cycle after the decision edge,
   // from the deskew's registered vote. The state of the decision cycle is
   // rebuilt where it may have changed at that edge: a shift written there
-  // is not yet seen, and nor is a snapshot bit that the save slot set.
+  // is not yet seen, nor are snapshot bits that the save slot set, and the
+  // stale lanes have already changed with the commit.
   logic [7:0][2:0] tap_shift_last;
-  logic            snapshot_new;
+  logic [3:0]      snapshot_new;
 
   assign switch_taken = marker_committed && (committed_vote != current_profile);
   assign slot_end = (slot_cycle == 3'd7);
@@ -42,15 +51,26 @@ module profile_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_shift_last <= '0;
-      snapshot_new <= 1'b0;
+      snapshot_new <= '0;
+      stale_last <= '0;
     end else begin
       tap_shift_last <= tap_shift;
-      snapshot_new <= save && slot_end && issued[save_profile] && !snapshot_valid[save_profile];
+      snapshot_new <= set_lanes & ~lane_valid[save_profile] & {4{!valid_clear}};
+      stale_last <= stale;
     end
   end
 
+  // The commit leaves exactly the lanes outside the set stale, so a lane of
+  // the set that was not stale before it is stale in neither cycle.
+  assign switch_lanes = ~stale & ~stale_last;
+  assign target_valid = lane_valid[committed_vote] & ~(save_profile == committed_vote ? snapshot_new : 4'b0000);
   assign shift_difference = signed'({1'b0, tap_shift_last[committed_vote]}) - signed'({1'b0, tap_shift_last[current_profile]});
-  assign restore_valid = snapshot_valid[committed_vote] && !(snapshot_new && (save_profile == committed_vote));
+
+  // Restore is all or nothing: taps saved under one membership do not fit
+  // another, so every lane rescales unless the new profile's bits are
+  // exactly the lanes of the set. Lanes outside the set follow the same
+  // choice, and joining lanes read zero taps in place of either.
+  assign restore_valid = (target_valid == switch_lanes) && (switch_lanes != 4'b0000);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,11 +97,13 @@ module profile_ctrl (
     if (!rst_n) begin
       save <= 1'b0;
       save_profile <= 3'd0;
+      save_lanes <= '0;
       next_restore_profile <= 3'd0;
       next_restore_shift <= 4'sd0;
     end else if (switch_taken) begin
       save <= 1'b1;
       save_profile <= current_profile;
+      save_lanes <= switch_lanes;
       next_restore_profile <= restore_valid ? committed_vote : current_profile;
       next_restore_shift <= restore_valid ? 4'sd0 : shift_difference;
     end else if (slot_end) begin
@@ -123,13 +145,26 @@ module profile_ctrl (
     end
   end
 
-  // The old profile's bit is set when its save slot ends, so the set issued
-  // in that slot counts as issued before the save.
+  // The old profile's bits are set when its save slot ends, so the set
+  // issued in that slot counts as issued before the save. All bits clear one
+  // edge after any lane becomes stale, because the membership that the
+  // snapshots were adapted under has changed. The clear wins.
+  assign set_lanes = {4{save && slot_end && issued[save_profile]}} & save_lanes;
+  assign valid_clear = |(stale & ~stale_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_valid <= 8'd0;
-    end else if (save && slot_end && issued[save_profile]) begin
-      snapshot_valid[save_profile] <= 1'b1;
+      lane_valid <= '0;
+    end else if (valid_clear) begin
+      lane_valid <= '0;
+    end else if (set_lanes != 4'b0000) begin
+      lane_valid[save_profile] <= lane_valid[save_profile] | set_lanes;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      snapshot_valid[p] = |lane_valid[p];
     end
   end
 
@@ -138,5 +173,47 @@ module profile_ctrl (
     @(posedge clk)
     switch_taken |-> slot_cycle == 3'd0
   );
+
+  valid_clear_wins: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    valid_clear |=> lane_valid == '0
+  );
+
+  full_switch_saves_all: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    switch_taken && (stale | stale_last) == 4'b0000 |=> save_lanes == 4'b1111
+  );
+
+  // Lanes whose bits agree in every profile keep agreeing while each save
+  // covers all four lanes, which is what makes BRANCH_EN at 0xF behave as
+  // one bit per profile.
+  uniform_lanes_kept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    lanes_uniform(lane_valid) && (set_lanes == 4'b0000 || set_lanes == 4'b1111) |=> lanes_uniform(lane_valid)
+  );
+
+  for (genvar p = 0; p < 8; p++) begin : g_profile_checks
+    stale_lane_holds_no_bit: assert property (
+      @(posedge clk)
+      (lane_valid[p] & stale & stale_last) == 4'b0000
+    );
+
+    // The bits of slot cycle 7 are taken from the cycle itself here, not
+    // rebuilt as the design does.
+    restore_on_exact_match: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      switch_taken && (committed_vote == 3'(p)) |->
+        restore_valid == (($past(lane_valid[p]) == (~stale & ~$past(stale))) && ((~stale & ~$past(stale)) != 4'b0000))
+    );
+  end
+
+  function automatic logic lanes_uniform(input logic [7:0][3:0] bits);
+    lanes_uniform = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      if ((bits[p] != 4'b0000) && (bits[p] != 4'b1111)) begin
+        lanes_uniform = 1'b0;
+      end
+    end
+  endfunction
 
 endmodule

@@ -423,6 +423,7 @@ module singida_dc #(
   logic             set_switch;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       set_join;
+  logic [3:0]       stale;
   logic [3:0]       branch_enable;
   logic [3:0]       branch_disable;
   logic [3:0]       in_sum;
@@ -463,6 +464,7 @@ module singida_dc #(
     .set_sof        (set_sof),
     .set_switch     (set_switch),
     .set_join       (set_join),
+    .stale          (stale),
     .aligned        (aligned),
     .holding        (holding),
     .mismatch_count (mismatch_count),
@@ -493,6 +495,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_tag             (set_tag),
     .tap_shift           (tap_shift),
+    .stale               (stale),
     .current_profile     (current_profile),
     .write_save          (save),
     .write_save_profile  (save_profile),
