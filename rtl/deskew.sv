@@ -133,21 +133,42 @@ module deskew (
   logic [3:0] decide_mask;       // sum members, or the enabled branches while not aligned
   logic [3:0] decide_open;       // joiners while aligned
   logic       decide_full;       // a sum member above the hold limit
+  logic       decide_blink;      // a sum member with a held blink fault
   logic       aligned_next;
   logic [3:0] in_sum_next;
 
   assign aligned_next = aligned & ~align_fault;
   assign in_sum_next = in_sum & ~{4{align_fault}};
 
+  // BLINK FAULTS
+  // A reset or overflow of a sum member whose copy reads 0 is held to the
+  // next decision edge, which drops alignment if the branch is back in the
+  // sum there. Without it a disable undone within the slot would hide a
+  // branch reset and let a misaligned set pass its sequence check.
+  logic [3:0] blink_fault;
+  logic [3:0] blink_fault_next;
+
+  assign blink_fault_next = slot_end ? 4'b0000 : blink_fault | ((in_reset | overflow_event) & in_sum & ~enabled);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blink_fault <= '0;
+    end else begin
+      blink_fault <= blink_fault_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_mask <= '0;
       decide_open <= '0;
       decide_full <= 1'b0;
+      decide_blink <= 1'b0;
     end else begin
       decide_mask <= aligned_next ? in_sum_next & branch_enable : branch_enable;
       decide_open <= {4{aligned_next}} & branch_enable & ~in_sum_next;
       decide_full <= |(over_limit & in_sum_next & branch_enable);
+      decide_blink <= |(blink_fault_next & in_sum_next & branch_enable);
     end
   end
 
@@ -224,7 +245,7 @@ module deskew (
   assign set_ok = markers_ok & sequence_all_ok;
 
   // An overflow that reaches the core in cycle 7 blocks the commit as well.
-  assign heads_ready = slot_end & banks_ready & (|decide_mask) & (&(ready | ~decide_mask));
+  assign heads_ready = slot_end & banks_ready & ~decide_blink & (|decide_mask) & (&(ready | ~decide_mask));
 
   // JOIN
   // A marker set of the sum waits for a joiner without a marker only if it
@@ -318,17 +339,22 @@ module deskew (
   // STALE TAPS
   // A lane left out of a committed set, or taken out of the sum by its
   // enable, has frozen taps. It reads zero taps in the slot of the next set
-  // that contains it, at a join or at alignment.
+  // that contains it, at a join or at alignment. A fault or failed check at
+  // the decision edge wins over a disable there, so that lane is not stale.
   logic [3:0] zero_set;
+  logic       blink_drop;
+  logic       fault_drop;
 
   assign zero_set = join_set | (set_member & stale);
+  assign blink_drop = slot_end & decide_blink;
+  assign fault_drop = align_fault | check_fail | blink_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale <= '0;
     end else if (commit) begin
       stale <= ~set_member;
-    end else if (slot_end) begin
+    end else if (slot_end && !fault_drop) begin
       stale <= stale | (in_sum & ~enabled);
     end
   end
@@ -393,7 +419,7 @@ module deskew (
       aligned <= 1'b0;
     end else if (commit) begin
       aligned <= 1'b1;
-    end else if (check_fail || sum_empty) begin
+    end else if (check_fail || sum_empty || blink_drop) begin
       aligned <= 1'b0;
     end
   end
@@ -405,7 +431,7 @@ module deskew (
       in_sum <= '0;
     end else if (commit) begin
       in_sum <= set_member;
-    end else if (check_fail) begin
+    end else if (check_fail || blink_drop) begin
       in_sum <= '0;
     end else if (slot_end) begin
       in_sum <= sum_member;
@@ -608,6 +634,34 @@ module deskew (
       commit && !set_member[b] |=> staged_sample[b] == 20'd0
     );
   end
+
+  // With every copy at 1 and the sum empty or full, the sum stays empty or
+  // full and no lane becomes stale, so BRANCH_EN held at 0xF leaves every
+  // lane fresh.
+  full_sum_kept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    enabled == 4'b1111 && (in_sum == 4'b0000 || in_sum == 4'b1111) |=> in_sum == 4'b0000 || in_sum == 4'b1111
+  );
+
+  full_sum_fresh: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    enabled == 4'b1111 && (in_sum == 4'b0000 || in_sum == 4'b1111) |=> (stale & ~$past(stale)) == 4'b0000
+  );
+
+  fault_wins_over_disable: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    slot_end && fault_drop |=> stale == $past(stale)
+  );
+
+  blink_term_exact: assert property (
+    @(posedge clk)
+    slot_end |-> decide_blink == |(blink_fault & sum_member)
+  );
+
+  blink_drops_alignment: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    slot_end && (blink_fault & sum_member) != 4'b0000 |=> !$past(commit) && !aligned && in_sum == 4'b0000
+  );
 
   issue_held_for_slot: assert property (
     @(posedge clk)
