@@ -26,6 +26,7 @@ module deskew (
   output logic             set_sof,
   output logic             set_switch,
   output logic [3:0]       set_join,
+  output logic             set_init_taps,
   output logic [3:0]       stale,
   output logic             aligned,
   output logic [3:0]       holding,
@@ -341,13 +342,17 @@ module deskew (
   // enable, has frozen taps. It reads zero taps in the slot of the next set
   // that contains it, at a join or at alignment. A fault or failed check at
   // the decision edge wins over a disable there, so that lane is not stale.
+  // An aligning set made only of stale lanes has no lane to give the phase,
+  // so its lanes read the initialization taps instead.
   logic [3:0] zero_set;
   logic       blink_drop;
   logic       fault_drop;
+  logic       init_set;
 
   assign zero_set = join_set | (set_member & stale);
   assign blink_drop = slot_end & decide_blink;
   assign fault_drop = align_fault | check_fail | blink_drop;
+  assign init_set = ~aligned & ~(|(decide_mask & ~stale));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,6 +371,7 @@ module deskew (
   logic             staged_sof;
   logic             staged_switch;
   logic [3:0]       staged_join;
+  logic             staged_init;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,13 +386,16 @@ module deskew (
       staged_sof    <= 1'b0;
       staged_switch <= 1'b0;
       staged_join   <= '0;
+      staged_init   <= 1'b0;
       set_join      <= '0;
+      set_init_taps <= 1'b0;
       last_sequence <= '0;
     end else if (slot_end) begin
       set_valid  <= staged_valid;
       set_sof    <= staged_valid & staged_sof;
       set_switch <= staged_valid & staged_switch;
       set_join   <= {4{staged_valid}} & staged_join;
+      set_init_taps <= staged_valid & staged_init;
       if (staged_valid) begin
         set_sample <= staged_sample;
         set_tag    <= staged_tag;
@@ -400,6 +409,7 @@ module deskew (
         staged_sof    <= all_sof;
         staged_switch <= all_sof & (commit_vote != current_profile);
         staged_join   <= zero_set;
+        staged_init   <= init_set;
         last_sequence <= head_sequence;
       end
     end
@@ -661,6 +671,11 @@ module deskew (
   blink_drops_alignment: assert property (
     @(posedge clk) disable iff (!rst_n)
     slot_end && (blink_fault & sum_member) != 4'b0000 |=> !$past(commit) && !aligned && in_sum == 4'b0000
+  );
+
+  init_only_when_all_stale: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    commit |=> staged_init == ($past(!aligned) && ($past(set_member & ~stale) == 4'b0000))
   );
 
   issue_held_for_slot: assert property (

@@ -11,6 +11,7 @@ module equalizer #(
   input  logic                      set_valid,
   input  logic [19:0]               set_sample,
   input  logic                      zero_taps,
+  input  logic                      init_taps,
   input  logic signed [11:0]        scaled_error_i,
   input  logic signed [11:0]        scaled_error_q,
   input  logic                      scaled_error_valid,
@@ -144,6 +145,9 @@ module equalizer #(
   // cycles instead, which gives the same zero product. The write-back takes
   // the step alone, as a sum with a zero tap would, by a flag that travels
   // with the read data and selects ahead of the sum's path.
+  // With init_taps the lane reads the initialization taps in place of zero:
+  // the accumulator starts from tap 0 at 1.0 times x(n), and tap 0 is
+  // written back as 1.0 plus the step.
   logic read_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,8 +248,13 @@ module equalizer #(
       acc_i <= '0;
       acc_q <= '0;
     end else if (lane_cycle == 3'd3) begin
-      acc_i <= ACC_W'(term_i);
-      acc_q <= ACC_W'(term_q);
+      if (zero_taps && init_taps) begin
+        acc_i <= ACC_W'(signed'(line[0][9:0])) <<< (COEF_W - 2);
+        acc_q <= ACC_W'(signed'(line[0][19:10])) <<< (COEF_W - 2);
+      end else begin
+        acc_i <= ACC_W'(term_i);
+        acc_q <= ACC_W'(term_q);
+      end
     end else begin
       acc_i <= acc_i + ACC_W'(term_i);
       acc_q <= acc_q + ACC_W'(term_q);
@@ -389,7 +398,7 @@ module equalizer #(
         write_i <= (write_tap == 3'd0) ? COEF_ONE : '0;
         write_q <= '0;
       end else if (read_zero) begin
-        write_i <= COEF_W'(step_i);
+        write_i <= (init_taps && (write_tap == 3'd0)) ? COEF_ONE + COEF_W'(step_i) : COEF_W'(step_i);
         write_q <= COEF_W'(step_q);
       end else begin
         write_i <= saturate_sum(sum_i);
@@ -436,5 +445,10 @@ module equalizer #(
 
   zero_flag_with_regressor: assert property (@(posedge clk)
     read_zero |-> filter_x_i == 10'sd0 && filter_x_q == 10'sd0);
+
+  // The initialization start replaces a product that the zero regressor
+  // has already made zero.
+  init_replaces_zero_term: assert property (@(posedge clk)
+    (lane_cycle == 3'd3) && zero_taps && init_taps |-> term_i == '0 && term_q == '0);
 
 endmodule

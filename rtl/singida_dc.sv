@@ -423,6 +423,7 @@ module singida_dc #(
   logic             set_switch;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       set_join;
+  logic             set_init_taps;
   logic [3:0]       stale;
   logic [3:0]       branch_enable;
   logic [3:0]       branch_disable;
@@ -464,6 +465,7 @@ module singida_dc #(
     .set_sof        (set_sof),
     .set_switch     (set_switch),
     .set_join       (set_join),
+    .set_init_taps  (set_init_taps),
     .stale          (stale),
     .aligned        (aligned),
     .holding        (holding),
@@ -532,6 +534,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[0]),
     .zero_taps           (set_join[0]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -574,6 +577,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[1]),
     .zero_taps           (set_join[1]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -616,6 +620,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[2]),
     .zero_taps           (set_join[2]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -658,6 +663,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[3]),
     .zero_taps           (set_join[3]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
