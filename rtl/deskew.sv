@@ -25,6 +25,8 @@ module deskew (
   output logic [2:0]       set_tag,
   output logic             set_sof,
   output logic [3:0]       set_join,
+  output logic             set_init_taps,
+  output logic [3:0]       stale,
   output logic             aligned,
   output logic [3:0]       holding,
   output logic [15:0]      mismatch_count,
@@ -138,6 +140,7 @@ module deskew (
   logic [3:0] decide_mask;       // sum members, or the enabled branches while not aligned
   logic [3:0] decide_open;       // joiners while aligned
   logic       decide_full;       // a sum member above the hold limit
+  logic       decide_blink;      // a sum member with a held blink fault
   logic       aligned_next;
   logic [3:0] in_sum_next;
   logic       decide_load;
@@ -146,15 +149,35 @@ module deskew (
   assign in_sum_next = in_sum & ~{4{align_fault}};
   assign decide_load = slot_cycle == 3'd6;
 
+  // BLINK FAULTS
+  // A reset or overflow of a sum member whose copy reads 0 is held to the
+  // next decision edge, which drops alignment if the branch is back in the
+  // sum there. Without it a disable undone within the slot would hide a
+  // branch reset and let a misaligned set pass its sequence check.
+  logic [3:0] blink_fault;
+  logic [3:0] blink_fault_next;
+
+  assign blink_fault_next = slot_end ? 4'b0000 : blink_fault | ((in_reset | overflow_event) & in_sum & ~enabled);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blink_fault <= '0;
+    end else begin
+      blink_fault <= blink_fault_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_mask <= '0;
       decide_open <= '0;
       decide_full <= 1'b0;
+      decide_blink <= 1'b0;
     end else if (decide_load) begin
       decide_mask <= aligned_next ? in_sum_next & branch_enable : branch_enable;
       decide_open <= {4{aligned_next}} & branch_enable & ~in_sum_next;
       decide_full <= |(over_limit & in_sum_next & branch_enable);
+      decide_blink <= |(blink_fault_next & in_sum_next & branch_enable);
     end
   end
 
@@ -231,7 +254,7 @@ module deskew (
   assign set_ok = markers_ok & sequence_all_ok;
 
   // An overflow that reaches the core in cycle 7 blocks the commit as well.
-  assign heads_ready = slot_end & banks_ready & (|decide_mask) & (&(ready | ~decide_mask));
+  assign heads_ready = slot_end & banks_ready & ~decide_blink & (|decide_mask) & (&(ready | ~decide_mask));
 
   // JOIN
   // A marker set of the sum waits for a joiner without a marker only if it
@@ -329,12 +352,20 @@ module deskew (
   // STALE TAPS
   // A lane left out of a committed set, or taken out of the sum by its
   // enable, has frozen taps. It reads zero taps in the slot of the next set
-  // that contains it, at a join or at alignment.
-  logic [3:0] stale;
+  // that contains it, at a join or at alignment. A fault or failed check at
+  // the decision edge wins over a disable there, so that lane is not stale.
+  // An aligning set made only of stale lanes has no lane to give the phase,
+  // so its lanes read the initialization taps instead.
   logic [3:0] zero_set;
   logic       stale_clk;
+  logic       blink_drop;
+  logic       fault_drop;
+  logic       init_set;
 
   assign zero_set = join_set | (set_member & stale);
+  assign blink_drop = slot_end & decide_blink;
+  assign fault_drop = align_fault | check_fail | blink_drop;
+  assign init_set = ~aligned & ~(|(decide_mask & ~stale));
 
   clock_gate u_stale_gate (
     .clk        (clk),
@@ -348,7 +379,7 @@ module deskew (
       stale <= '0;
     end else if (commit) begin
       stale <= ~set_member;
-    end else begin
+    end else if (!fault_drop) begin
       stale <= stale | (in_sum & ~enabled);
     end
   end
@@ -359,6 +390,7 @@ module deskew (
   logic [2:0]       staged_tag;
   logic             staged_sof;
   logic [3:0]       staged_join;
+  logic             staged_init;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -371,12 +403,15 @@ module deskew (
       staged_tag    <= '0;
       staged_sof    <= 1'b0;
       staged_join   <= '0;
+      staged_init   <= 1'b0;
       set_join      <= '0;
+      set_init_taps <= 1'b0;
       last_sequence <= '0;
     end else if (slot_end) begin
       set_valid  <= staged_valid;
       set_sof    <= staged_valid & staged_sof;
       set_join   <= {4{staged_valid}} & staged_join;
+      set_init_taps <= staged_valid & staged_init;
       if (staged_valid) begin
         set_sample <= staged_sample;
         set_tag    <= staged_tag;
@@ -389,6 +424,7 @@ module deskew (
         staged_tag    <= all_sof ? commit_vote : current_profile;
         staged_sof    <= all_sof;
         staged_join   <= zero_set;
+        staged_init   <= init_set;
         last_sequence <= head_sequence;
       end
     end
@@ -408,7 +444,7 @@ module deskew (
       aligned <= 1'b0;
     end else if (commit) begin
       aligned <= 1'b1;
-    end else if (check_fail || sum_empty) begin
+    end else if (check_fail || sum_empty || blink_drop) begin
       aligned <= 1'b0;
     end
   end
@@ -420,7 +456,7 @@ module deskew (
       in_sum <= '0;
     end else if (commit) begin
       in_sum <= set_member;
-    end else if (check_fail) begin
+    end else if (check_fail || blink_drop) begin
       in_sum <= '0;
     end else if (slot_end) begin
       in_sum <= sum_member;
@@ -623,6 +659,39 @@ module deskew (
       commit && !set_member[b] |=> staged_sample[b] == 20'd0
     );
   end
+
+  // With every copy at 1 and the sum empty or full, the sum stays empty or
+  // full and no lane becomes stale, so BRANCH_EN held at 0xF leaves every
+  // lane fresh.
+  full_sum_kept: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    enabled == 4'b1111 && (in_sum == 4'b0000 || in_sum == 4'b1111) |=> in_sum == 4'b0000 || in_sum == 4'b1111
+  );
+
+  full_sum_fresh: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    enabled == 4'b1111 && (in_sum == 4'b0000 || in_sum == 4'b1111) |=> (stale & ~$past(stale)) == 4'b0000
+  );
+
+  fault_wins_over_disable: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    slot_end && fault_drop |=> stale == $past(stale)
+  );
+
+  blink_term_exact: assert property (
+    @(posedge clk)
+    slot_end |-> decide_blink == |(blink_fault & sum_member)
+  );
+
+  blink_drops_alignment: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    slot_end && (blink_fault & sum_member) != 4'b0000 |=> !$past(commit) && !aligned && in_sum == 4'b0000
+  );
+
+  init_only_when_all_stale: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    commit |=> staged_init == ($past(!aligned) && ($past(set_member & ~stale) == 4'b0000))
+  );
 
   issue_held_for_slot: assert property (
     @(posedge clk)

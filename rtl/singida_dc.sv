@@ -420,6 +420,8 @@ module singida_dc #(
   logic [2:0]       set_tag;
   logic             set_sof;
   logic [3:0]       set_join;
+  logic             set_init_taps;
+  logic [3:0]       stale;
   logic [3:0]       branch_enable;
   logic [3:0]       branch_disable;
   logic [3:0]       in_sum;
@@ -459,6 +461,8 @@ module singida_dc #(
     .set_tag        (set_tag),
     .set_sof        (set_sof),
     .set_join       (set_join),
+    .set_init_taps  (set_init_taps),
+    .stale          (stale),
     .aligned        (aligned),
     .holding        (holding),
     .mismatch_count (mismatch_count),
@@ -490,6 +494,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_tag             (set_tag),
     .tap_shift           (tap_shift),
+    .stale               (stale),
     .current_profile     (current_profile),
     .write_save          (save),
     .write_save_profile  (save_profile),
@@ -527,6 +532,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[0]),
     .zero_taps           (set_join[0]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -570,6 +576,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[1]),
     .zero_taps           (set_join[1]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -613,6 +620,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[2]),
     .zero_taps           (set_join[2]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
@@ -656,6 +664,7 @@ module singida_dc #(
     .set_valid           (set_valid),
     .set_sample          (set_sample[3]),
     .zero_taps           (set_join[3]),
+    .init_taps           (set_init_taps),
     .scaled_error_i      (scaled_error_i),
     .scaled_error_q      (scaled_error_q),
     .scaled_error_valid  (scaled_error_valid),
