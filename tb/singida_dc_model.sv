@@ -50,6 +50,12 @@ package singida_dc_model_pkg;
     int scaled_q;
   } result_t;
 
+  // STATUS[15:8] from this edge on, counted from the start of slot 0
+  typedef struct {
+    int       edge_from;
+    bit [7:0] bits;
+  } status_bits_t;
+
   typedef struct {
     int        slot;
     int        lane;
@@ -123,7 +129,13 @@ package singida_dc_model_pkg;
   // A lane is stale once a set is committed without it, or once it leaves
   // the sum at a decision edge by its enable. A stale lane reads zero taps in
   // the slot of the set in which it enters the sum, whether it joins or the
-  // sum aligns anew, and every join reads zero taps.
+  // sum aligns anew, and every join reads zero taps. The decision edge at
+  // which a lane becomes stale is logged for the snapshot valid bits.
+  //
+  // A fault of the sum wins over a disable at the same edge: alignment drops
+  // and the disabled lane is not stale there. A reset of a branch of the sum
+  // seen while its enable reads 0 drops alignment at the next decision edge,
+  // with nothing committed, if the branch is still in the sum after it.
 
   typedef struct {
     bit valid;        // a head is held at the decision edge, and its branch is out of reset
@@ -144,14 +156,22 @@ package singida_dc_model_pkg;
     string    errors [$];
   } commit_t;
 
+  typedef struct {
+    int       slot;           // decision edge that starts this slot
+    bit [3:0] lanes;
+  } stale_event_t;
+
   class sum_model;
 
-    bit       aligned;
-    bit [3:0] in_sum;
-    bit [3:0] stale;
-    int       last_serial [4];
-    int       timeouts;
-    bit       emptied;
+    bit           aligned;
+    bit [3:0]     in_sum;
+    bit [3:0]     stale;
+    int           last_serial [4];
+    int           timeouts;
+    bit           emptied;
+    bit           faulted;        // a fault of the sum since the last decision edge
+    bit [3:0]     blinked;        // a reset of a branch of the sum seen while its enable read 0
+    stale_event_t stale_log [$];
 
     function new();
       reset();
@@ -163,14 +183,45 @@ package singida_dc_model_pkg;
       stale = 0;
       timeouts = 0;
       emptied = 0;
+      faulted = 0;
+      blinked = 0;
+      stale_log.delete();
       for (int b = 0; b < 4; b++) last_serial[b] = 0;
+    endfunction
+
+    // Branch resets seen in the slot before a decision edge, by the enable
+    // as it read in the cycles in which each was seen
+    function void resets(bit [3:0] seen_enabled, bit [3:0] seen_disabled);
+      if (!aligned) return;
+      if ((in_sum & seen_enabled) != 0) faulted = 1;
+      blinked |= in_sum & seen_disabled;
+    endfunction
+
+    function void become_stale(bit [3:0] lanes, int slot);
+      stale_event_t record;
+      lanes &= ~stale;
+      stale |= lanes;
+      if (lanes == 0) return;
+      record.slot = slot;
+      record.lanes = lanes;
+      stale_log.push_back(record);
     endfunction
 
     // A decision edge with no commit: a disabled branch leaves the sum, and
     // alignment drops with the last one.
-    function void decision(bit [3:0] enabled);
-      if (!aligned) return;
-      stale |= in_sum & ~enabled;
+    function void decision(bit [3:0] enabled, int slot);
+      bit [3:0] blink_fault;
+      blink_fault = blinked & in_sum & enabled;
+      blinked = 0;
+      if (!aligned) begin
+        faulted = 0;
+        return;
+      end
+      if (faulted || blink_fault != 0) begin
+        drop();
+        return;
+      end
+      become_stale(in_sum & ~enabled, slot);
       in_sum &= enabled;
       if (in_sum == 0) begin
         aligned = 0;
@@ -182,17 +233,25 @@ package singida_dc_model_pkg;
     function void drop();
       aligned = 0;
       in_sum = 0;
+      faulted = 0;
+      blinked = 0;
     endfunction
 
     function bit [3:0] status_in_sum(bit [3:0] enabled);
       return aligned ? in_sum & enabled : 4'b0;
     endfunction
 
-    function commit_t commit(head_t heads [4], bit [3:0] enabled, bit [3:0] in_reset, int since_marker [4], bit sum_over_limit);
+    function commit_t commit(head_t heads [4], bit [3:0] enabled, bit [3:0] in_reset, int since_marker [4], bit sum_over_limit, int slot);
       commit_t  result;
       bit [3:0] sum;
       bit [3:0] joiners;
       bit       continues;
+      if (aligned && (blinked & in_sum & enabled) != 0)
+        result.errors.push_back($sformatf("set committed at the decision edge where a reset of branches 0x%0x, seen while disabled, drops alignment",
+                                          blinked & in_sum & enabled));
+      if (aligned && (faulted || (blinked & in_sum & enabled) != 0)) drop();
+      blinked = 0;
+      faulted = 0;
       result.realigned = 0;
       result.emptied = emptied;
       result.held = 0;
@@ -250,7 +309,8 @@ package singida_dc_model_pkg;
 
       aligned = 1;
       in_sum = result.members;
-      stale = (stale | ~result.members) & ~result.zero_taps;
+      stale &= ~result.zero_taps;
+      become_stale(~result.members, slot);
       for (int b = 0; b < 4; b++)
         if (result.members[b]) last_serial[b] = heads[b].serial;
       return result;
@@ -282,12 +342,18 @@ package singida_dc_model_pkg;
     // profile state
     int        current_profile;
     int        issued_in_profile [8];
-    bit        snapshot_valid [8];
+    bit [3:0]  snapshot_valid [8];     // by profile, one bit a lane
     int        switch_slot;            // slot S of the latest switch, or -1
     int        switch_old;
     int        switch_new;
+    bit [3:0]  switch_members;         // lanes of set S not stale at its commit
     bit        switch_restore;
     int        switch_shift;
+
+    // stale lanes from the sum model, and STATUS[15:8] by the edge of each change
+    sum_model     membership;
+    int           stale_read;
+    status_bits_t status_history [$];
 
     // results waiting for the bench
     result_t    results [$];
@@ -296,8 +362,10 @@ package singida_dc_model_pkg;
     int        switch_count;
     int        set_count;
 
-    function new(int coef_width);
+    function new(int coef_width, sum_model sum);
       coef_w = coef_width;
+      membership = sum;
+      stale_read = 0;
       for (int lane = 0; lane < 4; lane++) begin
         for (int address = 0; address < 80; address++) bank[lane][address] = '0;
         for (int entry = 0; entry < 11; entry++) begin
@@ -312,6 +380,7 @@ package singida_dc_model_pkg;
         issued_in_profile[p] = 0;
         snapshot_valid[p] = 0;
       end
+      status_history.delete();
       switch_slot = -1;
       switch_count = 0;
       set_count = 0;
@@ -418,6 +487,7 @@ package singida_dc_model_pkg;
       bit     apply;
       int     source;
       bit [3:0] joined_lanes;
+      bit       initial_taps;
       bank_slot_t record;
 
       if (t < 2) begin
@@ -425,13 +495,17 @@ package singida_dc_model_pkg;
         return;
       end
 
-      // latch the switch at its commit, the start of slot S-1
+      // Latch the switch at its commit, the start of slot S-1. Every lane
+      // restores only when the new profile's bits name exactly the lanes of
+      // set S that were not stale, so that restored taps always come from the
+      // same sum. Lanes outside that set take the same choice.
       saving = is_switch(t + 1);
       if (saving) begin
         switch_slot = t + 1;
         switch_old = set_old[t + 1];
         switch_new = set_tag[t + 1];
-        switch_restore = snapshot_valid[switch_new];
+        switch_members = sets[t + 1].members & ~sets[t + 1].zero_taps;
+        switch_restore = switch_members != 0 && snapshot_valid[switch_new] == switch_members;
         switch_shift = sets[t + 1].view.tap_shift[switch_new] - sets[t + 1].view.tap_shift[switch_old];
       end
 
@@ -449,7 +523,11 @@ package singida_dc_model_pkg;
       // Kept apart from the test of the key, because an expression may read
       // an absent key of an associative array, which then creates it.
       joined_lanes = 0;
-      if (has_set(t)) joined_lanes = sets[t].zero_taps;
+      initial_taps = 0;
+      if (has_set(t)) begin
+        joined_lanes = sets[t].zero_taps;
+        initial_taps = joined_lanes != 0 && joined_lanes == sets[t].members;
+      end
 
       for (int lane = 0; lane < 4; lane++)
         for (int k = 0; k < 8; k++) begin
@@ -460,9 +538,11 @@ package singida_dc_model_pkg;
             c_q[lane][k] = shift_tap(c_q[lane][k], switch_shift);
           end
 
-          // a lane that enters the sum stale reads zero taps in the slot of its first set
+          // A lane that enters the sum stale reads zero taps in the slot of
+          // its first set. When every lane of an aligning set is stale, they
+          // read the initialization taps, so that tap 0 keeps the phase.
           if (joined_lanes[lane]) begin
-            c_i[lane][k] = 0;
+            c_i[lane][k] = (initial_taps && k == 0) ? one() : 0;
             c_q[lane][k] = 0;
           end
         end
@@ -501,7 +581,49 @@ package singida_dc_model_pkg;
       end
       if (updates.exists(source)) updates.delete(source);
 
-      if (saving && issued_in_profile[switch_old] > 0) snapshot_valid[switch_old] = 1;
+      // clears of lanes that became stale up to the edge that starts this slot, then the save at its end
+      take_stale(t);
+      if (saving && issued_in_profile[switch_old] > 0) begin
+        snapshot_valid[switch_old] |= switch_members;
+        status_changed(8 * (t + 1));
+      end
+    endfunction
+
+    // A lane that becomes stale at a decision edge clears all 32 bits one
+    // edge later. The sum model learns of a lane that leaves at an edge
+    // without a commit only at the next commit, but no save or latch lies
+    // between the two, so the bits come out the same.
+    function void take_stale(int t);
+      while (stale_read < membership.stale_log.size() && membership.stale_log[stale_read].slot <= t) begin
+        for (int p = 0; p < 8; p++) snapshot_valid[p] = 0;
+        status_changed(8 * membership.stale_log[stale_read].slot + 1);
+        stale_read++;
+      end
+    endfunction
+
+    function bit [7:0] status_now();
+      bit [7:0] bits;
+      for (int p = 0; p < 8; p++) bits[p] = snapshot_valid[p] != 0;
+      return bits;
+    endfunction
+
+    function void status_changed(int edge_from);
+      status_bits_t change;
+      int           position;
+      change.edge_from = edge_from;
+      change.bits = status_now();
+      position = status_history.size();
+      while (position > 0 && status_history[position - 1].edge_from > edge_from) position--;
+      status_history.insert(position, change);
+    endfunction
+
+    // STATUS[15:8] as a read registered at this edge returns it, from before the edge
+    function bit [7:0] status_bits(int read_edge);
+      bit [7:0] bits;
+      bits = 0;
+      foreach (status_history[n])
+        if (status_history[n].edge_from < read_edge) bits = status_history[n].bits;
+      return bits;
     endfunction
 
     function int shift_tap(int value, int shift);

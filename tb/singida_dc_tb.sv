@@ -1393,6 +1393,31 @@ module singida_dc_tb;
     return head;
   endfunction
 
+  // Branch resets seen by the core in the slot before a decision edge, from
+  // two edges after the port falls to one edge after it rises, split by the
+  // copy of the enable in each cycle: the register as it stood an edge earlier.
+  function automatic void sum_resets(longint decision_edge);
+    bit [3:0] seen_enabled;
+    bit [3:0] seen_disabled;
+    seen_enabled = 0;
+    seen_disabled = 0;
+    for (int b = 0; b < 4; b++) begin
+      longint first;
+      longint last;
+      if (branch_reset_edge[b] < 0) continue;
+      first = branch_reset_edge[b] + 2;
+      last = branch_release_edge[b] >= branch_reset_edge[b] ? branch_release_edge[b] + 1 : decision_edge - 1;
+      for (longint cycle = decision_edge - 8; cycle < decision_edge; cycle++) begin
+        bit [3:0] copy;
+        if (cycle < first || cycle > last) continue;
+        copy = enabled_at(cycle);
+        if (copy[b]) seen_enabled[b] = 1;
+        else seen_disabled[b] = 1;
+      end
+    end
+    sum_state.resets(seen_enabled, seen_disabled);
+  endfunction
+
   // Set membership from the sum model, and the checks of the commit rules
   function automatic bit commit_rules(ref output_t observed, input longint commit_edge);
     head_t    heads [4];
@@ -1407,8 +1432,12 @@ module singida_dc_tb;
 
     // decision edges since the last commit, none of which committed
     if (last_decision_edge >= 0)
-      for (longint decision = last_decision_edge + 8; decision < commit_edge; decision += 8) sum_state.decision(enabled_at(decision));
+      for (longint decision = last_decision_edge + 8; decision < commit_edge; decision += 8) begin
+        sum_resets(decision);
+        sum_state.decision(enabled_at(decision), int'((decision - slot_origin) / 8));
+      end
     last_decision_edge = commit_edge;
+    sum_resets(commit_edge);
 
     enabled = enabled_at(commit_edge);
     previous_sum = sum_state.in_sum & enabled;
@@ -1425,7 +1454,7 @@ module singida_dc_tb;
       if (previous_sum[b] && entry[b] >= 0 &&
           waiting_entries(b, entry[b] + 1, time_of_edge(commit_edge - 1), commit_edge - 1) >= 201) over_limit = 1;
 
-    result = sum_state.commit(heads, enabled, in_reset, since_marker, over_limit);
+    result = sum_state.commit(heads, enabled, in_reset, since_marker, over_limit, int'((commit_edge - slot_origin) / 8));
     foreach (result.errors[n]) fail($sformatf("commit at edge %0d: %s", commit_edge, result.errors[n]));
     for (int b = 0; b < 4; b++)
       if (result.passed[b]) note($sformatf("joiner %0d passed over at the marker set of edge %0d, %0d entries written since its last marker", b,
@@ -1556,6 +1585,7 @@ module singida_dc_tb;
     output_log.push_back(observed);
     outputs_by_slot[slot] = observed;
     output_tag_by_slot[slot] = observed.tag;
+    members_by_slot[slot] = observed.members;
     previous_tag_by_slot[slot] = last_output_tag;
     last_output_tag = observed.tag;
     if (!first_issue_slot.exists(observed.tag)) first_issue_slot[observed.tag] = slot;
@@ -1727,9 +1757,11 @@ module singida_dc_tb;
   endfunction
 
   // SWITCHES SEEN IN THE BANK TRAFFIC
-  // Checked from the observed writes alone: a save is followed by a switch set,
-  // a new tag is preceded by a save, and the switch slot writes the restored
+  // Checked from the observed writes: a save is followed by a switch set, a
+  // new tag is preceded by a save, and the switch slot writes the restored
   // snapshot or the saved one shifted by the latched difference of tap shifts.
+  // The choice comes from valid bits kept from the saves seen, the members of
+  // each switch set and the stale lanes of the sum model.
 
   typedef struct {
     int        slot;
@@ -1738,6 +1770,8 @@ module singida_dc_tb;
     bit        restored;
     int        shift;
     bit [31:0] tap0 [16];
+    int        read_from [16];     // profile of the snapshot each bank reads
+    bit [31:0] taps [16][8];       // words each bank writes, the taps it read
   } switch_seen_t;
 
   int           output_tag_by_slot [int];
@@ -1746,8 +1780,39 @@ module singida_dc_tb;
   int           first_issue_slot [int];
   int           save_by_slot [int];
   bit [31:0]    saved_snapshot [16][8][8];
-  bit           snapshot_seen_valid [8];
+  bit [3:0]     snapshot_seen_valid [8];     // by profile, a bit per lane
+  int           stale_seen;                  // stale lanes of the sum model taken into those bits
+  bit           restore_latched [int];       // by switch slot
+  bit [3:0]     members_by_slot [int];
   switch_seen_t switches_seen [$];
+
+  // lanes of the set in this slot that enter the sum stale
+  function automatic bit [3:0] entering_stale(int slot);
+    bit [3:0] lanes;
+    lanes = 0;
+    for (int b = 0; b < 4; b++) if (joins_by_slot.exists(slot * 4 + b)) lanes[b] = 1;
+    return lanes;
+  endfunction
+
+  // every lane of an aligning set is stale, so they read the initialization taps
+  function automatic bit initial_taps_in(int slot);
+    bit [3:0] lanes;
+    lanes = entering_stale(slot);
+    return lanes != 0 && members_by_slot.exists(slot) && lanes == members_by_slot[slot];
+  endfunction
+
+  function automatic bit [31:0] stale_entry_word(int slot, int k);
+    return (k == 0 && initial_taps_in(slot)) ? 32'(1 << (coef_w - 2)) : 32'h0;
+  endfunction
+
+  // All 32 bits clear one edge after a lane becomes stale at a decision
+  // edge, here those up to the one that starts this slot.
+  function automatic void take_stale_seen(int slot);
+    while (stale_seen < sum_state.stale_log.size() && sum_state.stale_log[stale_seen].slot <= slot) begin
+      for (int p = 0; p < 8; p++) snapshot_seen_valid[p] = 0;
+      stale_seen++;
+    end
+  endfunction
 
   function automatic bit [31:0] rescale_word(bit [31:0] word, int shift);
     bit [31:0] result;
@@ -1809,12 +1874,20 @@ module singida_dc_tb;
       end
     end
     if (first && saved >= 0) begin
+      bit [3:0] kept;
       save_by_slot[slot] = saved;
       if (!output_tag_by_slot.exists(slot + 1))
         fail($sformatf("profile %0d saved in slot %0d, and slot %0d issues no set", saved, slot, slot + 1));
       else if (output_tag_by_slot[slot + 1] == saved)
         fail($sformatf("profile %0d saved in slot %0d, and slot %0d issues a set of the same profile", saved, slot, slot + 1));
-      if (first_issue_slot.exists(saved) && first_issue_slot[saved] <= slot) snapshot_seen_valid[saved] = 1;
+
+      // the latch at the commit that starts this slot, then the save at its end
+      kept = members_by_slot.exists(slot + 1) ? members_by_slot[slot + 1] & ~entering_stale(slot + 1) : 4'b0;
+      take_stale_seen(slot - 1);
+      if (output_tag_by_slot.exists(slot + 1))
+        restore_latched[slot + 1] = kept != 0 && snapshot_seen_valid[output_tag_by_slot[slot + 1]] == kept;
+      take_stale_seen(slot);
+      if (first_issue_slot.exists(saved) && first_issue_slot[saved] <= slot) snapshot_seen_valid[saved] |= kept;
     end
     if (first && output_tag_by_slot.exists(slot) && previous_tag_by_slot[slot] >= 0 &&
         output_tag_by_slot[slot] != previous_tag_by_slot[slot] &&
@@ -1842,15 +1915,17 @@ module singida_dc_tb;
       old_profile = save_by_slot[slot - 1];
       new_profile = output_tag_by_slot[slot];
       commit_edge = slot_origin + 8 * (slot - 1);
-      restored = snapshot_seen_valid[new_profile];
+      restored = restore_latched.exists(slot) && restore_latched[slot];
       shift = (register_at(REG_TAPSHIFT + 16 * new_profile, commit_edge) & 7) - (register_at(REG_TAPSHIFT + 16 * old_profile, commit_edge) & 7);
       if (read_profile != (restored ? new_profile : old_profile))
         fail($sformatf("bank %0d switch %0d -> %0d in slot %0d reads the snapshot of profile %0d, expected %0d (%s)", memory, old_profile,
                        new_profile, slot, read_profile, restored ? new_profile : old_profile, restored ? "restore" : "rescale"));
       for (int k = 0; k < 8; k++) begin
         bit [31:0] expected_word;
+        bit [31:0] stale_word;
         expected_word = restored ? saved_snapshot[memory][new_profile][k] : rescale_word(saved_snapshot[memory][old_profile][k], shift);
-        if (joins_in(slot, memory) == 1 || (joins_in(slot, memory) < 0 && seen.write_data[k] == 32'h0)) expected_word = 32'h0;
+        stale_word = stale_entry_word(slot, k);
+        if (joins_in(slot, memory) == 1 || (joins_in(slot, memory) < 0 && seen.write_data[k] == stale_word)) expected_word = stale_word;
         if (!seen.written[k] || seen.write_data[k] != expected_word)
           fail($sformatf("bank %0d switch %0d -> %0d in slot %0d writes tap %0d = 0x%08x, expected 0x%08x (%s, shift %0d)", memory, old_profile,
                          new_profile, slot, k, seen.write_data[k], expected_word, restored ? "restored" : "rescaled", shift));
@@ -1864,24 +1939,33 @@ module singida_dc_tb;
         switches_seen.push_back(record);
       end
       switches_seen[switches_seen.size() - 1].tap0[memory] = seen.write_data[0];
+      switches_seen[switches_seen.size() - 1].read_from[memory] = read_profile;
+      for (int k = 0; k < 8; k++) switches_seen[switches_seen.size() - 1].taps[memory][k] = seen.write_data[k];
     end
   endfunction
 
   // A lane that joins reads zero taps in the slot of its join set, and writes
   // back the update of that slot alone. Out of the sum for 11 sets or more,
-  // its delay line holds zeros, that update is zero and so is every tap.
-  int zero_tap_checks;
+  // its delay line holds zeros, that update is zero and so is every tap. A
+  // bubble three slots earlier gives a zero update too. An aligning set whose
+  // lanes are all stale reads the initialization taps in place of zero.
+  int zero_tap_checks;                   // every slot of a stale lane checked, initialization taps included
+  int initial_tap_checks;
 
   function automatic void check_join_taps(int slot, int memory, bank_observed_t seen);
     int lane;
+    bit initialized;
     lane = lane_of(memory);
     if (lane < 0 || !joins_by_slot.exists(slot * 4 + lane)) return;
-    if (joins_by_slot[slot * 4 + lane].sets_out < 11) return;
+    if (joins_by_slot[slot * 4 + lane].sets_out < 11 && output_tag_by_slot.exists(slot - 3)) return;
+    initialized = initial_taps_in(slot);
     zero_tap_checks++;
+    if (initialized) initial_tap_checks++;
     for (int k = 0; k < 8; k++)
-      if (!seen.written[k] || seen.write_data[k] != 32'h0)
-        fail($sformatf("bank %0d (lane %0d) join slot %0d writes tap %0d = 0x%08x, zero expected after %0d sets out of the sum",
-                       memory, lane, slot, k, seen.write_data[k], joins_by_slot[slot * 4 + lane].sets_out));
+      if (!seen.written[k] || seen.write_data[k] != stale_entry_word(slot, k))
+        fail($sformatf("bank %0d (lane %0d) slot %0d writes tap %0d = 0x%08x, %s expected after %0d sets out of the sum",
+                       memory, lane, slot, k, seen.write_data[k], initialized ? "the initialization taps" : "zero",
+                       joins_by_slot[slot * 4 + lane].sets_out));
   endfunction
 
   function automatic void compare_bank_slot(bank_slot_t expected [4]);
@@ -1950,7 +2034,7 @@ module singida_dc_tb;
   function automatic void advance_model();
     longint known;
     if (slot_origin < 0 || coef_w == 0) return;
-    if (model == null) model = new(coef_w);
+    if (model == null) model = new(coef_w, sum_state);
 
     // sets go to the model once every register write that can reach them is known
     while (sets_waiting.size() > 0 && slot_origin + 8 * sets_waiting[0].slot + 23 <= core_edge) begin
@@ -2072,6 +2156,9 @@ module singida_dc_tb;
     first_issue_slot.delete();
     save_by_slot.delete();
     for (int p = 0; p < 8; p++) snapshot_seen_valid[p] = 0;
+    stale_seen = 0;
+    restore_latched.delete();
+    members_by_slot.delete();
     sets_since_reset = 0;
     reset_registers();
     write_queue.delete();
@@ -2276,6 +2363,7 @@ module singida_dc_tb;
     compared_slots = 0;
     switches_seen.delete();
     zero_tap_checks = 0;
+    initial_tap_checks = 0;
     gray_checks = 0;
     error_kinds.delete();
     scenario_expired = 0;
