@@ -4089,10 +4089,11 @@ module singida_dc_tb;
 
   // SNAPSHOT RUNS
   // Each starts from rst_n with settings of its own, so that the snapshots
-  // run takes them all in turn. A switch is stated lane by lane, lane 3
-  // first as in a bit vector: R restores the new profile's snapshot, S
-  // rescales the old one's, Z and I read zero and initialization taps, and
-  // - leaves the lane unstated.
+  // run takes them all in turn. The settings of a scenario also state its
+  // outcome, which the run checks once the stream has drained. A switch is
+  // stated lane by lane, lane 3 first as in a bit vector: R restores the new
+  // profile's snapshot, S rescales the old one's, Z and I read zero and
+  // initialization taps, and - leaves the lane unstated.
 
   typedef struct {
     int    old_profile;
@@ -4106,8 +4107,18 @@ module singida_dc_tb;
     string  what;
   } status_read_t;
 
-  status_read_t status_reads [$];
-  int           last_status;
+  status_read_t   status_reads [$];
+  int             last_status;
+
+  // outcome of the scenario
+  int             snapshot_realign [$];        // frames at which the stream aligns
+  int             snapshot_lost_from [$];      // windows of symbols that may be lost, [from, to)
+  int             snapshot_lost_to [$];
+  expected_join_t snapshot_joins [$];
+  lane_switch_t   snapshot_switches [$];
+  int             snapshot_stale_slots;        // slots of lanes entering the sum stale
+  int             snapshot_initial_slots;      // of which with the initialization taps
+  bit [3:0]       snapshot_valid [8];          // the model's bits at the end
 
   function automatic lane_switch_t lane_switch(int old_profile, int new_profile, string lanes);
     lane_switch_t result;
@@ -4117,16 +4128,40 @@ module singida_dc_tb;
     return result;
   endfunction
 
-  function automatic void snapshot_settings();
+  function automatic void snapshot_settings(string name);
     default_settings();
     status_reads.delete();
+    skew = '{0, 3, 6, 9};
+    snapshot_realign = '{0};
+    snapshot_lost_from.delete();
+    snapshot_lost_to.delete();
+    snapshot_joins.delete();
+    snapshot_stale_slots = 0;
+    snapshot_initial_slots = 0;
+    case (name)
+      "snapshot_fault_restore": fault_restore_settings();
+      "snapshot_join_switch": join_switch_settings();
+      "snapshot_leave_commit": leave_commit_settings();
+      "snapshot_frozen": frozen_settings();
+      "snapshot_members": members_settings();
+      "realign_all_stale": all_stale_settings();
+      "blink_fault": blink_settings();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endfunction
 
-  // STATUS[15:8] against the scenario at once, and against the model's bits at the end
+  // STATUS[15:8] against the scenario at once, and against the model's bits
+  // at the end. Reads and writes go through the background transfers, whose
+  // bodies the simulator expands once rather than at every call. The wait is
+  // on the flag, so that the next transfer can follow at the next clk_axi
+  // edge but one.
   task automatic expect_bits(int expected, string what, longint at_edge = -1);
     longint       taken;
     status_read_t record;
-    axi_read(REG_STATUS, last_status, at_edge, taken);
+    background_read(REG_STATUS, at_edge);
+    wait (background_read_done);
+    last_status = background_read_data;
+    taken = background_read_edge;
     if (at_edge >= 0 && taken != at_edge) fail($sformatf("STATUS read aimed at edge %0d taken at %0d", at_edge, taken));
     note($sformatf("STATUS 0x%08x at edge %0d, %s", last_status, taken, what));
     if (last_status[15:8] != expected)
@@ -4137,7 +4172,33 @@ module singida_dc_tb;
     status_reads.push_back(record);
   endtask
 
-  function automatic void check_model_bits(bit [3:0] expected [8]);
+  task automatic write_branch_enable(int enables, longint at_edge = -1, string what = "written");
+    background_write(REG_CONTROL, control_word(enables, shadow[REG_CONTROL / 4] & 1), 4'h1, at_edge);
+    wait (background_write_done);
+    note($sformatf("BRANCH_EN 0x%0x %s, at edge %0d", enables, what, background_write_edge));
+    if (at_edge >= 0 && background_write_edge != at_edge)
+      fail($sformatf("BRANCH_EN write aimed at edge %0d taken at %0d", at_edge, background_write_edge));
+  endtask
+
+  // A reset of a branch of the sum drops alignment and keeps the bits. The
+  // branch offers again a little before its next marker, which realigns
+  // the stream.
+  task automatic hold_branch_reset(int branch, int resume_symbol, int bits);
+    rst_b_n[branch] = 0;
+    stall_branch(branch, resume_symbol);
+    #(300ns);
+    expect_bits(bits, $sformatf("branch %0d in reset", branch));
+    if (last_status[0] != 0 || last_status[16 + branch] != 1)
+      fail($sformatf("STATUS 0x%08x with branch %0d of the sum in reset: not aligned expected", last_status, branch));
+    wait_stalled(branch);
+    release_plan_ps[branch] = release_time(now_ps() + 70000);
+    wait_until_ps(release_plan_ps[branch]);
+    rst_b_n[branch] = 1;
+  endtask
+
+  // OUTCOME CHECKS
+
+  function automatic void check_model_bits();
     if (model == null) begin
       fail("no model to compare the snapshot valid bits with");
       return;
@@ -4150,35 +4211,37 @@ module singida_dc_tb;
                        status_reads[n].read_edge, bits));
     end
     for (int p = 0; p < 8; p++)
-      if (model.snapshot_valid[p] != expected[p])
-        fail($sformatf("model ends with the bits of profile %0d at %4b, expected %4b", p, model.snapshot_valid[p], expected[p]));
+      if (model.snapshot_valid[p] != snapshot_valid[p])
+        fail($sformatf("model ends with the bits of profile %0d at %4b, expected %4b", p, model.snapshot_valid[p], snapshot_valid[p]));
   endfunction
 
   // each switch from the bank traffic of every lane that a bank is known to
   // hold, and from the model
-  function automatic void check_switch_lanes(lane_switch_t expected [$]);
-    if (switches_seen.size() != expected.size() || switch_events.size() != expected.size()) begin
+  function automatic void check_switch_lanes();
+    if (switches_seen.size() != snapshot_switches.size() || switch_events.size() != snapshot_switches.size()) begin
       fail($sformatf("%0d switches in the bank traffic and %0d in the model, %0d expected", switches_seen.size(), switch_events.size(),
-                     expected.size()));
+                     snapshot_switches.size()));
       return;
     end
-    foreach (expected[n]) begin
+    foreach (snapshot_switches[n]) begin
+      lane_switch_t expected;
       switch_seen_t seen;
       bit           restore;
       bit           rescale;
       bit [3:0]     checked;
+      expected = snapshot_switches[n];
       seen = switches_seen[n];
       checked = 0;
       restore = 0;
       rescale = 0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (expected[n].lanes[3 - lane] == "R") restore = 1;
-        if (expected[n].lanes[3 - lane] == "S") rescale = 1;
+        if (expected.lanes[3 - lane] == "R") restore = 1;
+        if (expected.lanes[3 - lane] == "S") rescale = 1;
       end
-      if (seen.old_profile != expected[n].old_profile || seen.new_profile != expected[n].new_profile ||
-          switch_events[n].old_profile != expected[n].old_profile || switch_events[n].new_profile != expected[n].new_profile) begin
+      if (seen.old_profile != expected.old_profile || seen.new_profile != expected.new_profile ||
+          switch_events[n].old_profile != expected.old_profile || switch_events[n].new_profile != expected.new_profile) begin
         fail($sformatf("switch %0d: %0d -> %0d, model %0d -> %0d, expected %0d -> %0d", n, seen.old_profile, seen.new_profile,
-                       switch_events[n].old_profile, switch_events[n].new_profile, expected[n].old_profile, expected[n].new_profile));
+                       switch_events[n].old_profile, switch_events[n].new_profile, expected.old_profile, expected.new_profile));
         continue;
       end
       if ((restore && (!seen.restored || !switch_events[n].restored)) || (rescale && (seen.restored || switch_events[n].restored)))
@@ -4191,7 +4254,7 @@ module singida_dc_tb;
         if (memory_kind[memory] != KIND_BANK) continue;
         lane = lane_of(memory);
         if (lane < 0) continue;
-        kind = expected[n].lanes[3 - lane];
+        kind = expected.lanes[3 - lane];
         case (kind)
           "R": match = seen.read_from[memory] == seen.new_profile;
           "S": match = seen.read_from[memory] == seen.old_profile;
@@ -4212,54 +4275,51 @@ module singida_dc_tb;
     end
   endfunction
 
-  // Every symbol outside the windows [from, to) reaches the output once, and none twice
-  function automatic void check_symbols_out(int from [$], int to [$]);
+  // Every symbol outside the loss windows reaches the output once with its
+  // tag, and none twice.
+  function automatic void check_symbols_out();
     int seen [int];
     int missing;
+    int tag_errors;
+    tag_errors = 0;
     foreach (output_log[n]) begin
       if (output_log[n].first < 0) continue;
       if (seen.exists(output_log[n].first)) fail($sformatf("symbol %0d reaches the output twice", output_log[n].first));
       seen[output_log[n].first] = 1;
+      if (output_log[n].tag != profile_of(output_log[n].first)) tag_errors++;
     end
     missing = 0;
     for (int symbol = 0; symbol < total_symbols; symbol++) begin
       bit excused;
       excused = 0;
-      foreach (from[n]) if (symbol >= from[n] && symbol < to[n]) excused = 1;
+      foreach (snapshot_lost_from[n]) if (symbol >= snapshot_lost_from[n] && symbol < snapshot_lost_to[n]) excused = 1;
       if (!excused && !seen.exists(symbol)) missing++;
     end
-    if (missing != 0) fail($sformatf("%0d symbols outside the fault windows never reach the output", missing));
+    if (missing != 0) fail($sformatf("%0d symbols outside the loss windows never reach the output", missing));
+    if (tag_errors != 0) fail($sformatf("%0d outputs carry a tag other than their frame's", tag_errors));
   endfunction
 
-  // A reset of a branch of the sum drops alignment and keeps the bits. The
-  // branch offers again a little before its next marker, which realigns
-  // the stream.
-  task automatic hold_branch_reset(int branch, int resume_symbol, int bits);
-    rst_b_n[branch] = 0;
-    stall_branch(branch, resume_symbol);
-    #(300ns);
-    expect_bits(bits, $sformatf("branch %0d in reset", branch));
-    if (last_status[0] != 0 || last_status[16 + branch] != 1)
-      fail($sformatf("STATUS 0x%08x with branch %0d of the sum in reset: not aligned expected", last_status, branch));
-    wait_stalled(branch);
-    release_plan_ps[branch] = release_time(now_ps() + 70000);
-    wait_until_ps(release_plan_ps[branch]);
-    rst_b_n[branch] = 1;
-  endtask
+  function automatic void check_stale_slots();
+    if (joins_by_slot.size() != snapshot_stale_slots || zero_tap_checks != snapshot_stale_slots || initial_tap_checks != snapshot_initial_slots)
+      fail($sformatf("%0d lanes entered the sum stale and %0d of their slots were checked, %0d with the initialization taps; %0d and %0d expected",
+                     joins_by_slot.size(), zero_tap_checks, initial_tap_checks, snapshot_stale_slots, snapshot_initial_slots));
+  endfunction
 
   // Case 1 with BRANCH_EN at 0xF: a reset of branch 2 between a switch and
   // the switch back, and another before a realignment that is itself the
   // switch back, make no lane stale, and both switches back restore.
-  task automatic run_snapshot_fault_restore();
-    longint   commit_edge;
-    bit [3:0] valid [8] = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
-    snapshot_settings();
+  function automatic void fault_restore_settings();
     frame_tags = '{0, 1, 1, 0, 0, 1, 1};
-    skew = '{0, 3, 6, 9};
     initial_burst = 96;
-    power_up();
-    start_stream();
-    program_profiles();
+    snapshot_realign = '{0, 2, 5};
+    snapshot_lost_from = '{FRAME, 4 * FRAME};
+    snapshot_lost_to = '{2 * FRAME, 5 * FRAME};
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "RRRR"), lane_switch(0, 1, "RRRR")};
+    snapshot_valid = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_fault_restore();
+    longint commit_edge;
     wait_commit(0, FRAME, commit_edge);
     expect_bits(8'h00, "at the start of the first switch slot, where the save sets the bits", commit_edge + 8);
     expect_bits(8'h01, "after the save of profile 0", commit_edge + 16);
@@ -4269,70 +4329,57 @@ module singida_dc_tb;
     expect_bits(8'h03, "after the switch back");
     wait_symbol(2, 4 * FRAME + 200);
     hold_branch_reset(2, 5 * FRAME - 2, 8'h03);
-    wait_drained();
-    final_checks('{0, 2, 5});
-    check_symbols_out('{FRAME, 4 * FRAME}, '{2 * FRAME, 5 * FRAME});
-    check_joins('{});
-    if (joins_by_slot.size() != 0 || zero_tap_checks != 0) fail("a lane entered the sum stale with BRANCH_EN at 0xF");
-    check_switch_lanes('{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "RRRR"), lane_switch(0, 1, "RRRR")});
-    check_model_bits(valid);
   endtask
 
   // Case 2: branch 3 leaves after profiles 0 and 2 are saved, which clears
   // every bit, and joins at the switch set of frame 4. The lanes of the sum
   // rescale there, for no bit of profile 2 is left, and the switch back
   // rescales every lane, for the bits of profile 5 name lanes 0 to 2 alone.
-  task automatic run_snapshot_join_switch();
-    bit [3:0] valid [8] = '{0, 0, 4'hF, 0, 0, 4'hF, 0, 0};
-    snapshot_settings();
+  function automatic void join_switch_settings();
     frame_tags = '{0, 2, 5, 5, 2, 5, 2};
-    skew = '{0, 3, 6, 9};
-    power_up();
-    start_stream();
-    program_profiles();
+    snapshot_joins = '{join_of(3, 4 * FRAME)};
+    snapshot_stale_slots = 1;
+    snapshot_switches = '{lane_switch(0, 2, "SSSS"), lane_switch(2, 5, "SSSS"), lane_switch(5, 2, "ZSSS"), lane_switch(2, 5, "SSSS"),
+                          lane_switch(5, 2, "RRRR")};
+    snapshot_valid = '{0, 0, 4'hF, 0, 0, 4'hF, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_join_switch();
     wait_sum(2 * FRAME + 200);
     expect_bits(8'h05, "profiles 0 and 2 saved by the whole sum");
-    set_enables(4'b0111);
+    write_branch_enable(4'b0111);
     wait_sum(2 * FRAME + 300);
     expect_bits(8'h00, "lane 3 stale");
     wait_sum(3 * FRAME + 200);
-    set_enables(4'hF);
+    write_branch_enable(4'hF);
     wait_sum(4 * FRAME + 200);
     expect_bits(8'h20, "profile 5 saved by lanes 0 to 2 at the join");
     wait_sum(5 * FRAME + 200);
     expect_bits(8'h24, "profile 2 saved by the whole sum");
-    wait_drained();
-    final_checks('{0});
-    check_stream(0);
-    check_joins('{join_of(3, 4 * FRAME)});
-    if (zero_tap_checks != 1 || initial_tap_checks != 0)
-      fail($sformatf("%0d slots of stale lanes checked, %0d of them with initialization taps; 1 with zero taps expected", zero_tap_checks,
-                     initial_tap_checks));
-    check_switch_lanes('{lane_switch(0, 2, "SSSS"), lane_switch(2, 5, "SSSS"), lane_switch(5, 2, "ZSSS"), lane_switch(2, 5, "SSSS"),
-                         lane_switch(5, 2, "RRRR")});
-    check_model_bits(valid);
   endtask
 
   // Case 3: branch 1 is disabled two edges before the commit of a switch
   // set, which is then committed without it. Every bit clears one edge
   // later, and the save sets those of lanes 0, 2 and 3. After branch 1
   // rejoins, the switch back rescales every lane.
-  task automatic run_snapshot_leave_commit();
-    longint   commit_edge;
-    bit [3:0] valid [8] = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
-    snapshot_settings();
+  function automatic void leave_commit_settings();
     frame_tags = '{0, 1, 0, 1, 1, 0, 1};
-    skew = '{0, 3, 6, 9};
     initial_burst = 96;
-    power_up();
-    start_stream();
-    program_profiles();
+    snapshot_joins = '{join_of(1, 4 * FRAME)};
+    snapshot_stale_slots = 1;
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "RRRR"), lane_switch(0, 1, "SS-S"), lane_switch(1, 0, "SSSS"),
+                          lane_switch(0, 1, "RRRR")};
+    snapshot_valid = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_leave_commit();
+    longint commit_edge;
     wait_sum(2 * FRAME + 200);
     expect_bits(8'h03, "profiles 0 and 1 saved by the whole sum");
     wait_output(3 * FRAME - 30);
     commit_edge = slot_origin + 8 * predict_slot(3 * FRAME) - 8;
     fork
-      enables_at(4'b1101, commit_edge - 2, "two edges before the commit of the switch set of frame 3");
+      write_branch_enable(4'b1101, commit_edge - 2, "two edges before the commit of the switch set of frame 3");
       begin
         expect_bits(8'h03, "latched at the commit", commit_edge);
         expect_bits(8'h00, "cleared one edge after the commit", commit_edge + 4);
@@ -4340,108 +4387,75 @@ module singida_dc_tb;
       end
     join
     wait_sum(3 * FRAME + 200);
-    set_enables(4'hF);
+    write_branch_enable(4'hF);
     wait_sum(5 * FRAME + 200);
     expect_bits(8'h03, "profile 1 saved by the whole sum");
     wait_drained();
-    final_checks('{0});
-    check_stream(0);
-    check_joins('{join_of(1, 4 * FRAME)});
     foreach (output_log[n])
       if (output_log[n].first == 3 * FRAME && output_log[n].members != 4'b1101)
         fail($sformatf("switch set of frame 3 committed with the sum 0x%0x, 0xd expected", output_log[n].members));
-    if (zero_tap_checks != 1) fail($sformatf("%0d slots of stale lanes checked, 1 expected", zero_tap_checks));
-    check_switch_lanes('{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "RRRR"), lane_switch(0, 1, "SS-S"), lane_switch(1, 0, "SSSS"),
-                         lane_switch(0, 1, "RRRR")});
-    check_model_bits(valid);
   endtask
 
   // Case 5: sum {0} while branch 1 is disabled for two frames, then one
   // write enables branch 1 and disables branch 0. The sum empties, branch 1
   // aligns alone with the initialization taps, and the switch to profile 0,
   // whose snapshot of lane 1 holds taps frozen two frames earlier, rescales.
-  task automatic run_snapshot_frozen();
-    bit [3:0] valid [8] = '{4'b0010, 0, 0, 0, 4'b0010, 0, 0, 0};
-    snapshot_settings();
+  function automatic void frozen_settings();
     start_enables = 4'b0011;
     frame_tags = '{0, 4, 0, 4, 4, 0, 4};
-    skew = '{0, 3, 6, 9};
-    power_up();
-    start_stream();
-    program_profiles();
+    snapshot_realign = '{0, 4};
+    snapshot_lost_from = '{3 * FRAME};
+    snapshot_lost_to = '{4 * FRAME};
+    snapshot_stale_slots = 1;
+    snapshot_initial_slots = 1;
+    snapshot_switches = '{lane_switch(0, 4, "--SS"), lane_switch(4, 0, "---S"), lane_switch(0, 4, "---R"), lane_switch(4, 0, "--S-"),
+                          lane_switch(0, 4, "--R-")};
+    snapshot_valid = '{4'b0010, 0, 0, 0, 4'b0010, 0, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_frozen();
     wait_sum(FRAME + 100);
     expect_bits(8'h01, "profile 0 saved by lanes 0 and 1");
-    set_enables(4'b0001);
+    write_branch_enable(4'b0001);
     wait_sum(FRAME + 200);
     expect_bits(8'h00, "lane 1 stale");
     wait_sum(3 * FRAME + 100);
     expect_bits(8'h11, "profiles 0 and 4 saved by lane 0 alone");
-    set_enables(4'b0010);
+    write_branch_enable(4'b0010);
     #(3us);
     expect_bits(8'h00, "lane 0 stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
     wait_sum(5 * FRAME + 100);
     expect_bits(8'h10, "profile 4 saved by lane 1 alone");
-    wait_drained();
-    final_checks('{0, 4});
-    check_symbols_out('{3 * FRAME}, '{4 * FRAME});
-    check_joins('{});
-    if (zero_tap_checks != 1 || initial_tap_checks != 1)
-      fail($sformatf("%0d slots of stale lanes checked, %0d with initialization taps; 1 and 1 expected", zero_tap_checks, initial_tap_checks));
-    check_switch_lanes('{lane_switch(0, 4, "--SS"), lane_switch(4, 0, "---S"), lane_switch(0, 4, "---R"), lane_switch(4, 0, "--S-"),
-                         lane_switch(0, 4, "--R-")});
-    check_model_bits(valid);
   endtask
-
-  // Decisions that differ from the sent points, frame by frame
-  function automatic void note_wrong_decisions();
-    int    wrong [int];
-    string line;
-    foreach (output_log[n]) begin
-      int symbol;
-      symbol = output_log[n].first;
-      if (symbol < 0 || symbol >= total_symbols) continue;
-      if (!wrong.exists(symbol / FRAME)) wrong[symbol / FRAME] = 0;
-      if (output_log[n].decision != expected_decision(symbol)) wrong[symbol / FRAME]++;
-    end
-    line = "";
-    foreach (wrong[frame]) line = {line, $sformatf(" %0d", wrong[frame])};
-    note($sformatf("wrong decisions by frame:%s", line));
-  endfunction
 
   // Membership between save and restore. Case A: profile 1 is saved by all
   // four lanes, branch 3 leaves, and the switch back to 1 rescales lanes 0
   // to 2. Case B: a switch with the three lanes sets the bits of profile 1
   // for them alone, branch 3 rejoins, and the switch back to 1 rescales
   // every lane. Profiles 1 and 5 are both 16-QAM.
-  task automatic run_snapshot_members();
-    bit [3:0] valid [8] = '{0, 4'hF, 0, 0, 0, 4'hF, 0, 0};
-    snapshot_settings();
+  function automatic void members_settings();
     frame_tags = '{0, 1, 5, 1, 5, 5, 1, 5};
-    skew = '{0, 3, 6, 9};
-    power_up();
-    start_stream();
-    program_profiles();
+    snapshot_joins = '{join_of(3, 5 * FRAME)};
+    snapshot_stale_slots = 1;
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 5, "SSSS"), lane_switch(5, 1, "-SSS"), lane_switch(1, 5, "-RRR"),
+                          lane_switch(5, 1, "SSSS"), lane_switch(1, 5, "RRRR")};
+    snapshot_valid = '{0, 4'hF, 0, 0, 0, 4'hF, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_members();
     wait_sum(2 * FRAME + 200);
     expect_bits(8'h03, "profiles 0 and 1 saved by the whole sum");
-    set_enables(4'b0111);
+    write_branch_enable(4'b0111);
     wait_sum(2 * FRAME + 300);
     expect_bits(8'h00, "lane 3 stale");
     wait_sum(3 * FRAME + 200);
     expect_bits(8'h20, "profile 5 saved by lanes 0 to 2");
     wait_sum(4 * FRAME + 200);
     expect_bits(8'h22, "profile 1 saved by lanes 0 to 2");
-    set_enables(4'hF);
+    write_branch_enable(4'hF);
     wait_sum(6 * FRAME + 200);
     expect_bits(8'h22, "profile 5 saved by the whole sum");
-    wait_drained();
-    final_checks('{0});
-    check_stream(0);
-    check_joins('{join_of(3, 5 * FRAME)});
-    check_switch_lanes('{lane_switch(0, 1, "SSSS"), lane_switch(1, 5, "SSSS"), lane_switch(5, 1, "-SSS"), lane_switch(1, 5, "-RRR"),
-                         lane_switch(5, 1, "SSSS"), lane_switch(1, 5, "RRRR")});
-    check_model_bits(valid);
-    note_wrong_decisions();
   endtask
 
   // Every branch disabled while aligned and enabled again: all four lanes
@@ -4449,41 +4463,36 @@ module singida_dc_tb;
   // sum {0}, and one write that swaps branch 0 for branch 1, which aligns
   // alone at a switch set with the initialization taps in place of the
   // rescale.
-  task automatic run_realign_all_stale();
-    bit [3:0] valid [8] = '{0, 0, 4'b0010, 0, 0, 0, 0, 0};
-    snapshot_settings();
+  function automatic void all_stale_settings();
     frame_tags = '{0, 1, 1, 1, 0, 0, 2, 0};
-    skew = '{0, 3, 6, 9};
-    power_up();
-    start_stream();
-    program_profiles();
+    snapshot_realign = '{0, 3, 6};
+    snapshot_lost_from = '{FRAME, 5 * FRAME};
+    snapshot_lost_to = '{3 * FRAME, 6 * FRAME};
+    snapshot_stale_slots = 5;
+    snapshot_initial_slots = 5;
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "SSSS"), lane_switch(0, 2, "--I-"), lane_switch(2, 0, "--S-")};
+    snapshot_valid = '{0, 0, 4'b0010, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_realign_all_stale();
     wait_sum(FRAME + 200);
     expect_bits(8'h01, "profile 0 saved by the whole sum");
-    set_enables(4'h0);
+    write_branch_enable(4'h0);
     #(3us);
     expect_bits(8'h00, "every lane stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x with every branch disabled", last_status));
     wait_symbol(0, 2 * FRAME + 200);
-    set_enables(4'hF);
+    write_branch_enable(4'hF);
     wait_sum(4 * FRAME + 200);
     expect_bits(8'h02, "profile 1 saved by the whole sum");
-    set_enables(4'b0001);
+    write_branch_enable(4'b0001);
     wait_sum(4 * FRAME + 300);
     expect_bits(8'h00, "lanes 1 to 3 stale");
     wait_sum(5 * FRAME + 200);
-    set_enables(4'b0010);
+    write_branch_enable(4'b0010);
     #(3us);
     expect_bits(8'h00, "lane 0 stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
-    wait_drained();
-    final_checks('{0, 3, 6});
-    check_symbols_out('{FRAME, 5 * FRAME}, '{3 * FRAME, 6 * FRAME});
-    check_joins('{});
-    if (zero_tap_checks != 5 || initial_tap_checks != 5)
-      fail($sformatf("%0d slots of stale lanes checked, %0d with initialization taps; 5 with initialization taps expected", zero_tap_checks,
-                     initial_tap_checks));
-    check_switch_lanes('{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "SSSS"), lane_switch(0, 2, "--I-"), lane_switch(2, 0, "--S-")});
-    check_model_bits(valid);
   endtask
 
   // A reset of branch 2 seen only while its enable blinks to 0 and back:
@@ -4492,31 +4501,32 @@ module singida_dc_tb;
   // D-8 carries sequence 15 on branch 2, and the restarted stream begins
   // with sequence 0 and no marker, so a commit at D or later would pass the
   // sequence check misaligned. Alignment must drop at D with no commit.
+  function automatic void blink_settings();
+    frame_tags = '{0, 1, 1, 2};
+    initial_burst = 96;
+    snapshot_realign = '{0, 2};
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 2, "SSSS")};
+    snapshot_valid = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
+  endfunction
+
   task automatic run_blink_fault();
     int     symbol;
     longint decision_edge;
     longint rise_ps;
     int     status [3];
     longint read_edge [3];
-    snapshot_settings();
-    frame_tags = '{0, 1, 1, 2};
-    skew = '{0, 3, 6, 9};
-    initial_burst = 96;
-    power_up();
-    start_stream();
-    program_profiles();
     symbol = FRAME + 150;
     while (symbol % 16 != 15) symbol++;
+    snapshot_lost_from = '{symbol + 1};
+    snapshot_lost_to = '{2 * FRAME};
     wait_output(symbol - 30);
     decision_edge = slot_origin + 8 * predict_slot(symbol);
     rise_ps = time_of_edge(decision_edge - 4) + 2500;
-    while (rise_ps < time_of_edge(decision_edge - 3) - 1500 &&
-           (bclk_edge_after(2, rise_ps - 800) - rise_ps < 800 || rise_ps - (bclk_edge_after(2, rise_ps) - bclk_period_ps[2]) < 800))
-      rise_ps += 700;
+    while (rise_ps < time_of_edge(decision_edge - 3) - 1500 && bclk_edge_after(2, rise_ps - 800) < rise_ps + 800) rise_ps += 700;
     fork
       begin
-        enables_at(4'b1011, decision_edge - 8, "at the commit of the set before D");
-        enables_at(4'hF, decision_edge - 2, "two edges before D");
+        write_branch_enable(4'b1011, decision_edge - 8, "at the commit of the set before D");
+        write_branch_enable(4'hF, decision_edge - 2, "two edges before D");
       end
       begin
         wait_until_ps(time_of_edge(decision_edge - 8) + 1000);
@@ -4524,13 +4534,17 @@ module singida_dc_tb;
         wait_until_ps(rise_ps);
         rst_b_n[2] = 1;
       end
-      for (int n = 0; n < 3; n++) axi_read(REG_STATUS, status[n], decision_edge - 4 + 4 * n, read_edge[n]);
+      for (int n = 0; n < 3; n++) begin
+        background_read(REG_STATUS, decision_edge - 4 + 4 * n);
+        wait (background_read_done);
+        status[n] = background_read_data;
+        read_edge[n] = background_read_edge;
+      end
     join
     wait_drained();
-    final_checks('{0, 2});
-    check_stream(2 * FRAME - symbol - 1);
 
-    foreach (status[n]) note($sformatf("STATUS 0x%08x at edge D%+0d", status[n], read_edge[n] - decision_edge));
+    foreach (status[n])
+      note($sformatf("STATUS 0x%08x at edge D%s%0d", status[n], read_edge[n] < decision_edge ? "" : "+", read_edge[n] - decision_edge));
     if (status[0][0] != 1 || status[0][18] != 1 || status[0][27:24] != 4'hF)
       fail($sformatf("STATUS 0x%08x at D-4: aligned with branch 2 of the sum in reset expected", status[0]));
     if (status[1][0] != 1 || status[1][27:24] != 4'hF)
@@ -4545,11 +4559,13 @@ module singida_dc_tb;
       if (output_log[n].clock_edge == decision_edge + 28) fail($sformatf("set of symbol %0d committed at D", output_log[n].first));
     end
     if (expected_breset[2] != 1) fail($sformatf("%0d resets of branch 2 seen, 1 expected", expected_breset[2]));
+    foreach (output_log[n])
+      if (output_log[n].first > symbol && output_log[n].first < 2 * FRAME)
+        fail($sformatf("symbol %0d, between the drop and the realignment, reaches the output", output_log[n].first));
   endtask
 
   task automatic run_snapshot_scenario(string name);
     case (name)
-      "snapshot_profiles": run_snapshot_profiles();
       "snapshot_fault_restore": run_snapshot_fault_restore();
       "snapshot_join_switch": run_snapshot_join_switch();
       "snapshot_leave_commit": run_snapshot_leave_commit();
@@ -4564,15 +4580,36 @@ module singida_dc_tb;
   string snapshot_runs [$] = '{"snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit",
                                "snapshot_frozen", "snapshot_members", "realign_all_stale", "blink_fault"};
 
+  // The run, or one scenario of it by name. The start, the drain and the
+  // checks of the outcome are called once here for all, because the
+  // simulator expands every call of a task or function in place.
   task automatic run_snapshots();
+    bit started;
+    started = 0;
     foreach (snapshot_runs[n]) begin
       int errors_before;
+      if (test_name != "snapshots" && test_name != snapshot_runs[n]) continue;
       errors_before = error_count;
-      if (n > 0) stop_for_restart();
+      if (started) stop_for_restart();
+      started = 1;
       scenario_name = snapshot_runs[n];
       scenario_deadline_ps = now_ps() + 500_000_000;
       note($sformatf("run %s", scenario_name));
-      run_snapshot_scenario(scenario_name);
+      if (scenario_name == "snapshot_profiles") run_snapshot_profiles();
+      else begin
+        snapshot_settings(scenario_name);
+        power_up();
+        start_stream();
+        program_profiles();
+        run_snapshot_scenario(scenario_name);
+        wait_drained();
+        final_checks(snapshot_realign);
+        check_symbols_out();
+        check_joins(snapshot_joins);
+        check_stale_slots();
+        check_switch_lanes();
+        check_model_bits();
+      end
       $display("RUN %s %s", scenario_name, error_count == errors_before ? "PASS" : $sformatf("FAIL (%0d errors)", error_count - errors_before));
     end
     scenario_deadline_ps = -1;
@@ -4605,13 +4642,12 @@ module singida_dc_tb;
       "slip": run_slip();
       "votes": run_votes();
       "skew": run_skew();
-      "snapshots": run_snapshots();
+      "snapshots", "snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit", "snapshot_frozen",
+      "snapshot_members", "realign_all_stale", "blink_fault": run_snapshots();
       "switch_writes": run_switch_writes();
       "registers": run_registers();
       "counters": run_counters();
       "branch_enable": run_branch_enable();
-      "snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit", "snapshot_frozen", "snapshot_members",
-      "realign_all_stale", "blink_fault": run_snapshot_scenario(test_name);
       default: run_scenario(test_name);
     endcase
     identify_memories();
