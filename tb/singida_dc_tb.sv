@@ -1403,6 +1403,31 @@ module singida_dc_tb;
     return head;
   endfunction
 
+  // Branch resets seen by the core in the slot before a decision edge, from
+  // two edges after the port falls to one edge after it rises, split by the
+  // copy of the enable in each cycle: the register as it stood an edge earlier.
+  function automatic void sum_resets(longint decision_edge);
+    bit [3:0] seen_enabled;
+    bit [3:0] seen_disabled;
+    seen_enabled = 0;
+    seen_disabled = 0;
+    for (int b = 0; b < 4; b++) begin
+      longint first;
+      longint last;
+      if (branch_reset_edge[b] < 0) continue;
+      first = branch_reset_edge[b] + 2;
+      last = branch_release_edge[b] >= branch_reset_edge[b] ? branch_release_edge[b] + 1 : decision_edge - 1;
+      for (longint cycle = decision_edge - 8; cycle < decision_edge; cycle++) begin
+        bit [3:0] copy;
+        if (cycle < first || cycle > last) continue;
+        copy = enabled_at(cycle);
+        if (copy[b]) seen_enabled[b] = 1;
+        else seen_disabled[b] = 1;
+      end
+    end
+    sum_state.resets(seen_enabled, seen_disabled);
+  endfunction
+
   // Set membership from the sum model, and the checks of the commit rules
   function automatic bit commit_rules(ref output_t observed, input longint commit_edge);
     head_t    heads [4];
@@ -1417,8 +1442,12 @@ module singida_dc_tb;
 
     // decision edges since the last commit, none of which committed
     if (last_decision_edge >= 0)
-      for (longint decision = last_decision_edge + 8; decision < commit_edge; decision += 8) sum_state.decision(enabled_at(decision));
+      for (longint decision = last_decision_edge + 8; decision < commit_edge; decision += 8) begin
+        sum_resets(decision);
+        sum_state.decision(enabled_at(decision), int'((decision - slot_origin) / 8));
+      end
     last_decision_edge = commit_edge;
+    sum_resets(commit_edge);
 
     enabled = enabled_at(commit_edge);
     previous_sum = sum_state.in_sum & enabled;
@@ -1435,7 +1464,7 @@ module singida_dc_tb;
       if (previous_sum[b] && entry[b] >= 0 &&
           waiting_entries(b, entry[b] + 1, time_of_edge(commit_edge - 1), commit_edge - 1) >= 201) over_limit = 1;
 
-    result = sum_state.commit(heads, enabled, in_reset, since_marker, over_limit);
+    result = sum_state.commit(heads, enabled, in_reset, since_marker, over_limit, int'((commit_edge - slot_origin) / 8));
     foreach (result.errors[n]) fail($sformatf("commit at edge %0d: %s", commit_edge, result.errors[n]));
     for (int b = 0; b < 4; b++)
       if (result.passed[b]) note($sformatf("joiner %0d passed over at the marker set of edge %0d, %0d entries written since its last marker", b,
@@ -1566,6 +1595,7 @@ module singida_dc_tb;
     output_log.push_back(observed);
     outputs_by_slot[slot] = observed;
     output_tag_by_slot[slot] = observed.tag;
+    members_by_slot[slot] = observed.members;
     previous_tag_by_slot[slot] = last_output_tag;
     last_output_tag = observed.tag;
     if (!first_issue_slot.exists(observed.tag)) first_issue_slot[observed.tag] = slot;
@@ -1737,9 +1767,11 @@ module singida_dc_tb;
   endfunction
 
   // SWITCHES SEEN IN THE BANK TRAFFIC
-  // Checked from the observed writes alone: a save is followed by a switch set,
-  // a new tag is preceded by a save, and the switch slot writes the restored
+  // Checked from the observed writes: a save is followed by a switch set, a
+  // new tag is preceded by a save, and the switch slot writes the restored
   // snapshot or the saved one shifted by the latched difference of tap shifts.
+  // The choice comes from valid bits kept from the saves seen, the members of
+  // each switch set and the stale lanes of the sum model.
 
   typedef struct {
     int        slot;
@@ -1748,6 +1780,8 @@ module singida_dc_tb;
     bit        restored;
     int        shift;
     bit [31:0] tap0 [16];
+    int        read_from [16];     // profile of the snapshot each bank reads
+    bit [31:0] taps [16][8];       // words each bank writes, the taps it read
   } switch_seen_t;
 
   int           output_tag_by_slot [int];
@@ -1756,8 +1790,39 @@ module singida_dc_tb;
   int           first_issue_slot [int];
   int           save_by_slot [int];
   bit [31:0]    saved_snapshot [16][8][8];
-  bit           snapshot_seen_valid [8];
+  bit [3:0]     snapshot_seen_valid [8];     // by profile, a bit per lane
+  int           stale_seen;                  // stale lanes of the sum model taken into those bits
+  bit           restore_latched [int];       // by switch slot
+  bit [3:0]     members_by_slot [int];
   switch_seen_t switches_seen [$];
+
+  // lanes of the set in this slot that enter the sum stale
+  function automatic bit [3:0] entering_stale(int slot);
+    bit [3:0] lanes;
+    lanes = 0;
+    for (int b = 0; b < 4; b++) if (joins_by_slot.exists(slot * 4 + b)) lanes[b] = 1;
+    return lanes;
+  endfunction
+
+  // every lane of an aligning set is stale, so they read the initialization taps
+  function automatic bit initial_taps_in(int slot);
+    bit [3:0] lanes;
+    lanes = entering_stale(slot);
+    return lanes != 0 && members_by_slot.exists(slot) && lanes == members_by_slot[slot];
+  endfunction
+
+  function automatic bit [31:0] stale_entry_word(int slot, int k);
+    return (k == 0 && initial_taps_in(slot)) ? 32'(1 << (coef_w - 2)) : 32'h0;
+  endfunction
+
+  // All 32 bits clear one edge after a lane becomes stale at a decision
+  // edge, here those up to the one that starts this slot.
+  function automatic void take_stale_seen(int slot);
+    while (stale_seen < sum_state.stale_log.size() && sum_state.stale_log[stale_seen].slot <= slot) begin
+      for (int p = 0; p < 8; p++) snapshot_seen_valid[p] = 0;
+      stale_seen++;
+    end
+  endfunction
 
   function automatic bit [31:0] rescale_word(bit [31:0] word, int shift);
     bit [31:0] result;
@@ -1819,12 +1884,20 @@ module singida_dc_tb;
       end
     end
     if (first && saved >= 0) begin
+      bit [3:0] kept;
       save_by_slot[slot] = saved;
       if (!output_tag_by_slot.exists(slot + 1))
         fail($sformatf("profile %0d saved in slot %0d, and slot %0d issues no set", saved, slot, slot + 1));
       else if (output_tag_by_slot[slot + 1] == saved)
         fail($sformatf("profile %0d saved in slot %0d, and slot %0d issues a set of the same profile", saved, slot, slot + 1));
-      if (first_issue_slot.exists(saved) && first_issue_slot[saved] <= slot) snapshot_seen_valid[saved] = 1;
+
+      // the latch at the commit that starts this slot, then the save at its end
+      kept = members_by_slot.exists(slot + 1) ? members_by_slot[slot + 1] & ~entering_stale(slot + 1) : 4'b0;
+      take_stale_seen(slot - 1);
+      if (output_tag_by_slot.exists(slot + 1))
+        restore_latched[slot + 1] = kept != 0 && snapshot_seen_valid[output_tag_by_slot[slot + 1]] == kept;
+      take_stale_seen(slot);
+      if (first_issue_slot.exists(saved) && first_issue_slot[saved] <= slot) snapshot_seen_valid[saved] |= kept;
     end
     if (first && output_tag_by_slot.exists(slot) && previous_tag_by_slot[slot] >= 0 &&
         output_tag_by_slot[slot] != previous_tag_by_slot[slot] &&
@@ -1852,15 +1925,17 @@ module singida_dc_tb;
       old_profile = save_by_slot[slot - 1];
       new_profile = output_tag_by_slot[slot];
       commit_edge = slot_origin + 8 * (slot - 1);
-      restored = snapshot_seen_valid[new_profile];
+      restored = restore_latched.exists(slot) && restore_latched[slot];
       shift = (register_at(REG_TAPSHIFT + 16 * new_profile, commit_edge) & 7) - (register_at(REG_TAPSHIFT + 16 * old_profile, commit_edge) & 7);
       if (read_profile != (restored ? new_profile : old_profile))
         fail($sformatf("bank %0d switch %0d -> %0d in slot %0d reads the snapshot of profile %0d, expected %0d (%s)", memory, old_profile,
                        new_profile, slot, read_profile, restored ? new_profile : old_profile, restored ? "restore" : "rescale"));
       for (int k = 0; k < 8; k++) begin
         bit [31:0] expected_word;
+        bit [31:0] stale_word;
         expected_word = restored ? saved_snapshot[memory][new_profile][k] : rescale_word(saved_snapshot[memory][old_profile][k], shift);
-        if (joins_in(slot, memory) == 1 || (joins_in(slot, memory) < 0 && seen.write_data[k] == 32'h0)) expected_word = 32'h0;
+        stale_word = stale_entry_word(slot, k);
+        if (joins_in(slot, memory) == 1 || (joins_in(slot, memory) < 0 && seen.write_data[k] == stale_word)) expected_word = stale_word;
         if (!seen.written[k] || seen.write_data[k] != expected_word)
           fail($sformatf("bank %0d switch %0d -> %0d in slot %0d writes tap %0d = 0x%08x, expected 0x%08x (%s, shift %0d)", memory, old_profile,
                          new_profile, slot, k, seen.write_data[k], expected_word, restored ? "restored" : "rescaled", shift));
@@ -1874,24 +1949,33 @@ module singida_dc_tb;
         switches_seen.push_back(record);
       end
       switches_seen[switches_seen.size() - 1].tap0[memory] = seen.write_data[0];
+      switches_seen[switches_seen.size() - 1].read_from[memory] = read_profile;
+      for (int k = 0; k < 8; k++) switches_seen[switches_seen.size() - 1].taps[memory][k] = seen.write_data[k];
     end
   endfunction
 
   // A lane that joins reads zero taps in the slot of its join set, and writes
   // back the update of that slot alone. Out of the sum for 11 sets or more,
-  // its delay line holds zeros, that update is zero and so is every tap.
-  int zero_tap_checks;
+  // its delay line holds zeros, that update is zero and so is every tap. A
+  // bubble three slots earlier gives a zero update too. An aligning set whose
+  // lanes are all stale reads the initialization taps in place of zero.
+  int zero_tap_checks;                   // every slot of a stale lane checked, initialization taps included
+  int initial_tap_checks;
 
   function automatic void check_join_taps(int slot, int memory, bank_observed_t seen);
     int lane;
+    bit initialized;
     lane = lane_of(memory);
     if (lane < 0 || !joins_by_slot.exists(slot * 4 + lane)) return;
-    if (joins_by_slot[slot * 4 + lane].sets_out < 11) return;
+    if (joins_by_slot[slot * 4 + lane].sets_out < 11 && output_tag_by_slot.exists(slot - 3)) return;
+    initialized = initial_taps_in(slot);
     zero_tap_checks++;
+    if (initialized) initial_tap_checks++;
     for (int k = 0; k < 8; k++)
-      if (!seen.written[k] || seen.write_data[k] != 32'h0)
-        fail($sformatf("bank %0d (lane %0d) join slot %0d writes tap %0d = 0x%08x, zero expected after %0d sets out of the sum",
-                       memory, lane, slot, k, seen.write_data[k], joins_by_slot[slot * 4 + lane].sets_out));
+      if (!seen.written[k] || seen.write_data[k] != stale_entry_word(slot, k))
+        fail($sformatf("bank %0d (lane %0d) slot %0d writes tap %0d = 0x%08x, %s expected after %0d sets out of the sum",
+                       memory, lane, slot, k, seen.write_data[k], initialized ? "the initialization taps" : "zero",
+                       joins_by_slot[slot * 4 + lane].sets_out));
   endfunction
 
   function automatic void compare_bank_slot(bank_slot_t expected [4]);
@@ -1960,7 +2044,7 @@ module singida_dc_tb;
   function automatic void advance_model();
     longint known;
     if (slot_origin < 0 || coef_w == 0) return;
-    if (model == null) model = new(coef_w);
+    if (model == null) model = new(coef_w, sum_state);
 
     // sets go to the model once every register write that can reach them is known
     while (sets_waiting.size() > 0 && slot_origin + 8 * sets_waiting[0].slot + 23 <= core_edge) begin
@@ -2082,6 +2166,9 @@ module singida_dc_tb;
     first_issue_slot.delete();
     save_by_slot.delete();
     for (int p = 0; p < 8; p++) snapshot_seen_valid[p] = 0;
+    stale_seen = 0;
+    restore_latched.delete();
+    members_by_slot.delete();
     sets_since_reset = 0;
     reset_registers();
     write_queue.delete();
@@ -2286,6 +2373,7 @@ module singida_dc_tb;
     compared_slots = 0;
     switches_seen.delete();
     zero_tap_checks = 0;
+    initial_tap_checks = 0;
     gray_checks = 0;
     error_kinds.delete();
     scenario_expired = 0;
@@ -2995,7 +3083,7 @@ module singida_dc_tb;
     return result;
   endfunction
 
-  task automatic run_snapshots();
+  task automatic run_snapshot_profiles();
     longint        release_ps;
     switch_event_t expected [$];
     bit [31:0]     quarter;
@@ -4553,6 +4641,534 @@ module singida_dc_tb;
     scenario_deadline_ps = -1;
   endtask
 
+  // SNAPSHOT RUNS
+  // Each starts from rst_n with settings of its own, so that the snapshots
+  // run takes them all in turn. The settings of a scenario also state its
+  // outcome, which the run checks once the stream has drained. A switch is
+  // stated lane by lane, lane 3 first as in a bit vector: R restores the new
+  // profile's snapshot, S rescales the old one's, Z and I read zero and
+  // initialization taps, and - leaves the lane unstated.
+
+  typedef struct {
+    int    old_profile;
+    int    new_profile;
+    string lanes;
+  } lane_switch_t;
+
+  typedef struct {
+    longint read_edge;
+    int     bits;
+    string  what;
+  } status_read_t;
+
+  status_read_t   status_reads [$];
+  int             last_status;
+
+  // outcome of the scenario
+  int             snapshot_realign [$];        // frames at which the stream aligns
+  int             snapshot_lost_from [$];      // windows of symbols that may be lost, [from, to)
+  int             snapshot_lost_to [$];
+  expected_join_t snapshot_joins [$];
+  lane_switch_t   snapshot_switches [$];
+  int             snapshot_stale_slots;        // slots of lanes entering the sum stale
+  int             snapshot_initial_slots;      // of which with the initialization taps
+  bit [3:0]       snapshot_valid [8];          // the model's bits at the end
+
+  function automatic lane_switch_t lane_switch(int old_profile, int new_profile, string lanes);
+    lane_switch_t result;
+    result.old_profile = old_profile;
+    result.new_profile = new_profile;
+    result.lanes = lanes;
+    return result;
+  endfunction
+
+  function automatic void snapshot_settings(string name);
+    default_settings();
+    status_reads.delete();
+    skew = '{0, 3, 6, 9};
+    snapshot_realign = '{0};
+    snapshot_lost_from.delete();
+    snapshot_lost_to.delete();
+    snapshot_joins.delete();
+    snapshot_stale_slots = 0;
+    snapshot_initial_slots = 0;
+    case (name)
+      "snapshot_fault_restore": fault_restore_settings();
+      "snapshot_join_switch": join_switch_settings();
+      "snapshot_leave_commit": leave_commit_settings();
+      "snapshot_frozen": frozen_settings();
+      "snapshot_members": members_settings();
+      "realign_all_stale": all_stale_settings();
+      "blink_fault": blink_settings();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endfunction
+
+  // STATUS[15:8] against the scenario at once, and against the model's bits
+  // at the end. Reads and writes go through the background transfers, whose
+  // bodies the simulator expands once rather than at every call. The wait is
+  // on the flag, so that the next transfer can follow at the next clk_axi
+  // edge but one.
+  task automatic expect_bits(int expected, string what, longint at_edge = -1);
+    longint       taken;
+    status_read_t record;
+    background_read(REG_STATUS, at_edge);
+    wait (background_read_done);
+    last_status = background_read_data;
+    taken = background_read_edge;
+    if (at_edge >= 0 && taken != at_edge) fail($sformatf("STATUS read aimed at edge %0d taken at %0d", at_edge, taken));
+    note($sformatf("STATUS 0x%08x at edge %0d, %s", last_status, taken, what));
+    if (last_status[15:8] != expected)
+      fail($sformatf("%s: STATUS[15:8] reads 0x%02x at edge %0d, expected 0x%02x", what, last_status[15:8], taken, expected));
+    record.read_edge = taken;
+    record.bits = last_status[15:8];
+    record.what = what;
+    status_reads.push_back(record);
+  endtask
+
+  task automatic write_branch_enable(int enables, longint at_edge = -1, string what = "written");
+    background_write(REG_CONTROL, control_word(enables, shadow[REG_CONTROL / 4] & 1), 4'h1, at_edge);
+    wait (background_write_done);
+    note($sformatf("BRANCH_EN 0x%0x %s, at edge %0d", enables, what, background_write_edge));
+    if (at_edge >= 0 && background_write_edge != at_edge)
+      fail($sformatf("BRANCH_EN write aimed at edge %0d taken at %0d", at_edge, background_write_edge));
+  endtask
+
+  // A reset of a branch of the sum drops alignment and keeps the bits. The
+  // branch offers again a little before its next marker, which realigns
+  // the stream.
+  task automatic hold_branch_reset(int branch, int resume_symbol, int bits);
+    rst_b_n[branch] = 0;
+    stall_branch(branch, resume_symbol);
+    #(300ns);
+    expect_bits(bits, $sformatf("branch %0d in reset", branch));
+    if (last_status[0] != 0 || last_status[16 + branch] != 1)
+      fail($sformatf("STATUS 0x%08x with branch %0d of the sum in reset: not aligned expected", last_status, branch));
+    wait_stalled(branch);
+    release_plan_ps[branch] = release_time(now_ps() + 70000);
+    wait_until_ps(release_plan_ps[branch]);
+    rst_b_n[branch] = 1;
+  endtask
+
+  // OUTCOME CHECKS
+
+  function automatic void check_model_bits();
+    if (model == null) begin
+      fail("no model to compare the snapshot valid bits with");
+      return;
+    end
+    foreach (status_reads[n]) begin
+      int bits;
+      bits = model.status_bits(int'(status_reads[n].read_edge - slot_origin));
+      if (bits != status_reads[n].bits)
+        fail($sformatf("%s: STATUS[15:8] 0x%02x at edge %0d, model 0x%02x", status_reads[n].what, status_reads[n].bits,
+                       status_reads[n].read_edge, bits));
+    end
+    for (int p = 0; p < 8; p++)
+      if (model.snapshot_valid[p] != snapshot_valid[p])
+        fail($sformatf("model ends with the bits of profile %0d at %4b, expected %4b", p, model.snapshot_valid[p], snapshot_valid[p]));
+  endfunction
+
+  // each switch from the bank traffic of every lane that a bank is known to
+  // hold, and from the model
+  function automatic void check_switch_lanes();
+    if (switches_seen.size() != snapshot_switches.size() || switch_events.size() != snapshot_switches.size()) begin
+      fail($sformatf("%0d switches in the bank traffic and %0d in the model, %0d expected", switches_seen.size(), switch_events.size(),
+                     snapshot_switches.size()));
+      return;
+    end
+    foreach (snapshot_switches[n]) begin
+      lane_switch_t expected;
+      switch_seen_t seen;
+      bit           restore;
+      bit           rescale;
+      bit [3:0]     checked;
+      expected = snapshot_switches[n];
+      seen = switches_seen[n];
+      checked = 0;
+      restore = 0;
+      rescale = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (expected.lanes[3 - lane] == "R") restore = 1;
+        if (expected.lanes[3 - lane] == "S") rescale = 1;
+      end
+      if (seen.old_profile != expected.old_profile || seen.new_profile != expected.new_profile ||
+          switch_events[n].old_profile != expected.old_profile || switch_events[n].new_profile != expected.new_profile) begin
+        fail($sformatf("switch %0d: %0d -> %0d, model %0d -> %0d, expected %0d -> %0d", n, seen.old_profile, seen.new_profile,
+                       switch_events[n].old_profile, switch_events[n].new_profile, expected.old_profile, expected.new_profile));
+        continue;
+      end
+      if ((restore && (!seen.restored || !switch_events[n].restored)) || (rescale && (seen.restored || switch_events[n].restored)))
+        fail($sformatf("switch %0d (%0d -> %0d): %s, model %s, expected %s", n, seen.old_profile, seen.new_profile,
+                       seen.restored ? "restore" : "rescale", switch_events[n].restored ? "restore" : "rescale", restore ? "restore" : "rescale"));
+      for (int memory = 0; memory < 16; memory++) begin
+        int       lane;
+        bit [7:0] kind;
+        bit       match;
+        if (memory_kind[memory] != KIND_BANK) continue;
+        lane = lane_of(memory);
+        if (lane < 0) continue;
+        kind = expected.lanes[3 - lane];
+        case (kind)
+          "R": match = seen.read_from[memory] == seen.new_profile;
+          "S": match = seen.read_from[memory] == seen.old_profile;
+          "Z", "I": begin
+            match = 1;
+            for (int k = 0; k < 8; k++)
+              if (seen.taps[memory][k] != ((kind == "I" && k == 0) ? 32'(1 << (coef_w - 2)) : 32'h0)) match = 0;
+          end
+          default: match = 1;
+        endcase
+        if (kind != "-") checked[lane] = 1;
+        if (!match)
+          fail($sformatf("switch %0d (%0d -> %0d), lane %0d: read the snapshot of profile %0d and wrote tap 0 = 0x%08x, expected %s", n,
+                         seen.old_profile, seen.new_profile, lane, seen.read_from[memory], seen.taps[memory][0], string'(kind)));
+      end
+      if (checked == 0) fail($sformatf("switch %0d (%0d -> %0d): no bank is known to hold a lane that the scenario states", n,
+                                       seen.old_profile, seen.new_profile));
+    end
+  endfunction
+
+  // Every symbol outside the loss windows reaches the output once with its
+  // tag, and none twice.
+  function automatic void check_symbols_out();
+    int seen [int];
+    int missing;
+    int tag_errors;
+    tag_errors = 0;
+    foreach (output_log[n]) begin
+      if (output_log[n].first < 0) continue;
+      if (seen.exists(output_log[n].first)) fail($sformatf("symbol %0d reaches the output twice", output_log[n].first));
+      seen[output_log[n].first] = 1;
+      if (output_log[n].tag != profile_of(output_log[n].first)) tag_errors++;
+    end
+    missing = 0;
+    for (int symbol = 0; symbol < total_symbols; symbol++) begin
+      bit excused;
+      excused = 0;
+      foreach (snapshot_lost_from[n]) if (symbol >= snapshot_lost_from[n] && symbol < snapshot_lost_to[n]) excused = 1;
+      if (!excused && !seen.exists(symbol)) missing++;
+    end
+    if (missing != 0) fail($sformatf("%0d symbols outside the loss windows never reach the output", missing));
+    if (tag_errors != 0) fail($sformatf("%0d outputs carry a tag other than their frame's", tag_errors));
+  endfunction
+
+  function automatic void check_stale_slots();
+    if (joins_by_slot.size() != snapshot_stale_slots || zero_tap_checks != snapshot_stale_slots || initial_tap_checks != snapshot_initial_slots)
+      fail($sformatf("%0d lanes entered the sum stale and %0d of their slots were checked, %0d with the initialization taps; %0d and %0d expected",
+                     joins_by_slot.size(), zero_tap_checks, initial_tap_checks, snapshot_stale_slots, snapshot_initial_slots));
+  endfunction
+
+  // Case 1 with BRANCH_EN at 0xF: a reset of branch 2 between a switch and
+  // the switch back, and another before a realignment that is itself the
+  // switch back, make no lane stale, and both switches back restore.
+  function automatic void fault_restore_settings();
+    frame_tags = '{0, 1, 1, 0, 0, 1, 1};
+    initial_burst = 96;
+    snapshot_realign = '{0, 2, 5};
+    snapshot_lost_from = '{FRAME, 4 * FRAME};
+    snapshot_lost_to = '{2 * FRAME, 5 * FRAME};
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "RRRR"), lane_switch(0, 1, "RRRR")};
+    snapshot_valid = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_fault_restore();
+    longint commit_edge;
+    wait_commit(0, FRAME, commit_edge);
+    expect_bits(8'h00, "at the start of the first switch slot, where the save sets the bits", commit_edge + 8);
+    expect_bits(8'h01, "after the save of profile 0", commit_edge + 16);
+    wait_symbol(2, FRAME + 200);
+    hold_branch_reset(2, 2 * FRAME - 2, 8'h01);
+    wait_sum(3 * FRAME + 200);
+    expect_bits(8'h03, "after the switch back");
+    wait_symbol(2, 4 * FRAME + 200);
+    hold_branch_reset(2, 5 * FRAME - 2, 8'h03);
+  endtask
+
+  // Case 2: branch 3 leaves after profiles 0 and 2 are saved, which clears
+  // every bit, and joins at the switch set of frame 4. The lanes of the sum
+  // rescale there, for no bit of profile 2 is left, and the switch back
+  // rescales every lane, for the bits of profile 5 name lanes 0 to 2 alone.
+  function automatic void join_switch_settings();
+    frame_tags = '{0, 2, 5, 5, 2, 5, 2};
+    snapshot_joins = '{join_of(3, 4 * FRAME)};
+    snapshot_stale_slots = 1;
+    snapshot_switches = '{lane_switch(0, 2, "SSSS"), lane_switch(2, 5, "SSSS"), lane_switch(5, 2, "ZSSS"), lane_switch(2, 5, "SSSS"),
+                          lane_switch(5, 2, "RRRR")};
+    snapshot_valid = '{0, 0, 4'hF, 0, 0, 4'hF, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_join_switch();
+    wait_sum(2 * FRAME + 200);
+    expect_bits(8'h05, "profiles 0 and 2 saved by the whole sum");
+    write_branch_enable(4'b0111);
+    wait_sum(2 * FRAME + 300);
+    expect_bits(8'h00, "lane 3 stale");
+    wait_sum(3 * FRAME + 200);
+    write_branch_enable(4'hF);
+    wait_sum(4 * FRAME + 200);
+    expect_bits(8'h20, "profile 5 saved by lanes 0 to 2 at the join");
+    wait_sum(5 * FRAME + 200);
+    expect_bits(8'h24, "profile 2 saved by the whole sum");
+  endtask
+
+  // Case 3: branch 1 is disabled two edges before the commit of a switch
+  // set, which is then committed without it. Every bit clears one edge
+  // later, and the save sets those of lanes 0, 2 and 3. After branch 1
+  // rejoins, the switch back rescales every lane.
+  function automatic void leave_commit_settings();
+    frame_tags = '{0, 1, 0, 1, 1, 0, 1};
+    initial_burst = 96;
+    snapshot_joins = '{join_of(1, 4 * FRAME)};
+    snapshot_stale_slots = 1;
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "RRRR"), lane_switch(0, 1, "SS-S"), lane_switch(1, 0, "SSSS"),
+                          lane_switch(0, 1, "RRRR")};
+    snapshot_valid = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_leave_commit();
+    longint commit_edge;
+    wait_sum(2 * FRAME + 200);
+    expect_bits(8'h03, "profiles 0 and 1 saved by the whole sum");
+    wait_output(3 * FRAME - 30);
+    commit_edge = slot_origin + 8 * predict_slot(3 * FRAME) - 8;
+    fork
+      write_branch_enable(4'b1101, commit_edge - 2, "two edges before the commit of the switch set of frame 3");
+      begin
+        expect_bits(8'h03, "latched at the commit", commit_edge);
+        expect_bits(8'h00, "cleared one edge after the commit", commit_edge + 4);
+        expect_bits(8'h01, "profile 0 saved by lanes 0, 2 and 3", commit_edge + 12);
+      end
+    join
+    wait_sum(3 * FRAME + 200);
+    write_branch_enable(4'hF);
+    wait_sum(5 * FRAME + 200);
+    expect_bits(8'h03, "profile 1 saved by the whole sum");
+    wait_drained();
+    foreach (output_log[n])
+      if (output_log[n].first == 3 * FRAME && output_log[n].members != 4'b1101)
+        fail($sformatf("switch set of frame 3 committed with the sum 0x%0x, 0xd expected", output_log[n].members));
+  endtask
+
+  // Case 5: sum {0} while branch 1 is disabled for two frames, then one
+  // write enables branch 1 and disables branch 0. The sum empties, branch 1
+  // aligns alone with the initialization taps, and the switch to profile 0,
+  // whose snapshot of lane 1 holds taps frozen two frames earlier, rescales.
+  function automatic void frozen_settings();
+    start_enables = 4'b0011;
+    frame_tags = '{0, 4, 0, 4, 4, 0, 4};
+    snapshot_realign = '{0, 4};
+    snapshot_lost_from = '{3 * FRAME};
+    snapshot_lost_to = '{4 * FRAME};
+    snapshot_stale_slots = 1;
+    snapshot_initial_slots = 1;
+    snapshot_switches = '{lane_switch(0, 4, "--SS"), lane_switch(4, 0, "---S"), lane_switch(0, 4, "---R"), lane_switch(4, 0, "--S-"),
+                          lane_switch(0, 4, "--R-")};
+    snapshot_valid = '{4'b0010, 0, 0, 0, 4'b0010, 0, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_frozen();
+    wait_sum(FRAME + 100);
+    expect_bits(8'h01, "profile 0 saved by lanes 0 and 1");
+    write_branch_enable(4'b0001);
+    wait_sum(FRAME + 200);
+    expect_bits(8'h00, "lane 1 stale");
+    wait_sum(3 * FRAME + 100);
+    expect_bits(8'h11, "profiles 0 and 4 saved by lane 0 alone");
+    write_branch_enable(4'b0010);
+    #(3us);
+    expect_bits(8'h00, "lane 0 stale");
+    if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
+    wait_sum(5 * FRAME + 100);
+    expect_bits(8'h10, "profile 4 saved by lane 1 alone");
+  endtask
+
+  // Membership between save and restore. Case A: profile 1 is saved by all
+  // four lanes, branch 3 leaves, and the switch back to 1 rescales lanes 0
+  // to 2. Case B: a switch with the three lanes sets the bits of profile 1
+  // for them alone, branch 3 rejoins, and the switch back to 1 rescales
+  // every lane. Profiles 1 and 5 are both 16-QAM.
+  function automatic void members_settings();
+    frame_tags = '{0, 1, 5, 1, 5, 5, 1, 5};
+    snapshot_joins = '{join_of(3, 5 * FRAME)};
+    snapshot_stale_slots = 1;
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 5, "SSSS"), lane_switch(5, 1, "-SSS"), lane_switch(1, 5, "-RRR"),
+                          lane_switch(5, 1, "SSSS"), lane_switch(1, 5, "RRRR")};
+    snapshot_valid = '{0, 4'hF, 0, 0, 0, 4'hF, 0, 0};
+  endfunction
+
+  task automatic run_snapshot_members();
+    wait_sum(2 * FRAME + 200);
+    expect_bits(8'h03, "profiles 0 and 1 saved by the whole sum");
+    write_branch_enable(4'b0111);
+    wait_sum(2 * FRAME + 300);
+    expect_bits(8'h00, "lane 3 stale");
+    wait_sum(3 * FRAME + 200);
+    expect_bits(8'h20, "profile 5 saved by lanes 0 to 2");
+    wait_sum(4 * FRAME + 200);
+    expect_bits(8'h22, "profile 1 saved by lanes 0 to 2");
+    write_branch_enable(4'hF);
+    wait_sum(6 * FRAME + 200);
+    expect_bits(8'h22, "profile 5 saved by the whole sum");
+  endtask
+
+  // Every branch disabled while aligned and enabled again: all four lanes
+  // are stale at the realignment and read the initialization taps. Then
+  // sum {0}, and one write that swaps branch 0 for branch 1, which aligns
+  // alone at a switch set with the initialization taps in place of the
+  // rescale.
+  function automatic void all_stale_settings();
+    frame_tags = '{0, 1, 1, 1, 0, 0, 2, 0};
+    snapshot_realign = '{0, 3, 6};
+    snapshot_lost_from = '{FRAME, 5 * FRAME};
+    snapshot_lost_to = '{3 * FRAME, 6 * FRAME};
+    snapshot_stale_slots = 5;
+    snapshot_initial_slots = 5;
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 0, "SSSS"), lane_switch(0, 2, "--I-"), lane_switch(2, 0, "--S-")};
+    snapshot_valid = '{0, 0, 4'b0010, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_realign_all_stale();
+    wait_sum(FRAME + 200);
+    expect_bits(8'h01, "profile 0 saved by the whole sum");
+    write_branch_enable(4'h0);
+    #(3us);
+    expect_bits(8'h00, "every lane stale");
+    if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x with every branch disabled", last_status));
+    wait_symbol(0, 2 * FRAME + 200);
+    write_branch_enable(4'hF);
+    wait_sum(4 * FRAME + 200);
+    expect_bits(8'h02, "profile 1 saved by the whole sum");
+    write_branch_enable(4'b0001);
+    wait_sum(4 * FRAME + 300);
+    expect_bits(8'h00, "lanes 1 to 3 stale");
+    wait_sum(5 * FRAME + 200);
+    write_branch_enable(4'b0010);
+    #(3us);
+    expect_bits(8'h00, "lane 0 stale");
+    if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
+  endtask
+
+  // A reset of branch 2 seen only while its enable blinks to 0 and back:
+  // written 0 at D-8 and 1 at D-2, so the copy reads 0 in cycles D-7 to
+  // D-2, and the reset is seen in cycles D-6 to D-3. The set committed at
+  // D-8 carries sequence 15 on branch 2, and the restarted stream begins
+  // with sequence 0 and no marker, so a commit at D or later would pass the
+  // sequence check misaligned. Alignment must drop at D with no commit.
+  function automatic void blink_settings();
+    frame_tags = '{0, 1, 1, 2};
+    initial_burst = 96;
+    snapshot_realign = '{0, 2};
+    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 2, "SSSS")};
+    snapshot_valid = '{4'hF, 4'hF, 0, 0, 0, 0, 0, 0};
+  endfunction
+
+  task automatic run_blink_fault();
+    int     symbol;
+    longint decision_edge;
+    longint rise_ps;
+    int     status [3];
+    longint read_edge [3];
+    symbol = FRAME + 150;
+    while (symbol % 16 != 15) symbol++;
+    snapshot_lost_from = '{symbol + 1};
+    snapshot_lost_to = '{2 * FRAME};
+    wait_output(symbol - 30);
+    decision_edge = slot_origin + 8 * predict_slot(symbol);
+    rise_ps = time_of_edge(decision_edge - 4) + 2500;
+    while (rise_ps < time_of_edge(decision_edge - 3) - 1500 && bclk_edge_after(2, rise_ps - 800) < rise_ps + 800) rise_ps += 700;
+    fork
+      begin
+        write_branch_enable(4'b1011, decision_edge - 8, "at the commit of the set before D");
+        write_branch_enable(4'hF, decision_edge - 2, "two edges before D");
+      end
+      begin
+        wait_until_ps(time_of_edge(decision_edge - 8) + 1000);
+        rst_b_n[2] = 0;
+        wait_until_ps(rise_ps);
+        rst_b_n[2] = 1;
+      end
+      for (int n = 0; n < 3; n++) begin
+        background_read(REG_STATUS, decision_edge - 4 + 4 * n);
+        wait (background_read_done);
+        status[n] = background_read_data;
+        read_edge[n] = background_read_edge;
+      end
+    join
+    wait_drained();
+
+    foreach (status[n])
+      note($sformatf("STATUS 0x%08x at edge D%s%0d", status[n], read_edge[n] < decision_edge ? "" : "+", read_edge[n] - decision_edge));
+    if (status[0][0] != 1 || status[0][18] != 1 || status[0][27:24] != 4'hF)
+      fail($sformatf("STATUS 0x%08x at D-4: aligned with branch 2 of the sum in reset expected", status[0]));
+    if (status[1][0] != 1 || status[1][27:24] != 4'hF)
+      fail($sformatf("STATUS 0x%08x at D: still aligned expected", status[1]));
+    if (status[2][0] != 0 || status[2][27:24] != 0)
+      fail($sformatf("STATUS 0x%08x at D+4: alignment dropped at D expected", status[2]));
+    foreach (output_log[n]) begin
+      if (output_log[n].first == symbol &&
+          (output_log[n].clock_edge != decision_edge + 20 || entries[2][output_log[n].entry[2]].serial != 15))
+        fail($sformatf("set of symbol %0d out at edge %0d with sequence %0d on branch 2, committed at D-8 with sequence 15 planned",
+                       symbol, output_log[n].clock_edge, entries[2][output_log[n].entry[2]].serial));
+      if (output_log[n].clock_edge == decision_edge + 28) fail($sformatf("set of symbol %0d committed at D", output_log[n].first));
+    end
+    if (expected_breset[2] != 1) fail($sformatf("%0d resets of branch 2 seen, 1 expected", expected_breset[2]));
+    foreach (output_log[n])
+      if (output_log[n].first > symbol && output_log[n].first < 2 * FRAME)
+        fail($sformatf("symbol %0d, between the drop and the realignment, reaches the output", output_log[n].first));
+  endtask
+
+  task automatic run_snapshot_scenario(string name);
+    case (name)
+      "snapshot_fault_restore": run_snapshot_fault_restore();
+      "snapshot_join_switch": run_snapshot_join_switch();
+      "snapshot_leave_commit": run_snapshot_leave_commit();
+      "snapshot_frozen": run_snapshot_frozen();
+      "snapshot_members": run_snapshot_members();
+      "realign_all_stale": run_realign_all_stale();
+      "blink_fault": run_blink_fault();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  string snapshot_runs [$] = '{"snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit",
+                               "snapshot_frozen", "snapshot_members", "realign_all_stale", "blink_fault"};
+
+  // The run, or one scenario of it by name. The start, the drain and the
+  // checks of the outcome are called once here for all, because the
+  // simulator expands every call of a task or function in place.
+  task automatic run_snapshots();
+    bit started;
+    started = 0;
+    foreach (snapshot_runs[n]) begin
+      int errors_before;
+      if (test_name != "snapshots" && test_name != snapshot_runs[n]) continue;
+      errors_before = error_count;
+      if (started) stop_for_restart();
+      started = 1;
+      scenario_name = snapshot_runs[n];
+      scenario_deadline_ps = now_ps() + 500_000_000;
+      note($sformatf("run %s", scenario_name));
+      if (scenario_name == "snapshot_profiles") run_snapshot_profiles();
+      else begin
+        snapshot_settings(scenario_name);
+        power_up();
+        start_stream();
+        program_profiles();
+        run_snapshot_scenario(scenario_name);
+        wait_drained();
+        final_checks(snapshot_realign);
+        check_symbols_out();
+        check_joins(snapshot_joins);
+        check_stale_slots();
+        check_switch_lanes();
+        check_model_bits();
+      end
+      $display("RUN %s %s", scenario_name, error_count == errors_before ? "PASS" : $sformatf("FAIL (%0d errors)", error_count - errors_before));
+    end
+    scenario_deadline_ps = -1;
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -4563,6 +5179,7 @@ module singida_dc_tb;
     watchdog_ns = 600000;
     if (test_name == "counters") watchdog_ns = 900000;
     if (test_name == "branch_enable") watchdog_ns = 6000000;
+    if (test_name == "snapshots") watchdog_ns = 2000000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     fork
       begin
@@ -4579,7 +5196,8 @@ module singida_dc_tb;
       "slip": run_slip();
       "votes": run_votes();
       "skew": run_skew();
-      "snapshots": run_snapshots();
+      "snapshots", "snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit", "snapshot_frozen",
+      "snapshot_members", "realign_all_stale", "blink_fault": run_snapshots();
       "switch_writes": run_switch_writes();
       "registers": run_registers();
       "counters": run_counters();
