@@ -4512,7 +4512,7 @@ module singida_dc_tb;
     wait_sum(2 * FRAME + 20);
     set_enables(4'hF);
     wait_drained();
-    final_checks('{0});
+    final_checks('{0, 2});
 
     // the reset reached the core after the sum's heads held their markers, and before branch 3 held its own
     wait_start = -1;
@@ -4526,7 +4526,7 @@ module singida_dc_tb;
     foreach (output_log[n])
       if (output_log[n].first == 2 * FRAME && output_log[n].members != 4'b1101)
         fail($sformatf("set of symbol %0d has the sum 0x%0x, branches 0, 2 and 3 expected", 2 * FRAME, output_log[n].members));
-    check_joins('{join_of(3, 2 * FRAME), join_of(1, 3 * FRAME)});
+    check_joins('{join_of(1, 3 * FRAME)});
     check_gave_up('{});
     if (expected_timeout != 0) fail($sformatf("%0d time-outs, none expected", expected_timeout));
     check_stream(0);
