@@ -106,7 +106,8 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 # them back into the flow's results if an earlier stage of the flow cleared
 # them.
 CAPTURE_SDC := constraints/singida_dc_capture.sdc
-CTS_INPUTS := $(BUILD)/place.odb flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl \
+    $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
     2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
 old_results = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS)/$(file)))
@@ -139,7 +140,8 @@ $(BUILD)/cts_report.txt: $(BUILD)/cts.odb
 # GLOBAL ROUTE
 # Routes are judged here: the flow stops if global routing overflows, and the
 # report gives the timing ahead of detailed routing.
-GRT_INPUTS := $(BUILD)/cts.odb flow/after_place.mk flow/route.mk flow/pre_global_route.tcl
+GRT_INPUTS := $(BUILD)/cts.odb flow/after_place.mk flow/route.mk flow/pre_global_route.tcl \
+    flow/post_global_route.tcl
 CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
 grt: $(BUILD)/grt.odb
@@ -290,7 +292,7 @@ printf '%s\n' \
     'source $(abspath flow/stage_report.tcl)' > $(3).$(word 1,$(subst :, ,$(mode))).tcl
 $(call layout_script,$(3).$(word 1,$(subst :, ,$(mode))).tcl,$(3))
 )
-grep -h -A1 '^MODE\|^tns max\|^wns max\|^worst slack\|^Instances\|^Design area' $(3) | grep -v '^--'
+grep -h -A1 '^MODE\|^tns max\|^wns max\|^worst slack\|^Limit violations\|^Instances\|^Design area' $(3) | grep -v '^--'
 endef
 
 # VIEWS

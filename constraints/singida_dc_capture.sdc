@@ -50,6 +50,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core bclk0 bclk1 bclk2 bclk3}]
 set_load 0.010 [all_outputs]
 
+# TRANSITIONS
+# The nets are those of the functional mode, and so are the limits.
+set_max_transition 0.5 [current_design]
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # TESTER PORTS
 set held_inputs [get_ports {b*_* s_axi_* rst_n rst_b*_n scan_in*} -filter "direction == input"]
 set strobed_outputs [get_ports {out_* s_axi_* scan_out*} -filter "direction == output"]

@@ -64,6 +64,13 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
 
+# TRANSITIONS
+# Data edges are held to 0.5 ns at the slow corner, where a flop's setup time
+# is still within 0.1 ns of that of a sharp edge, and clock edges to 0.2 ns,
+# which keeps the clock pins under 150 ps at the typical corner.
+set_max_transition 0.5 [current_design]
+set_max_transition -clock_path 0.2 [all_clocks]
+
 # BRANCH INPUTS
 source /opt/signoff/sdc.tcl
 

@@ -7,7 +7,31 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::delay_buffer sg13g2_buf_1
+
+# CLOCK EDGES
+# The tree meets the 0.2 ns clock limit on placement estimates, and global
+# routes come out slower. A clock buffer with a load pin over 0.17 ns at the
+# slow corner takes the next size now, and what is still over the limit after
+# global routing is mended there.
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach pass {1 2} {
+    set resized 0
+    foreach inst [get_cells -filter "ref_name=~sg13g2_buf_*"] {
+        set output [get_pins -of_objects $inst -filter "direction==output"]
+        if {![llength [get_property $output clocks]]} continue
+        set slew 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+        set size [lsearch -exact $clock_sizes [get_property $inst ref_name]]
+        if {$slew > 0.17 && $size >= 0 && $size < [llength $clock_sizes] - 1} {
+            replace_cell $inst [lindex $clock_sizes [expr {$size + 1}]]
+            incr resized
+        }
+    }
+    estimate_parasitics -placement
+    puts "Clock buffers sized up for their edges: $resized"
+}
 
 proc late_arrival {pin} {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
@@ -38,13 +62,13 @@ proc flop_arrivals {clocks} {
 
 # Buffers go in front of pins until their clock comes within half a buffer of
 # the target.
-proc delay_clock_pin {pins target name} {
+proc delay_clock_pin {pins target name {master sg13g2_buf_1}} {
     set count 0
     set step 0.06
     while {$count < 16} {
         set before [late_arrival [lindex $pins 0]]
         if {$target - $before < $step / 2.0} break
-        set buffer [insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pins] \
+        set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
             -buffer_name ${name}_$count -net_name ${name}_$count]
         set_dont_touch $buffer
         estimate_parasitics -placement
@@ -71,13 +95,16 @@ foreach macro [get_cells -filter "ref_name=~RM_*"] {
 }
 
 # SCAN SPINE
-# In test the bclk muxes pass clk_scan from the clk_core port. One strong
-# buffer at the port drives a trunk west along the north edge and down the
-# deskew channel, the only north-south way past the macros. A leg buffer in
-# the channel at the height of each mux drives that mux. Where a bclk tree
-# still lands after the clk_core flops, the clk_core tree is delayed at its
-# root by the largest of these gaps; each leg then gets buffers until its tree
-# lands on the mean of the clk_core flops.
+# In test the bclk muxes pass clk_scan from the clk_core port. Two strong
+# buffers at the port drive trunks west along the north edge and down the
+# deskew channel, the only north-south way past the macros. One serves the two
+# northern lanes, and the other the two southern ones through a repeater
+# halfway down the channel. A single trunk left its far leg at 0.21 ns, over
+# the 0.2 ns clock limit. A leg buffer in the channel at the height of each
+# mux drives that mux. Where a bclk tree still lands after the clk_core flops,
+# the clk_core tree is delayed at its root by the largest of these gaps, with
+# buf_8 cells because they drive the top of the tree. Each leg then gets
+# buffers until its tree lands on the mean of the clk_core flops.
 proc spine_buffer {name master x y input} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -113,12 +140,19 @@ set channel_x [expr {([[[$block findInst u_buffer0/u_macro] getBBox] xMax] + \
 set spine [$block findNet clk_scan_spine]
 foreach iterm [$spine getITerms] { $iterm disconnect }
 odb::dbNet_destroy $spine
-set trunk [spine_buffer clk_scan_spine_root sg13g2_buf_16 $port_x $top_y $port_net]
-foreach branch {0 1 2 3} {
-    set mux [$block findInst u_bclk_mux$branch/u_cell]
-    set mux_y [expr {[[$mux getBBox] yMin] / double($dbu)}]
-    set leg [spine_buffer clk_scan_spine_leg$branch sg13g2_buf_8 $channel_x $mux_y $trunk]
-    [$mux findITerm A1] connect $leg
+foreach {half branches} {north {0 1} south {2 3}} {
+    set trunk [spine_buffer clk_scan_spine_$half sg13g2_buf_16 $port_x $top_y $port_net]
+    if {$half eq "south"} {
+        set bottom_y [expr {[[[$block findInst u_bclk_mux3/u_cell] getBBox] yMin] / double($dbu)}]
+        set trunk [spine_buffer clk_scan_spine_south_repeater sg13g2_buf_16 $channel_x \
+            [expr {($top_y + $bottom_y) / 2.0}] $trunk]
+    }
+    foreach branch $branches {
+        set mux [$block findInst u_bclk_mux$branch/u_cell]
+        set mux_y [expr {[[$mux getBBox] yMin] / double($dbu)}]
+        set leg [spine_buffer clk_scan_spine_leg$branch sg13g2_buf_8 $channel_x $mux_y $trunk]
+        [$mux findITerm A1] connect $leg
+    }
 }
 
 # Clock nets that reach no register or macro pin are routed on the two top
@@ -138,7 +172,7 @@ foreach branch {0 1 2 3} {
 if {$late > 0.0} {
     set root_pins [lmap iterm $tree_roots { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     set root_arrival [late_arrival [lindex $root_pins 0]]
-    set count [delay_clock_pin $root_pins [expr {$root_arrival + $late}] clk_core_root_delay]
+    set count [delay_clock_pin $root_pins [expr {$root_arrival + $late}] clk_core_root_delay sg13g2_buf_8]
     puts [format "clk_core root: %d buffers for %.3f ns" $count $late]
     set core_mean [mean [flop_arrivals {clk_core clk_axi}]]
 }
@@ -225,6 +259,20 @@ define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# ELECTRICAL LIMITS
+# Hold cells and setup repair can leave slow edges behind them. The stage
+# stops if any pin is still over a slew, capacitance or fanout limit.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+if {$violations > 0} {
+    utl::error FLW 953 "$violations pins over a slew, capacitance or fanout limit after the clock tree"
+}
 
 # GRAY BUSES
 # The bits of each pointer bus must reach their synchronizer within 1.0 ns of

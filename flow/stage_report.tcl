@@ -42,6 +42,11 @@ foreach clock [all_clocks] {
     }
 }
 
+# LIMITS
+report_check_types -max_slew -max_capacitance -max_fanout
+puts [format "Limit violations: slew %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
 # SIZE
 # Filler cells are counted apart.
 set instances 0
