@@ -220,6 +220,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: [llength $port_buffers] new ([join $port_buffers {, }])"
 
+# CORE RESET TREE
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper

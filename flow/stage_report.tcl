@@ -42,6 +42,23 @@ foreach clock [all_clocks] {
     }
 }
 
+# CORE RESET
+# Release of the core reset at the register pins of its tree, late at the slow
+# corner and early at the fast one, as for the clocks.
+set reset_pins [get_pins -quiet -of_objects [get_nets -quiet core_reset_level0_*_net] -filter "direction==input"]
+foreach edge {max min} {
+    set arrivals {}
+    foreach pin $reset_pins {
+        set arrival [get_property $pin arrival_${edge}_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals]} {
+        puts [format "%-12s %-6s %-5s %s" core_reset pins [expr {$edge eq "max" ? "late" : "early"}] [summary $arrivals]]
+    }
+}
+
 # LIMITS
 report_check_types -max_slew -max_capacitance -max_fanout
 puts [format "Limit violations: slew %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
