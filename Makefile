@@ -107,7 +107,7 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 # them.
 CAPTURE_SDC := constraints/singida_dc_capture.sdc
 CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/reset_tree.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+    flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
     2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
 old_results = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS)/$(file)))
@@ -141,7 +141,7 @@ $(BUILD)/cts_report.txt: $(BUILD)/cts.odb
 # Routes are judged here: the flow stops if global routing overflows, and the
 # report gives the timing ahead of detailed routing.
 GRT_INPUTS := $(BUILD)/cts.odb flow/after_place.mk flow/route.mk flow/pre_global_route.tcl \
-    flow/post_global_route.tcl
+    flow/post_global_route.tcl flow/hold_at_loads.tcl
 CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
 grt: $(BUILD)/grt.odb

@@ -224,8 +224,13 @@ puts "Port buffers: [llength $port_buffers] new ([join $port_buffers {, }])"
 source [file join [file dirname [info script]] reset_tree.tcl]
 
 # REPAIR
+# Setup first, then hold: delay cells go in front of the pins that miss hold,
+# and the tool's repair takes what is left.
+source [file join [file dirname [info script]] hold_at_loads.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) -placement
+repair_timing_helper -hold {*}$::hold_tool_args
 detailed_placement
 
 # TEST MODES
@@ -251,7 +256,8 @@ foreach {mode sdc margin} $test_modes {
     set first 0
     estimate_parasitics -placement
     report_worst_slack -min
-    repair_timing -hold -hold_margin $margin -verbose
+    repair_hold_at_loads $margin -placement
+    repair_timing -hold -hold_margin $margin -verbose {*}$::hold_tool_args
     detailed_placement
 }
 

@@ -1,9 +1,13 @@
+# The flow's own repairs after global routing are skipped
+# (SKIP_INCREMENTAL_REPAIR) and made here, so that hold delay goes in front
+# of the pins that miss hold, as after the clock tree.
+source [file join [file dirname [info script]] hold_at_loads.tcl]
+
 # CLOCK EDGES
-# Repair after global routing leaves clock nets alone, and a clock wire that
-# detours round a macro row can come out slower than the 0.2 ns limit. Its
-# driver takes the next size, or, at the largest size, a buffer halfway to
-# the slow pins takes them over. Data nets over a limit are buffered again in
-# the same pass.
+# Repair leaves clock nets alone, and a clock wire that detours round a macro
+# row can come out slower than the 0.2 ns limit. Its driver takes the next
+# size, or, at the largest size, a buffer halfway to the slow pins takes them
+# over.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -38,12 +42,26 @@ foreach inst [get_cells -filter "ref_name=~sg13g2_buf_*"] {
     }
     incr clock_repairs
 }
+detailed_placement
+global_route -end_incremental
+puts "Clock drivers repaired after global routing: $clock_repairs"
+
+# REPAIR
+estimate_parasitics -global_routing
 repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) -global_routing
+repair_timing_helper -hold {*}$::hold_tool_args
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
-puts "Clock drivers repaired after global routing: $clock_repairs"
 
 # ELECTRICAL LIMITS
 # The stage stops if any pin is left over a slew, capacitance or fanout
