@@ -140,7 +140,7 @@ $(BUILD)/cts_report.txt: $(BUILD)/cts.odb
 # GLOBAL ROUTE
 # Routes are judged here: the flow stops if global routing overflows, and the
 # report gives the timing ahead of detailed routing.
-GRT_INPUTS := $(BUILD)/cts.odb flow/after_place.mk flow/route.mk flow/pre_global_route.tcl \
+GRT_INPUTS := $(BUILD)/cts.odb tools/tools.mk flow/after_place.mk flow/route.mk flow/pre_global_route.tcl \
     flow/post_global_route.tcl flow/hold_at_loads.tcl
 CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
