@@ -37,11 +37,17 @@ LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.3 -max_slew 0.08
 # (CLOCK_TRUNK_TCL, read after the spine is built).
 LAYPNR_TRUNK_TCL := set_net_routing -layers Metal4-Metal5 [get_nets clk_scan_spine_*]
 
+# laypnr's hold repair also pads ends that meet the margin narrowly, with
+# buffers at places of its own choosing, which can be a shared stem. The
+# flow puts hold delay at the failing pins first (flow/hold_at_loads.tcl),
+# and the tool's repair is kept to the ends that still miss the margin.
+LAYPNR_HOLD_ARGS := -hold_missed_only
+
 # $(call layout,TARGETS,EXTRA_WORDS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
-    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" $(2) $(1)
+    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" HOLD_TOOL_ARGS="$(LAYPNR_HOLD_ARGS)" $(2) $(1)
 endef
 
 # $(call layout_script,SCRIPT,LOG): a script of OpenROAD commands, its output
