@@ -686,6 +686,26 @@ No port accepts a transfer while the logic behind it is in reset. The AXI
 slave holds ``awready``, ``wready`` and ``arready`` low until the core reset
 ends, and ``bvalid`` and ``rvalid`` are low in reset.
 
+The core reset, the output of the test-mode mux of ``u_core_reset``, clears
+the 4,738 registers of clk_core and clk_axi. It is distributed by a tree of
+its own, built after the clock tree. The register pins are cut by location
+into clusters of at most eight, each driven by a buffer at its centre, and
+these buffers are clustered again by eight, then by four and by two, up to a
+single buffer that a buf_16 beside the mux drives. Every pin is nine buffers
+from the mux. Placement alone had buffered the net like any other, with 2 to
+19 buffers in series (about 30 in release 1.1). The branch resets reach at
+most 29 register pins each and are buffered by the repair. The run of
+``00b2758`` gave these figures at global routing.
+
+==========================================  ===============  ===============
+core reset                                  slow corner      fast corner
+==========================================  ===============  ===============
+release at the pins after the clock edge    3.39 to 4.23 ns  1.35 to 1.91 ns
+of which in the tree, from the mux          1.39 to 2.23 ns  0.58 to 1.14 ns
+recovery slack                              +3.83 ns         +5.40 ns
+removal slack                               +1.69 ns         +0.70 ns
+==========================================  ===============  ===============
+
 Clocks
 ------
 
@@ -850,6 +870,52 @@ Timing budgets
   cycle. The SRAM inputs need about 1.0 ns of hold at the slow corner, so each
   used macro input gets delay cells, and the macro clock pins are balanced
   with the flops.
+* Hold delay goes in front of the pin that misses hold, never on a register
+  output that also feeds logic. In release 1.1 the delay for the EB read
+  address (``u_reader1/read_pointer[1]`` into ``u_buffer1`` pin ``B_ADDR[1]``,
+  0.3 ns of SRAM hold time at the fast corner) sat on the pointer's stem, and
+  the worst setup path into ``u_deskew/marker_far[1]`` carried 1.0 ns of it.
+* Transitions: at most 0.5 ns on every data net and 0.2 ns on every clock net
+  at the slow corner, in all three modes.
+
+The scan flop's setup time at the slow corner is 0.28 ns behind a sharp edge
+at D. It grows by 0.034 ns for each 0.1 ns of transition up to 0.52 ns, the
+second point of its table, and by 0.018 ns for each 0.1 ns beyond. A gate's
+delay grows by about 0.03 ns for each 0.1 ns at its input. A flop that drives
+a short net gives an edge of about 0.2 ns, so a 0.5 ns edge costs a path
+about 0.1 ns where it occurs, as setup time at a register or as delay at a
+gate. That is 1.4% of the core period. On release 1.1's worst path a weak
+xnor2_1 driving 122 fF gave a 1.57 ns edge, which slowed the next gate by
+about 0.25 ns, and the 0.76 ns edge at the D pin cost 0.15 ns of setup time.
+The SRAMs' own limit at their inputs is 0.595 ns, where their tables end.
+
+Sign-off holds the register clock pins to 150 ps at the typical corner, and
+the kit's buffers switch 1.46 to 1.54 times slower at the slow corner, so that
+is 0.23 ns there. A flop's clock-to-output delay grows by 0.04 ns for each
+0.1 ns of clock transition, so register pins 0.1 ns apart spend a fifth of
+the 0.2 ns skew aim. The clock limit of 0.2 ns leaves 0.03 ns of that for
+detailed routing. The tree itself aims at 0.08 ns at the register
+pins, because an aim near the limit raised the skew of clk_core at global
+routing from 0.24 to 0.34 ns.
+
+The placement repair reads both limits from the constraints. After the clock
+tree, clock buffers with a load pin over 0.17 ns are sized up and the data
+nets are repaired again. After global routing a clock driver over the limit
+is sized up or relieved by a repeater, and the data nets are repaired on the
+routes. Both stages stop if any pin is over a limit. In the run of
+``00b2758`` through global routing the limits bound as follows.
+
+=====================  ========================================================
+limit                  where it binds
+=====================  ========================================================
+data, 0.5 ns           placement: 197 nets over it, 874 buffers in 768 nets and
+                       276 cells sized. Global routing: 113 nets repaired. Two
+                       data nets are left above 0.4 ns.
+clock, 0.2 ns          the scan spine, which needs two trunks and a repeater,
+                       and the clk_core root delay, which needs a buf_8. Clock
+                       gate pins reach 0.18 ns, the register clock pins
+                       0.08 ns at most.
+=====================  ========================================================
 
 Scan
 ----
