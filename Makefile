@@ -239,8 +239,8 @@ endef
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 stage_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' $(2))
 
-ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) \
-    $(wildcard $(CAPTURE_SDC))
+ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/hold_at_loads.tcl tools/tools.mk flow/after_place.mk flow/route.mk \
+    $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 
 eco: $(BUILD)/eco.odb
 
@@ -255,7 +255,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
 	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) \
 	FILL_CELLS="$(call stage_setting,FILL_CELLS,flow/route.mk)" NUM_CORES=$(call flow_setting,NUM_CORES) \
-	    $(call layout_script,flow/eco.tcl,$(BUILD)/eco.log)
+	HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" $(call layout_script,flow/eco.tcl,$(BUILD)/eco.log)
 	grep -h 'worst slack' $(BUILD)/eco.log
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)

@@ -52,14 +52,17 @@ set_mode func
 
 # REPAIR
 # Fillers leave room for new cells. Setup and hold are repaired on extracted
-# wires.
+# wires, hold with delay cells in front of the pins that miss it.
+source [file join [file dirname [info script]] hold_at_loads.tcl]
 remove_fillers
 extract
 report_worst_slack -max
 report_worst_slack -min
 set before [net_pins]
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
+repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) {}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$::hold_tool_args
 detailed_placement
 
 # ROUTING

@@ -19,14 +19,17 @@ if {[info exists ::env(HOLD_TOOL_ARGS)]} {
 # other loads of its driver keep their timing. The tool's repair buffers at
 # the first driver along the path whose failing loads have the setup slack,
 # which can be a register output that also starts a late path. An end whose
-# own setup slack cannot pay for the delay is left to that repair.
+# own setup slack cannot pay for the delay is left to that repair. An empty
+# parasitics option keeps the extracted wires, and new nets go without.
 proc repair_hold_at_loads {margin parasitics} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inserted 0
     set left {}
     for {set round 0} {$round < 8} {incr round} {
-        estimate_parasitics $parasitics
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
         set ends [dict create]
         foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
                 -endpoint_path_count 1] {
