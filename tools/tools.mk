@@ -42,12 +42,13 @@ LAYPNR_TRUNK_TCL := set_net_routing -layers Metal4-Metal5 [get_nets clk_scan_spi
 # flow puts hold delay at the failing pins first (flow/hold_at_loads.tcl),
 # and the tool's repair is kept to the ends that still miss the margin.
 LAYPNR_HOLD_ARGS := -hold_missed_only
+HOLD_TOOL_ARGS := $(LAYPNR_HOLD_ARGS)
 
 # $(call layout,TARGETS,EXTRA_WORDS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
-    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" HOLD_TOOL_ARGS="$(LAYPNR_HOLD_ARGS)" $(2) $(1)
+    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" $(2) $(1)
 endef
 
 # $(call layout_script,SCRIPT,LOG): a script of OpenROAD commands, its output
