@@ -107,7 +107,8 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 # them back into the flow's results if an earlier stage of the flow cleared
 # them.
 CAPTURE_SDC := constraints/singida_dc_capture.sdc
-CTS_INPUTS := $(BUILD)/place.odb flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl \
+    flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
     2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
 old_results = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS)/$(file)))
@@ -140,7 +141,8 @@ $(BUILD)/cts_report.txt: $(BUILD)/cts.odb
 # GLOBAL ROUTE
 # Routes are judged here: the flow stops if global routing overflows, and the
 # report gives the timing ahead of detailed routing.
-GRT_INPUTS := $(BUILD)/cts.odb flow/after_place.mk flow/route.mk flow/pre_global_route.tcl
+GRT_INPUTS := $(BUILD)/cts.odb tools/tools.mk flow/after_place.mk flow/route.mk flow/pre_global_route.tcl \
+    flow/post_global_route.tcl flow/hold_at_loads.tcl
 CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
 
 grt: $(BUILD)/grt.odb
@@ -238,8 +240,8 @@ endef
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 stage_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' $(2))
 
-ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/after_place.mk flow/route.mk $(FUNC_SDC) $(SHIFT_SDC) \
-    $(wildcard $(CAPTURE_SDC))
+ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/hold_at_loads.tcl tools/tools.mk flow/after_place.mk flow/route.mk \
+    $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 
 eco: $(BUILD)/eco.odb
 
@@ -254,7 +256,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) CAPTURE_SDC_FILE=$(abspath $(CAPTURE_SDC)) \
 	HOLD_SLACK_MARGIN=$(call stage_setting,HOLD_SLACK_MARGIN,flow/after_place.mk) \
 	FILL_CELLS="$(call stage_setting,FILL_CELLS,flow/route.mk)" NUM_CORES=$(call flow_setting,NUM_CORES) \
-	    $(call layout_script,flow/eco.tcl,$(BUILD)/eco.log)
+	HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" $(call layout_script,flow/eco.tcl,$(BUILD)/eco.log)
 	grep -h 'worst slack' $(BUILD)/eco.log
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)
@@ -291,7 +293,7 @@ printf '%s\n' \
     'source $(abspath flow/stage_report.tcl)' > $(3).$(word 1,$(subst :, ,$(mode))).tcl
 $(call layout_script,$(3).$(word 1,$(subst :, ,$(mode))).tcl,$(3))
 )
-grep -h -A1 '^MODE\|^tns max\|^wns max\|^worst slack\|^Instances\|^Design area' $(3) | grep -v '^--'
+grep -h -A1 '^MODE\|^tns max\|^wns max\|^worst slack\|^Limit violations\|^Instances\|^Design area' $(3) | grep -v '^--'
 endef
 
 # VIEWS

@@ -25,20 +25,30 @@ endef
 # LAYOUT
 # The layout flow runs OpenROAD-flow-scripts with laypnr in place of openroad.
 # laypnr's tree builder copies clock gates, whose copies would not carry a
-# generated clock, and spends skew on timing unless a bound is given. Its own
-# options for both reach the flow's CTS_ARGS through CTS_TOOL_ARGS.
-LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.3
+# generated clock, and spends skew on timing unless a bound is given. It also
+# takes the constraints' clock transition limit (0.2 ns) as its aim at the
+# register pins, and clk_core then came out with 0.34 ns of skew. Its own aim
+# without that limit, 0.08 ns, gave 0.18 ns and is given explicitly. Its own
+# options reach the flow's CTS_ARGS through CTS_TOOL_ARGS.
+LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.3 -max_slew 0.08
 
 # laypnr estimates a clock trunk by the layers that it expects the router to
 # take, and needs its own command to know those of the scan spine
 # (CLOCK_TRUNK_TCL, read after the spine is built).
 LAYPNR_TRUNK_TCL := set_net_routing -layers Metal4-Metal5 [get_nets clk_scan_spine_*]
 
+# laypnr's hold repair also pads ends that meet the margin narrowly, with
+# buffers at places of its own choosing, which can be a shared stem. The
+# flow puts hold delay at the failing pins first (flow/hold_at_loads.tcl),
+# and the tool's repair is kept to the ends that still miss the margin.
+LAYPNR_HOLD_ARGS := -hold_missed_only
+HOLD_TOOL_ARGS := $(LAYPNR_HOLD_ARGS)
+
 # $(call layout,TARGETS,EXTRA_WORDS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
-    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" $(2) $(1)
+    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" $(2) $(1)
 endef
 
 # $(call layout_script,SCRIPT,LOG): a script of OpenROAD commands, its output
