@@ -3,6 +3,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 
+# The synchronizer links are held from repair, and take their scan wiring
+# here before they are held again.
+set held_links {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_links $net
+        $net setDoNotTouch 0
+    }
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -87,6 +97,15 @@ foreach inst $flops {
 }
 set followers [dict create]
 dict for {first second} $follower { dict set followers [$second getName] 1 }
+
+# A first stage goes beside its second stage. The asynchronous input then
+# takes the long wire, which repair may buffer, and the held link between the
+# stages stays short.
+dict for {first second} $follower {
+    set inst [$block findInst $first]
+    lassign [$second getLocation] x y
+    $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+}
 
 # A unit is a flop, or a first stage with its second stage.
 set units_by_tree [dict create]
@@ -260,6 +279,10 @@ if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
 }
 if {$spread > 10.0} {
     utl::error FLW 935 "Chain lengths differ by more than 10%"
+}
+
+foreach net $held_links {
+    $net setDoNotTouch 1
 }
 
 # The latches and their tie cell join the supply nets.
