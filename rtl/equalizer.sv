@@ -146,8 +146,8 @@ module equalizer #(
   // the step alone, as a sum with a zero tap would, by a flag that travels
   // with the read data and selects ahead of the sum's path.
   // With init_taps the lane reads the initialization taps in place of zero:
-  // the accumulator starts from tap 0 at 1.0 times x(n), and tap 0 is
-  // written back as 1.0 plus the step.
+  // the filter takes tap 0 at 1.0 times x(n) as the term of tap 0, and tap 0
+  // is written back as 1.0 plus the step.
   logic read_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,10 +231,15 @@ module equalizer #(
     end
   end
 
+  // The initialization start takes the place of tap 0's term, off the
+  // accumulator's path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_i <= '0;
       term_q <= '0;
+    end else if ((lane_cycle == 3'd2) && zero_taps && init_taps) begin
+      term_i <= TERM_W'(signed'(line[0][9:0])) <<< (COEF_W - 2);
+      term_q <= TERM_W'(signed'(line[0][19:10])) <<< (COEF_W - 2);
     end else begin
       term_i <= TERM_W'(filter_ii) - TERM_W'(filter_qq);
       term_q <= TERM_W'(filter_iq) + TERM_W'(filter_qi);
@@ -248,13 +253,8 @@ module equalizer #(
       acc_i <= '0;
       acc_q <= '0;
     end else if (lane_cycle == 3'd3) begin
-      if (zero_taps && init_taps) begin
-        acc_i <= ACC_W'(signed'(line[0][9:0])) <<< (COEF_W - 2);
-        acc_q <= ACC_W'(signed'(line[0][19:10])) <<< (COEF_W - 2);
-      end else begin
-        acc_i <= ACC_W'(term_i);
-        acc_q <= ACC_W'(term_q);
-      end
+      acc_i <= ACC_W'(term_i);
+      acc_q <= ACC_W'(term_q);
     end else begin
       acc_i <= acc_i + ACC_W'(term_i);
       acc_q <= acc_q + ACC_W'(term_q);
@@ -446,9 +446,9 @@ module equalizer #(
   zero_flag_with_regressor: assert property (@(posedge clk)
     read_zero |-> filter_x_i == 10'sd0 && filter_x_q == 10'sd0);
 
-  // The initialization start replaces a product that the zero regressor
+  // The initialization start replaces products that the zero regressor
   // has already made zero.
   init_replaces_zero_term: assert property (@(posedge clk)
-    (lane_cycle == 3'd3) && zero_taps && init_taps |-> term_i == '0 && term_q == '0);
+    (lane_cycle == 3'd2) && zero_taps && init_taps |-> filter_ii == '0 && filter_qq == '0 && filter_iq == '0 && filter_qi == '0);
 
 endmodule
