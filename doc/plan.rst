@@ -837,18 +837,31 @@ rst_b<b>_n         writer b: its input registers and sequence count clear at
                    core: the reset passes a two-flop synchronizer into clk_core.
                    While it is seen there, reader b discards its buffer (the read
                    pointer moves to the synchronized write pointer and the head is
-                   emptied), the deskew drops alignment, and no set is committed.
-                   Taps, snapshots, the current profile and the other branches
-                   are kept. The stream restarts at the next marker common to all
-                   four branches. rst_b_n must stay low for at least one bclk
-                   period.
+                   emptied) in every state of the branch, and BRESET<b> counts
+                   it. What the deskew does depends on the branch's state (see
+                   below). Taps, snapshots, the current profile and the other
+                   branches' buffers are kept. rst_b_n must stay low for at least
+                   one bclk period.
 =================  ==================================================================
 
-In release 1.1 a branch reset drops alignment and stops commits only for a
-branch in the sum, or for an enabled branch while not aligned. The reset of
-any other branch discards its buffer and is counted. A joining branch in
-reset is passed over at the sum's marker sets, with no wait and no time-out
-(see Branch enable above).
+The deskew takes a branch reset by the state of the branch and by the
+branch's enable copy, the clk_core copy of its ``BRANCH_EN`` bit (see Branch
+enable and Joining).
+
+* For a branch of the sum whose copy reads 1, alignment drops in the first
+  cycle in which the reset reaches the core. No set is committed while the
+  reset lasts, and the enabled branches align again at their next common
+  marker.
+* For a branch of the sum whose copy reads 0, the reset is latched in the
+  branch's fault flag. If the copy reads 1 again in slot cycle 7 before the
+  next decision edge, alignment drops at that edge and is regained as
+  above. If it still reads 0, the branch leaves the sum there and the flag
+  clears.
+* While not aligned, an enabled branch in reset holds off alignment until its
+  reset ends.
+* While aligned, a joining branch in reset is passed over at the sum's marker
+  sets, with no wait and no time-out.
+* The reset of a disabled branch is only counted.
 
 The assertion of a branch reset reaches the core logic only through its
 synchronizer, so no core register sees it inside its setup window. The writer
