@@ -307,7 +307,12 @@ ECO layout.
      - minor
      - Lead and lag are taken at the ports against the latest branch of the
        sum, and only a lead plus the backlog is bounded by 200.
-     - documented, no test with a backlog
+     - branch_enable scenarios lead_backlog, a lead of 110 with a backlog of
+       about 112, one joiner releasing its held marker with a time-out and
+       one enabled after its marker went by, both given up at the first edge
+       with a member above 200 entries; lag_sweep, lags of 108 to 188 with no
+       backlog, each set waiting the lag to within 2 slots. Lags with a
+       backlog other than that of joiner_overflow are not run
    * - DR-E11
      - The overflow row said that a disabled branch fills only while in
        reset or enabled, but in reset its writer accepts nothing, and a
@@ -341,9 +346,16 @@ ECO layout.
        symbols after the marker set, and late_marker192, a lag of 192 enabled
        5 symbols after it, each with one time-out and a join at the next
        marker set; both fail on the RTL of a3ea663. Other lags in the window
-       were run only before the fix, on a scratch copy of the bench. No
-       joiner is judged within a few entries of 200 with a count below 200,
-       and the leading case with a backlog has no test
+       were run only before the fix, on a scratch copy of the bench.
+       distance199 and distance200 judge a joiner whose last marker lies 199
+       or 200 entries back, all popped, at the sum's marker set.
+       distance201 and distance200_cycle6 add to 200 or 199 popped entries
+       one that shows in slot cycle 6, and distance199_cycle7 one that shows
+       in cycle 7 only. Each asserts its distance and the commit edge that
+       its decision gives, and all but distance201 failed on copies of the
+       deskew with an off-by-one in the wait condition, the count or the
+       cycle read. lead_backlog runs the leading case with a backlog both
+       ways (see DR-E10)
 
 Release 2.0: branch enable in the RTL, spare cells, a new layout
 ----------------------------------------------------------------
