@@ -60,9 +60,13 @@ report_worst_slack -max
 report_worst_slack -min
 set before [net_pins]
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) {}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$::hold_tool_args
+# The setup and hold repairs may lengthen wires again, so the limits are
+# repaired once more on their result.
+repair_design -verbose
 detailed_placement
 
 # ROUTING
@@ -94,5 +98,15 @@ check_placement
 extract
 report_worst_slack -max
 report_worst_slack -min
+
+# ELECTRICAL LIMITS
+# The stage stops if any pin is left over a slew, capacitance or fanout
+# limit on the extracted wires.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+if {$violations > 0} {
+    utl::error FLW 980 "$violations pins over a slew, capacitance or fanout limit after the routed ECO"
+}
 write_db $::env(ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
