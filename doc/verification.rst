@@ -13,27 +13,38 @@ Testbench
 with its own phase and ppm offset, and the AXI4-Lite port. The reference
 model ``tb/singida_dc_model.sv`` is written from the specification and takes
 the width ``COEF_W`` from the RTL's initial tap value, so the same bench runs
-at every width. The SRAMs are observed only through the bench's own model of
-the macro, which records every access. The bench compares with the model:
+at every width. Beside the set-level model it keeps the state of each branch
+at every decision edge (disabled, joining, in the sum, stale), the members of
+each set, and the 32 snapshot valid bits with ``STATUS[15:8]`` edge by edge.
+The SRAMs are observed only through the bench's own model of the macro, which
+records every access. The bench compares with the model:
 
 * every output symbol, decision, tag and frame flag, and its latency from the
   slot in which the set was issued;
 * every coefficient written to a bank, every saved snapshot and every
-  restored or rescaled tap set;
-* every decision against the point that was sent, once the taps are trained;
+  restored, rescaled, zero or initialization tap set;
 * the counters and status bits at the end of each run and, where the run
   says so, while they count.
 
-Every run has a watchdog, and a failing run ends the simulator with a
-non-zero exit. The runs are the entries of ``bench.plusargs`` in
-``design.json``.
+The workload run also checks every decision against the point that was sent,
+once the taps are trained. Every run has a watchdog, and a failing run ends
+the simulator with a non-zero exit. The runs are the entries of
+``bench.plusargs`` in ``design.json``. The ``branch_enable`` and
+``snapshots`` runs take their scenarios in turn, each from ``rst_n`` with
+settings of its own and with a verdict line of its own, and each scenario can
+also be run alone by its name (``+test=NAME``). Sign-off's design check
+allows twelve runs, which is why these cases are grouped into two runs. The
+runs from ``registers`` to ``counters`` leave ``BRANCH_EN`` at 0xF
+(``CONTROL`` reads 0xF1 or 0xF0) and expect ``IN_SUM`` in ``STATUS``.
 
 ==================  ===================================================================  ==============
 run                 content                                                              review rows
 ==================  ===================================================================  ==============
 ``workload``        line rate with skews up to 192 symbols, an echo channel with noise,   DR-1 to DR-3,
-                    12 profile switches at every arrival phase of the slowest branch,     DR-15, DR-16
-                    every bank write and snapshot against the model, the figures below
+                    12 profile switches at every arrival phase of the slowest branch,     DR-15, DR-16,
+                    branch 1 out of the sum in frame 9 and joining at the switch set of   DR-E6
+                    frame 10, every bank write and snapshot against the model, the
+                    figures below
 ``registers``       every register, strobes, address and data apart, reads while a        DR-10
                     counter steps, requests on the first edges after reset
 ``reset_core``      rst_n in mid-traffic, transfers offered on each of the first edges    DR-10
@@ -46,15 +57,22 @@ run                 content                                                     
 ``slip``            a dropped and a repeated symbol in mid-frame on one branch, and an    DR-5
                     overflow on every branch
 ``votes``           tags that disagree between branches, with and without a majority
-``snapshots``       switches into profiles with and without a snapshot, one profile       DR-11, DR-13
-                    reached from two old profiles, return to the reset profile
+``snapshots``       8 scenarios on snapshots and their valid bits (see Snapshot           DR-11, DR-13,
+                    scenarios)                                                            DR-E7, DR-R1,
+                                                                                          DR-R2, DR-R6 to
+                                                                                          DR-R8
 ``switch_writes``   writes to the incoming profile's registers in the switch slot         DR-9
 ``counters``        the TIMEOUT counter up to its saturation, SETS and STATUS
+``branch_enable``   30 scenarios on branch enable (see Branch enable scenarios)           DR-E1 to DR-E4,
+                                                                                          DR-E6 to DR-E12
 ==================  ===================================================================  ==============
 
 The workload run prints these figures, which the sign-off goals read. The
-values are those of ``signoff run --only lock,design,bench,coverage,mutants``
-on the RTL of the commit that added the testbench.
+values are those that the workload run of ``make bench-four-state`` printed
+on the frozen RTL (``e69b1da``). The bench check of sign-off (``signoff
+run --only lock,design,bench``) gave the same on that commit, and the same
+as ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
+the commit that added the testbench.
 
 =========================  ==========  ===============
 figure                     value       limit
@@ -70,19 +88,26 @@ repeated_symbols           0           0
 tag_errors                 0           0
 =========================  ==========  ===============
 
-On the RTL of commit d0319cc (clock gates in the RTL, the combiner's low
-product narrowed), coverage was 100% of lines (823) and branches (295), and
-the mutants check caught all 30 general mutants (one replaced as proved
-equivalent) and 19 of 20 in control logic. On the RTL
-frozen at 6aae237 it had been 29 of 30 and 19 of 20. The survivor of bit 3 of
-the combiner's low product is gone with the twelve flops that held bits 5:0,
-which no carry left. The remaining survivor was worked through and found
-unable to change any output:
+The coverage and mutants checks of sign-off give these figures on the frozen
+RTL.
 
-* Inverting the load of the deskew's ``set_sample`` at the slot end: the
-  register is read only at cycle 0 of the slot, where both loads hold the same
-  set. Only an RTL assertion sees the difference, and the mutants are run
-  without assertions.
+=========================  ================================================
+figure                     frozen RTL (``e69b1da``)
+=========================  ================================================
+lines covered              (figures from the sign-off run of release 2.0)
+branches covered           (figures from the sign-off run of release 2.0)
+general mutants caught     (figures from the sign-off run of release 2.0)
+control mutants caught     (figures from the sign-off run of release 2.0)
+=========================  ================================================
+
+The latest figures are those of the sign-off coverage check on the RTL
+before the freeze: 100% of lines and branches. The mutants have not yet been
+drawn on the frozen RTL. The control mutant that the draws on release 1.0's, release
+1.1's and release 2.0's first RTL left alive was the deskew's ``set_sample``
+loaded with ``slot_end`` inverted. The register is read only in slot cycle 0,
+where both loads hold the same set, so no output changes. Only an RTL
+assertion sees the difference, and the mutants are run without assertions
+(see Bench with assertions).
 
 The equalizer converges at ``COEF_W = 12`` with the step sizes of the
 workload run: after training, the largest distance between an output and its
@@ -90,6 +115,249 @@ decision is 7 to 12 LSB against half spacings of 26 to 256. A profile that
 starts untrained in 256-QAM behind a strong echo does not converge at any
 step size from 64 to 255, at width 12 or 16, because its first decisions are
 mostly wrong. The workload therefore trains in QPSK first, as a modem does.
+
+Branch enable scenarios
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``branch_enable`` run takes 30 scenarios. The bench's sum model follows
+each set's members, the joins, the sets passed over and the give-ups, and
+drops the sum on a reset of a member as the specification does. It reports a
+commit with an empty sum, a missing member head, markers on part of the sum,
+a sequence gap in the sum, a joiner left out while no member had passed 200
+entries, an alignment without a marker on an enabled branch, and a commit at
+a decision edge where a member's reset, seen while its enable copy read 0,
+drops alignment.
+
+==========================  ============================================================  ===============
+scenario                    content                                                       review rows
+==========================  ============================================================  ===============
+``disable_traffic``         a branch disabled in mid-traffic, then held in reset with
+                            its valid low: stream, latency and counts unchanged
+``rejoin_lag0``,            rejoins lagging the sum by 0, 100 and 192 symbols and         DR-E1
+``rejoin_lag100``,          leading it by 192, each at the first common marker with no
+``rejoin_lag192``,          time-out
+``rejoin_lead192``
+``rejoin_lead_late``        a leading joiner enabled after its marker went by, passed     DR-E6
+                            over and joining at the next marker
+``late_marker150``,         lagging joiners enabled just after a marker set of the sum:   DR-E12
+``late_marker192``          one time-out, then a join at the next marker set
+``no_marker``               a joiner that never sends a marker: one time-out, no          DR-E1
+                            overflow, its enable bit cleared
+``last_in_sum``             the last branch of the sum disabled while another joins: no   DR-E2, DR-E7
+                            output, then realignment on the joiner alone with the
+                            initialization taps
+``near_full``               a branch disabled with its buffer near full, with every Gray  DR-E3, DR-E11
+                            pointer step checked and no overflow counted
+``enable_in_reset``         a branch enabled while in reset: no wait, no time-out         DR-E6
+``sum_votes``               the vote with 3, 2 and 1 branches in the sum
+``all_disabled``            every branch disabled, then realignment with the              DR-E7
+                            initialization taps on every lane
+``switch_slot``             enable writes in the slot of a profile commit and in the
+                            switch slot
+``overflow_disabled``       an overflow of a disabled branch: counted, alignment kept     DR-E11
+``clear_meets_write``,      a ``CONTROL`` write on the edge of the block's clear: the     DR-E9
+``clear_meets_byte1``       write wins with byte 0 strobed, the clear otherwise
+``enable_blink``            a disable undone before the decision edge leaves a member     DR-E8
+                            untouched
+``member_faults``           a member's reset and sequence gaps drop alignment at once
+``distance199``,            a joiner whose last marker lies 199 or 200 entries back, all  DR-E6, DR-E12
+``distance200``             popped, at the sum's marker set: at 199 passed over with no
+                            wait, then its held marker released with one time-out and
+                            a join a frame later; at 200 the set waits 24 symbols for
+                            it and it joins
+``distance201``,            200 or 199 entries popped and one more written between edges  DR-E6, DR-E12
+``distance200_cycle6``,     D-5 and D-4 of the decision edge D, so that it shows in slot
+``distance199_cycle7``      cycle 6 (distance 201 and 200, the set waits), or 199
+                            popped and one written between D-4 and D-3, which shows in
+                            cycle 7 only (distance 199, passed over)
+``joiner_overflow``         a branch disabled with a full buffer and enabled again four   DR-E11
+                            edges after the decision edge: its overflow reaches the
+                            core while it joins, four sets in a row are committed
+                            around it, alignment is kept, and it joins at its marker
+``wait_reset``              a member reset 40 symbols into a wait for a joiner that
+                            lags by 120: alignment drops at once, no give-up and no
+                            time-out; with the member disabled the others align on the
+                            markers of frame 2, and the member joins a frame later
+``give_up_reset``           a member reset that reaches the core in slot cycle 7 of the
+                            edge at which a joiner without markers would be given up:
+                            nothing committed, no give-up, its enable bit kept
+``lag_sweep``               rejoins at lags of 108 to 188 symbols in steps of 8 with no   DR-E1
+                            backlog: each set waits the lag to within 2 slots, the
+                            fullest member holds the lag plus 0 to 3 entries, no
+                            time-out
+``lead_backlog``            two joiners that lead by 110 with a backlog of about 112:     DR-E10, DR-E12
+                            one holds its marker and releases it with a time-out, the
+                            other is enabled after its marker went by; the set waits
+                            until a member passes 200 and gives both up (three
+                            time-outs, both enable bits cleared)
+==========================  ============================================================  ===============
+
+The ten scenarios from ``distance199`` on read each joiner decision back from
+the buffer traffic that the SRAM model records: the first decision edge D at
+which every branch of the sum holds its marker head, the joiner's distance
+at D as the deskew counts it (the pops since its last marker plus the
+entries that reach the occupancy in slot cycle 6), and the edge at which the
+set is committed. Each asserts the distance it was built for and the commit
+edge that the decision gives: D when the joiner is passed over, the first
+edge at which the joiner holds its marker when the set waits for it, and the
+first edge with a member above 200 entries in slot cycle 6 when it gives up.
+The timed scenarios hold the latest member before its marker and release it
+so that its write fixes D, and assert the probe's record of the timed write
+against the planned edge. On copies of the deskew, ``distance200`` and
+``distance200_cycle6`` failed with the wait condition made strictly above 200,
+``distance199`` and ``distance199_cycle7`` failed with a popped marker
+counted as 1, and ``distance200_cycle6`` and ``distance199_cycle7`` failed with
+the distance taken in slot cycle 7, which the static scenarios pass. These
+copies are not kept.
+
+The zero taps of a join or of a stale lane, and the initialization taps of an
+aligning set whose lanes are all stale, are checked at every such slot,
+against the model and as a check of their own (DR-E4, DR-R7).
+
+The expected counts of ``wait_reset`` were corrected once the sum model
+dropped the sum on a member's reset. After the reset of branch 1
+during the wait, the set of frame 2 is an alignment of branches 0, 2 and 3,
+so the scenario expects alignments at frames 0 and 2 and a single join, that
+of branch 1 at frame 3. The earlier expectation, branch 3 joining at frame 2,
+followed the bench's sum model, which had not dropped the sum on the reset.
+At the ports the two readings give the same set, and STATUS read after the
+reset shows the drop.
+
+Snapshot scenarios
+~~~~~~~~~~~~~~~~~~
+
+The ``snapshots`` run takes 8 scenarios. ``snapshot_profiles`` is the
+earlier profile and tap-shift sequence, with ``BRANCH_EN`` at 0xF. It checks
+the old and new profile, the restore or rescale and the shift of every
+switch in the bank traffic, tap 0 entering profile 2 at a quarter both
+through profile 1 and from profile 0, and STATUS at the end against the
+model. The other seven state their outcome with their settings, and the run
+checks it once the stream has drained:
+
+* for every switch and every lane that a bank is known to hold, which
+  snapshot the bank reads in the switch slot and what it writes back:
+  restore (the new profile's snapshot), rescale (its own snapshot of the old
+  profile), zero taps or the initialization taps, in the bank traffic and in
+  the model;
+* every read of ``STATUS[15:8]`` that the scenario states, at once against
+  the value that it gives and at the end against the model's bits at the
+  read's edge;
+* the model's 32 bits at the end;
+* the alignments, the joins, and the slots of lanes that enter the sum stale,
+  with how many of them read the initialization taps;
+* every symbol outside the scenario's loss windows reaching the output once,
+  with its frame's tag, and the counters and STATUS at the end as in every
+  run.
+
+The bench does not read the 32 bits in the RTL. It sees them only through
+``STATUS[15:8]``, the OR over lanes, and through the snapshot that each bank
+reads at a switch.
+
+==========================  ============================================================  ===============
+scenario                    content                                                       review rows
+==========================  ============================================================  ===============
+``snapshot_profiles``       ``BRANCH_EN`` 0xF: profiles 1, 2, 0, 5, 1, 2, 0 and 7, no     DR-11, DR-13
+                            adaptation in the first two frames, rst_n in frame 4 so
+                            that profile 2 is reached again with no snapshot, and
+                            ``TAPSHIFT[0]`` written 5 in frame 6, which acts at the
+                            next switch as a left shift by 5 with saturation
+``snapshot_fault_restore``  ``BRANCH_EN`` 0xF: switch 0 to 1, ``rst_b2_n`` in             DR-R1
+                            mid-frame, realignment, and the switch back restores
+                            every lane; a second reset of branch 2, and a
+                            realignment that is itself the switch 0 to 1, which
+                            restores as well
+``snapshot_join_switch``    profiles 0 and 2 saved by the whole sum, branch 3 disabled    DR-R2
+                            (every bit clears) and joining at the switch set 5 to 2,
+                            where lane 3 reads zero taps and the others rescale; the
+                            switch back to 5 rescales every lane, because the bits of
+                            profile 5 name lanes 0 to 2 alone, and the next switch to
+                            2 restores all four
+``snapshot_leave_commit``   branch 1 disabled two edges before the commit of the          DR-R2
+                            switch 0 to 1, which is committed without it and rescales;
+                            STATUS at the commit, one edge after it (every bit clear)
+                            and after the save (lanes 0, 2 and 3); after branch 1
+                            rejoins the switch back to 0 rescales every lane, and the
+                            next switch restores all four
+``snapshot_frozen``         sum {0, 1} and a switch, then sum {0} with branch 1           DR-E7, DR-R7
+                            disabled for two frames, then one write that enables
+                            branch 1 and disables branch 0: the sum empties, branch 1
+                            aligns alone with the initialization taps, and the switch
+                            to profile 0, whose snapshot of lane 1 holds taps frozen
+                            two frames earlier, rescales; no frozen snapshot is
+                            restored
+``snapshot_members``        profile 1 saved by all four lanes, branch 3 disabled, and     DR-R6
+                            the switch back to 1 rescales lanes 0 to 2 (the sum
+                            shrank); profile 1 then saved by the three, branch 3
+                            rejoins, and the switch back to 1 rescales every lane (the
+                            sum grew); profiles 1 and 5 are both 16-QAM
+``realign_all_stale``       every branch disabled while aligned and enabled again: all    DR-R7
+                            four lanes align with the initialization taps; then sum
+                            {0} and one write that swaps branch 0 for branch 1, which
+                            aligns alone at a switch set and reads the initialization
+                            taps in place of the rescale
+``blink_fault``             ``BRANCH_EN[2]`` written 0 at D-8 and 1 at D-2, and an        DR-R8
+                            ``rst_b2_n`` pulse that the core sees only while the copy
+                            reads 0; the set before D carries sequence 15 and the
+                            restarted stream begins with sequence 0 and no marker:
+                            STATUS aligned at D-4 and D and dropped at D+4, nothing
+                            committed at D, one count in BRESET2, and no symbol out
+                            between the drop and the realignment
+==========================  ============================================================  ===============
+
+Lane snapshot rules and BRANCH_EN 0xF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the lane snapshot rules, 13 of the 20 scenarios of ``branch_enable``
+from ``disable_traffic`` to ``member_faults`` expect other snapshot bits,
+switch outcomes or taps than release 1.1 gave for the same stimulus. Their
+stimulus and their own checks are those of release 1.1's bench, and every
+difference comes through the model.
+
+* A lane that becomes stale clears every bit, so ``STATUS[15:8]`` lacks bits
+  that release 1.1 kept, in ``disable_traffic``, ``near_full``,
+  ``enable_in_reset``, ``sum_votes``, ``overflow_disabled`` and
+  ``enable_blink``.
+* A switch rescales where release 1.1 restored, because a lane went stale
+  after the save, in ``rejoin_lag0``, ``rejoin_lag100``, ``late_marker150``,
+  ``late_marker192`` and ``switch_slot``.
+* The joiner in ``last_in_sum`` and every lane in ``all_disabled`` align with
+  the initialization taps in place of zero taps, and their bits differ too.
+
+In the other seven (``rejoin_lag192``, ``rejoin_lead192``,
+``rejoin_lead_late``, ``no_marker``, ``clear_meets_write``,
+``clear_meets_byte1`` and ``member_faults``) no bit that release 1.1 sets is
+missing from the OR over lanes, and no switch returns to a profile saved
+before a lane went stale.
+
+We ran the bench of ``e69b1da`` on release 1.1's RTL, the RTL of ``e76bb70``
+with its patch applied in a scratch copy that is not kept, through ``make
+bench-four-state`` with ``SCRIPT_RTL_DIR`` and ``BENCH_TESTS``. Exactly these 13 failed, each
+on the difference named above: ``STATUS`` at rest in the first six, the
+snapshot read at a switch in the next five, and the taps of the aligning
+slot in the last two. The other seven passed. Of the ten joiner scenarios,
+``joiner_overflow`` and ``wait_reset`` failed on ``STATUS`` at rest and
+``lag_sweep`` on a restore, for the same reasons. Where release 1.1 restored
+after the sum had grown (``rejoin_lag100``, ``late_marker150``), its first
+output after the switch came out at about 1.23 times the model's.
+
+Every run whose ``BRANCH_EN`` stays at 0xF gives release 1.1's output. These
+are ``registers``, ``reset_core``, ``reset_branch``, ``reset_commit``,
+``skew``, ``slip``, ``votes``, ``switch_writes`` and ``counters``, and the
+scenarios ``snapshot_profiles``, ``snapshot_fault_restore`` and
+``member_faults``. All of them passed on release 1.1's RTL in the same
+scratch run, so release 1.1 gives the outputs, bank writes, counters and
+final ``STATUS`` that the model of the lane snapshot rules gives. With every
+enable at 1 no lane becomes stale, every save sets all four lanes, and the
+model restores exactly where release 1.1's single bit is set, as the
+specification gives in Snapshot valid bits. The assertions
+``full_sum_kept``, ``full_sum_fresh``, ``full_switch_saves_all`` and
+``uniform_lanes_kept`` check the RTL's side of that argument in every run of
+``make bench-four-state``. The ``workload`` run writes 0xD in frame 9, so its
+switches 4 to 6 and 6 to 1 in frames 11 and 12 rescale where release 1.1
+restores, and it failed on release 1.1's RTL at the first of them. Its
+figures are unchanged. ``blink_fault`` writes 0xB for six cycles. On
+release 1.1's RTL alignment did not drop at D, and the set committed there
+took symbol 608 of branch 2 beside symbol 560 of the others.
 
 Own scripts
 -----------
@@ -233,175 +501,69 @@ The run leaves out:
 Bench with assertions
 ---------------------
 
-The RTL's source holds 37 concurrent assertions, 22 of them in the deskew.
-Sign-off runs the bench in Verilator, which checks none of them, so ``make
-bench-four-state`` runs every run that ``design.json`` lists, with its
-sources and clock period, in the four-state simulator with the kit's cell
-models and the bench's own SRAM model. A run passes when the simulator exits
-0, which it does not after a failed assertion or an ``$error``, and when the
-bench's last verdict is BENCH PASS. Each run takes one thread, three at a
-time, with ``branch_enable`` started first.
+The RTL's source holds 49 concurrent assertions, 28 of them in the deskew
+and 6 in profile control. Sign-off runs the bench in Verilator, which checks
+none of them, so ``make bench-four-state`` runs every run that
+``design.json`` lists, with its sources and clock period, in the four-state
+simulator with the kit's cell models and the bench's own SRAM model. A run
+passes when the simulator exits 0, which it does not after a failed
+assertion or an ``$error``, and when the bench's last verdict is BENCH PASS.
+Each run takes one thread, ``BENCH_JOBS`` at a time (3 unless given), with
+``branch_enable`` and ``counters`` started first. The target is part of
+``make check``.
 
-On the RTL and bench of the commit that added the target, all twelve runs
-passed with no assertion failing. They took 31 to 34 s of wall time with
-three jobs on a machine shared with other work (load average about 9), of
-which ``branch_enable`` alone took 19 to 32 s. The target is part of
-``make check``, to which it adds about half a minute.
+These assertions check the lane snapshot rules, the initialization taps and
+the held blink fault. ``stale_lane_holds_no_bit`` and
+``restore_on_exact_match`` stand once for each of the eight profiles.
+
+============================  ===============  =============================================================
+assertion                     module           what must hold
+============================  ===============  =============================================================
+``full_sum_kept``             deskew           with every enable copy at 1, an empty or full sum stays empty
+                                               or full
+``full_sum_fresh``            deskew           with every enable copy at 1 and the sum empty or full, no lane
+                                               becomes stale
+``fault_wins_over_disable``   deskew           a fault drop at a slot end leaves the stale lanes as they were
+``blink_term_exact``          deskew           the blink term of the decision is the OR of the held faults of
+                                               the sum's members
+``blink_drops_alignment``     deskew           a held fault of a member still in the sum drops alignment, and
+                                               nothing is committed at that edge
+``init_only_when_all_stale``  deskew           a commit stages the initialization taps exactly when it aligns
+                                               a set whose members are all stale
+``valid_clear_wins``          profile control  every bit is 0 at the edge after a clear, even with a save in
+                                               the same cycle
+``full_switch_saves_all``     profile control  a switch with no lane stale in this cycle or the last saves all
+                                               four lanes
+``uniform_lanes_kept``        profile control  bits that agree across the lanes in every profile keep
+                                               agreeing while each save sets none or all four
+``stale_lane_holds_no_bit``   profile control  a lane stale in this cycle and the last holds no bit of the
+                                               profile
+``restore_on_exact_match``    profile control  a switch to the profile restores exactly when its bits before
+                                               the commit equal the lanes not stale in this cycle or the
+                                               last, and there is at least one
+``init_replaces_zero_term``   equalizer        the initialization start replaces only products that the zero
+                                               regressor has already made zero
+============================  ===============  =============================================================
+
+On the frozen RTL (``e69b1da``) all twelve runs passed with no assertion
+failing. With ``BENCH_JOBS=4`` they took 48 s of wall time on a machine
+shared with other work (load average about 15).
 
 ``make bench-four-state-case`` shows that the assertions are compiled in and
 stop a run. It applies ``tests/cases/bench_set_sample_early.patch`` to a
 copy of the RTL, which loads the deskew's ``set_sample`` in every slot cycle
 but the last, where the equalizer reads it only in slot cycle 0. This is the
-one control mutant that the sign-off mutants check leaves alive, because no
+control mutant that the sign-off mutants check leaves alive, because no
 output changes. The ``registers`` run then ends with BENCH PASS from the
 bench's own checks and still fails, on ``issue_held_for_slot``. The case is
 part of ``make check`` and of ``make script-cases``, and takes about 2 s.
 
-Release 1.1
+Weak points
 -----------
 
-The branch enable bench was written as part of release 1.1's patch and is now
-the bench of release 2.0. Its model keeps each branch's state at every
-decision edge (disabled, joining, in the sum, stale) with the sum, the
-members of each set, the joins, the sets passed over and the give-ups, and
-reports a commit with an empty sum, a missing member head, markers on part of
-the sum, a sequence gap in the sum, a joiner left out while no member had
-passed 200 entries, and an alignment without a marker on an enabled branch.
-The existing runs write ``CONTROL`` as 0xF1 and 0xF0 and expect ``IN_SUM`` in
-``STATUS``. The design check allows twelve runs, so the new cases form one
-run, ``branch_enable``, of 30 scenarios, each from ``rst_n`` and each also
-runnable alone. The ``workload`` run drops branch 1 in frame 9 and rejoins it
-at the profile switch of frame 10, with the figures of release 1.0.
-
-==========================  ============================================================  ===============
-scenario                    content                                                       review rows
-==========================  ============================================================  ===============
-``disable_traffic``         a branch disabled in mid-traffic, then held in reset with     DR-E5
-                            its valid low: stream, latency and counts unchanged
-``rejoin_lag0``,            rejoins lagging the sum by 0, 100 and 192 symbols and         DR-E1
-``rejoin_lag100``,          leading it by 192, each at the first common marker with no
-``rejoin_lag192``,          time-out
-``rejoin_lead192``
-``rejoin_lead_late``        a leading joiner enabled after its marker went by, passed     DR-E6
-                            over and joining at the next marker
-``late_marker150``,         lagging joiners enabled just after a marker set of the sum:   DR-E12
-``late_marker192``          one time-out, then a join at the next marker set
-``no_marker``               a joiner that never sends a marker: one time-out, no          DR-E1
-                            overflow, its enable bit cleared
-``last_in_sum``             the last branch of the sum disabled while another joins: no   DR-E2, DR-E7
-                            output, then realignment on the joiner
-``near_full``               a branch disabled with its buffer near full, with every Gray  DR-E3, DR-E11
-                            pointer step checked and no overflow counted
-``enable_in_reset``         a branch enabled while in reset: no wait, no time-out         DR-E6
-``sum_votes``               the vote with 3, 2 and 1 branches in the sum
-``all_disabled``            every branch disabled, then realignment with zero taps on     DR-E7
-                            every lane
-``switch_slot``             enable writes in the slot of a profile commit and in the
-                            switch slot
-``overflow_disabled``       an overflow of a disabled branch: counted, alignment kept     DR-E11
-``clear_meets_write``,      a ``CONTROL`` write on the edge of the block's clear: the     DR-E9
-``clear_meets_byte1``       write wins with byte 0 strobed, the clear otherwise
-``enable_blink``            a disable undone before the decision edge leaves a member     DR-E8
-                            untouched
-``member_faults``           a member's reset and sequence gaps drop alignment at once
-``distance199``,            a joiner whose last marker lies 199 or 200 entries back, all  DR-E6, DR-E12
-``distance200``             popped, at the sum's marker set: at 199 passed over with no
-                            wait, then its held marker released with one time-out and
-                            a join a frame later; at 200 the set waits 24 symbols for
-                            it and it joins
-``distance201``,            200 or 199 entries popped and one more written between edges  DR-E6, DR-E12
-``distance200_cycle6``,     D-5 and D-4 of the decision edge D, so that it shows in slot
-``distance199_cycle7``      cycle 6 (distance 201 and 200, the set waits), or 199
-                            popped and one written between D-4 and D-3, which shows in
-                            cycle 7 only (distance 199, passed over)
-``joiner_overflow``         a branch disabled with a full buffer and enabled again four   DR-E11
-                            edges after the decision edge: its overflow reaches the
-                            core while it joins, four sets in a row are committed
-                            around it, alignment is kept, and it joins at its marker
-``wait_reset``              a member reset 40 symbols into a wait for a joiner that
-                            lags by 120: alignment drops at once, no give-up and no
-                            time-out; with the member disabled the others align on the
-                            same markers, and the member joins a frame later
-``give_up_reset``           a member reset that reaches the core in slot cycle 7 of the
-                            edge at which a joiner without markers would be given up:
-                            nothing committed, no give-up, its enable bit kept
-``lag_sweep``               rejoins at lags of 108 to 188 symbols in steps of 8 with no   DR-E1
-                            backlog: each set waits the lag to within 2 slots, the
-                            fullest member holds the lag plus 0 to 3 entries, no
-                            time-out
-``lead_backlog``            two joiners that lead by 110 with a backlog of about 112:     DR-E10, DR-E12
-                            one holds its marker and releases it with a time-out, the
-                            other is enabled after its marker went by; the set waits
-                            until a member passes 200 and gives both up (three
-                            time-outs, both enable bits cleared)
-==========================  ============================================================  ===============
-
-The ten scenarios from ``distance199`` on read each joiner decision back from
-the buffer traffic that the SRAM model records: the first decision edge D at
-which every branch of the sum holds its marker head, the joiner's distance
-at D as the deskew counts it (the pops since its last marker plus the
-entries that reach the occupancy in slot cycle 6), and the edge at which the
-set is committed. Each asserts the distance it was built for and the commit
-edge that the decision gives: D when the joiner is passed over, the first
-edge at which the joiner holds its marker when the set waits for it, and the
-first edge with a member above 200 entries in slot cycle 6 when it gives up.
-The timed scenarios hold the latest member before its marker and release it
-so that its write fixes D, and assert the probe's record of the timed write
-against the planned edge. On copies of the deskew, ``distance200`` and
-``distance200_cycle6`` failed with the wait condition made strictly above 200,
-``distance199`` and ``distance199_cycle7`` failed with a popped marker
-counted as 1, and ``distance200_cycle6`` and ``distance199_cycle7`` failed with
-the distance taken in slot cycle 7, which the static scenarios pass. These
-copies are not kept.
-
-The zero taps of a join or of a stale lane are checked at every such slot,
-against the model and as a check of their own (DR-E4). On the patched RTL the
-benches cover 100% of lines (920) and branches (336). Mutants were drawn
-again on it: 30 of 30 caught, and 19 of 20 in control logic, where the one
-survivor is release 1.0's (``set_sample`` loaded with ``slot_end`` inverted,
-read only in slot cycle 0 where both hold the same set). A second draw left
-two survivors that no short run reaches (a synchronizer flop refilled after
-reset before it is read, and the upper-byte gate of OVERFLOW1). These
-figures are from the sign-off bench, coverage and mutants checks on the
-final release 1.1 RTL and bench.
-
-With the ten joiner scenarios added (30 in ``branch_enable``), the same
-checks passed on release 2.0's first RTL, with ``-j 3``: lines and branches
-100%, 30 of 30 mutants caught and 19 of 20 in control logic, where the
-survivor is again the ``set_sample`` load. The twelve runs took 41 s in all
-in Verilator, ``branch_enable`` 22.5 s for 3.9 ms of simulated time, against
-42 s and 20.7 s for 3.0 ms before the addition, which is above the 40 s that
-sign-off asks for (its note says gatesim and mutants then run slowly). The
-whole ``make check-bench`` took 30.5 minutes on a machine shared with other
-work.
-
-The layout ECO proves each round of its patch against the patched RTL, and
-the sign-off run of release 1.1 proves the final netlist against the
-synthesized one (equiv) and against the patched RTL (rtl).
-
-The weak points listed for release 1.1 are now covered as follows:
-
-* The joiner boundary is hit. Distances of exactly 199, 200 and 201 are
-  asserted at the deciding edge, 200 and 199 also through an entry timed
-  into slot cycle 6 or 7, so an off-by-one of the wait condition, of the
-  count or of the cycle that it reads is seen.
-* Waits are checked where a joiner is decided. A marker set that passes a
-  joiner over must commit at its first decision edge, and one that waits
-  must commit at the edge that ends the wait, so a wait that should not
-  happen, or a set one slot late, fails these scenarios.
-* A joiner's overflow (``joiner_overflow``) and a member reset during a wait,
-  in mid-wait and at the give-up edge (``wait_reset``, ``give_up_reset``),
-  are run. Lags from 100 to 192 are run every 8 symbols and at 192
-  (``lag_sweep`` with ``rejoin_lag100`` and ``rejoin_lag192``), and a lead
-  whose sum with the backlog passes 200 is run both ways the text gives.
-* All twelve runs are run with the RTL's assertions in ``make check`` (see
-  Bench with assertions).
-
-Weak points that remain:
-
-* Elsewhere commits are still checked after the fact. The model flags a
-  joiner wrongly passed over, but a wait that should not have happened shows
-  only in the scenarios above.
+* Commits are checked after the fact outside the joiner scenarios. The model
+  flags a joiner wrongly passed over, but a wait that should not have
+  happened shows only in the scenarios from ``distance199`` on.
 * The release of a held marker is checked as a necessary condition (at least
   201 entries behind it), not as happening in the first cycle above 200.
 * An entry that has been read from the buffer but not yet popped counts in
@@ -417,13 +579,50 @@ Weak points that remain:
   joiner is not run.
 * A joiner's overflow cannot meet a marker that it holds, because a joiner
   above 200 entries releases its marker, and a full buffer holds 256.
-* The bench's sum model follows the heads and does not drop the sum on a
-  fault. A fault followed by an alignment on the markers that the sum
-  already held looks to it like a join, as in ``wait_reset``, where STATUS
-  read after the reset shows the drop. Only the ports are compared, and
-  there the two are the same set.
 * Leads other than 192 and 110, and lags with a backlog other than that of
   ``joiner_overflow``, are not run.
+* A disable and a fault at one decision edge (the fault wins, and the
+  disabled lane is not stale there), and a branch disabled and enabled again
+  while the block is not aligned, are in the model but no scenario drives
+  them.
+* The sum model takes the branch resets from the ports but not the
+  overflows. A fault at a disable's edge and a fault held while the enable
+  copy reads 0 are therefore followed for resets only. A member's overflow
+  reaches the sum model only through the heads of the next commit.
+* No scenario aims a lane's stale edge at the decision edge that ends a save
+  slot, where a save and a clear of one bit meet. The model lets the clear
+  win, and ``valid_clear_wins`` checks the RTL at every clear, but the case
+  itself is not driven.
+* A branch that leaves the sum at the commit of a switch, or a few sets
+  before it, leaves the old profile's bits set for the others. A switch back
+  with the same branches then restores taps adapted with the branch that
+  left. ``snapshot_leave_commit`` rejoins the branch before its switch back,
+  and no scenario runs that switch back without it.
+* The initialization taps are tap 0 at 1.0 in every lane of the aligning
+  set, whatever the profile's ``TAPSHIFT`` and however many lanes align. The
+  bench checks these taps bit for bit and compares every later output with
+  the model, but it scores no decision after an all-stale alignment, so how
+  long decisions stay wrong after one, for example with a single branch at
+  64-QAM, is not measured.
+* Decisions are scored against the sent points in the workload run alone.
+  The ``branch_enable`` and ``snapshots`` scenarios check restore or rescale
+  in the bank traffic and compare every output with the model, but a rule
+  that the RTL and the model share is not judged by its decisions. In
+  particular ``snapshot_members`` checks the rescale of every lane after the
+  sum shrank or grew, not the decision error rate, and uses profiles 1 and 5
+  (16-QAM, ``TAPSHIFT`` 1 and 0). In the single-branch sums of
+  ``snapshot_frozen`` and ``realign_all_stale`` the run's notes show lane 0's
+  saved tap 0 at 2047, the top of the 12-bit range.
+* A second draw of mutants on release 1.1's RTL left two that no short run
+  reaches: a synchronizer flop refilled after reset before it is read, and
+  the upper-byte gate of OVERFLOW1. Whether they survive on the frozen RTL is
+  open until the mutants are drawn there.
+* The twelve runs leave little of the 40 s that sign-off asks for all runs
+  together, because gate-level simulation and the mutants repeat them. The
+  bench check (``signoff run --only lock,design,bench``) on ``e69b1da`` gave
+  ``rtl_simulation_s`` 38.8 s on a machine shared with other work, and the
+  same check on release 2.0's first RTL, before the snapshot scenarios, had
+  taken 41 s.
 
 Not checked
 -----------
@@ -431,7 +630,7 @@ Not checked
 * Counts of MISMATCH, SEQGAP, SWITCHES, OVERFLOW and BRESET from zero up to a
   few counts below their top, and of SETS below 0xFFFF_FFFD: the counter
   saturation run starts from forced values.
-* Only one draw of mutants has been run.
+* Mutants on the frozen RTL, which have not been drawn yet.
 * Channels that change over time. A snapshot restored long after it was saved
   then starts far from the channel, which is a property of the snapshot
   scheme.
