@@ -461,10 +461,10 @@ in it are those of the bench's ``snapshots`` run.
        when the bits of the new profile name exactly the lanes of the switch
        set that are not stale at the commit, and that set is not empty.
        Otherwise every lane rescales from its own just-saved taps.
-     - scenario snapshot_members, the shrunk and the grown sum at 256-QAM
-       in both profiles with equal tap shifts, each expecting every lane
-       rescaled at the switch back and the decisions against the sent
-       points
+     - scenario snapshot_members, the shrunk and the grown sum at 16-QAM
+       (profiles 1 and 5, tap shifts 1 and 0), each expecting every lane
+       rescaled at the switch back, seen in the banks' reads and writes of
+       the switch slot; the decision rate is not measured
    * - DR-R7
      - Every branch of the sum is disabled while aligned and enabled again,
        or the sum is {0}, branch 1 joins, and branch 0 is disabled so that

@@ -544,7 +544,10 @@ them plus the update to the other copy. If at least one lane of the set is
 not stale, its stale lanes read zero taps as above. This happens, for
 example, when every branch of the sum is disabled while aligned and enabled
 again, or when the sum is {0}, branch 1 is joining, and branch 0 is disabled
-so that branch 1 aligns alone.
+so that branch 1 aligns alone. The initialization taps take no account of
+``TAPSHIFT`` or of the number of lanes in the set, so a set of one lane
+starts at a quarter of the gain that four lanes give, and the update has to
+make up the rest.
 
 A joining branch votes from its join set on. Its last sequence is loaded at the
 join set, so its sequence check starts with the next set.
@@ -770,8 +773,8 @@ D+8. Around a switch the bits therefore change as follows.
 The rules above give the bits of slot cycles 1 to 7. In slot cycle 0 the
 registers still hold the bits that a clear of the preceding decision edge
 removes at the end of that cycle. The model applies the sets and clears of a
-decision edge together, the clear winning, and the bench compares its bits
-with the RTL's in slot cycles 1 to 7.
+decision edge together, the clear winning. The bench sees the bits only
+through ``STATUS[15:8]`` and the banks' traffic in the switch slots.
 
 ``STATUS[15:8]`` bit 8 + p is the OR of ``valid[p][b]`` over the four lanes.
 It is 1 while some lane holds a valid snapshot of profile p. It is 0 when a
@@ -781,7 +784,6 @@ would restore, because a restore needs the four bits to equal M. We give the
 rescale, and a stale lane re-enters from zero or initialization taps
 whatever the bits, so software has no use for a lane's bit. A new address
 would also read nonzero where release 1.1 reads zero at an unlisted address.
-The bench reads the 32 bits in the RTL.
 
 Release 1.1 has one snapshot valid bit per profile, shared by the four
 lanes, which the save of a switch from that profile sets at D+8 when a set

@@ -3588,7 +3588,8 @@ module singida_dc_tb;
 
   // Branch 0 alone in the sum waits at its marker of frame 2 for branch 1,
   // which lags by 150 symbols, and is disabled while it waits. Branch 1
-  // aligns alone at frame 2 and, stale, reads zero taps there.
+  // aligns alone at frame 2 and, stale in a set of stale lanes only, reads
+  // the initialization taps there.
   task automatic run_last_in_sum();
     int realigned;
     default_settings();
@@ -4480,9 +4481,8 @@ module singida_dc_tb;
   // wait branch 1 is reset: alignment drops at once, no joiner is given up
   // and no time-out is counted. Branch 1 is disabled while in reset, and
   // branches 0, 2 and 3 align on the markers of frame 2 when branch 3's
-  // arrives. The bench's sum model follows the heads, so it sees that set
-  // as branch 3 joining the sum of branches 0 and 2, which at the ports is
-  // the same set. Branch 1, enabled again, joins at frame 3.
+  // arrives, which is an alignment, since the reset dropped the sum.
+  // Branch 1, enabled again, joins at frame 3.
   task automatic run_wait_reset();
     int     status;
     longint read_edge;
