@@ -603,9 +603,11 @@ signoff: eco
 	exit $$(cat build/signoff.status)
 
 own-scripts: $(BUILD)/floorplan.def
-	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state \
+	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state counter-saturation \
 	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=placed DEF=$(abspath $(FINAL_DIR)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # CHECKS

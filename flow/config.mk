@@ -24,7 +24,10 @@ export CORNERS = slow fast
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 0.53
 export DIE_ASPECT_RATIO = 1.8
-export CORE_MARGIN = 10
+# The pin margin is the last site step under 10 um, 9.6 um. With 10 um the
+# die of the frozen netlist came out at 2,551,337 um2, over the die-area goal
+# of 2,551,000 um2 by 0.01%, because its height rounds up to a whole row.
+export CORE_MARGIN = 9.6
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export REMOVE_ABC_BUFFERS = 0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl

@@ -50,6 +50,19 @@ foreach {mode sdc} $modes {
 }
 set_mode func
 
+# Case analysis holds scan_en and test_mode in every mode, so the timer
+# propagates no slew on their trees. Sign-off judges their slews all the same,
+# so the limits are repaired and checked with both inputs free in the
+# functional mode. Sign-off's extraction gave slews up to 7% above the
+# router's, so the repair keeps a margin of 15% to the slew limit.
+proc repair_limits_with_test_inputs_free {} {
+    set_mode func
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 15 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # REPAIR
 # Fillers leave room for new cells. Setup and hold are repaired on extracted
 # wires, hold with delay cells in front of the pins that miss it.
@@ -60,13 +73,13 @@ report_worst_slack -max
 report_worst_slack -min
 set before [net_pins]
 global_route -start_incremental
-repair_design -verbose
+repair_limits_with_test_inputs_free
 repair_timing -setup -setup_margin 0 -verbose
 repair_hold_at_loads $::env(HOLD_SLACK_MARGIN) {}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$::hold_tool_args
 # The setup and hold repairs may lengthen wires again, so the limits are
 # repaired once more on their result.
-repair_design -verbose
+repair_limits_with_test_inputs_free
 detailed_placement
 
 # ROUTING
@@ -101,12 +114,16 @@ report_worst_slack -min
 
 # ELECTRICAL LIMITS
 # The stage stops if any pin is left over a slew, capacitance or fanout
-# limit on the extracted wires.
+# limit on the extracted wires, with scan_en and test_mode free.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 if {$violations > 0} {
     utl::error FLW 980 "$violations pins over a slew, capacitance or fanout limit after the routed ECO"
 }
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 write_db $::env(ECO_OUTPUT)
 write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
