@@ -78,14 +78,53 @@ proc delay_clock_pin {pins target name {master sg13g2_buf_1}} {
     return $count
 }
 
+# Clock arrivals at the flops that take the read data of one port, found
+# through at most four cells of logic.
+proc capture_arrivals {macro port} {
+    set pins [get_pins -quiet [get_full_name $macro]/${port}_DOUT*]
+    set arrivals {}
+    set seen {}
+    for {set level 0} {$level <= 4 && [llength $pins]} {incr level} {
+        set next {}
+        foreach net [get_nets -quiet -of_objects $pins] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $load]
+                set name [get_full_name $cell]
+                if {[dict exists $seen $name] || [string match RM_* [get_property $cell ref_name]]} continue
+                dict set seen $name 1
+                set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+                if {[llength $clock_pins]} {
+                    foreach pin $clock_pins {
+                        lappend arrivals [late_arrival $pin]
+                    }
+                } else {
+                    lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction==output"]
+                }
+            }
+        }
+        set pins $next
+    }
+    return $arrivals
+}
+
 # SRAM CLOCK PINS
-# The tree clocks the macros early, which costs hold at their inputs. Each
-# clock pin is brought to the mean of the flops of its clock.
+# The tree clocks the macros early, which costs hold at their inputs. The
+# clock pin of a port that only writes is brought to the mean of the flops of
+# its clock, and that of a port that reads to the mean of the flops that take
+# its read data. The read access of 5.6 ns at the slow corner is the longest
+# path of the block, and a read clock later than its capture flops comes
+# straight off its setup slack.
 foreach macro [get_cells -filter "ref_name=~RM_*"] {
-    foreach pin_name {A_CLK B_CLK} {
+    foreach port {A B} {
+        set pin_name ${port}_CLK
         set pin [get_full_name $macro]/$pin_name
         set clock [get_name [lindex [get_property [get_pins $pin] clocks] 0]]
-        set target [mean [flop_arrivals $clock]]
+        set captures [capture_arrivals $macro $port]
+        if {[llength $captures]} {
+            set target [mean $captures]
+        } else {
+            set target [mean [flop_arrivals $clock]]
+        }
         set before [late_arrival $pin]
         set name [string map {/ _ \\ {}} [get_full_name $macro]]_[string tolower $pin_name]_delay
         set count [delay_clock_pin $pin $target $name]
