@@ -28,9 +28,12 @@ endef
 # generated clock, and spends skew on timing unless a bound is given. It also
 # takes the constraints' clock transition limit (0.2 ns) as its aim at the
 # register pins, and clk_core then came out with 0.34 ns of skew. Its own aim
-# without that limit, 0.08 ns, gave 0.18 ns and is given explicitly. Its own
-# options reach the flow's CTS_ARGS through CTS_TOOL_ARGS.
-LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.3 -max_slew 0.08
+# without that limit, 0.08 ns, gave 0.18 ns and is given explicitly. Its skew
+# bound of 0.3 ns left clk_core at 0.26 ns after routing, with capture flops
+# up to 0.24 ns ahead of their launch on the longest paths, and a bound of
+# 0.2 ns gives 0.18 ns. Its own options reach the flow's CTS_ARGS through
+# CTS_TOOL_ARGS.
+LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.2 -max_slew 0.08
 
 # laypnr estimates a clock trunk by the layers that it expects the router to
 # take, and needs its own command to know those of the scan spine
