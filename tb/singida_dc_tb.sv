@@ -3286,6 +3286,15 @@ module singida_dc_tb;
     axi_write(REG_STEP + 16 * 7, 32'hA5, 4'b0001, -1, clock_edge, -2);
     check_register(REG_STEP + 16 * 7, 32'hA5, "STEP7 with the address beat two edges after the data");
 
+    // Only a data beat that waits for its address is taken from the slave's
+    // hold register, so every field bit of profile 7 is written that way, as
+    // 0 and as 1.
+    for (int pattern = 0; pattern < 2; pattern++)
+      for (int address = REG_GAIN + 16 * 7; address < REG_GAIN + 16 * 8; address += 4) begin
+        axi_write(address, pattern == 0 ? 32'h5555_5555 : 32'hAAAA_AAAA, 4'hF, -1, clock_edge, -1);
+        check_register(address, shadow[address / 4], "profile 7 with the address beat an edge after the data");
+      end
+
     // address bits 1 and 0 are ignored
     axi_write(REG_STEP + 3, 32'h42, 4'hF, -1, clock_edge);
     check_register(REG_STEP + 1, 32'h42, "STEP0 through unaligned addresses");
