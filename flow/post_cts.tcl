@@ -110,9 +110,9 @@ proc capture_arrivals {macro port} {
 # SRAM CLOCK PINS
 # The tree clocks the macros early, which costs hold at their inputs. The
 # clock pin of a port that only writes is brought to the mean of the flops of
-# its clock, and that of a port that reads to the mean of the flops that take
-# its read data. The read access of 5.6 ns at the slow corner is the longest
-# path of the block, and a read clock later than its capture flops comes
+# its clock, and that of a port that reads to the earliest of the flops that
+# take its read data. The read access of 5.6 ns at the slow corner is the
+# longest path of the block, and a read clock later than a capture flop comes
 # straight off its setup slack.
 foreach macro [get_cells -filter "ref_name=~RM_*"] {
     foreach port {A B} {
@@ -121,7 +121,7 @@ foreach macro [get_cells -filter "ref_name=~RM_*"] {
         set clock [get_name [lindex [get_property [get_pins $pin] clocks] 0]]
         set captures [capture_arrivals $macro $port]
         if {[llength $captures]} {
-            set target [mean $captures]
+            set target [tcl::mathfunc::min {*}$captures]
         } else {
             set target [mean [flop_arrivals $clock]]
         }
