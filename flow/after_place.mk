@@ -7,6 +7,11 @@ export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired after the tree to 0.6 ns on placement estimates, which
+# read about 0.15 ns below the extracted slack here, so that the multiplier
+# and filter paths of the equalizers end near the 0.8 ns that the SRAM read
+# paths leave.
+export SETUP_SLACK_MARGIN = 0.6
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/singida_dc_shift.sdc
 export CAPTURE_SDC_FILE = $(PROJECT_DIR)/constraints/singida_dc_capture.sdc
 export TNS_END_PERCENT = 100
