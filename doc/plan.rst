@@ -961,34 +961,41 @@ Size
 ----
 
 The requirements plan about 31,000 instances. With ``COEF_W`` at its minimum
-of 12 and the flops that never reached an output removed from the RTL,
-synthesis gives the counts below. They come from a synthesis that keeps the
-RTL's modules (``make unit-cells`` at commit 7281f12), which counts about 1%
-more cells than the flat netlist that the layout takes.
+of 12 and the frozen release 2.0 RTL, synthesis gives the counts below. They
+come from a synthesis that keeps the RTL's modules (``make unit-cells`` at
+commit ``24c39fb``, whose RTL is that of the freeze, ``e69b1da``), which
+counts 386 cells (about 1%) more than the flat netlist that the layout takes.
+Copies of a unit differ by a few cells, and cells per copy is their mean
+rounded down.
 
 =================  ======  ==========  ======
 unit               copies  cells/copy  cells
 =================  ======  ==========  ======
-equalizer          4       5,920       23,680
-combiner           1       2,724       2,724
-slicer             1       2,520       2,520
-deskew             1       955         955
-branch reader      4       169         676
-AXI slave          1       587         587
-register file      1       523         523
-branch writer      4       106         424
-profile control    1       221         221
-SRAM and its ties  8       42          336
-top-level logic                        570
-total                                  33,216
+equalizer          4       6,120       24,483
+combiner           1       2,706       2,706
+slicer             1       2,363       2,363
+deskew             1       1,562       1,562
+branch reader      4       168         675
+AXI slave          1       607         607
+register file      1       547         547
+branch writer      4       106         427
+profile control    1       420         420
+SRAM and its ties  8       42          343
+top-level logic                        650
+total                                  34,783
 spare cells        27      19          513
 =================  ======  ==========  ======
 
-The four equalizers are 71% of the cells. Each holds four 12 by 10 bit
+Top-level logic includes the reset synchronizers, the bclk clock muxes and
+the clk_axi gate. Against release 1.0 (33,216 cells at commit ``7281f12``)
+the deskew gains 607 cells, the four equalizers 803 and the profile control
+199.
+
+The four equalizers are 70% of the cells. Each holds four 12 by 10 bit
 multipliers for the filter, four for the update, the 11-entry delay line and
 the bank controller, which the plan cannot shrink without cutting the filter
 or the update rate. The planned size is therefore the measured one, about
-32,800 cells at synthesis (32,846 in the flat netlist of the same commit).
+34,400 cells at synthesis (34,397 in the flat netlist of the same commit).
 Layout adds the clock trees, hold buffers, scan lockup latches, tie cells and
 tap cells.
 
