@@ -1008,9 +1008,9 @@ Floorplan
 ---------
 
 The core area is the synthesized area and the spare cells over 0.53, and the
-die is 1.8 times as wide as it is tall, with 10 um margins. The spare cells
-are in because they are placed and fixed before global placement, like the
-macros. The macros are 702.83 by 136.97 um, 0.770 mm2 for eight.
+die is 1.8 times as wide as it is tall, with margins of 9.6 um or more. The
+spare cells are in because they are placed and fixed before global placement,
+like the macros. The macros are 702.83 by 136.97 um, 0.770 mm2 for eight.
 
 We derive the outline from the netlist at each synthesis rather than fix a
 rectangle, so the block starts at 53% whatever the last RTL changes did to
@@ -1018,27 +1018,34 @@ its area. The die-area goal is 2,551,000 um2, the outline that 53% gives on
 release 1.1's netlist (1.301 mm2 of cells and macros) with the spare budget,
 rounded up to the next whole row.
 
-The release 2.0 netlist of today gives the outline below (``make floorplan``
-at commit ``8372c07``, with the run's floorplan check). Its cells and macros
-take 1,301,346 um2 and the spare cells 8,083 um2, so the core holds
-2,470,621 um2 before it is snapped to rows and sites. The RTL will still lose
-its kept registers, so the figures will move a little at RTL freeze.
+The frozen netlist gives the outline below (the floorplan of ``make signoff``
+at commit ``24c39fb``, and the floorplan check run on that floorplan). Its
+cells and macros take 1,305,762 um2 and the spare cells 8,083 um2, so the
+core must hold 2,478,953 um2 before it is snapped to rows and sites.
 
 =================  =====================  =====================
 item               release 2.0            release 1.0
 =================  =====================  =====================
-core (um)          2,119.20 by 1,164.24   2,102.88 by 1,156.68
-die (um)           2,139.36 by 1,186.92   2,123.04 by 1,179.36
-die area           2.539 mm2              2.504 mm2
+core (um)          2,123.04 by 1,168.02   2,102.88 by 1,156.68
+die (um)           2,142.24 by 1,190.70   2,123.04 by 1,179.36
+die area           2.551 mm2              2.504 mm2
 =================  =====================  =====================
 
-The floorplan check reads 53.13% at the floorplan with the spare cells in,
-and 52.80% without them. It holds the starting utilization, spare cells in,
-to 53% within 0.3 points, and an outline derived without them reads about
-0.33 points higher. The same netlist without the spare cells gives a die of
-2,132.64 by 1,183.14 um (2.523 mm2), so the spare cells move the east edge
-6.7 um and the north edge 3.8 um. Against release 1.0 the east edge, which
-the FEC decoder abuts, moves 16.3 um east and the north edge 7.6 um north.
+The die area is 2,550,765 um2, 235 um2 under the goal. The margin is rounded
+up to whole sites at the sides and to whole rows at the top and bottom, so
+the core sits 9.6 um inside the east and west edges and 11.34 um, three
+rows, inside the north and south edges. We set it to 9.6 um, the last site
+step under 10 um, because 10 um rounds up to 10.08 um at the sides and gave
+a die of 2,142.72 by 1,190.70 um, 2,551,337 um2, over the goal.
+
+The floorplan check reads 53.02% at the floorplan with the spare cells in,
+and 52.69% without them. It holds the starting utilization, spare cells in,
+to 53% within 0.3 points. By the same derivation, the netlist without the
+spare cells would give a die of 2,136.00 by 1,186.92 um (2.535 mm2), so the
+spare cells move the east edge 6.24 um and the north edge one row, 3.78 um.
+This outline was computed, not laid out. Against release 1.0 the east edge,
+which the FEC decoder abuts, moves 19.20 um east and the north edge 11.34 um
+north.
 
 The data runs west to east in four horizontal lanes, one per branch, in port
 order from north to south. The macros stand in two columns of four.
