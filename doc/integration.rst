@@ -48,30 +48,33 @@ supply stripes, and TopMetal2 is left to the chip.
 
 Release 2.0 is laid out afresh, and its outline follows from its own netlist
 and its spare cells at 53% starting utilization (specification, section
-Floorplan). The table gives it beside release 1.0. Release 2.0's figures come
-from its floorplan and will move a little at RTL freeze. Its signal pins are
-the same 270 ports on the same edges and in the same order.
+Floorplan). The table gives it beside release 1.0. Release 2.0's figures are
+those of the layout of commit ``24c39fb``, read from its LEF view and its
+final DEF. Its 268 signal pins are release 1.0's ports, on the same edges and
+in the same order.
 
 ==========================  =========================  =========================  ==============
 item                        release 1.0                release 2.0                source
 ==========================  =========================  =========================  ==============
-outline (um)                2,123.04 by 1,179.36       2,139.36 by 1,186.92       views, floorplan
-outline area                2.504 mm2                  2.539 mm2                  views, floorplan
-core area (um), centred     2,102.88 by 1,156.68       2,119.20 by 1,164.24       sign-off,
-                                                                                  floorplan
-east edge, FEC decoder      x 2,123.04                 x 2,139.36 (16.32 east)    views, floorplan
-north edge                  y 1,179.36                 y 1,186.92 (7.56 north)    views, floorplan
-routing layers              Metal2 to Metal5, used     Metal2 to Metal5, set      sign-off,
-                                                       (not routed yet)           floorplan
-obstruction in the LEF      Metal1 to Metal5, whole    not written yet            views
-                            outline
-signal pins                 270: north 127, east 33,   270: north 127, east 33,   views, floorplan
+outline (um)                2,123.04 by 1,179.36       2,142.24 by 1,190.70       views
+outline area                2.504 mm2                  2.551 mm2                  views
+core area (um), centred     2,102.88 by 1,156.68       2,123.04 by 1,168.02       sign-off, DEF
+east edge, FEC decoder      x 2,123.04                 x 2,142.24 (19.20 east)    views
+north edge                  y 1,179.36                 y 1,190.70 (11.34 north)   views
+routing layers              Metal2 to Metal5, used     Metal2 to Metal5, used     sign-off, DEF
+obstruction in the LEF      Metal1 to Metal5, whole    Metal1 to Metal5, whole    views
+                            outline                    outline
+signal pins                 270: north 127, east 33,   268: north 127, east 33,   views
                             west 108, south 0          west 108, south 0
-pin shapes                  Metal2 0.20 by 0.72 um     the same                   views, floorplan
+pin shapes                  Metal2 0.20 by 0.72 um     the same                   views
                             on the north edge, Metal3
                             0.72 by 0.20 um on east
                             and west
 ==========================  =========================  =========================  ==============
+
+In release 2.0's final DEF the signal and clock nets have wires on Metal2 to
+Metal5 and on no other layer, and they reach Metal1 only through vias at the
+cell pins.
 
 The pin order file has one heading for each edge (``#N``, ``#E``, ``#S``,
 ``#W``) followed by its ports, the north edge from west to east and the east
@@ -81,33 +84,34 @@ with coordinates from the lower left corner of the outline.
 ===========  ==========================================================  =====================  =====================  =======
 edge         ports, in order                                             release 1.0 (um)       release 2.0 (um)       pitch
 ===========  ==========================================================  =====================  =====================  =======
-north        ``test_mode``, ``scan_en``, ``scan_in[7:0]``,               x 500.2 to 571.7       x 504.0 to 575.5       4.2
+north        ``test_mode``, ``scan_en``, ``scan_in[7:0]``,               x 500.2 to 571.7       x 504.5 to 576.0       4.2
              ``scan_out[7:0]``
-north        ``rst_n``, ``clk_core``                                     x 1,059.4 and 1,063.7  x 1,067.5 and 1,071.8
-north        ``clk_axi_out``, then the AXI write address, write data,    x 1,640.6 to 2,085.6   x 1,648.8 to 2,093.8   4.2
+north        ``rst_n``, ``clk_core``                                     x 1,059.4 and 1,063.7  x 1,069.0 and 1,073.3
+north        ``clk_axi_out``, then the AXI write address, write data,    x 1,640.6 to 2,085.6   x 1,650.2 to 2,095.2   4.2
              write response, read address and read data channels,
              each bus from its highest bit
-east         from north to south: ``out_valid``, ``out_sof``,            y 666.5 to 512.8       y 670.3 to 516.6       4.8
+east         from north to south: ``out_valid``, ``out_sof``,            y 666.5 to 512.8       y 672.0 to 518.7       4.8
              ``out_tag[2:0]``, ``out_decision[7:0]``, ``out_i[9:0]``,
              ``out_q[9:0]``
-west         branch 0 from north to south: ``bclk0``, ``rst_b0_n``,      y 1,155.8 to 1,031.1   y 1,162.6 to 1,037.4   4.8
+west         branch 0 from north to south: ``bclk0``, ``rst_b0_n``,      y 1,155.8 to 1,031.1   y 1,165.5 to 1,040.8   4.8
              ``b0_valid``, ``b0_sof``, ``b0_tag[2:0]``, ``b0_i[9:0]``,
              ``b0_q[9:0]``
-west         branch 1, the same order                                    y 726.6 to 601.9       y 731.6 to 606.5       4.8
-west         branch 2, the same order                                    y 577.5 to 452.8       y 580.4 to 455.3       4.8
-west         branch 3, the same order                                    y 148.3 to 23.5        y 149.5 to 24.4        4.8
+west         branch 1, the same order                                    y 726.6 to 601.9       y 733.7 to 609.0       4.8
+west         branch 2, the same order                                    y 577.5 to 452.8       y 581.7 to 457.0       4.8
+west         branch 3, the same order                                    y 148.3 to 23.5        y 149.9 to 25.2        4.8
 ===========  ==========================================================  =====================  =====================  =======
 
 The positions are pin centres, and the pitches are averages, since each pin
 sits on a routing track. Each branch row is centred on the band of its lane
 in the core, branch 0 at the north and branch 3 at the south. The bands of
 lanes 1 and 2 lie next to each other, so the rows of branches 1 and 2 are
-only 24 um apart. The east row is centred on the core. On the north edge
+only 27 um apart. The east row is centred on the core. On the north edge
 the scan row is centred a quarter of the core width from its west end, and
 the AXI row on the east column of the core, where the AXI slave and the
 registers sit. Every group of release 2.0 keeps its place in the core and
-so moves with it, by 0.9 to 8.2 um. The decision row on the east edge moves
-3.8 um north, and the edge itself 16.32 um east.
+so moves with it, by 1.6 um (branch 3) to 9.7 um (branch 0). The decision
+row on the east edge moves 5.5 to 5.9 um north, and the edge itself
+19.20 um east.
 
 The block does not read 24 of its AXI inputs (``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:14]`` and ``s_axi_wstrb[3:2]``).
