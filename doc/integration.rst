@@ -64,7 +64,7 @@ north edge                  y 1,179.36                 y 1,190.70 (11.34 north) 
 routing layers              Metal2 to Metal5, used     Metal2 to Metal5, used     sign-off, DEF
 obstruction in the LEF      Metal1 to Metal5, whole    Metal1 to Metal5, whole    views
                             outline                    outline
-signal pins                 270: north 127, east 33,   268: north 127, east 33,   views
+signal pins                 268: north 127, east 33,   268: north 127, east 33,   views
                             west 108, south 0          west 108, south 0
 pin shapes                  Metal2 0.20 by 0.72 um     the same                   views
                             on the north edge, Metal3
