@@ -57,7 +57,7 @@ build/coef_%/synth/$(DESIGN).v: $(BUILD)/synth.inputs
 
 # CELLS BY UNIT
 # Synthesis with the RTL's modules kept, for the planned size by unit
-# (runs/unit_cells.rst is written from it).
+# (the Size section of the plan is written from it).
 unit-cells: build/units/synth/$(DESIGN).v
 	python3 scripts/unit_cells.py $(DESIGN) $< $(SLOW_LIBS) > build/units/unit_cells.rst
 	cat build/units/unit_cells.rst
