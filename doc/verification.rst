@@ -89,25 +89,29 @@ tag_errors                 0           0
 =========================  ==========  ===============
 
 The coverage and mutants checks of sign-off give these figures on the frozen
-RTL.
+RTL, in the sign-off run recorded for release 2.0.
 
 =========================  ================================================
 figure                     frozen RTL (``e69b1da``)
 =========================  ================================================
-lines covered              (figures from the sign-off run of release 2.0)
-branches covered           (figures from the sign-off run of release 2.0)
-general mutants caught     (figures from the sign-off run of release 2.0)
-control mutants caught     (figures from the sign-off run of release 2.0)
+lines covered              965 of 965 (100%)
+branches covered           359 of 359 (100%)
+general mutants caught     30 of 30, one more proved equivalent
+control mutants caught     19 of 20, one more proved equivalent
 =========================  ================================================
 
-The latest figures are those of the sign-off coverage check on the RTL
-before the freeze: 100% of lines and branches. The mutants have not yet been
-drawn on the frozen RTL. The control mutant that the draws on release 1.0's, release
-1.1's and release 2.0's first RTL left alive was the deskew's ``set_sample``
-loaded with ``slot_end`` inverted. The register is read only in slot cycle 0,
-where both loads hold the same set, so no output changes. Only an RTL
-assertion sees the difference, and the mutants are run without assertions
-(see Bench with assertions).
+The first draw on the frozen RTL left general mutant 5 alive, the AXI
+slave's ``data_hold[13]`` inverted. Only a write data beat that comes ahead
+of its address is taken from that hold register, and no run had sent byte 1
+of ``GAIN`` or ``SLICE`` that way. The ``registers`` run now writes every
+field bit of profile 7 with the data beat an edge ahead of its address, as
+0 and as 1, and reads each back, and the draw catches the mutant in that run.
+
+The control mutant that survives is the deskew's ``set_sample`` loaded with
+``slot_end`` inverted, as in the draws on release 1.0's and 1.1's RTL. The
+register is read only in slot cycle 0, where both loads hold the same set,
+so no output changes. Only an RTL assertion sees the difference, and the
+mutants are run without assertions (see Bench with assertions).
 
 The equalizer converges at ``COEF_W = 12`` with the step sizes of the
 workload run: after training, the largest distance between an output and its
@@ -615,8 +619,8 @@ Weak points
   saved tap 0 at 2047, the top of the 12-bit range.
 * A second draw of mutants on release 1.1's RTL left two that no short run
   reaches: a synchronizer flop refilled after reset before it is read, and
-  the upper-byte gate of OVERFLOW1. Whether they survive on the frozen RTL is
-  open until the mutants are drawn there.
+  the upper-byte gate of OVERFLOW1. The draw on the frozen RTL did not pick
+  them, so they stay untested.
 * The twelve runs leave little of the 40 s that sign-off asks for all runs
   together, because gate-level simulation and the mutants repeat them. The
   bench check (``signoff run --only lock,design,bench``) on ``e69b1da`` gave
@@ -630,7 +634,6 @@ Not checked
 * Counts of MISMATCH, SEQGAP, SWITCHES, OVERFLOW and BRESET from zero up to a
   few counts below their top, and of SETS below 0xFFFF_FFFD: the counter
   saturation run starts from forced values.
-* Mutants on the frozen RTL, which have not been drawn yet.
 * Channels that change over time. A snapshot restored long after it was saved
   then starts far from the channel, which is a property of the snapshot
   scheme.
