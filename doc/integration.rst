@@ -129,12 +129,12 @@ crossings.
 =======  =========  ===================================  ============  ==========  =======
 pin      layer      stripes                              width         pitch       source
 =======  =========  ===================================  ============  ==========  =======
-VDD      TopMetal1  27 full height from x = 83.18 um,    5.0 um        75.6 um     views
+VDD      TopMetal1  28 full height from x = 82.70 um,    5.0 um        75.6 um     views
                     and one at x = 33.16 um in two
                     pieces beside the SRAM rows
-                    (y 150.6 to 446.7 and 725.1 to
-                    1,021.2 um), 83 pin shapes in all
-VSS      TopMetal1  28 full height from x = 45.38 um,    5.0 um        75.6 um     views
+                    (y 158.1 to 454.2 and 740.3 to
+                    1,036.4 um), 86 pin shapes in all
+VSS      TopMetal1  28 full height from x = 44.90 um,    5.0 um        75.6 um     views
                     84 pin shapes in all
 =======  =========  ===================================  ============  ==========  =======
 
@@ -148,14 +148,14 @@ the supply voltage of that corner.
 =========================  ==============================================  ==========
 figure                     value                                           source
 =========================  ==============================================  ==========
-power at the workload      78.8 mW                                         sign-off
+power at the workload      82.0 mW                                         sign-off
 corner                     typical, 1.20 V, 25 C, functional mode          sign-off
 activity                   the testbench's workload run on the final       sign-off
                            netlist (322.5 us, clk_core at 7.274 ns),
                            without cell delays (glitches not counted)
-current from VDD           65.7 mA, the power over 1.20 V                  sign-off
+current from VDD           68.3 mA, the power over 1.20 V                  sign-off
 of the power: SRAMs        34.9 mW                                         sign-off
-of the power: clock tree   9.6 mW                                          sign-off
+of the power: clock tree   10.9 mW                                         sign-off
 leakage                    0.01 mW                                         sign-off
 =========================  ==============================================  ==========
 
@@ -168,20 +168,20 @@ belongs to the part of the chip.
 ======  ========================  =====================  ==========================  ==========
 rail    drop in block             share of the 3%        left to the chip            source
 ======  ========================  =====================  ==========================  ==========
-VDD     0.105% (1.26 mV)          3.5% of the budget     2.90% (34.7 mV at 1.20 V)   sign-off
-VSS     0.045% (0.54 mV)          1.5% of the budget     2.96% (35.5 mV at 1.20 V)   sign-off
+VDD     0.134% (1.60 mV)          4.5% of the budget     2.87% (34.4 mV at 1.20 V)   sign-off
+VSS     0.060% (0.71 mV)          2.0% of the budget     2.94% (35.3 mV at 1.20 V)   sign-off
 ======  ========================  =====================  ==========================  ==========
 
-The worst VDD drop is at a NOR gate near (895, 749) um, and the worst VSS
-drop at a hold delay cell near (1,361, 450) um. The drop was computed at the
+The worst VDD drop is at an inverter near (797, 967) um, and the worst VSS
+drop at an inverter near (1,128, 133) um. The drop was computed at the
 workload power only. No dynamic drop and no current density were judged.
 
 Fill and density
 ----------------
 
 The block is filled with filler cells only. Each empty site of the
-standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 261,584
-in all (8,623 and 252,961), counted in the final DEF. The block has no decap
+standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 260,789
+in all (9,546 and 251,243), counted in the final DEF. The block has no decap
 cells and no metal, via or active fill, because the flow does not run the
 density fill step. The final DEF has no fill shapes.
 
