@@ -33,10 +33,12 @@ workload report      ``singida_dc_workload.rst``                 the workload ru
 ===================  ==========================================  ============================================
 
 Each figure below names its source in a short form, and the last section
-says what each source was. All come from the release layout (commit
-``9f1f60e``, RTL ``d0319cc``): its sign-off run, the views written from it,
+says what each source was. All come from the layout of release 2.0 (commit
+``29c94d4``, RTL ``e69b1da``): its sign-off run, the views written from it,
 the project's scripts on it, and OpenROAD sessions of ours on its final DEF
-with the sign-off parasitics.
+with the sign-off parasitics. The release 1.0 columns of the outline and pin
+tables are the exception, and come from the views and sign-off run of
+release 1.0 (commit ``9f1f60e``).
 
 Outline and pins
 ----------------
@@ -50,8 +52,9 @@ Release 2.0 is laid out afresh, and its outline follows from its own netlist
 and its spare cells at 53% starting utilization (specification, section
 Floorplan). The table gives it beside release 1.0. Release 2.0's figures are
 those of the layout of commit ``24c39fb``, read from its LEF view and its
-final DEF. Its 268 signal pins are release 1.0's ports, on the same edges and
-in the same order.
+final DEF, and the LEF view of the release layout gives the same outline,
+obstructions, pin shapes and pin centres. Its 268 signal pins are release
+1.0's ports, on the same edges and in the same order.
 
 ==========================  =========================  =========================  ==============
 item                        release 1.0                release 2.0                source
@@ -218,13 +221,16 @@ functional SDC of the block does, with a generated clock on the
 ``clk_axi_out`` pin of the block instance, from ``clk_core``, with
 ``-edges {1 2 5}``.
 
-Inside the block 2,824 of the 4,878 registers sit behind latch-based clock
-gates (``sg13g2_slgcp_1``), 379 gates in all (gating census, gate-enable
-report). The gates of the RTL (the AXI slave, the register file, the branch
-writers and the event counters) and those that synthesis inferred all take
-``scan_en`` on their test enable. They are therefore all open in scan shift,
-and follow their functional enables in capture. The clk_axi gate alone takes
-``test_mode``, and is held open in all of test mode.
+Inside the block 2,850 of the 4,945 registers of the netlist sit behind
+latch-based clock gates (``sg13g2_slgcp_1``), 381 gates in all (gating
+census, gate-enable report). The layout adds 54 spare flops, which are not
+gated, and 27 spare clock gates on the clk_core tree with their enables tied
+low. The gates of the RTL (the AXI slave, the register file, the branch
+writers and the event counters), those that synthesis inferred and the spare
+gates all take ``scan_en`` on their test enable (session). They are
+therefore all open in scan shift, and follow their functional enables in
+capture. The clk_axi gate alone takes ``test_mode``, and is held open in all
+of test mode.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -246,20 +252,20 @@ unless the row says otherwise.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mean (ns)  range (ns)        source
 ==========================  ======  =========  ================  ==============================
-clk_core                    slow    1.552      1.541 to 1.726    sign-off, skew report
-clk_core                    fast    0.663      0.655 to 0.766    sign-off, skew report
-clk_axi (registers)         slow    1.558      1.527 to 1.677    sign-off, skew report
-clk_axi (registers)         fast    0.655      0.644 to 0.710    sign-off, skew report
-bclk0                       slow    0.979      1.023 to 1.086    sign-off, skew report
-bclk0                       fast    0.406      0.422 to 0.454    sign-off, skew report
-bclk1                       slow    0.925      0.967 to 1.017    sign-off, skew report
-bclk1                       fast    0.387      0.403 to 0.428    sign-off, skew report
-bclk2                       slow    0.961      0.972 to 1.040    sign-off, skew report
-bclk2                       fast    0.398      0.402 to 0.437    sign-off, skew report
-bclk3                       slow    1.015      1.059 to 1.120    sign-off, skew report
-bclk3                       fast    0.419      0.437 to 0.464    sign-off, skew report
-clk_scan (shift, capture)   slow    1.548      1.526 to 1.726    sign-off, skew report
-clk_scan (shift, capture)   fast    0.660      0.634 to 0.766    sign-off, skew report
+clk_core                    slow    1.544      1.561 to 1.760    sign-off, skew report
+clk_core                    fast    0.670      0.673 to 0.766    sign-off, skew report
+clk_axi (registers)         slow    1.580      1.616 to 1.680    sign-off, skew report
+clk_axi (registers)         fast    0.690      0.706 to 0.734    sign-off, skew report
+bclk0                       slow    0.994      1.017 to 1.057    sign-off, skew report
+bclk0                       fast    0.405      0.408 to 0.440    sign-off, skew report
+bclk1                       slow    1.103      1.140 to 1.188    sign-off, skew report
+bclk1                       fast    0.455      0.456 to 0.494    sign-off, skew report
+bclk2                       slow    0.955      0.968 to 1.020    sign-off, skew report
+bclk2                       fast    0.402      0.399 to 0.428    sign-off, skew report
+bclk3                       slow    0.846      0.877 to 0.923    sign-off, skew report
+bclk3                       fast    0.367      0.366 to 0.396    sign-off, skew report
+clk_scan (shift, capture)   slow    1.544      1.518 to 1.760    sign-off, skew report
+clk_scan (shift, capture)   fast    0.670      0.614 to 0.766    sign-off, skew report
 ==========================  ======  =========  ================  ==============================
 
 ``clk_axi_out`` drives no register inside the block, and has no register
@@ -272,8 +278,8 @@ arcs on ``clk_core`` and each bclk, for a clock tree tool that reads them.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mid (ns)   early to late     source
 ==========================  ======  =========  ================  ==============================
-clk_axi_out from clk_core   slow    1.678      1.594 to 1.762    session
-clk_axi_out from clk_core   fast    0.691      0.657 to 0.726    session
+clk_axi_out from clk_core   slow    1.683      1.599 to 1.767    session
+clk_axi_out from clk_core   fast    0.730      0.694 to 0.767    session
 ==========================  ======  =========  ================  ==============================
 
 Port budgets
@@ -329,16 +335,16 @@ is margin of the block, not a budget that the master may use.
 =====================  ==========  ============  ============  ==========
 check                  budget      slack, slow   slack, fast   source
 =====================  ==========  ============  ============  ==========
-AXI inputs, setup      7.3 ns max  +2.852 ns     +5.448 ns     session
-AXI inputs, hold       0.0 ns min  +0.585 ns     +0.203 ns     session
-AXI outputs, setup     7.3 ns max  +5.852 ns     +6.549 ns     session
-AXI outputs, hold      0.0 ns min  +0.373 ns     +0.125 ns     session
+AXI inputs, setup      7.3 ns max  +3.583 ns     +5.688 ns     session
+AXI inputs, hold       0.0 ns min  +0.326 ns     +0.100 ns     session
+AXI outputs, setup     7.3 ns max  +5.331 ns     +6.347 ns     session
+AXI outputs, hold      0.0 ns min  +0.314 ns     +0.094 ns     session
 =====================  ==========  ============  ============  ==========
 
 Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
 for setup and 0.05 ns for hold taken out, the AXI outputs settle at
-most 1.18 ns after the rising edge (7.03 ns less the setup slack, slow
-corner) and change at least 0.17 ns after it (the hold slack plus 0.05 ns,
+most 1.70 ns after the rising edge (7.03 ns less the setup slack, slow
+corner) and change at least 0.14 ns after it (the hold slack plus 0.05 ns,
 fast corner).
 
 Constraints and views
@@ -546,23 +552,24 @@ In test mode each reset synchronizer passes its raw reset port. A pattern
 then controls the resets directly, and a shifted value cannot reset a
 domain.
 
-=====  =====  ==============  ============  =============
-chain  flops  lockup latches  from          to
-=====  =====  ==============  ============  =============
-0      610    2               scan_in[0]    scan_out[0]
-1      610    0               scan_in[1]    scan_out[1]
-2      609    0               scan_in[2]    scan_out[2]
-3      610    2               scan_in[3]    scan_out[3]
-4      610    0               scan_in[4]    scan_out[4]
-5      610    2               scan_in[5]    scan_out[5]
-6      609    0               scan_in[6]    scan_out[6]
-7      610    2               scan_in[7]    scan_out[7]
-=====  =====  ==============  ============  =============
+=====  =====  ===========  ==============  ============  =============
+chain  flops  spare flops  lockup latches  from          to
+=====  =====  ===========  ==============  ============  =============
+0      625    2            2               scan_in[0]    scan_out[0]
+1      625    12           0               scan_in[1]    scan_out[1]
+2      625    6            0               scan_in[2]    scan_out[2]
+3      625    8            2               scan_in[3]    scan_out[3]
+4      624    6            0               scan_in[4]    scan_out[4]
+5      625    4            2               scan_in[5]    scan_out[5]
+6      625    10           2               scan_in[6]    scan_out[6]
+7      625    6            0               scan_in[7]    scan_out[7]
+=====  =====  ===========  ==============  ============  =============
 
-The chains are those of the final layout, 4,878 flops and 8 lockup latches,
+The chains are those of the final layout, 4,999 flops and 8 lockup latches,
 read by the chain script of the project and shifted through in a simulation
-of the final netlist (scan flush). A lockup latch adds no shift cycle, so a
-full load or unload takes 610 pulses.
+of the final netlist (scan flush). The flops include the 54 spare flops,
+which shift like the others. A lockup latch adds no shift cycle, so a full
+load or unload takes 625 pulses.
 
 Each tester step has an SDC.
 
@@ -590,9 +597,10 @@ Capture:
 
 * Stop ``clk_core`` low and set ``scan_en`` to 0, with ``test_mode`` kept
   at 1. The ``scan_en`` tree has no timing in any SDC, since each mode holds
-  it by case analysis. We measured its longest path at 8.59 ns at the slow
-  corner and 3.16 ns at the fast corner (session), and one shift period
-  between the change and the next pulse is enough.
+  it by case analysis. With the case analysis taken off, we measured its
+  longest path, from the port to the scan enable of a flop, at 6.26 ns at
+  the slow corner and 2.38 ns at the fast corner (session), and one shift
+  period between the change and the next pulse is enough.
 * Set the functional inputs, the resets and ``scan_in``, strobe the outputs,
   and give the capture pulses. The capture SDC bounds each path from an
   input to 7.27 ns and each path to an output to 7.27 ns from its register,
@@ -604,10 +612,9 @@ Capture:
 
 The capture SDC times the crossings of the functional mode as paths within
 one clock, since all flops then run on clk_scan. Sign-off met hold in
-capture with at least +0.118 ns at the fast corner (sign-off). The capture
-hold report of the project finds the same worst slack, at the lockup latch
-``scan_lockup_5`` behind a flop of the branch 2 writer, and +0.124 ns at
-the worst of the crossings, a write pointer synchronizer of branch 1
+capture with at least +0.063 ns at the fast corner (sign-off). The capture
+hold report of the project finds the same worst slack, at one of the
+crossings, the first stage of the overflow synchronizer of branch 0
 (capture hold report).
 
 SRAM pins tied inside
@@ -618,8 +625,10 @@ port B to read. Their other pins are tied inside the block through tie cells
 (``sg13g2_tiehi``, ``sg13g2_tielo``), and none reaches a block pin. The tie
 cells are shared between neighbouring pins of one SRAM, up to eight pins
 within 20 um of each other on one cell, and the sharing is kept through
-placement. The 2,048 tied SRAM pins hang on 420 tie cells, and 40 more tie
-cells hold constant inputs of flops and lockup latches (final DEF).
+placement. The 2,056 tied SRAM pins hang on 420 tie cells. Another 17 tie
+cells hold constant inputs of flops and lockup latches, 4 drive the AXI
+response outputs (``s_axi_bresp``, ``s_axi_rresp``), which are always 0, and
+135 belong to the spare groups (final DEF).
 
 =======  ======================================================  ================================
 value    pins                                                    why
@@ -633,6 +642,8 @@ all 1    ``A_BM[31:0]``, ``B_BM[31:0]``                          all bits of a w
          ``_BM`` and those of port B)
 0        ``A_REN``                                               port A only writes
 0        ``B_WEN``, ``B_DIN[31:0]``                              port B only reads
+0        ``A_DIN[31:28]`` of the branch buffers, ``A_ADDR[7]``   bits that the RTL holds at 0
+         and ``B_ADDR[7]`` of the coefficient banks
 open     ``A_DOUT[31:0]``                                        port A only writes
 =======  ======================================================  ================================
 
@@ -658,7 +669,7 @@ What the views leave out
   drop, current density or electromigration was judged.
 * The power figure is for the typical corner only, and leaves out glitches.
 * The final netlist was proved equal to the synthesized one. The synthesized
-  netlist was proved equal to the RTL except at 695 of 17,215 compare points,
+  netlist was proved equal to the RTL except at 696 of 17,375 compare points,
   which rest on 64 random runs of 20,000 cycles. Both comparisons held
   ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 * The slow and fast SPEF are the kit's nominal extraction with the
@@ -670,31 +681,28 @@ Sources
 ==============  ============================================================================
 source          what was run
 ==============  ============================================================================
-sign-off        ``make signoff`` in a clean clone of commit ``9f1f60e`` (RTL ``d0319cc``),
-                which builds every stage from a clean build to the layout that ``make eco``
-                writes and runs ``signoff run signoff/singida_dc.toml`` on it, in the
-                modes func, shift and capture at the slow, typical and fast corners, with
-                the figures of its report. Its one failed check was the record, because
-                the recorded cell area was still that of the earlier layout, with one tie
-                cell a pin (673,075 um2 against 656,604 um2)
-views           the views that ``make views`` wrote within that ``make signoff``, from
-                that layout and the parasitics of that sign-off run
-skew report     the project's clock skew script on that layout with sign-off's
-                parasitics (``make own-scripts`` within ``make signoff``), functional
-                and shift modes
+sign-off        ``signoff run signoff/singida_dc.toml --record`` at commit ``29c94d4`` (RTL
+                ``e69b1da``), in a development checkout, on the layout that ``make eco``
+                built there from synthesis on, whose layout inputs are those of commit
+                ``be0ba51`` (final DEF of sha256 ``9dba4cd2...``). It ran the modes func,
+                shift and capture at the slow, typical and fast corners and passed, with
+                the figures of its report
+views           the views that ``make views`` wrote in that checkout from that layout and
+                the parasitics of that sign-off run
+skew report     the project's clock skew script on that layout with the parasitics of
+                that sign-off run (``make own-scripts`` in that checkout), functional and
+                shift modes
 gate-enable     the project's clock gate enable script in that run of the project
 report          scripts (``make gate-enables``)
 gating census   the Clock-gating census record, from the register record of synthesis
-                at RTL ``d0319cc``
+                of RTL ``e69b1da``, with the spare cells of release 2.0
 capture hold    the project's capture hold script in that run of the project scripts
 report          (``make capture-hold``)
 scan flush      the chain script and the shift simulation of the final netlist in that
                 run of the project scripts (``make scan-flush``)
 bench           the ``reset_core`` run of the testbench within that sign-off run
+final DEF       our count of cells and nets in the final DEF of that layout
 session         our OpenROAD sessions on the final DEF of that layout, with that run's
                 sign-off parasitics and the functional SDC, one corner a session, clocks
                 propagated
-floorplan       release 2.0: ``make floorplan`` at commit ``8372c07`` on the netlist
-                synthesized from that commit, with its floorplan check, and the pin
-                centres read from the floorplan DEF in an OpenROAD session
 ==============  ============================================================================
