@@ -614,14 +614,22 @@ own-scripts: $(BUILD)/floorplan.def
 # The test command: the bench with its mutants, the bench again with the
 # RTL's assertions and the case that shows them on, the counter saturation
 # run, the flow through placement with its own checks, equivalence of the
-# synthesized and the placed netlists, and the early sign-off.
+# synthesized and the placed netlists, and the early sign-off. The bench
+# check takes about 16 minutes alone, so it runs in one of two job slots and
+# the other steps take turns in the second.
 CHECK_OUT := build/check
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-check: check-bench bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check equivalence equivalence-placed early
+.PHONY: check-steps
+check:
+	$(MAKE) --no-print-directory -j2 check-bench check-steps
+
+check-steps:
+	$(MAKE) --no-print-directory bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
+	    equivalence equivalence-placed early
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
