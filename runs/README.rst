@@ -30,39 +30,59 @@ sign-off, all modes and corners (setup +0.798)  9f1f60e  0         0       +0.11
 1.1 ECO, registered decision terms              85d3089  0         0       +0.11      –         0      1,456,951
 sign-off of 1.1, all modes and corners          85d3089  0         0       +0.098     –         0      1,456,951
 (setup +0.143)
+2.0, sign-off of the first layout               24c39fb  0         0       +0.072     –         0      1,473,164
+(setup +0.478)
+2.0 placement                                   be0ba51  0         0       −0.65      –         –      1,440,031
+2.0 clock tree                                  be0ba51  0         0       +0.07      –         –      1,474,461
+2.0 global route                                be0ba51  0         0       +0.06      8         –      1,478,139
+2.0 detailed route                              be0ba51  0         0       +0.05      –         0      1,478,150
+2.0 routed ECO                                  be0ba51  0         0       +0.10      –         0      1,478,691
+2.0 sign-off, all modes and corners             be0ba51  0         0       +0.063     –         0      1,478,691
+(setup +0.835)
 ==============================================  =======  ========  ======  =========  ========  =====  ===========
 
 Area is the standard cells and SRAMs in the core. The stage figures are those
 of ``make cts-report``, ``grt-report``, ``route-report`` and ``eco-report``;
 the placement rows are ``make place-report`` with ideal clocks. The run of
 ``17fa0e1`` failed sign-off's RTL check on 1,019 registers. The release 1.1
-rows are ``make eco1-report`` on the ECO's database, from the RTL of the
-change at that time; the first two were development runs of the ECO stage
-(commits of the stage, RTL of the change as ``runs/eco_1_1.rst`` says).
+rows are the ECO report of release 1.1's own flow on the ECO's database, from
+the RTL of the change at that time; the first two were development runs of
+the ECO stage (commits of the stage, RTL of the change as
+``runs/eco_1_1.rst`` says). The release 2.0 rows are of the frozen RTL of
+``e69b1da``; the stage rows of ``be0ba51`` equal those of the release
+commit, whose layout inputs are the same, and the first layout's sign-off
+failed only the figures record.
 
-=========================  ===============================================================
-record                     what it decided
-=========================  ===============================================================
-``coef_width.rst``         COEF_W 12, the width nearest 31,000 instances
-``clock_gating.rst``       why synthesis inferred no clock gate, and the constraints that
-                           let it infer 274
-``layout_first_pass.rst``  the clock tree, scan spine, SRAM clock balance, port buffers
-                           and supply fixes of the first pass to GDS
-``signoff_run.rst``        the full sign-off run and the own scripts on the layout of
-                           7a030c4
-``closure.rst``            clock gates at each cause of a miss, the redundant flops, the
-                           register policy, tie sharing and the outline, with figures
-                           before and after
-``gating_census.rst``      registers behind an enable gate by unit, and every ungated
-                           group with its reason (generated)
-``exceptions.rst``         the endpoints that each timing exception covers, by mode
-``eco_1_1.rst``            release 1.1 as a functional ECO on the routed layout of release
-                           1.0: the timing of the first RTL, the registered decision terms,
-                           the clock slew of spread flops, and the final figures
-                           (generated from the sign-off run)
-``release_1_0.rst``        the clean-checkout run of release 1.0 (``271a356``), its
-                           verdicts, time, checksums and the release bars
-``signoff.csv``            the figures of the layout of ``9f1f60e``, which release 1.0
-                           (``271a356``) rebuilt unchanged, written by ``signoff run
-                           --record``
-=========================  ===============================================================
+============================  ===============================================================
+record                        what it decided
+============================  ===============================================================
+``coef_width.rst``            COEF_W 12, the width nearest 31,000 instances
+``clock_gating.rst``          why synthesis inferred no clock gate, and the constraints that
+                              let it infer 274
+``layout_first_pass.rst``     the clock tree, scan spine, SRAM clock balance, port buffers
+                              and supply fixes of the first pass to GDS
+``signoff_run.rst``           the full sign-off run and the own scripts on the layout of
+                              7a030c4
+``closure.rst``               clock gates at each cause of a miss, the redundant flops, the
+                              register policy, tie sharing and the outline, with figures
+                              before and after
+``gating_census.rst``         registers behind an enable gate by unit, every ungated group
+                              with its reason, and the spare cells (generated, release 2.0)
+``exceptions.rst``            the endpoints that each timing exception covers, by mode
+``eco_1_1.rst``               release 1.1 as a functional ECO on the routed layout of release
+                              1.0: the timing of the first RTL, the registered decision terms,
+                              the clock slew of spread flops, and the final figures
+                              (generated from the sign-off run)
+``release_1_0.rst``           the clean-checkout run of release 1.0 (``271a356``), its
+                              verdicts, time, checksums and the release bars
+``release_rebuilds.rst``      releases 1.0 and 1.1 rebuilt from their own commits to their
+                              recorded DEF checksums
+``release_2_0.rst``           the layout of release 2.0: spare cells and outline, maximum
+                              transitions, reset tree, hold at the loads, the routed ECO's
+                              limits, the SRAM read clocks, skew bound and setup margin, and
+                              the figures against release 1.1
+``release_2_0_signoff.rst``   the clean-checkout run of release 2.0, its verdicts, time,
+                              checksums and the release bars
+``signoff.csv``               the figures of the release 2.0 layout, written by ``signoff run
+                              --record``
+============================  ===============================================================
