@@ -615,8 +615,9 @@ own-scripts: $(BUILD)/floorplan.def
 # RTL's assertions and the case that shows them on, the counter saturation
 # run, the flow through placement with its own checks, equivalence of the
 # synthesized and the placed netlists, and the early sign-off. The bench
-# check takes about 16 minutes alone, so it runs in one of two job slots and
-# the other steps take turns in the second.
+# check takes about 16 minutes alone, so it runs in the background while the
+# other steps run one after another. A parallel make is not used for this,
+# because the layout flow's own make then takes job slots and breaks.
 CHECK_OUT := build/check
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -625,7 +626,11 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 .PHONY: check-steps
 check:
-	$(MAKE) --no-print-directory -j2 check-bench check-steps
+	@mkdir -p $(CHECK_OUT)
+	$(MAKE) --no-print-directory check-bench > $(CHECK_OUT)/check-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory check-steps; steps=$$?; \
+	wait $$bench; status=$$?; cat $(CHECK_OUT)/check-bench.log; \
+	test $$steps -eq 0 && test $$status -eq 0
 
 check-steps:
 	$(MAKE) --no-print-directory bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
