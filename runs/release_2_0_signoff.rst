@@ -136,3 +136,15 @@ timing views, is the project's own and names no check of sign-off::
 Its one note beyond those of the run above::
 
     note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+Test command
+------------
+
+``.ci/run`` on a fresh clone of ``3e54e06``, whose layout inputs are those of
+the release commit, with an empty ``HOME`` and no other environment than
+``PATH``, ended with exit status 0 after 903 s. The bench check ran in the
+background and took 897 s (bench, coverage and mutants passed); the other
+steps (the bench with the RTL's assertions and its case, the counter
+saturation run, the flow through placement with its checks, the floorplan
+check, both equivalence proofs and the early sign-off) passed beside it.
+Run one after another, the same steps had taken 1,294 s on ``c34b092``.
