@@ -914,6 +914,50 @@ clean-layout:
 
 FORCE:
 
+# RELEASE 2.1: SETTLE RULE
+# Release 2.1 adds the settle rule of the snapshot bits as a metal-only ECO on
+# release 2.0's routed layout. The RTL, model and bench change is a patch in
+# eco/, applied to a copy of rtl/, tb/ and the design description; rtl/ and
+# tb/ stay release 2.0. The copy is synthesized with release 2.0's script and
+# settings, and the equivalence of the ECO layout is proved against it.
+ECO2 := build/$(DESIGN)_eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCH := eco/settle_rule.patch
+ECO2_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
+ECO2_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco2
+ECO2_SOURCES := design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*) scripts/four_state.f scripts/four_state_tb.sv \
+    scripts/eco_design.py
+
+.PHONY: eco2-source eco2-synth
+
+# The patched copy. Its file lists keep paths inside the copy, and the list
+# for synthesis and the design description name files from the project's
+# root.
+eco2-source: $(ECO2_SRC)/design.json
+
+$(ECO2)/src.inputs: FORCE
+	$(call stamp,$(ECO2_PATCH) $(ECO2_SOURCES))
+
+$(ECO2_SRC)/design.json: $(ECO2)/src.inputs
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)/scripts
+	cp -r rtl tb $(ECO2_SRC)/
+	cp scripts/four_state.f scripts/four_state_tb.sv $(ECO2_SRC)/scripts/
+	cp design.json $(ECO2_SRC)/design.json
+	patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
+	sed 's|^|$(ECO2_SRC)/|' $(ECO2_SRC)/rtl/files.f > $(ECO2_SRC)/synth_files.f
+	python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $(ECO2_SRC)/design.json.new
+	mv $(ECO2_SRC)/design.json.new $(ECO2_SRC)/design.json
+
+eco2-synth: $(ECO2)/synth/$(DESIGN).v
+
+$(ECO2)/synth.inputs: FORCE | $(ECO2_SRC)/design.json
+	$(call stamp,$(ECO2_SRC)/synth_files.f $(shell cat $(ECO2_SRC)/synth_files.f 2>/dev/null) \
+	    $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk)
+
+$(ECO2)/synth/$(DESIGN).v: $(ECO2)/synth.inputs
+	$(call synthesize,$(ECO2_SRC)/synth_files.f,$(FUNC_SDC),$(ECO2)/synth)
+
+
 # RELEASES 1.0 AND 1.1
 # rtl/ and tb/ hold release 2.0. The earlier releases are rebuilt from their
 # own commits: the commit is cloned under build/ and its own make target is
