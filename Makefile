@@ -958,6 +958,67 @@ $(ECO2)/synth/$(DESIGN).v: $(ECO2)/synth.inputs
 	$(call synthesize,$(ECO2_SRC)/synth_files.f,$(FUNC_SDC),$(ECO2)/synth)
 
 
+# THE MAPPING
+# The change goes onto named spare cells of release 2.0's final database,
+# chosen by a query on their places and on the places of the nets that they
+# join. The committed tables in eco/ are what the ECO applies; make eco2-map
+# writes them again from the query, and stops if they differ.
+ECO2_MAP := $(ECO2)/map
+ECO2_CELLS := eco/settle_rule_cells.tsv
+ECO2_PINS := eco/settle_rule_pins.tsv
+
+.PHONY: eco2-map eco2 eco2-report signoff-eco2 eco2-scripts eco2-views eco2-picture
+
+eco2-map: $(BUILD)/eco.odb
+	rm -rf $(ECO2_MAP) && mkdir -p $(ECO2_MAP)
+	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_CELLS=$(abspath $(ECO2_MAP))/cells.tsv ECO_PINS=$(abspath $(ECO2_MAP))/pins.tsv \
+	ECO_NETS=$(abspath $(ECO2_MAP))/nets.txt ECO_ALLOWANCE=$(abspath $(ECO2_MAP))/allowance.txt \
+	    $(call layout_script,flow/eco_settle_map.tcl,$(ECO2_MAP)/map.log)
+	grep '^Settle rule mapping' $(ECO2_MAP)/map.log
+	cat $(ECO2_MAP)/allowance.txt
+	diff $(ECO2_CELLS) $(ECO2_MAP)/cells.tsv && diff $(ECO2_PINS) $(ECO2_MAP)/pins.tsv \
+	    || { echo "eco2-map: the query no longer gives the committed mapping"; exit 1; }
+
+# THE ECO
+# The spare cells are joined as the table says and only the changed nets are
+# routed again, on release 2.0's database after fill. The result takes the
+# flow's final steps as a variant of its own.
+ECO2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco2
+ECO2_FINAL := $(ECO2)/final
+ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco.sdc $(ECO2_PINS) flow/eco_settle.tcl $(FUNC_SDC)
+
+eco2: $(ECO2_FINAL)/$(DESIGN).gds
+
+$(ECO2)/eco.inputs: FORCE | $(BUILD)/eco.odb
+	$(call stamp,$(ECO2_INPUTS))
+
+$(ECO2)/eco.odb: $(ECO2)/eco.inputs
+	$(MAKE) --no-print-directory eco2-map
+	rm -f $(ECO2)/eco.log
+	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_OUTPUT=$(abspath $@) ECO_PINS=$(abspath $(ECO2_PINS)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) NUM_CORES=$(call flow_setting,NUM_CORES) \
+	    $(call layout_script,flow/eco_settle.tcl,$(ECO2)/eco.log)
+	grep -h '^Settle rule ECO\|worst slack' $(ECO2)/eco.log
+
+$(ECO2_FINAL)/$(DESIGN).gds: $(ECO2)/eco.odb
+	rm -rf $(ECO2_RESULTS)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL)
+	cp $< $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(BUILD)/eco.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(call layout,do-6_report do-gds,FLOW_VARIANT=eco2)
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/$(DESIGN).def
+	cp $(ECO2_RESULTS)/6_final.gds $@
+	$(call draw_layout,$(ECO2_FINAL)/$(DESIGN).def,$(ECO2)/routed.png)
+
+$(ECO2_FINAL)/$(DESIGN).def: $(ECO2_FINAL)/$(DESIGN).gds
+
+eco2-report: $(ECO2)/eco_report.txt
+
+$(ECO2)/eco_report.txt: $(ECO2)/eco.odb
+	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
+
+
 # RELEASES 1.0 AND 1.1
 # rtl/ and tb/ hold release 2.0. The earlier releases are rebuilt from their
 # own commits: the commit is cloned under build/ and its own make target is

@@ -1314,6 +1314,71 @@ skew report            register and SRAM clock pins    spare flops in and counte
 gate-enable report     clock gates timed               apart, listed as tied off
 =====================  ==============================  ===========================================
 
+Release 2.1 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds two registers and their logic to profile control (see
+Snapshot valid bits) and is laid into release 2.0's final database, after
+fill, with spare cells alone. The mapping is written by a query
+(``flow/eco_settle_map.tcl``, ``make eco2-map``): the next state goes into
+the group nearest the registers that it joins, the gate on ``save_lanes`` into
+that group and the next nearest. On release 2.0's layout (DEF sha256
+``9dba4cd2...``) the query gives groups 18 and 21, about 45 um and 220 um east
+of the ``save_lanes`` flops.
+
+=================  =====  ==========================================
+cells              group  implements
+=================  =====  ==========================================
+flop0              18     ``sum_changed``
+flop1              18     ``dropped_slot``
+mux                18     next state of ``dropped_slot``
+nand0, oai, nand1  18     next state of ``sum_changed``
+inv0, nor0         18     ``settled_lanes[2]``
+inv1, nor1         18     ``settled_lanes[0]``
+mux                21     ``settled_lanes[3]``
+inv0, nor0         21     ``settled_lanes[1]``
+=================  =====  ==========================================
+
+* ``sum_changed`` takes ``valid_clear`` through the inverse that the netlist
+  already has (net ``_04369_``). Its hold term is
+  ``~(sum_changed & ~settle_end)``, with ``settle_end`` built from
+  ``slot_end``, ``dropped_slot`` and ``next_drop_update``.
+* Synthesis made one copy of ``save_lanes``: four flops, each with one
+  reader besides the scan chain. Each flop's reader moves to the gated net,
+  and the chain stays on the flop's own output.
+* The two flops keep their clock leaves and chain places. Their reset pins
+  leave the group's high tie for the nearest leaf of the core reset tree
+  that has room within the fanout limit of eight. Every nearer leaf holds
+  eight sinks, so that leaf (``core_reset_level0_587``) lies 190 um east and
+  300 um north of the flops.
+* 13 of the 378 cells of the 27 groups, ties aside, are used, and every tie cell stays.
+  Ties left with no load keep their nets, with no wire.
+
+The change touches 28 nets: 11 new ones, the nets of the registers and
+terms that it reads, the reset leaf, the four ``save_lanes`` nets and the
+seven tie nets whose pins leave. Only these lose their wires. The router
+lays them inside the global-routing cells (7.2 um) that their pins span, and
+can rip up a neighbour only where a new wire leaves a spacing fault. We allow
+one such neighbour for each routing cell that a changed net must cross,
+which is the half perimeter of its pins in cells plus one, summed over the
+28 nets: 360. For comparison, release 2.0's repair round rerouted 11 nets
+beside the 131 whose pins changed or moved.
+
+The sign-off configuration of release 2.1 holds these goals.
+
+==============  =====  ===================================
+figure          goal   reason
+==============  =====  ===================================
+cells_added     0      metal only
+cells_removed   0      metal only, fill included
+cells_moved     0      metal only, fill included
+cells_resized   0      metal only
+nets_rerouted   388    28 changed nets and 360 for the router
+==============  =====  ===================================
+
+Its frozen start is release 2.0's final DEF, and it keeps ports, pins, pin
+order, outline, clock tree and base layers.
+
 Verification
 ------------
 

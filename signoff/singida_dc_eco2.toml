@@ -12,6 +12,37 @@ synth = "build/singida_dc_eco2/synth/singida_dc.v"
 def = "build/singida_dc_eco2/final/singida_dc.def"
 gds = "build/singida_dc_eco2/final/singida_dc.gds"
 
+# FROZEN
+# Release 2.0's final layout is the start. The change joins spare cells in
+# metal alone, so the cells, their places and fill, the clock tree, ports,
+# pins and outline stay as they are.
+[frozen]
+start = "build/singida_dc/final/singida_dc.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+
+# GOALS OF THE CHANGE
+# From the mapping (eco/settle_rule_pins.tsv): 28 changed nets, and one
+# neighbour for each of the 360 global-routing cells that they cross.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 388
+
 # MODES
 [[mode]]
 name = "func"
