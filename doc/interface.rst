@@ -160,7 +160,10 @@ bits   content
        rescales every lane. The field is the OR of the four lanes' bits
        of each profile (plan, Snapshot valid bits). With ``BRANCH_EN``
        at 0xF the lanes agree, and a switch to p restores exactly when
-       the bit is 1.
+       the bit is 1. The field clears when a lane becomes stale, as when
+       a branch leaves the sum by its enable, and no save sets a bit
+       again until the dropped updates of a switch have ended after that
+       (plan, Settle rule).
 19:16  branch b in reset, as the core sees it
 23:20  branch b is enabled, outside the sum, and holds a start of
        frame at its head (while not aligned or joining), from the cycle
@@ -269,15 +272,18 @@ Requests that meet
        by the write joins by the usual rules, and its tag counts in the vote
        of its join set. If that set is a switch set, lane b reads zero taps
        in the switch slot in place of the restored or rescaled ones, the
-       save sets no bit of lane b, and the switch restores only if the
-       bits of the new profile name exactly the other lanes of the set.
+       save sets no bit of lane b, and none of the other lanes unless a
+       switch has ended its dropped updates since lane b became stale
+       (plan, Settle rule). The switch restores only if the bits of the
+       new profile name exactly the other lanes of the set.
    * - STATUS read while snapshot bits change
-     - A save sets its bits at the decision edge that ends the save slot,
-       and every bit clears one core cycle after a decision edge at which a
-       lane becomes stale. A read registered at an edge returns the bits
-       from before that edge, so the read at the decision edge shows neither
-       and the read one clk_axi cycle later shows both. A bit that a save
-       sets and a clear removes in those two cycles never shows.
+     - A save that sets bits sets them at the decision edge that ends the
+       save slot, and every bit clears one core cycle after a decision edge
+       at which a lane becomes stale. A read registered at an edge returns
+       the bits from before that edge, so the read at the decision edge
+       shows neither and the read one clk_axi cycle later shows both. A bit
+       that a save sets and a clear removes in those two cycles never
+       shows.
    * - ``BRANCH_EN`` write while the branch is in reset
      - A write of 0 disables the branch, whose reset then no longer blocks
        alignment. A write of 1 makes the branch joining, and its reader keeps

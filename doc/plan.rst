@@ -14,6 +14,10 @@ specification that the RTL, the reference model and the testbench are written
 from. Ports and registers are in the interface note, and integration details
 are in the integration note.
 
+This note specifies release 2.1. It differs from release 2.0 only in the
+settle rule of the snapshot valid bits (see Snapshot valid bits), and it is
+made as a change in metal alone on release 2.0's layout (see Spare cells).
+
 Data path
 ---------
 
@@ -405,8 +409,11 @@ valid bit, of every lane, clears one edge later. A switch while branch b is
 out of the sum still writes the taps at which lane b stopped into the old
 profile's snapshot, but sets no bit of lane b, so no later switch restores
 them. After branch b rejoins, a switch to a profile rescales every lane from
-its own taps until a switch from that profile has saved its taps with
-branch b in the sum.
+its own taps until a save of that profile has set bits with branch b in the
+sum. By the settle rule (see Snapshot valid bits) no save sets a bit until
+the dropped updates of a switch have ended after the leave, so with no
+switch between the leave and the rejoin the first save after the rejoin sets
+none.
 
 Joining
 ~~~~~~~
@@ -679,12 +686,14 @@ total gain. Four branches saved at 1/4 each and restored into a sum of three
 give 0.75, which at 256-QAM puts 15 of 16 decisions on a wrong point before
 any noise. Every bit clears when a lane becomes stale, and every save writes
 the snapshots of all four lanes. The bits of Q therefore name the lanes that
-were in the switch set, and not stale, at the last save of Q, and no lane has
-become stale since. A restore puts back taps saved with the same lanes in the
-sum, and a rescale takes the current taps of every lane, which form one
-solution. The bits do not record a branch that left the sum at the commit of
-the switch of that save, or a few sets before it, although the saved taps
-come from sets in which that branch may still have taken part.
+were in the switch set, and not stale, at the last save of Q that set bits,
+and no lane has become stale since. A restore puts back taps saved with the
+same lanes in the sum, and a rescale takes the current taps of every lane,
+which form one solution. In release 2.0 the bits did not record a branch that
+left the sum at the commit of the switch of that save, or a few sets before
+it, although the saved taps come from sets in which that branch took part.
+Release 2.1 records it by the settle rule (see Snapshot valid bits), under
+which such a save sets no bit.
 
 Under the tag protocol a switch set is at least 400 sets after the previous
 one, so two switches never overlap. A stray marker with a new tag in a
@@ -702,7 +711,7 @@ each switch in full.
 * The save slot S'-1 writes the snapshot of Q, the old profile of S', in
   place of the copy, whichever of slots S to S+2 it is. No update is applied
   from slot S on, so that snapshot takes the taps that slot S read. The save
-  of S' sets its bits as any save does.
+  of S' sets its bits as any save does, under the settle rule.
 * Updates are dropped in every slot from S to S'+2, so the updates of sets S
   to S'-1 are never applied, and slot S'+3 applies the update of set S'.
 
@@ -710,11 +719,13 @@ Snapshot valid bits
 ~~~~~~~~~~~~~~~~~~~
 
 A valid bit says that the lane's snapshot of the profile holds taps that the
-lane adapted while its branch was in the sum, and that no lane has become
-stale since the bit was set. Saves set the bits, and every bit clears when
-any lane becomes stale. ``rst_n`` clears all 32 bits, the record of sets
-issued in each profile, the stale flags and the fault flags of Branch enable,
-so every switch rescales every lane until a save has set a bit.
+lane adapted while its branch was in the sum, that no lane became stale
+between the end of the previous switch's dropped updates and the save, and
+that no lane has become stale since the bit was set. Saves set the bits, and every
+bit clears when any lane becomes stale. ``rst_n`` clears all 32 bits, the
+record of sets issued in each profile, the stale flags, the fault flags of
+Branch enable and ``sum_changed`` (see Settle rule), so every switch
+rescales every lane until a save has set a bit.
 
 A save sets ``valid[P][b]`` at the decision edge that ends slot S-1 (D+8)
 when all of the following hold:
@@ -723,6 +734,7 @@ when all of the following hold:
 * branch b is a member of set S
 * a set has been issued in profile P since ``rst_n``, counting the set issued
   in slot S-1
+* ``sum_changed`` reads 0 in slot cycle 7 of slot S-1 (see Settle rule)
 
 The first two conditions imply that branch b is in set S and, if a set was
 committed before S, in the last such set. A lane that joins at set S, and a
@@ -732,7 +744,8 @@ every lane. The lanes that get a bit are those of M. The third condition
 stays one bit per profile. With the first two it gives the same bits as a
 record per lane would, because the last set committed before S contains
 every lane that is not stale at D and carries P. It fails only when S is the
-first set committed since ``rst_n``.
+first set committed since ``rst_n``. The fourth condition is the same for
+every lane, so a save sets the bits of every lane of M or of none.
 
 Lane b becomes stale at a decision edge E by the rule of Joining: a set is
 committed at E without branch b (the set that sets alignment included), or
@@ -759,7 +772,8 @@ D+8. Around a switch the bits therefore change as follows.
 * A lane that becomes stale at D is not in M and gets no bit from the save.
   In slot S it reads what the switch's choice gives, which matters because
   its output runs down from those taps (see Disabled branch). Every bit
-  clears at D+1, and the save then sets P's bits of the lanes of M at D+8.
+  clears at D+1 and ``sum_changed`` is set there, so the save sets no bit at
+  D+8. Release 2.0 set P's bits of the lanes of M at D+8.
 * A lane that becomes stale at D+8 is a member of set S, whose filter uses
   its restored or rescaled taps. The save sets P's bits at D+8, and the
   clear removes every bit at D+9, so the clear wins. A design that takes both
@@ -784,6 +798,8 @@ would restore, because a restore needs the four bits to equal M. We give the
 rescale, and a stale lane re-enters from zero or initialization taps
 whatever the bits, so software has no use for a lane's bit. A new address
 would also read nonzero where release 1.1 reads zero at an unlisted address.
+Release 2.1 adds no address, and ``sum_changed`` is seen only through the
+bits that a save does not set.
 
 Release 1.1 has one snapshot valid bit per profile, shared by the four
 lanes, which the save of a switch from that profile sets at D+8 when a set
@@ -808,6 +824,244 @@ resets clear no bit in either release, so this holds across them. Release
 1.1 with ``BRANCH_EN`` at 0xF behaves as release 1.0 at the ports, apart from
 the register bits that release 1.0 lacks, so the same holds against release
 1.0.
+
+With no lane ever stale, nothing sets ``sum_changed``, which stays 0 from
+``rst_n`` on, and every save meets the fourth condition. Release 2.1 with
+``BRANCH_EN`` held at 0xF therefore behaves exactly as release 2.0, and so
+as release 1.1, cycle for cycle at the ports, across faults and branch
+resets.
+
+Settle rule
+^^^^^^^^^^^
+
+Release 2.0 set the bits of M at every save that met the first three
+conditions. A branch that left the sum at D, or a few sets before it, had
+cleared the bits before the save, and the save then marked P's taps of the
+other lanes valid although they had been adapted with that branch in the
+sum. For example, four branches are trained at 256-QAM in P with each lane
+near 1/4, ``BRANCH_EN`` is written 0x7 so that lane 3 becomes stale three
+sets before a switch S to Q, and the save of S sets P's bits of lanes 0 to
+2. During the dwell in Q lanes 0 to 2 adapt towards 1/3 each. The switch
+back to P finds P's bits equal to M and restores taps near 1/4 each, a
+combined gain of 0.75, which puts 15 of 16 decisions on a wrong point.
+Release 2.1 adds the settle rule below and changes nothing else.
+
+Profile control holds one more register, ``sum_changed``.
+
+====================================  ==========  ==================================
+event                                 edge        ``sum_changed``
+====================================  ==========  ==================================
+a lane becomes stale at decision      E+1         set, with the clear of the 32 bits
+edge E
+the last slot whose update a switch   D+32, or    cleared
+drops ends: slot S+2, or slot S'+2    D'+32
+when a switch S' fewer than four
+slots after S extends the dropped
+updates
+set and clear at one edge                         set, but the two never meet
+``rst_n``                                         cleared
+====================================  ==========  ==================================
+
+For the clear, profile control marks the slots whose updates are dropped
+with a second register, loaded at every decision edge from the
+dropped-update command of the slot that starts there. ``sum_changed`` clears
+at a decision edge at which that register reads 1 and the command for the
+next slot reads 0. The set lands at E+1, the edge that ends slot cycle 0,
+and the clear at a decision edge, the edge that ends slot cycle 7, so a set
+and a clear never fall at one edge. The RTL asserts this.
+
+A save sets no bit while ``sum_changed`` reads 1 in slot cycle 7 of its save
+slot. The gate acts on the save's lane term (``save_lanes``), from which
+profile control forms the one set term that both the bits and its record of
+the bits just set (``snapshot_new``) take. A switch committed at the edge
+that ends the save slot rebuilds the bits of slot cycle 7 from that record,
+so it sees a gated save set nothing, as the bits do, and the RTL and the
+netlist agree at every register (design review, DR-S2). The save still
+writes every lane's taps to P's snapshot, and the switch still restores or
+rescales by the rule of Tag vote and profile switch, from the bits as they
+stand.
+
+A save therefore sets bits only when no lane has become stale since the
+updates last resumed after a switch, at or after the decision edge that starts
+that switch's slot S+3 (or S'+3), or since ``rst_n``. The taps that it saves
+have then been adapted with the lanes of the present sum since that edge,
+apart from the few updates that a leave inside the dropped updates leaves
+behind (below). The first save after a leave sets no bit, and a later switch
+back to that profile rescales every lane from its own taps. A leave long
+before the next switch also costs that switch's bits, although the old
+profile's taps have settled by then, because the rule counts switches and not
+sets. The same holds after ``rst_n`` with a branch disabled: the set that
+aligns the others makes its lane stale, so the first switch's save sets no
+bit.
+
+While ``sum_changed`` is 1 every one of the 32 bits is 0, because the edge
+that sets it clears them and no save sets a bit until it clears. The field
+``STATUS[15:8]`` is therefore 0 in every cycle in which ``sum_changed`` is 1,
+and the RTL can assert the same of the bits.
+
+Around a switch S from P to Q, committed at D, this gives the following.
+
+* A lane stale at D, because set S is committed without it, sets
+  ``sum_changed`` at D+1, so the save at D+8 sets no bit. A lane that became
+  stale earlier, after the previous switch's updates resumed, has set it
+  already.
+* A lane stale at D+8 sets it at D+9, after the save has set its bits at
+  D+8, and the clear of the bits at D+9 removes them, as in release 2.0.
+* A lane stale at D+8, D+16 or D+24, inside the dropped updates, is
+  forgotten at D+32. Q's taps have taken no update since the switch at that
+  edge, and the updates that follow are made with the present sum, apart
+  from those of sets S to z-1 (z the first set without the branch), one to
+  three updates with the branch still in the sum at the start of the dwell
+  (see Settling after a leave).
+* A lane stale at D+32 or later sets it after the clear, and it stays set
+  until the end of the dropped updates of the next switch, whose save
+  therefore sets no bit.
+
+The table follows lane 3 from a trained sum of four in P, with no switch in
+the 400 sets before S. S switches from P to Q at D, and S2 from Q back to P
+at D2, at least 400 sets later. In the first row S rescales, because the
+leave has cleared Q's bits, or for a leave at D they still name lane 3,
+which M lacks. In the other rows S was latched before the leave, and
+restores if Q's bits name all four lanes.
+
+===============  ===============  ==============  ==============  ============  ============
+lane 3 stale at  ``sum_changed``  P's bits from   Q's bits from   S2, release   S2, release
+                 is 1             the save of S   the save of S2  2.0           2.1
+===============  ===============  ==============  ==============  ============  ============
+D-64, D-24,      E+1 to D+32      none (release   lanes 0 to 2    restores P,   rescales
+D-16, D-8 or D                    2.0: lanes 0                    gain near
+                                  to 2)                           0.75
+D+8              D+9 to D+32      lanes 0 to 3    lanes 0 to 2    rescales      rescales
+                                  at D+8,
+                                  cleared at D+9
+D+16 or D+24     E+1 to D+32      lanes 0 to 3    lanes 0 to 2    rescales      rescales
+                                  at D+8,
+                                  cleared at E+1
+D+32 to D2       E+1 to D2+32     lanes 0 to 3    none (release   rescales      rescales
+                                  at D+8,         2.0: lanes 0
+                                  cleared at E+1  to 2)
+===============  ===============  ==============  ==============  ============  ============
+
+In the last row the case of the first rows repeats with S2 in the place of
+S. A switch back to Q after S2 restores in release 2.0 and rescales in
+release 2.1.
+
+Two switches fewer than four slots apart after a leave (design review,
+DR-S1) set no bit from either save. Lane 3 becomes stale at E before D, S
+switches from P to Q at D, and S' from Q to R at D' = D+8. ``sum_changed``
+is set at E+1. The save of S (slot S-1, ending at D+8) and the save of S'
+(slot S, ending at D+16) both find it at 1. The save of S' writes into Q's
+snapshot the taps that slot S read, which S rescaled from P's taps adapted
+with lane 3. Updates are dropped in slots S to S'+2, so ``sum_changed``
+clears at D+40, after both saves, and a later switch back to Q finds no bit
+of Q and rescales. A clear at the end of the save of S would have let the
+save of S' set Q's bits of lanes 0 to 2 at D+16, and that later switch would
+have restored a gain of 0.75. With S' at D+16 or D+24 the clear moves to
+D+48 or D+56 in the same way.
+
+A join makes no lane stale and does not set ``sum_changed``. Every joining
+lane was made stale earlier, though, by its own leave or by the set that
+aligned the others without it, and that edge set ``sum_changed``. An outage
+that spans no switch therefore costs the first restore after the join
+(design review, DR-S4). With ``BRANCH_EN`` written 0x7 and then 0xF and no
+switch between, lane 3 joins while ``sum_changed`` is still 1, the next save
+sets no bit, and the switch back to that save's profile rescales where
+release 2.0 restores. With a switch between the leave and the join, that
+switch's dropped updates clear ``sum_changed``, the join leaves it at 0, and
+the saves after the join set bits as in release 2.0, so a switch and a
+switch back after the join restore as in release 2.0.
+
+Settling after a leave
+^^^^^^^^^^^^^^^^^^^^^^
+
+After a leave before the commit of the next switch, S from P to Q, that switch
+sets no bit and rescales (first row of the table above). Q then adapts from
+taps rescaled from P's, which were adapted with the old sum. With four equal
+branches and lane 3 gone, lanes 0 to 2 start near 1/4 each, a combined gain of
+0.75 where 1/3 each is the solution. The next save of Q, at the switch S2 from
+Q, sets bits, so Q's taps are trusted after one dwell. That save holds the
+taps after the update of set S2-4, so they have taken S2-S-3 updates, at least
+397 when S2 is 400 sets after S, the shortest dwell that the tag protocol
+gives. When the leave falls within seven sets of S, the first of them also
+carry the run-down of lane 3 (see Disabled branch).
+
+An update moves tap 0 of lane b by ``e * mu * conj(x_b) / 2^30`` of a tap,
+from the update of Filter and update with ``m = e * mu / 256`` (Number
+formats), and the output moves by ``G = g / 1024`` times the sum over the
+lanes of tap times sample. With every decision on its sent point, a gain
+error ``gain_error`` (``v = (1 - gain_error) * p``) gives
+``e = gain_error * p``. Averaged over independent symbols, the updates of
+taps 1 to 7 average to zero, and each update removes the fraction
+
+    rate = mu * g * sum(P_b) / 2^40
+
+of the gain error, where P_b is the mean power ``E[x_i^2 + x_q^2]`` of the
+present symbol's part of branch b's sample (echo and noise left out) and
+the sum runs over the branches of the sum. After n updates
+the gain error is ``gain_error * (1 - rate)^n``. The delay of three slots
+between a set and its update makes the decay faster by a factor of about
+``1 + 3 * rate`` (1.12 at the largest rate below), which we leave out, so
+the figures below lean to the slow side.
+
+We hold the gain error after the dwell below 1/15. That is the margin of the
+outer points of 256-QAM (15h against the threshold at 14h), the densest
+constellation, beyond which restored taps put decisions on wrong points
+before any noise, as in the example above. From 1/4 this takes
+``ln(15/4) / rate``, about ``1.32 / rate`` updates, so the shortest dwell is
+enough when ``rate >= 1.32 / 397 = 0.0033``, that is
+``mu * g * sum(P_b) >= 3.7e9``.
+
+1% is no target at ``COEF_W`` = 12. A tap moves only when ``|g_k|`` reaches
+``2^(23 - COEF_W)`` (Filter and update), and at an outer corner point, with
+both axes at ``|p|`` and ``|x|``, ``|g_0|`` is about
+``2 * gain_error * mu * |p| * |x| / 256``. Without noise the loop therefore
+stops near ``gain_error = 2^(30 - COEF_W) / (mu * |p| * |x|)``, whatever the
+dwell. Noise moves it lower, and at ``COEF_W`` = 16 it is 16 times lower.
+This floor is the same after any training, so a longer dwell does not remove
+it.
+
+The specification fixes no step size, gain or input level per profile.
+``STEP`` resets to 0, at which no tap moves, and ``GAIN`` to 0x100, so
+whether a profile settles within the shortest dwell depends on the settings
+that software writes. The table gives the figures for the profile settings
+of the workload run in the testbench of release 2.0 (commit ``29c94d4``),
+with three branches in the sum. That run scales each branch's input so that
+four lanes with tap 0 at 2^-TAPSHIFT give the sent point, which puts the
+outer points at 160 to 255 per axis and P_b near 50,000.
+
+=======  ==========  =====  ===  ======  ======  ===========  ============  ============
+profile  modulation  g      mu   P_b     rate    updates,     gain error    floor at
+                                                 1/4 to 1/15  after 397     ``COEF_W``
+                                                              updates from  = 12
+                                                              1/4
+=======  ==========  =====  ===  ======  ======  ===========  ============  ============
+0        QPSK        410    192  51,100  0.0110  120          0.3%          3.3%
+1        16-QAM      910    128  51,900  0.0165  80           0.03%         2.5%
+2        64-QAM      819    160  51,500  0.0184  71           0.02%         1.7%
+3        256-QAM     421    224  49,300  0.0127  104          0.16%         1.1%
+4        QPSK        1,280  160  51,200  0.0286  46           below 0.01%   5.1%
+5        16-QAM      427    128  51,800  0.0077  171          1.2%          2.6%
+6        64-QAM      1,521  160  51,500  0.0342  38           below 0.01%   1.8%
+7        256-QAM     783    224  49,100  0.0235  56           below 0.01%   1.2%
+=======  ==========  =====  ===  ======  ======  ===========  ============  ============
+
+Every profile of the workload run reaches 1/15 within 171 updates, 43% of
+the shortest dwell, and after 397 updates the linear estimate lies below the
+floor in every row, so the saved taps are as settled as after any training.
+For 64-QAM and 256-QAM a start at 1/4 lies outside the decisions' margin
+(1/7 and 1/15), where the decision-directed update does not converge (see
+the integration note, Branch enable). There the start is the share of a
+faded branch, or what a ``GAIN`` rewrite leaves, below the margin, and those
+rows give the rate. These figures are derived from the settings above, and
+no run has measured them.
+
+A switch S' four slots or more after S is handled as any switch. Its save
+sets bits once the dropped updates of S have ended, on taps that have taken
+only S'-S-3 updates with the present sum. The dwell of the table rests on
+the tag protocol's spacing of 400 sets. A switch set that a stray marker or
+a realignment places a few sets after slot S+3 therefore sets Q's bits on
+taps that have not settled, and a later switch to Q with the same lanes
+restores them.
 
 Parameter writes
 ~~~~~~~~~~~~~~~~
@@ -1313,6 +1567,24 @@ skew report            register and SRAM clock pins    spare flops in and counte
                                                        gates out, as the design's own gates
 gate-enable report     clock gates timed               apart, listed as tied off
 =====================  ==============================  ===========================================
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is made as a change in metal alone on release 2.0's routed
+layout. No cell is added, removed, moved or resized, fill included. The
+settle rule takes spare cells of the groups nearest profile control, in the
+east column: spare scan flops for ``sum_changed`` and for the register of
+its clear, and spare gates for their next state and for every copy of the
+save's gated lane term that synthesis made. A used flop keeps its clock leaf
+and its place on its chain, and its reset and D pins leave their ties for
+the core reset tree and the new logic. The used cells keep their ``spare_``
+names. A table committed with the change maps each of them to its group,
+its place and the register or net of the RTL that it implements, and the
+checks above count the 513 spare cells as before, hold the mapped ones to
+their new connections in place of their ties, and count a used spare flop
+as a function flop (design review, DR-S3). The cells, nets and layout
+figures of the change are given in the record of its layout run.
 
 Verification
 ------------
