@@ -700,6 +700,12 @@ SCRIPT_TREE ?= $(if $(filter %/placed.def,$(SCRIPT_DEF)),0,1)
 SCRIPT_EXTRA_SDC ?=
 SCRIPT_SPEF_DIR ?=
 
+# The mapping table of a metal-only change: the floorplan check, the chain
+# script and the skew report then hold the used spare cells to their mapped
+# nets and count a used spare flop as a function flop.
+SPARE_MAP ?=
+export SPARE_MAP
+
 # $(call timing_script,SCRIPT,MODE,CORNER,REPORT)
 define timing_script
 DEF=$(abspath $(SCRIPT_DEF)) LEFS="$(LEFS)" LIBS="$$(test $(3) = slow && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" CORNER=$(3) \
@@ -1017,6 +1023,75 @@ eco2-report: $(ECO2)/eco_report.txt
 
 $(ECO2)/eco_report.txt: $(ECO2)/eco.odb
 	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
+
+
+# The layout with the 27 spare groups boxed and numbered, the used spare
+# cells in red and the changed nets' wires in blue, beside the east column
+# at four times the scale; committed in runs/ from this target.
+SRAM_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+eco2-picture: $(ECO2_FINAL)/$(DESIGN).def
+	python3 scripts/spare_picture.py $< $(SRAM_LEF) $(ECO2_PINS) 2.0 $(ECO2)/spares.ppm $(ECO2)/spares.draw
+	python3 scripts/spare_picture.py $< $(SRAM_LEF) $(ECO2_PINS) 0.5 $(ECO2)/spares_east.ppm $(ECO2)/spares_east.draw 1620 760 1960 1160
+	convert $(ECO2)/spares.ppm -font DejaVu-Sans -fill black -pointsize 12 -draw "$$(cat $(ECO2)/spares.draw)" $(ECO2)/spares.png
+	convert $(ECO2)/spares_east.ppm -font DejaVu-Sans -fill black -pointsize 14 -draw "$$(cat $(ECO2)/spares_east.draw)" \
+	    -resize x596 $(ECO2)/spares_east.png
+	convert $(ECO2)/spares.png $(ECO2)/spares_east.png -background white -splice 8x0 +append -colors 32 runs/release_2_1_spares.png
+
+
+# SIGN-OFF OF RELEASE 2.1
+# Its own configuration, then the own scripts on its layout and on the
+# patched RTL, the equivalence of its netlist with the patched RTL, and its
+# views. The exit status is that of the sign-off run, or of the first step
+# that fails.
+eco2-netlist: $(ECO2)/eco.v
+
+$(ECO2)/eco.v: $(ECO2)/eco.odb
+	$(call write_verilog,$<,$@)
+
+.PHONY: eco2-netlist eco2-equivalence eco2-map-case
+eco2-equivalence: $(ECO2)/eco.v $(ECO2)/synth/$(DESIGN).v
+	$(call equivalence,$(ECO2_SRC)/synth_files.f,$<,$(ECO2)/synth/hints,$(ECO2)/equivalence,$(CLOCK_PORTS),scan_en test_mode,scan_out)
+
+signoff-eco2: eco2 eco2-synth
+	signoff run $(ECO2_SIGNOFF_CONFIG) --out $(ECO2_SIGNOFF_OUT); echo $$? > build/signoff_eco2.status
+	$(MAKE) --no-print-directory eco2-scripts
+	$(MAKE) --no-print-directory eco2-equivalence
+	$(MAKE) --no-print-directory eco2-views
+	exit $$(cat build/signoff_eco2.status)
+
+eco2-scripts: $(BUILD)/floorplan.def
+	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state counter-saturation \
+	    SCRIPTS_OUT=build/scripts_eco2 SCRIPT_DEF=$(ECO2_FINAL)/$(DESIGN).def \
+	    SCRIPT_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics SCRIPT_RTL_DIR=$(ECO2_SRC) SPARE_MAP=$(abspath $(ECO2_PINS))
+	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk SPARE_MAP= \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=placed DEF=$(abspath $(ECO2_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk SPARE_MAP=$(abspath $(ECO2_PINS)) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+eco2-views:
+	$(MAKE) --no-print-directory views BUILD=$(ECO2) VIEWS_DIR=$(ECO2)/views VIEWS_WORK=build/views_eco2_work \
+	    VIEWS_STAMPS="$(foreach stage,synth floorplan place cts grt route final eco,$(BUILD)/$(stage).inputs) $(ECO2)/src.inputs $(ECO2)/synth.inputs $(ECO2)/eco.inputs" \
+	    VIEWS_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics WORKLOAD_DESIGN=$(ECO2_SRC)/design.json
+
+# The mapping check must stop on a committed table that the query no longer
+# gives (one pin moved to another net), and the floorplan check must fail
+# the spare rules on the ECO layout read without the table.
+ECO2_CASES := build/scripts_eco2/cases
+
+eco2-map-case: $(ECO2_FINAL)/$(DESIGN).def
+	rm -rf $(ECO2_CASES) && mkdir -p $(ECO2_CASES)
+	sed '0,/\tslot_end$$/s/\t[^\t]*\tslot_end$$/\tnet5604\tslot_end/' $(ECO2_PINS) > $(ECO2_CASES)/moved_pin.tsv
+	! cmp -s $(ECO2_PINS) $(ECO2_CASES)/moved_pin.tsv
+	! $(MAKE) --no-print-directory eco2-map ECO2_PINS=$(ECO2_CASES)/moved_pin.tsv > $(ECO2_CASES)/moved_pin.log 2>&1
+	grep -q 'the query no longer gives the committed mapping' $(ECO2_CASES)/moved_pin.log
+	! STAGE=placed DEF=$(abspath $(ECO2_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk SPARE_MAP= \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO2_CASES)/no_map.log 2>&1
+	grep -q '^FAIL spares/ties: ' $(ECO2_CASES)/no_map.log
+	! STAGE=placed DEF=$(abspath $(ECO2_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
+	    SPARE_MAP=$(abspath $(ECO2_CASES))/moved_pin.tsv openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO2_CASES)/wrong_map.log 2>&1
+	grep -q '^FAIL spares/mapped: 39 of 40 mapped pins on their nets' $(ECO2_CASES)/wrong_map.log
+	@echo "eco2 map case: the mapping check and the floorplan check failed on their bad inputs"
 
 
 # RELEASES 1.0 AND 1.1

@@ -42,6 +42,7 @@ while {[gets $table header] >= 0 && [string match "#*" $header]} {}
 if {$header ne "cell\tpin\told_net\tnew_net\tsignal"} { fail "unexpected header in $::env(ECO_PINS): $header" }
 set changed [dict create]
 set rows 0
+set held {}
 while {[gets $table line] >= 0} {
     lassign [split $line \t] cell pin old_name new_name signal
     set inst [$block findInst $cell]
@@ -57,11 +58,21 @@ while {[gets $table line] >= 0} {
         if {![string match settle_* $new_name]} { fail "no net $new_name" }
         set net [odb::dbNet_create $block $new_name]
     }
+    # Spare cells, their ties and the reset tree are dont_touch: the flag is
+    # lifted for the edit and put back after it.
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
     if {$old ne "NULL"} {
         $iterm disconnect
         dict set changed $old_name 1
     }
     $iterm connect $net
+    foreach object $held { $object setDoNotTouch 1 }
+    set held {}
     dict set changed $new_name 1
     incr rows
 }

@@ -105,6 +105,50 @@ set planned_groups 27
 set planned_cells 513
 set planned_area 8083.2
 
+# A metal-only change names the spare pins that it uses, with their nets,
+# in its mapping table (SPARE_MAP). Those pins are held to their mapped nets
+# in place of their ties; every other spare pin keeps the spare rules.
+set mapped [dict create]
+set used_cells [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set stream [open $::env(SPARE_MAP)]
+    set header ""
+    while {[gets $stream line] >= 0} {
+        if {[string match "#*" $line]} continue
+        if {$header eq ""} {
+            set header $line
+            if {$header ne "cell\tpin\told_net\tnew_net\tsignal"} {
+                result 0 spares/mapped "unexpected header in $::env(SPARE_MAP): $header"
+                set header unread
+                break
+            }
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 5} {
+            result 0 spares/mapped "unparsed line in $::env(SPARE_MAP): $line"
+            continue
+        }
+        lassign $fields cell pin old_net new_net signal
+        dict set mapped $cell/$pin $new_net
+        if {[string match spare_* $cell]} { dict set used_cells $cell 1 }
+    }
+    close $stream
+    if {[dict size $mapped] == 0} {
+        result 0 spares/mapped "$::env(SPARE_MAP) maps no pin"
+    }
+    set wrong {}
+    dict for {pin net} $mapped {
+        lassign [split $pin /] cell_name pin_name
+        set cell [$block findInst $cell_name]
+        set iterm [expr {$cell eq "NULL" ? "NULL" : [$cell findITerm $pin_name]}]
+        set actual [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "none" : [[$iterm getNet] getName]}]
+        if {$actual ne $net} { lappend wrong "$pin on $actual, mapped to $net" }
+    }
+    result [expr {[dict size $mapped] > 0 && [llength $wrong] == 0}] spares/mapped \
+        "[expr {[dict size $mapped] - [llength $wrong]}] of [dict size $mapped] mapped pins on their nets, [dict size $used_cells] spare cells used [lrange $wrong 0 2]"
+}
+
 set groups [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group name]} {
@@ -158,6 +202,7 @@ dict for {group members} $groups {
             set use [spare_pin_use [[$iterm getMTerm] getName]]
             if {$use ni {low high}} continue
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $mapped $pin]} continue
             set net [$iterm getNet]
             set driver NULL
             if {$net ne "NULL"} {
@@ -445,8 +490,9 @@ if {$stitched == 0} {
 } else {
     set mean [expr {double($stitched) / [llength $chains]}]
     set spread [expr {([tcl::mathfunc::max {*}$chains] - [tcl::mathfunc::min {*}$chains]) / $mean}]
+    set used_flops [llength [lmap inst $spare_flops {expr {[dict exists $used_cells [$inst getName]] ? 1 : [continue]}}]]
     result [expr {$stitched == $flops}] scan/stitched \
-        "$stitched of $flops scan flops on the chains, [llength $spare_flops] spare flops among them"
+        "$stitched of $flops scan flops on the chains, [expr {[llength $spare_flops] - $used_flops}] spare flops and $used_flops used ones among them"
     result [expr {$spread <= 0.10}] scan/balance [format "chain lengths %s, spread %.1f%%" [join $chains ,] [expr {100 * $spread}]]
 }
 

@@ -31,7 +31,30 @@ if {[llength $macro_pins] != 16} {
 if {[llength $sinks] < 100} {
     error "only [llength $sinks] clock sinks found"
 }
-set spare_sinks [llength [lsearch -all [lmap pin $sinks {get_full_name $pin}] spare_*]]
+# A spare flop that a metal-only change uses (SPARE_MAP, its mapping table)
+# counts as a function flop.
+set used_spares [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set stream [open $::env(SPARE_MAP)]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(spare_\S+)\t} $line -> cell]} { dict set used_spares $cell 1 }
+    }
+    close $stream
+    if {[dict size $used_spares] == 0} {
+        error "$::env(SPARE_MAP) names no spare cell"
+    }
+}
+set spare_sinks 0
+set used_sinks 0
+foreach pin $sinks {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![string match spare_* $cell]} continue
+    if {[dict exists $used_spares $cell]} {
+        incr used_sinks
+    } else {
+        incr spare_sinks
+    }
+}
 
 # A clock net that still drives more pins than a leaf cluster can hold shows
 # that the tree is missing, and its latencies would mean nothing.
@@ -175,7 +198,8 @@ foreach {group trees} $groups {
 set stream [open $report_path w]
 puts $stream "Clock insertion and skew, $mode mode, $corner corner ([file tail $layout])"
 puts $stream ""
-puts $stream "Sinks are register clock pins and SRAM clock pins, $spare_sinks of them spare flops. Latency is the late"
+puts $stream "Sinks are register clock pins and SRAM clock pins, $spare_sinks of them spare flops and $used_sinks of them"
+puts $stream "spare flops that a metal-only change uses, counted as function flops. Latency is the late"
 puts $stream "arrival of the rising edge from the clock port. Limits: insertion $insertion_limit ns,"
 puts $stream "skew $skew_limit ns."
 puts $stream ""

@@ -80,6 +80,20 @@ proc flop_targets {inst} {
 # CHAINS
 # Spare flops are scan flops like any other: they count in the chain lengths
 # and the flush shifts through them. Each chain also reports its own.
+# A spare flop that a metal-only change uses (SPARE_MAP, its mapping table)
+# is a function flop from then on, and is not counted as spare.
+set used_spares [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    set stream [open $::env(SPARE_MAP)]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(spare_\S+)\t} $line -> cell]} { dict set used_spares $cell 1 }
+    }
+    close $stream
+    if {[dict size $used_spares] == 0} {
+        error "$::env(SPARE_MAP) names no spare cell"
+    }
+}
+
 set lengths {}
 set spare_counts {}
 set inversions {}
@@ -114,7 +128,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         dict set on_chain $name $chain
         incr length
-        incr spares [string match spare_* $name]
+        incr spares [expr {[string match spare_* $name] && ![dict exists $used_spares $name]}]
         set targets [flop_targets $target]
     }
     puts [format "chain %d: %d flops (%d spare), %d lockup latches, %s" $chain $length $spares $lockups \
@@ -139,7 +153,8 @@ foreach inst [$block getInsts] {
 if {[llength $missing]} {
     error "[llength $missing] of $scan_flops scan flops are on no chain, such as [lrange $missing 0 4]"
 }
-puts "scan chains: $scan_flops flops on 8 chains, [tcl::mathop::+ {*}$spare_counts] of them spare flops, $total_lockups lockup latches"
+set used_flops [llength [lmap name [dict keys $on_chain] {expr {[dict exists $used_spares $name] ? 1 : [continue]}}]]
+puts "scan chains: $scan_flops flops on 8 chains, [tcl::mathop::+ {*}$spare_counts] of them spare flops, $used_flops used spare flops counted as function flops, $total_lockups lockup latches"
 
 # OUTPUTS
 set stream [open [need CHAINS] w]
