@@ -156,8 +156,9 @@ bits   content
 1      banks ready (initialization done)
 6:4    current profile
 15:8   snapshot valid, bit 8 + p for profile p: 1 while at least one
-       lane holds a valid snapshot of profile p, 0 when a switch to p
-       rescales every lane. The field is the OR of the four lanes' bits
+       lane holds a valid snapshot of profile p. A 0 means that a switch
+       to p will rescale every lane. A 1 does not mean that it will
+       restore (plan, Snapshot valid bits). The field is the OR of the four lanes' bits
        of each profile (plan, Snapshot valid bits). With ``BRANCH_EN``
        at 0xF the lanes agree, and a switch to p restores exactly when
        the bit is 1. The field clears when a lane becomes stale, as when

@@ -791,9 +791,11 @@ decision edge together, the clear winning. The bench sees the bits only
 through ``STATUS[15:8]`` and the banks' traffic in the switch slots.
 
 ``STATUS[15:8]`` bit 8 + p is the OR of ``valid[p][b]`` over the four lanes.
-It is 1 while some lane holds a valid snapshot of profile p. It is 0 when a
-switch to p would rescale every lane, but a 1 does not mean that the switch
-would restore, because a restore needs the four bits to equal M. We give the
+It is 1 while some lane holds a valid snapshot of profile p. A 0 means that
+a switch to p will rescale every lane. A 1 does not mean that it will
+restore, because a restore needs the four bits to equal M: bits set while a
+branch was out stay after it joins, and the switch then rescales with the
+field at 1. We give the
 32 bits no register of their own. The block alone chooses restore or
 rescale, and a stale lane re-enters from zero or initialization taps
 whatever the bits, so software has no use for a lane's bit. A new address
@@ -911,8 +913,9 @@ Around a switch S from P to Q, committed at D, this gives the following.
   forgotten at D+32. Q's taps have taken no update since the switch at that
   edge, and the updates that follow are made with the present sum, apart
   from those of sets S to z-1 (z the first set without the branch), one to
-  three updates with the branch still in the sum at the start of the dwell
-  (see Settling after a leave).
+  three updates with the branch still in the sum at the start of the dwell,
+  and the run-down of sets z to z+6 (see Disabled branch and Settling after
+  a leave).
 * A lane stale at D+32 or later sets it after the clear, and it stays set
   until the end of the dropped updates of the next switch, whose save
   therefore sets no bit.
@@ -982,7 +985,12 @@ branches and lane 3 gone, lanes 0 to 2 start near 1/4 each, a combined gain of
 Q, sets bits, so Q's taps are trusted after one dwell. That save holds the
 taps after the update of set S2-4, so they have taken S2-S-3 updates, at least
 397 when S2 is 400 sets after S, the shortest dwell that the tag protocol
-gives. When the leave falls within seven sets of S, the first of them also
+gives. The count is of committed sets: an alignment drop during the dwell
+commits no set and applies no update, and the switch at the realignment can
+save Q's taps after fewer updates (a fault drop does not set
+``sum_changed``, which would break the equality with release 2.0 at
+``BRANCH_EN`` 0xF). The restored taps are then no worse than the rescale's
+start. When the leave falls within seven sets of S, the first of them also
 carry the run-down of lane 3 (see Disabled branch).
 
 An update moves tap 0 of lane b by ``e * mu * conj(x_b) / 2^30`` of a tap,
@@ -1037,7 +1045,7 @@ profile  modulation  g      mu   P_b     rate    updates,     gain error    floo
 =======  ==========  =====  ===  ======  ======  ===========  ============  ============
 0        QPSK        410    192  51,100  0.0110  120          0.3%          3.3%
 1        16-QAM      910    128  51,900  0.0165  80           0.03%         2.5%
-2        64-QAM      819    160  51,500  0.0184  71           0.02%         1.7%
+2        64-QAM      819    160  51,500  0.0184  72           0.02%         1.7%
 3        256-QAM     421    224  49,300  0.0127  104          0.16%         1.1%
 4        QPSK        1,280  160  51,200  0.0286  46           below 0.01%   5.1%
 5        16-QAM      427    128  51,800  0.0077  171          1.2%          2.6%
