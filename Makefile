@@ -988,3 +988,35 @@ release-1.0:
 
 release-1.1:
 	$(call rebuild_release,1.1,$(RELEASE_1_1_COMMIT),eco1,build/$(DESIGN)_eco1/final/$(DESIGN).def,$(RELEASE_1_1_DEF_SHA))
+
+
+# RELEASE 2.1 BENCH
+# The patched bench and model against release 2.0's RTL: the copy that
+# eco2-source makes, with rtl/ taken back from the repository. Every
+# scenario named in the list runs alone in the four-state simulator. A
+# scenario listed as PASS must pass there; any other line names a scenario
+# that must fail and a line that its log must hold, because the settle rule
+# changes its outcome.
+.PHONY: eco2-bench-cases
+ECO2_BENCH_CASES := $(ECO2)/bench_cases
+ECO2_BENCH_EXPECTED := tests/cases/settle_rule_on_release_2_0.txt
+
+eco2-bench-cases: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_BENCH_CASES) && mkdir -p $(ECO2_BENCH_CASES)/copy
+	cp -r rtl $(ECO2_SRC)/tb $(ECO2_BENCH_CASES)/copy/
+	diff -rq rtl $(ECO2_BENCH_CASES)/copy/rtl
+	! diff -q tb/singida_dc_tb.sv $(ECO2_BENCH_CASES)/copy/tb/singida_dc_tb.sv > /dev/null
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state SCRIPT_RTL_DIR=$(ECO2_BENCH_CASES)/copy \
+	    BENCH_OUT=$(abspath $(ECO2_BENCH_CASES))/runs BENCH_JOBS=$(BENCH_JOBS) \
+	    BENCH_TESTS="$$(cut -d' ' -f1 $(ECO2_BENCH_EXPECTED) | sort -u | tr '\n' ' ')" > $(ECO2_BENCH_CASES)/make.log 2>&1
+	@status=0; \
+	while read -r run verdict line; do \
+	    log=$(ECO2_BENCH_CASES)/runs/$$run.log; \
+	    if [ "$$verdict" = PASS ]; then \
+	        if [ "$$(cat $(ECO2_BENCH_CASES)/runs/$$run.status 2>/dev/null)" = 0 ] && grep -q "^RUN $$run PASS" $$log; then echo "$$run: passes as expected"; \
+	        else echo "$$run: expected to pass on release 2.0's RTL"; status=1; fi; \
+	    elif grep -q "^RUN $$run FAIL" $$log && grep -qF -- "$$line" $$log; then echo "$$run: fails with: $$line"; \
+	    else echo "$$run: expected to fail with: $$line"; status=1; fi; \
+	done < $(ECO2_BENCH_EXPECTED); \
+	if [ $$status = 0 ]; then echo "ECO2 BENCH CASES PASS"; else echo "ECO2 BENCH CASES FAIL"; fi; \
+	exit $$status
