@@ -1,3 +1,83 @@
+diff -ruN a/rtl/profile_ctrl.sv b/rtl/profile_ctrl.sv
+--- a/rtl/profile_ctrl.sv
++++ b/rtl/profile_ctrl.sv
+@@ -36,6 +36,10 @@
+   logic [3:0]        set_lanes;
+   logic              valid_clear;
+   logic [7:0][3:0]   lane_valid;        // per profile and lane
++  logic              sum_changed;       // a lane became stale since the last settle
++  logic              dropped_slot;      // this slot's update is dropped
++  logic              settle_end;
++  logic [3:0]        settled_lanes;
+ 
+   // SWITCH DETECTION
+   // The switch is taken in slot cycle 0, one cycle after the decision edge,
+@@ -159,6 +163,34 @@
+     end
+   end
+ 
++  // SETTLE RULE
++  // A save sets no bit while sum_changed is 1: a lane became stale after
++  // the updates resumed from the last switch, so the saved taps were partly
++  // adapted with another sum. It is set with the clear of the bits and
++  // cleared at the end of the last dropped slot, which a second switch
++  // fewer than four slots later moves on. The set is in slot cycle 0 and
++  // the clear in cycle 7, so they never meet.
++  assign settle_end = slot_end && dropped_slot && !next_drop_update;
++  assign settled_lanes = save_lanes & ~{4{sum_changed}};
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      dropped_slot <= 1'b0;
++    end else if (slot_end) begin
++      dropped_slot <= next_drop_update;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sum_changed <= 1'b0;
++    end else if (valid_clear) begin
++      sum_changed <= 1'b1;
++    end else if (settle_end) begin
++      sum_changed <= 1'b0;
++    end
++  end
++
+   // SNAPSHOT VALID BITS
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -171,8 +203,9 @@
+   // The old profile's bits are set when its save slot ends, so the set
+   // issued in that slot counts as issued before the save. All bits clear one
+   // edge after any lane becomes stale, because the membership that the
+-  // snapshots were adapted under has changed. The clear wins.
+-  assign set_lanes = {4{save && slot_end && issued[save_profile]}} & save_lanes;
++  // snapshots were adapted under has changed. The clear wins. The settle
++  // rule gates the lanes here, so the bits and snapshot_new agree.
++  assign set_lanes = {4{save && slot_end && issued[save_profile]}} & settled_lanes;
+   assign valid_clear = |(stale & ~stale_last);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -202,6 +235,18 @@
+     valid_clear |=> lane_valid == '0
+   );
+ 
++  settle_never_meets_clear: assert property (
++    @(posedge clk) disable iff (!rst_n)
++    !(valid_clear && settle_end)
++  );
++
++  // With no lane ever stale sum_changed stays 0, and the saves are those of
++  // release 2.0.
++  sum_changed_only_on_clear: assert property (
++    @(posedge clk) disable iff (!rst_n)
++    !sum_changed && !valid_clear |=> !sum_changed
++  );
++
+   full_switch_saves_all: assert property (
+     @(posedge clk) disable iff (!rst_n)
+     switch_taken && (stale | stale_last) == 4'b0000 |=> save_lanes == 4'b1111
 diff -ruN a/tb/singida_dc_model.sv b/tb/singida_dc_model.sv
 --- a/tb/singida_dc_model.sv
 +++ b/tb/singida_dc_model.sv
@@ -296,7 +376,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
      for (int b = 0; b < 4; b++) tag_override[b].delete();
      skew = '{0, 40, 80, 128};
      ppm = '{300, -120, 60, -300};
-@@ -4709,6 +4750,13 @@
+@@ -4709,6 +4750,15 @@
        "snapshot_members": members_settings();
        "realign_all_stale": all_stale_settings();
        "blink_fault": blink_settings();
@@ -307,10 +387,12 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
 +      "settle_close_switches": settle_close_switches_settings();
 +      "settle_join_switch": settle_join_switch_settings();
 +      "settle_join_no_switch": settle_join_no_switch_settings();
++      "settle_fault_drop": settle_fault_drop_settings();
++      "settle_join_bits": settle_join_bits_settings();
        default: fail($sformatf("unknown test %s", name));
      endcase
    endfunction
-@@ -4896,8 +4944,9 @@
+@@ -4896,8 +4946,9 @@
  
    // Case 2: branch 3 leaves after profiles 0 and 2 are saved, which clears
    // every bit, and joins at the switch set of frame 4. The lanes of the sum
@@ -322,7 +404,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
    function automatic void join_switch_settings();
      frame_tags = '{0, 2, 5, 5, 2, 5, 2};
      snapshot_joins = '{join_of(3, 4 * FRAME)};
-@@ -4916,15 +4965,15 @@
+@@ -4916,15 +4967,15 @@
      wait_sum(3 * FRAME + 200);
      write_branch_enable(4'hF);
      wait_sum(4 * FRAME + 200);
@@ -342,7 +424,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
    function automatic void leave_commit_settings();
      frame_tags = '{0, 1, 0, 1, 1, 0, 1};
      initial_burst = 96;
-@@ -4946,13 +4995,13 @@
+@@ -4946,13 +4997,13 @@
        begin
          expect_bits(8'h03, "latched at the commit", commit_edge);
          expect_bits(8'h00, "cleared one edge after the commit", commit_edge + 4);
@@ -358,7 +440,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
      wait_drained();
      foreach (output_log[n])
        if (output_log[n].first == 3 * FRAME && output_log[n].members != 4'b1101)
-@@ -4963,6 +5012,9 @@
+@@ -4963,6 +5014,9 @@
    // write enables branch 1 and disables branch 0. The sum empties, branch 1
    // aligns alone with the initialization taps, and the switch to profile 0,
    // whose snapshot of lane 1 holds taps frozen two frames earlier, rescales.
@@ -368,7 +450,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
    function automatic void frozen_settings();
      start_enables = 4'b0011;
      frame_tags = '{0, 4, 0, 4, 4, 0, 4};
-@@ -4971,37 +5023,38 @@
+@@ -4971,37 +5025,38 @@
      snapshot_lost_to = '{4 * FRAME};
      snapshot_stale_slots = 1;
      snapshot_initial_slots = 1;
@@ -417,7 +499,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
                            lane_switch(5, 1, "SSSS"), lane_switch(1, 5, "RRRR")};
      snapshot_valid = '{0, 4'hF, 0, 0, 0, 4'hF, 0, 0};
    endfunction
-@@ -5013,19 +5066,19 @@
+@@ -5013,19 +5068,19 @@
      wait_sum(2 * FRAME + 300);
      expect_bits(8'h00, "lane 3 stale");
      wait_sum(3 * FRAME + 200);
@@ -443,7 +525,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
    function automatic void all_stale_settings();
      frame_tags = '{0, 1, 1, 1, 0, 0, 2, 0};
      snapshot_realign = '{0, 3, 6};
-@@ -5047,7 +5100,7 @@
+@@ -5047,7 +5102,7 @@
      wait_symbol(0, 2 * FRAME + 200);
      write_branch_enable(4'hF);
      wait_sum(4 * FRAME + 200);
@@ -452,7 +534,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
      write_branch_enable(4'b0001);
      wait_sum(4 * FRAME + 300);
      expect_bits(8'h00, "lanes 1 to 3 stale");
-@@ -5127,6 +5180,192 @@
+@@ -5127,6 +5182,249 @@
          fail($sformatf("symbol %0d, between the drop and the realignment, reaches the output", output_log[n].first));
    endtask
  
@@ -642,10 +724,67 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
 +    expect_bits(8'h00, "no bit from the save of profile 0");
 +  endtask
 +
++  // Branch 3 leaves three sets before the switch 0 to 1, whose save sets no
++  // bit. A reset of branch 2 about 20 sets after the switch drops alignment,
++  // which clears nothing, and the realignment at frame 2 is the switch 1 to
++  // 2. The window of the first switch has ended, so that save sets the bits
++  // of profile 1 although its taps took only the updates before the drop,
++  // and the switch back to 1 restores them.
++  function automatic void settle_fault_drop_settings();
++    frame_tags = '{0, 1, 2, 1};
++    initial_burst = 96;
++    snapshot_realign = '{0, 2};
++    snapshot_lost_from = '{FRAME};
++    snapshot_lost_to = '{2 * FRAME};
++    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 2, "SSSS"), lane_switch(2, 1, "RRRR")};
++    snapshot_valid = '{0, 4'b0111, 4'b0111, 0, 0, 0, 0, 0};
++  endfunction
++
++  task automatic run_settle_fault_drop();
++    longint commit_edge;
++    leave_at(1, -3, 4'b0111, commit_edge);
++    wait_sum(FRAME + 20);
++    hold_branch_reset(2, 2 * FRAME - 2, 8'h00);
++    wait_sum(2 * FRAME + 100);
++    expect_bits(8'h02, "profile 1 saved by lanes 0 to 2 at the realignment");
++    wait_drained();
++    check_leave(FRAME - 3, 4'hF, 4'b0111);
++  endtask
++
++  // Branch 3 leaves inside the window of the switch 0 to 1, the save of
++  // profile 1 at the switch to 2 sets the bits of lanes 0 to 2, and branch 3
++  // joins at the marker set of frame 3, which clears nothing. The switch to
++  // 1 in frame 4 rescales every lane, for the lanes of its set are four,
++  // while STATUS[9] reads 1 up to its commit.
++  function automatic void settle_join_bits_settings();
++    frame_tags = '{0, 1, 2, 2, 1};
++    initial_burst = 96;
++    snapshot_joins = '{join_of(3, 3 * FRAME)};
++    snapshot_stale_slots = 1;
++    snapshot_switches = '{lane_switch(0, 1, "SSSS"), lane_switch(1, 2, "SSSS"), lane_switch(2, 1, "SSSS")};
++    snapshot_valid = '{0, 4'b0111, 4'hF, 0, 0, 0, 0, 0};
++  endfunction
++
++  task automatic run_settle_join_bits();
++    longint commit_edge;
++    leave_at(1, 3, 4'b0111, commit_edge);
++    wait_sum(2 * FRAME + 100);
++    expect_bits(8'h02, "profile 1 saved by lanes 0 to 2");
++    write_branch_enable(4'hF);
++    wait_sum(3 * FRAME + 100);
++    expect_bits(8'h02, "after the join of lane 3");
++    wait_output(4 * FRAME - 40);
++    commit_edge = slot_origin + 8 * predict_slot(4 * FRAME) - 8;
++    expect_bits(8'h02, "at the commit of the switch to profile 1", commit_edge);
++    expect_bits(8'h06, "profile 2 saved by the whole sum", commit_edge + 12);
++    wait_drained();
++    check_leave(FRAME + 3, 4'hF, 4'b0111);
++  endtask
++
    task automatic run_snapshot_scenario(string name);
      case (name)
        "snapshot_fault_restore": run_snapshot_fault_restore();
-@@ -5136,12 +5375,27 @@
+@@ -5136,12 +5434,29 @@
        "snapshot_members": run_snapshot_members();
        "realign_all_stale": run_realign_all_stale();
        "blink_fault": run_blink_fault();
@@ -661,6 +800,8 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
 +      "settle_close_switches": run_settle_close_switches();
 +      "settle_join_switch": run_settle_join_switch();
 +      "settle_join_no_switch": run_settle_join_no_switch();
++      "settle_fault_drop": run_settle_fault_drop();
++      "settle_join_bits": run_settle_join_bits();
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
@@ -670,11 +811,11 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
 +                               "snapshot_frozen", "snapshot_members", "realign_all_stale", "blink_fault", "settle_leave_commit",
 +                               "settle_leave_1", "settle_leave_2", "settle_leave_3", "settle_leave_8", "settle_leave_save",
 +                               "settle_leave_window", "settle_leave_window_end", "settle_two_switches", "settle_close_switches",
-+                               "settle_join_switch", "settle_join_no_switch"};
++                               "settle_join_switch", "settle_join_no_switch", "settle_fault_drop", "settle_join_bits"};
  
    // The run, or one scenario of it by name. The start, the drain and the
    // checks of the outcome are called once here for all, because the
-@@ -5188,7 +5442,7 @@
+@@ -5188,7 +5503,7 @@
      watchdog_ns = 600000;
      if (test_name == "counters") watchdog_ns = 900000;
      if (test_name == "branch_enable") watchdog_ns = 6000000;
@@ -683,14 +824,15 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
      void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
      fork
        begin
-@@ -5206,7 +5460,9 @@
+@@ -5206,7 +5521,10 @@
        "votes": run_votes();
        "skew": run_skew();
        "snapshots", "snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit", "snapshot_frozen",
 -      "snapshot_members", "realign_all_stale", "blink_fault": run_snapshots();
 +      "snapshot_members", "realign_all_stale", "blink_fault", "settle_leave_commit", "settle_leave_1", "settle_leave_2",
 +      "settle_leave_3", "settle_leave_8", "settle_leave_save", "settle_leave_window", "settle_leave_window_end",
-+      "settle_two_switches", "settle_close_switches", "settle_join_switch", "settle_join_no_switch": run_snapshots();
++      "settle_two_switches", "settle_close_switches", "settle_join_switch", "settle_join_no_switch", "settle_fault_drop",
++      "settle_join_bits": run_snapshots();
        "switch_writes": run_switch_writes();
        "registers": run_registers();
        "counters": run_counters();
