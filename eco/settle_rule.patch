@@ -183,7 +183,7 @@ diff -ruN a/tb/singida_dc_model.sv b/tb/singida_dc_model.sv
            end
  
            // A lane that enters the sum stale reads zero taps in the slot of
-@@ -549,11 +571,11 @@
+@@ -549,11 +571,12 @@
  
        if (has_set(t)) issue(t, c_i, c_q);
  
@@ -194,11 +194,12 @@ diff -ruN a/tb/singida_dc_model.sv b/tb/singida_dc_model.sv
 +      apply = updates.exists(source) && !dropped(t);
  
 -      write_base = saving ? 8'h10 + 8 * switch_old : 8 * ((t + 1) % 2);
-+      write_base = saving ? 8'h10 + 8 * latched[t + 1].old_profile : 8 * ((t + 1) % 2);
++      write_base = 8 * ((t + 1) % 2);
++      if (saving) write_base = 8'h10 + 8 * latched[t + 1].old_profile;
        for (int lane = 0; lane < 4; lane++) begin
          record.slot = t;
          record.lane = lane;
-@@ -581,12 +603,32 @@
+@@ -581,12 +604,34 @@
        end
        if (updates.exists(source)) updates.delete(source);
  
@@ -212,14 +213,17 @@ diff -ruN a/tb/singida_dc_model.sv b/tb/singida_dc_model.sv
        take_stale(t);
 -      if (saving && issued_in_profile[switch_old] > 0) begin
 -        snapshot_valid[switch_old] |= switch_members;
-+      if (saving && issued_in_profile[latched[t + 1].old_profile] > 0 && last_stale_slot <= last_settle_slot) begin
+-        status_changed(8 * (t + 1));
++      if (saving) begin
 +        int old_profile;
 +        old_profile = latched[t + 1].old_profile;
-+        fresh_slot = t;
-+        fresh_profile = old_profile;
-+        fresh_bits = latched[t + 1].members & ~snapshot_valid[old_profile];
-+        snapshot_valid[old_profile] |= latched[t + 1].members;
-         status_changed(8 * (t + 1));
++        if (issued_in_profile[old_profile] > 0 && last_stale_slot <= last_settle_slot) begin
++          fresh_slot = t;
++          fresh_profile = old_profile;
++          fresh_bits = latched[t + 1].members & ~snapshot_valid[old_profile];
++          snapshot_valid[old_profile] |= latched[t + 1].members;
++          status_changed(8 * (t + 1));
++        end
        end
 +      if (dropped(t) && !dropped(t + 1)) last_settle_slot = t;
 +      if (latched.exists(t - 3)) latched.delete(t - 3);
@@ -234,7 +238,7 @@ diff -ruN a/tb/singida_dc_model.sv b/tb/singida_dc_model.sv
      endfunction
  
      // A lane that becomes stale at a decision edge clears all 32 bits one
-@@ -597,6 +639,7 @@
+@@ -597,6 +642,7 @@
        while (stale_read < membership.stale_log.size() && membership.stale_log[stale_read].slot <= t) begin
          for (int p = 0; p < 8; p++) snapshot_valid[p] = 0;
          status_changed(8 * membership.stale_log[stale_read].slot + 1);
@@ -242,7 +246,7 @@ diff -ruN a/tb/singida_dc_model.sv b/tb/singida_dc_model.sv
          stale_read++;
        end
      endfunction
-@@ -695,8 +738,12 @@
+@@ -695,8 +741,12 @@
        result.sof = set_sof[t];
        result.switch_set = set_switch[t];
        result.old_profile = set_old[t];
