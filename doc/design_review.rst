@@ -540,10 +540,150 @@ settles.
   is the edge that ends the first cycle in which the fault reaches the core,
   as in the RTL.
 
-One point stays open. A branch that leaves the sum at the commit of a
-switch, or a few sets before it, is not recorded by the bits. The clear of
+One point stayed open in release 2.0, and release 2.1 closes it (below). A
+branch that leaves the sum at the commit of a switch, or a few sets before
+it, is not recorded by the bits. The clear of
 its stale edge comes before the save's bits, so the save marks the other
 lanes' taps of the old profile valid although they were adapted with that
 branch, and a switch back with the same branches restores them at the gain
 of the old sum (0.75 for one of four equal branches). The gain rules of the
 integration notes keep the output level right. No scenario covers the case.
+
+Release 2.1: the settle rule
+----------------------------
+
+The plan of the settle rule, and of its change in metal on release 2.0's
+layout, was reviewed in the same way, from the requirements and the plan.
+That reading found DR-S1 to DR-S4, and the specification carries each fix.
+The specification's text of the rule was then read again, by working cases
+through it edge by edge, before the RTL was changed. That found DR-S5 to
+DR-S9. None of them changes the rule. The scenarios named are those of the
+bench's ``snapshots`` run in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-S1
+     - Lane 3 leaves at E before a switch S (P to Q) at D, so the save of P
+       sets no bit. A rule that ends ``sum_changed`` at the end of that save
+       (D+8) fails when a second switch S' (Q to R) commits at D+8. Updates
+       are dropped from slot S on, so save slot S writes into Q's snapshot
+       the taps that slot S read, P's taps adapted with lane 3, and sets Q's
+       bits of lanes 0 to 2 at D+16. A later switch to Q restores a combined
+       gain of 0.75.
+     - serious
+     - ``sum_changed`` clears at the end of the last slot whose update a
+       switch drops (S+2, later when a second switch extends the window). A
+       set and a clear at one edge: the set wins, and an assertion states
+       that they never meet.
+     - ``settle_close_switches``: a leave, then two switches fewer than four
+       slots apart, no bit from either save and the rescale at the switch
+       back
+   * - DR-S2
+     - The set term ``set_lanes`` has two readers, the bits and
+       ``snapshot_new``. Synthesis may hold the term only inside the enables
+       of the bits' clock gates. A mapping that gates only those enables
+       loads ``snapshot_new`` with 0111 where the patched RTL loads 0000, and
+       the proof fails at that register although the ports agree.
+     - moderate
+     - The RTL gates ``save_lanes``, whose only reader is ``set_lanes``. The
+       mapping gates each ``save_lanes`` flop's one reader besides the chain,
+       which is every copy of the term in release 2.0's netlist.
+     - sign-off equivalence of the ECO netlist with the resynthesized
+       patched RTL, and the project's own proof of the same
+   * - DR-S3
+     - The floorplan check holds every spare cell to its ties, so the used
+       flops' D and reset pins and the used gates' inputs fail the spare
+       rules on the ECO layout. Renaming the cells into profile control
+       breaks the count of 513, and the used flop then feeds the bits with no
+       name to match ``sum_changed``.
+     - moderate
+     - A committed mapping table lists each used spare cell, its group, place
+       and the RTL register or net it implements, and each pin with its net.
+       The floorplan check counts all 513, holds the unused ones to the spare
+       rules and the listed pins to their nets. The chain script, scan flush
+       and skew report count a used flop as a function flop. Names stay
+       ``spare_``.
+     - floorplan check, scan flush and skew report on the ECO layout; the
+       mapping case (``make eco2-map-case``); sign-off equiv and rtl
+   * - DR-S4
+     - Every joining lane was made stale earlier, by its own leave or by the
+       aligning set that left it out, and that edge set ``sum_changed``. With
+       ``BRANCH_EN`` written 0x7 and then 0xF with no switch between, lane 3
+       joins, the next save sets no bit, and the switch back rescales where
+       release 2.0 restores. A join run that expects release 2.0's restore
+       fails on correct RTL.
+     - moderate
+     - The join run puts a switch between the leave and the join and expects
+       the restore. A variant without that switch expects the rescale. The
+       specification states that an outage spanning no switch costs the
+       first restore after the join.
+     - ``settle_join_switch`` and ``settle_join_no_switch``
+   * - DR-S5
+     - The gate of ``settled_lanes[1]`` stands in group 21, about 220 um east
+       of its reader, and an ``sg13g2_nor2_1`` drives the return wire. By the
+       slow library's tables a 220 um wire gives a transition of about
+       0.54 ns, over the 0.5 ns limit of the SDC, and a metal-only change
+       can't size the cell.
+     - moderate
+     - None needed on the layout as routed: with sign-off's extraction the
+       transition at the reader (``_33444_/A``) is 0.449 ns at the slow
+       corner, and the group's ``buf_4`` stays free to drive the wire if a
+       later change needs it.
+     - sign-off's electrical check of release 2.1 at every corner
+   * - DR-S6
+     - The dwell of at least 397 updates fails when alignment drops during
+       the dwell: a leave, a switch S to Q with its save gated, an overflow
+       drop about 20 sets later, and a realignment whose tag gives a switch
+       S2 from Q. S2's save sets Q's bits on taps that took about 20
+       updates, a gain error of about 0.18.
+     - minor
+     - The specification counts the dwell in committed sets, without an
+       alignment drop, and says what a drop leaves. Setting ``sum_changed``
+       on a fault drop would break the equality with release 2.0 at
+       ``BRANCH_EN`` 0xF.
+     - ``settle_fault_drop``: a leave, a switch with its save gated, an
+       alignment drop by a branch reset, and the realignment that switches
+       again and sets the bits as the rule says
+   * - DR-S7
+     - The text read as if a rescale always came with ``STATUS[8+p]`` at 0.
+       Q's bits set for lanes 0 to 2 stay when lane 3 joins, and a switch to
+       Q then rescales with the field at 1.
+     - minor
+     - Plan and interface note: a 0 means that a switch will rescale, a 1
+       does not mean that it will restore.
+     - ``settle_join_bits``: a join that leaves a profile's bits standing,
+       then a switch to it that rescales with the field at 1
+   * - DR-S8
+     - For a leave at D+24 the text counted one to three updates with the
+       branch still in the sum, and left out the run-down of the next seven
+       sets, which the Disabled branch section gives.
+     - minor
+     - Text fix.
+     - none needed, the model follows the rule as it stands
+   * - DR-S9
+     - The dwell table gave 71 updates from 1/4 to 1/15 for profile 2, where
+       ``ln(15/4) / 0.0184`` is 71.8.
+     - minor
+     - Text fix, 72.
+     - none needed
+
+The reading also worked these cases through and found them as stated: the
+next state of ``sum_changed`` in the spare cells, set at E+1 and cleared at
+the decision edge where ``dropped_slot`` reads 1 and ``next_drop_update`` 0;
+set and clear never at one edge; all 32 bits at 0 while ``sum_changed`` is
+1; every row of the lane 3 table; second switches at D+8, D+16 and D+24;
+joins, faults, resets and ``BRANCH_EN`` held at 0xF, where ``sum_changed``
+stays 0; the reads of ``STATUS[15:8]`` around D+8; the gate reaching
+``snapshot_new``; the dwell arithmetic.
+
+One weakness stays, and the specification states it. A switch S' four or
+more slots after S, which only a stray marker can give, follows the end of
+the window, so its save sets bits on taps that took few updates since S.
+Under the tag protocol S' comes at least 400 sets after S.
