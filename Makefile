@@ -1020,3 +1020,28 @@ eco2-bench-cases: $(ECO2_SRC)/design.json
 	done < $(ECO2_BENCH_EXPECTED); \
 	if [ $$status = 0 ]; then echo "ECO2 BENCH CASES PASS"; else echo "ECO2 BENCH CASES FAIL"; fi; \
 	exit $$status
+
+# Variants of the patched RTL, each breaking the rule at one point
+# (tests/cases/settle_*.patch): the clear at the end of the save slot, one
+# slot early, one slot late or never, and sum_changed kept through rst_n.
+# The run named beside each must fail in the bench's own checks, on the
+# line given.
+.PHONY: eco2-rule-cases
+ECO2_RULE_CASES := $(ECO2)/rule_cases
+ECO2_RULE_VARIANTS := tests/cases/settle_rule_variants.txt
+
+eco2-rule-cases: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_RULE_CASES) && mkdir -p $(ECO2_RULE_CASES)
+	@status=0; \
+	while read -r variant run line; do \
+	    copy=$(ECO2_RULE_CASES)/$$variant; \
+	    mkdir -p $$copy/src && cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $$copy/src/; \
+	    if ! patch -s -p1 -d $$copy/src < tests/cases/$$variant.patch; then echo "$$variant: the patch does not apply"; status=1; continue; fi; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state SCRIPT_RTL_DIR=$$copy/src BENCH_TESTS=$$run \
+	        BENCH_OUT=$(abspath $(ECO2_RULE_CASES))/$$variant/runs < /dev/null > $$copy/make.log 2>&1; \
+	    if [ "$$(cat $$copy/runs/$$run.status 2>/dev/null)" != 0 ] && grep -q "^BENCH FAIL" $$copy/runs/$$run.log \
+	        && grep -qF -- "$$line" $$copy/runs/$$run.log; then echo "$$variant: $$run fails with: $$line"; \
+	    else echo "$$variant: $$run was expected to fail with: $$line"; status=1; fi; \
+	done < $(ECO2_RULE_VARIANTS); \
+	if [ $$status = 0 ]; then echo "ECO2 RULE CASES PASS"; else echo "ECO2 RULE CASES FAIL"; fi; \
+	exit $$status

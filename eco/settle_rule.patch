@@ -788,7 +788,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
    task automatic run_snapshot_scenario(string name);
      case (name)
        "snapshot_fault_restore": run_snapshot_fault_restore();
-@@ -5136,12 +5434,29 @@
+@@ -5136,12 +5434,32 @@
        "snapshot_members": run_snapshot_members();
        "realign_all_stale": run_realign_all_stale();
        "blink_fault": run_blink_fault();
@@ -810,16 +810,19 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
      endcase
    endtask
  
++  // A scenario that ends with a lane stale since the last window comes
++  // before one that expects bits from its first save, which shows whether
++  // rst_n clears the settle state.
    string snapshot_runs [$] = '{"snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit",
 -                               "snapshot_frozen", "snapshot_members", "realign_all_stale", "blink_fault"};
-+                               "snapshot_frozen", "snapshot_members", "realign_all_stale", "blink_fault", "settle_leave_commit",
-+                               "settle_leave_1", "settle_leave_2", "settle_leave_3", "settle_leave_8", "settle_leave_save",
-+                               "settle_leave_window", "settle_leave_window_end", "settle_two_switches", "settle_close_switches",
-+                               "settle_join_switch", "settle_join_no_switch", "settle_fault_drop", "settle_join_bits"};
++                               "snapshot_frozen", "snapshot_members", "realign_all_stale", "blink_fault", "settle_two_switches",
++                               "settle_leave_commit", "settle_join_switch", "settle_leave_1", "settle_leave_2", "settle_leave_3",
++                               "settle_leave_8", "settle_leave_save", "settle_leave_window", "settle_leave_window_end",
++                               "settle_close_switches", "settle_join_no_switch", "settle_fault_drop", "settle_join_bits"};
  
    // The run, or one scenario of it by name. The start, the drain and the
    // checks of the outcome are called once here for all, because the
-@@ -5188,7 +5503,7 @@
+@@ -5188,7 +5506,7 @@
      watchdog_ns = 600000;
      if (test_name == "counters") watchdog_ns = 900000;
      if (test_name == "branch_enable") watchdog_ns = 6000000;
@@ -828,7 +831,7 @@ diff -ruN a/tb/singida_dc_tb.sv b/tb/singida_dc_tb.sv
      void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
      fork
        begin
-@@ -5206,7 +5521,10 @@
+@@ -5206,7 +5524,10 @@
        "votes": run_votes();
        "skew": run_skew();
        "snapshots", "snapshot_profiles", "snapshot_fault_restore", "snapshot_join_switch", "snapshot_leave_commit", "snapshot_frozen",
