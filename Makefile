@@ -1045,3 +1045,20 @@ eco2-rule-cases: $(ECO2_SRC)/design.json
 	done < $(ECO2_RULE_VARIANTS); \
 	if [ $$status = 0 ]; then echo "ECO2 RULE CASES PASS"; else echo "ECO2 RULE CASES FAIL"; fi; \
 	exit $$status
+
+# The clear of sum_changed taken in every cycle of the last dropped slot,
+# not only at its end. No port shows it, because a set in slot cycle 0 of
+# that slot is cleared again before any save reads it, so the settle
+# scenario passes the bench and must fail on the RTL's assertion alone.
+.PHONY: eco2-assertion-case
+ECO2_ASSERTION_CASE := $(ECO2)/assertion_case
+
+eco2-assertion-case: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_ASSERTION_CASE) && mkdir -p $(ECO2_ASSERTION_CASE)/copy
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_ASSERTION_CASE)/copy/
+	patch -s -p1 -d $(ECO2_ASSERTION_CASE)/copy < tests/cases/settle_clear_any_cycle.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state BENCH_TESTS=settle_leave_window \
+	    BENCH_OUT=$(abspath $(ECO2_ASSERTION_CASE))/runs SCRIPT_RTL_DIR=$(ECO2_ASSERTION_CASE)/copy > $(ECO2_ASSERTION_CASE)/make.log 2>&1
+	grep -q 'u_profile.settle_never_meets_clear' $(ECO2_ASSERTION_CASE)/runs/settle_leave_window.log
+	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(ECO2_ASSERTION_CASE)/runs/settle_leave_window.log | tail -1)" = "BENCH PASS"
+	@echo "eco2 assertion case: settle_leave_window failed on the RTL's assertion alone"
