@@ -641,3 +641,263 @@ Not checked
   core cycles.
 * The scan flush uses the kit's cell models without delays; shift timing is
   left to the sign-off timing of the shift mode.
+
+Release 2.1: settle rule
+------------------------
+
+Release 2.1 adds the settle rule of the snapshot bits (plan, Snapshot valid
+bits). Its RTL, model and testbench change is kept as
+``eco/settle_rule.patch``, which ``make eco2-source`` applies to a copy in
+``build/singida_dc_eco2/src``. The repository's ``rtl/`` and ``tb/`` stay
+release 2.0, and the sections above describe them. Sign-off's function
+checks of the patched RTL read the copy through
+``signoff/singida_dc_eco2.toml``.
+
+Profile control gains two registers, and the save's lanes pass through
+``settled_lanes = save_lanes & ~{4{sum_changed}}`` before ``set_lanes``, so
+the bits and ``snapshot_new`` take the same gated term.
+
+================  =====  ================================================================
+register          reset  loads
+================  =====  ================================================================
+``sum_changed``   0      1 at the edge at which the bits clear for a lane that became
+                         stale, 0 at the end of the last slot whose update a switch
+                         drops (``settle_end``), the set winning
+``dropped_slot``  0      ``next_drop_update`` at every slot end, so it is 1 in the slots
+                         whose updates are dropped
+================  =====  ================================================================
+
+The model keeps the slot of the last stale edge and the last slot that
+ended a window of dropped updates, and a save sets its bits only when the
+stale edge does not come later. It now latches each switch by its own slot,
+so that two switches fewer than four slots apart each keep their read
+source, their save and their latched bits (not those that a save set at
+their own commit edge), and the windows of dropped updates join. The bench's
+tracker of the bank traffic applies the same rule to the saves it sees, and
+the stray markers of ``settle_close_switches`` come from a table of
+in-frame markers with the tag for the rest of their frame.
+
+Settle scenarios
+~~~~~~~~~~~~~~~~
+
+The ``snapshots`` run takes 14 more scenarios, each from ``rst_n`` with a
+verdict line of its own, 22 in all. Each states its switches lane by lane
+and its ``STATUS[15:8]`` reads, and the run checks them in the bank traffic
+and against the model as for the other snapshot scenarios. A leave is aimed
+at a decision edge in slots from the commit D of a frame's marker set, with
+``BRANCH_EN`` written two edges ahead, and the scenario checks that the set
+of that edge is the first without the branch.
+
+============================  ==========================================================  ===========
+scenario                      content                                                     review rows
+============================  ==========================================================  ===========
+``settle_leave_commit``       profile 3 (256-QAM) trained through profile 0 and saved
+``settle_leave_1``            by the whole sum, branch 3 leaving at D of the switch 3
+``settle_leave_2``            to 0, or 1, 2, 3 or 8 sets before it: no bit from that
+``settle_leave_3``            save (``STATUS`` 0x00 at D+12), a frame in profile 0 with
+``settle_leave_8``            three lanes, and the switch back rescales every lane with
+                              no decision of the next frame off the sent point
+``settle_leave_save``         branch 3 leaving at D+8 or D+24 of the switch 0 to 1: the
+``settle_leave_window``       bits clear, the window's end forgets the leave, the save of
+                              profile 1 in frame 2 sets lanes 0 to 2 and the switch back
+                              restores
+``settle_leave_window_end``   the same with the leave at D+32, just after the window: the
+                              save of profile 1 sets no bit and the switch back rescales
+``settle_two_switches``       branch 3 leaving two sets before the switch 0 to 1, the
+                              save of profile 1 at the switch to 2 setting lanes 0 to 2,
+                              and the switch back to 1 restoring; branch 2 then leaves
+``settle_close_switches``     sum {0} after branches 1 to 3 leave, the switch 1 to 2 and,   DR-S1
+                              one slot later, a stray marker of branch 0 tagged 4 that
+                              the one-branch sum takes as the switch 2 to 4: neither save
+                              sets a bit, the switch back to 2 rescales, and the next
+                              switch to 4 restores
+``settle_join_switch``        a leave, the switch 0 to 1 and a join at a marker set of      DR-S4
+                              profile 1: the save at the switch to 2 sets all four lanes
+                              and the switch back to 1 restores; branch 2 then leaves
+``settle_join_no_switch``     the same leave and join with no switch between: the save of   DR-S4
+                              profile 0 sets no bit and the switch back rescales
+``settle_fault_drop``         a leave three sets before the switch 0 to 1, a reset of
+                              branch 2 about 20 sets later, and a realignment that is the
+                              switch 1 to 2: its save sets the bits of profile 1, whose
+                              taps took only the updates before the drop, and the switch
+                              back to 1 restores them
+``settle_join_bits``          the bits of profile 1 set for lanes 0 to 2, a join of lane
+                              3, and a switch to 1 that rescales while ``STATUS[9]`` reads
+                              1 up to its commit
+============================  ==========================================================  ===========
+
+Two switches fewer than four slots apart cannot come from the tag
+protocol. ``settle_close_switches`` makes them through the ports with a
+stray marker in a one-branch sum, which has no marker cross-check, and
+checks that the two switch slots are adjacent.
+
+``make eco2-bench-cases`` runs every scenario of the ``snapshots`` run with
+the patched bench and model against release 2.0's RTL, each alone, and
+checks each outcome against ``tests/cases/settle_rule_on_release_2_0.txt``.
+Those whose outcome the rule changes must fail on the lines listed there.
+The figures below are those of the patch of ``d184d39``.
+
+=============================  ===============================================================
+scenario                       on release 2.0's RTL
+=============================  ===============================================================
+``settle_leave_commit`` to     fails: ``STATUS`` reads 0x08 at D+12 (the save set lanes 0 to
+``settle_leave_8``             2 of profile 3), the switch back reads the snapshot of profile
+                               3 (restore), and 372 of 400 decisions after it are off the sent
+                               point
+``settle_leave_window_end``    fails: ``STATUS`` 0x02 after the save of profile 1, and the
+                               switch back restores
+``settle_close_switches``      fails: ``STATUS`` 0x06 after the two saves, and the switch back
+                               to 2 restores
+``settle_join_no_switch``      fails: ``STATUS`` 0x01 after the save of profile 0, and the
+                               switch back restores
+``settle_fault_drop``          fails only on the bits of profile 0, which release 2.0's save
+                               sets (``STATUS`` 0x01 in the reset, 0x03 after the realignment)
+``settle_leave_save``,         pass
+``settle_leave_window``,
+``settle_two_switches``,
+``settle_join_switch``,
+``settle_join_bits``
+=============================  ===============================================================
+
+``settle_two_switches`` and ``settle_join_switch`` end with a leave of
+branch 2, which clears every bit, so that the bits of the first save, which
+release 2.0 sets and release 2.1 does not, leave no trace at rest. The
+target was seen to fail with ``settle_join_switch`` listed as failing.
+
+Release 2.0's expectations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the rule, a lane that becomes stale with no switch between it and the
+next save costs that save its bits. This changes the stated outcome of five
+snapshot scenarios, which the patch updates, and the outcome of the
+``workload`` run and of 24 ``branch_enable`` scenarios, whose expectation
+comes from the model alone. Release 2.0's bench fails on the patched RTL
+exactly in these, on the differences below, and passes the other nine runs
+and the other scenarios.
+
+=========================  ========================================================================
+run or scenario            changed expectation
+=========================  ========================================================================
+``snapshot_join_switch``   no bit from the save of profile 5 at the join (``STATUS`` 0x20 becomes
+                           0x00, then 0x24 becomes 0x04)
+``snapshot_leave_commit``  no bit from the save of profile 0 (0x01 becomes 0x00 at D+12, 0x03
+                           becomes 0x02 later)
+``snapshot_frozen``        lanes 2 and 3 are stale from the alignment, so the saves of frames 1,
+                           2 and 5 set no bit, and the switches to profile 4 in frames 3 and 6
+                           rescale where release 2.0 restores
+``snapshot_members``       the save of profile 5 sets no bit, so the switch 1 to 5 in frame 4
+                           rescales lanes 0 to 2 where release 2.0 restores
+``realign_all_stale``      no bit from the first save after the realignment (0x02 becomes 0x00)
+``workload``               no bit of profile 0 from the save at the join of branch 1 (``STATUS``
+                           at rest)
+24 of 30 scenarios of      ``STATUS`` at rest, from the model: disable_traffic, the rejoins but
+``branch_enable``          ``rejoin_lag0``, ``no_marker``, ``near_full``, ``enable_in_reset``,
+                           ``sum_votes``, ``switch_slot``, ``overflow_disabled``, both
+                           ``clear_meets`` scenarios, ``enable_blink``, the five distance
+                           scenarios, ``joiner_overflow``, ``wait_reset``, ``give_up_reset``,
+                           ``lag_sweep`` and ``lead_backlog``
+=========================  ========================================================================
+
+In the ``branch_enable`` run no switch changes between restore and rescale,
+and the six scenarios without a change are ``rejoin_lag0``,
+``late_marker150``, ``late_marker192``, ``last_in_sum``, ``all_disabled``
+and ``member_faults``.
+
+Assertions
+~~~~~~~~~~
+
+==============================  ===============  =========================================================
+assertion                       module           what must hold
+==============================  ===============  =========================================================
+``settle_never_meets_clear``    profile control  the set and the clear of ``sum_changed`` never meet
+``sum_changed_only_on_clear``   profile control  ``sum_changed`` rises only with a clear of the bits, so
+                                                 with no lane ever stale it stays 0
+==============================  ===============  =========================================================
+
+Variants of the rule
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-rule-cases`` applies each of five variants of the patched
+profile control (``tests/cases/settle_*.patch``) to a copy and runs the
+scenario listed in ``tests/cases/settle_rule_variants.txt``, which must fail
+in the bench's own checks on the line given there.
+
+==========================  ===========================================  ============================
+variant                     change                                       fails
+==========================  ===========================================  ============================
+``settle_clear_at_save``    cleared at the end of the save slot, the     ``settle_close_switches``:
+                            first rule of DR-S1                          the switch back to 2
+                                                                         restores
+``settle_clear_early``      cleared at the end of slot S+1               ``settle_leave_window``: the
+                                                                         switch back to 1 rescales
+``settle_clear_late``       cleared at the end of slot S+3               ``settle_leave_window_end``:
+                                                                         the switch back restores
+``settle_never_cleared``    never cleared                                ``settle_two_switches``: the
+                                                                         switch back to 1 rescales
+``settle_reset_lost``       ``sum_changed`` kept through ``rst_n``       ``snapshots``: no bit from
+                                                                         the first save of
+                                                                         ``settle_leave_commit``
+==========================  ===========================================  ============================
+
+The lost reset shows only in the whole ``snapshots`` run, where
+``settle_two_switches`` ends with a lane stale since the last window and
+``settle_leave_commit``, which follows it, reads the bits of its first save.
+``make eco2-assertion-case`` takes the clear in every cycle of the last
+dropped slot, not only at its end (``tests/cases/settle_clear_any_cycle.patch``).
+No port shows it, because a set in slot cycle 0 of that slot is cleared
+again before any save reads it, and ``settle_leave_window``, whose leave
+sets ``sum_changed`` in that cycle, ends with BENCH PASS and fails on
+``settle_never_meets_clear`` alone. A variant that gates only the bits and
+not ``snapshot_new`` (DR-S2) is not in the list. It changes no port, because a latch excludes only bits that
+the gated save could not have set, and it is left to the equivalence proof.
+
+Runs on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-four-state SCRIPT_RTL_DIR=build/singida_dc_eco2/src`` runs the
+twelve runs with the RTL's assertions, 51 of them now, and ``make
+four-state counter-saturation`` takes the same ``SCRIPT_RTL_DIR``. All
+passed on the patch of ``0a677f1``. Sign-off's function checks
+(``signoff run signoff/singida_dc_eco2.toml --only
+lock,design,bench,coverage,mutants``) gave these figures on the same patch.
+The run record of release 2.1's bench has the details.
+
+=========================  ==========================  ==========================
+figure                     release 2.0 (``e69b1da``)   patched RTL (``0a677f1``)
+=========================  ==========================  ==========================
+lines covered              965 of 965 (100%)           977 of 977 (100%)
+branches covered           359 of 359 (100%)           366 of 366 (100%)
+general mutants caught     30 of 30, one equivalent    30 of 30, one equivalent
+control mutants caught     19 of 20, one equivalent    19 of 20, one equivalent
+=========================  ==========================  ==========================
+
+No mutant of the draw falls in the new lines, and the survivor is control
+mutant 104 as before. The variants of the rule above stand in for mutants
+there. The twelve runs took 62 s in the bench check, on a machine that ran
+other work beside it, against 52 s for release 2.0's sign-off run.
+
+Weak points of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two switches fewer than four slots apart are driven once, one slot apart,
+  through a stray marker in a one-branch sum. Two and three slots apart, and
+  a realignment on a restarted frame as the second switch, are in the model
+  but no scenario drives them.
+* A leave at a decision edge without a commit reaches the model only at the
+  next commit. The model orders the stale edge by its slot, so the save is
+  judged right, but no scenario puts such a leave inside a window of dropped
+  updates.
+* Decisions are scored against the sent points only in the five scenarios
+  of a leave before a switch. The others check the bank traffic, the bits and
+  every output against the model.
+* ``settle_fault_drop`` shows that a switch that follows an alignment drop
+  sets bits on taps that took only the updates before the drop (lane 0's tap
+  0 of profile 1 saved as 552, against 665 after a full frame with the same
+  three lanes in ``settle_join_bits``, on the patch of ``d184d39``). The
+  rule allows it, and the scenario holds it as the expected outcome.
+* A leave inside the window of dropped updates is forgotten, although the
+  updates of the sets before it, and the run-down of the leaving lane's taps
+  over the next seven sets, were made with that lane. No scenario measures
+  what that costs a later restore.
+* ``make eco2-bench-cases`` and ``make eco2-rule-cases`` run in the
+  four-state simulator only.
