@@ -688,43 +688,42 @@ at a decision edge in slots from the commit D of a frame's marker set, with
 ``BRANCH_EN`` written two edges ahead, and the scenario checks that the set
 of that edge is the first without the branch.
 
-============================  ==========================================================  ===========
-scenario                      content                                                     review rows
-============================  ==========================================================  ===========
-``settle_leave_commit``       profile 3 (256-QAM) trained through profile 0 and saved
-``settle_leave_1``            by the whole sum, branch 3 leaving at D of the switch 3
-``settle_leave_2``            to 0, or 1, 2, 3 or 8 sets before it: no bit from that
-``settle_leave_3``            save (``STATUS`` 0x00 at D+12), a frame in profile 0 with
-``settle_leave_8``            three lanes, and the switch back rescales every lane with
-                              no decision of the next frame off the sent point
-``settle_leave_save``         branch 3 leaving at D+8 or D+24 of the switch 0 to 1: the
-``settle_leave_window``       bits clear, the window's end forgets the leave, the save of
-                              profile 1 in frame 2 sets lanes 0 to 2 and the switch back
-                              restores
+============================  ==============================================================  ===========
+scenario                      content                                                         review rows
+============================  ==============================================================  ===========
+``settle_leave_commit``       profile 3 (256-QAM) trained through profile 0 and saved by the
+``settle_leave_1``            whole sum, branch 3 leaving at D of the switch 3 to 0, or 1,
+``settle_leave_2``            2, 3 or 8 sets before it: no bit from that save (``STATUS``
+``settle_leave_3``            0x00 at D+12), a frame in profile 0 with three lanes, and the
+``settle_leave_8``            switch back rescales every lane with no decision of the next
+                              frame off the sent point
+``settle_leave_save``         branch 3 leaving at D+8 or D+24 of the switch 0 to 1: the bits
+``settle_leave_window``       clear, the window's end forgets the leave, the save of profile
+                              1 in frame 2 sets lanes 0 to 2 and the switch back restores
 ``settle_leave_window_end``   the same with the leave at D+32, just after the window: the
                               save of profile 1 sets no bit and the switch back rescales
-``settle_two_switches``       branch 3 leaving two sets before the switch 0 to 1, the
-                              save of profile 1 at the switch to 2 setting lanes 0 to 2,
-                              and the switch back to 1 restoring; branch 2 then leaves
-``settle_close_switches``     sum {0} after branches 1 to 3 leave, the switch 1 to 2 and,   DR-S1
-                              one slot later, a stray marker of branch 0 tagged 4 that
-                              the one-branch sum takes as the switch 2 to 4: neither save
-                              sets a bit, the switch back to 2 rescales, and the next
-                              switch to 4 restores
-``settle_join_switch``        a leave, the switch 0 to 1 and a join at a marker set of      DR-S4
-                              profile 1: the save at the switch to 2 sets all four lanes
-                              and the switch back to 1 restores; branch 2 then leaves
-``settle_join_no_switch``     the same leave and join with no switch between: the save of   DR-S4
+``settle_two_switches``       branch 3 leaving two sets before the switch 0 to 1, the save
+                              of profile 1 at the switch to 2 setting lanes 0 to 2, and the
+                              switch back to 1 restoring; branch 2 then leaves
+``settle_close_switches``     sum {0} after branches 1 to 3 leave, the switch 1 to 2 and,     DR-S1
+                              one slot later, a stray marker of branch 0 tagged 4 that the
+                              one-branch sum takes as the switch 2 to 4: neither save sets a
+                              bit, the switch back to 2 rescales, and the next switch to 4
+                              restores
+``settle_join_switch``        a leave, the switch 0 to 1 and a join at a marker set of        DR-S4
+                              profile 1: the save at the switch to 2 sets all four lanes and
+                              the switch back to 1 restores; branch 2 then leaves
+``settle_join_no_switch``     the same leave and join with no switch between: the save of     DR-S4
                               profile 0 sets no bit and the switch back rescales
-``settle_fault_drop``         a leave three sets before the switch 0 to 1, a reset of
-                              branch 2 about 20 sets later, and a realignment that is the
-                              switch 1 to 2: its save sets the bits of profile 1, whose
-                              taps took only the updates before the drop, and the switch
-                              back to 1 restores them
-``settle_join_bits``          the bits of profile 1 set for lanes 0 to 2, a join of lane
-                              3, and a switch to 1 that rescales while ``STATUS[9]`` reads
-                              1 up to its commit
-============================  ==========================================================  ===========
+``settle_fault_drop``         a leave three sets before the switch 0 to 1, a reset of branch
+                              2 about 20 sets later, and a realignment that is the switch 1
+                              to 2: its save sets the bits of profile 1, whose taps took
+                              only the updates before the drop, and the switch back to 1
+                              restores them
+``settle_join_bits``          the bits of profile 1 set for lanes 0 to 2, a join of lane 3,
+                              and a switch to 1 that rescales while ``STATUS[9]`` reads 1 up
+                              to its commit
+============================  ==============================================================  ===========
 
 Two switches fewer than four slots apart cannot come from the tag
 protocol. ``settle_close_switches`` makes them through the ports with a
@@ -782,15 +781,16 @@ run or scenario            changed expectation
                            0x00, then 0x24 becomes 0x04)
 ``snapshot_leave_commit``  no bit from the save of profile 0 (0x01 becomes 0x00 at D+12, 0x03
                            becomes 0x02 later)
-``snapshot_frozen``        lanes 2 and 3 are stale from the alignment, so the saves of frames 1,
-                           2 and 5 set no bit, and the switches to profile 4 in frames 3 and 6
-                           rescale where release 2.0 restores
+``snapshot_frozen``        a lane becomes stale ahead of each of the saves of frames 1, 2 and 5
+                           with no switch between (lanes 2 and 3 at the alignment, then lane 1,
+                           then lane 0), so they set no bit, and the switches to profile 4 in
+                           frames 3 and 6 rescale where release 2.0 restores
 ``snapshot_members``       the save of profile 5 sets no bit, so the switch 1 to 5 in frame 4
                            rescales lanes 0 to 2 where release 2.0 restores
 ``realign_all_stale``      no bit from the first save after the realignment (0x02 becomes 0x00)
 ``workload``               no bit of profile 0 from the save at the join of branch 1 (``STATUS``
                            at rest)
-24 of 30 scenarios of      ``STATUS`` at rest, from the model: disable_traffic, the rejoins but
+24 of 30 scenarios of      ``STATUS`` at rest, from the model: ``disable_traffic``, the rejoins but
 ``branch_enable``          ``rejoin_lag0``, ``no_marker``, ``near_full``, ``enable_in_reset``,
                            ``sum_votes``, ``switch_slot``, ``overflow_disabled``, both
                            ``clear_meets`` scenarios, ``enable_blink``, the five distance

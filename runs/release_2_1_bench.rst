@@ -9,17 +9,17 @@ the patched bench, with the commit of each run. The scenarios and the
 expectations that changed are described in the verification note
 (Release 2.1: settle rule).
 
-=========  ==================================================================
-commit     content
-=========  ==================================================================
-``f1a9d41``  model and bench of the rule, twelve settle scenarios,
-             ``make eco2-bench-cases``
+===========  ==================================================================
+commit       content
+===========  ==================================================================
+``f1a9d41``  model and bench of the rule, twelve settle scenarios, ``make
+             eco2-bench-cases``
 ``296e564``  profile control (``sum_changed``, ``dropped_slot``, two
              assertions), ``settle_fault_drop`` and ``settle_join_bits``
 ``4df6342``  the model reads a switch latch only inside a test of its key
 ``d184d39``  ``make eco2-rule-cases``, and the order of the ``snapshots`` run
 ``0a677f1``  ``make eco2-assertion-case``
-=========  ==================================================================
+===========  ==================================================================
 
 The patch of ``0a677f1`` is that of ``d184d39``.
 
@@ -30,19 +30,19 @@ The 14 new scenarios run inside the ``snapshots`` run, which now takes 22,
 because sign-off's design check allows twelve runs and all twelve are in
 use. Each has its own verdict line and runs alone by its name.
 
-On the patched copy every run passed in the four-state simulator with the
-RTL's 51 assertions (``make bench-four-state``, 12 runs in 32 s with 4
-jobs), the four-state run found none of 14 control outputs unknown in
-7,351 samples, and the counter saturation run passed its 28 checks. In the
-five scenarios of a leave before a switch, 0 of the 400 decisions after the
-switch back differ from the sent points.
+On the patched copy of ``0a677f1`` every run passed in the four-state
+simulator with the RTL's 51 assertions (``make bench-four-state``, 12 runs
+in 32 s with 4 jobs), the four-state run found none of 14 control outputs
+unknown in 7,351 samples, and the counter saturation run passed its 28
+checks. In the five scenarios of a leave before a switch, 0 of the 400
+decisions after the switch back differ from the sent points.
 
 Release 2.0's RTL
 -----------------
 
 ``make eco2-bench-cases`` ran every scenario of the patched ``snapshots``
-run against release 2.0's RTL. It passed: each scenario failed or passed as
-``tests/cases/settle_rule_on_release_2_0.txt`` lists.
+run of ``0a677f1`` against release 2.0's RTL. It passed: each scenario
+failed or passed as ``tests/cases/settle_rule_on_release_2_0.txt`` lists.
 
 ::
 
@@ -88,8 +88,8 @@ listed, and ``snapshot_profiles``, ``snapshot_fault_restore`` and
 Release 2.0's bench on the patched RTL
 --------------------------------------
 
-Release 2.0's ``tb/`` ran unchanged against the patched RTL in the
-four-state simulator. Nine runs passed (``registers``, ``reset_core``,
+Release 2.0's ``tb/`` ran unchanged against the patched RTL of ``296e564``,
+which has not changed since, in the four-state simulator. Nine runs passed (``registers``, ``reset_core``,
 ``reset_branch``, ``reset_commit``, ``skew``, ``slip``, ``votes``,
 ``switch_writes``, ``counters``), with no assertion failing. Three failed,
 each where the rule changes the outcome:
