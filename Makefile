@@ -1156,3 +1156,45 @@ eco2-bench-cases: $(ECO2_SRC)/design.json
 	done < $(ECO2_BENCH_EXPECTED); \
 	if [ $$status = 0 ]; then echo "ECO2 BENCH CASES PASS"; else echo "ECO2 BENCH CASES FAIL"; fi; \
 	exit $$status
+
+# Variants of the patched RTL, each breaking the rule at one point
+# (tests/cases/settle_*.patch): the clear at the end of the save slot, one
+# slot early, one slot late or never, and sum_changed kept through rst_n.
+# The run named beside each must fail in the bench's own checks, on the
+# line given.
+.PHONY: eco2-rule-cases
+ECO2_RULE_CASES := $(ECO2)/rule_cases
+ECO2_RULE_VARIANTS := tests/cases/settle_rule_variants.txt
+
+eco2-rule-cases: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_RULE_CASES) && mkdir -p $(ECO2_RULE_CASES)
+	@status=0; \
+	while read -r variant run line; do \
+	    copy=$(ECO2_RULE_CASES)/$$variant; \
+	    mkdir -p $$copy/src && cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $$copy/src/; \
+	    if ! patch -s -p1 -d $$copy/src < tests/cases/$$variant.patch; then echo "$$variant: the patch does not apply"; status=1; continue; fi; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state SCRIPT_RTL_DIR=$$copy/src BENCH_TESTS=$$run \
+	        BENCH_OUT=$(abspath $(ECO2_RULE_CASES))/$$variant/runs < /dev/null > $$copy/make.log 2>&1; \
+	    if [ "$$(cat $$copy/runs/$$run.status 2>/dev/null)" != 0 ] && grep -q "^BENCH FAIL" $$copy/runs/$$run.log \
+	        && grep -qF -- "$$line" $$copy/runs/$$run.log; then echo "$$variant: $$run fails with: $$line"; \
+	    else echo "$$variant: $$run was expected to fail with: $$line"; status=1; fi; \
+	done < $(ECO2_RULE_VARIANTS); \
+	if [ $$status = 0 ]; then echo "ECO2 RULE CASES PASS"; else echo "ECO2 RULE CASES FAIL"; fi; \
+	exit $$status
+
+# The clear of sum_changed taken in every cycle of the last dropped slot,
+# not only at its end. No port shows it, because a set in slot cycle 0 of
+# that slot is cleared again before any save reads it, so the settle
+# scenario passes the bench and must fail on the RTL's assertion alone.
+.PHONY: eco2-assertion-case
+ECO2_ASSERTION_CASE := $(ECO2)/assertion_case
+
+eco2-assertion-case: $(ECO2_SRC)/design.json
+	rm -rf $(ECO2_ASSERTION_CASE) && mkdir -p $(ECO2_ASSERTION_CASE)/copy
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_ASSERTION_CASE)/copy/
+	patch -s -p1 -d $(ECO2_ASSERTION_CASE)/copy < tests/cases/settle_clear_any_cycle.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state BENCH_TESTS=settle_leave_window \
+	    BENCH_OUT=$(abspath $(ECO2_ASSERTION_CASE))/runs SCRIPT_RTL_DIR=$(ECO2_ASSERTION_CASE)/copy > $(ECO2_ASSERTION_CASE)/make.log 2>&1
+	grep -q 'u_profile.settle_never_meets_clear' $(ECO2_ASSERTION_CASE)/runs/settle_leave_window.log
+	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(ECO2_ASSERTION_CASE)/runs/settle_leave_window.log | tail -1)" = "BENCH PASS"
+	@echo "eco2 assertion case: settle_leave_window failed on the RTL's assertion alone"
