@@ -43,3 +43,25 @@ singida_dc_eco1,setup_slack_ns,0.143473
 singida_dc_eco1,synth_cells,33680
 singida_dc_eco1,timed_endpoints,42499
 singida_dc_eco1,wire_length_um,2.38462e+06
+singida_dc_eco2,bench_cycles_per_symbol,8
+singida_dc_eco2,bench_error_to_write_cycles,7
+singida_dc_eco2,bench_latency_cycles,20
+singida_dc_eco2,bench_latency_spread_cycles,0
+singida_dc_eco2,bench_lost_symbols,0
+singida_dc_eco2,bench_profile_switches,12
+singida_dc_eco2,bench_repeated_symbols,0
+singida_dc_eco2,bench_tag_errors,0
+singida_dc_eco2,bench_workload_cycles,43660
+singida_dc_eco2,cell_area_um2,708558
+singida_dc_eco2,core_area_um2,2.47975e+06
+singida_dc_eco2,die_area_um2,2.55077e+06
+singida_dc_eco2,excepted_endpoints,17713
+singida_dc_eco2,exceptions,31
+singida_dc_eco2,hold_slack_ns,0.062552
+singida_dc_eco2,max_delays_ns,7.27
+singida_dc_eco2,period_ns,7.2727
+singida_dc_eco2,power_mw,81.9852
+singida_dc_eco2,setup_slack_ns,0.835046
+singida_dc_eco2,synth_cells,34611
+singida_dc_eco2,timed_endpoints,42403
+singida_dc_eco2,wire_length_um,2.20865e+06
