@@ -40,6 +40,29 @@ with the sign-off parasitics. The release 1.0 columns of the outline and pin
 tables are the exception, and come from the views and sign-off run of
 release 1.0 (commit ``9f1f60e``).
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout with the settle rule of the snapshot
+bits laid in metal alone, with spare cells (specification, Snapshot valid
+bits and Release 2.1). Nothing that the chip sees of the block moves: no
+cell is added, removed, moved or resized, and sign-off's frozen check of
+release 2.1 found ports, pin shapes, pin order, outline, clock tree and base
+layers equal to release 2.0's final DEF. The LEF and pin-order views of
+release 2.1 are byte for byte those of release 2.0. Its timing views differ
+from release 2.0's by at most 6 ps in the slow view and 2 ps in the fast
+one. Its sign-off run gave release 2.0's clock arrivals, skew and hold slack,
+setup slack within 0.1 ps and power within 0.01 mW, with 10 more timed
+endpoints, so every figure of these notes
+holds for both releases.
+
+At the ports the block differs only where a branch leaves the sum by its
+enable: a save after such a leave sets no snapshot bit until the updates
+dropped by the next switch have ended, so ``STATUS[15:8]`` and the restore or
+rescale of a later switch differ from release 2.0's (interface note,
+``STATUS``). With ``BRANCH_EN`` held at 0xF nothing differs. The views of
+release 2.1 are built by ``make signoff-eco2``.
+
 Outline and pins
 ----------------
 

@@ -39,6 +39,9 @@ sign-off of 1.1, all modes and corners          85d3089  0         0       +0.09
 2.0 routed ECO                                  be0ba51  0         0       +0.10      –         0      1,478,691
 2.0 sign-off, all modes and corners             be0ba51  0         0       +0.063     –         0      1,478,691
 (setup +0.835)
+2.1 metal-only change on 2.0's final layout     540e0d9  0         0       +0.10      –         0      1,478,691
+2.1 sign-off, all modes and corners             3feb7d9  0         0       +0.063     –         0      1,478,691
+(setup +0.835)
 ==============================================  =======  ========  ======  =========  ========  =====  ===========
 
 Area is the standard cells and SRAMs in the core. The stage figures are those
@@ -51,7 +54,10 @@ the ECO stage (commits of the stage, RTL of the change as
 ``runs/eco_1_1.rst`` says). The release 2.0 rows are of the frozen RTL of
 ``e69b1da``; the stage rows of ``be0ba51`` equal those of the release
 commit, whose layout inputs are the same, and the first layout's sign-off
-failed only the figures record.
+failed only the figures record. The release 2.1 rows are the slacks that
+the ECO stage printed on its own extraction (``flow/eco_settle.tcl``) and
+the sign-off run from which ``runs/signoff.csv`` was recorded; the stage of
+``540e0d9`` is that of the release commit.
 
 ============================  ===============================================================
 record                        what it decided
@@ -83,6 +89,17 @@ record                        what it decided
                               the figures against release 1.1
 ``release_2_0_signoff.rst``   the clean-checkout run of release 2.0, its verdicts, time,
                               checksums and the release bars
-``signoff.csv``               the figures of the release 2.0 layout, written by ``signoff run
+``release_2_1.rst``           the metal-only change of release 2.1: the mapping onto spare
+                              cells, the goals set from it, the ECO run, the new paths, the
+                              sign-off run and the own scripts against release 2.0
+``release_2_1_bench.rst``     the RTL, model and bench of release 2.1: the settle scenarios on
+                              the patched RTL and on release 2.0's, the rule variants,
+                              coverage and mutants
+``release_2_1_spares.png``    the spare groups of release 2.0's layout, the cells that release
+                              2.1 uses and its wires (drawn by ``make eco2-picture``)
+``release_2_1_signoff.rst``   the clean-checkout run of release 2.1, its verdicts, time,
+                              checksums and the release bars
+``signoff.csv``               the figures of the release 2.0 layout (``singida_dc``) and of
+                              release 2.1 (``singida_dc_eco2``), written by ``signoff run
                               --record``
 ============================  ===============================================================
