@@ -33,3 +33,8 @@ patched RTL as at the release::
 
 The targets need the release commits in the clone's history, so a shallow
 clone of the project cannot run them.
+
+Both targets ran again during the work on release 2.1, from the project at
+``03a7f3c``, one after the other on the same machine. ``make release-1.0``
+took 5.8 min and ``make release-1.1`` 15.2 min, and both printed that the
+DEF checksum matches the record.
