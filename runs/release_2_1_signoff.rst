@@ -86,3 +86,25 @@ check failed on its bad input for the reason given: ``make eco2-bench-cases``
 ``eco2-assertion-case`` (4 s) and ``eco2-map-case`` (148 s, a committed
 table that the query no longer gives, the ECO layout without its table and
 with a table that names another net).
+
+Release 2.0 and the earlier releases
+------------------------------------
+
+In the same clone of ``826dc16``, after the runs above, ``make signoff``
+built and signed off release 2.0 from ``rtl/`` and ``tb/``. Its layout was
+the one that ``make signoff-eco2`` had built on its way (DEF sha256
+``9dba4cd2...``, the release checksum), so only the sign-off run, the own
+scripts and the views ran again. It ended with exit status 0 after 3,282 s:
+SIGNOFF PASS, 30 checks with the record, and every own script and view
+check passed.
+
+::
+
+    SIGNOFF PASS singida_dc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    capture hold (fast): worst 0.063 ns, 0 endpoints below zero
+    SCAN FLUSH PASS
+    floorplan check: 56 passed, 0 failed
+    WORKLOAD REPORT PASS: 9 figures, 12 switches
+
+``make release-1.0`` and ``make release-1.1`` ran again during this work and
+matched their recorded DEF checksums (``runs/release_rebuilds.rst``).
