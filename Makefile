@@ -920,192 +920,24 @@ clean-layout:
 
 FORCE:
 
-# RELEASE 2.1: SETTLE RULE
-# Release 2.1 adds the settle rule of the snapshot bits as a metal-only ECO on
-# release 2.0's routed layout. The RTL, model and bench change is a patch in
-# eco/, applied to a copy of rtl/, tb/ and the design description; rtl/ and
-# tb/ stay release 2.0. The copy is synthesized with release 2.0's script and
-# settings, and the equivalence of the ECO layout is proved against it.
-ECO2 := build/$(DESIGN)_eco2
-ECO2_SRC := $(ECO2)/src
-ECO2_PATCH := eco/settle_rule.patch
-ECO2_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
-ECO2_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco2
-ECO2_SOURCES := design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*) scripts/four_state.f scripts/four_state_tb.sv \
-    scripts/eco_design.py
-
-.PHONY: eco2-source eco2-synth
-
-# The patched copy. Its file lists keep paths inside the copy, and the list
-# for synthesis and the design description name files from the project's
-# root.
-eco2-source: $(ECO2_SRC)/design.json
-
-$(ECO2)/src.inputs: FORCE
-	$(call stamp,$(ECO2_PATCH) $(ECO2_SOURCES))
-
-$(ECO2_SRC)/design.json: $(ECO2)/src.inputs
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)/scripts
-	cp -r rtl tb $(ECO2_SRC)/
-	cp scripts/four_state.f scripts/four_state_tb.sv $(ECO2_SRC)/scripts/
-	cp design.json $(ECO2_SRC)/design.json
-	patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
-	sed 's|^|$(ECO2_SRC)/|' $(ECO2_SRC)/rtl/files.f > $(ECO2_SRC)/synth_files.f
-	python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $(ECO2_SRC)/design.json.new
-	mv $(ECO2_SRC)/design.json.new $(ECO2_SRC)/design.json
-
-eco2-synth: $(ECO2)/synth/$(DESIGN).v
-
-$(ECO2)/synth.inputs: FORCE | $(ECO2_SRC)/design.json
-	$(call stamp,$(ECO2_SRC)/synth_files.f $(shell cat $(ECO2_SRC)/synth_files.f 2>/dev/null) \
-	    $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk)
-
-$(ECO2)/synth/$(DESIGN).v: $(ECO2)/synth.inputs
-	$(call synthesize,$(ECO2_SRC)/synth_files.f,$(FUNC_SDC),$(ECO2)/synth)
-
-
-# THE MAPPING
-# The change goes onto named spare cells of release 2.0's final database,
-# chosen by a query on their places and on the places of the nets that they
-# join. The committed tables in eco/ are what the ECO applies; make eco2-map
-# writes them again from the query, and stops if they differ.
-ECO2_MAP := $(ECO2)/map
-ECO2_CELLS := eco/settle_rule_cells.tsv
-ECO2_PINS := eco/settle_rule_pins.tsv
-
-.PHONY: eco2-map eco2 eco2-report signoff-eco2 eco2-scripts eco2-views eco2-picture
-
-eco2-map: $(BUILD)/eco.odb
-	rm -rf $(ECO2_MAP) && mkdir -p $(ECO2_MAP)
-	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_CELLS=$(abspath $(ECO2_MAP))/cells.tsv ECO_PINS=$(abspath $(ECO2_MAP))/pins.tsv \
-	ECO_NETS=$(abspath $(ECO2_MAP))/nets.txt ECO_ALLOWANCE=$(abspath $(ECO2_MAP))/allowance.txt \
-	    $(call layout_script,flow/eco_settle_map.tcl,$(ECO2_MAP)/map.log)
-	grep '^Settle rule mapping' $(ECO2_MAP)/map.log
-	cat $(ECO2_MAP)/allowance.txt
-	diff $(ECO2_CELLS) $(ECO2_MAP)/cells.tsv && diff $(ECO2_PINS) $(ECO2_MAP)/pins.tsv \
-	    || { echo "eco2-map: the query no longer gives the committed mapping"; exit 1; }
-
-# THE ECO
-# The spare cells are joined as the table says and only the changed nets are
-# routed again, on release 2.0's database after fill. The result takes the
-# flow's final steps as a variant of its own.
-ECO2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco2
-ECO2_FINAL := $(ECO2)/final
-ECO2_INPUTS := $(BUILD)/eco.odb $(BUILD)/eco.sdc $(ECO2_PINS) flow/eco_settle.tcl $(FUNC_SDC)
-
-eco2: $(ECO2_FINAL)/$(DESIGN).gds
-
-$(ECO2)/eco.inputs: FORCE | $(BUILD)/eco.odb
-	$(call stamp,$(ECO2_INPUTS))
-
-$(ECO2)/eco.odb: $(ECO2)/eco.inputs
-	$(MAKE) --no-print-directory eco2-map
-	rm -f $(ECO2)/eco.log
-	ECO_INPUT=$(abspath $(BUILD)/eco.odb) ECO_OUTPUT=$(abspath $@) ECO_PINS=$(abspath $(ECO2_PINS)) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) NUM_CORES=$(call flow_setting,NUM_CORES) \
-	    $(call layout_script,flow/eco_settle.tcl,$(ECO2)/eco.log)
-	grep -h '^Settle rule ECO\|worst slack' $(ECO2)/eco.log
-
-$(ECO2_FINAL)/$(DESIGN).gds: $(ECO2)/eco.odb
-	rm -rf $(ECO2_RESULTS)
-	mkdir -p $(ECO2_RESULTS) $(ECO2_FINAL)
-	cp $< $(ECO2_RESULTS)/6_1_fill.odb
-	cp $(BUILD)/eco.sdc $(ECO2_RESULTS)/6_1_fill.sdc
-	$(call layout,do-6_report do-gds,FLOW_VARIANT=eco2)
-	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/$(DESIGN).def
-	cp $(ECO2_RESULTS)/6_final.gds $@
-	$(call draw_layout,$(ECO2_FINAL)/$(DESIGN).def,$(ECO2)/routed.png)
-
-$(ECO2_FINAL)/$(DESIGN).def: $(ECO2_FINAL)/$(DESIGN).gds
-
-eco2-report: $(ECO2)/eco_report.txt
-
-$(ECO2)/eco_report.txt: $(ECO2)/eco.odb
-	$(call stage_report,$<,define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules; write_spef $(abspath $@).spef; read_spef $(abspath $@).spef,$@)
-
-
-# The layout with the 27 spare groups boxed and numbered, the used spare
-# cells in red and the changed nets' wires in blue, beside the east column
-# at four times the scale; committed in runs/ from this target.
-SRAM_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-
-eco2-picture: $(ECO2_FINAL)/$(DESIGN).def
-	python3 scripts/spare_picture.py $< $(SRAM_LEF) $(ECO2_PINS) 2.0 $(ECO2)/spares.ppm $(ECO2)/spares.draw
-	python3 scripts/spare_picture.py $< $(SRAM_LEF) $(ECO2_PINS) 0.5 $(ECO2)/spares_east.ppm $(ECO2)/spares_east.draw 1620 760 1960 1160
-	convert $(ECO2)/spares.ppm -font DejaVu-Sans -fill black -pointsize 12 -draw "$$(cat $(ECO2)/spares.draw)" $(ECO2)/spares.png
-	convert $(ECO2)/spares_east.ppm -font DejaVu-Sans -fill black -pointsize 14 -draw "$$(cat $(ECO2)/spares_east.draw)" \
-	    -resize x596 $(ECO2)/spares_east.png
-	convert $(ECO2)/spares.png $(ECO2)/spares_east.png -background white -splice 8x0 +append -colors 32 runs/release_2_1_spares.png
-
-
-# SIGN-OFF OF RELEASE 2.1
-# Its own configuration, then the own scripts on its layout and on the
-# patched RTL, the equivalence of its netlist with the patched RTL, and its
-# views. The exit status is that of the sign-off run, or of the first step
-# that fails.
-eco2-netlist: $(ECO2)/eco.v
-
-$(ECO2)/eco.v: $(ECO2)/eco.odb
-	$(call write_verilog,$<,$@)
-
-.PHONY: eco2-netlist eco2-equivalence eco2-map-case
-eco2-equivalence: $(ECO2)/eco.v $(ECO2)/synth/$(DESIGN).v
-	$(call equivalence,$(ECO2_SRC)/synth_files.f,$<,$(ECO2)/synth/hints,$(ECO2)/equivalence,$(CLOCK_PORTS),scan_en test_mode,scan_out)
-
-signoff-eco2: eco2 eco2-synth
-	signoff run $(ECO2_SIGNOFF_CONFIG) --out $(ECO2_SIGNOFF_OUT); echo $$? > build/signoff_eco2.status
-	$(MAKE) --no-print-directory eco2-scripts
-	$(MAKE) --no-print-directory eco2-equivalence
-	$(MAKE) --no-print-directory eco2-views
-	exit $$(cat build/signoff_eco2.status)
-
-eco2-scripts: $(BUILD)/floorplan.def
-	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state counter-saturation \
-	    SCRIPTS_OUT=build/scripts_eco2 SCRIPT_DEF=$(ECO2_FINAL)/$(DESIGN).def \
-	    SCRIPT_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics SCRIPT_RTL_DIR=$(ECO2_SRC) SPARE_MAP=$(abspath $(ECO2_PINS))
-	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk SPARE_MAP= \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl
-	STAGE=placed DEF=$(abspath $(ECO2_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk SPARE_MAP=$(abspath $(ECO2_PINS)) \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl
-
-eco2-views:
-	$(MAKE) --no-print-directory views BUILD=$(ECO2) VIEWS_DIR=$(ECO2)/views VIEWS_WORK=build/views_eco2_work \
-	    VIEWS_STAMPS="$(foreach stage,synth floorplan place cts grt route final eco,$(BUILD)/$(stage).inputs) $(ECO2)/src.inputs $(ECO2)/synth.inputs $(ECO2)/eco.inputs" \
-	    VIEWS_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics WORKLOAD_DESIGN=$(ECO2_SRC)/design.json
-
-# The mapping check must stop on a committed table that the query no longer
-# gives (one pin moved to another net), and the floorplan check must fail
-# the spare rules on the ECO layout read without the table.
-ECO2_CASES := build/scripts_eco2/cases
-
-eco2-map-case: $(ECO2_FINAL)/$(DESIGN).def
-	rm -rf $(ECO2_CASES) && mkdir -p $(ECO2_CASES)
-	sed '0,/\tslot_end$$/s/\t[^\t]*\tslot_end$$/\tnet5604\tslot_end/' $(ECO2_PINS) > $(ECO2_CASES)/moved_pin.tsv
-	! cmp -s $(ECO2_PINS) $(ECO2_CASES)/moved_pin.tsv
-	! $(MAKE) --no-print-directory eco2-map ECO2_PINS=$(ECO2_CASES)/moved_pin.tsv > $(ECO2_CASES)/moved_pin.log 2>&1
-	grep -q 'the query no longer gives the committed mapping' $(ECO2_CASES)/moved_pin.log
-	! STAGE=placed DEF=$(abspath $(ECO2_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk SPARE_MAP= \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO2_CASES)/no_map.log 2>&1
-	grep -q '^FAIL spares/ties: ' $(ECO2_CASES)/no_map.log
-	! STAGE=placed DEF=$(abspath $(ECO2_FINAL)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
-	    SPARE_MAP=$(abspath $(ECO2_CASES))/moved_pin.tsv openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO2_CASES)/wrong_map.log 2>&1
-	grep -q '^FAIL spares/mapped: 39 of 40 mapped pins on their nets' $(ECO2_CASES)/wrong_map.log
-	@echo "eco2 map case: the mapping check and the floorplan check failed on their bad inputs"
-
-
-# RELEASES 1.0 AND 1.1
-# rtl/ and tb/ hold release 2.0. The earlier releases are rebuilt from their
-# own commits: the commit is cloned under build/ and its own make target is
-# run there, and the DEF it gives is compared with the checksum recorded for
-# the release (runs/release_1_0.rst, runs/eco_1_1.rst). The layout target of
-# each release is used, not its sign-off: the limits locked at its time are
-# not those of today.
-.PHONY: release-1.0 release-1.1
+# EARLIER RELEASES
+# The earlier releases are rebuilt from their own commits: the commit is
+# cloned under build/ and its own make target is run there, and the DEF it
+# gives is compared with the checksum recorded for the release
+# (runs/release_1_0.rst, runs/eco_1_1.rst, runs/release_2_0_signoff.rst,
+# runs/release_2_1_signoff.rst). Release 2.1 is release 2.0's database with
+# the settle rule as a metal-only ECO, so its target builds both. The layout
+# target of each release is used, not its sign-off: the limits locked at its
+# time are not those of today.
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
 RELEASE_1_0_COMMIT := 271a356
 RELEASE_1_0_DEF_SHA := 0b429267af5185ed26a817600639e65a3090274ae74dc22cb3264f98cf9ee5bf
 RELEASE_1_1_COMMIT := e76bb70
 RELEASE_1_1_DEF_SHA := 9efc254b1612288551da77ea368cd032634c406717b08965e7ce86e98cbe614a
+RELEASE_2_0_COMMIT := 29c94d4
+RELEASE_2_0_DEF_SHA := 9dba4cd205d3a7b49970fad559fc694a17f1419680bd33c929c6c80cb2d44b22
+RELEASE_2_1_COMMIT := 826dc16
+RELEASE_2_1_DEF_SHA := 876a2ad36488279558929d2b01de1b8c44aa90e283ded9f1aafbee4c9918aa66
 
 # $(call rebuild_release,NAME,COMMIT,TARGET,DEF,SHA256 OR ITS START)
 define rebuild_release
@@ -1125,76 +957,51 @@ release-1.0:
 release-1.1:
 	$(call rebuild_release,1.1,$(RELEASE_1_1_COMMIT),eco1,build/$(DESIGN)_eco1/final/$(DESIGN).def,$(RELEASE_1_1_DEF_SHA))
 
+release-2.0:
+	$(call rebuild_release,2.0,$(RELEASE_2_0_COMMIT),eco,build/$(DESIGN)/final/$(DESIGN).def,$(RELEASE_2_0_DEF_SHA))
 
-# RELEASE 2.1 BENCH
-# The patched bench and model against release 2.0's RTL: the copy that
-# eco2-source makes, with rtl/ taken back from the repository. Every
-# scenario named in the list runs alone in the four-state simulator. A
-# scenario listed as PASS must pass there; any other line names a scenario
-# that must fail and a line that its log must hold, because the settle rule
-# changes its outcome.
-.PHONY: eco2-bench-cases
-ECO2_BENCH_CASES := $(ECO2)/bench_cases
-ECO2_BENCH_EXPECTED := tests/cases/settle_rule_on_release_2_0.txt
+release-2.1:
+	$(call rebuild_release,2.1,$(RELEASE_2_1_COMMIT),eco2,build/$(DESIGN)_eco2/final/$(DESIGN).def,$(RELEASE_2_1_DEF_SHA))
 
-eco2-bench-cases: $(ECO2_SRC)/design.json
-	rm -rf $(ECO2_BENCH_CASES) && mkdir -p $(ECO2_BENCH_CASES)/copy
-	cp -r rtl $(ECO2_SRC)/tb $(ECO2_BENCH_CASES)/copy/
-	diff -rq rtl $(ECO2_BENCH_CASES)/copy/rtl
-	! diff -q tb/singida_dc_tb.sv $(ECO2_BENCH_CASES)/copy/tb/singida_dc_tb.sv > /dev/null
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state SCRIPT_RTL_DIR=$(ECO2_BENCH_CASES)/copy \
-	    BENCH_OUT=$(abspath $(ECO2_BENCH_CASES))/runs BENCH_JOBS=$(BENCH_JOBS) \
-	    BENCH_TESTS="$$(cut -d' ' -f1 $(ECO2_BENCH_EXPECTED) | sort -u | tr '\n' ' ')" > $(ECO2_BENCH_CASES)/make.log 2>&1
-	@status=0; \
-	while read -r run verdict line; do \
-	    log=$(ECO2_BENCH_CASES)/runs/$$run.log; \
-	    if [ "$$verdict" = PASS ]; then \
-	        if [ "$$(cat $(ECO2_BENCH_CASES)/runs/$$run.status 2>/dev/null)" = 0 ] && grep -q "^RUN $$run PASS" $$log; then echo "$$run: passes as expected"; \
-	        else echo "$$run: expected to pass on release 2.0's RTL"; status=1; fi; \
-	    elif grep -q "^RUN $$run FAIL" $$log && grep -qF -- "$$line" $$log; then echo "$$run: fails with: $$line"; \
-	    else echo "$$run: expected to fail with: $$line"; status=1; fi; \
-	done < $(ECO2_BENCH_EXPECTED); \
-	if [ $$status = 0 ]; then echo "ECO2 BENCH CASES PASS"; else echo "ECO2 BENCH CASES FAIL"; fi; \
-	exit $$status
 
-# Variants of the patched RTL, each breaking the rule at one point
-# (tests/cases/settle_*.patch): the clear at the end of the save slot, one
-# slot early, one slot late or never, and sum_changed kept through rst_n.
-# The run named beside each must fail in the bench's own checks, on the
-# line given.
-.PHONY: eco2-rule-cases
-ECO2_RULE_CASES := $(ECO2)/rule_cases
-ECO2_RULE_VARIANTS := tests/cases/settle_rule_variants.txt
+# SETTLE RULE CASES
+# Variants of the RTL, each breaking the settle rule of the snapshot bits at
+# one point (tests/cases/settle_*.patch): the clear at the end of the save
+# slot, one slot early, one slot late or never, and sum_changed kept through
+# rst_n. The run named beside each must fail in the bench's own checks, on
+# the line given.
+.PHONY: settle-rule-cases settle-assertion-case
+SETTLE_RULE_CASES := $(CASES_OUT)/settle_rule
+SETTLE_RULE_VARIANTS := tests/cases/settle_rule_variants.txt
 
-eco2-rule-cases: $(ECO2_SRC)/design.json
-	rm -rf $(ECO2_RULE_CASES) && mkdir -p $(ECO2_RULE_CASES)
+settle-rule-cases:
+	rm -rf $(SETTLE_RULE_CASES) && mkdir -p $(SETTLE_RULE_CASES)
 	@status=0; \
 	while read -r variant run line; do \
-	    copy=$(ECO2_RULE_CASES)/$$variant; \
-	    mkdir -p $$copy/src && cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $$copy/src/; \
+	    copy=$(SETTLE_RULE_CASES)/$$variant; \
+	    mkdir -p $$copy/src && cp -r rtl tb $$copy/src/; \
 	    if ! patch -s -p1 -d $$copy/src < tests/cases/$$variant.patch; then echo "$$variant: the patch does not apply"; status=1; continue; fi; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state SCRIPT_RTL_DIR=$$copy/src BENCH_TESTS=$$run \
-	        BENCH_OUT=$(abspath $(ECO2_RULE_CASES))/$$variant/runs < /dev/null > $$copy/make.log 2>&1; \
+	        BENCH_OUT=$(abspath $(SETTLE_RULE_CASES))/$$variant/runs < /dev/null > $$copy/make.log 2>&1; \
 	    if [ "$$(cat $$copy/runs/$$run.status 2>/dev/null)" != 0 ] && grep -q "^BENCH FAIL" $$copy/runs/$$run.log \
 	        && grep -qF -- "$$line" $$copy/runs/$$run.log; then echo "$$variant: $$run fails with: $$line"; \
 	    else echo "$$variant: $$run was expected to fail with: $$line"; status=1; fi; \
-	done < $(ECO2_RULE_VARIANTS); \
-	if [ $$status = 0 ]; then echo "ECO2 RULE CASES PASS"; else echo "ECO2 RULE CASES FAIL"; fi; \
+	done < $(SETTLE_RULE_VARIANTS); \
+	if [ $$status = 0 ]; then echo "SETTLE RULE CASES PASS"; else echo "SETTLE RULE CASES FAIL"; fi; \
 	exit $$status
 
 # The clear of sum_changed taken in every cycle of the last dropped slot,
 # not only at its end. No port shows it, because a set in slot cycle 0 of
 # that slot is cleared again before any save reads it, so the settle
 # scenario passes the bench and must fail on the RTL's assertion alone.
-.PHONY: eco2-assertion-case
-ECO2_ASSERTION_CASE := $(ECO2)/assertion_case
+SETTLE_ASSERTION_CASE := $(CASES_OUT)/settle_assertion
 
-eco2-assertion-case: $(ECO2_SRC)/design.json
-	rm -rf $(ECO2_ASSERTION_CASE) && mkdir -p $(ECO2_ASSERTION_CASE)/copy
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_ASSERTION_CASE)/copy/
-	patch -s -p1 -d $(ECO2_ASSERTION_CASE)/copy < tests/cases/settle_clear_any_cycle.patch
+settle-assertion-case:
+	rm -rf $(SETTLE_ASSERTION_CASE) && mkdir -p $(SETTLE_ASSERTION_CASE)/copy
+	cp -r rtl tb $(SETTLE_ASSERTION_CASE)/copy/
+	patch -s -p1 -d $(SETTLE_ASSERTION_CASE)/copy < tests/cases/settle_clear_any_cycle.patch
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state BENCH_TESTS=settle_leave_window \
-	    BENCH_OUT=$(abspath $(ECO2_ASSERTION_CASE))/runs SCRIPT_RTL_DIR=$(ECO2_ASSERTION_CASE)/copy > $(ECO2_ASSERTION_CASE)/make.log 2>&1
-	grep -q 'u_profile.settle_never_meets_clear' $(ECO2_ASSERTION_CASE)/runs/settle_leave_window.log
-	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(ECO2_ASSERTION_CASE)/runs/settle_leave_window.log | tail -1)" = "BENCH PASS"
-	@echo "eco2 assertion case: settle_leave_window failed on the RTL's assertion alone"
+	    BENCH_OUT=$(abspath $(SETTLE_ASSERTION_CASE))/runs SCRIPT_RTL_DIR=$(SETTLE_ASSERTION_CASE)/copy > $(SETTLE_ASSERTION_CASE)/make.log 2>&1
+	grep -q 'u_profile.settle_never_meets_clear' $(SETTLE_ASSERTION_CASE)/runs/settle_leave_window.log
+	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(SETTLE_ASSERTION_CASE)/runs/settle_leave_window.log | tail -1)" = "BENCH PASS"
+	@echo "settle assertion case: settle_leave_window failed on the RTL's assertion alone"

@@ -36,6 +36,10 @@ module profile_ctrl (
   logic [3:0]        set_lanes;
   logic              valid_clear;
   logic [7:0][3:0]   lane_valid;        // per profile and lane
+  logic              sum_changed;       // a lane became stale since the last settle
+  logic              dropped_slot;      // this slot's update is dropped
+  logic              settle_end;
+  logic [3:0]        settled_lanes;
 
   // SWITCH DETECTION
   // The switch is taken in slot cycle 0, one cycle after the decision edge,
@@ -159,6 +163,34 @@ module profile_ctrl (
     end
   end
 
+  // SETTLE RULE
+  // A save sets no bit while sum_changed is 1: a lane became stale after
+  // the updates resumed from the last switch, so the saved taps were partly
+  // adapted with another sum. It is set with the clear of the bits and
+  // cleared at the end of the last dropped slot, which a second switch
+  // fewer than four slots later moves on. The set is in slot cycle 0 and
+  // the clear in cycle 7, so they never meet.
+  assign settle_end = slot_end && dropped_slot && !next_drop_update;
+  assign settled_lanes = save_lanes & ~{4{sum_changed}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_slot <= 1'b0;
+    end else if (slot_end) begin
+      dropped_slot <= next_drop_update;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_changed <= 1'b0;
+    end else if (valid_clear) begin
+      sum_changed <= 1'b1;
+    end else if (settle_end) begin
+      sum_changed <= 1'b0;
+    end
+  end
+
   // SNAPSHOT VALID BITS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,8 +203,9 @@ module profile_ctrl (
   // The old profile's bits are set when its save slot ends, so the set
   // issued in that slot counts as issued before the save. All bits clear one
   // edge after any lane becomes stale, because the membership that the
-  // snapshots were adapted under has changed. The clear wins.
-  assign set_lanes = {4{save && slot_end && issued[save_profile]}} & save_lanes;
+  // snapshots were adapted under has changed. The clear wins. The settle
+  // rule gates the lanes here, so the bits and snapshot_new agree.
+  assign set_lanes = {4{save && slot_end && issued[save_profile]}} & settled_lanes;
   assign valid_clear = |(stale & ~stale_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,6 +233,18 @@ module profile_ctrl (
   valid_clear_wins: assert property (
     @(posedge clk) disable iff (!rst_n)
     valid_clear |=> lane_valid == '0
+  );
+
+  settle_never_meets_clear: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(valid_clear && settle_end)
+  );
+
+  // With no lane ever stale sum_changed stays 0, and the saves are those of
+  // release 2.0.
+  sum_changed_only_on_clear: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !sum_changed && !valid_clear |=> !sum_changed
   );
 
   full_switch_saves_all: assert property (

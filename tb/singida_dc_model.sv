@@ -161,6 +161,15 @@ package singida_dc_model_pkg;
     bit [3:0] lanes;
   } stale_event_t;
 
+  // a switch as profile control latches it at its commit, by its slot S
+  typedef struct {
+    int       old_profile;
+    int       new_profile;
+    bit [3:0] members;        // lanes of set S not stale at its commit
+    bit       restore;
+    int       shift;
+  } switch_latch_t;
+
   class sum_model;
 
     bit           aligned;
@@ -343,12 +352,15 @@ package singida_dc_model_pkg;
     int        current_profile;
     int        issued_in_profile [8];
     bit [3:0]  snapshot_valid [8];     // by profile, one bit a lane
-    int        switch_slot;            // slot S of the latest switch, or -1
-    int        switch_old;
-    int        switch_new;
-    bit [3:0]  switch_members;         // lanes of set S not stale at its commit
-    bit        switch_restore;
-    int        switch_shift;
+    switch_latch_t latched [int];      // by switch slot
+    int        fresh_slot;             // slot whose save set fresh_bits of fresh_profile at its end
+    int        fresh_profile;
+    bit [3:0]  fresh_bits;
+
+    // settle rule: the last stale edge and the last slot that ended a
+    // window of dropped updates
+    int        last_stale_slot;
+    int        last_settle_slot;
 
     // stale lanes from the sum model, and STATUS[15:8] by the edge of each change
     sum_model     membership;
@@ -381,7 +393,12 @@ package singida_dc_model_pkg;
         snapshot_valid[p] = 0;
       end
       status_history.delete();
-      switch_slot = -1;
+      latched.delete();
+      fresh_slot = -1;
+      fresh_profile = 0;
+      fresh_bits = 0;
+      last_stale_slot = -1;
+      last_settle_slot = -1;
       switch_count = 0;
       set_count = 0;
     endfunction
@@ -498,23 +515,28 @@ package singida_dc_model_pkg;
       // Latch the switch at its commit, the start of slot S-1. Every lane
       // restores only when the new profile's bits name exactly the lanes of
       // set S that were not stale, so that restored taps always come from the
-      // same sum. Lanes outside that set take the same choice.
+      // same sum. Lanes outside that set take the same choice. Bits that a
+      // save set at the commit edge itself are not latched.
       saving = is_switch(t + 1);
       if (saving) begin
-        switch_slot = t + 1;
-        switch_old = set_old[t + 1];
-        switch_new = set_tag[t + 1];
-        switch_members = sets[t + 1].members & ~sets[t + 1].zero_taps;
-        switch_restore = switch_members != 0 && snapshot_valid[switch_new] == switch_members;
-        switch_shift = sets[t + 1].view.tap_shift[switch_new] - sets[t + 1].view.tap_shift[switch_old];
+        switch_latch_t latch;
+        bit [3:0]      target;
+        latch.old_profile = set_old[t + 1];
+        latch.new_profile = set_tag[t + 1];
+        latch.members = sets[t + 1].members & ~sets[t + 1].zero_taps;
+        target = snapshot_valid[latch.new_profile];
+        if (fresh_slot == t - 1 && fresh_profile == latch.new_profile) target &= ~fresh_bits;
+        latch.restore = latch.members != 0 && target == latch.members;
+        latch.shift = sets[t + 1].view.tap_shift[latch.new_profile] - sets[t + 1].view.tap_shift[latch.old_profile];
+        latched[t + 1] = latch;
       end
 
       // read source
       rescale = 0;
-      if (switch_slot == t) begin
-        if (switch_restore) read_base = 8'h10 + 8 * switch_new;
+      if (latched.exists(t)) begin
+        if (latched[t].restore) read_base = 8'h10 + 8 * latched[t].new_profile;
         else begin
-          read_base = 8'h10 + 8 * switch_old;
+          read_base = 8'h10 + 8 * latched[t].old_profile;
           rescale = 1;
         end
       end else
@@ -534,8 +556,8 @@ package singida_dc_model_pkg;
           c_i[lane][k] = field16(bank[lane][read_base + k][15:0]);
           c_q[lane][k] = field16(bank[lane][read_base + k][31:16]);
           if (rescale) begin
-            c_i[lane][k] = shift_tap(c_i[lane][k], switch_shift);
-            c_q[lane][k] = shift_tap(c_q[lane][k], switch_shift);
+            c_i[lane][k] = shift_tap(c_i[lane][k], latched[t].shift);
+            c_q[lane][k] = shift_tap(c_q[lane][k], latched[t].shift);
           end
 
           // A lane that enters the sum stale reads zero taps in the slot of
@@ -549,11 +571,12 @@ package singida_dc_model_pkg;
 
       if (has_set(t)) issue(t, c_i, c_q);
 
-      // updates of set t-3, dropped over the three slots from a switch on
+      // updates of set t-3, dropped over the three slots from each switch on
       source = t - 3;
-      apply = updates.exists(source) && !(switch_slot >= 0 && t >= switch_slot && t <= switch_slot + 2);
+      apply = updates.exists(source) && !dropped(t);
 
-      write_base = saving ? 8'h10 + 8 * switch_old : 8 * ((t + 1) % 2);
+      write_base = 8 * ((t + 1) % 2);
+      if (saving) write_base = 8'h10 + 8 * latched[t + 1].old_profile;
       for (int lane = 0; lane < 4; lane++) begin
         record.slot = t;
         record.lane = lane;
@@ -581,12 +604,34 @@ package singida_dc_model_pkg;
       end
       if (updates.exists(source)) updates.delete(source);
 
-      // clears of lanes that became stale up to the edge that starts this slot, then the save at its end
+      // Clears of lanes that became stale up to the edge that starts this
+      // slot, then the save at its end. The save sets bits only if no lane
+      // has become stale since the end of the last window of dropped
+      // updates, so that every update in the saved taps was made with the
+      // lanes of the present sum. A window that ends with this slot counts
+      // from the next save on.
       take_stale(t);
-      if (saving && issued_in_profile[switch_old] > 0) begin
-        snapshot_valid[switch_old] |= switch_members;
-        status_changed(8 * (t + 1));
+      if (saving) begin
+        int old_profile;
+        old_profile = latched[t + 1].old_profile;
+        if (issued_in_profile[old_profile] > 0 && last_stale_slot <= last_settle_slot) begin
+          fresh_slot = t;
+          fresh_profile = old_profile;
+          fresh_bits = latched[t + 1].members & ~snapshot_valid[old_profile];
+          snapshot_valid[old_profile] |= latched[t + 1].members;
+          status_changed(8 * (t + 1));
+        end
       end
+      if (dropped(t) && !dropped(t + 1)) last_settle_slot = t;
+      if (latched.exists(t - 3)) latched.delete(t - 3);
+    endfunction
+
+    // A slot drops its update from a switch slot S to S+2, and a second
+    // switch fewer than four slots later extends the window.
+    function bit dropped(int t);
+      for (int switch_at = t - 2; switch_at <= t; switch_at++)
+        if (latched.exists(switch_at)) return 1;
+      return 0;
     endfunction
 
     // A lane that becomes stale at a decision edge clears all 32 bits one
@@ -597,6 +642,7 @@ package singida_dc_model_pkg;
       while (stale_read < membership.stale_log.size() && membership.stale_log[stale_read].slot <= t) begin
         for (int p = 0; p < 8; p++) snapshot_valid[p] = 0;
         status_changed(8 * membership.stale_log[stale_read].slot + 1);
+        if (membership.stale_log[stale_read].slot > last_stale_slot) last_stale_slot = membership.stale_log[stale_read].slot;
         stale_read++;
       end
     endfunction
@@ -695,8 +741,12 @@ package singida_dc_model_pkg;
       result.sof = set_sof[t];
       result.switch_set = set_switch[t];
       result.old_profile = set_old[t];
-      result.restored = set_switch[t] && switch_slot == t && switch_restore;
-      result.shift = (set_switch[t] && switch_slot == t) ? switch_shift : 0;
+      result.restored = 0;
+      result.shift = 0;
+      if (set_switch[t] && latched.exists(t)) begin
+        result.restored = latched[t].restore;
+        result.shift = latched[t].shift;
+      end
       result.error_i = int'(saturate(point_i - v_i, 12));
       result.error_q = int'(saturate(point_q - v_q, 12));
       m_i = 0;
