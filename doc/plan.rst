@@ -14,9 +14,8 @@ specification that the RTL, the reference model and the testbench are written
 from. Ports and registers are in the interface note, and integration details
 are in the integration note.
 
-This note specifies release 2.1. It differs from release 2.0 only in the
-settle rule of the snapshot valid bits (see Snapshot valid bits), and it is
-made as a change in metal alone on release 2.0's layout (see Spare cells).
+This note specifies release 3.0, a new layout of the function of release
+2.1. The integration note lists the releases.
 
 Data path
 ---------
@@ -689,18 +688,18 @@ the snapshots of all four lanes. The bits of Q therefore name the lanes that
 were in the switch set, and not stale, at the last save of Q that set bits,
 and no lane has become stale since. A restore puts back taps saved with the
 same lanes in the sum, and a rescale takes the current taps of every lane,
-which form one solution. In release 2.0 the bits did not record a branch that
-left the sum at the commit of the switch of that save, or a few sets before
-it, although the saved taps come from sets in which that branch took part.
-Release 2.1 records it by the settle rule (see Snapshot valid bits), under
-which such a save sets no bit.
+which form one solution. A branch that left the sum at the commit of the
+switch of that save, or a few sets before it, has cleared the bits already,
+although the saved taps come from sets in which it took part. The settle rule
+(see Snapshot valid bits) covers that case, because such a save sets no bit.
 
 Under the tag protocol a switch set is at least 400 sets after the previous
 one, so two switches never overlap. A stray marker with a new tag in a
 one-branch sum, which has no marker cross-check, or a realignment on a
 restarted frame could still give a switch set S' fewer than four slots after
-S, committed at D'. The bench does not drive this case. The design handles
-each switch in full.
+S, committed at D'. The design handles each switch in full. The bench
+drives the case once, with a stray marker one slot after S (see the
+verification note, Settle scenarios).
 
 * Profile control latches the switch S' at D' from the state of slot cycle
   7 before D', so a bit that the save of S sets at D' is not latched (see
@@ -773,7 +772,7 @@ D+8. Around a switch the bits therefore change as follows.
   In slot S it reads what the switch's choice gives, which matters because
   its output runs down from those taps (see Disabled branch). Every bit
   clears at D+1 and ``sum_changed`` is set there, so the save sets no bit at
-  D+8. Release 2.0 set P's bits of the lanes of M at D+8.
+  D+8.
 * A lane that becomes stale at D+8 is a member of set S, whose filter uses
   its restored or rescaled taps. The save sets P's bits at D+8, and the
   clear removes every bit at D+9, so the clear wins. A design that takes both
@@ -795,12 +794,13 @@ It is 1 while some lane holds a valid snapshot of profile p. A 0 means that
 a switch to p will rescale every lane. A 1 does not mean that it will
 restore, because a restore needs the four bits to equal M: bits set while a
 branch was out stay after it joins, and the switch then rescales with the
-field at 1. We give the
-32 bits no register of their own. The block alone chooses restore or
-rescale, and a stale lane re-enters from zero or initialization taps
-whatever the bits, so software has no use for a lane's bit. A new address
-would also read nonzero where release 1.1 reads zero at an unlisted address.
-Release 2.1 adds no address, and ``sum_changed`` is seen only through the
+field at 1.
+
+We give the 32 bits no register of their own. The block alone chooses
+restore or rescale, and a stale lane re-enters from zero or initialization
+taps whatever the bits, so software has no use for a lane's bit. A new
+address would also read nonzero where release 1.1 reads zero at an unlisted
+address. ``sum_changed`` has no address either, and is seen only through the
 bits that a save does not set.
 
 Release 1.1 has one snapshot valid bit per profile, shared by the four
@@ -828,27 +828,25 @@ the register bits that release 1.0 lacks, so the same holds against release
 1.0.
 
 With no lane ever stale, nothing sets ``sum_changed``, which stays 0 from
-``rst_n`` on, and every save meets the fourth condition. Release 2.1 with
-``BRANCH_EN`` held at 0xF therefore behaves exactly as release 2.0, and so
-as release 1.1, cycle for cycle at the ports, across faults and branch
-resets.
+``rst_n`` on, and every save meets the fourth condition. With ``BRANCH_EN``
+held at 0xF the block therefore behaves exactly as release 2.0, and so as
+release 1.1, cycle for cycle at the ports, across faults and branch resets.
 
 Settle rule
 ^^^^^^^^^^^
 
-Release 2.0 set the bits of M at every save that met the first three
-conditions. A branch that left the sum at D, or a few sets before it, had
-cleared the bits before the save, and the save then marked P's taps of the
-other lanes valid although they had been adapted with that branch in the
+Without the fourth condition every save would set the bits of M, as
+release 2.0 did. A branch that leaves the sum at D, or a few sets before it,
+clears the bits before the save, and the save would then mark P's taps of
+the other lanes valid although they were adapted with that branch in the
 sum. For example, four branches are trained at 256-QAM in P with each lane
-near 1/4, ``BRANCH_EN`` is written 0x7 so that lane 3 becomes stale three
-sets before a switch S to Q, and the save of S sets P's bits of lanes 0 to
-2. During the dwell in Q lanes 0 to 2 adapt towards 1/3 each. The switch
-back to P finds P's bits equal to M and restores taps near 1/4 each, a
-combined gain of 0.75, which puts 15 of 16 decisions on a wrong point.
-Release 2.1 adds the settle rule below and changes nothing else.
-
-Profile control holds one more register, ``sum_changed``.
+near 1/4, and ``BRANCH_EN`` is written 0x7 so that lane 3 becomes stale
+three sets before a switch S to Q. The save of S would set P's bits of lanes
+0 to 2, and during the dwell in Q lanes 0 to 2 adapt towards 1/3 each. The
+switch back to P would find P's bits equal to M and restore taps near 1/4
+each, a combined gain of 0.75, which puts 15 of 16 decisions on a wrong
+point. The settle rule prevents this with one more register in profile
+control, ``sum_changed``.
 
 ====================================  ==========  ==================================
 event                                 edge        ``sum_changed``
@@ -908,7 +906,7 @@ Around a switch S from P to Q, committed at D, this gives the following.
   stale earlier, after the previous switch's updates resumed, has set it
   already.
 * A lane stale at D+8 sets it at D+9, after the save has set its bits at
-  D+8, and the clear of the bits at D+9 removes them, as in release 2.0.
+  D+8, and the clear of the bits at D+9 removes them.
 * A lane stale at D+8, D+16 or D+24, inside the dropped updates, is
   forgotten at D+32. Q's taps have taken no update since the switch at that
   edge, and the updates that follow are made with the present sum, apart
@@ -927,27 +925,27 @@ leave has cleared Q's bits, or for a leave at D they still name lane 3,
 which M lacks. In the other rows S was latched before the leave, and
 restores if Q's bits name all four lanes.
 
-===============  ===============  ==============  ==============  ============  ============
-lane 3 stale at  ``sum_changed``  P's bits from   Q's bits from   S2, release   S2, release
-                 is 1             the save of S   the save of S2  2.0           2.1
-===============  ===============  ==============  ==============  ============  ============
-D-64, D-24,      E+1 to D+32      none (release   lanes 0 to 2    restores P,   rescales
-D-16, D-8 or D                    2.0: lanes 0                    gain near
-                                  to 2)                           0.75
-D+8              D+9 to D+32      lanes 0 to 3    lanes 0 to 2    rescales      rescales
+===============  ===============  ===============  ==============  ==========  ============
+lane 3 stale at  ``sum_changed``  P's bits from    Q's bits from   S2          S2 without
+                 is 1             the save of S    the save of S2              the rule
+===============  ===============  ===============  ==============  ==========  ============
+D-64, D-24,      E+1 to D+32      none (without    lanes 0 to 2    rescales    restores P,
+D-16, D-8 or D                    the rule: lanes                              gain near
+                                  0 to 2)                                      0.75
+D+8              D+9 to D+32      lanes 0 to 3     lanes 0 to 2    rescales    rescales
                                   at D+8,
                                   cleared at D+9
-D+16 or D+24     E+1 to D+32      lanes 0 to 3    lanes 0 to 2    rescales      rescales
+D+16 or D+24     E+1 to D+32      lanes 0 to 3     lanes 0 to 2    rescales    rescales
                                   at D+8,
                                   cleared at E+1
-D+32 to D2       E+1 to D2+32     lanes 0 to 3    none (release   rescales      rescales
-                                  at D+8,         2.0: lanes 0
-                                  cleared at E+1  to 2)
-===============  ===============  ==============  ==============  ============  ============
+D+32 to D2       E+1 to D2+32     lanes 0 to 3     none (without   rescales    rescales
+                                  at D+8,          the rule:
+                                  cleared at E+1   lanes 0 to 2)
+===============  ===============  ===============  ==============  ==========  ============
 
 In the last row the case of the first rows repeats with S2 in the place of
-S. A switch back to Q after S2 restores in release 2.0 and rescales in
-release 2.1.
+S. A switch back to Q after S2 rescales, where without the rule it would
+restore.
 
 Two switches fewer than four slots apart after a leave (design review,
 DR-S1) set no bit from either save. Lane 3 becomes stale at E before D, S
@@ -968,11 +966,10 @@ aligned the others without it, and that edge set ``sum_changed``. An outage
 that spans no switch therefore costs the first restore after the join
 (design review, DR-S4). With ``BRANCH_EN`` written 0x7 and then 0xF and no
 switch between, lane 3 joins while ``sum_changed`` is still 1, the next save
-sets no bit, and the switch back to that save's profile rescales where
-release 2.0 restores. With a switch between the leave and the join, that
-switch's dropped updates clear ``sum_changed``, the join leaves it at 0, and
-the saves after the join set bits as in release 2.0, so a switch and a
-switch back after the join restore as in release 2.0.
+sets no bit, and the switch back to that save's profile rescales. With a
+switch between the leave and the join, that switch's dropped updates clear
+``sum_changed``, the join leaves it at 0, and the saves after the join set
+bits, so a switch and a switch back after the join restore.
 
 Settling after a leave
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1032,8 +1029,8 @@ The specification fixes no step size, gain or input level per profile.
 ``STEP`` resets to 0, at which no tap moves, and ``GAIN`` to 0x100, so
 whether a profile settles within the shortest dwell depends on the settings
 that software writes. The table gives the figures for the profile settings
-of the workload run in the testbench of release 2.0 (commit ``29c94d4``),
-with three branches in the sum. That run scales each branch's input so that
+of the testbench's workload run (unchanged since commit ``29c94d4``), with
+three branches in the sum. That run scales each branch's input so that
 four lanes with tap 0 at 2^-TAPSHIFT give the sent point, which puts the
 outer points at 160 to 255 per axis and P_b near 50,000.
 
@@ -1261,6 +1258,11 @@ or the update rate. The planned size is therefore the measured one, about
 Layout adds the clock trees, hold buffers, scan lockup latches, tie cells and
 tap cells.
 
+The settle rule adds two registers and their next-state logic to profile
+control. The flat synthesis of that RTL with release 2.0's script gave
+34,619 cells at commit ``296e564`` (run record Release 2.1 bench, section
+Synthesis).
+
 The spare cells stand on a line of their own and are not in the total. The
 layout flow places them for later metal-only changes, and the planned size
 counts the function alone. Their count and area are derived in the section
@@ -1280,10 +1282,11 @@ its area. The die-area goal is 2,551,000 um2, the outline that 53% gives on
 release 1.1's netlist (1.301 mm2 of cells and macros) with the spare budget,
 rounded up to the next whole row.
 
-The frozen netlist gives the outline below (the floorplan of ``make signoff``
-at commit ``24c39fb``, and the floorplan check run on that floorplan). Its
-cells and macros take 1,305,762 um2 and the spare cells 8,083 um2, so the
-core must hold 2,478,953 um2 before it is snapped to rows and sites.
+Release 2.0's netlist gives the outline below (the floorplan of ``make
+signoff`` at commit ``24c39fb``, and the floorplan check run on that
+floorplan). Its cells and macros take 1,305,762 um2 and the spare cells
+8,083 um2, so the core must hold 2,478,953 um2 before it is snapped to rows
+and sites.
 
 =================  =====================  =====================
 item               release 2.0            release 1.0
@@ -1430,7 +1433,7 @@ test enable, so clk_axi runs on every clk_scan edge in test. The scan ports are 
 Spare cells
 -----------
 
-Release 2.0 carries groups of spare cells, so that a later change of this
+The layout carries groups of spare cells, so that a later change of a
 revision can be made in metal alone. Each group holds the cells below, with
 the scan flop that the design's flops become and the design's own clock
 gate. Areas are those of the kit's LEF.
@@ -1576,81 +1579,23 @@ skew report            register and SRAM clock pins    spare flops in and counte
 gate-enable report     clock gates timed               apart, listed as tied off
 =====================  ==============================  ===========================================
 
-Release 2.1
-~~~~~~~~~~~
+Spare cells in use
+~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is made as a change in metal alone on release 2.0's routed
-layout. No cell is added, removed, moved or resized, fill included. The
-settle rule takes spare cells of the groups nearest profile control, in the
-east column: spare scan flops for ``sum_changed`` and for the register of
-its clear, and spare gates for their next state and for every copy of the
-save's gated lane term that synthesis made. A used flop keeps its clock leaf
-and its place on its chain, and its reset and D pins leave their ties for
-the core reset tree and the new logic. The used cells keep their ``spare_``
-names. A table committed with the change maps each of them to its group,
-its place and the register or net of the RTL that it implements, and the
-checks above count the 513 spare cells as before, hold the mapped ones to
-their new connections in place of their ties, and count a used spare flop
-as a function flop (design review, DR-S3).
+Release 2.1 laid the settle rule onto release 2.0's routed layout in metal
+alone. It used 13 of the 378 spare cells other than ties, in groups 18 and
+21 of the east column, and kept every tie cell. A table committed with that change
+mapped each used cell to the register or net that it implements, and the
+floorplan check, the chain script and the skew report read it, so that the
+used cells kept their ``spare_`` names and the count of 513 held (design
+review, DR-S3). The run records Release 2.1 layout and Release 2.1 sign-off
+give the mapping, the rerouted nets and the goals of that change.
 
-The mapping is written by a query (``flow/eco_settle_map.tcl``, ``make
-eco2-map``): the next state goes into the group nearest the registers that
-it joins, the gate on ``save_lanes`` into that group and the next nearest.
-On release 2.0's layout (DEF sha256 ``9dba4cd2...``) the query gives groups
-18 and 21, about 45 um and 220 um east of the ``save_lanes`` flops.
-
-=================  =====  ==========================================
-cells              group  implements
-=================  =====  ==========================================
-flop0              18     ``sum_changed``
-flop1              18     ``dropped_slot``
-mux                18     next state of ``dropped_slot``
-nand0, oai, nand1  18     next state of ``sum_changed``
-inv0, nor0         18     ``settled_lanes[2]``
-inv1, nor1         18     ``settled_lanes[0]``
-mux                21     ``settled_lanes[3]``
-inv0, nor0         21     ``settled_lanes[1]``
-=================  =====  ==========================================
-
-* ``sum_changed`` takes ``valid_clear`` through the inverse that the netlist
-  already has (net ``_04369_``). Its hold term is
-  ``~(sum_changed & ~settle_end)``, with ``settle_end`` built from
-  ``slot_end``, ``dropped_slot`` and ``next_drop_update``.
-* Synthesis made one copy of ``save_lanes``: four flops, each with one
-  reader besides the scan chain. Each flop's reader moves to the gated net,
-  and the chain stays on the flop's own output.
-* The two flops keep their clock leaves and chain places. Their reset pins
-  leave the group's high tie for the nearest leaf of the core reset tree
-  that has room within the fanout limit of eight. Every nearer leaf holds
-  eight sinks, so that leaf (``core_reset_level0_587``) lies 190 um east and
-  300 um north of the flops.
-* 13 of the 378 cells of the 27 groups, ties aside, are used, and every tie cell stays.
-  Ties left with no load keep their nets, with no wire.
-
-The change touches 28 nets: 11 new ones, the nets of the registers and
-terms that it reads, the reset leaf, the four ``save_lanes`` nets and the
-seven tie nets whose pins leave. Only these lose their wires. The router
-lays them inside the global-routing cells (7.2 um) that their pins span, and
-can rip up a neighbour only where a new wire leaves a spacing fault. We allow
-one such neighbour for each routing cell that a changed net must cross,
-which is the half perimeter of its pins in cells plus one, summed over the
-28 nets: 360. For comparison, release 2.0's repair round rerouted 11 nets
-beside the 131 whose pins changed or moved.
-
-The sign-off configuration of release 2.1 holds these goals.
-
-==============  =====  ===================================
-figure          goal   reason
-==============  =====  ===================================
-cells_added     0      metal only
-cells_removed   0      metal only, fill included
-cells_moved     0      metal only, fill included
-cells_resized   0      metal only
-nets_rerouted   388    28 changed nets and 360 for the router
-==============  =====  ===================================
-
-Its frozen start is release 2.0's final DEF, and it keeps ports, pins, pin
-order, outline, clock tree and base layers.
+Release 3.0 is a new layout on every layer, and the settle rule is part of
+its synthesized netlist. Every spare cell is unused again. All 513 are made,
+tied and placed as above, the 13 that release 2.1 used among them, and the
+checks hold each one to the spare rules with no mapping table. A later
+metal-only change brings its own table.
 
 Verification
 ------------
