@@ -155,16 +155,18 @@ bits   content
 0      aligned
 1      banks ready (initialization done)
 6:4    current profile
-15:8   snapshot valid, bit 8 + p for profile p: 1 while at least one
-       lane holds a valid snapshot of profile p. A 0 means that a switch
-       to p will rescale every lane. A 1 does not mean that it will
-       restore (plan, Snapshot valid bits). The field is the OR of the four lanes' bits
-       of each profile (plan, Snapshot valid bits). With ``BRANCH_EN``
-       at 0xF the lanes agree, and a switch to p restores exactly when
-       the bit is 1. The field clears when a lane becomes stale, as when
-       a branch leaves the sum by its enable, and no save sets a bit
-       again until the dropped updates of a switch have ended after that
-       (plan, Settle rule).
+15:8   snapshot valid, bit 8 + p for profile p, the OR of the four
+       lanes' bits of that profile: 1 while at least one lane holds a
+       valid snapshot of profile p. A 0 means that a switch to p will
+       rescale every lane, and a 1 does not mean that it will restore.
+       With ``BRANCH_EN`` at 0xF the lanes agree, and a switch to p
+       restores exactly when the bit is 1. The field clears when a lane
+       becomes stale, as when a branch leaves the sum by its enable, and
+       no save sets a bit again until the dropped updates of a switch
+       have ended after that. The save of the first switch after a leave
+       therefore sets none, unless the leave falls inside the dropped
+       updates of the switch before it (plan, Snapshot valid bits and
+       Settle rule).
 19:16  branch b in reset, as the core sees it
 23:20  branch b is enabled, outside the sum, and holds a start of
        frame at its head (while not aligned or joining), from the cycle
