@@ -36,32 +36,10 @@ Each figure below names its source in a short form, and the last section
 says what each source was. All come from the layout of release 2.0 (commit
 ``29c94d4``, RTL ``e69b1da``): its sign-off run, the views written from it,
 the project's scripts on it, and OpenROAD sessions of ours on its final DEF
-with the sign-off parasitics. The release 1.0 columns of the outline and pin
-tables are the exception, and come from the views and sign-off run of
-release 1.0 (commit ``9f1f60e``).
-
-Release 2.1
------------
-
-Release 2.1 is release 2.0's layout with the settle rule of the snapshot
-bits laid in metal alone, with spare cells (specification, Snapshot valid
-bits and Release 2.1). Nothing that the chip sees of the block moves: no
-cell is added, removed, moved or resized, and sign-off's frozen check of
-release 2.1 found ports, pin shapes, pin order, outline, clock tree and base
-layers equal to release 2.0's final DEF. The LEF and pin-order views of
-release 2.1 are byte for byte those of release 2.0. Its timing views differ
-from release 2.0's by at most 6 ps in the slow view and 2 ps in the fast
-one. Its sign-off run gave release 2.0's clock arrivals, skew and hold slack,
-setup slack within 0.1 ps and power within 0.01 mW, with 10 more timed
-endpoints, so every figure of these notes
-holds for both releases.
-
-At the ports the block differs only where a branch leaves the sum by its
-enable: a save after such a leave sets no snapshot bit until the updates
-dropped by the next switch have ended, so ``STATUS[15:8]`` and the restore or
-rescale of a later switch differ from release 2.0's (interface note,
-``STATUS``). With ``BRANCH_EN`` held at 0xF nothing differs. The views of
-release 2.1 are built by ``make signoff-eco2``.
+with the sign-off parasitics. They hold for release 2.1 as well (see
+Releases). Release 3.0 is laid out afresh, and its layout is not yet
+described here. The release 1.0 columns of the outline and pin tables come
+from the views and sign-off run of release 1.0 (commit ``9f1f60e``).
 
 Outline and pins
 ----------------
@@ -532,12 +510,13 @@ Driving the enables
   ``STATUS[15:8]`` shows a profile's bit while any lane holds a valid
   snapshot of it, and a bit at 1 does not promise a restore. A branch reset
   or another fault leaves the snapshots valid.
-* A branch that leaves the sum at the commit of a switch, or a few sets
-  before it, is the exception. The save of that switch marks the old
-  profile's taps valid for the other lanes, although they were adapted with
-  that branch in the sum, and a later switch back with the same branches
-  restores them. Under either rule of the section Gain above, the restored
-  taps still give about the right output level.
+* The first switch after a leave marks no snapshot valid, whether the
+  branch has rejoined by then or not, because the old profile's taps were
+  adapted with the branch that left. Later switches mark theirs as usual. A
+  leave in the three slots in which a switch's updates are dropped is the
+  exception, and the next switch after it marks its snapshot valid. An
+  outage with no switch in it therefore costs the first restore after the
+  join.
 
 Test
 ----
@@ -697,6 +676,44 @@ What the views leave out
   ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 * The slow and fast SPEF are the kit's nominal extraction with the
   capacitance scaled by 1.12 and 0.88.
+
+Releases
+--------
+
+Each earlier release is a commit of the project. ``make release-1.0``,
+``release-1.1``, ``release-2.0`` and ``release-2.1`` rebuild the layout of
+each from its own commit and compare the DEF with the checksum of its
+record. The run records (``runs/``) hold the sign-off run and the figures of
+every release.
+
+=======  ===========  ============================================================
+release  commit       content
+=======  ===========  ============================================================
+1.0      ``271a356``  the first layout of the block
+1.1      ``e76bb70``  branch enable, as a functional ECO on release 1.0's routed
+                      layout
+2.0      ``29c94d4``  branch enable in the RTL with snapshot valid bits per lane,
+                      27 groups of spare cells, and a new layout
+2.1      ``826dc16``  the settle rule of the snapshot valid bits, laid in metal
+                      alone on release 2.0's layout with 13 spare cells
+3.0                   the function of release 2.1 in the RTL, on a new layout in
+                      which every spare cell is unused again
+=======  ===========  ============================================================
+
+Release 2.1 moved nothing that the chip sees. No cell was added, removed,
+moved or resized, and sign-off's frozen check found ports, pin shapes, pin
+order, outline, clock tree and base layers equal to release 2.0's final
+DEF. Its LEF and pin-order views are byte for byte those of release 2.0,
+and its timing views differ from release 2.0's by at most 6 ps in the slow
+view and 2 ps in the fast one. Its sign-off run gave release 2.0's clock
+arrivals, skew and hold slack, setup slack within 0.1 ps and power within
+0.01 mW, with 10 more timed endpoints, so every figure of these notes holds
+for both releases.
+
+At the ports and registers release 2.1 differs from release 2.0 only after a
+branch leaves the sum by its enable, through the settle rule (see Driving
+the enables), and with ``BRANCH_EN`` held at 0xF not at all. Release 3.0
+keeps release 2.1's function at the ports and registers.
 
 Sources
 -------
