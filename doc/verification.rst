@@ -15,7 +15,8 @@ model ``tb/singida_dc_model.sv`` is written from the specification and takes
 the width ``COEF_W`` from the RTL's initial tap value, so the same bench runs
 at every width. Beside the set-level model it keeps the state of each branch
 at every decision edge (disabled, joining, in the sum, stale), the members of
-each set, and the 32 snapshot valid bits with ``STATUS[15:8]`` edge by edge.
+each set, and the 32 snapshot valid bits with ``STATUS[15:8]`` edge by edge,
+under the settle rule.
 The SRAMs are observed only through the bench's own model of the macro, which
 records every access. The bench compares with the model:
 
@@ -57,10 +58,12 @@ run                 content                                                     
 ``slip``            a dropped and a repeated symbol in mid-frame on one branch, and an    DR-5
                     overflow on every branch
 ``votes``           tags that disagree between branches, with and without a majority
-``snapshots``       8 scenarios on snapshots and their valid bits (see Snapshot           DR-11, DR-13,
-                    scenarios)                                                            DR-E7, DR-R1,
+``snapshots``       22 scenarios on snapshots, their valid bits and the settle rule       DR-11, DR-13,
+                    (see Snapshot scenarios and Settle scenarios)                         DR-E7, DR-R1,
                                                                                           DR-R2, DR-R6 to
-                                                                                          DR-R8
+                                                                                          DR-R8, DR-S1,
+                                                                                          DR-S4, DR-S6,
+                                                                                          DR-S7
 ``switch_writes``   writes to the incoming profile's registers in the switch slot         DR-9
 ``counters``        the TIMEOUT counter up to its saturation, SETS and STATUS
 ``branch_enable``   30 scenarios on branch enable (see Branch enable scenarios)           DR-E1 to DR-E4,
@@ -69,10 +72,12 @@ run                 content                                                     
 
 The workload run prints these figures, which the sign-off goals read. The
 values are those that the workload run of ``make bench-four-state`` printed
-on the frozen RTL (``e69b1da``). The bench check of sign-off (``signoff
-run --only lock,design,bench``) gave the same on that commit, and the same
-as ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
-the commit that added the testbench.
+on release 2.0's frozen RTL (``e69b1da``). The bench check of sign-off
+(``signoff run --only lock,design,bench``) gave the same on that commit, and
+the same as ``signoff run --only lock,design,bench,coverage,mutants`` on the
+RTL of the commit that added the testbench. The sign-off run recorded for
+release 2.1, whose RTL and bench ``rtl/`` and ``tb/`` now hold, gave the
+same nine figures.
 
 =========================  ==========  ===============
 figure                     value       limit
@@ -88,17 +93,25 @@ repeated_symbols           0           0
 tag_errors                 0           0
 =========================  ==========  ===============
 
-The coverage and mutants checks of sign-off give these figures on the frozen
-RTL, in the sign-off run recorded for release 2.0.
+The coverage and mutants checks of sign-off give these figures. The RTL of
+release 2.1, which ``rtl/`` now holds, is release 2.0's frozen RTL with the
+settle rule, unchanged since ``0a677f1``. Its figures come from sign-off's
+function checks on that commit (run record Release 2.1 bench), and those of
+release 2.0 from the sign-off run recorded for it.
 
-=========================  ================================================
-figure                     frozen RTL (``e69b1da``)
-=========================  ================================================
-lines covered              965 of 965 (100%)
-branches covered           359 of 359 (100%)
-general mutants caught     30 of 30, one more proved equivalent
-control mutants caught     19 of 20, one more proved equivalent
-=========================  ================================================
+=========================  ==================================  ==================================
+figure                     release 2.0 (``e69b1da``)           release 2.1 (``0a677f1``)
+=========================  ==================================  ==================================
+lines covered              965 of 965 (100%)                   977 of 977 (100%)
+branches covered           359 of 359 (100%)                   366 of 366 (100%)
+general mutants caught     30 of 30, one more proved           30 of 30, one more proved
+                           equivalent                          equivalent
+control mutants caught     19 of 20, one more proved           19 of 20, one more proved
+                           equivalent                          equivalent
+=========================  ==================================  ==================================
+
+No mutant of the release 2.1 draw fell in the lines of the settle rule. The
+variants of the rule (see Settle scenarios) stand in for mutants there.
 
 The first draw on the frozen RTL left general mutant 5 alive, the AXI
 slave's ``data_hold[13]`` inverted. Only a write data beat that comes ahead
@@ -107,8 +120,9 @@ of ``GAIN`` or ``SLICE`` that way. The ``registers`` run now writes every
 field bit of profile 7 with the data beat an edge ahead of its address, as
 0 and as 1, and reads each back, and the draw catches the mutant in that run.
 
-The control mutant that survives is the deskew's ``set_sample`` loaded with
-``slot_end`` inverted, as in the draws on release 1.0's and 1.1's RTL. The
+The control mutant that survives in both draws is the deskew's
+``set_sample`` loaded with ``slot_end`` inverted (mutant 104 in release
+2.1's draw), as in the draws on release 1.0's and 1.1's RTL. The
 register is read only in slot cycle 0, where both loads hold the same set,
 so no output changes. Only an RTL assertion sees the difference, and the
 mutants are run without assertions (see Bench with assertions).
@@ -230,13 +244,14 @@ reset shows the drop.
 Snapshot scenarios
 ~~~~~~~~~~~~~~~~~~
 
-The ``snapshots`` run takes 8 scenarios. ``snapshot_profiles`` is the
-earlier profile and tap-shift sequence, with ``BRANCH_EN`` at 0xF. It checks
-the old and new profile, the restore or rescale and the shift of every
-switch in the bank traffic, tap 0 entering profile 2 at a quarter both
-through profile 1 and from profile 0, and STATUS at the end against the
-model. The other seven state their outcome with their settings, and the run
-checks it once the stream has drained:
+The ``snapshots`` run takes 22 scenarios, the eight below and the 14 settle
+scenarios of the next section. ``snapshot_profiles`` is the earlier profile
+and tap-shift sequence, with ``BRANCH_EN`` at 0xF. It checks the old and new
+profile, the restore or rescale and the shift of every switch in the bank
+traffic, tap 0 entering profile 2 at a quarter both through profile 1 and
+from profile 0, and STATUS at the end against the model. Every other
+scenario states its outcome with its settings, and the run checks it once
+the stream has drained:
 
 * for every switch and every lane that a bank is known to hold, which
   snapshot the bank reads in the switch slot and what it writes back:
@@ -270,35 +285,40 @@ scenario                    content                                             
                             every lane; a second reset of branch 2, and a
                             realignment that is itself the switch 0 to 1, which
                             restores as well
-``snapshot_join_switch``    profiles 0 and 2 saved by the whole sum, branch 3 disabled    DR-R2
+``snapshot_join_switch``    profiles 0 and 2 saved by the whole sum, branch 3 disabled    DR-R2, DR-S4
                             (every bit clears) and joining at the switch set 5 to 2,
                             where lane 3 reads zero taps and the others rescale; the
-                            switch back to 5 rescales every lane, because the bits of
-                            profile 5 name lanes 0 to 2 alone, and the next switch to
-                            2 restores all four
+                            save of profile 5 there sets no bit, because no switch
+                            lies between the leave and the join, so the switch back to
+                            5 rescales every lane, and the next switch to 2 restores
+                            all four
 ``snapshot_leave_commit``   branch 1 disabled two edges before the commit of the          DR-R2
                             switch 0 to 1, which is committed without it and rescales;
                             STATUS at the commit, one edge after it (every bit clear)
-                            and after the save (lanes 0, 2 and 3); after branch 1
-                            rejoins the switch back to 0 rescales every lane, and the
-                            next switch restores all four
+                            and after the save (no bit, for the saved taps were
+                            adapted with branch 1); after branch 1 rejoins the switch
+                            back to 0 rescales every lane, and the next switch
+                            restores all four
 ``snapshot_frozen``         sum {0, 1} and a switch, then sum {0} with branch 1           DR-E7, DR-R7
                             disabled for two frames, then one write that enables
                             branch 1 and disables branch 0: the sum empties, branch 1
                             aligns alone with the initialization taps, and the switch
                             to profile 0, whose snapshot of lane 1 holds taps frozen
-                            two frames earlier, rescales; no frozen snapshot is
-                            restored
+                            two frames earlier, rescales; each stale edge comes with
+                            no switch between it and the next save, so the saves of
+                            frames 1, 2 and 5 set no bit and no switch restores
 ``snapshot_members``        profile 1 saved by all four lanes, branch 3 disabled, and     DR-R6
                             the switch back to 1 rescales lanes 0 to 2 (the sum
-                            shrank); profile 1 then saved by the three, branch 3
-                            rejoins, and the switch back to 1 rescales every lane (the
-                            sum grew); profiles 1 and 5 are both 16-QAM
+                            shrank), its save of profile 5 setting no bit; profile 1
+                            then saved by the three, branch 3 rejoins, and the switch
+                            back to 1 rescales every lane (the sum grew); profiles 1
+                            and 5 are both 16-QAM
 ``realign_all_stale``       every branch disabled while aligned and enabled again: all    DR-R7
-                            four lanes align with the initialization taps; then sum
-                            {0} and one write that swaps branch 0 for branch 1, which
-                            aligns alone at a switch set and reads the initialization
-                            taps in place of the rescale
+                            four lanes align with the initialization taps, and the
+                            first save after that sets no bit; then sum {0} and one
+                            write that swaps branch 0 for branch 1, which aligns alone
+                            at a switch set and reads the initialization taps in place
+                            of the rescale
 ``blink_fault``             ``BRANCH_EN[2]`` written 0 at D-8 and 1 at D-2, and an        DR-R8
                             ``rst_b2_n`` pulse that the core sees only while the copy
                             reads 0; the set before D carries sequence 15 and the
@@ -307,6 +327,194 @@ scenario                    content                                             
                             committed at D, one count in BRESET2, and no symbol out
                             between the drop and the realignment
 ==========================  ============================================================  ===============
+
+Settle scenarios
+~~~~~~~~~~~~~~~~
+
+Profile control holds two registers for the settle rule (plan, Settle
+rule), and the save's lanes pass through
+``settled_lanes = save_lanes & ~{4{sum_changed}}`` before ``set_lanes``, so
+the bits and ``snapshot_new`` take the same gated term.
+
+================  =====  ================================================================
+register          reset  loads
+================  =====  ================================================================
+``sum_changed``   0      1 at the edge at which the bits clear for a lane that became
+                         stale, 0 at the end of the last slot whose update a switch
+                         drops (``settle_end``), the set winning
+``dropped_slot``  0      ``next_drop_update`` at every slot end, so it is 1 in the slots
+                         whose updates are dropped
+================  =====  ================================================================
+
+The model keeps the slot of the last stale edge and the last slot that
+ended a window of dropped updates, and a save sets its bits only when the
+stale edge does not come later. It latches each switch by its own slot, so
+that two switches fewer than four slots apart each keep their read source,
+their save and their latched bits (not those that a save set at their own
+commit edge), and the windows of dropped updates join. The bench's tracker
+of the bank traffic applies the same rule to the saves it sees, and the
+stray markers of ``settle_close_switches`` come from a table of in-frame
+markers with the tag for the rest of their frame.
+
+The 14 settle scenarios run in the ``snapshots`` run, each from ``rst_n``
+with a verdict line of its own. Each states its switches lane by lane and
+its ``STATUS[15:8]`` reads, and the run checks them as for the other
+snapshot scenarios. A leave is aimed at a decision edge in slots from the
+commit D of a frame's marker set, with ``BRANCH_EN`` written two edges
+ahead, and the scenario checks that the set of that edge is the first
+without the branch.
+
+============================  ==============================================================  ===========
+scenario                      content                                                         review rows
+============================  ==============================================================  ===========
+``settle_leave_commit``       profile 3 (256-QAM) trained through profile 0 and saved by the
+``settle_leave_1``            whole sum, branch 3 leaving at D of the switch 3 to 0, or 1,
+``settle_leave_2``            2, 3 or 8 sets before it: no bit from that save (``STATUS``
+``settle_leave_3``            0x00 at D+12), a frame in profile 0 with three lanes, and the
+``settle_leave_8``            switch back rescales every lane with no decision of the next
+                              frame off the sent point
+``settle_leave_save``         branch 3 leaving at D+8 or D+24 of the switch 0 to 1: the bits
+``settle_leave_window``       clear, the window's end forgets the leave, the save of profile
+                              1 in frame 2 sets lanes 0 to 2 and the switch back restores
+``settle_leave_window_end``   the same with the leave at D+32, just after the window: the
+                              save of profile 1 sets no bit and the switch back rescales
+``settle_two_switches``       branch 3 leaving two sets before the switch 0 to 1, the save
+                              of profile 1 at the switch to 2 setting lanes 0 to 2, and the
+                              switch back to 1 restoring; branch 2 then leaves
+``settle_close_switches``     sum {0} after branches 1 to 3 leave, the switch 1 to 2 and,     DR-S1
+                              one slot later, a stray marker of branch 0 tagged 4 that the
+                              one-branch sum takes as the switch 2 to 4: neither save sets a
+                              bit, the switch back to 2 rescales, and the next switch to 4
+                              restores
+``settle_join_switch``        a leave, the switch 0 to 1 and a join at a marker set of        DR-S4
+                              profile 1: the save at the switch to 2 sets all four lanes and
+                              the switch back to 1 restores; branch 2 then leaves
+``settle_join_no_switch``     the same leave and join with no switch between: the save of     DR-S4
+                              profile 0 sets no bit and the switch back rescales
+``settle_fault_drop``         a leave three sets before the switch 0 to 1, a reset of branch  DR-S6
+                              2 about 20 sets later, and a realignment that is the switch 1
+                              to 2: its save sets the bits of profile 1, whose taps took
+                              only the updates before the drop, and the switch back to 1
+                              restores them
+``settle_join_bits``          the bits of profile 1 set for lanes 0 to 2, a join of lane 3,   DR-S7
+                              and a switch to 1 that rescales while ``STATUS[9]`` reads 1 up
+                              to its commit
+============================  ==============================================================  ===========
+
+Two switches fewer than four slots apart cannot come from the tag
+protocol. ``settle_close_switches`` makes them through the ports with a
+stray marker in a one-branch sum, which has no marker cross-check, and
+checks that the two switch slots are adjacent.
+
+Against release 2.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each settle scenario was run alone with the bench that ``tb/`` now holds
+against release 2.0's RTL, at ``0a677f1`` (run record Release 2.1 bench).
+Those whose outcome the rule changes failed as follows, and
+``settle_leave_save``, ``settle_leave_window``, ``settle_two_switches``,
+``settle_join_switch`` and ``settle_join_bits`` passed.
+
+=============================  ===============================================================
+scenario                       on release 2.0's RTL
+=============================  ===============================================================
+``settle_leave_commit`` to     fails: ``STATUS`` reads 0x08 at D+12 (the save set lanes 0 to
+``settle_leave_8``             2 of profile 3), the switch back reads the snapshot of profile
+                               3 (restore), and 372 of 400 decisions after it are off the sent
+                               point
+``settle_leave_window_end``    fails: ``STATUS`` 0x02 after the save of profile 1, and the
+                               switch back restores
+``settle_close_switches``      fails: ``STATUS`` 0x06 after the two saves, and the switch back
+                               to 2 restores
+``settle_join_no_switch``      fails: ``STATUS`` 0x01 after the save of profile 0, and the
+                               switch back restores
+``settle_fault_drop``          fails only on the bits of profile 0, which release 2.0's save
+                               sets (``STATUS`` 0x01 in the reset, 0x03 after the realignment)
+=============================  ===============================================================
+
+``settle_two_switches`` and ``settle_join_switch`` end with a leave of
+branch 2, which clears every bit, so that the bits of the first save, which
+release 2.0 sets and the rule does not, leave no trace at rest.
+
+With the rule, a lane that becomes stale with no switch between it and the
+next save costs that save its bits. Beside the settle scenarios this
+changes the stated outcome of five snapshot scenarios, and the outcome of
+the ``workload`` run and of 24 ``branch_enable`` scenarios, whose
+expectation comes from the model alone. Release 2.0's bench failed on the
+RTL of the rule exactly in these, on the differences below, and passed the
+other nine runs and the other scenarios.
+
+=========================  ========================================================================
+run or scenario            expectation with the rule, against release 2.0's
+=========================  ========================================================================
+``snapshot_join_switch``   no bit from the save of profile 5 at the join (``STATUS`` 0x20 becomes
+                           0x00, then 0x24 becomes 0x04)
+``snapshot_leave_commit``  no bit from the save of profile 0 (0x01 becomes 0x00 at D+12, 0x03
+                           becomes 0x02 later)
+``snapshot_frozen``        a lane becomes stale ahead of each of the saves of frames 1, 2 and 5
+                           with no switch between (lanes 2 and 3 at the alignment, then lane 1,
+                           then lane 0), so they set no bit, and the switches to profile 4 in
+                           frames 3 and 6 rescale where release 2.0 restores
+``snapshot_members``       the save of profile 5 sets no bit, so the switch 1 to 5 in frame 4
+                           rescales lanes 0 to 2 where release 2.0 restores
+``realign_all_stale``      no bit from the first save after the realignment (0x02 becomes 0x00)
+``workload``               no bit of profile 0 from the save at the join of branch 1 (``STATUS``
+                           at rest)
+24 of 30 scenarios of      ``STATUS`` at rest, from the model: ``disable_traffic``, the rejoins but
+``branch_enable``          ``rejoin_lag0``, ``no_marker``, ``near_full``, ``enable_in_reset``,
+                           ``sum_votes``, ``switch_slot``, ``overflow_disabled``, both
+                           ``clear_meets`` scenarios, ``enable_blink``, the five distance
+                           scenarios, ``joiner_overflow``, ``wait_reset``, ``give_up_reset``,
+                           ``lag_sweep`` and ``lead_backlog``
+=========================  ========================================================================
+
+In the ``branch_enable`` run no switch changes between restore and rescale,
+and the six scenarios without a change are ``rejoin_lag0``,
+``late_marker150``, ``late_marker192``, ``last_in_sum``, ``all_disabled``
+and ``member_faults``.
+
+Variants of the settle rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make settle-rule-cases`` applies each of five variants of profile control
+(``tests/cases/settle_*.patch``) to a copy of ``rtl/`` and ``tb/`` and runs
+the scenario listed in ``tests/cases/settle_rule_variants.txt``, which must
+fail in the bench's own checks on the line given there.
+
+==========================  ===========================================  ============================
+variant                     change                                       fails
+==========================  ===========================================  ============================
+``settle_clear_at_save``    cleared at the end of the save slot, the     ``settle_close_switches``:
+                            first rule of DR-S1                          the switch back to 2
+                                                                         restores
+``settle_clear_early``      cleared at the end of slot S+1               ``settle_leave_window``: the
+                                                                         switch back to 1 rescales
+``settle_clear_late``       cleared at the end of slot S+3               ``settle_leave_window_end``:
+                                                                         the switch back restores
+``settle_never_cleared``    never cleared                                ``settle_two_switches``: the
+                                                                         switch back to 1 rescales
+``settle_reset_lost``       ``sum_changed`` kept through ``rst_n``       ``snapshots``: no bit from
+                                                                         the first save of
+                                                                         ``settle_leave_commit``
+==========================  ===========================================  ============================
+
+The lost reset shows only in the whole ``snapshots`` run, where
+``settle_two_switches`` ends with a lane stale since the last window and
+``settle_leave_commit``, which follows it, reads the bits of its first save.
+``make settle-assertion-case`` takes the clear in every cycle of the last
+dropped slot, not only at its end
+(``tests/cases/settle_clear_any_cycle.patch``). No port shows it, because a
+set in slot cycle 0 of that slot is cleared again before any save reads it,
+and ``settle_leave_window``, whose leave sets ``sum_changed`` in that cycle,
+ends with BENCH PASS and fails on ``settle_never_meets_clear`` alone. A
+variant that gates only the bits and not ``snapshot_new`` (DR-S2) is not in
+the list. It changes no port, because a latch excludes only bits that the
+gated save could not have set, and it is left to the equivalence proof.
+
+Both targets passed on ``c73cc3a``: each variant failed its scenario on the
+line listed, and the assertion case on ``settle_never_meets_clear`` alone.
+They had passed in the same way on release 2.1's copy of the RTL (run
+records Release 2.1 bench and Release 2.1 sign-off).
 
 Lane snapshot rules and BRANCH_EN 0xF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,6 +570,11 @@ restores, and it failed on release 1.1's RTL at the first of them. Its
 figures are unchanged. ``blink_fault`` writes 0xB for six cycles. On
 release 1.1's RTL alignment did not drop at D, and the set committed there
 took symbol 608 of branch 2 beside symbol 560 of the others.
+
+This comparison was run with release 2.0's bench, before the settle rule.
+The rule leaves the argument as it stands, because with every enable at 1
+nothing sets ``sum_changed`` and every save meets the rule, which
+``sum_changed_only_on_clear`` checks in every run.
 
 Own scripts
 -----------
@@ -505,8 +718,8 @@ The run leaves out:
 Bench with assertions
 ---------------------
 
-The RTL's source holds 49 concurrent assertions, 28 of them in the deskew
-and 6 in profile control. Sign-off runs the bench in Verilator, which checks
+The RTL's source holds 51 concurrent assertions, 28 of them in the deskew
+and 8 in profile control. Sign-off runs the bench in Verilator, which checks
 none of them, so ``make bench-four-state`` runs every run that
 ``design.json`` lists, with its sources and clock period, in the four-state
 simulator with the kit's cell models and the bench's own SRAM model. A run
@@ -516,42 +729,48 @@ Each run takes one thread, ``BENCH_JOBS`` at a time (3 unless given), with
 ``branch_enable`` and ``counters`` started first. The target is part of
 ``make check``.
 
-These assertions check the lane snapshot rules, the initialization taps and
-the held blink fault. ``stale_lane_holds_no_bit`` and
+These assertions check the lane snapshot rules, the settle rule, the
+initialization taps and the held blink fault. ``stale_lane_holds_no_bit`` and
 ``restore_on_exact_match`` stand once for each of the eight profiles.
 
-============================  ===============  =============================================================
-assertion                     module           what must hold
-============================  ===============  =============================================================
-``full_sum_kept``             deskew           with every enable copy at 1, an empty or full sum stays empty
-                                               or full
-``full_sum_fresh``            deskew           with every enable copy at 1 and the sum empty or full, no lane
-                                               becomes stale
-``fault_wins_over_disable``   deskew           a fault drop at a slot end leaves the stale lanes as they were
-``blink_term_exact``          deskew           the blink term of the decision is the OR of the held faults of
-                                               the sum's members
-``blink_drops_alignment``     deskew           a held fault of a member still in the sum drops alignment, and
-                                               nothing is committed at that edge
-``init_only_when_all_stale``  deskew           a commit stages the initialization taps exactly when it aligns
-                                               a set whose members are all stale
-``valid_clear_wins``          profile control  every bit is 0 at the edge after a clear, even with a save in
-                                               the same cycle
-``full_switch_saves_all``     profile control  a switch with no lane stale in this cycle or the last saves all
-                                               four lanes
-``uniform_lanes_kept``        profile control  bits that agree across the lanes in every profile keep
-                                               agreeing while each save sets none or all four
-``stale_lane_holds_no_bit``   profile control  a lane stale in this cycle and the last holds no bit of the
-                                               profile
-``restore_on_exact_match``    profile control  a switch to the profile restores exactly when its bits before
-                                               the commit equal the lanes not stale in this cycle or the
-                                               last, and there is at least one
-``init_replaces_zero_term``   equalizer        the initialization start replaces only products that the zero
-                                               regressor has already made zero
-============================  ===============  =============================================================
+==============================  ===============  =============================================================
+assertion                       module           what must hold
+==============================  ===============  =============================================================
+``full_sum_kept``               deskew           with every enable copy at 1, an empty or full sum stays empty
+                                                 or full
+``full_sum_fresh``              deskew           with every enable copy at 1 and the sum empty or full, no lane
+                                                 becomes stale
+``fault_wins_over_disable``     deskew           a fault drop at a slot end leaves the stale lanes as they were
+``blink_term_exact``            deskew           the blink term of the decision is the OR of the held faults of
+                                                 the sum's members
+``blink_drops_alignment``       deskew           a held fault of a member still in the sum drops alignment, and
+                                                 nothing is committed at that edge
+``init_only_when_all_stale``    deskew           a commit stages the initialization taps exactly when it aligns
+                                                 a set whose members are all stale
+``valid_clear_wins``            profile control  every bit is 0 at the edge after a clear, even with a save in
+                                                 the same cycle
+``full_switch_saves_all``       profile control  a switch with no lane stale in this cycle or the last saves all
+                                                 four lanes
+``uniform_lanes_kept``          profile control  bits that agree across the lanes in every profile keep
+                                                 agreeing while each save sets none or all four
+``stale_lane_holds_no_bit``     profile control  a lane stale in this cycle and the last holds no bit of the
+                                                 profile
+``restore_on_exact_match``      profile control  a switch to the profile restores exactly when its bits before
+                                                 the commit equal the lanes not stale in this cycle or the
+                                                 last, and there is at least one
+``settle_never_meets_clear``    profile control  the set and the clear of ``sum_changed`` never meet
+``sum_changed_only_on_clear``   profile control  ``sum_changed`` rises only with a clear of the bits, so with
+                                                 no lane ever stale it stays 0
+``init_replaces_zero_term``     equalizer        the initialization start replaces only products that the zero
+                                                 regressor has already made zero
+==============================  ===============  =============================================================
 
-On the frozen RTL (``e69b1da``) all twelve runs passed with no assertion
-failing. With ``BENCH_JOBS=4`` they took 48 s of wall time on a machine
-shared with other work (load average about 15).
+On release 2.0's frozen RTL (``e69b1da``) all twelve runs passed with no
+assertion failing. With ``BENCH_JOBS=4`` they took 48 s of wall time on a
+machine shared with other work (load average about 15). On release 2.1's
+RTL and bench, which ``rtl/`` and ``tb/`` now hold, all twelve passed with
+the 51 assertions, in 32 s with ``BENCH_JOBS=4`` (``0a677f1``), and so did
+the four-state run and the counter saturation run.
 
 ``make bench-four-state-case`` shows that the assertions are compiled in and
 stop a run. It applies ``tests/cases/bench_set_sample_early.patch`` to a
@@ -597,21 +816,34 @@ Weak points
   slot, where a save and a clear of one bit meet. The model lets the clear
   win, and ``valid_clear_wins`` checks the RTL at every clear, but the case
   itself is not driven.
-* A branch that leaves the sum at the commit of a switch, or a few sets
-  before it, leaves the old profile's bits set for the others. A switch back
-  with the same branches then restores taps adapted with the branch that
-  left. ``snapshot_leave_commit`` rejoins the branch before its switch back,
-  and no scenario runs that switch back without it.
+* Two switches fewer than four slots apart are driven once, one slot apart,
+  through a stray marker in a one-branch sum. Two and three slots apart, and
+  a realignment on a restarted frame as the second switch, are in the model
+  but no scenario drives them.
+* A leave at a decision edge without a commit reaches the model only at the
+  next commit. The model orders the stale edge by its slot, so the save is
+  judged right, but no scenario puts such a leave inside a window of dropped
+  updates.
+* ``settle_fault_drop`` shows that a switch that follows an alignment drop
+  sets bits on taps that took only the updates before the drop (lane 0's tap
+  0 of profile 1 saved as 552, against 665 after a full frame with the same
+  three lanes in ``settle_join_bits``, at ``d184d39``). The rule allows it,
+  and the scenario holds it as the expected outcome.
+* A leave inside the window of dropped updates is forgotten, although the
+  updates of the sets before it, and the run-down of the leaving lane's taps
+  over the next seven sets, were made with that lane. No scenario measures
+  what that costs a later restore.
 * The initialization taps are tap 0 at 1.0 in every lane of the aligning
   set, whatever the profile's ``TAPSHIFT`` and however many lanes align. The
   bench checks these taps bit for bit and compares every later output with
   the model, but it scores no decision after an all-stale alignment, so how
   long decisions stay wrong after one, for example with a single branch at
   64-QAM, is not measured.
-* Decisions are scored against the sent points in the workload run alone.
-  The ``branch_enable`` and ``snapshots`` scenarios check restore or rescale
-  in the bank traffic and compare every output with the model, but a rule
-  that the RTL and the model share is not judged by its decisions. In
+* Decisions are scored against the sent points only in the workload run and
+  in the five settle scenarios of a leave before a switch. The other
+  ``branch_enable`` and ``snapshots`` scenarios check restore or rescale in
+  the bank traffic and compare every output with the model, but a rule that
+  the RTL and the model share is not judged by its decisions. In
   particular ``snapshot_members`` checks the rescale of every lane after the
   sum shrank or grew, not the decision error rate, and uses profiles 1 and 5
   (16-QAM, ``TAPSHIFT`` 1 and 0). In the single-branch sums of
@@ -626,7 +858,19 @@ Weak points
   bench check (``signoff run --only lock,design,bench``) on ``e69b1da`` gave
   ``rtl_simulation_s`` 38.8 s on a machine shared with other work, and the
   same check on release 2.0's first RTL, before the snapshot scenarios, had
-  taken 41 s.
+  taken 41 s. With the 14 settle scenarios the runs took 62 s in release
+  2.1's bench check, on a machine that ran other work beside it, and
+  sign-off noted that gate-level simulation and the mutants slow down above
+  40 s.
+* ``make settle-rule-cases`` and ``make settle-assertion-case`` run in the
+  four-state simulator only.
+* Since the settle rule was folded into ``rtl/``, no target runs the settle
+  scenarios against release 2.0's RTL. The outcomes given under Against
+  release 2.0's RTL rest on the run of ``0a677f1``.
+* The floorplan check, the chain script and the skew report still take a
+  mapping table of used spare cells (``SPARE_MAP``) for a metal-only change.
+  The cases that showed the mapped-pin rule failing on a bad table went with
+  release 2.1's targets, so that rule has no case in this tree.
 
 Not checked
 -----------
@@ -641,263 +885,3 @@ Not checked
   core cycles.
 * The scan flush uses the kit's cell models without delays; shift timing is
   left to the sign-off timing of the shift mode.
-
-Release 2.1: settle rule
-------------------------
-
-Release 2.1 adds the settle rule of the snapshot bits (plan, Snapshot valid
-bits). Its RTL, model and testbench change is kept as
-``eco/settle_rule.patch``, which ``make eco2-source`` applies to a copy in
-``build/singida_dc_eco2/src``. The repository's ``rtl/`` and ``tb/`` stay
-release 2.0, and the sections above describe them. Sign-off's function
-checks of the patched RTL read the copy through
-``signoff/singida_dc_eco2.toml``.
-
-Profile control gains two registers, and the save's lanes pass through
-``settled_lanes = save_lanes & ~{4{sum_changed}}`` before ``set_lanes``, so
-the bits and ``snapshot_new`` take the same gated term.
-
-================  =====  ================================================================
-register          reset  loads
-================  =====  ================================================================
-``sum_changed``   0      1 at the edge at which the bits clear for a lane that became
-                         stale, 0 at the end of the last slot whose update a switch
-                         drops (``settle_end``), the set winning
-``dropped_slot``  0      ``next_drop_update`` at every slot end, so it is 1 in the slots
-                         whose updates are dropped
-================  =====  ================================================================
-
-The model keeps the slot of the last stale edge and the last slot that
-ended a window of dropped updates, and a save sets its bits only when the
-stale edge does not come later. It now latches each switch by its own slot,
-so that two switches fewer than four slots apart each keep their read
-source, their save and their latched bits (not those that a save set at
-their own commit edge), and the windows of dropped updates join. The bench's
-tracker of the bank traffic applies the same rule to the saves it sees, and
-the stray markers of ``settle_close_switches`` come from a table of
-in-frame markers with the tag for the rest of their frame.
-
-Settle scenarios
-~~~~~~~~~~~~~~~~
-
-The ``snapshots`` run takes 14 more scenarios, each from ``rst_n`` with a
-verdict line of its own, 22 in all. Each states its switches lane by lane
-and its ``STATUS[15:8]`` reads, and the run checks them in the bank traffic
-and against the model as for the other snapshot scenarios. A leave is aimed
-at a decision edge in slots from the commit D of a frame's marker set, with
-``BRANCH_EN`` written two edges ahead, and the scenario checks that the set
-of that edge is the first without the branch.
-
-============================  ==============================================================  ===========
-scenario                      content                                                         review rows
-============================  ==============================================================  ===========
-``settle_leave_commit``       profile 3 (256-QAM) trained through profile 0 and saved by the
-``settle_leave_1``            whole sum, branch 3 leaving at D of the switch 3 to 0, or 1,
-``settle_leave_2``            2, 3 or 8 sets before it: no bit from that save (``STATUS``
-``settle_leave_3``            0x00 at D+12), a frame in profile 0 with three lanes, and the
-``settle_leave_8``            switch back rescales every lane with no decision of the next
-                              frame off the sent point
-``settle_leave_save``         branch 3 leaving at D+8 or D+24 of the switch 0 to 1: the bits
-``settle_leave_window``       clear, the window's end forgets the leave, the save of profile
-                              1 in frame 2 sets lanes 0 to 2 and the switch back restores
-``settle_leave_window_end``   the same with the leave at D+32, just after the window: the
-                              save of profile 1 sets no bit and the switch back rescales
-``settle_two_switches``       branch 3 leaving two sets before the switch 0 to 1, the save
-                              of profile 1 at the switch to 2 setting lanes 0 to 2, and the
-                              switch back to 1 restoring; branch 2 then leaves
-``settle_close_switches``     sum {0} after branches 1 to 3 leave, the switch 1 to 2 and,     DR-S1
-                              one slot later, a stray marker of branch 0 tagged 4 that the
-                              one-branch sum takes as the switch 2 to 4: neither save sets a
-                              bit, the switch back to 2 rescales, and the next switch to 4
-                              restores
-``settle_join_switch``        a leave, the switch 0 to 1 and a join at a marker set of        DR-S4
-                              profile 1: the save at the switch to 2 sets all four lanes and
-                              the switch back to 1 restores; branch 2 then leaves
-``settle_join_no_switch``     the same leave and join with no switch between: the save of     DR-S4
-                              profile 0 sets no bit and the switch back rescales
-``settle_fault_drop``         a leave three sets before the switch 0 to 1, a reset of branch
-                              2 about 20 sets later, and a realignment that is the switch 1
-                              to 2: its save sets the bits of profile 1, whose taps took
-                              only the updates before the drop, and the switch back to 1
-                              restores them
-``settle_join_bits``          the bits of profile 1 set for lanes 0 to 2, a join of lane 3,
-                              and a switch to 1 that rescales while ``STATUS[9]`` reads 1 up
-                              to its commit
-============================  ==============================================================  ===========
-
-Two switches fewer than four slots apart cannot come from the tag
-protocol. ``settle_close_switches`` makes them through the ports with a
-stray marker in a one-branch sum, which has no marker cross-check, and
-checks that the two switch slots are adjacent.
-
-``make eco2-bench-cases`` runs every scenario of the ``snapshots`` run with
-the patched bench and model against release 2.0's RTL, each alone, and
-checks each outcome against ``tests/cases/settle_rule_on_release_2_0.txt``.
-Those whose outcome the rule changes must fail on the lines listed there.
-The figures below are those of the patch of ``d184d39``.
-
-=============================  ===============================================================
-scenario                       on release 2.0's RTL
-=============================  ===============================================================
-``settle_leave_commit`` to     fails: ``STATUS`` reads 0x08 at D+12 (the save set lanes 0 to
-``settle_leave_8``             2 of profile 3), the switch back reads the snapshot of profile
-                               3 (restore), and 372 of 400 decisions after it are off the sent
-                               point
-``settle_leave_window_end``    fails: ``STATUS`` 0x02 after the save of profile 1, and the
-                               switch back restores
-``settle_close_switches``      fails: ``STATUS`` 0x06 after the two saves, and the switch back
-                               to 2 restores
-``settle_join_no_switch``      fails: ``STATUS`` 0x01 after the save of profile 0, and the
-                               switch back restores
-``settle_fault_drop``          fails only on the bits of profile 0, which release 2.0's save
-                               sets (``STATUS`` 0x01 in the reset, 0x03 after the realignment)
-``settle_leave_save``,         pass
-``settle_leave_window``,
-``settle_two_switches``,
-``settle_join_switch``,
-``settle_join_bits``
-=============================  ===============================================================
-
-``settle_two_switches`` and ``settle_join_switch`` end with a leave of
-branch 2, which clears every bit, so that the bits of the first save, which
-release 2.0 sets and release 2.1 does not, leave no trace at rest. The
-target was seen to fail with ``settle_join_switch`` listed as failing.
-
-Release 2.0's expectations
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With the rule, a lane that becomes stale with no switch between it and the
-next save costs that save its bits. This changes the stated outcome of five
-snapshot scenarios, which the patch updates, and the outcome of the
-``workload`` run and of 24 ``branch_enable`` scenarios, whose expectation
-comes from the model alone. Release 2.0's bench fails on the patched RTL
-exactly in these, on the differences below, and passes the other nine runs
-and the other scenarios.
-
-=========================  ========================================================================
-run or scenario            changed expectation
-=========================  ========================================================================
-``snapshot_join_switch``   no bit from the save of profile 5 at the join (``STATUS`` 0x20 becomes
-                           0x00, then 0x24 becomes 0x04)
-``snapshot_leave_commit``  no bit from the save of profile 0 (0x01 becomes 0x00 at D+12, 0x03
-                           becomes 0x02 later)
-``snapshot_frozen``        a lane becomes stale ahead of each of the saves of frames 1, 2 and 5
-                           with no switch between (lanes 2 and 3 at the alignment, then lane 1,
-                           then lane 0), so they set no bit, and the switches to profile 4 in
-                           frames 3 and 6 rescale where release 2.0 restores
-``snapshot_members``       the save of profile 5 sets no bit, so the switch 1 to 5 in frame 4
-                           rescales lanes 0 to 2 where release 2.0 restores
-``realign_all_stale``      no bit from the first save after the realignment (0x02 becomes 0x00)
-``workload``               no bit of profile 0 from the save at the join of branch 1 (``STATUS``
-                           at rest)
-24 of 30 scenarios of      ``STATUS`` at rest, from the model: ``disable_traffic``, the rejoins but
-``branch_enable``          ``rejoin_lag0``, ``no_marker``, ``near_full``, ``enable_in_reset``,
-                           ``sum_votes``, ``switch_slot``, ``overflow_disabled``, both
-                           ``clear_meets`` scenarios, ``enable_blink``, the five distance
-                           scenarios, ``joiner_overflow``, ``wait_reset``, ``give_up_reset``,
-                           ``lag_sweep`` and ``lead_backlog``
-=========================  ========================================================================
-
-In the ``branch_enable`` run no switch changes between restore and rescale,
-and the six scenarios without a change are ``rejoin_lag0``,
-``late_marker150``, ``late_marker192``, ``last_in_sum``, ``all_disabled``
-and ``member_faults``.
-
-Assertions
-~~~~~~~~~~
-
-==============================  ===============  =========================================================
-assertion                       module           what must hold
-==============================  ===============  =========================================================
-``settle_never_meets_clear``    profile control  the set and the clear of ``sum_changed`` never meet
-``sum_changed_only_on_clear``   profile control  ``sum_changed`` rises only with a clear of the bits, so
-                                                 with no lane ever stale it stays 0
-==============================  ===============  =========================================================
-
-Variants of the rule
-~~~~~~~~~~~~~~~~~~~~
-
-``make eco2-rule-cases`` applies each of five variants of the patched
-profile control (``tests/cases/settle_*.patch``) to a copy and runs the
-scenario listed in ``tests/cases/settle_rule_variants.txt``, which must fail
-in the bench's own checks on the line given there.
-
-==========================  ===========================================  ============================
-variant                     change                                       fails
-==========================  ===========================================  ============================
-``settle_clear_at_save``    cleared at the end of the save slot, the     ``settle_close_switches``:
-                            first rule of DR-S1                          the switch back to 2
-                                                                         restores
-``settle_clear_early``      cleared at the end of slot S+1               ``settle_leave_window``: the
-                                                                         switch back to 1 rescales
-``settle_clear_late``       cleared at the end of slot S+3               ``settle_leave_window_end``:
-                                                                         the switch back restores
-``settle_never_cleared``    never cleared                                ``settle_two_switches``: the
-                                                                         switch back to 1 rescales
-``settle_reset_lost``       ``sum_changed`` kept through ``rst_n``       ``snapshots``: no bit from
-                                                                         the first save of
-                                                                         ``settle_leave_commit``
-==========================  ===========================================  ============================
-
-The lost reset shows only in the whole ``snapshots`` run, where
-``settle_two_switches`` ends with a lane stale since the last window and
-``settle_leave_commit``, which follows it, reads the bits of its first save.
-``make eco2-assertion-case`` takes the clear in every cycle of the last
-dropped slot, not only at its end (``tests/cases/settle_clear_any_cycle.patch``).
-No port shows it, because a set in slot cycle 0 of that slot is cleared
-again before any save reads it, and ``settle_leave_window``, whose leave
-sets ``sum_changed`` in that cycle, ends with BENCH PASS and fails on
-``settle_never_meets_clear`` alone. A variant that gates only the bits and
-not ``snapshot_new`` (DR-S2) is not in the list. It changes no port, because a latch excludes only bits that
-the gated save could not have set, and it is left to the equivalence proof.
-
-Runs on the patched copy
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make bench-four-state SCRIPT_RTL_DIR=build/singida_dc_eco2/src`` runs the
-twelve runs with the RTL's assertions, 51 of them now, and ``make
-four-state counter-saturation`` takes the same ``SCRIPT_RTL_DIR``. All
-passed on the patch of ``0a677f1``. Sign-off's function checks
-(``signoff run signoff/singida_dc_eco2.toml --only
-lock,design,bench,coverage,mutants``) gave these figures on the same patch.
-The run record of release 2.1's bench has the details.
-
-=========================  ==========================  ==========================
-figure                     release 2.0 (``e69b1da``)   patched RTL (``0a677f1``)
-=========================  ==========================  ==========================
-lines covered              965 of 965 (100%)           977 of 977 (100%)
-branches covered           359 of 359 (100%)           366 of 366 (100%)
-general mutants caught     30 of 30, one equivalent    30 of 30, one equivalent
-control mutants caught     19 of 20, one equivalent    19 of 20, one equivalent
-=========================  ==========================  ==========================
-
-No mutant of the draw falls in the new lines, and the survivor is control
-mutant 104 as before. The variants of the rule above stand in for mutants
-there. The twelve runs took 62 s in the bench check, on a machine that ran
-other work beside it, against 52 s for release 2.0's sign-off run.
-
-Weak points of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* Two switches fewer than four slots apart are driven once, one slot apart,
-  through a stray marker in a one-branch sum. Two and three slots apart, and
-  a realignment on a restarted frame as the second switch, are in the model
-  but no scenario drives them.
-* A leave at a decision edge without a commit reaches the model only at the
-  next commit. The model orders the stale edge by its slot, so the save is
-  judged right, but no scenario puts such a leave inside a window of dropped
-  updates.
-* Decisions are scored against the sent points only in the five scenarios
-  of a leave before a switch. The others check the bank traffic, the bits and
-  every output against the model.
-* ``settle_fault_drop`` shows that a switch that follows an alignment drop
-  sets bits on taps that took only the updates before the drop (lane 0's tap
-  0 of profile 1 saved as 552, against 665 after a full frame with the same
-  three lanes in ``settle_join_bits``, on the patch of ``d184d39``). The
-  rule allows it, and the scenario holds it as the expected outcome.
-* A leave inside the window of dropped updates is forgotten, although the
-  updates of the sets before it, and the run-down of the leaving lane's taps
-  over the next seven sets, were made with that lane. No scenario measures
-  what that costs a later restore.
-* ``make eco2-bench-cases`` and ``make eco2-rule-cases`` run in the
-  four-state simulator only.
