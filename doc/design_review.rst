@@ -535,19 +535,20 @@ settles.
 * A3, switch sets fewer than four slots apart, which the tag protocol never
   gives. The specification states what the RTL does, each switch handled
   in full with the updates dropped from the first switch slot to two slots
-  after the second, and no scenario drives the case.
+  after the second. ``settle_close_switches`` drives the case once, one
+  slot apart (DR-S1).
 * A4, the edge at which STATUS[0] and IN_SUM clear on a fault of the sum. It
   is the edge that ends the first cycle in which the fault reaches the core,
   as in the RTL.
 
-One point stayed open in release 2.0, and release 2.1 closes it (below). A
-branch that leaves the sum at the commit of a switch, or a few sets before
-it, is not recorded by the bits. The clear of
-its stale edge comes before the save's bits, so the save marks the other
-lanes' taps of the old profile valid although they were adapted with that
-branch, and a switch back with the same branches restores them at the gain
-of the old sum (0.75 for one of four equal branches). The gain rules of the
-integration notes keep the output level right. No scenario covers the case.
+One point stayed open in release 2.0. A branch that leaves the sum at the
+commit of a switch, or a few sets before it, is not recorded by the bits.
+The clear of its stale edge comes before the save's bits, so the save marks
+the other lanes' taps of the old profile valid although they were adapted
+with that branch, and a switch back with the same branches restores them at
+the gain of the old sum (0.75 for one of four equal branches). The settle
+rule closes it (below), and the settle scenarios ``settle_leave_commit`` to
+``settle_leave_8`` cover it.
 
 Release 2.1: the settle rule
 ----------------------------
@@ -558,7 +559,8 @@ That reading found DR-S1 to DR-S4, and the specification carries each fix.
 The specification's text of the rule was then read again, by working cases
 through it edge by edge, before the RTL was changed. That found DR-S5 to
 DR-S9. None of them changes the rule. The scenarios named are those of the
-bench's ``snapshots`` run in release 2.1.
+bench's ``snapshots`` run, and the variants are those of ``make
+settle-rule-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +586,10 @@ bench's ``snapshots`` run in release 2.1.
        that they never meet.
      - ``settle_close_switches``: a leave, then two switches fewer than four
        slots apart, no bit from either save and the rescale at the switch
-       back
+       back; ``make settle-rule-cases``, whose variant
+       ``settle_clear_at_save`` (the first rule) fails it and whose other
+       variants move the clear; ``make settle-assertion-case`` for the
+       assertion
    * - DR-S2
      - The set term ``set_lanes`` has two readers, the bits and
        ``snapshot_new``. Synthesis may hold the term only inside the enables
@@ -595,8 +600,9 @@ bench's ``snapshots`` run in release 2.1.
      - The RTL gates ``save_lanes``, whose only reader is ``set_lanes``. The
        mapping gates each ``save_lanes`` flop's one reader besides the chain,
        which is every copy of the term in release 2.0's netlist.
-     - sign-off equivalence of the ECO netlist with the resynthesized
-       patched RTL, and the project's own proof of the same
+     - sign-off equivalence of the final netlist with the RTL, and the
+       proofs of ``make check``; in release 2.1 the same of the ECO netlist
+       against the resynthesized RTL (run record Release 2.1 sign-off)
    * - DR-S3
      - The floorplan check holds every spare cell to its ties, so the used
        flops' D and reset pins and the used gates' inputs fail the spare
@@ -610,8 +616,10 @@ bench's ``snapshots`` run in release 2.1.
        rules and the listed pins to their nets. The chain script, scan flush
        and skew report count a used flop as a function flop. Names stay
        ``spare_``.
-     - floorplan check, scan flush and skew report on the ECO layout; the
-       mapping case (``make eco2-map-case``); sign-off equiv and rtl
+     - release 2.1: floorplan check, scan flush and skew report on its
+       layout with the table, and sign-off's equiv and rtl checks (run
+       record Release 2.1 sign-off); ``make release-2.1``, whose build
+       checks the table against the query. Release 3.0 uses no spare cell.
    * - DR-S4
      - Every joining lane was made stale earlier, by its own leave or by the
        aligning set that left it out, and that edge set ``sum_changed``. With
@@ -624,7 +632,8 @@ bench's ``snapshots`` run in release 2.1.
        the restore. A variant without that switch expects the rescale. The
        specification states that an outage spanning no switch costs the
        first restore after the join.
-     - ``settle_join_switch`` and ``settle_join_no_switch``
+     - ``settle_join_switch`` and ``settle_join_no_switch``;
+       ``snapshot_join_switch``
    * - DR-S5
      - The gate of ``settled_lanes[1]`` stands in group 21, about 220 um east
        of its reader, and an ``sg13g2_nor2_1`` drives the return wire. By the
@@ -636,7 +645,9 @@ bench's ``snapshots`` run in release 2.1.
        transition at the reader (``_33444_/A``) is 0.449 ns at the slow
        corner, and the group's ``buf_4`` stays free to drive the wire if a
        later change needs it.
-     - sign-off's electrical check of release 2.1 at every corner
+     - sign-off's electrical check of release 2.1 at every corner; in
+       release 3.0 the gate is synthesized and placed with the rest of
+       profile control
    * - DR-S6
      - The dwell of at least 397 updates fails when alignment drops during
        the dwell: a leave, a switch S to Q with its save gated, an overflow
