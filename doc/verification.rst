@@ -111,7 +111,8 @@ control mutants caught     19 of 20, one more proved           19 of 20, one mor
 =========================  ==================================  ==================================
 
 No mutant of the release 2.1 draw fell in the lines of the settle rule. The
-variants of the rule (see Settle scenarios) stand in for mutants there.
+variants of the rule (see Variants of the settle rule) stand in for
+mutants there.
 
 The first draw on the frozen RTL left general mutant 5 alive, the AXI
 slave's ``data_hold[13]`` inverted. Only a write data beat that comes ahead
@@ -852,7 +853,11 @@ Weak points
 * A second draw of mutants on release 1.1's RTL left two that no short run
   reaches: a synchronizer flop refilled after reset before it is read, and
   the upper-byte gate of OVERFLOW1. The draw on the frozen RTL did not pick
-  them, so they stay untested.
+  them, so they stay untested. A second draw on release 2.1's RTL (seed 2,
+  at ``4df6342``) left two more, both resets lost in code older than the
+  rule and reloaded before anything reads them: the first stage of writer
+  0's read pointer synchronizer, and reader 1's ``fetch_data``. Neither was
+  proved, and no run was added for them.
 * The twelve runs leave little of the 40 s that sign-off asks for all runs
   together, because gate-level simulation and the mutants repeat them. The
   bench check (``signoff run --only lock,design,bench``) on ``e69b1da`` gave
