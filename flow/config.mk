@@ -28,6 +28,11 @@ export DIE_ASPECT_RATIO = 1.8
 # die of the frozen netlist came out at 2,551,337 um2, over the die-area goal
 # of 2,551,000 um2 by 0.01%, because its height rounds up to a whole row.
 export CORE_MARGIN = 9.6
+# The outline is held at release 2.0's, which the utilization target and
+# aspect gave from release 1.1's netlist, so that the chip takes any release
+# in the same place. The netlist of the settle rule would have given a die
+# 0.96 um wider.
+export DIE_OUTLINE = 2142.24 1190.70
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export REMOVE_ABC_BUFFERS = 0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl

@@ -27,22 +27,32 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # OUTLINE
 # The core holds the synthesized area at the target utilization, and the die
 # around it has the target aspect. With margins mx and my and die height h:
-# (aspect * h - 2 mx) (h - 2 my) = core area.
+# (aspect * h - 2 mx) (h - 2 my) = core area. A die given in DIE_OUTLINE
+# (width and height in microns) is taken as it is, with the same margins.
 set utilization $::env(CORE_UTILIZATION_TARGET)
 set aspect $::env(DIE_ASPECT_RATIO)
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set core_target [expr {($synthesized_area + $spare_area) / $utilization}]
 
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+if {[info exists ::env(DIE_OUTLINE)] && $::env(DIE_OUTLINE) ne ""} {
+    lassign $::env(DIE_OUTLINE) die_width die_height
+    set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
+    set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+    if {abs($core_width + 2.0 * $margin_x - $die_width) > 0.001 || abs($core_height + 2.0 * $margin_y - $die_height) > 0.001} {
+        utl::error FLW 901 "DIE_OUTLINE $::env(DIE_OUTLINE) is not a whole number of sites and rows inside the margins"
+    }
+} else {
+    set a $aspect
+    set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
+    set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+    set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
+    set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2.0 * $margin_x}]
+    set die_height [expr {$core_height + 2.0 * $margin_y}]
+}
 
 # The flow's own floorplan step takes the die and core from these two settings.
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -121,8 +121,22 @@ while {[llength $nodes] > 1} {
 
 # ROOT
 # A strong buffer beside the mux drives the top of the tree, so that the mux
-# itself sees a short wire.
+# itself sees a short wire. The synchronizer can be placed far from the
+# middle of its registers (800 um in one placement, which left 0.5 ns edges
+# at the top of the tree), so repeaters stand on the way, one every 400 um.
 lassign [$reset_mux getLocation] mux_x mux_y
+lassign [lindex $nodes 0] top_pin top_x top_y
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {(abs($top_x - $mux_x) + abs($top_y - $mux_y)) / double($dbu)}]
+set repeaters [expr {max(0, int(ceil($reach / 400.0)) - 1)}]
+for {set index $repeaters} {$index >= 1} {incr index -1} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set name core_reset_repeater_$index
+    set nodes [list [reset_buffer $name [lindex $reset_sizes end] $nodes \
+        [expr {$mux_x + $share * ($top_x - $mux_x)}] [expr {$mux_y + $share * ($top_y - $mux_y)}]]]
+    lappend reset_buffers $name
+}
+puts [format "Core reset root: %.0f um to the top of the tree, %d repeaters" $reach $repeaters]
 reset_buffer core_reset_root [lindex $reset_sizes end] $nodes $mux_x $mux_y
 [[$block findInst core_reset_root] findITerm A] connect $reset_net
 lappend reset_buffers core_reset_root
