@@ -603,8 +603,8 @@ signoff: eco
 	exit $$(cat build/signoff.status)
 
 own-scripts: $(BUILD)/floorplan.def
-	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold scan-flush four-state counter-saturation \
-	    SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory -k skew-report gray-report gate-enables capture-hold launch-capture scan-flush four-state \
+	    counter-saturation SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	STAGE=floorplan DEF=$(abspath $(BUILD)/floorplan.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	STAGE=placed DEF=$(abspath $(FINAL_DIR)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
@@ -685,7 +685,7 @@ check-cases: $(BUILD)/placed.def
 # layout: the routed one once it exists, else the tree, else the placed one
 # with ideal clocks. SCRIPT_SPEF_DIR can point at sign-off's parasitics
 # (one CORNER_*.spef a corner) for a routed layout.
-.PHONY: skew-report gray-report gate-enables capture-hold scan-flush four-state script-cases
+.PHONY: skew-report gray-report gate-enables capture-hold launch-capture scan-flush four-state script-cases
 
 SCRIPTS_OUT ?= build/scripts
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -747,6 +747,13 @@ gate-enables: $(SCRIPT_DEF)
 capture-hold: $(SCRIPT_DEF)
 	@mkdir -p $(SCRIPTS_OUT)
 	@$(call timing_script,capture_hold,capture,fast,$(SCRIPTS_OUT)/capture_hold.txt)
+
+# Launch and capture clock arrivals of the hundred worst setup paths at the
+# slow corner: a report, which fails only when it cannot be made.
+launch-capture: $(SCRIPT_DEF)
+	@mkdir -p $(SCRIPTS_OUT)
+	@$(call timing_script,launch_capture,func,slow,$(SCRIPTS_OUT)/launch_capture.txt)
+	@tail -2 $(SCRIPTS_OUT)/launch_capture.txt
 
 # The chains and the netlist come from the layout, and the flush shifts
 # random bits through them with the kit's cell models.
