@@ -610,6 +610,29 @@ own-scripts: $(BUILD)/floorplan.def
 	STAGE=placed DEF=$(abspath $(FINAL_DIR)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# FAST GRADE TRIAL
+# Sign-off's timing checks of the layout under the fast grade's limits, every
+# mode at every corner, in a folder of its own, and the tables of runs/ made
+# from that run: WNS and TNS by mode and corner, and setup by path class with
+# the shortest core period at which each class would still meet. The trial
+# measures the layout against the next grade and is no bar of this release, so
+# a failing verdict is recorded and does not stop the target. The tables must
+# be told the commit of the layout (TRIAL_COMMIT).
+FAST_SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
+FAST_TRIAL_OUT := build/signoff/$(DESIGN)_fast
+TRIAL_COMMIT ?=
+
+.PHONY: fast-trial fast-trial-tables
+fast-trial: $(FINAL_DIR)/$(DESIGN).def
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,timing --out $(FAST_TRIAL_OUT) > build/fast_trial.log 2>&1; \
+	    echo $$? > build/fast_trial.status; tail -4 build/fast_trial.log
+	$(MAKE) --no-print-directory fast-trial-tables
+
+fast-trial-tables:
+	@test -n "$(TRIAL_COMMIT)" || { echo "fast-trial-tables: TRIAL_COMMIT must name the commit of the layout"; exit 1; }
+	python3 scripts/grade_trial.py $(FAST_TRIAL_OUT) signoff/$(DESIGN)_fast.limits.toml $(TRIAL_COMMIT) \
+	    "make fast-trial" > runs/fast_grade_trial.rst
+
 # CHECKS
 # The test command: the bench with its mutants, the bench again with the
 # RTL's assertions and the case that shows them on, the counter saturation
