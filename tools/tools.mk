@@ -31,9 +31,15 @@ endef
 # without that limit, 0.08 ns, gave 0.18 ns and is given explicitly. Its skew
 # bound of 0.3 ns left clk_core at 0.26 ns after routing, with capture flops
 # up to 0.24 ns ahead of their launch on the longest paths, and a bound of
-# 0.2 ns gives 0.18 ns. Its own options reach the flow's CTS_ARGS through
-# CTS_TOOL_ARGS.
-LAYPNR_CTS_ARGS := -no_gate_clones -max_skew 0.2 -max_slew 0.08
+# 0.2 ns gives about 0.2 ns. With the slow corner alone (flow/clock_tree.tcl)
+# it builds with inverters, which the flow's clock tree stage then copies next
+# to their loads and whose edges the flow's sizing of clock buffers leaves
+# alone (the 0.2 ns clock edge broken at 2,968 pins), so -no_inverters keeps
+# the tree to buffers as with both corners. Its own options reach the flow's
+# settings through CTS_TOOL_ARGS, and -keep_tree, with which the flow's clock
+# tree stage keeps the standing tree, through CTS_KEEP_ARGS.
+LAYPNR_CTS_ARGS := -no_gate_clones -no_inverters -max_skew 0.2 -max_slew 0.08
+LAYPNR_KEEP_TREE_ARGS := -keep_tree
 
 # laypnr estimates a clock trunk by the layers that it expects the router to
 # take, and needs its own command to know those of the scan spine
@@ -51,8 +57,12 @@ HOLD_TOOL_ARGS := $(LAYPNR_HOLD_ARGS)
 define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
     WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
-    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" $(2) $(1)
+    CTS_TOOL_ARGS="$(LAYPNR_CTS_ARGS)" CTS_KEEP_ARGS="$(LAYPNR_KEEP_TREE_ARGS)" CLOCK_TRUNK_TCL="$(LAYPNR_TRUNK_TCL)" \
+    HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" $(2) $(1)
 endef
+
+# $(call orfs_setting,NAME): a variable as the layout flow sets it.
+orfs_setting = $(shell $(call layout,print-$(1)) | sed -n 's/^$(1): //p')
 
 # $(call layout_script,SCRIPT,LOG): a script of OpenROAD commands, its output
 # added to LOG.
