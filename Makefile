@@ -107,7 +107,7 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 # them back into the flow's results if an earlier stage of the flow cleared
 # them.
 CAPTURE_SDC := constraints/singida_dc_capture.sdc
-CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl \
+CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/clock_tree.tcl flow/pre_cts.tcl flow/post_cts.tcl \
     flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
 PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
     2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
@@ -126,8 +126,14 @@ $(BUILD)/cts.inputs: FORCE | $(BUILD)/place.odb
 	$(call stamp,$(CTS_INPUTS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
-	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
-	$(call restore,$(BUILD)/place.odb,3_place.odb)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(BUILD)/tree.log
+	TREE_INPUT=$(abspath $(BUILD)/place.odb) TREE_OUTPUT=$(abspath $(BUILD)/tree.odb) SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	FUNC_SDC_FILE=$(abspath $(FUNC_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TREE_ARGS="$(call orfs_setting,CLOCK_TREE_ARGS)" \
+	DONT_USE_CELLS="$(call orfs_setting,DONT_USE_CELLS)" \
+	CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(call orfs_setting,CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+	    $(call layout_script,flow/clock_tree.tcl,$(BUILD)/tree.log)
+	grep -h 'CTS-0901' $(BUILD)/tree.log
+	$(call restore,$(BUILD)/tree.odb,3_place.odb)
 	test -e $(FLOW_RESULTS)/3_place.sdc || cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/3_place.sdc
 	$(call layout,cts,$(call old_results,$(PLACE_RESULTS)))
 	cp $(FLOW_RESULTS)/4_cts.sdc $(BUILD)/cts.sdc

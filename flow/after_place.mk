@@ -1,9 +1,11 @@
 # CLOCK TREE AND REPAIR
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-# CTS_ARGS replaces CTS_CLUSTER_SIZE and the other tree settings, so the
-# cluster size of 8 is given here as a flag: Liberty's fanout limit of 8 binds
-# the tree too. The tool's own options come in CTS_TOOL_ARGS.
-export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+# The trees are built in a session of their own with the slow corner alone
+# (clock_tree.tcl, after pre_cts.tcl), and the flow's clock tree stage keeps
+# them and repairs. The cluster size of 8 is given as a flag, since Liberty's
+# fanout limit of 8 binds the tree too. The tool's own options come in
+# CTS_TOOL_ARGS, and those that keep a standing tree in CTS_KEEP_ARGS.
+export CLOCK_TREE_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+export CTS_ARGS = $(CTS_KEEP_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
