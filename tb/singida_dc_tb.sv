@@ -5,8 +5,7 @@ module singida_dc_tb;
   import singida_dc_model_pkg::*;
 
   localparam int FRAME = 400;
-  localparam real BCLK_NOMINAL_PS = 1.0e6 / 34.0;
-  localparam real SYMBOL_PS = 2.0 * BCLK_NOMINAL_PS;
+  localparam real BASE_PERIOD_NS = 7.2727;   // clk_core of the base grade
 
   // register map
   localparam int REG_ID = 12'h000;
@@ -157,6 +156,14 @@ module singida_dc_tb;
   bit  stream_on;
 
   // CLOCKS
+  // The core period that sign-off passes (+period_ns) sets the grade. The
+  // branch clocks and the symbol schedule are the base grade's scaled by
+  // period_ns / 7.2727, which is exactly 1.0 at the base grade, so that its
+  // runs keep every time to the picosecond. Taken from the simulated core
+  // period instead, they would move by a few ps there.
+  real    grade;
+  real    bclk_nominal_ps;
+  real    symbol_ps;
 
   int     core_half_ps;
   longint core_period_ps;
@@ -176,11 +183,21 @@ module singida_dc_tb;
     return time_ps >= core_first_ps && (time_ps - core_first_ps) % core_period_ps == 0;
   endfunction
 
-  initial begin
+  function automatic real period_ns_given();
     real period_ns;
-    period_ns = 7.2727;
+    period_ns = BASE_PERIOD_NS;
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_half_ps = int'(period_ns * 500.0 + 0.5);
+    return period_ns;
+  endfunction
+
+  function automatic void set_grade();
+    grade = period_ns_given() / BASE_PERIOD_NS;
+    bclk_nominal_ps = grade * (1.0e6 / 34.0);
+    symbol_ps = 2.0 * bclk_nominal_ps;
+  endfunction
+
+  initial begin
+    core_half_ps = int'(period_ns_given() * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
     core_first_ps = core_half_ps;
     clk_core = 0;
@@ -346,14 +363,14 @@ module singida_dc_tb;
     real due;
     int  position;
     position = symbol % FRAME;
-    due = stream_start_ps + real'(symbol + skew[branch]) * SYMBOL_PS;
-    if (symbol < initial_burst) return stream_start_ps + real'(skew[branch]) * SYMBOL_PS;
+    due = stream_start_ps + real'(symbol + skew[branch]) * symbol_ps;
+    if (symbol < initial_burst) return stream_start_ps + real'(skew[branch]) * symbol_ps;
 
     // an initial burst keeps the buffers that far ahead of the line-rate schedule
-    due -= real'(initial_burst) * BCLK_NOMINAL_PS;
+    due -= real'(initial_burst) * bclk_nominal_ps;
     if (burst && symbol >= burst_from[branch] && symbol < burst_until[branch]) return 0.0;
     if (frame_burst_length > 0 && position >= frame_burst_start && position < frame_burst_start + frame_burst_length)
-      due -= real'(position - frame_burst_start) * BCLK_NOMINAL_PS;
+      due -= real'(position - frame_burst_start) * bclk_nominal_ps;
     return due;
   endfunction
 
@@ -2340,7 +2357,7 @@ module singida_dc_tb;
     scan_en = 0;
     scan_in = 0;
     total_symbols = frame_tags.size() * FRAME;
-    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
+    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(grade * 1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
     clear_core_state();
 
     // Power-on reset through the test-mode bypass. A two-state simulator starts
@@ -2367,7 +2384,7 @@ module singida_dc_tb;
 
   task automatic restart(bit hold_reset);
     total_symbols = frame_tags.size() * FRAME;
-    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
+    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(grade * 1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
     clear_core_state();
     clear_run_state();
     bench_probe_pkg::accesses.delete();
@@ -4463,7 +4480,7 @@ module singida_dc_tb;
       int          slots;
       int          fullest;
       int          lag_slots;
-      lag_slots = int'(real'(lags[step]) * SYMBOL_PS / (8.0 * real'(core_period_ps)));
+      lag_slots = int'(real'(lags[step]) * symbol_ps / (8.0 * real'(core_period_ps)));
       set = check_decision((step + 1) * FRAME, 3, -1, WAITED);
       if (set.commit_edge < 0) continue;
       slots = int'((set.commit_edge - set.first_edge) / 8);
@@ -5500,6 +5517,7 @@ module singida_dc_tb;
 
   initial begin
     longint watchdog_ns;
+    set_grade();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     scenario_name = test_name;
     trace = $test$plusargs("trace");
