@@ -196,6 +196,11 @@ module singida_dc_tb;
     symbol_ps = 2.0 * bclk_nominal_ps;
   endfunction
 
+  // a time of the base grade's schedule at the simulated grade
+  function automatic longint grade_ps(real base_ps);
+    return longint'(base_ps * grade);
+  endfunction
+
   initial begin
     core_half_ps = int'(period_ns_given() * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
@@ -221,7 +226,7 @@ module singida_dc_tb;
       bclk_edge_ps[b] = -1;
       bclk_edges[b] = 0;
       wait (bclk_period_ps[b] != 0);
-      #(phase_ps[b]);
+      #(grade_ps(phase_ps[b]));
       forever begin
         bclk[b] = 1;
         #(bclk_period_ps[b] / 2);
@@ -2373,9 +2378,9 @@ module singida_dc_tb;
     #(1ns);
     test_mode = 0;
     bench_probe_pkg::accesses.delete();
-    wait_until_ps(100000);
+    wait_until_ps(grade_ps(100000));
     bench_active = 1;
-    #(57.3ns);
+    #(grade_ps(57300));
     if (!hold_reset) rst_n = 1;
   endtask
 
@@ -2389,9 +2394,9 @@ module singida_dc_tb;
     clear_run_state();
     bench_probe_pkg::accesses.delete();
     held_accesses.delete();
-    #(300ns);
+    #(grade_ps(300000));
     bench_active = 1;
-    #(57.3ns);
+    #(grade_ps(57300));
     restarting = 0;
     if (!hold_reset) rst_n = 1;
   endtask
@@ -2406,7 +2411,7 @@ module singida_dc_tb;
       in_valid[b] = 0;
     end
     restarting = 1;
-    #(200ns);
+    #(grade_ps(200000));
   endtask
 
   // figures and records that span a whole run
@@ -2497,7 +2502,7 @@ module singida_dc_tb;
   endtask
 
   task automatic start_stream();
-    stream_start_ps = real'(now_ps()) + 150000.0;
+    stream_start_ps = real'(now_ps()) + 150000.0 * grade;
     stream_on = 1;
   endtask
 
@@ -2531,7 +2536,7 @@ module singida_dc_tb;
       if ((candidate - core_first_ps) % core_period_ps < 600 || (candidate - core_first_ps) % core_period_ps > core_period_ps - 600) clear = 0;
       for (int b = 0; b < 4; b++) begin
         longint phase;
-        phase = (candidate - phase_ps[b]) % bclk_period_ps[b];
+        phase = (candidate - grade_ps(phase_ps[b])) % bclk_period_ps[b];
         if (phase < 2000 || phase > bclk_period_ps[b] - 2000) clear = 0;
       end
       if (clear) return candidate;
@@ -2836,7 +2841,7 @@ module singida_dc_tb;
     rst_n = 0;
     for (int b = 0; b < 4; b++) stall_branch(b, 2 * FRAME - b);
     for (int b = 0; b < 4; b++) wait_stalled(b);
-    release_ps = release_time(now_ps() + 70000);
+    release_ps = release_time(now_ps() + grade_ps(70000));
     for (int b = 0; b < 4; b++) release_plan_ps[b] = release_ps;
     wait_until_ps(release_ps);
     rst_n = 1;
@@ -2907,7 +2912,7 @@ module singida_dc_tb;
       wait_symbol(b, event_frame[b] * FRAME + 200);
       rst_b_n[b] = 0;
       stall_branch(b, (event_frame[b] + 1) * FRAME - b);
-      #(300ns);
+      #(grade_ps(300000));
       axi_read(REG_STATUS, status, -1, clock_edge);
       if (status[16 + b] != 1 || status[0] != 0 || (status[19:16] & ~(4'b1 << b)) != 0)
         fail($sformatf("STATUS 0x%08x while branch %0d is in reset", status, b));
@@ -2923,9 +2928,9 @@ module singida_dc_tb;
         holding_zeros |= ~expected;
         if (status[23:20] != expected || status[0] != 0)
           fail($sformatf("STATUS 0x%08x at edge %0d with branch %0d in reset, markers held 0x%0x expected", status, clock_edge, b, expected));
-        #(250ns);
+        #(grade_ps(250000));
       end
-      release_ps = release_time(now_ps() + 70000);
+      release_ps = release_time(now_ps() + grade_ps(70000));
       release_plan_ps[b] = release_ps;
       wait_until_ps(release_ps);
       rst_b_n[b] = 1;
@@ -3161,8 +3166,8 @@ module singida_dc_tb;
     // rst_n in frame 4, so that profile 2 is reached again with no snapshot
     wait_symbol(0, 4 * FRAME + 200);
     rst_n = 0;
-    #(100ns);
-    release_ps = release_time(now_ps() + 70000);
+    #(grade_ps(100000));
+    release_ps = release_time(now_ps() + grade_ps(70000));
     wait_until_ps(release_ps);
     rst_n = 1;
     program_profiles();
@@ -3287,8 +3292,8 @@ module singida_dc_tb;
     // requests offered while the core is in reset wait for its end
     background_write(REG_GAIN, 32'h155);
     background_read(REG_ID);
-    #(300ns);
-    wait_until_ps(release_time(now_ps() + 1000));
+    #(grade_ps(300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(1000)));
     rst_n = 1;
     while (!(background_write_done && background_read_done)) @(checked);
     write_edge = background_write_edge;
@@ -3437,7 +3442,7 @@ module singida_dc_tb;
 
     // TIMEOUT while it counts
     while (next_symbol[0] < total_symbols || next_symbol[1] < total_symbols || next_symbol[2] < total_symbols) begin
-      #(23us);
+      #(grade_ps(23.0e6));
       axi_read(REG_TIMEOUT, data, -1, clock_edge);
       reads_edge.push_back(clock_edge);
       reads_value.push_back(data);
@@ -3669,7 +3674,7 @@ module singida_dc_tb;
     wait_sum(FRAME + 250);
     set_enables(4'b0011);
     wait_output(2 * FRAME - 1);
-    #(3us);
+    #(grade_ps(3.0e6));
     if (output_log[output_log.size() - 1].first != 2 * FRAME - 1) fail("the sum did not wait at its marker for the joiner");
     set_enables(4'b0010);
     wait_drained();
@@ -3830,7 +3835,7 @@ module singida_dc_tb;
     program_profiles();
     wait_sum(FRAME + 100);
     set_enables(4'b0000);
-    #(5us);
+    #(grade_ps(5.0e6));
     axi_read(REG_STATUS, status, -1, clock_edge);
     if (status[0] != 0 || status[27:24] != 0 || status[23:20] != 0)
       fail($sformatf("STATUS 0x%08x with no branch enabled: not aligned, no sum and no marker held expected", status));
@@ -4287,7 +4292,7 @@ module singida_dc_tb;
     if (read_edge != decision_edge + 6) fail($sformatf("STATUS read aimed at edge %0d taken at %0d", decision_edge + 6, read_edge));
     if (status[0] != 0 || status[27:24] != 0 || status[19:16] != 4'b0010)
       fail($sformatf("STATUS 0x%08x six edges after a reset of branch 1 in the sum, alignment and sum dropped expected", status));
-    wait_until_ps(release_time(now_ps() + 300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(300000)));
     rst_b_n[1] = 1;
     for (int b = 1; b < 4; b++) begin
       int marker;
@@ -4568,13 +4573,13 @@ module singida_dc_tb;
     set_enables(4'hF);
     wait_symbol(0, 2 * FRAME + 40);
     rst_b_n[1] = 0;
-    #(300ns);
+    #(grade_ps(300000));
     axi_read(REG_STATUS, status, -1, read_edge);
     if (status[0] != 0 || status[27:24] != 0 || status[19:16] != 4'b0010)
       fail($sformatf("STATUS 0x%08x after a reset of branch 1 during the wait, alignment and sum dropped expected", status));
     check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the fault");
     set_enables(4'b1101);
-    wait_until_ps(release_time(now_ps() + 300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(300000)));
     rst_b_n[1] = 1;
     wait_sum(2 * FRAME + 20);
     set_enables(4'hF);
@@ -4632,7 +4637,7 @@ module singida_dc_tb;
     while (core_edge < target_edge + 8) @(checked);
     check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the fault at the give-up edge");
     set_enables(4'b0111);
-    wait_until_ps(release_time(now_ps() + 300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(300000)));
     rst_b_n[1] = 1;
     wait_drained();
     final_checks('{0, 3});
@@ -4816,12 +4821,12 @@ module singida_dc_tb;
   task automatic hold_branch_reset(int branch, int resume_symbol, int bits);
     rst_b_n[branch] = 0;
     stall_branch(branch, resume_symbol);
-    #(300ns);
+    #(grade_ps(300000));
     expect_bits(bits, $sformatf("branch %0d in reset", branch));
     if (last_status[0] != 0 || last_status[16 + branch] != 1)
       fail($sformatf("STATUS 0x%08x with branch %0d of the sum in reset: not aligned expected", last_status, branch));
     wait_stalled(branch);
-    release_plan_ps[branch] = release_time(now_ps() + 70000);
+    release_plan_ps[branch] = release_time(now_ps() + grade_ps(70000));
     wait_until_ps(release_plan_ps[branch]);
     rst_b_n[branch] = 1;
   endtask
@@ -5056,7 +5061,7 @@ module singida_dc_tb;
     wait_sum(3 * FRAME + 100);
     expect_bits(8'h01, "profile 0 saved by lane 0 alone");
     write_branch_enable(4'b0010);
-    #(3us);
+    #(grade_ps(3.0e6));
     expect_bits(8'h00, "lane 0 stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
     wait_sum(5 * FRAME + 100);
@@ -5113,7 +5118,7 @@ module singida_dc_tb;
     wait_sum(FRAME + 200);
     expect_bits(8'h01, "profile 0 saved by the whole sum");
     write_branch_enable(4'h0);
-    #(3us);
+    #(grade_ps(3.0e6));
     expect_bits(8'h00, "every lane stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x with every branch disabled", last_status));
     wait_symbol(0, 2 * FRAME + 200);
@@ -5125,7 +5130,7 @@ module singida_dc_tb;
     expect_bits(8'h00, "lanes 1 to 3 stale");
     wait_sum(5 * FRAME + 200);
     write_branch_enable(4'b0010);
-    #(3us);
+    #(grade_ps(3.0e6));
     expect_bits(8'h00, "lane 0 stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
   endtask
