@@ -495,9 +495,11 @@ module singida_dc_tb;
         writer_sequence[b] = (writer_sequence[b] + 1) % 16;
       end
 
-      // next clock_edge's symbol, inside the input delay window
+      // Next clock_edge's symbol, inside the input delay window. No offer is
+      // made in test mode, where the power-up check drives the inputs and the
+      // writers run on clk_core.
       #(5ns);
-      choose_offer(b, edge_ps + bclk_period_ps[b]);
+      if (!test_mode) choose_offer(b, edge_ps + bclk_period_ps[b]);
     end
   end
 
@@ -4133,22 +4135,28 @@ module singida_dc_tb;
     if (buffered(3) != 255) fail($sformatf("EB 3 holds %0d entries, 255 expected", buffered(3)));
 
     decision_edge = grid_edge_from(core_edge + (rejoin ? 24 : 10));
-    write_edge = decision_edge - 2;
-    fill_edge_ps = bclk_edge_after(3, time_of_edge(write_edge + 1)) - bclk_period_ps[3];
-    release_plan_ps[3] = fill_edge_ps - 1;
 
-    // branch 0's next entry written after edge D-6 and before D-1, so that the first commit is at D+8
+    // Branch 0's next entry written after edge D-6 and before D-1, so that
+    // the first commit is at D+8. Where every bclk0 edge of that span lies
+    // within 600 ps of a core edge, D moves on by a slot.
     member_write_ps = -1;
     if (rejoin) begin
-      member_write_ps = bclk_edge_after(0, now_ps() + 3 * bclk_period_ps[0]);
-      found = edge_after_clear(member_write_ps);
-      while (member_write_ps < time_of_edge(decision_edge - 1) && (found < decision_edge - 5 || found > decision_edge - 1)) begin
-        member_write_ps += bclk_period_ps[0];
+      found = -1;
+      for (int attempt = 0; attempt < 4 && (found < decision_edge - 5 || found > decision_edge - 1); attempt++) begin
+        if (attempt > 0) decision_edge += 8;
+        member_write_ps = bclk_edge_after(0, now_ps() + 3 * bclk_period_ps[0]);
         found = edge_after_clear(member_write_ps);
+        while (member_write_ps < time_of_edge(decision_edge - 1) && (found < decision_edge - 5 || found > decision_edge - 1)) begin
+          member_write_ps += bclk_period_ps[0];
+          found = edge_after_clear(member_write_ps);
+        end
       end
       if (found < decision_edge - 5 || found > decision_edge - 1) fail("no bclk0 edge lets the sum commit again at D+8");
       release_for_write(0, member_write_ps);
     end
+    write_edge = decision_edge - 2;
+    fill_edge_ps = bclk_edge_after(3, time_of_edge(write_edge + 1)) - bclk_period_ps[3];
+    release_plan_ps[3] = fill_edge_ps - 1;
     enables_at(4'b0111, write_edge, "while EB 3 is one entry short of full");
     if (rejoin) enables_at(4'hF, decision_edge + 4, "at the first free clk_axi edge after the decision edge");
     wait_until_ps(fill_edge_ps + 6 * bclk_period_ps[3]);
