@@ -963,6 +963,57 @@ release-2.0:
 release-2.1:
 	$(call rebuild_release,2.1,$(RELEASE_2_1_COMMIT),eco2,build/$(DESIGN)_eco2/final/$(DESIGN).def,$(RELEASE_2_1_DEF_SHA))
 
+# BENCH AGAINST A RELEASE
+# The bench runs of a reference commit and of the working tree, both in the
+# four-state simulator at the design description's period, compared run by
+# run: every line that the bench prints must be equal. Release 2.1's bench
+# and RTL are those of its commit with its own eco/settle_rule.patch
+# applied. The reference runs take this design description's sources and
+# runs, which must equal the reference's own. BENCH_COMPARE_TREE points the
+# comparison at another copy of rtl/ and tb/.
+.PHONY: bench-compare bench-compare-case
+BENCH_REFERENCE_COMMIT ?= $(RELEASE_2_1_COMMIT)
+BENCH_REFERENCE_PATCH ?= eco/settle_rule.patch
+BENCH_COMPARE ?= build/bench_compare
+BENCH_COMPARE_TREE ?= .
+
+bench-compare:
+	rm -rf $(BENCH_COMPARE) && mkdir -p $(BENCH_COMPARE)
+	git clone -q --no-checkout $(CURDIR) $(BENCH_COMPARE)/reference
+	git -C $(BENCH_COMPARE)/reference checkout -q $(BENCH_REFERENCE_COMMIT)
+	$(if $(BENCH_REFERENCE_PATCH),patch -s -p1 -d $(BENCH_COMPARE)/reference < $(BENCH_COMPARE)/reference/$(BENCH_REFERENCE_PATCH))
+	python3 scripts/compare_bench_logs.py --designs $(BENCH_COMPARE)/reference/design.json design.json
+	@status=0; \
+	for pair in reference:$(BENCH_COMPARE)/reference current:$(BENCH_COMPARE_TREE); do \
+	    side=$${pair%%:*}; tree=$${pair#*:}; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state SCRIPT_RTL_DIR=$$tree \
+	        BENCH_OUT=$(abspath $(BENCH_COMPARE))/$${side}_runs < /dev/null > $(BENCH_COMPARE)/$$side.log 2>&1 \
+	        || { echo "bench-compare: the $$side runs did not all pass ($(BENCH_COMPARE)/$$side.log)"; status=1; }; \
+	    grep '^bench-four-state:' $(BENCH_COMPARE)/$$side.log; \
+	done; \
+	python3 scripts/compare_bench_logs.py $(BENCH_COMPARE)/reference_runs $(BENCH_COMPARE)/current_runs $(BENCH_TESTS) \
+	    > $(BENCH_COMPARE)/compare.txt || status=1; \
+	cat $(BENCH_COMPARE)/compare.txt; \
+	exit $$status
+
+# The comparison must fail on a bench that takes its branch clocks as 34.0/137.5
+# of the core frequency, which moves branch 2's period by 1 ps at the base grade
+# (tests/cases/bench_clock_from_core.patch). Of the two runs, reset_branch
+# shows it and skew does not.
+BENCH_COMPARE_CASE = $(CASES_OUT)/bench_compare
+BENCH_COMPARE_CASE_RUNS := reset_branch skew
+
+bench-compare-case:
+	rm -rf $(BENCH_COMPARE_CASE) && mkdir -p $(BENCH_COMPARE_CASE)/copy
+	cp -r rtl tb $(BENCH_COMPARE_CASE)/copy/
+	patch -s -p1 -d $(BENCH_COMPARE_CASE)/copy < tests/cases/bench_clock_from_core.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-compare BENCH_TESTS="$(BENCH_COMPARE_CASE_RUNS)" \
+	    BENCH_COMPARE=$(BENCH_COMPARE_CASE)/compare BENCH_COMPARE_TREE=$(BENCH_COMPARE_CASE)/copy > $(BENCH_COMPARE_CASE)/make.log 2>&1
+	grep -q '^reset_branch: differs' $(BENCH_COMPARE_CASE)/compare/compare.txt
+	grep -q '^skew: equal' $(BENCH_COMPARE_CASE)/compare/compare.txt
+	grep -q '^BENCH LOGS DIFFER' $(BENCH_COMPARE_CASE)/compare/compare.txt
+	@echo "bench compare case: the comparison failed on branch clocks taken from the core frequency"
+
 
 # SETTLE RULE CASES
 # Variants of the RTL, each breaking the settle rule of the snapshot bits at
