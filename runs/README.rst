@@ -99,6 +99,9 @@ record                        what it decided
                               2.1 uses and its wires (drawn by ``make eco2-picture``)
 ``release_2_1_signoff.rst``   the clean-checkout run of release 2.1, its verdicts, time,
                               checksums and the release bars
+``release_3_0_bench.rst``     the bench at both speed grades: the grade factor, the runs at the
+                              base grade against release 2.1's, the runs and figures at the
+                              fast grade, the bench's times and the grade, coverage and mutants
 ``signoff.csv``               the figures of the release 2.0 layout (``singida_dc``) and of
                               release 2.1 (``singida_dc_eco2``), written by ``signoff run
                               --record``
