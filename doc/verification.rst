@@ -120,6 +120,58 @@ starts untrained in 256-QAM behind a strong echo does not converge at any
 step size from 64 to 255, at width 12 or 16, because its first decisions are
 mostly wrong. The workload therefore trains in QPSK first, as a modem does.
 
+Speed grades
+~~~~~~~~~~~~
+
+The bench runs the block at either speed grade. It takes the grade from the
+core period that sign-off passes (``+period_ns``, the first clock of the
+design description) as the factor ``period_ns / 7.2727``, which is exactly
+1.0 at the base grade. The factor scales every time of the base grade's
+schedule:
+
+* the branch clock periods, each with its ppm offset, and their phases;
+* the nominal branch clock and the symbol time, which set every symbol's
+  due time, the bursts, and the lag of ``lag_sweep`` in slots;
+* the stream's lead, the waits of power-up and restart, the reset pulses and
+  the lead before a release, and the dwell times of the scenarios.
+
+The rest of the bench counts core or branch clock edges, or keeps a margin
+to a clock edge that holds at both grades, such as the input change 5 ns
+after each branch clock edge (inside the input delay window of both grades)
+and the guards of 0.3 to 2.5 ns that keep a reset or a release off an
+edge. The run record Release 3.0 bench lists each of these times.
+
+The branch clocks are not taken from the core frequency. The core clock is
+simulated at a whole number of ps (7,274 ps for 7.2727 ns), and 34.0/137.5
+of even the exact core frequency makes branch 2's period 1 ps shorter at the
+base grade, which changes five of the twelve runs. With the factor at 1.0,
+``make bench-compare`` finds the logs of all twelve runs equal to those of
+release 2.1 (``826dc16``), and ``make bench-compare-case`` shows that it
+fails on a bench with that 1 ps.
+
+At the fast grade (6.6115 ns) the factor is 0.90908, the branch clocks run
+at 26,730 to 26,746 ps, and the workload is fed at 18.70 MBd, the fast
+grade's line rate, against 18.91 MBd that the block takes. Its figures meet
+the same goals as at the base grade.
+
+=========================  ==============  ==============  ===============
+figure                     7.2727 ns       6.6115 ns       limit
+=========================  ==============  ==============  ===============
+cycles_per_symbol          8.000           8.000           8.0 at most
+latency_cycles             20              20              24 at most
+latency_spread_cycles      0               0               0
+error_to_write_cycles      7               7               8 at most
+profile_switches           12              12              12 at least
+workload_cycles            43,660          43,700          under 50,000
+lost_symbols               0               0               0
+repeated_symbols           0               0               0
+tag_errors                 0               0               0
+=========================  ==============  ==============  ===============
+
+These are the figures of ``ceb0510`` in ``make bench-four-state`` (with
+``BENCH_PERIOD=6.6115`` for the fast grade) and in sign-off's bench check,
+which gave the same in both simulators. Every run passes at both grades.
+
 Branch enable scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~
 
