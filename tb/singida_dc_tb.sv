@@ -5,8 +5,7 @@ module singida_dc_tb;
   import singida_dc_model_pkg::*;
 
   localparam int FRAME = 400;
-  localparam real BCLK_NOMINAL_PS = 1.0e6 / 34.0;
-  localparam real SYMBOL_PS = 2.0 * BCLK_NOMINAL_PS;
+  localparam real BASE_PERIOD_NS = 7.2727;   // clk_core of the base grade
 
   // register map
   localparam int REG_ID = 12'h000;
@@ -157,6 +156,14 @@ module singida_dc_tb;
   bit  stream_on;
 
   // CLOCKS
+  // The core period that sign-off passes (+period_ns) sets the grade. The
+  // branch clocks and the symbol schedule are the base grade's scaled by
+  // period_ns / 7.2727, which is exactly 1.0 at the base grade, so that its
+  // runs keep every time to the picosecond. Taken from the simulated core
+  // period instead, they would move by a few ps there.
+  real    grade;
+  real    bclk_nominal_ps;
+  real    symbol_ps;
 
   int     core_half_ps;
   longint core_period_ps;
@@ -176,11 +183,26 @@ module singida_dc_tb;
     return time_ps >= core_first_ps && (time_ps - core_first_ps) % core_period_ps == 0;
   endfunction
 
-  initial begin
+  function automatic real period_ns_given();
     real period_ns;
-    period_ns = 7.2727;
+    period_ns = BASE_PERIOD_NS;
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_half_ps = int'(period_ns * 500.0 + 0.5);
+    return period_ns;
+  endfunction
+
+  function automatic void set_grade();
+    grade = period_ns_given() / BASE_PERIOD_NS;
+    bclk_nominal_ps = grade * (1.0e6 / 34.0);
+    symbol_ps = 2.0 * bclk_nominal_ps;
+  endfunction
+
+  // a time of the base grade's schedule at the simulated grade
+  function automatic longint grade_ps(real base_ps);
+    return longint'(base_ps * grade);
+  endfunction
+
+  initial begin
+    core_half_ps = int'(period_ns_given() * 500.0 + 0.5);
     core_period_ps = 2 * core_half_ps;
     core_first_ps = core_half_ps;
     clk_core = 0;
@@ -204,7 +226,7 @@ module singida_dc_tb;
       bclk_edge_ps[b] = -1;
       bclk_edges[b] = 0;
       wait (bclk_period_ps[b] != 0);
-      #(phase_ps[b]);
+      #(grade_ps(phase_ps[b]));
       forever begin
         bclk[b] = 1;
         #(bclk_period_ps[b] / 2);
@@ -346,14 +368,14 @@ module singida_dc_tb;
     real due;
     int  position;
     position = symbol % FRAME;
-    due = stream_start_ps + real'(symbol + skew[branch]) * SYMBOL_PS;
-    if (symbol < initial_burst) return stream_start_ps + real'(skew[branch]) * SYMBOL_PS;
+    due = stream_start_ps + real'(symbol + skew[branch]) * symbol_ps;
+    if (symbol < initial_burst) return stream_start_ps + real'(skew[branch]) * symbol_ps;
 
     // an initial burst keeps the buffers that far ahead of the line-rate schedule
-    due -= real'(initial_burst) * BCLK_NOMINAL_PS;
+    due -= real'(initial_burst) * bclk_nominal_ps;
     if (burst && symbol >= burst_from[branch] && symbol < burst_until[branch]) return 0.0;
     if (frame_burst_length > 0 && position >= frame_burst_start && position < frame_burst_start + frame_burst_length)
-      due -= real'(position - frame_burst_start) * BCLK_NOMINAL_PS;
+      due -= real'(position - frame_burst_start) * bclk_nominal_ps;
     return due;
   endfunction
 
@@ -473,9 +495,11 @@ module singida_dc_tb;
         writer_sequence[b] = (writer_sequence[b] + 1) % 16;
       end
 
-      // next clock_edge's symbol, inside the input delay window
+      // Next clock_edge's symbol, inside the input delay window. No offer is
+      // made in test mode, where the power-up check drives the inputs and the
+      // writers run on clk_core.
       #(5ns);
-      choose_offer(b, edge_ps + bclk_period_ps[b]);
+      if (!test_mode) choose_offer(b, edge_ps + bclk_period_ps[b]);
     end
   end
 
@@ -2340,7 +2364,7 @@ module singida_dc_tb;
     scan_en = 0;
     scan_in = 0;
     total_symbols = frame_tags.size() * FRAME;
-    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
+    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(grade * 1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
     clear_core_state();
 
     // Power-on reset through the test-mode bypass. A two-state simulator starts
@@ -2356,9 +2380,9 @@ module singida_dc_tb;
     #(1ns);
     test_mode = 0;
     bench_probe_pkg::accesses.delete();
-    wait_until_ps(100000);
+    wait_until_ps(grade_ps(100000));
     bench_active = 1;
-    #(57.3ns);
+    #(grade_ps(57300));
     if (!hold_reset) rst_n = 1;
   endtask
 
@@ -2367,14 +2391,14 @@ module singida_dc_tb;
 
   task automatic restart(bit hold_reset);
     total_symbols = frame_tags.size() * FRAME;
-    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
+    for (int b = 0; b < 4; b++) bclk_period_ps[b] = int'(grade * 1.0e6 / (34.0 * (1.0 + real'(ppm[b]) * 1.0e-6)) + 0.5);
     clear_core_state();
     clear_run_state();
     bench_probe_pkg::accesses.delete();
     held_accesses.delete();
-    #(300ns);
+    #(grade_ps(300000));
     bench_active = 1;
-    #(57.3ns);
+    #(grade_ps(57300));
     restarting = 0;
     if (!hold_reset) rst_n = 1;
   endtask
@@ -2389,7 +2413,7 @@ module singida_dc_tb;
       in_valid[b] = 0;
     end
     restarting = 1;
-    #(200ns);
+    #(grade_ps(200000));
   endtask
 
   // figures and records that span a whole run
@@ -2480,7 +2504,7 @@ module singida_dc_tb;
   endtask
 
   task automatic start_stream();
-    stream_start_ps = real'(now_ps()) + 150000.0;
+    stream_start_ps = real'(now_ps()) + 150000.0 * grade;
     stream_on = 1;
   endtask
 
@@ -2514,7 +2538,7 @@ module singida_dc_tb;
       if ((candidate - core_first_ps) % core_period_ps < 600 || (candidate - core_first_ps) % core_period_ps > core_period_ps - 600) clear = 0;
       for (int b = 0; b < 4; b++) begin
         longint phase;
-        phase = (candidate - phase_ps[b]) % bclk_period_ps[b];
+        phase = (candidate - grade_ps(phase_ps[b])) % bclk_period_ps[b];
         if (phase < 2000 || phase > bclk_period_ps[b] - 2000) clear = 0;
       end
       if (clear) return candidate;
@@ -2819,7 +2843,7 @@ module singida_dc_tb;
     rst_n = 0;
     for (int b = 0; b < 4; b++) stall_branch(b, 2 * FRAME - b);
     for (int b = 0; b < 4; b++) wait_stalled(b);
-    release_ps = release_time(now_ps() + 70000);
+    release_ps = release_time(now_ps() + grade_ps(70000));
     for (int b = 0; b < 4; b++) release_plan_ps[b] = release_ps;
     wait_until_ps(release_ps);
     rst_n = 1;
@@ -2890,7 +2914,7 @@ module singida_dc_tb;
       wait_symbol(b, event_frame[b] * FRAME + 200);
       rst_b_n[b] = 0;
       stall_branch(b, (event_frame[b] + 1) * FRAME - b);
-      #(300ns);
+      #(grade_ps(300000));
       axi_read(REG_STATUS, status, -1, clock_edge);
       if (status[16 + b] != 1 || status[0] != 0 || (status[19:16] & ~(4'b1 << b)) != 0)
         fail($sformatf("STATUS 0x%08x while branch %0d is in reset", status, b));
@@ -2906,9 +2930,9 @@ module singida_dc_tb;
         holding_zeros |= ~expected;
         if (status[23:20] != expected || status[0] != 0)
           fail($sformatf("STATUS 0x%08x at edge %0d with branch %0d in reset, markers held 0x%0x expected", status, clock_edge, b, expected));
-        #(250ns);
+        #(grade_ps(250000));
       end
-      release_ps = release_time(now_ps() + 70000);
+      release_ps = release_time(now_ps() + grade_ps(70000));
       release_plan_ps[b] = release_ps;
       wait_until_ps(release_ps);
       rst_b_n[b] = 1;
@@ -3144,8 +3168,8 @@ module singida_dc_tb;
     // rst_n in frame 4, so that profile 2 is reached again with no snapshot
     wait_symbol(0, 4 * FRAME + 200);
     rst_n = 0;
-    #(100ns);
-    release_ps = release_time(now_ps() + 70000);
+    #(grade_ps(100000));
+    release_ps = release_time(now_ps() + grade_ps(70000));
     wait_until_ps(release_ps);
     rst_n = 1;
     program_profiles();
@@ -3270,8 +3294,8 @@ module singida_dc_tb;
     // requests offered while the core is in reset wait for its end
     background_write(REG_GAIN, 32'h155);
     background_read(REG_ID);
-    #(300ns);
-    wait_until_ps(release_time(now_ps() + 1000));
+    #(grade_ps(300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(1000)));
     rst_n = 1;
     while (!(background_write_done && background_read_done)) @(checked);
     write_edge = background_write_edge;
@@ -3420,7 +3444,7 @@ module singida_dc_tb;
 
     // TIMEOUT while it counts
     while (next_symbol[0] < total_symbols || next_symbol[1] < total_symbols || next_symbol[2] < total_symbols) begin
-      #(23us);
+      #(grade_ps(23.0e6));
       axi_read(REG_TIMEOUT, data, -1, clock_edge);
       reads_edge.push_back(clock_edge);
       reads_value.push_back(data);
@@ -3652,7 +3676,7 @@ module singida_dc_tb;
     wait_sum(FRAME + 250);
     set_enables(4'b0011);
     wait_output(2 * FRAME - 1);
-    #(3us);
+    #(grade_ps(3.0e6));
     if (output_log[output_log.size() - 1].first != 2 * FRAME - 1) fail("the sum did not wait at its marker for the joiner");
     set_enables(4'b0010);
     wait_drained();
@@ -3813,7 +3837,7 @@ module singida_dc_tb;
     program_profiles();
     wait_sum(FRAME + 100);
     set_enables(4'b0000);
-    #(5us);
+    #(grade_ps(5.0e6));
     axi_read(REG_STATUS, status, -1, clock_edge);
     if (status[0] != 0 || status[27:24] != 0 || status[23:20] != 0)
       fail($sformatf("STATUS 0x%08x with no branch enabled: not aligned, no sum and no marker held expected", status));
@@ -4111,22 +4135,28 @@ module singida_dc_tb;
     if (buffered(3) != 255) fail($sformatf("EB 3 holds %0d entries, 255 expected", buffered(3)));
 
     decision_edge = grid_edge_from(core_edge + (rejoin ? 24 : 10));
-    write_edge = decision_edge - 2;
-    fill_edge_ps = bclk_edge_after(3, time_of_edge(write_edge + 1)) - bclk_period_ps[3];
-    release_plan_ps[3] = fill_edge_ps - 1;
 
-    // branch 0's next entry written after edge D-6 and before D-1, so that the first commit is at D+8
+    // Branch 0's next entry written after edge D-6 and before D-1, so that
+    // the first commit is at D+8. Where every bclk0 edge of that span lies
+    // within 600 ps of a core edge, D moves on by a slot.
     member_write_ps = -1;
     if (rejoin) begin
-      member_write_ps = bclk_edge_after(0, now_ps() + 3 * bclk_period_ps[0]);
-      found = edge_after_clear(member_write_ps);
-      while (member_write_ps < time_of_edge(decision_edge - 1) && (found < decision_edge - 5 || found > decision_edge - 1)) begin
-        member_write_ps += bclk_period_ps[0];
+      found = -1;
+      for (int attempt = 0; attempt < 4 && (found < decision_edge - 5 || found > decision_edge - 1); attempt++) begin
+        if (attempt > 0) decision_edge += 8;
+        member_write_ps = bclk_edge_after(0, now_ps() + 3 * bclk_period_ps[0]);
         found = edge_after_clear(member_write_ps);
+        while (member_write_ps < time_of_edge(decision_edge - 1) && (found < decision_edge - 5 || found > decision_edge - 1)) begin
+          member_write_ps += bclk_period_ps[0];
+          found = edge_after_clear(member_write_ps);
+        end
       end
       if (found < decision_edge - 5 || found > decision_edge - 1) fail("no bclk0 edge lets the sum commit again at D+8");
       release_for_write(0, member_write_ps);
     end
+    write_edge = decision_edge - 2;
+    fill_edge_ps = bclk_edge_after(3, time_of_edge(write_edge + 1)) - bclk_period_ps[3];
+    release_plan_ps[3] = fill_edge_ps - 1;
     enables_at(4'b0111, write_edge, "while EB 3 is one entry short of full");
     if (rejoin) enables_at(4'hF, decision_edge + 4, "at the first free clk_axi edge after the decision edge");
     wait_until_ps(fill_edge_ps + 6 * bclk_period_ps[3]);
@@ -4270,7 +4300,7 @@ module singida_dc_tb;
     if (read_edge != decision_edge + 6) fail($sformatf("STATUS read aimed at edge %0d taken at %0d", decision_edge + 6, read_edge));
     if (status[0] != 0 || status[27:24] != 0 || status[19:16] != 4'b0010)
       fail($sformatf("STATUS 0x%08x six edges after a reset of branch 1 in the sum, alignment and sum dropped expected", status));
-    wait_until_ps(release_time(now_ps() + 300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(300000)));
     rst_b_n[1] = 1;
     for (int b = 1; b < 4; b++) begin
       int marker;
@@ -4463,7 +4493,7 @@ module singida_dc_tb;
       int          slots;
       int          fullest;
       int          lag_slots;
-      lag_slots = int'(real'(lags[step]) * SYMBOL_PS / (8.0 * real'(core_period_ps)));
+      lag_slots = int'(real'(lags[step]) * symbol_ps / (8.0 * real'(core_period_ps)));
       set = check_decision((step + 1) * FRAME, 3, -1, WAITED);
       if (set.commit_edge < 0) continue;
       slots = int'((set.commit_edge - set.first_edge) / 8);
@@ -4551,13 +4581,13 @@ module singida_dc_tb;
     set_enables(4'hF);
     wait_symbol(0, 2 * FRAME + 40);
     rst_b_n[1] = 0;
-    #(300ns);
+    #(grade_ps(300000));
     axi_read(REG_STATUS, status, -1, read_edge);
     if (status[0] != 0 || status[27:24] != 0 || status[19:16] != 4'b0010)
       fail($sformatf("STATUS 0x%08x after a reset of branch 1 during the wait, alignment and sum dropped expected", status));
     check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the fault");
     set_enables(4'b1101);
-    wait_until_ps(release_time(now_ps() + 300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(300000)));
     rst_b_n[1] = 1;
     wait_sum(2 * FRAME + 20);
     set_enables(4'hF);
@@ -4615,7 +4645,7 @@ module singida_dc_tb;
     while (core_edge < target_edge + 8) @(checked);
     check_register(REG_CONTROL, control_word(4'hF, 1), "CONTROL after the fault at the give-up edge");
     set_enables(4'b0111);
-    wait_until_ps(release_time(now_ps() + 300000));
+    wait_until_ps(release_time(now_ps() + grade_ps(300000)));
     rst_b_n[1] = 1;
     wait_drained();
     final_checks('{0, 3});
@@ -4799,12 +4829,12 @@ module singida_dc_tb;
   task automatic hold_branch_reset(int branch, int resume_symbol, int bits);
     rst_b_n[branch] = 0;
     stall_branch(branch, resume_symbol);
-    #(300ns);
+    #(grade_ps(300000));
     expect_bits(bits, $sformatf("branch %0d in reset", branch));
     if (last_status[0] != 0 || last_status[16 + branch] != 1)
       fail($sformatf("STATUS 0x%08x with branch %0d of the sum in reset: not aligned expected", last_status, branch));
     wait_stalled(branch);
-    release_plan_ps[branch] = release_time(now_ps() + 70000);
+    release_plan_ps[branch] = release_time(now_ps() + grade_ps(70000));
     wait_until_ps(release_plan_ps[branch]);
     rst_b_n[branch] = 1;
   endtask
@@ -5039,7 +5069,7 @@ module singida_dc_tb;
     wait_sum(3 * FRAME + 100);
     expect_bits(8'h01, "profile 0 saved by lane 0 alone");
     write_branch_enable(4'b0010);
-    #(3us);
+    #(grade_ps(3.0e6));
     expect_bits(8'h00, "lane 0 stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
     wait_sum(5 * FRAME + 100);
@@ -5096,7 +5126,7 @@ module singida_dc_tb;
     wait_sum(FRAME + 200);
     expect_bits(8'h01, "profile 0 saved by the whole sum");
     write_branch_enable(4'h0);
-    #(3us);
+    #(grade_ps(3.0e6));
     expect_bits(8'h00, "every lane stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x with every branch disabled", last_status));
     wait_symbol(0, 2 * FRAME + 200);
@@ -5108,7 +5138,7 @@ module singida_dc_tb;
     expect_bits(8'h00, "lanes 1 to 3 stale");
     wait_sum(5 * FRAME + 200);
     write_branch_enable(4'b0010);
-    #(3us);
+    #(grade_ps(3.0e6));
     expect_bits(8'h00, "lane 0 stale");
     if (last_status[0] != 0 || last_status[27:24] != 0) fail($sformatf("STATUS 0x%08x once branch 0 left: no sum expected", last_status));
   endtask
@@ -5500,6 +5530,7 @@ module singida_dc_tb;
 
   initial begin
     longint watchdog_ns;
+    set_grade();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     scenario_name = test_name;
     trace = $test$plusargs("trace");
