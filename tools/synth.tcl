@@ -88,16 +88,20 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 \
 # branch domain gets one core period, the bound of the crossings, rather than
 # the closest edges of unrelated clocks. Sign-off keeps the bounds of
 # asynchronous inputs and the branch period of the specification.
+# The grade table is read here first as well: an SDC that fails is only a
+# warning to gatesyn, and an unknown GRADE would leave the design without
+# clocks.
+source constraints/singida_dc_grades.tcl
 set stream [open $sdc]
 set constraints [read $stream]
 close $stream
-if {![regsub -line {^set branch_period [0-9.]+$} $constraints {set branch_period [expr {4 * $core_period}]} constraints]} {
+if {![regsub -line {^set branch_period .+$} $constraints {set branch_period [expr {4 * $core_period}]} constraints]} {
     error "synthesis: no branch period in $sdc"
 }
 set stream [open $out_dir/synthesis.sdc w]
 puts $stream $constraints
 close $stream
-read_sdc -read_dir /opt/signoff $out_dir/synthesis.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $out_dir/synthesis.sdc
 
 unset_path_exceptions -from [get_ports {rst_n rst_b0_n rst_b1_n rst_b2_n rst_b3_n}] \
     -to [get_cells {u_core_reset/stage* u_writer_reset*/stage* u_pointer_reset*/stage* u_reader*/u_branch_reset_sync/stage*}]
