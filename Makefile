@@ -4,12 +4,13 @@ FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 FUNC_SDC := constraints/singida_dc_func.sdc
 SHIFT_SDC := constraints/singida_dc_shift.sdc
+GRADE_TABLE := constraints/singida_dc_grades.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/tools.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
-LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC)
+LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC) $(GRADE_TABLE)
 
 .PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep unit-cells all synth floorplan place placed-def early picture place-report equivalence clean-layout FORCE
 all: place
@@ -24,7 +25,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk
+SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(FUNC_SDC) $(GRADE_TABLE) tools/synth.tcl tools/tools.mk flow/config.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_SETTINGS) \
     flow/floorplan.tcl flow/post_floorplan.tcl flow/tie_share.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl \
     flow/spare_group.tcl flow/spares.tcl
@@ -108,7 +109,7 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 # them.
 CAPTURE_SDC := constraints/singida_dc_capture.sdc
 CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+    flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC)) $(GRADE_TABLE)
 PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
     2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
 old_results = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS)/$(file)))
@@ -241,7 +242,7 @@ ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 stage_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' $(2))
 
 ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/hold_at_loads.tcl tools/tools.mk flow/after_place.mk flow/route.mk \
-    $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+    $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC)) $(GRADE_TABLE)
 
 eco: $(BUILD)/eco.odb
 
@@ -499,7 +500,7 @@ views-cases:
 	! python3 scripts/pin_order.py $(VIEWS_CASES)/pin_off_edge.def $(VIEWS_CASES)/pin_off_edge.cfg > $(VIEWS_CASES)/pin_off_edge.log 2>&1
 	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
 	! ( $(call check_views_sdc,$(FUNC_SDC),$(FUNC_SDC),$(VIEWS_CASES)/unwritten_sdc.log) )
-	grep -q 'singida_dc_func.sdc:[0-9]* is not self-contained: source /opt/signoff/sdc.tcl' $(VIEWS_CASES)/unwritten_sdc.log
+	grep -q 'singida_dc_func.sdc:[0-9]* is not self-contained: source constraints/singida_dc_grades.tcl' $(VIEWS_CASES)/unwritten_sdc.log
 	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN)_func_fast.sdc > $(VIEWS_CASES)/no_reference.sdc
 	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/no_reference.sdc,$(VIEWS_CASES)/no_reference.log,fast) )
 	grep -q '^VIEWS SDC FAIL no_reference.sdc: [0-9]* slacks differ' $(VIEWS_CASES)/no_reference.log

@@ -1,5 +1,9 @@
+# GRADE
+# The scan period is the same in every grade, but the bound below follows the
+# grade, because the specification's max delay holds in all modes alike.
+source constraints/singida_dc_grades.tcl
 set scan_period 40.0
-set port_bound 7.27
+set port_bound [dict get $grade_figures max_delay]
 
 # CLOCKS
 # In capture the test clock enters on clk_core, as in shift, and reaches every

@@ -1,6 +1,8 @@
-set core_period 7.2727
-set branch_period 29.40
-set crossing_bound 7.27
+# GRADE
+source constraints/singida_dc_grades.tcl
+set core_period [dict get $grade_figures core_period]
+set branch_period [dict get $grade_figures branch_period]
+set crossing_bound [dict get $grade_figures max_delay]
 
 # CLOCKS
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -77,13 +79,13 @@ source /opt/signoff/sdc.tcl
 foreach branch {0 1 2 3} {
     set branch_clock [at_mean_arrival bclk$branch]
     set branch_inputs [get_ports [list b${branch}_i* b${branch}_q* b${branch}_tag* b${branch}_sof b${branch}_valid]]
-    set_input_delay {*}$branch_clock -max 13.1 $branch_inputs
-    set_input_delay {*}$branch_clock -min 2.0 $branch_inputs
+    set_input_delay {*}$branch_clock -max [dict get $grade_figures branch_input_max] $branch_inputs
+    set_input_delay {*}$branch_clock -min [dict get $grade_figures branch_input_min] $branch_inputs
 }
 
 # DECISION OUTPUTS
 set core_clock [at_mean_arrival clk_core]
-set_output_delay {*}$core_clock -max 2.9 [get_ports out_*]
+set_output_delay {*}$core_clock -max [dict get $grade_figures decision_output_max] [get_ports out_*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports out_*]
 
 # AXI4-LITE
@@ -91,9 +93,10 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports out_*]
 # master receives (forum discussion "TimeQuest found 'Unconstrained Paths'",
 # the replies on input and output constraints to the forwarded clock).
 set axi_clock [at_mean_arrival clk_axi_out]
-set_input_delay {*}$axi_clock -max 7.3 [get_ports -filter "direction == input" s_axi_*]
+set axi_delay [dict get $grade_figures axi_delay_max]
+set_input_delay {*}$axi_clock -max $axi_delay [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}$axi_clock -min 0.0 [get_ports -filter "direction == input" s_axi_*]
-set_output_delay {*}$axi_clock -max 7.3 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi_clock -max $axi_delay [get_ports -filter "direction == output" s_axi_*]
 set_output_delay {*}$axi_clock -min 0.0 [get_ports -filter "direction == output" s_axi_*]
 
 # SCAN PORTS

@@ -1,5 +1,9 @@
+# GRADE
+# The scan period is the same in every grade, but the bound below follows the
+# grade, because the specification's max delay holds in all modes alike.
+source constraints/singida_dc_grades.tcl
 set scan_period 40.0
-set crossing_bound 7.27
+set crossing_bound [dict get $grade_figures max_delay]
 
 # CLOCKS
 # In shift the scan clock enters on clk_core and reaches every flop and SRAM
