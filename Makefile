@@ -6,6 +6,7 @@ FUNC_SDC := constraints/singida_dc_func.sdc
 SHIFT_SDC := constraints/singida_dc_shift.sdc
 GRADE_TABLE := constraints/singida_dc_grades.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_COMMON := signoff/$(DESIGN).common.toml
 
 include tools/tools.mk
 
@@ -634,7 +635,7 @@ check:
 	test $$steps -eq 0 && test $$status -eq 0
 
 check-steps:
-	$(MAKE) --no-print-directory bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
+	$(MAKE) --no-print-directory grade-design-check bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
 	    equivalence equivalence-placed early
 
 check-bench:
@@ -649,6 +650,20 @@ floorplan-check: $(BUILD)/floorplan.def $(BUILD)/placed.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	STAGE=placed DEF=$(abspath $(BUILD)/placed.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The fast configuration's design description is design.json with the clock
+# periods of the grade table's fast column. It is committed and make
+# fast-design writes it. The check fails while it is stale, and while the
+# periods of design.json differ from the base column.
+FAST_DESIGN := signoff/$(DESIGN)_fast.design.json
+
+.PHONY: fast-design grade-design-check
+fast-design:
+	python3 scripts/grade_design.py fast design.json $(GRADE_TABLE) $(FAST_DESIGN)
+
+grade-design-check:
+	python3 scripts/grade_design.py --check base design.json $(GRADE_TABLE) design.json
+	python3 scripts/grade_design.py --check fast design.json $(GRADE_TABLE) $(FAST_DESIGN)
 
 # Each spare rule of the floorplan check must fail on its case in tests/cases,
 # a script that damages a copy of the floorplan or the placed DEF.
@@ -795,7 +810,7 @@ BENCH_TESTS = $(shell python3 -c 'import json, re; runs = json.load(open("design
 
 bench-four-state:
 	@case "$(BENCH_TESTS)" in ""|*UNREAD:*) echo "bench-four-state: design.json's bench runs are not all +test=NAME: $(BENCH_TESTS)"; exit 1;; esac
-	@grep -q '^model = \["$(BENCH_SRAM_MODEL)"\]' $(SIGNOFF_CONFIG) || { echo "bench-four-state: $(SIGNOFF_CONFIG) names another SRAM model"; exit 1; }
+	@grep -q '^model = \["$(BENCH_SRAM_MODEL)"\]' $(SIGNOFF_COMMON) || { echo "bench-four-state: $(SIGNOFF_COMMON) names another SRAM model"; exit 1; }
 	rm -rf $(BENCH_OUT) && mkdir -p $(BENCH_OUT)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) $(foreach test,$(filter $(BENCH_LONGEST),$(BENCH_TESTS)) $(filter-out $(BENCH_LONGEST),$(BENCH_TESTS)),$(BENCH_OUT)/$(test).log); \
@@ -846,6 +861,8 @@ counter-saturation:
 
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, for the reason given.
+# The fast design description must fail its check once a period differs
+# from the table's.
 CASES_OUT := build/scripts/cases
 
 script-cases:
@@ -854,6 +871,10 @@ script-cases:
 	grep -q '^bclk0 .* FAIL' $(CASES_OUT)/skew/skew_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray SCRIPT_EXTRA_SDC=$(abspath tests/cases/gray_slow_pointer_bit.sdc)
 	grep -q '^write pointer 0 .* FAIL' $(CASES_OUT)/gray/gray_slow.txt
+	sed 's/"period_ns": 6.6115/"period_ns": 6.6116/' $(FAST_DESIGN) > $(CASES_OUT)/stale_fast_design.json
+	! python3 scripts/grade_design.py --check fast design.json $(GRADE_TABLE) $(CASES_OUT)/stale_fast_design.json \
+	    > $(CASES_OUT)/stale_fast_design.log 2>&1
+	grep -q '^GRADE DESIGN FAIL: .*stale_fast_design.json is not what design.json' $(CASES_OUT)/stale_fast_design.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-enables SCRIPTS_OUT=$(CASES_OUT)/gates SCRIPT_EXTRA_SDC=$(abspath tests/cases/gate_enable_late.sdc)
 	grep -q '^setup .*u_registers/g_profile.*/GATE FAIL' $(CASES_OUT)/gates/gates_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) capture-hold SCRIPTS_OUT=$(CASES_OUT)/capture SCRIPT_EXTRA_SDC=$(abspath tests/cases/capture_late_bclk0.sdc)
