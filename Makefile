@@ -8,6 +8,16 @@ GRADE_TABLE := constraints/singida_dc_grades.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_COMMON := signoff/$(DESIGN).common.toml
 
+# SPEED GRADE
+# GRADE names a column of the grade table (base or fast) for every reader of
+# the constraints, the timing scripts among them, and the design description
+# and limits of that grade for the bench and workload runs. Left empty it is
+# the base grade.
+GRADE ?=
+export GRADE
+GRADE_SUFFIX = $(if $(filter-out base,$(GRADE)),_$(GRADE))
+GRADE_DESIGN = $(if $(GRADE_SUFFIX),signoff/$(DESIGN)$(GRADE_SUFFIX).design.json,design.json)
+
 include tools/tools.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
@@ -431,8 +441,8 @@ views:
 # bench. Its figures and switches go into a report against the limits of the
 # specification.
 WORKLOAD_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
-WORKLOAD_LIMITS := signoff/$(DESIGN).limits.toml
-WORKLOAD_DESIGN ?= design.json
+WORKLOAD_LIMITS := signoff/$(DESIGN)$(GRADE_SUFFIX).limits.toml
+WORKLOAD_DESIGN ?= $(GRADE_DESIGN)
 
 views-workload: SRAM_MODELS := tb/sram_2p_256x32_model.sv
 views-workload:
@@ -725,7 +735,7 @@ export SPARE_MAP
 # $(call timing_script,SCRIPT,MODE,CORNER,REPORT)
 define timing_script
 DEF=$(abspath $(SCRIPT_DEF)) LEFS="$(LEFS)" LIBS="$$(test $(3) = slow && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" CORNER=$(3) \
-MODE=$(2) SDC=$(abspath constraints/singida_dc_$(2).sdc) PLATFORM_DIR=$(PLATFORM_DIR) TREE=$(SCRIPT_TREE) \
+MODE=$(2) SDC=$(abspath constraints/singida_dc_$(2).sdc) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) TREE=$(SCRIPT_TREE) \
 EXTRA_SDC=$(SCRIPT_EXTRA_SDC) SPEF=$(if $(SCRIPT_SPEF_DIR),"$$(ls $(abspath $(SCRIPT_SPEF_DIR))/$(3)_*.spef)") REPORT=$(abspath $(4)) \
 openroad -no_splash -exit scripts/$(1).tcl > $(4).log 2>&1; status=$$?; tail -1 $(4).log; exit $$status
 endef
@@ -804,7 +814,7 @@ BENCH_JOBS ?= 3
 BENCH_SRAM_MODEL := tb/sram_2p_256x32_model.sv
 BENCH_LONGEST := branch_enable counters   # started first
 BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_TESTS = $(shell python3 -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
     print(" ".join(run[6:] if re.fullmatch(r"\+test=\w+", run) else "UNREAD:" + run.replace(" ", "_") for run in runs))')
 
@@ -861,9 +871,14 @@ counter-saturation:
 
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, for the reason given.
-# The fast design description must fail its check once a period differs
-# from the table's.
+# The Gray report under GRADE=fast must state the fast max delay of 6.61 ns,
+# and each bus's max-delay slack must be its base slack less 0.66 ns; under
+# a grade that the table lacks it must stop. The fast design description
+# must fail its check once a period differs from the table's.
 CASES_OUT := build/scripts/cases
+GRAY_SLACK_SHIFT := FNR == NR { if ($$5 == "->") base[$$1 $$3] = $$11; next } \
+    $$5 == "->" { rows++; lower = base[$$1 $$3] - $$11; if (lower < 0.6585 || lower > 0.6615) wrong++ } \
+    END { exit !(rows == 8 && !wrong) }
 
 script-cases:
 	rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)
@@ -871,6 +886,15 @@ script-cases:
 	grep -q '^bclk0 .* FAIL' $(CASES_OUT)/skew/skew_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray SCRIPT_EXTRA_SDC=$(abspath tests/cases/gray_slow_pointer_bit.sdc)
 	grep -q '^write pointer 0 .* FAIL' $(CASES_OUT)/gray/gray_slow.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray_base GRADE=
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray_fast GRADE=fast
+	for corner in slow fast; do \
+	    grep -q 'against 6.61 ns' $(CASES_OUT)/gray_fast/gray_$$corner.txt \
+	    && awk '$(GRAY_SLACK_SHIFT)' $(CASES_OUT)/gray_base/gray_$$corner.txt $(CASES_OUT)/gray_fast/gray_$$corner.txt \
+	    || { echo "gray report: no fast bound of 6.61 ns at the $$corner corner"; exit 1; }; \
+	done
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray_unknown GRADE=turbo
+	grep -q "speed grade 'turbo' is not in the grade table" $(CASES_OUT)/gray_unknown/gray_slow.txt.log
 	sed 's/"period_ns": 6.6115/"period_ns": 6.6116/' $(FAST_DESIGN) > $(CASES_OUT)/stale_fast_design.json
 	! python3 scripts/grade_design.py --check fast design.json $(GRADE_TABLE) $(CASES_OUT)/stale_fast_design.json \
 	    > $(CASES_OUT)/stale_fast_design.log 2>&1

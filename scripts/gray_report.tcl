@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set spread_limit 1.0
-set delay_limit 7.27
+set delay_limit [dict get $grade_figures max_delay]
 set report_path [need REPORT]
 
 proc bit_of {name} {

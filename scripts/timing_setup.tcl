@@ -1,6 +1,6 @@
 # Sourced in openroad with DEF (or NETLIST before placement), LEFS, LIBS of one
 # corner, CORNER (its name), SDC, PLATFORM_DIR, REPORT, and optionally TREE (1
-# once the clock tree is built), SPEF and EXTRA_SDC in the environment.
+# once the clock tree is built), SPEF, EXTRA_SDC and GRADE in the environment.
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -24,6 +24,11 @@ proc need_file {path} {
 }
 
 set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# GRADE
+# The figures of the grade that the constraints read, for the scripts' own
+# bounds. An unknown GRADE stops here, before anything is loaded.
+source constraints/singida_dc_grades.tcl
 
 # LIBRARIES
 # One corner a session, so that no view takes another corner's latency.
@@ -116,4 +121,4 @@ proc unescape {name} {
     string map {\\ {}} $name
 }
 
-puts "timing setup: [file tail $layout], [llength [$block getInsts]] instances, corner $corner, [file tail [need SDC]], clocks [expr {$tree_built ? {propagated} : {ideal}}], parasitics $parasitics"
+puts "timing setup: [file tail $layout], [llength [$block getInsts]] instances, corner $corner, grade $speed_grade, [file tail [need SDC]], clocks [expr {$tree_built ? {propagated} : {ideal}}], parasitics $parasitics"
