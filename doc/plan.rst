@@ -1219,6 +1219,60 @@ its synchronizer one cycle after it changes, and the 1.0 ns spread keeps the
 window in which a captured value can mix two codes short against the 29.4 ns
 between pointer changes.
 
+Speed grades
+------------
+
+The block is specified in two speed grades, on the same outline, pins and
+layers. The base grade is the one described above. The fast grade serves the
+modem's next line rate, with every clock 10% faster. Each grade has its own
+locked limits, ``singida_dc`` and ``singida_dc_fast``.
+
+=====================================  ======================  ======================
+figure                                 base grade              fast grade
+=====================================  ======================  ======================
+clk_core period                        7.2727 ns (137.5 MHz)   6.6115 ns (151.25 MHz)
+clk_axi and clk_axi_out period         14.5455 ns              13.2230 ns
+bclk0 to bclk3 period                  29.40 ns                26.72 ns
+bclk frequency                         34.0 MHz, ±300 ppm      37.4 MHz, ±300 ppm
+line rate, block rate                  17.0 MBd, 17.19 MBd     18.7 MBd, 18.91 MBd
+branch input delay, max and min        13.1 ns, 2.0 ns         11.91 ns, 1.81 ns
+decision output delay, max             2.9 ns                  2.64 ns
+AXI input and output delay, max        7.3 ns                  6.64 ns
+max delay                              7.27 ns                 6.61 ns
+=====================================  ======================  ======================
+
+The max delay bounds the Gray pointers, the asynchronous inputs, the shift
+mode's held inputs and idle outputs, and the capture mode's tester ports.
+Both grades share everything else: the scan shift and capture period of
+40 ns, the uncertainty of 0.22 ns for setup and 0.05 ns for hold, the Gray
+spread of 1.0 ns, the skew of 0.6 ns, the insertion delay of 2.7 ns, the IR
+drop of 3%, and the outline, pins, cell count and bench goals.
+
+Each period and port budget of the fast grade is the base grade's divided by
+1.1 and rounded to the tighter side. Periods and minimum input delays are
+rounded down, and maximum input and output delays up. The max delay is one
+core period rounded down to 10 ps, as in the base grade. Every fast figure is
+therefore at least as hard as its base figure, and a layout that meets the
+fast grade meets the base grade too.
+
+* The specification's max delay has no mode. At the fast grade the shift
+  SDC's crossing bound and the capture SDC's port bound are 6.61 ns as well,
+  not 7.27 ns (design review, DR-G2).
+* The bclk period is that of 37.4 MHz plus 300 ppm, 26.72995 ns, rounded down
+  to 26.72 ns. Rounded to the nearest, 26.73 ns, it fails the period limit
+  of bclk0 to bclk3 (design review, DR-G3).
+* The max delay of 6.61 ns is one fast core period rounded down. It is not
+  7.27 ns divided by 1.1 and rounded to the tighter side, which would be
+  6.60 ns. It lies below 7.27 ns and below one fast core period (design
+  review, DR-G5).
+* clk_core at 6.6115 ns rounds the exact 6.61157 ns down, as 7.2727 ns does
+  at the base grade. clk_axi is then exactly twice that, 13.2230 ns. At
+  6.6116 ns it would come out at 13.2232 ns (design review, DR-G6).
+* The constraints and the project's own timing scripts take these figures
+  from one grade table. The Gray pointer report thus states and applies the
+  max delay of the grade that it runs at, 6.61 ns at the fast grade
+  (design review, DR-G8).
+
 Size
 ----
 
