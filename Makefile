@@ -4,12 +4,26 @@ FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 FUNC_SDC := constraints/singida_dc_func.sdc
 SHIFT_SDC := constraints/singida_dc_shift.sdc
+GRADE_TABLE := constraints/singida_dc_grades.tcl
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_COMMON := signoff/$(DESIGN).common.toml
+
+# SPEED GRADE
+# GRADE names a column of the grade table (base or fast) for every reader of
+# the constraints, the timing scripts among them, and the design description
+# and limits of that grade for the bench and workload runs. Left empty it is
+# the base grade.
+GRADE ?=
+export GRADE
+GRADE_SUFFIX = $(if $(filter-out base,$(GRADE)),_$(GRADE))
+
+GRADE_STAMP := build/grade
+GRADE_DESIGN = $(if $(GRADE_SUFFIX),signoff/$(DESIGN)$(GRADE_SUFFIX).design.json,design.json)
 
 include tools/tools.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
-LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC)
+LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC) $(GRADE_TABLE) $(GRADE_STAMP)
 
 .PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep unit-cells all synth floorplan place placed-def early picture place-report equivalence clean-layout FORCE
 all: place
@@ -24,19 +38,27 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/config.mk
+# The grade that the stages are built at, in a file that every stage's stamp
+# takes in, so that a change of GRADE builds them again. Releases are built
+# at the base grade.
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(or $(GRADE),base)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade $(or $(GRADE),base)"; fi
+
+SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(FUNC_SDC) $(GRADE_TABLE) $(GRADE_STAMP) tools/synth.tcl tools/tools.mk flow/config.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_SETTINGS) \
     flow/floorplan.tcl flow/post_floorplan.tcl flow/tie_share.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/tracks.tcl \
     flow/spare_group.tcl flow/spares.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan_stitch.tcl
 
-$(BUILD)/synth.inputs: FORCE
+$(BUILD)/synth.inputs: FORCE $(GRADE_STAMP)
 	$(call stamp,$(SYNTH_INPUTS))
 
-$(BUILD)/floorplan.inputs: FORCE | $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/floorplan.inputs: FORCE $(GRADE_STAMP) | $(BUILD)/synth/$(DESIGN).v
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
-$(BUILD)/place.inputs: FORCE | $(BUILD)/floorplan.odb
+$(BUILD)/place.inputs: FORCE $(GRADE_STAMP) | $(BUILD)/floorplan.odb
 	$(call stamp,$(PLACE_INPUTS))
 
 # SYNTHESIS
@@ -108,7 +130,7 @@ $(BUILD)/place_timing.txt: $(BUILD)/place.odb
 # them.
 CAPTURE_SDC := constraints/singida_dc_capture.sdc
 CTS_INPUTS := $(BUILD)/place.odb tools/tools.mk flow/after_place.mk flow/clock_tree.tcl flow/pre_cts.tcl flow/post_cts.tcl \
-    flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+    flow/reset_tree.tcl flow/hold_at_loads.tcl $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC)) $(GRADE_TABLE) $(GRADE_STAMP)
 PLACE_RESULTS := 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
     2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
 old_results = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS)/$(file)))
@@ -122,7 +144,7 @@ endef
 .PHONY: cts cts-report grt grt-report route route-report final eco eco-report
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/cts.inputs: FORCE | $(BUILD)/place.odb
+$(BUILD)/cts.inputs: FORCE $(GRADE_STAMP) | $(BUILD)/place.odb
 	$(call stamp,$(CTS_INPUTS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
@@ -247,11 +269,11 @@ ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 stage_setting = $(shell sed -n 's/^export $(1) *[?:]*= *//p' $(2))
 
 ECO_INPUTS := $(BUILD)/final.odb flow/eco.tcl flow/hold_at_loads.tcl tools/tools.mk flow/after_place.mk flow/route.mk \
-    $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC))
+    $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(CAPTURE_SDC)) $(GRADE_TABLE) $(GRADE_STAMP)
 
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.inputs: FORCE | $(FINAL_DIR)/$(DESIGN).gds
+$(BUILD)/eco.inputs: FORCE $(GRADE_STAMP) | $(FINAL_DIR)/$(DESIGN).gds
 	$(call stamp,$(ECO_INPUTS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
@@ -435,8 +457,8 @@ views:
 # bench. Its figures and switches go into a report against the limits of the
 # specification.
 WORKLOAD_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
-WORKLOAD_LIMITS := signoff/$(DESIGN).limits.toml
-WORKLOAD_DESIGN ?= design.json
+WORKLOAD_LIMITS := signoff/$(DESIGN)$(GRADE_SUFFIX).limits.toml
+WORKLOAD_DESIGN ?= $(GRADE_DESIGN)
 
 views-workload: SRAM_MODELS := tb/sram_2p_256x32_model.sv
 views-workload:
@@ -505,7 +527,7 @@ views-cases:
 	! python3 scripts/pin_order.py $(VIEWS_CASES)/pin_off_edge.def $(VIEWS_CASES)/pin_off_edge.cfg > $(VIEWS_CASES)/pin_off_edge.log 2>&1
 	grep -q 'b0_i\[0\] .* touches 0 edges' $(VIEWS_CASES)/pin_off_edge.log
 	! ( $(call check_views_sdc,$(FUNC_SDC),$(FUNC_SDC),$(VIEWS_CASES)/unwritten_sdc.log) )
-	grep -q 'singida_dc_func.sdc:[0-9]* is not self-contained: source /opt/signoff/sdc.tcl' $(VIEWS_CASES)/unwritten_sdc.log
+	grep -q 'singida_dc_func.sdc:[0-9]* is not self-contained: source constraints/singida_dc_grades.tcl' $(VIEWS_CASES)/unwritten_sdc.log
 	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/$(DESIGN)_func_fast.sdc > $(VIEWS_CASES)/no_reference.sdc
 	! ( $(call check_views_sdc,$(FUNC_SDC),$(VIEWS_CASES)/no_reference.sdc,$(VIEWS_CASES)/no_reference.log,fast) )
 	grep -q '^VIEWS SDC FAIL no_reference.sdc: [0-9]* slacks differ' $(VIEWS_CASES)/no_reference.log
@@ -662,7 +684,7 @@ check:
 	test $$steps -eq 0 && test $$status -eq 0
 
 check-steps:
-	$(MAKE) --no-print-directory bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
+	$(MAKE) --no-print-directory grade-design-check bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
 	    equivalence equivalence-placed early
 
 check-bench:
@@ -677,6 +699,20 @@ floorplan-check: $(BUILD)/floorplan.def $(BUILD)/placed.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 	STAGE=placed DEF=$(abspath $(BUILD)/placed.def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The fast configuration's design description is design.json with the clock
+# periods of the grade table's fast column. It is committed and make
+# fast-design writes it. The check fails while it is stale, and while the
+# periods of design.json differ from the base column.
+FAST_DESIGN := signoff/$(DESIGN)_fast.design.json
+
+.PHONY: fast-design grade-design-check
+fast-design:
+	python3 scripts/grade_design.py fast design.json $(GRADE_TABLE) $(FAST_DESIGN)
+
+grade-design-check:
+	python3 scripts/grade_design.py --check base design.json $(GRADE_TABLE) design.json
+	python3 scripts/grade_design.py --check fast design.json $(GRADE_TABLE) $(FAST_DESIGN)
 
 # Each spare rule of the floorplan check must fail on its case in tests/cases,
 # a script that damages a copy of the floorplan or the placed DEF.
@@ -738,7 +774,7 @@ export SPARE_MAP
 # $(call timing_script,SCRIPT,MODE,CORNER,REPORT)
 define timing_script
 DEF=$(abspath $(SCRIPT_DEF)) LEFS="$(LEFS)" LIBS="$$(test $(3) = slow && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" CORNER=$(3) \
-MODE=$(2) SDC=$(abspath constraints/singida_dc_$(2).sdc) PLATFORM_DIR=$(PLATFORM_DIR) TREE=$(SCRIPT_TREE) \
+MODE=$(2) SDC=$(abspath constraints/singida_dc_$(2).sdc) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) TREE=$(SCRIPT_TREE) \
 EXTRA_SDC=$(SCRIPT_EXTRA_SDC) SPEF=$(if $(SCRIPT_SPEF_DIR),"$$(ls $(abspath $(SCRIPT_SPEF_DIR))/$(3)_*.spef)") REPORT=$(abspath $(4)) \
 openroad -no_splash -exit scripts/$(1).tcl > $(4).log 2>&1; status=$$?; tail -1 $(4).log; exit $$status
 endef
@@ -824,13 +860,13 @@ BENCH_JOBS ?= 3
 BENCH_SRAM_MODEL := tb/sram_2p_256x32_model.sv
 BENCH_LONGEST := branch_enable counters   # started first
 BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(" ".join(design["files"] + design["bench"]["files"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_TESTS = $(shell python3 -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
     print(" ".join(run[6:] if re.fullmatch(r"\+test=\w+", run) else "UNREAD:" + run.replace(" ", "_") for run in runs))')
 
 bench-four-state:
 	@case "$(BENCH_TESTS)" in ""|*UNREAD:*) echo "bench-four-state: design.json's bench runs are not all +test=NAME: $(BENCH_TESTS)"; exit 1;; esac
-	@grep -q '^model = \["$(BENCH_SRAM_MODEL)"\]' $(SIGNOFF_CONFIG) || { echo "bench-four-state: $(SIGNOFF_CONFIG) names another SRAM model"; exit 1; }
+	@grep -q '^model = \["$(BENCH_SRAM_MODEL)"\]' $(SIGNOFF_COMMON) || { echo "bench-four-state: $(SIGNOFF_COMMON) names another SRAM model"; exit 1; }
 	rm -rf $(BENCH_OUT) && mkdir -p $(BENCH_OUT)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) $(foreach test,$(filter $(BENCH_LONGEST),$(BENCH_TESTS)) $(filter-out $(BENCH_LONGEST),$(BENCH_TESTS)),$(BENCH_OUT)/$(test).log); \
@@ -881,7 +917,14 @@ counter-saturation:
 
 # BAD INPUTS
 # Each check must fail on its case in tests/cases, for the reason given.
+# The Gray report under GRADE=fast must state the fast max delay of 6.61 ns,
+# and each bus's max-delay slack must be its base slack less 0.66 ns; under
+# a grade that the table lacks it must stop. The fast design description
+# must fail its check once a period differs from the table's.
 CASES_OUT := build/scripts/cases
+GRAY_SLACK_SHIFT := FNR == NR { if ($$5 == "->") base[$$1 $$3] = $$11; next } \
+    $$5 == "->" { rows++; lower = base[$$1 $$3] - $$11; if (lower < 0.6585 || lower > 0.6615) wrong++ } \
+    END { exit !(rows == 8 && !wrong) }
 
 script-cases:
 	rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)
@@ -889,6 +932,19 @@ script-cases:
 	grep -q '^bclk0 .* FAIL' $(CASES_OUT)/skew/skew_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray SCRIPT_EXTRA_SDC=$(abspath tests/cases/gray_slow_pointer_bit.sdc)
 	grep -q '^write pointer 0 .* FAIL' $(CASES_OUT)/gray/gray_slow.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray_base GRADE=
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray_fast GRADE=fast
+	for corner in slow fast; do \
+	    grep -q 'against 6.61 ns' $(CASES_OUT)/gray_fast/gray_$$corner.txt \
+	    && awk '$(GRAY_SLACK_SHIFT)' $(CASES_OUT)/gray_base/gray_$$corner.txt $(CASES_OUT)/gray_fast/gray_$$corner.txt \
+	    || { echo "gray report: no fast bound of 6.61 ns at the $$corner corner"; exit 1; }; \
+	done
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gray-report SCRIPTS_OUT=$(CASES_OUT)/gray_unknown GRADE=turbo
+	grep -q "speed grade 'turbo' is not in the grade table" $(CASES_OUT)/gray_unknown/gray_slow.txt.log
+	sed 's/"period_ns": 6.6115/"period_ns": 6.6116/' $(FAST_DESIGN) > $(CASES_OUT)/stale_fast_design.json
+	! python3 scripts/grade_design.py --check fast design.json $(GRADE_TABLE) $(CASES_OUT)/stale_fast_design.json \
+	    > $(CASES_OUT)/stale_fast_design.log 2>&1
+	grep -q '^GRADE DESIGN FAIL: .*stale_fast_design.json is not what design.json' $(CASES_OUT)/stale_fast_design.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-enables SCRIPTS_OUT=$(CASES_OUT)/gates SCRIPT_EXTRA_SDC=$(abspath tests/cases/gate_enable_late.sdc)
 	grep -q '^setup .*u_registers/g_profile.*/GATE FAIL' $(CASES_OUT)/gates/gates_func-slow.txt
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) capture-hold SCRIPTS_OUT=$(CASES_OUT)/capture SCRIPT_EXTRA_SDC=$(abspath tests/cases/capture_late_bclk0.sdc)
