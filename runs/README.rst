@@ -102,4 +102,7 @@ record                        what it decided
 ``signoff.csv``               the figures of the release 2.0 layout (``singida_dc``) and of
                               release 2.1 (``singida_dc_eco2``), written by ``signoff run
                               --record``
+``speed_grades.rst``          the grade table on release 2.0's layout: the base grade's
+                              sign-off timing, constraints, netlist and own reports equal
+                              before and after, and a dry run of the fast configuration
 ============================  ===============================================================
