@@ -1221,8 +1221,8 @@ Speed grades
 
 The block is specified in two speed grades, on the same outline, pins and
 layers. The base grade is the one described above. The fast grade serves the
-modem's next line rate, with every clock 10% faster. Each grade has its own
-locked limits, ``singida_dc`` and ``singida_dc_fast``.
+modem's next line rate, with every functional clock 10% faster. Each grade
+has its own locked limits, ``singida_dc`` and ``singida_dc_fast``.
 
 =====================================  ======================  ======================
 figure                                 base grade              fast grade
@@ -1245,12 +1245,25 @@ Both grades share everything else: the scan shift and capture period of
 spread of 1.0 ns, the skew of 0.6 ns, the insertion delay of 2.7 ns, the IR
 drop of 3%, and the outline, pins, cell count and bench goals.
 
-Each period and port budget of the fast grade is the base grade's divided by
-1.1 and rounded to the tighter side. Periods and minimum input delays are
-rounded down, and maximum input and output delays up. The max delay is one
-core period rounded down to 10 ps, as in the base grade. Every fast figure is
-therefore at least as hard as its base figure, and a layout that meets the
-fast grade meets the base grade too.
+The fast column is derived from the base column as follows:
+
+* clk_core is 7.2727 ns divided by 1.1 and rounded down to 0.1 ps. This
+  also rounds the exact 6.61157 ns of 151.25 MHz down, as 7.2727 ns does at
+  the base grade (design review, DR-G6).
+* clk_axi is twice clk_core, 13.2230 ns, because the SDC generates it from
+  clk_core. The base limit of 14.5455 ns divided by 1.1 and rounded down
+  would give 13.2231 ns. That base limit is twice the exact period of
+  137.5 MHz, 14.54545 ns, rounded to 0.1 ps, while the SDC generates twice
+  7.2727 ns, 14.5454 ns.
+* The bclk period and the port delays are the base figures divided by 1.1
+  and rounded to 10 ps on the tighter side. The period and the minimum input
+  delay are rounded down, and the maximum input and output delays up.
+* The max delay is one fast core period rounded down to 10 ps, as in the
+  base grade. It is 6.61 ns, not 7.27 ns divided by 1.1 and rounded down,
+  which would be 6.60 ns (design review, DR-G5).
+
+Every fast figure is therefore at least as hard as its base figure, and a
+layout that meets the fast grade meets the base grade too.
 
 * The specification's max delay has no mode. At the fast grade the shift
   SDC's crossing bound and the capture SDC's port bound are 6.61 ns as well,
@@ -1258,13 +1271,6 @@ fast grade meets the base grade too.
 * The bclk period is that of 37.4 MHz plus 300 ppm, 26.72995 ns, rounded down
   to 26.72 ns. Rounded to the nearest, 26.73 ns, it fails the period limit
   of bclk0 to bclk3 (design review, DR-G3).
-* The max delay of 6.61 ns is one fast core period rounded down. It is not
-  7.27 ns divided by 1.1 and rounded to the tighter side, which would be
-  6.60 ns. It lies below 7.27 ns and below one fast core period (design
-  review, DR-G5).
-* clk_core at 6.6115 ns rounds the exact 6.61157 ns down, as 7.2727 ns does
-  at the base grade. clk_axi is then exactly twice that, 13.2230 ns. At
-  6.6116 ns it would come out at 13.2232 ns (design review, DR-G6).
 * The constraints and the project's own timing scripts take these figures
   from one grade table. The Gray pointer report thus states and applies the
   max delay of the grade that it runs at, 6.61 ns at the fast grade
