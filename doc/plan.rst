@@ -1238,12 +1238,14 @@ AXI input and output delay, max        7.3 ns                  6.64 ns
 max delay                              7.27 ns                 6.61 ns
 =====================================  ======================  ======================
 
-The max delay bounds the Gray pointers, the asynchronous inputs, the shift
-mode's held inputs and idle outputs, and the capture mode's tester ports.
-Both grades share everything else: the scan shift and capture period of
-40 ns, the uncertainty of 0.22 ns for setup and 0.05 ns for hold, the Gray
-spread of 1.0 ns, the skew of 0.6 ns, the insertion delay of 2.7 ns, the IR
-drop of 3%, and the outline, pins, cell count and bench goals.
+The max delay bounds the Gray pointers and overflow toggles, the asynchronous
+inputs, the scan ports (``scan_in*`` and ``scan_out*``) and the lockup latch
+paths in functional mode, the shift mode's held inputs and idle outputs, and
+the capture mode's tester ports. Both grades share everything else: the scan
+shift and capture period of 40 ns, the uncertainty of 0.22 ns for setup and
+0.05 ns for hold, the Gray spread of 1.0 ns, the skew of 0.6 ns, the
+insertion delay of 2.7 ns, the IR drop of 3%, and the outline, pins, cell
+count and bench goals.
 
 The fast column is derived from the base column as follows:
 
@@ -1262,8 +1264,14 @@ The fast column is derived from the base column as follows:
   base grade. It is 6.61 ns, not 7.27 ns divided by 1.1 and rounded down,
   which would be 6.60 ns (design review, DR-G5).
 
-Every fast figure is therefore at least as hard as its base figure, and a
-layout that meets the fast grade meets the base grade too.
+Every budget of the fast grade is therefore at least as hard as its base
+budget: each period less its maximum port delay, each minimum input delay,
+and the max delay. A layout that meets the fast grade meets the base grade
+too. The maximum port delays themselves are smaller at the fast grade,
+because they assume that the neighbours (branch demodulators, FEC decoder
+and AXI master) are 10% faster too. If a branch input kept its 13.1 ns at
+37.4 MHz, the block would get 26.72 - 13.1 = 13.62 ns, 1.19 ns less than
+the 26.72 - 11.91 = 14.81 ns that the fast limits assume.
 
 * The specification's max delay has no mode. At the fast grade the shift
   SDC's crossing bound and the capture SDC's port bound are 6.61 ns as well,
