@@ -156,13 +156,23 @@ after each branch clock edge (inside the input delay window of both grades)
 and the guards of 0.3 to 2.5 ns that keep a reset or a release off an
 edge. The run record Release 3.0 bench lists each of these times.
 
-The branch clocks are not taken from the core frequency. The core clock is
-simulated at a whole number of ps (7,274 ps for 7.2727 ns), and 34.0/137.5
-of even the exact core frequency makes branch 2's period 1 ps shorter at the
-base grade, which changes five of the twelve runs. With the factor at 1.0,
-``make bench-compare`` finds the logs of all twelve runs equal to those of
-release 2.1 (``826dc16``), and ``make bench-compare-case`` shows that it
-fails on a bench with that 1 ps.
+The bench writes the clock periods in ps as ``int'(x + 0.5)``. Because
+``int'`` already rounds to the nearest, a period comes out rounded up, by at
+most 1 ps. The core half period of 3,636.35 ps becomes 3,637 ps, so the core
+runs at 7,274 ps at the base grade and at 6,612 ps at the fast grade. At the
+base grade branch 1 (29,415.29 ps) runs at 29,416 ps, and at the fast grade
+branch 2 (26,736.18 ps) runs at 26,737 ps. We keep the code, because the
+base grade's logs must equal those of release 2.1. The block still takes
+symbols faster than the fastest branch sends them, 17.184 against 17.005 MBd
+at the base grade and 18.905 against 18.706 MBd at the fast grade.
+
+The branch clocks are not taken from the core period. At 137.5/34.0 of the
+core period 7.2727 ns, branch 2 (+60 ppm) would be 29,409.89 ps and round
+to 29,410 ps, 1 ps shorter than now, which changes five of the twelve runs.
+Its base period of 29,410.0001 ps lies only 0.0001 ps from a rounding step.
+With the factor at 1.0, ``make bench-compare`` finds the logs of all twelve
+runs equal to those of release 2.1 (``826dc16``), and ``make
+bench-compare-case`` shows that it fails on a bench with that 1 ps.
 
 At the fast grade (6.6115 ns) the factor is 0.90908, the branch clocks run
 at 26,730 to 26,746 ps, and the workload is fed at 18.70 MBd, the fast
