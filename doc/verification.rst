@@ -150,11 +150,39 @@ schedule:
 * the stream's lead, the waits of power-up and restart, the reset pulses and
   the lead before a release, and the dwell times of the scenarios.
 
-The rest of the bench counts core or branch clock edges, or keeps a margin
-to a clock edge that holds at both grades, such as the input change 5 ns
-after each branch clock edge (inside the input delay window of both grades)
-and the guards of 0.3 to 2.5 ns that keep a reset or a release off an
-edge. The run record Release 3.0 bench lists each of these times.
+The rest of the bench counts core or branch clock edges, or uses one of the
+fixed times below, each of which holds at both grades. The figures are
+those of the fast grade, with the base grade's in parentheses.
+
+==============================================  ===============================================
+fixed time                                      why it holds at both grades
+==============================================  ===============================================
+input change 5 ns after each bclk edge          inside the input delay window, 1.81 to
+                                                11.91 ns (2.0 to 13.1 ns), and under half a
+                                                bclk period
+``release_time``: 600 ps from a core edge and   5,412 ps of each core period (6,074 ps) and
+2,000 ps from a bclk edge                       at least 22,730 ps of each bclk period
+                                                (25,403 ps) stay clear
+``release_time``: search steps of 737 ps        much shorter than the clear part of a core
+                                                period
+``edge_after_clear``: 600 ps from a core edge   as for ``release_time``
+two 1 ns waits at power-up                      the first ends before the first core edge
+                                                at 3,306 ps (3,637 ps), and the second,
+                                                after a falling edge, is under half a core
+                                                period
+``reset_commit``: 300 ps either side of E-2,    under half a core period
+and 2 ps after a falling edge
+``give_up_reset``: 300 ps before G-2            under half a core period
+``member_faults``: 1 ns after D                 under half a core period
+``blink_fault``: the fall 1 ns after D-8, the   the span is 2,612 ps (3,274 ps), and the
+rise from 2.5 ns after D-4 to 1.5 ns before     1.6 ns zone around a bclk2 edge covers at most
+D-3 in steps of 0.7 ns, 0.8 ns clear of a       three of its four steps (five). The pulse of at
+bclk2 edge                                      least 27.9 ns (30.6 ns) still exceeds a bclk2
+                                                period.
+watchdogs of 600 µs, 900 µs (``counters``),     every run is shorter at the fast grade
+4 ms (``snapshots``) and 6 ms
+(``branch_enable``), and 500 µs a scenario
+==============================================  ===============================================
 
 The bench writes the clock periods in ps as ``int'(x + 0.5)``. Because
 ``int'`` already rounds to the nearest, a period comes out rounded up, by at
