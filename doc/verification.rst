@@ -202,10 +202,13 @@ With the factor at 1.0, ``make bench-compare`` finds the logs of all twelve
 runs equal to those of release 2.1 (``826dc16``), and ``make
 bench-compare-case`` shows that it fails on a bench with that 1 ps.
 
-At the fast grade (6.6115 ns) the factor is 0.90908, the branch clocks run
-at 26,730 to 26,746 ps, and the workload is fed at 18.70 MBd, the fast
-grade's line rate, against 18.91 MBd that the block takes. Its figures meet
-the same goals as at the base grade.
+At the fast grade the factor is 0.90908, the branch clocks run at 26,730 to
+26,746 ps, and the workload is fed at 18.70 MBd, the fast grade's line rate,
+against 18.91 MBd that the block takes. The workload's cycle goal
+(49,999 cycles, 8 cycles per symbol) then measures the same schedule in core
+cycles as at the base grade, because 151.25/18.7 = 137.5/17.0 = 8.088 core
+cycles per line symbol. The fast run therefore repeats the base grade's
+measure rather than adding one. Its figures meet the same goals.
 
 =========================  ==============  ==============  ===============
 figure                     7.2727 ns       6.6115 ns       limit
@@ -215,15 +218,21 @@ latency_cycles             20              20              24 at most
 latency_spread_cycles      0               0               0
 error_to_write_cycles      7               7               8 at most
 profile_switches           12              12              12 at least
-workload_cycles            43,660          43,700          under 50,000
+workload_cycles            43,660          43,700          49,999 at most
 lost_symbols               0               0               0
 repeated_symbols           0               0               0
 tag_errors                 0               0               0
 =========================  ==============  ==============  ===============
 
-These are the figures of ``ceb0510`` in ``make bench-four-state`` (with
-``BENCH_PERIOD=6.6115`` for the fast grade) and in sign-off's bench check,
-which gave the same in both simulators. Every run passes at both grades.
+These are the figures of the bench of ``ceb0510`` in the four-state
+simulator and in sign-off's bench check, which gave the same (run record
+Release 3.0 bench). Every run passes at both grades. The fast grade's
+four-state runs are made with ``make bench-four-state GRADE=fast``.
+``GRADE`` takes the period from the fast design description and gives the
+workload report the fast limits. ``make check`` runs sign-off's bench check
+at both grades, the fast one as ``signoff run signoff/singida_dc_fast.toml
+--only lock,design,bench``. Coverage and mutants are judged at the base
+grade alone.
 
 Branch enable scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~
