@@ -400,12 +400,31 @@ unset, empty or ``base``         the base grade, as in the rest of these notes
 any other name                   none, the SDC stops with an error
 ===============================  ===========================================
 
-The table is sourced by its path from the project's root, so a session must
-read the SDCs with the project's root as its working folder, for example
-``GRADE=fast openroad -exit timing.tcl`` run there, with ``timing.tcl``
-holding ``read_sdc constraints/singida_dc_func.sdc``. The hand-off SDCs
-written by ``make views`` hold plain numbers and need no table. They are
-those of the grade that make ran at.
+The table is sourced by its path from the project's root, and the func and
+shift SDCs source procedures of the sign-off installation, so a session must
+run in the project's root where sign-off is installed. A session that times
+the final layout at the fast grade reads the slow corner's Liberty, the LEFs
+and the DEF, which links the design, and the sign-off parasitics, and then
+the SDC with ``GRADE`` set::
+
+   read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_lef $platform/lef/sg13g2_tech.lef
+   read_lef $platform/lef/sg13g2_stdcell.lef
+   read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+   read_def build/singida_dc/final/singida_dc.def
+   read_spef [glob build/signoff/singida_dc/parasitics/slow_*.spef]
+   set clock_tree_built 1
+   set GRADE fast
+   read_sdc constraints/singida_dc_func.sdc
+   report_checks
+
+Here ``platform`` and ``sram`` name the kit's folders, and
+``clock_tree_built`` makes the SDC propagate the clocks of the built trees,
+as the flow does after clock tree synthesis. The hand-off SDCs under the
+views hold plain numbers and need no table. They are written at the base
+grade only. Their names carry the corner (slow or fast), which is not the
+grade.
 
 The Makefile passes ``GRADE`` on to every reader of the SDCs and to the
 project's own timing scripts, so ``make gray-report GRADE=fast`` reports the
