@@ -385,7 +385,11 @@ Speed grades
 
 The block is specified in a base and a fast grade on the same outline and
 pins (plan, Speed grades). Every figure of these notes is that of the base
-grade, and no layout has been signed off at the fast grade yet.
+grade, and no layout has been signed off at the fast grade yet. The fast
+grade's port delays assume that the neighbours (branch demodulators, FEC
+decoder and AXI master) are 10% faster too. A chip that runs the block at
+the fast grade must therefore keep the fast column's input and output
+delays at the block's ports, not the base ones.
 
 Both grades use the same three SDC files. Each of them sources the grade
 table, ``constraints/singida_dc_grades.tcl``, and takes its periods, port
@@ -430,21 +434,32 @@ The Makefile passes ``GRADE`` on to every reader of the SDCs and to the
 project's own timing scripts, so ``make gray-report GRADE=fast`` reports the
 Gray pointers against 6.61 ns. The four-state bench takes its core period
 from the design description of that grade, and the workload report its
-period and limits. Left empty, make runs the base grade. The layout flow has
-been run at the base grade alone.
+period and limits. Left empty, make runs the base grade.
+
+Releases are built at the base grade, and one layout is meant to serve both
+grades. A fast layout would be built with ``GRADE=fast`` on make, for
+example ``make eco GRADE=fast``. The grade that the stages are built at is
+kept in ``build/grade``, which every stage's input stamp takes in, so a
+change of ``GRADE`` builds every stage again in the same build folder, over
+the layout of the other grade.
 
 Sign-off has one configuration for each grade, and both include
 ``signoff/singida_dc.common.toml`` for every setting that the grades share.
+Each names its grade in the variables of every mode, so a ``GRADE`` left in
+the shell cannot move the base sign-off to the fast column.
 
 =========================  ==================================  =========================================
 grade                      command                             what differs
 =========================  ==================================  =========================================
-base                       ``signoff run                       the base limits and ``design.json``, and
-                           signoff/singida_dc.toml``           the modes without variables
+base                       ``signoff run                       the base limits, ``design.json`` and
+                           signoff/singida_dc.toml``           ``GRADE = "base"`` in every mode
 fast                       ``signoff run                       the fast limits, the fast design
                            signoff/singida_dc_fast.toml``      description and ``GRADE = "fast"`` in
-                                                               the variables of every mode
+                                                               every mode
 =========================  ==================================  =========================================
+
+The fast configuration judges the same base-grade layout. ``make check``
+runs its bench check beside the base one, but not its ``--early`` run.
 
 The fast design description, ``signoff/singida_dc_fast.design.json``, is
 ``design.json`` with the clock periods of the fast column (clk_core
