@@ -150,24 +150,65 @@ schedule:
 * the stream's lead, the waits of power-up and restart, the reset pulses and
   the lead before a release, and the dwell times of the scenarios.
 
-The rest of the bench counts core or branch clock edges, or keeps a margin
-to a clock edge that holds at both grades, such as the input change 5 ns
-after each branch clock edge (inside the input delay window of both grades)
-and the guards of 0.3 to 2.5 ns that keep a reset or a release off an
-edge. The run record Release 3.0 bench lists each of these times.
+The rest of the bench counts core or branch clock edges, or uses one of the
+fixed times below, each of which holds at both grades. The figures are
+those of the fast grade, with the base grade's in parentheses.
 
-The branch clocks are not taken from the core frequency. The core clock is
-simulated at a whole number of ps (7,274 ps for 7.2727 ns), and 34.0/137.5
-of even the exact core frequency makes branch 2's period 1 ps shorter at the
-base grade, which changes five of the twelve runs. With the factor at 1.0,
-``make bench-compare`` finds the logs of all twelve runs equal to those of
-release 2.1 (``826dc16``), and ``make bench-compare-case`` shows that it
-fails on a bench with that 1 ps.
+==============================================  ===============================================
+fixed time                                      why it holds at both grades
+==============================================  ===============================================
+input change 5 ns after each bclk edge          inside the input delay window, 1.81 to
+                                                11.91 ns (2.0 to 13.1 ns), and under half a
+                                                bclk period
+``release_time``: 600 ps from a core edge and   5,412 ps of each core period (6,074 ps) and
+2,000 ps from a bclk edge                       at least 22,730 ps of each bclk period
+                                                (25,403 ps) stay clear
+``release_time``: search steps of 737 ps        much shorter than the clear part of a core
+                                                period
+``edge_after_clear``: 600 ps from a core edge   as for ``release_time``
+two 1 ns waits at power-up                      the first ends before the first core edge
+                                                at 3,306 ps (3,637 ps), and the second,
+                                                after a falling edge, is under half a core
+                                                period
+``reset_commit``: 300 ps either side of E-2,    under half a core period
+and 2 ps after a falling edge
+``give_up_reset``: 300 ps before G-2            under half a core period
+``member_faults``: 1 ns after D                 under half a core period
+``blink_fault``: the fall 1 ns after D-8, the   the span is 2,612 ps (3,274 ps), and the
+rise from 2.5 ns after D-4 to 1.5 ns before     1.6 ns zone around a bclk2 edge covers at most
+D-3 in steps of 0.7 ns, 0.8 ns clear of a       three of its four steps (five). The pulse of at
+bclk2 edge                                      least 27.9 ns (30.6 ns) still exceeds a bclk2
+                                                period.
+watchdogs of 600 µs, 900 µs (``counters``),     every run is shorter at the fast grade
+4 ms (``snapshots``) and 6 ms
+(``branch_enable``), and 500 µs a scenario
+==============================================  ===============================================
 
-At the fast grade (6.6115 ns) the factor is 0.90908, the branch clocks run
-at 26,730 to 26,746 ps, and the workload is fed at 18.70 MBd, the fast
-grade's line rate, against 18.91 MBd that the block takes. Its figures meet
-the same goals as at the base grade.
+The bench writes the clock periods in ps as ``int'(x + 0.5)``. Because
+``int'`` already rounds to the nearest, a period comes out rounded up, by at
+most 1 ps. The core half period of 3,636.35 ps becomes 3,637 ps, so the core
+runs at 7,274 ps at the base grade and at 6,612 ps at the fast grade. At the
+base grade branch 1 (29,415.29 ps) runs at 29,416 ps, and at the fast grade
+branch 2 (26,736.18 ps) runs at 26,737 ps. We keep the code, because the
+base grade's logs must equal those of release 2.1. The block still takes
+symbols faster than the fastest branch sends them, 17.184 against 17.005 MBd
+at the base grade and 18.905 against 18.706 MBd at the fast grade.
+
+The branch clocks are not taken from the core period. At 137.5/34.0 of the
+core period 7.2727 ns, branch 2 (+60 ppm) would be 29,409.89 ps and round
+to 29,410 ps, 1 ps shorter than now, which changes five of the twelve runs.
+Its base period of 29,410.0001 ps lies only 0.0001 ps from a rounding step.
+With the factor at 1.0, ``make bench-compare`` finds the logs of all twelve
+runs equal to those of release 2.1 (``826dc16``), and ``make
+bench-compare-case`` shows that it fails on a bench with that 1 ps.
+
+At the fast grade the factor is 0.90908, the branch clocks run at 26,730 to
+26,746 ps, and the workload is fed at 18.70 MBd, the fast grade's line rate,
+against 18.91 MBd that the block takes. The workload's cycle goal
+(49,999 cycles, 8 cycles per symbol) then measures the same schedule in core
+cycles as at the base grade, because 151.25/18.7 = 137.5/17.0 = 8.088 core
+cycles per line symbol. The fast run therefore repeats the base grade's
+measure rather than adding one. Its figures meet the same goals.
 
 =========================  ==============  ==============  ===============
 figure                     7.2727 ns       6.6115 ns       limit
@@ -177,15 +218,21 @@ latency_cycles             20              20              24 at most
 latency_spread_cycles      0               0               0
 error_to_write_cycles      7               7               8 at most
 profile_switches           12              12              12 at least
-workload_cycles            43,660          43,700          under 50,000
+workload_cycles            43,660          43,700          49,999 at most
 lost_symbols               0               0               0
 repeated_symbols           0               0               0
 tag_errors                 0               0               0
 =========================  ==============  ==============  ===============
 
-These are the figures of ``ceb0510`` in ``make bench-four-state`` (with
-``BENCH_PERIOD=6.6115`` for the fast grade) and in sign-off's bench check,
-which gave the same in both simulators. Every run passes at both grades.
+These are the figures of the bench of ``ceb0510`` in the four-state
+simulator and in sign-off's bench check, which gave the same (run record
+Release 3.0 bench). Every run passes at both grades. The fast grade's
+four-state runs are made with ``make bench-four-state GRADE=fast``.
+``GRADE`` takes the period from the fast design description and gives the
+workload report the fast limits. ``make check`` runs sign-off's bench check
+at both grades, the fast one as ``signoff run signoff/singida_dc_fast.toml
+--only lock,design,bench``. Coverage and mutants are judged at the base
+grade alone.
 
 Branch enable scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~
