@@ -662,8 +662,9 @@ fast-trial-tables:
 	    "make fast-trial" > runs/fast_grade_trial.rst
 
 # CHECKS
-# The test command: the bench with its mutants, the bench again with the
-# RTL's assertions and the case that shows them on, the counter saturation
+# The test command: the bench with its mutants, the bench at the fast grade,
+# the bench again with the RTL's assertions and the case that shows them on,
+# the grade's design descriptions against the grade table, the counter saturation
 # run, the flow through placement with its own checks, equivalence of the
 # synthesized and the placed netlists, and the early sign-off. The bench
 # check takes about 16 minutes alone, so it runs in the background while the
@@ -675,7 +676,7 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: check-steps
+.PHONY: check-steps check-bench-fast
 check:
 	@mkdir -p $(CHECK_OUT)
 	$(MAKE) --no-print-directory check-bench > $(CHECK_OUT)/check-bench.log 2>&1 & bench=$$!; \
@@ -684,11 +685,16 @@ check:
 	test $$steps -eq 0 && test $$status -eq 0
 
 check-steps:
-	$(MAKE) --no-print-directory grade-design-check bench-four-state bench-four-state-case counter-saturation flow-check floorplan-check \
-	    equivalence equivalence-placed early
+	$(MAKE) --no-print-directory grade-design-check check-bench-fast bench-four-state bench-four-state-case counter-saturation \
+	    flow-check floorplan-check equivalence equivalence-placed early
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
+
+# Every run of the bench at the fast grade's periods, in Verilator as
+# sign-off runs it. Coverage and mutants are judged at the base grade alone.
+check-bench-fast:
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECK_OUT)/bench_fast
 
 flow-check: $(BUILD)/placed.def
 	DEF=$(abspath $<) LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" SDC=$(abspath $(FUNC_SDC)) \
@@ -1088,10 +1094,10 @@ bench-compare:
 	cat $(BENCH_COMPARE)/compare.txt; \
 	exit $$status
 
-# The comparison must fail on a bench that takes its branch clocks as 34.0/137.5
-# of the core frequency, which moves branch 2's period by 1 ps at the base grade
-# (tests/cases/bench_clock_from_core.patch). Of the two runs, reset_branch
-# shows it and skew does not.
+# The comparison must fail on a bench that takes its branch clocks as
+# 34.0/137.5 of the frequency of a 7.2727 ns core period, which moves branch
+# 2's period by 1 ps at the base grade (tests/cases/bench_clock_from_core.patch).
+# Of the two runs, reset_branch shows it and skew does not.
 BENCH_COMPARE_CASE = $(CASES_OUT)/bench_compare
 BENCH_COMPARE_CASE_RUNS := reset_branch skew
 

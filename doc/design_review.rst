@@ -698,3 +698,182 @@ One weakness stays, and the specification states it. A switch S' four or
 more slots after S, which only a stray marker can give, follows the end of
 the window, so its save sets bits on taps that took few updates since S.
 Under the tag protocol S' comes at least 400 sets after S.
+
+Release 3.0: speed grades
+-------------------------
+
+The second speed grade (plan, Speed grades) and the way the bench follows
+it (verification note, Speed grades) were reviewed from the requirements,
+the locked limits of both grades and the plan, by working cases through the
+grade table, the derivation rule and the bench's scaling. That reading found
+DR-G1 to DR-G8 before the constraints and the bench were changed. The text
+that followed was then read once more, by recomputing every figure and
+selection; that found DR-G9 to DR-G20. Every fix is in the specification,
+the constraints, the configurations or the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-G1
+     - Branch clocks taken as 34.0/137.5 of the core clock. At +period_ns
+       7.2727 branch 2 (+60 ppm) rounds to 29,410 ps instead of 29,411, and
+       from the simulated core period (7,274 ps) every branch moves by about
+       5 ps. Over the workload branch 2 drifts 10.8 ns, 1.5 core cycles, its
+       synchronizers see writes on other edges, and the base runs are no
+       longer those of release 2.1.
+     - serious
+     - The bench scales release 2.1's own branch-clock and symbol-schedule
+       expressions by period_ns / 7.2727, exactly 1.0 at the base grade.
+     - ``make bench-compare``: logs and FIGURE lines of the twelve runs at
+       7.2727 ns equal those of ``826dc16``; ``make bench-compare-case``
+       fails the comparison on the 34.0/137.5 bench
+   * - DR-G2
+     - The max delay has no mode. With the shift SDC's crossing bound and the
+       capture SDC's port bound left at 7.27 ns, the sdc check fails in shift
+       and capture at every corner under the fast limits (7.27 against
+       6.61).
+     - moderate
+     - Both bounds come from the grade table, 6.61 ns at the fast grade.
+     - ``make fast-trial``: sdc and slack items of every mode and corner
+   * - DR-G3
+     - A bclk period of 26.73 ns, rounded the easy way, fails the period limit
+       of bclk0 to bclk3, which is 26.72 ns (37.4 MHz plus 300 ppm is
+       26.72995 ns).
+     - moderate
+     - 26.72 ns in the plan, the grade table and the fast design description.
+     - ``make fast-trial``: clock items; ``make grade-design-check``
+   * - DR-G4
+     - ``BCLK_NOMINAL_PS`` and ``SYMBOL_PS`` kept at 34.0 MHz feed a fast run
+       at 17.0 MBd, 9% under the fast line rate, and the fast workload never
+       measures its own rate (about 48,030 cycles).
+     - moderate
+     - Both constants scale by the factor of DR-G1, and the fast workload is
+       fed at 18.7 MBd.
+     - the workload at 6.6115 ns (``runs/release_3_0_bench.rst``);
+       ``make check-bench-fast``
+   * - DR-G5
+     - The max delay of 6.61 ns is not 7.27 ns divided by 1.1 and rounded to
+       the tighter side, which is 6.60 ns.
+     - minor
+     - The rule is stated as it is: one core period rounded down, as in the
+       base grade. 6.61 ns lies below 7.27 ns and below one fast period.
+     - none needed
+   * - DR-G6
+     - clk_core at 6.6116 ns rounds the exact 6.61157 ns up where 7.2727 ns
+       rounds down, and clk_axi then comes out at 13.2232 ns, past the
+       13.2231 ns of the rule.
+     - minor
+     - 6.6115 ns and 13.2230 ns.
+     - ``make fast-trial``: clock items
+   * - DR-G7
+     - After the settle rule is folded into ``rtl/``, the release 2.1 targets
+       apply its patch a second time and fail, and the bench cases would
+       take release 2.1's RTL for release 2.0's.
+     - minor
+     - Those targets are retired for ``make release-2.1``, and the settle
+       rule's variants apply to ``rtl/``.
+     - ``make release-2.1`` to its DEF checksum; ``make
+       settle-rule-cases``, ``make settle-assertion-case``
+   * - DR-G8
+     - The Gray pointer report held its bound at 7.27 ns and would judge the
+       fast grade against the base bound.
+     - minor
+     - The report takes the bound from the grade table.
+     - ``make script-cases``: the report under ``GRADE=fast`` states 6.61 ns
+   * - DR-G9
+     - ``GRADE=fast`` left in the shell moves the base configuration's SDCs
+       to the fast column, and its port items then fail (11.91 ns against the
+       13.1 ns limit).
+     - moderate
+     - Every mode of the base configuration names the base grade.
+     - sign-off of the base configuration with ``GRADE=fast`` in the
+       environment (``runs/release_3_0.rst``)
+   * - DR-G10
+     - ``make GRADE=fast`` after a base build found every stage up to date and
+       kept the base-constrained netlist and layout.
+     - moderate
+     - The grade is kept in ``build/grade``, which every stage's stamp takes
+       in, so a change of grade builds the stages again.
+     - a stamp run: ``synth.inputs changed`` after ``GRADE=fast``, and no
+       change at the same grade
+   * - DR-G11
+     - "Every fast figure is at least as hard" is false for the maximum port
+       delays as figures (11.91 ns below 13.1 ns). Only the budgets get
+       harder, and only if the neighbours are 10% faster too.
+     - moderate
+     - The plan states it for the budgets and names the neighbours'
+       condition, and the integration notes repeat it.
+     - none needed
+   * - DR-G12
+     - No regular run judged the bench at the fast grade, so a regression of
+       the fast runs alone would land unseen.
+     - moderate
+     - ``make check`` runs the bench under the fast configuration.
+     - ``make check-bench-fast`` in ``make check``
+   * - DR-G13
+     - The fast bench could be run with ``BENCH_PERIOD`` alone, where the
+       workload report takes the base grade's limits.
+     - minor
+     - The verification note gives ``GRADE=fast`` as the one way.
+     - none needed
+   * - DR-G14
+     - The rule did not reproduce the table: no rounding step was given, and
+       clk_axi by the rule is 13.2231 ns, not 13.2230 ns.
+     - minor
+     - The plan gives the steps and derives clk_axi as twice clk_core.
+     - none needed
+   * - DR-G15
+     - "Every clock 10% faster" against the shared 40 ns scan period.
+     - minor
+     - Every functional clock.
+     - none needed
+   * - DR-G16
+     - The list of what the max delay bounds left out the functional mode's
+       idle scan ports.
+     - minor
+     - Completed.
+     - none needed
+   * - DR-G17
+     - The note that 34.0/137.5 of the exact core frequency moves branch 2 is
+       false: at exactly 137.5 MHz branch 2 is 29,410.0001 ps and rounds as
+       before. Only the core period of 7.2727 ns gives 29,409.89 ps.
+     - minor
+     - Reworded, with branch 2's closeness to a rounding step.
+     - none needed
+   * - DR-G18
+     - The bench's picosecond values are rounded up by at most 1 ps, not to
+       the nearest (the core runs at 7,274 and 6,612 ps).
+     - minor
+     - Stated, with the throughput margins that remain at both grades.
+     - none needed
+   * - DR-G19
+     - The bench times that are not scaled were listed only in a run record.
+     - minor
+     - Listed in the verification note, each with why it holds at both
+       grades.
+     - the fast runs of ``runs/release_3_0_bench.rst``; ``make
+       check-bench-fast``
+   * - DR-G20
+     - The integration notes' example read the SDC into a session with no
+       library or design, and did not say that the hand-off SDCs are of the
+       base grade.
+     - minor
+     - A complete session, and the grade of the hand-off files.
+     - none needed
+
+The second reading also worked these through and found them as stated:
+every fast figure against the locked fast limits, the rounding directions
+(periods and minimum input delays down, maximum delays up), hold checks at
+both grades, the shift and capture bounds, the block and line rates (18.906
+against 18.706 MBd at the fast grade, 1.07% margin at both), the bench's
+factor at both grades and the fast branch periods, phases and line rate,
+and the workload's length in core cycles, which is the same at both grades
+(8.088 core cycles a line symbol), so the fast workload repeats the base
+measure in cycles. It left open why the fast workload takes 43,700 cycles
+where the rounding of the core period alone gives about 43,665.

@@ -81,8 +81,8 @@ record                        what it decided
                               (generated from the sign-off run)
 ``release_1_0.rst``           the clean-checkout run of release 1.0 (``271a356``), its
                               verdicts, time, checksums and the release bars
-``release_rebuilds.rst``      releases 1.0 and 1.1 rebuilt from their own commits to their
-                              recorded DEF checksums
+``release_rebuilds.rst``      releases 1.0, 1.1, 2.0 and 2.1 rebuilt from their own commits
+                              to their recorded DEF checksums
 ``release_2_0.rst``           the layout of release 2.0: spare cells and outline, maximum
                               transitions, reset tree, hold at the loads, the routed ECO's
                               limits, the SRAM read clocks, skew bound and setup margin, and
@@ -96,7 +96,8 @@ record                        what it decided
                               the patched RTL and on release 2.0's, the rule variants,
                               coverage and mutants
 ``release_2_1_spares.png``    the spare groups of release 2.0's layout, the cells that release
-                              2.1 uses and its wires (drawn by ``make eco2-picture``)
+                              2.1 uses and its wires (drawn by ``make eco2-picture`` of
+                              ``826dc16``)
 ``release_2_1_signoff.rst``   the clean-checkout run of release 2.1, its verdicts, time,
                               checksums and the release bars
 ``release_3_0_bench.rst``     the bench at both speed grades: the grade factor, the runs at the

@@ -2,7 +2,7 @@ Release 3.0 bench
 =================
 
 Release 3.0 folds release 2.1's settle rule into ``rtl/`` and ``tb/`` and
-defines a second speed grade, with every clock 10% faster (clk_core
+defines a second speed grade, with every functional clock 10% faster (clk_core
 6.6115 ns, bclk 26.72 ns, line rate 18.7 MBd). This record covers the bench
 at both grades: its runs at the base grade against those of release 2.1, its
 runs at the fast grade, and every time in the bench that depends on the

@@ -1,8 +1,7 @@
-Rebuilds of releases 1.0 and 1.1
-================================
+Rebuilds of earlier releases
+============================
 
-From release 2.0 on, ``rtl/`` and ``tb/`` hold release 2.0, and the earlier
-releases are rebuilt from their own commits. ``make release-1.0`` and ``make
+The earlier releases are rebuilt from their own commits. ``make release-1.0`` and ``make
 release-1.1`` clone the project into ``build/release-1.0`` and
 ``build/release-1.1``, check out the release commit, run that commit's own
 layout target there, and compare the DEF with the checksum recorded for the
@@ -38,3 +37,25 @@ Both targets ran again during the work on release 2.1, from the project at
 ``03a7f3c``, one after the other on the same machine. ``make release-1.0``
 took 5.8 min and ``make release-1.1`` 15.2 min, and both printed that the
 DEF checksum matches the record.
+
+Releases 2.0 and 2.1
+--------------------
+
+With release 3.0, ``rtl/`` and ``tb/`` hold release 2.1's function, and
+``make release-2.0`` and ``make release-2.1`` rebuild those releases in the
+same way. Release 2.1's target runs ``make eco2`` of ``826dc16``, which
+builds release 2.0's database and then the metal-only change. Both ran from
+the project at ``c659410``, one after the other, with other layout and
+bench runs beside them on the same machine.
+
+=======  ===========  =============  ====================================================================  =======
+release  commit       target run     DEF sha256                                                            time
+=======  ===========  =============  ====================================================================  =======
+2.0      ``29c94d4``  ``make eco``   ``9dba4cd205d3a7b49970fad559fc694a17f1419680bd33c929c6c80cb2d44b22``  6.7 min
+2.1      ``826dc16``  ``make eco2``  ``876a2ad36488279558929d2b01de1b8c44aa90e283ded9f1aafbee4c9918aa66``  12.1 min
+=======  ===========  =============  ====================================================================  =======
+
+::
+
+    release 2.0: DEF checksum matches the record
+    release 2.1: DEF checksum matches the record
