@@ -8,19 +8,19 @@ singida_dc,bench_profile_switches,12
 singida_dc,bench_repeated_symbols,0
 singida_dc,bench_tag_errors,0
 singida_dc,bench_workload_cycles,43660
-singida_dc,cell_area_um2,708558
+singida_dc,cell_area_um2,708391
 singida_dc,core_area_um2,2.47975e+06
 singida_dc,die_area_um2,2.55077e+06
-singida_dc,excepted_endpoints,17709
+singida_dc,excepted_endpoints,17715
 singida_dc,exceptions,31
-singida_dc,hold_slack_ns,0.062552
+singida_dc,hold_slack_ns,0.068482
 singida_dc,max_delays_ns,7.27
 singida_dc,period_ns,7.2727
-singida_dc,power_mw,81.986
-singida_dc,setup_slack_ns,0.83495
-singida_dc,synth_cells,34389
-singida_dc,timed_endpoints,42393
-singida_dc,wire_length_um,2.2069e+06
+singida_dc,power_mw,82.0879
+singida_dc,setup_slack_ns,0.777897
+singida_dc,synth_cells,34611
+singida_dc,timed_endpoints,42409
+singida_dc,wire_length_um,2.23191e+06
 singida_dc_eco1,bench_cycles_per_symbol,8
 singida_dc_eco1,bench_error_to_write_cycles,7
 singida_dc_eco1,bench_latency_cycles,20
