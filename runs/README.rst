@@ -42,6 +42,21 @@ sign-off of 1.1, all modes and corners          85d3089  0         0       +0.09
 2.1 metal-only change on 2.0's final layout     540e0d9  0         0       +0.10      –         0      1,478,691
 2.1 sign-off, all modes and corners             3feb7d9  0         0       +0.063     –         0      1,478,691
 (setup +0.835)
+3.0 first run, die 0.96 um wider; stopped       8b9d714  –         –       –          –         –      –
+after the tree on the reset tree's edge
+3.0 sign-off timing, trees with both corners    13d1b1c  0         0       +0.081     –         0      –
+(setup +0.794)
+3.0 trees at the slow corner with inverters;    6b9e9a9  –         –       –          –         –      –
+stopped after the tree on 2,968 clock edges     (note)
+3.0 sign-off timing, trees at the slow corner,  6b9e9a9  0         0       +0.070     –         0      –
+skew bound 0.09 ns (setup +0.753)               (note)
+3.0 placement                                   28fd0ac  0         0       −0.66      –         –      1,442,230
+3.0 clock tree                                  28fd0ac  0         0       +0.08      –         –      1,474,104
+3.0 global route                                28fd0ac  0         0       +0.07      15        –      1,478,108
+3.0 detailed route                              28fd0ac  0         0       +0.08      –         0      1,478,108
+3.0 routed ECO                                  28fd0ac  0         0       +0.10      –         0      1,478,524
+3.0 sign-off, all modes and corners             28fd0ac  0         0       +0.068     –         0      1,478,524
+(setup +0.778)
 ==============================================  =======  ========  ======  =========  ========  =====  ===========
 
 Area is the standard cells and SRAMs in the core. The stage figures are those
@@ -57,7 +72,11 @@ commit, whose layout inputs are the same, and the first layout's sign-off
 failed only the figures record. The release 2.1 rows are the slacks that
 the ECO stage printed on its own extraction (``flow/eco_settle.tcl``) and
 the sign-off run from which ``runs/signoff.csv`` was recorded; the stage of
-``540e0d9`` is that of the release commit.
+``540e0d9`` is that of the release commit. The release 3.0 rows are those of
+``runs/release_3_0.rst``. The two runs marked (note) were made with the
+settings of ``6b9e9a9`` changed as their row says (inverters allowed, a skew
+bound of 0.09 ns), which were not committed. The stage rows of ``28fd0ac``
+are of the release layout, whose layout inputs are those of ``6b9e9a9``.
 
 ============================  ===============================================================
 record                        what it decided
