@@ -176,6 +176,16 @@ deskew's ``clockgate$_22``, with 2 ns of setup to spare. Power rises by
 0.1 mW with 222 more synthesized cells (34,611 against release 2.0's 34,389,
 which release 2.1 kept, its change standing in 13 spare cells).
 
+Grade selection
+---------------
+
+The base configuration names the base grade in every mode (design review,
+DR-G9). ``signoff run signoff/singida_dc.toml --only lock,timing`` with
+``GRADE=fast`` in the environment read the base figures on the release
+layout, as the run without it did::
+
+    figures: period_ns=7.2727 setup_slack_ns=0.7779 hold_slack_ns=0.068482 ... max_delays_ns=7.27
+
 What was not run or stays open
 ------------------------------
 

@@ -1,0 +1,57 @@
+Release 3.0 sign-off
+====================
+
+Release 3.0 is commit ``28fd0ac``. We cloned it into a fresh folder, linked
+``build/`` to an empty folder, and ran ``make signoff``: synthesis, every
+layout stage to the routed ECO, the full sign-off run of
+``signoff/singida_dc.toml`` in func, shift and capture at the slow, typical
+and fast corners, the own scripts on that layout and its parasitics, and the
+views. It ended with exit status 0 after 4,117 s (15 cores, layout stages
+at 8 threads), of which the sign-off run took about 1,900 s.
+
+The DEF has sha256
+``ef5f11a01e385ef543b1edeac840f442f82be6555ac4b610ff6673ab0bf91228`` and the
+GDS digest (``scripts/gds_digest.py``) is
+``bf920f8086be8036064f88bf6327f63798ee05e4a1bb8d7174f9f62d4e43167c``, both
+equal to those of the run from which ``runs/signoff.csv`` was recorded
+(``runs/release_3_0.rst``).
+
+::
+
+    PASS  bench        19 of 19 items passed, 1163 s
+    PASS  lvs          10 of 10 items passed, 1442 s
+    PASS  coverage     3 of 3 items passed, 1460 s
+    PASS  power        7 of 7 items passed, 1460 s
+    PASS  drc          3 of 3 items passed, 1824 s
+    PASS  ir           2 of 2 items passed, 1851 s
+    PASS  mutants      2 of 2 items passed, 1899 s
+    PASS  gatesim      24 of 24 items passed, 1903 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS singida_dc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own scripts and the views on the same layout and parasitics:
+
+::
+
+    clock skew (func, slow): 7 of 7 rows within limits
+    gray report (slow): 8 of 8 buses within 1.0 ns spread
+    gate enables (func, fast): 381 gates, setup 5.090 ns, hold 0.226 ns (0 held by the tester), 27 spare gates tied off
+    capture hold (fast): worst 0.068 ns, 0 endpoints below zero
+    launch minus capture over 100 paths: mean 0.140 ns, median 0.137 ns, largest 0.194 ns, smallest 0.053 ns
+    SCAN FLUSH PASS
+    FOUR-STATE PASS
+    COUNTER SATURATION PASS
+    PASS scan/stitched: 5001 of 5001 scan flops on the chains, 54 spare flops and 0 used ones among them
+    PASS spares/count: 513 cells in 27 groups, planned 513 in 27
+    floorplan check: 56 passed, 0 failed
+    VIEWS COMPARE PASS: 336 delay tables, fast below slow in each
+    READ VIEWS PASS
+    VIEWS SDC PASS singida_dc_capture_fast.sdc
+    WORKLOAD REPORT PASS: 9 figures, 12 switches
+
+``runs/exceptions.rst`` is generated from this run (``make
+exceptions-table``): 24 exception lines in three modes cover 17,715 of the
+42,409 timed endpoints.
