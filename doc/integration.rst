@@ -49,16 +49,16 @@ Metal1 to Metal5 over the whole outline, and the chip can route no signal
 across the block below TopMetal1. TopMetal1 inside the block holds only the
 supply stripes, and TopMetal2 is left to the chip.
 
-Release 2.0 is laid out afresh, and its outline follows from its own netlist
-and its spare cells at 53% starting utilization (specification, section
-Floorplan). The table gives it beside release 1.0. Release 2.0's figures are
-those of the layout of commit ``24c39fb``, read from its LEF view and its
-final DEF, and the LEF view of the release layout gives the same outline,
-obstructions, pin shapes and pin centres. Its 268 signal pins are release
-1.0's ports, on the same edges and in the same order.
+Release 3.0 keeps the outline of release 2.0, which its floorplan takes as
+a fixed size rather than from the netlist (Release 3.0 layout, Outline). The
+table gives it beside release 1.0. The figures of release 3.0 were read from
+its LEF view and its final DEF. The size, obstructions and every pin and
+supply shape of its LEF view are those of release 2.0's, and only the
+antenna data differ. Its 268 signal pins are release 1.0's ports, on the
+same edges and in the same order.
 
 ==========================  =========================  =========================  ==============
-item                        release 1.0                release 2.0                source
+item                        release 1.0                release 3.0                source
 ==========================  =========================  =========================  ==============
 outline (um)                2,123.04 by 1,179.36       2,142.24 by 1,190.70       views
 outline area                2.504 mm2                  2.551 mm2                  views
@@ -76,7 +76,7 @@ pin shapes                  Metal2 0.20 by 0.72 um     the same                 
                             and west
 ==========================  =========================  =========================  ==============
 
-In release 2.0's final DEF the signal and clock nets have wires on Metal2 to
+In release 3.0's final DEF the signal and clock nets have wires on Metal2 to
 Metal5 and on no other layer, and they reach Metal1 only through vias at the
 cell pins.
 
@@ -86,7 +86,7 @@ and west edges from south to north. The groups along each edge are these,
 with coordinates from the lower left corner of the outline.
 
 ===========  ==========================================================  =====================  =====================  =======
-edge         ports, in order                                             release 1.0 (um)       release 2.0 (um)       pitch
+edge         ports, in order                                             release 1.0 (um)       release 3.0 (um)       pitch
 ===========  ==========================================================  =====================  =====================  =======
 north        ``test_mode``, ``scan_en``, ``scan_in[7:0]``,               x 500.2 to 571.7       x 504.5 to 576.0       4.2
              ``scan_out[7:0]``
@@ -112,10 +112,11 @@ lanes 1 and 2 lie next to each other, so the rows of branches 1 and 2 are
 only 27 um apart. The east row is centred on the core. On the north edge
 the scan row is centred a quarter of the core width from its west end, and
 the AXI row on the east column of the core, where the AXI slave and the
-registers sit. Every group of release 2.0 keeps its place in the core and
-so moves with it, by 1.6 um (branch 3) to 9.7 um (branch 0). The decision
-row on the east edge moves 5.5 to 5.9 um north, and the edge itself
-19.20 um east.
+registers sit. Against release 1.0 every group keeps its place in the core
+and so moves with it, by 1.6 um (branch 3) to 9.7 um (branch 0). The
+decision row on the east edge moves 5.5 to 5.9 um north, and the edge itself
+19.20 um east. The pin order file of release 3.0 is that of release 2.0,
+byte for byte.
 
 The block does not read 24 of its AXI inputs (``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:14]`` and ``s_axi_wstrb[3:2]``).
@@ -152,14 +153,14 @@ the supply voltage of that corner.
 =========================  ==============================================  ==========
 figure                     value                                           source
 =========================  ==============================================  ==========
-power at the workload      82.0 mW                                         sign-off
+power at the workload      82.1 mW                                         sign-off
 corner                     typical, 1.20 V, 25 C, functional mode          sign-off
 activity                   the testbench's workload run on the final       sign-off
                            netlist (322.5 us, clk_core at 7.274 ns),
                            without cell delays (glitches not counted)
-current from VDD           68.3 mA, the power over 1.20 V                  sign-off
+current from VDD           68.4 mA, the power over 1.20 V                  sign-off
 of the power: SRAMs        34.9 mW                                         sign-off
-of the power: clock tree   10.9 mW                                         sign-off
+of the power: clock tree   10.8 mW                                         sign-off
 leakage                    0.01 mW                                         sign-off
 =========================  ==============================================  ==========
 
@@ -172,20 +173,21 @@ belongs to the part of the chip.
 ======  ========================  =====================  ==========================  ==========
 rail    drop in block             share of the 3%        left to the chip            source
 ======  ========================  =====================  ==========================  ==========
-VDD     0.134% (1.60 mV)          4.5% of the budget     2.87% (34.4 mV at 1.20 V)   sign-off
-VSS     0.060% (0.71 mV)          2.0% of the budget     2.94% (35.3 mV at 1.20 V)   sign-off
+VDD     0.070% (0.83 mV)          2.3% of the budget     2.93% (35.2 mV at 1.20 V)   sign-off
+VSS     0.052% (0.62 mV)          1.7% of the budget     2.95% (35.4 mV at 1.20 V)   sign-off
 ======  ========================  =====================  ==========================  ==========
 
-The worst VDD drop is at an inverter near (797, 967) um, and the worst VSS
-drop at an inverter near (1,128, 133) um. The drop was computed at the
-workload power only. No dynamic drop and no current density were judged.
+The worst VDD drop is at an antenna diode on a data input of coefficient
+bank 0, near (1,029, 1,036) um, and the worst VSS drop at a clk_core leaf
+buffer near (937, 457) um. The drop was computed at the workload power only.
+No dynamic drop and no current density were judged.
 
 Fill and density
 ----------------
 
 The block is filled with filler cells only. Each empty site of the
-standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 260,789
-in all (9,546 and 251,243), counted in the final DEF. The block has no decap
+standard cell rows holds an ``sg13g2_fill_1`` or ``sg13g2_fill_2``, 260,864
+in all (9,604 and 251,260), counted in the final DEF. The block has no decap
 cells and no metal, via or active fill, because the flow does not run the
 density fill step. The final DEF has no fill shapes.
 
