@@ -224,13 +224,13 @@ functional SDC of the block does, with a generated clock on the
 ``clk_axi_out`` pin of the block instance, from ``clk_core``, with
 ``-edges {1 2 5}``.
 
-Inside the block 2,850 of the 4,945 registers of the netlist sit behind
+Inside the block 2,850 of the 4,947 registers of the netlist sit behind
 latch-based clock gates (``sg13g2_slgcp_1``), 381 gates in all (gating
 census, gate-enable report). The layout adds 54 spare flops, which are not
 gated, and 27 spare clock gates on the clk_core tree with their enables tied
 low. The gates of the RTL (the AXI slave, the register file, the branch
 writers and the event counters), those that synthesis inferred and the spare
-gates all take ``scan_en`` on their test enable (session). They are
+gates all take ``scan_en`` on their test enable (final DEF). They are
 therefore all open in scan shift, and follow their functional enables in
 capture. The clk_axi gate alone takes ``test_mode``, and is held open in all
 of test mode.
@@ -255,20 +255,20 @@ unless the row says otherwise.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mean (ns)  range (ns)        source
 ==========================  ======  =========  ================  ==============================
-clk_core                    slow    1.544      1.561 to 1.760    sign-off, skew report
-clk_core                    fast    0.670      0.673 to 0.766    sign-off, skew report
-clk_axi (registers)         slow    1.580      1.616 to 1.680    sign-off, skew report
-clk_axi (registers)         fast    0.690      0.706 to 0.734    sign-off, skew report
-bclk0                       slow    0.994      1.017 to 1.057    sign-off, skew report
-bclk0                       fast    0.405      0.408 to 0.440    sign-off, skew report
-bclk1                       slow    1.103      1.140 to 1.188    sign-off, skew report
-bclk1                       fast    0.455      0.456 to 0.494    sign-off, skew report
-bclk2                       slow    0.955      0.968 to 1.020    sign-off, skew report
-bclk2                       fast    0.402      0.399 to 0.428    sign-off, skew report
-bclk3                       slow    0.846      0.877 to 0.923    sign-off, skew report
-bclk3                       fast    0.367      0.366 to 0.396    sign-off, skew report
-clk_scan (shift, capture)   slow    1.544      1.518 to 1.760    sign-off, skew report
-clk_scan (shift, capture)   fast    0.670      0.614 to 0.766    sign-off, skew report
+clk_core                    slow    1.502      1.476 to 1.689    sign-off, skew report
+clk_core                    fast    0.661      0.642 to 0.739    sign-off, skew report
+clk_axi (registers)         slow    1.499      1.533 to 1.601    sign-off, skew report
+clk_axi (registers)         fast    0.654      0.667 to 0.697    sign-off, skew report
+bclk0                       slow    0.957      0.995 to 1.046    sign-off, skew report
+bclk0                       fast    0.396      0.410 to 0.436    sign-off, skew report
+bclk1                       slow    1.077      1.119 to 1.177    sign-off, skew report
+bclk1                       fast    0.439      0.457 to 0.475    sign-off, skew report
+bclk2                       slow    0.828      0.865 to 0.924    sign-off, skew report
+bclk2                       fast    0.348      0.359 to 0.382    sign-off, skew report
+bclk3                       slow    0.900      0.927 to 0.986    sign-off, skew report
+bclk3                       fast    0.366      0.380 to 0.399    sign-off, skew report
+clk_scan (shift, capture)   slow    1.501      1.476 to 1.689    sign-off, skew report
+clk_scan (shift, capture)   fast    0.658      0.622 to 0.739    sign-off, skew report
 ==========================  ======  =========  ================  ==============================
 
 ``clk_axi_out`` drives no register inside the block, and has no register
@@ -281,8 +281,8 @@ arcs on ``clk_core`` and each bclk, for a clock tree tool that reads them.
 ==========================  ======  =========  ================  ==============================
 clock                       corner  mid (ns)   early to late     source
 ==========================  ======  =========  ================  ==============================
-clk_axi_out from clk_core   slow    1.683      1.599 to 1.767    session
-clk_axi_out from clk_core   fast    0.730      0.694 to 0.767    session
+clk_axi_out from clk_core   slow    1.639      1.557 to 1.721    session
+clk_axi_out from clk_core   fast    0.697      0.662 to 0.732    session
 ==========================  ======  =========  ================  ==============================
 
 Port budgets
@@ -338,16 +338,16 @@ is margin of the block, not a budget that the master may use.
 =====================  ==========  ============  ============  ==========
 check                  budget      slack, slow   slack, fast   source
 =====================  ==========  ============  ============  ==========
-AXI inputs, setup      7.3 ns max  +3.583 ns     +5.688 ns     session
-AXI inputs, hold       0.0 ns min  +0.326 ns     +0.100 ns     session
-AXI outputs, setup     7.3 ns max  +5.331 ns     +6.347 ns     session
-AXI outputs, hold      0.0 ns min  +0.314 ns     +0.094 ns     session
+AXI inputs, setup      7.3 ns max  +3.476 ns     +5.657 ns     session
+AXI inputs, hold       0.0 ns min  +0.377 ns     +0.113 ns     session
+AXI outputs, setup     7.3 ns max  +5.986 ns     +6.599 ns     session
+AXI outputs, hold      0.0 ns min  +0.301 ns     +0.100 ns     session
 =====================  ==========  ============  ============  ==========
 
 Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
 for setup and 0.05 ns for hold taken out, the AXI outputs settle at
-most 1.70 ns after the rising edge (7.03 ns less the setup slack, slow
-corner) and change at least 0.14 ns after it (the hold slack plus 0.05 ns,
+most 1.04 ns after the rising edge (7.03 ns less the setup slack, slow
+corner) and change at least 0.15 ns after it (the hold slack plus 0.05 ns,
 fast corner).
 
 Constraints and views
