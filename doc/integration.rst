@@ -649,19 +649,19 @@ chain  flops  spare flops  lockup latches  from          to
 =====  =====  ===========  ==============  ============  =============
 0      625    2            2               scan_in[0]    scan_out[0]
 1      625    12           0               scan_in[1]    scan_out[1]
-2      625    6            0               scan_in[2]    scan_out[2]
-3      625    8            2               scan_in[3]    scan_out[3]
-4      624    6            0               scan_in[4]    scan_out[4]
-5      625    4            2               scan_in[5]    scan_out[5]
-6      625    10           2               scan_in[6]    scan_out[6]
+2      625    6            2               scan_in[2]    scan_out[2]
+3      626    8            0               scan_in[3]    scan_out[3]
+4      625    6            0               scan_in[4]    scan_out[4]
+5      625    6            2               scan_in[5]    scan_out[5]
+6      625    8            2               scan_in[6]    scan_out[6]
 7      625    6            0               scan_in[7]    scan_out[7]
 =====  =====  ===========  ==============  ============  =============
 
-The chains are those of the final layout, 4,999 flops and 8 lockup latches,
+The chains are those of the final layout, 5,001 flops and 8 lockup latches,
 read by the chain script of the project and shifted through in a simulation
 of the final netlist (scan flush). The flops include the 54 spare flops,
 which shift like the others. A lockup latch adds no shift cycle, so a full
-load or unload takes 625 pulses.
+load or unload takes 626 pulses, the length of chain 3.
 
 Each tester step has an SDC.
 
@@ -690,8 +690,8 @@ Capture:
 * Stop ``clk_core`` low and set ``scan_en`` to 0, with ``test_mode`` kept
   at 1. The ``scan_en`` tree has no timing in any SDC, since each mode holds
   it by case analysis. With the case analysis taken off, we measured its
-  longest path, from the port to the scan enable of a flop, at 6.26 ns at
-  the slow corner and 2.38 ns at the fast corner (session), and one shift
+  longest path, from the port to the scan enable of a flop, at 6.29 ns at
+  the slow corner and 2.37 ns at the fast corner (session), and one shift
   period between the change and the next pulse is enough.
 * Set the functional inputs, the resets and ``scan_in``, strobe the outputs,
   and give the capture pulses. The capture SDC bounds each path from an
@@ -704,10 +704,11 @@ Capture:
 
 The capture SDC times the crossings of the functional mode as paths within
 one clock, since all flops then run on clk_scan. Sign-off met hold in
-capture with at least +0.063 ns at the fast corner (sign-off). The capture
-hold report of the project finds the same worst slack, at one of the
-crossings, the first stage of the overflow synchronizer of branch 0
-(capture hold report).
+capture with at least +0.068 ns at the fast corner (sign-off). The capture
+hold report of the project finds the same worst slack, at an address input
+of coefficient bank 0, and +0.075 ns at the worst of the crossings, the
+first stage of the write pointer synchronizer of branch 3 (capture hold
+report).
 
 SRAM pins tied inside
 ---------------------
@@ -761,7 +762,7 @@ What the views leave out
   drop, current density or electromigration was judged.
 * The power figure is for the typical corner only, and leaves out glitches.
 * The final netlist was proved equal to the synthesized one. The synthesized
-  netlist was proved equal to the RTL except at 696 of 17,375 compare points,
+  netlist was proved equal to the RTL except at 697 of 17,381 compare points,
   which rest on 64 random runs of 20,000 cycles. Both comparisons held
   ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 * The slow and fast SPEF are the kit's nominal extraction with the
