@@ -771,11 +771,11 @@ What the views leave out
 Releases
 --------
 
-Each earlier release is a commit of the project. ``make release-1.0``,
-``release-1.1``, ``release-2.0`` and ``release-2.1`` rebuild the layout of
-each from its own commit and compare the DEF with the checksum of its
-record. The run records (``runs/``) hold the sign-off run and the figures of
-every release.
+Each release is a commit of the project, and the run records (``runs/``)
+hold the sign-off run and the figures of every release. ``make
+release-1.0``, ``release-1.1``, ``release-2.0`` and ``release-2.1`` rebuild
+the layout of each earlier release from its own commit and compare the DEF
+with the checksum of its record.
 
 =======  ===========  ============================================================
 release  commit       content
@@ -787,24 +787,42 @@ release  commit       content
                       27 groups of spare cells, and a new layout
 2.1      ``826dc16``  the settle rule of the snapshot valid bits, laid in metal
                       alone on release 2.0's layout with 13 spare cells
-3.0                   the function of release 2.1 in the RTL, on a new layout in
-                      which every spare cell is unused again
+3.0      ``28fd0ac``  the settle rule in the RTL, on a new layout of every layer
+                      with release 2.0's outline, pins, floorplan, power grid and
+                      spare groups, every spare cell unused again
 =======  ===========  ============================================================
 
-Release 2.1 moved nothing that the chip sees. No cell was added, removed,
-moved or resized, and sign-off's frozen check found ports, pin shapes, pin
-order, outline, clock tree and base layers equal to release 2.0's final
-DEF. Its LEF and pin-order views are byte for byte those of release 2.0,
-and its timing views differ from release 2.0's by at most 6 ps in the slow
-view and 2 ps in the fast one. Its sign-off run gave release 2.0's clock
-arrivals, skew and hold slack, setup slack within 0.1 ps and power within
-0.01 mW, with 10 more timed endpoints, so every figure of these notes holds
-for both releases.
+Release 3.0 is the one described in these notes. For the chip it changes
+the following against releases 2.0 and 2.1:
 
-At the ports and registers release 2.1 differs from release 2.0 only after a
-branch leaves the sum by its enable, through the settle rule (see Driving
-the enables), and with ``BRANCH_EN`` held at 0xF not at all. Release 3.0
-keeps release 2.1's function at the ports and registers.
+* The outline, the pin shapes and centres, the pin order and the supply
+  stripes are those of release 2.0, so the block takes the same place in
+  the chip (see Outline and pins).
+* Every other view is new, since every layer was laid out again: the GDS,
+  the netlist, both Liberty views, both SPEF files, the six SDCs and the
+  antenna data of the LEF. The SDCs take their reference registers from
+  the new layout, so the views of one release must be used together.
+* The clock trees were built with the slow corner alone (Release 3.0 layout,
+  The gated launch branch). The mean insertion delay of clk_core is
+  1.502 ns at the slow corner and 0.661 ns at the fast one, 0.04 ns and
+  0.01 ns below release 2.0's, and the chip must balance to the figures of
+  Clocks.
+* At the ports and registers release 3.0 behaves as release 2.1. Under the
+  settle rule the first switch after a branch leaves the sum marks no
+  snapshot valid, and ``STATUS[15:8]`` reads as Driving the enables gives
+  it. With ``BRANCH_EN`` held at 0xF nothing differs from release 2.0. The
+  twelve bench runs at the base grade give release 2.1's logs line for line
+  (Release 3.0 bench).
+* The constraints, the project's scripts and sign-off carry a base and a
+  fast speed grade (see Speed grades). Release 3.0 is signed off at the base
+  grade only. Sign-off's timing checks of its layout under the fast grade's
+  limits passed with +0.117 ns of setup at the slow corner, which is no
+  sign-off of that grade (Release 3.0 at the fast grade).
+
+Release 2.1 moved nothing that the chip sees. Its LEF and pin-order views
+are those of release 2.0 byte for byte, and its timing views differ from
+release 2.0's by at most 6 ps. At the ports and registers it differs from
+release 2.0 only after a branch leaves the sum by its enable.
 
 Sources
 -------
