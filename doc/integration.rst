@@ -33,13 +33,11 @@ workload report      ``singida_dc_workload.rst``                 the workload ru
 ===================  ==========================================  ============================================
 
 Each figure below names its source in a short form, and the last section
-says what each source was. All come from the layout of release 2.0 (commit
-``29c94d4``, RTL ``e69b1da``): its sign-off run, the views written from it,
-the project's scripts on it, and OpenROAD sessions of ours on its final DEF
-with the sign-off parasitics. They hold for release 2.1 as well (see
-Releases). Release 3.0 is laid out afresh, and its layout is not yet
-described here. The release 1.0 columns of the outline and pin tables come
-from the views and sign-off run of release 1.0 (commit ``9f1f60e``).
+says what each source was. All come from the layout of release 3.0 (commit
+``28fd0ac``): its sign-off run, the views written from it, the project's
+scripts on it, and OpenROAD sessions of ours on its final DEF with the
+sign-off parasitics. The release 1.0 columns of the outline and pin tables
+come from the views and sign-off run of release 1.0 (commit ``9f1f60e``).
 
 Outline and pins
 ----------------
@@ -830,28 +828,30 @@ Sources
 ==============  ============================================================================
 source          what was run
 ==============  ============================================================================
-sign-off        ``signoff run signoff/singida_dc.toml --record`` at commit ``29c94d4`` (RTL
-                ``e69b1da``), in a development checkout, on the layout that ``make eco``
-                built there from synthesis on, whose layout inputs are those of commit
-                ``be0ba51`` (final DEF of sha256 ``9dba4cd2...``). It ran the modes func,
-                shift and capture at the slow, typical and fast corners and passed, with
-                the figures of its report
-views           the views that ``make views`` wrote in that checkout from that layout and
-                the parasitics of that sign-off run
+sign-off        ``make signoff`` in a clean checkout of commit ``28fd0ac``, which ran
+                synthesis, every layout stage to the routed ECO (final DEF of sha256
+                ``ef5f11a0...``) and ``signoff run signoff/singida_dc.toml`` on that
+                layout. It ran the modes func, shift and capture at the slow, typical
+                and fast corners and passed, with the figures of its report (Release 3.0
+                sign-off)
+views           the views that the same run wrote from that layout and the parasitics
+                of its sign-off. Release 2.0's LEF view and pin order file, against
+                which Outline and pins compares them, are those written from release
+                2.0's layout (final DEF of sha256 ``9dba4cd2...``)
 skew report     the project's clock skew script on that layout with the parasitics of
-                that sign-off run (``make own-scripts`` in that checkout), functional and
-                shift modes
-gate-enable     the project's clock gate enable script in that run of the project
-report          scripts (``make gate-enables``)
-gating census   the Clock-gating census record, from the register record of synthesis
-                of RTL ``e69b1da``, with the spare cells of release 2.0
-capture hold    the project's capture hold script in that run of the project scripts
-report          (``make capture-hold``)
-scan flush      the chain script and the shift simulation of the final netlist in that
-                run of the project scripts (``make scan-flush``)
+                that sign-off run, in the same run, functional and shift modes
+gate-enable     the project's clock gate enable script in the same run, on that layout
+report          and its sign-off parasitics
+gating census   our run of the project's clock-gating census on the register record of
+                that run's synthesis, with the spare cells of its final DEF
+capture hold    the project's capture hold script in the same run, on that layout and
+report          its sign-off parasitics
+scan flush      the chain script and the shift simulation of the final netlist in the
+                same run
 bench           the ``reset_core`` run of the testbench within that sign-off run
-final DEF       our count of cells and nets in the final DEF of that layout
+final DEF       our count of cells and nets in the final DEF of that layout, and our
+                trace of each clock gate's test enable back to its port
 session         our OpenROAD sessions on the final DEF of that layout, with that run's
-                sign-off parasitics and the functional SDC, one corner a session, clocks
-                propagated
+                sign-off parasitics and the functional SDC of ``28fd0ac``, one corner a
+                session, clocks propagated
 ==============  ============================================================================
