@@ -803,8 +803,8 @@ the following against releases 2.0 and 2.1:
 * The clock trees were built with the slow corner alone (Release 3.0 layout,
   The gated launch branch). The mean insertion delay of clk_core is
   1.502 ns at the slow corner and 0.661 ns at the fast one, 0.04 ns and
-  0.01 ns below release 2.0's, and the chip must balance to the figures of
-  Clocks.
+  0.01 ns below release 2.0's (sign-off of each release), and the chip must
+  balance to the figures of Clocks.
 * At the ports and registers release 3.0 behaves as release 2.1. Under the
   settle rule the first switch after a branch leaves the sum marks no
   snapshot valid, and ``STATUS[15:8]`` reads as Driving the enables gives
