@@ -55,3 +55,33 @@ The own scripts and the views on the same layout and parasitics:
 ``runs/exceptions.rst`` is generated from this run (``make
 exceptions-table``): 24 exception lines in three modes cover 17,715 of the
 42,409 timed endpoints.
+
+Test command
+------------
+
+``.ci/run`` on a fresh clone of ``689227f`` (release 3.0 with its records),
+with an empty ``HOME`` and only ``PATH`` in the environment, passed in
+1,265 s. It ran the bench with coverage and mutants at the base grade
+(``bench`` 821 s, ``mutants`` done at 1,084 s) beside the other steps, the
+bench at the fast grade, the grade's design descriptions, the bench with the
+RTL's assertions and its case, the counter saturation run, the flow through
+placement with its checks, both proofs and the early sign-off::
+
+    GRADE DESIGN PASS: signoff/singida_dc_fast.design.json is current for grade fast
+    SIGNOFF PARTIAL singida_dc_fast (not signed off): 3 passed; ...
+    BENCH WITH ASSERTIONS PASS
+    COUNTER SATURATION PASS
+    floorplan check: 56 passed, 0 failed
+    EQUIVALENCE PASS
+    EQUIVALENCE PASS
+    PASS  mutants      2 of 2 items passed, 1084 s
+
+The two bench checks of sign-off run side by side in it, which slows both,
+and the whole command took about a minute over the 20 minutes it aims at.
+
+Earlier releases
+----------------
+
+``make release-2.0`` and ``make release-2.1`` rebuilt those releases from
+``29c94d4`` and ``826dc16`` to their recorded DEF checksums
+(``runs/release_rebuilds.rst``).
