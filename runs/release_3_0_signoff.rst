@@ -56,6 +56,14 @@ The own scripts and the views on the same layout and parasitics:
 exceptions-table``): 24 exception lines in three modes cover 17,715 of the
 42,409 timed endpoints.
 
+Release bars
+------------
+
+``signoff run signoff/singida_dc.toml --release`` on the same layout, in a
+folder of its own, ended in SIGNOFF PASS with ``release`` true in its
+report, after 2,140 s. Nothing of release 3.0 stands in ``signoff/pending``;
+the one row there is the project's own (the timing views' exceptions).
+
 Test command
 ------------
 
