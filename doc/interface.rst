@@ -46,7 +46,8 @@ clock.
 
 A branch's tag must be the same on every symbol of a frame. A frame is at
 least 400 symbols long, and the skew between any two branches is at most 192
-symbols.
+symbols on every symbol, bursts included, so a branch may run ahead of its
+average rate only by what its skew leaves below 192 symbols.
 
 Decision outputs
 ~~~~~~~~~~~~~~~~
@@ -170,7 +171,9 @@ bits   content
 19:16  branch b in reset, as the core sees it
 23:20  branch b is enabled, outside the sum, and holds a start of
        frame at its head (while not aligned or joining), from the cycle
-       after the write that enables it
+       after the write that enables it. In the first core cycle in which
+       a branch reset is seen, the bit still shows the held marker, which
+       the reset empties at the end of that cycle.
 27:24  IN_SUM: branch b is in the sum, as the deskew decided at its
        last decision edge. Zero while not aligned.
 =====  ==========================================================
@@ -199,21 +202,22 @@ Alignment. At the registers and ports they are seen as follows.
   edges are edges of ``clk_axi_out``, so a write taken two core cycles before
   one is the last that it sees. ``IN_SUM`` changes at decision edges, and
   when alignment drops.
-* Disabling a branch of the sum changes nothing at the ports except the
-  values of the decisions. Lane b's share of the output is zero from the
-  eighth set committed under the write. Disabling the last branch of the sum
-  drops alignment (``STATUS[0]``), and the output stops until the enabled
-  branches align.
+* Disabling a branch of the sum changes the values of the decisions. If it was
+  the latest branch of the sum, ``out_valid`` then rises once a slot until the
+  others' lead on it has drained (plan, Joining). Lane b's share of the output
+  is zero from the eighth set committed under the write. Disabling the last
+  branch of the sum drops alignment (``STATUS[0]``), and the output stops
+  until the enabled branches align.
 * A joining branch enters the sum at the first set of the sum that carries a
   start of frame while the branch holds its own. ``out_valid`` can pause
   while the sum waits for it, for as many symbols as the branch lags, and
   each symbol still leaves 20 cycles after its issue. The decision of the
   join set leaves 28 cycles after the decision edge that sets ``IN_SUM[b]``.
-* The sum waits for a joining branch without a marker, such as one that
-  lags the sum, only if the branch is out of reset and at least 200 entries
-  have been written to its buffer since its last marker, counting those
-  popped and those still buffered. A branch in reset, or one whose marker of
-  the frame has just gone by, is passed over with no pause and no time-out.
+* The sum waits for a joining branch without a marker, such as one that lags
+  the sum, only if the branch is out of reset and the entries popped from its
+  buffer since its last marker, plus its occupancy in slot cycle 6, are at
+  least 200. A branch in reset, or one whose marker of the frame has just gone
+  by, is passed over with no pause and no time-out.
 * If the sum gives up waiting, TIMEOUT counts one for each branch that it
   waited for, and its ``BRANCH_EN`` bit is cleared at that decision edge. A
   read taken at a later edge returns the bit at 0 and TIMEOUT advanced.

@@ -420,17 +420,20 @@ Joining
 Branch b is joining while ``BRANCH_EN[b]`` is 1 and ``IN_SUM[b]`` is 0. Its
 reader searches as a reader does while not aligned. A head that is not a start
 of frame is popped at once, and a start of frame is held. A held start of
-frame is released (popped, and the search goes on) when the branch's own
-occupancy is above 200 entries in any cycle, and this counts a time-out.
+frame is released (popped, and the search goes on), which counts a time-out,
+when the branch's own occupancy is above 200 entries in any cycle, except in
+slot cycle 7 before a decision edge whose set takes the branch, where it joins
+or aligns with no time-out.
 
 Each branch also counts the entries popped from its buffer since it last
 popped a start of frame, up to 200. The count runs in every state, and a start
 of frame restarts it at zero whether it is committed, released or drained. The
 count is held at 200 while the branch is in reset and after ``rst_n``. The
-count plus the branch's occupancy in slot cycle 6 is its distance, the
-entries written to its buffer since its last marker, whether popped since or
-still buffered. A distance of 200 or more therefore means that no marker of
-the branch has gone by in its last 200 entries.
+count plus the branch's occupancy in slot cycle 6 is its distance. It leaves
+out the head, a fetch under way and writes not yet through the pointer
+synchronizer, so it can lie a few entries below the entries written since the
+marker. A distance of 200 or more therefore means that no marker of the branch
+has gone by in its last 200 entries.
 
 The sum takes its joining branches at a marker set, a decision edge at which
 the set of S would be committed and carries a start of frame. Each joining
@@ -446,12 +449,13 @@ branch is then judged by its head in slot cycle 7 and by its distance.
    its start of frame, the set is committed with all joining branches that
    hold one. This set is their join set. Their heads are popped with those of
    S, and their ``IN_SUM`` bits are set at that edge.
-#. If a branch of S holds more than 200 entries in slot cycle 6 before a
-   decision edge at which the set still waits, the set is committed at that
-   edge with the joining branches that hold a start of frame. Each branch that
-   the set waited for counts one time-out, and the block clears its
-   ``BRANCH_EN`` bit at that edge, so it returns to disabled. It stays
-   disabled until software writes the bit to 1 again.
+#. If a branch of S that stays in the sum at that edge holds more than 200
+   entries in slot cycle 6 before a decision edge at which the set still
+   waits, the set is committed at that edge with the joining branches that
+   hold a start of frame. Each branch that the set waited for counts one
+   time-out, and the block clears its ``BRANCH_EN`` bit at that edge, so it
+   returns to disabled. It stays disabled until software writes the bit to 1
+   again.
 
 The branches of S are not popped during a wait, so their occupancy cannot
 fall from cycle 6 to cycle 7. An entry that takes one past 200 in slot cycle
@@ -570,7 +574,10 @@ TIMEOUT       every held start of frame released above 200 entries, and
               every joining branch given up at a marker set (counted at D+1
               for a give-up at D)
 OVERFLOW<b>   every symbol dropped by writer b, in any state
-BRESET<b>     every reset of branch b seen by the core, in any state
+BRESET<b>     every reset of branch b seen by the core, in any state. The core
+              sees every branch in reset after ``rst_n``, so a branch reset
+              that is low at edge 3 of the release (integration notes, Resets
+              and the first AXI transfer) is not counted.
 SETS          sets issued
 ============  ==============================================================
 
