@@ -685,7 +685,7 @@ check:
 	test $$steps -eq 0 && test $$status -eq 0
 
 check-steps:
-	$(MAKE) --no-print-directory grade-design-check check-bench-fast bench-four-state bench-four-state-case counter-saturation \
+	$(MAKE) --no-print-directory grade-design-check check-bench-fast bench-four-state bench-four-state-case release-time-case counter-saturation \
 	    flow-check floorplan-check equivalence equivalence-placed early
 
 check-bench:
@@ -904,6 +904,24 @@ bench-four-state-case:
 	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(BENCH_CASE)/runs/registers.log | tail -1)" = "BENCH PASS"
 	@echo "bench four-state case: the registers run failed on the RTL's assertion alone"
 
+# The bench's search for a reset release clear of every clock edge must fail
+# the run when it finds none: with a guard of 20 ns on each side of every
+# branch clock edge no time is clear (tests/cases/release_time_no_room.patch),
+# and reset_core, whose release uses the search, must end in BENCH FAIL on
+# that message.
+.PHONY: release-time-case
+RELEASE_TIME_CASE = $(CASES_OUT)/release_time
+
+release-time-case:
+	rm -rf $(RELEASE_TIME_CASE) && mkdir -p $(RELEASE_TIME_CASE)/copy
+	cp -r rtl tb $(RELEASE_TIME_CASE)/copy/
+	patch -s -d $(RELEASE_TIME_CASE)/copy -p1 < tests/cases/release_time_no_room.patch
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state BENCH_TESTS=reset_core \
+	    BENCH_OUT=$(abspath $(RELEASE_TIME_CASE))/runs SCRIPT_RTL_DIR=$(RELEASE_TIME_CASE)/copy > $(RELEASE_TIME_CASE)/make.log 2>&1
+	grep -q 'BENCH ERROR .*release_time: no release clear of every clock edge' $(RELEASE_TIME_CASE)/runs/reset_core.log
+	test "$$(grep '^BENCH \(PASS\|FAIL\)' $(RELEASE_TIME_CASE)/runs/reset_core.log | tail -1 | cut -d" " -f1-2)" = "BENCH FAIL"
+	@echo "release time case: reset_core failed when no release time was clear of the clock edges"
+
 $(BENCH_OUT)/%.log: SRAM_MODELS := $(BENCH_SRAM_MODEL)
 $(BENCH_OUT)/%.log:
 	cd $(SCRIPT_RTL_DIR) && $(call simulate_cells,$(BENCH_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD),singida_dc_tb,1,1) \
@@ -962,6 +980,7 @@ script-cases:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) four-state SCRIPTS_OUT=$(CASES_OUT)/four_state SCRIPT_RTL_DIR=$(CASES_OUT)/rtl
 	grep -q 's_axi_bvalid is unknown' $(CASES_OUT)/four_state/four_state.log
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-four-state-case
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) release-time-case
 	@echo "script cases: every check failed on its bad input"
 
 # A SEQGAP counter that wraps past 0xFFFF must fail the counter saturation run.

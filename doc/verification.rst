@@ -881,6 +881,15 @@ output changes. The ``registers`` run then ends with BENCH PASS from the
 bench's own checks and still fails, on ``issue_held_for_slot``. The case is
 part of ``make check`` and of ``make script-cases``, and takes about 2 s.
 
+``release_time`` searches in steps of 737 ps for a reset release clear of
+every clock edge, and fails the run if 2,000 steps find none. ``make
+release-time-case`` widens the guard to 20 ns either side of each branch
+clock edge (``tests/cases/release_time_no_room.patch``), so that no time is
+clear, and the ``reset_core`` run must then end in BENCH FAIL on that
+message. It is part of ``make check`` and of ``make script-cases``. No run of
+either grade reaches the limit (``make bench-four-state`` at both grades on
+``tb/`` of this change, all twelve runs BENCH PASS).
+
 Weak points
 -----------
 

@@ -2528,7 +2528,8 @@ module singida_dc_tb;
     end
   endtask
 
-  // a release time between two edges of every clock, at least this far ahead
+  // a release time between two edges of every clock, at least this far
+  // ahead; a search that finds none fails the run
   function automatic longint release_time(longint after_ps);
     longint candidate;
     candidate = after_ps;
@@ -2544,6 +2545,7 @@ module singida_dc_tb;
       if (clear) return candidate;
       candidate += 737;
     end
+    fail($sformatf("release_time: no release clear of every clock edge in 2000 tries after %0d ps", after_ps));
     return candidate;
   endfunction
 
