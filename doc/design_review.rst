@@ -876,4 +876,6 @@ factor at both grades and the fast branch periods, phases and line rate,
 and the workload's length in core cycles, which is the same at both grades
 (8.088 core cycles a line symbol), so the fast workload repeats the base
 measure in cycles. It left open why the fast workload takes 43,700 cycles
-where the rounding of the core period alone gives about 43,665.
+where the rounding of the core period alone gives about 43,665. The cause
+is the bench's steering of branch 3, not the block (test plan, Speed
+grades).

@@ -224,6 +224,19 @@ repeated_symbols           0               0               0
 tag_errors                 0               0               0
 =========================  ==============  ==============  ===============
 
+The fast workload takes 43,700 cycles where the schedule gives about 43,665,
+because of the bench's steering and not of the block. To cover every write
+phase of a switch set (design review, DR-1), the bench holds the first symbol
+of a frame of branch 3, the slowest branch, until its write lands on a slot
+phase not yet hit. Each long hold leaves a backlog, which the block works off
+at 0.088 cycles a symbol. At the fast grade the last long hold (about 216
+cycles) falls at symbol 3200, and 36 cycles of it are still queued when the
+stream ends. At the base grade it falls at symbol 2400 and has drained by
+symbol 4900. On a copy of the bench with the steering turned off, the
+workload took 43,660 cycles at the base grade and 43,668 at the fast grade.
+With the steering on, nine core periods up to 0.03% from either grade's gave
+43,652 to 43,796 cycles, depending on which frame takes the last long hold.
+
 These are the figures of the bench of ``ceb0510`` in the four-state
 simulator and in sign-off's bench check, which gave the same (run record
 Release 3.0 bench). Every run passes at both grades. The fast grade's
