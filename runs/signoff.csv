@@ -65,3 +65,25 @@ singida_dc_eco2,setup_slack_ns,0.835046
 singida_dc_eco2,synth_cells,34611
 singida_dc_eco2,timed_endpoints,42403
 singida_dc_eco2,wire_length_um,2.20865e+06
+singida_dc_fast,bench_cycles_per_symbol,8
+singida_dc_fast,bench_error_to_write_cycles,7
+singida_dc_fast,bench_latency_cycles,20
+singida_dc_fast,bench_latency_spread_cycles,0
+singida_dc_fast,bench_lost_symbols,0
+singida_dc_fast,bench_profile_switches,12
+singida_dc_fast,bench_repeated_symbols,0
+singida_dc_fast,bench_tag_errors,0
+singida_dc_fast,bench_workload_cycles,43700
+singida_dc_fast,cell_area_um2,708391
+singida_dc_fast,core_area_um2,2.47975e+06
+singida_dc_fast,die_area_um2,2.55077e+06
+singida_dc_fast,excepted_endpoints,17715
+singida_dc_fast,exceptions,31
+singida_dc_fast,hold_slack_ns,0.068482
+singida_dc_fast,max_delays_ns,6.61
+singida_dc_fast,period_ns,6.6115
+singida_dc_fast,power_mw,90.1235
+singida_dc_fast,setup_slack_ns,0.116697
+singida_dc_fast,synth_cells,34611
+singida_dc_fast,timed_endpoints,42409
+singida_dc_fast,wire_length_um,2.23191e+06
