@@ -25,7 +25,7 @@ include tools/tools.mk
 RTL_FILES := $(shell cat rtl/files.f)
 LAYOUT_SETTINGS := flow/config.mk tools/tools.mk $(FUNC_SDC) $(GRADE_TABLE) $(GRADE_STAMP)
 
-.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep unit-cells all synth floorplan place placed-def early picture place-report equivalence clean-layout FORCE
+.PHONY: check check-bench check-cases flow-check floorplan-check coef-sweep unit-cells all synth floorplan place placed-def early early-fast picture place-report equivalence clean-layout FORCE
 all: place
 
 # INPUT STAMPS
@@ -117,6 +117,9 @@ $(BUILD)/placed.def: $(BUILD)/place.odb
 
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/check/early
+
+early-fast: $(BUILD)/placed.def
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $< --out build/check/early_fast
 
 place-report: $(BUILD)/place_timing.txt
 
@@ -638,6 +641,29 @@ own-scripts: $(BUILD)/floorplan.def
 	STAGE=placed DEF=$(abspath $(FINAL_DIR)/$(DESIGN).def) LEFS="$(LEFS)" FLOW_CONFIG=flow/config.mk \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# FAST GRADE SIGN-OFF
+# The layout judged in full under the fast grade's configuration, and the own
+# timing scripts with the fast column of the grade table on its parasitics.
+# The layout is built at the base grade, so run this without GRADE. The
+# scripts take the DEF as it stands (-o), so that their GRADE never reaches
+# the stage stamps.
+FAST_SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
+FAST_SIGNOFF_OUT := build/signoff/$(DESIGN)_fast_signoff
+FAST_SCRIPTS_OUT := build/scripts_fast
+
+ifneq ($(filter signoff-fast,$(MAKECMDGOALS)),)
+ifneq ($(GRADE_SUFFIX),)
+$(error signoff-fast: the layout is built at the base grade, run it without GRADE)
+endif
+endif
+
+.PHONY: signoff-fast
+signoff-fast: eco
+	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT); echo $$? > build/signoff_fast.status
+	$(MAKE) --no-print-directory -k -o $(FINAL_DIR)/$(DESIGN).def skew-report gray-report gate-enables capture-hold \
+	    GRADE=fast SCRIPTS_OUT=$(FAST_SCRIPTS_OUT) SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics
+	exit $$(cat build/signoff_fast.status)
+
 # FAST GRADE TRIAL
 # Sign-off's timing checks of the layout under the fast grade's limits, every
 # mode at every corner, in a folder of its own, and the tables of runs/ made
@@ -646,7 +672,6 @@ own-scripts: $(BUILD)/floorplan.def
 # measures the layout against the next grade and is no bar of this release, so
 # a failing verdict is recorded and does not stop the target. The tables must
 # be told the commit of the layout (TRIAL_COMMIT).
-FAST_SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
 FAST_TRIAL_OUT := build/signoff/$(DESIGN)_fast
 TRIAL_COMMIT ?=
 
@@ -686,7 +711,7 @@ check:
 
 check-steps:
 	$(MAKE) --no-print-directory grade-design-check check-bench-fast bench-four-state bench-four-state-case release-time-case counter-saturation \
-	    flow-check floorplan-check equivalence equivalence-placed early
+	    flow-check floorplan-check equivalence equivalence-placed early early-fast
 
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/bench
