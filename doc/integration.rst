@@ -385,7 +385,8 @@ Speed grades
 
 The block is specified in a base and a fast grade on the same outline and
 pins (plan, Speed grades). Every figure of these notes is that of the base
-grade, and no layout has been signed off at the fast grade yet. The fast
+grade. Release 3.0's layout is signed off at both grades, and the fast
+grade's figures are in the run record Fast grade sign-off. The fast
 grade's port delays assume that the neighbours (branch demodulators, FEC
 decoder and AXI master) are 10% faster too. A chip that runs the block at
 the fast grade must therefore keep the fast column's input and output
@@ -812,10 +813,9 @@ the following against releases 2.0 and 2.1:
   twelve bench runs at the base grade give release 2.1's logs line for line
   (Release 3.0 bench).
 * The constraints, the project's scripts and sign-off carry a base and a
-  fast speed grade (see Speed grades). Release 3.0 is signed off at the base
-  grade only. Sign-off's timing checks of its layout under the fast grade's
-  limits passed with +0.117 ns of setup at the slow corner, which is no
-  sign-off of that grade (Release 3.0 at the fast grade).
+  fast speed grade (see Speed grades). Release 3.0's layout is signed off
+  at both, with +0.117 ns of setup at the slow corner at the fast grade
+  (Fast grade sign-off). The views carry the base grade's SDC files.
 
 Release 2.1 moved nothing that the chip sees. Its LEF and pin-order views
 are those of release 2.0 byte for byte, and its timing views differ from
@@ -854,4 +854,8 @@ final DEF       our count of cells and nets in the final DEF of that layout, and
 session         our OpenROAD sessions on the final DEF of that layout, with that run's
                 sign-off parasitics and the functional SDC of ``28fd0ac``, one corner a
                 session, clocks propagated
+fast grade      ``signoff run signoff/singida_dc_fast.toml --release`` at ``16a573a`` on
+                the same layout rebuilt from ``a9112f7`` (equal DEF checksum), which
+                passed, and the project's timing scripts at that grade on its
+                parasitics (Fast grade sign-off)
 ==============  ============================================================================

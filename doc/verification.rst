@@ -244,8 +244,10 @@ four-state runs are made with ``make bench-four-state GRADE=fast``.
 ``GRADE`` takes the period from the fast design description and gives the
 workload report the fast limits. ``make check`` runs sign-off's bench check
 at both grades, the fast one as ``signoff run signoff/singida_dc_fast.toml
---only lock,design,bench``. Coverage and mutants are judged at the base
-grade alone.
+--only lock,design,bench``, and judges coverage and mutants at the base
+grade alone. The fast grade's full sign-off (``make signoff-fast``) judges
+them at that grade as well, with the gate-level runs (run record Fast grade
+sign-off).
 
 Branch enable scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~

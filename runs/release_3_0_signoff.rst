@@ -87,6 +87,37 @@ placement with its checks, both proofs and the early sign-off::
 The two bench checks of sign-off run side by side in it, which slows both,
 and the whole command took about a minute over the 20 minutes it aims at.
 
+Size limit of the plan
+----------------------
+
+The limits above set ``cells`` at 62,000, twice the planned 31,000 instances,
+so the size check, which passes a netlist of up to 1.5 times the limit, would
+have taken 93,000 cells. Both limits files now set 31,000, which allows
+46,500. Commit ``a9112f7`` makes that change alone. We cloned it into a fresh
+folder, with ``build/`` linked to an empty folder, and ran ``make signoff``.
+It ended with exit status 0 after 2,163 s (15 cores, layout stages at 8
+threads), of which the sign-off run took 1,191 s. The DEF and the GDS digest
+equal release 3.0's above, and every recorded figure equals the run's to the
+digits of the record, so ``runs/signoff.csv`` kept its rows for
+``singida_dc``. The own scripts and the views gave the lines above again.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS singida_dc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The size check's item in the run's report reads ``33709 cells (at most
+46500), buffers and ties aside; 31000 planned``. The synthesized netlist has
+34,611 cells in all, and the 33,709 that count lie 8.7% above the plan and
+28% below the limit.
+
+``signoff run signoff/singida_dc.toml --release`` on the same layout at
+``16a573a`` (the bench's release search now fails when it finds no time,
+and the fast grade's figures are recorded) ended in SIGNOFF PASS with
+``release`` true after 1,121 s.
+
 Earlier releases
 ----------------
 
