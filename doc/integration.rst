@@ -856,6 +856,6 @@ session         our OpenROAD sessions on the final DEF of that layout, with that
                 session, clocks propagated
 fast grade      ``signoff run signoff/singida_dc_fast.toml --release`` at ``16a573a`` on
                 the same layout rebuilt from ``a9112f7`` (equal DEF checksum), which
-                passed, and the project's timing scripts at that grade on its
-                parasitics (Fast grade sign-off)
+                passed, and ``make signoff-fast`` at ``1fdb0cb``, whose sign-off and
+                timing scripts at that grade passed (Fast grade sign-off)
 ==============  ============================================================================

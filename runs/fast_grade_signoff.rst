@@ -31,6 +31,9 @@ commit   run                                                     verdict        
 16a573a  ``signoff run signoff/singida_dc_fast.toml --early``    SIGNOFF PARTIAL, as an early run      40 s
          on the placed DEF                                       is: 4 passed, placement not
                                                                  applicable
+1fdb0cb  ``make signoff-fast``: the same sign-off run, then the  SIGNOFF PASS, 30 checks, and every    1,432 s
+         own timing scripts with ``GRADE=fast`` on its           report passes
+         parasitics
 =======  ======================================================  ====================================  =======
 
 The release run's summary::
@@ -52,8 +55,9 @@ Figures
 
 The fast column is the release run at ``16a573a``, the base column the base
 grade's release run on the same layout and commit. The own reports come
-from the scripts at ``2043001`` (fast) and from ``make signoff`` at
-``a9112f7`` (base).
+from ``make signoff-fast`` at ``1fdb0cb`` (fast), whose lines equal those of
+the scripts at ``2043001``, and from ``make signoff`` at ``a9112f7``
+(base).
 
 =================================  ==================  ==============  ==============  ====================
 figure                             fast limit          fast grade      base grade      source
