@@ -118,6 +118,16 @@ The size check's item in the run's report reads ``33709 cells (at most
 and the fast grade's figures are recorded) ended in SIGNOFF PASS with
 ``release`` true after 1,121 s.
 
+``.ci/run`` on a fresh clone of ``8ee1c39`` (the fast grade's records and
+targets, and the early run at both grades in ``make check``), with an empty
+``HOME`` and only ``PATH`` in the environment, passed in 770 s. Besides the
+steps above it ran the bench's release time case and the fast grade's early
+run::
+
+    release time case: reset_core failed when no release time was clear of the clock edges
+    SIGNOFF PARTIAL singida_dc_fast (not signed off): 4 passed; not applicable: placement; ...
+    PASS  mutants      2 of 2 items passed, 656 s
+
 Earlier releases
 ----------------
 
