@@ -37,7 +37,8 @@ says what each source was. All come from the layout of release 3.0 (commit
 ``28fd0ac``): its sign-off run, the views written from it, the project's
 scripts on it, and OpenROAD sessions of ours on its final DEF with the
 sign-off parasitics. The release 1.0 columns of the outline and pin tables
-come from the views and sign-off run of release 1.0 (commit ``9f1f60e``).
+come from the views and sign-off run of commit ``9f1f60e``, whose DEF is
+that of release 1.0 (``271a356``) byte for byte.
 
 Outline and pins
 ----------------
@@ -346,7 +347,10 @@ Seen at the ``clk_axi_out`` pin, and with the SDC's uncertainty of 0.22 ns
 for setup and 0.05 ns for hold taken out, the AXI outputs settle at
 most 1.04 ns after the rising edge (7.03 ns less the setup slack, slow
 corner) and change at least 0.15 ns after it (the hold slack plus 0.05 ns,
-fast corner).
+fast corner). The setup figure keeps the timer's credit for the clock path
+that the output and ``clk_axi_out`` share (0.134 ns of clock reconvergence
+pessimism on the worst path, ``s_axi_wready``), and reads 1.17 ns without
+it.
 
 Constraints and views
 ---------------------
