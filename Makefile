@@ -454,6 +454,31 @@ views:
 	$(MAKE) --no-print-directory views-workload
 	ls -l $(VIEWS_DIR)
 
+# FAST GRADE VIEWS
+# The SDC of each mode and corner written again with the fast column of the
+# grade table, into a folder of the views, and each checked as the base
+# grade's are. The other views serve both grades. The DEF is taken as it
+# stands, so that GRADE never reaches the stage stamps.
+.PHONY: views-fast views-sdcs
+VIEWS_FAST_DIR ?= $(VIEWS_DIR)/fast
+
+ifneq ($(filter views-fast,$(MAKECMDGOALS)),)
+ifneq ($(GRADE_SUFFIX),)
+$(error views-fast: the layout is built at the base grade, run it without GRADE)
+endif
+endif
+
+views-fast:
+	rm -rf $(VIEWS_FAST_DIR) build/views_work_fast
+	mkdir -p $(VIEWS_FAST_DIR) build/views_work_fast
+	@$(MAKE) --no-print-directory views-inputs
+	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).def views-sdcs GRADE=fast VIEWS_DIR=$(VIEWS_FAST_DIR) \
+	    VIEWS_WORK=build/views_work_fast
+	ls -l $(VIEWS_FAST_DIR)
+
+views-sdcs:
+	$(views_sdcs)
+
 # WORKLOAD
 # The bench's workload run on the hand-off netlist, with the kit's cell
 # models and the bench's own SRAM model, which records each access for the
@@ -642,8 +667,9 @@ own-scripts: $(BUILD)/floorplan.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # FAST GRADE SIGN-OFF
-# The layout judged in full under the fast grade's configuration, and the own
-# timing scripts with the fast column of the grade table on its parasitics.
+# The layout judged in full under the fast grade's configuration, the own
+# timing scripts with the fast column of the grade table on its parasitics,
+# and the fast grade's SDC views.
 # The layout is built at the base grade, so run this without GRADE. The
 # scripts take the DEF as it stands (-o), so that their GRADE never reaches
 # the stage stamps.
@@ -662,6 +688,7 @@ signoff-fast: eco
 	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT); echo $$? > build/signoff_fast.status
 	$(MAKE) --no-print-directory -k -o $(FINAL_DIR)/$(DESIGN).def skew-report gray-report gate-enables capture-hold \
 	    GRADE=fast SCRIPTS_OUT=$(FAST_SCRIPTS_OUT) SCRIPT_DEF=$(FINAL_DIR)/$(DESIGN).def SCRIPT_SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory views-fast VIEWS_SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics
 	exit $$(cat build/signoff_fast.status)
 
 # FAST GRADE TRIAL
