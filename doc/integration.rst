@@ -23,8 +23,9 @@ netlist              ``singida_dc.v``                            the final netli
 parasitics           ``singida_dc_slow.spef``,                   sign-off's extraction at each corner
                      ``singida_dc_fast.spef``
 constraints          ``singida_dc_<mode>_<corner>.sdc``, for     one SDC for each mode and corner, readable
-                     the modes func, shift and capture and the   without the sign-off installation
-                     corners slow and fast
+                     the modes func, shift and capture and the   without the sign-off installation, at the
+                     corners slow and fast, and the same names   base grade and, in ``fast/``, at the fast
+                     in ``fast/``                                grade
 pin order            ``singida_dc_pin_order.cfg``                every signal port by edge, in order
 Gray pointer report  ``gray_report.txt``                         spread and delay of the eight pointer buses
 workload report      ``singida_dc_workload.rst``                 the workload run of the testbench on the
@@ -390,11 +391,13 @@ Speed grades
 The block is specified in a base and a fast grade on the same outline and
 pins (plan, Speed grades). Every figure of these notes is that of the base
 grade. Release 3.0's layout is signed off at both grades, and the fast
-grade's figures are in the run record Fast grade sign-off. The fast
-grade's port delays assume that the neighbours (branch demodulators, FEC
-decoder and AXI master) are 10% faster too. A chip that runs the block at
-the fast grade must therefore keep the fast column's input and output
-delays at the block's ports, not the base ones.
+grade's figures are in the run record Fast grade sign-off. The views serve
+both grades, except the SDC files, which ``fast/`` holds again at the fast
+grade, written and checked as the base grade's are (``make views-fast``).
+The fast grade's port delays assume that the neighbours (branch
+demodulators, FEC decoder and AXI master) are 10% faster too. A chip that
+runs the block at the fast grade must therefore keep the fast column's input
+and output delays at the block's ports, not the base ones.
 
 Both grades use the same three SDC files. Each of them sources the grade
 table, ``constraints/singida_dc_grades.tcl``, and takes its periods, port
@@ -819,7 +822,7 @@ the following against releases 2.0 and 2.1:
 * The constraints, the project's scripts and sign-off carry a base and a
   fast speed grade (see Speed grades). Release 3.0's layout is signed off
   at both, with +0.117 ns of setup at the slow corner at the fast grade
-  (Fast grade sign-off). The views carry the base grade's SDC files.
+  (Fast grade sign-off). The views carry the SDC files of both grades.
 
 Release 2.1 moved nothing that the chip sees. Its LEF and pin-order views
 are those of release 2.0 byte for byte, and its timing views differ from

@@ -34,6 +34,8 @@ commit   run                                                     verdict        
 1fdb0cb  ``make signoff-fast``: the same sign-off run, then the  SIGNOFF PASS, 30 checks, and every    1,432 s
          own timing scripts with ``GRADE=fast`` on its           report passes
          parasitics
+0f6dbae  ``make views-fast`` on the parasitics of that run       VIEWS SDC PASS for each of the six    6 min
+                                                                 SDC files
 =======  ======================================================  ====================================  =======
 
 The release run's summary::
@@ -98,12 +100,10 @@ The own timing scripts at the fast grade::
 What this does not cover
 ------------------------
 
-* The hand-off views (``make views``) are written at the base grade. Their
-  LEF, Liberty, netlist and SPEF serve both grades, but their SDC files carry
-  the base column. A chip that runs the block at the fast grade reads the
-  constraints with ``GRADE`` set to ``fast`` (integration notes, Speed
-  grades).
-* The scan flush, four-state and counter saturation runs, the floorplan
-  check and the views' own checks were run at the base grade alone.
+* Of the hand-off views only the SDC files are written at the fast grade
+  (``make views-fast``). The LEF, Liberty, netlist and SPEF serve both
+  grades, and the views' workload report is that of the base grade.
+* The scan flush, four-state and counter saturation runs and the floorplan
+  check were run at the base grade alone.
 * The fast grade's workload figure includes a bench effect of about 36
   cycles (test plan, Speed grades).
