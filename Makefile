@@ -457,7 +457,8 @@ views:
 # FAST GRADE VIEWS
 # The SDC of each mode and corner written again with the fast column of the
 # grade table, into a folder of the views, and each checked as the base
-# grade's are. The other views serve both grades. The DEF is taken as it
+# grade's are, and the workload report of the hand-off netlist against the
+# fast limits. The other views serve both grades. The DEF is taken as it
 # stands, so that GRADE never reaches the stage stamps.
 .PHONY: views-fast views-sdcs
 VIEWS_FAST_DIR ?= $(VIEWS_DIR)/fast
@@ -474,6 +475,10 @@ views-fast:
 	@$(MAKE) --no-print-directory views-inputs
 	$(MAKE) --no-print-directory -o $(FINAL_DIR)/$(DESIGN).def views-sdcs GRADE=fast VIEWS_DIR=$(VIEWS_FAST_DIR) \
 	    VIEWS_WORK=build/views_work_fast
+	VIEWS_LIBS="$(SLOW_LIBS)" VIEWS_ODB=$(abspath $(BUILD)/eco.odb) VIEWS_LEF=$(abspath build/views_work_fast/$(DESIGN).lef) \
+	VIEWS_VERILOG=$(abspath build/views_work_fast/$(DESIGN).v) $(call layout_script,flow/views_abstract.tcl,build/views_work_fast/abstract.log)
+	$(MAKE) --no-print-directory views-workload GRADE=fast VIEWS_DIR=$(VIEWS_FAST_DIR) VIEWS_WORK=build/views_work_fast \
+	    WORKLOAD_NETLIST=build/views_work_fast/$(DESIGN).v
 	ls -l $(VIEWS_FAST_DIR)
 
 views-sdcs:
