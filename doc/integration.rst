@@ -28,9 +28,10 @@ constraints          ``singida_dc_<mode>_<corner>.sdc``, for     one SDC for eac
                      in ``fast/``                                grade
 pin order            ``singida_dc_pin_order.cfg``                every signal port by edge, in order
 Gray pointer report  ``gray_report.txt``                         spread and delay of the eight pointer buses
-workload report      ``singida_dc_workload.rst``                 the workload run of the testbench on the
-                                                                 hand-off netlist, against the limits,
-                                                                 with a row for each profile switch
+workload report      ``singida_dc_workload.rst``, and the same   the workload run of the testbench on the
+                     in ``fast/``                                hand-off netlist, against the limits of
+                                                                 each grade, with a row for each profile
+                                                                 switch
 ===================  ==========================================  ============================================
 
 Each figure below names its source in a short form, and the last section
@@ -392,8 +393,9 @@ The block is specified in a base and a fast grade on the same outline and
 pins (plan, Speed grades). Every figure of these notes is that of the base
 grade. Release 3.0's layout is signed off at both grades, and the fast
 grade's figures are in the run record Fast grade sign-off. The views serve
-both grades, except the SDC files, which ``fast/`` holds again at the fast
-grade, written and checked as the base grade's are (``make views-fast``).
+both grades, except the SDC files and the workload report, which ``fast/``
+holds again at the fast grade, written and checked as the base grade's are
+(``make views-fast``).
 The fast grade's port delays assume that the neighbours (branch
 demodulators, FEC decoder and AXI master) are 10% faster too. A chip that
 runs the block at the fast grade must therefore keep the fast column's input

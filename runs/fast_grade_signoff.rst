@@ -36,6 +36,8 @@ commit   run                                                     verdict        
          parasitics
 0f6dbae  ``make views-fast`` on the parasitics of that run       VIEWS SDC PASS for each of the six    6 min
                                                                  SDC files
+472ea26  ``make views-fast`` with the workload report            the same, and WORKLOAD REPORT PASS:   417 s
+                                                                 9 figures, 12 switches
 =======  ======================================================  ====================================  =======
 
 The release run's summary::
@@ -100,10 +102,11 @@ The own timing scripts at the fast grade::
 What this does not cover
 ------------------------
 
-* Of the hand-off views only the SDC files are written at the fast grade
-  (``make views-fast``). The LEF, Liberty, netlist and SPEF serve both
-  grades, and the views' workload report is that of the base grade.
-* The scan flush, four-state and counter saturation runs and the floorplan
-  check were run at the base grade alone.
+* Of the hand-off views the SDC files and the workload report are written
+  again at the fast grade (``make views-fast``). The LEF, Liberty, netlist
+  and SPEF serve both grades.
+* The scan flush, four-state and counter saturation runs drive their own
+  fixed clocks without delays and read no grade, so they were not run again.
+  The floorplan check reads no grade either.
 * The fast grade's workload figure includes a bench effect of about 36
   cycles (test plan, Speed grades).
