@@ -85,11 +85,11 @@ size, buffers and ties aside       46,500 cells        33,709          33,709   
 die area                           2,551,000 um2       2,550,765 um2   2,550,765 um2   sign-off goals
 =================================  ==================  ==============  ==============  ====================
 
-Hold, skew and the Gray spread come out the same at both grades, on the
-same layout and parasitics. Power rises by the clock ratio at almost the same energy for the workload,
-which runs the same number of cycles. The paths that bind setup are those of
-the trial: the equalizer's filter multipliers and the SRAM read (tables in
-``runs/fast_grade_trial.rst``).
+Hold, skew and the Gray spread come out the same at both grades, on the same
+layout and parasitics. Power rises by the clock ratio at almost the same
+energy for the workload, which runs about the same number of cycles. The
+paths that bind setup are those of the trial: the equalizer's filter
+multipliers and the SRAM read (tables in ``runs/fast_grade_trial.rst``).
 
 The own timing scripts at the fast grade::
 
