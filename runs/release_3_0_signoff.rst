@@ -128,6 +128,9 @@ run::
     SIGNOFF PARTIAL singida_dc_fast (not signed off): 4 passed; not applicable: placement; ...
     PASS  mutants      2 of 2 items passed, 656 s
 
+It passed again the same way on a fresh clone of ``b2ee31d``, with the fast
+grade's view targets, in 884 s.
+
 Earlier releases
 ----------------
 
